@@ -1,0 +1,398 @@
+.. ============================================================================
+.. spec.rst
+.. Grosgrain-SFB design specification
+.. ============================================================================
+
+==================================
+Grosgrain-SFB design specification
+==================================
+
+1 Design
+========
+
+Grosgrain-SFB records which mip levels the texture units of one shader array
+touch in each region of a sampler-feedback map. Eight texture-processor
+partitions (``sfb_partition``, instances ``u_partition_0`` to
+``u_partition_7``) each take one quad per cycle, turn its four lanes into line
+updates, and merge them into four banks of line storage. Lines leave a bank
+when they are evicted or flushed. The top level (``sfb_top``) arbitrates the
+eight eviction streams, combines lines in a write-combining buffer and writes
+them to the L2 as 64-bit atomic-OR writes. Every stored bit only ever goes
+from 0 to 1, so the final L2 image is the OR of all updates whatever the order
+of evictions and writes.
+
+The block runs at 1.06 GHz (943 ps) at the SS corner (0.63 V, 100 C) on ASAP7.
+Revision B changes only the use-count rule of the banks and is applied as an
+ECO to the routed revision A partition.
+
+1.1 Levels, clocks, resets and modes
+------------------------------------
+
+The following table gives the fixed names.
+
+=====================  ==========================  =====================================================
+Item                   Name                        Notes
+=====================  ==========================  =====================================================
+Top level              ``sfb_top``                 8 partitions, arbiter, combining buffer, L2 port, APB
+Partition              ``sfb_partition``           hardened, 8 instances
+Revision B             ``sfb_partition_revb``,     same locked limits
+                       ``sfb_top_revb``
+Core clock             ``core_clk``                943 ps, both levels
+APB clock              ``apb_clk``                 5 ns, asynchronous to ``core_clk``, top only
+Resets                 ``core_rst_n``,             asynchronous assertion at the pin, two-stage
+                       ``apb_rst_n``               synchronizer, synchronous reset inside
+Modes                  ``func``, ``shift``         ``shift``: ``scan_en`` = 1, both clocks 10 ns
+Corners                ``SS``, ``TT``, ``FF``      SS setup, FF hold, TT power and IR
+=====================  ==========================  =====================================================
+
+2 Data formats
+==============
+
+2.1 Quad
+--------
+
+A quad carries a tag, a map index and four lanes. Lane ``i`` occupies slice
+``i`` of each per-lane vector and takes part only when ``req_lane_mask[i]`` is
+1. The following table gives the lane fields.
+
+==============  =====  ==========  =================================================
+Field           Bits   Format      Meaning
+==============  =====  ==========  =================================================
+``u``, ``v``    20     12.8        sample position on the region grid, unsigned
+``lod``         8      4.4         level of detail, unsigned
+``aniso``       4      integer     number of anisotropic taps minus one
+``axis_u/v``    12     4.8         signed step between taps, two's complement
+==============  =====  ==========  =================================================
+
+2.2 Line and line address
+-------------------------
+
+A line covers 2 x 2 regions. Its address is 25 bits:
+``{map[2:0], y[10:0], x[10:0]}``, where ``x`` and ``y`` are the line's
+coordinates (region coordinate shifted right by one). Its 64 data bits are four
+16-bit mip masks. Region ``q = 2 * (ry & 1) + (rx & 1)`` of the line holds its
+mask in bits ``[16q+15:16q]``, and bit ``L`` of that mask records mip level
+``L``.
+
+2.3 Bank, set and tag
+---------------------
+
+The bank and set are a hash of the line address. The bank is ``{y[0], x[0]}``,
+so the four lines of any 2 x 2 block of lines, aligned or not, fall in four
+different banks. The set is
+
+    ``set = x[5:1] ^ {y[2:1], y[5:3]} ^ {map[2:0], 2'b00}``
+
+and the tag is ``{map[2:0], y[10:1], x[10:6]}`` (18 bits). The line address
+follows from bank, set and tag: ``x[5:1] = set ^ {y[2:1], y[5:3]} ^ {map, 2'b00}``.
+
+3 Footprint and line split
+==========================
+
+3.1 Levels
+----------
+
+Lane ``i`` samples level ``lo = lod[7:4]``. It also samples ``hi = lo + 1``
+when ``lod[3:0]`` is not zero and ``lo`` is below 15. The region size of the
+quad's map is ``2^r`` texels, with ``r = cfg_region_log2[4*map+3:4*map]``.
+
+3.2 Bounding box at each level
+------------------------------
+
+All arithmetic is in units of 1/256 region, signed, wide enough not to
+overflow (22 bits). The taps lie on the line from ``e0 = u`` to
+``e1 = u + aniso * axis_u`` (and alike for ``v``). The bilinear kernel at level
+``L`` reaches half a texel on each side of every tap:
+
+    ``k(L) = 2^(L + 7 - r)`` when ``L + 7 - r >= 0``, else 0
+
+    ``lo_u(L) = min(e0, e1) - k(L)``, ``hi_u(L) = max(e0, e1) + k(L)``
+
+The region range of level ``L`` is ``rx0(L) = clamp(floor(lo_u / 256))`` and
+``rx1(L) = clamp(floor(hi_u / 256))``, where ``clamp`` limits to 0 .. 4095 and
+never wraps. The ``v`` axis gives ``ry0`` and ``ry1`` alike. ``k`` is computed
+with a saturating shift, since ``2^(L+7-r)`` can exceed the grid (a level 15
+sample of a one-texel region covers the whole grid).
+
+3.3 Lines and line masks
+------------------------
+
+The lane touches every line whose regions meet the box of either level. The
+upper level's box contains the lower level's, so the lines are those of the box
+of ``hi`` when it is sampled, else of ``lo``: ``x`` from ``rx0 >> 1`` to
+``rx1 >> 1`` and ``y`` from ``ry0 >> 1`` to ``ry1 >> 1``. Each line gets a
+64-bit mask in which region ``q`` carries bit ``lo`` if the region lies in the
+box of ``lo``, and bit ``hi`` if it lies in the box of ``hi``. A region outside
+both boxes carries 0. Each level keeps its own region range, so a mip is never
+marked in a region that only the other level touched.
+
+3.4 Line split rate
+-------------------
+
+Line split emits up to two lines per lane per cycle, in raster order (``x``
+first, then ``y``) over the lane's line box. A quad whose largest lane touches
+``n`` lines stays ``ceil(n / 2)`` cycles in Line split, and the stages before
+it stall meanwhile. There is no limit on ``n``: a large footprint costs cycles,
+never marks. A quad whose lanes all touch at most two lines keeps the rate of
+one quad per cycle.
+
+4 Partition
+===========
+
+4.1 Pipeline
+------------
+
+The following table gives the edge at which each stage registers its result,
+counted from the edge that accepts the quad (edge 0), for a quad whose lanes
+touch at most two lines each and whose merged updates fall in distinct banks.
+
+====  ============  ===================================================================
+Edge  Stage         Work
+====  ============  ===================================================================
+0     Input         two-entry skid buffer at the pins; ``req_ready`` is a register
+1     Footprint A   levels, kernel widths, tap end points
+2     Footprint B   region range of each level, clamped; line box
+3     Line split    up to two line updates per lane, each with its 64-bit line mask
+4     Merge         masks of the same line ORed; updates sorted by bank
+5     Steer         one update per bank; tag read address captured by the bank
+6     Decide        tag compare and replacement into the decision register
+7     Write         tag write; line read of the update's slot
+8     Complete      line write; victim into the eviction queue; ``cpl_valid`` register
+====  ============  ===================================================================
+
+``cpl_valid`` is high in the cycle after edge 8. The latency is counted from
+the cycle in which ``req_valid`` and ``req_ready`` are both high to the cycle
+in which ``cpl_valid`` is high, so the table gives 9 cycles. A lane of three or
+four lines adds one cycle (10). The limit is 10.
+
+A bank conflict (two merged updates for one bank) holds the quad in Steer for
+one more cycle per extra update, and a quad of more than two lines in a lane
+holds Line split. Both stall the stages before them through a registered stall,
+and every stage before Steer is elastic, so no combinational ready runs the
+length of the partition. Quads complete in order, one token each, including a
+quad whose lane mask is zero.
+
+4.2 Merge bank
+--------------
+
+Each of the four banks holds 32 sets of 4 ways in three macros behind
+wrappers. The following table gives them.
+
+=================  ======================  ==========  ============================================
+Wrapper            Macro                   Per bank    Content
+=================  ======================  ==========  ============================================
+``sfb_line_ram``   ``fakeregfile_128x64``  1           line at address ``{set, way}``
+``sfb_tag_ram``    ``fakeregfile_32x46``   2           one set per word: ways 0 and 1, or 2 and 3
+=================  ======================  ==========  ============================================
+
+Each 23-bit way entry is ``{count[2:0], valid, 1'b0, tag[17:0]}`` from bit 22
+down. A macro word holds the lower way in bits 22:0 and the higher way in bits
+45:23.
+
+A hit ORs the update's bits into the line through the write mask and increments
+the way's use count, saturating at 7. A miss takes the lowest invalid way, or
+else the valid way with the least count (the lowest way on a tie), writes the
+update's bits with a full mask and sets the count to 1. A miss on a valid way
+evicts the old line. The tag macros are written on every update, under a mask
+that covers the hit or chosen way's entry and the count fields of all four
+ways. In revision A the other ways' counts are written back unchanged, so that
+revision B changes only the values, never the mask.
+
+The following table gives the edges at which the macros capture their inputs
+for an update whose decision is registered at edge D (D = 6).
+
+======  ======================================  =============================================
+Edge    Tag store                               Line store
+======  ======================================  =============================================
+D - 1   read address (set)
+D       decision register
+D + 1   write from the decision register        read of ``{set, way}``
+D + 2                                           write (hit: the update's bits; miss: full mask)
+======  ======================================  =============================================
+
+4.3 Replacement loop and bypasses
+---------------------------------
+
+The loop runs from the decision register through the same-set bypass, the four
+tag compares and the least-used choice back to the decision register. A tag
+read captured at D - 1 does not see the writes of the two updates ahead of it,
+which the macro captures at D and D - 1. The bypass therefore takes the set's
+four entries from the decision register when the update one ahead has the same
+set, else from the copy one cycle older when the update two ahead has the same
+set, else from the macros. The set comparisons are made a cycle earlier and
+registered, and the macro is never read and written at one set in one edge.
+
+The line store is read for every update, so that a miss knows its victim. A
+read whose slot equals the slot that the update one ahead writes in the same
+edge is not issued to the macro. It takes that update's new line instead: the
+update's bits after a miss, or its own read data ORed with its bits after a
+hit. The macros are therefore never read and written at one address in one
+edge.
+
+4.4 Tag clear after reset
+-------------------------
+
+The macros have no reset. After every core reset each bank writes zero to the
+32 sets of both tag macros, one set per cycle. ``req_ready`` stays low until
+this walk is done and ``cfg_valid`` is high.
+
+4.5 Eviction queue and credits
+------------------------------
+
+Each partition has an eviction queue of ``EVICT_DEPTH`` = 40 entries, each a
+line address and its data. The queue is guarded by credits, so it never
+overflows and a bank never stalls after Decide:
+
+* A quad reserves four entries when it is accepted. ``req_ready`` is raised
+  only when four entries are free beyond every reservation and every entry in
+  use, counting the quad accepted in the same cycle.
+* Steer uses the quad's reservation for its updates. An update beyond the four
+  (a quad with a bank conflict) takes a further free entry, and Steer waits for
+  one. The rest of the reservation is returned when the quad's last update
+  leaves Steer.
+* An update returns its entry when it is decided as a hit or as a miss on an
+  invalid way. An eviction holds its entry until the top takes it.
+
+The depth covers the five quads between Footprint A and Steer (20), the eight
+updates in Decide and Write, four for the next quad, and eight for one round of
+the top's arbiter. A quad that has been accepted is therefore never held by
+the queue unless it has a bank conflict or a lane of more than two lines.
+When evictions arrive faster than the top drains them (more than one line every
+8 cycles per partition with all partitions busy), ``req_ready`` falls instead.
+
+4.6 Flush
+---------
+
+While ``flush_req`` is high the partition accepts no quad. It lets the quads
+it holds complete, then walks every set and way of each bank through Steer,
+Decide, Write and Complete, one operation per bank per cycle (128 cycles).
+Every valid line is evicted and its way is written invalid with a count of 0.
+When the walk is done and the queue is empty, ``flush_done`` rises and stays
+high until ``flush_req`` falls. The walk uses the same bypasses as updates.
+
+4.7 Completion tokens
+---------------------
+
+Each quad gives exactly one ``cpl_valid`` pulse with its tag, in acceptance
+order, in the cycle after its last update passes Complete. There is no ready:
+the texture return unit holds a slot for every quad in flight.
+
+5 Top
+=====
+
+5.1 Eviction arbiter
+--------------------
+
+Each eviction bus is registered at both ends. The top receives it into a
+two-entry buffer per partition, whose registered state drives ``evict_ready``.
+The arbiter takes one line per cycle, round robin over the eight buffers,
+starting after the partition last served, and stalls while the combining
+buffer can neither merge nor allocate.
+
+5.2 Write-combining buffer
+--------------------------
+
+The buffer has ``WCB_ENTRIES`` = 16 entries of line address and data. A line
+ORs into the entry with the same address, or else takes a free entry. The
+oldest entry is written out when more than half the entries are in use, when an
+entry has waited 64 cycles, or during flush. An entry stops matching in the
+cycle in which it is chosen for write-out, and its data travels with the
+address stages, so a later line of the same address takes a new entry. Two
+entries can therefore hold one address for a while, and both reach the L2.
+
+5.3 L2 port
+-----------
+
+The L2 word address of line ``(map, x, y)`` is ``base + y * pitch + x`` in
+64-bit words, computed in two registered stages from the core copy of the map's
+descriptor. A line whose ``x`` is not below the map's width, whose ``y`` is not
+below its height, or whose map is disabled is dropped there and counted in
+``DROP_COUNT``. The port holds ``l2_valid``, ``l2_addr`` and ``l2_data`` until
+``l2_ready``, and the address stages stall behind it.
+
+5.4 Registers and descriptor copy
+---------------------------------
+
+The APB registers (``doc/interface.rst``, section 3) live in the APB domain.
+The core domain keeps a copy of each map descriptor. Writing a map's
+``MAP_CTRL`` register starts a toggle handshake in which the core copies all
+four registers of that map at once, and ``apb_pready`` stays low until the
+core has acknowledged, so a copy is never torn. A write to any register of an
+enabled map is refused with ``apb_pslverr`` and changes nothing, except a write
+of ``MAP_CTRL`` with ``enable`` = 0 and the other fields unchanged, which
+disables the map.
+
+``cfg_valid`` tells the partitions that the core copy is complete. It is low
+from core reset until the core has taken a full copy of all eight descriptors,
+which the APB side starts as soon as it sees the core out of reset.
+
+5.5 Flush and map reprogramming
+-------------------------------
+
+Writing 1 to ``CONTROL.flush`` starts a flush through a toggle handshake. The
+core raises ``flush_req`` to every partition, waits for all eight
+``flush_done``, writes out every combining-buffer entry, waits for the last L2
+write to be accepted, lowers ``flush_req``, and reports completion. The APB
+side then sets ``STATUS.flush_done``. Every update accepted before the flush
+request whose map is enabled is then in the L2.
+
+A map is reprogrammed in this order: stop sending quads for it, flush while it
+is still enabled, wait for ``STATUS.flush_done``, disable it, and write the new
+fields and the enable. A map disabled before the flush loses its cached
+updates, because the L2 stage drops lines of disabled maps.
+
+6 Resets
+========
+
+6.1 Minimum length
+------------------
+
+Each reset must be held low for at least 40 ns (8 APB cycles, 43 core cycles).
+This covers the two-stage synchronizers in both domains, the other domain's
+reset-state synchronizer and the return of every handshake to its reset state.
+
+6.2 Core reset alone
+--------------------
+
+Every core register returns to its reset value, and each partition clears its
+tag macros (section 4.4). The banks, queues, combining buffer and L2 stages
+lose their contents, so updates not yet written to the L2 are lost. A flush in
+progress is cancelled, and ``STATUS`` shows it as aborted, never as done. While
+the core is in reset, APB writes complete at once with no handshake. When the
+reset ends, the core takes a full copy of the descriptors before ``cfg_valid``
+rises, and only then does any partition raise ``req_ready``.
+
+6.3 APB reset alone
+-------------------
+
+The APB registers return to their reset values, so every map is disabled. The
+core sees the reset through its synchronizer, loads the reset values into its
+descriptor copy, and flushes every partition and the combining buffer. Lines
+cached under the old descriptors are dropped, since every map is disabled.
+The core acknowledges no descriptor handshake until that flush is over, so an
+old line can never be written under a newly programmed descriptor. Quads are
+accepted meanwhile only as the flush allows (section 4.6). During the APB
+reset ``apb_pready`` is low.
+
+6.4 Both resets
+---------------
+
+Both domains return to their reset state, and the core waits for the APB side
+as in section 6.2.
+
+7 Clocking and scan
+===================
+
+Every flip-flop is a scan flip-flop without asynchronous reset
+(``SDFHx1_ASAP7_75t_R``). Clock gates are ``ICGx1_ASAP7_75t_R`` behind
+``sfb_clock_gate``, with ``scan_en`` on SE. Each partition has four scan
+chains and the top two of its own, so the top has 34 scan inputs and outputs.
+Chains never mix clock domains and never end on a synchronizer's first stage.
+
+8 Revision B
+============
+
+A hit on a count of 7 halves all four counts of the set and gives the hit way
+the halved count plus one. Everything else is unchanged. The revision A
+decision register and tag write path carry all four counts, so the ECO changes
+only the count logic.
