@@ -396,3 +396,105 @@ A hit on a count of 7 halves all four counts of the set and gives the hit way
 the halved count plus one. Everything else is unchanged. The revision A
 decision register and tag write path carry all four counts, so the ECO changes
 only the count logic.
+
+9 Floorplan
+===========
+
+9.1 Partition
+-------------
+
+The partition's core is sized from its cell area at 52% utilization, with an
+outline exactly twice as wide as tall. The following table gives the planned
+areas, which the floorplan script replaces by the synthesized figures.
+
+=====================================  ==========  ====================================
+Item                                   Area (um2)  Basis
+=====================================  ==========  ====================================
+Flip-flops, about 5,500                1,980       0.36 um2 per scan flop
+Other cells, about 19,500              1,760       0.09 um2 per cell
+Line macros, 4 x 8.36 x 33.6 um        1,124
+Tag macros, 8 x 6.08 x 16.8 um         817
+Core at 52%                            11,420      about 151 x 76 um
+=====================================  ==========  ====================================
+
+Two banks stacked in one column need a core at least 69.4 um tall (two line
+macros of 33.6 um and two margins of 1.1 um). The floorplan script places the
+four banks in two columns of two when the core is at least that tall, and in
+one row otherwise. Data flows from west to east. The west 40% holds the input
+registers, footprint, line split, merge and steer. The east 60% holds the
+banks. In each bank the two tag macros are stacked with their pins facing west
+into the decide logic, and the line macro is mirrored (MY) beside them with its
+pins facing east into the write and eviction logic. Macros stand flush with the
+core's north or south edge, because rows shorter than 14 um beside a macro get
+no tap, and none is rotated, because their pins are on M4 at one edge.
+
+The following table gives the pin edges.
+
+=====================  ==================================================
+Edge                   Pins
+=====================  ==================================================
+West                   ``req_*``
+East                   ``cpl_*``
+North, east half       ``evict_*``
+North, west half       ``core_clk`` (middle), ``core_rst_n``, ``flush_*``,
+                       ``cfg_*``, ``scan_*``
+=====================  ==================================================
+
+Signal routing uses M2 to M6, and only M5 and M6 cross the macros. The supply
+pins are M6 straps, which the top joins from M7.
+
+9.2 Top
+-------
+
+The eight partitions form one column, partition 0 at the north, with channels
+of 10 um between them. The top's own logic stands in a strip about 35 um deep
+along the north edge, with the L2 port registers at its east end, and in
+margins of 8 um on the west and east sides. Each eviction bus leaves its
+partition's north edge and runs north on M7 to the arbiter, with repeaters only
+in the channels, and is registered at both ends. The core clock enters at the
+north edge, runs down a trunk to the middle channel and branches there, so that
+every partition's clock pin is reached with equal delay.
+
+10 Timing budgets
+=================
+
+The top's port budgets count from the mean clock arrival at the top's own
+registers in the north strip, while request and completion paths end at
+partition registers. The partition budgets therefore add 100 ps to the top's
+budgets for the top's port buffer (about 50 ps at SS with derate) and the
+derate on the clock branches that the two do not share (about 35 ps). The
+following table gives both.
+
+====================================  ========  =========
+Path                                  Top       Partition
+====================================  ========  =========
+``req_*`` inputs, ``req_ready``       340 ps    440 ps
+``cpl_*`` outputs                     380 ps    480 ps
+``l2_*`` inputs and outputs           470 ps    -
+``apb_p*`` inputs and outputs         2.5 ns    -
+``evict_*``, ``flush_*``, ``cfg_*``   -         600 ps
+Every other port, and every port      30%       30%
+in ``shift``
+====================================  ========  =========
+
+The 600 ps on the eviction bus leaves 500 ps for the column, since the bus of
+partition 7 runs about 590 um (about 375 ps with RVT repeaters in every
+channel), and about 315 ps in the partition for its flop and pin buffer.
+
+The replacement loop has about 240 ps of macro read (218 ps, with the 10%
+derate of a typical-only view). The bypass, compares and choice must fit in
+the remaining 570 ps after setup and uncertainty.
+
+11 Power and IR drop
+====================
+
+The macros count 2.5 mW per 128x64 and 1.0 mW per 32x46, which the sign-off
+power check adds to the energy in their Liberty views (1.345 pJ on each edge
+of ``rclk`` and ``wclk``, about 5.7 mW per macro at 1.06 GHz with both clocks
+running). A partition in the sustained workload therefore draws about 88 mW in
+its macros and about 105 mW in all, and the die about 0.85 W, which is 1.2 A
+at 0.7 V.
+
+The static drop limit of 3% is shared as 1.5% inside the partition, fed over
+its M6 pins, and 1.5% at the top, fed where the chip's M8 straps would cross
+the top's M7 straps. 1.5% of 0.7 V is 10.5 mV.

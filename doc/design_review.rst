@@ -1,0 +1,77 @@
+.. ============================================================================
+.. design_review.rst
+.. Review findings on the plan and their fixes
+.. ============================================================================
+
+=============================
+Grosgrain-SFB design review
+=============================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements by working concrete cases
+through it. The following table gives each finding that could be shown with a
+failing case, the fix taken into the specification, and the bench run or flow
+run that covers it. Bench runs are named as in the partition bench
+(``sfb_partition_tb``) and the top bench (``sfb_top_tb``).
+
+====  ==========================================  ========  ==============================================  ===============================================
+No.   Failing case                                Severity  Fix or reason for none                          Test or run
+====  ==========================================  ========  ==============================================  ===============================================
+R1    Quads of four updates in four banks with    serious   Eviction queue sized from the reservation       ``test=workload`` at both levels, printing
+      one isolated miss stall Steer on an 8-entry           window and one arbiter round; credits reserved  ``quads_per_cycle`` and ``latency_cycles``
+      queue: latency 11, throughput 0.5                     at acceptance (R15)
+R2    A line arriving while its combining-buffer  serious   The entry stops matching when chosen for        Murphi message model; ``sfb_top_tb``
+      entry is chosen for write-out or waits on             write-out and its data travels with the         ``test=hazards`` (same line from two partitions
+      ``l2_ready`` loses its bits                           address stages; a later line takes a new entry  at write-out and under ``l2_ready`` low)
+R3    Two lanes in different regions at           serious   Line split expands every update to a 64-bit     ``sfb_partition_tb`` ``test=hazards``
+      different levels mark a mip in a region               line mask before Merge ORs them                 (border straddle at a mip transition)
+      that no lane used
+R4    The line write in the same edge as the      serious   Line read at D + 1, line write at D + 2         Murphi pipeline model; ``test=hazards``;
+      update's own victim read                                                                              macro models return X on read and write of one
+                                                                                                            address in one edge
+R5    Random tag contents after power-up are      serious   Tag clear walk after every core reset;          ``test=reset`` at both levels; four-state
+      evicted to random L2 addresses                        ``req_ready`` low until the walk and the         reset simulation; gate simulation from random
+                                                            descriptor copy are done                        starts
+R6    Descriptor writes during core reset,        serious   Reset-state synchronizers each way; both ends   ``sfb_top_tb`` ``test=reset`` (each reset
+      APB reset leaving the toggle pair out of              of every handshake reset on either reset;       alone, both, minimum length, swept over the
+      step, core reset during a flush showing               writes complete at once in core reset; flush    handshakes, first-cycle access)
+      done                                                  cancelled and shown aborted
+R7    Grid wrap at u = 0.2, line past the map at  serious   Clamp to the grid without wrap; upper level     ``test=edges`` at both levels, with
+      u = 1023.9, LOD 15.5 asking for level 16              only below 15; L2 stage drops and counts lines  ``DROP_COUNT`` read over APB
+                                                            outside the map
+R8    A base rewritten during traffic, or copied  serious   Copy taken when ``MAP_CTRL`` is written, with   ``sfb_top_tb`` ``test=apb``
+      half old and half new                                 ``apb_pready`` low until the copy; writes to
+                                                            an enabled map refused
+R9    Top budgets count from the top's own        serious   Partition budgets 440 ps (``req_*``) and        Flat timing of the routed hierarchy at SS and FF
+      registers but end at partition registers              480 ps (``cpl_*``)
+R10   Macro Liberty energy omitted from the       serious   Power and grid derived from about 105 mW a      Sign-off power and IR at both levels
+      power budget                                          partition
+R11   A smaller trial outline is too low for      serious   Minimum core height 69.4 um; below it the       CI floorplan check
+      two stacked banks                                     banks go in one row
+R12   Partition 7's eviction bus misses a         serious   600 ps partition budget on ``evict_*``,         Top placement timing; flat timing
+      350 ps column budget                                  leaving 500 ps for the column
+R13   A long ``l2_ready`` stall holds accepted    moderate  None. An L2 stall is outside the latency        ``test=l2stall``, printing
+      quads in Steer beyond 10 cycles                       requirement; the specification states it        ``stall_latency_cycles``
+R14   Disabling a map before its flush drops      serious   Reprogramming order stated: flush while         ``sfb_top_tb`` ``test=apb`` (reprogramming
+      all its cached lines                                  enabled, then disable                           order)
+R15   Evictions faster than the top's drain       serious   Four credits reserved per accepted quad;        ``test=workload`` with evicting misses; bench
+      delay accepted quads to about 40 cycles               ``req_ready`` falls instead (spec 4.5)          checks latency of every conflict-free quad
+R16   The two-line clamp loses regions of an      serious   No clamp; Line split takes further cycles,      ``sfb_partition_tb`` ``test=hazards``
+      ordinary bilinear sample (four lines at               two lines per lane per cycle                    (four-line bilinear case)
+      u = v = 2.0 regions, 4-texel regions)
+R17   One region mask for both levels marks a     serious   Separate region range per level; line mask      ``sfb_partition_tb`` ``test=hazards``
+      mip in a region only the other level                  built from each level's own regions             (LOD 1.5 case)
+      touched
+R18   After an APB reset alone, old lines are     serious   The core flushes with every map disabled and    ``sfb_top_tb`` ``test=reset`` (APB reset in
+      written into newly programmed maps                    acknowledges no descriptor until it is over     traffic, then reprogram)
+R19   The partition cannot tell when the first    serious   ``cfg_valid`` input; ``req_ready`` low until    ``test=reset`` at both levels
+      descriptor copy is done                               it is high
+====  ==========================================  ========  ==============================================  ===============================================
+
+2 Status
+========
+
+The status of each covering test is kept in the README's table of open items,
+together with the run that produced it.

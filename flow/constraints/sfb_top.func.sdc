@@ -1,0 +1,94 @@
+# ============================================================================
+# sfb_top.func.sdc
+# Top-level constraints in functional mode
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+create_clock -name core_clk -period 943  [get_ports core_clk]
+create_clock -name apb_clk  -period 5000 [get_ports apb_clk]
+set_clock_uncertainty -setup 28 [get_clocks {core_clk apb_clk}]
+set_clock_uncertainty -hold  8  [get_clocks {core_clk apb_clk}]
+
+# The clocks are asynchronous. Every crossing passes a synchronizer or a
+# toggle handshake, so its delay is bounded to one core period and has no
+# hold check.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+
+# ============================================================================
+# Derates
+# ============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ============================================================================
+# Drive and load
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# ============================================================================
+# Request and completion
+# ============================================================================
+
+set core_outside [at_mean_arrival core_clk]
+
+set request_inputs [get_ports -filter "direction == input" req_*]
+set_input_delay  {*}$core_outside -max 340 $request_inputs
+set_input_delay  {*}$core_outside -min 0   $request_inputs
+set_output_delay {*}$core_outside -max 340 [get_ports req_ready*]
+set_output_delay {*}$core_outside -min 0   [get_ports req_ready*]
+
+set_output_delay {*}$core_outside -max 380 [get_ports cpl_*]
+set_output_delay {*}$core_outside -min 0   [get_ports cpl_*]
+
+# ============================================================================
+# L2 port
+# ============================================================================
+
+set_input_delay  {*}$core_outside -max 470 [get_ports l2_ready]
+set_input_delay  {*}$core_outside -min 0   [get_ports l2_ready]
+set_output_delay {*}$core_outside -max 470 [get_ports -filter "direction == output" l2_*]
+set_output_delay {*}$core_outside -min 0   [get_ports -filter "direction == output" l2_*]
+
+# ============================================================================
+# APB
+# ============================================================================
+
+set apb_outside [at_mean_arrival apb_clk]
+
+set_input_delay  {*}$apb_outside -max 2500 [get_ports -filter "direction == input" apb_p*]
+set_input_delay  {*}$apb_outside -min 0    [get_ports -filter "direction == input" apb_p*]
+set_output_delay {*}$apb_outside -max 2500 [get_ports -filter "direction == output" apb_p*]
+set_output_delay {*}$apb_outside -min 0    [get_ports -filter "direction == output" apb_p*]
+
+# ============================================================================
+# Resets and scan
+# ============================================================================
+
+set_input_delay  {*}$apb_outside  -max 1500 [get_ports apb_rst_n]
+set_input_delay  {*}$apb_outside  -min 0    [get_ports apb_rst_n]
+
+# Left free here, so that the flow also times and repairs the scan paths.
+# Shift mode holds it high.
+set_input_delay  {*}$core_outside -max 283 [get_ports {core_rst_n scan_en scan_in*}]
+set_input_delay  {*}$core_outside -min 0   [get_ports {core_rst_n scan_en scan_in*}]
+set_output_delay {*}$core_outside -max 283 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0   [get_ports scan_out*]
+
+# The reset pins are asynchronous and enter two-stage synchronizers in both
+# domains, so their paths are bounded to one core period and have no hold
+# check.
+set_max_delay 943 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]

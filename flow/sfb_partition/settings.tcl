@@ -1,0 +1,75 @@
+# ============================================================================
+# settings.tcl
+# Implementation settings of the partition
+# ============================================================================
+
+set design_name sfb_partition
+
+# ============================================================================
+# Libraries
+# ============================================================================
+
+set vt_flavors     {R L}
+set extra_lefs     {}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Cell and macro area over the outline, with every flop counted as a scan flop
+set utilization    0.52
+set aspect_ratio   2.0
+set core_margin    0.54
+
+# Two banks stacked need two line macros and two 1.1 um margins.
+set stacked_height 69.4
+set front_fraction 0.40
+set macro_halo     1.08
+set tap_distance   25
+
+set pin_sides {
+  west       {req_*}
+  east       {cpl_*}
+  north_east {evict_*}
+  north_west {core_rst_n flush_* cfg_* scan_*}
+}
+set clock_pin      core_clk
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set min_routing_layer M2
+set max_routing_layer M6
+set min_clock_layer   M4
+set pin_layer_west_east   M4
+set pin_layer_north_south M5
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set scan_master    SDFHx1_ASAP7_75t_R
+set scan_chains    4
+set scan_enable    scan_en
+set scan_inputs    scan_in
+set scan_outputs   scan_out
+set scan_buffer    BUFx2_ASAP7_75t_R
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set rail_width     0.018
+set strap_m5       {-width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300}
+set strap_m6       {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set supply_pins    M6
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density  0.62
+set spare_cells    {NAND2x1_ASAP7_75t_R 4 NOR2x1_ASAP7_75t_R 4 INVx1_ASAP7_75t_R 4
+                    AO22x1_ASAP7_75t_R 2 OAI21x1_ASAP7_75t_R 2 XOR2x1_ASAP7_75t_R 2}

@@ -1,0 +1,178 @@
+// ============================================================================
+// sfb_steer.sv
+// Bank issue, eviction credits and flush walk issue
+// ============================================================================
+
+module sfb_steer
+  import sfb_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst,
+
+  input  logic                     merge_valid,
+  input  logic [7:0]               merge_tag,
+  input  logic                     merge_last,
+  input  logic                     merge_fresh,
+  input  logic                     merge_single,
+  input  logic [7:0][24:0]         merge_line,
+  input  logic [7:0][63:0]         merge_mask,
+  input  logic [3:0][7:0]          merge_select,
+  input  logic                     next_valid,
+  input  logic                     next_fresh,
+  input  logic                     next_single,
+  output logic [3:0]               issue_bank,
+  output logic                     chunk_done,
+  output logic                     steer_stall,
+
+  input  logic                     walk_active,
+  input  logic [4:0]               walk_set,
+  input  logic [1:0]               walk_way,
+  output logic                     walk_issue,
+
+  input  logic [3:0]               credit_release,
+  input  logic                     evict_taken,
+  input  logic                     accept,
+  input  logic                     ready_next,
+  output logic                     room_idle,
+  output logic                     room_accept,
+
+  output logic [3:0]               issue_valid,
+  output logic [3:0]               issue_flush,
+  output logic [3:0][24:0]         issue_line,
+  output logic [3:0][63:0]         issue_mask,
+  output logic [3:0][4:0]          issue_set,
+  output logic [3:0][1:0]          issue_way,
+
+  output logic                     token_valid,
+  output logic [7:0]               token_tag
+);
+
+  // ==========================================================================
+  // Issue
+  // ==========================================================================
+
+  // Only the first cycle of a quad's first chunk is known to fit its
+  // reservation. Every later cycle waits for a full bank round of free credits.
+  logic credit_room;
+  logic go;
+
+  assign go         = merge_valid & (merge_fresh | credit_room);
+  assign walk_issue = walk_active & credit_room;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      issue_bank[bank] = go & (merge_select[bank] != 8'd0);
+      issue_line[bank] = '0;
+      issue_mask[bank] = '0;
+      for (int update = 0; update < 8; update++) begin
+        issue_line[bank] = issue_line[bank] | (merge_line[update] & {25{merge_select[bank][update]}});
+        issue_mask[bank] = issue_mask[bank] | (merge_mask[update] & {64{merge_select[bank][update]}});
+      end
+      issue_valid[bank] = issue_bank[bank] | walk_issue;
+      issue_flush[bank] = walk_active;
+      issue_set[bank]   = walk_set;
+      issue_way[bank]   = walk_way;
+    end
+  end
+
+  assign chunk_done  = go & merge_single;
+  assign token_valid = chunk_done & merge_last;
+  assign token_tag   = merge_tag;
+
+  // ==========================================================================
+  // Reservation of the quad in Steer
+  // ==========================================================================
+
+  logic [2:0] reserve_left;
+  logic [2:0] reserve_now;
+  logic [2:0] issue_count;
+  logic [2:0] from_reserve;
+  logic [2:0] extra;
+  logic [2:0] reserve_after;
+
+  always_comb begin
+    issue_count = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      issue_count = issue_count + 3'(issue_bank[bank]);
+    end
+  end
+
+  assign reserve_now   = merge_fresh ? 3'd4 : reserve_left;
+  assign from_reserve  = (issue_count < reserve_now) ? issue_count : reserve_now;
+  assign extra         = issue_count - from_reserve;
+  assign reserve_after = reserve_now - from_reserve;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reserve_left <= '0;
+    end else if (go) begin
+      reserve_left <= reserve_after;
+    end
+  end
+
+  // ==========================================================================
+  // Credits
+  // ==========================================================================
+
+  localparam int CREDIT_BITS = $clog2(EVICT_DEPTH + 1) + 1;
+
+  logic [CREDIT_BITS-1:0] credits;
+  logic [CREDIT_BITS-1:0] credits_base;
+  logic [CREDIT_BITS-1:0] credits_accept;
+  logic [2:0]             release_count;
+  logic [2:0]             returned;
+  logic [2:0]             walk_used;
+  logic                   room_after_accept;
+  logic                   room_without_accept;
+
+  always_comb begin
+    release_count = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      release_count = release_count + 3'(credit_release[bank]);
+    end
+  end
+
+  assign returned  = token_valid ? reserve_after : 3'd0;
+  assign walk_used = walk_issue ? 3'd4 : 3'd0;
+
+  assign credits_base = credits + CREDIT_BITS'(release_count) + CREDIT_BITS'(evict_taken) +
+                        CREDIT_BITS'(returned) - CREDIT_BITS'(extra) - CREDIT_BITS'(walk_used);
+  assign credits_accept = credits_base - CREDIT_BITS'(4);
+
+  assign room_idle   = (credits_base >= CREDIT_BITS'(4));
+  assign room_accept = (credits_base >= CREDIT_BITS'(8));
+
+  // While a quad may be accepted, Steer keeps four credits clear for it
+  assign room_without_accept = (credits_base >= CREDIT_BITS'(8)) |
+                               ((credits_base >= CREDIT_BITS'(4)) & ~ready_next);
+  assign room_after_accept   = (credits_accept >= CREDIT_BITS'(8)) |
+                               ((credits_accept >= CREDIT_BITS'(4)) & ~ready_next);
+
+  logic credit_room_next;
+
+  assign credit_room_next = accept ? room_after_accept : room_without_accept;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credits     <= CREDIT_BITS'(EVICT_DEPTH);
+      credit_room <= 1'b1;
+    end else begin
+      credits     <= accept ? credits_accept : credits_base;
+      credit_room <= credit_room_next;
+    end
+  end
+
+  // ==========================================================================
+  // Stall
+  // ==========================================================================
+
+  // Set when the chunk in Steer next cycle cannot finish in that cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      steer_stall <= 1'b0;
+    end else begin
+      steer_stall <= next_valid & ~(next_single & (next_fresh | credit_room_next));
+    end
+  end
+
+endmodule
