@@ -10,6 +10,7 @@
     "rtl/sfb_request_buffer.sv",
     "rtl/sfb_footprint_a.sv",
     "rtl/sfb_footprint_b.sv",
+    "rtl/sfb_footprint_c.sv",
     "rtl/sfb_line_split.sv",
     "rtl/sfb_merge.sv",
     "rtl/sfb_steer.sv",
@@ -50,13 +51,22 @@
     "top": "sfb_top_tb",
     "files": [
       "model/sfb_model_pkg.sv",
+      "tb/sfb_top_tb_pkg.sv",
       "tb/sfb_top_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=apb",
+      "+test=hazard",
+      "+test=edges",
+      "+test=stall",
+      "+test=random",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=both_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -10,6 +10,7 @@
     "rtl/sfb_request_buffer.sv",
     "rtl/sfb_footprint_a.sv",
     "rtl/sfb_footprint_b.sv",
+    "rtl/sfb_footprint_c.sv",
     "rtl/sfb_line_split.sv",
     "rtl/sfb_merge.sv",
     "rtl/sfb_steer.sv",

@@ -150,20 +150,22 @@ touch at most two lines each and whose merged updates fall in distinct banks.
 Edge  Stage         Work
 ====  ============  ===================================================================
 0     Input         two-entry skid buffer at the pins; ``req_ready`` is a register
-1     Footprint A   levels, kernel widths, tap end points
-2     Footprint B   region range of each level, clamped; line box
-3     Line split    up to two line updates per lane, each with its 64-bit line mask
-4     Merge         masks of the same line ORed; updates sorted by bank
-5     Steer         one update per bank; tag read address captured by the bank
-6     Decide        tag compare and replacement into the decision register
-7     Write         tag write; line read of the update's slot
-8     Complete      line write; victim into the eviction queue; ``cpl_valid`` register
+1     Footprint A   levels, kernel shifts, tap products as sum and carry words
+2     Footprint B   tap end points; kernel widths of both levels
+3     Footprint C   region range of each level, clamped; line box
+4     Line split    up to two line updates per lane, each with its region flags
+5     Merge         64-bit line masks, ORed for the same line; updates sorted by bank
+6     Steer         one update per bank; tag read address captured by the bank
+7     Decide        tag compare and replacement into the decision register
+8     Write         tag write; line read of the update's slot
+9     Complete      line write; victim into the eviction queue; ``cpl_valid`` register
 ====  ============  ===================================================================
 
-``cpl_valid`` is high in the cycle after edge 8. The latency is counted from
-the cycle in which ``req_valid`` and ``req_ready`` are both high to the cycle
-in which ``cpl_valid`` is high, so the table gives 9 cycles. A lane of three or
-four lines adds one cycle (10). The limit is 10.
+The latency is the number of ``core_clk`` edges from the edge that accepts the
+quad (``req_valid`` and ``req_ready`` both high) to the edge that registers
+``cpl_valid`` high, so the table gives 9 and ``cpl_valid`` is high in the cycle
+after edge 9. A lane of three or four lines adds one cycle, which reaches the
+limit of 10.
 
 A bank conflict (two merged updates for one bank) holds the quad in Steer for
 one more cycle per extra update, and a quad of more than two lines in a lane
@@ -199,7 +201,7 @@ ways. In revision A the other ways' counts are written back unchanged, so that
 revision B changes only the values, never the mask.
 
 The following table gives the edges at which the macros capture their inputs
-for an update whose decision is registered at edge D (D = 6).
+for an update whose decision is registered at edge D (D = 7).
 
 ======  ======================================  =============================================
 Edge    Tag store                               Line store
@@ -292,7 +294,10 @@ buffer can neither merge nor allocate.
 5.2 Write-combining buffer
 --------------------------
 
-The buffer has ``WCB_ENTRIES`` = 16 entries of line address and data. A line
+The buffer has ``WCB_ENTRIES`` = 8 entries of line address and data. The plan
+named 16, and accepted 8 to 24 after trial synthesis. The first synthesis of
+the top counted 24,868 cells against the planned 13,000 with 16 entries, so
+the parameter is set to the smallest accepted value (section 12). A line
 ORs into the entry with the same address, or else takes a free entry. The
 oldest entry is written out when more than half the entries are in use, when an
 entry has waited 64 cycles, or during flush. An entry stops matching in the
@@ -372,7 +377,9 @@ cached under the old descriptors are dropped, since every map is disabled.
 The core acknowledges no descriptor handshake until that flush is over, so an
 old line can never be written under a newly programmed descriptor. Quads are
 accepted meanwhile only as the flush allows (section 4.6). During the APB
-reset ``apb_pready`` is low.
+reset ``apb_pready`` is low, and the APB logic stays in reset until the second
+``apb_clk`` edge after ``apb_rst_n`` rises, so a transfer set up before that
+edge waits for it.
 
 6.4 Both resets
 ---------------

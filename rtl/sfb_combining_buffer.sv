@@ -6,7 +6,7 @@
 module sfb_combining_buffer
   import sfb_pkg::*;
 #(
-  parameter int WCB_ENTRIES = 16
+  parameter int WCB_ENTRIES = 8
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

@@ -14,7 +14,9 @@ module sfb_merge (
   input  logic                     split_last,
   input  logic [7:0]               split_on,
   input  logic [7:0][24:0]         split_line,
-  input  logic [7:0][63:0]         split_mask,
+  input  logic [7:0][3:0]          split_fine,
+  input  logic [7:0][3:0]          split_coarse,
+  input  logic [3:0][15:0]         split_level,
 
   input  logic                     steer_stall,
   input  logic [3:0]               issue_bank,
@@ -41,6 +43,24 @@ module sfb_merge (
   function automatic logic several(input logic [7:0] bits);
     return (bits & (bits - 8'd1)) != 8'd0;
   endfunction
+
+  // ==========================================================================
+  // Line masks
+  // ==========================================================================
+
+  // Region q carries the lane's level where it lies in the fine range and
+  // the level above where it lies in the coarse range
+  logic [7:0][63:0]    split_mask;
+
+  always_comb begin
+    for (int update = 0; update < 8; update++) begin
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        split_mask[update][16*quarter +: 16] =
+          (split_level[update/2] & {16{split_fine[update][quarter]}}) |
+          ({split_level[update/2][14:0], 1'b0} & {16{split_coarse[update][quarter]}});
+      end
+    end
+  end
 
   // ==========================================================================
   // Merge of one chunk

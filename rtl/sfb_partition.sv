@@ -78,7 +78,9 @@ module sfb_partition
   logic                 room_idle;
   logic                 room_accept;
   logic                 accept;
-  logic                 ready_next;
+  logic                 admit_pins;
+  logic                 ready_idle;
+  logic                 ready_accept;
   logic                 front_stall;
   logic                 steer_stall;
 
@@ -97,13 +99,30 @@ module sfb_partition
   logic [7:0]           tap_tag;
   logic [2:0]           tap_map;
   logic [3:0]           tap_active;
-  logic [3:0][21:0]     tap_u_low;
-  logic [3:0][21:0]     tap_u_high;
-  logic [3:0][21:0]     tap_v_low;
-  logic [3:0][21:0]     tap_v_high;
+  logic [3:0][19:0]     tap_u;
+  logic [3:0][19:0]     tap_v;
+  logic [3:0][21:0]     tap_u_sum;
+  logic [3:0][21:0]     tap_u_carry;
+  logic [3:0][21:0]     tap_v_sum;
+  logic [3:0][21:0]     tap_v_carry;
+  logic [3:0]           tap_u_negative;
+  logic [3:0]           tap_v_negative;
   logic [3:0][3:0]      tap_level;
   logic [3:0]           tap_upper;
   logic [3:0][5:0]      tap_shift;
+
+  logic                 end_valid;
+  logic [7:0]           end_tag;
+  logic [2:0]           end_map;
+  logic [3:0]           end_active;
+  logic [3:0][21:0]     end_u_low;
+  logic [3:0][21:0]     end_u_high;
+  logic [3:0][21:0]     end_v_low;
+  logic [3:0][21:0]     end_v_high;
+  logic [3:0][22:0]     end_fine_kernel;
+  logic [3:0][22:0]     end_coarse_kernel;
+  logic [3:0][3:0]      end_level;
+  logic [3:0]           end_upper;
 
   logic                 box_valid;
   logic                 box_release;
@@ -127,7 +146,9 @@ module sfb_partition
   logic                 split_last;
   logic [7:0]           split_on;
   logic [7:0][24:0]     split_line;
-  logic [7:0][63:0]     split_mask;
+  logic [7:0][3:0]      split_fine;
+  logic [7:0][3:0]      split_coarse;
+  logic [3:0][15:0]     split_level;
 
   logic                 merge_valid;
   logic [7:0]           merge_tag;
@@ -173,7 +194,8 @@ module sfb_partition
   // Input, edge 0
   // ==========================================================================
 
-  assign admit = cfg_valid & (&clear_done) & ~flush_req & flush_idle;
+  assign admit      = (&clear_done) & flush_idle;
+  assign admit_pins = cfg_valid & ~flush_req;
 
   sfb_request_buffer u_request_buffer (
     .clk            (core_clk),
@@ -191,11 +213,13 @@ module sfb_partition
     .req_axis_u     (req_axis_u),
     .req_axis_v     (req_axis_v),
     .admit          (admit),
+    .admit_pins     (admit_pins),
     .room_idle      (room_idle),
     .room_accept    (room_accept),
     .pop            (~front_stall),
     .accept         (accept),
-    .ready_next     (ready_next),
+    .ready_idle     (ready_idle),
+    .ready_accept   (ready_accept),
     .head_valid     (head_valid),
     .head_tag       (head_tag),
     .head_map       (head_map),
@@ -209,7 +233,7 @@ module sfb_partition
   );
 
   // ==========================================================================
-  // Footprint, edges 1 and 2
+  // Footprint, edges 1 to 3
   // ==========================================================================
 
   sfb_footprint_a u_footprint_a (
@@ -232,50 +256,89 @@ module sfb_partition
     .tap_tag        (tap_tag),
     .tap_map        (tap_map),
     .tap_active     (tap_active),
-    .tap_u_low      (tap_u_low),
-    .tap_u_high     (tap_u_high),
-    .tap_v_low      (tap_v_low),
-    .tap_v_high     (tap_v_high),
+    .tap_u          (tap_u),
+    .tap_v          (tap_v),
+    .tap_u_sum      (tap_u_sum),
+    .tap_u_carry    (tap_u_carry),
+    .tap_v_sum      (tap_v_sum),
+    .tap_v_carry    (tap_v_carry),
+    .tap_u_negative (tap_u_negative),
+    .tap_v_negative (tap_v_negative),
     .tap_level      (tap_level),
     .tap_upper      (tap_upper),
     .tap_shift      (tap_shift)
   );
 
   sfb_footprint_b u_footprint_b (
-    .clk            (core_clk),
-    .rst            (rst),
-    .scan_en        (scan_en),
-    .tap_valid      (tap_valid),
-    .tap_tag        (tap_tag),
-    .tap_map        (tap_map),
-    .tap_active     (tap_active),
-    .tap_u_low      (tap_u_low),
-    .tap_u_high     (tap_u_high),
-    .tap_v_low      (tap_v_low),
-    .tap_v_high     (tap_v_high),
-    .tap_level      (tap_level),
-    .tap_upper      (tap_upper),
-    .tap_shift      (tap_shift),
-    .box_release    (box_release),
-    .front_stall    (front_stall),
-    .box_valid      (box_valid),
-    .box_tag        (box_tag),
-    .box_map        (box_map),
-    .box_active     (box_active),
-    .box_level      (box_level),
-    .box_coarse_on  (box_coarse_on),
-    .box_fine_x0    (box_fine_x0),
-    .box_fine_x1    (box_fine_x1),
-    .box_fine_y0    (box_fine_y0),
-    .box_fine_y1    (box_fine_y1),
-    .box_coarse_x0  (box_coarse_x0),
-    .box_coarse_x1  (box_coarse_x1),
-    .box_coarse_y0  (box_coarse_y0),
-    .box_coarse_y1  (box_coarse_y1)
+    .clk               (core_clk),
+    .rst               (rst),
+    .scan_en           (scan_en),
+    .advance           (~front_stall),
+    .tap_valid         (tap_valid),
+    .tap_tag           (tap_tag),
+    .tap_map           (tap_map),
+    .tap_active        (tap_active),
+    .tap_u             (tap_u),
+    .tap_v             (tap_v),
+    .tap_u_sum         (tap_u_sum),
+    .tap_u_carry       (tap_u_carry),
+    .tap_v_sum         (tap_v_sum),
+    .tap_v_carry       (tap_v_carry),
+    .tap_u_negative    (tap_u_negative),
+    .tap_v_negative    (tap_v_negative),
+    .tap_level         (tap_level),
+    .tap_upper         (tap_upper),
+    .tap_shift         (tap_shift),
+    .end_valid         (end_valid),
+    .end_tag           (end_tag),
+    .end_map           (end_map),
+    .end_active        (end_active),
+    .end_u_low         (end_u_low),
+    .end_u_high        (end_u_high),
+    .end_v_low         (end_v_low),
+    .end_v_high        (end_v_high),
+    .end_fine_kernel   (end_fine_kernel),
+    .end_coarse_kernel (end_coarse_kernel),
+    .end_level         (end_level),
+    .end_upper         (end_upper)
+  );
+
+  sfb_footprint_c u_footprint_c (
+    .clk               (core_clk),
+    .rst               (rst),
+    .scan_en           (scan_en),
+    .end_valid         (end_valid),
+    .end_tag           (end_tag),
+    .end_map           (end_map),
+    .end_active        (end_active),
+    .end_u_low         (end_u_low),
+    .end_u_high        (end_u_high),
+    .end_v_low         (end_v_low),
+    .end_v_high        (end_v_high),
+    .end_fine_kernel   (end_fine_kernel),
+    .end_coarse_kernel (end_coarse_kernel),
+    .end_level         (end_level),
+    .end_upper         (end_upper),
+    .box_release       (box_release),
+    .front_stall       (front_stall),
+    .box_valid         (box_valid),
+    .box_tag           (box_tag),
+    .box_map           (box_map),
+    .box_active        (box_active),
+    .box_level         (box_level),
+    .box_coarse_on     (box_coarse_on),
+    .box_fine_x0       (box_fine_x0),
+    .box_fine_x1       (box_fine_x1),
+    .box_fine_y0       (box_fine_y0),
+    .box_fine_y1       (box_fine_y1),
+    .box_coarse_x0     (box_coarse_x0),
+    .box_coarse_x1     (box_coarse_x1),
+    .box_coarse_y0     (box_coarse_y0),
+    .box_coarse_y1     (box_coarse_y1)
   );
 
   // ==========================================================================
-  // Line split and merge, edges 3 and 4
+  // Line split and merge, edges 4 and 5
   // ==========================================================================
 
   sfb_line_split u_line_split (
@@ -304,7 +367,9 @@ module sfb_partition
     .split_last     (split_last),
     .split_on       (split_on),
     .split_line     (split_line),
-    .split_mask     (split_mask)
+    .split_fine     (split_fine),
+    .split_coarse   (split_coarse),
+    .split_level    (split_level)
   );
 
   sfb_merge u_merge (
@@ -317,7 +382,9 @@ module sfb_partition
     .split_last     (split_last),
     .split_on       (split_on),
     .split_line     (split_line),
-    .split_mask     (split_mask),
+    .split_fine     (split_fine),
+    .split_coarse   (split_coarse),
+    .split_level    (split_level),
     .steer_stall    (steer_stall),
     .issue_bank     (issue_bank),
     .chunk_done     (chunk_done),
@@ -335,7 +402,7 @@ module sfb_partition
   );
 
   // ==========================================================================
-  // Steer, edge 5
+  // Steer, edge 6
   // ==========================================================================
 
   sfb_steer u_steer (
@@ -362,7 +429,8 @@ module sfb_partition
     .credit_release (credit_release),
     .evict_taken    (evict_taken),
     .accept         (accept),
-    .ready_next     (ready_next),
+    .ready_idle     (ready_idle),
+    .ready_accept   (ready_accept),
     .room_idle      (room_idle),
     .room_accept    (room_accept),
     .issue_valid    (issue_valid),
@@ -376,7 +444,7 @@ module sfb_partition
   );
 
   // ==========================================================================
-  // Banks, edges 6 to 8
+  // Banks, edges 7 to 9
   // ==========================================================================
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
@@ -426,7 +494,7 @@ module sfb_partition
     .empty          (queue_empty)
   );
 
-  assign pipeline_empty = ~head_valid & ~tap_valid & ~box_valid & ~front_stall &
+  assign pipeline_empty = ~head_valid & ~tap_valid & ~end_valid & ~box_valid & ~front_stall &
                           ~split_valid & ~merge_valid;
   assign banks_quiet    = ~(|bank_busy) & ~(|bank_evict_valid);
 

@@ -21,11 +21,13 @@ module sfb_request_buffer (
   input  logic [47:0]  req_axis_v,
 
   input  logic         admit,
+  input  logic         admit_pins,
   input  logic         room_idle,
   input  logic         room_accept,
   input  logic         pop,
   output logic         accept,
-  output logic         ready_next,
+  output logic         ready_idle,
+  output logic         ready_accept,
 
   output logic         head_valid,
   output logic [7:0]   head_tag,
@@ -46,41 +48,32 @@ module sfb_request_buffer (
   // ==========================================================================
 
   logic [1:0] count;
-  logic       write_slot;
-  logic       read_slot;
   logic       take;
+  logic [1:0] count_idle;
+  logic [1:0] count_accept;
   logic [1:0] count_next;
+  logic       ready_next;
 
   assign accept = req_valid & req_ready;
   assign take   = pop & head_valid;
 
-  always_comb begin
-    count_next = count;
-    if (accept & ~take) begin
-      count_next = count + 2'd1;
-    end else if (~accept & take) begin
-      count_next = count - 2'd1;
-    end
-  end
+  assign count_idle   = take ? count - 2'd1 : count;
+  assign count_accept = take ? count : count + 2'd1;
+  assign count_next   = accept ? count_accept : count_idle;
 
-  // req_valid arrives late, so it only selects between two prepared terms
-  assign ready_next = admit & (count_next != 2'd2) & (accept ? room_accept : room_idle);
+  // req_valid, cfg_valid and flush_req arrive late, so they only select
+  // between terms prepared from registers
+  assign ready_idle   = admit & (count_idle != 2'd2) & room_idle;
+  assign ready_accept = admit & (count_accept != 2'd2) & room_accept;
+  assign ready_next   = admit_pins & (accept ? ready_accept : ready_idle);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      count      <= '0;
-      write_slot <= 1'b0;
-      read_slot  <= 1'b0;
-      req_ready  <= 1'b0;
+      count     <= '0;
+      req_ready <= 1'b0;
     end else begin
       count     <= count_next;
       req_ready <= ready_next;
-      if (accept) begin
-        write_slot <= ~write_slot;
-      end
-      if (take) begin
-        read_slot <= ~read_slot;
-      end
     end
   end
 
@@ -88,41 +81,48 @@ module sfb_request_buffer (
   // Entries
   // ==========================================================================
 
+  // The head is always the first entry, so Footprint A reads a register
+  // without a mux. req_ready is low while both entries are full.
   logic [QUAD_BITS-1:0] incoming;
-  logic [1:0][QUAD_BITS-1:0] entry;
-  logic [1:0]           entry_load;
-  logic [1:0]           entry_clock;
+  logic [QUAD_BITS-1:0] head;
+  logic [QUAD_BITS-1:0] spare;
+  logic                 head_load;
+  logic                 spare_load;
+  logic                 head_clock;
+  logic                 spare_clock;
 
   assign incoming = {req_tag, req_map, req_lane_mask, req_u, req_v, req_lod,
                      req_aniso, req_axis_u, req_axis_v};
 
-  assign entry_load[0] = accept & ~write_slot;
-  assign entry_load[1] = accept & write_slot;
+  assign head_load  = take ? (count[1] | accept) : (accept & (count == 2'd0));
+  assign spare_load = accept & ~take & (count == 2'd1);
 
-  for (genvar slot = 0; slot < 2; slot++) begin : g_entry
-    logic [QUAD_BITS-1:0] word;
+  sfb_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_load),
+    .scan_en   (scan_en),
+    .gated_clk (head_clock)
+  );
 
-    sfb_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (entry_load[slot]),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clock[slot])
-    );
+  sfb_clock_gate u_spare_gate (
+    .clk       (clk),
+    .enable    (spare_load),
+    .scan_en   (scan_en),
+    .gated_clk (spare_clock)
+  );
 
-    always_ff @(posedge entry_clock[slot]) begin
-      word <= incoming;
-    end
+  always_ff @(posedge head_clock) begin
+    head <= count[1] ? spare : incoming;
+  end
 
-    assign entry[slot] = word;
+  always_ff @(posedge spare_clock) begin
+    spare <= incoming;
   end
 
   // ==========================================================================
   // Head
   // ==========================================================================
 
-  logic [QUAD_BITS-1:0] head;
-
-  assign head       = read_slot ? entry[1] : entry[0];
   assign head_valid = (count != 2'd0);
 
   assign {head_tag, head_map, head_lane_mask, head_u, head_v, head_lod,

@@ -32,7 +32,8 @@ module sfb_steer
   input  logic [3:0]               credit_release,
   input  logic                     evict_taken,
   input  logic                     accept,
-  input  logic                     ready_next,
+  input  logic                     ready_idle,
+  input  logic                     ready_accept,
   output logic                     room_idle,
   output logic                     room_accept,
 
@@ -114,50 +115,61 @@ module sfb_steer
   // Credits
   // ==========================================================================
 
+  // A cycle that may take credits beyond a reservation (a later chunk of a
+  // quad, or a flush walk step) is charged four at once. The unused part and
+  // the returned reservation come back one cycle later through refund, so
+  // the count is a lower bound of the free entries built from registers.
   localparam int CREDIT_BITS = $clog2(EVICT_DEPTH + 1) + 1;
 
   logic [CREDIT_BITS-1:0] credits;
-  logic [CREDIT_BITS-1:0] credits_base;
-  logic [CREDIT_BITS-1:0] credits_accept;
+  logic [3:0]             refund;
+  logic [3:0]             refund_next;
   logic [2:0]             release_count;
   logic [2:0]             returned;
-  logic [2:0]             walk_used;
-  logic                   room_after_accept;
+  logic                   charge;
+  logic [CREDIT_BITS-1:0] credits_idle;
+  logic [CREDIT_BITS-1:0] credits_accept;
   logic                   room_without_accept;
+  logic                   room_after_accept;
+  logic                   credit_room_next;
+
+  assign charge = credit_room & ((merge_valid & ~merge_fresh) | walk_active);
+
+  assign returned    = token_valid ? reserve_after : 3'd0;
+  assign refund_next = 4'(returned) + ((go & ~merge_fresh) ? 4'd4 - 4'(extra) : 4'd0);
 
   always_comb begin
-    release_count = '0;
+    release_count = 3'(evict_taken);
     for (int bank = 0; bank < 4; bank++) begin
       release_count = release_count + 3'(credit_release[bank]);
     end
   end
 
-  assign returned  = token_valid ? reserve_after : 3'd0;
-  assign walk_used = walk_issue ? 3'd4 : 3'd0;
+  assign credits_idle   = credits + CREDIT_BITS'(refund) + CREDIT_BITS'(release_count) -
+                          (charge ? CREDIT_BITS'(4) : CREDIT_BITS'(0));
+  assign credits_accept = credits + CREDIT_BITS'(refund) + CREDIT_BITS'(release_count) -
+                          (charge ? CREDIT_BITS'(8) : CREDIT_BITS'(4));
 
-  assign credits_base = credits + CREDIT_BITS'(release_count) + CREDIT_BITS'(evict_taken) +
-                        CREDIT_BITS'(returned) - CREDIT_BITS'(extra) - CREDIT_BITS'(walk_used);
-  assign credits_accept = credits_base - CREDIT_BITS'(4);
+  assign room_idle   = (credits_idle >= CREDIT_BITS'(4));
+  assign room_accept = (credits_idle >= CREDIT_BITS'(8));
 
-  assign room_idle   = (credits_base >= CREDIT_BITS'(4));
-  assign room_accept = (credits_base >= CREDIT_BITS'(8));
-
-  // While a quad may be accepted, Steer keeps four credits clear for it
-  assign room_without_accept = (credits_base >= CREDIT_BITS'(8)) |
-                               ((credits_base >= CREDIT_BITS'(4)) & ~ready_next);
-  assign room_after_accept   = (credits_accept >= CREDIT_BITS'(8)) |
-                               ((credits_accept >= CREDIT_BITS'(4)) & ~ready_next);
-
-  logic credit_room_next;
+  // While a quad may be accepted, Steer keeps four credits clear for it. The
+  // late cfg_valid and flush_req pins are left out, which only adds margin.
+  assign room_without_accept = (credits_idle >= CREDIT_BITS'(8)) |
+                               ((credits_idle >= CREDIT_BITS'(4)) & ~ready_idle);
+  assign room_after_accept   = (credits_idle >= CREDIT_BITS'(12)) |
+                               ((credits_idle >= CREDIT_BITS'(8)) & ~ready_accept);
 
   assign credit_room_next = accept ? room_after_accept : room_without_accept;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       credits     <= CREDIT_BITS'(EVICT_DEPTH);
+      refund      <= '0;
       credit_room <= 1'b1;
     end else begin
-      credits     <= accept ? credits_accept : credits_base;
+      credits     <= accept ? credits_accept : credits_idle;
+      refund      <= refund_next;
       credit_room <= credit_room_next;
     end
   end

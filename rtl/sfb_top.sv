@@ -6,7 +6,7 @@
 module sfb_top
   import sfb_pkg::*;
 #(
-  parameter int WCB_ENTRIES = 16
+  parameter int WCB_ENTRIES = 8
 ) (
   // Clocks and resets
   input  logic                     core_clk,

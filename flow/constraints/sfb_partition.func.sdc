@@ -63,8 +63,10 @@ set_output_delay {*}$outside -min 0   $column_outputs
 # Reset and scan
 # ============================================================================
 
-# Left free here, so that the flow also times and repairs the scan paths.
-# Shift mode holds it high.
+# Functional mode holds the scan enable low. The scan paths are timed in
+# shift mode.
+set_case_analysis 0 [get_ports scan_en]
+
 set_input_delay  {*}$outside -max 283 [get_ports {core_rst_n scan_en scan_in*}]
 set_input_delay  {*}$outside -min 0   [get_ports {core_rst_n scan_en scan_in*}]
 set_output_delay {*}$outside -max 283 [get_ports scan_out*]

@@ -80,8 +80,10 @@ set_output_delay {*}$apb_outside -min 0    [get_ports -filter "direction == outp
 set_input_delay  {*}$apb_outside  -max 1500 [get_ports apb_rst_n]
 set_input_delay  {*}$apb_outside  -min 0    [get_ports apb_rst_n]
 
-# Left free here, so that the flow also times and repairs the scan paths.
-# Shift mode holds it high.
+# Functional mode holds the scan enable low. The scan paths are timed in
+# shift mode.
+set_case_analysis 0 [get_ports scan_en]
+
 set_input_delay  {*}$core_outside -max 283 [get_ports {core_rst_n scan_en scan_in*}]
 set_input_delay  {*}$core_outside -min 0   [get_ports {core_rst_n scan_en scan_in*}]
 set_output_delay {*}$core_outside -max 283 [get_ports scan_out*]

@@ -45,7 +45,7 @@ proc read_libraries {} {
     read_lef $platform/lef/$macro.lef
   }
   foreach lef $extra_lefs {
-    read_lef $lef
+    read_lef [file join [file dirname $::build_dir] $lef]
   }
 }
 
@@ -86,4 +86,22 @@ proc micron {value} {
 
 proc dbu {value} {
   return [expr {round($value * [[[ord::get_db] getTech] getDbUnitsPerMicron])}]
+}
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+# The worst setup endpoints at SS, one path each, as slack, startpoint and
+# endpoint lines
+proc worst_paths {count} {
+  set lines [list [format "%8s  %-60s %s" slack startpoint endpoint]]
+  foreach path [find_timing_paths -path_delay max -scenes SS -group_path_count $count \
+                  -endpoint_path_count 1 -sort_by_slack] {
+    lappend lines [format "%8.1f  %-60s %s" \
+                     [get_property $path slack] \
+                     [get_full_name [get_property $path startpoint]] \
+                     [get_full_name [get_property $path endpoint]]]
+  }
+  return [join $lines \n]
 }

@@ -115,14 +115,9 @@ if {$core_height >= $stacked_height} {
 set column_pitch [expr {$bank_region / $columns}]
 puts "floorplan: core height [format %.2f $core_height] um, banks in $columns columns"
 
-# Macros snap to the M4 track pitch in y, so the gap at the core edge is
-# less than one track.
 proc place_bank_macro {inst x y orientation} {
-  set dbu_x [dbu $x]
-  set dbu_y [expr {[dbu $y] / [dbu 0.048] * [dbu 0.048]}]
-  if {$dbu_y < [dbu $y]} { incr dbu_y [dbu 0.048] }
   $inst setOrient $orientation
-  $inst setLocation $dbu_x $dbu_y
+  $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus FIRM
 }
 
@@ -131,9 +126,11 @@ foreach bank $bank_order slot $bank_slots {
   lassign $slot column edge
   set left [expr {$bank_left + $column * $column_pitch + ($column_pitch - $bank_width) / 2}]
   set left [expr {$core_left + round(($left - $core_left) / 0.054) * 0.054}]
+
+  # The macro pins stand on the 48 nm M4 tracks, so a bank sits less than
+  # one track from the core edge.
   if {$edge eq "north"} {
-    set bottom [expr {$core_top - $line_height}]
-    set bottom [expr {floor($bottom / 0.048) * 0.048}]
+    set bottom [expr {floor(($core_top - $line_height) / 0.048) * 0.048}]
   } else {
     set bottom [expr {ceil($core_bottom / 0.048) * 0.048}]
   }
@@ -150,7 +147,15 @@ foreach bank $bank_order slot $bank_slots {
 # Rows and taps
 # ============================================================================
 
-# The rows are cut around each macro by the halo, which is the keep-out.
+# The rows are cut around each bank by the halo, and a placement blockage
+# over the same area keeps the global placer out of it.
+foreach box $bank_boxes {
+  lassign $box bank left bottom right top
+  odb::dbBlockage_create $block \
+    [dbu [expr {$left - $macro_halo}]] [dbu [expr {$bottom - $macro_halo}]] \
+    [dbu [expr {$right + $macro_halo}]] [dbu [expr {$top + $macro_halo}]]
+}
+
 tapcell \
   -distance       $tap_distance \
   -tapcell_master TAPCELL_ASAP7_75t_R \

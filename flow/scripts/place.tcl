@@ -32,6 +32,7 @@ source $flow_dir/scripts/scan_chains.tcl
 # A group of spare gates stands west of each bank's tag macros, beside the
 # decide logic, for the count-rule ECO. Their inputs are tied low.
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
+set spares     {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_32x46"} continue
   if {![regexp {^(.*)\.u_tag_high\.u_macro$} [$inst getName] -> bank]} continue
@@ -55,23 +56,42 @@ foreach inst [$block getInsts] {
       }
       $spare setLocation $x $y
       $spare setPlacementStatus PLACED
-      $spare setDoNotTouch 1
+      lappend spares $spare
       incr number
     }
   }
   puts "spare: $number cells at $bank"
 }
+
+# Supplies first, since global_connect skips cells marked do-not-touch
 global_connect
+foreach spare $spares {
+  $spare setDoNotTouch 1
+}
 
 # ============================================================================
 # Repair
 # ============================================================================
 
+# The scan enable is freed for repair_design, which leaves a constant net
+# unbuffered, so that its tree is built.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+unset_case_analysis [get_ports $scan_enable]
 repair_design
+set_case_analysis 0 [get_ports $scan_enable]
 repair_tie_fanout -separation 2 [get_lib_pins */TIELOx1_ASAP7_75t_R/L]
 repair_tie_fanout -separation 2 [get_lib_pins */TIEHIx1_ASAP7_75t_R/H]
+
+# The slack before setup repair shows the RTL's long paths.
+estimate_parasitics -placement
+set summary [format "before setup repair: WNS %.1f ps, TNS %.1f ps" \
+               [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+set report [open $build_dir/reports/3_place_before_repair.rpt w]
+puts $report "$summary\n\n[worst_paths 20]"
+close $report
+puts "place: $summary"
+repair_timing -setup -skip_last_gasp
 
 # ============================================================================
 # Legalization

@@ -19,10 +19,11 @@ set db    [ord::get_db]
 # swaps only between masters with equal pins, so each flop is rebuilt under
 # its own name. SI stays open until the chains are stitched by placement.
 set scan_cell   [$db findMaster $scan_master]
-set enable_net  [$block findNet $scan_enable]
-if {$enable_net eq "NULL"} {
-  error "no net $scan_enable"
+set enable_port [$block findBTerm $scan_enable]
+if {$enable_port eq "NULL"} {
+  error "scan: no port $scan_enable"
 }
+set enable_net  [$enable_port getNet]
 
 set swapped 0
 set refused {}
@@ -52,7 +53,7 @@ foreach inst [$block getInsts] {
 }
 
 if {[llength $refused]} {
-  error "flops without a scan twin: [join $refused {, }]"
+  error "scan: sequential cells with no scan twin: [join $refused {, }]"
 }
 puts "scan: $swapped flops replaced by $scan_master"
 

@@ -13,6 +13,7 @@ const
   ADDRESSES            : 2;
   QUEUE_DEPTH          : 1;
   WCB_ENTRIES          : 2;
+  APB_RESETS           : 1;
 
   -- Each switch below rebuilds the model with one rule of the design removed.
   CHOSEN_ENTRY_MATCHES : false;
@@ -94,6 +95,7 @@ var
   user_pending   : boolean;
   flush_busy     : boolean;
   flush_reported : boolean;
+  resets_left    : 0..APB_RESETS;
   map_enabled    : boolean;
   program_pending: boolean;
 
@@ -315,6 +317,7 @@ begin
   user_pending := false;
   flush_busy := false;
   flush_reported := false;
+  resets_left := APB_RESETS;
   map_enabled := true;
   program_pending := false;
 end;
@@ -586,9 +589,10 @@ end;
 -- A flush with flush_req high accepts no update, so it also clears every line
 -- present at the reset. In release, partitions may already accept again.
 rule "apb reset"
-  true
+  resets_left > 0
 ==>
 begin
+  resets_left := resets_left - 1;
   map_enabled := false;
   program_pending := false;
   flush_busy := false;

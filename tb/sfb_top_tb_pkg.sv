@@ -1,0 +1,669 @@
+// ============================================================================
+// sfb_top_tb_pkg.sv
+// Stimulus and scoreboard of the top-level testbench
+// ============================================================================
+
+`ifndef SFB_TOP_TB_PKG_SV
+`define SFB_TOP_TB_PKG_SV
+
+package sfb_top_tb_pkg;
+
+  import sfb_model_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Sizes and kinds
+  // --------------------------------------------------------------------------
+
+  localparam int PARTITIONS       = 8;
+  localparam int MAPS             = 8;
+  localparam int LATENCY_LIMIT    = 10;
+
+  localparam int TRAFFIC_OFF      = 0;
+  localparam int TRAFFIC_RANDOM   = 1;
+  localparam int TRAFFIC_WORKLOAD = 2;
+  localparam int TRAFFIC_HAZARD   = 3;
+  localparam int TRAFFIC_LIST     = 4;
+
+  typedef struct packed {
+    logic        enable;
+    logic [36:0] base;
+    logic [11:0] pitch;
+    logic [11:0] width;
+    logic [11:0] height;
+    logic [3:0]  region_log2;
+  } descriptor_t;
+
+  typedef struct {
+    int kind;
+    int rate;
+    int map_low;
+    int map_high;
+    int area_x;
+    int area_y;
+    int area_width;
+    int area_height;
+    int spread;
+    int lod_max;
+    int aniso_max;
+    int axis_max;
+    int empty_percent;
+  } traffic_t;
+
+  // --------------------------------------------------------------------------
+  // Descriptor helpers
+  // --------------------------------------------------------------------------
+
+  function automatic descriptor_t make_descriptor(input logic [36:0] base, input int pitch, input int width,
+                                                  input int height, input int region_log2, input bit enable);
+    descriptor_t descriptor;
+    descriptor.enable      = enable;
+    descriptor.base        = base;
+    descriptor.pitch       = pitch[11:0];
+    descriptor.width       = width[11:0];
+    descriptor.height      = height[11:0];
+    descriptor.region_log2 = region_log2[3:0];
+    return descriptor;
+  endfunction
+
+  // Disjoint windows per map and generation, so that a wrong base shows
+  function automatic descriptor_t standard_descriptor(input int map, input int generation, input int region_log2);
+    return make_descriptor(37'(map) * 37'h0080_0000 + 37'(generation) * 37'h0008_0000 + 37'h100, 64, 64, 64,
+                           region_log2, 1'b1);
+  endfunction
+
+  function automatic logic [31:0] ctrl_word(input descriptor_t descriptor);
+    return {descriptor.enable, 11'd0, descriptor.region_log2, 4'd0, descriptor.pitch};
+  endfunction
+
+  function automatic logic [31:0] size_word(input descriptor_t descriptor);
+    return {4'd0, descriptor.height, 4'd0, descriptor.width};
+  endfunction
+
+  function automatic bit map_line(input descriptor_t descriptor, input logic [24:0] line, output logic [36:0] address);
+    int x;
+    int y;
+    x       = int'(line[10:0]);
+    y       = int'(line[21:11]);
+    address = '0;
+    if (!descriptor.enable || x >= int'(descriptor.width) || y >= int'(descriptor.height)) begin
+      return 1'b0;
+    end
+    address = descriptor.base + 37'(y) * 37'(descriptor.pitch) + 37'(x);
+    return 1'b1;
+  endfunction
+
+  // Stateless hash, so that partitions can share one line sequence
+  function automatic int unsigned hash_word(input int unsigned value);
+    int unsigned h;
+    h = value ^ 32'h9e3779b9;
+    h = h ^ (h >> 16);
+    h = h * 32'h85ebca6b;
+    h = h ^ (h >> 13);
+    h = h * 32'hc2b2ae35;
+    h = h ^ (h >> 16);
+    return h;
+  endfunction
+
+  function automatic traffic_t random_traffic(input int map_low, input int map_high, input int area_x,
+                                              input int area_y, input int size, input int rate);
+    traffic_t t;
+    t.kind          = TRAFFIC_RANDOM;
+    t.rate          = rate;
+    t.map_low       = map_low;
+    t.map_high      = map_high;
+    t.area_x        = area_x;
+    t.area_y        = area_y;
+    t.area_width    = size;
+    t.area_height   = size;
+    t.spread        = 512;
+    t.lod_max       = 0;
+    t.aniso_max     = 0;
+    t.axis_max      = 0;
+    t.empty_percent = 0;
+    return t;
+  endfunction
+
+  function automatic traffic_t simple_traffic(input int kind, input int rate);
+    traffic_t t;
+    t      = random_traffic(0, 0, 0, 0, 1, rate);
+    t.kind = kind;
+    return t;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Stimulus and scoreboard
+  // --------------------------------------------------------------------------
+
+  class sfb_top_scoreboard;
+
+    // Settings
+    int                 seed;
+    longint unsigned    random_state;
+    int                 errors;
+    int                 printed;
+    descriptor_t        register_desc [MAPS];
+    descriptor_t        core_desc     [MAPS];
+    descriptor_t        alt_desc      [MAPS];
+    bit                 accept_must;
+
+    // Traffic
+    traffic_t           traffic       [PARTITIONS];
+    int                 generated     [PARTITIONS];
+    int                 workload_new  [PARTITIONS];
+    logic [7:0]         next_tag      [PARTITIONS];
+    quad_t              quad_list     [PARTITIONS][$];
+    int                 blocking      [PARTITIONS];
+
+    // Accepted quads
+    quad_t              record_quad      [$];
+    int                 record_partition [$];
+    longint             record_accept    [$];
+    bit                 record_must      [$];
+    bit                 record_flushed   [$];
+    descriptor_t        record_desc      [$];
+    descriptor_t        record_alt       [$];
+    bit                 record_timed     [$];
+    bit                 record_plain     [$];
+    int                 record_first     [$];
+    int                 record_count     [$];
+    update_t            update_store     [$];
+    int                 pending          [PARTITIONS][$];
+    longint             accepted         [PARTITIONS];
+
+    // Figures
+    bit                 window_open;
+    longint             window_accepted  [PARTITIONS];
+    int                 timed_latency_max;
+    int                 timed_latency_min;
+    int                 any_latency_max;
+    int                 timed_quads;
+    longint             completions;
+    int                 quads_in_flush;
+    bit                 flush_watch;
+
+    // Reference banks; DROP_COUNT is judged as its rise over an epoch between flushes
+    sfb_partition_model partition_model  [PARTITIONS];
+    int unsigned        epoch_drops;
+    bit                 epoch_exact;
+    bit                 baseline_valid;
+    logic [31:0]        baseline;
+
+    // L2 image
+    logic [63:0]        l2_image [logic [36:0]];
+    longint             l2_writes;
+
+    function new(input int seed);
+      this.seed         = seed;
+      this.random_state = 64'h2545_f491_4f6c_dd1d ^ (64'(seed) * 64'h9e37_79b9_7f4a_7c15);
+      void'(random_word());
+      errors            = 0;
+      printed           = 0;
+      accept_must       = 1'b1;
+      for (int m = 0; m < MAPS; m++) begin
+        register_desc[m] = '0;
+        core_desc[m]     = '0;
+        alt_desc[m]      = '0;
+      end
+      for (int p = 0; p < PARTITIONS; p++) begin
+        traffic[p]         = simple_traffic(TRAFFIC_OFF, 0);
+        generated[p]       = 0;
+        workload_new[p]    = 0;
+        next_tag[p]        = 8'(17 * p);
+        blocking[p]        = 0;
+        accepted[p]        = 0;
+        window_accepted[p] = 0;
+        partition_model[p] = new();
+      end
+      window_open       = 1'b0;
+      timed_latency_max = 0;
+      timed_latency_min = 1000000;
+      any_latency_max   = 0;
+      timed_quads       = 0;
+      completions       = 0;
+      quads_in_flush    = 0;
+      flush_watch       = 1'b0;
+      epoch_drops       = 0;
+      epoch_exact       = 1'b1;
+      baseline_valid    = 1'b1;
+      baseline          = '0;
+      l2_writes         = 0;
+    endfunction
+
+    function void fail(input string message);
+      errors++;
+      if (printed < 40) begin
+        printed++;
+        $display("ERROR %s", message);
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Random numbers
+    // ------------------------------------------------------------------------
+
+    function int unsigned random_word();
+      random_state = random_state ^ (random_state << 13);
+      random_state = random_state ^ (random_state >> 7);
+      random_state = random_state ^ (random_state << 17);
+      return random_state[31:0];
+    endfunction
+
+    function int random_range(input int low, input int high);
+      if (high <= low) begin
+        return low;
+      end
+      return low + int'(random_word() % (high - low + 1));
+    endfunction
+
+    function bit chance(input int percent);
+      return int'(random_word() % 100) < percent;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Quads
+    // ------------------------------------------------------------------------
+
+    function logic [31:0] region_vector();
+      logic [31:0] vector;
+      for (int m = 0; m < MAPS; m++) begin
+        vector[4 * m +: 4] = core_desc[m].region_log2;
+      end
+      return vector;
+    endfunction
+
+    function quad_t empty_quad(input int p, input int map);
+      quad_t quad;
+      quad        = '0;
+      quad.tag    = next_tag[p];
+      quad.map    = map[2:0];
+      next_tag[p] = next_tag[p] + 8'd1;
+      return quad;
+    endfunction
+
+    function quad_t with_lane(input quad_t quad, input int lane, input int u, input int v, input int lod,
+                              input int aniso, input int axis_u, input int axis_v);
+      quad_t result;
+      result                         = quad;
+      result.lane_mask[lane]         = 1'b1;
+      result.u[20 * lane +: 20]      = u[19:0];
+      result.v[20 * lane +: 20]      = v[19:0];
+      result.lod[8 * lane +: 8]      = lod[7:0];
+      result.aniso[4 * lane +: 4]    = aniso[3:0];
+      result.axis_u[12 * lane +: 12] = axis_u[11:0];
+      result.axis_v[12 * lane +: 12] = axis_v[11:0];
+      return result;
+    endfunction
+
+    // Position inside a line with a margin from its edges, in 1/256 region
+    function int inner_position(input int line);
+      return 512 * line + random_range(154, 358);
+    endfunction
+
+    function quad_t point_quad(input int p, input int map, input int region_x, input int region_y, input int lod);
+      return with_lane(empty_quad(p, map), 0, 256 * region_x + 128, 256 * region_y + 128, lod, 0, 0, 0);
+    endfunction
+
+    function quad_t line_quad(input int p, input int map, input int line_x, input int line_y);
+      return with_lane(empty_quad(p, map), 0, inner_position(line_x), inner_position(line_y), 0, 0, 0, 0);
+    endfunction
+
+    // Conflict-free: merged updates in distinct banks, lanes of two lines at most
+    function bit quad_is_plain(input quad_t quad);
+      logic [31:0] vector;
+      vector = region_vector();
+      return quad_lane_lines(quad, vector) <= 2 && bank_load(quad_updates(quad, vector)) <= 1;
+    endfunction
+
+    // Fill 128 blocks (every set full), then hot blocks and one new line every eighth quad
+    function quad_t workload_quad(input int p);
+      quad_t quad;
+      int    n;
+      int    block_x;
+      int    block_y;
+      int    line_x;
+      int    line_y;
+      int    lane_line;
+      int    index;
+      n    = generated[p];
+      quad = empty_quad(p, p);
+      if (n >= 128 && (n + p) % 8 == 0) begin
+        index  = workload_new[p];
+        workload_new[p]++;
+        line_x = 32 + index % 32;
+        line_y = index / 32;
+        for (int lane = 0; lane < 4; lane++) begin
+          quad = with_lane(quad, lane, inner_position(line_x), inner_position(line_y), random_range(0, 63),
+                           random_range(0, 1), random_range(-24, 24), random_range(-24, 24));
+        end
+        return quad;
+      end
+      if (n < 128) begin
+        block_x = 2 * (n % 16);
+        block_y = 2 * (n / 16);
+      end else begin
+        block_x = 2 * random_range(0, 3);
+        block_y = 0;
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_line = (n < 128) ? lane : random_range(0, 3);
+        line_x    = block_x + (lane_line & 1);
+        line_y    = block_y + (lane_line >> 1);
+        quad = with_lane(quad, lane, inner_position(line_x), inner_position(line_y), random_range(0, 63),
+                         random_range(0, 1), random_range(-24, 24), random_range(-24, 24));
+      end
+      return quad;
+    endfunction
+
+    // Every partition walks one shared line sequence with its own mip level
+    function quad_t hazard_quad(input int p);
+      quad_t       quad;
+      int unsigned h;
+      int          line_x;
+      int          line_y;
+      int          region;
+      quad = empty_quad(p, 0);
+      for (int lane = 0; lane < 4; lane++) begin
+        h      = hash_word(32'(generated[p]) * 4 + 32'(lane) + 32'(seed) * 7919);
+        line_x = int'(h % 48);
+        line_y = int'((h >> 8) % 32);
+        region = int'((h >> 16) & 3);
+        quad = with_lane(quad, lane, 256 * (2 * line_x + (region & 1)) + 128,
+                         256 * (2 * line_y + (region >> 1)) + 128, 16 * p, 0, 0, 0);
+      end
+      return quad;
+    endfunction
+
+    function quad_t random_quad(input int p);
+      quad_t    quad;
+      traffic_t t;
+      int       centre_u;
+      int       centre_v;
+      t        = traffic[p];
+      quad     = empty_quad(p, random_range(t.map_low, t.map_high));
+      centre_u = 256 * t.area_x + random_range(0, 256 * t.area_width - 1);
+      centre_v = 256 * t.area_y + random_range(0, 256 * t.area_height - 1);
+      if (chance(t.empty_percent)) begin
+        return quad;
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        if (chance(85)) begin
+          quad = with_lane(quad, lane,
+                           centre_u + random_range(-t.spread, t.spread),
+                           centre_v + random_range(-t.spread, t.spread),
+                           random_range(0, t.lod_max), random_range(0, t.aniso_max),
+                           random_range(-t.axis_max, t.axis_max), random_range(-t.axis_max, t.axis_max));
+        end
+      end
+      return quad;
+    endfunction
+
+    // Next quad to offer, drawn with the partition's rate
+    function bit next_offer(input int p, output quad_t quad);
+      quad = '0;
+      if (traffic[p].kind == TRAFFIC_OFF || int'(random_word() % 1000) >= traffic[p].rate) begin
+        return 1'b0;
+      end
+      case (traffic[p].kind)
+        TRAFFIC_WORKLOAD: quad = workload_quad(p);
+        TRAFFIC_HAZARD:   quad = hazard_quad(p);
+        TRAFFIC_RANDOM:   quad = random_quad(p);
+        default: begin
+          if (quad_list[p].size() == 0) begin
+            return 1'b0;
+          end
+          quad = quad_list[p].pop_front();
+        end
+      endcase
+      generated[p]++;
+      return 1'b1;
+    endfunction
+
+    function int lists_left();
+      int total;
+      total = 0;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        total += quad_list[p].size();
+      end
+      return total;
+    endfunction
+
+    function void stop_traffic();
+      for (int p = 0; p < PARTITIONS; p++) begin
+        traffic[p].kind = TRAFFIC_OFF;
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Acceptance and completion
+    // ------------------------------------------------------------------------
+
+    function void accept_quad(input int p, input quad_t quad, input longint cycle, input bit core_running);
+      update_queue_t updates;
+      int            id;
+      bit            plain;
+      partition_model[p].cfg_region_log2 = region_vector();
+      plain   = quad_is_plain(quad);
+      updates = partition_model[p].accept(quad);
+      id      = record_quad.size();
+      record_quad.push_back(quad);
+      record_partition.push_back(p);
+      record_accept.push_back(cycle);
+      record_must.push_back(accept_must && core_running);
+      record_flushed.push_back(1'b0);
+      record_desc.push_back(core_desc[quad.map]);
+      record_alt.push_back(alt_desc[quad.map]);
+      record_timed.push_back(plain && blocking[p] == 0);
+      record_plain.push_back(plain);
+      record_first.push_back(update_store.size());
+      record_count.push_back(updates.size());
+      foreach (updates[i]) begin
+        update_store.push_back(updates[i]);
+      end
+      if (!plain) begin
+        blocking[p]++;
+      end
+      pending[p].push_back(id);
+      accepted[p]++;
+      if (window_open) begin
+        window_accepted[p]++;
+      end
+      if (flush_watch) begin
+        quads_in_flush++;
+      end
+    endfunction
+
+    // Seen at the edge after the one that registered cpl_valid; latency counts edges from acceptance to that one
+    function void completion(input int p, input logic [7:0] tag, input longint cycle);
+      int id;
+      int latency;
+      if (pending[p].size() == 0) begin
+        fail($sformatf("partition %0d: completion tag %h at cycle %0d with no quad outstanding", p, tag, cycle));
+        return;
+      end
+      id      = pending[p].pop_front();
+      latency = int'(cycle - 1 - record_accept[id]);
+      completions++;
+      if (!record_plain[id]) begin
+        blocking[p]--;
+      end
+      if (tag !== record_quad[id].tag) begin
+        fail($sformatf("partition %0d: completion tag %h at cycle %0d, expected %h", p, tag, cycle,
+                       record_quad[id].tag));
+      end
+      if (latency > any_latency_max) begin
+        any_latency_max = latency;
+      end
+      if (record_timed[id]) begin
+        timed_quads++;
+        if (latency > timed_latency_max) begin
+          timed_latency_max = latency;
+        end
+        if (latency < timed_latency_min) begin
+          timed_latency_min = latency;
+        end
+        if (latency > LATENCY_LIMIT) begin
+          fail($sformatf("partition %0d: conflict-free quad tag %h took %0d cycles", p, tag, latency));
+        end
+      end
+    endfunction
+
+    function int pending_total();
+      int total;
+      total = 0;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        total += pending[p].size();
+      end
+      return total;
+    endfunction
+
+    function void l2_write(input logic [36:0] address, input logic [63:0] data);
+      l2_image[address] = (l2_image.exists(address) ? l2_image[address] : 64'd0) | data;
+      l2_writes++;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Resets and flushes
+    // ------------------------------------------------------------------------
+
+    // Unflushed quads lose their guarantee when the core or the maps reset
+    function void release_unflushed();
+      for (int id = 0; id < record_quad.size(); id++) begin
+        if (!record_flushed[id]) begin
+          record_must[id] = 1'b0;
+        end
+      end
+    endfunction
+
+    function void release_map(input int map);
+      for (int id = 0; id < record_quad.size(); id++) begin
+        if (!record_flushed[id] && int'(record_quad[id].map) == map) begin
+          record_must[id] = 1'b0;
+        end
+      end
+    endfunction
+
+    function void core_reset_released(input longint cycle);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        pending[p].delete();
+        blocking[p] = 0;
+        partition_model[p].reset();
+      end
+      epoch_drops    = 0;
+      epoch_exact    = 1'b1;
+      baseline_valid = 1'b1;
+      baseline       = '0;
+    endfunction
+
+    function void mark_flushed(input int p, input longint stop_cycle);
+      for (int id = 0; id < record_quad.size(); id++) begin
+        if (record_partition[id] == p && !record_flushed[id] && record_accept[id] < stop_cycle) begin
+          record_flushed[id] = 1'b1;
+        end
+      end
+    endfunction
+
+    // Lines that reached the L2 stage this flush epoch while dropped
+    function void account_drops();
+      int          count_by_line [logic [24:0]];
+      logic [24:0] line;
+      logic [36:0] address;
+      int          drops;
+      drops = 0;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        partition_model[p].flush();
+        for (int b = 0; b < BANKS; b++) begin
+          foreach (partition_model[p].banks[b].expected[i]) begin
+            line = partition_model[p].banks[b].expected[i].eviction.line;
+            if (!map_line(core_desc[line[24:22]], line, address)) begin
+              drops++;
+              count_by_line[line] = count_by_line.exists(line) ? count_by_line[line] + 1 : 1;
+            end
+          end
+          partition_model[p].banks[b].expected.delete();
+        end
+      end
+      foreach (count_by_line[l]) begin
+        if (count_by_line[l] > 1) begin
+          epoch_exact = 1'b0;
+        end
+      end
+      epoch_drops = drops;
+    endfunction
+
+    // Judge DROP_COUNT after a flush; returns 1 when the epoch was predictable
+    function bit judge_drops(input string label, input logic [31:0] count, input bit quads_in_flight);
+      bit judged;
+      judged = epoch_exact && baseline_valid && !quads_in_flight;
+      if (judged) begin
+        if (count - baseline !== 32'(epoch_drops)) begin
+          fail($sformatf("%s: DROP_COUNT %0d rose by %0d, expected %0d", label, count, count - baseline,
+                         epoch_drops));
+        end else begin
+          $display("%s: DROP_COUNT %0d, rose by %0d as expected", label, count, epoch_drops);
+        end
+      end else begin
+        $display("%s: DROP_COUNT %0d (this epoch not predicted)", label, count);
+      end
+      baseline       = count;
+      baseline_valid = 1'b1;
+      epoch_exact    = !quads_in_flight;
+      return judged;
+    endfunction
+
+    // Holds must <= L2 <= may per word; returns the number of faulty words
+    function int check_image(input string label, input bit final_check);
+      logic [63:0] must_image [logic [36:0]];
+      logic [63:0] may_image  [logic [36:0]];
+      logic [36:0] address;
+      logic [63:0] seen;
+      logic [63:0] allowed;
+      update_t     update;
+      int          faults;
+      int          must_words;
+
+      for (int id = 0; id < record_quad.size(); id++) begin
+        for (int i = 0; i < record_count[id]; i++) begin
+          update = update_store[record_first[id] + i];
+          if (map_line(record_desc[id], update.line, address)) begin
+            may_image[address] = (may_image.exists(address) ? may_image[address] : 64'd0) | update.mask;
+            if (record_must[id] && (final_check || record_flushed[id])) begin
+              must_image[address] = (must_image.exists(address) ? must_image[address] : 64'd0) | update.mask;
+            end
+          end
+          if (map_line(record_alt[id], update.line, address)) begin
+            may_image[address] = (may_image.exists(address) ? may_image[address] : 64'd0) | update.mask;
+          end
+        end
+      end
+
+      faults = 0;
+      foreach (l2_image[a]) begin
+        allowed = may_image.exists(a) ? may_image[a] : 64'd0;
+        if ((l2_image[a] & ~allowed) != 64'd0) begin
+          faults++;
+          if (faults <= 8) begin
+            fail($sformatf("%s: L2 word %h holds %h, only %h may be written", label, a, l2_image[a], allowed));
+          end
+        end
+      end
+      must_words = 0;
+      foreach (must_image[a]) begin
+        must_words++;
+        seen = l2_image.exists(a) ? l2_image[a] : 64'd0;
+        if ((must_image[a] & ~seen) != 64'd0) begin
+          faults++;
+          if (faults <= 8) begin
+            fail($sformatf("%s: L2 word %h holds %h, misses bits %h", label, a, seen, must_image[a] & ~seen));
+          end
+        end
+      end
+      $display("image %s: %0d words written, %0d required, %0d quads, %0d faulty", label, l2_image.size(),
+               must_words, record_quad.size(), faults);
+      return faults;
+    endfunction
+
+  endclass
+
+endpackage
+
+`endif
