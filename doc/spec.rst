@@ -250,14 +250,16 @@ overflows and a bank never stalls after Decide:
   use, counting the quad accepted in the same cycle.
 * Steer uses the quad's reservation for its updates. An update beyond the four
   (a quad with a bank conflict) takes a further free entry, and Steer waits for
-  one. The rest of the reservation is returned when the quad's last update
-  leaves Steer.
+  one. The rest of the reservation is returned in the cycle after the quad's
+  last update leaves Steer.
 * An update returns its entry when it is decided as a hit or as a miss on an
   invalid way. An eviction holds its entry until the top takes it.
 
-The depth covers the five quads between Footprint A and Steer (20), the eight
-updates in Decide and Write, four for the next quad, and eight for one round of
-the top's arbiter. A quad that has been accepted is therefore never held by
+The depth covers the six quads between Footprint A and Steer (24), the eight
+updates in Decide and Write, four for the next quad, and four lines waiting for
+the top's arbiter. A full round of the arbiter (eight) would need 44 entries.
+Isolated misses at the top's drain rate keep fewer than four lines waiting, and
+the workload runs measure one quad per cycle with them. A quad that has been accepted is therefore never held by
 the queue unless it has a bank conflict or a lane of more than two lines.
 When evictions arrive faster than the top drains them (more than one line every
 8 cycles per partition with all partitions busy), ``req_ready`` falls instead.

@@ -290,7 +290,7 @@ package sfb_partition_tb_pkg;
         token.accepted         = cycle;
         token.conflict_free    = load <= 1 && lines <= 4;
         token.expected_latency = 0;
-        // Handshake cycle to the cycle after the Complete edge, one more for a second line split cycle
+        // Handshake cycle to the cycle after Complete; a second line split cycle adds one
         if (exact_latency && token.conflict_free) begin
           token.expected_latency = (lines <= 2) ? COMPLETE_EDGE + 1 : COMPLETE_EDGE + 2;
         end
@@ -1165,7 +1165,7 @@ package sfb_partition_tb_pkg;
         send(quad);
       end
 
-      // LOD 15.5 and 15.0: level 15 only
+      // LOD 15.5 and 15.94: level 15 only
       for (int i = 0; i < 8; i++) begin
         map  = (i % 2) ? 7 : 5;
         quad = empty_quad(map);

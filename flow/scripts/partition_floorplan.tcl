@@ -130,9 +130,9 @@ foreach bank $bank_order slot $bank_slots {
   # The macro pins stand on the 48 nm M4 tracks, so a bank sits less than
   # one track from the core edge.
   if {$edge eq "north"} {
-    set bottom [expr {floor(($core_top - $line_height) / 0.048) * 0.048}]
+    set bottom [expr {floor(($core_top - $line_height) / 0.048 + 1e-6) * 0.048}]
   } else {
-    set bottom [expr {ceil($core_bottom / 0.048) * 0.048}]
+    set bottom [expr {ceil($core_bottom / 0.048 - 1e-6) * 0.048}]
   }
 
   # Tag macros face west into the decide logic, the mirrored line macro east
