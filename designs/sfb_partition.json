@@ -38,13 +38,24 @@
     "top": "sfb_partition_tb",
     "files": [
       "model/sfb_model_pkg.sv",
+      "tb/sfb_partition_tb_if.sv",
+      "tb/sfb_partition_tb_pkg.sv",
       "tb/sfb_partition_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=conflicts",
+      "+test=hazards",
+      "+test=edges",
+      "+test=flush",
+      "+test=reset",
+      "+test=l2stall",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/spec.rst",

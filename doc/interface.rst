@@ -132,7 +132,9 @@ address or resource.
 ==================================================  ==================================================================
 Case                                                Outcome
 ==================================================  ==================================================================
-Two lanes of one quad on one line                   one update, the OR of their line masks
+Two lanes of one quad on one line                   one update, the OR of their line masks, when
+                                                    they meet in one Line split cycle; else one
+                                                    update per cycle, in order
 Two quads in a row on one line                      two updates to one way, in order; the second sees the first
 Two updates in a row to one set, miss after miss    the second sees the first's tag write through the bypass; each
                                                     takes a different way unless the first's way is least used

@@ -136,6 +136,11 @@ it stall meanwhile. There is no limit on ``n``: a large footprint costs cycles,
 never marks. A quad whose lanes all touch at most two lines keeps the rate of
 one quad per cycle.
 
+Merge combines the updates of one Line split cycle. When a quad takes several
+cycles, lanes that meet one line in different cycles give one update for it in
+each of those cycles, in order, and the later update is a hit on the earlier
+one's way. The L2 image is the same, but the way's use count counts both.
+
 4 Partition
 ===========
 
@@ -267,7 +272,9 @@ When evictions arrive faster than the top drains them (more than one line every
 4.6 Flush
 ---------
 
-While ``flush_req`` is high the partition accepts no quad. It lets the quads
+From the second edge at which ``flush_req`` is high the partition accepts no
+quad, since ``req_ready`` is a register. A quad accepted at the first such edge
+is completed and flushed with the others. It lets the quads
 it holds complete, then walks every set and way of each bank through Steer,
 Decide, Write and Complete, one operation per bank per cycle (128 cycles).
 Every valid line is evicted and its way is written invalid with a count of 0.
@@ -361,6 +368,9 @@ reset-state synchronizer and the return of every handshake to its reset state.
 6.2 Core reset alone
 --------------------
 
+The reset takes effect at the second ``core_clk`` edge after ``core_rst_n``
+falls, once it has passed the synchronizer, so ``req_ready`` can stay high for
+two cycles after the pin falls, and a quad accepted then is lost with the rest.
 Every core register returns to its reset value, and each partition clears its
 tag macros (section 4.4). The banks, queues, combining buffer and L2 stages
 lose their contents, so updates not yet written to the L2 are lost. A flush in

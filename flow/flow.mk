@@ -109,3 +109,155 @@ $(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/2_floorplan.odb $(FLOW)/scripts/top_pdn.tcl
 check-floorplan:
 	LEVEL=sfb_partition FLOW_DIR=$(FLOW) BUILD_DIR=$(abspath $(BUILD)) THREADS=$(THREADS) \
 	  openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
+
+# ============================================================================
+# Partition clock tree, routing, finish and views
+# ============================================================================
+
+.PHONY: cts-partition route-partition final-partition views-partition partition-reports
+
+cts-partition:   $(PARTITION_DIR)/4_cts.odb
+route-partition: $(PARTITION_DIR)/5_route.odb
+final-partition: $(PARTITION_DIR)/6_final.gds
+views-partition: $(PARTITION_DIR)/views/sfb_partition.lef $(PARTITION_DIR)/views/sfb_partition_SS.lib \
+                 $(PARTITION_DIR)/views/sfb_partition_TT.lib $(PARTITION_DIR)/views/sfb_partition_FF.lib \
+                 $(PARTITION_DIR)/6_final.gds
+
+$(PARTITION_DIR)/4_cts.odb: $(PARTITION_DIR)/3_place.odb $(FLOW)/scripts/partition_cts.tcl \
+                            $(FLOW)/sfb_partition/settings.tcl
+	$(call STAGE,sfb_partition,partition_cts,4_cts)
+
+$(PARTITION_DIR)/5_1_grt.odb: $(PARTITION_DIR)/4_cts.odb $(FLOW)/scripts/partition_groute.tcl \
+                              $(FLOW)/scripts/partition_stage.tcl
+	$(call STAGE,sfb_partition,partition_groute,5_1_grt)
+
+$(PARTITION_DIR)/5_route.odb: $(PARTITION_DIR)/5_1_grt.odb $(FLOW)/scripts/partition_droute.tcl
+	$(call STAGE,sfb_partition,partition_droute,5_route)
+
+$(PARTITION_DIR)/6_final.odb: $(PARTITION_DIR)/5_route.odb $(FLOW)/scripts/partition_finish.tcl
+	$(call STAGE,sfb_partition,partition_finish,6_final)
+
+$(PARTITION_DIR)/6_final.def $(PARTITION_DIR)/6_final.spef: $(PARTITION_DIR)/6_final.odb
+
+# Timing of a stage in one mode: placement parasitics after the tree,
+# global-route parasitics after global routing, extraction at the end
+PARASITICS_4_cts   := placement
+PARASITICS_5_1_grt := global_routing
+PARASITICS_6_final := spef
+
+partition-reports: $(foreach stage,4_cts 5_1_grt 6_final,$(foreach mode,func shift, \
+                     $(PARTITION_DIR)/reports/$(stage)_$(mode)_summary.rpt))
+
+$(PARTITION_DIR)/reports/%_func_summary.rpt $(PARTITION_DIR)/reports/%_shift_summary.rpt: \
+  $(PARTITION_DIR)/%.odb $(FLOW)/scripts/partition_report.tcl $(FLOW)/scripts/partition_stage.tcl
+	$(call STAGE,sfb_partition,partition_report,$*_func,STAGE_NAME=$* MODE=func PARASITICS=$(PARASITICS_$*))
+	$(call MATCHED,sfb_partition,$*_func)
+	$(call STAGE,sfb_partition,partition_report,$*_shift,STAGE_NAME=$* MODE=shift PARASITICS=$(PARASITICS_$*))
+	$(call MATCHED,sfb_partition,$*_shift)
+
+# ============================================================================
+# Partition GDS
+# ============================================================================
+
+ASAP7_DIR  := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS  := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+              $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+              $(ASAP7_DIR)/lef/fakeregfile_128x64.lef \
+              $(ASAP7_DIR)/lef/fakeregfile_32x46.lef
+CELL_GDS   := $(ASAP7_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+              $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+
+# The technology file's LEF paths count from the DEF's folder, or the GDS
+# loses its vias with only a warning.
+$(PARTITION_DIR)/klayout.lyt: $(ASAP7_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(CELL_LEFS) --reference-dir $(PARTITION_DIR)
+
+# The register files have no layout, so their cells stay empty.
+$(PARTITION_DIR)/6_final.gds: $(PARTITION_DIR)/6_final.def $(PARTITION_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=sfb_partition \
+	  -rd in_def=$(abspath $(PARTITION_DIR))/6_final.def -rd in_files="$(CELL_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$(abspath $@) \
+	  -rd tech_file=$(abspath $(PARTITION_DIR))/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(PARTITION_DIR)/logs/6_gds.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(PARTITION_DIR)/logs/6_gds.log; exit 1; }
+
+# ============================================================================
+# Partition views for the top
+# ============================================================================
+
+$(PARTITION_DIR)/views/sfb_partition.views.sdc: $(FLOW)/constraints/sfb_partition.func.sdc
+	mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+$(PARTITION_DIR)/views/sfb_partition_%.lib: $(PARTITION_DIR)/6_final.odb \
+                                            $(PARTITION_DIR)/views/sfb_partition.views.sdc \
+                                            $(FLOW)/scripts/partition_views.tcl
+	$(call STAGE,sfb_partition,partition_views,views_$*,CORNER=$*)
+
+$(PARTITION_DIR)/views/sfb_partition.lef: $(PARTITION_DIR)/views/sfb_partition_SS.lib
+
+# ============================================================================
+# Top placement, clock tree, routing and finishing
+# ============================================================================
+
+# The top takes the partition's placement abstract until the routed
+# partition's views exist: make final-top PARTITION_VIEWS=final.
+export PARTITION_VIEWS ?= place
+
+ifeq ($(PARTITION_VIEWS),final)
+PARTITION_VIEW_FILES := $(PARTITION_DIR)/views/sfb_partition.lef \
+                        $(PARTITION_DIR)/views/sfb_partition_SS.lib \
+                        $(PARTITION_DIR)/views/sfb_partition_FF.lib \
+                        $(PARTITION_DIR)/6_final.gds
+else
+PARTITION_VIEW_FILES := $(PARTITION_DIR)/3_place.lef \
+                        $(TOP_DIR)/early_views/sfb_partition_SS.lib \
+                        $(TOP_DIR)/early_views/sfb_partition_FF.lib
+endif
+
+.PHONY: early-views-top place-top cts-top route-top final-top
+
+early-views-top: $(TOP_DIR)/early_views/sfb_partition_SS.lib \
+                 $(TOP_DIR)/early_views/sfb_partition_FF.lib \
+                 $(TOP_DIR)/early_views/sfb_partition_TT.lib
+place-top:       $(TOP_DIR)/3_place.odb $(TOP_DIR)/reports/3_place_func.rpt $(TOP_DIR)/reports/3_place_shift.rpt
+cts-top:         $(TOP_DIR)/4_cts.odb $(TOP_DIR)/reports/4_cts_func.rpt $(TOP_DIR)/reports/4_cts_shift.rpt
+route-top:       $(TOP_DIR)/5_route.odb
+final-top:       $(TOP_DIR)/6_final.gds
+
+# One corner a session, from the placed partition and its constraints
+# without the driving cell
+$(TOP_DIR)/early_views/sfb_partition_%.lib: $(PARTITION_DIR)/3_place.odb $(FLOW)/scripts/top_early_view.tcl \
+                                            $(FLOW)/constraints/sfb_partition.func.sdc
+	mkdir -p $(TOP_DIR)/early_views $(TOP_DIR)/logs
+	CORNER=$* SOURCE_DB=$(PARTITION_DIR)/3_place.odb OUTPUT_DIR=$(TOP_DIR)/early_views \
+	  FLOW_DIR=$(FLOW) THREADS=$(THREADS) \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) $(FLOW)/scripts/top_early_view.tcl \
+	  > $(TOP_DIR)/logs/early_view_$*.log 2>&1 || { tail -n 30 $(TOP_DIR)/logs/early_view_$*.log; exit 1; }
+
+$(TOP_DIR)/2_floorplan.odb: $(PARTITION_VIEW_FILES)
+
+TOP_STAGE_FILES := $(FLOW)/scripts/load.tcl $(FLOW)/scripts/top_load.tcl $(FLOW)/sfb_top/settings.tcl
+
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_pdn.odb $(TOP_STAGE_FILES) $(FLOW)/scripts/top_place.tcl \
+                        $(FLOW)/scripts/top_scan_chains.tcl
+	$(call STAGE,sfb_top,top_place,3_place)
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(FLOW)/scripts/top_cts.tcl $(FLOW)/constraints/sfb_top.func.sdc
+	$(call STAGE,sfb_top,top_cts,4_cts)
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb $(FLOW)/scripts/top_route.tcl
+	$(call STAGE,sfb_top,top_route,5_route)
+
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds &: $(TOP_DIR)/5_route.odb $(FLOW)/scripts/top_finish.tcl
+	$(call STAGE,sfb_top,top_finish,6_final)
+
+$(TOP_DIR)/reports/%_func.rpt $(TOP_DIR)/reports/%_shift.rpt: $(TOP_DIR)/%.odb $(FLOW)/scripts/top_report.tcl \
+                                                                $(FLOW)/constraints/sfb_top.func.sdc \
+                                                                $(FLOW)/constraints/sfb_top.shift.sdc
+	$(call STAGE,sfb_top,top_report,$*_func,STAGE_NAME=$* MODE=func)
+	$(call MATCHED,sfb_top,$*_func) || { rm -f $(TOP_DIR)/reports/$*_func.rpt; exit 1; }
+	$(call STAGE,sfb_top,top_report,$*_shift,STAGE_NAME=$* MODE=shift)
+	$(call MATCHED,sfb_top,$*_shift) || { rm -f $(TOP_DIR)/reports/$*_shift.rpt; exit 1; }

@@ -269,11 +269,15 @@ package sfb_model_pkg;
 
   // Merged distinct line updates of a quad. Lines keep the order of their
   // first appearance in line split: cycle, then lane, then the lane's slot.
-  function automatic update_queue_t quad_updates(input quad_t quad, input logic [31:0] cfg_region_log2);
+  // With per_cycle set, lines merge only within one line split cycle, so a
+  // line that two lanes reach in different cycles gives one update per cycle.
+  function automatic update_queue_t quad_updates(input quad_t quad, input logic [31:0] cfg_region_log2,
+                                                 input bit per_cycle = 1'b0);
     update_queue_t lanes [4];
     update_queue_t merged;
     int            cycles;
     int            index;
+    int            first;
     bit            found;
     merged = {};
     cycles = 0;
@@ -284,13 +288,14 @@ package sfb_model_pkg;
       end
     end
     for (int cycle = 0; cycle < cycles; cycle++) begin
+      first = merged.size();
       for (int lane = 0; lane < 4; lane++) begin
         for (int slot = 0; slot < 2; slot++) begin
           index = 2 * cycle + slot;
           if (index < lanes[lane].size()) begin
             found = 1'b0;
             foreach (merged[m]) begin
-              if (merged[m].line == lanes[lane][index].line) begin
+              if ((!per_cycle || m >= first) && merged[m].line == lanes[lane][index].line) begin
                 merged[m].mask = merged[m].mask | lanes[lane][index].mask;
                 found          = 1'b1;
               end
@@ -564,6 +569,7 @@ package sfb_model_pkg;
     logic [31:0]   cfg_region_log2;
     sfb_image      image;
     int unsigned   flush_group;
+    bit            merge_per_cycle;
     int unsigned   quads;
     int unsigned   updates;
 
@@ -574,6 +580,7 @@ package sfb_model_pkg;
       image           = new();
       cfg_region_log2 = '0;
       flush_group     = 0;
+      merge_per_cycle = 1'b1;
       reset();
     endfunction
 
@@ -591,7 +598,7 @@ package sfb_model_pkg;
     function update_queue_t accept(input quad_t quad);
       update_queue_t merged;
       update_t       victim;
-      merged = bank_order(quad_updates(quad, cfg_region_log2));
+      merged = bank_order(quad_updates(quad, cfg_region_log2, merge_per_cycle));
       foreach (merged[i]) begin
         void'(banks[line_bank(merged[i].line)].apply(merged[i], victim));
         image.add(merged[i].line, merged[i].mask);

@@ -190,7 +190,8 @@ package sfb_partition_tb_pkg;
           fail($sformatf("completion tag %h with no quad outstanding", bus.cpl_tag));
         end else begin
           token = tokens.pop_front();
-          latency = int'(cycle - token.accepted);
+          // Edges from the accepting edge to the edge that registered cpl_valid
+          latency = int'(cycle - token.accepted) - 1;
           if (bus.cpl_tag !== token.tag) begin
             fail($sformatf("completion tag %h, expected %h", bus.cpl_tag, token.tag));
           end
@@ -292,7 +293,7 @@ package sfb_partition_tb_pkg;
         token.expected_latency = 0;
         // Handshake cycle to the cycle after Complete; a second line split cycle adds one
         if (exact_latency && token.conflict_free) begin
-          token.expected_latency = (lines <= 2) ? COMPLETE_EDGE + 1 : COMPLETE_EDGE + 2;
+          token.expected_latency = (lines <= 2) ? COMPLETE_EDGE : COMPLETE_EDGE + 1;
         end
         tokens.push_back(token);
         quads_accepted++;
@@ -951,6 +952,21 @@ package sfb_partition_tb_pkg;
       int          map;
 
       set_ready_policy(READY_ALWAYS);
+
+      // One line reached by two lanes in different line split cycles gets one
+      // update, so its use count is 1 and the fourth miss on its set evicts it
+      cfg_check_region(2, 2);
+      for (int i = 0; i < 2; i++) begin
+        quad = empty_quad(2);
+        put_lane(quad, 0, make_lane(512 + 4096 * i, 512, 8'h00, 0, 0, 0));
+        put_lane(quad, 1, make_lane(128 + 4096 * i, 640, 8'h00, 0, 0, 0));
+        send(quad);
+        bank = line_bank(make_line(2, 8 * i, 1));
+        set  = line_set(make_line(2, 8 * i, 1));
+        for (int j = 0; j < 4; j++) begin
+          send(line_quad(fresh_line(2, bank, set)));
+        end
+      end
 
       // Two and four lanes on one line
       for (int i = 0; i < 12; i++) begin

@@ -73,3 +73,43 @@ set supply_pins    M6
 set place_density  0.62
 set spare_cells    {NAND2x1_ASAP7_75t_R 4 NOR2x1_ASAP7_75t_R 4 INVx1_ASAP7_75t_R 4
                     AO22x1_ASAP7_75t_R 2 OAI21x1_ASAP7_75t_R 2 XOR2x1_ASAP7_75t_R 2}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Clock wires are estimated on M5, where the tree runs. The slew bound is
+# the kit's clock-pin limit, met at SS so that it holds at every corner.
+set clock_wire_layer     M5
+set clock_slew_limit     60
+set macro_clock_names    {rclk wclk}
+set cts_buffers          {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_root_buffer      BUFx16f_ASAP7_75t_R
+set cts_cluster_size     20
+set cts_cluster_diameter 40
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+# Hold has 10 ps over the limit, since timing inside the top reads a few ps
+# worse than the partition alone.
+set setup_margin         10
+set hold_margin          10
+set hold_buffer_percent  30
+
+# ============================================================================
+# Routing stages
+# ============================================================================
+
+# M2 holds the pin access beside the M1 rails and keeps more room free.
+set routing_adjustments {M2 0.50 M3 0.30 M4 0.25 M5 0.25 M6 0.25}
+set groute_iterations   100
+set droute_iterations   64
+
+# ============================================================================
+# Finish
+# ============================================================================
+
+set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set extraction_rules   rcx_patterns.rules

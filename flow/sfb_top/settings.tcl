@@ -10,8 +10,22 @@ set design_name sfb_top
 # ============================================================================
 
 set vt_flavors     {R L}
-set extra_lefs     {sfb_partition/3_place.lef}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# The partition enters as its placement abstract, timed by views written
+# from its placed database, until its routed views exist. Paths count from
+# the build folder.
+if {[info exists ::env(PARTITION_VIEWS)] && $::env(PARTITION_VIEWS) eq "final"} {
+  set extra_lefs      {sfb_partition/views/sfb_partition.lef}
+  set partition_libs  {SS sfb_partition/views/sfb_partition_SS.lib
+                       FF sfb_partition/views/sfb_partition_FF.lib}
+  set partition_gds   sfb_partition/6_final.gds
+} else {
+  set extra_lefs      {sfb_partition/3_place.lef}
+  set partition_libs  {SS sfb_top/early_views/sfb_partition_SS.lib
+                       FF sfb_top/early_views/sfb_partition_FF.lib}
+  set partition_gds   {}
+}
 
 # ============================================================================
 # Floorplan
@@ -62,3 +76,53 @@ set supply_pins    M7
 
 # pdngen's default vias between M6 and M7 break the V6 spacing rule.
 set m6_m7_cut_pitch {0.34 0.08}
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# Chains 0 to 31 are the partitions' and pass through the top unbuffered
+# but for their port buffers. The top's own chains take the last two bits,
+# one for each clock.
+set scan_master    SDFHx1_ASAP7_75t_R
+set scan_enable    scan_en
+set scan_inputs    scan_in
+set scan_outputs   scan_out
+set scan_buffer    BUFx2_ASAP7_75t_R
+set scan_chains    {core_clk 32 apb_clk 33}
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density    0.55
+set max_wire_length  100
+set legal_displacement {60 60}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The partitions' clock pins hang on an own trunk, which CTS leaves alone.
+# Each stage of the trunk is one buffer in a channel, with trunk_buffer in
+# the trunk and the spines and leaf_buffer beside each partition pin.
+set trunk_buffer     BUFx12f_ASAP7_75t_R
+set leaf_buffer      BUFx6f_ASAP7_75t_R
+set delay_buffer     BUFx2_ASAP7_75t_R
+set cts_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_wire_layer   M5
+
+# Mean clock arrival at the partition's registers behind its clock pin, at
+# SS. Zero for the placement views, whose clock is ideal.
+set partition_clock_latency 0.0
+
+set hold_margin      10
+set setup_margin     0
+
+# ============================================================================
+# Finishing
+# ============================================================================
+
+set fill_cells     {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R
+                    DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R
+                    DECAPx10_ASAP7_75t_R}

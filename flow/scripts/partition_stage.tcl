@@ -1,0 +1,128 @@
+# ============================================================================
+# partition_stage.tcl
+# Loading and summaries of the stages after placement
+# ============================================================================
+
+# ============================================================================
+# Loading
+# ============================================================================
+
+# The SDC is read after the parasitics, because it takes the mean clock
+# arrival of the built tree for the port budgets.
+proc load_routed_stage {name mode parasitics} {
+  global build_dir flow_dir level clock_wire_layer clock_slew_limit
+
+  read_libraries
+  read_db $build_dir/$name.odb
+  set_flow_environment
+  set_wire_rc -clock -layer $clock_wire_layer
+
+  if {$parasitics eq "spef"} {
+    foreach corner {SS FF} {
+      read_spef -corner $corner $build_dir/6_final.spef
+    }
+  }
+
+  set ::clock_tree_built 1
+  read_sdc $flow_dir/constraints/$level.$mode.sdc
+  set_propagated_clock [all_clocks]
+  set_max_transition $clock_slew_limit -clock_path [get_clocks core_clk]
+
+  if {$parasitics ne "spef"} {
+    estimate_parasitics -$parasitics
+  }
+}
+
+# ============================================================================
+# Summaries
+# ============================================================================
+
+proc slack_line {label} {
+  return [format "%s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $label \
+            [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+            [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+            [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+            [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+}
+
+# Worst and total negative slack of one corner, in ps
+proc corner_slack {corner side} {
+  set worst 1e30
+  set total 0.0
+  foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max 0] {
+    set slack [get_property $path slack]
+    set total [expr {$total + $slack}]
+    set worst [expr {min($worst, $slack)}]
+  }
+  if {$worst == 1e30} {
+    set path  [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] 0]
+    set worst [get_property $path slack]
+  }
+  return [list $worst $total]
+}
+
+# Registers that a port reaches or that reach a port
+proc port_registers {} {
+  global scan_enable
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni [list $scan_enable core_rst_n]} { lappend inputs $port }
+  }
+  set pins {}
+  foreach pin [all_fanout -from $inputs -endpoints_only -flat] {
+    lappend pins [get_full_name [get_cells -of_objects $pin]]
+  }
+  foreach pin [all_fanin -to [all_outputs] -startpoints_only -flat] {
+    lappend pins [get_full_name [get_cells -of_objects $pin]]
+  }
+  return [lsort -unique $pins]
+}
+
+# Stage report: slack by corner, clock arrival spread at the port registers,
+# clock slew over the limit, cells and area
+proc report_stage_summary {stage} {
+  global build_dir
+  set report [open $build_dir/reports/${stage}_summary.rpt w]
+
+  foreach corner {SS FF} {
+    lassign [corner_slack $corner max] setup_worst setup_total
+    lassign [corner_slack $corner min] hold_worst hold_total
+    set line [format "%s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
+                $stage $corner $setup_worst $setup_total $hold_worst $hold_total]
+    puts $line
+    puts $report $line
+  }
+
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set port_cells [port_registers]
+  dict for {corner mean} $means {
+    set low 1e30
+    set high -1e30
+    set lowest 1e30
+    set highest -1e30
+    dict for {pin corners} $pins {
+      set time [dict get $corners $corner]
+      set lowest  [expr {min($lowest, $time)}]
+      set highest [expr {max($highest, $time)}]
+      if {[get_full_name [get_cells -of_objects $pin]] ni $port_cells} continue
+      set low  [expr {min($low, $time)}]
+      set high [expr {max($high, $time)}]
+    }
+    set line [format "%s %s: clock mean %.1f ps, all registers %.1f to %.1f ps, port registers %+.1f to %+.1f ps from the mean" \
+                $stage $corner [sta::time_sta_ui $mean] [sta::time_sta_ui $lowest] [sta::time_sta_ui $highest] \
+                [sta::time_sta_ui [expr {$low - $mean}]] [sta::time_sta_ui [expr {$high - $mean}]]]
+    puts $line
+    puts $report $line
+  }
+
+  set slew_violations [sta::max_slew_violation_count]
+  set line "$stage: slew violations $slew_violations, capacitance [sta::max_capacitance_violation_count], fanout [sta::max_fanout_violation_count]"
+  puts $line
+  puts $report $line
+  close $report
+
+  report_design_area
+  report_check_types -max_slew -violators -max_count 20 >> $build_dir/reports/${stage}_summary.rpt
+  report_clock_skew -setup >> $build_dir/reports/${stage}_summary.rpt
+}

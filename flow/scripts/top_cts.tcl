@@ -1,0 +1,214 @@
+# ============================================================================
+# top_cts.tcl
+# Partition clock trunk, top register tree and timing repair
+# ============================================================================
+
+source $::env(FLOW_DIR)/scripts/top_load.tcl
+
+load_top_stage 3_place func
+set block [ord::get_db_block]
+set db    [ord::get_db]
+estimate_parasitics -placement
+
+# ============================================================================
+# Top register trees
+# ============================================================================
+
+# The partitions' clock pins leave the port's net, so that the tree
+# builder sees only the top's own registers and gates. They go onto the
+# trunk below.
+set clock_net [[$block findBTerm $clock_pin] getNet]
+foreach {index inst} [partition_instances] {
+  [$inst findITerm $clock_pin] disconnect
+}
+
+set_wire_rc -clock -layer $cts_wire_layer
+clock_tree_synthesis -root_buf [lindex $cts_buffers end] -buf_list $cts_buffers \
+  -sink_clustering_enable -balance_levels -repair_clock_nets
+
+# ============================================================================
+# Partition trunk
+# ============================================================================
+
+# The trunk runs from the clock port straight down to the middle channel.
+# There it splits into a north and a south spine with one buffer in every
+# channel, and each spine buffer feeds a leaf beside its partition's clock
+# pin. Every pin is then two spine stages and a leaf from the split, so the
+# pins see equal delay but for the first north stage, which spans a
+# partition that the first south stage does not.
+set trunk_master [$db findMaster $trunk_buffer]
+set leaf_master  [$db findMaster $leaf_buffer]
+set delay_master [$db findMaster $delay_buffer]
+set row_height   [micron [[$db findMaster TAPCELL_ASAP7_75t_R] getHeight]]
+
+proc clock_buffer {master name x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  set width [micron [$master getWidth]]
+  $inst setLocation [dbu [expr {$x - $width / 2}]] [dbu $y]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block "${name}_out"]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# Row position just inside a band, next to the partition edge below or above
+proc band_row {band side} {
+  global row_height partition_halo
+  lassign $band low high
+  set offset [expr {$partition_halo + $row_height}]
+  return [expr {$side eq "low" ? $low + $offset : $high - $offset - $row_height}]
+}
+
+set partitions [partition_instances]
+set bands      [free_bands]
+set pin_x      [micron [lindex [[[dict get $partitions 0] findITerm $clock_pin] getAvgXY] 1]]
+set trunk_x    [expr {$pin_x - 4.0}]
+set spine_x    [expr {$pin_x + 4.0}]
+
+# Band k lies north of partition k, the strip last.
+set count [dict size $partitions]
+proc band_above {index} {
+  global bands count
+  return [lindex $bands [expr {$count - $index}]]
+}
+set middle [expr {$count / 2}]
+
+set net $clock_net
+set net [clock_buffer $trunk_master clock_trunk_0 $trunk_x [band_row [band_above 0] high] $net]
+for {set index 1} {$index < $middle} {incr index} {
+  set net [clock_buffer $trunk_master clock_trunk_$index $trunk_x [band_row [band_above $index] low] $net]
+}
+set split_net [clock_buffer $trunk_master clock_split $trunk_x [band_row [band_above $middle] high] $net]
+
+# North spine through the bands above partitions middle-1 to 0, south spine
+# through those above partitions middle to count-1
+set leaves {}
+set net $split_net
+for {set index [expr {$middle - 1}]} {$index >= 0} {incr index -1} {
+  set y   [band_row [band_above $index] low]
+  set net [clock_buffer $trunk_master clock_north_$index $spine_x [expr {$y + $row_height}] $net]
+  dict set leaves $index [clock_buffer $leaf_master clock_leaf_$index $pin_x $y $net]
+}
+set net $split_net
+for {set index $middle} {$index < $count} {incr index} {
+  set y   [band_row [band_above $index] low]
+  set net [clock_buffer $trunk_master clock_south_$index $spine_x [expr {$y + $row_height}] $net]
+  dict set leaves $index [clock_buffer $leaf_master clock_leaf_$index $pin_x $y $net]
+}
+set north_end [clock_buffer $trunk_master clock_top_root $spine_x \
+                 [expr {[band_row [band_above 0] low] + 3 * $row_height}] \
+                 [[[$block findInst clock_north_0] findITerm Y] getNet]]
+
+dict for {index leaf} $leaves {
+  [[dict get $partitions $index] findITerm $clock_pin] connect $leaf
+}
+
+# The top's own core tree hangs on the north end of the spine, beside
+# partition 0, so that it sits behind the same trunk as the partitions.
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match clock_trunk_0 [$inst getName]]} continue
+  $iterm disconnect
+  $iterm connect $north_end
+}
+
+# ============================================================================
+# Balance
+# ============================================================================
+
+# The partition's registers see the clock a partition latency after its
+# pin. The side that is early gets delay buffers until the top registers'
+# mean arrival and the partitions' register arrival meet within one
+# buffer's delay at SS.
+set_propagated_clock [all_clocks]
+proc partition_arrival {} {
+  set total 0.0
+  foreach {index inst} [partition_instances] {
+    set pin   [get_pins [$inst getName]/$::clock_pin]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set total [expr {$total + [dict get $times core_clk SS]}]
+  }
+  return [expr {[sta::time_sta_ui [expr {$total / [dict size [partition_instances]]}]] + $::partition_clock_latency}]
+}
+
+proc top_arrival {} {
+  return [mean_clock_arrival core_clk SS]
+}
+
+# A delay buffer goes right after the given driver, taking all its loads.
+proc add_delay {net name} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::delay_buffer]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  set box  [$driver getBBox]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [$box xMin] [$box yMax]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block "${name}_out"]
+  $output setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+estimate_parasitics -placement
+set step 0
+while {$step < 20} {
+  set top       [top_arrival]
+  set partition [partition_arrival]
+  puts [format "clock: top registers %.1f ps, partition registers %.1f ps at SS" $top $partition]
+  set difference [expr {$top - $partition}]
+  if {abs($difference) < 8.0} break
+  if {$difference > 0} {
+    dict for {index leaf} $leaves {
+      dict set leaves $index [add_delay $leaf clock_delay_${index}_$step]
+    }
+  } else {
+    set north_end [add_delay $north_end clock_delay_top_$step]
+  }
+  incr step
+  estimate_parasitics -placement
+}
+
+# ============================================================================
+# Legalization
+# ============================================================================
+
+detailed_placement -max_displacement $legal_displacement
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(trunk|split|north|south|leaf|top_root|delay)} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# ============================================================================
+# Repair against the built tree
+# ============================================================================
+
+# Port budgets now count from the registers' mean arrival.
+set ::clock_tree_built 1
+read_sdc $flow_dir/constraints/$design_name.func.sdc
+estimate_parasitics -placement
+
+puts [format "cts: top registers %.1f ps, partition registers %.1f ps at SS" [top_arrival] [partition_arrival]]
+
+repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+puts "cts: [move_into_bands] cells moved off the partitions"
+detailed_placement -max_displacement $legal_displacement
+check_placement -verbose
+global_connect
+
+save_stage 4_cts

@@ -1,0 +1,91 @@
+# ============================================================================
+# top_load.tcl
+# Top stage databases with the partition's views
+# ============================================================================
+
+source $::env(FLOW_DIR)/scripts/load.tcl
+
+set project_build [file dirname $build_dir]
+
+# ============================================================================
+# Stage databases
+# ============================================================================
+
+proc load_top_stage {name mode} {
+  global build_dir flow_dir design_name partition_libs project_build
+
+  read_libraries
+  dict for {corner path} $partition_libs {
+    read_liberty -corner $corner [file join $project_build $path]
+  }
+  read_db $build_dir/$name.odb
+  read_sdc $flow_dir/constraints/$design_name.$mode.sdc
+  set_flow_environment
+}
+
+# Instances of the hardened partition, by index
+proc partition_instances {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::partition_master} continue
+    regexp {(\d+)$} [$inst getName] -> index
+    dict set found $index $inst
+  }
+  return [lsort -integer -stride 2 -index 0 $found]
+}
+
+# Free bands between the partitions as {y_low y_high} in microns, north
+# strip included, south to north
+proc free_bands {} {
+  set core  [[ord::get_db_block] getCoreArea]
+  set edges [list [micron [$core yMin]]]
+  foreach {index inst} [partition_instances] {
+    set box [$inst getBBox]
+    lappend edges [micron [$box yMin]] [micron [$box yMax]]
+  }
+  lappend edges [micron [$core yMax]]
+  set edges [lsort -real $edges]
+  set bands {}
+  foreach {low high} $edges {
+    if {$high - $low > 1.0} { lappend bands [list $low $high] }
+  }
+  return $bands
+}
+
+# A cell that a repair step dropped over a partition goes straight north or
+# south into the nearer free band, so that a bus repeater stays on its
+# wire's column.
+proc move_into_bands {} {
+  set halo  $::partition_halo
+  set boxes {}
+  foreach {index inst} [partition_instances] {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[micron [$box xMin]] - $halo}] [expr {[micron [$box yMin]] - $halo}] \
+                        [expr {[micron [$box xMax]] + $halo}] [expr {[micron [$box yMax]] + $halo}]]
+  }
+  set core_low [micron [[[ord::get_db_block] getCoreArea] yMin]]
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    if {[$inst getPlacementStatus] eq "NONE"} continue
+    set box    [$inst getBBox]
+    set x      [micron [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y      [micron [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set height [micron [expr {[$box yMax] - [$box yMin]}]]
+    foreach fence $boxes {
+      lassign $fence x_low y_low x_high y_high
+      if {$x <= $x_low || $x >= $x_high || $y <= $y_low || $y >= $y_high} continue
+      set below  [expr {$y_low - $height}]
+      set target [expr {($y - $y_low < $y_high - $y && $below > $core_low) ? $below : $y_high}]
+      $inst setLocation [$box xMin] [dbu $target]
+      incr moved
+      break
+    }
+  }
+  return $moved
+}
+
+proc report_line {file text} {
+  puts $text
+  puts $file $text
+}

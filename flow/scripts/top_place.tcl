@@ -1,0 +1,107 @@
+# ============================================================================
+# top_place.tcl
+# Top placement around the partitions, scan chains and repair
+# ============================================================================
+
+source $::env(FLOW_DIR)/scripts/top_load.tcl
+
+load_top_stage 2_pdn func
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ============================================================================
+# Scan flops
+# ============================================================================
+
+# Each plain flop is rebuilt under its own name as the scan flop, which adds
+# SE and SI. SI stays open until the chains are stitched.
+set scan_cell   [$db findMaster $scan_master]
+set enable_net  [[$block findBTerm $scan_enable] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL)} $master] || $master eq $scan_master} continue
+  if {![string match DFFHQNx*_ASAP7_75t_* $master]} {
+    error "scan: [$inst getName] ($master) has no scan twin"
+  }
+  set name [$inst getName]
+  set nets {}
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block $scan_cell $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} { [$flop findITerm $pin] connect $net }
+  }
+  [$flop findITerm SE] connect $enable_net
+  incr swapped
+}
+puts "scan: $swapped flops replaced by $scan_master"
+
+# ============================================================================
+# Fences
+# ============================================================================
+
+# Top cells stand only in the north strip, the channels and the side
+# margins, so each partition with its halo is a placement blockage.
+set halo [dbu $partition_halo]
+foreach {index inst} [partition_instances] {
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+# ============================================================================
+# Global placement
+# ============================================================================
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+source $flow_dir/scripts/top_scan_chains.tcl
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Every port gets a buffer, the partitions' feedthroughs too. The scan
+# enable is freed for repair_design, which leaves a constant net unbuffered.
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+unset_case_analysis [get_ports $scan_enable]
+repair_design -max_wire_length $max_wire_length
+set_case_analysis 0 [get_ports $scan_enable]
+repair_tie_fanout -separation 2 [get_lib_pins */TIELOx1_ASAP7_75t_R/L]
+repair_tie_fanout -separation 2 [get_lib_pins */TIEHIx1_ASAP7_75t_R/H]
+puts "place: [move_into_bands] cells moved off the partitions after repair_design"
+detailed_placement -max_displacement $legal_displacement
+
+estimate_parasitics -placement
+set summary [format "before setup repair: WNS %.1f ps, TNS %.1f ps" \
+               [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+set report [open $build_dir/reports/3_place_before_repair.rpt w]
+puts $report "$summary\n\n[worst_paths 20]"
+close $report
+puts "place: $summary"
+
+repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
+puts "place: [move_into_bands] cells moved off the partitions after repair_timing"
+
+# ============================================================================
+# Legalization
+# ============================================================================
+
+detailed_placement -max_displacement $legal_displacement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+save_stage 3_place
