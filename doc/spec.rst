@@ -227,7 +227,9 @@ which the macro captures at D and D - 1. The bypass therefore takes the set's
 four entries from the decision register when the update one ahead has the same
 set, else from the copy one cycle older when the update two ahead has the same
 set, else from the macros. The set comparisons are made a cycle earlier and
-registered, and the macro is never read and written at one set in one edge.
+registered. The tag read is not issued when an update ahead writes the same
+set in that edge, which the registered compare gates, so the macro is never
+read and written at one set in one edge.
 
 The line store is read for every update, so that a miss knows its victim. A
 read whose slot equals the slot that the update one ahead writes in the same
@@ -313,6 +315,8 @@ entry has waited 64 cycles, or during flush. An entry stops matching in the
 cycle in which it is chosen for write-out, and its data travels with the
 address stages, so a later line of the same address takes a new entry. Two
 entries can therefore hold one address for a while, and both reach the L2.
+Entries are allocated in order and written out from the oldest, so the oldest
+entry is always the head of the allocation order.
 
 5.3 L2 port
 -----------
@@ -345,8 +349,11 @@ which the APB side starts as soon as it sees the core out of reset.
 
 Writing 1 to ``CONTROL.flush`` starts a flush through a toggle handshake. The
 core raises ``flush_req`` to every partition, waits for all eight
-``flush_done``, writes out every combining-buffer entry, waits for the last L2
-write to be accepted, lowers ``flush_req``, and reports completion. The APB
+``flush_done``, empties the eviction receive buffers and every
+combining-buffer entry, waits for the last L2 write to be accepted, lowers
+``flush_req``, waits for every ``flush_done`` to fall, and reports
+completion. A partition's queue can be empty while its last line still waits
+in the top's receive buffer, which is why the buffers are emptied too. The APB
 side then sets ``STATUS.flush_done``. Every update accepted before the flush
 request whose map is enabled is then in the L2.
 
@@ -387,7 +394,10 @@ core sees the reset through its synchronizer, loads the reset values into its
 descriptor copy, and flushes every partition and the combining buffer. Lines
 cached under the old descriptors are dropped, since every map is disabled.
 The core acknowledges no descriptor handshake until that flush is over, so an
-old line can never be written under a newly programmed descriptor. Quads are
+old line can never be written under a newly programmed descriptor. A line that
+the L2 port already offers when the reset arrives is written at its old
+address, because ``l2_valid`` is never withdrawn. A flush that was running
+serves the reset too, and gives the APB side no completion. Quads are
 accepted meanwhile only as the flush allows (section 4.6). During the APB
 reset ``apb_pready`` is low, and the APB logic stays in reset until the second
 ``apb_clk`` edge after ``apb_rst_n`` rises, so a transfer set up before that

@@ -7,6 +7,10 @@ include = "signoff/sfb_top.limits.toml"
 design  = "design.json"
 patience = 4
 
+[vars]
+partition_lef  = "build/sfb_partition/views/sfb_partition.lef"
+partition_libs = "build/sfb_partition/views"
+
 [files]
 synth = "build/sfb_top/1_synth.v"
 odb   = "build/sfb_top/6_final.odb"
@@ -28,11 +32,14 @@ sdc  = ["flow/constraints/sfb_top.shift.sdc"]
 # Hardened partition and macros
 # ============================================================================
 
+# The routed partition's views. A run on the placement abstract takes
+# -D partition_lef=build/sfb_partition/3_place.lef
+# -D partition_libs=build/sfb_top/early_views.
 [[macro]]
 name = "sfb_partition"
-lef  = "build/sfb_partition/views/sfb_partition.lef"
+lef  = "$partition_lef"
 gds  = "build/sfb_partition/6_final.gds"
-lib  = { slow = "build/sfb_partition/views/sfb_partition_SS.lib", typical = "build/sfb_partition/views/sfb_partition_TT.lib", fast = "build/sfb_partition/views/sfb_partition_FF.lib" }
+lib  = { slow = "$partition_libs/sfb_partition_SS.lib", typical = "$partition_libs/sfb_partition_TT.lib", fast = "$partition_libs/sfb_partition_FF.lib" }
 
 [[macro]]
 name  = "fakeregfile_128x64"

@@ -77,17 +77,32 @@ set_output_delay {*}$apb_outside -min 0    [get_ports -filter "direction == outp
 # Resets and scan
 # ============================================================================
 
-set_input_delay  {*}$apb_outside  -max 1500 [get_ports apb_rst_n]
-set_input_delay  {*}$apb_outside  -min 0    [get_ports apb_rst_n]
-
 # Functional mode holds the scan enable low. The scan paths are timed in
 # shift mode.
 set_case_analysis 0 [get_ports scan_en]
 
-set_input_delay  {*}$core_outside -max 283 [get_ports {core_rst_n scan_en scan_in*}]
-set_input_delay  {*}$core_outside -min 0   [get_ports {core_rst_n scan_en scan_in*}]
-set_output_delay {*}$core_outside -max 283 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0   [get_ports scan_out*]
+# Both reset pins count from the core clock. Their paths are bounded to one
+# core period below, and 30% of the APB period as input delay would leave
+# that bound no room.
+set_input_delay  {*}$core_outside -max 283 [get_ports {core_rst_n apb_rst_n scan_en}]
+set_input_delay  {*}$core_outside -min 0   [get_ports {core_rst_n apb_rst_n scan_en}]
+
+# Chain 33 holds the APB registers, so its pins count from the APB clock.
+set core_scan_inputs  [get_ports -filter "direction == input" {scan_in[*]}]
+set core_scan_outputs [get_ports {scan_out[*]}]
+set apb_scan_inputs   [get_ports {scan_in[33]}]
+set apb_scan_outputs  [get_ports {scan_out[33]}]
+set core_scan_inputs  [lsearch -all -inline -not -exact $core_scan_inputs  [lindex $apb_scan_inputs 0]]
+set core_scan_outputs [lsearch -all -inline -not -exact $core_scan_outputs [lindex $apb_scan_outputs 0]]
+
+set_input_delay  {*}$core_outside -max 283  $core_scan_inputs
+set_input_delay  {*}$core_outside -min 0    $core_scan_inputs
+set_output_delay {*}$core_outside -max 283  $core_scan_outputs
+set_output_delay {*}$core_outside -min 0    $core_scan_outputs
+set_input_delay  {*}$apb_outside  -max 1500 $apb_scan_inputs
+set_input_delay  {*}$apb_outside  -min 0    $apb_scan_inputs
+set_output_delay {*}$apb_outside  -max 1500 $apb_scan_outputs
+set_output_delay {*}$apb_outside  -min 0    $apb_scan_outputs
 
 # The reset pins are asynchronous and enter two-stage synchronizers in both
 # domains, so their paths are bounded to one core period and have no hold

@@ -48,10 +48,27 @@ set_load 4 [all_outputs]
 # Ports
 # ============================================================================
 
-set outside [at_mean_arrival core_clk]
-set inputs  [all_inputs -no_clocks]
+set outside     [at_mean_arrival core_clk]
+set apb_outside [at_mean_arrival apb_clk]
 
-set_input_delay  {*}$outside -max 3000 $inputs
-set_input_delay  {*}$outside -min 0    $inputs
-set_output_delay {*}$outside -max 3000 [all_outputs]
-set_output_delay {*}$outside -min 0    [all_outputs]
+# Chain 33 and the APB pins belong to the APB clock, every other pin to the
+# core clock.
+set apb_inputs  [get_ports {apb_p* apb_rst_n scan_in[33]}]
+set apb_outputs [get_ports {apb_p* scan_out[33]}]
+set inputs      [all_inputs -no_clocks]
+set outputs     [all_outputs]
+foreach port $apb_inputs {
+  set inputs [lsearch -all -inline -not -exact $inputs $port]
+}
+foreach port $apb_outputs {
+  set outputs [lsearch -all -inline -not -exact $outputs $port]
+}
+
+set_input_delay  {*}$outside     -max 3000 $inputs
+set_input_delay  {*}$outside     -min 0    $inputs
+set_output_delay {*}$outside     -max 3000 $outputs
+set_output_delay {*}$outside     -min 0    $outputs
+set_input_delay  {*}$apb_outside -max 3000 $apb_inputs
+set_input_delay  {*}$apb_outside -min 0    $apb_inputs
+set_output_delay {*}$apb_outside -max 3000 $apb_outputs
+set_output_delay {*}$apb_outside -min 0    $apb_outputs

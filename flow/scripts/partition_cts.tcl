@@ -139,6 +139,8 @@ estimate_parasitics -placement
 # ============================================================================
 
 puts "cts: [slack_line {after the tree}]"
+write_db $build_dir/4_cts_tree.odb
+if {[info exists ::env(TREE_ONLY)]} { exit }
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 

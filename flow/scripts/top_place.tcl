@@ -56,7 +56,10 @@ foreach {index inst} [partition_instances] {
 # Global placement
 # ============================================================================
 
-global_placement -timing_driven -routability_driven -density $place_density
+# Routability mode is left off. It counts the partitions' blocked layers as
+# overflow, four fifths of the die, and only inflates the cells.
+
+global_placement -timing_driven -density $place_density
 
 # ============================================================================
 # Scan chains

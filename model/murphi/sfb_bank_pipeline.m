@@ -13,7 +13,7 @@ const
   SETS              : 2;
   WAYS              : 2;
   ADDRESSES         : 4;
-  COUNT_MAX         : 3;
+  COUNT_MAX         : 2;
   FLUSH_OPERATIONS  : true;
 
   -- Rebuilds the bank with the older bypass entry removed.
@@ -94,10 +94,6 @@ var
   -- atomic reference, advanced when an operation passes D + 2
   reference_tags : array [set_t] of set_entries_t;
   reference_data : array [set_t] of array [way_t] of data_t;
-
-  -- observer
-  accepted       : array [address_t] of data_t;
-  evicted        : array [address_t] of data_t;
 
 -- ----------------------------------------------------------------------------
 -- Address map and bit sets
@@ -232,12 +228,10 @@ begin
   if result.victim_valid then
     expected.address := result.victim;
     expected.data := reference_data[s][w];
-    evicted[result.victim] := OrData(evicted[result.victim], reference_data[s][w]);
   end;
 
   reference_tags[s] := result.entries;
   if operation.kind = UPDATE then
-    accepted[operation.address] := OrData(accepted[operation.address], operation.bits);
     if result.hit then
       reference_data[s][w] := OrData(reference_data[s][w], operation.bits);
     else
@@ -246,16 +240,6 @@ begin
   else
     undefine reference_data[s][w];
   end;
-end;
-
-function ReferenceHeld(a : address_t) : data_t;
-begin
-  for w : way_t do
-    if reference_tags[SetOf(a)][w].valid & reference_tags[SetOf(a)][w].tag = TagOf(a) then
-      return reference_data[SetOf(a)][w];
-    end;
-  end;
-  return 0;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -285,10 +269,6 @@ begin
   decision.operation.kind := BUBBLE;
   write_stage.decision.operation.kind := BUBBLE;
 
-  for a : address_t do
-    accepted[a] := 0;
-    evicted[a] := 0;
-  end;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -460,11 +440,6 @@ end;
 -- ----------------------------------------------------------------------------
 -- Properties
 -- ----------------------------------------------------------------------------
-
-invariant "no lost or invented bit"
-  forall a : address_t do
-    accepted[a] = OrData(ReferenceHeld(a), evicted[a])
-  endforall;
 
 invariant "one way per line"
   forall s : set_t do

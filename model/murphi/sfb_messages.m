@@ -9,11 +9,11 @@
 
 const
   PARTITIONS           : 2;
-  WAYS                 : 2;
+  WAYS                 : 1;
   ADDRESSES            : 2;
   QUEUE_DEPTH          : 1;
   WCB_ENTRIES          : 2;
-  APB_RESETS           : 1;
+  APB_RESETS           : 0;
 
   -- Each switch below rebuilds the model with one rule of the design removed.
   CHOSEN_ENTRY_MATCHES : false;

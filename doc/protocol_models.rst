@@ -1,0 +1,255 @@
+.. ============================================================================
+.. protocol_models.rst
+.. Murphi models of the eviction and flush protocol
+.. ============================================================================
+
+================================================
+Grosgrain-SFB eviction and flush protocol models
+================================================
+
+1 Models
+========
+
+Two Murphi models check the protocol by which lines leave the merge banks and
+reach the L2. The message model follows a line from a bank through the
+eviction queue, the arbiter, the write-combining buffer and the L2 address
+stages, together with the flush handshake and the flush after an APB reset.
+The bank pipeline model follows one merge bank cycle by cycle through the tag
+read, Decide, the tag write and line read, and the line write and eviction,
+with its tag and line tables and its two bypasses.
+
+Both are checked with rumur by ``make model`` (``make -C model/murphi``),
+outside CI. The verifiers are compiled with ``-O2 -mcx16`` and run with four
+threads. Build outputs go to ``MODEL_BUILD`` (default ``build/model``). Each
+run is stopped and fails after five minutes (``TIME_LIMIT``). Fields of empty
+slots are undefined, so that equal states compare equal.
+
+The following table gives every run as measured with rumur 2025.02.02 on the
+project's 15-core machine with four threads. A run passes when the verifier
+reports no error, and a counterexample run passes when the verifier reports
+exactly the named violation.
+
+=================================  ==============  ===========  ========  ===================================
+Run                                Model           States       Time      Result
+=================================  ==============  ===========  ========  ===================================
+``messages``                       message         2,731,229    56 s      no error, liveness proved
+``messages_apb_reset``             message         55,152       1 s       no error, liveness proved
+``bank_pipeline``                  bank pipeline   4,376,424    120 s     no error
+``messages_chosen_entry_matches``  message         stops early  < 1 s     counterexample C1
+``messages_drain_skips_inbox``     message         stops early  < 1 s     counterexample C2
+``messages_early_descriptor_ack``  message         stops early  < 1 s     counterexample C3
+``bank_pipeline_one_bypass``       bank pipeline   118          < 1 s     counterexample C4
+=================================  ==============  ===========  ========  ===================================
+
+The whole of ``make model`` took 3 min 43 s, compilation included.
+
+2 Message model
+===============
+
+2.1 Content
+-----------
+
+Each partition has one bank, an eviction queue and one buffer at the top. An
+update is accepted only while the partition's queue has a free entry, which
+stands for the reservation made at acceptance. A hit ORs the partition's bit
+into the line. A miss takes the lowest invalid way, or else any valid way, and
+evicts the old line. The arbiter serves the buffers round robin and holds its
+choice while the combining buffer can neither merge nor allocate. The
+write-out of the oldest open entry may happen in any state, because the
+64-cycle timer can expire in any cycle. A chosen entry stops matching, its
+data moves into the address stage, and the entry stays occupied until its L2
+write is accepted or dropped. The address stage drops the line when the map is
+disabled. The L2 port holds the line until the L2 accepts it, which may take
+any number of steps.
+
+The core's flush runs in four states: it raises ``flush_req``, waits for every
+``flush_done``, waits until the top's eviction buffers, the combining buffer,
+the address stage and the L2 port are empty, lowers ``flush_req``, and
+reports completion once every ``flush_done`` has fallen. Each partition walks
+its ways while ``flush_req`` is high, raises ``flush_done`` when the walk is
+done and its queue is empty, and lowers it when ``flush_req`` falls.
+
+The APB side writes ``CONTROL.flush`` when no flush is busy and writes
+``MAP_CTRL`` to enable a disabled map. An APB reset disables the map, resets
+the flush status and both handshakes, and marks every line in the block as
+cached under the old descriptor.
+
+2.2 Sizes
+---------
+
+The following table gives the sizes of the two runs that pass.
+
+=====================  ============  ====================  ======================
+Item                   Block         ``messages``          ``messages_apb_reset``
+=====================  ============  ====================  ======================
+Partitions             8             2                     2
+Lines per bank         128           1                     2
+Line addresses         2^25          2                     1
+Eviction queue         40            1                     2
+Top eviction buffer    2             1                     1
+Combining buffer       16            2                     2
+Data                   64 bits       one bit a partition   one bit a partition
+APB resets             any           none                  at most one
+=====================  ============  ====================  ======================
+
+A bank of one line and two addresses makes every miss on a valid line an
+eviction, so evictions of one line from both partitions meet at the buffer.
+The reset run uses two lines and one address, because a run with two
+addresses, two lines and one APB reset took 10.9 million states and 264 s.
+
+2.3 Properties
+--------------
+
+The following table gives the properties checked.
+
+======================================================  ==============================================
+Property                                                Kind
+======================================================  ==============================================
+Every accepted bit is in a bank, a queue, a buffer,     invariant (no bit lost, none invented)
+an open entry, an address stage, the L2 port, the L2,
+or was dropped for a disabled map
+One valid way per line in a bank                        invariant (ownership)
+One open entry per line in the combining buffer         invariant (ownership); a writing entry of the
+                                                        same line is allowed
+Every writing entry has its write in the address        invariant
+stage or the L2 port
+No update is accepted while ``flush_req`` is high       invariant
+At completion of a requested flush, every bit           assertion (order)
+accepted before the request is in the L2 or dropped
+No line cached before an APB reset gets an address      assertion
+under the descriptor programmed after it
+No eviction into a full queue, no line offered to a     assertions (unexpected message)
+full buffer, no write-out of a free entry,
+``flush_done`` low when a flush starts
+A quiet state (core idle, nothing in flight) can be     liveness (no deadlock or livelock)
+reached from every state
+======================================================  ==============================================
+
+2.4 What it leaves out
+----------------------
+
+The bank pipeline is atomic here, and its timing is covered by the bank
+pipeline model. The credit count is reduced to a free-entry check, and the
+replacement choice among valid ways is left free. Core reset, the drop counter,
+a map disabled by software and more than one map are not modelled. The flush
+request, ``flush_req``, ``flush_done`` and the descriptor handshake take one
+step each, so register delays appear only as interleavings. The reset run has
+one line address, so it does not cover capacity evictions together with an
+APB reset, and it allows one APB reset per run.
+
+3 Bank pipeline model
+=====================
+
+3.1 Content
+-----------
+
+One bank has two sets of two ways. Addresses 0 to 2 share set 0, so a third
+line evicts, and address 3 is alone in set 1. Each cycle brings a bubble, an
+update (address and a one-bit mask, bit 0 or bit 1) or a flush operation on one
+set and way. Flush operations may be mixed with updates in any order.
+
+The registers and edges follow the bank table of the specification. At D - 1
+the tag macro captures the read address, and the flags that say whether the
+update one ahead or two ahead has the same set are registered. In Decide the
+set's entries come from the decision register (one ahead), else from its copy
+one cycle older (two ahead), else from the macro read. At D + 1 the decision
+register writes the tag macro and the line macro is read, or the line is taken
+from the update ahead when that update writes the same slot in the same edge.
+At D + 2 a hit writes its bits under the write mask, a miss writes the full
+line, and a miss on a valid way (or a flush of a valid way) evicts the data
+read at D + 1. The tag read is not issued when the decision register writes
+the same set in the same edge, because the older bypass entry replaces it.
+
+The tag macros start cleared. The line macro starts with every bit set, so
+that any use of data that was never written would show.
+
+3.2 Properties
+--------------
+
+When an operation passes D + 2, an atomic reference bank applies the same
+operation. The eviction (whether, which line, and its data), both tag macro
+sets, and every line that the reference holds as valid must then equal the
+reference. The model also asserts that no macro is read and written at one
+address in one edge, and that no set holds one line in two ways. Equal lines
+and evictions at every step mean that no bit is lost or invented.
+
+3.3 What it leaves out
+----------------------
+
+Two ways instead of four, use counts that saturate at 2 instead of 7, and two
+sets instead of 32. Revision B's count rule, Steer, the credit count and the
+eviction queue are not modelled, since the bank never stalls after Decide. The
+tag write covers the whole set, which equals the masked write of revision A,
+because the other ways' counts are written back unchanged. The clear walk
+after reset is not modelled.
+
+4 Findings and decisions
+========================
+
+The models pass with the following rules, of which the first six are not
+stated, or not stated exactly, in the design specification.
+
+1. A flush is complete only when the top's eviction buffers are empty as well
+   as the combining buffer and the L2 stages. A partition raises
+   ``flush_done`` when its queue is empty, while its last line may still sit
+   in the top's two-entry buffer (counterexample C2).
+2. The core reports a flush as complete only after every ``flush_done`` has
+   fallen, so that each flush is a full four-phase handshake and the next rise
+   of ``flush_req`` is never taken for the old one.
+3. A chosen combining-buffer entry holds no data and stays occupied until its
+   L2 write is accepted or dropped. A line of the same address takes a new
+   entry meanwhile, and a buffer full of writing entries stalls the arbiter
+   until the L2 accepts.
+4. The tag read of an update is not issued when the update two ahead writes
+   the same set in the same edge. The registered two-ahead comparison gates
+   the read enable. This is how the macro is kept from being read and written
+   at one set in one edge.
+5. An APB reset while ``flush_req`` is high is served by the flush already
+   running, because no quad is accepted while ``flush_req`` is high. An APB
+   reset at any other time, including while the core waits for ``flush_done``
+   to fall, owes a new flush. The flush that was running gives no completion
+   to the APB side, whose handshake was reset. A ``CONTROL.flush`` written
+   during the reset's flush is held and runs after it.
+6. A line already offered on the L2 port at an APB reset is written at the
+   address computed under the old descriptor, because ``l2_valid`` cannot be
+   withdrawn. Every other line cached before the reset is dropped.
+7. Updates accepted between an APB reset and the start of its flush are
+   dropped at the L2 stage, because the map is already disabled. This agrees
+   with the specification.
+8. The line macro needs no clear. A miss writes the full line, and no path
+   reads a slot that was never written.
+
+5 Counterexamples and bench cases
+=================================
+
+Each counterexample run removes one rule of the design and must fail with the
+named violation. The following table gives each trace and the bench case that
+covers the same case in the RTL.
+
+====  ======================================  ==================================================  ==================================================
+Case  Rule removed and violation              Trace                                               Bench case
+====  ======================================  ==================================================  ==================================================
+C1    An entry keeps matching after it is     Partition 1 evicts line 0 (bit 1), which takes      Top bench: one line evicted by two partitions, the
+      chosen for write-out. No lost bit       entry 0. Entry 0 is chosen and its data enters      second arriving in the cycle of write-out and again
+      fails (9 steps).                        the address stage. Partition 0 evicts line 0        while ``l2_ready`` is low; final L2 image compared
+                                              (bit 0), which merges into entry 0 and is lost.     with the model's.
+C2    Drain ignores the top's eviction        Partition 1 evicts line 0 during the walk. The      Top bench: flush while the last partition's final
+      buffers. Flush reports completion       line is in the top's buffer when ``flush_done``     line is still in the top's eviction buffer, with
+      with bit 1 missing from the L2.         rises, the combining buffer is empty, and the       ``l2_ready`` low; ``STATUS.flush_done`` must follow
+                                              core reports completion.                            that line's L2 write.
+C3    The descriptor handshake is             Partition 0 holds line 0. An APB reset starts a     Top bench: APB reset in mid-traffic, then
+      acknowledged during the reset's         flush. The line is in the address stage when        ``MAP_CTRL`` written with enable while the reset's
+      flush. A line cached before the reset   ``MAP_CTRL`` enables the map, and the line gets     flush runs; ``apb_pready`` held until the flush
+      gets an address under the new           an address under the new descriptor.                ends, and no write of an old line at the new base.
+      descriptor.
+C4    The older bypass entry. The tag         Updates to line 1 (set 0), line 3 (set 1) and       Partition bench: three updates in one bank in
+      macro is read and written at set 0 in   line 0 (set 0) in consecutive cycles. The read of   consecutive cycles to sets s, t and s, with t both
+      one edge (3 steps). If the read         line 0 meets the tag write of line 1. Taken as      different from s and equal to it, each as hit and
+      returns the old set instead, line 0     old data, line 0 takes way 0 and overwrites         as miss; the macro model returns X on a read and
+      takes line 1's way, and line 1 is       line 1 without evicting it.                         write of one set in one edge.
+      lost (tag macro differs from the
+      reference).
+====  ======================================  ==================================================  ==================================================
+
+The second result of C4 was obtained once by also removing the collision
+assertion. The Makefile runs only the first.

@@ -1,0 +1,51 @@
+# ============================================================================
+# top_route.tcl
+# Global and detailed routing of the top to M7
+# ============================================================================
+
+source $::env(FLOW_DIR)/scripts/top_load.tcl
+
+set ::clock_tree_built 1
+load_top_stage 4_cts func
+set block [ord::get_db_block]
+
+# ============================================================================
+# Global routing
+# ============================================================================
+
+# Only M7 crosses the partitions, so it keeps its full capacity. The lower
+# layers give up some for pin access in the narrow channels and margins.
+set_global_routing_layer_adjustment M2-M3 0.40
+set_global_routing_layer_adjustment M4-M6 0.25
+set_global_routing_layer_adjustment M7 0.05
+set_macro_extension 2
+
+global_route -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file $build_dir/reports/5_global_route_congestion.rpt
+
+# ============================================================================
+# Repair on global routes
+# ============================================================================
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+puts "route: [move_into_bands] cells moved off the partitions"
+detailed_placement -max_displacement $legal_displacement
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_global_route_incremental.rpt
+global_connect
+
+estimate_parasitics -global_routing
+puts [format "route: after global routing, setup WNS %.1f ps, hold WNS %.1f ps" \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# ============================================================================
+# Detailed routing
+# ============================================================================
+
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -output_drc $build_dir/reports/5_route_drc.rpt -verbose 1
+
+save_stage 5_route
