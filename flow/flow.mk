@@ -123,9 +123,13 @@ views-partition: $(PARTITION_DIR)/views/sfb_partition.lef $(PARTITION_DIR)/views
                  $(PARTITION_DIR)/views/sfb_partition_TT.lib $(PARTITION_DIR)/views/sfb_partition_FF.lib \
                  $(PARTITION_DIR)/6_final.gds
 
-$(PARTITION_DIR)/4_cts.odb: $(PARTITION_DIR)/3_place.odb $(FLOW)/scripts/partition_cts.tcl \
-                            $(FLOW)/sfb_partition/settings.tcl
-	$(call STAGE,sfb_partition,partition_cts,4_cts)
+$(PARTITION_DIR)/4_1_cts.odb: $(PARTITION_DIR)/3_place.odb $(FLOW)/scripts/partition_cts.tcl \
+                              $(FLOW)/sfb_partition/settings.tcl
+	$(call STAGE,sfb_partition,partition_cts,4_1_cts)
+
+$(PARTITION_DIR)/4_cts.odb: $(PARTITION_DIR)/4_1_cts.odb $(FLOW)/scripts/partition_cts_repair.tcl \
+                            $(FLOW)/scripts/partition_stage.tcl
+	$(call STAGE,sfb_partition,partition_cts_repair,4_cts)
 
 $(PARTITION_DIR)/5_1_grt.odb: $(PARTITION_DIR)/4_cts.odb $(FLOW)/scripts/partition_groute.tcl \
                               $(FLOW)/scripts/partition_stage.tcl
@@ -207,14 +211,16 @@ $(PARTITION_DIR)/views/sfb_partition.lef: $(PARTITION_DIR)/views/sfb_partition_S
 export PARTITION_VIEWS ?= place
 
 ifeq ($(PARTITION_VIEWS),final)
-PARTITION_VIEW_FILES := $(PARTITION_DIR)/views/sfb_partition.lef \
-                        $(PARTITION_DIR)/views/sfb_partition_SS.lib \
-                        $(PARTITION_DIR)/views/sfb_partition_FF.lib \
-                        $(PARTITION_DIR)/6_final.gds
+PARTITION_LEF      := $(PARTITION_DIR)/views/sfb_partition.lef
+PARTITION_TIMING   := $(PARTITION_DIR)/views/sfb_partition_SS.lib \
+                      $(PARTITION_DIR)/views/sfb_partition_FF.lib \
+                      $(TOP_DIR)/final_views/sfb_partition_latency_SS.txt
+PARTITION_GDS      := $(PARTITION_DIR)/6_final.gds
 else
-PARTITION_VIEW_FILES := $(PARTITION_DIR)/3_place.lef \
-                        $(TOP_DIR)/early_views/sfb_partition_SS.lib \
-                        $(TOP_DIR)/early_views/sfb_partition_FF.lib
+PARTITION_LEF      := $(PARTITION_DIR)/3_place.lef
+PARTITION_TIMING   := $(TOP_DIR)/early_views/sfb_partition_SS.lib \
+                      $(TOP_DIR)/early_views/sfb_partition_FF.lib
+PARTITION_GDS      :=
 endif
 
 .PHONY: early-views-top place-top cts-top route-top final-top
@@ -237,12 +243,20 @@ $(TOP_DIR)/early_views/sfb_partition_%.lib: $(PARTITION_DIR)/3_place.odb $(FLOW)
 	  openroad -no_init -no_splash -exit -threads $(THREADS) $(FLOW)/scripts/top_early_view.tcl \
 	  > $(TOP_DIR)/logs/early_view_$*.log 2>&1 || { tail -n 30 $(TOP_DIR)/logs/early_view_$*.log; exit 1; }
 
-$(TOP_DIR)/2_floorplan.odb: $(PARTITION_VIEW_FILES)
+$(TOP_DIR)/2_floorplan.odb: $(PARTITION_LEF)
+
+# The routed partition's own register latency, which the top's tree meets
+$(TOP_DIR)/final_views/sfb_partition_latency_SS.txt: $(PARTITION_DIR)/6_final.odb $(FLOW)/scripts/top_early_view.tcl
+	mkdir -p $(TOP_DIR)/final_views $(TOP_DIR)/logs
+	CORNER=SS SOURCE_DB=$(PARTITION_DIR)/6_final.odb OUTPUT_DIR=$(TOP_DIR)/final_views LATENCY_ONLY=1 \
+	  FLOW_DIR=$(FLOW) THREADS=$(THREADS) \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) $(FLOW)/scripts/top_early_view.tcl \
+	  > $(TOP_DIR)/logs/final_latency_SS.log 2>&1 || { tail -n 30 $(TOP_DIR)/logs/final_latency_SS.log; exit 1; }
 
 TOP_STAGE_FILES := $(FLOW)/scripts/load.tcl $(FLOW)/scripts/top_load.tcl $(FLOW)/sfb_top/settings.tcl
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_pdn.odb $(TOP_STAGE_FILES) $(FLOW)/scripts/top_place.tcl \
-                        $(FLOW)/scripts/top_scan_chains.tcl
+                        $(FLOW)/scripts/top_scan_chains.tcl $(PARTITION_TIMING)
 	$(call STAGE,sfb_top,top_place,3_place)
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(FLOW)/scripts/top_cts.tcl $(FLOW)/constraints/sfb_top.func.sdc
@@ -251,7 +265,7 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(FLOW)/scripts/top_cts.tcl $(FLOW)
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb $(FLOW)/scripts/top_route.tcl
 	$(call STAGE,sfb_top,top_route,5_route)
 
-$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds &: $(TOP_DIR)/5_route.odb $(FLOW)/scripts/top_finish.tcl
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds &: $(TOP_DIR)/5_route.odb $(FLOW)/scripts/top_finish.tcl $(PARTITION_GDS)
 	$(call STAGE,sfb_top,top_finish,6_final)
 
 $(TOP_DIR)/reports/%_func.rpt $(TOP_DIR)/reports/%_shift.rpt: $(TOP_DIR)/%.odb $(FLOW)/scripts/top_report.tcl \
@@ -261,3 +275,14 @@ $(TOP_DIR)/reports/%_func.rpt $(TOP_DIR)/reports/%_shift.rpt: $(TOP_DIR)/%.odb $
 	$(call MATCHED,sfb_top,$*_func) || { rm -f $(TOP_DIR)/reports/$*_func.rpt; exit 1; }
 	$(call STAGE,sfb_top,top_report,$*_shift,STAGE_NAME=$* MODE=shift)
 	$(call MATCHED,sfb_top,$*_shift) || { rm -f $(TOP_DIR)/reports/$*_shift.rpt; exit 1; }
+
+# ============================================================================
+# Partition layout picture
+# ============================================================================
+
+.PHONY: partition-picture
+
+partition-picture: $(PARTITION_DIR)/6_final.gds
+	klayout -zz -rd gds=$(abspath $<) -rd layers=$(ASAP7_DIR)/KLayout/asap7.lyp \
+	  -rd png=$(abspath runs/sfb_partition_layout.png) -rd width=1600 \
+	  -r $(FLOW)/scripts/layout_picture.py

@@ -29,8 +29,8 @@ step() {
 }
 
 # Function at both levels
-step partition_function signoff run signoff/sfb_partition.toml --only lock,design,bench,mutants --out build/signoff/ci_partition
-step top_function       signoff run signoff/sfb_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top
+step partition_function signoff run signoff/sfb_partition.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci_partition
+step top_function       signoff run signoff/sfb_top.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci_top
 
 # Partition through global placement, then constraints and floorplan
 step partition_place    make place-partition THREADS=8

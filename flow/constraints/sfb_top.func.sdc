@@ -104,6 +104,13 @@ set_input_delay  {*}$apb_outside  -min 0    $apb_scan_inputs
 set_output_delay {*}$apb_outside  -max 1500 $apb_scan_outputs
 set_output_delay {*}$apb_outside  -min 0    $apb_scan_outputs
 
+# The scan enable is low in functional mode, so no scan input is selected
+# and no scan output is sampled. Their setup paths, which cross the die
+# from the south corners, are false here and timed in shift mode. Hold
+# stays checked.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to   [get_ports scan_out*]
+
 # The reset pins are asynchronous and enter two-stage synchronizers in both
 # domains, so their paths are bounded to one core period and have no hold
 # check.

@@ -53,8 +53,8 @@ set apb_outside [at_mean_arrival apb_clk]
 
 # Chain 33 and the APB pins belong to the APB clock, every other pin to the
 # core clock.
-set apb_inputs  [get_ports {apb_p* apb_rst_n scan_in[33]}]
-set apb_outputs [get_ports {apb_p* scan_out[33]}]
+set apb_inputs  [get_ports -filter "direction == input" {apb_p* apb_rst_n scan_in[33]}]
+set apb_outputs [get_ports -filter "direction == output" {apb_p* scan_out[33]}]
 set inputs      [all_inputs -no_clocks]
 set outputs     [all_outputs]
 foreach port $apb_inputs {

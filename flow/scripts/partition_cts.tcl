@@ -1,10 +1,9 @@
 # ============================================================================
 # partition_cts.tcl
-# Partition clock tree, timing repair and legalization
+# Partition clock tree with the macros on its leaves
 # ============================================================================
 
 source $::env(FLOW_DIR)/scripts/load.tcl
-source $::env(FLOW_DIR)/scripts/partition_stage.tcl
 
 load_stage 3_place func
 set block [ord::get_db_block]
@@ -30,6 +29,7 @@ set_max_transition $clock_slew_limit -clock_path [get_clocks core_clk]
 # before the flops. Their clock pins leave the net for the build and join a
 # leaf of the register tree afterwards.
 set macro_clock_pins {}
+set macro_nets       {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
@@ -92,7 +92,7 @@ foreach net [$block getNets] {
   if {[ungated_leaf $net $clock_pin]} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        lappend leaves [list $net {*}[[$iterm getInst] getLocation]]
+        lappend leaves [list [$iterm getInst] {*}[[$iterm getInst] getLocation]]
       }
     }
   }
@@ -101,68 +101,48 @@ if {![llength $leaves]} {
   error "cts: no leaf of the ungated tree found"
 }
 
-# Each macro takes the leaf whose buffer stands nearest its clock pin.
+# A macro's two clock pins load a leaf like a hundred flops, so each macro
+# gets a buffer of its own beside its pins, fed from the net that feeds the
+# nearest leaf buffer. It then sits one buffer below that net, as the flops
+# of the leaf do.
+set macro_buffer_master [$db findMaster $macro_clock_buffer]
+set number 0
 foreach iterm $macro_clock_pins {
-  set box  [[$iterm getInst] getBBox]
-  set x    [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y    [expr {([$box yMin] + [$box yMax]) / 2}]
+  set inst [$iterm getInst]
+  if {[dict exists $macro_nets $inst]} {
+    $iterm connect [dict get $macro_nets $inst]
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 1e30
   foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
+    lassign $leaf buffer leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $buffer
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "cts: %s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
-          [[$iterm getMTerm] getName] [$best getName] [micron $best_distance]]
+  set parent [[$best findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block $macro_buffer_master "clkbuf_macro_$number"]
+  set net    [odb::dbNet_create $block "clknet_macro_$number"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  dict set macro_nets $inst $net
+  $iterm connect $net
+  puts [format "cts: %s on %s, fed from %s" [$inst getName] [$net getName] [$parent getName]]
+  incr number
 }
 
-# ============================================================================
-# Constraints with the tree
-# ============================================================================
-
-# The port budgets count from the mean clock arrival, which the SDC reads
-# once the tree is built.
-estimate_parasitics -placement
-set ::clock_tree_built 1
-read_sdc $flow_dir/constraints/$level.func.sdc
-set_propagated_clock [all_clocks]
-set_max_transition $clock_slew_limit -clock_path [get_clocks core_clk]
-estimate_parasitics -placement
-
-# ============================================================================
-# Timing repair
-# ============================================================================
-
-puts "cts: [slack_line {after the tree}]"
-write_db $build_dir/4_cts_tree.odb
-if {[info exists ::env(TREE_ONLY)]} { exit }
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
-
-# The scan enable is freed for hold repair, so that the shift paths into SI
-# get their hold buffers too. Its own paths carry the port budget and pass.
-unset_case_analysis [get_ports $scan_enable]
-estimate_parasitics -placement
-puts "cts: [slack_line {scan enable free, before hold repair}]"
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_case_analysis 0 [get_ports $scan_enable]
-
-# ============================================================================
-# Legalization
-# ============================================================================
-
 detailed_placement
-optimize_mirroring
 check_placement -verbose
-global_connect
 
-estimate_parasitics -placement
-puts "cts: [slack_line {after repair}]"
-report_stage_summary 4_cts
-
-save_stage 4_cts
+# The constraints are read afresh in the next session, since a second
+# read_sdc here would keep the input delays of the ideal clock beside the
+# new ones.
+save_stage 4_1_cts

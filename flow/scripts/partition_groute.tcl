@@ -33,10 +33,8 @@ puts "groute: [slack_line {after global routing}]"
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 
-unset_case_analysis [get_ports $scan_enable]
-estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_case_analysis 0 [get_ports $scan_enable]
+repair_shift_hold global_routing
 
 global_route -start_incremental
 detailed_placement

@@ -34,6 +34,28 @@ proc load_routed_stage {name mode parasitics} {
 }
 
 # ============================================================================
+# Hold repair of the shift paths
+# ============================================================================
+
+# Shift paths into SI get their hold buffers in a pass of their own, with the
+# scan enable held at the scan flops alone. Held at the port it would stop
+# the clock at every ICG in OpenSTA, and freed it would ask for hold buffers
+# on the enable itself, which shift holds constant.
+proc repair_shift_hold {parasitics} {
+  global scan_enable scan_master hold_margin hold_buffer_percent
+
+  unset_case_analysis [get_ports $scan_enable]
+  set scan_enables [get_pins -of_objects [get_cells -filter "ref_name == $scan_master" *] -filter "name == SE"]
+  set_case_analysis 1 $scan_enables
+  estimate_parasitics -$parasitics
+  puts "shift: [slack_line {shift paths, before hold repair}]"
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  unset_case_analysis $scan_enables
+  set_case_analysis 0 [get_ports $scan_enable]
+  estimate_parasitics -$parasitics
+}
+
+# ============================================================================
 # Summaries
 # ============================================================================
 
@@ -56,27 +78,33 @@ proc corner_slack {corner side} {
     set worst [expr {min($worst, $slack)}]
   }
   if {$worst == 1e30} {
-    set path  [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] 0]
-    set worst [get_property $path slack]
+    foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
   }
   return [list $worst $total]
 }
 
-# Registers that a port reaches or that reach a port
+# Registers that a port reaches or that reach a port, scan and reset aside
 proc port_registers {} {
   global scan_enable
   set inputs {}
   foreach port [all_inputs -no_clocks] {
     if {[get_full_name $port] ni [list $scan_enable core_rst_n]} { lappend inputs $port }
   }
-  set pins {}
-  foreach pin [all_fanout -from $inputs -endpoints_only -flat] {
-    lappend pins [get_full_name [get_cells -of_objects $pin]]
+  set cells {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1] {
+    lappend cells [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
   }
-  foreach pin [all_fanin -to [all_outputs] -startpoints_only -flat] {
-    lappend pins [get_full_name [get_cells -of_objects $pin]]
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set start [get_property $path startpoint]
+    if {[get_ports -quiet [get_full_name $start]] eq ""} {
+      lappend cells [get_full_name [get_cells -of_objects $start]]
+    }
   }
-  return [lsort -unique $pins]
+  return [lsort -unique $cells]
 }
 
 # Stage report: slack by corner, clock arrival spread at the port registers,

@@ -72,7 +72,7 @@ set spine_x    [expr {$pin_x + 4.0}]
 set count [dict size $partitions]
 proc band_above {index} {
   global bands count
-  return [lindex $bands [expr {$count - $index}]]
+  return [lindex $bands [expr {$count - 1 - $index}]]
 }
 set middle [expr {$count / 2}]
 
@@ -124,6 +124,9 @@ foreach iterm [$clock_net getITerms] {
 # mean arrival and the partitions' register arrival meet within one
 # buffer's delay at SS.
 set_propagated_clock [all_clocks]
+set partition_clock_latency [partition_latency]
+puts "clock: partition registers $partition_clock_latency ps behind the pin at SS"
+
 proc partition_arrival {} {
   set total 0.0
   foreach {index inst} [partition_instances] {
@@ -163,22 +166,39 @@ proc add_delay {net name} {
   return $output
 }
 
+# Place, arrival and slew of every trunk buffer's output at SS
+proc report_trunk {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^clock_(trunk|split|north|south|leaf|top_root|delay)} [$inst getName]]} continue
+    set pin   [get_pins [$inst getName]/Y]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    lassign [$inst getLocation] x y
+    set arrival [expr {[dict exists $times core_clk SS] ? [sta::time_sta_ui [dict get $times core_clk SS]] : -1}]
+    puts [format "trunk: %-22s at %7.2f %7.2f  arrival %7.1f ps  slew %6.1f ps" [$inst getName] \
+            [micron $x] [micron $y] $arrival [get_property $pin slew_max]]
+  }
+}
+
 estimate_parasitics -placement
+report_trunk
 set step 0
-while {$step < 20} {
+while {$step < 40} {
   set top       [top_arrival]
   set partition [partition_arrival]
   puts [format "clock: top registers %.1f ps, partition registers %.1f ps at SS" $top $partition]
   set difference [expr {$top - $partition}]
-  if {abs($difference) < 8.0} break
-  if {$difference > 0} {
-    dict for {index leaf} $leaves {
-      dict set leaves $index [add_delay $leaf clock_delay_${index}_$step]
+  if {abs($difference) < $balance_tolerance} break
+  set count [expr {max(1, int(abs($difference) / 30.0))}]
+  for {set i 0} {$i < $count} {incr i} {
+    if {$difference > 0} {
+      dict for {index leaf} $leaves {
+        dict set leaves $index [add_delay $leaf clock_delay_${index}_$step]
+      }
+    } else {
+      set north_end [add_delay $north_end clock_delay_top_$step]
     }
-  } else {
-    set north_end [add_delay $north_end clock_delay_top_$step]
+    incr step
   }
-  incr step
   estimate_parasitics -placement
 }
 

@@ -55,8 +55,33 @@ close $copy
 read_sdc $output_dir/sfb_partition.view.sdc
 
 source $platform/setRC.tcl
-estimate_parasitics -placement
 
-write_timing_model -library_name sfb_partition_$corner -cell_name sfb_partition \
-  $output_dir/sfb_partition_$corner.lib
-puts "view: sfb_partition_$corner.lib written from [file tail $source_db]"
+# A placed partition has no clock tree, so its clock pin would carry the
+# load of every register. A tree is built in this session only, which gives
+# the pin a buffer's load and the arcs an internal clock latency near the
+# routed one. A routed partition is extracted instead.
+if {![string match *6_final* $source_db]} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+  set_wire_rc -clock -layer M5
+  clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
+    -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} -sink_clustering_enable
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+} else {
+  set_propagated_clock [all_clocks]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
+
+# The registers' mean clock arrival behind the pin, which the top's tree
+# matches
+set latency [open $output_dir/sfb_partition_latency_$corner.txt w]
+puts $latency [format %.1f [mean_clock_arrival core_clk]]
+close $latency
+puts [format "view: mean register clock arrival %.1f ps at %s" [mean_clock_arrival core_clk] $corner]
+
+if {![info exists ::env(LATENCY_ONLY)]} {
+  write_timing_model -library_name sfb_partition_$corner -cell_name sfb_partition \
+    $output_dir/sfb_partition_$corner.lib
+  puts "view: sfb_partition_$corner.lib written from [file tail $source_db]"
+}

@@ -23,6 +23,16 @@ proc load_top_stage {name mode} {
   set_flow_environment
 }
 
+# Mean clock arrival at the partition's registers behind its clock pin, at
+# SS in ps, as the view session measured it
+proc partition_latency {} {
+  global project_build partition_latency
+  set file [open [file join $project_build $partition_latency]]
+  set value [string trim [read $file]]
+  close $file
+  return $value
+}
+
 # Instances of the hardened partition, by index
 proc partition_instances {} {
   set found {}

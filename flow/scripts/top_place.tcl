@@ -9,6 +9,11 @@ load_top_stage 2_pdn func
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
+# The clock tree will clock the top's registers together with the
+# partitions' registers, which lie a partition latency behind the pins.
+# Until it is built, the pins carry that latency negated.
+set_clock_latency -[partition_latency] [get_pins u_partition_*/$clock_pin]
+
 # ============================================================================
 # Scan flops
 # ============================================================================
@@ -52,6 +57,18 @@ foreach {index inst} [partition_instances] {
                                 [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
+# The synthesized logic is held in the north strip by a blockage over the
+# whole column while it is placed, so that each eviction bus is registered
+# at the arbiter and its long wire runs between the partition's register and
+# the receiver. The blockage goes before repair, so that port buffers and
+# repeaters stand in the channels and margins. A placement region would do
+# the same, but the global placer counts the partitions into its area and
+# diverges.
+set core  [$block getCoreArea]
+lassign [lindex [free_bands] end] strip_low strip_high
+set column_blockage [odb::dbBlockage_create $block [$core xMin] [$core yMin] \
+                       [$core xMax] [dbu [expr {$strip_low + $partition_halo}]]]
+
 # ============================================================================
 # Global placement
 # ============================================================================
@@ -66,6 +83,7 @@ global_placement -timing_driven -density $place_density
 # ============================================================================
 
 source $flow_dir/scripts/top_scan_chains.tcl
+odb::dbBlockage_destroy $column_blockage
 
 # ============================================================================
 # Repair
@@ -91,7 +109,9 @@ puts $report "$summary\n\n[worst_paths 20]"
 close $report
 puts "place: $summary"
 
-repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
+# Buffer removal is skipped, since it takes out bus repeaters between the
+# channels and leaves wires of several hundred microns.
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin $setup_margin
 puts "place: [move_into_bands] cells moved off the partitions after repair_timing"
 
 # ============================================================================

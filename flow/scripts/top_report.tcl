@@ -27,6 +27,8 @@ if {$stage in {5_route 6_final}} {
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports $scan_enable]
   set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name == $scan_master" *] -filter "name == SE"]
+  # The enable is constant in shift, so its checks at the gates are not real.
+  set_disable_timing [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == SE"]
 }
 
 if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks]} {
@@ -45,7 +47,7 @@ proc slack_summary {corner delay} {
                -endpoint_path_count 1 -slack_max 0]
   set total 0.0
   foreach path $paths { set total [expr {$total + [get_property $path slack]}] }
-  set worst [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] 0]
+  set worst [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack] 0]
   set slack [expr {$worst eq "" ? "none" : [format %.1f [get_property $worst slack]]}]
   return [format "WNS %s ps TNS %.1f ps (%d failing)" $slack $total [llength $paths]]
 }
@@ -114,7 +116,7 @@ foreach item [lrange $extents 0 9] {
   lassign $item length name
   set worst 0.0
   foreach pin [get_pins -of_objects [get_nets $name]] {
-    set worst [expr {max($worst, [sta::time_sta_ui [get_property $pin slew_max]])}]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
   report_line $report [format "%8.1f  %6.1f ps  %s" $length $worst $name]
 }

@@ -87,6 +87,7 @@ set cts_buffers          {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_
 set cts_root_buffer      BUFx16f_ASAP7_75t_R
 set cts_cluster_size     20
 set cts_cluster_diameter 40
+set macro_clock_buffer   BUFx12f_ASAP7_75t_R
 
 # ============================================================================
 # Timing repair

@@ -20,11 +20,13 @@ if {[info exists ::env(PARTITION_VIEWS)] && $::env(PARTITION_VIEWS) eq "final"} 
   set partition_libs  {SS sfb_partition/views/sfb_partition_SS.lib
                        FF sfb_partition/views/sfb_partition_FF.lib}
   set partition_gds   sfb_partition/6_final.gds
+  set partition_latency sfb_top/final_views/sfb_partition_latency_SS.txt
 } else {
   set extra_lefs      {sfb_partition/3_place.lef}
   set partition_libs  {SS sfb_top/early_views/sfb_partition_SS.lib
                        FF sfb_top/early_views/sfb_partition_FF.lib}
   set partition_gds   {}
+  set partition_latency sfb_top/early_views/sfb_partition_latency_SS.txt
 }
 
 # ============================================================================
@@ -95,7 +97,7 @@ set scan_chains    {core_clk 32 apb_clk 33}
 # Placement
 # ============================================================================
 
-set place_density    0.55
+set place_density    0.62
 set max_wire_length  100
 set legal_displacement {60 60}
 
@@ -112,10 +114,11 @@ set delay_buffer     BUFx2_ASAP7_75t_R
 set cts_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts_wire_layer   M5
 
-# Mean clock arrival at the partition's registers behind its clock pin, at
-# SS. Zero for the placement views, whose clock is ideal.
-set partition_clock_latency 0.0
+# The mean clock arrival at the partition's registers behind its clock pin
+# at SS, in ps, is read from partition_latency, which the view sessions
+# write.
 
+set balance_tolerance 12.0
 set hold_margin      10
 set setup_margin     0
 

@@ -65,8 +65,14 @@ proc scan_loads {net} {
 }
 
 set flops {}
+set plain 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $scan_master} { dict set flops [$inst getName] 0 }
+  set master [[$inst getMaster] getName]
+  if {$master eq $scan_master} {
+    dict set flops [$inst getName] 0
+  } elseif {[regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL)} $master]} {
+    incr plain
+  }
 }
 
 set chains 0
@@ -119,6 +125,6 @@ for {set index 0} {$index < $chains} {incr index} {
 
 set missing 0
 dict for {name seen} $flops { if {!$seen} { incr missing } }
-puts $table "flops [dict size $flops] missing $missing"
+puts $table "flops [dict size $flops] missing $missing plain $plain"
 close $table
-puts "scan_trace: $chains chains, $broken_chains broken, [dict size $flops] scan flops, $missing outside every chain"
+puts "scan_trace: $chains chains, $broken_chains broken, [dict size $flops] scan flops, $missing outside every chain, $plain flops without scan"

@@ -149,8 +149,8 @@ module sfb_scan_tb;
 
     // Edge k captures the bit driven before it, and the last flop of a chain
     // of length L shows bit k - L + 1 after it.
+    @(negedge clock);
     for (int cycle = 0; cycle < cycles; cycle++) begin
-      @(negedge clock);
       for (int index = 0; index < CHAINS; index++) begin
         scan_in[index] = driven(index, cycle);
       end
@@ -182,8 +182,9 @@ module sfb_scan_tb;
         $display("FAIL chain %0d: %0d flops, %0d of %0d bits wrong", index, lengths[index], mismatches[index], compared[index]);
         failures++;
       end else begin
-        $display("pass chain %0d: %0d flops, %s, %0d bits", index, lengths[index],
-                 inversions[index] ? "inverted" : "not inverted", compared[index]);
+        string sense;
+        sense = inversions[index] ? "inverted" : "not inverted";
+        $display("pass chain %0d: %0d flops, %s, %0d bits", index, lengths[index], sense, compared[index]);
       end
     end
     $display("SCAN %0d chains, %0d failed, %0d cycles", CHAINS, failures, cycles);

@@ -1,0 +1,243 @@
+# ============================================================================
+# flat_timing.tcl
+# Flat timing of the whole hierarchy in one mode and corner
+# ============================================================================
+
+set root              $::env(PROJECT_ROOT)
+set platform          $::env(FLOW_HOME)/platforms/asap7
+set mode              $::env(FLAT_MODE)
+set corner            $::env(FLAT_CORNER)
+set top_netlist       $::env(FLAT_TOP_NETLIST)
+set partition_netlist $::env(FLAT_PARTITION_NETLIST)
+set top_spef          $::env(FLAT_TOP_SPEF)
+set partition_spef    $::env(FLAT_PARTITION_SPEF)
+set output            $::env(FLAT_OUTPUT)
+set sdc               [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "$root/flow/constraints/sfb_top.$mode.sdc"}]
+
+set partitions  8
+set period_ps   943.0
+set path_count  20
+
+
+file mkdir $output
+set failures [dict create flat_timing 0 port_clocks 0]
+set reasons  [dict create flat_timing {} port_clocks {}]
+
+# Each failure counts against its check, named first in the text.
+proc fail {text} {
+  dict incr ::failures [lindex $text 0]
+  dict lappend ::reasons [lindex $text 0] [string trim [lindex [split $text :] end]]
+  puts "info  $text"
+}
+
+# ============================================================================
+# Design
+# ============================================================================
+
+foreach file [list $top_netlist $partition_netlist $sdc] {
+  if {![file exists $file]} {
+    puts "FAIL  flat_timing $mode $corner: missing $file"
+    if {$mode eq "func"} { puts "FAIL  port_clocks $corner: missing $file" }
+    exit 1
+  }
+}
+
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz
+                 SIMPLE_%_nldm_211120.lib.gz SEQ_%_nldm_220123.lib} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_[string map [list % ${vt}_$corner] $group]
+  }
+}
+foreach macro {fakeregfile_128x64 fakeregfile_32x46} {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+read_verilog $top_netlist
+read_verilog $partition_netlist
+link_design sfb_top
+
+# Every copy of the partition takes the partition's parasitics under its
+# own instance path. The SPEF is read again after the constraints, since
+# set_load in the SDC is timed wrongly until then.
+proc read_parasitics {} {
+  global partitions partition_spef top_spef
+  for {set index 0} {$index < $partitions} {incr index} {
+    if {[file exists $partition_spef]} {
+      read_spef -path u_partition_$index $partition_spef
+    }
+  }
+  if {[file exists $top_spef]} {
+    read_spef $top_spef
+  }
+}
+
+read_parasitics
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+read_parasitics
+
+foreach spef [list $partition_spef $top_spef] {
+  if {![file exists $spef]} { fail "flat_timing $mode $corner: missing parasitics $spef" }
+}
+
+# Nets that a copy's SPEF missed would be timed without wires.
+report_parasitic_annotation > $output/annotation.rpt
+
+# ============================================================================
+# Slack
+# ============================================================================
+
+set boundary [get_pins -hierarchical u_partition_*/*]
+if {[llength $boundary] == 0} {
+  fail "flat_timing $mode $corner: no partition pins found"
+}
+
+proc worst {delay args} {
+  set ends [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 {*}$args]
+  set slack ""
+  foreach path_end $ends {
+    set value [get_property $path_end slack]
+    if {$slack eq "" || $value < $slack} { set slack $value }
+  }
+  return $slack
+}
+
+set setup          [worst max]
+set hold           [worst min]
+set boundary_setup [worst max -through $boundary]
+set boundary_hold  [worst min -through $boundary]
+
+report_checks -path_delay max -through $boundary -group_path_count $path_count -endpoint_path_count 1 \
+  -format full_clock_expanded -fields {slew cap fanout} > $output/boundary_setup.rpt
+report_checks -path_delay min -through $boundary -group_path_count $path_count -endpoint_path_count 1 \
+  -format full_clock_expanded -fields {slew cap fanout} > $output/boundary_hold.rpt
+report_checks -path_delay max -group_path_count $path_count -endpoint_path_count 1 > $output/setup.rpt
+report_checks -path_delay min -group_path_count $path_count -endpoint_path_count 1 > $output/hold.rpt
+
+set figures [list setup $setup hold $hold boundary_setup $boundary_setup boundary_hold $boundary_hold]
+set text {}
+foreach {name value} $figures {
+  if {$value eq ""} {
+    fail "flat_timing $mode $corner: no $name path"
+    lappend text "$name none"
+  } else {
+    lappend text [format "%s %.1f ps" $name $value]
+    if {$value < 0} { fail [format "flat_timing %s %s: %s slack %.1f ps" $mode $corner $name $value] }
+  }
+}
+set summary "flat_timing $mode $corner: [join $text {, }]"
+
+# ============================================================================
+# Clock at the port registers
+# ============================================================================
+
+# The registers behind the ports of each level, and their clock arrival
+# against the mean of all of them. Only the functional core clock has a
+# budget that counts from it.
+if {$mode eq "func"} {
+  set registers [::clock_arrival::latencies]
+  set arrivals {}
+  if {[dict exists $registers core_clk]} {
+    dict for {pin corners} [dict get $registers core_clk] {
+      dict set arrivals [get_full_name $pin] [expr {[lindex $corners 1] * 1e12}]
+    }
+  }
+
+  proc register_pins {pins} {
+    set found {}
+    foreach pin $pins {
+      dict set found [get_full_name $pin] 1
+    }
+    return $found
+  }
+
+  set top_inputs  [get_ports -filter "direction == input" {req_* l2_ready}]
+  set top_outputs [get_ports -filter "direction == output" {req_ready* cpl_* l2_*}]
+  set inner_inputs  {}
+  set inner_outputs {}
+  foreach pin $boundary {
+    set name [get_property $pin lib_pin_name]
+    if {![regexp {^(req_|cpl_|evict_|flush_|cfg_)} $name]} continue
+    if {[get_property $pin direction] eq "input"} { lappend inner_inputs $pin } else { lappend inner_outputs $pin }
+  }
+
+  # Starts and ends of the port paths: clock pins of registers
+  set top_ports [dict merge \
+    [register_pins [all_fanin -to $top_outputs -flat -startpoints_only]] \
+    [register_pins [all_fanout -from $top_inputs -flat -endpoints_only]]]
+  set partition_ports [dict merge \
+    [register_pins [all_fanin -to $inner_outputs -flat -startpoints_only]] \
+    [register_pins [all_fanout -from $inner_inputs -flat -endpoints_only]]]
+
+  proc clock_pins {pins arrivals} {
+    set found {}
+    foreach name [dict keys $pins] {
+      regsub {/[^/]+$} $name {} instance
+      foreach candidate [list $name $instance/CLK $instance/clk $instance/wclk $instance/rclk] {
+        if {[dict exists $arrivals $candidate]} { dict set found $candidate [dict get $arrivals $candidate] }
+      }
+    }
+    return $found
+  }
+
+  set levels [dict create \
+    top       [clock_pins $top_ports $arrivals] \
+    partition [clock_pins [dict filter $partition_ports script {name value} {string match u_partition_* $name}] $arrivals]]
+
+  set all {}
+  dict for {level pins} $levels { set all [dict merge $all $pins] }
+  set limit [expr {max(0.05 * $period_ps, 30.0)}]
+  set clock_text {}
+  if {[dict size $all] == 0} {
+    fail "port_clocks $corner: no port register with a core_clk arrival"
+  } else {
+    set values [dict values $all]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set table [open $output/port_clocks.rpt w]
+    dict for {level pins} $levels {
+      if {[dict size $pins] == 0} {
+        fail "port_clocks $corner: no $level port register"
+        continue
+      }
+      set level_values [dict values $pins]
+      set low  [tcl::mathfunc::min {*}$level_values]
+      set high [tcl::mathfunc::max {*}$level_values]
+      set level_mean [expr {[tcl::mathop::+ {*}$level_values] / [llength $level_values]}]
+      lappend clock_text [format "%s %d registers, insertion %.1f ps (%.1f to %.1f), skew %.1f ps" \
+                            $level [dict size $pins] $level_mean $low $high [expr {$high - $low}]]
+      dict for {pin value} $pins {
+        puts $table [format "%-10s %8.1f  %s" $level $value $pin]
+      }
+    }
+    close $table
+    set spread [expr {max([tcl::mathfunc::max {*}$values] - $mean, $mean - [tcl::mathfunc::min {*}$values])}]
+    lappend clock_text [format "furthest %.1f ps from the mean %.1f ps (limit %.1f)" $spread $mean $limit]
+    if {$spread > $limit} {
+      fail [format "port_clocks %s: a port register %.1f ps from the mean (limit %.1f)" $corner $spread $limit]
+    }
+    set clock_summary "port_clocks $corner: [join $clock_text {; }]"
+    set figure [open $output/port_clocks.txt w]
+    puts $figure $clock_summary
+    close $figure
+  }
+}
+
+# ============================================================================
+# Verdict
+# ============================================================================
+
+set verdicts [list flat_timing $summary]
+if {$mode eq "func"} {
+  lappend verdicts port_clocks [expr {[info exists clock_summary] ? $clock_summary : "port_clocks $corner: not measured"}]
+}
+set exit_code 0
+foreach {check text} $verdicts {
+  if {[dict get $failures $check]} {
+    puts "FAIL  $text; [join [dict get $reasons $check] {; }]"
+    set exit_code 1
+  } else {
+    puts "pass  $text"
+  }
+}
+exit $exit_code

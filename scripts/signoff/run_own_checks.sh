@@ -1,0 +1,121 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_own_checks.sh
+# The project's own sign-off checks, one line each
+# ============================================================================
+
+set -uo pipefail
+root="$(cd "$(dirname "$0")/../.." && pwd)"
+cd "$root"
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+partition_run="${PARTITION_RUN:-build/signoff/sfb_partition}"
+top_run="${TOP_RUN:-build/signoff/sfb_top}"
+partition_netlist="${PARTITION_NETLIST:-$partition_run/layout/final.v}"
+top_netlist="${TOP_NETLIST:-$top_run/layout/final.v}"
+partition_spef_dir="${PARTITION_SPEF_DIR:-$partition_run/parasitics}"
+top_spef_dir="${TOP_SPEF_DIR:-$top_run/parasitics}"
+partition_odb="${PARTITION_ODB:-build/sfb_partition/6_final.odb}"
+top_odb="${TOP_ODB:-build/sfb_top/6_final.odb}"
+out="${OWN_CHECKS_OUT:-build/own_checks}"
+checks="${OWN_CHECKS:-xcheck scan timing layout}"
+jobs_allowed="${OWN_CHECKS_JOBS:-2}"
+
+mkdir -p "$out"
+rm -f "$out"/*.log
+
+# ============================================================================
+# Jobs, at most two at a time
+# ============================================================================
+
+launch() {
+  local name="$1"
+  shift
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs_allowed" ]; do
+    wait -n
+  done
+  "$@" > "$out/$name.log" 2>&1 &
+}
+
+flat() {
+  local mode="$1" corner="$2"
+  PROJECT_ROOT="$root" FLAT_MODE="$mode" FLAT_CORNER="$corner" \
+    FLAT_TOP_NETLIST="$top_netlist" FLAT_PARTITION_NETLIST="$partition_netlist" \
+    FLAT_TOP_SPEF="$top_spef_dir/$corner.spef" FLAT_PARTITION_SPEF="$partition_spef_dir/$corner.spef" \
+    FLAT_OUTPUT="$out/flat_timing/${mode}_$corner" \
+    sta -no_init -no_splash -threads 1 -exit scripts/signoff/flat_timing.tcl
+}
+
+layout() {
+  PARTITION_ODB="$partition_odb" TOP_ODB="$top_odb" \
+    openroad -no_init -no_splash -exit -threads 1 scripts/signoff/layout_targets.tcl
+}
+
+expected=()
+for check in $checks; do
+  case "$check" in
+    timing)
+      for mode in func shift; do
+        for corner in SS FF; do
+          launch "flat_${mode}_$corner" flat "$mode" "$corner"
+          expected+=("flat_${mode}_$corner:flat_timing $mode $corner")
+          [ "$mode" = "func" ] && expected+=("flat_${mode}_$corner:port_clocks $corner")
+        done
+      done
+      ;;
+    scan)
+      launch scan_partition scripts/signoff/scan_shift.sh sfb_partition "$out/scan/sfb_partition" "$partition_netlist"
+      launch scan_top scripts/signoff/scan_shift.sh sfb_top "$out/scan/sfb_top" "$top_netlist" "$partition_netlist"
+      expected+=("scan_partition:scan_shift sfb_partition" "scan_top:scan_shift sfb_top")
+      ;;
+    xcheck)
+      launch xcheck_partition scripts/signoff/reset_xcheck.sh sfb_partition "$out/xcheck/sfb_partition"
+      launch xcheck_top scripts/signoff/reset_xcheck.sh sfb_top "$out/xcheck/sfb_top"
+      expected+=("xcheck_partition:reset_xcheck sfb_partition" "xcheck_top:reset_xcheck sfb_top")
+      ;;
+    layout)
+      launch layout layout
+      expected+=("layout:layout")
+      ;;
+    *)
+      echo "unknown check group $check"
+      exit 2
+      ;;
+  esac
+done
+wait
+
+# ============================================================================
+# Verdicts
+# ============================================================================
+
+# A check whose log has no verdict line did not run, and fails.
+passed=0
+failed=0
+for item in "${expected[@]}"; do
+  log="$out/${item%%:*}.log"
+  name="${item#*:}"
+  if [ "$name" = "layout" ]; then
+    lines="$(grep -E '^(pass|FAIL)  ' "$log")"
+    if ! grep -q '^layout_targets: ' "$log"; then
+      lines="$lines"$'\n'"FAIL  layout_targets did not finish (see $log)"
+    fi
+  else
+    lines="$(grep -E "^(pass|FAIL)  $name( |:|$)" "$log")"
+    [ -n "$lines" ] || lines="FAIL  $name did not run (see $log)"
+  fi
+  while IFS= read -r line; do
+    [ -n "$line" ] || continue
+    echo "$line"
+    case "$line" in
+      pass*) passed=$((passed + 1)) ;;
+      *)     failed=$((failed + 1)) ;;
+    esac
+  done <<< "$lines"
+done
+
+echo "own_checks: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
