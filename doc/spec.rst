@@ -527,3 +527,26 @@ at 0.7 V.
 The static drop limit of 3% is shared as 1.5% inside the partition, fed over
 its M6 pins, and 1.5% at the top, fed where the chip's M8 straps would cross
 the top's M7 straps. 1.5% of 0.7 V is 10.5 mV.
+
+12 Sizes
+========
+
+The plan estimated about 25,000 cells for the partition and 13,000 for the
+top. The first syntheses counted about twice that. The following table gives
+the counts and their main causes. No logic was added or cut to move them.
+
+=========  ========  =======  ====================================================
+Level      Cells     Flops    Main causes
+=========  ========  =======  ====================================================
+Partition  48,235    10,372   eviction queue of 40 entries (3,560 flops) against
+                              the plan's 20; 64-bit line masks registered at
+                              Line split and Merge; the third footprint stage and
+                              the spare entry that makes the stall a register
+Top        21,543    4,232    eight two-entry receive buffers (1,424 flops); the
+                              APB and core copies of eight descriptors; the L2
+                              address stages; with ``WCB_ENTRIES`` = 8
+=========  ========  =======  ====================================================
+
+With 16 combining-buffer entries the top counted 24,868 cells. The locked
+limits plan 50,000 cells for the partition and 26,000 for the top, so both
+counts lie within their bounds.

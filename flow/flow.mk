@@ -286,3 +286,9 @@ partition-picture: $(PARTITION_DIR)/6_final.gds
 	klayout -zz -rd gds=$(abspath $<) -rd layers=$(ASAP7_DIR)/KLayout/asap7.lyp \
 	  -rd png=$(abspath runs/sfb_partition_layout.png) -rd width=1600 \
 	  -r $(FLOW)/scripts/layout_picture.py
+
+# ============================================================================
+# Own sign-off checks
+# ============================================================================
+
+-include scripts/signoff/own.mk

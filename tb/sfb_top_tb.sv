@@ -32,6 +32,9 @@ module sfb_top_tb;
   localparam real         OTHER_MARGIN_NS    = 0.05;
   localparam real         RESET_MIN_NS       = 40.0;
   localparam real         WATCHDOG_NS        = 300000.0;
+  localparam real         LONG_APB_RESET_NS  = 700.0;
+  localparam int          OFFER_SETTLE       = 16;
+  localparam int          FLUSH_RUNNING      = 40;
 
   localparam logic [11:0] CONTROL_ADDRESS    = 12'h080;
   localparam logic [11:0] STATUS_ADDRESS     = 12'h084;
@@ -187,6 +190,10 @@ module sfb_top_tb;
   int                done_delay_max;
   bit                drops_judged;
 
+  // Map of each L2 write while order_watch is set
+  bit                order_watch;
+  int                order_map [$];
+
   // APB requests, served by one process
   int                apb_requested;
   int                apb_served;
@@ -209,6 +216,19 @@ module sfb_top_tb;
 
   function automatic void fail(input string message);
     board.fail($sformatf("[%0t] %s", $time, message));
+  endfunction
+
+  // Map whose window holds an L2 word address, else -1
+  function automatic int address_map(input logic [36:0] address);
+    descriptor_t descriptor;
+    for (int m = 0; m < MAPS; m++) begin
+      descriptor = board.core_desc[m];
+      if (descriptor.enable && address >= descriptor.base &&
+          address < descriptor.base + 37'(descriptor.pitch) * 37'(descriptor.height)) begin
+        return m;
+      end
+    end
+    return -1;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -389,6 +409,9 @@ module sfb_top_tb;
       if (l2_valid_seen && l2_ready) begin
         board.l2_write(l2_addr_seen, l2_data_seen);
         last_l2_write = cycle;
+        if (order_watch) begin
+          order_map.push_back(address_map(l2_addr_seen));
+        end
       end
       l2_hold_previous = l2_valid_seen && !l2_ready && core_rst_n;
       l2_addr_previous = l2_addr_seen;
@@ -985,6 +1008,7 @@ module sfb_top_tb;
     last_l2_write      = 0;
     done_delay_max     = 0;
     drops_judged       = 1'b0;
+    order_watch        = 1'b0;
     bench_done         = 1'b0;
 
     core_rst_n    = 1'b0;
@@ -1081,12 +1105,51 @@ module sfb_top_tb;
     $display("FIGURE quads_per_cycle %0.4f", lowest);
     board.stop_traffic();
     wait_idle("workload");
+    order_map.delete();
+    order_watch = 1'b1;
     flush("workload flush");
+    order_watch = 1'b0;
+    check_round_robin("workload flush");
     void'(board.check_image("workload final", 1'b1));
     if (board.timed_quads == 0) begin
       fail("workload: no conflict-free quad was timed");
     end
     $display("FIGURE latency_cycles %0d", board.timed_latency_max);
+  endtask
+
+  // Every partition evicts hundreds of lines of its own map in this flush, so each receive buffer is
+  // seldom empty while its partition has lines left. Round robin then serves it in nearly every turn, and
+  // a gap of four turns leaves room for a buffer that was empty at its turn.
+  task automatic check_round_robin(input string label);
+    int last_write [PARTITIONS];
+    int gap_max;
+    int map;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      last_write[p] = -1;
+    end
+    gap_max = 0;
+    foreach (order_map[i]) begin
+      map = order_map[i];
+      if (map < 0) begin
+        fail($sformatf("%s: L2 write %0d outside every map window", label, i));
+        continue;
+      end
+      if (last_write[map] >= 0 && i - last_write[map] > gap_max) begin
+        gap_max = i - last_write[map];
+      end
+      last_write[map] = i;
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (last_write[p] < 0) begin
+        fail($sformatf("%s: no L2 write of partition %0d", label, p));
+      end
+    end
+    if (gap_max > 4 * PARTITIONS) begin
+      fail($sformatf("%s: %0d L2 writes passed between two of one partition, round robin allows %0d", label,
+                     gap_max, 4 * PARTITIONS));
+    end
+    note($sformatf("%s: %0d L2 writes, at most %0d between two of one partition", label, order_map.size(),
+                   gap_max));
   endtask
 
   // --------------------------------------------------------------------------
@@ -1266,6 +1329,11 @@ module sfb_top_tb;
     end
     board.quad_list[0].push_back(board.point_quad(0, 0, 0, 0, 0));
 
+    // Map 3 from partition 0: lane 1 a column of four lines (y = 4 to 7), which takes two cycles
+    quad = board.empty_quad(0, 3);
+    quad = board.with_lane(quad, 1, 256 * 2 + 128, 256 * 8 + 128, 8'h00, 7, 0, 256);
+    board.quad_list[0].push_back(quad);
+
     // Map 1: whole grid; corners with kernels and taps past the grid
     quad = board.empty_quad(1, 1);
     quad = board.with_lane(quad, 0, 5, 7, 8'h28, 0, 0, 0);
@@ -1301,6 +1369,13 @@ module sfb_top_tb;
     quad = board.with_lane(quad, 0, 256 * 30 + 128, 256 * 30 + 128, 8'hf8, 0, 0, 0);
     board.quad_list[4].push_back(quad);
     board.quad_list[4].push_back(board.empty_quad(4, 4));
+
+    // Map 3 from partition 4: lane 0 on line (0, 0), lane 2 on lines (1, 0) and (2, 0), so that the first
+    // update and the last share bank 0
+    quad = board.empty_quad(4, 3);
+    quad = board.with_lane(quad, 0, 128, 128, 8'h00, 0, 0, 0);
+    quad = board.with_lane(quad, 2, 256 * 3 + 128, 128, 8'h10, 1, 256, 0);
+    board.quad_list[4].push_back(quad);
 
     // Map 5 disabled, map 6 of width 0, map 7 of height 1
     board.quad_list[5].push_back(board.point_quad(5, 5, 3, 3, 8'h10));
@@ -1670,10 +1745,55 @@ module sfb_top_tb;
     reprogram_after_apb_reset(first_map, last_map);
   endtask
 
+  // A flush runs on through a long reset, so that most of its lines reach the L2 stage under the reset
+  // values of the descriptors. Only a line already offered when the reset arrives may still be written.
+  task automatic long_apb_reset(input string label, input bit also_core);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      board.traffic[p] = random_traffic(p, p, 8 * p, 60, 12, 500);
+    end
+    core_cycles(120);
+    board.stop_traffic();
+    wait_idle({label, ": long reset traffic"});
+    board.accept_must = 1'b0;
+    apb_write(CONTROL_ADDRESS, 32'd1, 1'b0, 1'b1);
+    core_cycles(FLUSH_RUNNING);
+    reset_jitter();
+    pulse_resets_long(also_core);
+    maps_after_apb_reset(3);
+    wait_status(STATUS_READY, 1'b1, {label, ": long reset"});
+    wait_status(STATUS_BUSY, 1'b0, {label, ": long reset"});
+    reprogram_after_apb_reset(0, MAPS - 1);
+  endtask
+
+  task automatic pulse_resets_long(input bit also_core);
+    longint writes_before;
+    reset_edge_clear(also_core, 1'b1);
+    if (also_core) begin
+      core_rst_n = 1'b0;
+    end
+    apb_rst_n = 1'b0;
+    core_cycles(OFFER_SETTLE);
+    writes_before = board.l2_writes;
+    #(LONG_APB_RESET_NS);
+    if (board.l2_writes != writes_before) begin
+      fail($sformatf("long APB reset: %0d lines written to the L2 after every map was reset",
+                     board.l2_writes - writes_before));
+    end else begin
+      note($sformatf("long APB reset: %0d L2 writes before it, none in it", writes_before));
+    end
+    reset_edge_clear(also_core, 1'b1);
+    if (also_core) begin
+      core_rst_n = 1'b1;
+    end
+    apb_rst_n = 1'b1;
+  endtask
+
   task automatic test_apb_reset(input bit also_core);
     string label;
     label = also_core ? "both resets" : "APB reset";
     program_all(0, 0);
+    l2_mode          = L2_ALWAYS;
+    long_apb_reset(label, also_core);
     l2_mode          = L2_RANDOM;
     l2_ready_percent = 85;
 

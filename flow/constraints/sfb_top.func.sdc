@@ -81,11 +81,15 @@ set_output_delay {*}$apb_outside -min 0    [get_ports -filter "direction == outp
 # shift mode.
 set_case_analysis 0 [get_ports scan_en]
 
-# Both reset pins count from the core clock. Their paths are bounded to one
-# core period below, and 30% of the APB period as input delay would leave
-# that bound no room.
-set_input_delay  {*}$core_outside -max 283 [get_ports {core_rst_n apb_rst_n scan_en}]
-set_input_delay  {*}$core_outside -min 0   [get_ports {core_rst_n apb_rst_n scan_en}]
+set_input_delay  {*}$core_outside -max 283 [get_ports scan_en]
+set_input_delay  {*}$core_outside -min 0   [get_ports scan_en]
+
+# Both reset pins count from the core clock's source edge. Their paths are
+# bounded below to one core period without clock latency, so an input delay
+# taken from the registers' mean arrival would spend that bound on the
+# tree. 30% of the APB period would leave the bound no room either.
+set_input_delay  -clock core_clk -max 283 [get_ports {core_rst_n apb_rst_n}]
+set_input_delay  -clock core_clk -min 0   [get_ports {core_rst_n apb_rst_n}]
 
 # Chain 33 holds the APB registers, so its pins count from the APB clock.
 set core_scan_inputs  [get_ports -filter "direction == input" {scan_in[*]}]

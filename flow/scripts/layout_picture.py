@@ -11,9 +11,11 @@ view = pya.LayoutView()
 view.load_layout(gds, 0)
 view.load_layer_props(layers)
 view.max_hier()
-view.set_config("background-color", "#ffffff")
+view.set_config("background-color", "#000000")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
+view.set_config("bitmap-oversampling", "2")
 
 # Only the routing metals M2 to M6 are shown, since cells and rails fill
 # the picture at this scale.
@@ -25,8 +27,8 @@ while not layer.at_end():
     view.set_layer_properties(layer, properties)
     layer.next()
 
-view.zoom_fit()
+box = view.cellview(0).layout().top_cell().dbbox()
+view.zoom_box(box)
 size = int(width)
-box = view.box()
 height = max(1, int(size * box.height() / box.width()))
 view.save_image(png, size, height)

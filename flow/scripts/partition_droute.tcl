@@ -17,10 +17,10 @@ if {![grt::have_routes]} {
 # Detailed routing
 # ============================================================================
 
-# No wire goes above M6, which the top crosses on M7.
+# The routing layers are the stage's own (set_routing_layers), so no wire
+# goes above M6, which the top crosses on M7.
 detailed_route \
   -output_drc            $build_dir/reports/5_route_drc.rpt \
-  -top_routing_layer     $max_routing_layer \
   -droute_end_iter       $droute_iterations \
   -drc_report_iter_step  10 \
   -verbose 1

@@ -40,16 +40,19 @@ proc load_routed_stage {name mode parasitics} {
 # Shift paths into SI get their hold buffers in a pass of their own, with the
 # scan enable held at the scan flops alone. Held at the port it would stop
 # the clock at every ICG in OpenSTA, and freed it would ask for hold buffers
-# on the enable itself, which shift holds constant.
+# on the enable itself, which shift holds constant. The shift SDC keeps the
+# hold check from the reset pin, which the functional one drops.
 proc repair_shift_hold {parasitics} {
   global scan_enable scan_master hold_margin hold_buffer_percent
 
   unset_case_analysis [get_ports $scan_enable]
   set scan_enables [get_pins -of_objects [get_cells -filter "ref_name == $scan_master" *] -filter "name == SE"]
   set_case_analysis 1 $scan_enables
+  unset_path_exceptions -hold -from [get_ports core_rst_n]
   estimate_parasitics -$parasitics
   puts "shift: [slack_line {shift paths, before hold repair}]"
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  set_false_path -hold -from [get_ports core_rst_n]
   unset_case_analysis $scan_enables
   set_case_analysis 0 [get_ports $scan_enable]
   estimate_parasitics -$parasitics
@@ -145,7 +148,7 @@ proc report_stage_summary {stage} {
   }
 
   set slew_violations [sta::max_slew_violation_count]
-  set line "$stage: slew violations $slew_violations, capacitance [sta::max_capacitance_violation_count], fanout [sta::max_fanout_violation_count]"
+  set line "$stage: slew violations $slew_violations, capacitance [sta::max_capacitance_violation_count]"
   puts $line
   puts $report $line
   close $report

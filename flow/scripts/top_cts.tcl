@@ -33,9 +33,8 @@ clock_tree_synthesis -root_buf [lindex $cts_buffers end] -buf_list $cts_buffers 
 # The trunk runs from the clock port straight down to the middle channel.
 # There it splits into a north and a south spine with one buffer in every
 # channel, and each spine buffer feeds a leaf beside its partition's clock
-# pin. Every pin is then two spine stages and a leaf from the split, so the
-# pins see equal delay but for the first north stage, which spans a
-# partition that the first south stage does not.
+# pin. The leaves nearer the split are padded below with delay buffers, so
+# that every pin sees the delay of the farthest.
 set trunk_master [$db findMaster $trunk_buffer]
 set leaf_master  [$db findMaster $leaf_buffer]
 set delay_master [$db findMaster $delay_buffer]
@@ -127,7 +126,16 @@ set_propagated_clock [all_clocks]
 set partition_clock_latency [partition_latency]
 puts "clock: partition registers $partition_clock_latency ps behind the pin at SS"
 
+proc pin_arrival {index} {
+  sta::worst_slack_cmd max
+  set inst  [dict get [partition_instances] $index]
+  set pin   [get_pins [$inst getName]/$::clock_pin]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [sta::time_sta_ui [dict get $times core_clk SS]]
+}
+
 proc partition_arrival {} {
+  sta::worst_slack_cmd max
   set total 0.0
   foreach {index inst} [partition_instances] {
     set pin   [get_pins [$inst getName]/$::clock_pin]
@@ -166,21 +174,40 @@ proc add_delay {net name} {
   return $output
 }
 
-# Place, arrival and slew of every trunk buffer's output at SS
+# Place and output slew of every trunk buffer
 proc report_trunk {} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^clock_(trunk|split|north|south|leaf|top_root|delay)} [$inst getName]]} continue
-    set pin   [get_pins [$inst getName]/Y]
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![regexp {^clock_(trunk|split|north|south|leaf|top_root)} [$inst getName]]} continue
     lassign [$inst getLocation] x y
-    set arrival [expr {[dict exists $times core_clk SS] ? [sta::time_sta_ui [dict get $times core_clk SS]] : -1}]
-    puts [format "trunk: %-22s at %7.2f %7.2f  arrival %7.1f ps  slew %6.1f ps" [$inst getName] \
-            [micron $x] [micron $y] $arrival [get_property $pin slew_max]]
+    puts [format "trunk: %-22s at %7.2f %7.2f  slew %6.1f ps" [$inst getName] \
+            [micron $x] [micron $y] [get_property [get_pins [$inst getName]/Y] slew_max]]
   }
 }
 
 estimate_parasitics -placement
 report_trunk
+
+# Equal delay to every pin
+for {set round 0} {$round < 8} {incr round} {
+  set arrivals {}
+  dict for {index leaf} $leaves {
+    dict set arrivals $index [pin_arrival $index]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  puts "clock: pin arrivals at SS [dict map {index time} $arrivals {format %.1f $time}]"
+  set padded 0
+  dict for {index time} $arrivals {
+    set count [expr {int(($latest - $time) / 25.0)}]
+    if {$latest - $time < $balance_tolerance} continue
+    for {set i 0} {$i < max(1, $count)} {incr i} {
+      dict set leaves $index [add_delay [dict get $leaves $index] clock_pad_${index}_${round}_$i]
+    }
+    incr padded
+  }
+  if {!$padded} break
+  estimate_parasitics -placement
+}
+
 set step 0
 while {$step < 40} {
   set top       [top_arrival]
@@ -208,7 +235,7 @@ while {$step < 40} {
 
 detailed_placement -max_displacement $legal_displacement
 foreach inst [$block getInsts] {
-  if {[regexp {^clock_(trunk|split|north|south|leaf|top_root|delay)} [$inst getName]]} {
+  if {[regexp {^clock_(trunk|split|north|south|leaf|top_root|delay|pad)} [$inst getName]]} {
     $inst setPlacementStatus FIRM
   }
 }
@@ -223,8 +250,13 @@ read_sdc $flow_dir/constraints/$design_name.func.sdc
 estimate_parasitics -placement
 
 puts [format "cts: top registers %.1f ps, partition registers %.1f ps at SS" [top_arrival] [partition_arrival]]
+foreach corner {SS FF} {
+  puts [format "cts: top registers %.1f ps at %s" [mean_clock_arrival core_clk $corner] $corner]
+}
+report_trunk
 
-repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin $setup_margin
+exclude_placement_view_hold
 repair_timing -hold -hold_margin $hold_margin
 puts "cts: [move_into_bands] cells moved off the partitions"
 detailed_placement -max_displacement $legal_displacement

@@ -21,6 +21,7 @@ proc load_top_stage {name mode} {
   read_db $build_dir/$name.odb
   read_sdc $flow_dir/constraints/$design_name.$mode.sdc
   set_flow_environment
+  set_wire_rc -clock -layer $::cts_wire_layer
 }
 
 # Mean clock arrival at the partition's registers behind its clock pin, at
@@ -93,6 +94,15 @@ proc move_into_bands {} {
     }
   }
   return $moved
+}
+
+# The placement view's partition has had no hold repair of its own, so its
+# inputs show hold misses that its routed view will not have. On that view
+# the top repairs hold only on its own paths.
+proc exclude_placement_view_hold {} {
+  if {[info exists ::env(PARTITION_VIEWS)] && $::env(PARTITION_VIEWS) eq "final"} return
+  set_false_path -hold -to [get_pins -filter "direction == input" u_partition_*/*]
+  puts "hold: partition inputs left out of hold repair on the placement view"
 }
 
 proc report_line {file text} {

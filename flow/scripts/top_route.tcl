@@ -30,7 +30,8 @@ global_route -congestion_iterations 50 -allow_congestion -verbose \
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin $setup_margin
+exclude_placement_view_hold
 repair_timing -hold -hold_margin $hold_margin
 puts "route: [move_into_bands] cells moved off the partitions"
 detailed_placement -max_displacement $legal_displacement

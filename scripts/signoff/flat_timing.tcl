@@ -83,6 +83,15 @@ foreach spef [list $partition_spef $top_spef] {
 
 # Nets that a copy's SPEF missed would be timed without wires.
 report_parasitic_annotation > $output/annotation.rpt
+set annotation [open $output/annotation.rpt]
+set report [read $annotation]
+close $annotation
+if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
+  fail "flat_timing $mode $corner: parasitic annotation not reported"
+} elseif {$unannotated > 0} {
+  fail "flat_timing $mode $corner: $unannotated drivers without parasitics, $partial partly without"
+}
 
 # ============================================================================
 # Slack
@@ -157,18 +166,18 @@ if {$mode eq "func"} {
   set inner_inputs  {}
   set inner_outputs {}
   foreach pin $boundary {
-    set name [get_property $pin lib_pin_name]
+    set name [lindex [split [get_full_name $pin] /] end]
     if {![regexp {^(req_|cpl_|evict_|flush_|cfg_)} $name]} continue
     if {[get_property $pin direction] eq "input"} { lappend inner_inputs $pin } else { lappend inner_outputs $pin }
   }
 
   # Starts and ends of the port paths: clock pins of registers
   set top_ports [dict merge \
-    [register_pins [all_fanin -to $top_outputs -flat -startpoints_only]] \
-    [register_pins [all_fanout -from $top_inputs -flat -endpoints_only]]]
+    [register_pins [get_fanin -to $top_outputs -flat -startpoints_only]] \
+    [register_pins [get_fanout -from $top_inputs -flat -endpoints_only]]]
   set partition_ports [dict merge \
-    [register_pins [all_fanin -to $inner_outputs -flat -startpoints_only]] \
-    [register_pins [all_fanout -from $inner_inputs -flat -endpoints_only]]]
+    [register_pins [get_fanin -to $inner_outputs -flat -startpoints_only]] \
+    [register_pins [get_fanout -from $inner_inputs -flat -endpoints_only]]]
 
   proc clock_pins {pins arrivals} {
     set found {}

@@ -67,7 +67,7 @@ vvp -n "$output/xcheck.vvp" > "$output/sim.log" 2>&1 || fail "simulation did not
 
 summary="$(grep '^XCHECK ' "$output/sim.log")"
 [ -n "$summary" ] || fail "simulation gave no summary (see $output/sim.log)"
-unknown="$(echo "$summary" | awk '{ print $7 }')"
+unknown="$(echo "$summary" | grep -oE '[0-9]+ unknown' | awk '{ print $1 }')"
 if [ "$unknown" = "0" ] && echo "$summary" | grep -q 'run complete'; then
   echo "pass  reset_xcheck $level: $summary"
   exit 0

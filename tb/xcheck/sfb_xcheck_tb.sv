@@ -112,7 +112,7 @@ module sfb_xcheck_tb;
     if (checking) begin
       core_samples++;
       if ($isunknown(core_controls)) begin
-        if (unknown_samples < 8) $display("UNKNOWN at %0t ns: %s = %b", $time, CORE_NAMES, core_controls);
+        if (unknown_samples < 8) $display("UNKNOWN at %0t: %s = %b", $realtime, CORE_NAMES, core_controls);
         unknown_samples++;
       end
     end
@@ -122,7 +122,7 @@ module sfb_xcheck_tb;
     if (checking) begin
       apb_samples++;
       if ($isunknown(apb_controls)) begin
-        if (unknown_samples < 8) $display("UNKNOWN at %0t ns: %s = %b", $time, APB_NAMES, apb_controls);
+        if (unknown_samples < 8) $display("UNKNOWN at %0t: %s = %b", $realtime, APB_NAMES, apb_controls);
         unknown_samples++;
       end
     end
@@ -138,23 +138,31 @@ module sfb_xcheck_tb;
     repeat (cycles) @(posedge core_clk);
   endtask
 
-  // Quads of one lane each, two regions apart, so that they miss and evict
+  // Quads of one lane each, two regions apart, so that they miss and evict.
+  // Every port keeps its own handshake.
   task automatic send_quads();
-    for (int quad = 0; quad < QUADS; quad++) begin
+    int sent [PORTS];
+    int done;
+    for (int port = 0; port < PORTS; port++) sent[port] = 0;
+    done = 0;
+    while (done < PORTS && stalls < FLUSH_CYCLES) begin
       @(negedge core_clk);
       for (int port = 0; port < PORTS; port++) begin
-        req_valid[port]             = 1'b1;
-        req_tag[port*8 +: 8]        = 8'(quad);
-        req_map[port*3 +: 3]        = 3'(quad % MAPS);
+        req_valid[port]             = (sent[port] < QUADS);
+        req_tag[port*8 +: 8]        = 8'(sent[port]);
+        req_map[port*3 +: 3]        = 3'(sent[port] % MAPS);
         req_lane_mask[port*4 +: 4]  = 4'b0001;
-        req_u[port*80 +: 20]        = 20'((quad * 2 + port) << 8);
-        req_v[port*80 +: 20]        = 20'((quad * 4) << 8);
+        req_u[port*80 +: 20]        = 20'((sent[port] * 2 + port) << 8);
+        req_v[port*80 +: 20]        = 20'((sent[port] * 4) << 8);
         req_lod[port*32 +: 8]       = 8'h18;
       end
-      do begin
-        @(posedge core_clk);
-        stalls++;
-      end while (!(&req_ready) && stalls < FLUSH_CYCLES);
+      @(posedge core_clk);
+      stalls++;
+      done = 0;
+      for (int port = 0; port < PORTS; port++) begin
+        if (req_valid[port] && req_ready[port] === 1'b1) sent[port]++;
+        if (sent[port] >= QUADS) done++;
+      end
     end
     @(negedge core_clk);
     req_valid = '0;
@@ -187,6 +195,8 @@ module sfb_xcheck_tb;
     bit completed;
     logic [31:0] status;
     string outcome;
+
+    $timeformat(-9, 3, " ns", 0);
 
     // Both resets at the minimum length, released apart
     fork

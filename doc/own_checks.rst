@@ -1,0 +1,219 @@
+.. ============================================================================
+.. own_checks.rst
+.. The project's own sign-off checks
+.. ============================================================================
+
+=================================
+Grosgrain-SFB own sign-off checks
+=================================
+
+1 Checks
+========
+
+The sign-off command judges each level alone. The checks on this page cover
+what it does not measure: timing across the partition boundary, the scan
+chains, unknown control outputs after reset, and the floorplan, pin and
+threshold targets of the routed layout. ``make own-checks`` runs them all,
+two tools at a time, and prints one line per check followed by
+``own_checks: N passed, N failed``. It exits non-zero on any failure. A check
+that cannot run (a missing file, a parse error, a crash, a log without a
+verdict) fails.
+
+The following table lists the scripts, all under ``scripts/signoff``.
+
+======================  ====================================  =============================================
+Script                  Reads                                 Limit
+======================  ====================================  =============================================
+``flat_timing.tcl``     both levels' final netlists, the      no negative setup or hold slack in the flat
+                        partition's SPEF under each           hierarchy, in ``func`` and ``shift`` at SS and
+                        ``u_partition_<k>``, the top's SPEF,  FF; every driver annotated; core clock at the
+                        the top's SDC of the mode             port registers within 47 ps of their mean
+``scan_shift.sh``       a level's final netlist (the top      every chain shifts a 72-bit pattern out after
+                        with the partition's), the kit's      its length, inverted when its flop count is
+                        cell models, ``model/macros``         odd; every flop scanned and in one chain
+``reset_xcheck.sh``     the RTL of a level as listed in its   no unknown control output from the end of a
+                        design description, the macro         minimum-length reset through traffic and a
+                        models, the clock gate's kit model    flush
+``layout_targets.tcl``  ``6_final.odb`` of both levels        utilization 52 +- 1%, outline 2:1, channels at
+                                                              most 10 um, one column with partition 0 north,
+                                                              pin sides and order, SLVT at most 28%
+``run_own_checks.sh``   all of the above                      one line per check, the closing count
+======================  ====================================  =============================================
+
+2 Inputs
+========
+
+Every input is a variable of the make target, with the final files as
+defaults. The sign-off runs' exports are found under ``build/signoff/NAME``.
+The following table gives the variables.
+
+======================  ==============================================  ===========================================
+Variable                Default                                         Use
+======================  ==============================================  ===========================================
+``PARTITION_NETLIST``   ``build/signoff/sfb_partition/layout/final.v``  scan shift, flat timing
+``TOP_NETLIST``         ``build/signoff/sfb_top/layout/final.v``        scan shift, flat timing
+``PARTITION_SPEF_DIR``  ``build/signoff/sfb_partition/parasitics``      ``SS.spef`` and ``FF.spef``
+``TOP_SPEF_DIR``        ``build/signoff/sfb_top/parasitics``            ``SS.spef`` and ``FF.spef``
+``PARTITION_ODB``       ``build/sfb_partition/6_final.odb``             layout targets
+``TOP_ODB``             ``build/sfb_top/6_final.odb``                   layout targets
+``OWN_CHECKS``          ``xcheck scan timing layout``                   groups to run
+``OWN_CHECKS_OUT``      ``build/own_checks``                            logs and reports
+======================  ==============================================  ===========================================
+
+3 Flat timing
+=============
+
+One ``sta`` session for each mode and corner reads the kit's Liberty of that
+corner (RVT, LVT and SLVT) and the register-file views, links the top's
+netlist with the partition's, and reads the partition's SPEF once for each
+instance with ``read_spef -path u_partition_<k>``, then the top's SPEF. The
+SDC is the top's own for the mode (``flow/constraints/sfb_top.func.sdc`` or
+``sfb_top.shift.sdc``), read with ``clock_tree_built`` set and the clocks
+propagated. The parasitics are read before the SDC, so that the mean clock
+arrival is measured with wires, and again after it, because ``set_load`` is
+timed wrongly until then.
+
+The script reports the worst setup and hold slack of the whole hierarchy and
+of the paths through any partition pin (``boundary_setup.rpt``,
+``boundary_hold.rpt``, 20 paths each), and fails on any negative figure or on
+a driver that no SPEF annotated.
+
+In ``func`` the same session measures the core clock at the port registers:
+the registers behind the top's ``req_*``, ``cpl_*`` and ``l2_*`` ports and
+behind each partition's ``req_*``, ``cpl_*``, ``evict_*``, ``flush_*`` and
+``cfg_*`` pins. The insertion delay and skew of each level are printed, and
+the check fails when any of these registers is clocked more than 47 ps
+(5% of 943 ps) from their common mean. This is the bound that the sign-off
+command holds each level to alone. Here it holds the two levels to each
+other, which the partition budgets of the specification (section 10) take for
+granted.
+
+4 Scan shift
+============
+
+``scan_trace.tcl`` links the netlist in OpenROAD and follows every chain from
+``scan_in[i]`` through buffers, inverters and the ``SI`` to ``QN`` arcs of
+the scan flops to ``scan_out[i]``. It writes each chain's length and
+inversion, and counts scan flops outside every chain and flops without scan.
+At the top, chains 0 to 31 run through the partitions and chains 32 and 33
+are the top's own.
+
+The bench ``tb/scan/sfb_scan_tb.sv`` runs the netlist in Icarus with
+``scan_en`` high and both clocks at 10 ns. Each chain gets its own 64-bit
+pattern followed by eight zeros, and every bit is compared at ``scan_out``
+after the chain's length, inverted for an odd count of flops and inverters.
+An unknown output is a mismatch.
+
+The kit ships Verilog models of its RVT cells only. The LVT and SLVT cells
+have the same functions, so the script renames the RVT models for them in
+the output folder. The netlist has no delays, so a flop behind more clock
+buffers than its neighbour would sample the neighbour's new value. The
+script therefore gives the flop outputs of its copy of the models 10 ps.
+
+5 Reset four-state check
+========================
+
+The check drives both resets low for the minimum length of the specification
+(section 6.1): 43 core cycles and 8 APB cycles, released apart. The macros
+start unknown. From the end of the reset the bench samples every core cycle
+(and every APB cycle at the top) and counts unknown values on the control
+outputs given in the following table.
+
+=================  ==============================================================
+Level              Control outputs
+=================  ==============================================================
+``sfb_partition``  ``req_ready``, ``cpl_valid``, ``evict_valid``, ``flush_done``
+``sfb_top``        ``req_ready``, ``cpl_valid``, ``l2_valid``, ``apb_pready``,
+                   ``apb_pslverr``
+=================  ==============================================================
+
+After the reset the bench waits for ``req_ready`` (400 cycles at most), sends
+24 one-lane quads to every partition, and flushes (``flush_req`` at the
+partition, ``CONTROL.flush`` over APB at the top, until ``flush_done``). A run
+that does not finish fails. Icarus does not parse every SystemVerilog
+construct of the RTL (indexed writes into packed arrays in ``sfb_merge`` and
+``sfb_steer``, an implicit cast in ``sfb_flush``), so the RTL is elaborated
+by slang in Yosys and written as plain Verilog processes with no optimization
+before Icarus runs it. Note that an unknown select then gives an unknown
+result where the RTL's ``if`` would take the else branch, so the check is the
+more pessimistic of the two.
+
+6 Layout targets
+================
+
+``layout_targets.tcl`` reads the routed databases. Utilization counts cell
+and macro area over the core, without fill, taps or decap, and passes within
+one point of 52%. The outline must be exactly twice as wide as tall, to one
+manufacturing grid step. Pins are judged by edge as the specification
+places them (section 9): at the partition, ``req_*`` west, ``cpl_*`` east,
+``evict_*`` in the east half of the north edge and ``core_rst_n``,
+``flush_*``, ``cfg_*`` and ``scan_*`` in its west half. At the top, every
+slice of the ``req_*`` and ``cpl_*`` buses lies south of the slice of the
+partition before it, ``l2_*`` lie on the east edge north of every ``cpl_*``
+pin, ``apb_*``, ``core_clk`` and ``core_rst_n`` on the north edge and
+``scan_*`` on the south edge. The SLVT share counts logic cells at each level
+and over the die (the top's cells plus eight partitions).
+
+The CI floorplan check holds the placed partition and the top's floorplan to
+the same outline and pin targets. This script holds the routed layouts, after
+clock tree and repair have added cells.
+
+7 Results
+=========
+
+The routed databases do not exist yet, so the checks ran on the placed
+partition (``3_place.odb``, its netlist and placement-estimated SPEF), the
+top's synthesized netlist (``1_synth.v``, no top-level scan and no clock
+tree) and the top's power-grid database (``2_pdn.odb``). The following table
+gives the results.
+
+==============================  =======  ==============================================================
+Check                           Verdict  Figures
+==============================  =======  ==============================================================
+reset_xcheck ``sfb_partition``  pass     266 core cycles, 0 unknown; ready 32 cycles after reset
+reset_xcheck ``sfb_top``        pass     2,056 core and 388 APB cycles, 0 unknown; ready after 178
+scan_shift ``sfb_partition``    pass     4 chains of 2,593 flops, inverted, 72 bits each
+scan_shift ``sfb_top``          fail     chains 0 to 31 pass (2,593 flops each); chains 32 and 33
+                                         hold no flop and 4,232 top flops are plain, since the
+                                         synthesized top is not scanned (13.6 minutes)
+flat_timing ``func`` SS         fail     no top SPEF (22,121 drivers unannotated); setup -24,077 ps,
+                                         hold -14,470 ps, through partition pins -22,320 and
+                                         -12,288 ps, since the unplaced top has no clock tree
+port_clocks SS                  fail     core clock unbuffered: insertion 23,828 to 29,955 ps at the
+                                         port registers of both levels, 5,089 ps from the mean
+layout targets, partition       fail     utilization 54.91% (cells 7,478, macros 1,941, core 17,153
+                                         um2); outline 186.84 x 93.42 um, 2:1; pins and SLVT (0%) pass
+layout targets, top             pass     one column in order, channels 9.972 um, pins, SLVT 0%
+==============================  =======  ==============================================================
+
+8 Seen to fail
+==============
+
+Each script was run once on a bad input. The following table gives the input
+and the result.
+
+======================  ================================================  ==========================================
+Script                  Bad input                                         Result
+======================  ================================================  ==========================================
+``reset_xcheck.sh``     ``tests/cases/own_checks/``                       FAIL, 45 unknown samples of ``cpl_valid``
+                        ``xcheck_partition_unreset.json``, whose          from 41.5 ns on
+                        completion stage loads ``cpl_valid`` under an
+                        enable with no reset
+``scan_shift.sh``       the placed partition's netlist edited by          FAIL, chain 1: 37 of 72 bits wrong; the
+                        ``tests/cases/own_checks/scan_enable_cut.sed``    trace still found every chain whole
+                        (one scan flop's ``SE`` tied low)
+``flat_timing.tcl``     the top's synthesized netlist, with no top        FAIL, missing parasitics, 22,121
+                        SPEF                                              unannotated drivers, negative slack
+``layout_targets.tcl``  the top's ``2_pdn.odb`` with ``req_valid[0]``     FAIL, slices 1 and 7 not south of the
+                        and ``req_valid[7]`` swapped by                   slice before them
+                        ``tests/cases/own_checks/top_pins_swapped.tcl``
+``run_own_checks.sh``   defaults before any routed database exists        2 passed, 10 failed, exit 1
+======================  ================================================  ==========================================
+
+The ``func`` SS session took 13.6 minutes on one thread at about 400,000
+cells, so the four sessions take about half an hour two at a time. The
+``shift`` sessions and the FF corner were not run on these inputs. An ea  rlier
+session, whose script file was rewritten while it ran, gave the same hold
+slack but a setup slack of -31,599 ps. The difference was not explained. The
+partition's placed utilization (54.91%) also fails the utilization limit. Clock tree and repair add cells after placement, so the routed figure
+is expected to be higher still.
