@@ -187,19 +187,23 @@ proc report_trunk {} {
 estimate_parasitics -placement
 report_trunk
 
-# Equal delay to every pin
+# Equal delay to every pin: each pin is padded towards the first
+# measurement of the latest one, a buffer at a time once it is near.
+set latest ""
 for {set round 0} {$round < 8} {incr round} {
   set arrivals {}
   dict for {index leaf} $leaves {
     dict set arrivals $index [pin_arrival $index]
   }
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  if {$latest eq ""} {
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  }
   puts "clock: pin arrivals at SS [dict map {index time} $arrivals {format %.1f $time}]"
   set padded 0
   dict for {index time} $arrivals {
-    set count [expr {int(($latest - $time) / 25.0)}]
     if {$latest - $time < $balance_tolerance} continue
-    for {set i 0} {$i < max(1, $count)} {incr i} {
+    set count [expr {max(1, int(($latest - $time) / 30.0))}]
+    for {set i 0} {$i < $count} {incr i} {
       dict set leaves $index [add_delay [dict get $leaves $index] clock_pad_${index}_${round}_$i]
     }
     incr padded

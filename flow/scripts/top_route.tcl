@@ -15,12 +15,12 @@ set block [ord::get_db_block]
 
 # Only M7 crosses the partitions, so it keeps its full capacity. The lower
 # layers give up some for pin access in the narrow channels and margins.
-set_global_routing_layer_adjustment M2-M3 0.40
-set_global_routing_layer_adjustment M4-M6 0.25
-set_global_routing_layer_adjustment M7 0.05
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M6 0.15
+set_global_routing_layer_adjustment M7 0.0
 set_macro_extension 2
 
-global_route -congestion_iterations 50 -allow_congestion -verbose \
+global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose \
   -congestion_report_file $build_dir/reports/5_global_route_congestion.rpt
 
 # ============================================================================

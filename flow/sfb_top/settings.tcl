@@ -65,6 +65,7 @@ set east_buses       {cpl_valid cpl_tag}
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer   M4
+set congestion_iterations 8
 
 # ============================================================================
 # Power grid
