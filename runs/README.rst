@@ -12,9 +12,20 @@ reached. WNS and TNS are setup at SS, hold is the worst hold slack at FF,
 both in functional mode, in ps. Overflow is the global router's, DRC the
 detailed router's count, and area the standard-cell area in um2. Runs of the
 top on the partition's placement abstract are estimates, since that view has
-no routed partition behind it.
+no routed partition behind it. Their hold figures include the partitions'
+inputs, where the placement view has had no hold repair of its own.
 
 =========================  ============  ========  ===========  ========  ========  =====  =======
 Run                        Stage         WNS       TNS          Hold      Overflow  DRC    Area
 =========================  ============  ========  ===========  ========  ========  =====  =======
+top_place_column           place         -456.1    n/a          n/a       -         -      about 3,300
+top_place_strip            place         -283.9    -1,462.0     +21.7     -         -      about 3,700
+top_cts_chain              cts           -416.1    -188,917.5   -129.9    -         -      -
+top_cts_balanced           cts           -323.6    -210,204.7   -64.5     -         -      4,429
+top_route_halo054          global route  -867.5    n/a          n/a       205,820   -      4,429
+top_cts_halo108            cts           -203.1    -160,064.9   -61.2     -         -      -
+top_route_halo108          global route  -1034.0   n/a          n/a       197,678   -      -
+partition_cts_1            cts           -48.4     -75.5        -10.8     -         -      -
+partition_cts_2            cts           6.4       0.0          3.9       -         -      8,551
+partition_route_1          GDS           -6.2      -8.6         0.1       0         0      8,437
 =========================  ============  ========  ===========  ========  ========  =====  =======

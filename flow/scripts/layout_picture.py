@@ -17,13 +17,18 @@ view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
 view.set_config("bitmap-oversampling", "2")
 
-# Only the routing metals M2 to M6 are shown, since cells and rails fill
-# the picture at this scale.
-shown = {20, 30, 40, 50, 60}
+# Only the routing metals M2 to M6 are shown, each in one solid colour,
+# since cells and rails fill the picture at this scale.
+colours = {20: 0x3070ff, 30: 0x30c060, 40: 0xe04040, 50: 0xe0c020, 60: 0xc050e0}
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
-    properties.visible = properties.source_layer in shown and properties.source_datatype == 0
+    colour = colours.get(properties.source_layer) if properties.source_datatype == 0 else None
+    properties.visible = colour is not None
+    if colour is not None:
+        properties.fill_color = colour
+        properties.frame_color = colour
+        properties.dither_pattern = 0
     view.set_layer_properties(layer, properties)
     layer.next()
 

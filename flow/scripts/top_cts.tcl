@@ -259,6 +259,10 @@ foreach corner {SS FF} {
 }
 report_trunk
 
+# Repeaters moved into the channels can leave a stage longer than the
+# slew limit allows.
+repair_design -max_wire_length $max_wire_length
+puts "cts: [move_into_bands] cells moved off the partitions after repair_design"
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin $setup_margin
 exclude_placement_view_hold
 repair_timing -hold -hold_margin $hold_margin

@@ -18,9 +18,9 @@ index = view.load_layout(gds, True)
 view.load_layer_props(lyp)
 view.max_hier()
 
-# Rails and the lower metals hide the partitions and the buses, so only
-# the drawing purpose of the upper metals is shown.
-shown = {"M4", "M5", "M6", "M7"}
+# M2 and M3 hide the buses, so only the cells (M1) and the upper metals
+# are drawn.
+shown = {"M1", "M4", "M5", "M6", "M7"}
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()

@@ -27,16 +27,20 @@ global_route -congestion_iterations $congestion_iterations -allow_congestion -ve
 # Repair on global routes
 # ============================================================================
 
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin $setup_margin
-exclude_placement_view_hold
-repair_timing -hold -hold_margin $hold_margin
-puts "route: [move_into_bands] cells moved off the partitions"
-detailed_placement -max_displacement $legal_displacement
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_global_route_incremental.rpt
-global_connect
+# repair_design on the global routes took over 15 minutes without ending
+# its first pass on this die, so the repair here is setup and hold only,
+# and can be left out.
+if {$route_repair} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin $setup_margin
+  exclude_placement_view_hold
+  repair_timing -hold -hold_margin $hold_margin
+  puts "route: [move_into_bands] cells moved off the partitions"
+  detailed_placement -max_displacement $legal_displacement
+  global_route -end_incremental -congestion_report_file $build_dir/reports/5_global_route_incremental.rpt
+  global_connect
+}
 
 estimate_parasitics -global_routing
 puts [format "route: after global routing, setup WNS %.1f ps, hold WNS %.1f ps" \
@@ -46,7 +50,7 @@ puts [format "route: after global routing, setup WNS %.1f ps, hold WNS %.1f ps" 
 # Detailed routing
 # ============================================================================
 
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $build_dir/reports/5_route_drc.rpt -verbose 1
+detailed_route \
+  -droute_end_iter $route_iterations -output_drc $build_dir/reports/5_route_drc.rpt -verbose 1
 
 save_stage 5_route

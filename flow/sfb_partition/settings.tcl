@@ -112,5 +112,5 @@ set droute_iterations   64
 # Finish
 # ============================================================================
 
-set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set extraction_rules   rcx_patterns.rules

@@ -42,7 +42,10 @@ set core_margin      0.54
 set channel_width    10.0
 set side_margin      8.0
 set strip_height     35.0
-set partition_halo   0.54
+# The halo keeps rows and the core grid's M5 and M6 straps 1.08 um off the
+# partitions. At 0.54 um a strap that ended above an M5 pin on a
+# partition's north edge left the router no access to it (DRT-0073).
+set partition_halo   1.08
 set tap_distance     25
 
 set clock_pin        core_clk
@@ -66,6 +69,8 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer   M4
 set congestion_iterations 8
+set route_repair     0
+set route_iterations 12
 
 # ============================================================================
 # Power grid
@@ -99,7 +104,10 @@ set scan_chains    {core_clk 32 apb_clk 33}
 # ============================================================================
 
 set place_density    0.62
-set max_wire_length  100
+# Bus repeaters stand about every other channel. The resizer names 178 um
+# as the shortest stage that a repeater speeds up, and one in every channel
+# crowded the channels' M3.
+set max_wire_length  200
 set legal_displacement {60 60}
 
 # ============================================================================
@@ -127,6 +135,10 @@ set setup_margin     0
 # Finishing
 # ============================================================================
 
-set fill_cells     {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R
-                    DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R
-                    DECAPx10_ASAP7_75t_R}
+# Fill of both flavors, since a gap beside an LVT cell takes LVT fill
+set fill_cells {}
+foreach vt $vt_flavors {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
