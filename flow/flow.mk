@@ -284,7 +284,7 @@ $(TOP_DIR)/reports/%_func.rpt $(TOP_DIR)/reports/%_shift.rpt: $(TOP_DIR)/%.odb $
 
 partition-picture: $(PARTITION_DIR)/6_final.gds
 	klayout -zz -rd gds=$(abspath $<) -rd layers=$(ASAP7_DIR)/KLayout/asap7.lyp \
-	  -rd png=$(abspath runs/sfb_partition_layout.png) -rd width=1600 \
+	  -rd png=$(abspath runs/sfb_partition_layout.png) -rd width=640 \
 	  -r $(FLOW)/scripts/layout_picture.py
 
 # ============================================================================
