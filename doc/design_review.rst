@@ -73,5 +73,18 @@ R19   The partition cannot tell when the first    serious   ``cfg_valid`` input;
 2 Status
 ========
 
-The status of each covering test is kept in the README's table of open items,
-together with the run that produced it.
+The following table gives the state of each covering test on the current
+RTL and layout.
+
+=====================================  ===========================================================
+Findings                               State
+=====================================  ===========================================================
+R1 to R8, R13 to R19                   bench runs pass at both levels (``signoff --only bench``)
+R2, R4                                 Murphi models pass, and their seeded counterexamples fail
+R10                                    partition power 99.8 mW at TT on the workload (88.1 mW in
+                                       macros); the partition's static drop fails (3.45%)
+R11                                    ``make check-floorplan`` passes on the placed partition
+R9                                     not run: the top is not routed
+R12                                    fails: top setup -247.9 ps on the buses of partitions 5 to
+                                       7 after the clock tree, partly in the receiver's enable
+=====================================  ===========================================================

@@ -25,6 +25,7 @@ top_cts_balanced           cts           -323.6    -210,204.7   -64.5     -     
 top_route_halo054          global route  -867.5    n/a          n/a       205,820   -      4,429
 top_cts_halo108            cts           -203.1    -160,064.9   -61.2     -         -      -
 top_route_halo108          global route  -1034.0   n/a          n/a       197,678   -      -
+top_cts_final_views        cts           -247.9    -208,350.6   -4.1      -         -      -
 partition_cts_1            cts           -48.4     -75.5        -10.8     -         -      -
 partition_cts_2            cts           6.4       0.0          3.9       -         -      8,551
 partition_route_1          GDS           -6.2      -8.6         0.1       0         0      8,437

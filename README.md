@@ -29,7 +29,7 @@ lock,design,bench` of the top on the same RTL.
 | Latency without bank conflicts | at most 10 edges | 10 partition (2 x 2-line lane), 9 top | bench, every run |
 | Setup at SS, partition | 0 ps | -6.2 ps (2 endpoints, one input) | partition sign-off |
 | Hold at FF, partition | 0 ps | +0.08 ps | partition sign-off |
-| Setup at SS, top | 0 ps | -220.5 ps at placement, not routed | runs/sfb_top_place_strip.rst |
+| Setup at SS, top | 0 ps | -247.9 ps after the clock tree on the routed partition's views, not routed | runs/sfb_top_cts_trunk.rst |
 | Static IR drop, partition share | at most 1.5% | 3.45% VDD, 3.31% VSS | partition sign-off |
 | Router markers, DRC, LVS, partition | none | 0, 0, pass | partition sign-off |
 | Partition outline | 2:1, 52% | 186.84 x 93.42 um; 52.08% at placement, 60.5% routed (hold buffers) | `make check-floorplan`, sign-off |
@@ -57,7 +57,8 @@ buffers at the top.
   views (LEF, Liberty at SS, TT and FF). Its full sign-off passes 26 checks,
   including gate simulation, equivalence, crossings, clocks, DRC and LVS.
 - Top synthesized, floorplanned as one column of eight partitions with
-  10 um channels, placed.
+  10 um channels, placed, scan-stitched and given its clock trunk, on the
+  routed partition's views.
 
 ## Open
 
@@ -71,13 +72,30 @@ buffers at the top.
 - Partition utilization: the outline holds 52% at placement, but 6,431 hold
   buffers (mostly on scan paths and register-file inputs) bring the routed
   figure to 60.5%.
-- The top is not routed, so its full sign-off, flat timing of the
-  hierarchy, the top's scan shift simulation and its own chains are not run.
+- The top is not routed. Detailed routing stops on DRT-0073: two partition
+  pins on the north edge sit under the end of a top M5 strap. Global routing
+  overflows in the channels (197,678, mostly M3), because the eviction buses
+  run in the channels instead of over the partitions on M7. Its full
+  sign-off, flat timing of the hierarchy and the top's scan shift
+  simulation have therefore not run.
+- Top setup misses by 247.9 ps on the eviction buses of partitions 5 to 7:
+  about 515 ps across the column plus 320 ps through the receiver's write
+  enable, which fans out to 178 registers. The receiver needs a register
+  stage before that enable, which is an RTL change with this reason.
 - Mutant survivors with no test: partition 92 (first cycle of a flush
   request inside Steer) and top 19, 97 and 103 (descriptor copy paths that
   no port can show). The reasons are in doc/verification.rst.
 - Revision B (ECO) has not been started.
 - Hand-off release and `signoff run --record` wait for a passing run.
+
+## RTL freeze
+
+The RTL is frozen at commit `a1d8bba` (the combining buffer at 8 entries, the
+third footprint stage). Later RTL changes need a reason from a report, a
+review or a failing test. The partition's synthesized cell area is
+8,381 um2 (48,223 cells) besides 1,941 um2 of macros, and the floorplan
+script sizes the outline from it at 52% utilization with scan flops counted:
+186.84 x 93.42 um. That outline is held as a goal by `make check-floorplan`.
 
 ## Use
 
