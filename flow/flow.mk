@@ -30,6 +30,19 @@ STAGE     = mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports && \
 # A constraint that matches nothing fails the stage.
 MATCHED   = ! grep -E "^\[WARNING STA-[0-9]+\] .*(not found|no valid objects)" $(BUILD)/$(1)/logs/$(2).log
 
+# A stage follows the content of its sources, not their dates: each source
+# has a checksum file that is rewritten only when the checksum changes.
+STAMPS  := $(abspath $(BUILD))/stamps
+content  = $(addprefix $(STAMPS),$(addsuffix .sha,$(abspath $(1))))
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum /$* > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 PARTITION_DIR := $(BUILD)/sfb_partition
 TOP_DIR       := $(BUILD)/sfb_top
 
@@ -48,8 +61,8 @@ synth-partition:     $(PARTITION_DIR)/1_synth.v
 floorplan-partition: $(PARTITION_DIR)/2_pdn.odb
 place-partition:     $(PARTITION_DIR)/reports/3_place_func.rpt $(PARTITION_DIR)/reports/3_place_shift.rpt
 
-$(PARTITION_DIR)/1_synth.v: $(RTL_FILES) $(FLOW)/sfb_partition/config.mk \
-                            $(FLOW)/constraints/sfb_partition.func.sdc
+$(PARTITION_DIR)/1_synth.v: $(call content,$(RTL_FILES)) $(call content,$(FLOW)/sfb_partition/config.mk) \
+                            $(call content,$(FLOW)/constraints/sfb_partition.func.sdc)
 	rm -rf $(PARTITION_DIR)/orfs
 	$(call ORFS,sfb_partition) synth
 	mkdir -p $(PARTITION_DIR)/reports
@@ -57,23 +70,23 @@ $(PARTITION_DIR)/1_synth.v: $(RTL_FILES) $(FLOW)/sfb_partition/config.mk \
 	cp $(BUILD)/sfb_partition/orfs/reports/asap7/sfb_partition/base/synth_stat.txt \
 	   $(PARTITION_DIR)/reports/1_synth_stat.txt
 
-$(PARTITION_DIR)/2_floorplan.odb: $(PARTITION_DIR)/1_synth.v $(FLOW)/sfb_partition/settings.tcl \
-                                  $(FLOW)/scripts/load.tcl $(FLOW)/scripts/partition_floorplan.tcl \
-                                  $(FLOW)/scripts/partition_pins.tcl
+$(PARTITION_DIR)/2_floorplan.odb: $(PARTITION_DIR)/1_synth.v $(call content,$(FLOW)/sfb_partition/settings.tcl) \
+                                  $(call content,$(FLOW)/scripts/load.tcl) $(call content,$(FLOW)/scripts/partition_floorplan.tcl) \
+                                  $(call content,$(FLOW)/scripts/partition_pins.tcl)
 	$(call STAGE,sfb_partition,partition_floorplan,2_floorplan)
 
-$(PARTITION_DIR)/2_scan.odb: $(PARTITION_DIR)/2_floorplan.odb $(FLOW)/scripts/scan_flops.tcl
+$(PARTITION_DIR)/2_scan.odb: $(PARTITION_DIR)/2_floorplan.odb $(call content,$(FLOW)/scripts/scan_flops.tcl)
 	$(call STAGE,sfb_partition,scan_flops,2_scan)
 
-$(PARTITION_DIR)/2_pdn.odb: $(PARTITION_DIR)/2_scan.odb $(FLOW)/scripts/partition_pdn.tcl
+$(PARTITION_DIR)/2_pdn.odb: $(PARTITION_DIR)/2_scan.odb $(call content,$(FLOW)/scripts/partition_pdn.tcl)
 	$(call STAGE,sfb_partition,partition_pdn,2_pdn)
 
-$(PARTITION_DIR)/3_place.odb: $(PARTITION_DIR)/2_pdn.odb $(FLOW)/scripts/place.tcl \
-                              $(FLOW)/scripts/scan_chains.tcl $(FLOW)/scripts/partition_pins.tcl
+$(PARTITION_DIR)/3_place.odb: $(PARTITION_DIR)/2_pdn.odb $(call content,$(FLOW)/scripts/place.tcl) \
+                              $(call content,$(FLOW)/scripts/scan_chains.tcl) $(call content,$(FLOW)/scripts/partition_pins.tcl)
 	$(call STAGE,sfb_partition,place,3_place)
 
-$(PARTITION_DIR)/reports/3_place_%.rpt: $(PARTITION_DIR)/3_place.odb $(FLOW)/scripts/report_timing.tcl \
-                                        $(FLOW)/constraints/sfb_partition.%.sdc
+$(PARTITION_DIR)/reports/3_place_%.rpt: $(PARTITION_DIR)/3_place.odb $(call content,$(FLOW)/scripts/report_timing.tcl) \
+                                        $(call content,$(FLOW)/constraints/sfb_partition.%.sdc)
 	$(call STAGE,sfb_partition,report_timing,3_place_$*,STAGE_NAME=3_place MODE=$*)
 	$(call MATCHED,sfb_partition,3_place_$*) || { rm -f $@; exit 1; }
 
@@ -86,7 +99,7 @@ floorplan-top: $(TOP_DIR)/2_pdn.odb
 
 # The front end gives each black-box partition a parameter from its
 # generate loop, which no netlist reader takes, so it is dropped.
-$(TOP_DIR)/1_synth.v: $(RTL_FILES) $(FLOW)/sfb_top/config.mk $(FLOW)/constraints/sfb_top.func.sdc
+$(TOP_DIR)/1_synth.v: $(call content,$(RTL_FILES)) $(call content,$(FLOW)/sfb_top/config.mk) $(call content,$(FLOW)/constraints/sfb_top.func.sdc)
 	rm -rf $(TOP_DIR)/orfs
 	$(call ORFS,sfb_top) $(abspath $(call ORFS_OUT,sfb_top))/1_2_yosys.v
 	mkdir -p $(TOP_DIR)/reports
@@ -96,10 +109,10 @@ $(TOP_DIR)/1_synth.v: $(RTL_FILES) $(FLOW)/sfb_top/config.mk $(FLOW)/constraints
 	   $(TOP_DIR)/reports/1_synth_stat.txt
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v $(PARTITION_DIR)/3_place.odb \
-                            $(FLOW)/sfb_top/settings.tcl $(FLOW)/scripts/top_floorplan.tcl
+                            $(call content,$(FLOW)/sfb_top/settings.tcl) $(call content,$(FLOW)/scripts/top_floorplan.tcl)
 	$(call STAGE,sfb_top,top_floorplan,2_floorplan)
 
-$(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/2_floorplan.odb $(FLOW)/scripts/top_pdn.tcl
+$(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/2_floorplan.odb $(call content,$(FLOW)/scripts/top_pdn.tcl)
 	$(call STAGE,sfb_top,top_pdn,2_pdn)
 
 # ============================================================================
@@ -123,22 +136,22 @@ views-partition: $(PARTITION_DIR)/views/sfb_partition.lef $(PARTITION_DIR)/views
                  $(PARTITION_DIR)/views/sfb_partition_TT.lib $(PARTITION_DIR)/views/sfb_partition_FF.lib \
                  $(PARTITION_DIR)/6_final.gds
 
-$(PARTITION_DIR)/4_1_cts.odb: $(PARTITION_DIR)/3_place.odb $(FLOW)/scripts/partition_cts.tcl \
-                              $(FLOW)/sfb_partition/settings.tcl
+$(PARTITION_DIR)/4_1_cts.odb: $(PARTITION_DIR)/3_place.odb $(call content,$(FLOW)/scripts/partition_cts.tcl) \
+                              $(call content,$(FLOW)/sfb_partition/settings.tcl)
 	$(call STAGE,sfb_partition,partition_cts,4_1_cts)
 
-$(PARTITION_DIR)/4_cts.odb: $(PARTITION_DIR)/4_1_cts.odb $(FLOW)/scripts/partition_cts_repair.tcl \
-                            $(FLOW)/scripts/partition_stage.tcl
+$(PARTITION_DIR)/4_cts.odb: $(PARTITION_DIR)/4_1_cts.odb $(call content,$(FLOW)/scripts/partition_cts_repair.tcl) \
+                            $(call content,$(FLOW)/scripts/partition_stage.tcl)
 	$(call STAGE,sfb_partition,partition_cts_repair,4_cts)
 
-$(PARTITION_DIR)/5_1_grt.odb: $(PARTITION_DIR)/4_cts.odb $(FLOW)/scripts/partition_groute.tcl \
-                              $(FLOW)/scripts/partition_stage.tcl
+$(PARTITION_DIR)/5_1_grt.odb: $(PARTITION_DIR)/4_cts.odb $(call content,$(FLOW)/scripts/partition_groute.tcl) \
+                              $(call content,$(FLOW)/scripts/partition_stage.tcl)
 	$(call STAGE,sfb_partition,partition_groute,5_1_grt)
 
-$(PARTITION_DIR)/5_route.odb: $(PARTITION_DIR)/5_1_grt.odb $(FLOW)/scripts/partition_droute.tcl
+$(PARTITION_DIR)/5_route.odb: $(PARTITION_DIR)/5_1_grt.odb $(call content,$(FLOW)/scripts/partition_droute.tcl)
 	$(call STAGE,sfb_partition,partition_droute,5_route)
 
-$(PARTITION_DIR)/6_final.odb: $(PARTITION_DIR)/5_route.odb $(FLOW)/scripts/partition_finish.tcl
+$(PARTITION_DIR)/6_final.odb: $(PARTITION_DIR)/5_route.odb $(call content,$(FLOW)/scripts/partition_finish.tcl)
 	$(call STAGE,sfb_partition,partition_finish,6_final)
 
 $(PARTITION_DIR)/6_final.def $(PARTITION_DIR)/6_final.spef: $(PARTITION_DIR)/6_final.odb
@@ -153,7 +166,7 @@ partition-reports: $(foreach stage,4_cts 5_1_grt 6_final,$(foreach mode,func shi
                      $(PARTITION_DIR)/reports/$(stage)_$(mode)_summary.rpt))
 
 $(PARTITION_DIR)/reports/%_func_summary.rpt $(PARTITION_DIR)/reports/%_shift_summary.rpt: \
-  $(PARTITION_DIR)/%.odb $(FLOW)/scripts/partition_report.tcl $(FLOW)/scripts/partition_stage.tcl
+  $(PARTITION_DIR)/%.odb $(call content,$(FLOW)/scripts/partition_report.tcl) $(call content,$(FLOW)/scripts/partition_stage.tcl)
 	$(call STAGE,sfb_partition,partition_report,$*_func,STAGE_NAME=$* MODE=func PARASITICS=$(PARASITICS_$*))
 	$(call MATCHED,sfb_partition,$*_func)
 	$(call STAGE,sfb_partition,partition_report,$*_shift,STAGE_NAME=$* MODE=shift PARASITICS=$(PARASITICS_$*))
@@ -191,16 +204,46 @@ $(PARTITION_DIR)/6_final.gds: $(PARTITION_DIR)/6_final.def $(PARTITION_DIR)/klay
 # Partition views for the top
 # ============================================================================
 
-$(PARTITION_DIR)/views/sfb_partition.views.sdc: $(FLOW)/constraints/sfb_partition.func.sdc
+$(PARTITION_DIR)/views/sfb_partition.views.sdc: $(call content,$(FLOW)/constraints/sfb_partition.func.sdc)
 	mkdir -p $(dir $@)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v '^set_driving_cell' $(FLOW)/constraints/sfb_partition.func.sdc > $@
 
 $(PARTITION_DIR)/views/sfb_partition_%.lib: $(PARTITION_DIR)/6_final.odb \
                                             $(PARTITION_DIR)/views/sfb_partition.views.sdc \
-                                            $(FLOW)/scripts/partition_views.tcl
+                                            $(call content,$(FLOW)/scripts/partition_views.tcl)
 	$(call STAGE,sfb_partition,partition_views,views_$*,CORNER=$*)
 
 $(PARTITION_DIR)/views/sfb_partition.lef: $(PARTITION_DIR)/views/sfb_partition_SS.lib
+
+# ============================================================================
+# Partition timing ECO
+# ============================================================================
+
+.PHONY: eco-partition
+
+eco-partition: $(PARTITION_DIR)/7_eco.gds $(PARTITION_DIR)/reports/7_eco_views.done
+
+$(PARTITION_DIR)/7_eco.odb: $(PARTITION_DIR)/6_final.odb $(PARTITION_DIR)/6_final.spef \
+                            $(call content,$(FLOW)/scripts/partition_eco.tcl) $(call content,$(FLOW)/scripts/partition_stage.tcl)
+	$(call STAGE,sfb_partition,partition_eco,7_eco)
+
+$(PARTITION_DIR)/7_eco.def $(PARTITION_DIR)/7_eco.spef $(PARTITION_DIR)/7_eco.v: $(PARTITION_DIR)/7_eco.odb
+
+$(PARTITION_DIR)/7_eco.gds: $(PARTITION_DIR)/7_eco.def $(PARTITION_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=sfb_partition \
+	  -rd in_def=$(abspath $(PARTITION_DIR))/7_eco.def -rd in_files="$(CELL_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$(abspath $@) \
+	  -rd tech_file=$(abspath $(PARTITION_DIR))/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(PARTITION_DIR)/logs/7_eco_gds.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(PARTITION_DIR)/logs/7_eco_gds.log; exit 1; }
+
+# The top's views are written again from the ECO database, one corner a
+# session.
+$(PARTITION_DIR)/reports/7_eco_views.done: $(PARTITION_DIR)/7_eco.spef \
+                                           $(PARTITION_DIR)/views/sfb_partition.views.sdc \
+                                           $(call content,$(FLOW)/scripts/partition_views.tcl)
+	$(foreach corner,SS TT FF,$(call STAGE,sfb_partition,partition_views,views_7_eco_$(corner),CORNER=$(corner) SOURCE_STAGE=7_eco) && ) true
+	touch $@
 
 # ============================================================================
 # Top placement, clock tree, routing and finishing
@@ -235,8 +278,8 @@ final-top:       $(TOP_DIR)/6_final.gds
 
 # One corner a session, from the placed partition and its constraints
 # without the driving cell
-$(TOP_DIR)/early_views/sfb_partition_%.lib: $(PARTITION_DIR)/3_place.odb $(FLOW)/scripts/top_early_view.tcl \
-                                            $(FLOW)/constraints/sfb_partition.func.sdc
+$(TOP_DIR)/early_views/sfb_partition_%.lib: $(PARTITION_DIR)/3_place.odb $(call content,$(FLOW)/scripts/top_early_view.tcl) \
+                                            $(call content,$(FLOW)/constraints/sfb_partition.func.sdc)
 	mkdir -p $(TOP_DIR)/early_views $(TOP_DIR)/logs
 	CORNER=$* SOURCE_DB=$(PARTITION_DIR)/3_place.odb OUTPUT_DIR=$(TOP_DIR)/early_views \
 	  FLOW_DIR=$(FLOW) THREADS=$(THREADS) \
@@ -246,7 +289,7 @@ $(TOP_DIR)/early_views/sfb_partition_%.lib: $(PARTITION_DIR)/3_place.odb $(FLOW)
 $(TOP_DIR)/2_floorplan.odb: $(PARTITION_LEF)
 
 # The routed partition's own register latency, which the top's tree meets
-$(TOP_DIR)/final_views/sfb_partition_latency_SS.txt: $(PARTITION_DIR)/6_final.odb $(FLOW)/scripts/top_early_view.tcl
+$(TOP_DIR)/final_views/sfb_partition_latency_SS.txt: $(PARTITION_DIR)/6_final.odb $(call content,$(FLOW)/scripts/top_early_view.tcl)
 	mkdir -p $(TOP_DIR)/final_views $(TOP_DIR)/logs
 	CORNER=SS SOURCE_DB=$(PARTITION_DIR)/6_final.odb OUTPUT_DIR=$(TOP_DIR)/final_views LATENCY_ONLY=1 \
 	  FLOW_DIR=$(FLOW) THREADS=$(THREADS) \
@@ -255,22 +298,22 @@ $(TOP_DIR)/final_views/sfb_partition_latency_SS.txt: $(PARTITION_DIR)/6_final.od
 
 TOP_STAGE_FILES := $(FLOW)/scripts/load.tcl $(FLOW)/scripts/top_load.tcl $(FLOW)/sfb_top/settings.tcl
 
-$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_pdn.odb $(TOP_STAGE_FILES) $(FLOW)/scripts/top_place.tcl \
-                        $(FLOW)/scripts/top_scan_chains.tcl $(PARTITION_TIMING)
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_pdn.odb $(TOP_STAGE_FILES) $(call content,$(FLOW)/scripts/top_place.tcl) \
+                        $(call content,$(FLOW)/scripts/top_scan_chains.tcl) $(PARTITION_TIMING)
 	$(call STAGE,sfb_top,top_place,3_place)
 
-$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(FLOW)/scripts/top_cts.tcl $(FLOW)/constraints/sfb_top.func.sdc
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(call content,$(FLOW)/scripts/top_cts.tcl) $(call content,$(FLOW)/constraints/sfb_top.func.sdc)
 	$(call STAGE,sfb_top,top_cts,4_cts)
 
-$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb $(FLOW)/scripts/top_route.tcl
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb $(call content,$(FLOW)/scripts/top_route.tcl)
 	$(call STAGE,sfb_top,top_route,5_route)
 
-$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds &: $(TOP_DIR)/5_route.odb $(FLOW)/scripts/top_finish.tcl $(PARTITION_GDS)
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds &: $(TOP_DIR)/5_route.odb $(call content,$(FLOW)/scripts/top_finish.tcl) $(PARTITION_GDS)
 	$(call STAGE,sfb_top,top_finish,6_final)
 
-$(TOP_DIR)/reports/%_func.rpt $(TOP_DIR)/reports/%_shift.rpt: $(TOP_DIR)/%.odb $(FLOW)/scripts/top_report.tcl \
-                                                                $(FLOW)/constraints/sfb_top.func.sdc \
-                                                                $(FLOW)/constraints/sfb_top.shift.sdc
+$(TOP_DIR)/reports/%_func.rpt $(TOP_DIR)/reports/%_shift.rpt: $(TOP_DIR)/%.odb $(call content,$(FLOW)/scripts/top_report.tcl) \
+                                                                $(call content,$(FLOW)/constraints/sfb_top.func.sdc) \
+                                                                $(call content,$(FLOW)/constraints/sfb_top.shift.sdc)
 	$(call STAGE,sfb_top,top_report,$*_func,STAGE_NAME=$* MODE=func)
 	$(call MATCHED,sfb_top,$*_func) || { rm -f $(TOP_DIR)/reports/$*_func.rpt; exit 1; }
 	$(call STAGE,sfb_top,top_report,$*_shift,STAGE_NAME=$* MODE=shift)

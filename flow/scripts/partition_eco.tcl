@@ -34,7 +34,7 @@ foreach {port endpoint buffers} $eco_paths {
   }
   foreach name $buffers {
     set inst [$block findInst $name]
-    if {$inst eq "NULL" || $name ni $path_cells || ![[$inst getMaster] isBuffer]} {
+    if {$inst eq "NULL" || $name ni $path_cells || ![string match BUF* [[$inst getMaster] getName]]} {
       error "eco: $name is no buffer on the path from $port to $endpoint"
     }
     foreach iterm [$inst getITerms] {

@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 
 set corner    $::env(CORNER)
 set views_dir $build_dir/views
+set stage     [expr {[info exists ::env(SOURCE_STAGE)] ? $::env(SOURCE_STAGE) : "6_final"}]
 
 # ============================================================================
 # Libraries of one corner
@@ -33,8 +34,8 @@ foreach macro {fakeregfile_128x64 fakeregfile_32x46} {
   read_lef $platform/lef/$macro.lef
 }
 
-read_db $build_dir/6_final.odb
-read_spef $build_dir/6_final.spef
+read_db $build_dir/$stage.odb
+read_spef $build_dir/$stage.spef
 
 # ============================================================================
 # Constraints

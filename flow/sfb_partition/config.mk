@@ -31,7 +31,7 @@ export ADDITIONAL_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeregfile_128x64.lib \
 # ============================================================================
 
 # The slow corner sets the mapping. RVT comes first, so flops and clock
-# buffers are RVT, which the scan flop of the specification needs.
+# buffers are RVT, as SDFHx1_ASAP7_75t_R is.
 export CORNER                 = WC
 export ASAP7_USE_VT          ?= RVT LVT
 export ABC_CLOCK_PERIOD_IN_PS = 943
