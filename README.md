@@ -63,8 +63,12 @@ buffers at the top.
 ## Open
 
 - Partition setup at SS, -6.2 ps on `cfg_region_log2[7]`: hold buffers on
-  that input cost its setup margin. A scripted ECO on the routed database is
-  the next step.
+  that input and on `cfg_region_log2[31]` (-2.4 ps) cost their setup
+  margin. The scripted ECO stage `make eco-partition`
+  (flow/scripts/partition_eco.tcl) removes two named hold buffers from each
+  chain, which estimates put at +56 and +61 ps of setup with about 22 ps of
+  FF hold left. Its detailed route did not finish in this session, so the fix
+  is not measured (runs/partition_eco_1.rst).
 - Partition static IR drop of 3.45% against its 1.5% share. Every worst
   point is a 32x46 tag macro fed through the M4-M5 connections of the macro
   grid, which needs more straps and vias over the tag macros. That changes
