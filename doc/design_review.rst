@@ -20,8 +20,8 @@ run that covers it. Bench runs are named as in the partition bench
 No.   Failing case                                Severity  Fix or reason for none                          Test or run
 ====  ==========================================  ========  ==============================================  ===============================================
 R1    Quads of four updates in four banks with    serious   Eviction queue sized from the reservation       ``test=workload`` at both levels, printing
-      one isolated miss stall Steer on an 8-entry           window and one arbiter round; credits reserved  ``quads_per_cycle`` and ``latency_cycles``
-      queue: latency 11, throughput 0.5                     at acceptance (R15)
+      one isolated miss stall Steer on an                   window and one arbiter round; credits reserved  ``quads_per_cycle`` and ``latency_cycles``
+      8-entry queue: latency 11, throughput 0.5             at acceptance (R15)
 R2    A line arriving while its combining-buffer  serious   The entry stops matching when chosen for        Murphi message model; ``sfb_top_tb``
       entry is chosen for write-out or waits on             write-out and its data travels with the         ``test=hazards`` (same line from two partitions
       ``l2_ready`` loses its bits                           address stages; a later line takes a new entry  at write-out and under ``l2_ready`` low)
@@ -32,7 +32,7 @@ R4    The line write in the same edge as the      serious   Line read at D + 1, 
       update's own victim read                                                                              macro models return X on read and write of one
                                                                                                             address in one edge
 R5    Random tag contents after power-up are      serious   Tag clear walk after every core reset;          ``test=reset`` at both levels; four-state
-      evicted to random L2 addresses                        ``req_ready`` low until the walk and the         reset simulation; gate simulation from random
+      evicted to random L2 addresses                        ``req_ready`` low until the walk and the        reset simulation; gate simulation from random
                                                             descriptor copy are done                        starts
 R6    Descriptor writes during core reset,        serious   Reset-state synchronizers each way; both ends   ``sfb_top_tb`` ``test=reset`` (each reset
       APB reset leaving the toggle pair out of              of every handshake reset on either reset;       alone, both, minimum length, swept over the

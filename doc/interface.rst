@@ -14,36 +14,36 @@ The partition ``sfb_partition`` has the following ports. All are sampled or
 driven on the rising edge of ``core_clk``. Multi-lane fields hold lane ``i``
 in slice ``i``.
 
-==================  =====  ====  ==========================================================
-Port                Dir    Bits  Meaning
-==================  =====  ====  ==========================================================
-``core_clk``        in     1     core clock, 943 ps
-``core_rst_n``      in     1     core reset, active low, asynchronous assertion
-``req_valid``       in     1     quad offered
-``req_ready``       out    1     quad accepted when both are high; a register output
-``req_tag``         in     8     returned with the completion token
-``req_map``         in     3     feedback map index
-``req_lane_mask``   in     4     lanes that take part
-``req_u``           in     80    4 x 20, 12.8 region units
-``req_v``           in     80    4 x 20, 12.8 region units
-``req_lod``         in     32    4 x 8, 4.4
-``req_aniso``       in     16    4 x 4, taps minus one
-``req_axis_u``      in     48    4 x 12, signed 4.8 step between taps
-``req_axis_v``      in     48    4 x 12, signed 4.8 step between taps
-``cpl_valid``       out    1     one pulse per quad, in acceptance order
-``cpl_tag``         out    8     the quad's tag
-``evict_valid``     out    1     line offered to the top; a register output
-``evict_ready``     in     1     line taken when both are high
-``evict_line``      out    25    ``{map, y, x}``
-``evict_data``      out    64    four 16-bit mip masks
-``flush_req``       in     1     level; held high until ``flush_done`` is seen
-``flush_done``      out    1     high from flush completion until ``flush_req`` falls
-``cfg_region_log2`` in     32    8 x 4, region size of each map as a power of two
-``cfg_valid``       in     1     core descriptor copy is complete and stable
-``scan_en``         in     1     scan shift enable
-``scan_in``         in     4     scan chain inputs
-``scan_out``        out    4     scan chain outputs
-==================  =====  ====  ==========================================================
+====================  =====  ====  ==========================================================
+Port                  Dir    Bits  Meaning
+====================  =====  ====  ==========================================================
+``core_clk``          in     1     core clock, 943 ps
+``core_rst_n``        in     1     core reset, active low, asynchronous assertion
+``req_valid``         in     1     quad offered
+``req_ready``         out    1     quad accepted when both are high; a register output
+``req_tag``           in     8     returned with the completion token
+``req_map``           in     3     feedback map index
+``req_lane_mask``     in     4     lanes that take part
+``req_u``             in     80    4 x 20, 12.8 region units
+``req_v``             in     80    4 x 20, 12.8 region units
+``req_lod``           in     32    4 x 8, 4.4
+``req_aniso``         in     16    4 x 4, taps minus one
+``req_axis_u``        in     48    4 x 12, signed 4.8 step between taps
+``req_axis_v``        in     48    4 x 12, signed 4.8 step between taps
+``cpl_valid``         out    1     one pulse per quad, in acceptance order
+``cpl_tag``           out    8     the quad's tag
+``evict_valid``       out    1     line offered to the top; a register output
+``evict_ready``       in     1     line taken when both are high
+``evict_line``        out    25    ``{map, y, x}``
+``evict_data``        out    64    four 16-bit mip masks
+``flush_req``         in     1     level; held high until ``flush_done`` is seen
+``flush_done``        out    1     high from flush completion until ``flush_req`` falls
+``cfg_region_log2``   in     32    8 x 4, region size of each map as a power of two
+``cfg_valid``         in     1     core descriptor copy is complete and stable
+``scan_en``           in     1     scan shift enable
+``scan_in``           in     4     scan chain inputs
+``scan_out``          out    4     scan chain outputs
+====================  =====  ====  ==========================================================
 
 ``cfg_region_log2`` may change only while ``cfg_valid`` is low or while no
 quad of the map is in the partition.
@@ -142,7 +142,8 @@ Update to the slot the update ahead writes          line read forwarded; the wri
 Miss whose victim the update ahead just wrote       the victim carries the update ahead's bits
 Eight partitions evict at once                      round robin, one line per cycle; order among partitions is free
 Two evictions of one line at the buffer             merged by OR unless the entry is being written out; then a new entry
-Line arriving while its entry waits on ``l2_ready`` new entry; both writes reach the L2, order of the two is free
+Line arriving while its entry waits for             new entry; both writes reach the L2, order of the two is free
+``l2_ready``
 ``MAP_CTRL`` write during traffic                   copy after the handshake; quads already merged use the new copy
                                                     at the L2 stage, which is why a map is flushed first
 Write to an enabled map                             ``apb_pslverr``; nothing changes (disable excepted, section 3)

@@ -13,7 +13,9 @@ both in functional mode, in ps. Overflow is the global router's, DRC the
 detailed router's count, and area the standard-cell area in um2. Runs of the
 top on the partition's placement abstract are estimates, since that view has
 no routed partition behind it. Their hold figures include the partitions'
-inputs, where the placement view has had no hold repair of its own.
+inputs, where the placement view has had no hold repair of its own. The
+partition's placement row has ideal clocks. Its ECO run was stopped in the
+second pass of detailed routing, with 259 markers left at 70%.
 
 =========================  ============  ========  ===========  ========  ========  =====  =======
 Run                        Stage         WNS       TNS          Hold      Overflow  DRC    Area
@@ -26,7 +28,9 @@ top_route_halo054          global route  -867.5    n/a          n/a       205,82
 top_cts_halo108            cts           -203.1    -160,064.9   -61.2     -         -      -
 top_route_halo108          global route  -1034.0   n/a          n/a       197,678   -      -
 top_cts_final_views        cts           -247.9    -208,350.6   -4.1      -         -      -
+partition_place            place         30.2      0.0          -4.3      -         -      -
 partition_cts_1            cts           -48.4     -75.5        -10.8     -         -      -
 partition_cts_2            cts           6.4       0.0          3.9       -         -      8,551
 partition_route_1          GDS           -6.2      -8.6         0.1       0         0      8,437
+partition_eco_1            droute        -         -            -         -         259    -
 =========================  ============  ========  ===========  ========  ========  =====  =======

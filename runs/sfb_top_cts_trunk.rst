@@ -45,7 +45,7 @@ Figure                           SS          FF
 Top core registers, mean         1009.8 ps   595.1 ps
 Top core registers, spread       17.2 ps     11.3 ps
 Partition clock pins             657 to 679  377 to 411
-Partition registers (pin + view) about 1000  about 580
+Partition registers, from pin    about 1000  about 580
 APB registers, mean              225.4 ps    117.4 ps
 ===============================  ==========  ==========
 
