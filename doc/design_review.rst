@@ -23,7 +23,7 @@ R1    Quads of four updates in four banks with    serious   Eviction queue sized
       one isolated miss stall Steer on an                   window and one arbiter round; credits reserved  ``quads_per_cycle`` and ``latency_cycles``
       8-entry queue: latency 11, throughput 0.5             at acceptance (R15)
 R2    A line arriving while its combining-buffer  serious   The entry stops matching when chosen for        Murphi message model; ``sfb_top_tb``
-      entry is chosen for write-out or waits on             write-out and its data travels with the         ``test=hazards`` (same line from two partitions
+      entry is chosen for write-out or waits on             write-out and its data travels with the         ``test=hazard`` (same line from two partitions 
       ``l2_ready`` loses its bits                           address stages; a later line takes a new entry  at write-out and under ``l2_ready`` low)
 R3    Two lanes in different regions at           serious   Line split expands every update to a 64-bit     ``sfb_partition_tb`` ``test=hazards``
       different levels mark a mip in a region               line mask before Merge ORs them                 (border straddle at a mip transition)
@@ -31,12 +31,13 @@ R3    Two lanes in different regions at           serious   Line split expands e
 R4    The line write in the same edge as the      serious   Line read at D + 1, line write at D + 2         Murphi pipeline model; ``test=hazards``;
       update's own victim read                                                                              macro models return X on read and write of one
                                                                                                             address in one edge
-R5    Random tag contents after power-up are      serious   Tag clear walk after every core reset;          ``test=reset`` at both levels; four-state
+R5    Random tag contents after power-up are      serious   Tag clear walk after every core reset;          ``test=reset``, ``core_reset``; four-state
       evicted to random L2 addresses                        ``req_ready`` low until the walk and the        reset simulation; gate simulation from random
                                                             descriptor copy are done                        starts
-R6    Descriptor writes during core reset,        serious   Reset-state synchronizers each way; both ends   ``sfb_top_tb`` ``test=reset`` (each reset
-      APB reset leaving the toggle pair out of              of every handshake reset on either reset;       alone, both, minimum length, swept over the
-      step, core reset during a flush showing               writes complete at once in core reset; flush    handshakes, first-cycle access)
+R6    Descriptor writes during core reset,        serious   Reset-state synchronizers each way; both ends   ``sfb_top_tb`` ``test=core_reset``,
+      APB reset leaving the toggle pair out of              of every handshake reset on either reset;       ``apb_reset``, ``both_reset`` (minimum
+      step, core reset during a flush showing               writes complete at once in core reset; flush    length, swept over the handshakes,
+                                                                                                            first-cycle access)
       done                                                  cancelled and shown aborted
 R7    Grid wrap at u = 0.2, line past the map at  serious   Clamp to the grid without wrap; upper level     ``test=edges`` at both levels, with
       u = 1023.9, LOD 15.5 asking for level 16              only below 15; L2 stage drops and counts lines  ``DROP_COUNT`` read over APB
@@ -64,9 +65,9 @@ R16   The two-line clamp loses regions of an      serious   No clamp; Line split
 R17   One region mask for both levels marks a     serious   Separate region range per level; line mask      ``sfb_partition_tb`` ``test=hazards``
       mip in a region only the other level                  built from each level's own regions             (LOD 1.5 case)
       touched
-R18   After an APB reset alone, old lines are     serious   The core flushes with every map disabled and    ``sfb_top_tb`` ``test=reset`` (APB reset in
-      written into newly programmed maps                    acknowledges no descriptor until it is over     traffic, then reprogram)
-R19   The partition cannot tell when the first    serious   ``cfg_valid`` input; ``req_ready`` low until    ``test=reset`` at both levels
+R18   After an APB reset alone, old lines are     serious   The core flushes with every map disabled and    ``sfb_top_tb`` ``test=apb_reset`` (APB
+      written into newly programmed maps                    acknowledges no descriptor until it is over     reset in traffic, then reprogram)
+R19   The partition cannot tell when the first    serious   ``cfg_valid`` input; ``req_ready`` low until    ``test=reset``, ``core_reset``
       descriptor copy is done                               it is high
 ====  ==========================================  ========  ==============================================  ===============================================
 
