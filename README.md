@@ -27,7 +27,7 @@ lock,design,bench` of the top on the same RTL.
 |---|---|---|---|
 | Quads per cycle | at least 1.0 | 1.0 partition, 1.0 top | bench `test=workload` |
 | Latency without bank conflicts | at most 10 edges | 10 partition (2 x 2-line lane), 9 top | bench, every run |
-| Setup at SS, partition | 0 ps | -6.2 ps (2 endpoints, one input) | partition sign-off |
+| Setup at SS, partition | 0 ps | -6.2 ps (2 endpoints, `cfg_region_log2[7]` and `[31]`) | partition sign-off |
 | Hold at FF, partition | 0 ps | +0.08 ps | partition sign-off |
 | Setup at SS, top | 0 ps | -247.9 ps after the clock tree on the routed partition's views, not routed | runs/sfb_top_cts_trunk.rst |
 | Static IR drop, partition share | at most 1.5% | 3.45% VDD, 3.31% VSS | partition sign-off |
