@@ -34,6 +34,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+trim_hold_buffers global_routing $trim_setup_floor $trim_hold_floor
 repair_shift_hold global_routing
 
 global_route -start_incremental

@@ -35,10 +35,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Macros
 # ============================================================================
 
-# The register files have M4 supply straps, which the M5 straps cross.
+# The register files have M4 supply straps, crossed by M5 straps of their
+# own that join the core grid's M6.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells {fakeregfile_128x64 fakeregfile_32x46} -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid macros -layer M5 {*}$macro_strap_m5
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

@@ -59,6 +59,69 @@ proc repair_shift_hold {parasitics} {
 }
 
 # ============================================================================
+# Hold buffers on setup paths
+# ============================================================================
+
+# Hold repair sizes a chain for the FF corner with placement or global-route
+# wires, and detailed routing then takes some 15 ps more from the SS setup of
+# the same path. Where a path below the setup floor carries hold buffers and
+# keeps FF hold above the hold floor plus one buffer's delay, the buffer
+# nearest its start is taken out, one a path and round. The resizer keeps a
+# buffer that a port drives or loads, and some others, which are then passed
+# over.
+proc trim_hold_buffers {parasitics setup_floor hold_floor} {
+  set removed {}
+  set kept    {}
+  for {set round 1} {$round <= 6} {incr round} {
+    # Names first, since a second path search frees the first one's paths.
+    set candidates {}
+    foreach path [find_timing_paths -path_delay max -scenes SS -slack_max $setup_floor \
+                    -group_path_count 500 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell eq ""} continue
+        set name [get_full_name $cell]
+        if {![string match hold* $name] || ![string match BUF* [get_property $cell ref_name]]} continue
+        if {$name in $kept} continue
+        if {[get_ports -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $cell]]] ne ""} {
+          lappend kept $name
+          continue
+        }
+        lappend candidates $name
+        break
+      }
+    }
+
+    set chosen {}
+    foreach name [lsort -unique $candidates] {
+      set cell   [get_cells $name]
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      set input  [get_pins -of_objects $cell -filter "direction == input"]
+      # A search with -through leaves the pins constrained, and the resizer
+      # then keeps the buffer, so the pin's own slack is read.
+      set hold  [get_property $output slack_min]
+      if {$hold eq "" || $hold > 1e6} continue
+      set delay [get_property [lindex [get_timing_edges -from $input -to $output] 0] delay_min_fall]
+      if {$hold - 1.5 * $delay > $hold_floor} {
+        lappend chosen $name
+      }
+    }
+    if {[llength $chosen] == 0} break
+    remove_buffers {*}$chosen
+    estimate_parasitics -$parasitics
+    foreach name $chosen {
+      if {[get_cells -quiet $name] ne ""} {
+        lappend kept $name
+      } else {
+        lappend removed $name
+      }
+    }
+  }
+  puts "trim: [llength $removed] hold buffers taken off setup paths ($removed)"
+  return $removed
+}
+
+# ============================================================================
 # Summaries
 # ============================================================================
 

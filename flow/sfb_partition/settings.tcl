@@ -66,6 +66,11 @@ set strap_m5       {-width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300}
 set strap_m6       {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 set supply_pins    M6
 
+# A register file draws about 10 mA, which the core straps (one pair over a
+# 6.08 um tag macro) fed through too few M4-M5 vias. The macro grid adds a
+# pair every 1.2 um over each macro, joined to the M6 straps.
+set macro_strap_m5 {-width 0.216 -spacing 0.384 -pitch 1.2 -offset 0.6}
+
 # ============================================================================
 # Placement
 # ============================================================================
@@ -98,6 +103,11 @@ set macro_clock_buffer   BUFx12f_ASAP7_75t_R
 set setup_margin         10
 set hold_margin          10
 set hold_buffer_percent  30
+
+# Detailed routing took up to 16 ps from the SS setup of paths that global
+# routing left at the margin, so hold buffers come off those below 30 ps.
+set trim_setup_floor     30
+set trim_hold_floor      20
 
 # ============================================================================
 # Routing stages
