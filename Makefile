@@ -9,7 +9,7 @@ TOP          := sfb_top
 BUILD        := build
 THREADS      ?= 8
 
-.PHONY: check model signoff views clean
+.PHONY: check model signoff views
 
 # ============================================================================
 # Landing checks
@@ -26,3 +26,28 @@ model:
 	$(MAKE) -C model/murphi BUILD=$(abspath $(BUILD))/model
 
 -include flow/flow.mk
+
+# ============================================================================
+# Hand-off views and full sign-off, outside CI
+# ============================================================================
+
+SIGNOFF_JOBS ?= 12
+
+views:
+	$(MAKE) handoff PARTITION_VIEWS=final THREADS=$(THREADS)
+
+# Every level from its sources to GDS, then the sign-off command at each
+# level, the partition first, and the project's own checks. All three run
+# whatever the others gave, and anything short of SIGNOFF PASS fails.
+signoff:
+	$(MAKE) views-partition partition-reports THREADS=$(THREADS)
+	$(MAKE) final-top cts-top PARTITION_VIEWS=final THREADS=$(THREADS)
+	mkdir -p $(BUILD)/signoff
+	status=0; \
+	for design in $(PARTITION) $(TOP); do \
+	  signoff run signoff/$$design.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/$$design.log 2>&1; \
+	  echo "$$design: $$(tail -n 1 $(BUILD)/signoff/$$design.log)"; \
+	  tail -n 1 $(BUILD)/signoff/$$design.log | grep -q "SIGNOFF PASS" || status=1; \
+	done; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

@@ -45,15 +45,17 @@ Script                  Reads                                 Limit
 
 Every input is a variable of the make target, with the final files as
 defaults. The sign-off runs' exports are found under ``build/signoff/NAME``.
-The following table gives the variables.
+Those runs keep no parasitics, so the flow's own extraction of each final
+database is read, which serves every corner because the kit has one set of
+extraction rules. The following table gives the variables.
 
 ======================  ==============================================  ===========================================
 Variable                Default                                         Use
 ======================  ==============================================  ===========================================
 ``PARTITION_NETLIST``   ``build/signoff/sfb_partition/layout/final.v``  scan shift, flat timing
 ``TOP_NETLIST``         ``build/signoff/sfb_top/layout/final.v``        scan shift, flat timing
-``PARTITION_SPEF_DIR``  ``build/signoff/sfb_partition/parasitics``      ``SS.spef`` and ``FF.spef``
-``TOP_SPEF_DIR``        ``build/signoff/sfb_top/parasitics``            ``SS.spef`` and ``FF.spef``
+``PARTITION_SPEF``      ``build/sfb_partition/6_final.spef``            flat timing, every corner
+``TOP_SPEF``            ``build/sfb_top/6_final.spef``                  flat timing, every corner
 ``PARTITION_ODB``       ``build/sfb_partition/6_final.odb``             layout targets
 ``TOP_ODB``             ``build/sfb_top/6_final.odb``                   layout targets
 ``OWN_CHECKS``          ``xcheck scan timing layout``                   groups to run

@@ -19,7 +19,16 @@ check_placement -verbose
 
 save_stage 6_final
 write_def     $build_dir/6_final.def
-write_verilog $build_dir/6_final.v
+write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/6_final.v
+write_abstract_lef -bloat_occupied_layers $build_dir/6_final.lef
+
+# ============================================================================
+# Extraction
+# ============================================================================
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
 
 # ============================================================================
 # GDS

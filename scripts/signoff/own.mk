@@ -8,8 +8,8 @@
 # Inputs default to the final databases and the sign-off runs' exports. Any
 # of them can be given on the command line, for example
 # make own-checks PARTITION_ODB=build/sfb_partition/3_place.odb OWN_CHECKS=layout
-OWN_CHECK_INPUTS := PARTITION_RUN TOP_RUN PARTITION_NETLIST TOP_NETLIST PARTITION_SPEF_DIR \
-                    TOP_SPEF_DIR PARTITION_ODB TOP_ODB OWN_CHECKS_OUT OWN_CHECKS
+OWN_CHECK_INPUTS := PARTITION_RUN TOP_RUN PARTITION_NETLIST TOP_NETLIST PARTITION_SPEF \
+                    TOP_SPEF PARTITION_ODB TOP_ODB OWN_CHECKS_OUT OWN_CHECKS
 
 own-checks:
 	$(foreach name,$(OWN_CHECK_INPUTS),$(if $($(name)),$(name)=$($(name)))) scripts/signoff/run_own_checks.sh

@@ -16,8 +16,10 @@ partition_run="${PARTITION_RUN:-build/signoff/sfb_partition}"
 top_run="${TOP_RUN:-build/signoff/sfb_top}"
 partition_netlist="${PARTITION_NETLIST:-$partition_run/layout/final.v}"
 top_netlist="${TOP_NETLIST:-$top_run/layout/final.v}"
-partition_spef_dir="${PARTITION_SPEF_DIR:-$partition_run/parasitics}"
-top_spef_dir="${TOP_SPEF_DIR:-$top_run/parasitics}"
+# The sign-off runs keep no parasitics, so the flow's own extraction is read.
+# ASAP7 has one set of extraction rules, the same for every corner.
+partition_spef="${PARTITION_SPEF:-build/sfb_partition/6_final.spef}"
+top_spef="${TOP_SPEF:-build/sfb_top/6_final.spef}"
 partition_odb="${PARTITION_ODB:-build/sfb_partition/6_final.odb}"
 top_odb="${TOP_ODB:-build/sfb_top/6_final.odb}"
 out="${OWN_CHECKS_OUT:-build/own_checks}"
@@ -44,7 +46,7 @@ flat() {
   local mode="$1" corner="$2"
   PROJECT_ROOT="$root" FLAT_MODE="$mode" FLAT_CORNER="$corner" \
     FLAT_TOP_NETLIST="$top_netlist" FLAT_PARTITION_NETLIST="$partition_netlist" \
-    FLAT_TOP_SPEF="$top_spef_dir/$corner.spef" FLAT_PARTITION_SPEF="$partition_spef_dir/$corner.spef" \
+    FLAT_TOP_SPEF="$top_spef" FLAT_PARTITION_SPEF="$partition_spef" \
     FLAT_OUTPUT="$out/flat_timing/${mode}_$corner" \
     sta -no_init -no_splash -threads 1 -exit scripts/signoff/flat_timing.tcl
 }
