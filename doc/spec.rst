@@ -298,6 +298,9 @@ the texture return unit holds a slot for every quad in flight.
 
 Each eviction bus is registered at both ends. The top receives it into a
 two-entry buffer per partition, whose registered state drives ``evict_ready``.
+While ``evict_ready`` is high the free entry under the write pointer takes the
+bus in every cycle, valid or not, so the enable of its 89 registers comes from
+registers. ``evict_valid`` moves only the pointer and the count.
 The arbiter takes one line per cycle, round robin over the eight buffers,
 starting after the partition last served, and stalls while the combining
 buffer can neither merge nor allocate.

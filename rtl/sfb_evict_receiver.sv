@@ -38,8 +38,12 @@ module sfb_evict_receiver
   assign push       = evict_valid & ready_q;
   assign count_next = count + {1'b0, push} - {1'b0, head_take};
 
+  // The free slot under the write pointer takes the bus in every cycle that
+  // ready is high, whether or not valid is, so that its enable comes from
+  // registers. The bus's valid arrives late from the far partitions and
+  // only moves the pointer and the count.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (ready_q) begin
       slot_line[write_slot] <= evict_line;
       slot_data[write_slot] <= evict_data;
     end
