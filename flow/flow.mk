@@ -132,7 +132,8 @@ check-floorplan:
 cts-partition:   $(PARTITION_DIR)/4_cts.odb
 route-partition: $(PARTITION_DIR)/5_route.odb
 final-partition: $(PARTITION_DIR)/6_final.gds
-views-partition: $(PARTITION_DIR)/views/sfb_partition.lef $(PARTITION_DIR)/views/sfb_partition_SS.lib \
+views-partition: $(PARTITION_DIR)/views/sfb_partition.lef $(PARTITION_DIR)/views/sfb_partition.route.lef \
+                 $(PARTITION_DIR)/views/sfb_partition_SS.lib \
                  $(PARTITION_DIR)/views/sfb_partition_TT.lib $(PARTITION_DIR)/views/sfb_partition_FF.lib \
                  $(PARTITION_DIR)/6_final.gds
 
@@ -213,7 +214,7 @@ $(PARTITION_DIR)/views/sfb_partition_%.lib: $(PARTITION_DIR)/6_final.odb \
                                             $(call content,$(FLOW)/scripts/partition_views.tcl)
 	$(call STAGE,sfb_partition,partition_views,views_$*,CORNER=$*)
 
-$(PARTITION_DIR)/views/sfb_partition.lef: $(PARTITION_DIR)/views/sfb_partition_SS.lib
+$(PARTITION_DIR)/views/sfb_partition.lef $(PARTITION_DIR)/views/sfb_partition.route.lef: $(PARTITION_DIR)/views/sfb_partition_SS.lib
 
 # ============================================================================
 # Partition timing ECO
@@ -254,7 +255,7 @@ $(PARTITION_DIR)/reports/7_eco_views.done: $(PARTITION_DIR)/7_eco.spef \
 export PARTITION_VIEWS ?= place
 
 ifeq ($(PARTITION_VIEWS),final)
-PARTITION_LEF      := $(PARTITION_DIR)/views/sfb_partition.lef
+PARTITION_LEF      := $(PARTITION_DIR)/views/sfb_partition.route.lef
 PARTITION_TIMING   := $(PARTITION_DIR)/views/sfb_partition_SS.lib \
                       $(PARTITION_DIR)/views/sfb_partition_FF.lib \
                       $(TOP_DIR)/final_views/sfb_partition_latency_SS.txt
@@ -299,7 +300,8 @@ $(TOP_DIR)/final_views/sfb_partition_latency_SS.txt: $(PARTITION_DIR)/6_final.od
 TOP_STAGE_FILES := $(FLOW)/scripts/load.tcl $(FLOW)/scripts/top_load.tcl $(FLOW)/sfb_top/settings.tcl
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_pdn.odb $(TOP_STAGE_FILES) $(call content,$(FLOW)/scripts/top_place.tcl) \
-                        $(call content,$(FLOW)/scripts/top_scan_chains.tcl) $(PARTITION_TIMING)
+                        $(call content,$(FLOW)/scripts/top_scan_chains.tcl) $(call content,$(FLOW)/scripts/top_bus_repeaters.tcl) \
+                        $(PARTITION_TIMING)
 	$(call STAGE,sfb_top,top_place,3_place)
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(call content,$(FLOW)/scripts/top_cts.tcl) $(call content,$(FLOW)/constraints/sfb_top.func.sdc)
@@ -308,7 +310,7 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(call content,$(FLOW)/scripts/top_
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb $(call content,$(FLOW)/scripts/top_route.tcl)
 	$(call STAGE,sfb_top,top_route,5_route)
 
-$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds &: $(TOP_DIR)/5_route.odb $(call content,$(FLOW)/scripts/top_finish.tcl) $(PARTITION_GDS)
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.lef &: $(TOP_DIR)/5_route.odb $(call content,$(FLOW)/scripts/top_finish.tcl) $(PARTITION_GDS)
 	$(call STAGE,sfb_top,top_finish,6_final)
 
 $(TOP_DIR)/reports/%_func.rpt $(TOP_DIR)/reports/%_shift.rpt: $(TOP_DIR)/%.odb $(call content,$(FLOW)/scripts/top_report.tcl) \
@@ -318,6 +320,28 @@ $(TOP_DIR)/reports/%_func.rpt $(TOP_DIR)/reports/%_shift.rpt: $(TOP_DIR)/%.odb $
 	$(call MATCHED,sfb_top,$*_func) || { rm -f $(TOP_DIR)/reports/$*_func.rpt; exit 1; }
 	$(call STAGE,sfb_top,top_report,$*_shift,STAGE_NAME=$* MODE=shift)
 	$(call MATCHED,sfb_top,$*_shift) || { rm -f $(TOP_DIR)/reports/$*_shift.rpt; exit 1; }
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+.PHONY: handoff
+
+HANDOFF := $(BUILD)/handoff
+
+handoff: $(PARTITION_DIR)/views/sfb_partition.lef $(PARTITION_DIR)/views/sfb_partition_TT.lib \
+         $(PARTITION_DIR)/views/sfb_partition_FF.lib $(PARTITION_DIR)/6_final.gds $(TOP_DIR)/6_final.gds
+	mkdir -p $(HANDOFF)/sfb_partition $(HANDOFF)/sfb_top
+	cp $(PARTITION_DIR)/6_final.gds $(HANDOFF)/sfb_partition/sfb_partition.gds
+	cp $(PARTITION_DIR)/6_final.v $(HANDOFF)/sfb_partition/sfb_partition.v
+	cp $(PARTITION_DIR)/6_final.spef $(HANDOFF)/sfb_partition/sfb_partition.spef
+	cp $(PARTITION_DIR)/views/sfb_partition.lef $(PARTITION_DIR)/views/sfb_partition_*.lib $(HANDOFF)/sfb_partition/
+	cp $(FLOW)/constraints/sfb_partition.*.sdc $(HANDOFF)/sfb_partition/
+	cp $(TOP_DIR)/6_final.gds $(HANDOFF)/sfb_top/sfb_top.gds
+	cp $(TOP_DIR)/6_final.v $(HANDOFF)/sfb_top/sfb_top.v
+	cp $(TOP_DIR)/6_final.spef $(HANDOFF)/sfb_top/sfb_top.spef
+	cp $(TOP_DIR)/6_final.lef $(HANDOFF)/sfb_top/sfb_top.lef
+	cp $(FLOW)/constraints/sfb_top.*.sdc $(HANDOFF)/sfb_top/
 
 # ============================================================================
 # Partition layout picture

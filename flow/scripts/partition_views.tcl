@@ -59,4 +59,48 @@ write_timing_model -library_name ${design_name}_$corner -cell_name $design_name 
 
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$design_name.lef
+
+  # The clock pin stands half outside the north edge, and the abstract
+  # bloats every layer's obstruction to the bounding box of all shapes, so
+  # the other north-edge pins lay inside the obstruction and the top's
+  # router found no access to them (DRT-0073). The obstructions are clipped
+  # to the outline, and the clock pin keeps its full shape.
+  set die [[ord::get_db_block] getDieArea]
+  lassign [list [micron [$die xMin]] [micron [$die yMin]] [micron [$die xMax]] [micron [$die yMax]]] \
+    die_x0 die_y0 die_x1 die_y1
+  set file [open $views_dir/$design_name.lef]
+  set lines [split [read $file] "\n"]
+  close $file
+  set in_obstruction 0
+  set clipped {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} { set in_obstruction 1 }
+    if {$in_obstruction && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+      set line [format "%sRECT  %s %s %s %s ;" $indent [expr {max($x0, $die_x0)}] [expr {max($y0, $die_y0)}] \
+                  [expr {min($x1, $die_x1)}] [expr {min($y1, $die_y1)}]]
+    }
+    if {$in_obstruction && [regexp {^\s*END\s*$} $line]} { set in_obstruction 0 }
+    lappend clipped $line
+  }
+  set file [open $views_dir/$design_name.lef w]
+  puts -nonewline $file [join $clipped "\n"]
+  close $file
+
+  # The global router also blocks the layer above any obstruction, so the
+  # M6 obstruction closed M7 over the whole partition and left the top's
+  # buses no way north. The top's own flow reads a copy without it and
+  # obstructs M6 over each partition in its own database instead.
+  set routing_copy {}
+  set in_obstruction 0
+  set skip 0
+  foreach line $clipped {
+    if {[regexp {^\s*OBS\s*$} $line]} { set in_obstruction 1 }
+    if {$in_obstruction && [regexp {^\s*END\s*$} $line]} { set in_obstruction 0 }
+    if {$skip} { set skip 0; continue }
+    if {$in_obstruction && [regexp {^\s*LAYER M6 ;} $line]} { set skip 1; continue }
+    lappend routing_copy $line
+  }
+  set file [open $views_dir/$design_name.route.lef w]
+  puts -nonewline $file [join $routing_copy "\n"]
+  close $file
 }

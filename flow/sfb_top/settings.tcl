@@ -16,7 +16,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # from its placed database, until its routed views exist. Paths count from
 # the build folder.
 if {[info exists ::env(PARTITION_VIEWS)] && $::env(PARTITION_VIEWS) eq "final"} {
-  set extra_lefs      {sfb_partition/views/sfb_partition.lef}
+  set extra_lefs      {sfb_partition/views/sfb_partition.route.lef}
   set partition_libs  {SS sfb_partition/views/sfb_partition_SS.lib
                        FF sfb_partition/views/sfb_partition_FF.lib}
   set partition_gds   sfb_partition/6_final.gds
@@ -104,9 +104,17 @@ set scan_chains    {core_clk 32 apb_clk 33}
 # ============================================================================
 
 set place_density    0.62
-# Bus repeaters stand about every other channel. The resizer names 178 um
-# as the shortest stage that a repeater speeds up, and one in every channel
-# crowded the channels' M3.
+set bus_repeater     BUFx4_ASAP7_75t_R
+# An eviction bus lane stands every other M7 track, 0.4 um clear of the
+# M7 straps so that the router's cell column beside a strap stays free, and
+# 1 um clear of the columns of the other partition pins. The clock trunk
+# and spines run 4 um either side of the clock pin.
+set lane_pitch           0.128
+set lane_strap_clearance 0.4
+set lane_pin_clearance   1.0
+set lane_clock_clearance 6.0
+# The eviction buses have a repeater in every channel of their own. Other
+# nets that cross the column get one about every other channel.
 set max_wire_length  200
 set legal_displacement {60 60}
 
