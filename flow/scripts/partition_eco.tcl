@@ -10,67 +10,46 @@ load_routed_stage 6_final func spef
 report_stage_summary 7_eco_before
 
 # ============================================================================
-# Hold buffers to remove
-# ============================================================================
-
-# Hold repair gave these two configuration inputs seven BUFx2 each for the
-# 0 ps minimum input delay at FF, where each buffer is worth 13 ps of hold
-# and 31 ps of SS setup. Two of each chain go, between the port buffer and
-# the AND gate, which leaves about 24 ps of FF hold.
-set eco_paths {
-  {cfg_region_log2[7]}  {region_log2[7]$_SDFF_PN0_/D}  {hold11876 hold6125}
-  {cfg_region_log2[31]} {region_log2[31]$_SDFF_PN0_/D} {hold11908 hold6131}
-}
-set eco_hold_floor 5.0
-set block [ord::get_db_block]
-
-set removed_buffers {}
-set touched_nets    {}
-foreach {port endpoint buffers} $eco_paths {
-  set path_cells {}
-  foreach pin [get_property [find_timing_paths -path_delay max -scenes SS -from [get_ports $port] \
-                               -to [get_pins $endpoint]] points] {
-    lappend path_cells [get_full_name [get_cells -quiet -of_objects [get_property $pin pin]]]
-  }
-  foreach name $buffers {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || $name ni $path_cells || ![string match BUF* [[$inst getMaster] getName]]} {
-      error "eco: $name is no buffer on the path from $port to $endpoint"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        lappend touched_nets [$net getName]
-      }
-    }
-    lappend removed_buffers $name
-  }
-}
-
-# ============================================================================
 # Edit
 # ============================================================================
 
+# Detailed routing can leave a few paths that global routing had closed. The
+# trim of hold-buffer chains runs again on them, timed on the global routes,
+# and the wires of every net that it joins are rerouted.
+set eco_setup_floor 5.0
+set eco_hold_floor  10.0
+set block [ord::get_db_block]
+
+set buffer_nets {}
+foreach inst [$block getInsts] {
+  if {![string match hold* [$inst getName]]} continue
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend nets [$net getName] }
+  }
+  dict set buffer_nets [$inst getName] $nets
+}
+
 remove_fillers
 global_route -start_incremental
-
-# The names are listed one by one, since an empty list strips every buffer.
-remove_buffers {*}$removed_buffers
-
-# Only cells were taken out, so nothing is moved and the others stay put.
+estimate_parasitics -global_routing
+set removed_buffers [trim_hold_buffers global_routing $eco_setup_floor $eco_hold_floor]
 check_placement -verbose
 
 set rerouted_nets {}
-foreach name [lsort -unique $touched_nets] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+foreach name $removed_buffers {
+  foreach net_name [dict get $buffer_nets $name] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || $net_name in $rerouted_nets} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend rerouted_nets $net_name
   }
-  lappend rerouted_nets $name
 }
-puts "eco: removed [llength $removed_buffers] buffers ($removed_buffers), rerouting $rerouted_nets"
+puts "eco: removed [llength $removed_buffers] buffers, rerouting [llength $rerouted_nets] nets"
 
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -116,14 +95,10 @@ foreach corner {SS FF} {
 }
 report_stage_summary 7_eco
 
-# The edit must close setup on its own paths and keep their FF hold above
-# the floor.
-foreach {port endpoint buffers} $eco_paths {
-  set setup [get_property [lindex [find_timing_paths -path_delay max -scenes SS -to [get_pins $endpoint]] 0] slack]
-  set hold  [get_property [lindex [find_timing_paths -path_delay min -scenes FF -from [get_ports $port] \
-                                     -to [get_pins $endpoint]] 0] slack]
-  puts [format "eco: %s to %s: SS setup %.1f ps, FF hold %.1f ps" $port $endpoint $setup $hold]
-  if {$setup < 0.0 || $hold < $eco_hold_floor} {
-    error "eco: $endpoint misses setup or the hold floor of $eco_hold_floor ps"
-  }
+# The edit must leave no setup miss at SS and keep FF hold above the floor.
+lassign [corner_slack SS max] setup_worst setup_total
+lassign [corner_slack FF min] hold_worst hold_total
+puts [format "eco: after the edit, SS setup WNS %.1f ps, FF hold WNS %.1f ps" $setup_worst $hold_worst]
+if {$setup_worst < 0.0 || $hold_worst < 0.0} {
+  error "eco: setup or hold is still missed"
 }

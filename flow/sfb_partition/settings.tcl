@@ -104,10 +104,12 @@ set setup_margin         10
 set hold_margin          10
 set hold_buffer_percent  30
 
-# Detailed routing took up to 16 ps from the SS setup of paths that global
+# Detailed routing took up to 28 ps from the SS setup of paths that global
 # routing left at the margin, so hold buffers come off those below 30 ps.
+# Global routing read the FF hold of such a chain 20 ps below the extracted
+# figure, hence the low hold floor.
 set trim_setup_floor     30
-set trim_hold_floor      20
+set trim_hold_floor      5
 
 # ============================================================================
 # Routing stages
