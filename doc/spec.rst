@@ -473,7 +473,10 @@ North, west half       ``core_clk`` (middle), ``core_rst_n``, ``flush_*``,
 =====================  ==================================================
 
 Signal routing uses M2 to M6, and only M5 and M6 cross the macros. The supply
-pins are M6 straps, which the top joins from M7.
+pins are M6 straps, which the top joins from M7. Each register file draws about
+10 mA, so the macro grid adds its own M5 strap pair every 1.2 um over every
+macro (0.216 um wide), joined to the M4 supply straps of the macro and to the
+core grid's M6 straps.
 
 9.2 Top
 -------
@@ -486,6 +489,20 @@ partition's north edge and runs north on M7 to the arbiter, with repeaters only
 in the channels, and is registered at both ends. The core clock enters at the
 north edge, runs down a trunk to the middle channel and branches there, so that
 every partition's clock pin is reached with equal delay.
+
+Over a partition only M7 is free, so every bit of the seven buses that cross
+partitions has a lane of its own: one of 637 columns spread over the free M7
+tracks, every other track, 0.4 um clear of the M7 supply straps and 1 um clear
+of the columns of the partitions' other north-edge pins (6 um around the clock
+pin, where the trunk runs). A bit's first repeater stands at its pin in its
+partition's own channel, where the bit turns into its lane, and it has one
+more repeater on the lane in every channel further north. Each bus stacks its
+repeaters in two rows of each channel, so the channel below partition 0 holds
+fourteen rows of them. Partition 0's bus enters the strip directly.
+
+The top's global router closes the layer above any obstruction of a
+partition's abstract, so the top's flow reads a copy of the abstract without
+its M6 obstruction and obstructs M6 over each partition in its own database.
 
 10 Timing budgets
 =================

@@ -9,6 +9,13 @@ FLOW      := $(abspath flow)
 RTL_DIR   ?= $(abspath rtl)
 RTL_FILES  = $(wildcard $(RTL_DIR)/*.sv)
 
+# The partition's synthesis reads every file but elaborates only its own
+# modules, so a change to a top-only module leaves its netlist alone.
+TOP_ONLY_RTL   = $(addprefix $(RTL_DIR)/,sfb_top.sv sfb_evict_receiver.sv sfb_evict_arbiter.sv \
+                   sfb_combining_buffer.sv sfb_l2_port.sv sfb_apb_registers.sv \
+                   sfb_descriptor_copy.sv sfb_flush_control.sv sfb_sync.sv)
+PARTITION_RTL  = $(filter-out $(TOP_ONLY_RTL),$(RTL_FILES))
+
 # The platform's list is repeated, since a list on the command line replaces
 # it. DFFHQx4 has no scan twin.
 DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -61,7 +68,7 @@ synth-partition:     $(PARTITION_DIR)/1_synth.v
 floorplan-partition: $(PARTITION_DIR)/2_pdn.odb
 place-partition:     $(PARTITION_DIR)/reports/3_place_func.rpt $(PARTITION_DIR)/reports/3_place_shift.rpt
 
-$(PARTITION_DIR)/1_synth.v: $(call content,$(RTL_FILES)) $(call content,$(FLOW)/sfb_partition/config.mk) \
+$(PARTITION_DIR)/1_synth.v: $(call content,$(PARTITION_RTL)) $(call content,$(FLOW)/sfb_partition/config.mk) \
                             $(call content,$(FLOW)/constraints/sfb_partition.func.sdc)
 	rm -rf $(PARTITION_DIR)/orfs
 	$(call ORFS,sfb_partition) synth

@@ -27,9 +27,9 @@ global_route -congestion_iterations $congestion_iterations -allow_congestion -ve
 # Repair on global routes
 # ============================================================================
 
-# repair_design on the global routes took over 15 minutes without ending
-# its first pass on this die, so the repair here is setup and hold only,
-# and can be left out.
+# Setup and hold only. repair_design on the global routes ran over 15
+# minutes without ending its first pass while the channels overflowed, and
+# the clock-tree stage has repaired slew already.
 if {$route_repair} {
   estimate_parasitics -global_routing
   global_route -start_incremental

@@ -69,7 +69,7 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer   M4
 set congestion_iterations 8
-set route_repair     0
+set route_repair     1
 set route_iterations 12
 
 # ============================================================================
