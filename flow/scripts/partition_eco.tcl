@@ -14,8 +14,8 @@ report_stage_summary 7_eco_before
 # ============================================================================
 
 # Detailed routing can leave a few paths that global routing had closed. The
-# trim of hold-buffer chains runs again on them, timed on the global routes,
-# and the wires of every net that it joins are rerouted.
+# trim of hold-buffer chains runs again on them, timed on the extracted
+# database, and the wires of every net that it joins are rerouted.
 set eco_setup_floor 5.0
 set eco_hold_floor  10.0
 set block [ord::get_db_block]
@@ -32,9 +32,15 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-global_route -start_incremental
-estimate_parasitics -global_routing
-set removed_buffers [trim_hold_buffers global_routing $eco_setup_floor $eco_hold_floor]
+
+# The trim re-estimates the wires after each round. Here the extracted
+# parasitics stay instead, so the estimate is set aside while it runs, and
+# a joined net keeps its first part's parasitics until the extraction below.
+rename estimate_parasitics estimate_parasitics_kept
+proc estimate_parasitics {args} {}
+set removed_buffers [trim_hold_buffers spef $eco_setup_floor $eco_hold_floor]
+rename estimate_parasitics {}
+rename estimate_parasitics_kept estimate_parasitics
 check_placement -verbose
 
 set rerouted_nets {}
@@ -51,10 +57,15 @@ foreach name $removed_buffers {
 }
 puts "eco: removed [llength $removed_buffers] buffers, rerouting [llength $rerouted_nets] nets"
 
+# Incremental global routing stopped the buffer removal (GRT-0703, no route
+# segment at a moved pin), and the detailed router goes through every net
+# after an edit in any case, so global routing runs again in full.
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -end_incremental -congestion_report_file $build_dir/reports/7_eco_congestion.rpt
+global_route \
+  -congestion_iterations   $groute_iterations \
+  -congestion_report_file  $build_dir/reports/7_eco_congestion.rpt
 
 # ============================================================================
 # Detailed routing
