@@ -14,8 +14,11 @@ detailed router's count, and area the standard-cell area in um2. Runs of the
 top on the partition's placement abstract are estimates, since that view has
 no routed partition behind it. Their hold figures include the partitions'
 inputs, where the placement view has had no hold repair of its own. The
-partition's placement row has ideal clocks. Its ECO run was stopped in the
-second pass of detailed routing, with 259 markers left at 70%.
+partition's placement row has ideal clocks. Its first ECO run was stopped in
+the second pass of detailed routing, with 259 markers left at 70%. The two
+top rows named lanes and m7 were trials on the first routed partition's
+views with the receiver's earlier RTL (runs/sfb_top_route_m7.rst), and their
+detailed routing was stopped.
 
 =========================  ============  ========  ===========  ========  ========  =====  =======
 Run                        Stage         WNS       TNS          Hold      Overflow  DRC    Area
@@ -33,4 +36,23 @@ partition_cts_1            cts           -48.4     -75.5        -10.8     -     
 partition_cts_2            cts           6.4       0.0          3.9       -         -      8,551
 partition_route_1          GDS           -6.2      -8.6         0.1       0         0      8,437
 partition_eco_1            droute        -         -            -         -         259    -
+partition_route_2          GDS           -4.2      -4.2         2.2       0         0      8,364
+top_route_lanes            global route  -1252.5   n/a          -12.3     166,328   -      -
+top_route_m7               global route  -442.2    n/a          -13.4     0         -      -
 =========================  ============  ========  ===========  ========  ========  =====  =======
+
+The following table gives the records of the runs that decided something.
+
+==============================  ===================================================
+Record                          Subject
+==============================  ===================================================
+sfb_top_place_strip.rst         top placement, receivers held in the north strip
+sfb_top_cts_trunk.rst           top clock trunk to the partitions' clock pins
+sfb_top_route_access.rst        top routing, channel congestion and pin access
+sfb_top_route_m7.rst            top routing, M7 over the partitions and pin access
+partition_cts_1.rst             partition clock tree, first run
+partition_cts_2.rst             partition clock tree, macros on buffers of their own
+partition_route_1.rst           first routed partition
+partition_route_2.rst           second routed partition, macro straps and trim
+partition_eco_1.rst             first timing ECO on the routed partition
+==============================  ===================================================
