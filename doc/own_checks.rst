@@ -34,7 +34,7 @@ Script                  Reads                                 Limit
 ``reset_xcheck.sh``     the RTL of a level as listed in its   no unknown control output from the end of a
                         design description, the macro         minimum-length reset through traffic and a
                         models, the clock gate's kit model    flush
-``layout_targets.tcl``  ``6_final.odb`` of both levels        utilization 52 +- 1%, outline 2:1, channels at
+``layout_targets.tcl``  final database of each level          utilization 52 +- 1%, outline 2:1, channels at
                                                               most 10 um, one column with partition 0 north,
                                                               pin sides and order, SLVT at most 28%
 ``run_own_checks.sh``   all of the above                      one line per check, the closing count
@@ -54,9 +54,9 @@ Variable                Default                                         Use
 ======================  ==============================================  ===========================================
 ``PARTITION_NETLIST``   ``build/signoff/sfb_partition/layout/final.v``  scan shift, flat timing
 ``TOP_NETLIST``         ``build/signoff/sfb_top/layout/final.v``        scan shift, flat timing
-``PARTITION_SPEF``      ``build/sfb_partition/6_final.spef``            flat timing, every corner
+``PARTITION_SPEF``      ``build/sfb_partition/7_eco.spef``              flat timing, every corner
 ``TOP_SPEF``            ``build/sfb_top/6_final.spef``                  flat timing, every corner
-``PARTITION_ODB``       ``build/sfb_partition/6_final.odb``             layout targets
+``PARTITION_ODB``       ``build/sfb_partition/7_eco.odb``               layout targets
 ``TOP_ODB``             ``build/sfb_top/6_final.odb``                   layout targets
 ``OWN_CHECKS``          ``xcheck scan timing layout``                   groups to run
 ``OWN_CHECKS_OUT``      ``build/own_checks``                            logs and reports

@@ -138,11 +138,11 @@ check-floorplan:
 
 cts-partition:   $(PARTITION_DIR)/4_cts.odb
 route-partition: $(PARTITION_DIR)/5_route.odb
-final-partition: $(PARTITION_DIR)/6_final.gds
+final-partition: $(PARTITION_DIR)/7_eco.gds
 views-partition: $(PARTITION_DIR)/views/sfb_partition.lef $(PARTITION_DIR)/views/sfb_partition.route.lef \
                  $(PARTITION_DIR)/views/sfb_partition_SS.lib \
                  $(PARTITION_DIR)/views/sfb_partition_TT.lib $(PARTITION_DIR)/views/sfb_partition_FF.lib \
-                 $(PARTITION_DIR)/6_final.gds
+                 $(PARTITION_DIR)/7_eco.gds
 
 $(PARTITION_DIR)/4_1_cts.odb: $(PARTITION_DIR)/3_place.odb $(call content,$(FLOW)/scripts/partition_cts.tcl) \
                               $(call content,$(FLOW)/sfb_partition/settings.tcl)
@@ -216,10 +216,10 @@ $(PARTITION_DIR)/views/sfb_partition.views.sdc: $(call content,$(FLOW)/constrain
 	mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $(FLOW)/constraints/sfb_partition.func.sdc > $@
 
-$(PARTITION_DIR)/views/sfb_partition_%.lib: $(PARTITION_DIR)/6_final.odb \
+$(PARTITION_DIR)/views/sfb_partition_%.lib: $(PARTITION_DIR)/7_eco.odb $(PARTITION_DIR)/7_eco.spef \
                                             $(PARTITION_DIR)/views/sfb_partition.views.sdc \
                                             $(call content,$(FLOW)/scripts/partition_views.tcl)
-	$(call STAGE,sfb_partition,partition_views,views_$*,CORNER=$*)
+	$(call STAGE,sfb_partition,partition_views,views_$*,CORNER=$* SOURCE_STAGE=7_eco)
 
 $(PARTITION_DIR)/views/sfb_partition.lef $(PARTITION_DIR)/views/sfb_partition.route.lef: $(PARTITION_DIR)/views/sfb_partition_SS.lib
 
@@ -227,9 +227,12 @@ $(PARTITION_DIR)/views/sfb_partition.lef $(PARTITION_DIR)/views/sfb_partition.ro
 # Partition timing ECO
 # ============================================================================
 
+# The ECO database is the partition's final one: the views, the GDS that
+# the top merges and the sign-off all read 7_eco.
+
 .PHONY: eco-partition
 
-eco-partition: $(PARTITION_DIR)/7_eco.gds $(PARTITION_DIR)/reports/7_eco_views.done
+eco-partition: $(PARTITION_DIR)/7_eco.gds
 
 $(PARTITION_DIR)/7_eco.odb: $(PARTITION_DIR)/6_final.odb $(PARTITION_DIR)/6_final.spef \
                             $(call content,$(FLOW)/scripts/partition_eco.tcl) $(call content,$(FLOW)/scripts/partition_stage.tcl)
@@ -245,13 +248,6 @@ $(PARTITION_DIR)/7_eco.gds: $(PARTITION_DIR)/7_eco.def $(PARTITION_DIR)/klayout.
 	  -r $(FLOW_HOME)/util/def2stream.py > $(PARTITION_DIR)/logs/7_eco_gds.log 2>&1 \
 	  || { rm -f $@; tail -n 20 $(PARTITION_DIR)/logs/7_eco_gds.log; exit 1; }
 
-# The top's views are written again from the ECO database, one corner a
-# session.
-$(PARTITION_DIR)/reports/7_eco_views.done: $(PARTITION_DIR)/7_eco.spef \
-                                           $(PARTITION_DIR)/views/sfb_partition.views.sdc \
-                                           $(call content,$(FLOW)/scripts/partition_views.tcl)
-	$(foreach corner,SS TT FF,$(call STAGE,sfb_partition,partition_views,views_7_eco_$(corner),CORNER=$(corner) SOURCE_STAGE=7_eco) && ) true
-	touch $@
 
 # ============================================================================
 # Top placement, clock tree, routing and finishing
@@ -266,7 +262,7 @@ PARTITION_LEF      := $(PARTITION_DIR)/views/sfb_partition.route.lef
 PARTITION_TIMING   := $(PARTITION_DIR)/views/sfb_partition_SS.lib \
                       $(PARTITION_DIR)/views/sfb_partition_FF.lib \
                       $(TOP_DIR)/final_views/sfb_partition_latency_SS.txt
-PARTITION_GDS      := $(PARTITION_DIR)/6_final.gds
+PARTITION_GDS      := $(PARTITION_DIR)/7_eco.gds
 else
 PARTITION_LEF      := $(PARTITION_DIR)/3_place.lef
 PARTITION_TIMING   := $(TOP_DIR)/early_views/sfb_partition_SS.lib \
@@ -297,9 +293,9 @@ $(TOP_DIR)/early_views/sfb_partition_%.lib: $(PARTITION_DIR)/3_place.odb $(call 
 $(TOP_DIR)/2_floorplan.odb: $(PARTITION_LEF)
 
 # The routed partition's own register latency, which the top's tree meets
-$(TOP_DIR)/final_views/sfb_partition_latency_SS.txt: $(PARTITION_DIR)/6_final.odb $(call content,$(FLOW)/scripts/top_early_view.tcl)
+$(TOP_DIR)/final_views/sfb_partition_latency_SS.txt: $(PARTITION_DIR)/7_eco.odb $(call content,$(FLOW)/scripts/top_early_view.tcl)
 	mkdir -p $(TOP_DIR)/final_views $(TOP_DIR)/logs
-	CORNER=SS SOURCE_DB=$(PARTITION_DIR)/6_final.odb OUTPUT_DIR=$(TOP_DIR)/final_views LATENCY_ONLY=1 \
+	CORNER=SS SOURCE_DB=$(PARTITION_DIR)/7_eco.odb OUTPUT_DIR=$(TOP_DIR)/final_views LATENCY_ONLY=1 \
 	  FLOW_DIR=$(FLOW) THREADS=$(THREADS) \
 	  openroad -no_init -no_splash -exit -threads $(THREADS) $(FLOW)/scripts/top_early_view.tcl \
 	  > $(TOP_DIR)/logs/final_latency_SS.log 2>&1 || { tail -n 30 $(TOP_DIR)/logs/final_latency_SS.log; exit 1; }
@@ -337,11 +333,11 @@ $(TOP_DIR)/reports/%_func.rpt $(TOP_DIR)/reports/%_shift.rpt: $(TOP_DIR)/%.odb $
 HANDOFF := $(BUILD)/handoff
 
 handoff: $(PARTITION_DIR)/views/sfb_partition.lef $(PARTITION_DIR)/views/sfb_partition_TT.lib \
-         $(PARTITION_DIR)/views/sfb_partition_FF.lib $(PARTITION_DIR)/6_final.gds $(TOP_DIR)/6_final.gds
+         $(PARTITION_DIR)/views/sfb_partition_FF.lib $(PARTITION_DIR)/7_eco.gds $(TOP_DIR)/6_final.gds
 	mkdir -p $(HANDOFF)/sfb_partition $(HANDOFF)/sfb_top
-	cp $(PARTITION_DIR)/6_final.gds $(HANDOFF)/sfb_partition/sfb_partition.gds
-	cp $(PARTITION_DIR)/6_final.v $(HANDOFF)/sfb_partition/sfb_partition.v
-	cp $(PARTITION_DIR)/6_final.spef $(HANDOFF)/sfb_partition/sfb_partition.spef
+	cp $(PARTITION_DIR)/7_eco.gds $(HANDOFF)/sfb_partition/sfb_partition.gds
+	cp $(PARTITION_DIR)/7_eco.v $(HANDOFF)/sfb_partition/sfb_partition.v
+	cp $(PARTITION_DIR)/7_eco.spef $(HANDOFF)/sfb_partition/sfb_partition.spef
 	cp $(PARTITION_DIR)/views/sfb_partition.lef $(PARTITION_DIR)/views/sfb_partition_*.lib $(HANDOFF)/sfb_partition/
 	cp $(FLOW)/constraints/sfb_partition.*.sdc $(HANDOFF)/sfb_partition/
 	cp $(TOP_DIR)/6_final.gds $(HANDOFF)/sfb_top/sfb_top.gds
@@ -356,7 +352,7 @@ handoff: $(PARTITION_DIR)/views/sfb_partition.lef $(PARTITION_DIR)/views/sfb_par
 
 .PHONY: partition-picture
 
-partition-picture: $(PARTITION_DIR)/6_final.gds
+partition-picture: $(PARTITION_DIR)/7_eco.gds
 	klayout -zz -rd gds=$(abspath $<) -rd layers=$(ASAP7_DIR)/KLayout/asap7.lyp \
 	  -rd png=$(abspath runs/sfb_partition_layout.png) -rd width=640 \
 	  -r $(FLOW)/scripts/layout_picture.py

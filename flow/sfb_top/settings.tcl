@@ -19,7 +19,7 @@ if {[info exists ::env(PARTITION_VIEWS)] && $::env(PARTITION_VIEWS) eq "final"} 
   set extra_lefs      {sfb_partition/views/sfb_partition.route.lef}
   set partition_libs  {SS sfb_partition/views/sfb_partition_SS.lib
                        FF sfb_partition/views/sfb_partition_FF.lib}
-  set partition_gds   sfb_partition/6_final.gds
+  set partition_gds   sfb_partition/7_eco.gds
   set partition_latency sfb_top/final_views/sfb_partition_latency_SS.txt
 } else {
   set extra_lefs      {sfb_partition/3_place.lef}

@@ -18,9 +18,9 @@ partition_netlist="${PARTITION_NETLIST:-$partition_run/layout/final.v}"
 top_netlist="${TOP_NETLIST:-$top_run/layout/final.v}"
 # The sign-off runs keep no parasitics, so the flow's own extraction is read.
 # ASAP7 has one set of extraction rules, the same for every corner.
-partition_spef="${PARTITION_SPEF:-build/sfb_partition/6_final.spef}"
+partition_spef="${PARTITION_SPEF:-build/sfb_partition/7_eco.spef}"
 top_spef="${TOP_SPEF:-build/sfb_top/6_final.spef}"
-partition_odb="${PARTITION_ODB:-build/sfb_partition/6_final.odb}"
+partition_odb="${PARTITION_ODB:-build/sfb_partition/7_eco.odb}"
 top_odb="${TOP_ODB:-build/sfb_top/6_final.odb}"
 out="${OWN_CHECKS_OUT:-build/own_checks}"
 checks="${OWN_CHECKS:-xcheck scan timing layout}"
