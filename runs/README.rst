@@ -37,6 +37,7 @@ partition_cts_2            cts           6.4       0.0          3.9       -     
 partition_route_1          GDS           -6.2      -8.6         0.1       0         0      8,437
 partition_eco_1            droute        -         -            -         -         259    -
 partition_route_2          GDS           -4.2      -4.2         2.2       0         0      8,364
+partition_eco_2            GDS           6.4       0.0          2.2       0         0      8,364
 top_route_lanes            global route  -1252.5   n/a          -12.3     166,328   -      -
 top_route_m7               global route  -442.2    n/a          -13.4     0         -      -
 =========================  ============  ========  ===========  ========  ========  =====  =======
@@ -55,4 +56,5 @@ partition_cts_2.rst             partition clock tree, macros on buffers of their
 partition_route_1.rst           first routed partition
 partition_route_2.rst           second routed partition, macro straps and trim
 partition_eco_1.rst             first timing ECO on the routed partition
+partition_eco_2.rst             second timing ECO, the final partition
 ==============================  ===================================================
