@@ -350,11 +350,16 @@ handoff: $(PARTITION_DIR)/views/sfb_partition.lef $(PARTITION_DIR)/views/sfb_par
 # Partition layout picture
 # ============================================================================
 
-.PHONY: partition-picture
+.PHONY: partition-picture top-picture
 
 partition-picture: $(PARTITION_DIR)/7_eco.gds
 	klayout -zz -rd gds=$(abspath $<) -rd layers=$(ASAP7_DIR)/KLayout/asap7.lyp \
 	  -rd png=$(abspath runs/sfb_partition_layout.png) -rd width=640 \
+	  -r $(FLOW)/scripts/layout_picture.py
+
+top-picture: $(TOP_DIR)/6_final.gds
+	klayout -zz -rd gds=$(abspath $<) -rd layers=$(ASAP7_DIR)/KLayout/asap7.lyp \
+	  -rd png=$(abspath runs/sfb_top_layout.png) -rd width=240 \
 	  -r $(FLOW)/scripts/layout_picture.py
 
 # ============================================================================

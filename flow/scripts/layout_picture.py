@@ -17,9 +17,9 @@ view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
 view.set_config("bitmap-oversampling", "2")
 
-# Only the routing metals M2 to M6 are shown, each in one solid colour,
+# Only the routing metals M2 to M7 are shown, each in one solid colour,
 # since cells and rails fill the picture at this scale.
-colours = {20: 0x3070ff, 30: 0x30c060, 40: 0xe04040, 50: 0xe0c020, 60: 0xc050e0}
+colours = {20: 0x3070ff, 30: 0x30c060, 40: 0xe04040, 50: 0xe0c020, 60: 0xc050e0, 70: 0xf0f0f0}
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
