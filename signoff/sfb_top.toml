@@ -8,7 +8,7 @@ design  = "design.json"
 patience = 4
 
 [vars]
-partition_lef  = "build/sfb_partition/views/sfb_partition.lef"
+partition_lef  = "build/sfb_partition/views/sfb_partition.route.lef"
 partition_libs = "build/sfb_partition/views"
 
 [files]
@@ -64,7 +64,48 @@ reason = "scan chains are stitched by placement after synthesis"
 # ============================================================================
 
 [[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+to     = ["u_partition_*.core_rst_n"]
+modes  = ["func"]
+reason = "each partition synchronizes the raw reset in a two-stage synchronizer of its own, which the partition's sign-off checks"
+
+[[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "apb_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, synchronized in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_registers.copy_request", "u_apb_registers.flush_request", "u_descriptor_copy.cfg_valid",
+          "u_descriptor_copy.copy_acknowledge", "u_flush_control.flush_acknowledge"]
+modes  = ["func"]
+reason = "toggle requests and acknowledges of the descriptor and flush handshakes, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_apb_reset_sync.rst_n", "u_core_reset_sync.rst_n"]
+modes  = ["func"]
+reason = "each domain's synchronized reset, seen by the other domain through a synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_registers.gen_map[*].*_q", "u_apb_registers.copy_map", "u_apb_registers.copy_all"]
+to     = ["u_descriptor_copy.*"]
+modes  = ["func"]
+reason = "descriptor fields and the copy selection, held while the copy request toggles and taken when its synchronized toggle arrives"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_flush_control.drop_snapshot"]
+to     = ["u_apb_registers.drop_count"]
+modes  = ["func"]
+reason = "drop-count snapshot, held in the core domain from the flush acknowledge on, and taken when the synchronized acknowledge ends the flush"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_partition_*.scan_in"]
+modes  = ["func"]
+reason = "scan inputs, which functional mode holds out of every flop by scan_en = 0"

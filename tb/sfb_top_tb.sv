@@ -386,9 +386,11 @@ module sfb_top_tb;
         window_cycles++;
       end
 
-      // Completion tokens, registered at the edge before
+      // Completion tokens, registered at the edge before. Until the power-up
+      // reset has settled every register holds its power-up value, so no
+      // output is read and the L2 takes nothing.
       for (int p = 0; p < PARTITIONS; p++) begin
-        if (cpl_valid_seen[p]) begin
+        if (cpl_valid_seen[p] && outputs_armed) begin
           if (!core_rst_n && core_reset_age >= RESET_SETTLE) begin
             fail($sformatf("partition %0d: cpl_valid in core reset", p));
           end else begin
@@ -406,7 +408,7 @@ module sfb_top_tb;
           fail("L2 write changed or withdrawn before l2_ready");
         end
       end
-      if (l2_valid_seen && l2_ready) begin
+      if (l2_valid_seen && l2_ready && outputs_armed) begin
         board.l2_write(l2_addr_seen, l2_data_seen);
         last_l2_write = cycle;
         if (order_watch) begin
@@ -432,6 +434,9 @@ module sfb_top_tb;
           end
         end
       endcase
+      if (!outputs_armed) begin
+        l2_ready_next = 1'b0;
+      end
 
       // Flush observation
       if (board.flush_watch) begin
