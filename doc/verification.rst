@@ -31,6 +31,12 @@ core_reset, apb_reset, both_reset   each reset alone and together at 40 ns, swep
                                     handshakes, with a first-cycle access after each
 ==================================  ===============================================================
 
+Until the power-up reset has settled, every register of the netlist holds
+its power-up value, so the top bench reads no output then, and its L2 takes
+no write. Gate simulation from random power-up values showed the
+need: before that rule the top bench counted a completion token and two L2
+writes from the first cycles as errors.
+
 2 Mutants
 =========
 

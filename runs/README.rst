@@ -40,6 +40,7 @@ partition_route_2          GDS           -4.2      -4.2         2.2       0     
 partition_eco_2            GDS           6.4       0.0          2.2       0         0      8,364
 top_route_lanes            global route  -1252.5   n/a          -12.3     166,328   -      -
 top_route_m7               global route  -442.2    n/a          -13.4     0         -      -
+sfb_top (sign-off)         GDS           -403.5    -8,635.0     -7.9      0         0      4,801
 =========================  ============  ========  ===========  ========  ========  =====  =======
 
 The following table gives the records of the runs that decided something.
@@ -51,6 +52,7 @@ sfb_top_place_strip.rst         top placement, receivers held in the north strip
 sfb_top_cts_trunk.rst           top clock trunk to the partitions' clock pins
 sfb_top_route_access.rst        top routing, channel congestion and pin access
 sfb_top_route_m7.rst            top routing, M7 over the partitions and pin access
+sfb_top_route_final.rst         first routed top and its full sign-off run
 partition_cts_1.rst             partition clock tree, first run
 partition_cts_2.rst             partition clock tree, macros on buffers of their own
 partition_route_1.rst           first routed partition

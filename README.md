@@ -11,34 +11,42 @@ registers hold eight map descriptors, flush and status.
 
 ![Routed partition, metals M2 to M6](runs/sfb_partition_layout.png)
 
-The design is **not signed off**. No `signoff` run has ended in SIGNOFF PASS
-at either level. The items that stand open are listed below and in
+The partition (`sfb_partition`) is **signed off**: its full `signoff` run
+ends in SIGNOFF PASS. The top (`sfb_top`) is routed and its full `signoff`
+run has completed, but it ends in SIGNOFF FAIL, so the design as a whole
+is **not signed off**. The items that stand open are listed below and in
 `signoff/pending`.
 
 ## Targets and results
 
 The following table gives each target against its latest measured figure.
-Unless a row says otherwise, the figures come from the full sign-off run of
-the routed partition (`signoff run signoff/sfb_partition.toml`, run
-`sfb_partition_full`) on commit `d9425ce`, and from `signoff --only
-lock,design,bench` of the top on the same RTL.
+Partition figures come from its full sign-off run `sfb_partition` on
+commit `96ec1df`, whose figures are recorded in runs/signoff.csv. Top figures
+come from its full sign-off run `sfb_top` on commit `36ce399`, before the
+bench and configuration fixes of `42ccc94` (the routed top's picture is
+runs/sfb_top_layout.png).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Quads per cycle | at least 1.0 | 1.0 partition, 1.0 top | bench `test=workload` |
 | Latency without bank conflicts | at most 10 edges | 10 partition (2 x 2-line lane), 9 top | bench, every run |
-| Setup at SS, partition | 0 ps | -6.2 ps (2 endpoints, `cfg_region_log2[7]` and `[31]`) | partition sign-off |
-| Hold at FF, partition | 0 ps | +0.08 ps | partition sign-off |
-| Setup at SS, top | 0 ps | -247.9 ps after the clock tree on the routed partition's views, not routed | runs/sfb_top_cts_trunk.rst |
-| Static IR drop, partition share | at most 1.5% | 3.45% VDD, 3.31% VSS | partition sign-off |
-| Router markers, DRC, LVS, partition | none | 0, 0, pass | partition sign-off |
+| Setup at SS, partition | 0 ps | +6.4 ps | `sfb_partition` |
+| Hold at FF, partition | 0 ps | +2.2 ps | `sfb_partition` |
+| Setup at SS, top | 0 ps | -403.5 ps (248 endpoints, eviction buses) | `sfb_top` |
+| Hold, top | 0 ps | -7.9 ps FF, -18.3 ps SS (request inputs), -22.6 ps in shift | `sfb_top` |
+| Static IR drop, partition share | at most 1.5% | 0.66% | `sfb_partition` |
+| Static IR drop, top share | at most 1.5% | 2.31% VDD, 3.13% VSS | `sfb_top` |
+| DRC, LVS, partition | none | none, pass | `sfb_partition` |
+| DRC, LVS, top | none beyond a stock block's | M4.W.3 6,714, M6.S.1 184, M6.AUX.3 72; 1 short | `sfb_top` |
+| Router markers | none | 0 partition, 0 top | flow |
 | Partition outline | 2:1, 52% | 186.84 x 93.42 um; 52.08% at placement, 60.5% routed (hold buffers) | `make check-floorplan`, sign-off |
+| Top column and channels | one column, at most 10 um | 8 partitions, 10 um channels | `make own-checks` |
 | SLVT share | at most 28% | 0% | `make own-checks` |
-| Partition cells | about 25,000 | 48,223 synthesized, 57,363 placed | sign-off |
-| Top cells | about 13,000 | 21,543 synthesized with 8 combining entries | synthesis |
-| Coverage, lines and branches | at least 90% | 99.2% and 98.6% partition, 99.2% and 98.9% top | `signoff --only coverage` |
-| Mutants, all and control | 26 of 30, 14 of 20 | 30 and 19 partition, 29 and 18 top | `signoff --only mutants` |
-| Partition power at TT, workload | about 105 mW planned | 99.8 mW (88.1 mW in macros) | partition sign-off |
+| Partition cells | about 25,000 | 48,223 synthesized, 57,385 placed | `sfb_partition` |
+| Top cells | about 13,000 | 21,646 synthesized with 8 combining entries | synthesis |
+| Coverage, lines and branches | at least 90% | 99.2% and 98.6% partition, 99.2% and 98.9% top | sign-off |
+| Mutants, all and control | 26 of 30, 14 of 20 | 30 and 19 partition, 29 and 18 top | sign-off |
+| Power at TT, workload | about 105 mW a partition planned | 99.8 mW a partition (88.1 mW in macros), 806.6 mW die | sign-off |
 
 Both cell counts are about twice the plan. The specification (section 12)
 gives the causes: a 40-entry eviction queue against 20 in the plan, 64-bit
@@ -51,52 +59,52 @@ buffers at the top.
   of the eviction and flush messages and of the bank pipeline.
 - RTL of both levels, full size, with a transaction model and a
   self-checking bench at each level written from the specification. Both
-  benches pass every run, coverage and mutants pass at both levels.
-- Partition synthesized, floorplanned, scan-stitched (four chains), placed,
-  clock tree built, routed with no overflow and no router markers, GDS and
-  views (LEF, Liberty at SS, TT and FF). Its full sign-off passes 26 checks,
-  including gate simulation, equivalence, crossings, clocks, DRC and LVS.
-- Top synthesized, floorplanned as one column of eight partitions with
-  10 um channels, placed, scan-stitched and given its clock trunk, on the
-  routed partition's views.
+  benches pass every run, coverage and mutants pass at both levels and run
+  in CI.
+- Partition: synthesized, floorplanned, scan-stitched (four chains), placed,
+  clock tree, routed, fill, GDS, views, and a scripted timing ECO on the
+  routed database, which is the final one. Its full sign-off passes all 28
+  checks that apply (runs/partition_route_2.rst, runs/partition_eco_2.rst).
+- Top: synthesized, floorplanned as one column of eight partitions with
+  10 um channels, placed with a lane and repeaters in every channel for each
+  eviction bus bit, clock trunk to the partitions, routed with no overflow
+  and no router markers, GDS with the partitions merged, abstract and SPEF.
+  Its full sign-off has run once (runs/sfb_top_route_final.rst).
+- `make signoff` builds both levels and runs the command at each level and
+  the project's own checks; `make views` gathers the hand-off views.
 
 ## Open
 
-- Partition setup at SS, -6.2 ps on `cfg_region_log2[7]`: hold buffers on
-  that input and on `cfg_region_log2[31]` (-2.4 ps) cost their setup
-  margin. The scripted ECO stage `make eco-partition`
-  (flow/scripts/partition_eco.tcl) removes two named hold buffers from each
-  chain, which estimates put at +56 and +61 ps of setup with about 22 ps of
-  FF hold left. Its detailed route did not finish in this session, so the fix
-  is not measured (runs/partition_eco_1.rst).
-- Partition static IR drop of 3.45% against its 1.5% share. Every worst
-  point is a 32x46 tag macro fed through the M4-M5 connections of the macro
-  grid, which needs more straps and vias over the tag macros. That changes
-  the grid, so the partition is placed and routed again.
+- Top setup at SS, -403.5 ps on the eviction buses of the far partitions:
+  partition 7's registers are clocked about 215 ps after the receivers',
+  and seven lane stages take about 70 ps each, so valid and ready cannot
+  both cross the column in one cycle. The fix is a top register beside each
+  partition at the near end of each bus and a deeper receive buffer, an RTL
+  change with this reason, then a new place and route of the top.
+- Top hold: -7.9 ps at FF and -18.3 ps at SS on request inputs into the
+  partitions, and -22.6 ps in shift mode (the top's flow repairs hold in
+  functional mode only).
+- Top static IR drop 2.31% (VDD) and 3.13% (VSS) at partition 7, against
+  the top's 1.5% share: more M7 straps or M6-M7 cuts over the partitions.
+- Top LVS: one short between VDD, VSS and two receivers' `evict_data` nets,
+  not yet located. Top DRC: M4.W.3 (6,714, likely the clock tree's
+  double-width rule on M4 jogs), M6.S.1 (184) and M6.AUX.3 (72).
 - Partition utilization: the outline holds 52% at placement, but 6,431 hold
-  buffers (mostly on scan paths and register-file inputs) bring the routed
-  figure to 60.5%.
-- The top is not routed. Detailed routing stops on DRT-0073: two partition
-  pins on the north edge sit under the end of a top M5 strap. Global routing
-  overflows in the channels (197,678, mostly M3), because the eviction buses
-  run in the channels instead of over the partitions on M7. Its full
-  sign-off, flat timing of the hierarchy and the top's scan shift
-  simulation have therefore not run.
-- Top setup misses by 247.9 ps on the eviction buses of partitions 5 to 7:
-  about 515 ps across the column plus 320 ps through the receiver's write
-  enable, which fans out to 178 registers. The receiver needs a register
-  stage before that enable, which is an RTL change with this reason.
-- Mutant survivors with no test: partition 92 (first cycle of a flush
-  request inside Steer) and top 19, 97 and 103 (descriptor copy paths that
-  no port can show). The reasons are in doc/verification.rst.
-- Revision B (ECO) has not been started.
-- Hand-off release and `signoff run --record` wait for a passing run.
+  buffers bring the routed figure to 60.5%. The partition's clock pin stands
+  half outside its north edge.
+- Mutant survivors with no test: partition 92 and top 19, 97 and 103
+  (reasons in doc/verification.rst).
+- Revision B (ECO) has not been started. `signoff run --record` of the top
+  and the hand-off release wait for a passing top.
 
 ## RTL freeze
 
 The RTL is frozen at commit `a1d8bba` (the combining buffer at 8 entries, the
 third footprint stage). Later RTL changes need a reason from a report, a
-review or a failing test. The partition's synthesized cell area is
+review or a failing test. One has been made since: commit `f3b29b0` enables
+the receiver's free entry from its registered ready instead of the bus's
+valid, because the top's worst path after the clock tree ran through that
+enable to 178 registers (runs/sfb_top_cts_trunk.rst). The partition's synthesized cell area is
 8,381 um2 (48,223 cells) besides 1,941 um2 of macros, and the floorplan
 script sizes the outline from it at 52% utilization with scan flops counted:
 186.84 x 93.42 um. That outline is held as a goal by `make check-floorplan`.
@@ -112,9 +120,11 @@ Verilator, Icarus Verilog and KLayout, as installed on the `chip` machine.
 |---|---|
 | `make check` | the landing checks, as CI runs them (this is the test command) |
 | `make place-partition` | partition through detailed placement |
-| `make final-partition` | partition through routing, fill and GDS |
+| `make final-partition` | partition through routing, fill, GDS and its timing ECO |
 | `make views-partition` | the partition's LEF and Liberty views |
-| `make floorplan-top` | top through its floorplan |
+| `make final-top PARTITION_VIEWS=final` | top through routing, fill and GDS on the partition's views |
+| `make signoff` | both levels from their sources, the sign-off command and the own checks, outside CI |
+| `make views` | the hand-off views of both levels |
 | `make own-checks` | the project's own sign-off scripts (doc/own_checks.rst) |
 | `make model` | the Murphi protocol models, outside CI |
 
