@@ -66,18 +66,18 @@ open:
 
 The following table gives the two runs.
 
-================================  ================  ================
-Figure                            partition_route_1 partition_route_2
-================================  ================  ================
-Setup WNS at SS (sign-off)        -6.2 ps           -4.2 ps
-Failing setup endpoints           2                 1
-Hold WNS at FF (sign-off)         +0.08 ps          +2.2 ps
-Static IR drop, VDD               3.45%             0.66%
-Global route overflow             0                 0
-Router markers, DRC, LVS          0, 0, pass        0, 0, pass
-Utilization, routed               60.5%             60.5%
-Power at TT, workload             99.8 mW           99.8 mW
-================================  ================  ================
+================================  ==================  ==================
+Figure                            partition_route_1   partition_route_2
+================================  ==================  ==================
+Setup WNS at SS (sign-off)        -6.2 ps             -4.2 ps
+Failing setup endpoints           2                   1
+Hold WNS at FF (sign-off)         +0.08 ps            +2.2 ps
+Static IR drop, VDD               3.45%               0.66%
+Global route overflow             0                   0
+Router markers, DRC, LVS          0, 0, pass          0, 0, pass
+Utilization, routed               60.5%               60.5%
+Power at TT, workload             99.8 mW             99.8 mW
+================================  ==================  ==================
 
 The remaining miss goes to the scripted ECO stage on the routed database.
 The hold buffers still bring the routed utilization to 60.5% against the

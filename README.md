@@ -39,9 +39,11 @@ runs/sfb_top_layout.png).
 | DRC, LVS, partition | none | none, pass | `sfb_partition` |
 | DRC, LVS, top | none beyond a stock block's | M4.W.3 6,714, M6.S.1 184, M6.AUX.3 72; 1 short | `sfb_top` |
 | Router markers | none | 0 partition, 0 top | flow |
-| Partition outline | 2:1, 52% | 186.84 x 93.42 um; 52.08% at placement, 60.5% routed (hold buffers) | `make check-floorplan`, sign-off |
-| Top column and channels | one column, at most 10 um | 8 partitions, 10 um channels | `make own-checks` |
-| SLVT share | at most 28% | 0% | `make own-checks` |
+| Partition outline | 2:1, 52% | 186.84 x 93.42 um; 52.08% at placement, 60.08% routed (hold buffers) | `make check-floorplan`, `make own-checks` |
+| Top column and channels | one column, at most 10 um | 8 partitions in order, channels 9.972 um | `make own-checks` |
+| SLVT share | at most 28% | 0% partition, top and die | `make own-checks` |
+| Flat timing of the hierarchy | 0 ps | setup -381.6 ps at SS (eviction buses), hold +2.2 ps at FF, -16.8 ps in shift; 2,494 drivers without parasitics | `make own-checks` |
+| Scan shift, every chain | all shift | 4 of 4 partition, 34 of 34 top | `make own-checks` |
 | Partition cells | about 25,000 | 48,223 synthesized, 57,385 placed | `sfb_partition` |
 | Top cells | about 13,000 | 21,646 synthesized with 8 combining entries | synthesis |
 | Coverage, lines and branches | at least 90% | 99.2% and 98.6% partition, 99.2% and 98.9% top | sign-off |
@@ -71,7 +73,9 @@ buffers at the top.
   and no router markers, GDS with the partitions merged, abstract and SPEF.
   Its full sign-off has run once (runs/sfb_top_route_final.rst).
 - `make signoff` builds both levels and runs the command at each level and
-  the project's own checks; `make views` gathers the hand-off views.
+  the project's own checks, and `make views` gathers the hand-off views.
+  Their steps have each been run, but `make signoff` has not yet run whole
+  from a clean checkout, and `make views` has not been run.
 
 ## Open
 
@@ -89,9 +93,17 @@ buffers at the top.
 - Top LVS: one short between VDD, VSS and two receivers' `evict_data` nets,
   not yet located. Top DRC: M4.W.3 (6,714, likely the clock tree's
   double-width rule on M4 jogs), M6.S.1 (184) and M6.AUX.3 (72).
-- Partition utilization: the outline holds 52% at placement, but 6,431 hold
-  buffers bring the routed figure to 60.5%. The partition's clock pin stands
+- Partition utilization: the outline holds 52% at placement, but about 6,400
+  hold buffers bring the routed figure to 60.08%. The partition's clock pin stands
   half outside its north edge.
+- Own checks (`make own-checks`, 21 passed, 6 failed): flat timing fails
+  on the eviction buses and shift hold, and leaves 2,494 drivers without
+  parasitics where the two levels' SPEFs meet; clock arrival at the port
+  registers spreads 93.2 ps from the mean at SS (limit 47.2 ps); and the
+  partition's utilization. The reset X check and the scan shift of every
+  chain of both levels pass.
+- The ECO stage's closing check (no setup or hold miss after extraction)
+  has passed but has not yet been seen to fail on a bad input.
 - Mutant survivors with no test: partition 92 and top 19, 97 and 103
   (reasons in doc/verification.rst).
 - Revision B (ECO) has not been started. `signoff run --record` of the top
