@@ -59,3 +59,16 @@ min    = 1.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max    = 10
+
+# Outline at RTL freeze: 186.84 x 93.42 um from 52% utilization, within 1%
+
+[[goal]]
+figure = "die_area_um2"
+min    = 17280
+max    = 17630
+
+[[goal]]
+figure = "die_aspect_ratio"
+value  = "die_width_um / die_height_um"
+min    = 1.98
+max    = 2.02
