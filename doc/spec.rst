@@ -293,17 +293,68 @@ the texture return unit holds a slot for every quad in flight.
 5 Top
 =====
 
-5.1 Eviction arbiter
---------------------
+5.1 Eviction relays, receive buffers and arbiter
+-------------------------------------------------
 
-Each eviction bus is registered at both ends. The top receives it into a
-two-entry buffer per partition, whose registered state drives ``evict_ready``.
-While ``evict_ready`` is high the free entry under the write pointer takes the
-bus in every cycle, valid or not, so the enable of its 89 registers comes from
-registers. ``evict_valid`` moves only the pointer and the count.
-The arbiter takes one line per cycle, round robin over the eight buffers,
-starting after the partition last served, and stalls while the combining
-buffer can neither merge nor allocate.
+Partition 7's bus runs about 600 um to the north strip, and its registers
+are clocked about 215 ps after the strip's. Valid and ready cannot both cross
+that column in one cycle (run ``sfb_top`` on commit 36ce399 missed setup by
+403.5 ps at SS from partition 7's ``evict_valid`` to its receive buffer's
+ready register). Each bus is therefore split into a short hop and a long hop,
+with flow control by credits across the long one.
+
+Relay (``sfb_evict_relay``, instance ``gen_relay[k].u_evict_relay``). One per
+partition, placed in the partition's own channel next to its eviction pins.
+
+* It holds a credit count ``credits`` of 0 to ``EVICT_RECV_DEPTH`` = 4,
+  which is 4 after core reset. ``evict_ready`` to the partition is high while
+  ``credits`` is not 0; it is decoded from the count register alone.
+* A line is taken from the partition at an edge where ``evict_valid`` and
+  ``evict_ready`` are both high. The taken line leaves on the long hop from
+  three registers, ``fwd_valid``, ``fwd_line`` and ``fwd_data``; ``fwd_valid``
+  is high for one cycle per line. ``fwd_line`` and ``fwd_data`` take the bus
+  in every cycle, so they need no enable.
+* Each taken line uses one credit. Each cycle in which ``credit_return`` is
+  high gives one back. Both can happen at one edge.
+* ``idle`` is a register that is high when ``credits`` is 4 and ``fwd_valid``
+  is low after the edge: no line of this bus is then in the relay, on the long
+  hop or in the receive buffer.
+
+Receive buffer (``sfb_evict_receiver``, instance
+``gen_receiver[k].u_evict_receiver``). One per bus, in the north strip.
+
+* It has ``EVICT_RECV_DEPTH`` = 4 entries of line address and data, in order.
+* The free entry under the write pointer takes ``fwd_line`` and ``fwd_data``
+  in every cycle in which the buffer is not full, whether or not
+  ``fwd_valid`` is high, so the enable of its registers comes from registers.
+  ``fwd_valid`` moves only the write pointer and the count ``count``.
+* The oldest entry is offered to the arbiter (``head_valid``). When the
+  arbiter takes it, ``credit_return`` is a register set for one cycle in the
+  next cycle, and it runs back on the long hop.
+
+Credits and round trip. A line taken from the partition at edge 0 is in the
+receive buffer at edge 1, is taken by the arbiter at edge 2 at the earliest,
+its credit is in ``credit_return`` from edge 2 and in the relay's count at edge
+3, and the relay can take the next line on that credit at edge 4. The round
+trip is therefore four cycles, and four entries let one bus send one line in
+every cycle when the arbiter takes it at once. A receive buffer never
+overflows: the relay holds as many credits as the buffer has free entries,
+minus lines on the long hop and credits on their way back.
+
+Back-pressure. While ``l2_ready`` is low the combining buffer fills and the
+arbiter stops taking, then each receive buffer fills, each relay's credits run
+out, ``evict_ready`` falls, the partition's eviction queue fills and
+``req_ready`` falls (section 4.5). No line is dropped at any stage.
+
+Arbiter. It takes one line per cycle, round robin over the eight receive
+buffers, starting after the partition last served, and stalls while the
+combining buffer can neither merge nor allocate. One line per cycle from the
+arbiter into the combining buffer is reachable from one bus alone, and from
+any number of buses.
+
+Core reset. The relays and receive buffers are reset with the rest of the
+core domain (section 6.2): lines in them are lost, as are lines in the
+partitions, and every relay starts again with four credits.
 
 5.2 Write-combining buffer
 --------------------------
@@ -352,11 +403,17 @@ which the APB side starts as soon as it sees the core out of reset.
 
 Writing 1 to ``CONTROL.flush`` starts a flush through a toggle handshake. The
 core raises ``flush_req`` to every partition, waits for all eight
-``flush_done``, empties the eviction receive buffers and every
-combining-buffer entry, waits for the last L2 write to be accepted, lowers
-``flush_req``, waits for every ``flush_done`` to fall, and reports
-completion. A partition's queue can be empty while its last line still waits
-in the top's receive buffer, which is why the buffers are emptied too. The APB
+``flush_done``, then waits until every relay's ``idle`` is high, every receive
+buffer and every combining-buffer entry is empty and the last L2 write has
+been accepted, all seen together in one cycle after the ``flush_done`` that
+ended the wait; it then lowers ``flush_req``, waits for every ``flush_done``
+to fall, and reports completion. A partition's queue can be empty while its
+last line still waits in its relay, on the long hop or in the top's receive
+buffer, which is why all of them are waited for. ``idle`` reaches the flush
+control through one register more than ``flush_done`` does at most, so the
+flush control waits that many cycles after all ``flush_done`` are seen before
+it trusts ``idle``; a relay's ``idle`` seen then was computed after the
+partition's last line entered the relay. The APB
 side then sets ``STATUS.flush_done``. Every update accepted before the flush
 request whose map is enabled is then in the L2.
 
