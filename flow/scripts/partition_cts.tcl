@@ -139,6 +139,8 @@ foreach iterm $macro_clock_pins {
   incr number
 }
 
+source $flow_dir/scripts/scan_restitch.tcl
+
 detailed_placement
 check_placement -verbose
 

@@ -16,9 +16,11 @@ puts "cts: [slack_line {after the tree}]"
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 repair_shift_hold placement
+set_dont_use [get_lib_cells $hold_cells]
 
 # ============================================================================
 # Legalization

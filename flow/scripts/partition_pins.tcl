@@ -9,10 +9,14 @@ set die_height [micron [$die yMax]]
 set half_x     [format %.3f [expr {$die_width / 2}]]
 
 # The clock enters in the middle of the north edge, where the top's trunk
-# branches reach every partition with equal delay.
+# branches reach every partition with equal delay. The location is the
+# pin's centre, so the pin stands half its length below the edge, on an M5
+# track.
 set clock_x [expr {round($die_width / 2 / 0.048) * 0.048 + 0.012}]
+set clock_pin_length 0.24
 place_pin -pin_name $clock_pin -layer $pin_layer_north_south \
-  -location [list $clock_x $die_height] -pin_size {0.024 0.24}
+  -location [list $clock_x [expr {$die_height - $clock_pin_length / 2}]] \
+  -pin_size [list 0.024 $clock_pin_length]
 
 foreach {side patterns} $pin_sides {
   set names {}

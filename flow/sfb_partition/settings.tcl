@@ -104,6 +104,10 @@ set setup_margin         10
 set hold_margin          10
 set hold_buffer_percent  30
 
+# The platform's *xp* pattern bars the kit's delay cells. Hold repair may
+# use them, since one gives the delay of two or three BUFx2 in less area.
+set hold_cells           {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # Detailed routing took up to 28 ps from the SS setup of paths that global
 # routing left at the margin, so hold buffers come off those below 30 ps.
 # Global routing read the FF hold of such a chain 20 ps below the extracted
