@@ -255,10 +255,15 @@ overflows and a bank never stalls after Decide:
 * A quad reserves four entries when it is accepted. ``req_ready`` is raised
   only when four entries are free beyond every reservation and every entry in
   use, counting the quad accepted in the same cycle.
-* Steer uses the quad's reservation for its updates. An update beyond the four
-  (a quad with a bank conflict) takes a further free entry, and Steer waits for
-  one. The rest of the reservation is returned in the cycle after the quad's
-  last update leaves Steer.
+* Steer uses the quad's reservation for the updates that leave in its first
+  cycle. Every later cycle of the quad (a quad with a bank conflict) is charged
+  four entries at once, from a count built from registers, and Steer waits
+  until four entries are free beyond every reservation, or eight while a quad
+  may be accepted in the same cycle. The unused part comes back in the next
+  cycle. The rest of the reservation is returned in the cycle after the
+  quad's last update leaves Steer. A quad with a bank conflict can therefore
+  wait in Steer with fewer than eight entries free even when its own
+  reservation would cover it (latency 12 with seven entries free).
 * An update returns its entry when it is decided as a hit or as a miss on an
   invalid way. An eviction holds its entry until the top takes it.
 
@@ -354,7 +359,10 @@ any number of buses.
 
 Core reset. The relays and receive buffers are reset with the rest of the
 core domain (section 6.2): lines in them are lost, as are lines in the
-partitions, and every relay starts again with four credits.
+partitions, and every relay starts again with four credits. A channel has no
+reset synchronizer, so every relay takes its reset from the top's core
+synchronizer in the north strip, as the receive buffers do. A relay and its
+receive buffer therefore leave reset at the same edge.
 
 5.2 Write-combining buffer
 --------------------------
@@ -406,14 +414,19 @@ core raises ``flush_req`` to every partition, waits for all eight
 ``flush_done``, then waits until every relay's ``idle`` is high, every receive
 buffer and every combining-buffer entry is empty and the last L2 write has
 been accepted, all seen together in one cycle after the ``flush_done`` that
-ended the wait; it then lowers ``flush_req``, waits for every ``flush_done``
+ended the wait. It then lowers ``flush_req``, waits for every ``flush_done``
 to fall, and reports completion. A partition's queue can be empty while its
 last line still waits in its relay, on the long hop or in the top's receive
-buffer, which is why all of them are waited for. ``idle`` reaches the flush
-control through one register more than ``flush_done`` does at most, so the
-flush control waits that many cycles after all ``flush_done`` are seen before
-it trusts ``idle``; a relay's ``idle`` seen then was computed after the
-partition's last line entered the relay. The APB
+buffer, which is why all of them are waited for.
+
+Each relay's ``idle`` and each ``flush_done`` cross the column into one
+register of the flush control, so both describe the state after the same
+edge. A partition's last line enters its relay at least one edge before its
+``flush_done`` rises, and ``idle`` falls at the edge that takes a line. The
+flush control checks ``idle`` from one cycle after it has seen all
+``flush_done`` high, so every ``idle`` that it uses was computed at least two
+edges after the last line entered the relay. A later register stage on the
+``idle`` path must add one cycle to this wait for each register. The APB
 side then sets ``STATUS.flush_done``. Every update accepted before the flush
 request whose map is enabled is then in the L2.
 
@@ -542,20 +555,28 @@ The eight partitions form one column, partition 0 at the north, with channels
 of 10 um between them. The top's own logic stands in a strip about 35 um deep
 along the north edge, with the L2 port registers at its east end, and in
 margins of 8 um on the west and east sides. Each eviction bus leaves its
-partition's north edge and runs north on M7 to the arbiter, with repeaters only
-in the channels, and is registered at both ends. The core clock enters at the
-north edge, runs down a trunk to the middle channel and branches there, so that
-every partition's clock pin is reached with equal delay.
+partition's north edge into its relay in the partition's own channel. The
+relay's ``fwd_valid``, ``fwd_line`` and ``fwd_data`` run north on M7 to the
+receive buffer in the strip, ``idle`` runs north to the flush control and
+``credit_return`` runs south to the relay. Every one of these long-hop signals
+runs between two top registers, with repeaters only in the channels. The
+relays' reset leaves the strip's synchronizer on one more lane, which runs
+south through every channel. The core clock enters at the north edge, runs
+down a trunk to the middle channel and branches there, so that every
+partition's clock pin is reached with equal delay.
 
-Over a partition only M7 is free, so every bit of the seven buses that cross
-partitions has a lane of its own: one of 637 columns spread over the free M7
+Over a partition only M7 is free, so every bit of the seven long hops that
+cross partitions has a lane of its own. Each hop has 92 bits (``fwd_valid``,
+``fwd_line``, ``fwd_data``, ``idle`` and ``credit_return``), and with the
+reset lane this gives 645 lanes. They are columns spread over the free M7
 tracks, every other track, 0.4 um clear of the M7 supply straps and 1 um clear
 of the columns of the partitions' other north-edge pins (6 um around the clock
-pin, where the trunk runs). A bit's first repeater stands at its pin in its
+pin, where the trunk runs). A bit's first repeater stands at its relay in the
 partition's own channel, where the bit turns into its lane, and it has one
-more repeater on the lane in every channel further north. Each bus stacks its
+more repeater on the lane in every channel further north. Each hop stacks its
 repeaters in two rows of each channel, so the channel below partition 0 holds
-fourteen rows of them. Partition 0's bus enters the strip directly.
+fourteen rows of them. Relay 0 stands at the south edge of the strip, so its
+hop needs no lane.
 
 The top's global router closes the layer above any obstruction of a
 partition's abstract, so the top's flow reads a copy of the abstract without
@@ -583,9 +604,17 @@ Every other port, and every port      30%       30%
 in ``shift``
 ====================================  ========  =========
 
-The 600 ps on the eviction bus leaves 500 ps for the column, since the bus of
-partition 7 runs about 590 um (about 375 ps with RVT repeaters in every
-channel), and about 315 ps in the partition for its flop and pin buffer.
+The 600 ps on ``flush_*`` and ``cfg_*`` leaves 500 ps for the column, since
+partition 7's pins are about 590 um from the strip (about 375 ps with RVT
+repeaters in every channel), and about 315 ps in the partition for its flop and
+pin buffer. The ``evict_*`` ports keep the same budget, although they now end
+at the relay in the partition's own channel.
+
+The long hop from a relay to its receive buffer runs between top registers.
+For partition 7 it takes about 375 ps, and the relay is clocked about 215 ps
+after the strip, so 943 - 28 - 215 - 375 = 325 ps remain for the relay's
+clock-to-output, the receive buffer's setup and the derate. ``credit_return``
+and the relays' reset run south and gain the 215 ps instead.
 
 The replacement loop has about 240 ps of macro read (218 ps, with the 10%
 derate of a typical-only view). The bypass, compares and choice must fit in

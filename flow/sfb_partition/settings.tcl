@@ -105,8 +105,10 @@ set hold_margin          10
 set hold_buffer_percent  30
 
 # The platform's *xp* pattern bars the kit's delay cells. Hold repair may
-# use them, since one gives the delay of two or three BUFx2 in less area.
-set hold_cells           {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# use the two smallest (11 and 18 ps at FF), which give a BUFx2's delay in
+# 80% of its area. HB4xp67 took 105 ps of SS setup from input ports with a
+# 600 ps budget, where the trim cannot take off part of one cell.
+set hold_cells           {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 
 # Detailed routing took up to 28 ps from the SS setup of paths that global
 # routing left at the margin, so hold buffers come off those below 30 ps.
