@@ -14,6 +14,7 @@ package sfb_partition_tb_pkg;
   localparam int     TAG_CLEAR_EDGES    = 32;
   localparam int     FLUSH_WALK_CYCLES  = 128;
   localparam int     COMPLETE_EDGE      = 9;
+  localparam int     EVICT_ENTRIES      = 40;
   localparam longint CYCLE_LIMIT        = 400000;
   localparam int     WAIT_LIMIT         = 20000;
   localparam real    RESET_MINIMUM_NS   = 40.0;
@@ -69,6 +70,7 @@ package sfb_partition_tb_pkg;
     int                 max_latency;
     int                 max_conflict_free_latency;
     int                 latency_checked;
+    int                 last_latency;
     longint             quads_accepted;
     longint             evictions_seen;
     int                 flushes_done;
@@ -192,6 +194,7 @@ package sfb_partition_tb_pkg;
           token = tokens.pop_front();
           // Edges from the accepting edge to the edge that registered cpl_valid
           latency = int'(cycle - token.accepted) - 1;
+          last_latency = latency;
           if (bus.cpl_tag !== token.tag) begin
             fail($sformatf("completion tag %h, expected %h", bus.cpl_tag, token.tag));
           end
@@ -367,9 +370,14 @@ package sfb_partition_tb_pkg;
 
     // Flush while quads may still be offered
     task flush(input int hold_cycles, input bit check_image);
-      int waited;
       start_flush();
-      waited = 0;
+      finish_flush(hold_cycles, check_image, 0);
+    endtask
+
+    // Rest of a flush whose request rose already_waited cycles ago
+    task finish_flush(input int hold_cycles, input bit check_image, input int already_waited);
+      int waited;
+      waited = already_waited;
       do begin
         step();
         waited++;
@@ -1216,7 +1224,66 @@ package sfb_partition_tb_pkg;
       flush(2, 1'b1);
     endtask
 
+    // A quad with a conflict in bank 0 has two updates, both within its
+    // reservation, while held evictions leave 4 to 7 entries free. flush_req
+    // rises before its second update leaves Steer, so no quad can be accepted
+    // behind it. Steer then has no reason to wait, and the conflict adds
+    // exactly one cycle.
+    task conflict_in_flush(input int held, input int flush_delay);
+      logic [24:0] lines [$];
+      logic [24:0] line;
+      bit          found;
+      int          map;
+      int          free;
+      int          waited;
+
+      drain();
+      set_ready_policy(READY_ALWAYS);
+      fill_cache();
+      drain();
+
+      // Evictions held in the queue, none from bank 0
+      set_ready_policy(READY_NEVER);
+      while (model.pending() < held) begin
+        send(line_quad(fresh_line(random_between(0, 7), random_between(1, 3), random_between(0, SETS - 1))));
+      end
+      idle(16);
+
+      // Two resident lines of one map in bank 0
+      lines.delete();
+      while (lines.size() < 2) begin
+        map  = random_between(0, 7);
+        line = resident_line(map, 0, found);
+        if (found && (lines.size() == 0 || (line_map(lines[0]) == map[2:0] && lines[0] != line))) begin
+          lines.push_back(line);
+        end
+      end
+      free = EVICT_ENTRIES - model.pending() - 4;
+      if (free < 4) begin
+        fail($sformatf("bench: %0d entries free beside the reservation, four needed", free));
+      end
+
+      send(lines_quad(lines));
+      tokens[tokens.size() - 1].expected_latency = COMPLETE_EDGE + 1;
+      idle(flush_delay);
+      start_flush();
+      waited = 0;
+      while (tokens.size() != 0) begin
+        step();
+        waited++;
+      end
+      $display("conflict in flush: %0d evictions held, %0d entries free, flush_req from edge %0d, latency %0d",
+               held, free, flush_delay, last_latency);
+      set_ready_policy(READY_ALWAYS);
+      finish_flush(1, 1'b1, waited);
+    endtask
+
     task run_flush();
+      for (int held = 29; held <= 32; held++) begin
+        conflict_in_flush(held, 5);
+      end
+      conflict_in_flush(30, 2);
+
       set_ready_policy(READY_RANDOM);
       set_ready_percent(60);
       set_stream_side(3);
