@@ -11,9 +11,10 @@ RTL_FILES  = $(wildcard $(RTL_DIR)/*.sv)
 
 # The partition's synthesis reads every file but elaborates only its own
 # modules, so a change to a top-only module leaves its netlist alone.
-TOP_ONLY_RTL   = $(addprefix $(RTL_DIR)/,sfb_top.sv sfb_evict_receiver.sv sfb_evict_arbiter.sv \
-                   sfb_combining_buffer.sv sfb_l2_port.sv sfb_apb_registers.sv \
-                   sfb_descriptor_copy.sv sfb_flush_control.sv sfb_sync.sv)
+TOP_ONLY_RTL   = $(addprefix $(RTL_DIR)/,sfb_top.sv sfb_evict_relay.sv sfb_evict_receiver.sv \
+                   sfb_evict_arbiter.sv sfb_combining_buffer.sv sfb_l2_port.sv \
+                   sfb_apb_registers.sv sfb_descriptor_copy.sv sfb_flush_control.sv \
+                   sfb_sync.sv)
 PARTITION_RTL  = $(filter-out $(TOP_ONLY_RTL),$(RTL_FILES))
 
 # The platform's list is repeated, since a list on the command line replaces
@@ -347,20 +348,25 @@ handoff: $(PARTITION_DIR)/views/sfb_partition.lef $(PARTITION_DIR)/views/sfb_par
 	cp $(FLOW)/constraints/sfb_top.*.sdc $(HANDOFF)/sfb_top/
 
 # ============================================================================
-# Partition layout picture
+# Layout pictures
 # ============================================================================
 
 .PHONY: partition-picture top-picture
 
-partition-picture: $(PARTITION_DIR)/7_eco.gds
-	klayout -zz -rd gds=$(abspath $<) -rd layers=$(ASAP7_DIR)/KLayout/asap7.lyp \
-	  -rd png=$(abspath runs/sfb_partition_layout.png) -rd width=640 \
-	  -r $(FLOW)/scripts/layout_picture.py
+# The pictures read the DEF with the LEFs and never start a flow stage, so a
+# missing database stops them with a message instead.
+PICTURE = klayout -zz -rd size=$(1) -rd pin_marker=$(2) -rd faint="$(3)" \
+            -rd lefs="$(abspath $(4))" -rd database=$(abspath $(5)) -rd png=$(abspath $(6)) \
+            -r $(FLOW)/scripts/layout_picture.py
 
-top-picture: $(TOP_DIR)/6_final.gds
-	klayout -zz -rd gds=$(abspath $<) -rd layers=$(ASAP7_DIR)/KLayout/asap7.lyp \
-	  -rd png=$(abspath runs/sfb_top_layout.png) -rd width=240 \
-	  -r $(FLOW)/scripts/layout_picture.py
+partition-picture:
+	@test -f $(PARTITION_DIR)/7_eco.def || { echo "partition-picture: $(PARTITION_DIR)/7_eco.def is missing (make eco-partition)"; exit 1; }
+	$(call PICTURE,700,2,M5.POWER M6.POWER,$(CELL_LEFS),$(PARTITION_DIR)/7_eco.def,runs/sfb_partition_layout.png)
+
+top-picture:
+	@test -f $(TOP_DIR)/6_final.def || { echo "top-picture: $(TOP_DIR)/6_final.def is missing (make final-top)"; exit 1; }
+	@test -f $(PARTITION_LEF) || { echo "top-picture: $(PARTITION_LEF) is missing"; exit 1; }
+	$(call PICTURE,900,4,M7.NET,$(CELL_LEFS) $(PARTITION_LEF),$(TOP_DIR)/6_final.def,runs/sfb_top_layout.png)
 
 # ============================================================================
 # Own sign-off checks

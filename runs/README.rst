@@ -60,3 +60,25 @@ partition_route_2.rst           second routed partition, macro straps and trim
 partition_eco_1.rst             first timing ECO on the routed partition
 partition_eco_2.rst             second timing ECO, the final partition
 ==============================  ===================================================
+
+Layout pictures
+===============
+
+Both pictures are drawn north up by KLayout from the DEF, read with the
+kit's LEF files, and give one box for each placed cell. Fill, decap and tap
+cells are left out. They are written by ``make partition-picture`` and
+``make top-picture``, which read an existing database and never start a flow
+stage.
+
+``sfb_partition_layout.png`` shows the partition's final database, the ECO
+stage ``7_eco``. Logic cells are blue, and flip-flops and clock gates teal.
+The 12 register files stand in four banks of three, with the 128x64 macros in
+orange and the 32x46 macros in pink. The M5 and M6 power straps are faint
+grey lines, and the signal pins are green marks at the edges.
+
+``sfb_top_layout.png`` shows ``6_final`` of run ``sfb_top`` on commit
+``36ce399``. The eight partitions are labelled boxes in one column, with
+partition 0 at the north end. The top's own cells fill the strip along the
+north edge, and the bus repeaters sit in the channels between partitions. The
+M7 routing, which carries the eviction buses over the partitions, is drawn
+faint, and the pins are green marks on the west, east and north edges.

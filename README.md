@@ -9,7 +9,7 @@ top (`sfb_top`) arbitrates their evictions, combines them in a
 write-combining buffer and writes the L2 as 64-bit atomic-OR writes. APB
 registers hold eight map descriptors, flush and status.
 
-![Routed partition, metals M2 to M6](runs/sfb_partition_layout.png)
+![Partition sfb_partition, placed cells and register-file macros](runs/sfb_partition_layout.png)
 
 The partition (`sfb_partition`) is **signed off**: its full `signoff` run
 ends in SIGNOFF PASS. The top (`sfb_top`) is routed and its full `signoff`
