@@ -20,6 +20,7 @@
     "rtl/sfb_completion.sv",
     "rtl/sfb_flush.sv",
     "rtl/sfb_partition.sv",
+    "rtl/sfb_evict_relay.sv",
     "rtl/sfb_evict_receiver.sv",
     "rtl/sfb_evict_arbiter.sv",
     "rtl/sfb_combining_buffer.sv",
@@ -66,7 +67,10 @@
       "+test=random",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=both_reset"
+      "+test=both_reset",
+      "+test=credit_race",
+      "+test=full_column",
+      "+test=l2_hold"
     ]
   },
   "spec": "doc/spec.rst",

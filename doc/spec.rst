@@ -414,8 +414,9 @@ core raises ``flush_req`` to every partition, waits for all eight
 ``flush_done``, then waits until every relay's ``idle`` is high, every receive
 buffer and every combining-buffer entry is empty and the last L2 write has
 been accepted, all seen together in one cycle after the ``flush_done`` that
-ended the wait. It then lowers ``flush_req``, waits for every ``flush_done``
-to fall, and reports completion. A partition's queue can be empty while its
+ended the wait. It reports completion in that cycle, then lowers
+``flush_req`` and waits for every ``flush_done`` to fall before it can start
+another flush. A partition's queue can be empty while its
 last line still waits in its relay, on the long hop or in the top's receive
 buffer, which is why all of them are waited for.
 
@@ -426,8 +427,8 @@ edge. A partition's last line enters its relay at least one edge before its
 flush control checks ``idle`` from one cycle after it has seen all
 ``flush_done`` high, so every ``idle`` that it uses was computed at least two
 edges after the last line entered the relay. A later register stage on the
-``idle`` path must add one cycle to this wait for each register. The APB
-side then sets ``STATUS.flush_done``. Every update accepted before the flush
+``idle`` path must add one cycle to this wait for each register. When the
+completion reaches the APB side, it sets ``STATUS.flush_done``. Every update accepted before the flush
 request whose map is enabled is then in the L2.
 
 A map is reprogrammed in this order: stop sending quads for it, flush while it

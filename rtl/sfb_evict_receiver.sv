@@ -1,19 +1,23 @@
 // ============================================================================
 // sfb_evict_receiver.sv
-// Two-entry receive buffer for one eviction bus
+// Receive buffer at the north end of one eviction bus
 // ============================================================================
 
 module sfb_evict_receiver
   import sfb_pkg::*;
+#(
+  parameter int EVICT_RECV_DEPTH = 4
+)
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
-  // Eviction bus from the partition
-  input  logic                 evict_valid,
-  output logic                 evict_ready,
-  input  logic [LINE_BITS-1:0] evict_line,
-  input  logic [DATA_BITS-1:0] evict_data,
+  // Long hop from the relay
+  input  logic                 fwd_valid,
+  input  logic [LINE_BITS-1:0] fwd_line,
+  input  logic [DATA_BITS-1:0] fwd_data,
+  output logic                 credit_return,
 
   // Head entry to the arbiter
   output logic                 head_valid,
@@ -22,56 +26,67 @@ module sfb_evict_receiver
   input  logic                 head_take
 );
 
+  localparam int POINTER_BITS = $clog2(EVICT_RECV_DEPTH);
+  localparam int FILL_BITS    = $clog2(EVICT_RECV_DEPTH + 1);
+  localparam int SLOT_BITS    = LINE_BITS + DATA_BITS;
+
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [FILL_BITS-1:0]    count;
+  logic                    full;
+
+  assign full = (count == FILL_BITS'(EVICT_RECV_DEPTH));
+
   // ==========================================================================
-  // Storage
+  // Entries
   // ==========================================================================
 
-  logic [LINE_BITS-1:0] slot_line [2];
-  logic [DATA_BITS-1:0] slot_data [2];
-  logic                 write_slot;
-  logic                 read_slot;
-  logic [1:0]           count;
-  logic [1:0]           count_next;
-  logic                 push;
-  logic                 ready_q;
+  logic [EVICT_RECV_DEPTH-1:0][SLOT_BITS-1:0] entry;
 
-  assign push       = evict_valid & ready_q;
-  assign count_next = count + {1'b0, push} - {1'b0, head_take};
+  // The free entry under the write pointer takes the hop in every cycle
+  // that the buffer is not full, so each gate's enable comes from registers.
+  // fwd_valid arrives late from the far relays and only moves the pointer
+  // and the count.
+  for (genvar i = 0; i < EVICT_RECV_DEPTH; i++) begin : gen_entry
+    logic                 load;
+    logic                 entry_clk;
+    logic [SLOT_BITS-1:0] word;
 
-  // The free slot under the write pointer takes the bus in every cycle that
-  // ready is high, whether or not valid is, so that its enable comes from
-  // registers. The bus's valid arrives late from the far partitions and
-  // only moves the pointer and the count.
-  always_ff @(posedge clk) begin
-    if (ready_q) begin
-      slot_line[write_slot] <= evict_line;
-      slot_data[write_slot] <= evict_data;
+    assign load = (write_pointer == POINTER_BITS'(i)) & ~full;
+
+    sfb_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (load),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= {fwd_line, fwd_data};
     end
+
+    assign entry[i] = word;
   end
 
   // ==========================================================================
-  // Pointers and registered ready
+  // Pointers, count and credit return
   // ==========================================================================
 
-  // Ready is registered from the next count, so a line taken in the cycle
-  // that fills the second slot is always followed by a low ready.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_slot <= 1'b0;
-      read_slot  <= 1'b0;
-      count      <= 2'd0;
-      ready_q    <= 1'b0;
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+      credit_return <= 1'b0;
     end else begin
-      write_slot <= write_slot ^ push;
-      read_slot  <= read_slot ^ head_take;
-      count      <= count_next;
-      ready_q    <= (count_next != 2'd2);
+      write_pointer <= write_pointer + POINTER_BITS'(fwd_valid);
+      read_pointer  <= read_pointer + POINTER_BITS'(head_take);
+      count         <= count + FILL_BITS'(fwd_valid) - FILL_BITS'(head_take);
+      credit_return <= head_take;
     end
   end
 
-  assign evict_ready = ready_q;
-  assign head_valid  = (count != 2'd0);
-  assign head_line   = slot_line[read_slot];
-  assign head_data   = slot_data[read_slot];
+  assign head_valid = (count != '0);
+  assign {head_line, head_data} = entry[read_pointer];
 
 endmodule

@@ -20,6 +20,7 @@ module sfb_flush_control
 
   // Eviction path
   output logic                  drain,
+  input  logic [PARTITIONS-1:0] relay_idle,
   input  logic                  path_idle,
 
   input  logic [31:0]           drop_count,
@@ -65,20 +66,32 @@ module sfb_flush_control
   logic            all_done;
   logic            none_done;
   logic            path_idle_q;
+  logic            drained;
   logic [PARTITIONS-1:0] done_q;
+  logic [PARTITIONS-1:0] idle_q;
 
+  // Each relay's idle crosses the column into its own register here, as
+  // each flush_done does, so both describe the state after one edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_q      <= '0;
+      idle_q      <= '0;
       path_idle_q <= 1'b0;
     end else begin
       done_q      <= flush_done;
+      idle_q      <= relay_idle;
       path_idle_q <= path_idle;
     end
   end
 
   assign all_done  = (done_q == '1);
   assign none_done = (done_q == '0);
+
+  // A partition's last line enters its relay at least one edge before its
+  // flush_done rises, and idle falls at the edge that takes a line. DRAIN
+  // starts one cycle after all_done is seen, so every idle_q used there was
+  // computed at least two edges after that line entered the relay.
+  assign drained = (idle_q == '1) && path_idle_q;
 
   // After an APB reset the cached lines belong to old descriptors, so they
   // are flushed (and dropped) before any new descriptor is acknowledged.
@@ -105,7 +118,7 @@ module sfb_flush_control
           end
         end
         DRAIN: begin
-          if (path_idle_q) begin
+          if (drained) begin
             state      <= RELEASE;
             requesting <= 1'b0;
             if (serving_user) begin
@@ -133,7 +146,7 @@ module sfb_flush_control
   always_ff @(posedge clk) begin
     if (handshake_clear) begin
       flush_acknowledge <= 1'b0;
-    end else if ((state == DRAIN) && path_idle_q && serving_user) begin
+    end else if ((state == DRAIN) && drained && serving_user) begin
       flush_acknowledge <= request_sync;
     end
   end

@@ -342,6 +342,40 @@ module sfb_top
   assign scan_out[33:32] = 2'b00;
 
   // ==========================================================================
+  // Eviction relays
+  // ==========================================================================
+
+  logic [PARTITIONS-1:0]           fwd_valid;
+  logic [PARTITIONS*LINE_BITS-1:0] fwd_line;
+  logic [PARTITIONS*DATA_BITS-1:0] fwd_data;
+  logic [PARTITIONS-1:0]           credit_return;
+  logic [PARTITIONS-1:0]           relay_idle;
+
+  // The receive buffer's depth is also each relay's credit count.
+  localparam int EVICT_RECV_DEPTH = 4;
+
+  // Each relay stands in its partition's own channel. Its reset comes from
+  // the strip's synchronizer, as the receive buffer's does, so that both
+  // start from a full credit count at one edge.
+  for (genvar k = 0; k < PARTITIONS; k++) begin : gen_relay
+    sfb_evict_relay #(
+      .EVICT_RECV_DEPTH (EVICT_RECV_DEPTH)
+    ) u_evict_relay (
+      .clk           (core_clk),
+      .rst_n         (core_rst_n_sync),
+      .evict_valid   (evict_valid[k]),
+      .evict_ready   (evict_ready[k]),
+      .evict_line    (evict_line[k*LINE_BITS +: LINE_BITS]),
+      .evict_data    (evict_data[k*DATA_BITS +: DATA_BITS]),
+      .fwd_valid     (fwd_valid[k]),
+      .fwd_line      (fwd_line[k*LINE_BITS +: LINE_BITS]),
+      .fwd_data      (fwd_data[k*DATA_BITS +: DATA_BITS]),
+      .credit_return (credit_return[k]),
+      .idle          (relay_idle[k])
+    );
+  end
+
+  // ==========================================================================
   // Eviction receive buffers
   // ==========================================================================
 
@@ -351,17 +385,20 @@ module sfb_top
   logic [PARTITIONS-1:0]           head_take;
 
   for (genvar k = 0; k < PARTITIONS; k++) begin : gen_receiver
-    sfb_evict_receiver u_evict_receiver (
-      .clk         (core_clk),
-      .rst_n       (core_rst_n_sync),
-      .evict_valid (evict_valid[k]),
-      .evict_ready (evict_ready[k]),
-      .evict_line  (evict_line[k*LINE_BITS +: LINE_BITS]),
-      .evict_data  (evict_data[k*DATA_BITS +: DATA_BITS]),
-      .head_valid  (head_valid[k]),
-      .head_line   (head_line[k*LINE_BITS +: LINE_BITS]),
-      .head_data   (head_data[k*DATA_BITS +: DATA_BITS]),
-      .head_take   (head_take[k])
+    sfb_evict_receiver #(
+      .EVICT_RECV_DEPTH (EVICT_RECV_DEPTH)
+    ) u_evict_receiver (
+      .clk           (core_clk),
+      .rst_n         (core_rst_n_sync),
+      .scan_en       (scan_en),
+      .fwd_valid     (fwd_valid[k]),
+      .fwd_line      (fwd_line[k*LINE_BITS +: LINE_BITS]),
+      .fwd_data      (fwd_data[k*DATA_BITS +: DATA_BITS]),
+      .credit_return (credit_return[k]),
+      .head_valid    (head_valid[k]),
+      .head_line     (head_line[k*LINE_BITS +: LINE_BITS]),
+      .head_data     (head_data[k*DATA_BITS +: DATA_BITS]),
+      .head_take     (head_take[k])
     );
   end
 
@@ -464,6 +501,7 @@ module sfb_top
     .flush_req         (flush_req),
     .flush_done        (flush_done),
     .drain             (drain),
+    .relay_idle        (relay_idle),
     .path_idle         (path_idle),
     .drop_count        (drop_count),
     .drop_snapshot     (drop_snapshot),

@@ -20,7 +20,7 @@ LDLIBS      := -lpthread
 # Runs: name, source, constant overrides
 # ----------------------------------------------------------------------------
 
-PASS_RUNS   := messages messages_apb_reset bank_pipeline
+PASS_RUNS   := messages messages_apb_reset bank_pipeline bank_pipeline_revb
 FAIL_RUNS   := messages_chosen_entry_matches messages_drain_skips_inbox \
                messages_early_descriptor_ack bank_pipeline_one_bypass
 
@@ -36,6 +36,8 @@ messages_early_descriptor_ack_SOURCE  := sfb_messages.m
 messages_early_descriptor_ack_SET     := EARLY_DESCRIPTOR_ACK=true APB_RESETS=1 ADDRESSES=1
 bank_pipeline_SOURCE                  := sfb_bank_pipeline.m
 bank_pipeline_SET                     :=
+bank_pipeline_revb_SOURCE             := sfb_bank_pipeline.m
+bank_pipeline_revb_SET                := COUNT_HALVING=true ADDRESSES=3 MASKS=1 FLUSH_OPERATIONS=false
 bank_pipeline_one_bypass_SOURCE       := sfb_bank_pipeline.m
 bank_pipeline_one_bypass_SET          := ONE_BYPASS_ENTRY=true
 

@@ -19,6 +19,12 @@ const
   -- Rebuilds the bank with the older bypass entry removed.
   ONE_BYPASS_ENTRY  : false;
 
+  -- Revision B: a hit on a saturated count halves the set's counts.
+  COUNT_HALVING     : false;
+
+  -- Update masks offered: bit 0, or bit 0 and bit 1.
+  MASKS             : 2;
+
 -- ----------------------------------------------------------------------------
 -- Types
 -- ----------------------------------------------------------------------------
@@ -30,7 +36,7 @@ type
   tag_t       : 0..2;
   count_t     : 0..COUNT_MAX;
   data_t      : 0..3;
-  mask_t      : 1..2;
+  mask_t      : 1..MASKS;
 
   kind_t      : enum { BUBBLE, UPDATE, FLUSH_WAY };
 
@@ -146,7 +152,9 @@ end;
 -- ----------------------------------------------------------------------------
 
 -- Hit: count up, saturating. Miss: lowest invalid way, else least count,
--- lowest way on a tie, count 1. Flush of a way: invalid, count 0.
+-- lowest way on a tie, count 1. Flush of a way: invalid, count 0. With
+-- COUNT_HALVING a hit on COUNT_MAX halves every count of the set, and the
+-- hit way takes the halved maximum plus one.
 procedure Decide(operation : operation_t; entries : set_entries_t; var result : decision_t);
 var
   found : boolean;
@@ -180,7 +188,12 @@ begin
 
   if found then
     result.hit := true;
-    if entries[way].count < COUNT_MAX then
+    if COUNT_HALVING & entries[way].count = COUNT_MAX then
+      for w : way_t do
+        result.entries[w].count := entries[w].count / 2;
+      end;
+      result.entries[way].count := COUNT_MAX / 2 + 1;
+    elsif entries[way].count < COUNT_MAX then
       result.entries[way].count := entries[way].count + 1;
     end;
   else

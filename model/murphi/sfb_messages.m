@@ -12,6 +12,7 @@ const
   WAYS                 : 1;
   ADDRESSES            : 2;
   QUEUE_DEPTH          : 1;
+  RECV_DEPTH           : 1;
   WCB_ENTRIES          : 2;
   APB_RESETS           : 0;
 
@@ -19,6 +20,8 @@ const
   CHOSEN_ENTRY_MATCHES : false;
   DRAIN_SKIPS_INBOX    : false;
   EARLY_DESCRIPTOR_ACK : false;
+  FLUSH_WAIT_SKIPPED   : false;
+  EXTRA_CREDIT         : false;
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -28,12 +31,15 @@ type
   partition_t   : 0..PARTITIONS-1;
   way_t         : 0..WAYS-1;
   walk_t        : 0..WAYS;
-  address_t     : 0..ADDRESSES-1;
+  address_t     : scalarset(ADDRESSES);
   data_t        : 0..3;
   queue_index_t : 0..QUEUE_DEPTH-1;
   queue_count_t : 0..QUEUE_DEPTH;
   entry_t       : 0..WCB_ENTRIES-1;
   entry_count_t : 0..WCB_ENTRIES;
+  recv_index_t  : 0..RECV_DEPTH-1;
+  recv_count_t  : 0..RECV_DEPTH;
+  credit_t      : 0..RECV_DEPTH+1;
 
   line_t : record
     address : address_t;
@@ -52,6 +58,19 @@ type
     count      : queue_count_t;
     walk       : walk_t;
     flush_done : boolean;
+  end;
+
+  -- The long hop carries one line per cycle in hardware, and the receive
+  -- buffer takes it at the next edge, so one slot stands for it here.
+  relay_state_t : record
+    credits : credit_t;
+    hop     : slot_t;
+    returns : credit_t;
+  end;
+
+  receiver_state_t : record
+    lines : array [recv_index_t] of line_t;
+    count : recv_count_t;
   end;
 
   entry_state_t : enum { FREE, OPEN, WRITING };
@@ -75,7 +94,8 @@ type
 
 var
   partition      : array [partition_t] of partition_state_t;
-  inbox          : array [partition_t] of slot_t;
+  relay          : array [partition_t] of relay_state_t;
+  receiver       : array [partition_t] of receiver_state_t;
   last_served    : partition_t;
   wcb            : array [entry_t] of entry_record_t;
   age_order      : array [entry_t] of entry_t;
@@ -90,6 +110,7 @@ var
   serving_user   : boolean;
   serving_reset  : boolean;
   reset_pending  : boolean;
+  idle_seen      : array [partition_t] of boolean;
 
   -- APB side and descriptor
   user_pending   : boolean;
@@ -121,6 +142,41 @@ end;
 function PartitionBit(p : partition_t) : data_t;
 begin
   return 1 << p;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Relay and receive buffer
+-- ----------------------------------------------------------------------------
+
+function StartCredits() : credit_t;
+begin
+  if EXTRA_CREDIT then
+    return RECV_DEPTH + 1;
+  end;
+  return RECV_DEPTH;
+end;
+
+function RelayIdle(p : partition_t) : boolean;
+begin
+  return relay[p].credits = StartCredits() & !relay[p].hop.valid;
+end;
+
+procedure ReceiverPush(p : partition_t; line : line_t);
+begin
+  assert receiver[p].count < RECV_DEPTH "line arrived at a full receive buffer";
+  receiver[p].lines[receiver[p].count] := line;
+  receiver[p].count := receiver[p].count + 1;
+end;
+
+procedure ReceiverPop(p : partition_t);
+begin
+  for i : recv_index_t do
+    if i < receiver[p].count - 1 then
+      receiver[p].lines[i] := receiver[p].lines[i + 1];
+    end;
+  end;
+  receiver[p].count := receiver[p].count - 1;
+  undefine receiver[p].lines[receiver[p].count];
 end;
 
 -- ----------------------------------------------------------------------------
@@ -226,8 +282,13 @@ begin
         bits := OrData(bits, partition[p].queue[i].data);
       end;
     end;
-    if inbox[p].valid & inbox[p].line.address = a then
-      bits := OrData(bits, inbox[p].line.data);
+    if relay[p].hop.valid & relay[p].hop.line.address = a then
+      bits := OrData(bits, relay[p].hop.line.data);
+    end;
+    for i : recv_index_t do
+      if i < receiver[p].count & receiver[p].lines[i].address = a then
+        bits := OrData(bits, receiver[p].lines[i].data);
+      end;
     end;
   end;
   for e : entry_t do
@@ -257,8 +318,13 @@ begin
         partition[p].queue[i].stale := true;
       end;
     end;
-    if inbox[p].valid then
-      inbox[p].line.stale := true;
+    if relay[p].hop.valid then
+      relay[p].hop.line.stale := true;
+    end;
+    for i : recv_index_t do
+      if i < receiver[p].count then
+        receiver[p].lines[i].stale := true;
+      end;
     end;
   end;
   for e : entry_t do
@@ -278,7 +344,9 @@ end;
 startstate
 begin
   undefine partition;
-  undefine inbox;
+  undefine relay;
+  undefine receiver;
+  undefine idle_seen;
   undefine wcb;
   undefine age_order;
   undefine address_stage;
@@ -292,7 +360,10 @@ begin
     partition[p].count := 0;
     partition[p].walk := 0;
     partition[p].flush_done := false;
-    inbox[p].valid := false;
+    relay[p].credits := StartCredits();
+    relay[p].hop.valid := false;
+    relay[p].returns := 0;
+    receiver[p].count := 0;
   end;
   for e : entry_t do
     wcb[e].state := FREE;
@@ -400,19 +471,42 @@ ruleset p : partition_t do
 end;
 
 -- ----------------------------------------------------------------------------
--- Eviction bus and arbiter
+-- Relay, long hop, receive buffer and arbiter
 -- ----------------------------------------------------------------------------
 
+-- evict_ready is high while the relay holds a credit. Each line taken uses
+-- one, and each credit_return gives one back.
 ruleset p : partition_t do
-  rule "eviction bus"
-    partition[p].count > 0 & !inbox[p].valid
+  rule "relay takes a line"
+    partition[p].count > 0 & relay[p].credits > 0 & !relay[p].hop.valid
   ==>
   var
     line : line_t;
   begin
     Dequeue(p, line);
-    inbox[p].valid := true;
-    inbox[p].line := line;
+    relay[p].credits := relay[p].credits - 1;
+    relay[p].hop.valid := true;
+    relay[p].hop.line := line;
+  end;
+
+  -- The receive buffer never refuses the hop, so a line that finds it full
+  -- is an error.
+  rule "receive buffer takes the hop"
+    relay[p].hop.valid
+  ==>
+  begin
+    ReceiverPush(p, relay[p].hop.line);
+    undefine relay[p].hop;
+    relay[p].hop.valid := false;
+  end;
+
+  rule "credit returns to the relay"
+    relay[p].returns > 0
+  ==>
+  begin
+    assert relay[p].credits < StartCredits() "credit returned to a relay that holds all its credits";
+    relay[p].returns := relay[p].returns - 1;
+    relay[p].credits := relay[p].credits + 1;
   end;
 end;
 
@@ -424,7 +518,7 @@ var
 begin
   for k : partition_t do
     p := (last_served + 1 + k) % PARTITIONS;
-    if inbox[p].valid then
+    if receiver[p].count > 0 then
       return p;
     end;
   end;
@@ -432,16 +526,16 @@ begin
 end;
 
 rule "arbiter"
-  exists p : partition_t do inbox[p].valid endexists
-  & CanTake(inbox[RoundRobinChoice()].line.address)
+  exists p : partition_t do receiver[p].count > 0 endexists
+  & CanTake(receiver[RoundRobinChoice()].lines[0].address)
 ==>
 var
   chosen : partition_t;
 begin
   chosen := RoundRobinChoice();
-  Receive(inbox[chosen].line);
-  inbox[chosen].valid := false;
-  undefine inbox[chosen].line;
+  Receive(receiver[chosen].lines[0]);
+  ReceiverPop(chosen);
+  relay[chosen].returns := relay[chosen].returns + 1;
   last_served := chosen;
 end;
 
@@ -511,6 +605,9 @@ begin
     assert !partition[p].flush_done "flush_done still high when a flush starts";
   end;
   flush_req := true;
+  for p : partition_t do
+    idle_seen[p] := false;
+  end;
   serving_user := user_pending;
   serving_reset := reset_pending;
   user_pending := false;
@@ -521,21 +618,40 @@ begin
   core_state := CORE_PARTITIONS;
 end;
 
+-- The flush control sees each relay's idle through a register, so what it
+-- sees may be older than the relay's state. An idle seen before every
+-- flush_done may predate the partition's last line, and is forgotten.
 rule "all partitions done"
   core_state = CORE_PARTITIONS & forall p : partition_t do partition[p].flush_done endforall
 ==>
 begin
+  if !FLUSH_WAIT_SKIPPED then
+    for p : partition_t do
+      idle_seen[p] := false;
+    end;
+  end;
   core_state := CORE_DRAIN;
+end;
+
+ruleset p : partition_t do
+  rule "flush control sees relay idle"
+    (core_state = CORE_DRAIN | (FLUSH_WAIT_SKIPPED & core_state = CORE_PARTITIONS))
+    & !idle_seen[p] & RelayIdle(p)
+  ==>
+  begin
+    idle_seen[p] := true;
+  end;
 end;
 
 rule "drain done"
   core_state = CORE_DRAIN
-  & (DRAIN_SKIPS_INBOX | forall p : partition_t do !inbox[p].valid endforall)
+  & (DRAIN_SKIPS_INBOX | forall p : partition_t do idle_seen[p] & receiver[p].count = 0 endforall)
   & forall e : entry_t do wcb[e].state = FREE endforall
   & !address_stage.valid & !l2_port.valid
 ==>
 begin
   flush_req := false;
+  undefine idle_seen;
   core_state := CORE_RELEASE;
 end;
 
@@ -646,7 +762,25 @@ invariant "no update accepted during flush"
     core_state = CORE_IDLE | Contains(snapshot[a], accepted[a])
   endforall;
 
+invariant "credits conserved"
+  forall p : partition_t do
+    relay[p].credits + (relay[p].hop.valid ? 1 : 0) + receiver[p].count + relay[p].returns
+    = StartCredits()
+  endforall;
+
+invariant "relay idle seen only while idle"
+  core_state != CORE_DRAIN | FLUSH_WAIT_SKIPPED
+  | forall p : partition_t do !idle_seen[p] | RelayIdle(p) endforall;
+
+-- The core acknowledges a requested flush as it leaves drain, so the check
+-- stands there, ahead of the completion assertion.
+invariant "flush done before every accepted bit reached the L2 at the end of drain"
+  core_state != CORE_RELEASE | !serving_user
+  | forall a : address_t do Contains(OrData(l2[a], dropped[a]), snapshot[a]) endforall;
+
 liveness "quiet state reachable"
   core_state = CORE_IDLE & !user_pending & !reset_pending & open_count = 0
   & !address_stage.valid & !l2_port.valid
-  & forall p : partition_t do partition[p].count = 0 & !inbox[p].valid endforall;
+  & forall p : partition_t do
+      partition[p].count = 0 & RelayIdle(p) & receiver[p].count = 0
+    endforall;

@@ -1,0 +1,69 @@
+// ============================================================================
+// sfb_evict_relay.sv
+// Eviction relay beside one partition, credit flow control
+// ============================================================================
+
+module sfb_evict_relay
+  import sfb_pkg::*;
+#(
+  parameter int EVICT_RECV_DEPTH = 4
+)
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  // Eviction bus from the partition
+  input  logic                 evict_valid,
+  output logic                 evict_ready,
+  input  logic [LINE_BITS-1:0] evict_line,
+  input  logic [DATA_BITS-1:0] evict_data,
+
+  // Long hop to the receive buffer
+  output logic                 fwd_valid,
+  output logic [LINE_BITS-1:0] fwd_line,
+  output logic [DATA_BITS-1:0] fwd_data,
+  input  logic                 credit_return,
+
+  // Flush control
+  output logic                 idle
+);
+
+  localparam int CREDIT_BITS = $clog2(EVICT_RECV_DEPTH + 1);
+
+  // ==========================================================================
+  // Credits
+  // ==========================================================================
+
+  logic [CREDIT_BITS-1:0] credits;
+  logic [CREDIT_BITS-1:0] credits_next;
+  logic                   take;
+
+  assign evict_ready  = (credits != '0);
+  assign take         = evict_valid & evict_ready;
+  assign credits_next = credits - CREDIT_BITS'(take) + CREDIT_BITS'(credit_return);
+
+  // Idle is computed from the values after the edge, so the edge that takes
+  // a line already clears it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits   <= CREDIT_BITS'(EVICT_RECV_DEPTH);
+      fwd_valid <= 1'b0;
+      idle      <= 1'b1;
+    end else begin
+      credits   <= credits_next;
+      fwd_valid <= take;
+      idle      <= (credits_next == CREDIT_BITS'(EVICT_RECV_DEPTH)) & ~take;
+    end
+  end
+
+  // ==========================================================================
+  // Line and data
+  // ==========================================================================
+
+  // These capture the bus in every cycle and matter only with fwd_valid
+  always_ff @(posedge clk) begin
+    fwd_line <= evict_line;
+    fwd_data <= evict_data;
+  end
+
+endmodule
