@@ -22,7 +22,8 @@ LDLIBS      := -lpthread
 
 PASS_RUNS   := messages messages_apb_reset bank_pipeline bank_pipeline_revb
 FAIL_RUNS   := messages_chosen_entry_matches messages_drain_skips_inbox \
-               messages_early_descriptor_ack bank_pipeline_one_bypass
+               messages_early_descriptor_ack bank_pipeline_one_bypass \
+               messages_flush_wait_skipped messages_extra_credit
 
 messages_SOURCE                       := sfb_messages.m
 messages_SET                          :=
@@ -40,6 +41,10 @@ bank_pipeline_revb_SOURCE             := sfb_bank_pipeline.m
 bank_pipeline_revb_SET                := COUNT_HALVING=true ADDRESSES=3 MASKS=1 FLUSH_OPERATIONS=false
 bank_pipeline_one_bypass_SOURCE       := sfb_bank_pipeline.m
 bank_pipeline_one_bypass_SET          := ONE_BYPASS_ENTRY=true
+messages_flush_wait_skipped_SOURCE    := sfb_messages.m
+messages_flush_wait_skipped_SET       := FLUSH_WAIT_SKIPPED=true
+messages_extra_credit_SOURCE          := sfb_messages.m
+messages_extra_credit_SET             := EXTRA_CREDIT=true
 
 # Text that the failing runs must report, so that a build fault never counts
 # as the expected counterexample.
@@ -47,6 +52,8 @@ messages_chosen_entry_matches_EXPECT  := invariant "no lost or invented bit" fai
 messages_drain_skips_inbox_EXPECT     := flush done before every accepted bit reached the L2
 messages_early_descriptor_ack_EXPECT  := line cached under the old descriptor written under the new one
 bank_pipeline_one_bypass_EXPECT       := tag macro read and written at one set in one edge
+messages_flush_wait_skipped_EXPECT    := flush done before every accepted bit reached the L2
+messages_extra_credit_EXPECT          := line arrived at a full receive buffer
 
 # ----------------------------------------------------------------------------
 # Targets
