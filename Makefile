@@ -23,9 +23,10 @@ check:
 # ============================================================================
 
 model:
-	$(MAKE) -C model/murphi BUILD=$(abspath $(BUILD))/model
+	$(MAKE) -C model/murphi MODEL_BUILD=$(abspath $(BUILD))/model
 
 -include flow/flow.mk
+-include eco/eco.mk
 
 # ============================================================================
 # Hand-off views and full sign-off, outside CI

@@ -38,7 +38,7 @@ Run                                Model           States       Time      Result
 ``messages``                       message         5,345,002    197 s     no error, liveness proved
 ``messages_apb_reset``             message         171,136      6 s       no error, liveness proved
 ``bank_pipeline``                  bank pipeline   4,376,424    248 s     no error
-``bank_pipeline_revb``             bank pipeline   746,691      33 s      no error
+``bank_pipeline_revb``             bank pipeline   218,700      7 s       no error
 ``messages_chosen_entry_matches``  message         stops early  < 1 s     counterexample C1
 ``messages_drain_skips_inbox``     message         stops early  < 1 s     counterexample C2
 ``messages_early_descriptor_ack``  message         stops early  < 1 s     counterexample C3
@@ -231,11 +231,9 @@ and evictions at every step mean that no bit is lost or invented.
 Two ways instead of four, use counts that saturate at 2 instead of 7, and two
 sets instead of 32. Steer, the credit count and the eviction queue are not
 modelled, since the bank never stalls after Decide. The revision B run does
-not finish within five minutes at full size, so it offers only addresses 0 to
-2 (set 0) and mask bit 0, and no flush operations (``ADDRESSES=3``,
-``MASKS=1``, ``FLUSH_OPERATIONS=false``). The set that does not match, the OR
-of two bits and the flush walk are covered by the revision A run, and revision
-B changes none of them. The
+not finish within five minutes with both mask bits (over 9.7 million states),
+so it offers mask bit 0 alone (``MASKS=1``). The OR of two bits into one line
+is covered by the revision A run, and revision B does not change it. The
 tag write covers the whole set, which equals the masked write of revision A,
 because the other ways' counts are written back unchanged. The clear walk
 after reset is not modelled.

@@ -1,0 +1,147 @@
+# ============================================================================
+# eco.mk
+# Revision B sources, ECO stage and sign-off
+# ============================================================================
+
+REVB_DIR := $(BUILD)/revb
+
+.PHONY: revb-rtl
+
+# ============================================================================
+# Patched sources
+# ============================================================================
+
+# The patches are made from the checkout's root (a/rtl/..., a/tb/...), so
+# they apply with -p1 inside the copy.
+revb-rtl:
+	rm -rf $(REVB_DIR)/rtl $(REVB_DIR)/tb
+	mkdir -p $(REVB_DIR)
+	cp -r rtl tb $(REVB_DIR)/
+	patch -s -f -p1 --no-backup-if-mismatch -d $(REVB_DIR) < eco/rtl.patch
+	if [ -f eco/bench.patch ]; then \
+	  patch -s -f -p1 --no-backup-if-mismatch -d $(REVB_DIR) < eco/bench.patch; \
+	fi
+
+# ============================================================================
+# Revision B synthesis
+# ============================================================================
+
+# The same ORFS synthesis as revision A, on the patched copy, in a folder
+# of its own so that revision A's netlist stays as it is.
+REVB_PARTITION_DIR := $(BUILD)/sfb_partition_revb
+REVA_PARTITION_DIR ?= $(PARTITION_DIR)
+
+.PHONY: synth-partition-revb eco-partition-revb
+
+synth-partition-revb: $(REVB_PARTITION_DIR)/1_synth.v
+eco-partition-revb:   $(REVB_PARTITION_DIR)/8_revb.gds
+
+$(REVB_PARTITION_DIR)/1_synth.v: eco/rtl.patch $(call content,$(PARTITION_RTL)) \
+                                 $(call content,$(FLOW)/sfb_partition/config.mk)
+	$(MAKE) --no-print-directory revb-rtl BUILD=$(BUILD)
+	rm -rf $(REVB_PARTITION_DIR)/orfs
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(FLOW)/sfb_partition/config.mk \
+	  WORK_HOME=$(abspath $(REVB_PARTITION_DIR))/orfs \
+	  RTL_DIR=$(abspath $(REVB_DIR))/rtl NUM_CORES=$(THREADS) \
+	  DONT_USE_CELLS="$(DONT_USE)" synth
+	mkdir -p $(REVB_PARTITION_DIR)/reports
+	cp $(REVB_PARTITION_DIR)/orfs/results/asap7/sfb_partition/base/1_2_yosys.v $@
+	cp $(REVB_PARTITION_DIR)/orfs/reports/asap7/sfb_partition/base/synth_stat.txt \
+	   $(REVB_PARTITION_DIR)/reports/1_synth_stat.txt
+
+# ============================================================================
+# Functional ECO on the routed partition
+# ============================================================================
+
+# Revision A's final database is copied in, never written.
+$(REVB_PARTITION_DIR)/7_eco.odb: $(REVA_PARTITION_DIR)/7_eco.odb
+	mkdir -p $(@D)
+	cp $< $@
+
+$(REVB_PARTITION_DIR)/8_revb.odb: $(REVB_PARTITION_DIR)/7_eco.odb $(REVB_PARTITION_DIR)/1_synth.v \
+                                  $(call content,$(FLOW)/scripts/partition_revb_eco.tcl) \
+                                  $(call content,$(FLOW)/scripts/revb_cone.py) \
+                                  $(call content,$(FLOW)/scripts/partition_stage.tcl)
+	mkdir -p $(REVB_PARTITION_DIR)/logs $(REVB_PARTITION_DIR)/reports
+	LEVEL=sfb_partition FLOW_DIR=$(FLOW) BUILD_DIR=$(abspath $(REVB_PARTITION_DIR)) THREADS=$(THREADS) \
+	  REVB_NETLIST=$(abspath $(REVB_PARTITION_DIR))/1_synth.v \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) $(FLOW)/scripts/partition_revb_eco.tcl \
+	  > $(REVB_PARTITION_DIR)/logs/8_revb.log 2>&1 \
+	  || { tail -n 30 $(REVB_PARTITION_DIR)/logs/8_revb.log; exit 1; }
+
+$(REVB_PARTITION_DIR)/8_revb.def $(REVB_PARTITION_DIR)/8_revb.spef $(REVB_PARTITION_DIR)/8_revb.v: $(REVB_PARTITION_DIR)/8_revb.odb
+
+$(REVB_PARTITION_DIR)/klayout.lyt: $(ASAP7_DIR)/KLayout/asap7.lyt
+	mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(CELL_LEFS) --reference-dir $(REVB_PARTITION_DIR)
+
+$(REVB_PARTITION_DIR)/8_revb.gds: $(REVB_PARTITION_DIR)/8_revb.def $(REVB_PARTITION_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=sfb_partition \
+	  -rd in_def=$(abspath $(REVB_PARTITION_DIR))/8_revb.def -rd in_files="$(CELL_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$(abspath $@) \
+	  -rd tech_file=$(abspath $(REVB_PARTITION_DIR))/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(REVB_PARTITION_DIR)/logs/8_revb_gds.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(REVB_PARTITION_DIR)/logs/8_revb_gds.log; exit 1; }
+
+# ============================================================================
+# Revision B partition views
+# ============================================================================
+
+.PHONY: views-partition-revb
+
+views-partition-revb: $(REVB_PARTITION_DIR)/views/sfb_partition.lef $(REVB_PARTITION_DIR)/views/sfb_partition_SS.lib \
+                      $(REVB_PARTITION_DIR)/views/sfb_partition_TT.lib $(REVB_PARTITION_DIR)/views/sfb_partition_FF.lib
+
+$(REVB_PARTITION_DIR)/views/sfb_partition.views.sdc: $(call content,$(FLOW)/constraints/sfb_partition.func.sdc)
+	mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $(FLOW)/constraints/sfb_partition.func.sdc > $@
+
+$(REVB_PARTITION_DIR)/views/sfb_partition_%.lib: $(REVB_PARTITION_DIR)/8_revb.odb $(REVB_PARTITION_DIR)/8_revb.spef \
+                                                 $(REVB_PARTITION_DIR)/views/sfb_partition.views.sdc \
+                                                 $(call content,$(FLOW)/scripts/partition_views.tcl)
+	LEVEL=sfb_partition FLOW_DIR=$(FLOW) BUILD_DIR=$(abspath $(REVB_PARTITION_DIR)) THREADS=$(THREADS) \
+	  CORNER=$* SOURCE_STAGE=8_revb \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) $(FLOW)/scripts/partition_views.tcl \
+	  > $(REVB_PARTITION_DIR)/logs/views_$*.log 2>&1 \
+	  || { tail -n 30 $(REVB_PARTITION_DIR)/logs/views_$*.log; exit 1; }
+
+$(REVB_PARTITION_DIR)/views/sfb_partition.lef $(REVB_PARTITION_DIR)/views/sfb_partition.route.lef: \
+  $(REVB_PARTITION_DIR)/views/sfb_partition_SS.lib
+
+# ============================================================================
+# Revision B top
+# ============================================================================
+
+# The top's own logic and layout are those of revision A. Its netlist is
+# synthesized again from the patched copy, and its GDS takes the revision B
+# partition.
+REVB_TOP_DIR := $(BUILD)/sfb_top_revb
+REVA_TOP_DIR ?= $(TOP_DIR)
+
+.PHONY: synth-top-revb final-top-revb
+
+synth-top-revb: $(REVB_TOP_DIR)/1_synth.v
+final-top-revb: $(REVB_TOP_DIR)/6_final.gds
+
+$(REVB_TOP_DIR)/1_synth.v: eco/rtl.patch $(call content,$(RTL_FILES)) $(call content,$(FLOW)/sfb_top/config.mk)
+	$(MAKE) --no-print-directory revb-rtl BUILD=$(BUILD)
+	rm -rf $(REVB_TOP_DIR)/orfs
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(FLOW)/sfb_top/config.mk \
+	  WORK_HOME=$(abspath $(REVB_TOP_DIR))/orfs \
+	  RTL_DIR=$(abspath $(REVB_DIR))/rtl NUM_CORES=$(THREADS) \
+	  DONT_USE_CELLS="$(DONT_USE)" $(abspath $(REVB_TOP_DIR))/orfs/results/asap7/sfb_top/base/1_2_yosys.v
+	perl -0pe 's/\bsfb_partition #\(\n(?:[^\n]*\n)*?\s*\) /sfb_partition /g' \
+	  $(REVB_TOP_DIR)/orfs/results/asap7/sfb_top/base/1_2_yosys.v > $@
+
+$(REVB_TOP_DIR)/6_final.gds: $(REVA_TOP_DIR)/6_final.def $(REVA_TOP_DIR)/klayout.lyt $(REVB_PARTITION_DIR)/8_revb.gds
+	mkdir -p $(REVB_TOP_DIR)/logs
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=sfb_top \
+	  -rd in_def=$(abspath $(REVA_TOP_DIR))/6_final.def \
+	  -rd in_files="$(CELL_GDS) $(abspath $(REVB_PARTITION_DIR))/8_revb.gds" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$(abspath $@) \
+	  -rd tech_file=$(abspath $(REVA_TOP_DIR))/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(REVB_TOP_DIR)/logs/6_final_gds.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(REVB_TOP_DIR)/logs/6_final_gds.log; exit 1; }
