@@ -38,7 +38,7 @@ messages_early_descriptor_ack_SET     := EARLY_DESCRIPTOR_ACK=true APB_RESETS=1 
 bank_pipeline_SOURCE                  := sfb_bank_pipeline.m
 bank_pipeline_SET                     :=
 bank_pipeline_revb_SOURCE             := sfb_bank_pipeline.m
-bank_pipeline_revb_SET                := COUNT_HALVING=true ADDRESSES=3 MASKS=1 FLUSH_OPERATIONS=false
+bank_pipeline_revb_SET                := COUNT_HALVING=true MASKS=1
 bank_pipeline_one_bypass_SOURCE       := sfb_bank_pipeline.m
 bank_pipeline_one_bypass_SET          := ONE_BYPASS_ENTRY=true
 messages_flush_wait_skipped_SOURCE    := sfb_messages.m
