@@ -20,7 +20,8 @@ Bench and run                       Content
 ``sfb_partition_tb`` workload       a quad every cycle, updates in distinct banks, isolated misses
                                     at the top's drain rate; ``quads_per_cycle``, ``latency_cycles``
 conflicts, hazards, edges           bank conflicts; review cases R3, R4, R16, R17; grid and map edges
-flush, reset, l2stall               flush in traffic and twice; core reset at 40 ns in traffic;
+flush, reset, l2stall               flush in traffic and twice; a flush that reaches a quad with
+                                    a bank conflict in Steer; core reset at 40 ns in traffic;
                                     ``evict_ready`` held low (``stall_latency_cycles``)
 random (seeds 1 to 3)               mixed traffic against the exact eviction stream per bank
 ``sfb_top_tb`` workload             eight partitions at one quad per cycle; round-robin gap check
@@ -29,7 +30,37 @@ apb, hazard, edges                  register map and errors, reprogramming order
 stall, random                       ``l2_ready`` held low; mixed traffic
 core_reset, apb_reset, both_reset   each reset alone and together at 40 ns, swept over the
                                     handshakes, with a first-cycle access after each
+credit_race, full_column, l2_hold   the eviction column (section 1.1);
+                                    ``single_bus_lines_per_cycle``, ``arbiter_lines_per_cycle``
 ==================================  ===============================================================
+
+The flush run begins with five quads of two updates to bank 0, both within
+the quad's reservation, while held evictions leave 4 to 7 further entries
+free. ``flush_req`` is first sampled at the fifth edge after acceptance (the
+second edge in one of the five), so no quad can be accepted behind the quad,
+and its latency must be exactly 10 cycles (specification, sections 4.1 and
+4.5). This is the only place where the bench checks the latency of a quad
+with a bank conflict. Outside a flush, Steer also keeps four entries clear
+for a quad that may yet be accepted, and the same quad then completes after
+12 cycles. Section 4.5 does not give that rule.
+
+Revision B is tested by the bench patch in ``eco/``, which adds count cases
+to the hazards run. Each case fills an empty set, sets its counts by hits,
+and reads them back through four misses, each followed by five hits on its
+new line, so that the victims leave in order of count. The run passes on
+revision A without ``+revision_b`` and on revision B with it. The following
+table gives the cases and the counts that each revision must show.
+
+==================================  ===================================  ===================================
+Case                                Counts, revision A                   Counts, revision B
+==================================  ===================================  ===================================
+saturated hit                       7 7 7 6, way 3 the first victim      4 3 3 3, way 1 the first victim
+hit at 7 beside 0, 3 and 7          7 1 4 7                              4 0 1 3
+2, 3 and 2 spaced saturated hits    7 7 7 7                              3 4 4 3, 3 4 4 4 and 3 4 4 3
+two saturated hits on one way       7 7 7 7                              3 5 3 3
+stale line in way 3                 7 6 6 7, the stale line kept         4 2 2 1, the stale line evicted
+flush after aging, then refill      every way evicted, then 1 1 3 1      every way evicted, then 1 1 3 1
+==================================  ===================================  ===================================
 
 Until the power-up reset has settled, every register of the netlist holds
 its power-up value, so the top bench reads no output then, and its L2 takes
@@ -37,21 +68,101 @@ no write. Gate simulation from random power-up values showed the
 need: before that rule the top bench counted a completion token and two L2
 writes from the first cycles as errors.
 
+1.1 Eviction column
+-------------------
+
+The top bench binds a probe into every relay and receive buffer. It reads
+``credits``, ``fwd_valid`` and ``idle`` of ``gen_relay[k].u_evict_relay``
+and ``count`` and ``credit_return`` of ``gen_receiver[k].u_evict_receiver``,
+and fails when a probe stands anywhere else. A netlist build instantiates
+neither module, so the gate runs judge the column at the ports alone. In
+every run of the RTL, each edge of each bus is checked against these rules:
+
+* ``credits`` and ``count`` never exceed 4, in reset too.
+* ``credits`` falls by one for a line taken at the edge (``fwd_valid`` after
+  it) and rises by one for ``credit_return`` before it.
+* ``count`` rises for ``fwd_valid`` before the edge and falls for a take by
+  the arbiter (``credit_return`` after it).
+* ``idle`` is high when ``credits`` is 4 and ``fwd_valid`` is low, and only
+  then.
+* ``credits``, the line on the hop, ``count`` and ``credit_return`` add up
+  to 4.
+* The arbiter takes at most one line per edge, from the first receive buffer
+  after the one served last that held a line before the edge.
+
+A flush during which no quad was accepted must leave every bus idle at
+``STATUS.flush_done``. Each bus must then have carried, and its receive
+buffer given up, as many lines as the reference model evicts from its
+partition since the last such flush or core reset. A line lost or sent twice
+therefore shows even where the L2 image, an OR of all writes, cannot show
+it.
+
+Two checks at the ports stand in for these where no probe binds, as in the
+gate and mutant runs, which simulate a flattened netlist. When the lines of
+such an epoch go to distinct L2 words, none can merge in the combining
+buffer, so the L2 must take exactly one write per line. When all eight
+partitions flush full banks at once, every receive buffer holds a line at
+each turn, so the L2 writes must follow the partitions in rotation, with at
+most 16 breaks where buses start or run dry.
+
+The following table gives the column cases. Each fails when its state is
+not reached, checks the L2 image against the reference model at
+``STATUS.flush_done`` and at its end, and gave the figures shown with seed 1.
+
+================  ============================================  ===============================================
+Run               Case and state it must reach                  Seed 1
+================  ============================================  ===============================================
+``credit_race``   Each partition alone flushes 512 lines. At    512 lines in 512 cycles on every bus, the
+                  least 64 in a row are sent and taken one per  arbiter taking each at once, and 509 takes at
+                  cycle, and a line is taken at the edge where  the edge of a return
+                  a credit returns.
+``credit_race``   All eight flush 4,096 lines. Every relay      1.0 line per cycle into the combining buffer
+                  runs out of credits and takes a line in the   over 4,096 cycles, at least 507 such takes per
+                  first cycle of a credit returned at 0.        relay, no L2 write out of rotation
+``full_column``   With ``l2_ready`` low, every relay at 0       full 59 cycles after ``l2_ready`` fell, 32
+                  credits and every receive buffer full, after  lines buffered at the request, 4,160 lines as
+                  a line went onto each hop at 0 credits. The   the model
+                  flush request then waits 300 cycles without
+                  ``flush_done``, and ``l2_ready`` is then
+                  ready 30% of cycles.
+``full_column``   Core reset with the column full and           1 line on a hop and 29 buffered, no L2 write
+                  ``l2_ready`` high, so that lines are on the   of a lost line, 4,160 lines as the model after
+                  hops and in the receive buffers when it
+                  takes effect. Every relay then holds 4
+                  credits, no lost line reaches the L2, and
+                  every relay runs out of its four credits
+                  again.
+``l2_hold``       Workload traffic on every partition with      300 cycles: column full after 6 cycles,
+                  ``l2_ready`` low for 5 cycles 12 times, 40    ``req_ready`` low on all partitions after 31.
+                  cycles 3 times and 300 cycles once.           40 cycles: column full after 6, ``req_ready``
+                  ``req_ready`` may fall only on a partition    low on all after 37. 6,710 lines as the model
+                  whose relay has run out of credits, must
+                  fall on all in the 300 cycles, and must
+                  return after each hold.
+================  ============================================  ===============================================
+
+The column holds 4 lines per bus in all, so a full receive buffer and a line
+on its hop never coincide. The full state is therefore reached in turn: the
+last credit sends a line onto the hop, and that line fills the buffer.
+
+The registers reset at the third edge after ``core_rst_n`` falls, one edge
+after the synchronizer has passed it on, so an L2 write accepted at that edge
+is still allowed. The reset case watches for lost lines from the next edge.
+
 2 Mutants
 =========
 
 ``signoff`` draws 30 mutants over all modules and 20 in control logic. The
-following table gives the survivors that no test catches, and why none can.
+partition's benches catch all 50. With the relay column the top's benches
+catch 29 of 30 and 18 of 20, one being proved equivalent. The arbiter's
+round-robin mutant is caught by the rotation check of ``credit_race``. The
+following table gives the top's survivors that no test catches, and why none
+can.
 
 =========  ======================================  ====================================================
 Level      Survivor                                Reason no port shows it
 =========  ======================================  ====================================================
-Partition  92, ``sfb_flush.sv``: first cycle of a  ``flush_req`` is still high in that cycle, so
-           flush request kept as idle              ``req_ready`` is low either way. Inside Steer a
-                                                   later chunk of a conflicting quad can leave one
-                                                   cycle later, whose latency the specification
-                                                   does not fix
-Top        19, ``sfb_descriptor_copy.sv``: map 2   the copy can differ from the APB registers only in
+Top        18, ``sfb_descriptor_copy.sv``: map 2   the copy can differ from the APB registers only in
            loaded on every copy                    base or size of a disabled map, whose lines are
                                                    dropped and counted alike
 Top        97, ``sfb_apb_registers.sv``: copy map  the core reads it only while the launching

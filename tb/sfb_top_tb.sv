@@ -36,6 +36,17 @@ module sfb_top_tb;
   localparam int          OFFER_SETTLE       = 16;
   localparam int          FLUSH_RUNNING      = 40;
 
+  // Eviction column
+  localparam int          COLUMN_DEPTH       = 4;
+  localparam int          COLUMN_SETTLE      = 4;
+  localparam int          FILL_QUADS         = 128;
+  localparam int          EVICT_QUADS        = 64;
+  localparam int          STREAM_RUN_MIN     = 64;
+  localparam int          FULL_TIMEOUT       = 3000;
+  localparam int          HOLD_AFTER_REQUEST = 300;
+  localparam int          RECOVERY_TIMEOUT   = 4000;
+  localparam int          READY_STEADY       = 16;
+
   localparam logic [11:0] CONTROL_ADDRESS    = 12'h080;
   localparam logic [11:0] STATUS_ADDRESS     = 12'h084;
   localparam logic [11:0] DROP_COUNT_ADDRESS = 12'h088;
@@ -190,6 +201,65 @@ module sfb_top_tb;
   int                done_delay_max;
   bit                drops_judged;
 
+  // Eviction column as the probes saw it just before the last rising edge
+  bit                column_probes = 1'b0;
+  bit                column_prev_ok;
+  logic [7:0]        credits_seen  [PARTITIONS];
+  logic              fwd_seen      [PARTITIONS];
+  logic              idle_seen     [PARTITIONS];
+  logic [7:0]        count_seen    [PARTITIONS];
+  logic              return_seen   [PARTITIONS];
+  logic [7:0]        credits_prev  [PARTITIONS];
+  logic [7:0]        credits_prev2 [PARTITIONS];
+  logic              fwd_prev      [PARTITIONS];
+  logic [7:0]        count_prev    [PARTITIONS];
+  logic              return_prev   [PARTITIONS];
+
+  // Lines on each long hop and taken from each receive buffer in this flush epoch
+  longint            bus_sent      [PARTITIONS];
+  longint            bus_taken     [PARTITIONS];
+
+  // Column figures since column_mark
+  longint            mark_cycle;
+  longint            mark_sent     [PARTITIONS];
+  longint            first_sent    [PARTITIONS];
+  longint            last_sent     [PARTITIONS];
+  longint            first_zero    [PARTITIONS];
+  longint            first_full    [PARTITIONS];
+  longint            first_low     [PARTITIONS];
+  longint            all_full_cycle;
+  int                max_credits   [PARTITIONS];
+  int                max_count     [PARTITIONS];
+  int                zero_race     [PARTITIONS];
+  int                same_edge     [PARTITIONS];
+  int                hop_at_zero   [PARTITIONS];
+  int                sent_run      [PARTITIONS];
+  int                sent_run_max  [PARTITIONS];
+  int                taken_run     [PARTITIONS];
+  int                taken_run_max [PARTITIONS];
+  int                arbiter_run;
+  int                arbiter_run_max;
+  longint            arbiter_takes;
+  longint            arbiter_first;
+  longint            arbiter_last;
+  int                early_falls;
+  int                l2_low_cycles;
+
+  // Bus that the arbiter served last, once known
+  int                served_last;
+  bit                served_known;
+
+  // Column in the last cycle before a core reset took effect
+  int                column_hop;
+  int                column_buffered;
+  int                reset_lost_hop;
+  int                reset_lost_buffered;
+
+  // L2 writes into windows whose lines a core reset must have lost
+  bit                stale_watch;
+  descriptor_t       stale_desc    [MAPS];
+  int                stale_writes;
+
   // Map of each L2 write while order_watch is set
   bit                order_watch;
   int                order_map [$];
@@ -281,6 +351,13 @@ module sfb_top_tb;
     l2_addr_seen   = l2_addr;
     l2_data_seen   = l2_data;
     scan_out_seen  = scan_out;
+    for (int k = 0; k < PARTITIONS; k++) begin
+      credits_seen[k] = probe_credits[k];
+      fwd_seen[k]     = probe_fwd_valid[k];
+      idle_seen[k]    = probe_idle[k];
+      count_seen[k]   = probe_count[k];
+      return_seen[k]  = probe_credit_return[k];
+    end
   end
 
   always @(negedge apb_clk) begin
@@ -411,6 +488,12 @@ module sfb_top_tb;
       if (l2_valid_seen && l2_ready && outputs_armed) begin
         board.l2_write(l2_addr_seen, l2_data_seen);
         last_l2_write = cycle;
+        if (stale_watch && stale_address(l2_addr_seen)) begin
+          stale_writes++;
+          if (stale_writes <= 4) begin
+            fail($sformatf("L2 write to %h, a line that the core reset must have lost", l2_addr_seen));
+          end
+        end
         if (order_watch) begin
           order_map.push_back(address_map(l2_addr_seen));
         end
@@ -437,6 +520,9 @@ module sfb_top_tb;
       if (!outputs_armed) begin
         l2_ready_next = 1'b0;
       end
+      if (!l2_ready) begin
+        l2_low_cycles++;
+      end
 
       // Flush observation
       if (board.flush_watch) begin
@@ -455,8 +541,267 @@ module sfb_top_tb;
           end
         end
       end
+
+      column_step();
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Eviction column
+  // --------------------------------------------------------------------------
+
+  // Checks each edge of every bus against the credit rules and gathers the figures of the column cases. A
+  // take at an edge shows as fwd_valid after it, and the arbiter's take as credit_return after it.
+  function automatic void column_step();
+    bit settled;
+    bit all_full;
+    bit any_taken;
+    int expected;
+    int hop;
+    int buffered;
+    int takes;
+    int taken_bus;
+
+    // req_ready falls, seen at the ports in every build. One may come only once the relay has run out of
+    // credits, which only a build with probes can tell.
+    if (outputs_armed && core_rst_n) begin
+      for (int k = 0; k < PARTITIONS; k++) begin
+        if (!req_ready_seen[k] && first_low[k] < 0) begin
+          first_low[k] = cycle;
+          if (column_probes && first_zero[k] < 0) begin
+            early_falls++;
+          end
+        end
+      end
+    end
+
+    if (!column_probes || !outputs_armed) begin
+      column_prev_ok = 1'b0;
+      return;
+    end
+    settled   = core_rst_n && cycle > core_release_cycle + COLUMN_SETTLE;
+    all_full  = 1'b1;
+    any_taken = 1'b0;
+    hop       = 0;
+    buffered  = 0;
+    for (int k = 0; k < PARTITIONS; k++) begin
+      hop      += int'(fwd_seen[k]);
+      buffered += int'(count_seen[k]);
+    end
+    if (!core_rst_n && hop == 0 && buffered == 0 && column_hop + column_buffered > 0) begin
+      reset_lost_hop      = column_hop;
+      reset_lost_buffered = column_buffered;
+    end
+    column_hop      = hop;
+    column_buffered = buffered;
+    for (int k = 0; k < PARTITIONS; k++) begin
+      if ($isunknown({credits_seen[k], fwd_seen[k], idle_seen[k], count_seen[k], return_seen[k]})) begin
+        fail($sformatf("bus %0d: unknown value in the relay or receive buffer", k));
+        continue;
+      end
+
+      // Bounds hold in every cycle, in reset too
+      if (credits_seen[k] > COLUMN_DEPTH) begin
+        fail($sformatf("relay %0d holds %0d credits", k, credits_seen[k]));
+      end
+      if (count_seen[k] > COLUMN_DEPTH) begin
+        fail($sformatf("receive buffer %0d holds %0d lines", k, count_seen[k]));
+      end
+
+      if (settled && column_prev_ok) begin
+        expected = int'(credits_prev[k]) - int'(fwd_seen[k]) + int'(return_prev[k]);
+        if (int'(credits_seen[k]) != expected) begin
+          fail($sformatf("relay %0d: %0d credits after an edge with %0d before, take %0b, return %0b", k,
+                         credits_seen[k], credits_prev[k], fwd_seen[k], return_prev[k]));
+        end
+        expected = int'(count_prev[k]) + int'(fwd_prev[k]) - int'(return_seen[k]);
+        if (int'(count_seen[k]) != expected) begin
+          fail($sformatf("receive buffer %0d: %0d lines after an edge with %0d before, arrival %0b, take %0b", k,
+                         count_seen[k], count_prev[k], fwd_prev[k], return_seen[k]));
+        end
+        if (idle_seen[k] !== (credits_seen[k] == COLUMN_DEPTH && !fwd_seen[k])) begin
+          fail($sformatf("relay %0d: idle %0b with %0d credits and fwd_valid %0b", k, idle_seen[k],
+                         credits_seen[k], fwd_seen[k]));
+        end
+        if (int'(credits_seen[k]) + int'(fwd_seen[k]) + int'(count_seen[k]) + int'(return_seen[k]) !=
+            COLUMN_DEPTH) begin
+          fail($sformatf("bus %0d: %0d credits, %0d on the hop, %0d buffered, %0d returning, not %0d in all", k,
+                         credits_seen[k], fwd_seen[k], count_seen[k], return_seen[k], COLUMN_DEPTH));
+        end
+      end
+
+      // Epoch counts
+      if (fwd_seen[k]) begin
+        bus_sent[k]++;
+      end
+      if (return_seen[k]) begin
+        bus_taken[k]++;
+        any_taken = 1'b1;
+      end
+
+      // Figures since the mark
+      if (settled) begin
+        if (fwd_seen[k]) begin
+          mark_sent[k]++;
+          if (first_sent[k] < 0) begin
+            first_sent[k] = cycle;
+          end
+          last_sent[k] = cycle;
+          if (credits_seen[k] == 0) begin
+            hop_at_zero[k]++;
+          end
+          if (column_prev_ok && return_prev[k]) begin
+            same_edge[k]++;
+          end
+          if (column_prev_ok && credits_prev[k] == 1 && credits_prev2[k] == 0) begin
+            zero_race[k]++;
+          end
+        end
+        if (credits_seen[k] == 0 && first_zero[k] < 0) begin
+          first_zero[k] = cycle;
+          if (first_low[k] == cycle) begin
+            early_falls--;
+          end
+        end
+        if (count_seen[k] == COLUMN_DEPTH && first_full[k] < 0) begin
+          first_full[k] = cycle;
+        end
+        if (int'(credits_seen[k]) > max_credits[k]) begin
+          max_credits[k] = int'(credits_seen[k]);
+        end
+        if (int'(count_seen[k]) > max_count[k]) begin
+          max_count[k] = int'(count_seen[k]);
+        end
+        sent_run[k]  = fwd_seen[k] ? sent_run[k] + 1 : 0;
+        taken_run[k] = return_seen[k] ? taken_run[k] + 1 : 0;
+        if (sent_run[k] > sent_run_max[k]) begin
+          sent_run_max[k] = sent_run[k];
+        end
+        if (taken_run[k] > taken_run_max[k]) begin
+          taken_run_max[k] = taken_run[k];
+        end
+      end
+      if (credits_seen[k] != 0 || count_seen[k] != COLUMN_DEPTH) begin
+        all_full = 1'b0;
+      end
+    end
+
+    // Round robin: a take goes to the first buffer after the one served last that held a line before it
+    takes     = 0;
+    taken_bus = -1;
+    for (int k = 0; k < PARTITIONS; k++) begin
+      if (return_seen[k]) begin
+        takes++;
+        taken_bus = k;
+      end
+    end
+    if (!settled || !column_prev_ok) begin
+      served_known = 1'b0;
+    end else if (takes > 1) begin
+      fail($sformatf("arbiter took %0d lines at one edge", takes));
+    end else if (takes == 1) begin
+      expected = -1;
+      for (int step = 1; step <= PARTITIONS && expected < 0; step++) begin
+        if (count_prev[(served_last + step) % PARTITIONS] != 0) begin
+          expected = (served_last + step) % PARTITIONS;
+        end
+      end
+      if (served_known && taken_bus != expected) begin
+        fail($sformatf("arbiter served bus %0d after bus %0d, round robin gives bus %0d", taken_bus, served_last,
+                       expected));
+      end
+      served_last  = taken_bus;
+      served_known = 1'b1;
+    end
+
+    if (settled) begin
+      arbiter_run = any_taken ? arbiter_run + 1 : 0;
+      if (arbiter_run > arbiter_run_max) begin
+        arbiter_run_max = arbiter_run;
+      end
+      if (any_taken) begin
+        for (int k = 0; k < PARTITIONS; k++) begin
+          arbiter_takes += return_seen[k];
+        end
+        if (arbiter_first < 0) begin
+          arbiter_first = cycle;
+        end
+        arbiter_last = cycle;
+      end
+      if (all_full && all_full_cycle < 0) begin
+        all_full_cycle = cycle;
+      end
+    end
+
+    for (int k = 0; k < PARTITIONS; k++) begin
+      credits_prev2[k] = credits_prev[k];
+      credits_prev[k]  = credits_seen[k];
+      fwd_prev[k]      = fwd_seen[k];
+      count_prev[k]    = count_seen[k];
+      return_prev[k]   = return_seen[k];
+    end
+    column_prev_ok = 1'b1;
+  endfunction
+
+  function automatic void column_mark();
+    mark_cycle = cycle;
+    for (int k = 0; k < PARTITIONS; k++) begin
+      mark_sent[k]     = 0;
+      first_sent[k]    = -1;
+      last_sent[k]     = -1;
+      first_zero[k]    = -1;
+      first_full[k]    = -1;
+      first_low[k]     = -1;
+      max_credits[k]   = 0;
+      max_count[k]     = 0;
+      zero_race[k]     = 0;
+      same_edge[k]     = 0;
+      hop_at_zero[k]   = 0;
+      sent_run[k]      = 0;
+      sent_run_max[k]  = 0;
+      taken_run[k]     = 0;
+      taken_run_max[k] = 0;
+    end
+    all_full_cycle  = -1;
+    arbiter_run     = 0;
+    arbiter_run_max = 0;
+    arbiter_takes   = 0;
+    arbiter_first   = -1;
+    arbiter_last    = -1;
+    early_falls     = 0;
+    l2_low_cycles   = 0;
+  endfunction
+
+  function automatic void column_epoch_clear();
+    for (int k = 0; k < PARTITIONS; k++) begin
+      bus_sent[k]  = 0;
+      bus_taken[k] = 0;
+    end
+  endfunction
+
+  // Every relay holds its four credits and nothing is on a hop or in a receive buffer
+  function automatic void column_expect_idle(input string label);
+    if (!column_probes) begin
+      return;
+    end
+    for (int k = 0; k < PARTITIONS; k++) begin
+      if (credits_seen[k] != COLUMN_DEPTH || fwd_seen[k] || !idle_seen[k] || count_seen[k] != 0 ||
+          return_seen[k]) begin
+        fail($sformatf("%s: bus %0d not idle (%0d credits, fwd_valid %0b, idle %0b, %0d buffered, return %0b)",
+                       label, k, credits_seen[k], fwd_seen[k], idle_seen[k], count_seen[k], return_seen[k]));
+      end
+    end
+  endfunction
+
+  function automatic bit stale_address(input logic [36:0] address);
+    for (int m = 0; m < MAPS; m++) begin
+      if (stale_desc[m].enable && address >= stale_desc[m].base &&
+          address < stale_desc[m].base + 37'(stale_desc[m].pitch) * 37'(stale_desc[m].height)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   // --------------------------------------------------------------------------
   // APB side
@@ -769,6 +1114,11 @@ module sfb_top_tb;
     end
     board.account_drops();
     void'(board.check_image(label, 1'b0));
+    if (column_probes && board.quads_in_flush == 0) begin
+      column_expect_idle(label);
+    end
+    board.judge_lines(label, column_probes, bus_sent, bus_taken, board.quads_in_flush > 0);
+    column_epoch_clear();
     run_apb_read(DROP_COUNT_ADDRESS, count, 1'b0);
     drops_judged = board.judge_drops(label, count, board.quads_in_flush > 0);
   endtask
@@ -923,14 +1273,17 @@ module sfb_top_tb;
     if (started) begin
       core_release_cycle = cycle;
       board.core_reset_released(cycle);
+      column_epoch_clear();
     end
   end
 
+  // The core flushes on an APB reset, which the reference does not
   always @(negedge apb_rst_n) begin
     if (outputs_armed) begin
       board.release_unflushed();
       board.epoch_exact    = 1'b0;
       board.baseline_valid = 1'b0;
+      board.lines_exact    = 1'b0;
     end
   end
 
@@ -1015,6 +1368,33 @@ module sfb_top_tb;
     drops_judged       = 1'b0;
     order_watch        = 1'b0;
     bench_done         = 1'b0;
+    column_probes      = 1'b0;
+    column_prev_ok     = 1'b0;
+    stale_watch        = 1'b0;
+    stale_writes       = 0;
+    column_hop         = 0;
+    column_buffered    = 0;
+    served_last        = 0;
+    served_known       = 1'b0;
+    reset_lost_hop     = 0;
+    reset_lost_buffered = 0;
+    for (int m = 0; m < MAPS; m++) begin
+      stale_desc[m] = '0;
+    end
+    for (int k = 0; k < PARTITIONS; k++) begin
+      credits_seen[k]  = '0;
+      fwd_seen[k]      = 1'b0;
+      idle_seen[k]     = 1'b0;
+      count_seen[k]    = '0;
+      return_seen[k]   = 1'b0;
+      credits_prev[k]  = '0;
+      credits_prev2[k] = '0;
+      fwd_prev[k]      = 1'b0;
+      count_prev[k]    = '0;
+      return_prev[k]   = 1'b0;
+    end
+    column_epoch_clear();
+    column_mark();
 
     core_rst_n    = 1'b0;
     apb_rst_n     = 1'b0;
@@ -1059,6 +1439,7 @@ module sfb_top_tb;
     apb_rst_n = 1'b1;
     core_cycles(2);
     outputs_armed = 1'b1;
+    find_column_probes();
     first_read_after_reset("power-up");
     wait_status(STATUS_READY, 1'b1, "power-up");
     core_cycles(8);
@@ -1068,6 +1449,21 @@ module sfb_top_tb;
       end
     end
   endtask
+
+  // Every relay and receive buffer carries a probe in an RTL build and none does in a netlist, whose column
+  // is then judged at the ports alone
+  function automatic void find_column_probes();
+    if (probe_relays == 0 && probe_receivers == 0 && probe_misplaced == "") begin
+      note("no relay or receive buffer in this build: the column is judged at the ports alone");
+      column_probes = 1'b0;
+    end else if (probe_relays != PARTITIONS || probe_receivers != PARTITIONS || probe_misplaced != "") begin
+      fail($sformatf("%0d relays and %0d receive buffers found at their specified instances, misplaced:%s",
+                     probe_relays, probe_receivers, probe_misplaced));
+      column_probes = 1'b0;
+    end else begin
+      column_probes = 1'b1;
+    end
+  endfunction
 
   task automatic program_all(input int generation, input int region_log2);
     for (int m = 0; m < MAPS; m++) begin
@@ -1867,6 +2263,397 @@ module sfb_top_tb;
     void'(board.check_image({label, " final"}, 1'b1));
   endtask
 
+
+  // --------------------------------------------------------------------------
+  // Column cases: helpers
+  // --------------------------------------------------------------------------
+
+  // Workload quads from the current point of the partition's sequence
+  task automatic workload_quads(input int p, input int quads);
+    traffic_t t;
+    t                = simple_traffic(TRAFFIC_WORKLOAD, 1000);
+    t.limit          = board.generated[p] + quads;
+    board.traffic[p] = t;
+  endtask
+
+  // Until every partition has offered its last counted quad and all are complete
+  task automatic wait_counted(input string label);
+    int waited;
+    bit left;
+    waited = 0;
+    do begin
+      left = 1'b0;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        if (board.traffic[p].kind != TRAFFIC_OFF && board.generated[p] < board.traffic[p].limit) begin
+          left = 1'b1;
+        end
+      end
+      if (left) begin
+        @(posedge core_clk);
+        waited++;
+      end
+    end while (left && waited < DRAIN_TIMEOUT);
+    if (left) begin
+      fail($sformatf("%s: counted quads not offered within %0d cycles", label, waited));
+    end
+    wait_idle(label);
+    board.stop_traffic();
+  endtask
+
+  // Restarts the sequence, whose first 128 quads fill every set of the four banks without an eviction
+  task automatic fill_partitions(input logic [PARTITIONS-1:0] which, input string label);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (which[p]) begin
+        board.generated[p] = 0;
+        workload_quads(p, FILL_QUADS);
+      end
+    end
+    wait_counted(label);
+  endtask
+
+  // Until every relay is at 0 credits with its receive buffer full, in one cycle
+  task automatic wait_column_full(input string label);
+    int waited;
+    waited = 0;
+    while (column_probes && all_full_cycle < 0 && waited < FULL_TIMEOUT) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (column_probes && all_full_cycle < 0) begin
+      fail($sformatf("%s: the column never had every relay at 0 credits and every receive buffer full", label));
+    end
+  endtask
+
+  // With l2_ready low the column fills until every relay is at 0 credits and every receive buffer full
+  task automatic fill_column(input string label);
+    l2_mode = L2_HOLD_LOW;
+    column_mark();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      workload_quads(p, EVICT_QUADS);
+    end
+    wait_counted(label);
+    wait_column_full(label);
+    core_cycles(8);
+    if (column_probes) begin
+      for (int k = 0; k < PARTITIONS; k++) begin
+        if (credits_seen[k] != 0 || count_seen[k] != COLUMN_DEPTH) begin
+          fail($sformatf("%s: bus %0d left the full state with l2_ready low (%0d credits, %0d buffered)", label,
+                         k, credits_seen[k], count_seen[k]));
+        end
+        if (hop_at_zero[k] == 0) begin
+          fail($sformatf("%s: relay %0d never had a line on the long hop at 0 credits", label, k));
+        end
+      end
+      note($sformatf("%s: every relay at 0 credits and every receive buffer full %0d cycles after l2_ready fell",
+                     label, all_full_cycle - mark_cycle));
+    end
+  endtask
+
+  function automatic int total_sent_since_mark();
+    int total;
+    total = 0;
+    for (int k = 0; k < PARTITIONS; k++) begin
+      total += int'(mark_sent[k]);
+    end
+    return total;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Test: credit return racing a new line
+  // --------------------------------------------------------------------------
+
+  task automatic test_credit_race();
+    real    rate;
+    real    lowest_rate;
+    int     shortest_run;
+    int     least_race;
+    program_all(0, 5);
+    l2_mode = L2_ALWAYS;
+
+    // One bus alone, taken by the arbiter at once, sends a line in every cycle
+    lowest_rate  = 1.0e9;
+    shortest_run = 1000000;
+    for (int k = 0; k < PARTITIONS; k++) begin
+      fill_partitions(PARTITIONS'(1) << k, "single bus fill");
+      column_mark();
+      flush($sformatf("bus %0d alone", k));
+      if (!column_probes) begin
+        continue;
+      end
+      for (int other = 0; other < PARTITIONS; other++) begin
+        if (other != k && mark_sent[other] != 0) begin
+          fail($sformatf("bus %0d alone: bus %0d carried %0d lines", k, other, mark_sent[other]));
+        end
+      end
+      if (mark_sent[k] == 0) begin
+        fail($sformatf("bus %0d alone: no line sent", k));
+        continue;
+      end
+      rate = real'(mark_sent[k]) / real'(last_sent[k] - first_sent[k] + 1);
+      note($sformatf("bus %0d alone: %0d lines in %0d cycles, %0d in a row, arbiter took %0d in a row, %0d takes at the edge of a return",
+                     k, mark_sent[k], last_sent[k] - first_sent[k] + 1, sent_run_max[k], taken_run_max[k],
+                     same_edge[k]));
+      if (sent_run_max[k] < STREAM_RUN_MIN || taken_run_max[k] < STREAM_RUN_MIN) begin
+        fail($sformatf("bus %0d alone: at most %0d lines sent and %0d taken in consecutive cycles, expected %0d",
+                       k, sent_run_max[k], taken_run_max[k], STREAM_RUN_MIN));
+      end
+      if (same_edge[k] == 0) begin
+        fail($sformatf("bus %0d alone: no line taken at the edge where a credit returned", k));
+      end
+      if (rate < lowest_rate) begin
+        lowest_rate = rate;
+      end
+      if (sent_run_max[k] < shortest_run) begin
+        shortest_run = sent_run_max[k];
+      end
+    end
+    if (column_probes) begin
+      $display("FIGURE single_bus_lines_per_cycle %0.4f", lowest_rate);
+      note($sformatf("credit race: every bus alone sent at least %0d lines in consecutive cycles", shortest_run));
+    end
+
+    // Eight buses share the arbiter, so every relay runs out and takes a line on each returned credit.
+    // Every receive buffer then holds a line at each turn, and the L2 writes follow the partitions in
+    // rotation, each partition writing its own map.
+    fill_partitions('1, "all buses fill");
+    column_mark();
+    order_map.delete();
+    order_watch = 1'b1;
+    flush("all buses");
+    order_watch = 1'b0;
+    check_rotation("all buses");
+    if (column_probes) begin
+      least_race = 1000000;
+      for (int k = 0; k < PARTITIONS; k++) begin
+        if (zero_race[k] == 0) begin
+          fail($sformatf("all buses: relay %0d never took a line in the first cycle of a credit returned at 0", k));
+        end
+        if (first_zero[k] < 0) begin
+          fail($sformatf("all buses: relay %0d never ran out of credits", k));
+        end
+        if (zero_race[k] < least_race) begin
+          least_race = zero_race[k];
+        end
+      end
+      rate = real'(arbiter_takes) / real'(arbiter_last - arbiter_first + 1);
+      note($sformatf("all buses: %0d lines, arbiter %0.4f lines per cycle, %0d cycles in a row with a take, at least %0d takes on a credit just returned at 0 per relay",
+                     arbiter_takes, rate, arbiter_run_max, least_race));
+      $display("FIGURE arbiter_lines_per_cycle %0.4f", rate);
+      if (arbiter_run_max < STREAM_RUN_MIN) begin
+        fail($sformatf("all buses: the arbiter took a line in at most %0d consecutive cycles", arbiter_run_max));
+      end
+    end
+    void'(board.check_image("credit race final", 1'b1));
+  endtask
+
+  // Only where a bus starts or runs dry may a write leave the rotation
+  task automatic check_rotation(input string label);
+    int breaks;
+    breaks = 0;
+    for (int i = 1; i < order_map.size(); i++) begin
+      if (order_map[i] != (order_map[i - 1] + 1) % PARTITIONS) begin
+        breaks++;
+      end
+    end
+    note($sformatf("%s: %0d L2 writes, %0d out of rotation", label, order_map.size(), breaks));
+    if (order_map.size() < FILL_QUADS * 4 * PARTITIONS || breaks > 2 * PARTITIONS) begin
+      fail($sformatf("%s: %0d L2 writes with %0d out of rotation, at most %0d allowed", label, order_map.size(),
+                     breaks, 2 * PARTITIONS));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: flush and core reset with the column full
+  // --------------------------------------------------------------------------
+
+  // Flush requested with l2_ready low and the column full, then l2_ready held low a while longer
+  task automatic flush_full_column();
+    logic [31:0] status;
+    bit          seen_done;
+    longint      release_cycle;
+    int          buffered;
+    fill_partitions('1, "full flush fill");
+    fill_column("full flush");
+    buffered = 0;
+    for (int k = 0; k < PARTITIONS; k++) begin
+      buffered += int'(count_seen[k]);
+    end
+
+    arm_flush_watch();
+    apb_write(CONTROL_ADDRESS, 32'd1, 1'b0, 1'b1);
+    core_cycles(HOLD_AFTER_REQUEST);
+    read_status(status);
+    if (!status[STATUS_BUSY] || status[STATUS_DONE]) begin
+      fail($sformatf("full flush: STATUS %h with l2_ready low since before the request", status));
+    end
+    column_mark();
+    release_cycle    = cycle;
+    l2_mode          = L2_RANDOM;
+    l2_ready_percent = 30;
+    wait_flush_end("full flush", status, seen_done);
+    if (!status[STATUS_DONE] || status[STATUS_ABORTED]) begin
+      fail($sformatf("full flush: ended with STATUS %h", status));
+    end else begin
+      column_expect_idle("full flush done");
+      complete_flush("full flush");
+    end
+    note($sformatf("full flush: %0d lines buffered at the request, %0d lines sent after l2_ready rose, done read %0d cycles later",
+                   buffered, total_sent_since_mark(), cycle - release_cycle));
+  endtask
+
+  // Core reset with the column full. Its lines are lost, and each relay starts again with four credits.
+  task automatic reset_full_column();
+    fill_partitions('1, "full reset fill");
+    fill_column("full reset");
+    for (int m = 0; m < MAPS; m++) begin
+      stale_desc[m] = board.core_desc[m];
+    end
+
+    // l2_ready rises, so the arbiter takes a line in every cycle while the partitions' queues still hold
+    // lines, and each returned credit sends one onto its hop. The registers reset at the third edge after
+    // the pin falls, and an L2 write up to that edge still counts.
+    l2_mode = L2_ALWAYS;
+    core_cycles(12);
+    reset_lost_hop      = 0;
+    reset_lost_buffered = 0;
+    fork
+      begin
+        reset_jitter();
+        pulse_resets(1'b1, 1'b0, RESET_MIN_NS);
+      end
+      begin
+        wait (!core_rst_n);
+        core_cycles(3);
+        @(negedge core_clk);
+        stale_watch = 1'b1;
+      end
+    join
+    note($sformatf("full reset: core reset took effect with %0d lines on the hops and %0d in receive buffers",
+                   reset_lost_hop, reset_lost_buffered));
+    if (column_probes && (reset_lost_hop == 0 || reset_lost_buffered == 0)) begin
+      fail("full reset: the core reset took effect with no line on a hop or in a receive buffer");
+    end
+    wait_status(STATUS_READY, 1'b1, "full reset");
+    column_expect_idle("after core reset");
+
+    // New windows, so that a line from before the reset shows wherever it lands
+    for (int m = 0; m < MAPS; m++) begin
+      program_map(m, standard_descriptor(m, 1, 5));
+    end
+    l2_mode = L2_ALWAYS;
+    fill_partitions('1, "after reset fill");
+    fill_column("after reset");
+    if (column_probes) begin
+      for (int k = 0; k < PARTITIONS; k++) begin
+        if (max_credits[k] != COLUMN_DEPTH || max_count[k] != COLUMN_DEPTH) begin
+          fail($sformatf("after reset: relay %0d held at most %0d credits and its buffer %0d lines", k,
+                         max_credits[k], max_count[k]));
+        end
+      end
+    end
+    l2_mode          = L2_BURSTS;
+    l2_ready_percent = 70;
+    flush("after reset");
+    stale_watch = 1'b0;
+    note($sformatf("full reset: %0d L2 writes to lines lost in the reset", stale_writes));
+  endtask
+
+  task automatic test_full_column();
+    program_all(0, 5);
+    l2_mode = L2_ALWAYS;
+    flush_full_column();
+    l2_mode = L2_ALWAYS;
+    reset_full_column();
+    void'(board.check_image("full column final", 1'b1));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: l2_ready low for longer than the round trip
+  // --------------------------------------------------------------------------
+
+  task automatic wait_ready_steady(input string label);
+    int waited;
+    int steady;
+    waited = 0;
+    steady = 0;
+    while (steady < READY_STEADY && waited < RECOVERY_TIMEOUT) begin
+      @(posedge core_clk);
+      waited++;
+      steady = (req_ready_seen == '1) ? steady + 1 : 0;
+    end
+    if (steady < READY_STEADY) begin
+      fail($sformatf("%s: req_ready did not return on every partition within %0d cycles", label, waited));
+    end
+  endtask
+
+  task automatic hold_l2(input int length, input bit must_fall);
+    string  label;
+    longint all_low;
+    int     fell;
+    int     zero;
+    label = $sformatf("l2_ready low %0d cycles", length);
+    wait_ready_steady({label, ", before"});
+    column_mark();
+    l2_mode = L2_HOLD_LOW;
+    core_cycles(length);
+    l2_mode = L2_ALWAYS;
+    core_cycles(1);
+    fell = 0;
+    zero = 0;
+    all_low = -1;
+    for (int k = 0; k < PARTITIONS; k++) begin
+      if (first_low[k] >= 0) begin
+        fell++;
+        if (first_low[k] > all_low) begin
+          all_low = first_low[k];
+        end
+      end
+      if (first_zero[k] >= 0) begin
+        zero++;
+      end
+    end
+    if (column_probes) begin
+      if (early_falls > 0) begin
+        fail($sformatf("%s: req_ready fell on %0d partitions whose relay still held credits", label, early_falls));
+      end
+      if (must_fall && (zero != PARTITIONS || all_full_cycle < 0)) begin
+        fail($sformatf("%s: %0d relays ran out of credits, column full %0b", label, zero, all_full_cycle >= 0));
+      end
+      note($sformatf("%s: %0d relays ran out of credits, column full after %0d cycles", label, zero,
+                     all_full_cycle >= 0 ? all_full_cycle - mark_cycle : -1));
+    end
+    note($sformatf("%s (%0d seen): req_ready fell on %0d partitions, on all after %0d cycles", label, l2_low_cycles,
+                   fell, fell == PARTITIONS ? all_low - mark_cycle : -1));
+    if (must_fall && fell != PARTITIONS) begin
+      fail($sformatf("%s: req_ready fell on only %0d partitions", label, fell));
+    end
+    wait_ready_steady({label, ", after"});
+  endtask
+
+  task automatic test_l2_hold();
+    program_all(0, 5);
+    l2_mode = L2_ALWAYS;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      board.traffic[p] = simple_traffic(TRAFFIC_WORKLOAD, 950);
+    end
+    core_cycles(400);
+    for (int i = 0; i < 12; i++) begin
+      hold_l2(5, 1'b0);
+      core_cycles(i);
+    end
+    for (int i = 0; i < 3; i++) begin
+      hold_l2(40, 1'b0);
+    end
+    hold_l2(300, 1'b1);
+    core_cycles(200);
+    board.stop_traffic();
+    wait_idle("l2 hold traffic");
+    l2_mode          = L2_BURSTS;
+    l2_ready_percent = 60;
+    flush("l2 hold flush");
+    void'(board.check_image("l2 hold final", 1'b1));
+  endtask
+
   // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
@@ -1906,6 +2693,9 @@ module sfb_top_tb;
       "core_reset": test_core_reset();
       "apb_reset":  test_apb_reset(1'b0);
       "both_reset": test_apb_reset(1'b1);
+      "credit_race": test_credit_race();
+      "full_column": test_full_column();
+      "l2_hold":    test_l2_hold();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1940,3 +2730,48 @@ module sfb_top_tb;
   end
 
 endmodule
+
+// ----------------------------------------------------------------------------
+// Probe bound into each relay and receive buffer
+// ----------------------------------------------------------------------------
+
+module sfb_top_tb_column_probe
+  import sfb_top_tb_pkg::*;
+#(
+  parameter bit RECEIVER = 1'b0
+) (
+  input logic [7:0] value,
+  input logic       pulse,
+  input logic       flag
+);
+
+  int index = -1;
+
+  initial begin
+    column_probe_register($sformatf("%m"), RECEIVER, index);
+  end
+
+  always @* begin
+    if (index >= 0 && RECEIVER) begin
+      probe_count[index]         = value;
+      probe_credit_return[index] = pulse;
+    end else if (index >= 0) begin
+      probe_credits[index]       = value;
+      probe_fwd_valid[index]     = pulse;
+      probe_idle[index]          = flag;
+    end
+  end
+
+endmodule
+
+bind sfb_evict_relay sfb_top_tb_column_probe #(.RECEIVER(1'b0)) u_column_probe (
+  .value (8'(credits)),
+  .pulse (fwd_valid),
+  .flag  (idle)
+);
+
+bind sfb_evict_receiver sfb_top_tb_column_probe #(.RECEIVER(1'b1)) u_column_probe (
+  .value (8'(count)),
+  .pulse (credit_return),
+  .flag  (1'b0)
+);

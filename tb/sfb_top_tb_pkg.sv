@@ -47,6 +47,7 @@ package sfb_top_tb_pkg;
     int aniso_max;
     int axis_max;
     int empty_percent;
+    int limit;
   } traffic_t;
 
   // --------------------------------------------------------------------------
@@ -120,6 +121,7 @@ package sfb_top_tb_pkg;
     t.aniso_max     = 0;
     t.axis_max      = 0;
     t.empty_percent = 0;
+    t.limit         = 0;
     return t;
   endfunction
 
@@ -128,6 +130,55 @@ package sfb_top_tb_pkg;
     t      = random_traffic(0, 0, 0, 0, 1, rate);
     t.kind = kind;
     return t;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Eviction column probes
+  // --------------------------------------------------------------------------
+
+  // Written by the probe modules bound into each relay and receive buffer. A
+  // netlist build instantiates neither module, so no probe binds there.
+  int          probe_relays    = 0;
+  int          probe_receivers = 0;
+  string       probe_misplaced = "";
+  bit          probe_relay_bound    [PARTITIONS];
+  bit          probe_receiver_bound [PARTITIONS];
+  logic [7:0]  probe_credits        [PARTITIONS];
+  logic        probe_fwd_valid      [PARTITIONS];
+  logic        probe_idle           [PARTITIONS];
+  logic [7:0]  probe_count          [PARTITIONS];
+  logic        probe_credit_return  [PARTITIONS];
+
+  // Bus index of a probe from its path, else -1
+  function automatic int column_probe_index(input string path, input bit receiver);
+    string head;
+    string tail;
+    int    index;
+    head = receiver ? "sfb_top_tb.dut.gen_receiver[" : "sfb_top_tb.dut.gen_relay[";
+    tail = receiver ? "].u_evict_receiver." : "].u_evict_relay.";
+    if (path.len() < head.len() + 1 + tail.len() || path.substr(0, head.len() - 1) != head) begin
+      return -1;
+    end
+    index = path.getc(head.len()) - "0";
+    if (index < 0 || index >= PARTITIONS ||
+        path.substr(head.len() + 1, head.len() + tail.len()) != tail) begin
+      return -1;
+    end
+    return index;
+  endfunction
+
+  function automatic void column_probe_register(input string path, input bit receiver, output int index);
+    index = column_probe_index(path, receiver);
+    if (index < 0 || (receiver ? probe_receiver_bound[index] : probe_relay_bound[index])) begin
+      probe_misplaced = {probe_misplaced, " ", path};
+      index = -1;
+    end else if (receiver) begin
+      probe_receiver_bound[index] = 1'b1;
+      probe_receivers++;
+    end else begin
+      probe_relay_bound[index] = 1'b1;
+      probe_relays++;
+    end
   endfunction
 
   // --------------------------------------------------------------------------
@@ -188,6 +239,13 @@ package sfb_top_tb_pkg;
     bit                 baseline_valid;
     logic [31:0]        baseline;
 
+    // Evictions of each partition in the epoch that the last flush closed
+    int                 epoch_evictions [PARTITIONS];
+    int                 epoch_written;
+    bit                 epoch_distinct;
+    bit                 lines_exact;
+    longint             epoch_l2_start;
+
     // L2 image
     logic [63:0]        l2_image [logic [36:0]];
     longint             l2_writes;
@@ -227,6 +285,8 @@ package sfb_top_tb_pkg;
       baseline_valid    = 1'b1;
       baseline          = '0;
       l2_writes         = 0;
+      lines_exact       = 1'b1;
+      epoch_l2_start    = 0;
     endfunction
 
     function void fail(input string message);
@@ -400,7 +460,8 @@ package sfb_top_tb_pkg;
     // Next quad to offer, drawn with the partition's rate
     function bit next_offer(input int p, output quad_t quad);
       quad = '0;
-      if (traffic[p].kind == TRAFFIC_OFF || int'(random_word() % 1000) >= traffic[p].rate) begin
+      if (traffic[p].kind == TRAFFIC_OFF || (traffic[p].limit > 0 && generated[p] >= traffic[p].limit) ||
+          int'(random_word() % 1000) >= traffic[p].rate) begin
         return 1'b0;
       end
       case (traffic[p].kind)
@@ -552,6 +613,8 @@ package sfb_top_tb_pkg;
       epoch_exact    = 1'b1;
       baseline_valid = 1'b1;
       baseline       = '0;
+      lines_exact    = 1'b1;
+      epoch_l2_start = l2_writes;
     endfunction
 
     function void mark_flushed(input int p, input longint stop_cycle);
@@ -565,18 +628,29 @@ package sfb_top_tb_pkg;
     // Lines that reached the L2 stage this flush epoch while dropped
     function void account_drops();
       int          count_by_line [logic [24:0]];
+      bit          written_address [logic [36:0]];
       logic [24:0] line;
       logic [36:0] address;
       int          drops;
-      drops = 0;
+      drops          = 0;
+      epoch_written  = 0;
+      epoch_distinct = 1'b1;
       for (int p = 0; p < PARTITIONS; p++) begin
         partition_model[p].flush();
+        epoch_evictions[p] = 0;
         for (int b = 0; b < BANKS; b++) begin
+          epoch_evictions[p] += partition_model[p].banks[b].expected.size();
           foreach (partition_model[p].banks[b].expected[i]) begin
             line = partition_model[p].banks[b].expected[i].eviction.line;
             if (!map_line(core_desc[line[24:22]], line, address)) begin
               drops++;
               count_by_line[line] = count_by_line.exists(line) ? count_by_line[line] + 1 : 1;
+            end else begin
+              epoch_written++;
+              if (written_address.exists(address)) begin
+                epoch_distinct = 1'b0;
+              end
+              written_address[address] = 1'b1;
             end
           end
           partition_model[p].banks[b].expected.delete();
@@ -608,6 +682,37 @@ package sfb_top_tb_pkg;
       baseline_valid = 1'b1;
       epoch_exact    = !quads_in_flight;
       return judged;
+    endfunction
+
+    // Lines of the epoch against the reference's evictions. Quads accepted during a flush are flushed by
+    // the reference at once but stay in the banks, so such an epoch and the next are not judged. Lines to
+    // distinct L2 words never merge, so each then gives exactly one write.
+    function void judge_lines(input string label, input bit probed, input longint sent [PARTITIONS],
+                              input longint taken [PARTITIONS], input bit quads_in_flight);
+      longint total;
+      longint written;
+      written = l2_writes - epoch_l2_start;
+      if (lines_exact && !quads_in_flight && epoch_distinct) begin
+        if (written != longint'(epoch_written)) begin
+          fail($sformatf("%s: %0d L2 writes, the reference evicts %0d lines to distinct words", label, written,
+                         epoch_written));
+        end else begin
+          $display("%s: %0d L2 writes, one for each line", label, written);
+        end
+      end
+      if (lines_exact && !quads_in_flight && probed) begin
+        total = 0;
+        for (int p = 0; p < PARTITIONS; p++) begin
+          total += sent[p];
+          if (sent[p] != longint'(epoch_evictions[p]) || taken[p] != longint'(epoch_evictions[p])) begin
+            fail($sformatf("%s: bus %0d carried %0d lines and its receive buffer gave %0d, the reference evicts %0d",
+                           label, p, sent[p], taken[p], epoch_evictions[p]));
+          end
+        end
+        $display("%s: %0d lines through the relays, as the reference evicts", label, total);
+      end
+      lines_exact    = !quads_in_flight;
+      epoch_l2_start = l2_writes;
     endfunction
 
     // Holds must <= L2 <= may per word; returns the number of faulty words
