@@ -24,10 +24,12 @@ The following table lists the scripts, all under ``scripts/signoff``.
 ======================  ====================================  =============================================
 Script                  Reads                                 Limit
 ======================  ====================================  =============================================
+``stitch_spef.py``      the top's and the partition's SPEF    every partition pin at the top joined to the
+                                                              partition's net of that port
 ``flat_timing.tcl``     both levels' final netlists, the      no negative setup or hold slack in the flat
-                        partition's SPEF under each           hierarchy, in ``func`` and ``shift`` at SS and
-                        ``u_partition_<k>``, the top's SPEF,  FF; every driver annotated; core clock at the
-                        the top's SDC of the mode             port registers within 47 ps of their mean
+                        stitched SPEF, the top's SDC of the   hierarchy, in ``func`` and ``shift`` at SS and
+                        mode                                  FF; every driver of a net annotated; core clock
+                                                              at the port registers within 47 ps of their mean
 ``scan_shift.sh``       a level's final netlist (the top      every chain shifts a 72-bit pattern out after
                         with the partition's), the kit's      its length, inverted when its flop count is
                         cell models, ``model/macros``         odd; every flop scanned and in one chain
@@ -66,14 +68,50 @@ Variable                Default                                         Use
 =============
 
 One ``sta`` session for each mode and corner reads the kit's Liberty of that
-corner (RVT, LVT and SLVT) and the register-file views, links the top's
-netlist with the partition's, and reads the partition's SPEF once for each
-instance with ``read_spef -path u_partition_<k>``, then the top's SPEF. The
-SDC is the top's own for the mode (``flow/constraints/sfb_top.func.sdc`` or
-``sfb_top.shift.sdc``), read with ``clock_tree_built`` set and the clocks
-propagated. The parasitics are read before the SDC, so that the mean clock
-arrival is measured with wires, and again after it, because ``set_load`` is
-timed wrongly until then.
+corner (RVT, LVT and SLVT) and the register-file views, and links the top's
+netlist with the partition's. The SDC is the top's own for the mode
+(``flow/constraints/sfb_top.func.sdc`` or ``sfb_top.shift.sdc``), read with
+``clock_tree_built`` set and the clocks propagated. The parasitics are read
+before the SDC, so that the mean clock arrival is measured with wires, and
+again after it, because ``set_load`` is timed wrongly until then.
+
+OpenSTA keeps one parasitic network for each net and files it under the
+highest net that the net reaches through hierarchical pins. A net through a
+partition pin has one half in the top's SPEF, which ends at the pin node
+``u_partition_<k>:<port>``, and one half in the partition's SPEF, which
+starts at the port. Read from their own files, both halves are filed under
+the same top net, and the file read last replaces the other. The driver or
+the loads on the replaced side are then missing from the network. Both nets
+that were traced this way were timed with pin capacitance alone.
+
+``stitch_spef.py`` therefore joins the halves before the sessions start,
+once for all four, and writes three files to ``flat_timing/spef``. The
+following table gives them in the order in which they are read.
+
+========================  ====================================================  ==========================
+File                      Contents                                              Read with
+========================  ====================================================  ==========================
+``partition_inner.spef``  the partition's SPEF without its port nets            ``-path u_partition_<k>``,
+                                                                                once for each instance
+``top_inner.spef``        the top's SPEF without the nets at partition pins     no path
+``boundary.spef``         one net for each top net at a partition pin, made     no path
+                          of the top's network and, behind each pin, the port
+                          net of that instance with its nodes renamed into it
+========================  ====================================================  ==========================
+
+The pin node joins the two networks, and its grounded capacitance is the sum
+of both halves. A joined net keeps the top net's name, so OpenSTA files it
+where it looks. The stitch fails when a partition pin at the top has no port
+net in the partition's SPEF, and ``run_own_checks.sh`` then removes its
+output, so that every session fails on missing parasitics.
+
+``report_parasitic_annotation -report_unannotated`` must then list no driver
+whose network misses some of its loads, and no driver of a net without
+parasitics. An output with no net at all has no wire to annotate. These are
+the clock tree's dummy loads (``clkload*``) and the spare gates
+(``spare_*``), 2,494 of them at present. They are written to
+``open_outputs.txt`` and counted in the log, and do not fail. A report line
+that the script cannot read, or a count that differs from its list, fails.
 
 The script reports the worst setup and hold slack of the whole hierarchy and
 of the paths through any partition pin (``boundary_setup.rpt``,
@@ -163,11 +201,13 @@ clock tree and repair have added cells.
 7 Results
 =========
 
-The routed databases do not exist yet, so the checks ran on the placed
-partition (``3_place.odb``, its netlist and placement-estimated SPEF), the
-top's synthesized netlist (``1_synth.v``, no top-level scan and no clock
-tree) and the top's power-grid database (``2_pdn.odb``). The following table
-gives the results.
+The reset, scan and layout checks ran before the routed databases existed,
+on the placed partition (``3_place.odb``, its netlist and
+placement-estimated SPEF), the top's synthesized netlist (``1_synth.v``, no
+top-level scan and no clock tree) and the top's power-grid database
+(``2_pdn.odb``). The flat timing ran on the routed databases, the
+partition's ``7_eco`` and the top's ``6_final``, with the sign-off runs'
+netlists and the stitched SPEF. The following table gives the results.
 
 ==============================  =======  ==============================================================
 Check                           Verdict  Figures
@@ -178,11 +218,17 @@ scan_shift ``sfb_partition``    pass     4 chains of 2,593 flops, inverted, 72 b
 scan_shift ``sfb_top``          fail     chains 0 to 31 pass (2,593 flops each); chains 32 and 33
                                          hold no flop and 4,232 top flops are plain, since the
                                          synthesized top is not scanned (13.6 minutes)
-flat_timing ``func`` SS         fail     no top SPEF (22,121 drivers unannotated); setup -24,077 ps,
-                                         hold -14,470 ps, through partition pins -22,320 and
-                                         -12,288 ps, since the unplaced top has no clock tree
-port_clocks SS                  fail     core clock unbuffered: insertion 23,828 to 29,955 ps at the
-                                         port registers of both levels, 5,089 ps from the mean
+flat_timing ``func`` SS         fail     setup -410.0 ps (``u_partition_7`` eviction queue to receiver
+                                         7), hold 24.0 ps, through partition pins -410.0 and 53.3 ps
+flat_timing ``func`` FF         pass     setup 27.8 ps, hold 2.2 ps, through partition pins 27.8 and
+                                         17.8 ps
+flat_timing ``shift`` SS        fail     setup 427.8 ps, hold -16.8 ps (``apb_rst_n`` to the top's APB
+                                         reset synchronizer), through partition pins 5,896.5 and 58.7 ps
+flat_timing ``shift`` FF        fail     setup 700.6 ps, hold -12.6 ps (the same path), through partition
+                                         pins 6,425.0 and 35.5 ps
+port_clocks SS                  fail     insertion 751.0 ps at the top's 5,461 port registers and
+                                         755.2 ps at the partitions' 6,280, one 117.9 ps from the mean
+port_clocks FF                  fail     insertion 431.9 and 433.0 ps, one 53.5 ps from the mean
 layout targets, partition       fail     utilization 54.91% (cells 7,478, macros 1,941, core 17,153
                                          um2); outline 186.84 x 93.42 um, 2:1; pins and SLVT (0%) pass
 layout targets, top             pass     one column in order, channels 9.972 um, pins, SLVT 0%
@@ -204,18 +250,25 @@ Script                  Bad input                                         Result
 ``scan_shift.sh``       the placed partition's netlist edited by          FAIL, chain 1: 37 of 72 bits wrong; the
                         ``tests/cases/own_checks/scan_enable_cut.sed``    trace still found every chain whole
                         (one scan flop's ``SE`` tied low)
+``stitch_spef.py``      the partition's SPEF without the net of port      exit 1, no partition net behind
+                        ``req_valid``                                     ``u_partition_<k>:req_valid`` for each
+                                                                          of the eight instances
 ``flat_timing.tcl``     the top's synthesized netlist, with no top        FAIL, missing parasitics, 22,121
                         SPEF                                              unannotated drivers, negative slack
+``flat_timing.tcl``     the stitched SPEF of the routed databases with    FAIL, 1 driver without parasitics
+                        the joined net ``net17571`` (``hold17573/Y`` to   (``hold17573/Y``), 0 partly without,
+                        ``u_partition_0`` pin ``req_valid``) removed      at FF, where the complete files pass
 ``layout_targets.tcl``  the top's ``2_pdn.odb`` with ``req_valid[0]``     FAIL, slices 1 and 7 not south of the
                         and ``req_valid[7]`` swapped by                   slice before them
                         ``tests/cases/own_checks/top_pins_swapped.tcl``
 ``run_own_checks.sh``   defaults before any routed database exists        2 passed, 10 failed, exit 1
 ======================  ================================================  ==========================================
 
-The ``func`` SS session took 13.6 minutes on one thread at about 400,000
-cells, so the four sessions take about half an hour two at a time. The
-``shift`` sessions and the FF corner were not run on these inputs. An ea  rlier
-session, whose script file was rewritten while it ran, gave the same hold
-slack but a setup slack of -31,599 ps. The difference was not explained. The
-partition's placed utilization (54.91%) also fails the utilization limit. Clock tree and repair add cells after placement, so the routed figure
-is expected to be higher still.
+On the routed databases each session took about 10 minutes on one thread,
+so the four take about 20 minutes two at a time. The stitch takes 9 s. An
+earlier session on the placed databases, whose script file was rewritten
+while it ran, gave the same hold slack but a setup slack of -31,599 ps.
+OpenSTA reads a script command by command as it runs it, so an edit during
+a session changes what the session runs, which is the likely cause. The partition's placed utilization (54.91%) also fails
+the utilization limit. Clock tree and repair add cells after placement, so
+the routed figure is expected to be higher still.

@@ -9,8 +9,7 @@ set mode              $::env(FLAT_MODE)
 set corner            $::env(FLAT_CORNER)
 set top_netlist       $::env(FLAT_TOP_NETLIST)
 set partition_netlist $::env(FLAT_PARTITION_NETLIST)
-set top_spef          $::env(FLAT_TOP_SPEF)
-set partition_spef    $::env(FLAT_PARTITION_SPEF)
+set spef_dir          $::env(FLAT_SPEF_DIR)
 set output            $::env(FLAT_OUTPUT)
 set sdc               [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "$root/flow/constraints/sfb_top.$mode.sdc"}]
 
@@ -56,18 +55,28 @@ read_verilog $top_netlist
 read_verilog $partition_netlist
 link_design sfb_top
 
-# Every copy of the partition takes the partition's parasitics under its
-# own instance path. The SPEF is read again after the constraints, since
-# set_load in the SDC is timed wrongly until then.
+# The stitched SPEF keeps each copy's inner nets under its own instance
+# path, and joins every net through a partition pin into one network.
+# OpenSTA files a net's parasitics under the highest net connected through
+# hierarchical pins, so the top's and the partition's halves of such a net,
+# read from their own files, replace each other. The SPEF is read again
+# after the constraints, since set_load in the SDC is timed wrongly until
+# then.
+set partition_spef $spef_dir/partition_inner.spef
+set top_spef       $spef_dir/top_inner.spef
+set boundary_spef  $spef_dir/boundary.spef
+
 proc read_parasitics {} {
-  global partitions partition_spef top_spef
+  global partitions partition_spef top_spef boundary_spef
   for {set index 0} {$index < $partitions} {incr index} {
     if {[file exists $partition_spef]} {
       read_spef -path u_partition_$index $partition_spef
     }
   }
-  if {[file exists $top_spef]} {
-    read_spef $top_spef
+  foreach spef [list $top_spef $boundary_spef] {
+    if {[file exists $spef]} {
+      read_spef $spef
+    }
   }
 }
 
@@ -77,20 +86,73 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_parasitics
 
-foreach spef [list $partition_spef $top_spef] {
+foreach spef [list $partition_spef $top_spef $boundary_spef] {
   if {![file exists $spef]} { fail "flat_timing $mode $corner: missing parasitics $spef" }
 }
 
-# Nets that a copy's SPEF missed would be timed without wires.
-report_parasitic_annotation > $output/annotation.rpt
+# A driver missing from its net's network, or loads that its network
+# does not reach, would be timed without those wires. An output with no net
+# at all (a clock tree's dummy load, a spare gate) has no wire to annotate
+# and is listed apart. Every other line of the report fails the check.
+report_parasitic_annotation -report_unannotated > $output/annotation.rpt
 set annotation [open $output/annotation.rpt]
-set report [read $annotation]
+set lines [split [string trimright [read $annotation]] \n]
 close $annotation
-if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated] ||
-    ![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
+
+set section  ""
+set counts   [dict create]
+set listed   [dict create unannotated {} partial {}]
+set open_outputs {}
+set unparsed {}
+foreach line $lines {
+  if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
+    set section unannotated
+    dict set counts unannotated $count
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
+    set section partial
+    dict set counts partial $count
+  } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> name]} {
+    dict lappend listed $section $name
+  } elseif {$section eq "partial" && [regexp {^  \S+$} $line]} {
+    continue
+  } else {
+    lappend unparsed $line
+  }
+}
+
+if {[dict size $counts] != 2} {
   fail "flat_timing $mode $corner: parasitic annotation not reported"
-} elseif {$unannotated > 0} {
-  fail "flat_timing $mode $corner: $unannotated drivers without parasitics, $partial partly without"
+} else {
+  set missing {}
+  foreach name [dict get $listed unannotated] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" && [get_ports -quiet $name] ne ""} {
+      lappend missing $name
+    } elseif {$pin eq ""} {
+      lappend unparsed $name
+    } elseif {[$pin net] eq "NULL"} {
+      lappend open_outputs $name
+    } else {
+      lappend missing $name
+    }
+  }
+  foreach section {unannotated partial} {
+    if {[llength [dict get $listed $section]] != [dict get $counts $section]} {
+      fail "flat_timing $mode $corner: [dict get $counts $section] $section drivers counted, [llength [dict get $listed $section]] listed"
+    }
+  }
+  set open_file [open $output/open_outputs.txt w]
+  puts $open_file [join $open_outputs \n]
+  close $open_file
+  puts "info  flat_timing $mode $corner: [llength $open_outputs] outputs without a net, listed in open_outputs.txt"
+  set partly [dict get $listed partial]
+  if {[llength $missing] > 0 || [llength $partly] > 0} {
+    set first [lindex [concat $missing $partly] 0]
+    fail "flat_timing $mode $corner: [llength $missing] drivers without parasitics, [llength $partly] partly without (first $first)"
+  }
+}
+if {[llength $unparsed] > 0} {
+  fail "flat_timing $mode $corner: [llength $unparsed] annotation report lines not understood (first '[string map {: { }} [lindex $unparsed 0]]')"
 }
 
 # ============================================================================

@@ -22,6 +22,9 @@ partition_spef="${PARTITION_SPEF:-build/sfb_partition/7_eco.spef}"
 top_spef="${TOP_SPEF:-build/sfb_top/6_final.spef}"
 partition_odb="${PARTITION_ODB:-build/sfb_partition/7_eco.odb}"
 top_odb="${TOP_ODB:-build/sfb_top/6_final.odb}"
+eco_start_odb="${ECO_START_ODB:-build/sfb_partition/7_eco.odb}"
+eco_final_odb="${ECO_FINAL_ODB:-build/sfb_partition_revb/8_revb.odb}"
+eco_cell_limit="${ECO_CELL_LIMIT:-300}"
 out="${OWN_CHECKS_OUT:-build/own_checks}"
 checks="${OWN_CHECKS:-xcheck scan timing layout}"
 jobs_allowed="${OWN_CHECKS_JOBS:-2}"
@@ -42,13 +45,33 @@ launch() {
   "$@" > "$out/$name.log" 2>&1 &
 }
 
+# The top's and the partition's SPEF are joined at the partition pins once,
+# for all four sessions. A failed join leaves no files, so each session fails.
+stitched_spef="$out/flat_timing/spef"
+
+stitch() {
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs_allowed" ]; do
+    wait -n
+  done
+  rm -rf "$stitched_spef"
+  if ! python3 scripts/signoff/stitch_spef.py --top "$top_spef" --partition "$partition_spef" \
+         --output "$stitched_spef" > "$out/stitch_spef.log" 2>&1; then
+    cat "$out/stitch_spef.log"
+    rm -rf "$stitched_spef"
+  fi
+}
+
 flat() {
   local mode="$1" corner="$2"
   PROJECT_ROOT="$root" FLAT_MODE="$mode" FLAT_CORNER="$corner" \
     FLAT_TOP_NETLIST="$top_netlist" FLAT_PARTITION_NETLIST="$partition_netlist" \
-    FLAT_TOP_SPEF="$top_spef" FLAT_PARTITION_SPEF="$partition_spef" \
-    FLAT_OUTPUT="$out/flat_timing/${mode}_$corner" \
+    FLAT_SPEF_DIR="$stitched_spef" FLAT_OUTPUT="$out/flat_timing/${mode}_$corner" \
     sta -no_init -no_splash -threads 1 -exit scripts/signoff/flat_timing.tcl
+}
+
+eco_cells() {
+  ECO_START_ODB="$eco_start_odb" ECO_FINAL_ODB="$eco_final_odb" ECO_CELL_LIMIT="$eco_cell_limit" \
+    openroad -no_init -no_splash -exit -threads 1 scripts/signoff/eco_cells.tcl
 }
 
 layout() {
@@ -59,7 +82,8 @@ layout() {
 expected=()
 for check in $checks; do
   case "$check" in
-    timing)
+    timing|flat_timing)
+      stitch
       for mode in func shift; do
         for corner in SS FF; do
           launch "flat_${mode}_$corner" flat "$mode" "$corner"
@@ -77,6 +101,10 @@ for check in $checks; do
       launch xcheck_partition scripts/signoff/reset_xcheck.sh sfb_partition "$out/xcheck/sfb_partition"
       launch xcheck_top scripts/signoff/reset_xcheck.sh sfb_top "$out/xcheck/sfb_top"
       expected+=("xcheck_partition:reset_xcheck sfb_partition" "xcheck_top:reset_xcheck sfb_top")
+      ;;
+    eco)
+      launch eco_cells eco_cells
+      expected+=("eco_cells:eco_cells")
       ;;
     layout)
       launch layout layout
