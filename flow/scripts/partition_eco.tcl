@@ -41,10 +41,39 @@ proc estimate_parasitics {args} {}
 set removed_buffers [trim_hold_buffers spef $eco_setup_floor $eco_hold_floor]
 rename estimate_parasitics {}
 rename estimate_parasitics_kept estimate_parasitics
+
+# A clock gate is clocked about 230 ps before the registers it gates, so its
+# enable has the least room of any path. Where placement left a gate's
+# enable driver far from it, and that driver loads the enable alone, the
+# driver moves beside the gate. The global router's estimate and repair did
+# not catch such a path in the third run (-35.4 ps at SS).
+set moved_drivers {}
+foreach path [find_timing_paths -path_delay max -scenes SS -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+  set endpoint [get_property $path endpoint]
+  set gate [$block findInst [get_full_name [get_cells -of_objects $endpoint]]]
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set net [[$gate findITerm ENA] getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || [llength [$net getITerms]] != 2} continue
+  lassign [$gate getLocation] x y
+  $driver setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
+  lappend moved_drivers [$driver getName]
+  foreach iterm [$driver getITerms] {
+    set driver_net [$iterm getNet]
+    if {$driver_net ne "NULL" && [$driver_net getSigType] eq "SIGNAL"} {
+      dict lappend buffer_nets [$driver getName] [$driver_net getName]
+    }
+  }
+}
+puts "eco: [llength $moved_drivers] clock-gate enable drivers moved beside their gates ($moved_drivers)"
+detailed_placement
 check_placement -verbose
 
 set rerouted_nets {}
-foreach name $removed_buffers {
+foreach name [concat $removed_buffers $moved_drivers] {
   foreach net_name [dict get $buffer_nets $name] {
     set net [$block findNet $net_name]
     if {$net eq "NULL" || $net_name in $rerouted_nets} continue
@@ -106,7 +135,7 @@ foreach corner {SS FF} {
 }
 report_stage_summary 7_eco
 
-# The edit must leave no setup miss at SS and keep FF hold above the floor.
+# The edit must leave no setup miss at SS and no hold miss at FF.
 lassign [corner_slack SS max] setup_worst setup_total
 lassign [corner_slack FF min] hold_worst hold_total
 puts [format "eco: after the edit, SS setup WNS %.1f ps, FF hold WNS %.1f ps" $setup_worst $hold_worst]
