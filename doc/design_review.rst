@@ -69,7 +69,30 @@ R18   After an APB reset alone, old lines are     serious   The core flushes wit
       written into newly programmed maps                    acknowledges no descriptor until it is over     reset in traffic, then reprogram)
 R19   The partition cannot tell when the first    serious   ``cfg_valid`` input; ``req_ready`` low until    ``test=reset``, ``core_reset``
       descriptor copy is done                               it is high
+R20   A flush-control mutant that ignores every   low       Kept as a second guard of the flush wait, which Murphi counterexample C5 (``FLUSH_WAIT_SKIPPED``)
+      relay's ``idle`` passes every flush, since            no RTL test can fail; only the message model
+      the drain snapshot comes one edge later               covers it
+      than section 5.5 needs
+R21   The relay took lines while in reset, since  low       ``credits`` is 0 in reset and 4 from the first  ``sfb_top_tb`` ``test=full_column`` (core reset
+      its credits reset to 4 (a partition that              edge after it (section 5.1)                     with lines in the column)
+      left reset first could hand it a line)
+R22   The message model reported flush            minor     Completion at the end of drain; a flush         ``make model`` (``messages`` and C2, C5)
+      completion only after every ``flush_done``            written during release waits for idle
+      fell, where the RTL reports it as drain
+      ends, so it never checked a flush written
+      during release
 ====  ==========================================  ========  ==============================================  ===============================================
+
+R20 to R22 come from a review of the eviction relays (section 5.1 of the
+design specification) that worked the credit count against the round trip,
+a flush with lines in every stage, a core reset with lines in flight and
+``l2_ready`` held low past the round trip, by cycle traces and by a directed
+simulation of the real relay, receive buffer, arbiter, combining buffer, L2
+port and flush control against the partition's own eviction queue (five
+seeds, 300 random flushes each, resets skewed by one edge either way). It
+found no fault in the credit count, the flush wait or the reset order. The
+credits are exactly enough: an extra register on the long hop would drop a
+bus to 0.8 lines per cycle.
 
 2 Status
 ========

@@ -312,8 +312,9 @@ Relay (``sfb_evict_relay``, instance ``gen_relay[k].u_evict_relay``). One per
 partition, placed in the partition's own channel next to its eviction pins.
 
 * It holds a credit count ``credits`` of 0 to ``EVICT_RECV_DEPTH`` = 4,
-  which is 4 after core reset. ``evict_ready`` to the partition is high while
-  ``credits`` is not 0; it is decoded from the count register alone.
+  which is 0 in core reset and 4 from the first edge after it.
+  ``evict_ready`` to the partition is high while ``credits`` is not 0; it is
+  decoded from the count register alone.
 * A line is taken from the partition at an edge where ``evict_valid`` and
   ``evict_ready`` are both high. The taken line leaves on the long hop from
   three registers, ``fwd_valid``, ``fwd_line`` and ``fwd_data``; ``fwd_valid``
@@ -359,7 +360,9 @@ any number of buses.
 
 Core reset. The relays and receive buffers are reset with the rest of the
 core domain (section 6.2): lines in them are lost, as are lines in the
-partitions, and every relay starts again with four credits. A channel has no
+partitions. A relay holds no credit while it is in reset, so it takes no
+line then, and its four credits arrive at the first edge after reset. A
+channel has no
 reset synchronizer, so every relay takes its reset from the top's core
 synchronizer in the north strip, as the receive buffers do. A relay and its
 receive buffer therefore leave reset at the same edge.
@@ -393,11 +396,14 @@ below its height, or whose map is disabled is dropped there and counted in
 5.4 Registers and descriptor copy
 ---------------------------------
 
-The APB registers (``doc/interface.rst``, section 3) live in the APB domain.
-The core domain keeps a copy of each map descriptor. Writing a map's
+The APB registers (Grosgrain-SFB interface, section 3) live in the APB
+domain. The core domain keeps a copy of each map descriptor. Writing a map's
 ``MAP_CTRL`` register starts a toggle handshake in which the core copies all
 four registers of that map at once, and ``apb_pready`` stays low until the
-core has acknowledged, so a copy is never torn. A write to any register of an
+core has acknowledged, so a copy is never torn. The APB side holds the map
+number and the full-copy flag of a request, and sends no new request, until
+the core has acknowledged it, and a copy changes the core copy of the maps
+that it names and of no other. A write to any register of an
 enabled map is refused with ``apb_pslverr`` and changes nothing, except a write
 of ``MAP_CTRL`` with ``enable`` = 0 and the other fields unchanged, which
 disables the map.
@@ -557,31 +563,40 @@ of 10 um between them. The top's own logic stands in a strip about 35 um deep
 along the north edge, with the L2 port registers at its east end, and in
 margins of 8 um on the west and east sides. Each eviction bus leaves its
 partition's north edge into its relay in the partition's own channel. The
-relay's ``fwd_valid``, ``fwd_line`` and ``fwd_data`` run north on M7 to the
-receive buffer in the strip, ``idle`` runs north to the flush control and
+relay's registers and the gates between them and the partition's pins are
+placed in the channel's two lowest rows before the rest of the top, each
+line and data register over the pin that it samples. The relay's
+``fwd_valid``, ``fwd_line`` and ``fwd_data`` run north on M7 to the receive
+buffer in the strip, ``idle`` runs north to the flush control and
 ``credit_return`` runs south to the relay. Every one of these long-hop signals
 runs between two top registers, with repeaters only in the channels. The
-relays' reset leaves the strip's synchronizer on one more lane, which runs
+relays' reset leaves the strip's synchronizer on lanes of its own, which run
 south through every channel. The core clock enters at the north edge, runs
 down a trunk to the middle channel and branches there, so that every
 partition's clock pin is reached with equal delay.
 
 Over a partition only M7 is free, so every bit of the seven long hops that
 cross partitions has a lane of its own. Each hop has 92 bits (``fwd_valid``,
-``fwd_line``, ``fwd_data``, ``idle`` and ``credit_return``), and with the
-reset lane this gives 645 lanes. They are columns spread over the free M7
+``fwd_line``, ``fwd_data``, ``idle`` and ``credit_return``). The reset
+reaches the relays in both polarities and takes two lanes more, which gives
+646 lanes. They are columns spread over the free M7
 tracks, every other track, 0.4 um clear of the M7 supply straps and 1 um clear
 of the columns of the partitions' other north-edge pins (6 um around the clock
 pin, where the trunk runs). A bit's first repeater stands at its relay in the
 partition's own channel, where the bit turns into its lane, and it has one
 more repeater on the lane in every channel further north. Each hop stacks its
-repeaters in two rows of each channel, so the channel below partition 0 holds
-fourteen rows of them. Relay 0 stands at the south edge of the strip, so its
+repeaters in two rows of each channel above the relay's two rows, and the
+reset lanes take one row more, so the channel below partition 0 holds 17 of
+its 28 rows. Relay 0 stands at the south edge of the strip, so its
 hop needs no lane.
 
 The top's global router closes the layer above any obstruction of a
 partition's abstract, so the top's flow reads a copy of the abstract without
 its M6 obstruction and obstructs M6 over each partition in its own database.
+The obstruction must be in place before the power grid is built. Without it
+the core grid's M6 straps ran across the partitions over their own M6
+wiring, which shorted the supplies to each other and to partition nets in
+the merged GDS. The M7 straps and the supply pins are given in section 11.
 
 10 Timing budgets
 =================
@@ -634,6 +649,67 @@ at 0.7 V.
 The static drop limit of 3% is shared as 1.5% inside the partition, fed over
 its M6 pins, and 1.5% at the top, fed where the chip's M8 straps would cross
 the top's M7 straps. 1.5% of 0.7 V is 10.5 mV.
+
+11.1 Top grid
+-------------
+
+Sign-off takes a partition's power from the partition's own run (99.8 mW,
+143 mA) and draws it through the partition's M6 supply pins, 17 VDD and 18
+VSS straps 0.288 um tall that run the width of the partition. The current
+is drawn at the middle of the pins, on the partition's vertical centre line,
+so the top's drop is set by the path from the chip's M8 straps through the
+top's M7 straps and the V6 cuts to the middle of each pin. The following
+table gives the resistances that sign-off uses on that path.
+
+==========================  ==================
+Element                     Resistance
+==========================  ==================
+V6 cut                      8.2 ohm
+M6 pin, 0.288 um wide       1.32 ohm per um
+M7 strap, 0.544 um wide     0.74 ohm per um
+==========================  ==================
+
+At 8.4 mA for each VDD pin (143 mA over 17 pins), 10.5 mV leaves 1.25 ohm
+from the M8 straps to the middle of a pin. The grid follows from that.
+
+* A crossing of an M7 strap and a partition pin takes 15 V6 cuts at a pitch
+  of 0.08 um each way (0.55 ohm). The first grid's pitch of 0.34 um by
+  0.08 um gave 6 cuts (1.37 ohm).
+* An M7 strap 1 um from a pin's middle adds 1.32 ohm of M6, so only straps
+  near the centre line carry a partition's current. Seven straps stand on
+  the centre line in the order VSS, VDD, VSS, VDD, VSS, VDD, VSS, with VDD in
+  the middle. They are 0.544 um wide, the widest M7 of the kit, and 0.16 um
+  apart, a step of 0.704 um. Every pin then has a strap of its own net within
+  0.704 um of its middle on both sides, and every VDD pin one at its middle.
+* The centre group carries most of the column's current along M7, at
+  0.74 ohm per um between M8 crossings. The chip's M8 straps must therefore
+  cross every M7 strap at least every 10.8 um for each net. The top's supply
+  pins are these crossings, as wide as the M7 strap and as tall as an M8
+  strap of 1.6 um. VDD crossings stand 2.7 um above the die's south edge and
+  every 10.8 um above that, VSS crossings 5.4 um above the VDD ones, which
+  gives 1,659 VDD and 3,120 VSS pins.
+
+Across the rest of the die a triplet of straps, VSS, VDD and VSS, repeats
+every 10.8 um from the centre line. It feeds the top's own rows and the
+rest of each pin. The core grid's M5 and M6 straps serve the strip, the
+channels and the margins, and stop at the partitions' halos.
+
+The following table gives the worst drop at the middle of a partition's
+pins for the grids tried, fed at the M8 crossings above. The estimates come
+from OpenROAD's analyze_power_grid on the gridded floorplan with sign-off's
+resistances, the partitions at 99.8 mW and the top's cells left out. The
+other rows are sign-off's ir check, on the first routed top and on a copy of
+it with the new grid.
+
+======================================  =======  ================  ================
+M7 grid                                 V6 cuts  VDD               VSS
+======================================  =======  ================  ================
+Pairs every 10.8 um, first routed top   6        24.9 mV (3.56%)   29.2 mV (4.18%)
+Triplets on the centre line, 0.2 um     15       15.0 mV           11.8 mV
+apart (estimate)
+Two more VDD straps (estimate)          15       8.8 mV            11.6 mV
+Two more VSS straps, as built           15       7.9 mV (1.13%)    8.8 mV (1.25%)
+======================================  =======  ================  ================
 
 12 Sizes
 ========

@@ -25,8 +25,9 @@ flush, reset, l2stall               flush in traffic and twice; a flush that rea
                                     ``evict_ready`` held low (``stall_latency_cycles``)
 random (seeds 1 to 3)               mixed traffic against the exact eviction stream per bank
 ``sfb_top_tb`` workload             eight partitions at one quad per cycle; round-robin gap check
-apb, hazard, edges                  register map and errors, reprogramming order, review case R2,
-                                    map edges with ``DROP_COUNT``, four-line lane column
+apb, hazard, edges                  register map and errors, fields of disabled maps, reprogramming
+                                    order, review case R2, map edges with ``DROP_COUNT``, four-line
+                                    lane column
 stall, random                       ``l2_ready`` held low; mixed traffic
 core_reset, apb_reset, both_reset   each reset alone and together at 40 ns, swept over the
                                     handshakes, with a first-cycle access after each
@@ -149,6 +150,28 @@ The registers reset at the third edge after ``core_rst_n`` falls, one edge
 after the synchronizer has passed it on, so an L2 write accepted at that edge
 is still allowed. The reset case watches for lost lines from the next edge.
 
+1.2 Descriptor copy
+-------------------
+
+The top bench also binds a probe into ``u_descriptor_copy``. It reads both
+ends of the copy handshake, the map selection, the APB registers and the core
+copy, and fails when it stands anywhere else. A netlist build has no such
+module either, so the gate and mutant runs judge the copy at the ports alone.
+At every core edge that does not clear the copy, the following rules of
+specification section 5.4 are checked:
+
+* ``copy_all`` and ``copy_map`` stay unchanged while a request waits for its
+  acknowledge.
+* The request toggles only after the previous one has been acknowledged.
+* At a toggle of the acknowledge, each map that the request names equals its
+  APB registers as seen before the edge. A map whose APB registers change
+  across that edge is not judged.
+* A map that the copy does not name keeps its core copy.
+
+The apb run writes the base and size of seven disabled maps and then copies
+map 5, so the last rule meets fields that differ from the core copy. Every
+run fails when no copy was checked.
+
 2 Mutants
 =========
 
@@ -156,18 +179,30 @@ is still allowed. The reset case watches for lost lines from the next edge.
 partition's benches catch all 50. With the relay column the top's benches
 catch 29 of 30 and 18 of 20, one being proved equivalent. The arbiter's
 round-robin mutant is caught by the rotation check of ``credit_race``. The
-following table gives the top's survivors that no test catches, and why none
-can.
+following table gives the top's three survivors. The mutant runs simulate a
+flattened netlist, in which the copy probe of section 1.2 does not bind, so
+the checks named here fail only in the RTL runs and the count above stays.
 
-=========  ======================================  ====================================================
-Level      Survivor                                Reason no port shows it
-=========  ======================================  ====================================================
-Top        18, ``sfb_descriptor_copy.sv``: map 2   the copy can differ from the APB registers only in
-           loaded on every copy                    base or size of a disabled map, whose lines are
-                                                   dropped and counted alike
-Top        97, ``sfb_apb_registers.sv``: copy map  the core reads it only while the launching
-           follows the APB address                 ``MAP_CTRL`` access holds ``paddr`` stable
-Top        103, ``sfb_apb_registers.sv``: launch   a launch already needs the full copy to be
-           ignores a busy channel                  acknowledged, and each write waits for its own
-                                                   acknowledge, so the channel is idle at a launch
-=========  ======================================  ====================================================
+=========  ===================================  ==================================  ==============================
+Level      Survivor                             Reason no port shows it             Check in the RTL runs
+=========  ===================================  ==================================  ==============================
+Top        18, ``sfb_descriptor_copy.sv``:      the copy can differ from the APB    ``apb``: map 2 changed without
+           map 2 loaded on every copy           registers only in base or size of   a copy naming it
+                                                a disabled map, whose lines are
+                                                dropped and counted alike
+Top        97, ``sfb_apb_registers.sv``: copy   the core reads it only while the    ``apb_reset``, ``both_reset``:
+           map follows the APB address          launching ``MAP_CTRL`` access       selection changed while
+                                                holds ``paddr`` stable, and a full  requested, by the read of map
+                                                copy ignores it                     7 during the full copy after
+                                                                                    an APB reset
+Top        103, ``sfb_apb_registers.sv``:       no reachable state launches on a    none
+           launch ignores a busy channel        busy channel
+=========  ===================================  ==================================  ==============================
+
+Mutant 103 changes no reachable state, so no check can catch it. A
+``MAP_CTRL`` copy starts only after the full copy has been acknowledged, and
+the access that started the previous copy stays in its access phase until the
+acknowledge has returned. A reset of either domain returns both ends of the
+handshake to 0 before the other domain can send or acknowledge again, because
+each reset lasts at least the length given in specification section 6.1. The
+handshake-order rule of section 1.2 would show the mutant if it ever launched.

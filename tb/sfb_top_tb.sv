@@ -215,6 +215,14 @@ module sfb_top_tb;
   logic [7:0]        count_prev    [PARTITIONS];
   logic              return_prev   [PARTITIONS];
 
+  // Descriptor copy as its probe saw it just before the last rising edge
+  bit                copy_probe = 1'b0;
+  bit                copy_prev_ok;
+  copy_sample_t      copy_seen;
+  copy_sample_t      copy_prev;
+  int                copies_checked;
+  int                copy_errors;
+
   // Lines on each long hop and taken from each receive buffer in this flush epoch
   longint            bus_sent      [PARTITIONS];
   longint            bus_taken     [PARTITIONS];
@@ -358,6 +366,7 @@ module sfb_top_tb;
       count_seen[k]   = probe_count[k];
       return_seen[k]  = probe_credit_return[k];
     end
+    copy_seen = probe_copy;
   end
 
   always @(negedge apb_clk) begin
@@ -543,8 +552,57 @@ module sfb_top_tb;
       end
 
       column_step();
+      copy_step();
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Descriptor copy
+  // --------------------------------------------------------------------------
+
+  function automatic void copy_fail(input string message);
+    copy_errors++;
+    if (copy_errors <= 3) begin
+      fail($sformatf("descriptor copy: %s", message));
+    end else begin
+      board.errors++;
+    end
+  endfunction
+
+  // Checks each core edge that the copy was not cleared at. A copy shows as a toggle of the acknowledge and
+  // loads the maps that the request names from the APB registers seen before the edge. A map whose APB
+  // registers change across that edge is not judged, since its fields were not held for the copy.
+  function automatic void copy_step();
+    copy_sample_t now;
+    bit           copied;
+    bit           named;
+    now = copy_seen;
+    if (copy_probe && outputs_armed && copy_prev_ok && !copy_prev.clear) begin
+      if (copy_prev.request != copy_prev.acknowledge && now.request == copy_prev.request &&
+          (now.copy_all != copy_prev.copy_all || now.copy_map != copy_prev.copy_map)) begin
+        copy_fail($sformatf("selection changed from all %0b, map %0d to all %0b, map %0d while requested",
+                            copy_prev.copy_all, copy_prev.copy_map, now.copy_all, now.copy_map));
+      end
+      if (now.request != copy_prev.request && copy_prev.request != copy_prev.acknowledge) begin
+        copy_fail("request toggled before the previous one was acknowledged");
+      end
+      copied = (now.acknowledge != copy_prev.acknowledge);
+      for (int m = 0; m < MAPS; m++) begin
+        named = copied && (copy_prev.copy_all || copy_prev.copy_map == 3'(m));
+        if (named && now.apb[m] == copy_prev.apb[m]) begin
+          copies_checked++;
+          if (now.core[m] != copy_prev.apb[m]) begin
+            copy_fail($sformatf("map %0d copied as %h, APB registers %h", m, now.core[m], copy_prev.apb[m]));
+          end
+        end else if (!named && now.core[m] != copy_prev.core[m]) begin
+          copy_fail($sformatf("map %0d changed from %h to %h without a copy naming it", m, copy_prev.core[m],
+                              now.core[m]));
+        end
+      end
+    end
+    copy_prev    = now;
+    copy_prev_ok = 1'b1;
+  endfunction
 
   // --------------------------------------------------------------------------
   // Eviction column
@@ -1370,6 +1428,10 @@ module sfb_top_tb;
     bench_done         = 1'b0;
     column_probes      = 1'b0;
     column_prev_ok     = 1'b0;
+    copy_probe         = 1'b0;
+    copy_prev_ok       = 1'b0;
+    copies_checked     = 0;
+    copy_errors        = 0;
     stale_watch        = 1'b0;
     stale_writes       = 0;
     column_hop         = 0;
@@ -1440,6 +1502,7 @@ module sfb_top_tb;
     core_cycles(2);
     outputs_armed = 1'b1;
     find_column_probes();
+    find_copy_probe();
     first_read_after_reset("power-up");
     wait_status(STATUS_READY, 1'b1, "power-up");
     core_cycles(8);
@@ -1462,6 +1525,20 @@ module sfb_top_tb;
       column_probes = 1'b0;
     end else begin
       column_probes = 1'b1;
+    end
+  endfunction
+
+  // The descriptor copy carries a probe in an RTL build and none in a netlist
+  function automatic void find_copy_probe();
+    if (copy_probes == 0 && copy_probe_misplaced == "") begin
+      note("no descriptor copy in this build: the copy is judged at the ports alone");
+      copy_probe = 1'b0;
+    end else if (copy_probes != 1 || copy_probe_misplaced != "") begin
+      fail($sformatf("descriptor copy probe found %0d times at its specified instance, misplaced:%s",
+                     copy_probes, copy_probe_misplaced));
+      copy_probe = 1'b0;
+    end else begin
+      copy_probe = 1'b1;
     end
   endfunction
 
@@ -1585,6 +1662,18 @@ module sfb_top_tb;
     apb_expect(map_register(5, 12), 32'h000f_0fff, "CTRL bits");
     board.register_desc[5] = make_descriptor(37'h1f_ffff_ffff, 12'hfff, 12'hfff, 12'hfff, 15, 1'b0);
     board.core_desc[5]     = board.register_desc[5];
+
+    // Fields of the other maps, written while they are disabled, stay out of the core copy at the copy of
+    // map 5. Only the copy probe can tell, because lines of a disabled map are dropped whatever its fields.
+    for (int m = 0; m < MAPS; m++) begin
+      if (m != 5) begin
+        board.register_desc[m] = make_descriptor(37'h0a00_0000 + 37'(m) * 37'h1000, 0, 16 + m, 8 + m, 0, 1'b0);
+        apb_write(map_register(m, 0), board.register_desc[m].base[31:0], 1'b0, 1'b1);
+        apb_write(map_register(m, 8), size_word(board.register_desc[m]), 1'b0, 1'b1);
+      end
+    end
+    apb_write(map_register(5, 12), ctrl_word(board.register_desc[5]), 1'b0, 1'b0);
+    expect_all_registers("fields of disabled maps");
 
     // Unlisted addresses fail and change nothing
     unlisted = '{12'h08c, 12'h090, 12'h0fc, 12'h100, 12'h7f0, 12'hffc};
@@ -2706,6 +2795,12 @@ module sfb_top_tb;
     note($sformatf("MAP_CTRL writes waited up to %0d APB cycles; flush done read up to %0d cycles after the last L2 write",
                    ctrl_waits_max, done_delay_max));
     note($sformatf("%0d APB accesses set up while the APB logic was still in reset waited", apb_early_waits));
+    if (copy_probe) begin
+      note($sformatf("descriptor copy: %0d maps checked against their APB registers at a copy", copies_checked));
+      if (copies_checked == 0) begin
+        fail("descriptor copy: no copy was checked");
+      end
+    end
     if (apb_late > 0) begin
       note($sformatf("%0d APB accesses waited although they must complete in their first access cycle", apb_late));
     end
@@ -2774,4 +2869,82 @@ bind sfb_evict_receiver sfb_top_tb_column_probe #(.RECEIVER(1'b1)) u_column_prob
   .value (8'(count)),
   .pulse (credit_return),
   .flag  (1'b0)
+);
+
+// ----------------------------------------------------------------------------
+// Probe bound into the core's descriptor copy
+// ----------------------------------------------------------------------------
+
+module sfb_top_tb_copy_probe
+  import sfb_top_tb_pkg::*;
+(
+  input logic                 clear,
+  input logic                 request,
+  input logic                 copy_all,
+  input logic [2:0]           copy_map,
+  input logic                 acknowledge,
+  input logic [MAPS*37-1:0]   apb_base,
+  input logic [MAPS*12-1:0]   apb_pitch,
+  input logic [MAPS*12-1:0]   apb_width,
+  input logic [MAPS*12-1:0]   apb_height,
+  input logic [MAPS*4-1:0]    apb_region_log2,
+  input logic [MAPS-1:0]      apb_enable,
+  input logic [MAPS*37-1:0]   core_base,
+  input logic [MAPS*12-1:0]   core_pitch,
+  input logic [MAPS*12-1:0]   core_width,
+  input logic [MAPS*12-1:0]   core_height,
+  input logic [MAPS*4-1:0]    core_region_log2,
+  input logic [MAPS-1:0]      core_enable
+);
+
+  bit bound = 1'b0;
+
+  initial begin
+    copy_probe_register($sformatf("%m"), bound);
+  end
+
+  always @* begin
+    if (bound) begin
+      probe_copy.clear       = clear;
+      probe_copy.request     = request;
+      probe_copy.copy_all    = copy_all;
+      probe_copy.copy_map    = copy_map;
+      probe_copy.acknowledge = acknowledge;
+      for (int m = 0; m < MAPS; m++) begin
+        probe_copy.apb[m].enable        = apb_enable[m];
+        probe_copy.apb[m].base          = apb_base[37 * m +: 37];
+        probe_copy.apb[m].pitch         = apb_pitch[12 * m +: 12];
+        probe_copy.apb[m].width         = apb_width[12 * m +: 12];
+        probe_copy.apb[m].height        = apb_height[12 * m +: 12];
+        probe_copy.apb[m].region_log2   = apb_region_log2[4 * m +: 4];
+        probe_copy.core[m].enable       = core_enable[m];
+        probe_copy.core[m].base         = core_base[37 * m +: 37];
+        probe_copy.core[m].pitch        = core_pitch[12 * m +: 12];
+        probe_copy.core[m].width        = core_width[12 * m +: 12];
+        probe_copy.core[m].height       = core_height[12 * m +: 12];
+        probe_copy.core[m].region_log2  = core_region_log2[4 * m +: 4];
+      end
+    end
+  end
+
+endmodule
+
+bind sfb_descriptor_copy sfb_top_tb_copy_probe u_copy_probe (
+  .clear            (handshake_clear),
+  .request          (copy_request),
+  .copy_all         (copy_all),
+  .copy_map         (copy_map),
+  .acknowledge      (copy_acknowledge),
+  .apb_base         (apb_base),
+  .apb_pitch        (apb_pitch),
+  .apb_width        (apb_width),
+  .apb_height       (apb_height),
+  .apb_region_log2  (apb_region_log2),
+  .apb_enable       (apb_enable),
+  .core_base        (map_base),
+  .core_pitch       (map_pitch),
+  .core_width       (map_width),
+  .core_height      (map_height),
+  .core_region_log2 (map_region_log2),
+  .core_enable      (map_enable)
 );

@@ -182,6 +182,35 @@ package sfb_top_tb_pkg;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Descriptor copy probe
+  // --------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic                    clear;
+    logic                    request;
+    logic                    copy_all;
+    logic [2:0]              copy_map;
+    logic                    acknowledge;
+    descriptor_t [MAPS-1:0]  apb;
+    descriptor_t [MAPS-1:0]  core;
+  } copy_sample_t;
+
+  // Written by the probe bound into the core's descriptor copy, which a
+  // netlist build does not instantiate
+  int           copy_probes          = 0;
+  string        copy_probe_misplaced = "";
+  copy_sample_t probe_copy;
+
+  function automatic void copy_probe_register(input string path, output bit bound);
+    bound = (path == "sfb_top_tb.dut.u_descriptor_copy.u_copy_probe") && (copy_probes == 0);
+    if (bound) begin
+      copy_probes++;
+    end else begin
+      copy_probe_misplaced = {copy_probe_misplaced, " ", path};
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Stimulus and scoreboard
   // --------------------------------------------------------------------------
 
