@@ -35,7 +35,7 @@ when the verifier reports exactly the named violation.
 =================================  ==============  ===========  ========  ===================================
 Run                                Model           States       Time      Result
 =================================  ==============  ===========  ========  ===================================
-``messages``                       message         5,345,002    197 s     no error, liveness proved
+``messages``                       message         7,427,910    316 s     no error, liveness proved
 ``messages_apb_reset``             message         171,136      6 s       no error, liveness proved
 ``bank_pipeline``                  bank pipeline   4,376,424    248 s     no error
 ``bank_pipeline_revb``             bank pipeline   218,700      7 s       no error
@@ -84,8 +84,9 @@ any number of steps.
 The core's flush runs in four states: it raises ``flush_req``, waits for every
 ``flush_done``, waits until it has seen every relay idle and the receive
 buffers, the combining buffer, the address stage and the L2 port are empty,
-lowers ``flush_req``, and reports completion once every ``flush_done`` has
-fallen. The flush control's view of a relay's ``idle`` is a flag that may be
+reports completion and lowers ``flush_req`` in that step, and returns to idle
+once every ``flush_done`` has fallen. A flush written in the meantime waits
+until then. The flush control's view of a relay's ``idle`` is a flag that may be
 set in any step in which the relay holds all its credits and its hop is
 empty. It stands for the ``idle`` register and the flush control's register
 behind it, so it can be any number of steps old. The flag is cleared when
@@ -249,9 +250,11 @@ stated, or not stated exactly, in the design specification.
    raises ``flush_done`` when its queue is empty, while its last line may
    still sit in its relay, on the long hop or in the receive buffer
    (counterexample C2).
-2. The core reports a flush as complete only after every ``flush_done`` has
-   fallen, so that each flush is a full four-phase handshake and the next rise
-   of ``flush_req`` is never taken for the old one.
+2. The core starts a flush only after every ``flush_done`` of the last one
+   has fallen, so that each flush is a full four-phase handshake and the next
+   rise of ``flush_req`` is never taken for the old one. Completion itself is
+   reported as drain ends, and a flush written before the partitions have
+   released waits until they have.
 3. A chosen combining-buffer entry holds no data and stays occupied until its
    L2 write is accepted or dropped. A line of the same address takes a new
    entry meanwhile, and a buffer full of writing entries stalls the arbiter

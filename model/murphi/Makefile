@@ -10,7 +10,7 @@ MODEL_BUILD ?= $(ROOT)/build/model
 RUMUR       ?= rumur
 CC          ?= cc
 THREADS     ?= 4
-TIME_LIMIT  ?= 300
+TIME_LIMIT  ?= 1800
 
 RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection stuttering
 CFLAGS      := -std=c11 -O2 -mcx16

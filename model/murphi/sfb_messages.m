@@ -650,16 +650,6 @@ rule "drain done"
   & !address_stage.valid & !l2_port.valid
 ==>
 begin
-  flush_req := false;
-  undefine idle_seen;
-  core_state := CORE_RELEASE;
-end;
-
-rule "report completion"
-  core_state = CORE_RELEASE
-  & forall p : partition_t do !partition[p].flush_done endforall
-==>
-begin
   if serving_user then
     for a : address_t do
       assert Contains(OrData(l2[a], dropped[a]), snapshot[a]) "flush done before every accepted bit reached the L2";
@@ -667,6 +657,18 @@ begin
     flush_busy := false;
     flush_reported := true;
   end;
+  flush_req := false;
+  undefine idle_seen;
+  core_state := CORE_RELEASE;
+end;
+
+-- Completion is reported as drain ends, so a new flush can be written while
+-- the partitions release. It waits in user_pending until the core is idle.
+rule "release done"
+  core_state = CORE_RELEASE
+  & forall p : partition_t do !partition[p].flush_done endforall
+==>
+begin
   serving_user := false;
   serving_reset := false;
   undefine snapshot;
