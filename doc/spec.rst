@@ -573,7 +573,12 @@ runs between two top registers, with repeaters only in the channels. The
 relays' reset leaves the strip's synchronizer on lanes of its own, which run
 south through every channel. The core clock enters at the north edge, runs
 down a trunk to the middle channel and branches there, so that every
-partition's clock pin is reached with equal delay.
+partition's clock pin is reached with equal delay. Each relay's registers
+are clocked from the trunk in their own channel, through delay buffers that
+bring them to the partitions' port registers and the top's own, so that
+both directions of a long hop have a whole cycle. The top's tree is
+balanced to the partitions' port registers, 293 ps behind the clock pin at
+SS in the routed partition, not to the pins.
 
 Over a partition only M7 is free, so every bit of the seven long hops that
 cross partitions has a lane of its own. Each hop has 92 bits (``fwd_valid``,
@@ -715,8 +720,10 @@ Two more VSS straps, as built           15       7.9 mV (1.13%)    8.8 mV (1.25%
 ========
 
 The plan estimated about 25,000 cells for the partition and 13,000 for the
-top. The first syntheses counted about twice that. The following table gives
-the counts and their main causes. No logic was added or cut to move them.
+top. The synthesized sizes, about 48,000 and 23,500 cells, are now the
+planned sizes. The following table gives the counts and their main causes.
+No logic was added or cut to move them, except the eviction relays and the
+deeper receive buffers of section 5.1, which timing called for.
 
 =========  ========  =======  ====================================================
 Level      Cells     Flops    Main causes
@@ -725,11 +732,12 @@ Partition  48,235    10,372   eviction queue of 40 entries (3,560 flops) against
                               the plan's 20; 64-bit line masks registered at
                               Line split and Merge; the third footprint stage and
                               the spare entry that makes the stall a register
-Top        21,543    4,232    eight two-entry receive buffers (1,424 flops); the
-                              APB and core copies of eight descriptors; the L2
-                              address stages; with ``WCB_ENTRIES`` = 8
+Top        23,452    6,433    eight relays (95 flops each) and eight four-entry
+                              receive buffers (2,848 flops); the APB and core
+                              copies of eight descriptors; the L2 address
+                              stages; with ``WCB_ENTRIES`` = 8
 =========  ========  =======  ====================================================
 
-With 16 combining-buffer entries the top counted 24,868 cells. The locked
-limits plan 50,000 cells for the partition and 26,000 for the top, so both
-counts lie within their bounds.
+The top counted 21,543 cells before the relays, and 24,868 with 16
+combining-buffer entries. The specification's limits are 50,000 cells for
+the partition and 26,000 for the top, so both counts lie within them.
