@@ -33,22 +33,25 @@ model:
 # ============================================================================
 
 SIGNOFF_JOBS ?= 12
+LEVELS       := $(PARTITION) $(TOP) $(PARTITION)_revb $(TOP)_revb
 
 views:
-	$(MAKE) handoff PARTITION_VIEWS=final THREADS=$(THREADS)
+	$(MAKE) handoff handoff-revb PARTITION_VIEWS=final THREADS=$(THREADS)
 
-# Every level from its sources to GDS, then the sign-off command at each
-# level, the partition first, and the project's own checks. All three run
-# whatever the others gave, and anything short of SIGNOFF PASS fails.
+# Every level of both revisions from its sources to GDS, revision B by its
+# ECO on revision A's final partition, then the sign-off command at each
+# level and the project's own checks. All of them run whatever the others
+# gave, and anything short of SIGNOFF PASS fails.
 signoff:
 	$(MAKE) views-partition partition-reports THREADS=$(THREADS)
 	$(MAKE) final-top cts-top PARTITION_VIEWS=final THREADS=$(THREADS)
+	$(MAKE) eco-partition-revb views-partition-revb synth-top-revb final-top-revb PARTITION_VIEWS=final THREADS=$(THREADS)
 	mkdir -p $(BUILD)/signoff
 	status=0; \
-	for design in $(PARTITION) $(TOP); do \
+	for design in $(LEVELS); do \
 	  signoff run signoff/$$design.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/$$design.log 2>&1; \
 	  echo "$$design: $$(tail -n 1 $(BUILD)/signoff/$$design.log)"; \
 	  tail -n 1 $(BUILD)/signoff/$$design.log | grep -q "SIGNOFF PASS" || status=1; \
 	done; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks OWN_CHECKS="xcheck scan timing layout eco" || status=1; \
 	exit $$status

@@ -11,36 +11,68 @@ Grosgrain-SFB integration notes
 ==============
 
 The block is handed over as the top level ``sfb_top`` with eight copies of the
-hardened partition ``sfb_partition`` inside it. The following table gives the
-views that ``make`` builds for each level and where they are written. None of
-them is kept in the repository.
+hardened partition ``sfb_partition`` inside it, in two revisions. Revision A
+has no aging rule. Revision B adds it by a functional ECO on revision A's
+routed partition (section 7). ``make views`` copies the views of both levels
+and both revisions into ``build/handoff`` and ``build/handoff_revb``. None of
+them is kept in the repository. The following table gives each view.
 
-=====================  ===============================================  =====================================
-View                   Partition                                        Top
-=====================  ===============================================  =====================================
-Netlist                ``build/sfb_partition/6_final.v``                ``build/sfb_top/6_final.v``
-GDS                    ``build/sfb_partition/6_final.gds``              ``build/sfb_top/6_final.gds``
-LEF abstract           ``build/sfb_partition/views/sfb_partition.lef``  ``build/sfb_top/views/sfb_top.lef``
-Liberty (SS, TT, FF)   ``build/sfb_partition/views/*_{SS,TT,FF}.lib``   ``build/sfb_top/views/*_{SS,TT,FF}.lib``
-Parasitics             from the sign-off run                            from the sign-off run
-Constraints            ``flow/constraints/sfb_partition.{func,shift}``  ``flow/constraints/sfb_top.{func,shift}``
-=====================  ===============================================  =====================================
+=====================  ==========================================  ==========================================
+View                   Partition                                   Top
+=====================  ==========================================  ==========================================
+Netlist                final netlist of the ECO stage              final netlist
+GDS                    partition with empty register-file cells    top with the eight partitions merged
+LEF abstract           ``sfb_partition.lef``                       ``sfb_top.lef``
+Liberty (SS, TT, FF)   ``sfb_partition_{SS,TT,FF}.lib``            not built; the top is timed flat
+Parasitics             SPEF of the final database                  SPEF of the final database
+Constraints            ``sfb_partition.{func,shift}.sdc``          ``sfb_top.{func,shift}.sdc``
+=====================  ==========================================  ==========================================
 
 Each Liberty view is written in a session with one corner loaded and from
 constraints without a driving cell. With several corners loaded, the fast view
 takes the slow clock-to-output delay and hides hold violations at the next
 level.
 
-2 Clocks and resets
+2 Pins and edges
+================
+
+The following table gives the edge of each port group of the top. The
+partitions' request and completion ports are slices of the top's buses, so
+slice ``k`` stands on the west or east edge beside partition ``k``.
+
+====================================  ============================================
+Ports                                 Edge
+====================================  ============================================
+``apb_*``, ``core_clk``,              north, ``core_clk`` at the middle of the edge
+``core_rst_n``
+``req_*`` (slice ``k``)               west, beside partition ``k`` (M4)
+``cpl_*`` (slice ``k``)               east, beside partition ``k`` (M4)
+``l2_*``                              east, beside the north strip (M4)
+``scan_en``, ``scan_in*``,            south, in the side margins (M5)
+``scan_out*``
+====================================  ============================================
+
+Inside the top, each partition has ``req_*`` on its west edge, ``cpl_*`` on
+its east edge, ``evict_*`` on the east half and ``core_rst_n``, ``flush_*``,
+``cfg_*`` and ``scan_*`` on the west half of its north edge, and
+``core_clk`` on M5 at the middle of the north edge.
+
+3 Clocks and resets
 ===================
 
 ``core_clk`` runs at 943 ps and ``apb_clk`` at 5 ns, asynchronous to each
 other. The only crossings are two-stage synchronizers, the descriptor and
-flush toggle handshakes, and the reset-state synchronizers. Each reset is
-asserted asynchronously at its pin and synchronized in its own domain, so its
-clock must run while it is low. Each reset must be held low for at least 40 ns.
+flush toggle handshakes, and the reset synchronizers. Each reset is asserted
+asynchronously at its pin and synchronized in its own domain, so its clock
+must run while it is low. Each reset must be held low for at least 40 ns.
 
-3 Port timing
+Each partition's registers lie about 344 ps at SS (188 ps at FF) behind its
+clock pin. The top's tree drives the partitions' clock pins early by that
+amount, so that the top's own registers and the partitions' registers are
+clocked together. The chip's clock must reach ``core_clk`` with the
+insertion that the top's tree reports in its sign-off run.
+
+4 Port timing
 =============
 
 The top's port budgets count from the mean clock arrival at the top's own
@@ -49,15 +81,18 @@ registers. They are 340 ps on ``req_*``, 380 ps on ``cpl_*``, 470 ps on
 shift, has 30% of its clock period. The drive is ``BUFx4_ASAP7_75t_R`` and the
 load 4 fF.
 
-4 Power
+5 Power
 =======
 
-The supplies are ``VDD`` and ``VSS``, brought out as M7 straps at the top and
-as M6 straps at the partition. The top expects feed points where the chip's
-M8 straps cross its M7 straps. The static drop budget is 1.5% in the top and
-1.5% in each partition.
+The supplies are ``VDD`` and ``VSS``. Each partition brings them out as M6
+straps (17 of ``VDD`` and 18 of ``VSS``), which the top joins from its M7
+straps. The top's supply pins are M7 straps, and the chip must feed them
+where its M8 straps cross them, one strap of each net every 10.8 um along
+the column (design specification, section 11). The static drop budget is
+1.5% in the top and 1.5% in each partition. The die draws about 0.8 W at TT
+on the workload.
 
-5 Scan
+6 Scan
 ======
 
 The top has 34 scan chains: chains 0 to 31 are the partitions' (partition
@@ -66,10 +101,20 @@ Scan flops are ``SDFHx1_ASAP7_75t_R``, whose inverting output inverts the
 shifted pattern at every stage. ``scan_en`` also drives the test enable of
 every clock gate.
 
-6 Software
-==========
+7 Software and revisions
+========================
 
 A map is reprogrammed in this order: stop sending quads for it, flush while it
 is still enabled, wait for ``STATUS.flush_done``, disable it, then write its
 fields and set ``enable``. A write to an enabled map's registers is refused
-with ``apb_pslverr``.
+with ``apb_pslverr``. A flush may be requested again as soon as
+``STATUS.flush_done`` is set; it starts once the partitions have released
+the last one.
+
+Revision B differs from revision A only in the use counts of each set: a hit
+on a way whose count is 7 halves all four counts of the set and gives the hit
+way the halved count plus one (design specification, section 8). Ports,
+pins, timing budgets, power and software are the same. Lines that revision A
+keeps for a long time after a burst of hits age out in revision B, so the
+eviction stream differs between the revisions, while the L2 image after a
+flush is the same.

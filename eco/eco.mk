@@ -54,18 +54,17 @@ $(REVB_PARTITION_DIR)/1_synth.v: eco/rtl.patch $(call content,$(PARTITION_RTL)) 
 # Functional ECO on the routed partition
 # ============================================================================
 
-# Revision A's final database is copied in, never written.
-$(REVB_PARTITION_DIR)/7_eco.odb: $(REVA_PARTITION_DIR)/7_eco.odb
+# Revision A's final database and its parasitics are copied in, never
+# written. The stage builds the new count logic from their own nets.
+$(REVB_PARTITION_DIR)/7_eco.odb $(REVB_PARTITION_DIR)/7_eco.spef: $(REVB_PARTITION_DIR)/%: $(REVA_PARTITION_DIR)/%
 	mkdir -p $(@D)
 	cp $< $@
 
-$(REVB_PARTITION_DIR)/8_revb.odb: $(REVB_PARTITION_DIR)/7_eco.odb $(REVB_PARTITION_DIR)/1_synth.v \
+$(REVB_PARTITION_DIR)/8_revb.odb: $(REVB_PARTITION_DIR)/7_eco.odb $(REVB_PARTITION_DIR)/7_eco.spef \
                                   $(call content,$(FLOW)/scripts/partition_revb_eco.tcl) \
-                                  $(call content,$(FLOW)/scripts/revb_cone.py) \
                                   $(call content,$(FLOW)/scripts/partition_stage.tcl)
 	mkdir -p $(REVB_PARTITION_DIR)/logs $(REVB_PARTITION_DIR)/reports
 	LEVEL=sfb_partition FLOW_DIR=$(FLOW) BUILD_DIR=$(abspath $(REVB_PARTITION_DIR)) THREADS=$(THREADS) \
-	  REVB_NETLIST=$(abspath $(REVB_PARTITION_DIR))/1_synth.v \
 	  openroad -no_init -no_splash -exit -threads $(THREADS) $(FLOW)/scripts/partition_revb_eco.tcl \
 	  > $(REVB_PARTITION_DIR)/logs/8_revb.log 2>&1 \
 	  || { tail -n 30 $(REVB_PARTITION_DIR)/logs/8_revb.log; exit 1; }

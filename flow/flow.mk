@@ -139,11 +139,11 @@ check-floorplan:
 
 cts-partition:   $(PARTITION_DIR)/4_cts.odb
 route-partition: $(PARTITION_DIR)/5_route.odb
-final-partition: $(PARTITION_DIR)/7_eco.gds
+final-partition: $(PARTITION_DIR)/8_supply.gds
 views-partition: $(PARTITION_DIR)/views/sfb_partition.lef $(PARTITION_DIR)/views/sfb_partition.route.lef \
                  $(PARTITION_DIR)/views/sfb_partition_SS.lib \
                  $(PARTITION_DIR)/views/sfb_partition_TT.lib $(PARTITION_DIR)/views/sfb_partition_FF.lib \
-                 $(PARTITION_DIR)/7_eco.gds
+                 $(PARTITION_DIR)/8_supply.gds
 
 $(PARTITION_DIR)/4_1_cts.odb: $(PARTITION_DIR)/3_place.odb $(call content,$(FLOW)/scripts/partition_cts.tcl) \
                               $(call content,$(FLOW)/sfb_partition/settings.tcl)
@@ -228,8 +228,9 @@ $(PARTITION_DIR)/views/sfb_partition.lef $(PARTITION_DIR)/views/sfb_partition.ro
 # Partition timing ECO
 # ============================================================================
 
-# The ECO database is the partition's final one: the views, the GDS that
-# the top merges and the sign-off all read 7_eco.
+# The ECO database holds the partition's final logic and wiring: the views
+# read 7_eco, and the supply patch below adds only supply metal to it for
+# the GDS that the top merges and the sign-off reads.
 
 .PHONY: eco-partition
 
@@ -251,6 +252,27 @@ $(PARTITION_DIR)/7_eco.gds: $(PARTITION_DIR)/7_eco.def $(PARTITION_DIR)/klayout.
 
 
 # ============================================================================
+# Partition supply patch
+# ============================================================================
+
+# The register files have no layout, so the M4 of each grid via onto their
+# 96 nm supply pins stands alone in the GDS and breaks M4.W.3. A pad on the
+# supply net makes it 120 nm. Only supply metal changes, so the netlist,
+# parasitics and views stay those of the ECO stage.
+$(PARTITION_DIR)/8_supply.odb: $(PARTITION_DIR)/7_eco.odb $(call content,$(FLOW)/scripts/partition_supply_patch.tcl)
+	$(call STAGE,sfb_partition,partition_supply_patch,8_supply,SOURCE_STAGE=7_eco STAGE_NAME=8_supply)
+
+$(PARTITION_DIR)/8_supply.def: $(PARTITION_DIR)/8_supply.odb
+
+$(PARTITION_DIR)/8_supply.gds: $(PARTITION_DIR)/8_supply.def $(PARTITION_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=sfb_partition \
+	  -rd in_def=$(abspath $(PARTITION_DIR))/8_supply.def -rd in_files="$(CELL_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$(abspath $@) \
+	  -rd tech_file=$(abspath $(PARTITION_DIR))/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(PARTITION_DIR)/logs/8_supply_gds.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(PARTITION_DIR)/logs/8_supply_gds.log; exit 1; }
+
+# ============================================================================
 # Top placement, clock tree, routing and finishing
 # ============================================================================
 
@@ -263,7 +285,7 @@ PARTITION_LEF      := $(PARTITION_DIR)/views/sfb_partition.route.lef
 PARTITION_TIMING   := $(PARTITION_DIR)/views/sfb_partition_SS.lib \
                       $(PARTITION_DIR)/views/sfb_partition_FF.lib \
                       $(TOP_DIR)/final_views/sfb_partition_latency_SS.txt
-PARTITION_GDS      := $(PARTITION_DIR)/7_eco.gds
+PARTITION_GDS      := $(PARTITION_DIR)/8_supply.gds
 else
 PARTITION_LEF      := $(PARTITION_DIR)/3_place.lef
 PARTITION_TIMING   := $(TOP_DIR)/early_views/sfb_partition_SS.lib \
@@ -294,7 +316,8 @@ $(TOP_DIR)/early_views/sfb_partition_%.lib: $(PARTITION_DIR)/3_place.odb $(call 
 $(TOP_DIR)/2_floorplan.odb: $(PARTITION_LEF)
 
 # The routed partition's own register latency, which the top's tree meets
-$(TOP_DIR)/final_views/sfb_partition_latency_SS.txt: $(PARTITION_DIR)/7_eco.odb $(call content,$(FLOW)/scripts/top_early_view.tcl)
+$(TOP_DIR)/final_views/sfb_partition_latency_SS.txt: $(PARTITION_DIR)/7_eco.odb $(PARTITION_DIR)/7_eco.spef \
+                                                    $(call content,$(FLOW)/scripts/top_early_view.tcl)
 	mkdir -p $(TOP_DIR)/final_views $(TOP_DIR)/logs
 	CORNER=SS SOURCE_DB=$(PARTITION_DIR)/7_eco.odb OUTPUT_DIR=$(TOP_DIR)/final_views LATENCY_ONLY=1 \
 	  FLOW_DIR=$(FLOW) THREADS=$(THREADS) \
@@ -305,6 +328,7 @@ TOP_STAGE_FILES := $(FLOW)/scripts/load.tcl $(FLOW)/scripts/top_load.tcl $(FLOW)
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_pdn.odb $(TOP_STAGE_FILES) $(call content,$(FLOW)/scripts/top_place.tcl) \
                         $(call content,$(FLOW)/scripts/top_scan_chains.tcl) $(call content,$(FLOW)/scripts/top_bus_repeaters.tcl) \
+                        $(call content,$(FLOW)/scripts/top_relays.tcl) \
                         $(PARTITION_TIMING)
 	$(call STAGE,sfb_top,top_place,3_place)
 
@@ -326,6 +350,24 @@ $(TOP_DIR)/reports/%_func.rpt $(TOP_DIR)/reports/%_shift.rpt: $(TOP_DIR)/%.odb $
 	$(call MATCHED,sfb_top,$*_shift) || { rm -f $(TOP_DIR)/reports/$*_shift.rpt; exit 1; }
 
 # ============================================================================
+# Top timing views
+# ============================================================================
+
+# One corner a session, on the partition's view of the same corner
+.PHONY: views-top
+
+views-top: $(foreach corner,SS TT FF,$(TOP_DIR)/views/sfb_top_$(corner).lib)
+
+$(TOP_DIR)/views/sfb_top.views.sdc: $(call content,$(FLOW)/constraints/sfb_top.func.sdc)
+	mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $(FLOW)/constraints/sfb_top.func.sdc > $@
+
+$(TOP_DIR)/views/sfb_top_%.lib: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_DIR)/views/sfb_top.views.sdc \
+                                $(PARTITION_DIR)/views/sfb_partition_%.lib $(call content,$(FLOW)/scripts/top_views.tcl)
+	$(call STAGE,sfb_top,top_views,views_$*,CORNER=$* VIEWS_DIR=$(abspath $(TOP_DIR))/views \
+	  PARTITION_VIEW=$(abspath $(PARTITION_DIR))/views/sfb_partition_$*.lib)
+
+# ============================================================================
 # Hand-off views
 # ============================================================================
 
@@ -334,9 +376,9 @@ $(TOP_DIR)/reports/%_func.rpt $(TOP_DIR)/reports/%_shift.rpt: $(TOP_DIR)/%.odb $
 HANDOFF := $(BUILD)/handoff
 
 handoff: $(PARTITION_DIR)/views/sfb_partition.lef $(PARTITION_DIR)/views/sfb_partition_TT.lib \
-         $(PARTITION_DIR)/views/sfb_partition_FF.lib $(PARTITION_DIR)/7_eco.gds $(TOP_DIR)/6_final.gds
+         $(PARTITION_DIR)/views/sfb_partition_FF.lib $(PARTITION_DIR)/8_supply.gds $(TOP_DIR)/6_final.gds views-top
 	mkdir -p $(HANDOFF)/sfb_partition $(HANDOFF)/sfb_top
-	cp $(PARTITION_DIR)/7_eco.gds $(HANDOFF)/sfb_partition/sfb_partition.gds
+	cp $(PARTITION_DIR)/8_supply.gds $(HANDOFF)/sfb_partition/sfb_partition.gds
 	cp $(PARTITION_DIR)/7_eco.v $(HANDOFF)/sfb_partition/sfb_partition.v
 	cp $(PARTITION_DIR)/7_eco.spef $(HANDOFF)/sfb_partition/sfb_partition.spef
 	cp $(PARTITION_DIR)/views/sfb_partition.lef $(PARTITION_DIR)/views/sfb_partition_*.lib $(HANDOFF)/sfb_partition/
@@ -345,6 +387,7 @@ handoff: $(PARTITION_DIR)/views/sfb_partition.lef $(PARTITION_DIR)/views/sfb_par
 	cp $(TOP_DIR)/6_final.v $(HANDOFF)/sfb_top/sfb_top.v
 	cp $(TOP_DIR)/6_final.spef $(HANDOFF)/sfb_top/sfb_top.spef
 	cp $(TOP_DIR)/6_final.lef $(HANDOFF)/sfb_top/sfb_top.lef
+	cp $(TOP_DIR)/views/sfb_top_*.lib $(HANDOFF)/sfb_top/
 	cp $(FLOW)/constraints/sfb_top.*.sdc $(HANDOFF)/sfb_top/
 
 # ============================================================================

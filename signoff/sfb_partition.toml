@@ -8,8 +8,8 @@ design  = "designs/sfb_partition.json"
 
 [files]
 synth = "build/sfb_partition/1_synth.v"
-odb   = "build/sfb_partition/7_eco.odb"
-gds   = "build/sfb_partition/7_eco.gds"
+odb   = "build/sfb_partition/8_supply.odb"
+gds   = "build/sfb_partition/8_supply.gds"
 
 # ============================================================================
 # Modes

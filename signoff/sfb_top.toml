@@ -38,7 +38,7 @@ sdc  = ["flow/constraints/sfb_top.shift.sdc"]
 [[macro]]
 name = "sfb_partition"
 lef  = "$partition_lef"
-gds  = "build/sfb_partition/7_eco.gds"
+gds  = "build/sfb_partition/8_supply.gds"
 lib  = { slow = "$partition_libs/sfb_partition_SS.lib", typical = "$partition_libs/sfb_partition_TT.lib", fast = "$partition_libs/sfb_partition_FF.lib" }
 
 [[macro]]

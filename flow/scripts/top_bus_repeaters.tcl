@@ -1,17 +1,21 @@
 # ============================================================================
 # top_bus_repeaters.tcl
-# Eviction bus lanes and repeaters
+# Relay hop lanes and repeaters
 # ============================================================================
 
-# Each eviction bus leaves its partition's north edge and runs north on M7,
-# the only layer over the partitions, to the strip. Every bit gets a lane of
-# its own, a column clear of the M7 supply straps and of the other
-# partition pins' columns, and one repeater in each channel that it passes.
-# The first repeater stands at the pin, and the bit turns into its lane in
-# the partition's own channel. The lanes of the seven buses interleave
-# across the column. A bus stacks its repeaters in two rows of its own in
-# every channel, bits alternating between them, so that the seven buses in
-# the northern channels stand in fourteen rows.
+# The long hop of each relay runs on M7, the only layer over the
+# partitions, between the relay in its partition's channel and the strip:
+# fwd_valid, fwd_line, fwd_data and idle north, credit_return south. Every
+# bit gets a lane of its own, a column clear of the M7 supply straps and of
+# the other partition pins' columns, and one repeater in each channel that
+# it passes, the first in the relay's own channel, where the bit turns from
+# its register into its lane. A net that leaves the strip for several relays
+# (their reset) gets one lane, which runs south through every channel and
+# feeds each relay from that channel's repeater. The lanes of the seven hops
+# interleave across the column. A hop stacks its repeaters in two rows of
+# its own in every channel, above the relay's rows, bits alternating
+# between them.
+
 set repeater_master [[ord::get_db] findMaster $bus_repeater]
 set rows_by_y {}
 foreach row [$block getRows] {
@@ -22,10 +26,10 @@ set row_ys [lsort -integer [dict keys $rows_by_y]]
 
 # First row whose cells clear the partition halo above a band's floor
 proc first_band_row {band} {
-  global row_ys partition_halo
+  global row_ys partition_halo relay_rows
   set floor [dbu [expr {[lindex $band 0] + $partition_halo}]]
   foreach y $row_ys {
-    if {$y >= $floor} { return [lsearch -exact $row_ys $y] }
+    if {$y >= $floor} { return [expr {[lsearch -exact $row_ys $y] + $relay_rows}] }
   }
   error "bus: no row above [lindex $band 0] um"
 }
@@ -42,6 +46,40 @@ proc place_repeater {name x_dbu row_index input} {
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
   return $output
+}
+
+# Timing-driven global placement buffered the long nets before the hop
+# repeaters existed. A buffer that it left on a relay's net is taken out,
+# its loads joining its driver's net, so that no wire runs back and forth.
+proc placement_buffer {inst} {
+  return [expr {![[$inst getMaster] isBlock] && [regexp {^(place|wire|rebuffer|split)\d+$} [$inst getName]]
+                && [string match BUF* [[$inst getMaster] getName]]}]
+}
+
+proc remove_placement_buffers {net} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach iterm [$net getITerms] {
+      set buffer [$iterm getInst]
+      if {![placement_buffer $buffer]} continue
+      set input  [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm Y] getNet]
+      if {[llength [$output getBTerms]]} continue
+      odb::dbInst_destroy $buffer
+      foreach moved [$output getITerms] {
+        $moved disconnect
+        $moved connect $input
+      }
+      odb::dbNet_destroy $output
+      set net $input
+      incr removed
+      set found 1
+      break
+    }
+  }
+  return $removed
 }
 
 set partitions [partition_instances]
@@ -86,14 +124,66 @@ for {set x [expr {$column + [dbu 0.5]}]} {$x < $column_end - [dbu 0.5]} {incr x 
   if {$clear} { lappend slots $x }
 }
 
-# Bit b of bus k takes slot 7b + k - 1 of an even spread over the free
-# slots, so that the lanes of the seven buses interleave.
-set bus_count [expr {[dict size $partitions] - 1}]
-set bus_width 0
-foreach iterm [[dict get $partitions 1] getITerms] {
-  if {[string match evict_* [[$iterm getMTerm] getName]]} { incr bus_width }
+# Hop bits of each relay, west to east by the column of their register
+set hops {}
+set shared {}
+set removed 0
+dict for {index members} $relays {
+  if {$index == 0} continue
+  dict for {name inst} $members {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ni {CLK SE SI}} {
+        incr removed [remove_placement_buffers [$iterm getNet]]
+      }
+    }
+  }
+  set bits {}
+  dict for {name inst} $members {
+    if {![regexp {u_evict_relay\.(fwd_valid|fwd_line|fwd_data|idle)} $name] || ![sequential $inst]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend bits [list [lindex [$iterm getAvgXY] 1] north [$iterm getNet] $iterm]
+      }
+    }
+  }
+  # Nets that enter the relay from outside it: credit_return from its
+  # receive buffer, and the reset, which several relays share
+  set entering {}
+  dict for {name inst} $members {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set driver [$other getInst] }
+      }
+      if {$driver eq "" || [dict exists $members [$driver getName]] || [[$driver getMaster] isBlock]} continue
+      dict lappend entering [$net getName] $iterm
+    }
+  }
+  dict for {net_name loads} $entering {
+    set net [$block findNet $net_name]
+    set driver_name ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver_name [plain_name [$other getInst]] }
+    }
+    if {[string first "gen_receiver\[$index\]." $driver_name] == 0} {
+      lappend bits [list [lindex [[lindex $loads 0] getAvgXY] 1] south $net $loads]
+    } else {
+      dict set shared $net_name $index $loads
+    }
+  }
+  dict set hops $index [lsort -integer -index 0 $bits]
 }
-set lanes_needed [expr {$bus_count * $bus_width}]
+puts "bus: $removed placement buffers taken off the relays' nets"
+
+# Bit b of hop k takes slot 7b + k - 1 of an even spread over the free
+# slots, so that the lanes of the seven hops interleave. The shared nets
+# take the last lanes.
+set bus_count [expr {[dict size $partitions] - 1}]
+set bus_width [tcl::mathfunc::max {*}[lmap {index bits} $hops {llength $bits}]]
+set lanes_needed [expr {$bus_count * $bus_width + [dict size $shared]}]
 if {[llength $slots] < $lanes_needed} {
   error "bus: [llength $slots] free lane slots for $lanes_needed lanes"
 }
@@ -103,81 +193,37 @@ for {set lane 0} {$lane < $lanes_needed} {incr lane} {
 }
 puts "bus: $lanes_needed lanes over [llength $slots] free slots"
 
-# Timing-driven global placement buffered these nets along the straight
-# line from the strip to the pin, before the repeaters existed. Those
-# buffers go first, each net's loads joining its driver's net, so that no
-# bus runs south and back north.
-proc placement_buffer {iterm} {
-  set inst [$iterm getInst]
-  if {[$inst isBlock] || ![regexp {^(place|wire|rebuffer|split)\d+$} [$inst getName]]} { return "" }
-  if {![string match BUF* [[$inst getMaster] getName]]} { return "" }
-  return $inst
+# Rows of hop k in the band above partition crossed
+proc hop_row {index crossed} {
+  global bands row_ys
+  set band [lindex $bands [expr {[llength $bands] - 1 - $crossed}]]
+  return [expr {[first_band_row $band] + 2 * ($index - $crossed)}]
 }
 
-set placement_buffers {}
-foreach {index inst} $partitions {
-  if {$index == 0} continue
-  foreach iterm [$inst getITerms] {
-    if {![string match evict_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-    set found 1
-    while {$found} {
-      set found 0
-      set net [$iterm getNet]
-      foreach other [$net getITerms] {
-        set buffer [placement_buffer $other]
-        if {$buffer eq ""} continue
-        set input  [[$buffer findITerm A] getNet]
-        set output [[$buffer findITerm Y] getNet]
-        lappend placement_buffers [$buffer getName]
-        odb::dbInst_destroy $buffer
-        foreach moved [$output getITerms] {
-          $moved disconnect
-          $moved connect $input
-        }
-        odb::dbNet_destroy $output
-        set found 1
-        break
-      }
-    }
-  }
-}
-puts "bus: [llength $placement_buffers] placement buffers taken off the eviction buses"
-
-foreach {index inst} $partitions {
-  if {$index == 0} continue
-
-  # Bus pins of this partition, west to east
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    if {![string match evict_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-    lappend pins [list [lindex [$iterm getAvgXY] 1] $iterm]
-  }
-  set pins [lsort -integer -index 0 $pins]
-
-  # Rows from the partition's own channel north to the last channel. The
-  # channel above partition c holds the buses of partitions c and south.
-  set rows {}
-  for {set crossed $index} {$crossed >= 1} {incr crossed -1} {
-    set band [lindex $bands [expr {[llength $bands] - 1 - $crossed}]]
-    lappend rows [expr {[first_band_row $band] + 2 * ($index - $crossed)}]
-  }
-
+dict for {index bits} $hops {
   set bit 0
-  foreach pin $pins {
-    lassign $pin x iterm
-    set name [string map {[ _ ] {}} [[$iterm getMTerm] getName]]
-    set net  [$iterm getNet]
-    set bit_rows [lmap row $rows {expr {$row + $bit % 2}}]
-    set lane_x   [lindex $lanes [expr {$bit * $bus_count + $index - 1}]]
-    set bit_xs   [concat [list $x] [lrepeat [expr {$index - 1}] $lane_x]]
+  foreach item $bits {
+    lassign $item x direction net ends
+    set name   [string map {\\ {} [ _ ] {} . _ $ _} [$net getName]]
+    set lane_x [lindex $lanes [expr {$bit * $bus_count + $index - 1}]]
+    set rows {}
+    for {set crossed $index} {$crossed >= 1} {incr crossed -1} {
+      lappend rows [expr {[hop_row $index $crossed] + $bit % 2}]
+    }
 
-    if {[$iterm isOutputSignal]} {
-      # Partition to strip: the chain starts at the pin
-      set loads [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+    if {$direction eq "north"} {
+      # Relay to strip: the chain starts at the register's output. Scan
+      # inputs stay on the register's side, since the chain is stitched
+      # through the relay in its channel.
+      set loads {}
+      foreach load [$net getITerms] {
+        if {$load eq $ends || [[$load getMTerm] getName] eq "SI"} continue
+        lappend loads $load
+      }
       set current $net
       set step $index
-      foreach row $bit_rows bit_x $bit_xs {
-        set current [place_repeater "bus_${index}_${step}_${name}" $bit_x $row $current]
+      foreach row $rows {
+        set current [place_repeater "hop_${index}_${step}_$name" $lane_x $row $current]
         incr step -1
         incr inserted
       }
@@ -186,18 +232,38 @@ foreach {index inst} $partitions {
         $load connect $current
       }
     } else {
-      # Strip to partition: the chain ends at the pin
-      $iterm disconnect
+      # Strip to relay: the chain ends at the relay's inputs
+      foreach load $ends { $load disconnect }
       set current $net
       set step 1
-      foreach row [lreverse $bit_rows] bit_x [lreverse $bit_xs] {
-        set current [place_repeater "bus_${index}_${step}_${name}" $bit_x $row $current]
+      foreach row [lreverse $rows] {
+        set current [place_repeater "hop_${index}_${step}_$name" $lane_x $row $current]
         incr step
         incr inserted
       }
-      $iterm connect $current
+      foreach load $ends { $load connect $current }
     }
     incr bit
   }
 }
-puts "bus: $inserted eviction bus repeaters placed in their lanes"
+
+# Shared nets, such as the relays' reset: one lane south through every
+# channel, each relay fed from its own channel's repeater
+set lane [expr {$bus_count * $bus_width}]
+dict for {net_name by_relay} $shared {
+  set net    [$block findNet $net_name]
+  set lane_x [lindex $lanes $lane]
+  set name   [string map {\\ {} [ _ ] {} . _ $ _} $net_name]
+  dict for {index loads} $by_relay { foreach load $loads { $load disconnect } }
+  set current $net
+  for {set crossed 1} {$crossed <= $bus_count} {incr crossed} {
+    set row [expr {[hop_row $crossed $crossed] + 2 * ($bus_count - $crossed + 1)}]
+    set current [place_repeater "hop_shared_${crossed}_$name" $lane_x $row $current]
+    incr inserted
+    if {[dict exists $by_relay $crossed]} {
+      foreach load [dict get $by_relay $crossed] { $load connect $current }
+    }
+  }
+  incr lane
+}
+puts "bus: $inserted relay hop repeaters placed in their lanes, [dict size $shared] shared"

@@ -22,6 +22,16 @@ foreach {index inst} [partition_instances] {
   [$inst findITerm $clock_pin] disconnect
 }
 
+# The relays' registers leave it too. Each relay is clocked from the
+# trunk in its own channel, so that the tree does not run down the column.
+set relay_clocks {}
+foreach iterm [$clock_net getITerms] {
+  set name [string map {\\ {}} [[$iterm getInst] getName]]
+  if {![regexp {^gen_relay\[(\d+)\]\.} $name -> index]} continue
+  $iterm disconnect
+  dict lappend relay_clocks $index $iterm
+}
+
 set_wire_rc -clock -layer $cts_wire_layer
 clock_tree_synthesis -root_buf [lindex $cts_buffers end] -buf_list $cts_buffers \
   -sink_clustering_enable -balance_levels -repair_clock_nets
@@ -105,6 +115,30 @@ dict for {index leaf} $leaves {
   [[dict get $partitions $index] findITerm $clock_pin] connect $leaf
 }
 
+# Each relay's registers hang on a buffer beside the partition's leaf,
+# driven from the leaf's input, and two more under it, west and east half.
+# The relay's delay buffers go after the first, below.
+set relay_roots {}
+dict for {index pins} $relay_clocks {
+  set leaf_input [[[$block findInst clock_leaf_$index] findITerm A] getNet]
+  set columns [lsort -real [lmap pin $pins {micron [lindex [$pin getAvgXY] 1]}]]
+  set middle  [lindex $columns [expr {[llength $columns] / 2}]]
+  set y       [expr {[band_row [band_above $index] low] + $row_height}]
+  set root    [clock_buffer $trunk_master clock_relay_$index $pin_x $y $leaf_input]
+  dict set relay_roots $index $root
+  foreach half {west east} {
+    set group [lmap pin $pins {
+      set x [micron [lindex [$pin getAvgXY] 1]]
+      expr {($half eq "west") == ($x < $middle) ? $pin : [continue]}
+    }]
+    if {![llength $group]} continue
+    set xs [lmap pin $group {micron [lindex [$pin getAvgXY] 1]}]
+    set x  [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set net [clock_buffer $trunk_master clock_relay_${index}_$half $x $y $root]
+    foreach pin $group { $pin connect $net }
+  }
+}
+
 # The top's own core tree hangs on the north end of the spine, beside
 # partition 0, so that it sits behind the same trunk as the partitions.
 foreach iterm [$clock_net getITerms] {
@@ -177,7 +211,7 @@ proc add_delay {net name} {
 # Place and output slew of every trunk buffer
 proc report_trunk {} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^clock_(trunk|split|north|south|leaf|top_root)} [$inst getName]]} continue
+    if {![regexp {^clock_(trunk|split|north|south|leaf|top_root|relay)} [$inst getName]]} continue
     lassign [$inst getLocation] x y
     puts [format "trunk: %-22s at %7.2f %7.2f  slew %6.1f ps" [$inst getName] \
             [micron $x] [micron $y] [get_property [get_pins [$inst getName]/Y] slew_max]]
@@ -212,6 +246,46 @@ for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
 }
 
+# The relays are clocked with the partitions' registers, and so with the
+# top's, so that both directions of a long hop get the whole cycle. Their
+# branch leaves the trunk at the leaf, a partition latency early, and takes
+# delay buffers to match, before and after the balance above.
+proc relay_arrival {index} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  set count 0
+  foreach iterm [dict get $::relay_clocks $index] {
+    set pin   [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $times core_clk SS]} continue
+    set total [expr {$total + [dict get $times core_clk SS]}]
+    incr count
+  }
+  return [sta::time_sta_ui [expr {$total / max($count, 1)}]]
+}
+
+proc balance_relays {pass} {
+  for {set round 0} {$round < 8} {incr round} {
+    set target [partition_arrival]
+    set padded 0
+    dict for {index root} $::relay_roots {
+      set difference [expr {$target - [relay_arrival $index]}]
+      if {$difference < $::balance_tolerance} continue
+      for {set i 0} {$i < max(1, int($difference / 30.0))} {incr i} {
+        dict set ::relay_roots $index [add_delay [dict get $::relay_roots $index] clock_relay_pad_${pass}_${index}_${round}_$i]
+      }
+      incr padded
+    }
+    if {!$padded} break
+    estimate_parasitics -placement
+  }
+  dict for {index root} $::relay_roots {
+    puts [format "clock: relay %d registers %.1f ps at SS" $index [relay_arrival $index]]
+  }
+}
+
+balance_relays 0
+
 set step 0
 while {$step < 40} {
   set top       [top_arrival]
@@ -232,6 +306,7 @@ while {$step < 40} {
   }
   estimate_parasitics -placement
 }
+balance_relays 1
 
 # ============================================================================
 # Legalization
@@ -239,7 +314,7 @@ while {$step < 40} {
 
 detailed_placement -max_displacement $legal_displacement
 foreach inst [$block getInsts] {
-  if {[regexp {^clock_(trunk|split|north|south|leaf|top_root|delay|pad)} [$inst getName]]} {
+  if {[regexp {^clock_(trunk|split|north|south|leaf|top_root|delay|pad|relay)} [$inst getName]]} {
     $inst setPlacementStatus FIRM
   }
 }
@@ -266,6 +341,7 @@ puts "cts: [move_into_bands] cells moved off the partitions after repair_design"
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin $setup_margin
 exclude_placement_view_hold
 repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold placement
 puts "cts: [move_into_bands] cells moved off the partitions"
 detailed_placement -max_displacement $legal_displacement
 check_placement -verbose

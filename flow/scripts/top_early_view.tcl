@@ -59,8 +59,12 @@ source $platform/setRC.tcl
 # A placed partition has no clock tree, so its clock pin would carry the
 # load of every register. A tree is built in this session only, which gives
 # the pin a buffer's load and the arcs an internal clock latency near the
-# routed one. A routed partition is extracted instead.
-if {![string match *6_final* $source_db]} {
+# routed one. A routed partition is timed on the SPEF written beside its
+# database, as its Liberty views are. The clock port's net tells a routed
+# database from a placed one: a test of the name took the ECO database for
+# a placed one and built a second tree on it, and the latency then read
+# 228 ps where the SPEF gives 301 ps.
+if {[[[ord::get_db_block] findNet core_clk] getWire] eq "NULL"} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
   set_wire_rc -clock -layer M5
   clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
@@ -69,16 +73,38 @@ if {![string match *6_final* $source_db]} {
   estimate_parasitics -placement
 } else {
   set_propagated_clock [all_clocks]
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  read_spef [file rootname $source_db].spef
 }
 
-# The registers' mean clock arrival behind the pin, which the top's tree
-# matches
+# Mean clock arrival behind the pin at the port registers, the ones that
+# the data pins reach. The top's tree clocks its own registers with them,
+# since the port budgets and the skew at port registers concern those.
+set data_ports {}
+foreach port [get_ports *] {
+  if {[regexp {^(req_|cpl_|evict_|flush_|cfg_)} [get_full_name $port]]} { lappend data_ports $port }
+}
+set inputs  [get_ports -filter "direction == input" $data_ports]
+set outputs [get_ports -filter "direction == output" $data_ports]
+set port_registers {}
+foreach pin [concat [get_fanout -from $inputs -flat -endpoints_only] \
+                    [get_fanin -to $outputs -flat -startpoints_only]] {
+  set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+  if {$clock_pin ne ""} { dict set port_registers [get_full_name $clock_pin] $clock_pin }
+}
+sta::worst_slack_cmd max
+set arrivals {}
+dict for {name pin} $port_registers {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {[dict exists $times core_clk]} { lappend arrivals [lindex [dict get $times core_clk] 1] }
+}
+set port_mean [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+
 set latency [open $output_dir/sfb_partition_latency_$corner.txt w]
-puts $latency [format %.1f [mean_clock_arrival core_clk]]
+puts $latency [format %.1f $port_mean]
 close $latency
-puts [format "view: mean register clock arrival %.1f ps at %s" [mean_clock_arrival core_clk] $corner]
+puts [format "view: clock arrival at %s, %d port registers %.1f ps (%.1f to %.1f), all registers %.1f ps" \
+        $corner [llength $arrivals] $port_mean [sta::time_sta_ui [tcl::mathfunc::min {*}$arrivals]] \
+        [sta::time_sta_ui [tcl::mathfunc::max {*}$arrivals]] [mean_clock_arrival core_clk]]
 
 if {![info exists ::env(LATENCY_ONLY)]} {
   write_timing_model -library_name sfb_partition_$corner -cell_name sfb_partition \

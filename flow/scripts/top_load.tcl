@@ -109,3 +109,49 @@ proc report_line {file text} {
   puts $text
   puts $file $text
 }
+
+# Hold repair of the shift paths. In shift mode the scan inputs of every
+# flop are selected, and apb_rst_n counts from the APB registers' mean
+# arrival with a hold check, which the functional constraints drop. This
+# pass adds those checks to the functional constraints and repairs them.
+# The scan enable is held at the scan flops alone: held at the port it
+# would stop the clock at every clock gate in OpenSTA. The reset's new input
+# delay takes the mean arrival as a reference pin, which OpenSTA cannot take
+# back, so it stays for the rest of the session, where the hold exception
+# hides it again. The core reset keeps its exception here, since from the
+# clock's source edge its hold check would ask for the whole tree's delay.
+proc repair_shift_hold {parasitics} {
+  global scan_enable scan_master hold_margin
+
+  unset_case_analysis [get_ports $scan_enable]
+  set scan_enables [get_pins -of_objects [get_cells -filter "ref_name == $scan_master" *] -filter "name == SE"]
+  set_case_analysis 1 $scan_enables
+  set resets [get_ports {core_rst_n apb_rst_n}]
+  unset_path_exceptions -hold -from $resets
+  set_false_path -hold -from [get_ports core_rst_n]
+  set_input_delay {*}[at_mean_arrival apb_clk] -min 0 -add_delay [get_ports apb_rst_n]
+  estimate_parasitics -$parasitics
+  puts [format "shift: hold WNS %.1f ps before repair" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  repair_timing -hold -hold_margin $hold_margin
+
+  # The resizer leaves the reset pin's path into the APB synchronizer, which
+  # it reaches straight from the port buffer. Such endpoints get delay
+  # buffers in front of them, one a round.
+  for {set round 0} {$round < 4} {incr round} {
+    set pins [lmap path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 20 \
+                           -endpoint_path_count 1] {get_property $path endpoint}]
+    if {![llength $pins]} break
+    foreach pin $pins {
+      set name [string map {\\ {} [ _ ] _ . _ $ _ / _} [get_full_name $pin]]
+      insert_buffer -buffer_cell [lindex [get_lib_cells */$::delay_buffer] 0] -load_pins $pin \
+        -buffer_name shift_hold_${round}_$name -net_name shift_hold_${round}_${name}_net
+    }
+    estimate_parasitics -$parasitics
+  }
+  puts [format "shift: hold WNS %.1f ps after repair" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+  set_false_path -hold -from $resets
+  unset_case_analysis $scan_enables
+  set_case_analysis 0 [get_ports $scan_enable]
+  estimate_parasitics -$parasitics
+}

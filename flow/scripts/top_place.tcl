@@ -58,16 +58,22 @@ foreach {index inst} [partition_instances] {
 }
 
 # The synthesized logic is held in the north strip by a blockage over the
-# whole column while it is placed, so that each eviction bus is registered
-# at the arbiter and its long wire runs between the partition's register and
-# the receiver. The blockage goes before repair, so that port buffers and
-# repeaters stand in the channels and margins. A placement region would do
-# the same, but the global placer counts the partitions into its area and
-# diverges.
+# whole column while it is placed, all but the relays, which stand fixed
+# beside their partitions first. Each long hop then runs between a relay's
+# register and a receive buffer's. The blockage goes before repair, so that
+# port buffers and repeaters stand in the channels and margins. A placement
+# region would do the same, but the global placer counts the partitions
+# into its area and diverges.
 set core  [$block getCoreArea]
 lassign [lindex [free_bands] end] strip_low strip_high
 set column_blockage [odb::dbBlockage_create $block [$core xMin] [$core yMin] \
                        [$core xMax] [dbu [expr {$strip_low + $partition_halo}]]]
+
+# ============================================================================
+# Relays
+# ============================================================================
+
+source $flow_dir/scripts/top_relays.tcl
 
 # ============================================================================
 # Global placement
@@ -78,6 +84,28 @@ set column_blockage [odb::dbBlockage_create $block [$core xMin] [$core yMin] \
 
 global_placement -timing_driven -density $place_density
 
+# The placer draws the receive buffers' first gates towards the relays,
+# across the blockage. Every other cell that it left below the strip goes
+# straight north into the strip.
+set in_relays {}
+dict for {index members} $relays {
+  dict for {name inst} $members {
+    $inst setPlacementStatus PLACED
+    dict set in_relays $name 1
+  }
+}
+set strip_floor [dbu [expr {$strip_low + $partition_halo}]]
+set lifted 0
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock] || [dict exists $in_relays [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  if {$y < $strip_floor} {
+    $inst setLocation $x $strip_floor
+    incr lifted
+  }
+}
+puts "place: $lifted cells lifted into the strip"
+
 # ============================================================================
 # Scan chains
 # ============================================================================
@@ -86,7 +114,7 @@ source $flow_dir/scripts/top_scan_chains.tcl
 odb::dbBlockage_destroy $column_blockage
 
 # ============================================================================
-# Eviction bus repeaters
+# Relay hop repeaters
 # ============================================================================
 
 source $flow_dir/scripts/top_bus_repeaters.tcl

@@ -19,7 +19,7 @@ if {[info exists ::env(PARTITION_VIEWS)] && $::env(PARTITION_VIEWS) eq "final"} 
   set extra_lefs      {sfb_partition/views/sfb_partition.route.lef}
   set partition_libs  {SS sfb_partition/views/sfb_partition_SS.lib
                        FF sfb_partition/views/sfb_partition_FF.lib}
-  set partition_gds   sfb_partition/7_eco.gds
+  set partition_gds   sfb_partition/8_supply.gds
   set partition_latency sfb_top/final_views/sfb_partition_latency_SS.txt
 } else {
   set extra_lefs      {sfb_partition/3_place.lef}
@@ -79,11 +79,25 @@ set route_iterations 12
 set rail_width     0.018
 set strap_m5       {-width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300}
 set strap_m6       {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
-set strap_m7       {-width 0.544 -spacing 0.416 -pitch 10.8 -offset 2.0}
-set supply_pins    M7
 
-# pdngen's default vias between M6 and M7 break the V6 spacing rule.
-set m6_m7_cut_pitch {0.34 0.08}
+# M7 straps by net and position, counted in steps of one strap and space
+# from the partitions' centre line. The repeated triplet stands every
+# m7_pitch across the die, the centre group once.
+set m7_width       0.544
+set m7_spacing     0.16
+set m7_pitch       10.8
+set m7_repeat      {VSS -1 VDD 0 VSS 1}
+set m7_centre      {VSS -3 VDD -2 VDD 2 VSS 3}
+
+# The chip's M8 straps, one each net every m8_pitch, VDD at m8_offset from
+# the die's south edge and VSS half a pitch above
+set m8_width       1.6
+set m8_pitch       10.8
+set m8_offset      2.7
+
+# pdngen's default vias between M6 and M7 break the V6 spacing rule. At
+# 0.08 um each way a crossing of a strap and a partition pin takes 15 cuts.
+set m6_m7_cut_pitch {0.08 0.08}
 
 # ============================================================================
 # Scan
@@ -104,8 +118,13 @@ set scan_chains    {core_clk 32 apb_clk 33}
 # ============================================================================
 
 set place_density    0.62
-set bus_repeater     BUFx4_ASAP7_75t_R
-# An eviction bus lane stands every other M7 track, 0.4 um clear of the
+# LVT, since an RVT BUFx4 took 123 ps a channel and left relay 7's hop
+# 180 ps short after repair in the relay trial; the footprint is the same.
+set bus_repeater     BUFx4_ASAP7_75t_L
+# Each relay takes the first rows of its partition's channel, and the hop
+# repeaters stand above them.
+set relay_rows       2
+# A hop lane stands every other M7 track, 0.4 um clear of the
 # M7 straps so that the router's cell column beside a strap stays free, and
 # 1 um clear of the columns of the other partition pins. The clock trunk
 # and spines run 4 um either side of the clock pin.
