@@ -54,13 +54,14 @@ $(REVB_PARTITION_DIR)/1_synth.v: eco/rtl.patch $(call content,$(PARTITION_RTL)) 
 # Functional ECO on the routed partition
 # ============================================================================
 
-# Revision A's final database and its parasitics are copied in, never
-# written. The stage builds the new count logic from their own nets.
-$(REVB_PARTITION_DIR)/7_eco.odb $(REVB_PARTITION_DIR)/7_eco.spef: $(REVB_PARTITION_DIR)/%: $(REVA_PARTITION_DIR)/%
+# Revision A's final database, with its supply patch, and the parasitics of
+# its ECO stage are copied in, never written. The stage builds the new count
+# logic from their own nets.
+$(REVB_PARTITION_DIR)/8_supply.odb $(REVB_PARTITION_DIR)/7_eco.spef: $(REVB_PARTITION_DIR)/%: $(REVA_PARTITION_DIR)/%
 	mkdir -p $(@D)
 	cp $< $@
 
-$(REVB_PARTITION_DIR)/8_revb.odb: $(REVB_PARTITION_DIR)/7_eco.odb $(REVB_PARTITION_DIR)/7_eco.spef \
+$(REVB_PARTITION_DIR)/8_revb.odb: $(REVB_PARTITION_DIR)/8_supply.odb $(REVB_PARTITION_DIR)/7_eco.spef \
                                   $(call content,$(FLOW)/scripts/partition_revb_eco.tcl) \
                                   $(call content,$(FLOW)/scripts/partition_stage.tcl)
 	mkdir -p $(REVB_PARTITION_DIR)/logs $(REVB_PARTITION_DIR)/reports

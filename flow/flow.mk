@@ -273,6 +273,18 @@ $(PARTITION_DIR)/8_supply.gds: $(PARTITION_DIR)/8_supply.def $(PARTITION_DIR)/kl
 	  || { rm -f $@; tail -n 20 $(PARTITION_DIR)/logs/8_supply_gds.log; exit 1; }
 
 # ============================================================================
+# Replacement loop report
+# ============================================================================
+
+.PHONY: loop-report
+
+loop-report: $(PARTITION_DIR)/reports/loop_8_supply.rpt
+
+$(PARTITION_DIR)/reports/loop_8_supply.rpt: $(PARTITION_DIR)/8_supply.odb $(PARTITION_DIR)/7_eco.spef \
+                                            $(call content,$(FLOW)/scripts/loop_report.tcl)
+	$(call STAGE,sfb_partition,loop_report,loop_8_supply,STAGE_NAME=8_supply SPEF_NAME=7_eco LOOP_REPORT=$(abspath $@))
+
+# ============================================================================
 # Top placement, clock tree, routing and finishing
 # ============================================================================
 

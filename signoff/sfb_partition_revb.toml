@@ -9,7 +9,7 @@ design  = "designs/sfb_partition_revb.json"
 # A run on another build folder takes -D revb_dir=FOLDER.
 [vars]
 revb_dir = "build/sfb_partition_revb"
-start    = "build/sfb_partition/7_eco.odb"
+start    = "build/sfb_partition/8_supply.odb"
 
 [files]
 synth = "$revb_dir/1_synth.v"

@@ -7,7 +7,7 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/partition_stage.tcl
 
 read_libraries
-read_db $build_dir/7_eco.odb
+read_db $build_dir/8_supply.odb
 set_flow_environment
 set_wire_rc -clock -layer $clock_wire_layer
 foreach corner {SS FF} {
