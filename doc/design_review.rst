@@ -73,8 +73,8 @@ R20   A flush-control mutant that ignores every   low       Kept as a second gua
       relay's ``idle`` passes every flush, since            no RTL test can fail; only the message model
       the drain snapshot comes one edge later               covers it
       than section 5.5 needs
-R21   The relay took lines while in reset, since  low       ``credits`` is 0 in reset and 4 from the first  ``sfb_top_tb`` ``test=full_column`` (core reset
-      its credits reset to 4 (a partition that              edge after it (section 5.1)                     with lines in the column)
+R21   The relay took lines while in reset, since  low       ``credits`` is 0 in reset; the receive buffer   ``sfb_top_tb`` ``test=full_column`` (core reset
+      its credits reset to 4 (a partition that              grants the four after it (section 5.1)          with lines in the column)
       left reset first could hand it a line)
 R22   The message model reported flush            minor     Completion at the end of drain; a flush         ``make model`` (``messages`` and C2, C5)
       completion only after every ``flush_done``            written during release waits for idle

@@ -312,7 +312,9 @@ Relay (``sfb_evict_relay``, instance ``gen_relay[k].u_evict_relay``). One per
 partition, placed in the partition's own channel next to its eviction pins.
 
 * It holds a credit count ``credits`` of 0 to ``EVICT_RECV_DEPTH`` = 4,
-  which is 0 in core reset and 4 from the first edge after it.
+  which is 0 in core reset. The receive buffer grants the four credits after
+  reset, one a cycle through ``credit_return``, so the relay holds all four
+  from the sixth edge after the strip's reset synchronizer releases.
   ``evict_ready`` to the partition is high while ``credits`` is not 0; it is
   decoded from the count register alone.
 * A line is taken from the partition at an edge where ``evict_valid`` and
@@ -336,7 +338,9 @@ Receive buffer (``sfb_evict_receiver``, instance
   ``fwd_valid`` moves only the write pointer and the count ``count``.
 * The oldest entry is offered to the arbiter (``head_valid``). When the
   arbiter takes it, ``credit_return`` is a register set for one cycle in the
-  next cycle, and it runs back on the long hop.
+  next cycle, and it runs back on the long hop. After reset it is also set
+  in each of the first four cycles (``grant_left`` counts them), which gives
+  the relay its credits.
 
 Credits and round trip. A line taken from the partition at edge 0 is in the
 receive buffer at edge 1, is taken by the arbiter at edge 2 at the earliest,
@@ -361,7 +365,10 @@ any number of buses.
 Core reset. The relays and receive buffers are reset with the rest of the
 core domain (section 6.2): lines in them are lost, as are lines in the
 partitions. A relay holds no credit while it is in reset, so it takes no
-line then, and its four credits arrive at the first edge after reset. A
+line then, and its four credits arrive through the return path in the first
+cycles after reset. A register that only counted those cycles would be equal
+in every relay, and synthesis would merge the eight into one flop whose
+wires span the column, so the count stands in the receive buffer. A
 channel has no
 reset synchronizer, so every relay takes its reset from the top's core
 synchronizer in the north strip, as the receive buffers do. A relay and its

@@ -72,17 +72,23 @@ module sfb_evict_receiver
   // Pointers, count and credit return
   // ==========================================================================
 
+  // The relay leaves reset with no credit, and the buffer grants it one
+  // credit a cycle through the return path until all are out.
+  logic [FILL_BITS-1:0] grant_left;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
       count         <= '0;
+      grant_left    <= FILL_BITS'(EVICT_RECV_DEPTH);
       credit_return <= 1'b0;
     end else begin
       write_pointer <= write_pointer + POINTER_BITS'(fwd_valid);
       read_pointer  <= read_pointer + POINTER_BITS'(head_take);
       count         <= count + FILL_BITS'(fwd_valid) - FILL_BITS'(head_take);
-      credit_return <= head_take;
+      grant_left    <= grant_left - FILL_BITS'(grant_left != '0);
+      credit_return <= head_take | (grant_left != '0);
     end
   end
 

@@ -37,27 +37,26 @@ module sfb_evict_relay
   logic [CREDIT_BITS-1:0] credits;
   logic [CREDIT_BITS-1:0] credits_next;
   logic                   take;
-  logic                   started;
 
   assign evict_ready  = (credits != '0);
   assign take         = evict_valid & evict_ready;
   assign credits_next = credits - CREDIT_BITS'(take) + CREDIT_BITS'(credit_return);
 
   // The relay holds no credit in reset, so it takes no line from a
-  // partition that leaves reset first. Its four credits arrive at the
-  // first edge after reset. Idle is computed from the values after the
-  // edge, so the edge that takes a line already clears it.
+  // partition that leaves reset first. The receive buffer grants the four
+  // credits after reset, one a cycle. A register here that only counted the
+  // cycles after reset would be equal in every relay, and synthesis would
+  // merge the eight into one flop. Idle is computed from the values after
+  // the edge, so the edge that takes a line already clears it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits   <= '0;
-      started   <= 1'b0;
       fwd_valid <= 1'b0;
-      idle      <= 1'b1;
+      idle      <= 1'b0;
     end else begin
-      credits   <= started ? credits_next : CREDIT_BITS'(EVICT_RECV_DEPTH);
-      started   <= 1'b1;
+      credits   <= credits_next;
       fwd_valid <= take;
-      idle      <= ~started | ((credits_next == CREDIT_BITS'(EVICT_RECV_DEPTH)) & ~take);
+      idle      <= (credits_next == CREDIT_BITS'(EVICT_RECV_DEPTH)) & ~take;
     end
   end
 

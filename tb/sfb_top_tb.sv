@@ -38,7 +38,7 @@ module sfb_top_tb;
 
   // Eviction column
   localparam int          COLUMN_DEPTH       = 4;
-  localparam int          COLUMN_SETTLE      = 4;
+  localparam int          COLUMN_SETTLE      = 10;
   localparam int          FILL_QUADS         = 128;
   localparam int          EVICT_QUADS        = 64;
   localparam int          STREAM_RUN_MIN     = 64;
@@ -692,7 +692,8 @@ module sfb_top_tb;
       if (fwd_seen[k]) begin
         bus_sent[k]++;
       end
-      if (return_seen[k]) begin
+      // A return from an empty buffer is one of the credits granted after reset
+      if (return_seen[k] && count_prev[k] != 0) begin
         bus_taken[k]++;
         any_taken = 1'b1;
       end
