@@ -638,11 +638,20 @@ repeaters in every channel), and about 315 ps in the partition for its flop and
 pin buffer. The ``evict_*`` ports keep the same budget, although they now end
 at the relay in the partition's own channel.
 
-The long hop from a relay to its receive buffer runs between top registers.
-For partition 7 it takes about 375 ps, and the relay is clocked about 215 ps
-after the strip, so 943 - 28 - 215 - 375 = 325 ps remain for the relay's
-clock-to-output, the receive buffer's setup and the derate. ``credit_return``
-and the relays' reset run south and gain the 215 ps instead.
+The top's tree clocks its own registers, the relays and the partitions'
+registers together, each partition's clock pin leading by the partition's
+own insertion (293 ps at SS, the mean of its port registers). The long hop
+from a relay to its receive buffer and back therefore has the whole period
+less uncertainty and setup. For partition 7 it takes about 630 ps with LVT
+repeaters in every channel.
+
+``flush_done`` leaves partition 7 up to 600 ps after its registers' clock
+and crosses the column in about 500 ps more, so it has two cycles for setup
+at the top (a multicycle path with its reason in the top's constraints). It
+holds each value for at least three cycles, and the flush control only waits
+on it, so seeing it a cycle late delays the flush by a cycle and keeps the
+flush wait of section 5.5 on the safe side. ``flush_req`` and ``cfg_*`` run
+the other way within one cycle.
 
 The replacement loop has about 240 ps of macro read (218 ps, with the 10%
 derate of a typical-only view). The bypass, compares and choice must fit in

@@ -120,3 +120,18 @@ set_false_path -setup -to   [get_ports scan_out*]
 # check.
 set_max_delay 943 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
+
+# ============================================================================
+# Flush handshake across the column
+# ============================================================================
+
+# flush_done crosses the column from partition 7 in about 900 ps and has two
+# cycles for setup. It holds each value for at least three cycles: it rises
+# when the partition's walk is done, and falls only after the flush control
+# has registered every flush_done, drained the path and lowered flush_req.
+# The flush control only waits on it (all high, or all low), so seeing it a
+# cycle late delays the flush by a cycle, and the relays' idle is then
+# trusted later still, which section 5.5 of the specification allows. Hold
+# stays checked at the launching edge.
+set_multicycle_path -setup 2 -from [get_pins {u_partition_*/flush_done}]
+set_multicycle_path -hold  1 -from [get_pins {u_partition_*/flush_done}]
