@@ -651,7 +651,12 @@ at the top (a multicycle path with its reason in the top's constraints). It
 holds each value for at least three cycles, and the flush control only waits
 on it, so seeing it a cycle late delays the flush by a cycle and keeps the
 flush wait of section 5.5 on the safe side. ``flush_req`` and ``cfg_*`` run
-the other way within one cycle.
+the other way and have two cycles as well: ``flush_req`` stays high until
+the flush has drained, ``cfg_valid`` changes only at reset, and a map's
+``cfg_region_log2`` changes only by a copy of that map, whose acknowledge
+crosses a synchronizer to the APB side before software can send the map's
+next quad. Each relay is clocked 40 ps before its receive buffer's entries,
+so that the long hop north has the whole period.
 
 The replacement loop has about 240 ps of macro read (218 ps, with the 10%
 derate of a typical-only view). The bypass, compares and choice must fit in

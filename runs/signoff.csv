@@ -5,9 +5,10 @@ sfb_partition,bench_stall_latency_cycles,3266
 sfb_partition,cell_area_um2,8364.02
 sfb_partition,core_area_um2,17153.1
 sfb_partition,die_area_um2,17454.6
+sfb_partition,die_aspect_ratio,2
 sfb_partition,excepted_endpoints,2
 sfb_partition,exceptions,4
-sfb_partition,hold_slack_ns,0.002168
+sfb_partition,hold_slack_ns,0.002171
 sfb_partition,max_delays_ns,0.943
 sfb_partition,period_ns,0.943
 sfb_partition,power_mw,99.7897

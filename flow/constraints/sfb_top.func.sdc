@@ -135,3 +135,15 @@ set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 # stays checked at the launching edge.
 set_multicycle_path -setup 2 -from [get_pins {u_partition_*/flush_done}]
 set_multicycle_path -hold  1 -from [get_pins {u_partition_*/flush_done}]
+
+# flush_req and cfg_* reach partition 7 in about 900 ps and have two cycles
+# for setup. flush_req stays high until every flush_done has been seen and
+# the path has drained, and a partition that sees it a cycle late accepts
+# one more quad, which is flushed with the rest. cfg_valid rises once after
+# each core reset and falls only in reset. cfg_region_log2 of a map changes
+# only by a copy of that map, which the APB side acknowledges through a
+# two-stage synchronizer and more than two core cycles before software can
+# send a quad of the map. Hold stays checked at the launching edge.
+set_multicycle_path -setup 2 -to [get_pins {u_partition_*/flush_req u_partition_*/cfg_valid u_partition_*/cfg_region_log2*}]
+set_multicycle_path -hold  1 -to [get_pins {u_partition_*/flush_req u_partition_*/cfg_valid u_partition_*/cfg_region_log2*}]
+

@@ -246,15 +246,40 @@ for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
 }
 
-# The relays are clocked with the partitions' registers, and so with the
-# top's, so that both directions of a long hop get the whole cycle. Their
-# branch leaves the trunk at the leaf, a partition latency early, and takes
-# delay buffers to match, before and after the balance above.
+# Each relay is clocked a little before the receive buffers, whose entries
+# sit behind clock gates and are clocked before the top's mean. In the first
+# run of the relays, balanced to the partitions' registers instead, relay 7
+# was clocked 185 ps after its receive buffer and the long hop missed setup
+# by 192 ps. A relay's branch leaves the trunk at the leaf, a partition
+# latency early, and takes delay buffers up to its target, before and after
+# the balance above. The partition's eviction outputs still have their
+# whole budget, since the partitions' registers are clocked later still.
 proc relay_arrival {index} {
+  return [mean_arrival [dict get $::relay_clocks $index]]
+}
+
+# Each relay leads the receive buffers' entries by this much, in ps.
+set relay_lead 40.0
+
+set receiver_clocks {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp {^gen_receiver\[\d+\]\.} $name] || ![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} { lappend receiver_clocks $load }
+  }
+}
+if {![llength $receiver_clocks]} {
+  error "clock: no receive buffer entry found behind a clock gate"
+}
+
+proc mean_arrival {iterms} {
   sta::worst_slack_cmd max
   set total 0.0
   set count 0
-  foreach iterm [dict get $::relay_clocks $index] {
+  foreach iterm $iterms {
     set pin   [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
     if {![dict exists $times core_clk SS]} continue
@@ -264,9 +289,14 @@ proc relay_arrival {index} {
   return [sta::time_sta_ui [expr {$total / max($count, 1)}]]
 }
 
+# The receive buffers' entries, behind their clock gates
+proc receiver_arrival {} {
+  return [mean_arrival $::receiver_clocks]
+}
+
 proc balance_relays {pass} {
   for {set round 0} {$round < 8} {incr round} {
-    set target [partition_arrival]
+    set target [expr {[receiver_arrival] - $::relay_lead}]
     set padded 0
     dict for {index root} $::relay_roots {
       set difference [expr {$target - [relay_arrival $index]}]
@@ -280,7 +310,8 @@ proc balance_relays {pass} {
     estimate_parasitics -placement
   }
   dict for {index root} $::relay_roots {
-    puts [format "clock: relay %d registers %.1f ps at SS" $index [relay_arrival $index]]
+    puts [format "clock: relay %d registers %.1f ps, receive buffers %.1f ps at SS" $index \
+            [relay_arrival $index] [receiver_arrival]]
   }
 }
 
