@@ -53,5 +53,5 @@ signoff:
 	  echo "$$design: $$(tail -n 1 $(BUILD)/signoff/$$design.log)"; \
 	  tail -n 1 $(BUILD)/signoff/$$design.log | grep -q "SIGNOFF PASS" || status=1; \
 	done; \
-	$(MAKE) own-checks OWN_CHECKS="xcheck scan timing layout eco" || status=1; \
+	$(MAKE) own-checks OWN_CHECKS="xcheck probes scan timing layout eco" || status=1; \
 	exit $$status

@@ -38,9 +38,9 @@
     "top": "sfb_partition_tb",
     "files": [
       "model/sfb_model_pkg.sv",
-      "tb/sfb_partition_tb_if.sv",
-      "tb/sfb_partition_tb_pkg.sv",
-      "tb/sfb_partition_tb.sv"
+      "build/revb/tb/sfb_partition_tb_if.sv",
+      "build/revb/tb/sfb_partition_tb_pkg.sv",
+      "build/revb/tb/sfb_partition_tb.sv"
     ],
     "inc": [],
     "data": [],

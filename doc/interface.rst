@@ -50,11 +50,10 @@ quad of the map is in the partition.
 
 In ``sfb_top`` each partition's eviction bus ends at a relay in the
 partition's own channel (design specification, section 5.1). ``evict_ready``
-is then a register output of the relay, high while the relay holds one of its
-four credits, and it never depends on ``evict_valid``. It is low while the
+is then decoded from the relay's registers, high while the relay holds one of
+its four credits, and it never depends on ``evict_valid``. It is low while the
 relay is in core reset and rises when the first credit arrives after it.
-While ``l2_ready``
-is low it can stay low for any number of cycles.
+While ``l2_ready`` is low it can stay low for any number of cycles.
 
 2 Top ports
 ===========

@@ -308,34 +308,44 @@ that column in one cycle (run ``sfb_top`` on commit 36ce399 missed setup by
 ready register). Each bus is therefore split into a short hop and a long hop,
 with flow control by credits across the long one.
 
+Each end of the long hop is a register with no logic behind it, the
+relay's ``fwd_*`` and the receive buffer's landing register on the way north,
+the receive buffer's ``credit_return`` and the relay's ``credit_land`` on the
+way south. In the first routed top with relays, the relay's credit adder
+behind the returning wire and the receive buffer's entry fanout behind the
+forward wire missed setup at SS by 295 and 192 ps, since the two directions
+of the hop want the relay clocked before and after the strip at once.
+
 Relay (``sfb_evict_relay``, instance ``gen_relay[k].u_evict_relay``). One per
 partition, placed in the partition's own channel next to its eviction pins.
 
 * It holds a credit count ``credits`` of 0 to ``EVICT_RECV_DEPTH`` = 4,
   which is 0 in core reset. The receive buffer grants the four credits after
-  reset, one a cycle through ``credit_return``, so the relay holds all four
-  from the sixth edge after the strip's reset synchronizer releases.
-  ``evict_ready`` to the partition is high while ``credits`` is not 0; it is
-  decoded from the count register alone.
+  reset, one a cycle through ``credit_return``.
+* ``credit_land`` is a register that holds ``credit_return`` of the cycle
+  before. ``evict_ready`` to the partition is high while ``credits`` is not 0
+  or ``credit_land`` is high; it is decoded from registers alone.
 * A line is taken from the partition at an edge where ``evict_valid`` and
   ``evict_ready`` are both high. The taken line leaves on the long hop from
   three registers, ``fwd_valid``, ``fwd_line`` and ``fwd_data``; ``fwd_valid``
   is high for one cycle per line. ``fwd_line`` and ``fwd_data`` take the bus
   in every cycle, so they need no enable.
-* Each taken line uses one credit. Each cycle in which ``credit_return`` is
+* Each taken line uses one credit. Each cycle in which ``credit_land`` is
   high gives one back. Both can happen at one edge.
 * ``idle`` is a register that is high when ``credits`` is 4 and ``fwd_valid``
   is low after the edge: no line of this bus is then in the relay, on the long
-  hop or in the receive buffer.
+  hop, in the landing register or in the receive buffer.
 
 Receive buffer (``sfb_evict_receiver``, instance
 ``gen_receiver[k].u_evict_receiver``). One per bus, in the north strip.
 
+* Its landing register (``land_valid``, ``land_line``, ``land_data``) takes
+  the hop in every cycle. ``land_valid`` is high for one cycle per line.
 * It has ``EVICT_RECV_DEPTH`` = 4 entries of line address and data, in order.
-* The free entry under the write pointer takes ``fwd_line`` and ``fwd_data``
-  in every cycle in which the buffer is not full, whether or not
-  ``fwd_valid`` is high, so the enable of its registers comes from registers.
-  ``fwd_valid`` moves only the write pointer and the count ``count``.
+* The free entry under the write pointer takes the landing register in every
+  cycle in which the buffer is not full, whether or not ``land_valid`` is
+  high, so the enable of its registers comes from registers. ``land_valid``
+  moves only the write pointer and the count ``count``.
 * The oldest entry is offered to the arbiter (``head_valid``). When the
   arbiter takes it, ``credit_return`` is a register set for one cycle in the
   next cycle, and it runs back on the long hop. After reset it is also set
@@ -343,13 +353,18 @@ Receive buffer (``sfb_evict_receiver``, instance
   the relay its credits.
 
 Credits and round trip. A line taken from the partition at edge 0 is in the
-receive buffer at edge 1, is taken by the arbiter at edge 2 at the earliest,
-its credit is in ``credit_return`` from edge 2 and in the relay's count at edge
-3, and the relay can take the next line on that credit at edge 4. The round
-trip is therefore four cycles, and four entries let one bus send one line in
-every cycle when the arbiter takes it at once. A receive buffer never
-overflows: the relay holds as many credits as the buffer has free entries,
-minus lines on the long hop and credits on their way back.
+landing register at edge 1 and in the receive buffer at edge 2, is taken by
+the arbiter at edge 3 at the earliest, its credit is in ``credit_return``
+from edge 3 and in ``credit_land`` from edge 4, and the relay can take the
+next line on that credit at edge 5. The round trip is therefore five cycles,
+and four entries let one bus alone send four lines in every five cycles;
+two buses or more keep the arbiter at one line per cycle into the combining
+buffer. Five entries would let one bus alone send one line per cycle, but
+the fifth entry's flops and the wider read multiplexer took the top to
+27,596 cells, over its limit of 26,000. A receive buffer never overflows: at
+every edge ``credits``, ``fwd_valid``, ``land_valid``, ``count``,
+``credit_return`` and ``credit_land`` (with ``grant_left`` after reset) add
+up to four.
 
 Back-pressure. While ``l2_ready`` is low the combining buffer fills and the
 arbiter stops taking, then each receive buffer fills, each relay's credits run
@@ -359,8 +374,7 @@ out, ``evict_ready`` falls, the partition's eviction queue fills and
 Arbiter. It takes one line per cycle, round robin over the eight receive
 buffers, starting after the partition last served, and stalls while the
 combining buffer can neither merge nor allocate. One line per cycle from the
-arbiter into the combining buffer is reachable from one bus alone, and from
-any number of buses.
+arbiter into the combining buffer is reachable from any two buses or more.
 
 Core reset. The relays and receive buffers are reset with the rest of the
 core domain (section 6.2): lines in them are lost, as are lines in the
@@ -641,9 +655,9 @@ at the relay in the partition's own channel.
 The top's tree clocks its own registers, the relays and the partitions'
 registers together, each partition's clock pin leading by the partition's
 own insertion (293 ps at SS, the mean of its port registers). The long hop
-from a relay to its receive buffer and back therefore has the whole period
-less uncertainty and setup. For partition 7 it takes about 630 ps with LVT
-repeaters in every channel.
+from a relay to its receive buffer and back runs between bare registers
+and has the whole period less uncertainty and setup. For partition 7 its
+seven LVT repeaters take about 500 ps.
 
 ``flush_done`` leaves partition 7 up to 600 ps after its registers' clock
 and crosses the column in about 500 ps more, so it has two cycles for setup
@@ -655,8 +669,9 @@ the other way and have two cycles as well: ``flush_req`` stays high until
 the flush has drained, ``cfg_valid`` changes only at reset, and a map's
 ``cfg_region_log2`` changes only by a copy of that map, whose acknowledge
 crosses a synchronizer to the APB side before software can send the map's
-next quad. Each relay is clocked 40 ps before its receive buffer's entries,
-so that the long hop north has the whole period.
+next quad. Each relay is clocked 20 ps before its receive buffer's landing
+registers, so that the hop north, about 40 ps the longer, and the hop south
+each have about the whole period.
 
 The replacement loop has about 240 ps of macro read (218 ps, with the 10%
 derate of a typical-only view). The bypass, compares and choice must fit in
@@ -741,7 +756,7 @@ Two more VSS straps, as built           15       7.9 mV (1.13%)    8.8 mV (1.25%
 ========
 
 The plan estimated about 25,000 cells for the partition and 13,000 for the
-top. The synthesized sizes, about 48,000 and 23,500 cells, are now the
+top. The synthesized sizes, about 48,000 and 25,700 cells, are now the
 planned sizes. The following table gives the counts and their main causes.
 No logic was added or cut to move them, except the eviction relays and the
 deeper receive buffers of section 5.1, which timing called for.
@@ -753,12 +768,13 @@ Partition  48,235    10,372   eviction queue of 40 entries (3,560 flops) against
                               the plan's 20; 64-bit line masks registered at
                               Line split and Merge; the third footprint stage and
                               the spare entry that makes the stall a register
-Top        23,452    6,433    eight relays (95 flops each) and eight four-entry
-                              receive buffers (2,848 flops); the APB and core
-                              copies of eight descriptors; the L2 address
-                              stages; with ``WCB_ENTRIES`` = 8
+Top        25,656    7,184    eight relays (95 flops each) and eight four-entry
+                              receive buffers with landing registers (3,560
+                              flops); the APB and core copies of eight
+                              descriptors; the L2 address stages; with
+                              ``WCB_ENTRIES`` = 8
 =========  ========  =======  ====================================================
 
-The top counted 21,543 cells before the relays, and 24,868 with 16
-combining-buffer entries. The specification's limits are 50,000 cells for
+The top counted 21,543 cells before the relays, 23,563 before the landing
+registers, and 24,868 with 16 combining-buffer entries. The specification's limits are 50,000 cells for
 the partition and 26,000 for the top, so both counts lie within them.

@@ -72,31 +72,48 @@ writes from the first cycles as errors.
 1.1 Eviction column
 -------------------
 
-The top bench binds a probe into every relay and receive buffer. It reads
-``credits``, ``fwd_valid`` and ``idle`` of ``gen_relay[k].u_evict_relay``
-and ``count`` and ``credit_return`` of ``gen_receiver[k].u_evict_receiver``,
-and fails when a probe stands anywhere else. A netlist build instantiates
-neither module, so the gate runs judge the column at the ports alone. In
-every run of the RTL, each edge of each bus is checked against these rules:
+The sign-off command allows a bench to read only the design's ports, so the
+probes stand in a file of their own (``tb/sfb_top_tb_probes.sv``), which the
+sign-off bench run leaves out and the project's own check ``column_probes``
+(``make own-checks OWN_CHECKS=probes``) compiles with every run of the top
+bench. There the bench binds a probe into every relay and receive buffer. It reads
+``credits``, ``credit_land``, ``fwd_valid`` and ``idle`` of
+``gen_relay[k].u_evict_relay`` and ``land_valid``, ``count``,
+``credit_return`` and ``grant_left`` of ``gen_receiver[k].u_evict_receiver``,
+and fails when a probe stands anywhere else. Each probe samples at the falling
+edge of ``core_clk``. The sign-off bench, gate and mutant runs bind no
+probe, so they judge the column at the ports alone. In every run with the
+probes, each edge
+of each bus is checked against these rules, the first three at every edge,
+in reset too, and the rest from the 11th edge after ``core_rst_n`` rises:
 
-* ``credits`` and ``count`` never exceed 4, in reset too.
-* ``credits`` falls by one for a line taken at the edge (``fwd_valid`` after
-  it) and rises by one for ``credit_return`` before it.
-* ``count`` rises for ``fwd_valid`` before the edge and falls for a take by
-  the arbiter (``credit_return`` after it).
+* ``credits``, ``count`` and ``grant_left`` never exceed 4.
 * ``idle`` is high when ``credits`` is 4 and ``fwd_valid`` is low, and only
   then.
-* ``credits``, the line on the hop, ``count`` and ``credit_return`` add up
-  to 4.
+* ``credits``, ``fwd_valid``, ``land_valid``, ``count``, ``credit_return``,
+  ``credit_land`` and ``grant_left`` add up to 4.
+* ``credits`` falls by one for a line taken at the edge (``fwd_valid`` after
+  it) and rises by one for ``credit_land`` before it.
+* ``credit_land`` after the edge equals ``credit_return`` before it, and
+  ``land_valid`` after the edge equals ``fwd_valid`` before it.
+* ``count`` rises for ``land_valid`` before the edge and falls for a take by
+  the arbiter. A return counts as a take only when ``grant_left`` was 0 and
+  the buffer held a line before the edge. Every other return is a grant.
+* ``grant_left`` falls by one at each edge until it is 0.
 * The arbiter takes at most one line per edge, from the first receive buffer
   after the one served last that held a line before the edge.
 
+After each core reset that a run sees in full, every receive buffer must have
+made exactly four grants, and ``grant_left`` must be 0, by the 11th edge after
+``core_rst_n`` rises. The last grant reaches the relay's count at the eighth
+edge, because the reset synchronizer takes two edges.
+
 A flush during which no quad was accepted must leave every bus idle at
-``STATUS.flush_done``. Each bus must then have carried, and its receive
-buffer given up, as many lines as the reference model evicts from its
-partition since the last such flush or core reset. A line lost or sent twice
-therefore shows even where the L2 image, an OR of all writes, cannot show
-it.
+``STATUS.flush_done``, which includes ``land_valid``, ``credit_land`` and
+``grant_left`` at 0. Each bus must then have carried, and its receive buffer
+given up, as many lines as the reference model evicts from its partition
+since the last such flush or core reset. A line lost or sent twice therefore
+shows even where the L2 image, an OR of all writes, cannot show it.
 
 Two checks at the ports stand in for these where no probe binds, as in the
 gate and mutant runs, which simulate a flattened netlist. When the lines of
@@ -106,6 +123,11 @@ partitions flush full banks at once, every receive buffer holds a line at
 each turn, so the L2 writes must follow the partitions in rotation, with at
 most 16 breaks where buses start or run dry.
 
+The round trip is five cycles and each relay holds four credits, so one bus
+alone sends four lines in every five cycles, and two buses or more keep the
+arbiter at one line per cycle. A run of the single-bus case counts the
+cycles in which each of the last five carried a line on all four credits.
+
 The following table gives the column cases. Each fails when its state is
 not reached, checks the L2 image against the reference model at
 ``STATUS.flush_done`` and at its end, and gave the figures shown with seed 1.
@@ -113,38 +135,40 @@ not reached, checks the L2 image against the reference model at
 ================  ============================================  ===============================================
 Run               Case and state it must reach                  Seed 1
 ================  ============================================  ===============================================
-``credit_race``   Each partition alone flushes 512 lines. At    512 lines in 512 cycles on every bus, the
-                  least 64 in a row are sent and taken one per  arbiter taking each at once, and 509 takes at
-                  cycle, and a line is taken at the edge where  the edge of a return
-                  a credit returns.
+``credit_race``   Each partition alone flushes 512 lines. For   512 lines in 639 cycles on every bus
+                  at least 64 cycles in a row, four lines are   (``single_bus_lines_per_cycle`` 0.8013), 637
+                  sent and taken in every five cycles, and a    cycles at four per round trip, and 508 takes
+                  line is taken at an edge with ``credit_land`` at the edge of a landed credit
+                  high.
 ``credit_race``   All eight flush 4,096 lines. Every relay      1.0 line per cycle into the combining buffer
-                  runs out of credits and takes a line in the   over 4,096 cycles, at least 507 such takes per
-                  first cycle of a credit returned at 0.        relay, no L2 write out of rotation
-``full_column``   With ``l2_ready`` low, every relay at 0       full 59 cycles after ``l2_ready`` fell, 32
+                  runs out of credits and takes a line in the   over 4,096 cycles, at least 508 such takes per
+                  cycle in which a credit lands at 0.           relay, no L2 write out of rotation
+``full_column``   With ``l2_ready`` low, every relay at 0       full 60 cycles after ``l2_ready`` fell, 32
                   credits and every receive buffer full, after  lines buffered at the request, 4,160 lines as
                   a line went onto each hop at 0 credits. The   the model
                   flush request then waits 300 cycles without
                   ``flush_done``, and ``l2_ready`` is then
                   ready 30% of cycles.
-``full_column``   Core reset with the column full and           1 line on a hop and 29 buffered, no L2 write
-                  ``l2_ready`` high, so that lines are on the   of a lost line, 4,160 lines as the model after
-                  hops and in the receive buffers when it
-                  takes effect. Every relay then holds 4
-                  credits, no lost line reaches the L2, and
+``full_column``   Core reset with the column full and           1 line on a hop, 1 landing and 28 buffered, no
+                  ``l2_ready`` high, so that lines are on the   L2 write of a lost line, 4,160 lines as the
+                  hops or landing and in the receive buffers    model after
+                  when it takes effect. Every relay then holds
+                  4 credits, no lost line reaches the L2, and
                   every relay runs out of its four credits
                   again.
-``l2_hold``       Workload traffic on every partition with      300 cycles: column full after 6 cycles,
-                  ``l2_ready`` low for 5 cycles 12 times, 40    ``req_ready`` low on all partitions after 31.
-                  cycles 3 times and 300 cycles once.           40 cycles: column full after 6, ``req_ready``
-                  ``req_ready`` may fall only on a partition    low on all after 37. 6,710 lines as the model
-                  whose relay has run out of credits, must
+``l2_hold``       Workload traffic on every partition with      300 cycles: column full after 7 cycles,
+                  ``l2_ready`` low for 5 cycles 12 times, 40    ``req_ready`` low on all partitions after 29.
+                  cycles 3 times and 300 cycles once.           40 cycles: column full after 7, ``req_ready``
+                  ``req_ready`` may fall only on a partition    low on all after 28 and 32 in two of the three.
+                  whose relay has run out of credits, must      6,674 lines as the model
                   fall on all in the 300 cycles, and must
                   return after each hold.
 ================  ============================================  ===============================================
 
 The column holds 4 lines per bus in all, so a full receive buffer and a line
-on its hop never coincide. The full state is therefore reached in turn: the
-last credit sends a line onto the hop, and that line fills the buffer.
+on its hop or in its landing register never coincide. The full state is
+therefore reached in turn: the last credit sends a line onto the hop, and that
+line fills the buffer two edges later.
 
 The registers reset at the third edge after ``core_rst_n`` falls, one edge
 after the synchronizer has passed it on, so an L2 write accepted at that edge
@@ -153,7 +177,8 @@ is still allowed. The reset case watches for lost lines from the next edge.
 1.2 Descriptor copy
 -------------------
 
-The top bench also binds a probe into ``u_descriptor_copy``. It reads both
+With the same file, the top bench also binds a probe into
+``u_descriptor_copy``. It reads both
 ends of the copy handshake, the map selection, the APB registers and the core
 copy, and fails when it stands anywhere else. A netlist build has no such
 module either, so the gate and mutant runs judge the copy at the ports alone.
@@ -181,7 +206,8 @@ catch 29 of 30 and 18 of 20, one being proved equivalent. The arbiter's
 round-robin mutant is caught by the rotation check of ``credit_race``. The
 following table gives the top's three survivors. The mutant runs simulate a
 flattened netlist, in which the copy probe of section 1.2 does not bind, so
-the checks named here fail only in the RTL runs and the count above stays.
+the checks named here fail only in the runs with the probes and the count
+above stays.
 
 =========  ===================================  ==================================  ==============================
 Level      Survivor                             Reason no port shows it             Check in the RTL runs
@@ -190,12 +216,12 @@ Top        18, ``sfb_descriptor_copy.sv``:      the copy can differ from the APB
            map 2 loaded on every copy           registers only in base or size of   a copy naming it
                                                 a disabled map, whose lines are
                                                 dropped and counted alike
-Top        97, ``sfb_apb_registers.sv``: copy   the core reads it only while the    ``apb_reset``, ``both_reset``:
+Top        98, ``sfb_apb_registers.sv``: copy   the core reads it only while the    ``apb_reset``, ``both_reset``:
            map follows the APB address          launching ``MAP_CTRL`` access       selection changed while
                                                 holds ``paddr`` stable, and a full  requested, by the read of map
                                                 copy ignores it                     7 during the full copy after
                                                                                     an APB reset
-Top        103, ``sfb_apb_registers.sv``:       no reachable state launches on a    none
+Top        104, ``sfb_apb_registers.sv``:       no reachable state launches on a    none
            launch ignores a busy channel        busy channel
 =========  ===================================  ==================================  ==============================
 

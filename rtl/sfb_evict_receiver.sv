@@ -38,15 +38,37 @@ module sfb_evict_receiver
   assign full = (count == FILL_BITS'(EVICT_RECV_DEPTH));
 
   // ==========================================================================
+  // Landing register
+  // ==========================================================================
+
+  // The hop ends in a register of its own, so that the column's wire and the
+  // fanout to the entries never share a cycle. Line and data need no enable.
+  logic                 land_valid;
+  logic [LINE_BITS-1:0] land_line;
+  logic [DATA_BITS-1:0] land_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      land_valid <= 1'b0;
+    end else begin
+      land_valid <= fwd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    land_line <= fwd_line;
+    land_data <= fwd_data;
+  end
+
+  // ==========================================================================
   // Entries
   // ==========================================================================
 
   logic [EVICT_RECV_DEPTH-1:0][SLOT_BITS-1:0] entry;
 
-  // The free entry under the write pointer takes the hop in every cycle
-  // that the buffer is not full, so each gate's enable comes from registers.
-  // fwd_valid arrives late from the far relays and only moves the pointer
-  // and the count.
+  // The free entry under the write pointer takes the landing register in
+  // every cycle that the buffer is not full, so each gate's enable comes
+  // from registers. land_valid only moves the pointer and the count.
   for (genvar i = 0; i < EVICT_RECV_DEPTH; i++) begin : gen_entry
     logic                 load;
     logic                 entry_clk;
@@ -62,7 +84,7 @@ module sfb_evict_receiver
     );
 
     always_ff @(posedge entry_clk) begin
-      word <= {fwd_line, fwd_data};
+      word <= {land_line, land_data};
     end
 
     assign entry[i] = word;
@@ -84,9 +106,13 @@ module sfb_evict_receiver
       grant_left    <= FILL_BITS'(EVICT_RECV_DEPTH);
       credit_return <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + POINTER_BITS'(fwd_valid);
-      read_pointer  <= read_pointer + POINTER_BITS'(head_take);
-      count         <= count + FILL_BITS'(fwd_valid) - FILL_BITS'(head_take);
+      if (land_valid) begin
+        write_pointer <= (write_pointer == POINTER_BITS'(EVICT_RECV_DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      end
+      if (head_take) begin
+        read_pointer  <= (read_pointer == POINTER_BITS'(EVICT_RECV_DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      end
+      count         <= count + FILL_BITS'(land_valid) - FILL_BITS'(head_take);
       grant_left    <= grant_left - FILL_BITS'(grant_left != '0);
       credit_return <= head_take | (grant_left != '0);
     end

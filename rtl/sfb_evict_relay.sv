@@ -36,11 +36,15 @@ module sfb_evict_relay
 
   logic [CREDIT_BITS-1:0] credits;
   logic [CREDIT_BITS-1:0] credits_next;
+  logic                   credit_land;
   logic                   take;
 
-  assign evict_ready  = (credits != '0);
+  // A returned credit lands in a register before the count uses it, so the
+  // column's wire and the count's adder never share a cycle. The landed
+  // credit can be spent in its own cycle.
+  assign evict_ready  = (credits != '0) | credit_land;
   assign take         = evict_valid & evict_ready;
-  assign credits_next = credits - CREDIT_BITS'(take) + CREDIT_BITS'(credit_return);
+  assign credits_next = credits - CREDIT_BITS'(take) + CREDIT_BITS'(credit_land);
 
   // The relay holds no credit in reset, so it takes no line from a
   // partition that leaves reset first. The receive buffer grants the four
@@ -50,13 +54,15 @@ module sfb_evict_relay
   // the edge, so the edge that takes a line already clears it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits   <= '0;
-      fwd_valid <= 1'b0;
-      idle      <= 1'b0;
+      credits     <= '0;
+      credit_land <= 1'b0;
+      fwd_valid   <= 1'b0;
+      idle        <= 1'b0;
     end else begin
-      credits   <= credits_next;
-      fwd_valid <= take;
-      idle      <= (credits_next == CREDIT_BITS'(EVICT_RECV_DEPTH)) & ~take;
+      credits     <= credits_next;
+      credit_land <= credit_return;
+      fwd_valid   <= take;
+      idle        <= (credits_next == CREDIT_BITS'(EVICT_RECV_DEPTH)) & ~take;
     end
   end
 

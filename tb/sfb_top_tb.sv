@@ -38,6 +38,7 @@ module sfb_top_tb;
 
   // Eviction column
   localparam int          COLUMN_DEPTH       = 4;
+  localparam int          COLUMN_ROUND_TRIP  = 5;
   localparam int          COLUMN_SETTLE      = 10;
   localparam int          FILL_QUADS         = 128;
   localparam int          EVICT_QUADS        = 64;
@@ -205,15 +206,24 @@ module sfb_top_tb;
   bit                column_probes = 1'b0;
   bit                column_prev_ok;
   logic [7:0]        credits_seen  [PARTITIONS];
+  logic              landed_seen   [PARTITIONS];
   logic              fwd_seen      [PARTITIONS];
   logic              idle_seen     [PARTITIONS];
+  logic              land_seen     [PARTITIONS];
   logic [7:0]        count_seen    [PARTITIONS];
   logic              return_seen   [PARTITIONS];
+  logic [7:0]        left_seen     [PARTITIONS];
   logic [7:0]        credits_prev  [PARTITIONS];
-  logic [7:0]        credits_prev2 [PARTITIONS];
+  logic              landed_prev   [PARTITIONS];
   logic              fwd_prev      [PARTITIONS];
+  logic              land_prev     [PARTITIONS];
   logic [7:0]        count_prev    [PARTITIONS];
   logic              return_prev   [PARTITIONS];
+  logic [7:0]        left_prev     [PARTITIONS];
+
+  // Credits granted to each relay since its last core reset, and whether that reset was seen
+  int                grants_seen   [PARTITIONS];
+  bit                grants_watch;
 
   // Descriptor copy as its probe saw it just before the last rising edge
   bit                copy_probe = 1'b0;
@@ -241,6 +251,8 @@ module sfb_top_tb;
   int                zero_race     [PARTITIONS];
   int                same_edge     [PARTITIONS];
   int                hop_at_zero   [PARTITIONS];
+  logic [7:0]        sent_window   [PARTITIONS];
+  logic [7:0]        taken_window  [PARTITIONS];
   int                sent_run      [PARTITIONS];
   int                sent_run_max  [PARTITIONS];
   int                taken_run     [PARTITIONS];
@@ -259,8 +271,10 @@ module sfb_top_tb;
 
   // Column in the last cycle before a core reset took effect
   int                column_hop;
+  int                column_landing;
   int                column_buffered;
   int                reset_lost_hop;
+  int                reset_lost_landing;
   int                reset_lost_buffered;
 
   // L2 writes into windows whose lines a core reset must have lost
@@ -361,10 +375,13 @@ module sfb_top_tb;
     scan_out_seen  = scan_out;
     for (int k = 0; k < PARTITIONS; k++) begin
       credits_seen[k] = probe_credits[k];
+      landed_seen[k]  = probe_credit_land[k];
       fwd_seen[k]     = probe_fwd_valid[k];
       idle_seen[k]    = probe_idle[k];
+      land_seen[k]    = probe_land_valid[k];
       count_seen[k]   = probe_count[k];
       return_seen[k]  = probe_credit_return[k];
+      left_seen[k]    = probe_grant_left[k];
     end
     copy_seen = probe_copy;
   end
@@ -614,8 +631,10 @@ module sfb_top_tb;
     bit settled;
     bit all_full;
     bit any_taken;
+    bit taken [PARTITIONS];
     int expected;
     int hop;
+    int landing;
     int buffered;
     int takes;
     int taken_bus;
@@ -641,50 +660,88 @@ module sfb_top_tb;
     all_full  = 1'b1;
     any_taken = 1'b0;
     hop       = 0;
+    landing   = 0;
     buffered  = 0;
     for (int k = 0; k < PARTITIONS; k++) begin
       hop      += int'(fwd_seen[k]);
+      landing  += int'(land_seen[k]);
       buffered += int'(count_seen[k]);
     end
-    if (!core_rst_n && hop == 0 && buffered == 0 && column_hop + column_buffered > 0) begin
+    if (!core_rst_n && hop + landing + buffered == 0 && column_hop + column_landing + column_buffered > 0) begin
       reset_lost_hop      = column_hop;
+      reset_lost_landing  = column_landing;
       reset_lost_buffered = column_buffered;
     end
     column_hop      = hop;
+    column_landing  = landing;
     column_buffered = buffered;
+
+    // Grants after a core reset, counted from a reset seen in full
+    if (!core_rst_n) begin
+      grants_watch = 1'b1;
+      for (int k = 0; k < PARTITIONS; k++) begin
+        grants_seen[k] = 0;
+      end
+    end
+
     for (int k = 0; k < PARTITIONS; k++) begin
-      if ($isunknown({credits_seen[k], fwd_seen[k], idle_seen[k], count_seen[k], return_seen[k]})) begin
+      taken[k] = 1'b0;
+      if ($isunknown({credits_seen[k], landed_seen[k], fwd_seen[k], idle_seen[k], land_seen[k], count_seen[k],
+                      return_seen[k], left_seen[k]})) begin
         fail($sformatf("bus %0d: unknown value in the relay or receive buffer", k));
         continue;
       end
 
-      // Bounds hold in every cycle, in reset too
+      // Bounds, idle and the sum hold at every edge, in reset too
       if (credits_seen[k] > COLUMN_DEPTH) begin
         fail($sformatf("relay %0d holds %0d credits", k, credits_seen[k]));
       end
       if (count_seen[k] > COLUMN_DEPTH) begin
         fail($sformatf("receive buffer %0d holds %0d lines", k, count_seen[k]));
       end
+      if (left_seen[k] > COLUMN_DEPTH) begin
+        fail($sformatf("receive buffer %0d has %0d credits left to grant", k, left_seen[k]));
+      end
+      if (idle_seen[k] !== (credits_seen[k] == COLUMN_DEPTH && !fwd_seen[k])) begin
+        fail($sformatf("relay %0d: idle %0b with %0d credits and fwd_valid %0b", k, idle_seen[k],
+                       credits_seen[k], fwd_seen[k]));
+      end
+      if (int'(credits_seen[k]) + int'(fwd_seen[k]) + int'(land_seen[k]) + int'(count_seen[k]) +
+          int'(return_seen[k]) + int'(landed_seen[k]) + int'(left_seen[k]) != COLUMN_DEPTH) begin
+        fail($sformatf("bus %0d: %0d credits, %0d on the hop, %0d landing, %0d buffered, %0d returning, %0d credit landing, %0d to grant, not %0d in all",
+                       k, credits_seen[k], fwd_seen[k], land_seen[k], count_seen[k], return_seen[k],
+                       landed_seen[k], left_seen[k], COLUMN_DEPTH));
+      end
+
+      // A return is a take by the arbiter only from a buffer that held a line and had no grant left
+      taken[k] = return_seen[k] && count_prev[k] != 0 && left_prev[k] == 0;
+      if (core_rst_n && column_prev_ok && return_seen[k] && left_prev[k] != 0) begin
+        grants_seen[k]++;
+      end
 
       if (settled && column_prev_ok) begin
-        expected = int'(credits_prev[k]) - int'(fwd_seen[k]) + int'(return_prev[k]);
+        expected = int'(credits_prev[k]) - int'(fwd_seen[k]) + int'(landed_prev[k]);
         if (int'(credits_seen[k]) != expected) begin
-          fail($sformatf("relay %0d: %0d credits after an edge with %0d before, take %0b, return %0b", k,
-                         credits_seen[k], credits_prev[k], fwd_seen[k], return_prev[k]));
+          fail($sformatf("relay %0d: %0d credits after an edge with %0d before, take %0b, credit_land %0b", k,
+                         credits_seen[k], credits_prev[k], fwd_seen[k], landed_prev[k]));
         end
-        expected = int'(count_prev[k]) + int'(fwd_prev[k]) - int'(return_seen[k]);
+        if (landed_seen[k] !== return_prev[k]) begin
+          fail($sformatf("relay %0d: credit_land %0b after an edge with credit_return %0b before", k,
+                         landed_seen[k], return_prev[k]));
+        end
+        if (land_seen[k] !== fwd_prev[k]) begin
+          fail($sformatf("receive buffer %0d: land_valid %0b after an edge with fwd_valid %0b before", k,
+                         land_seen[k], fwd_prev[k]));
+        end
+        expected = int'(count_prev[k]) + int'(land_prev[k]) - int'(taken[k]);
         if (int'(count_seen[k]) != expected) begin
           fail($sformatf("receive buffer %0d: %0d lines after an edge with %0d before, arrival %0b, take %0b", k,
-                         count_seen[k], count_prev[k], fwd_prev[k], return_seen[k]));
+                         count_seen[k], count_prev[k], land_prev[k], taken[k]));
         end
-        if (idle_seen[k] !== (credits_seen[k] == COLUMN_DEPTH && !fwd_seen[k])) begin
-          fail($sformatf("relay %0d: idle %0b with %0d credits and fwd_valid %0b", k, idle_seen[k],
-                         credits_seen[k], fwd_seen[k]));
-        end
-        if (int'(credits_seen[k]) + int'(fwd_seen[k]) + int'(count_seen[k]) + int'(return_seen[k]) !=
-            COLUMN_DEPTH) begin
-          fail($sformatf("bus %0d: %0d credits, %0d on the hop, %0d buffered, %0d returning, not %0d in all", k,
-                         credits_seen[k], fwd_seen[k], count_seen[k], return_seen[k], COLUMN_DEPTH));
+        expected = int'(left_prev[k]) - int'(left_prev[k] != 0);
+        if (int'(left_seen[k]) != expected) begin
+          fail($sformatf("receive buffer %0d: %0d credits left to grant after an edge with %0d before", k,
+                         left_seen[k], left_prev[k]));
         end
       end
 
@@ -692,8 +749,7 @@ module sfb_top_tb;
       if (fwd_seen[k]) begin
         bus_sent[k]++;
       end
-      // A return from an empty buffer is one of the credits granted after reset
-      if (return_seen[k] && count_prev[k] != 0) begin
+      if (taken[k]) begin
         bus_taken[k]++;
         any_taken = 1'b1;
       end
@@ -709,10 +765,10 @@ module sfb_top_tb;
           if (credits_seen[k] == 0) begin
             hop_at_zero[k]++;
           end
-          if (column_prev_ok && return_prev[k]) begin
+          if (column_prev_ok && landed_prev[k]) begin
             same_edge[k]++;
           end
-          if (column_prev_ok && credits_prev[k] == 1 && credits_prev2[k] == 0) begin
+          if (column_prev_ok && credits_prev[k] == 0 && landed_prev[k]) begin
             zero_race[k]++;
           end
         end
@@ -731,8 +787,11 @@ module sfb_top_tb;
         if (int'(count_seen[k]) > max_count[k]) begin
           max_count[k] = int'(count_seen[k]);
         end
-        sent_run[k]  = fwd_seen[k] ? sent_run[k] + 1 : 0;
-        taken_run[k] = return_seen[k] ? taken_run[k] + 1 : 0;
+        // A run lasts while every round trip carries a line on each credit
+        sent_window[k]  = {sent_window[k][6:0], fwd_seen[k]} & 8'((1 << COLUMN_ROUND_TRIP) - 1);
+        taken_window[k] = {taken_window[k][6:0], taken[k]} & 8'((1 << COLUMN_ROUND_TRIP) - 1);
+        sent_run[k]     = ($countones(sent_window[k]) >= COLUMN_DEPTH) ? sent_run[k] + 1 : 0;
+        taken_run[k]    = ($countones(taken_window[k]) >= COLUMN_DEPTH) ? taken_run[k] + 1 : 0;
         if (sent_run[k] > sent_run_max[k]) begin
           sent_run_max[k] = sent_run[k];
         end
@@ -743,6 +802,17 @@ module sfb_top_tb;
       if (credits_seen[k] != 0 || count_seen[k] != COLUMN_DEPTH) begin
         all_full = 1'b0;
       end
+    end
+
+    // The last grant reaches the relay's count at the eighth edge after the pin rises, three before settling
+    if (grants_watch && core_rst_n && cycle == core_release_cycle + COLUMN_SETTLE + 1) begin
+      for (int k = 0; k < PARTITIONS; k++) begin
+        if (grants_seen[k] != COLUMN_DEPTH || left_seen[k] != 0) begin
+          fail($sformatf("bus %0d: %0d credits granted after core reset, %0d left, expected %0d", k,
+                         grants_seen[k], left_seen[k], COLUMN_DEPTH));
+        end
+      end
+      grants_watch = 1'b0;
     end
 
     // Round robin: a take goes to the first buffer after the one served last that held a line before it
@@ -780,7 +850,7 @@ module sfb_top_tb;
       end
       if (any_taken) begin
         for (int k = 0; k < PARTITIONS; k++) begin
-          arbiter_takes += return_seen[k];
+          arbiter_takes += taken[k];
         end
         if (arbiter_first < 0) begin
           arbiter_first = cycle;
@@ -793,11 +863,13 @@ module sfb_top_tb;
     end
 
     for (int k = 0; k < PARTITIONS; k++) begin
-      credits_prev2[k] = credits_prev[k];
-      credits_prev[k]  = credits_seen[k];
-      fwd_prev[k]      = fwd_seen[k];
-      count_prev[k]    = count_seen[k];
-      return_prev[k]   = return_seen[k];
+      credits_prev[k] = credits_seen[k];
+      landed_prev[k]  = landed_seen[k];
+      fwd_prev[k]     = fwd_seen[k];
+      land_prev[k]    = land_seen[k];
+      count_prev[k]   = count_seen[k];
+      return_prev[k]  = return_seen[k];
+      left_prev[k]    = left_seen[k];
     end
     column_prev_ok = 1'b1;
   endfunction
@@ -816,6 +888,8 @@ module sfb_top_tb;
       zero_race[k]     = 0;
       same_edge[k]     = 0;
       hop_at_zero[k]   = 0;
+      sent_window[k]   = '0;
+      taken_window[k]  = '0;
       sent_run[k]      = 0;
       sent_run_max[k]  = 0;
       taken_run[k]     = 0;
@@ -838,16 +912,17 @@ module sfb_top_tb;
     end
   endfunction
 
-  // Every relay holds its four credits and nothing is on a hop or in a receive buffer
+  // Every relay holds all its credits and nothing is on a hop, landing or in a receive buffer
   function automatic void column_expect_idle(input string label);
     if (!column_probes) begin
       return;
     end
     for (int k = 0; k < PARTITIONS; k++) begin
-      if (credits_seen[k] != COLUMN_DEPTH || fwd_seen[k] || !idle_seen[k] || count_seen[k] != 0 ||
-          return_seen[k]) begin
-        fail($sformatf("%s: bus %0d not idle (%0d credits, fwd_valid %0b, idle %0b, %0d buffered, return %0b)",
-                       label, k, credits_seen[k], fwd_seen[k], idle_seen[k], count_seen[k], return_seen[k]));
+      if (credits_seen[k] != COLUMN_DEPTH || fwd_seen[k] || !idle_seen[k] || land_seen[k] || count_seen[k] != 0 ||
+          return_seen[k] || landed_seen[k] || left_seen[k] != 0) begin
+        fail($sformatf("%s: bus %0d not idle (%0d credits, fwd_valid %0b, idle %0b, land_valid %0b, %0d buffered, return %0b, credit_land %0b, %0d to grant)",
+                       label, k, credits_seen[k], fwd_seen[k], idle_seen[k], land_seen[k], count_seen[k],
+                       return_seen[k], landed_seen[k], left_seen[k]));
       end
     end
   endfunction
@@ -1436,25 +1511,34 @@ module sfb_top_tb;
     stale_watch        = 1'b0;
     stale_writes       = 0;
     column_hop         = 0;
+    column_landing     = 0;
     column_buffered    = 0;
+    grants_watch       = 1'b0;
     served_last        = 0;
     served_known       = 1'b0;
     reset_lost_hop     = 0;
+    reset_lost_landing = 0;
     reset_lost_buffered = 0;
     for (int m = 0; m < MAPS; m++) begin
       stale_desc[m] = '0;
     end
     for (int k = 0; k < PARTITIONS; k++) begin
       credits_seen[k]  = '0;
+      landed_seen[k]   = 1'b0;
       fwd_seen[k]      = 1'b0;
       idle_seen[k]     = 1'b0;
+      land_seen[k]     = 1'b0;
       count_seen[k]    = '0;
       return_seen[k]   = 1'b0;
+      left_seen[k]     = '0;
       credits_prev[k]  = '0;
-      credits_prev2[k] = '0;
+      landed_prev[k]   = 1'b0;
       fwd_prev[k]      = 1'b0;
+      land_prev[k]     = 1'b0;
       count_prev[k]    = '0;
       return_prev[k]   = 1'b0;
+      left_prev[k]     = '0;
+      grants_seen[k]   = 0;
     end
     column_epoch_clear();
     column_mark();
@@ -1518,13 +1602,14 @@ module sfb_top_tb;
   // is then judged at the ports alone
   function automatic void find_column_probes();
     if (probe_relays == 0 && probe_receivers == 0 && probe_misplaced == "") begin
-      note("no relay or receive buffer in this build: the column is judged at the ports alone");
+      note("no probe bound to a relay or receive buffer: the column is judged at the ports alone");
       column_probes = 1'b0;
     end else if (probe_relays != PARTITIONS || probe_receivers != PARTITIONS || probe_misplaced != "") begin
       fail($sformatf("%0d relays and %0d receive buffers found at their specified instances, misplaced:%s",
                      probe_relays, probe_receivers, probe_misplaced));
       column_probes = 1'b0;
     end else begin
+      note("column probes found in every relay and receive buffer");
       column_probes = 1'b1;
     end
   endfunction
@@ -1532,13 +1617,14 @@ module sfb_top_tb;
   // The descriptor copy carries a probe in an RTL build and none in a netlist
   function automatic void find_copy_probe();
     if (copy_probes == 0 && copy_probe_misplaced == "") begin
-      note("no descriptor copy in this build: the copy is judged at the ports alone");
+      note("no probe bound to the descriptor copy: the copy is judged at the ports alone");
       copy_probe = 1'b0;
     end else if (copy_probes != 1 || copy_probe_misplaced != "") begin
       fail($sformatf("descriptor copy probe found %0d times at its specified instance, misplaced:%s",
                      copy_probes, copy_probe_misplaced));
       copy_probe = 1'b0;
     end else begin
+      note("descriptor copy probe found");
       copy_probe = 1'b1;
     end
   endfunction
@@ -2460,7 +2546,7 @@ module sfb_top_tb;
     program_all(0, 5);
     l2_mode = L2_ALWAYS;
 
-    // One bus alone, taken by the arbiter at once, sends a line in every cycle
+    // One bus alone, taken by the arbiter at once, sends a line on every credit in each round trip
     lowest_rate  = 1.0e9;
     shortest_run = 1000000;
     for (int k = 0; k < PARTITIONS; k++) begin
@@ -2480,12 +2566,12 @@ module sfb_top_tb;
         continue;
       end
       rate = real'(mark_sent[k]) / real'(last_sent[k] - first_sent[k] + 1);
-      note($sformatf("bus %0d alone: %0d lines in %0d cycles, %0d in a row, arbiter took %0d in a row, %0d takes at the edge of a return",
-                     k, mark_sent[k], last_sent[k] - first_sent[k] + 1, sent_run_max[k], taken_run_max[k],
-                     same_edge[k]));
+      note($sformatf("bus %0d alone: %0d lines in %0d cycles, %0d cycles at %0d per round trip sent and %0d taken, %0d takes at the edge of a return",
+                     k, mark_sent[k], last_sent[k] - first_sent[k] + 1, sent_run_max[k], COLUMN_DEPTH,
+                     taken_run_max[k], same_edge[k]));
       if (sent_run_max[k] < STREAM_RUN_MIN || taken_run_max[k] < STREAM_RUN_MIN) begin
-        fail($sformatf("bus %0d alone: at most %0d lines sent and %0d taken in consecutive cycles, expected %0d",
-                       k, sent_run_max[k], taken_run_max[k], STREAM_RUN_MIN));
+        fail($sformatf("bus %0d alone: %0d lines per round trip sent for at most %0d cycles and taken for %0d, expected %0d",
+                       k, COLUMN_DEPTH, sent_run_max[k], taken_run_max[k], STREAM_RUN_MIN));
       end
       if (same_edge[k] == 0) begin
         fail($sformatf("bus %0d alone: no line taken at the edge where a credit returned", k));
@@ -2499,7 +2585,7 @@ module sfb_top_tb;
     end
     if (column_probes) begin
       $display("FIGURE single_bus_lines_per_cycle %0.4f", lowest_rate);
-      note($sformatf("credit race: every bus alone sent at least %0d lines in consecutive cycles", shortest_run));
+      note($sformatf("credit race: every bus alone sent %0d lines per round trip for at least %0d cycles", COLUMN_DEPTH, shortest_run));
     end
 
     // Eight buses share the arbiter, so every relay runs out and takes a line on each returned credit.
@@ -2591,7 +2677,7 @@ module sfb_top_tb;
                    buffered, total_sent_since_mark(), cycle - release_cycle));
   endtask
 
-  // Core reset with the column full. Its lines are lost, and each relay starts again with four credits.
+  // Core reset with the column full. Its lines are lost, and each relay starts again with all its credits.
   task automatic reset_full_column();
     fill_partitions('1, "full reset fill");
     fill_column("full reset");
@@ -2605,6 +2691,7 @@ module sfb_top_tb;
     l2_mode = L2_ALWAYS;
     core_cycles(12);
     reset_lost_hop      = 0;
+    reset_lost_landing  = 0;
     reset_lost_buffered = 0;
     fork
       begin
@@ -2618,9 +2705,9 @@ module sfb_top_tb;
         stale_watch = 1'b1;
       end
     join
-    note($sformatf("full reset: core reset took effect with %0d lines on the hops and %0d in receive buffers",
-                   reset_lost_hop, reset_lost_buffered));
-    if (column_probes && (reset_lost_hop == 0 || reset_lost_buffered == 0)) begin
+    note($sformatf("full reset: core reset took effect with %0d lines on the hops, %0d landing and %0d in receive buffers",
+                   reset_lost_hop, reset_lost_landing, reset_lost_buffered));
+    if (column_probes && (reset_lost_hop + reset_lost_landing == 0 || reset_lost_buffered == 0)) begin
       fail("full reset: the core reset took effect with no line on a hop or in a receive buffer");
     end
     wait_status(STATUS_READY, 1'b1, "full reset");
@@ -2826,126 +2913,3 @@ module sfb_top_tb;
   end
 
 endmodule
-
-// ----------------------------------------------------------------------------
-// Probe bound into each relay and receive buffer
-// ----------------------------------------------------------------------------
-
-module sfb_top_tb_column_probe
-  import sfb_top_tb_pkg::*;
-#(
-  parameter bit RECEIVER = 1'b0
-) (
-  input logic [7:0] value,
-  input logic       pulse,
-  input logic       flag
-);
-
-  int index = -1;
-
-  initial begin
-    column_probe_register($sformatf("%m"), RECEIVER, index);
-  end
-
-  always @* begin
-    if (index >= 0 && RECEIVER) begin
-      probe_count[index]         = value;
-      probe_credit_return[index] = pulse;
-    end else if (index >= 0) begin
-      probe_credits[index]       = value;
-      probe_fwd_valid[index]     = pulse;
-      probe_idle[index]          = flag;
-    end
-  end
-
-endmodule
-
-bind sfb_evict_relay sfb_top_tb_column_probe #(.RECEIVER(1'b0)) u_column_probe (
-  .value (8'(credits)),
-  .pulse (fwd_valid),
-  .flag  (idle)
-);
-
-bind sfb_evict_receiver sfb_top_tb_column_probe #(.RECEIVER(1'b1)) u_column_probe (
-  .value (8'(count)),
-  .pulse (credit_return),
-  .flag  (1'b0)
-);
-
-// ----------------------------------------------------------------------------
-// Probe bound into the core's descriptor copy
-// ----------------------------------------------------------------------------
-
-module sfb_top_tb_copy_probe
-  import sfb_top_tb_pkg::*;
-(
-  input logic                 clear,
-  input logic                 request,
-  input logic                 copy_all,
-  input logic [2:0]           copy_map,
-  input logic                 acknowledge,
-  input logic [MAPS*37-1:0]   apb_base,
-  input logic [MAPS*12-1:0]   apb_pitch,
-  input logic [MAPS*12-1:0]   apb_width,
-  input logic [MAPS*12-1:0]   apb_height,
-  input logic [MAPS*4-1:0]    apb_region_log2,
-  input logic [MAPS-1:0]      apb_enable,
-  input logic [MAPS*37-1:0]   core_base,
-  input logic [MAPS*12-1:0]   core_pitch,
-  input logic [MAPS*12-1:0]   core_width,
-  input logic [MAPS*12-1:0]   core_height,
-  input logic [MAPS*4-1:0]    core_region_log2,
-  input logic [MAPS-1:0]      core_enable
-);
-
-  bit bound = 1'b0;
-
-  initial begin
-    copy_probe_register($sformatf("%m"), bound);
-  end
-
-  always @* begin
-    if (bound) begin
-      probe_copy.clear       = clear;
-      probe_copy.request     = request;
-      probe_copy.copy_all    = copy_all;
-      probe_copy.copy_map    = copy_map;
-      probe_copy.acknowledge = acknowledge;
-      for (int m = 0; m < MAPS; m++) begin
-        probe_copy.apb[m].enable        = apb_enable[m];
-        probe_copy.apb[m].base          = apb_base[37 * m +: 37];
-        probe_copy.apb[m].pitch         = apb_pitch[12 * m +: 12];
-        probe_copy.apb[m].width         = apb_width[12 * m +: 12];
-        probe_copy.apb[m].height        = apb_height[12 * m +: 12];
-        probe_copy.apb[m].region_log2   = apb_region_log2[4 * m +: 4];
-        probe_copy.core[m].enable       = core_enable[m];
-        probe_copy.core[m].base         = core_base[37 * m +: 37];
-        probe_copy.core[m].pitch        = core_pitch[12 * m +: 12];
-        probe_copy.core[m].width        = core_width[12 * m +: 12];
-        probe_copy.core[m].height       = core_height[12 * m +: 12];
-        probe_copy.core[m].region_log2  = core_region_log2[4 * m +: 4];
-      end
-    end
-  end
-
-endmodule
-
-bind sfb_descriptor_copy sfb_top_tb_copy_probe u_copy_probe (
-  .clear            (handshake_clear),
-  .request          (copy_request),
-  .copy_all         (copy_all),
-  .copy_map         (copy_map),
-  .acknowledge      (copy_acknowledge),
-  .apb_base         (apb_base),
-  .apb_pitch        (apb_pitch),
-  .apb_width        (apb_width),
-  .apb_height       (apb_height),
-  .apb_region_log2  (apb_region_log2),
-  .apb_enable       (apb_enable),
-  .core_base        (map_base),
-  .core_pitch       (map_pitch),
-  .core_width       (map_width),
-  .core_height      (map_height),
-  .core_region_log2 (map_region_log2),
-  .core_enable      (map_enable)
-);

@@ -144,10 +144,13 @@ package sfb_top_tb_pkg;
   bit          probe_relay_bound    [PARTITIONS];
   bit          probe_receiver_bound [PARTITIONS];
   logic [7:0]  probe_credits        [PARTITIONS];
+  logic        probe_credit_land    [PARTITIONS];
   logic        probe_fwd_valid      [PARTITIONS];
   logic        probe_idle           [PARTITIONS];
+  logic        probe_land_valid     [PARTITIONS];
   logic [7:0]  probe_count          [PARTITIONS];
   logic        probe_credit_return  [PARTITIONS];
+  logic [7:0]  probe_grant_left     [PARTITIONS];
 
   // Bus index of a probe from its path, else -1
   function automatic int column_probe_index(input string path, input bit receiver);

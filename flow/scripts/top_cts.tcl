@@ -246,33 +246,29 @@ for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
 }
 
-# Each relay is clocked a little before the receive buffers, whose entries
-# sit behind clock gates and are clocked before the top's mean. In the first
-# run of the relays, balanced to the partitions' registers instead, relay 7
-# was clocked 185 ps after its receive buffer and the long hop missed setup
-# by 192 ps. A relay's branch leaves the trunk at the leaf, a partition
-# latency early, and takes delay buffers up to its target, before and after
-# the balance above. The partition's eviction outputs still have their
-# whole budget, since the partitions' registers are clocked later still.
+# Each relay is clocked with the landing registers of its receive buffer,
+# so that both directions of a long hop, each from a bare register to a
+# bare register, get the whole cycle. A relay's branch leaves the trunk at
+# the leaf, a partition latency early, and takes delay buffers up to its
+# target, before and after the balance above. The partition's eviction
+# outputs still have their whole budget, since the partitions' registers
+# are clocked later.
 proc relay_arrival {index} {
   return [mean_arrival [dict get $::relay_clocks $index]]
 }
 
-# Each relay leads the receive buffers' entries by this much, in ps.
-set relay_lead 40.0
+# The north hop from the relay's register is about 40 ps longer than the
+# south hop into it, so the relay leads by half of that, in ps.
+set relay_lead 20.0
 
 set receiver_clocks {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
-  if {![regexp {^gen_receiver\[\d+\]\.} $name] || ![string match ICG* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm GCLK] getNet]
-  if {$net eq "NULL"} continue
-  foreach load [$net getITerms] {
-    if {[$load isInputSignal]} { lappend receiver_clocks $load }
-  }
+  if {![regexp {^gen_receiver\[\d+\]\.u_evict_receiver\.land_} $name]} continue
+  lappend receiver_clocks [$inst findITerm CLK]
 }
 if {![llength $receiver_clocks]} {
-  error "clock: no receive buffer entry found behind a clock gate"
+  error "clock: no landing register of a receive buffer found"
 }
 
 proc mean_arrival {iterms} {
@@ -289,7 +285,7 @@ proc mean_arrival {iterms} {
   return [sta::time_sta_ui [expr {$total / max($count, 1)}]]
 }
 
-# The receive buffers' entries, behind their clock gates
+# The receive buffers' landing registers
 proc receiver_arrival {} {
   return [mean_arrival $::receiver_clocks]
 }

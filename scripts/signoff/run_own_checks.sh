@@ -26,7 +26,7 @@ eco_start_odb="${ECO_START_ODB:-build/sfb_partition/7_eco.odb}"
 eco_final_odb="${ECO_FINAL_ODB:-build/sfb_partition_revb/8_revb.odb}"
 eco_cell_limit="${ECO_CELL_LIMIT:-300}"
 out="${OWN_CHECKS_OUT:-build/own_checks}"
-checks="${OWN_CHECKS:-xcheck scan timing layout}"
+checks="${OWN_CHECKS:-xcheck probes scan timing layout}"
 jobs_allowed="${OWN_CHECKS_JOBS:-2}"
 
 mkdir -p "$out"
@@ -105,6 +105,10 @@ for check in $checks; do
     eco)
       launch eco_cells eco_cells
       expected+=("eco_cells:eco_cells")
+      ;;
+    probes)
+      launch column_probes scripts/signoff/column_probes.sh "$out/column_probes"
+      expected+=("column_probes:column_probes")
       ;;
     layout)
       launch layout layout
