@@ -18,7 +18,11 @@ partition's placement row has ideal clocks. Its first ECO run was stopped in
 the second pass of detailed routing, with 259 markers left at 70%. The two
 top rows named lanes and m7 were trials on the first routed partition's
 views with the receiver's earlier RTL (runs/sfb_top_route_m7.rst), and their
-detailed routing was stopped.
+detailed routing was stopped. The partition's sign-off row is its final
+database with the supply patch (``8_supply``), whose logic and wiring are
+those of ``partition_eco_2``. The three top rows named relay are the runs of
+runs/sfb_top_relay_route.rst, judged with the flow's parasitics; their hold
+figure is the worst after the tree's repair.
 
 =========================  ============  ========  ===========  ========  ========  =====  =======
 Run                        Stage         WNS       TNS          Hold      Overflow  DRC    Area
@@ -41,6 +45,13 @@ partition_eco_2            GDS           6.4       0.0          2.2       0     
 top_route_lanes            global route  -1252.5   n/a          -12.3     166,328   -      -
 top_route_m7               global route  -442.2    n/a          -13.4     0         -      -
 sfb_top (sign-off)         GDS           -403.5    -8,635.0     -7.9      0         0      4,801
+partition_cts_3            cts           -1.5      -1.5         9.0       -         -      -
+partition_route_3          global route  -35.4     -36.6        10.1      0         -      7,975
+sfb_partition (sign-off)   GDS           6.4       0.0          2.2       0         0      8,364
+partition_revb_eco         GDS           2.3       0.0          2.3       0         0      -
+top_relay_merged           place         -534.0    -91,889.5    n/a       -         -      -
+top_relay_partitions       cts           -189.5    -35,311.3    n/a       -         -      -
+top_relay_entries          global route  -338.5    -33,412.8    -11.1     11        -      -
 =========================  ============  ========  ===========  ========  ========  =====  =======
 
 The following table gives the records of the runs that decided something.
@@ -59,6 +70,15 @@ partition_route_1.rst           first routed partition
 partition_route_2.rst           second routed partition, macro straps and trim
 partition_eco_1.rst             first timing ECO on the routed partition
 partition_eco_2.rst             second timing ECO, the final partition
+partition_cts_3.rst             clock-tree trial, scan chains by leaf, delay cells
+partition_route_3.rst           third partition run, stopped in detailed routing
+partition_m4_vias.rst           supply patch on the register files' M4 vias
+partition_revb_eco.rst          revision B by functional ECO on the final partition
+flat_timing_stitch.rst          flat timing with the boundary nets stitched
+sfb_top_grid.rst                top grid without M6 over the partitions, IR drop
+sfb_top_cts_latency.rst         top tree balanced to the partitions' latency
+sfb_top_relay_place.rst         relays in their channels, hop repeaters
+sfb_top_relay_route.rst         top with relays, placement to global routing
 ==============================  ===================================================
 
 Layout pictures
