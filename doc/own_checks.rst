@@ -39,6 +39,12 @@ Script                  Reads                                 Limit
 ``layout_targets.tcl``  final database of each level          utilization 52 +- 1%, outline 2:1, channels at
                                                               most 10 um, one column with partition 0 north,
                                                               pin sides and order, SLVT at most 28%
+``column_probes.sh``    the top's RTL and bench as listed in  every run of the top bench passes with the
+                        its design description, with          probes of ``tb/sfb_top_tb_probes.sv`` bound
+                        ``tb/sfb_top_tb_probes.sv``           into every relay, receive buffer and the
+                                                              descriptor copy (group ``probes``)
+``eco_cells.tcl``       revision A's final database and the   at most 300 cells added or moved by the
+                        revision B ECO database               revision B ECO (group ``eco``)
 ``run_own_checks.sh``   all of the above                      one line per check, the closing count
 ======================  ====================================  =============================================
 
@@ -261,6 +267,12 @@ Script                  Bad input                                         Result
 ``layout_targets.tcl``  the top's ``2_pdn.odb`` with ``req_valid[0]``     FAIL, slices 1 and 7 not south of the
                         and ``req_valid[7]`` swapped by                   slice before them
                         ``tests/cases/own_checks/top_pins_swapped.tcl``
+``column_probes.sh``    a design description whose relay is               FAIL, 2 of 2 runs failed: ``bus 0: 1
+                        ``tests/cases/own_checks/``                       credits, ... 4 to grant, not 4 in all``
+                        ``sfb_evict_relay_extra_credit.sv`` (one credit
+                        left after reset), two runs
+``eco_cells.tcl``       revision B's unrouted trial database with a       exit 2 at ``ECO_CELL_LIMIT=10``, 173 cells
+                        limit of 10 cells                                 added
 ``run_own_checks.sh``   defaults before any routed database exists        2 passed, 10 failed, exit 1
 ======================  ================================================  ==========================================
 

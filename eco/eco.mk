@@ -78,12 +78,7 @@ $(REVB_PARTITION_DIR)/klayout.lyt: $(ASAP7_DIR)/KLayout/asap7.lyt
 	  --lef-files $(CELL_LEFS) --reference-dir $(REVB_PARTITION_DIR)
 
 $(REVB_PARTITION_DIR)/8_revb.gds: $(REVB_PARTITION_DIR)/8_revb.def $(REVB_PARTITION_DIR)/klayout.lyt
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=sfb_partition \
-	  -rd in_def=$(abspath $(REVB_PARTITION_DIR))/8_revb.def -rd in_files="$(CELL_GDS)" \
-	  -rd seal_file= -rd layer_map= -rd out_file=$(abspath $@) \
-	  -rd tech_file=$(abspath $(REVB_PARTITION_DIR))/klayout.lyt \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(REVB_PARTITION_DIR)/logs/8_revb_gds.log 2>&1 \
-	  || { rm -f $@; tail -n 20 $(REVB_PARTITION_DIR)/logs/8_revb_gds.log; exit 1; }
+	$(call STREAM,sfb_partition,$(REVB_PARTITION_DIR)/8_revb.def,$(CELL_GDS),$@,$(REVB_PARTITION_DIR)/klayout.lyt,$(REVB_PARTITION_DIR)/logs/8_revb_gds.log)
 
 # ============================================================================
 # Revision B partition views
@@ -138,10 +133,41 @@ $(REVB_TOP_DIR)/1_synth.v: eco/rtl.patch $(call content,$(RTL_FILES)) $(call con
 
 $(REVB_TOP_DIR)/6_final.gds: $(REVA_TOP_DIR)/6_final.def $(REVA_TOP_DIR)/klayout.lyt $(REVB_PARTITION_DIR)/8_revb.gds
 	mkdir -p $(REVB_TOP_DIR)/logs
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=sfb_top \
-	  -rd in_def=$(abspath $(REVA_TOP_DIR))/6_final.def \
-	  -rd in_files="$(CELL_GDS) $(abspath $(REVB_PARTITION_DIR))/8_revb.gds" \
-	  -rd seal_file= -rd layer_map= -rd out_file=$(abspath $@) \
-	  -rd tech_file=$(abspath $(REVA_TOP_DIR))/klayout.lyt \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(REVB_TOP_DIR)/logs/6_final_gds.log 2>&1 \
-	  || { rm -f $@; tail -n 20 $(REVB_TOP_DIR)/logs/6_final_gds.log; exit 1; }
+	$(call STREAM,sfb_top,$(REVA_TOP_DIR)/6_final.def,$(CELL_GDS) $(abspath $(REVB_PARTITION_DIR))/8_revb.gds,$@,$(REVA_TOP_DIR)/klayout.lyt,$(REVB_TOP_DIR)/logs/6_final_gds.log)
+
+# ============================================================================
+# Revision B hand-off views
+# ============================================================================
+
+.PHONY: handoff-revb views-top-revb
+
+HANDOFF_REVB := $(BUILD)/handoff_revb
+
+views-top-revb: $(foreach corner,SS TT FF,$(REVB_TOP_DIR)/views/sfb_top_$(corner).lib)
+
+# The top's own layout is revision A's, timed on revision B's partition views
+$(REVB_TOP_DIR)/views/sfb_top_%.lib: $(REVA_TOP_DIR)/6_final.odb $(REVA_TOP_DIR)/6_final.spef \
+                                     $(REVA_TOP_DIR)/views/sfb_top.views.sdc \
+                                     $(REVB_PARTITION_DIR)/views/sfb_partition_%.lib \
+                                     $(call content,$(FLOW)/scripts/top_views.tcl)
+	mkdir -p $(REVB_TOP_DIR)/logs $(@D)
+	LEVEL=sfb_top FLOW_DIR=$(FLOW) BUILD_DIR=$(abspath $(REVA_TOP_DIR)) THREADS=$(THREADS) \
+	  CORNER=$* VIEWS_DIR=$(abspath $(@D)) PARTITION_VIEW=$(abspath $(REVB_PARTITION_DIR))/views/sfb_partition_$*.lib \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) $(FLOW)/scripts/top_views.tcl \
+	  > $(REVB_TOP_DIR)/logs/views_$*.log 2>&1 \
+	  || { tail -n 30 $(REVB_TOP_DIR)/logs/views_$*.log; exit 1; }
+
+handoff-revb: views-partition-revb $(REVB_PARTITION_DIR)/8_revb.gds $(REVB_TOP_DIR)/6_final.gds views-top-revb
+	mkdir -p $(HANDOFF_REVB)/sfb_partition $(HANDOFF_REVB)/sfb_top
+	cp $(REVB_PARTITION_DIR)/8_revb.gds $(HANDOFF_REVB)/sfb_partition/sfb_partition.gds
+	cp $(REVB_PARTITION_DIR)/8_revb.v $(HANDOFF_REVB)/sfb_partition/sfb_partition.v
+	cp $(REVB_PARTITION_DIR)/8_revb.spef $(HANDOFF_REVB)/sfb_partition/sfb_partition.spef
+	cp $(REVB_PARTITION_DIR)/views/sfb_partition.lef $(REVB_PARTITION_DIR)/views/sfb_partition_*.lib \
+	   $(HANDOFF_REVB)/sfb_partition/
+	cp $(FLOW)/constraints/sfb_partition.*.sdc $(HANDOFF_REVB)/sfb_partition/
+	cp $(REVB_TOP_DIR)/6_final.gds $(HANDOFF_REVB)/sfb_top/sfb_top.gds
+	cp $(REVA_TOP_DIR)/6_final.v $(HANDOFF_REVB)/sfb_top/sfb_top.v
+	cp $(REVA_TOP_DIR)/6_final.spef $(HANDOFF_REVB)/sfb_top/sfb_top.spef
+	cp $(REVA_TOP_DIR)/6_final.lef $(HANDOFF_REVB)/sfb_top/sfb_top.lef
+	cp $(REVB_TOP_DIR)/views/sfb_top_*.lib $(HANDOFF_REVB)/sfb_top/
+	cp $(FLOW)/constraints/sfb_top.*.sdc $(HANDOFF_REVB)/sfb_top/

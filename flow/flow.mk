@@ -35,6 +35,15 @@ STAGE     = mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports && \
               $(FLOW)/scripts/$(2).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
             || { tail -n 30 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
 
+# The register files have no layout, so their cells stay empty. Arguments:
+# design, DEF, cell GDS files, output, technology file, log.
+STREAM    = GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) \
+              -rd in_def=$(abspath $(2)) -rd in_files="$(3)" \
+              -rd seal_file= -rd layer_map= -rd out_file=$(abspath $(4)) \
+              -rd tech_file=$(abspath $(5)) \
+              -r $(FLOW_HOME)/util/def2stream.py > $(6) 2>&1 \
+            || { rm -f $(4); tail -n 20 $(6); exit 1; }
+
 # A constraint that matches nothing fails the stage.
 MATCHED   = ! grep -E "^\[WARNING STA-[0-9]+\] .*(not found|no valid objects)" $(BUILD)/$(1)/logs/$(2).log
 
@@ -200,14 +209,8 @@ $(PARTITION_DIR)/klayout.lyt: $(ASAP7_DIR)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(CELL_LEFS) --reference-dir $(PARTITION_DIR)
 
-# The register files have no layout, so their cells stay empty.
 $(PARTITION_DIR)/6_final.gds: $(PARTITION_DIR)/6_final.def $(PARTITION_DIR)/klayout.lyt
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=sfb_partition \
-	  -rd in_def=$(abspath $(PARTITION_DIR))/6_final.def -rd in_files="$(CELL_GDS)" \
-	  -rd seal_file= -rd layer_map= -rd out_file=$(abspath $@) \
-	  -rd tech_file=$(abspath $(PARTITION_DIR))/klayout.lyt \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(PARTITION_DIR)/logs/6_gds.log 2>&1 \
-	  || { rm -f $@; tail -n 20 $(PARTITION_DIR)/logs/6_gds.log; exit 1; }
+	$(call STREAM,sfb_partition,$(PARTITION_DIR)/6_final.def,$(CELL_GDS),$@,$(PARTITION_DIR)/klayout.lyt,$(PARTITION_DIR)/logs/6_gds.log)
 
 # ============================================================================
 # Partition views for the top
@@ -243,12 +246,7 @@ $(PARTITION_DIR)/7_eco.odb: $(PARTITION_DIR)/6_final.odb $(PARTITION_DIR)/6_fina
 $(PARTITION_DIR)/7_eco.def $(PARTITION_DIR)/7_eco.spef $(PARTITION_DIR)/7_eco.v: $(PARTITION_DIR)/7_eco.odb
 
 $(PARTITION_DIR)/7_eco.gds: $(PARTITION_DIR)/7_eco.def $(PARTITION_DIR)/klayout.lyt
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=sfb_partition \
-	  -rd in_def=$(abspath $(PARTITION_DIR))/7_eco.def -rd in_files="$(CELL_GDS)" \
-	  -rd seal_file= -rd layer_map= -rd out_file=$(abspath $@) \
-	  -rd tech_file=$(abspath $(PARTITION_DIR))/klayout.lyt \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(PARTITION_DIR)/logs/7_eco_gds.log 2>&1 \
-	  || { rm -f $@; tail -n 20 $(PARTITION_DIR)/logs/7_eco_gds.log; exit 1; }
+	$(call STREAM,sfb_partition,$(PARTITION_DIR)/7_eco.def,$(CELL_GDS),$@,$(PARTITION_DIR)/klayout.lyt,$(PARTITION_DIR)/logs/7_eco_gds.log)
 
 
 # ============================================================================
@@ -265,12 +263,7 @@ $(PARTITION_DIR)/8_supply.odb: $(PARTITION_DIR)/7_eco.odb $(call content,$(FLOW)
 $(PARTITION_DIR)/8_supply.def: $(PARTITION_DIR)/8_supply.odb
 
 $(PARTITION_DIR)/8_supply.gds: $(PARTITION_DIR)/8_supply.def $(PARTITION_DIR)/klayout.lyt
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=sfb_partition \
-	  -rd in_def=$(abspath $(PARTITION_DIR))/8_supply.def -rd in_files="$(CELL_GDS)" \
-	  -rd seal_file= -rd layer_map= -rd out_file=$(abspath $@) \
-	  -rd tech_file=$(abspath $(PARTITION_DIR))/klayout.lyt \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(PARTITION_DIR)/logs/8_supply_gds.log 2>&1 \
-	  || { rm -f $@; tail -n 20 $(PARTITION_DIR)/logs/8_supply_gds.log; exit 1; }
+	$(call STREAM,sfb_partition,$(PARTITION_DIR)/8_supply.def,$(CELL_GDS),$@,$(PARTITION_DIR)/klayout.lyt,$(PARTITION_DIR)/logs/8_supply_gds.log)
 
 # ============================================================================
 # Replacement loop report
