@@ -65,3 +65,37 @@ The worst setup path of revision A runs from bank 1's high tag macro
 (``rdata_out[21]``) through the bypass, the compare, the least-count choice
 and the hit select to ``decision_entries[84]``: 239.8 ps of macro read and
 340.4 ps of logic and wire.
+
+4 Revision B
+============
+
+Revision B's ECO (``flow/scripts/partition_revb_eco.tcl``) leaves the loop's
+structure and its registers as they are and changes only the last gates
+before the twelve count bits of each bank's decision register. From each
+way's own hit and the bypassed counts it forms the halve condition, and each
+count bit takes revision A's next value, or the halved count, or 4 for the
+hit way, in one gate before its D pin, so the late hit meets a single level.
+The 100 added cells stand beside the decide logic, 56 spares there were
+used, and no cell moved. Fourteen cells on the count paths were swapped to
+LVT after extraction. The following table gives revision B's loop paths on its final
+database ``8_revb`` with its own extracted parasitics.
+
+======  ==================  ===============  =============
+Bank    Start               SS setup (ps)    FF hold (ps)
+======  ==================  ===============  =============
+0       decision registers  +162.6           +40.8
+0       tag macros          +36.0            +202.7
+1       decision registers  +126.8           +22.7
+1       tag macros          +15.3            +179.3
+2       decision registers  +122.3           +49.2
+2       tag macros          +2.3             +206.3
+3       decision registers  +112.8           +45.5
+3       tag macros          +11.6            +196.0
+======  ==================  ===============  =============
+
+Every loop path meets setup at SS and hold at FF in both revisions. Revision
+B's worst, +2.3 ps from bank 2's tag macro to ``decision_entries[68]`` (a
+count bit of way 2), is also the partition's worst setup path, and the ECO
+took 61.7 ps of the loop's margin in that bank. Sign-off of revision B
+(run ``sfb_partition_revb``) proves the ECO netlist equal to the
+resynthesized patched RTL, register by register.
