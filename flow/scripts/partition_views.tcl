@@ -60,11 +60,12 @@ write_timing_model -library_name ${design_name}_$corner -cell_name $design_name 
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$design_name.lef
 
-  # The clock pin stands half outside the north edge, and the abstract
-  # bloats every layer's obstruction to the bounding box of all shapes, so
-  # the other north-edge pins lay inside the obstruction and the top's
-  # router found no access to them (DRT-0073). The obstructions are clipped
-  # to the outline, and the clock pin keeps its full shape.
+  # The abstract bloats every layer's obstruction to the bounding box of
+  # all shapes. With a clock pin half outside the north edge, as in the
+  # signed-off database, the other north-edge pins lay inside the
+  # obstruction and the top's router found no access to them (DRT-0073).
+  # The obstructions are clipped to the outline, and the pins keep their
+  # full shapes.
   set die [[ord::get_db_block] getDieArea]
   lassign [list [micron [$die xMin]] [micron [$die yMin]] [micron [$die xMax]] [micron [$die yMax]]] \
     die_x0 die_y0 die_x1 die_y1
