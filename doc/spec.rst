@@ -385,8 +385,14 @@ in every relay, and synthesis would merge the eight into one flop whose
 wires span the column, so the count stands in the receive buffer. A
 channel has no
 reset synchronizer, so every relay takes its reset from the top's core
-synchronizer in the north strip, as the receive buffers do. A relay and its
-receive buffer therefore leave reset at the same edge.
+synchronizer in the north strip. The synchronizer's output drives thousands
+of strip registers through its buffer tree, so the column's reset leaves it
+through a register of its own at the strip, which drives the column alone,
+and each relay takes that into a bare register of its own before its other
+registers use it. The receive buffers take the same two-register delay at
+the strip. A relay and its receive buffer therefore enter and leave reset at
+the same edge, two cycles after the rest of the core domain, which holds
+reset for longer than that.
 
 5.2 Write-combining buffer
 --------------------------
@@ -591,8 +597,9 @@ line and data register over the pin that it samples. The relay's
 buffer in the strip, ``idle`` runs north to the flush control and
 ``credit_return`` runs south to the relay. Every one of these long-hop signals
 runs between two top registers, with repeaters only in the channels. The
-relays' reset leaves the strip's synchronizer on lanes of its own, which run
-south through every channel. The core clock enters at the north edge, runs
+relays' reset leaves the column's reset register in the strip on a lane of
+its own, which runs south through every channel and ends at each relay's
+bare reset register. The core clock enters at the north edge, runs
 down a trunk to the middle channel and branches there, so that every
 partition's clock pin is reached with equal delay. Each relay's registers
 are clocked from the trunk in their own channel, through delay buffers that

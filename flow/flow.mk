@@ -346,6 +346,19 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb $(call content,$(FLOW)/scripts/top_
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.lef &: $(TOP_DIR)/5_route.odb $(call content,$(FLOW)/scripts/top_finish.tcl) $(PARTITION_GDS)
 	$(call STAGE,sfb_top,top_finish,6_final)
 
+# Timing ECO on the routed top: hold buffers off setup paths, setup repair,
+# hold delay at each endpoint's own pin, and the changed nets routed again
+.PHONY: eco-top
+
+eco-top: $(TOP_DIR)/7_eco.gds
+
+$(TOP_DIR)/7_eco.odb $(TOP_DIR)/7_eco.def $(TOP_DIR)/7_eco.v $(TOP_DIR)/7_eco.spef $(TOP_DIR)/7_eco.lef &: \
+    $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_STAGE_FILES) $(call content,$(FLOW)/scripts/top_eco.tcl)
+	$(call STAGE,sfb_top,top_eco,7_eco)
+
+$(TOP_DIR)/7_eco.gds: $(TOP_DIR)/7_eco.def $(PARTITION_GDS)
+	$(call STREAM,sfb_top,$(TOP_DIR)/7_eco.def,$(CELL_GDS) $(abspath $(PARTITION_GDS)),$@,$(TOP_DIR)/klayout.lyt,$(TOP_DIR)/logs/7_eco_gds.log)
+
 $(TOP_DIR)/reports/%_func.rpt $(TOP_DIR)/reports/%_shift.rpt: $(TOP_DIR)/%.odb $(call content,$(FLOW)/scripts/top_report.tcl) \
                                                                 $(call content,$(FLOW)/constraints/sfb_top.func.sdc) \
                                                                 $(call content,$(FLOW)/constraints/sfb_top.shift.sdc)

@@ -31,6 +31,18 @@ module sfb_evict_relay
   localparam int CREDIT_BITS = $clog2(EVICT_RECV_DEPTH + 1);
 
   // ==========================================================================
+  // Reset
+  // ==========================================================================
+
+  // The column's reset crosses the column into this bare register, and the
+  // relay's registers take it from here in the next cycle. The top delays
+  // the receive buffer's reset by the same cycle. keep stops synthesis from
+  // merging the eight relays' equal registers into one.
+  logic relay_rst_n;
+
+  (* keep *) always_ff @(posedge clk) relay_rst_n <= rst_n;
+
+  // ==========================================================================
   // Credits
   // ==========================================================================
 
@@ -53,7 +65,7 @@ module sfb_evict_relay
   // merge the eight into one flop. Idle is computed from the values after
   // the edge, so the edge that takes a line already clears it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!relay_rst_n) begin
       credits     <= '0;
       credit_land <= 1'b0;
       fwd_valid   <= 1'b0;

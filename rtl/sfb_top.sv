@@ -354,15 +354,29 @@ module sfb_top
   // The receive buffer's depth is also each relay's credit count.
   localparam int EVICT_RECV_DEPTH = 4;
 
-  // Each relay stands in its partition's own channel. Its reset comes from
-  // the strip's synchronizer, as the receive buffer's does, so that both
-  // start from a full credit count at one edge.
+  // The column's reset. The strip's synchronizer drives thousands of
+  // registers through its buffer tree, and the relays' reset then crossed
+  // the column behind that tree and the relays' logic in one cycle. A
+  // register of its own at the strip now drives the column alone, and each
+  // relay takes it into a bare register of its own (sfb_evict_relay). The
+  // receive buffers take the same two-stage delay at the strip, so relay
+  // and receive buffer still leave reset at one edge with a full credit
+  // count. Enter and leave are two cycles after the rest of the core, which
+  // holds reset for longer than that. keep stops synthesis from merging
+  // these equal registers into one.
+  logic column_rst_n;
+  logic receiver_rst_n;
+
+  (* keep *) always_ff @(posedge core_clk) column_rst_n   <= core_rst_n_sync;
+  (* keep *) always_ff @(posedge core_clk) receiver_rst_n <= column_rst_n;
+
+  // Each relay stands in its partition's own channel.
   for (genvar k = 0; k < PARTITIONS; k++) begin : gen_relay
     sfb_evict_relay #(
       .EVICT_RECV_DEPTH (EVICT_RECV_DEPTH)
     ) u_evict_relay (
       .clk           (core_clk),
-      .rst_n         (core_rst_n_sync),
+      .rst_n         (column_rst_n),
       .evict_valid   (evict_valid[k]),
       .evict_ready   (evict_ready[k]),
       .evict_line    (evict_line[k*LINE_BITS +: LINE_BITS]),
@@ -389,7 +403,7 @@ module sfb_top
       .EVICT_RECV_DEPTH (EVICT_RECV_DEPTH)
     ) u_evict_receiver (
       .clk           (core_clk),
-      .rst_n         (core_rst_n_sync),
+      .rst_n         (receiver_rst_n),
       .scan_en       (scan_en),
       .fwd_valid     (fwd_valid[k]),
       .fwd_line      (fwd_line[k*LINE_BITS +: LINE_BITS]),

@@ -132,9 +132,10 @@ set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 # The flush control only waits on it (all high, or all low), so seeing it a
 # cycle late delays the flush by a cycle, and the relays' idle is then
 # trusted later still, which section 5.5 of the specification allows. Hold
-# stays checked at the launching edge.
-set_multicycle_path -setup 2 -from [get_pins {u_partition_*/flush_done}]
-set_multicycle_path -hold  1 -from [get_pins {u_partition_*/flush_done}]
+# stays checked at the launching edge. The partition's output pin is no
+# start point (its register is inside), so the paths are named through it.
+set_multicycle_path -setup 2 -through [get_pins {u_partition_*/flush_done}]
+set_multicycle_path -hold  1 -through [get_pins {u_partition_*/flush_done}]
 
 # flush_req and cfg_* reach partition 7 in about 900 ps and have two cycles
 # for setup. flush_req stays high until every flush_done has been seen and

@@ -32,18 +32,19 @@ global_route -congestion_iterations $congestion_iterations -allow_congestion -ve
 # the clock-tree stage has repaired slew already.
 if {$route_repair} {
   estimate_parasitics -global_routing
-  global_route -start_incremental
   repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin $setup_margin
   exclude_placement_view_hold
   repair_timing -hold -hold_margin $hold_margin
   repair_shift_hold global_routing
   puts "route: [move_into_bands] cells moved off the partitions"
   detailed_placement -max_displacement $legal_displacement
-  # The first pass left 11 gcells over capacity on M2, M4 and M6 in the
-  # channels, which the detailed router resolves; the incremental pass
-  # stopped on them (GRT-0232) without this.
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $build_dir/reports/5_global_route_incremental.rpt
+  # The first pass leaves about 11 gcells over capacity on M2, M4 and M6
+  # beside the northern relays, which the detailed router resolves. The
+  # incremental pass stopped on them (GRT-0232) even with -allow_congestion,
+  # so the repaired placement is routed again from the start (under two
+  # minutes).
+  global_route -congestion_iterations $congestion_iterations -allow_congestion \
+    -congestion_report_file $build_dir/reports/5_global_route_repaired.rpt
   global_connect
 }
 
