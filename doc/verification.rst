@@ -204,7 +204,9 @@ run fails when no copy was checked.
 partition's benches catch all 50. With the relay column the top's benches
 catch 29 of 30 and 18 of 20, one being proved equivalent. The arbiter's
 round-robin mutant is caught by the rotation check of ``credit_race``. The
-following table gives the top's three survivors. The mutant runs simulate a
+following table gives the top's three survivors, numbered as drawn on the
+RTL with the column's reset registers (commit ``8dfdaa6``), where the same
+three faults survive as before under new numbers. The mutant runs simulate a
 flattened netlist, in which the copy probe of section 1.2 does not bind, so
 the checks named here fail only in the runs with the probes and the count
 above stays.
@@ -212,20 +214,20 @@ above stays.
 =========  ===================================  ==================================  ==============================
 Level      Survivor                             Reason no port shows it             Check in the RTL runs
 =========  ===================================  ==================================  ==============================
-Top        18, ``sfb_descriptor_copy.sv``:      the copy can differ from the APB    ``apb``: map 2 changed without
+Top        19, ``sfb_descriptor_copy.sv``:      the copy can differ from the APB    ``apb``: map 2 changed without
            map 2 loaded on every copy           registers only in base or size of   a copy naming it
                                                 a disabled map, whose lines are
                                                 dropped and counted alike
-Top        98, ``sfb_apb_registers.sv``: copy   the core reads it only while the    ``apb_reset``, ``both_reset``:
+Top        99, ``sfb_apb_registers.sv``: copy   the core reads it only while the    ``apb_reset``, ``both_reset``:
            map follows the APB address          launching ``MAP_CTRL`` access       selection changed while
                                                 holds ``paddr`` stable, and a full  requested, by the read of map
                                                 copy ignores it                     7 during the full copy after
                                                                                     an APB reset
-Top        104, ``sfb_apb_registers.sv``:       no reachable state launches on a    none
+Top        105, ``sfb_apb_registers.sv``:       no reachable state launches on a    none
            launch ignores a busy channel        busy channel
 =========  ===================================  ==================================  ==============================
 
-Mutant 103 changes no reachable state, so no check can catch it. A
+Mutant 105 changes no reachable state, so no check can catch it. A
 ``MAP_CTRL`` copy starts only after the full copy has been acknowledged, and
 the access that started the previous copy stays in its access phase until the
 acknowledge has returned. A reset of either domain returns both ends of the

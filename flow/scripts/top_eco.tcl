@@ -69,6 +69,15 @@ proc signal_nets {} {
 
 remove_fillers
 set before [signal_nets]
+
+# The resizer's edits report each changed net to the global router, which
+# must therefore be set up first (without it, a pin swap stopped with
+# signal 11 in addDirtyNet).
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M6 0.15
+set_global_routing_layer_adjustment M7 0.0
+set_macro_extension 2
+global_route -start_incremental -allow_congestion
 slack_summary "routed, before the edit"
 
 # ============================================================================
@@ -79,8 +88,8 @@ slack_summary "routed, before the edit"
 # it, which can be the shared part of a setup path that had no room for
 # them: l2_ready's enable tree, whose ports need hold delay only toward the
 # spare's valid bit and address. A hold buffer on a path that misses setup
-# at SS is taken out, and the hold that it served is then mended at each
-# endpoint's own pin below.
+# at SS is taken out, and the hold repair below, which no longer sees a
+# setup miss on that path once setup is repaired, mends the hold again.
 set taken {}
 for {set round 1} {$round <= 4} {incr round} {
   set names {}
@@ -109,40 +118,22 @@ slack_summary "after taking hold buffers off setup paths"
 # Setup
 # ============================================================================
 
-repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin $setup_margin
+# Sizing, threshold swaps and pin swaps only: the resizer's rebuffering
+# asks the global router for pin positions, which a routed database read
+# back has not got (it stopped with signal 11 in makeBufferedNetGroute).
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_buffering -skip_gate_cloning \
+  -setup_margin $setup_margin
 slack_summary "after setup repair"
 
 # ============================================================================
-# Hold, at each endpoint's own pin
+# Hold
 # ============================================================================
 
-# A delay buffer goes in front of each missing endpoint, a round at a time,
-# so that no shared part of a path takes delay. An endpoint whose own setup
-# would fall below zero gets no more.
-set delay_cell [lindex [get_lib_cells */$delay_buffer] 0]
-set inserted 0
-for {set round 0} {$round < 8} {incr round} {
-  set pins {}
-  foreach path [find_timing_paths -path_delay min -scenes FF -slack_max $hold_margin -group_path_count 5000 \
-                  -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin slack_max] < 2 * $hold_margin} continue
-    lappend pins $pin
-  }
-  if {![llength $pins]} break
-  set placed 0
-  foreach pin $pins {
-    if {[get_ports -quiet [get_full_name $pin]] ne ""} continue
-    set name [string map {\\ {} [ _ ] _ . _ $ _ / _} [get_full_name $pin]]
-    insert_buffer -buffer_cell $delay_cell -load_pins $pin \
-      -buffer_name eco_hold_${round}_$name -net_name eco_hold_${round}_${name}_net
-    incr inserted
-    incr placed
-  }
-  if {!$placed} break
-}
-puts "eco: $inserted delay buffers at endpoints"
-slack_summary "after hold repair at the endpoints"
+# The resizer's own hold repair. A loop of insert_buffer at each missing
+# endpoint's pin stopped on an STA assertion here, since a changed net
+# kept its extracted parasitics.
+repair_timing -hold -hold_margin $hold_margin
+slack_summary "after hold repair"
 
 rename estimate_parasitics {}
 rename estimate_parasitics_kept estimate_parasitics
@@ -168,17 +159,48 @@ dict for {name signature} $after {
 }
 puts "eco: $rerouted nets to route again"
 
-# The whole design is routed globally again, as after the route stage's
-# repair, and the detailed router then routes the nets without wires.
-set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-M6 0.15
-set_global_routing_layer_adjustment M7 0.0
-set_macro_extension 2
-global_route -congestion_iterations $congestion_iterations -allow_congestion \
+# The changed nets are routed globally, and the detailed router then routes
+# the nets without wires.
+global_route -end_incremental -allow_congestion \
   -congestion_report_file $build_dir/reports/7_eco_congestion.rpt
 
-detailed_route \
-  -droute_end_iter $route_iterations -output_drc $build_dir/reports/7_eco_drc.rpt -verbose 1
+# The detailed router can stop with DRT-1231 on a pin that lost its access
+# point beside a new cell, on a net that the edit did not touch (the first
+# trial stopped so on a combining-buffer register's SE pin after ten
+# minutes). The wires of each net so named are destroyed and the router
+# runs again.
+proc access_failures {} {
+  set log [open $::build_dir/logs/7_eco.log]
+  set text [read $log]
+  close $log
+  set pins {}
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    lappend pins [string map {\\ {}} $pin]
+  }
+  return [lsort -unique $pins]
+}
+
+set cleared {}
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -droute_end_iter $route_iterations \
+                 -output_drc $build_dir/reports/7_eco_drc.rpt -verbose 1} message]} break
+  set pins [access_failures]
+  set new_pins [lmap pin $pins {expr {$pin in $cleared ? [continue] : $pin}}]
+  if {$attempt >= 4 || ![string match *DRT-1231* $message] || ![llength $new_pins]} {
+    error "eco: detailed routing stopped: $message"
+  }
+  foreach pin $new_pins {
+    set slash [string last / $pin]
+    set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} { error "eco: no instance for pin $pin" }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend cleared $pin
+  }
+  puts "eco: detailed routing stopped on [llength $new_pins] pins without access; their nets are routed again"
+}
 if {![design_is_routed]} {
   error "eco: nets are left unrouted"
 }

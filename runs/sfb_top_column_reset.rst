@@ -1,0 +1,79 @@
+.. ============================================================================
+.. sfb_top_column_reset.rst
+.. Top runs on the landing registers and on the column's reset registers
+.. ============================================================================
+
+===========================================
+Top runs with landing registers and resets
+===========================================
+
+Two top runs on the routed partition's views (``PARTITION_VIEWS=final``,
+8 threads). Figures are the flow's own, setup at SS and hold at FF in
+functional mode, in ps.
+
+Landing registers (run ``top_relay_landing``, commit ``ebe3624``)
+=================================================================
+
+The first run placed the relay column with bare registers at both ends of
+each long hop. After the tree the long hop met in both directions, and the
+worst path was the relays' reset:
+
+.. code-block:: text
+
+   cts: relay 7 registers 894.9 ps, receive buffers 915.4 ps at SS
+   u_core_reset_sync.rst_n (clock 997.1 ps)  8 slew buffers at the strip   275 ps
+   hop_shared_1 .. hop_shared_7 (one lane south)                             480 ps
+   relay 7 credit and idle logic                                             130 ps
+   gen_relay[7].u_evict_relay.idle/D (clock 865.0 ps)                     -186.5 ps
+
+The synchronous reset crossed the column behind the strip's reset buffer
+tree and the relay's logic in one cycle. The flow's repair placed the lane
+after eight of the strip's buffers, since the synchronizer's output net
+loads every strip register. Fix (commit ``8dfdaa6``): a register at the
+strip drives the column alone, each relay takes it into a bare register of
+its own (``keep`` stops synthesis merging the eight), and the receive
+buffers take the same two-register delay, so relay and receive buffer still
+leave reset at one edge. The stage was stopped after the tree; its route was
+not kept.
+
+Column reset registers (run ``top_column_reset``, commit ``8dfdaa6``)
+======================================================================
+
+The reset path left the worst list. What remained after the tree is spread
+over four classes of path inside the strip and the column:
+
+.. code-block:: text
+
+   place: before setup repair: WNS -445.8 ps  (u_l2_port.line_q -> stage_high)
+   place: after repair         WNS -115.8 ps  (u_partition_0/req_valid, ideal clock)
+   cts:   after repair         WNS -141.3 ps  TNS -43,077.6 ps  975 endpoints
+   cts:   hold after repair    -9.1 ps (5,318 hold buffers)
+
+   failing endpoints after the tree, by start and end
+     427  u_evict_arbiter -> u_combining_buffer
+     203  l2_ready        -> u_l2_port
+     179  u_l2_port       -> u_l2_port
+     175  gen_relay       -> gen_receiver
+      41  gen_receiver    -> u_evict_arbiter
+      29  u_evict_arbiter -> gen_receiver
+
+- ``u_l2_port`` stage 1: the map number in ``line_q`` selects the map's
+  pitch among eight, and the 11 x 6 partial products follow in the same
+  cycle, about 960 ps of cells and wire at SS with the strip's cells spread
+  over its 200 um width.
+- ``l2_ready``: the specification gives the input 470 ps of the 943 ps
+  cycle. The port's budget starts at the reference register's arrival
+  (995 ps at SS) and the spare registers are clocked at 856 ps, the
+  difference being the early and late derates on about 900 ps of tree. At
+  FF the same ports need about 45 ps of hold, and the hold repair put four
+  buffers (150 ps) on the shared part of the enable tree. With them removed
+  the path still missed by 67.8 ps (a trial on the first run's tree).
+- The combining buffer's entry gates: each clock gate is clocked about
+  80 ps before the registers that it gates, so its enable, which depends on
+  the arbiter's line matched against eight entries, has that much less.
+- The long hop into the landing registers.
+
+The first global routing pass left 124 gcells over capacity on M2, M4 and
+M6, in the channels and the strip's bottom rows around x = 92 to 114 um,
+where the hop lanes come up to the landing registers. Repair on the global
+routes took setup from -206.2 ps to -194.0 ps (1,116 endpoints).

@@ -112,8 +112,8 @@ as the planned ones.
 - Partition utilization 60.08% against 52 +- 1%; the three changes judged
   gave 57.8% at global routing, and that run's detailed routing was stopped
   when the machine ran out of memory.
-- Mutant survivors without a port-level test: top 18, 98 and 104; 18 and 98
-  are caught by the copy probe in `column_probes`, and 104 is unreachable
+- Mutant survivors without a port-level test: top 19, 99 and 105; 19 and 99
+  are caught by the copy probe in `column_probes`, and 105 is unreachable
   with resets of the specified length (doc/verification.rst).
 - The message model abstracts the hop's landing registers as one step of
   the hop, and was last run before they were added.
