@@ -586,7 +586,7 @@ core grid's M6 straps.
 -------
 
 The eight partitions form one column, partition 0 at the north, with channels
-of 10 um between them. The top's own logic stands in a strip about 35 um deep
+of 10 um between them. The top's own logic stands in a strip about 50 um deep
 along the north edge, with the L2 port registers at its east end, and in
 margins of 8 um on the west and east sides. Each eviction bus leaves its
 partition's north edge into its relay in the partition's own channel. The

@@ -41,7 +41,13 @@ set core_margin      0.54
 # track pitch, so a channel comes out up to one pitch narrower.
 set channel_width    10.0
 set side_margin      8.0
-set strip_height     35.0
+# The strip holds the receive buffers (3,688 registers), the combining
+# buffer, the descriptor copy and the L2 port. At 35 um these spread over
+# the strip's whole width, and after the tree setup missed by 141.3 ps with
+# 975 endpoints, mostly in the L2 port's address stage and the combining
+# buffer; at 50 um the same netlist missed by 107.8 ps with 49 endpoints
+# (runs/sfb_top_column_reset.rst).
+set strip_height     50.0
 # The halo keeps rows and the core grid's M5 and M6 straps 1.08 um off the
 # partitions. At 0.54 um a strap that ended above an M5 pin on a
 # partition's north edge left the router no access to it (DRT-0073).
