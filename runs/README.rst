@@ -22,7 +22,10 @@ detailed routing was stopped. The partition's sign-off row is its final
 database with the supply patch (``8_supply``), whose logic and wiring are
 those of ``partition_eco_2``. The three top rows named relay are the runs of
 runs/sfb_top_relay_route.rst, judged with the flow's parasitics; their hold
-figure is the worst after the tree's repair.
+figure is the worst after the tree's repair. The rows top_relay_landing,
+top_column_reset and top_strip50 are the runs of
+runs/sfb_top_column_reset.rst; top_strip50 ran at 7 threads in a scratch
+build, and its hold figure was not taken.
 
 =========================  ============  ========  ===========  ========  ========  =====  =======
 Run                        Stage         WNS       TNS          Hold      Overflow  DRC    Area
@@ -52,6 +55,9 @@ partition_revb_eco         GDS           2.3       0.0          2.3       0     
 top_relay_merged           place         -534.0    -91,889.5    n/a       -         -      -
 top_relay_partitions       cts           -189.5    -35,311.3    n/a       -         -      -
 top_relay_entries          global route  -338.5    -33,412.8    -11.1     11        -      -
+top_relay_landing          cts           -186.5    -31,629.7    -4.6      -         -      -
+top_column_reset           global route  -203.4    -61,327.8    -9.7      124       -      -
+top_strip50                global route  -101.1    -657.0       n/a       0         -      -
 =========================  ============  ========  ===========  ========  ========  =====  =======
 
 The following table gives the records of the runs that decided something.
@@ -78,6 +84,7 @@ flat_timing_stitch.rst          flat timing with the boundary nets stitched
 sfb_top_grid.rst                top grid without M6 over the partitions, IR drop
 sfb_top_cts_latency.rst         top tree balanced to the partitions' latency
 sfb_top_relay_place.rst         relays in their channels, hop repeaters
+sfb_top_column_reset.rst        the relays' reset, the strip's paths, strip depth
 sfb_top_relay_route.rst         top with relays, placement to global routing
 ==============================  ===================================================
 

@@ -77,3 +77,37 @@ The first global routing pass left 124 gcells over capacity on M2, M4 and
 M6, in the channels and the strip's bottom rows around x = 92 to 114 um,
 where the hop lanes come up to the landing registers. Repair on the global
 routes took setup from -206.2 ps to -194.0 ps (1,116 endpoints).
+
+That run's detailed routing was stopped after its first pass (32,596
+markers), since the trial below had closed most of the strip's paths.
+
+Strip 50 um deep (run ``top_strip50``, commit ``8dfdaa6`` with
+``strip_height`` 50, 7 threads, a scratch build)
+================================================================================
+
+The strip holds the receive buffers (3,688 registers), the combining buffer,
+the descriptor copy and the L2 port; at 35 um these spread over its whole
+width. The same netlist in a strip 50 um deep:
+
+.. code-block:: text
+
+   place: before setup repair: WNS -369.0 ps  TNS -31,479.6 ps   (35 um: -445.8, -250,170.7)
+   place: after repair         WNS -121.0 ps  10 endpoints        (35 um: 794 endpoints)
+   cts:   after repair         WNS -107.8 ps  TNS -1,921.0 ps, 49 endpoints
+   cts:   hold after repair    -13.3 ps (5,267 hold buffers)
+   global route, first pass:   no gcell over capacity            (35 um: 124)
+   global route, after repair: WNS -101.1 ps  TNS -657.0 ps, 55 endpoints
+
+   failing endpoints after the tree, by start and end
+     199  l2_ready        -> u_l2_port
+      77  gen_relay       -> gen_receiver
+       7  u_combining_buffer -> u_combining_buffer
+       2  core_rst_n      -> u_partition_6, u_partition_7
+
+Two causes remain. The long hop now ends about 250 ps short of its landing
+register: after the lane's last repeater the bit crosses partition 0 and
+the strip to where global placement put the landing register, beside its
+entries (110 ps of wire and seven placement buffers). And the hold
+repair again put a buffer with 17 loads (92 ps) on l2_ready's shared
+enable tree. The stage was stopped after global routing, and the strip's
+depth was taken into the flow (commit ``3ad63d6``).
