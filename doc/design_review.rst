@@ -106,9 +106,13 @@ Findings                               State
 R1 to R8, R13 to R19                   bench runs pass at both levels (``signoff --only bench``)
 R2, R4                                 Murphi models pass, and their seeded counterexamples fail
 R10                                    partition power 99.8 mW at TT on the workload (88.1 mW in
-                                       macros); the partition's static drop fails (3.45%)
+                                       macros); the partition's static drop passes (0.66%)
 R11                                    ``make check-floorplan`` passes on the placed partition
-R9                                     not run: the top is not routed
-R12                                    fails: top setup -247.9 ps on the buses of partitions 5 to
-                                       7 after the clock tree, partly in the receiver's enable
+R9                                     not run on the relay column: its top has not reached a
+                                       finished routed database
+R12                                    open: the relay column closed the buses' own paths; the
+                                       long hop into receive buffer 7's landing registers misses
+                                       -110.0 ps at global routing (runs/sfb_top_column_reset.rst)
+R20 to R22                             top bench runs pass (``signoff --only bench``), and the
+                                       Murphi message model passed before the landing registers
 =====================================  ===========================================================

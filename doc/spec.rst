@@ -775,7 +775,7 @@ Partition  48,235    10,372   eviction queue of 40 entries (3,560 flops) against
                               the plan's 20; 64-bit line masks registered at
                               Line split and Merge; the third footprint stage and
                               the spare entry that makes the stall a register
-Top        25,656    7,184    eight relays (95 flops each) and eight four-entry
+Top        25,663    7,194    eight relays (96 flops each) and eight four-entry
                               receive buffers with landing registers (3,560
                               flops); the APB and core copies of eight
                               descriptors; the L2 address stages; with
@@ -783,5 +783,6 @@ Top        25,656    7,184    eight relays (95 flops each) and eight four-entry
 =========  ========  =======  ====================================================
 
 The top counted 21,543 cells before the relays, 23,563 before the landing
-registers, and 24,868 with 16 combining-buffer entries. The specification's limits are 50,000 cells for
+registers, 25,656 before the column's reset registers, and 24,868 with 16
+combining-buffer entries. The specification's limits are 50,000 cells for
 the partition and 26,000 for the top, so both counts lie within them.

@@ -23,9 +23,11 @@ database with the supply patch (``8_supply``), whose logic and wiring are
 those of ``partition_eco_2``. The three top rows named relay are the runs of
 runs/sfb_top_relay_route.rst, judged with the flow's parasitics; their hold
 figure is the worst after the tree's repair. The rows top_relay_landing,
-top_column_reset and top_strip50 are the runs of
-runs/sfb_top_column_reset.rst; top_strip50 ran at 7 threads in a scratch
-build, and its hold figure was not taken.
+top_column_reset, top_strip50, sfb_top_strip50_route and top_landing_hold
+are the runs of runs/sfb_top_column_reset.rst; top_strip50 and
+top_landing_hold ran at 7 threads in scratch builds, top_strip50's hold
+figure was not taken, and top_landing_hold's TNS is that of the repair
+before the second global route.
 
 =========================  ============  ========  ===========  ========  ========  =====  =======
 Run                        Stage         WNS       TNS          Hold      Overflow  DRC    Area
@@ -58,6 +60,8 @@ top_relay_entries          global route  -338.5    -33,412.8    -11.1     11    
 top_relay_landing          cts           -186.5    -31,629.7    -4.6      -         -      -
 top_column_reset           global route  -203.4    -61,327.8    -9.7      124       -      -
 top_strip50                global route  -101.1    -657.0       n/a       0         -      -
+sfb_top_strip50_route      global route  -110.0    n/a          +6.9      0         -      -
+top_landing_hold           global route  -105.0    -333.7       +2.1      0         -      -
 =========================  ============  ========  ===========  ========  ========  =====  =======
 
 The following table gives the records of the runs that decided something.

@@ -81,9 +81,10 @@ routes took setup from -206.2 ps to -194.0 ps (1,116 endpoints).
 That run's detailed routing was stopped after its first pass (32,596
 markers), since the trial below had closed most of the strip's paths.
 
-Strip 50 um deep (run ``top_strip50``, commit ``8dfdaa6`` with
-``strip_height`` 50, 7 threads, a scratch build)
-================================================================================
+Strip 50 um deep (run ``top_strip50``, trial)
+=============================================
+
+Commit ``8dfdaa6`` with ``strip_height`` 50, 7 threads, in a scratch build.
 
 The strip holds the receive buffers (3,688 registers), the combining buffer,
 the descriptor copy and the L2 port; at 35 um these spread over its whole
@@ -111,3 +112,46 @@ entries (110 ps of wire and seven placement buffers). And the hold
 repair again put a buffer with 17 loads (92 ps) on l2_ready's shared
 enable tree. The stage was stopped after global routing, and the strip's
 depth was taken into the flow (commit ``3ad63d6``).
+
+The strip in the flow (run ``sfb_top_strip50_route``, commit ``3ad63d6``)
+=========================================================================
+
+``make final-top PARTITION_VIEWS=final THREADS=8`` from the floorplan with
+the 50 um strip. Placement and the tree gave the same figures as the trial
+above at 7 threads. Global routing:
+
+.. code-block:: text
+
+   first pass:            no gcell over capacity
+   repair:                WNS -117.4 ps -> -101.1 ps, TNS -657.0 ps, 55 endpoints
+   hold repair:           +10.0 ps (665 buffers)
+   route: after global routing, setup WNS -110.0 ps, hold WNS 6.9 ps
+   detailed routing, first pass: 15,410 markers (35 um strip: 32,596)
+
+The second, fresh global route after repair took 9 ps from the repaired
+setup.
+
+Landing registers at the lanes' ends (run ``top_landing_hold``, trial)
+======================================================================
+
+Two changes against the two causes above, in a scratch build at 7 threads
+from the same netlist:
+
+- each lane's load (the landing register, or the inverter in front of it
+  and the register) moves to the lane's column in the strip's lowest eight
+  rows, rows taken in turn, before repair and detailed placement;
+- while hold is repaired, every net with more than one load on a path that
+  misses setup at SS is held (``set_dont_touch``), so that the resizer puts
+  its delay on the branches that need it.
+
+.. code-block:: text
+
+   bus: 1081 landing cells moved to their lanes' ends
+   cts: after repair      WNS -77.6 ps  TNS -956.4 ps, 38 endpoints (flow: -107.8, 49)
+   hold: 81 nets of missing setup paths held during hold repair
+   cts: hold buffers      3,585 (flow: 5,267), hold -13.3 ps as in the flow
+   global route repair:   WNS -82.4 ps  TNS -333.7 ps, 9 endpoints (flow: -101.1, 55)
+   route: after global routing, setup WNS -105.0 ps, hold WNS 2.1 ps
+
+Receive buffer 7's ``land_line`` bits stay the worst endpoints. The trial
+was stopped after global routing; its changes are not in the flow.

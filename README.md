@@ -17,9 +17,12 @@ partition.
 The partition is **signed off in both revisions**: `signoff run` ends in
 SIGNOFF PASS for `sfb_partition` and `sfb_partition_revb`, with their
 figures recorded in runs/signoff.csv. The top (`sfb_top`, `sfb_top_revb`)
-is **not signed off**: its eviction column was rebuilt with relays, and its
-last layout run stopped at global routing with setup missed on the column
-(runs/sfb_top_relay_route.rst). The design as a whole is therefore **not
+is **not signed off**. Its last full sign-off run is from before the relay
+column. The relay column's top was placed, clocked and globally routed on
+the final partition views in a strip 50 um deep, where it missed SS setup
+by 110.0 ps with hold met (run `sfb_top_strip50_route`, commit `3ad63d6`),
+and its detailed routing had not finished when this revision was written
+(runs/sfb_top_column_reset.rst). The design as a whole is therefore **not
 signed off**, and release 1.0 has not been made. What stands open is listed
 below and in `signoff/pending`.
 
@@ -30,8 +33,9 @@ Partition figures come from the full sign-off run `sfb_partition` on the
 supply-patched final database (recorded in commit `3c76360`), revision B's
 from run `sfb_partition_revb` (recorded in commit `537c2f3`). Top figures
 marked `sfb_top` come from its last full sign-off run on commit `36ce399`,
-before the relay column; the relay column's figures come from the runs of
-runs/sfb_top_relay_route.rst on commits `c04fd83` to `3c76360`.
+before the relay column; the relay column's figures come from the flow's own
+timing in the runs of runs/sfb_top_column_reset.rst (commits `8dfdaa6` to
+`3ad63d6`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -46,11 +50,11 @@ runs/sfb_top_relay_route.rst on commits `c04fd83` to `3c76360`.
 | DRC, LVS, partition | none | none, pass (A and B) | `sfb_partition`, `sfb_partition_revb` |
 | Partition outline | 186.84 x 93.42 um within 1%, 2:1 | 17,455 um2, 2.00 | `sfb_partition` goals |
 | Partition utilization | 52 +- 1% | 60.08% routed; 57.8% at global routing with scan by leaf and delay cells | own check, `partition_route_3` |
-| Setup at SS, top | 0 ps | -403.5 ps (`sfb_top`, old column); -338.5 ps at global routing with relays | `sfb_top`, `top_relay_entries` |
-| Hold, top | 0 ps | -7.9 ps FF, -22.6 ps shift (`sfb_top`); -11.1 ps after the tree with relays | `sfb_top`, `top_relay_entries` |
+| Setup at SS, top | 0 ps | -403.5 ps (`sfb_top`, old column); -110.0 ps at global routing with relays, strip 50 um | `sfb_top`, `sfb_top_strip50_route` |
+| Hold, top | 0 ps | -7.9 ps FF, -22.6 ps shift (`sfb_top`); +6.9 ps at FF at global routing with relays | `sfb_top`, `sfb_top_strip50_route` |
 | Static IR drop, top share | at most 1.5% | 3.13% (`sfb_top`); 1.25% with the new grid on a copy | `sfb_top`, runs/sfb_top_grid.rst |
 | DRC, LVS, top | none beyond a stock block's | M4.W.3, M6 and 1 short in `sfb_top`; causes fixed, not yet on a routed top | `sfb_top`, runs/sfb_top_grid.rst |
-| Top cells | 26,000 | 25,656 synthesized | synthesis of commit `ebe3624` |
+| Top cells | 26,000 | 25,663 synthesized | synthesis of commit `8dfdaa6` |
 | Partition cells | 50,000 | 48,223 synthesized, 57,380 placed | `sfb_partition` |
 | Coverage, lines and branches | at least 90% | 99.2% and 98.6% partition, 99.2% and 98.9% top | sign-off |
 | Mutants, all and control | 26 of 30, 14 of 20 | 30 and 20 partition, 29 and 18 top | sign-off |
@@ -94,21 +98,45 @@ as the planned ones.
   conflicting quad). Layout pictures now show cells, macros, partitions,
   channels and the strip. The loop closure is described in
   doc/loop_closure.rst.
+- Top, this revision: the relays' reset crossed the column behind the
+  strip's reset buffer tree and the relay's logic in one cycle (-186.5 ps);
+  a register of its own at the strip now drives the column and each relay
+  takes it into a bare register, with the receive buffers' reset delayed to
+  match (commit `8dfdaa6`). The `flush_done` exception named the partition's
+  output pin as a start point and was dropped by the timer; it now goes
+  through the pin. The strip is 50 um deep instead of 35 um: after the tree
+  the top's setup misses fell from 975 endpoints (TNS -43.1 ns) to 49 (TNS
+  -1.9 ns), and the first global routing pass from 124 overflowed gcells to
+  none. The route stage routes the repaired placement again in full, which
+  ended the GRT-0232 stop. Top bench, coverage, mutants, column probes and
+  the reset X check pass on this RTL.
 
 ## Open
 
-- Top: the relay column with bare registers at both ends of each hop (commit
-  `ebe3624`) is synthesized (25,656 cells) but not placed or routed. The
-  last layout run (commit `3c76360`) missed SS setup by 338.5 ps at global
-  routing on the credit return into relay 7, and its incremental global
-  route stopped on 11 gcells of overflow (GRT-0232). No top has been routed
-  with relays, so the top's DRC, LVS, IR, hold and timing fixes are
-  unconfirmed on a routed top, and `sfb_top` and `sfb_top_revb` have no
-  passing sign-off.
+- Top timing: on the 50 um strip the top missed SS setup by 110.0 ps at
+  global routing (run `sfb_top_strip50_route`), in two classes: the long hop
+  into receive buffer 7's landing registers, whose last 250 ps run from the
+  lane's end across the strip to where placement put the register, and
+  `l2_ready` into the L2 port, where the port's 470 ps budget starts at the
+  reference register's late arrival and the hold repair put a buffer with 17
+  loads on the shared enable tree. A trial that moves each landing register
+  to its lane's end and keeps hold buffers off nets shared by missing setup
+  paths read -82.4 ps (TNS -333.7 ps, 9 endpoints) against -101.1 ps (TNS
+  -657.0 ps, 55 endpoints) after the same repair at global routing; it ran in
+  a scratch build and is not in the flow.
+- The top's detailed routing, finishing, GDS and sign-off on the relay column
+  had not ended when this revision was written, so its DRC, LVS, IR and
+  final timing are unconfirmed on a routed top with relays, and `sfb_top`
+  and `sfb_top_revb` have no passing sign-off and no `--record` row.
+- The top's timing ECO stage (`make eco-top`) ran on the first routed top's
+  database through setup and hold repair (-403.5 to -381.8 ps, hold from
+  -7.9 to +10.0 ps at FF, 1,426 hold buffers) and stopped in detailed
+  routing on DRT-1231 at an untouched pin; the stage now routes such nets
+  again, which has not run.
 - Own checks on the top (flat timing, port clocks, scan shift of the top's
-  chains) have not run on the relay column. Flat timing on the first routed
-  top misses -410.0 ps at SS and port clocks read 117.9 ps at SS and 53.5
-  ps at FF against 47.2.
+  chains, layout targets) have not run on the relay column. Flat timing on
+  the first routed top misses -410.0 ps at SS and port clocks read 117.9 ps
+  at SS and 53.5 ps at FF against 47.2.
 - Partition utilization 60.08% against 52 +- 1%; the three changes judged
   gave 57.8% at global routing, and that run's detailed routing was stopped
   when the machine ran out of memory.
@@ -116,7 +144,8 @@ as the planned ones.
   are caught by the copy probe in `column_probes`, and 105 is unreachable
   with resets of the specified length (doc/verification.rst).
 - The message model abstracts the hop's landing registers as one step of
-  the hop, and was last run before they were added.
+  the hop and has no reset timing; it was last run before the landing and
+  reset registers were added.
 - `make signoff` has not run whole from a clean checkout, `make views` has
   not been run (the partition's views of both revisions were built by their
   own targets), and `signoff run --release` has not been run. The partition
@@ -130,7 +159,8 @@ reason from a report, a review or a failing test: the receiver's enable from
 registers (`f3b29b0`), the relay column (`fe9e579`), the relay taking no
 line in reset (`2ad910f`, review finding R21), the credits granted by the
 receive buffer (`c04fd83`, one merged register in synthesis), and the bare
-registers at both ends of each hop (`ebe3624`). The partition's RTL is
+registers at both ends of each hop (`ebe3624`), and the column's reset
+registers (`8dfdaa6`, the relays' reset path). The partition's RTL is
 unchanged since the freeze, and revision B changes it only by the patch in
 eco/.
 
