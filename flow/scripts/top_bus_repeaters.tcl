@@ -200,6 +200,7 @@ proc hop_row {index crossed} {
   return [expr {[first_band_row $band] + 2 * ($index - $crossed)}]
 }
 
+set landings {}
 dict for {index bits} $hops {
   set bit 0
   foreach item $bits {
@@ -231,6 +232,7 @@ dict for {index bits} $hops {
         $load disconnect
         $load connect $current
       }
+      lappend landings [list $lane_x $loads]
     } else {
       # Strip to relay: the chain ends at the relay's inputs
       foreach load $ends { $load disconnect }
@@ -246,6 +248,52 @@ dict for {index bits} $hops {
     incr bit
   }
 }
+
+# ============================================================================
+# Landing registers at the lanes' ends
+# ============================================================================
+
+# Global placement put each receive buffer's landing registers beside their
+# entries, about 250 ps of wire and placement buffers past the end of their
+# lane (run sfb_top_strip50_route). Each lane's load (the landing register,
+# or the inverter in front of it and the register) moves to the lane's
+# column in the strip's lowest rows, rows taken in turn so that neighbouring
+# lanes do not stack, and detailed placement legalizes them. In a trial with
+# the hold change of top_load.tcl this took the worst setup after repair at
+# global routing from -101.1 to -82.4 ps (run top_landing_hold).
+proc landing_cells {iterm} {
+  set inst [$iterm getInst]
+  if {[sequential $inst]} { return [list $inst] }
+  set cells [list $inst]
+  foreach out [$inst getITerms] {
+    if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+    foreach load [[$out getNet] getITerms] {
+      if {[$load isInputSignal] && [sequential [$load getInst]]} { lappend cells [$load getInst] }
+    }
+  }
+  return $cells
+}
+
+set landing_rows 8
+set strip_row [first_band_row [lindex $bands end]]
+set moved 0
+set turn 0
+foreach item [lsort -integer -index 0 $landings] {
+  lassign $item lane_x loads
+  set y [lindex $row_ys [expr {$strip_row + $turn % $landing_rows}]]
+  incr turn
+  foreach load $loads {
+    set x $lane_x
+    foreach inst [landing_cells $load] {
+      $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+      $inst setOrient [dict get $rows_by_y $y]
+      $inst setPlacementStatus PLACED
+      set x [expr {$x + [[$inst getMaster] getWidth]}]
+      incr moved
+    }
+  }
+}
+puts "bus: $moved landing cells moved to their lanes' ends"
 
 # Shared nets, such as the relays' reset: one lane south through every
 # channel, each relay fed from its own channel's repeater

@@ -367,7 +367,7 @@ repair_design -max_wire_length $max_wire_length
 puts "cts: [move_into_bands] cells moved off the partitions after repair_design"
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin $setup_margin
 exclude_placement_view_hold
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_off_setup_paths $hold_margin
 repair_shift_hold placement
 puts "cts: [move_into_bands] cells moved off the partitions"
 detailed_placement -max_displacement $legal_displacement

@@ -155,3 +155,28 @@ proc repair_shift_hold {parasitics} {
   set_case_analysis 0 [get_ports $scan_enable]
   estimate_parasitics -$parasitics
 }
+
+# Nets shared by setup paths that miss at SS take no hold buffer. The
+# resizer put a chain of them on l2_ready's enable tree, which every spare
+# register's setup path crosses, rather than on the branches of the few
+# registers that need the delay at FF. Each net with more than one load on
+# a missing path is held while hold is repaired.
+proc repair_hold_off_setup_paths {margin} {
+  set held {}
+  foreach path [find_timing_paths -path_delay max -scenes SS -slack_max 0 -group_path_count 2000 \
+                  -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] < 2} continue
+      lappend held [get_full_name $net]
+    }
+  }
+  set held [lsort -unique $held]
+  puts "hold: [llength $held] nets of missing setup paths held during hold repair"
+  if {[llength $held]} { set_dont_touch [get_nets $held] }
+  repair_timing -hold -hold_margin $margin
+  if {[llength $held]} { unset_dont_touch [get_nets $held] }
+}
