@@ -154,4 +154,5 @@ from the same netlist:
    route: after global routing, setup WNS -105.0 ps, hold WNS 2.1 ps
 
 Receive buffer 7's ``land_line`` bits stay the worst endpoints. The trial
-was stopped after global routing; its changes are not in the flow.
+was stopped after global routing. Its changes went into the flow in commit
+``615c84b``, which ``make`` has not yet run.

@@ -123,7 +123,8 @@ as the planned ones.
   to its lane's end and keeps hold buffers off nets shared by missing setup
   paths read -82.4 ps (TNS -333.7 ps, 9 endpoints) against -101.1 ps (TNS
   -657.0 ps, 55 endpoints) after the same repair at global routing; it ran in
-  a scratch build and is not in the flow.
+  a scratch build, and its changes are in the flow from commit `615c84b`,
+  which `make` has not yet run.
 - The top's detailed routing, finishing, GDS and sign-off on the relay column
   had not ended when this revision was written, so its DRC, LVS, IR and
   final timing are unconfirmed on a routed top with relays, and `sfb_top`
