@@ -41,8 +41,12 @@ Script                  Reads                                 Limit
                                                               pin sides and order, SLVT at most 28%
 ``column_probes.sh``    the top's RTL and bench as listed in  every run of the top bench passes with the
                         its design description, with          probes of ``tb/sfb_top_tb_probes.sv`` bound
-                        ``tb/sfb_top_tb_probes.sv``           into every relay, receive buffer and the
-                                                              descriptor copy (group ``probes``)
+                        ``tb/sfb_top_tb_probes.sv``           into every relay, receive buffer, the
+                                                              descriptor copy and the top, whose
+                                                              multicycle probe stops a run when
+                                                              ``flush_done``, ``flush_req``,
+                                                              ``cfg_valid`` or ``cfg_region_log2`` changes
+                                                              in two cycles running (group ``probes``)
 ``eco_cells.tcl``       revision A's final database and the   at most 300 cells added or moved by the
                         revision B ECO database               revision B ECO (group ``eco``)
 ``run_own_checks.sh``   all of the above                      one line per check, the closing count
@@ -271,6 +275,11 @@ Script                  Bad input                                         Result
                         ``tests/cases/own_checks/``                       credits, ... 4 to grant, not 4 in all``
                         ``sfb_evict_relay_extra_credit.sv`` (one credit
                         left after reset), two runs
+``column_probes.sh``    a design description whose flush control is       FAIL, 2 of 2 runs failed: ``MULTICYCLE
+                        ``tests/cases/own_checks/``                       FAIL: flush_req[0] changed in two cycles
+                        ``sfb_flush_control_request_toggle.sv``           running at 55000``
+                        (``flush_req`` toggles in every cycle of the
+                        request state), runs ``workload`` and ``apb``
 ``eco_cells.tcl``       revision B's unrouted trial database with a       exit 2 at ``ECO_CELL_LIMIT=10``, 173 cells
                         limit of 10 cells                                 added
 ``run_own_checks.sh``   defaults before any routed database exists        2 passed, 10 failed, exit 1

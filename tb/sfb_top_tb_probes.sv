@@ -140,3 +140,87 @@ bind sfb_descriptor_copy sfb_top_tb_copy_probe u_copy_probe (
   .core_region_log2 (map_region_log2),
   .core_enable      (map_enable)
 );
+
+// ----------------------------------------------------------------------------
+// Probe bound into the top: the multicycle paths across the column
+// ----------------------------------------------------------------------------
+
+// The top's functional constraints give flush_done, flush_req, cfg_valid and
+// cfg_region_log2 two cycles for setup across the column. Each must
+// therefore keep every new value for at least two cycles, so that a register
+// that takes it a cycle late takes the same value. The probe stops the run
+// when one changes in two cycles running outside a core reset and the four
+// cycles after it, and reports how many changes it saw.
+module sfb_top_tb_multicycle_probe #(
+  parameter int PARTITIONS = 8,
+  parameter int REGIONS    = 32
+) (
+  input logic                  clk,
+  input logic                  rst_n,
+  input logic [PARTITIONS-1:0] flush_done,
+  input logic [PARTITIONS-1:0] flush_req,
+  input logic                  cfg_valid,
+  input logic [REGIONS-1:0]    cfg_region_log2
+);
+
+  localparam int GROUPS = 2 * PARTITIONS + 2;
+
+  logic [GROUPS-1:0] now;
+  logic [GROUPS-1:0] last_now;
+  logic [GROUPS-1:0] changed_last;
+  logic [REGIONS-1:0] last_region;
+  int               quiet;
+  int               changes;
+  bit               started;
+
+  initial $display("multicycle probe bound at %m");
+
+  function automatic string group_name(int g);
+    if (g == 0) return "cfg_region_log2";
+    if (g == 1) return "cfg_valid";
+    if (g < 2 + PARTITIONS) return $sformatf("flush_req[%0d]", g - 2);
+    return $sformatf("flush_done[%0d]", g - 2 - PARTITIONS);
+  endfunction
+
+  // Sampled at the falling edge, after the rising edge's updates
+  always @(negedge clk) begin
+    logic [GROUPS-1:0] changed;
+    now = {flush_done, flush_req, cfg_valid, 1'b0};
+    changed = now ^ last_now;
+    changed[0] = (cfg_region_log2 != last_region);
+    if (!rst_n) begin
+      quiet = 4;
+      changed_last = '0;
+    end else if (quiet > 0) begin
+      quiet--;
+      changed_last = '0;
+    end else if (started) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        if (changed[g] && changed_last[g]) begin
+          $display("MULTICYCLE FAIL: %s changed in two cycles running at %t", group_name(g), $time);
+          $fatal(1, "multicycle path changed in two cycles running");
+        end
+        if (changed[g]) changes++;
+      end
+      changed_last = changed;
+    end
+    started = 1'b1;
+    last_now = now;
+    last_region = cfg_region_log2;
+  end
+
+  final $display("multicycle probe: %0d changes, each held two cycles or more", changes);
+
+endmodule
+
+bind sfb_top sfb_top_tb_multicycle_probe #(
+  .PARTITIONS (PARTITIONS),
+  .REGIONS    (MAPS * 4)
+) u_multicycle_probe (
+  .clk             (core_clk),
+  .rst_n           (core_rst_n_sync),
+  .flush_done      (flush_done),
+  .flush_req       (flush_req),
+  .cfg_valid       (cfg_valid),
+  .cfg_region_log2 (cfg_region_log2)
+);

@@ -132,7 +132,10 @@ set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 # The flush control only waits on it (all high, or all low), so seeing it a
 # cycle late delays the flush by a cycle, and the relays' idle is then
 # trusted later still, which section 5.5 of the specification allows. Hold
-# stays checked at the launching edge. The partition's output pin is no
+# stays checked at the launching edge. The multicycle probe of
+# tb/sfb_top_tb_probes.sv (own check column_probes) asserts in every top
+# bench run that flush_done, flush_req, cfg_valid and cfg_region_log2 keep
+# each new value for two cycles or more. The partition's output pin is no
 # start point (its register is inside), so the paths are named through it.
 set_multicycle_path -setup 2 -through [get_pins {u_partition_*/flush_done}]
 set_multicycle_path -hold  1 -through [get_pins {u_partition_*/flush_done}]
