@@ -25,7 +25,9 @@ runs/sfb_top_relay_route.rst, judged with the flow's parasitics; their hold
 figure is the worst after the tree's repair. The rows top_relay_landing,
 top_column_reset, top_strip50, sfb_top_strip50_route and top_landing_hold
 are the runs of runs/sfb_top_column_reset.rst; top_strip50 and
-top_landing_hold ran at 7 threads in scratch builds, top_strip50's hold
+top_landing_hold ran at 7 threads in scratch builds, sfb_top_relays is the
+sign-off run of sfb_top_strip50_route's layout without its DRC deck (its
+DRC column is the router's markers), top_strip50's hold
 figure was not taken, and top_landing_hold's TNS is that of the repair
 before the second global route.
 
@@ -62,6 +64,7 @@ top_column_reset           global route  -203.4    -61,327.8    -9.7      124   
 top_strip50                global route  -101.1    -657.0       n/a       0         -      -
 sfb_top_strip50_route      global route  -110.0    n/a          +6.9      0         -      -
 top_landing_hold           global route  -105.0    -333.7       +2.1      0         -      -
+sfb_top_relays (sign-off)  GDS           -226.9    -2,828.0     -8.5      0         1      -
 =========================  ============  ========  ===========  ========  ========  =====  =======
 
 The following table gives the records of the runs that decided something.
@@ -108,8 +111,8 @@ The 12 register files stand in four banks of three, with the 128x64 macros in
 orange and the 32x46 macros in pink. The M5 and M6 power straps are faint
 grey lines, and the signal pins are green marks at the edges.
 
-``sfb_top_layout.png`` shows ``6_final`` of run ``sfb_top`` on commit
-``36ce399``. The eight partitions are labelled boxes in one column, with
+``sfb_top_layout.png`` shows ``6_final`` of run ``sfb_top_strip50_route`` on
+commit ``3ad63d6``, with the strip 50 um deep. The eight partitions are labelled boxes in one column, with
 partition 0 at the north end. The top's own cells fill the strip along the
 north edge, and the bus repeaters sit in the channels between partitions. The
 M7 routing, which carries the eviction buses over the partitions, is drawn

@@ -126,10 +126,13 @@ above at 7 threads. Global routing:
    repair:                WNS -117.4 ps -> -101.1 ps, TNS -657.0 ps, 55 endpoints
    hold repair:           +10.0 ps (665 buffers)
    route: after global routing, setup WNS -110.0 ps, hold WNS 6.9 ps
-   detailed routing, first pass: 15,410 markers (35 um strip: 32,596)
+   detailed routing, markers by pass: 15,410  2,407  1,920  122  10  4  4  1  1  1  1  1
+   (35 um strip, first pass: 32,596); 1 h 25 min at 8 threads, 17.0 GB peak
 
 The second, fresh global route after repair took 9 ps from the repaired
-setup.
+setup. The one marker left is a short on M6 at the west edge of partition 0
+(8.02, 741.63 um) between the partition's obstruction and the net of a
+shift-hold buffer on ``req_valid`` of partition 0.
 
 Landing registers at the lanes' ends (run ``top_landing_hold``, trial)
 ======================================================================
@@ -156,3 +159,35 @@ from the same netlist:
 Receive buffer 7's ``land_line`` bits stay the worst endpoints. The trial
 was stopped after global routing. Its changes went into the flow in commit
 ``615c84b``, which ``make`` has not yet run.
+
+Sign-off of the routed top (run ``sfb_top_relays``)
+===================================================
+
+``signoff run signoff/sfb_top.toml --only`` every check but ``drc``, and
+the bench, coverage and mutants that CI runs, on ``6_final`` of run
+``sfb_top_strip50_route``; ``drc`` ran apart and had not ended when this
+record was written. Passed: lock, design, size, placement, structure,
+equiv, crossings, grid, parasitics, corners, macros, rtl, power, gatesim
+(24 of 24) and lvs (the short of run ``sfb_top`` is gone). Failed:
+
+.. code-block:: text
+
+   slack   setup/func/SS  -226.9 ps, 152 of 17,290 endpoints, TNS -2.83 ns
+           gen_receiver[7].u_evict_receiver.credit_return -> gen_relay[7].u_evict_relay.credit_land
+             credit_return clock 1,029.7 ps, credit_land clock 838.6 ps
+             hop_7_1 .. hop_7_7 about 90 to 111 ps each
+   slack   setup/func/TT  -51.0 ps, 1 endpoint
+   slack   hold/func/FF   -8.5 ps, 10 endpoints, l2_ready -> u_l2_port.l2_addr[7]
+   slack   hold/shift/SS  -36.4 ps, core_rst_n -> u_core_reset_sync.stage_1
+   ir      VDD 2.49 %, VSS 2.96 %, at relays 4 and 5 in their channels (x = 102.8 um)
+   routing 1 short on M6 at partition 0's west edge
+   electrical  slew: 68 pins over 320 ps at SS, worst 457.7 ps (scan_out[22] output buffer)
+
+The flow balanced relay 7 to 16 ps before the receive buffers on its
+estimated wires; on the extracted wires sign-off clocks it 191 ps before
+the receive buffer's ``credit_return`` register, so the south hop loses
+that much. The flow's setup view at global routing (-110.0 ps) was on the
+forward hop instead. The tree of the relays needs balancing on the routed,
+extracted clock nets, which the top's ECO stage does not yet do. The drop
+is worst at the relays, which draw their current in channels that only the
+M5 and M6 straps between partitions feed.

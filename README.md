@@ -17,14 +17,16 @@ partition.
 The partition is **signed off in both revisions**: `signoff run` ends in
 SIGNOFF PASS for `sfb_partition` and `sfb_partition_revb`, with their
 figures recorded in runs/signoff.csv. The top (`sfb_top`, `sfb_top_revb`)
-is **not signed off**. Its last full sign-off run is from before the relay
-column. The relay column's top was placed, clocked and globally routed on
-the final partition views in a strip 50 um deep, where it missed SS setup
-by 110.0 ps with hold met (run `sfb_top_strip50_route`, commit `3ad63d6`),
-and its detailed routing had not finished when this revision was written
-(runs/sfb_top_column_reset.rst). The design as a whole is therefore **not
-signed off**, and release 1.0 has not been made. What stands open is listed
-below and in `signoff/pending`.
+is **not signed off**. The relay column's top is routed on the final
+partition views in a strip 50 um deep (run `sfb_top_strip50_route`, commit
+`3ad63d6`), and sign-off on it without the DRC deck (run `sfb_top_relays`)
+passes LVS, gate simulation, equivalence, crossings and power, and fails
+SS setup by 226.9 ps on the credit return into relay 7, FF hold by 8.5 ps,
+shift hold by 36.4 ps, IR drop (2.96%), slew on 68 pins and one routing
+short (runs/sfb_top_column_reset.rst). `sfb_top_revb` was not run on this
+layout. The design as a whole is therefore **not signed off**, and release
+1.0 has not been made. What stands open is listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -33,9 +35,9 @@ Partition figures come from the full sign-off run `sfb_partition` on the
 supply-patched final database (recorded in commit `3c76360`), revision B's
 from run `sfb_partition_revb` (recorded in commit `537c2f3`). Top figures
 marked `sfb_top` come from its last full sign-off run on commit `36ce399`,
-before the relay column; the relay column's figures come from the flow's own
-timing in the runs of runs/sfb_top_column_reset.rst (commits `8dfdaa6` to
-`3ad63d6`).
+before the relay column; `sfb_top_relays` is the sign-off run (without the
+DRC deck) of the relay column's routed top, run `sfb_top_strip50_route` on
+commit `3ad63d6` (runs/sfb_top_column_reset.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -50,10 +52,10 @@ timing in the runs of runs/sfb_top_column_reset.rst (commits `8dfdaa6` to
 | DRC, LVS, partition | none | none, pass (A and B) | `sfb_partition`, `sfb_partition_revb` |
 | Partition outline | 186.84 x 93.42 um within 1%, 2:1 | 17,455 um2, 2.00 | `sfb_partition` goals |
 | Partition utilization | 52 +- 1% | 60.08% routed; 57.8% at global routing with scan by leaf and delay cells | own check, `partition_route_3` |
-| Setup at SS, top | 0 ps | -403.5 ps (`sfb_top`, old column); -110.0 ps at global routing with relays, strip 50 um | `sfb_top`, `sfb_top_strip50_route` |
-| Hold, top | 0 ps | -7.9 ps FF, -22.6 ps shift (`sfb_top`); +6.9 ps at FF at global routing with relays | `sfb_top`, `sfb_top_strip50_route` |
-| Static IR drop, top share | at most 1.5% | 3.13% (`sfb_top`); 1.25% with the new grid on a copy | `sfb_top`, runs/sfb_top_grid.rst |
-| DRC, LVS, top | none beyond a stock block's | M4.W.3, M6 and 1 short in `sfb_top`; causes fixed, not yet on a routed top | `sfb_top`, runs/sfb_top_grid.rst |
+| Setup at SS, top | 0 ps | -226.9 ps, 152 endpoints (credit return into relay 7); -51.0 ps at TT | `sfb_top_relays` |
+| Hold, top | 0 ps | -8.5 ps FF (l2_ready), -36.4 ps shift (core_rst_n) | `sfb_top_relays` |
+| Static IR drop, top share | at most 1.5% | 2.49% VDD, 2.96% VSS at the relays in the channels | `sfb_top_relays` |
+| DRC, LVS, top | none beyond a stock block's | LVS passes; DRC not run on this layout (M4.W.3 and M6 in `sfb_top`, causes fixed); 1 router short on M6 | `sfb_top_relays`, `sfb_top` |
 | Top cells | 26,000 | 25,663 synthesized | synthesis of commit `8dfdaa6` |
 | Partition cells | 50,000 | 48,223 synthesized, 57,380 placed | `sfb_partition` |
 | Coverage, lines and branches | at least 90% | 99.2% and 98.6% partition, 99.2% and 98.9% top | sign-off |
@@ -110,30 +112,43 @@ as the planned ones.
   none. The route stage routes the repaired placement again in full, which
   ended the GRT-0232 stop. Top bench, coverage, mutants, column probes and
   the reset X check pass on this RTL.
+- Top, routed with relays (`sfb_top_relays`): LVS passes, so the grid change
+  that keeps M6 off the partitions removed the short of run `sfb_top`; gate
+  simulation of the final netlist (24 of 24), equivalence, crossings, power,
+  grid, macros and size pass.
+- The multicycle paths across the column (`flush_done`, `flush_req`,
+  `cfg_valid`, `cfg_region_log2`) have an assertion in every top bench run:
+  the multicycle probe of the own check `column_probes` stops a run when one
+  changes in two cycles running, and it failed on a flush control whose
+  `flush_req` toggles (tests/cases/own_checks/).
 
 ## Open
 
-- Top timing: on the 50 um strip the top missed SS setup by 110.0 ps at
-  global routing (run `sfb_top_strip50_route`), in two classes: the long hop
-  into receive buffer 7's landing registers, whose last 250 ps run from the
-  lane's end across the strip to where placement put the register, and
-  `l2_ready` into the L2 port, where the port's 470 ps budget starts at the
-  reference register's late arrival and the hold repair put a buffer with 17
-  loads on the shared enable tree. A trial that moves each landing register
-  to its lane's end and keeps hold buffers off nets shared by missing setup
-  paths read -82.4 ps (TNS -333.7 ps, 9 endpoints) against -101.1 ps (TNS
-  -657.0 ps, 55 endpoints) after the same repair at global routing; it ran in
-  a scratch build, and its changes are in the flow from commit `615c84b`,
-  which `make` has not yet run.
-- The top's detailed routing, finishing, GDS and sign-off on the relay column
-  had not ended when this revision was written, so its DRC, LVS, IR and
-  final timing are unconfirmed on a routed top with relays, and `sfb_top`
-  and `sfb_top_revb` have no passing sign-off and no `--record` row.
+- Top setup: -226.9 ps at SS (152 endpoints) in `sfb_top_relays`, on the
+  credit return from receive buffer 7 into relay 7. The flow balanced relay
+  7's clock 16 ps before the receive buffer on its estimated wires; on the
+  extracted wires sign-off clocks it 191 ps before the receive buffer's
+  `credit_return` register. The relays' tree needs balancing on the routed,
+  extracted clock nets. The flow's own view at global routing (-110.0 ps)
+  was on the forward hop into the landing registers and on `l2_ready`; a
+  trial that moves each landing register to its lane's end and keeps hold
+  buffers off nets shared by missing setup paths read -82.4 ps (TNS -333.7
+  ps) against -101.1 ps (TNS -657.0 ps) after the same repair, and its
+  changes are in the flow from commit `615c84b`, which `make` has not run.
+- Top hold: -8.5 ps at FF on `l2_ready` into the L2 port's address
+  register, and -36.4 ps in shift on `core_rst_n` into the core reset
+  synchronizer, which the flow's shift repair leaves out.
+- Top IR drop 2.49% (VDD) and 2.96% (VSS) against 1.5%, worst at the relays
+  in their channels, which only the M5 and M6 straps between partitions
+  feed. Slew over 320 ps on 68 pins (scan outputs and hop repeaters), and one
+  M6 short the router left at partition 0's west edge.
+- Top DRC was not run on the relay column's layout before this revision.
+  `sfb_top_revb` has not been run on it.
 - The top's timing ECO stage (`make eco-top`) ran on the first routed top's
   database through setup and hold repair (-403.5 to -381.8 ps, hold from
   -7.9 to +10.0 ps at FF, 1,426 hold buffers) and stopped in detailed
   routing on DRT-1231 at an untouched pin; the stage now routes such nets
-  again, which has not run.
+  again, which has not run. It does not yet balance the clock.
 - Own checks on the top (flat timing, port clocks, scan shift of the top's
   chains, layout targets) have not run on the relay column. Flat timing on
   the first routed top misses -410.0 ps at SS and port clocks read 117.9 ps
