@@ -676,7 +676,9 @@ the other way and have two cycles as well: ``flush_req`` stays high until
 the flush has drained, ``cfg_valid`` changes only at reset, and a map's
 ``cfg_region_log2`` changes only by a copy of that map, whose acknowledge
 crosses a synchronizer to the APB side before software can send the map's
-next quad. Each relay is clocked 20 ps before its receive buffer's landing
+next quad. The own check ``column_probes`` asserts in every top bench run
+that each of these four keeps every new value for two cycles or more. Each
+relay is clocked 20 ps before its receive buffer's landing
 registers, so that the hop north, about 40 ps the longer, and the hop south
 each have about the whole period.
 
