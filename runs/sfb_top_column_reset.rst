@@ -166,7 +166,11 @@ Sign-off of the routed top (run ``sfb_top_relays``)
 ``signoff run signoff/sfb_top.toml --only`` every check but ``drc``, and
 the bench, coverage and mutants that CI runs, on ``6_final`` of run
 ``sfb_top_strip50_route``; ``drc`` ran apart and had not ended when this
-record was written. Passed: lock, design, size, placement, structure,
+record was written. In the 245 of its 366 windows that had finished, M4.W.3,
+M6.S.1 and M6.AUX.3 (run ``sfb_top``) did not appear; V6.M7.AUX.2, GATE.S.1
+and GCUT.AUX.1 did, besides the classes of the passing partition. The
+checks clocks, sdc, constrained, exceptions, levels and goals had not
+ended either. Passed: lock, design, size, placement, structure,
 equiv, crossings, grid, parasitics, corners, macros, rtl, power, gatesim
 (24 of 24) and lvs (the short of run ``sfb_top`` is gone). Failed:
 

@@ -55,7 +55,7 @@ commit `3ad63d6` (runs/sfb_top_column_reset.rst).
 | Setup at SS, top | 0 ps | -226.9 ps, 152 endpoints (credit return into relay 7); -51.0 ps at TT | `sfb_top_relays` |
 | Hold, top | 0 ps | -8.5 ps FF (l2_ready), -36.4 ps shift (core_rst_n) | `sfb_top_relays` |
 | Static IR drop, top share | at most 1.5% | 2.49% VDD, 2.96% VSS at the relays in the channels | `sfb_top_relays` |
-| DRC, LVS, top | none beyond a stock block's | LVS passes; DRC not run on this layout (M4.W.3 and M6 in `sfb_top`, causes fixed); 1 router short on M6 | `sfb_top_relays`, `sfb_top` |
+| DRC, LVS, top | none beyond a stock block's | LVS passes; DRC without a verdict (M4.W.3 and M6 classes absent in 245 of 366 windows); 1 router short on M6 | `sfb_top_relays` |
 | Top cells | 26,000 | 25,663 synthesized | synthesis of commit `8dfdaa6` |
 | Partition cells | 50,000 | 48,223 synthesized, 57,380 placed | `sfb_partition` |
 | Coverage, lines and branches | at least 90% | 99.2% and 98.6% partition, 99.2% and 98.9% top | sign-off |
@@ -142,8 +142,13 @@ as the planned ones.
   in their channels, which only the M5 and M6 straps between partitions
   feed. Slew over 320 ps on 68 pins (scan outputs and hop repeaters), and one
   M6 short the router left at partition 0's west edge.
-- Top DRC was not run on the relay column's layout before this revision.
-  `sfb_top_revb` has not been run on it.
+- Top DRC has no verdict on the relay column's layout: the deck was still
+  running when this revision was written. In the 245 of its 366 windows that
+  had finished, none of the three classes of run `sfb_top` (M4.W.3, M6.S.1,
+  M6.AUX.3) appeared; the classes found are those of the passing
+  partition's run and V6.M7.AUX.2, GATE.S.1 and GCUT.AUX.1, whose standing
+  against a stock block the deck's verdict decides. `sfb_top_revb` has not
+  been run on this layout.
 - The top's timing ECO stage (`make eco-top`) ran on the first routed top's
   database through setup and hold repair (-403.5 to -381.8 ps, hold from
   -7.9 to +10.0 ps at FF, 1,426 hold buffers) and stopped in detailed
