@@ -168,9 +168,10 @@ the bench, coverage and mutants that CI runs, on ``6_final`` of run
 ``sfb_top_strip50_route``; ``drc`` ran apart and had not ended when this
 record was written. In the 245 of its 366 windows that had finished, M4.W.3,
 M6.S.1 and M6.AUX.3 (run ``sfb_top``) did not appear; V6.M7.AUX.2, GATE.S.1
-and GCUT.AUX.1 did, besides the classes of the passing partition. The
-checks clocks, sdc, constrained, exceptions, levels and goals had not
-ended either. Passed: lock, design, size, placement, structure,
+and GCUT.AUX.1 did, besides the classes of the passing partition. Clocks,
+sdc, constrained, exceptions and levels passed later in the same run
+(SIGNOFF FAIL, 19 passed); goals stopped with no figures, since the bench
+was left out of the run. Passed: lock, design, size, placement, structure,
 equiv, crossings, grid, parasitics, corners, macros, rtl, power, gatesim
 (24 of 24) and lvs (the short of run ``sfb_top`` is gone). Failed:
 

@@ -23,9 +23,10 @@ partition views in a strip 50 um deep (run `sfb_top_strip50_route`, commit
 passes LVS, gate simulation, equivalence, crossings and power, and fails
 SS setup by 226.9 ps on the credit return into relay 7, FF hold by 8.5 ps,
 shift hold by 36.4 ps, IR drop (2.96%), slew on 68 pins and one routing
-short (runs/sfb_top_column_reset.rst). Its checks clocks, sdc,
-constrained, exceptions, levels and goals, and the DRC deck, had not ended
-when this revision was written. `sfb_top_revb` was not run on this
+short (runs/sfb_top_column_reset.rst). Clocks, sdc, constrained,
+exceptions and levels pass too; goals had no figures, since the bench was
+left out of that run (CI's bench runs give 1.0 quads a cycle and 9 edges),
+and the DRC deck had not ended when this revision was written. `sfb_top_revb` was not run on this
 layout. The design as a whole is therefore **not signed off**, and release
 1.0 has not been made. What stands open is listed below and in
 `signoff/pending`.
