@@ -201,6 +201,7 @@ proc hop_row {index crossed} {
 }
 
 set landings {}
+set launches {}
 dict for {index bits} $hops {
   set bit 0
   foreach item $bits {
@@ -236,6 +237,9 @@ dict for {index bits} $hops {
     } else {
       # Strip to relay: the chain ends at the relay's inputs
       foreach load $ends { $load disconnect }
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { lappend launches [list $lane_x [$other getInst]] }
+      }
       set current $net
       set step 1
       foreach row [lreverse $rows] {
@@ -294,6 +298,25 @@ foreach item [lsort -integer -index 0 $landings] {
   }
 }
 puts "bus: $moved landing cells moved to their lanes' ends"
+
+# The south lanes' registers in the strip (each receive buffer's
+# credit_return) stood up to 205 ps of wire and placement buffers before
+# the start of their lane in run sfb_top_relays. Each moves to its lane's
+# column in the strip's lowest rows too, in the rows after the landings'.
+set moved 0
+foreach item [lsort -integer -index 0 $launches] {
+  lassign $item lane_x inst
+  if {![sequential $inst]} {
+    error "bus: the south lane from [plain_name $inst] does not start at a register"
+  }
+  set y [lindex $row_ys [expr {$strip_row + $turn % $landing_rows}]]
+  incr turn
+  $inst setLocation [expr {$lane_x - [[$inst getMaster] getWidth] / 2}] $y
+  $inst setOrient [dict get $rows_by_y $y]
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+puts "bus: $moved south lane registers moved to their lanes' starts"
 
 # Shared nets, such as the relays' reset: one lane south through every
 # channel, each relay fed from its own channel's repeater

@@ -73,10 +73,7 @@ set before [signal_nets]
 # The resizer's edits report each changed net to the global router, which
 # must therefore be set up first (without it, a pin swap stopped with
 # signal 11 in addDirtyNet).
-set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-M6 0.15
-set_global_routing_layer_adjustment M7 0.0
-set_macro_extension 2
+set_top_routing_adjustments
 global_route -start_incremental -allow_congestion
 slack_summary "routed, before the edit"
 

@@ -118,8 +118,12 @@ proc report_line {file text} {
 # would stop the clock at every clock gate in OpenSTA. The reset's new input
 # delay takes the mean arrival as a reference pin, which OpenSTA cannot take
 # back, so it stays for the rest of the session, where the hold exception
-# hides it again. The core reset keeps its exception here, since from the
-# clock's source edge its hold check would ask for the whole tree's delay.
+# hides it again. The core reset's minimum input delay counts from the core
+# registers' mean arrival in the same way, as the shift constraints have it;
+# left out of this repair, its path into the core reset synchronizer missed
+# hold by 36.4 ps in shift at SS (run sfb_top_relays). Its delay replaces
+# the functional one, which counts from the clock's source edge and would
+# ask for the whole tree's delay.
 proc repair_shift_hold {parasitics} {
   global scan_enable scan_master hold_margin
 
@@ -128,8 +132,8 @@ proc repair_shift_hold {parasitics} {
   set_case_analysis 1 $scan_enables
   set resets [get_ports {core_rst_n apb_rst_n}]
   unset_path_exceptions -hold -from $resets
-  set_false_path -hold -from [get_ports core_rst_n]
   set_input_delay {*}[at_mean_arrival apb_clk] -min 0 -add_delay [get_ports apb_rst_n]
+  set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports core_rst_n]
   estimate_parasitics -$parasitics
   puts [format "shift: hold WNS %.1f ps before repair" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
   repair_timing -hold -hold_margin $hold_margin
@@ -180,3 +184,37 @@ proc repair_hold_off_setup_paths {margin} {
   repair_timing -hold -hold_margin $margin
   if {[llength $held]} { unset_dont_touch [get_nets $held] }
 }
+
+# Global routing capacity. Only M7 crosses the partitions, so it keeps its
+# full capacity. The lower layers give up some for pin access in the narrow
+# channels and margins. In the side margins beside the partitions the
+# vertical layers below M7 (M3 and M5) keep a tenth: in run sfb_top_relays
+# the router took 179 of the 2,583 hop nets (those whose lane lies near a
+# partition's east or west edge) off their lanes into the margins on M3 and
+# M5, where a stage of about 100 um took 80 to 113 ps at SS, and relay 7's
+# credit return and line missed setup by 227 and 142 ps.
+proc set_top_routing_adjustments {} {
+  set_global_routing_layer_adjustment M2-M3 0.25
+  set_global_routing_layer_adjustment M4-M6 0.15
+  set_global_routing_layer_adjustment M7 0.0
+  set_macro_extension 2
+  set core [[ord::get_db_block] getCoreArea]
+  set low  [micron [$core yMin]]
+  set high [lindex [lindex [free_bands] end] 0]
+  set west_edge 1e9
+  set east_edge -1e9
+  foreach {index inst} [partition_instances] {
+    set box [$inst getBBox]
+    set west_edge [expr {min($west_edge, [micron [$box xMin]])}]
+    set east_edge [expr {max($east_edge, [micron [$box xMax]])}]
+  }
+  set margins [list [list [micron [$core xMin]] $low [expr {$west_edge - $::partition_halo}] $high] \
+                    [list [expr {$east_edge + $::partition_halo}] $low [micron [$core xMax]] $high]]
+  foreach margin $margins {
+    foreach layer {M3 M5} {
+      set_global_routing_region_adjustment $margin -layer $layer -adjustment 0.9
+    }
+  }
+  puts "route: M3 and M5 kept to a tenth in the side margins [join [lmap m $margins {format {%.2f %.2f %.2f %.2f} {*}$m}] {, }]"
+}
+

@@ -65,27 +65,34 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 # Each partition's M6 pins are joined from the M7 straps above them.
 define_pdn_grid -name partitions -voltage_domains CORE -macro \
-  -cells $partition_master -halo [lrepeat 4 $partition_halo]
+  -cells $partition_master -halo [list $partition_halo $pdn_halo_y $partition_halo $pdn_halo_y]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 # A core M5 strap that came down a channel onto a partition's M5 pin left
-# the router no access to it (DRT-0073). Each north-edge pin gets an M5
-# obstruction over the channel above it while the grid is built, so no
-# strap comes near it, and the obstructions go afterwards.
+# the router no access to it (DRT-0073). Each north-edge and south-edge pin
+# gets an M5 obstruction over the channel beside it while the grid is
+# built, so no strap comes near it, and the obstructions go afterwards.
 set m5    [[ord::get_db_tech] findLayer M5]
 set clearance [dbu 0.072]
 set channel_height [dbu [expr {$channel_width + 2.0}]]
 set pin_keepouts {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $partition_master} continue
-  set top_edge [[$inst getBBox] yMax]
+  set top_edge    [[$inst getBBox] yMax]
+  set bottom_edge [[$inst getBBox] yMin]
   foreach iterm [$inst getITerms] {
     foreach shape [$iterm getGeometries] {
       lassign $shape layer rect
-      if {$layer ne $m5 || [$rect yMax] < $top_edge} continue
+      if {$layer ne $m5} continue
+      if {[$rect yMax] >= $top_edge} {
+        set low $top_edge
+        set high [expr {$top_edge + $channel_height}]
+      } elseif {[$rect yMin] <= $bottom_edge} {
+        set low [expr {max(0, $bottom_edge - $channel_height)}]
+        set high $bottom_edge
+      } else continue
       lappend pin_keepouts [odb::dbObstruction_create $block $m5 \
-        [expr {[$rect xMin] - $clearance}] $top_edge \
-        [expr {[$rect xMax] + $clearance}] [expr {$top_edge + $channel_height}]]
+        [expr {[$rect xMin] - $clearance}] $low [expr {[$rect xMax] + $clearance}] $high]
     }
   }
 }

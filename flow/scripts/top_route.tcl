@@ -13,12 +13,22 @@ set block [ord::get_db_block]
 # Global routing
 # ============================================================================
 
-# Only M7 crosses the partitions, so it keeps its full capacity. The lower
-# layers give up some for pin access in the narrow channels and margins.
-set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-M6 0.15
-set_global_routing_layer_adjustment M7 0.0
-set_macro_extension 2
+set_top_routing_adjustments
+
+# The partition clock trunk and its spines run about 100 um a stage on M7.
+# In run sfb_top_relays the north spine's nets carried 17 to 19 fF of
+# coupling to their neighbours and the south spine's 1 to 2 fF, so that the
+# extracted south spine clocked partitions 4 to 7 and their relays about
+# 50 ps earlier than the estimate by which the tree was balanced. The
+# trunk's nets take three times the default spacing.
+create_ndr -name clock_trunk -spacing {M4:M7 *3}
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {![regexp {^clock_(trunk_\d+|split|north_\d+|south_\d+)_out$} [$net getName]]} continue
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  incr trunk_nets
+}
+puts "route: $trunk_nets trunk nets at three times the M4 to M7 spacing"
 
 global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose \
   -congestion_report_file $build_dir/reports/5_global_route_congestion.rpt

@@ -52,6 +52,12 @@ set strip_height     50.0
 # partitions. At 0.54 um a strap that ended above an M5 pin on a
 # partition's north edge left the router no access to it (DRT-0073).
 set partition_halo   1.08
+# The core grid keeps only half of that from the partitions' north and
+# south edges. With the full halo the M5 straps ended at the halo, just on
+# the lower supply rail of each channel's first row, which so got no via and
+# was fed only from the die's edges: 2.49% VDD and 2.96% VSS of drop at the
+# relays in the middle of their channels (run sfb_top_relays).
+set pdn_halo_y       0.54
 set tap_distance     25
 
 set clock_pin        core_clk
