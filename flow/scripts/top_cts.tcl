@@ -339,7 +339,7 @@ balance_relays 1
 # Legalization
 # ============================================================================
 
-detailed_placement -max_displacement $legal_displacement
+detailed_placement -max_displacement $legal_displacement -disallow_one_site_gaps
 foreach inst [$block getInsts] {
   if {[regexp {^clock_(trunk|split|north|south|leaf|top_root|delay|pad|relay)} [$inst getName]]} {
     $inst setPlacementStatus FIRM
@@ -370,7 +370,7 @@ exclude_placement_view_hold
 repair_hold_off_setup_paths $hold_margin
 repair_shift_hold placement
 puts "cts: [move_into_bands] cells moved off the partitions"
-detailed_placement -max_displacement $legal_displacement
+detailed_placement -max_displacement $legal_displacement -disallow_one_site_gaps
 check_placement -verbose
 global_connect
 

@@ -78,6 +78,181 @@ global_route -start_incremental -allow_congestion
 slack_summary "routed, before the edit"
 
 # ============================================================================
+# Clock balance on the extracted wires
+# ============================================================================
+
+# The tree stage balances the partition trunk and the relays' branches on
+# estimated wires. On the extracted wires of run sfb_top_relays the south
+# spine clocked partitions 4 to 7 and their relays about 50 ps earlier than
+# the estimate had them, and relay 7 191 ps before its receive buffer's
+# credit_return register. Each partition's and each relay's branch here
+# takes delay buffers, or gives up those that the tree stage put on it,
+# until the extracted arrivals meet their targets within the tree stage's
+# tolerance: a partition's registers (its pin and the partition latency)
+# the top registers' mean, and a relay's registers its receive buffers'
+# landing registers less the relay's lead.
+set partition_clock_latency [partition_latency]
+set relay_lead 20.0
+
+proc arrival_at {iterm} {
+  set pin   [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times core_clk SS]} { return "" }
+  return [sta::time_sta_ui [dict get $times core_clk SS]]
+}
+
+proc mean_of {iterms} {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach iterm $iterms {
+    set time [arrival_at $iterm]
+    if {$time ne ""} { lappend times $time }
+  }
+  if {![llength $times]} { error "eco: no clock arrival at [llength $iterms] pins" }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+# The delay buffers in front of a net, nearest first, while their names
+# match the pattern
+proc pads_before {net pattern} {
+  set pads {}
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp $pattern [$driver getName]]} break
+    lappend pads $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $pads
+}
+
+# The router's incremental mode rebuilds a changed net from its wires and
+# stops (GRT-0703) where a pin has moved off them, so each net whose pins
+# change here loses its wires and is routed again at the end.
+proc drop_wire {net} {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+
+# A delay buffer in front of every load of the net
+proc add_clock_pad {net name} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::delay_buffer]
+  set box    [[net_driver $net] getBBox]
+  set inst   [odb::dbInst_create $block $master $name]
+  $inst setLocation [$box xMin] [$box yMax]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block "${name}_out"]
+  $output setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  drop_wire $net
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+}
+
+# A buffer taken out, its loads joining its input's net
+proc remove_buffer_cell {inst} {
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  drop_wire $input
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  foreach bterm [$output getBTerms] {
+    $bterm disconnect
+    $bterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Each branch: its clock sinks, the net that feeds them (where pads go),
+# and the pads that may come off it
+proc clock_branches {} {
+  set block [ord::get_db_block]
+  set branches {}
+  foreach {index inst} [partition_instances] {
+    set pin [$inst findITerm $::clock_pin]
+    dict set branches partition_$index [list [list $pin] [$pin getNet] {^clock_(pad|delay)_\d+_}]
+  }
+  foreach inst [$block getInsts] {
+    if {![regexp {^clock_relay_(\d+)_(east|west)$} [$inst getName] -> index half]} continue
+    set sinks {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} { lappend sinks $iterm }
+    }
+    set feed [[$inst findITerm A] getNet]
+    if {[dict exists $branches relay_$index]} {
+      lassign [dict get $branches relay_$index] known
+      set sinks [concat $known $sinks]
+    }
+    dict set branches relay_$index [list $sinks $feed {^clock_relay_pad_}]
+  }
+  return $branches
+}
+
+set receiver_clocks {}
+foreach inst [$block getInsts] {
+  if {[regexp {^gen_receiver\[\d+\]\.u_evict_receiver\.land_} [string map {\\ {}} [$inst getName]]]} {
+    lappend receiver_clocks [$inst findITerm CLK]
+  }
+}
+if {![llength $receiver_clocks]} { error "eco: no landing register of a receive buffer found" }
+
+set pads_added 0
+set pads_removed 0
+for {set round 0} {$round < 6} {incr round} {
+  set top_mean [mean_clock_arrival core_clk SS]
+  set receivers [mean_of $receiver_clocks]
+  set changed 0
+  set lines {}
+  dict for {name branch} [clock_branches] {
+    lassign $branch sinks feed pattern
+    if {[string match partition_* $name]} {
+      set time   [expr {[mean_of $sinks] + $partition_clock_latency}]
+      set target $top_mean
+    } else {
+      set time   [mean_of $sinks]
+      set target [expr {$receivers - $relay_lead}]
+    }
+    set difference [expr {$target - $time}]
+    lappend lines [format "%s %+.1f" $name $difference]
+    if {abs($difference) < $balance_tolerance} continue
+    if {$difference > 0} {
+      for {set i 0} {$i < max(1, int($difference / 25.0))} {incr i} {
+        add_clock_pad $feed clock_eco_pad_${name}_${round}_$i
+        incr pads_added
+      }
+      incr changed
+    } else {
+      set pads [pads_before $feed $pattern]
+      set count [expr {min([llength $pads], max(1, int(-$difference / 25.0)))}]
+      foreach pad [lrange $pads 0 [expr {$count - 1}]] {
+        remove_buffer_cell $pad
+        incr pads_removed
+      }
+      if {$count} { incr changed }
+    }
+  }
+  puts "eco: clock round $round, target less arrival at SS in ps: [join $lines {, }]"
+  if {!$changed} break
+}
+puts "eco: $pads_added clock delay buffers added, $pads_removed taken out"
+slack_summary "after the clock balance"
+
+# ============================================================================
 # Hold buffers on setup paths
 # ============================================================================
 
@@ -103,9 +278,9 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   set names [lsort -unique $names]
   if {![llength $names]} break
-  remove_buffers {*}$names
   foreach name $names {
-    if {[get_cells -quiet $name] eq ""} { lappend taken $name }
+    remove_buffer_cell [$block findInst $name]
+    lappend taken $name
   }
 }
 puts "eco: [llength $taken] hold buffers taken off setup paths"
@@ -122,6 +297,13 @@ repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_buffering -skip_
   -setup_margin $setup_margin
 slack_summary "after setup repair"
 
+# Slew and capacitance on the extracted wires: in run sfb_top_relays 68
+# pins stood over the 320 ps limit at SS, mostly the relays' registers and
+# the port buffers of the scan outputs, whose extracted loads exceeded the
+# estimate by which the tree stage had repaired them.
+repair_design -max_wire_length $max_wire_length
+slack_summary "after design repair"
+
 # ============================================================================
 # Hold
 # ============================================================================
@@ -132,6 +314,10 @@ slack_summary "after setup repair"
 repair_timing -hold -hold_margin $hold_margin
 slack_summary "after hold repair"
 
+# Shift mode's hold, on the same wires
+repair_shift_hold extracted
+slack_summary "after shift hold repair"
+
 rename estimate_parasitics {}
 rename estimate_parasitics_kept estimate_parasitics
 
@@ -140,7 +326,7 @@ rename estimate_parasitics_kept estimate_parasitics
 # ============================================================================
 
 puts "eco: [move_into_bands] cells moved off the partitions"
-detailed_placement -max_displacement $legal_displacement
+detailed_placement -max_displacement $legal_displacement -disallow_one_site_gaps
 check_placement -verbose
 
 set after [signal_nets]

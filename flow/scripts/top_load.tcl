@@ -119,11 +119,14 @@ proc report_line {file text} {
 # delay takes the mean arrival as a reference pin, which OpenSTA cannot take
 # back, so it stays for the rest of the session, where the hold exception
 # hides it again. The core reset's minimum input delay counts from the core
-# registers' mean arrival in the same way, as the shift constraints have it;
-# left out of this repair, its path into the core reset synchronizer missed
-# hold by 36.4 ps in shift at SS (run sfb_top_relays). Its delay replaces
-# the functional one, which counts from the clock's source edge and would
-# ask for the whole tree's delay.
+# registers' mean arrival, as the shift constraints have it; left out of
+# this repair, its path into the core reset synchronizer missed hold by
+# 36.4 ps in shift at SS (run sfb_top_relays). Here it is the lower of the
+# mean arrivals at SS and FF as a number, which replaces the functional
+# minimum delay for the repair and gives way to it again afterwards. A
+# reference pin would also move the port's maximum delay, which it shares
+# (the core reset's setup then read -950 ps in a trial), and could not be
+# taken back.
 proc repair_shift_hold {parasitics} {
   global scan_enable scan_master hold_margin
 
@@ -133,7 +136,8 @@ proc repair_shift_hold {parasitics} {
   set resets [get_ports {core_rst_n apb_rst_n}]
   unset_path_exceptions -hold -from $resets
   set_input_delay {*}[at_mean_arrival apb_clk] -min 0 -add_delay [get_ports apb_rst_n]
-  set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports core_rst_n]
+  set core_mean [expr {min([mean_clock_arrival core_clk SS], [mean_clock_arrival core_clk FF])}]
+  set_input_delay -clock core_clk -min $core_mean [get_ports core_rst_n]
   estimate_parasitics -$parasitics
   puts [format "shift: hold WNS %.1f ps before repair" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
   repair_timing -hold -hold_margin $hold_margin
@@ -155,6 +159,7 @@ proc repair_shift_hold {parasitics} {
   puts [format "shift: hold WNS %.1f ps after repair" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
   set_false_path -hold -from $resets
+  set_input_delay -clock core_clk -min 0 [get_ports core_rst_n]
   unset_case_analysis $scan_enables
   set_case_analysis 0 [get_ports $scan_enable]
   estimate_parasitics -$parasitics

@@ -133,7 +133,7 @@ set_case_analysis 0 [get_ports $scan_enable]
 repair_tie_fanout -separation 2 [get_lib_pins */TIELOx1_ASAP7_75t_R/L]
 repair_tie_fanout -separation 2 [get_lib_pins */TIEHIx1_ASAP7_75t_R/H]
 puts "place: [move_into_bands] cells moved off the partitions after repair_design"
-detailed_placement -max_displacement $legal_displacement
+detailed_placement -max_displacement $legal_displacement -disallow_one_site_gaps
 
 estimate_parasitics -placement
 set summary [format "before setup repair: WNS %.1f ps, TNS %.1f ps" \
@@ -152,7 +152,7 @@ puts "place: [move_into_bands] cells moved off the partitions after repair_timin
 # Legalization
 # ============================================================================
 
-detailed_placement -max_displacement $legal_displacement
+detailed_placement -max_displacement $legal_displacement -disallow_one_site_gaps
 optimize_mirroring
 check_placement -verbose
 global_connect

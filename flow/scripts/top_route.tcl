@@ -47,7 +47,7 @@ if {$route_repair} {
   repair_hold_off_setup_paths $hold_margin
   repair_shift_hold global_routing
   puts "route: [move_into_bands] cells moved off the partitions"
-  detailed_placement -max_displacement $legal_displacement
+  detailed_placement -max_displacement $legal_displacement -disallow_one_site_gaps
   # The first pass leaves about 11 gcells over capacity on M2, M4 and M6
   # beside the northern relays, which the detailed router resolves. The
   # incremental pass stopped on them (GRT-0232) even with -allow_congestion,

@@ -95,7 +95,13 @@ set strap_m6       {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 # M7 straps by net and position, counted in steps of one strap and space
 # from the partitions' centre line. The repeated triplet stands every
 # m7_pitch across the die, the centre group once.
-set m7_width       0.544
+# At 0.544 um pdngen built each M6-to-M7 crossing from the kit's VIARULE
+# M7_M6 as a 3 by 7 array of 32 nm cuts 16 nm inside the strap's edges,
+# and the deck wants every V6 as wide as its M7 across the strap
+# (V6.M7.AUX.2, about 44,000 cuts in run sfb_top_relays). At 0.288 um it
+# takes the rule M7_M6widePWR1p152: four cuts 0.288 um long, flush with
+# the strap.
+set m7_width       0.288
 set m7_spacing     0.16
 set m7_pitch       10.8
 set m7_repeat      {VSS -1 VDD 0 VSS 1}
@@ -148,6 +154,10 @@ set lane_clock_clearance 6.0
 # nets that cross the column get one about every other channel.
 set max_wire_length  200
 set legal_displacement {60 60}
+# Every detailed placement runs with -disallow_one_site_gaps: a one-site
+# filler (FILLERxp5) beside a partition's halo, in a flipped row, ends its
+# gate 0.5 nm short of its neighbours' and the deck reports the gap between
+# theirs (GATE.S.1, 14 fillers in run sfb_top_relays).
 
 # ============================================================================
 # Clock tree
