@@ -95,13 +95,16 @@ set strap_m6       {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 # M7 straps by net and position, counted in steps of one strap and space
 # from the partitions' centre line. The repeated triplet stands every
 # m7_pitch across the die, the centre group once.
-# At 0.544 um pdngen built each M6-to-M7 crossing from the kit's VIARULE
-# M7_M6 as a 3 by 7 array of 32 nm cuts 16 nm inside the strap's edges,
-# and the deck wants every V6 as wide as its M7 across the strap
-# (V6.M7.AUX.2, about 44,000 cuts in run sfb_top_relays). At 0.288 um it
-# takes the rule M7_M6widePWR1p152: four cuts 0.288 um long, flush with
-# the strap.
-set m7_width       0.288
+# pdngen builds each M6-to-M7 crossing under a 0.544 um strap from the
+# kit's VIARULE M7_M6 as a 3 by 7 array of 32 nm cuts 16 nm inside the
+# strap's edges, and the deck wants every V6 as wide as its M7 across the
+# strap (V6.M7.AUX.2, about 44,000 cuts in run sfb_top_relays). Stock
+# grids break that rule too, and sign-off counts it among their classes.
+# At 0.288 um the rule M7_M6widePWR1p152 gives four cuts flush with the
+# strap, but the strap's resistance doubles, where the partitions' supply
+# nodes read 0.6 to 1.1% of drop at 0.544 um in that run against a 1.5%
+# limit. The straps stay at 0.544 um.
+set m7_width       0.544
 set m7_spacing     0.16
 set m7_pitch       10.8
 set m7_repeat      {VSS -1 VDD 0 VSS 1}
