@@ -44,7 +44,7 @@ views:
 # gave, and anything short of SIGNOFF PASS fails.
 signoff:
 	$(MAKE) views-partition partition-reports THREADS=$(THREADS)
-	$(MAKE) final-top cts-top PARTITION_VIEWS=final THREADS=$(THREADS)
+	$(MAKE) eco-top cts-top PARTITION_VIEWS=final THREADS=$(THREADS)
 	$(MAKE) eco-partition-revb views-partition-revb synth-top-revb final-top-revb PARTITION_VIEWS=final THREADS=$(THREADS)
 	mkdir -p $(BUILD)/signoff
 	status=0; \

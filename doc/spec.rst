@@ -623,6 +623,29 @@ reset lanes take one row more, so the channel below partition 0 holds 17 of
 its 28 rows. Relay 0 stands at the south edge of the strip, so its
 hop needs no lane.
 
+Each lane's register in the strip stands at the lane's end: the landing
+register of a north lane (or the inverter in front of it and the register),
+and the ``credit_return`` register at the start of a south lane, in the
+strip's lowest eight rows, taken in turn. Left to the placer, they stood
+beside their receive buffer's entries, up to 250 ps of wire and buffers
+past the lane. The side margins offer the global router M2 to M6 beside
+every partition, and it took the lanes nearest a partition's east or west
+edge off M7 into the margins on M3 and M5, where a stage of about 100 um
+took 80 to 113 ps at SS. The router therefore keeps a tenth of M3's and
+M5's capacity in the margins beside the partitions, so that the long
+vertical wires stay on M7.
+
+The partition trunk and its spines run about 100 um a stage on M7, and
+their nets take three times the default spacing on M4 to M7. Without it the
+north spine, which the lanes and other wires crowd, carried 17 to 19 fF
+of coupling a stage against 1 to 2 fF on the south spine, and its extracted delay differed
+from the estimate by which the tree was balanced. After routing, a timing
+ECO stage measures the clock arrivals on the extracted wires and gives each
+partition's and each relay's branch delay buffers, or takes the tree
+stage's off it, until the partition registers meet the top registers' mean
+and each relay's registers its receive buffers' landing registers less the
+relay's lead, within 12 ps at SS.
+
 The top's global router closes the layer above any obstruction of a
 partition's abstract, so the top's flow reads a copy of the abstract without
 its M6 obstruction and obstructs M6 over each partition in its own database.
@@ -742,7 +765,20 @@ from the M8 straps to the middle of a pin. The grid follows from that.
 Across the rest of the die a triplet of straps, VSS, VDD and VSS, repeats
 every 10.8 um from the centre line. It feeds the top's own rows and the
 rest of each pin. The core grid's M5 and M6 straps serve the strip, the
-channels and the margins, and stop at the partitions' halos.
+channels and the margins. They stop 0.54 um from the partitions' north and
+south edges, half the placement halo. At the full halo the M5 straps ended
+just on the lower supply rail of each channel's first row, which then got
+no via and was fed only from the die's side edges. The relays draw their
+current in those rows, and the drop rose linearly to 17.4 mV (2.49%) at
+relay 4 in the middle of its channel. Each partition pin on M5 keeps the
+straps away from its column during the grid's construction.
+
+Each crossing of a 0.544 um M7 strap and an M6 strap or pin is a 3 by 7
+array of 32 nm cuts, which the kit's deck flags because the cuts do not
+reach the strap's edges (V6.M7.AUX.2). Stock grids break the same rule and
+sign-off does not judge it. At 0.288 um the kit's wide-strap rule gives cuts
+flush with the strap, but the strap's resistance doubles on the path of
+every partition's current, so the straps stay at 0.544 um.
 
 The following table gives the worst drop at the middle of a partition's
 pins for the grids tried, fed at the M8 crossings above. The estimates come

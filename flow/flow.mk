@@ -380,9 +380,9 @@ $(TOP_DIR)/views/sfb_top.views.sdc: $(call content,$(FLOW)/constraints/sfb_top.f
 	mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $(FLOW)/constraints/sfb_top.func.sdc > $@
 
-$(TOP_DIR)/views/sfb_top_%.lib: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_DIR)/views/sfb_top.views.sdc \
+$(TOP_DIR)/views/sfb_top_%.lib: $(TOP_DIR)/7_eco.odb $(TOP_DIR)/7_eco.spef $(TOP_DIR)/views/sfb_top.views.sdc \
                                 $(PARTITION_DIR)/views/sfb_partition_%.lib $(call content,$(FLOW)/scripts/top_views.tcl)
-	$(call STAGE,sfb_top,top_views,views_$*,CORNER=$* VIEWS_DIR=$(abspath $(TOP_DIR))/views \
+	$(call STAGE,sfb_top,top_views,views_$*,CORNER=$* SOURCE_STAGE=7_eco VIEWS_DIR=$(abspath $(TOP_DIR))/views \
 	  PARTITION_VIEW=$(abspath $(PARTITION_DIR))/views/sfb_partition_$*.lib)
 
 # ============================================================================
@@ -394,17 +394,17 @@ $(TOP_DIR)/views/sfb_top_%.lib: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $
 HANDOFF := $(BUILD)/handoff
 
 handoff: $(PARTITION_DIR)/views/sfb_partition.lef $(PARTITION_DIR)/views/sfb_partition_TT.lib \
-         $(PARTITION_DIR)/views/sfb_partition_FF.lib $(PARTITION_DIR)/8_supply.gds $(TOP_DIR)/6_final.gds views-top
+         $(PARTITION_DIR)/views/sfb_partition_FF.lib $(PARTITION_DIR)/8_supply.gds $(TOP_DIR)/7_eco.gds views-top
 	mkdir -p $(HANDOFF)/sfb_partition $(HANDOFF)/sfb_top
 	cp $(PARTITION_DIR)/8_supply.gds $(HANDOFF)/sfb_partition/sfb_partition.gds
 	cp $(PARTITION_DIR)/7_eco.v $(HANDOFF)/sfb_partition/sfb_partition.v
 	cp $(PARTITION_DIR)/7_eco.spef $(HANDOFF)/sfb_partition/sfb_partition.spef
 	cp $(PARTITION_DIR)/views/sfb_partition.lef $(PARTITION_DIR)/views/sfb_partition_*.lib $(HANDOFF)/sfb_partition/
 	cp $(FLOW)/constraints/sfb_partition.*.sdc $(HANDOFF)/sfb_partition/
-	cp $(TOP_DIR)/6_final.gds $(HANDOFF)/sfb_top/sfb_top.gds
-	cp $(TOP_DIR)/6_final.v $(HANDOFF)/sfb_top/sfb_top.v
-	cp $(TOP_DIR)/6_final.spef $(HANDOFF)/sfb_top/sfb_top.spef
-	cp $(TOP_DIR)/6_final.lef $(HANDOFF)/sfb_top/sfb_top.lef
+	cp $(TOP_DIR)/7_eco.gds $(HANDOFF)/sfb_top/sfb_top.gds
+	cp $(TOP_DIR)/7_eco.v $(HANDOFF)/sfb_top/sfb_top.v
+	cp $(TOP_DIR)/7_eco.spef $(HANDOFF)/sfb_top/sfb_top.spef
+	cp $(TOP_DIR)/7_eco.lef $(HANDOFF)/sfb_top/sfb_top.lef
 	cp $(TOP_DIR)/views/sfb_top_*.lib $(HANDOFF)/sfb_top/
 	cp $(FLOW)/constraints/sfb_top.*.sdc $(HANDOFF)/sfb_top/
 
@@ -425,9 +425,9 @@ partition-picture:
 	$(call PICTURE,700,2,M5.POWER M6.POWER,$(CELL_LEFS),$(PARTITION_DIR)/7_eco.def,runs/sfb_partition_layout.png)
 
 top-picture:
-	@test -f $(TOP_DIR)/6_final.def || { echo "top-picture: $(TOP_DIR)/6_final.def is missing (make final-top)"; exit 1; }
+	@test -f $(TOP_DIR)/7_eco.def || { echo "top-picture: $(TOP_DIR)/7_eco.def is missing (make eco-top)"; exit 1; }
 	@test -f $(PARTITION_LEF) || { echo "top-picture: $(PARTITION_LEF) is missing"; exit 1; }
-	$(call PICTURE,900,4,M7.NET,$(CELL_LEFS) $(PARTITION_LEF),$(TOP_DIR)/6_final.def,runs/sfb_top_layout.png)
+	$(call PICTURE,900,4,M7.NET,$(CELL_LEFS) $(PARTITION_LEF),$(TOP_DIR)/7_eco.def,runs/sfb_top_layout.png)
 
 # ============================================================================
 # Own sign-off checks

@@ -13,8 +13,8 @@ partition_libs = "build/sfb_partition/views"
 
 [files]
 synth = "build/sfb_top/1_synth.v"
-odb   = "build/sfb_top/6_final.odb"
-gds   = "build/sfb_top/6_final.gds"
+odb   = "build/sfb_top/7_eco.odb"
+gds   = "build/sfb_top/7_eco.gds"
 
 # ============================================================================
 # Modes

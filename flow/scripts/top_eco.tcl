@@ -39,6 +39,9 @@ proc slack_summary {label} {
       lappend lines [format "%s %s %.1f ps" $corner [expr {$side eq "max" ? "setup" : "hold"}] $worst]
     }
   }
+  if {[catch {lappend lines "[sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"} message]} {
+    lappend lines "no slew count ($message)"
+  }
   puts "eco: $label: [join $lines {, }]"
 }
 
@@ -358,7 +361,7 @@ proc access_failures {} {
   close $log
   set pins {}
   foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    lappend pins [string map {\\ {}} $pin]
+    lappend pins $pin
   }
   return [lsort -unique $pins]
 }
@@ -374,7 +377,11 @@ for {set attempt 1} {1} {incr attempt} {
   }
   foreach pin $new_pins {
     set slash [string last / $pin]
-    set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    # The log names the pin as the database stores it, brackets escaped;
+    # the plain form is tried as well.
+    set name  [string range $pin 0 [expr {$slash - 1}]]
+    set inst  [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
     if {$inst eq "NULL"} { error "eco: no instance for pin $pin" }
     set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {

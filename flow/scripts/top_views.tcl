@@ -38,8 +38,10 @@ foreach lef $extra_lefs {
   read_lef [file join [file dirname $build_dir] $lef]
 }
 
-read_db $build_dir/6_final.odb
-read_spef $build_dir/6_final.spef
+# The final database: the timing ECO's output
+set source_stage [expr {[info exists ::env(SOURCE_STAGE)] ? $::env(SOURCE_STAGE) : "7_eco"}]
+read_db $build_dir/$source_stage.odb
+read_spef $build_dir/$source_stage.spef
 
 # ============================================================================
 # Constraints
