@@ -63,6 +63,7 @@ $(REVB_PARTITION_DIR)/8_supply.odb $(REVB_PARTITION_DIR)/7_eco.spef: $(REVB_PART
 
 $(REVB_PARTITION_DIR)/8_revb.odb: $(REVB_PARTITION_DIR)/8_supply.odb $(REVB_PARTITION_DIR)/7_eco.spef \
                                   $(call content,$(FLOW)/scripts/partition_revb_eco.tcl) \
+                                  $(call content,$(FLOW)/scripts/eco_route.tcl) \
                                   $(call content,$(FLOW)/scripts/partition_stage.tcl)
 	mkdir -p $(REVB_PARTITION_DIR)/logs $(REVB_PARTITION_DIR)/reports
 	LEVEL=sfb_partition FLOW_DIR=$(FLOW) BUILD_DIR=$(abspath $(REVB_PARTITION_DIR)) THREADS=$(THREADS) \

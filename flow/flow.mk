@@ -240,7 +240,8 @@ $(PARTITION_DIR)/views/sfb_partition.lef $(PARTITION_DIR)/views/sfb_partition.ro
 eco-partition: $(PARTITION_DIR)/7_eco.gds
 
 $(PARTITION_DIR)/7_eco.odb: $(PARTITION_DIR)/6_final.odb $(PARTITION_DIR)/6_final.spef \
-                            $(call content,$(FLOW)/scripts/partition_eco.tcl) $(call content,$(FLOW)/scripts/partition_stage.tcl)
+                            $(call content,$(FLOW)/scripts/partition_eco.tcl) $(call content,$(FLOW)/scripts/partition_stage.tcl) \
+                            $(call content,$(FLOW)/scripts/eco_route.tcl)
 	$(call STAGE,sfb_partition,partition_eco,7_eco)
 
 $(PARTITION_DIR)/7_eco.def $(PARTITION_DIR)/7_eco.spef $(PARTITION_DIR)/7_eco.v: $(PARTITION_DIR)/7_eco.odb
@@ -353,7 +354,7 @@ $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.spef $(TOP_DIR)
 eco-top: $(TOP_DIR)/7_eco.gds
 
 $(TOP_DIR)/7_eco.odb $(TOP_DIR)/7_eco.def $(TOP_DIR)/7_eco.v $(TOP_DIR)/7_eco.spef $(TOP_DIR)/7_eco.lef &: \
-    $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_STAGE_FILES) $(call content,$(FLOW)/scripts/top_eco.tcl)
+    $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_STAGE_FILES) $(call content,$(FLOW)/scripts/top_eco.tcl) $(call content,$(FLOW)/scripts/eco_route.tcl)
 	$(call STAGE,sfb_top,top_eco,7_eco)
 
 $(TOP_DIR)/7_eco.gds: $(TOP_DIR)/7_eco.def $(PARTITION_GDS)

@@ -100,7 +100,8 @@ global_route \
 # Detailed routing
 # ============================================================================
 
-detailed_route \
+source $flow_dir/scripts/eco_route.tcl
+eco_detailed_route $build_dir/logs/7_eco.log \
   -output_drc            $build_dir/reports/7_eco_drc.rpt \
   -droute_end_iter       $droute_iterations \
   -drc_report_iter_step  10 \

@@ -622,7 +622,8 @@ puts "revb: rerouting [llength $rerouted] nets"
 global_route -end_incremental \
   -congestion_report_file $build_dir/reports/8_revb_congestion.rpt
 
-detailed_route \
+source $flow_dir/scripts/eco_route.tcl
+eco_detailed_route $build_dir/logs/8_revb.log \
   -output_drc            $build_dir/reports/8_revb_drc.rpt \
   -droute_end_iter       $droute_iterations \
   -drc_report_iter_step  10 \

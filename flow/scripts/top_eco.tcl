@@ -350,47 +350,9 @@ puts "eco: $rerouted nets to route again"
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $build_dir/reports/7_eco_congestion.rpt
 
-# The detailed router can stop with DRT-1231 on a pin that lost its access
-# point beside a new cell, on a net that the edit did not touch (the first
-# trial stopped so on a combining-buffer register's SE pin after ten
-# minutes). The wires of each net so named are destroyed and the router
-# runs again.
-proc access_failures {} {
-  set log [open $::build_dir/logs/7_eco.log]
-  set text [read $log]
-  close $log
-  set pins {}
-  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    lappend pins $pin
-  }
-  return [lsort -unique $pins]
-}
-
-set cleared {}
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -droute_end_iter $route_iterations \
-                 -output_drc $build_dir/reports/7_eco_drc.rpt -verbose 1} message]} break
-  set pins [access_failures]
-  set new_pins [lmap pin $pins {expr {$pin in $cleared ? [continue] : $pin}}]
-  if {$attempt >= 4 || ![string match *DRT-1231* $message] || ![llength $new_pins]} {
-    error "eco: detailed routing stopped: $message"
-  }
-  foreach pin $new_pins {
-    set slash [string last / $pin]
-    # The log names the pin as the database stores it, brackets escaped;
-    # the plain form is tried as well.
-    set name  [string range $pin 0 [expr {$slash - 1}]]
-    set inst  [$block findInst $name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
-    if {$inst eq "NULL"} { error "eco: no instance for pin $pin" }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend cleared $pin
-  }
-  puts "eco: detailed routing stopped on [llength $new_pins] pins without access; their nets are routed again"
-}
+source $flow_dir/scripts/eco_route.tcl
+eco_detailed_route $build_dir/logs/7_eco.log -droute_end_iter $route_iterations \
+  -output_drc $build_dir/reports/7_eco_drc.rpt -verbose 1
 if {![design_is_routed]} {
   error "eco: nets are left unrouted"
 }
