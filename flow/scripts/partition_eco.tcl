@@ -69,11 +69,31 @@ foreach path [find_timing_paths -path_delay max -scenes SS -slack_max 0 -group_p
   }
 }
 puts "eco: [llength $moved_drivers] clock-gate enable drivers moved beside their gates ($moved_drivers)"
+# Cells that legalization moves count as edited, so that their nets are
+# routed again.
+set locations {}
+foreach inst [$block getInsts] {
+  dict set locations [$inst getName] [$inst getLocation]
+}
 detailed_placement
 check_placement -verbose
+set legalized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $locations $name] || [dict get $locations $name] eq [$inst getLocation]} continue
+  lappend legalized $name
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict lappend buffer_nets $name [$net getName]
+    }
+  }
+}
+puts "eco: [llength $legalized] cells moved by legalization"
 
 set rerouted_nets {}
-foreach name [concat $removed_buffers $moved_drivers] {
+foreach name [concat $removed_buffers $moved_drivers $legalized] {
+  if {![dict exists $buffer_nets $name]} continue
   foreach net_name [dict get $buffer_nets $name] {
     set net [$block findNet $net_name]
     if {$net eq "NULL" || $net_name in $rerouted_nets} continue
@@ -88,51 +108,71 @@ puts "eco: removed [llength $removed_buffers] buffers, rerouting [llength $rerou
 
 # Incremental global routing stopped the buffer removal (GRT-0703, no route
 # segment at a moved pin), and the detailed router goes through every net
-# after an edit in any case, so global routing runs again in full.
-foreach {layer adjustment} $routing_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+# after an edit in any case, so global routing runs again in full. With no
+# edit the routed wires stay as they are: a full detailed route of the
+# unedited rebuilt partition stopped on DRT-1231 at an untouched cell's
+# output, and its second attempt on further pins.
+set edited [expr {[llength $rerouted_nets] > 0}]
+if {$edited} {
+  foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route \
+    -congestion_iterations   $groute_iterations \
+    -congestion_report_file  $build_dir/reports/7_eco_congestion.rpt
 }
-global_route \
-  -congestion_iterations   $groute_iterations \
-  -congestion_report_file  $build_dir/reports/7_eco_congestion.rpt
 
 # ============================================================================
 # Detailed routing
 # ============================================================================
 
 source $flow_dir/scripts/eco_route.tcl
-eco_detailed_route $build_dir/logs/7_eco.log \
-  -output_drc            $build_dir/reports/7_eco_drc.rpt \
-  -droute_end_iter       $droute_iterations \
-  -drc_report_iter_step  10 \
-  -verbose 1
+if {$edited} {
+  eco_detailed_route $build_dir/logs/7_eco.log \
+    -output_drc            $build_dir/reports/7_eco_drc.rpt \
+    -droute_end_iter       $droute_iterations \
+    -drc_report_iter_step  10 \
+    -verbose 1
+}
 
 check_antennas -report_file $build_dir/reports/7_eco_antennas.rpt
 if {![design_is_routed]} {
   error "eco: nets are left unrouted"
 }
 
-# ============================================================================
-# Fill and final views of the layout
-# ============================================================================
+if {$edited} {
+  # ============================================================================
+  # Fill and final views of the layout
+  # ============================================================================
 
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
+  filler_placement $fill_cells
+  check_placement -verbose
+  global_connect
 
-save_stage 7_eco
-write_def $build_dir/7_eco.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/7_eco.v
+  save_stage 7_eco
+  write_def $build_dir/7_eco.def
+  write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/7_eco.v
 
-# ============================================================================
-# Extraction and timing after the edit
-# ============================================================================
+  # ============================================================================
+  # Extraction and timing after the edit
+  # ============================================================================
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/$extraction_rules
-write_spef $build_dir/7_eco.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/7_eco.spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/$extraction_rules
+  write_spef $build_dir/7_eco.spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $build_dir/7_eco.spef
+  }
+} else {
+  # With no edit the final database is the routed one, copied whole. An
+  # extraction in this session, after the trim and legalization without
+  # routing, wrote 2,224 nets of the rebuilt partition without their
+  # connections; its cause was not looked into further.
+  puts "eco: no edit, the routed database is the final one"
+  foreach suffix {odb def spef} {
+    file copy -force $build_dir/6_final.$suffix $build_dir/7_eco.$suffix
+  }
+  write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/7_eco.v
 }
 report_stage_summary 7_eco
 
