@@ -169,8 +169,10 @@ if {$edited} {
   # routing, wrote 2,224 nets of the rebuilt partition without their
   # connections; its cause was not looked into further.
   puts "eco: no edit, the routed database is the final one"
+  # The copies take this stage's time, since make judges them by date.
   foreach suffix {odb def spef} {
     file copy -force $build_dir/6_final.$suffix $build_dir/7_eco.$suffix
+    file mtime $build_dir/7_eco.$suffix [clock seconds]
   }
   write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/7_eco.v
 }
