@@ -49,3 +49,31 @@ proc eco_detailed_route {log_file args} {
   }
   return [llength $cleared]
 }
+
+# Legalization mirrors cells that it does not move: on the rebuilt
+# partition's routed database, detailed_placement changed the orientation
+# of 13,185 cells and moved none, which left their routed wires off their
+# pins (an extraction then found 2,224 nets without connections). A cell
+# that keeps its location gets its orientation back, so that only moved
+# cells need new wires.
+proc eco_detailed_placement {args} {
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+  }
+  detailed_placement {*}$args
+  set restored 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    lassign [dict get $before $name] location orient
+    if {[$inst getLocation] eq $location && [$inst getOrient] ne $orient} {
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+      incr restored
+    }
+  }
+  puts "eco: $restored cells mirrored by legalization in place keep their orientation"
+  return $restored
+}

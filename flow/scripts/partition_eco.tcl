@@ -42,6 +42,37 @@ set removed_buffers [trim_hold_buffers spef $eco_setup_floor $eco_hold_floor]
 rename estimate_parasitics {}
 rename estimate_parasitics_kept estimate_parasitics
 
+# Slew on the extracted wires: the rebuilt partition's sign-off found 9
+# pins up to 336 ps against the 320 ps limit at SS, behind long wires that
+# the global router's estimate had kept under it. The driver of each such
+# pin takes the LVT cell of the same footprint, which needs no new wire.
+report_check_types -max_slew -violators > $build_dir/reports/7_eco_slew_before.rpt
+set slew_report [open $build_dir/reports/7_eco_slew_before.rpt]
+set slew_pins [lmap {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} [read $slew_report]] {set pin}]
+close $slew_report
+if {[sta::max_slew_violation_count] > 0 && ![llength $slew_pins]} {
+  error "eco: [llength $slew_pins] slew pins read, [sta::max_slew_violation_count] counted"
+}
+set lvt_swaps {}
+foreach pin_name [lsort -unique $slew_pins] {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+  if {$pin eq ""} { set pin [get_pins $pin_name] }
+  if {[get_property $pin direction] eq "output"} {
+    set driver [get_cells -of_objects $pin]
+  } else {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  }
+  set inst [sta::sta_to_db_inst $driver]
+  set master [[$inst getMaster] getName]
+  if {![string match *_R $master] || [get_full_name $driver] in $lvt_swaps} continue
+  set lvt [[ord::get_db] findMaster [string range $master 0 end-1]L]
+  if {$lvt eq "NULL"} continue
+  $inst swapMaster $lvt
+  lappend lvt_swaps [get_full_name $driver]
+}
+puts "eco: [llength $slew_pins] pins over the slew limit, [llength $lvt_swaps] drivers to LVT ($lvt_swaps)"
+puts "eco: slew violations after the swaps [sta::max_slew_violation_count]"
+
 # A clock gate is clocked about 230 ps before the registers it gates, so its
 # enable has the least room of any path. Where placement left a gate's
 # enable driver far from it, and that driver loads the enable alone, the
@@ -75,7 +106,10 @@ set locations {}
 foreach inst [$block getInsts] {
   dict set locations [$inst getName] [$inst getLocation]
 }
-detailed_placement
+source $flow_dir/scripts/eco_route.tcl
+if {[llength $removed_buffers] || [llength $moved_drivers]} {
+  eco_detailed_placement
+}
 check_placement -verbose
 set legalized {}
 foreach inst [$block getInsts] {
@@ -126,7 +160,6 @@ if {$edited} {
 # Detailed routing
 # ============================================================================
 
-source $flow_dir/scripts/eco_route.tcl
 if {$edited} {
   eco_detailed_route $build_dir/logs/7_eco.log \
     -output_drc            $build_dir/reports/7_eco_drc.rpt \
@@ -140,41 +173,27 @@ if {![design_is_routed]} {
   error "eco: nets are left unrouted"
 }
 
-if {$edited} {
-  # ============================================================================
-  # Fill and final views of the layout
-  # ============================================================================
+# ============================================================================
+# Fill and final views of the layout
+# ============================================================================
 
-  filler_placement $fill_cells
-  check_placement -verbose
-  global_connect
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
 
-  save_stage 7_eco
-  write_def $build_dir/7_eco.def
-  write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/7_eco.v
+save_stage 7_eco
+write_def $build_dir/7_eco.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/7_eco.v
 
-  # ============================================================================
-  # Extraction and timing after the edit
-  # ============================================================================
+# ============================================================================
+# Extraction and timing after the edit
+# ============================================================================
 
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/$extraction_rules
-  write_spef $build_dir/7_eco.spef
-  foreach corner {SS FF} {
-    read_spef -corner $corner $build_dir/7_eco.spef
-  }
-} else {
-  # With no edit the final database is the routed one, copied whole. An
-  # extraction in this session, after the trim and legalization without
-  # routing, wrote 2,224 nets of the rebuilt partition without their
-  # connections; its cause was not looked into further.
-  puts "eco: no edit, the routed database is the final one"
-  # The copies take this stage's time, since make judges them by date.
-  foreach suffix {odb def spef} {
-    file copy -force $build_dir/6_final.$suffix $build_dir/7_eco.$suffix
-    file mtime $build_dir/7_eco.$suffix [clock seconds]
-  }
-  write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/7_eco.v
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/$extraction_rules
+write_spef $build_dir/7_eco.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/7_eco.spef
 }
 report_stage_summary 7_eco
 

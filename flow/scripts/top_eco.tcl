@@ -329,7 +329,8 @@ rename estimate_parasitics_kept estimate_parasitics
 # ============================================================================
 
 puts "eco: [move_into_bands] cells moved off the partitions"
-detailed_placement -max_displacement $legal_displacement -disallow_one_site_gaps
+source $flow_dir/scripts/eco_route.tcl
+eco_detailed_placement -max_displacement $legal_displacement -disallow_one_site_gaps
 check_placement -verbose
 
 set after [signal_nets]
@@ -350,7 +351,6 @@ puts "eco: $rerouted nets to route again"
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $build_dir/reports/7_eco_congestion.rpt
 
-source $flow_dir/scripts/eco_route.tcl
 eco_detailed_route $build_dir/logs/7_eco.log -droute_end_iter $route_iterations \
   -output_drc $build_dir/reports/7_eco_drc.rpt -verbose 1
 if {![design_is_routed]} {
