@@ -258,10 +258,11 @@ $(PARTITION_DIR)/7_eco.gds: $(PARTITION_DIR)/7_eco.def $(PARTITION_DIR)/klayout.
 # 96 nm supply pins stands alone in the GDS and breaks M4.W.3. A pad on the
 # supply net makes it 120 nm. Only supply metal changes, so the netlist,
 # parasitics and views stay those of the ECO stage.
-$(PARTITION_DIR)/8_supply.odb: $(PARTITION_DIR)/7_eco.odb $(call content,$(FLOW)/scripts/partition_supply_patch.tcl)
+# Both outputs are one target: with the DEF a target of its own and no
+# recipe, a remade database left the GDS below stale in the same run.
+$(PARTITION_DIR)/8_supply.odb $(PARTITION_DIR)/8_supply.def &: $(PARTITION_DIR)/7_eco.odb \
+                                                            $(call content,$(FLOW)/scripts/partition_supply_patch.tcl)
 	$(call STAGE,sfb_partition,partition_supply_patch,8_supply,SOURCE_STAGE=7_eco STAGE_NAME=8_supply)
-
-$(PARTITION_DIR)/8_supply.def: $(PARTITION_DIR)/8_supply.odb
 
 $(PARTITION_DIR)/8_supply.gds: $(PARTITION_DIR)/8_supply.def $(PARTITION_DIR)/klayout.lyt
 	$(call STREAM,sfb_partition,$(PARTITION_DIR)/8_supply.def,$(CELL_GDS),$@,$(PARTITION_DIR)/klayout.lyt,$(PARTITION_DIR)/logs/8_supply_gds.log)
