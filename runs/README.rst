@@ -29,7 +29,10 @@ top_landing_hold ran at 7 threads in scratch builds, sfb_top_relays is the
 sign-off run of sfb_top_strip50_route's layout without its DRC deck (its
 DRC column is the router's markers), top_strip50's hold
 figure was not taken, and top_landing_hold's TNS is that of the repair
-before the second global route.
+before the second global route. The machine's build folder was lost during
+run top_lanes, which has no routed result, and the partition was then built
+again in full (partition_route_4, runs/partition_route_4.rst); the top rows
+after it are on that partition's views (runs/sfb_top_lanes.rst).
 
 =========================  ============  ========  ===========  ========  ========  =====  =======
 Run                        Stage         WNS       TNS          Hold      Overflow  DRC    Area
@@ -65,6 +68,8 @@ top_strip50                global route  -101.1    -657.0       n/a       0     
 sfb_top_strip50_route      global route  -110.0    n/a          +6.9      0         -      -
 top_landing_hold           global route  -105.0    -333.7       +2.1      0         -      -
 sfb_top_relays (sign-off)  GDS           -226.9    -2,828.0     -8.5      0         1      -
+top_lanes                  cts           -78.2     -996.0       n/a       -         -      -
+partition_route_4          GDS           3.0       0.0          2.8       0         0      -
 =========================  ============  ========  ===========  ========  ========  =====  =======
 
 The following table gives the records of the runs that decided something.
@@ -93,6 +98,8 @@ sfb_top_cts_latency.rst         top tree balanced to the partitions' latency
 sfb_top_relay_place.rst         relays in their channels, hop repeaters
 sfb_top_column_reset.rst        the relays' reset, the strip's paths, strip depth
 sfb_top_relay_route.rst         top with relays, placement to global routing
+partition_route_4.rst           fourth partition run, rebuilt and routed to the end
+sfb_top_lanes.rst               top with lanes on M7, channel rails, ECO balance
 ==============================  ===================================================
 
 Layout pictures

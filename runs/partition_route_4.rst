@@ -46,5 +46,37 @@ and stopped on two more pins. With no edit the stage now keeps the routed
 database: it is copied whole as ``7_eco``, since an extraction in that
 session, after the trim and legalization without routing, wrote 2,224 nets
 without their connections (a SPEF that the timer refused). Its closing
-check reads +3.0 ps at SS and +2.8 ps of hold at FF. The supply patch
+check read +3.0 ps at SS and +2.8 ps of hold at FF. The supply patch
 added 2,592 M4 pads under the register files' supply vias, as before.
+
+Sign-off
+========
+
+``signoff run signoff/sfb_partition.toml`` on this database failed only
+electrical: 9 pins over the 320 ps slew limit at SS, up to 336 ps, all on
+the net of ``u_evict_queue.read_slot[39]``'s register, whose extracted load
+the flow's estimate had kept under the limit. The ECO stage now swaps the
+driver of each such pin to the LVT cell of the same footprint, which needs
+no new wire; here one register took it, and the flow then counted no slew
+miss. Legalization is run only when a cell moved, since in a trial it
+mirrored 13,185 of this database's cells in place.
+
+On the swapped database the run passed every check but ``record``, whose
+figures had changed (cell area 7,901.7 um2 against the recorded 8,364, wire
+length 352,100 um against 320,700). With ``--record`` it ended in SIGNOFF
+PASS (28 passed; frozen, antenna, rebuilt, levels and faults not
+applicable):
+
+.. code-block:: text
+
+   slack  setup/func/SS  +4.4 ps  req_valid -> u_request_buffer.u_head_gate.u_gate/ENA
+          hold           +2.8 ps
+   ir     VDD 0.67 %, VSS 0.61 %  (at most 1.5)
+   power  99.67 mW at TT on the workload
+   mutants 30 of 30, control 20 of 20; coverage 99.2 % lines, 98.6 % branches
+   cells  7,901.7 um2 of standard cells, 48,223 synthesized
+
+The top was placed, routed and given its tree on this partition's views as
+they stood before the LVT swap (the swap changes one register inside the
+partition and leaves the abstract as it was); its sign-off reads the final
+views.
