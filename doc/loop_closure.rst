@@ -44,27 +44,30 @@ period.
 The worst paths come from ``flow/scripts/loop_report.tcl`` (``make
 loop-report``), which times the final database with its extracted
 parasitics in functional mode, one path for each bank, start kind, corner
-and check. The following table gives revision A's figures, on the
-supply-patched final database ``8_supply`` with the parasitics of its ECO
-stage.
+and check. The following table gives revision A's figures, on the rebuilt
+partition's supply-patched final database ``8_supply`` (run
+``partition_route_4``) with the parasitics of its ECO stage.
 
 ======  ==================  ===============  =============
 Bank    Start               SS setup (ps)    FF hold (ps)
 ======  ==================  ===============  =============
-0       decision registers  +193.0           +40.9
-0       tag macros          +40.2            +202.9
-1       decision registers  +144.9           +22.8
-1       tag macros          +39.5            +179.2
-2       decision registers  +182.1           +49.2
-2       tag macros          +64.0            +206.2
-3       decision registers  +142.8           +45.6
-3       tag macros          +41.3            +196.4
+0       decision registers  +133.6           +44.0
+0       tag macros          +64.4            +202.7
+1       decision registers  +153.4           +29.4
+1       tag macros          +48.2            +197.4
+2       decision registers  +177.8           +37.2
+2       tag macros          +70.4            +202.1
+3       decision registers  +137.8           +38.2
+3       tag macros          +37.7            +204.0
 ======  ==================  ===============  =============
 
-The worst setup path of revision A runs from bank 1's high tag macro
-(``rdata_out[21]``) through the bypass, the compare, the least-count choice
-and the hit select to ``decision_entries[84]``: 239.8 ps of macro read and
-340.4 ps of logic and wire.
+The worst setup path of revision A now ends at bank 3's
+``decision_entries[34]`` from its tag macros (+37.7 ps). On the earlier
+database (+39.5 ps, bank 1) the worst path ran from the high tag macro
+(``rdata_out[21]``) through the bypass, the compare, the least-count
+choice and the hit select to ``decision_entries[84]``: 239.8 ps of macro
+read and 340.4 ps of logic and wire; the rebuilt database's path was not
+broken down so.
 
 4 Revision B
 ============
@@ -78,7 +81,9 @@ hit way, in one gate before its D pin, so the late hit meets a single level.
 The 100 added cells stand beside the decide logic, 56 spares there were
 used, and no cell moved. Fourteen cells on the count paths were swapped to
 LVT after extraction. The following table gives revision B's loop paths on its final
-database ``8_revb`` with its own extracted parasitics.
+database ``8_revb`` with its own extracted parasitics, as built on the
+earlier revision A database; the ECO's run on the rebuilt revision A had
+not ended when this was written.
 
 ======  ==================  ===============  =============
 Bank    Start               SS setup (ps)    FF hold (ps)
@@ -93,7 +98,8 @@ Bank    Start               SS setup (ps)    FF hold (ps)
 3       tag macros          +11.6            +196.0
 ======  ==================  ===============  =============
 
-Every loop path meets setup at SS and hold at FF in both revisions. Revision
+Every loop path meets setup at SS and hold at FF in both revisions (revision
+B on the earlier database). Revision
 B's worst, +2.3 ps from bank 2's tag macro to ``decision_entries[68]`` (a
 count bit of way 2), is also the partition's worst setup path, and the ECO
 took 61.7 ps of the loop's margin in that bank. Sign-off of revision B

@@ -14,56 +14,66 @@ partition.
 
 ![Partition sfb_partition, placed cells and register-file macros](runs/sfb_partition_layout.png)
 
-The partition is **signed off in both revisions**: `signoff run` ends in
-SIGNOFF PASS for `sfb_partition` and `sfb_partition_revb`, with their
-figures recorded in runs/signoff.csv. The top (`sfb_top`, `sfb_top_revb`)
-is **not signed off**. The relay column's top is routed on the final
-partition views in a strip 50 um deep (run `sfb_top_strip50_route`, commit
-`3ad63d6`), and sign-off on it without the DRC deck (run `sfb_top_relays`)
-passes LVS, gate simulation, equivalence, crossings and power, and fails
-SS setup by 226.9 ps on the credit return into relay 7, FF hold by 8.5 ps,
-shift hold by 36.4 ps, IR drop (2.96%), slew on 68 pins and one routing
-short (runs/sfb_top_column_reset.rst). Clocks, sdc, constrained,
-exceptions and levels pass too; goals had no figures, since the bench was
-left out of that run (CI's bench runs give 1.0 quads a cycle and 9 edges),
-and the DRC deck had not ended when this revision was written. `sfb_top_revb` was not run on this
-layout. The design as a whole is therefore **not signed off**, and release
-1.0 has not been made. What stands open is listed below and in
-`signoff/pending`.
+Revision A's partition is **signed off**: `signoff run` ends in SIGNOFF
+PASS for `sfb_partition` on its rebuilt database (run `partition_route_4`,
+figures recorded in runs/signoff.csv on commit `745fd0d`). The build folder
+that held the earlier signed-off databases of both partitions was lost, so
+the partition was built again from its sources with the flow of commit
+`563608b` (scan chains by clock leaf, delay cells for hold, clock pin inside
+the outline), which had not been routed to the end before. Revision B's
+partition passed its sign-off on the earlier revision A database
+(`sfb_partition_revb`, commit `537c2f3`); its ECO has not yet been applied
+to the rebuilt revision A, so revision B is **not signed off** on it.
+
+The top (`sfb_top`, `sfb_top_revb`) is **not signed off**. Its last full
+sign-off run on a routed relay column (`sfb_top_relays`, commit `3ad63d6`,
+without the DRC deck) passed LVS, gate simulation, equivalence, crossings
+and power and failed setup, hold, IR drop, slew and one routing short; the
+causes read in that layout and the fixes (hop lanes held on M7, the
+channels' rails fed, the tree's trunk spaced, the ECO stage balancing the
+clock on extracted wires) are in runs/sfb_top_lanes.rst. The top built on
+the rebuilt partition's views (run `sfb_top_lanes_route`, commit
+`3062998`) reached global routing with no overflow and -62.3 ps of setup at
+SS (-110.0 ps in run `sfb_top_strip50_route`) and was in detailed routing
+when this revision was written. The design as a whole is therefore **not
+signed off**, and release 1.0 has not been made. What stands open is listed
+below and in `signoff/pending`.
 
 ## Targets and results
 
 The following table gives each target against its latest measured figure.
-Partition figures come from the full sign-off run `sfb_partition` on the
-supply-patched final database (recorded in commit `3c76360`), revision B's
-from run `sfb_partition_revb` (recorded in commit `537c2f3`). Top figures
-marked `sfb_top` come from its last full sign-off run on commit `36ce399`,
-before the relay column; `sfb_top_relays` is the sign-off run (without the
-DRC deck) of the relay column's routed top, run `sfb_top_strip50_route` on
-commit `3ad63d6` (runs/sfb_top_column_reset.rst).
+Revision A's partition figures come from the full sign-off run
+`sfb_partition` on the rebuilt partition's supply-patched final database
+(run `partition_route_4`, recorded in commit `745fd0d`); revision B's from
+run `sfb_partition_revb` on the earlier revision A database (recorded in
+commit `537c2f3`). Top figures marked `sfb_top` come from its last full
+sign-off run on commit `36ce399`, before the relay column;
+`sfb_top_relays` is the sign-off run (without the DRC deck) of the relay
+column's routed top, run `sfb_top_strip50_route` on commit `3ad63d6`
+(runs/sfb_top_column_reset.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Quads per cycle | at least 1.0 | 1.0 partition (A and B), 1.0 top | bench `test=workload` |
 | Latency without bank conflicts | at most 10 edges | 10 partition (A and B), 9 top | bench, every run |
-| Setup at SS, partition | 0 ps | +6.4 ps (A), +2.3 ps (B) | `sfb_partition`, `sfb_partition_revb` |
-| Hold at FF, partition | 0 ps | +2.2 ps (A), +2.3 ps (B) | `sfb_partition`, `sfb_partition_revb` |
+| Setup at SS, partition | 0 ps | +4.4 ps (A), +2.3 ps (B, earlier A) | `sfb_partition`, `sfb_partition_revb` |
+| Hold at FF, partition | 0 ps | +2.8 ps (A), +2.3 ps (B, earlier A) | `sfb_partition`, `sfb_partition_revb` |
 | Replacement loop, SS setup and FF hold | 0 ps | +39.5 ps and +22.8 ps (A), +2.3 ps and +22.7 ps (B) | `make loop-report`, doc/loop_closure.rst |
 | Revision B ECO cells | at most 300 | 100 added, 56 spares reused, 14 resized, 0 moved or removed | `sfb_partition_revb` frozen |
 | Revision B equivalence | proved | all registers, all four banks | `sfb_partition_revb` equiv |
-| Static IR drop, partition share | at most 1.5% | 0.66% | `sfb_partition` |
-| DRC, LVS, partition | none | none, pass (A and B) | `sfb_partition`, `sfb_partition_revb` |
+| Static IR drop, partition share | at most 1.5% | 0.67% (VDD), 0.61% (VSS) | `sfb_partition` |
+| DRC, LVS, partition | none | none, pass (A, and B on the earlier A) | `sfb_partition`, `sfb_partition_revb` |
 | Partition outline | 186.84 x 93.42 um within 1%, 2:1 | 17,455 um2, 2.00 | `sfb_partition` goals |
-| Partition utilization | 52 +- 1% | 60.08% routed; 57.8% at global routing with scan by leaf and delay cells | own check, `partition_route_3` |
+| Partition utilization | 52 +- 1% | 58% of the core at global routing (9,916 um2 of cells and macros); 7,901.7 um2 of standard cells routed; the own check has not run on this database (60.08% on the earlier one) | `partition_route_4`, `sfb_partition` |
 | Setup at SS, top | 0 ps | -226.9 ps, 152 endpoints (credit return into relay 7); -51.0 ps at TT | `sfb_top_relays` |
 | Hold, top | 0 ps | -8.5 ps FF (l2_ready), -36.4 ps shift (core_rst_n) | `sfb_top_relays` |
 | Static IR drop, top share | at most 1.5% | 2.49% VDD, 2.96% VSS at the relays in the channels | `sfb_top_relays` |
 | DRC, LVS, top | none beyond a stock block's | LVS passes; DRC without a verdict (M4.W.3 and M6 classes absent in 245 of 366 windows); 1 router short on M6 | `sfb_top_relays` |
 | Top cells | 26,000 | 25,663 synthesized | synthesis of commit `8dfdaa6` |
-| Partition cells | 50,000 | 48,223 synthesized, 57,380 placed | `sfb_partition` |
+| Partition cells | 50,000 | 48,223 synthesized | `sfb_partition` |
 | Coverage, lines and branches | at least 90% | 99.2% and 98.6% partition, 99.2% and 98.9% top | sign-off |
 | Mutants, all and control | 26 of 30, 14 of 20 | 30 and 20 partition, 29 and 18 top | sign-off |
-| Power at TT, workload | about 105 mW a partition planned | 99.8 mW a partition (88.1 mW in macros), 99.8 mW in B | `sfb_partition`, `sfb_partition_revb` |
+| Power at TT, workload | about 105 mW a partition planned | 99.67 mW a partition (A), 99.8 mW in B (earlier A) | `sfb_partition`, `sfb_partition_revb` |
 
 Both cell counts are about twice the plan's first estimate. The
 specification (section 12) gives the causes and takes the synthesized sizes
@@ -81,13 +91,23 @@ as the planned ones.
   column, core reset with lines in flight, `l2_ready` held past the round
   trip), with per-edge checks of every relay and receive buffer in the own
   check `column_probes`.
-- Partition, revision A: SIGNOFF PASS with `--record` on its final database
-  (the timing ECO stage plus a supply patch that pads the register files'
-  M4 vias, which broke M4.W.3 in the merged top). The ECO stage now moves a
-  clock gate's enable driver beside the gate when that path misses.
-- Partition, revision B: the RTL change, bench and model patches in eco/,
-  the scripted ECO on revision A's final database (100 cells, 56 spares,
-  nothing moved, LVT swaps on 14 count paths), and SIGNOFF PASS with
+- Partition, revision A: SIGNOFF PASS with `--record` on the rebuilt
+  final database (run `partition_route_4`, runs/partition_route_4.rst): scan
+  chains restitched by clock leaf, hold repair with the kit's two smallest
+  delay cells, the clock pin inside the north edge, the timing ECO stage
+  (which now swaps the drivers of slew misses on extracted wires to LVT
+  and keeps the routed wires when nothing moved) and the supply patch that
+  pads the register files' M4 vias. The ECO stage also moves a clock
+  gate's enable driver beside the gate when that path misses.
+- ECO stages (partition, revision B, top): legalization gives back the
+  orientation of every cell it mirrors in place (13,185 cells of the
+  rebuilt partition, whose routed wires then missed their pins), and
+  detailed routing routes again the nets of pins that lose access
+  (DRT-1231).
+- Partition, revision B, on the earlier revision A database: the RTL
+  change, bench and model patches in eco/, the scripted ECO on revision A's
+  final database (100 cells, 56 spares, nothing moved, LVT swaps on 14
+  count paths), and SIGNOFF PASS with
   `--record`, frozen and equiv included. The bank-pipeline model runs with
   the revision B rule.
 - Top flow: the grid no longer draws M6 over the partitions (the LVS short
@@ -103,7 +123,7 @@ as the planned ones.
   conflicting quad). Layout pictures now show cells, macros, partitions,
   channels and the strip. The loop closure is described in
   doc/loop_closure.rst.
-- Top, this revision: the relays' reset crossed the column behind the
+- Top, relay reset and strip depth: the relays' reset crossed the column behind the
   strip's reset buffer tree and the relay's logic in one cycle (-186.5 ps);
   a register of its own at the strip now drives the column and each relay
   takes it into a bare register, with the receive buffers' reset delayed to
@@ -125,45 +145,55 @@ as the planned ones.
   changes in two cycles running, and it failed on a flush control whose
   `flush_req` toggles (tests/cases/own_checks/).
 
+- Top flow, from the causes read in run `sfb_top_relays`
+  (runs/sfb_top_lanes.rst): the side margins keep M3 and M5 to a tenth so
+  that the hop nets stay on their M7 lanes (179 of 2,583 had left them),
+  the credit-return registers stand at their lanes' starts, the clock trunk
+  routes at triple spacing, the macro grid's halo lets the M5 straps feed
+  the channels' first rows, the shift repair covers `core_rst_n`, no
+  detailed placement leaves a one-site gap, and the ECO stage balances the
+  clock on extracted wires and repairs slew. On the rebuilt partition's
+  views the top reached global routing with no overflow and -62.3 ps at SS
+  after repair (run `sfb_top_lanes_route`).
+
 ## Open
 
-- Top setup: -226.9 ps at SS (152 endpoints) in `sfb_top_relays`, on the
-  credit return from receive buffer 7 into relay 7. The flow balanced relay
-  7's clock 16 ps before the receive buffer on its estimated wires; on the
-  extracted wires sign-off clocks it 191 ps before the receive buffer's
-  `credit_return` register. The relays' tree needs balancing on the routed,
-  extracted clock nets. The flow's own view at global routing (-110.0 ps)
-  was on the forward hop into the landing registers and on `l2_ready`; a
-  trial that moves each landing register to its lane's end and keeps hold
-  buffers off nets shared by missing setup paths read -82.4 ps (TNS -333.7
-  ps) against -101.1 ps (TNS -657.0 ps) after the same repair, and its
-  changes are in the flow from commit `615c84b`, which `make` has not run.
-- Top hold: -8.5 ps at FF on `l2_ready` into the L2 port's address
-  register, and -36.4 ps in shift on `core_rst_n` into the core reset
-  synchronizer, which the flow's shift repair leaves out.
-- Top IR drop 2.49% (VDD) and 2.96% (VSS) against 1.5%, worst at the relays
-  in their channels, which only the M5 and M6 straps between partitions
-  feed. Slew over 320 ps on 68 pins (scan outputs and hop repeaters), and one
-  M6 short the router left at partition 0's west edge.
-- Top DRC has no verdict on the relay column's layout: the deck was still
-  running when this revision was written. In the 245 of its 366 windows that
-  had finished, none of the three classes of run `sfb_top` (M4.W.3, M6.S.1,
-  M6.AUX.3) appeared; the classes found are those of the passing
-  partition's run and V6.M7.AUX.2, GATE.S.1 and GCUT.AUX.1, whose standing
-  against a stock block the deck's verdict decides. `sfb_top_revb` has not
-  been run on this layout.
-- The top's timing ECO stage (`make eco-top`) ran on the first routed top's
-  database through setup and hold repair (-403.5 to -381.8 ps, hold from
-  -7.9 to +10.0 ps at FF, 1,426 hold buffers) and stopped in detailed
-  routing on DRT-1231 at an untouched pin; the stage now routes such nets
-  again, which has not run. It does not yet balance the clock.
+- The top has no routed result on the current flow yet. Run
+  `sfb_top_lanes_route` (commit `3062998`, its ECO stage from commit
+  `ce17719`) was in detailed routing when this revision was written; its
+  figures after global routing are -62.3 ps of setup at SS (worst on
+  partition 0's `req_valid` and receive buffer 7's landing registers) and
+  -6.8 ps of hold, which its ECO stage is to close on extracted wires. The
+  last sign-off run of a routed top (`sfb_top_relays`, commit `3ad63d6`)
+  failed setup by 226.9 ps at SS, FF hold by 8.5 ps (`l2_ready`), shift hold
+  by 36.4 ps (`core_rst_n`), IR drop (2.49% VDD, 2.96% VSS at the relays),
+  slew on 68 pins, and left one M6 short; each has its cause and fix in
+  runs/sfb_top_lanes.rst, none yet judged at sign-off.
+- The shift repair sets `core_rst_n`'s minimum input delay to the smaller
+  of the SS and FF mean register arrivals, so at SS it asks for about 380 ps
+  of delay that sign-off does not need, and the extra delay cells stay on
+  that path. In run `sfb_top_lanes_route` the tree stage's shift repair
+  added 20 buffers for 34 endpoints; how many stand on `core_rst_n`'s path
+  was not counted.
+- Top DRC has no verdict on a relay-column layout. On run `sfb_top_relays`
+  the deck's markers were read by window: GCUT.AUX.1 and most GATE.S.1
+  stood where a window's clip cut a shape, the real GATE.S.1 came from 14
+  one-site fillers (the flow now leaves no one-site gap), V6.M7.AUX.2 is a
+  class that sign-off lists for a stock block, and LIG.LISD.S.7 lies inside
+  the partitions, the passing partition's class. `sfb_top_revb` has not
+  been run on a relay-column layout.
+- Revision B's partition ECO has not yet been applied to the rebuilt
+  revision A database: its first attempt was stopped by the kernel when
+  the machine ran out of memory in detailed routing, and the second was
+  running when this revision was written.
 - Own checks on the top (flat timing, port clocks, scan shift of the top's
   chains, layout targets) have not run on the relay column. Flat timing on
   the first routed top misses -410.0 ps at SS and port clocks read 117.9 ps
   at SS and 53.5 ps at FF against 47.2.
-- Partition utilization 60.08% against 52 +- 1%; the three changes judged
-  gave 57.8% at global routing, and that run's detailed routing was stopped
-  when the machine ran out of memory.
+- Partition utilization against 52 +- 1%: 58% of the core at global
+  routing in the rebuilt partition, whose routed figure the own check has
+  not yet read (60.08% on the earlier database). The outline was sized
+  before taps, repair, the tree and hold cells.
 - Mutant survivors without a port-level test: top 19, 99 and 105; 19 and 99
   are caught by the copy probe in `column_probes`, and 105 is unreachable
   with resets of the specified length (doc/verification.rst).
@@ -171,10 +201,7 @@ as the planned ones.
   the hop and has no reset timing; it was last run before the landing and
   reset registers were added.
 - `make signoff` has not run whole from a clean checkout, `make views` has
-  not been run (the partition's views of both revisions were built by their
-  own targets), and `signoff run --release` has not been run. The partition
-  keeps its clock pin half outside its north edge in the signed-off
-  database; the flow now places it inside, which a new partition run takes.
+  not been run, and `signoff run --release` has not been run.
 
 ## RTL freeze
 
@@ -202,6 +229,7 @@ Verilator, Icarus Verilog and KLayout, as installed on the `chip` machine.
 | `make final-partition` | partition through routing, fill, its timing ECO, supply patch and GDS |
 | `make views-partition` | the partition's LEF and Liberty views |
 | `make final-top PARTITION_VIEWS=final` | top through routing, fill and GDS on the partition's views |
+| `make eco-top PARTITION_VIEWS=final` | the top's timing ECO on its routed database, its final database and GDS |
 | `make eco-partition-revb` | revision B's ECO on revision A's final partition, and its GDS |
 | `make views-partition-revb` | revision B's partition views |
 | `make loop-report` | the replacement loop's worst paths in the final partition |
