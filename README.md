@@ -58,7 +58,7 @@ column's routed top, run `sfb_top_strip50_route` on commit `3ad63d6`
 | Latency without bank conflicts | at most 10 edges | 10 partition (A and B), 9 top | bench, every run |
 | Setup at SS, partition | 0 ps | +4.4 ps (A), +2.3 ps (B, earlier A) | `sfb_partition`, `sfb_partition_revb` |
 | Hold at FF, partition | 0 ps | +2.8 ps (A), +2.3 ps (B, earlier A) | `sfb_partition`, `sfb_partition_revb` |
-| Replacement loop, SS setup and FF hold | 0 ps | +39.5 ps and +22.8 ps (A), +2.3 ps and +22.7 ps (B) | `make loop-report`, doc/loop_closure.rst |
+| Replacement loop, SS setup and FF hold | 0 ps | +37.7 ps and +29.4 ps (A, rebuilt), +2.3 ps and +22.7 ps (B, earlier A) | `make loop-report`, doc/loop_closure.rst |
 | Revision B ECO cells | at most 300 | 100 added, 56 spares reused, 14 resized, 0 moved or removed | `sfb_partition_revb` frozen |
 | Revision B equivalence | proved | all registers, all four banks | `sfb_partition_revb` equiv |
 | Static IR drop, partition share | at most 1.5% | 0.67% (VDD), 0.61% (VSS) | `sfb_partition` |
