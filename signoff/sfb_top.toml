@@ -7,14 +7,18 @@ include = "signoff/sfb_top.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The final database is the timing ECO's (7_eco). A run with
+# -D top_stage=6_final judges the routed database before it, for the
+# runs/ records; only the default signs off.
 [vars]
 partition_lef  = "build/sfb_partition/views/sfb_partition.route.lef"
 partition_libs = "build/sfb_partition/views"
+top_stage      = "7_eco"
 
 [files]
 synth = "build/sfb_top/1_synth.v"
-odb   = "build/sfb_top/7_eco.odb"
-gds   = "build/sfb_top/7_eco.gds"
+odb   = "build/sfb_top/$top_stage.odb"
+gds   = "build/sfb_top/$top_stage.gds"
 
 # ============================================================================
 # Modes
