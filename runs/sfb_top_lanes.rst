@@ -151,7 +151,20 @@ flow's, setup at SS and hold at FF, in ps:
           repair                WNS -42.8  21 endpoints (u_partition_0/req_valid)
           hold repair           714 buffers, +0.1
           after the second, fresh global route: setup WNS -62.3, hold WNS -6.8
-   droute: markers by pass      13,607  3,117  ...
+   droute: markers by pass      13,607  3,117  2,421  218  33  8  8  ...  3  3
+           (12 passes, 2 h 27 min at 8 threads, 17.3 GB peak; 3 markers left)
+   eco:   routed, extracted     SS setup -69.0  SS hold -28.4  FF hold -16.0, 631 slew misses
+          clock balance         8 delay buffers added, 13 taken out, 4 rounds;
+                                every branch within 12 ps but partitions 1, 5 (+11.5, +11.6)
+                                and relay 2 (-10.0) near the tolerance
+                                -> SS hold +2.7, FF hold -2.6
+          3 hold buffers taken off setup paths
+          setup repair          SS -26.2
+          slew repair           439 slew misses left
+          hold repair           SS hold +14.8, FF hold +1.0
+          shift hold            -2.3 -> +1.0
+          legalization          2 cells moved off the partitions, 2 mirrored in place and given back
+          5,302 nets to route again
 
 The tree stage's hold repair needed 2,192 buffers against 4,851 in run
 ``top_lanes`` on the earlier partition's views.
