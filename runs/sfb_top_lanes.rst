@@ -155,8 +155,8 @@ flow's, setup at SS and hold at FF, in ps:
            (12 passes, 2 h 27 min at 8 threads, 17.3 GB peak; 3 markers left)
    eco:   routed, extracted     SS setup -69.0  SS hold -28.4  FF hold -16.0, 631 slew misses
           clock balance         8 delay buffers added, 13 taken out, 4 rounds;
-                                every branch within 12 ps but partitions 1, 5 (+11.5, +11.6)
-                                and relay 2 (-10.0) near the tolerance
+                                every branch within 12 ps (partitions 1 and 5 at +11.5
+                                and +11.6, relay 2 at -10.0)
                                 -> SS hold +2.7, FF hold -2.6
           3 hold buffers taken off setup paths
           setup repair          SS -26.2
