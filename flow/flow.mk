@@ -358,8 +358,17 @@ $(TOP_DIR)/7_eco.odb $(TOP_DIR)/7_eco.def $(TOP_DIR)/7_eco.v $(TOP_DIR)/7_eco.sp
     $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_STAGE_FILES) $(call content,$(FLOW)/scripts/top_eco.tcl) $(call content,$(FLOW)/scripts/eco_route.tcl)
 	$(call STAGE,sfb_top,top_eco,7_eco)
 
-$(TOP_DIR)/7_eco.gds: $(TOP_DIR)/7_eco.def $(PARTITION_GDS)
-	$(call STREAM,sfb_top,$(TOP_DIR)/7_eco.def,$(CELL_GDS) $(abspath $(PARTITION_GDS)),$@,$(TOP_DIR)/klayout.lyt,$(TOP_DIR)/logs/7_eco_gds.log)
+# The partition's GDS is merged with its library cells emptied and its own
+# cells renamed (flow/scripts/gds_cell_refs.py), or the merge draws them
+# twice.
+%_refs.gds: %.gds $(call content,$(FLOW)/scripts/gds_cell_refs.py)
+	klayout -zz -rd in_file=$(abspath $<) -rd lib_files="$(CELL_GDS)" -rd out_file=$(abspath $@) \
+	  -r $(FLOW)/scripts/gds_cell_refs.py > $(basename $@).log 2>&1 || { rm -f $@; tail -n 20 $(basename $@).log; exit 1; }
+
+PARTITION_GDS_REFS := $(if $(PARTITION_GDS),$(PARTITION_GDS:.gds=_refs.gds))
+
+$(TOP_DIR)/7_eco.gds: $(TOP_DIR)/7_eco.def $(PARTITION_GDS_REFS)
+	$(call STREAM,sfb_top,$(TOP_DIR)/7_eco.def,$(CELL_GDS) $(abspath $(PARTITION_GDS_REFS)),$@,$(TOP_DIR)/klayout.lyt,$(TOP_DIR)/logs/7_eco_gds.log)
 
 $(TOP_DIR)/reports/%_func.rpt $(TOP_DIR)/reports/%_shift.rpt: $(TOP_DIR)/%.odb $(call content,$(FLOW)/scripts/top_report.tcl) \
                                                                 $(call content,$(FLOW)/constraints/sfb_top.func.sdc) \
