@@ -168,3 +168,45 @@ flow's, setup at SS and hold at FF, in ps:
 
 The tree stage's hold repair needed 2,192 buffers against 4,851 in run
 ``top_lanes`` on the earlier partition's views.
+
+Sign-off of the routed database before the ECO (run ``sfb_top_lanes_6final``)
+=============================================================================
+
+``signoff run signoff/sfb_top.toml -D top_stage=6_final --out
+build/signoff/sfb_top_route -j 5`` on ``6_final`` of run
+``sfb_top_lanes_route``, beside the ECO stage; the rebuilt partition's
+final views (after its LVT swap) were read. Results as they stood when this
+record was written:
+
+.. code-block:: text
+
+   pass   lock, size, placement, structure, equiv, crossings, design, grid,
+          parasitics, corners, macros, power, rtl, bench (16 of 16),
+          coverage, gatesim (24 of 24)
+   ir     VDD 1.13 % (7.91 mV), VSS 1.25 % (8.74 mV), limit 1.5 %
+          (run sfb_top_relays: 2.49 % and 2.96 %); the check failed only on
+          the two pending rows that no longer fail, which are removed
+   slack  setup/func/SS -69.0 ps, 213 endpoints
+            gen_receiver[1].count[1] -> u_evict_arbiter.out_data[12]
+          setup/func/TT passes (its pending row is removed)
+          hold/func/SS -28.2 ps, 274 endpoints, req_valid[4] -> u_partition_4
+          hold/func/FF -16.0 ps, 336 endpoints, req_axis_v[224] -> u_partition_4
+   lvs    the partition cell differs from its GDS
+
+Sign-off's setup figure equals the ECO stage's own extracted figure
+(-69.0 ps), and the hold misses lie on partition 4's inputs, whose branch
+the ECO's clock balance found 84.3 ps late. The credit-return miss of run
+``sfb_top_relays`` (-226.9 ps) is gone with the hop lanes held on M7.
+
+The LVS fault was read in the GDS: inside the top's GDS the partition
+cell held every standard cell twice (``INVx1_ASAP7_75t_R`` 51 shapes in
+the library and in the partition's GDS, 102 in the top's) and its via
+cells twice, since the stream merges the cell libraries' GDS and the
+partition's GDS, which define the same cells, by adding their shapes.
+The top's final stream now merges a copy of the partition's GDS with its
+library cells emptied and its own cells renamed
+(``flow/scripts/gds_cell_refs.py``); a stream of this ``6_final`` so made
+has every layer's shape count of the partition cell equal to its own GDS,
+and ``signoff run ... --only lvs`` on it passed (7 of 7 items). The
+stage's own ``6_final.gds`` still merges the old way; sign-off reads
+``7_eco.gds``.
