@@ -25,19 +25,22 @@ partition passed its sign-off on the earlier revision A database
 (`sfb_partition_revb`, commit `537c2f3`); its ECO has not yet been applied
 to the rebuilt revision A, so revision B is **not signed off** on it.
 
-The top (`sfb_top`, `sfb_top_revb`) is **not signed off**. Its last full
-sign-off run on a routed relay column (`sfb_top_relays`, commit `3ad63d6`,
-without the DRC deck) passed LVS, gate simulation, equivalence, crossings
-and power and failed setup, hold, IR drop, slew and one routing short; the
-causes read in that layout and the fixes (hop lanes held on M7, the
-channels' rails fed, the tree's trunk spaced, the ECO stage balancing the
-clock on extracted wires) are in runs/sfb_top_lanes.rst. The top built on
-the rebuilt partition's views (run `sfb_top_lanes_route`, commit
-`3062998`) reached global routing with no overflow and -62.3 ps of setup at
-SS (-110.0 ps in run `sfb_top_strip50_route`) and was in detailed routing
-when this revision was written. The design as a whole is therefore **not
-signed off**, and release 1.0 has not been made. What stands open is listed
-below and in `signoff/pending`.
+The top (`sfb_top`, `sfb_top_revb`) is **not signed off**. Built on the
+rebuilt partition's views with the fixes of runs/sfb_top_lanes.rst (hop
+lanes held on M7, the channels' rails fed, the trunk spaced), the top was
+routed (run `sfb_top_lanes_route`, commit `3062998`), and sign-off of that
+routed database before its timing ECO (run `sfb_top_lanes_6final`) passes
+IR drop (1.13% VDD, 1.25% VSS), gate simulation, equivalence, power and
+the bench, and fails setup at SS by 69.0 ps (213 endpoints; the
+credit-return miss of -226.9 ps is gone), hold by 16.0 ps at FF and 28.2 ps
+at SS on partition 4's inputs, and LVS, whose cause (the GDS merge drew the
+partitions' standard cells twice) is fixed in the flow and passes on a
+stream of the same layout. The ECO stage balanced the clock on the
+extracted wires and read -26.2 ps of setup and +1.0 ps of hold at FF
+before routing its 5,302 changed nets, and was in detailed routing when
+this revision was written, so the top's final database does not exist yet.
+The design as a whole is therefore **not signed off**, and release 1.0 has
+not been made. What stands open is listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -65,9 +68,9 @@ column's routed top, run `sfb_top_strip50_route` on commit `3ad63d6`
 | DRC, LVS, partition | none | none, pass (A, and B on the earlier A) | `sfb_partition`, `sfb_partition_revb` |
 | Partition outline | 186.84 x 93.42 um within 1%, 2:1 | 17,455 um2, 2.00 | `sfb_partition` goals |
 | Partition utilization | 52 +- 1% | 58% of the core at global routing (9,916 um2 of cells and macros); 7,901.7 um2 of standard cells routed; the own check has not run on this database (60.08% on the earlier one) | `partition_route_4`, `sfb_partition` |
-| Setup at SS, top | 0 ps | -226.9 ps, 152 endpoints (credit return into relay 7); -51.0 ps at TT | `sfb_top_relays` |
-| Hold, top | 0 ps | -8.5 ps FF (l2_ready), -36.4 ps shift (core_rst_n) | `sfb_top_relays` |
-| Static IR drop, top share | at most 1.5% | 2.49% VDD, 2.96% VSS at the relays in the channels | `sfb_top_relays` |
+| Setup at SS, top | 0 ps | -69.0 ps, 213 endpoints, routed before the ECO (credit-return miss gone; TT passes); the ECO stage read -26.2 ps before routing its changes | `sfb_top_lanes_6final`, run `sfb_top_lanes_route` |
+| Hold, top | 0 ps | -16.0 ps FF, -28.2 ps SS on partition 4's inputs before the ECO; the ECO stage read +1.0 ps FF and +1.0 ps shift before routing its changes | `sfb_top_lanes_6final`, run `sfb_top_lanes_route` |
+| Static IR drop, top share | at most 1.5% | 1.13% VDD, 1.25% VSS | `sfb_top_lanes_6final` |
 | DRC, LVS, top | none beyond a stock block's | LVS passes; DRC without a verdict (M4.W.3 and M6 classes absent in 245 of 366 windows); 1 router short on M6 | `sfb_top_relays` |
 | Top cells | 26,000 | 25,663 synthesized | synthesis of commit `8dfdaa6` |
 | Partition cells | 50,000 | 48,223 synthesized | `sfb_partition` |
@@ -158,17 +161,16 @@ as the planned ones.
 
 ## Open
 
-- The top has no routed result on the current flow yet. Run
-  `sfb_top_lanes_route` (commit `3062998`, its ECO stage from commit
-  `ce17719`) was in detailed routing when this revision was written; its
-  figures after global routing are -62.3 ps of setup at SS (worst on
-  partition 0's `req_valid` and receive buffer 7's landing registers) and
-  -6.8 ps of hold, which its ECO stage is to close on extracted wires. The
-  last sign-off run of a routed top (`sfb_top_relays`, commit `3ad63d6`)
-  failed setup by 226.9 ps at SS, FF hold by 8.5 ps (`l2_ready`), shift hold
-  by 36.4 ps (`core_rst_n`), IR drop (2.49% VDD, 2.96% VSS at the relays),
-  slew on 68 pins, and left one M6 short; each has its cause and fix in
-  runs/sfb_top_lanes.rst, none yet judged at sign-off.
+- The top's final database (the ECO stage `7_eco` of run
+  `sfb_top_lanes_route`) was still in detailed routing when this revision
+  was written. Before the ECO, sign-off read -69.0 ps of setup at SS
+  (receive buffer 1's count into the arbiter's output register, and 212
+  more endpoints), -16.0 ps of hold at FF and -28.2 ps at SS on partition
+  4's inputs, whose clock branch the ECO found 84.3 ps late on extracted
+  wires. The ECO's own figures before rerouting were -26.2 ps setup at SS,
+  +1.0 ps hold at FF and in shift, and 439 slew misses in the flow's count
+  (631 before its slew repair), which sign-off's electrical check has not
+  yet judged on this layout.
 - The shift repair sets `core_rst_n`'s minimum input delay to the smaller
   of the SS and FF mean register arrivals, so at SS it asks for about 380 ps
   of delay that sign-off does not need, and the extra delay cells stay on
@@ -182,10 +184,13 @@ as the planned ones.
   class that sign-off lists for a stock block, and LIG.LISD.S.7 lies inside
   the partitions, the passing partition's class. `sfb_top_revb` has not
   been run on a relay-column layout.
-- Revision B's partition ECO has not yet been applied to the rebuilt
-  revision A database: its first attempt was stopped by the kernel when
-  the machine ran out of memory in detailed routing, and the second was
-  running when this revision was written.
+- Revision B on the rebuilt revision A: the ECO stage ran (100 cells
+  added, 56 spares used, 15 cells to LVT on the count paths, 272 nets
+  routed again; +2.6 ps setup at SS and +2.8 ps hold at FF in its own
+  extracted timing) after a first attempt that the kernel stopped when
+  the machine ran out of memory. Its sign-off was running when this
+  revision was written; a first run failed because the patched RTL that
+  it reads had not been built (`make revb-rtl`).
 - Own checks on the top (flat timing, port clocks, scan shift of the top's
   chains, layout targets) have not run on the relay column. Flat timing on
   the first routed top misses -410.0 ps at SS and port clocks read 117.9 ps
