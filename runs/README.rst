@@ -33,6 +33,9 @@ before the second global route. The machine's build folder was lost during
 run top_lanes, which has no routed result, and the partition was then built
 again in full (partition_route_4, runs/partition_route_4.rst); the top rows
 after it are on that partition's views (runs/sfb_top_lanes.rst).
+sfb_top_lanes_route gives the flow's figures after global routing and the
+detailed router's markers; sfb_top_lanes_6final is the sign-off run of its
+routed database before the timing ECO.
 
 =========================  ============  ========  ===========  ========  ========  =====  =======
 Run                        Stage         WNS       TNS          Hold      Overflow  DRC    Area
@@ -70,6 +73,8 @@ top_landing_hold           global route  -105.0    -333.7       +2.1      0     
 sfb_top_relays (sign-off)  GDS           -226.9    -2,828.0     -8.5      0         1      -
 top_lanes                  cts           -78.2     -996.0       n/a       -         -      -
 partition_route_4          GDS           3.0       0.0          2.8       0         0      -
+sfb_top_lanes_route        GDS           -62.3     n/a          -6.8      0         3      -
+sfb_top_lanes_6final       GDS           -69.0     -2,998.0     -16.0     0         3      -
 =========================  ============  ========  ===========  ========  ========  =====  =======
 
 The following table gives the records of the runs that decided something.
