@@ -159,12 +159,13 @@ flow's, setup at SS and hold at FF, in ps:
                                 and +11.6, relay 2 at -10.0)
                                 -> SS hold +2.7, FF hold -2.6
           3 hold buffers taken off setup paths
-          setup repair          SS -26.2
-          slew repair           439 slew misses left
-          hold repair           SS hold +14.8, FF hold +1.0
+          setup repair          SS -26.2, one endpoint (u_partition_7/req_valid); 25 cells resized
+          slew repair           294 buffers on 232 nets, 439 slew misses left in the flow's count
+          hold repair           826 buffers; SS hold +14.8, FF hold +1.0
           shift hold            -2.3 -> +1.0
           legalization          2 cells moved off the partitions, 2 mirrored in place and given back
           5,302 nets to route again
+          droute: 11,702 markers after its first pass (about 40 minutes at 8 threads)
 
 The tree stage's hold repair needed 2,192 buffers against 4,851 in run
 ``top_lanes`` on the earlier partition's views.
