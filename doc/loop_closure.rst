@@ -82,8 +82,11 @@ The 100 added cells stand beside the decide logic, 56 spares there were
 used, and no cell moved. Fourteen cells on the count paths were swapped to
 LVT after extraction. The following table gives revision B's loop paths on its final
 database ``8_revb`` with its own extracted parasitics, as built on the
-earlier revision A database; the ECO's run on the rebuilt revision A had
-not ended when this was written.
+earlier revision A database. On the rebuilt revision A, the ECO's sign-off
+(run ``sfb_partition_revb``) reads +6.7 ps of setup at SS for the whole
+partition, on a loop path from bank 3's high tag macro
+(``rdata_out[0]``) to ``decision_entries[36]``, and +2.8 ps of hold at FF;
+``make loop-report`` has not been run on it.
 
 ======  ==================  ===============  =============
 Bank    Start               SS setup (ps)    FF hold (ps)

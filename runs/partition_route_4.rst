@@ -80,3 +80,19 @@ The top was placed, routed and given its tree on this partition's views as
 they stood before the LVT swap (the swap changes one register inside the
 partition and leaves the abstract as it was); its sign-off reads the final
 views.
+
+Revision B on this database
+===========================
+
+``make eco-partition-revb views-partition-revb THREADS=4`` applied
+revision B's ECO to this database: 100 cells added, 56 spares used, 15
+cells swapped to LVT on the count paths, 272 nets routed again, +2.6 ps of
+setup at SS and +2.8 ps of hold at FF in its own extracted timing (91
+minutes). A first attempt was stopped by the kernel when the machine ran
+out of memory in detailed routing beside the top's router and a sign-off
+run. ``signoff run signoff/sfb_partition_revb.toml --record`` then ended in
+SIGNOFF PASS (29 passed): frozen placement, clock tree, ports, pins, pin
+order and outline with no change; equivalence of all 10,372 registers;
+setup +6.7 ps at SS (bank 3's high tag macro to ``decision_entries[36]``),
+hold +2.8 ps at FF, IR drop 0.67%. Its first run had failed since the
+patched RTL (``make revb-rtl``) had not been built.

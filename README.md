@@ -14,16 +14,15 @@ partition.
 
 ![Partition sfb_partition, placed cells and register-file macros](runs/sfb_partition_layout.png)
 
-Revision A's partition is **signed off**: `signoff run` ends in SIGNOFF
-PASS for `sfb_partition` on its rebuilt database (run `partition_route_4`,
-figures recorded in runs/signoff.csv on commit `745fd0d`). The build folder
-that held the earlier signed-off databases of both partitions was lost, so
-the partition was built again from its sources with the flow of commit
+The partition is **signed off in both revisions**: `signoff run` ends in
+SIGNOFF PASS for `sfb_partition` on its rebuilt database (run
+`partition_route_4`) and for `sfb_partition_revb`, revision B's ECO applied
+again on that database (100 cells added, nothing moved, frozen and
+equivalence passing), with their figures recorded in runs/signoff.csv. The
+build folder that held the earlier signed-off databases was lost, so the
+partition was built again from its sources with the flow of commit
 `563608b` (scan chains by clock leaf, delay cells for hold, clock pin inside
-the outline), which had not been routed to the end before. Revision B's
-partition passed its sign-off on the earlier revision A database
-(`sfb_partition_revb`, commit `537c2f3`); its ECO has not yet been applied
-to the rebuilt revision A, so revision B is **not signed off** on it.
+the outline), which had not been routed to the end before.
 
 The top (`sfb_top`, `sfb_top_revb`) is **not signed off**. Built on the
 rebuilt partition's views with the fixes of runs/sfb_top_lanes.rst (hop
@@ -45,29 +44,30 @@ not been made. What stands open is listed below and in `signoff/pending`.
 ## Targets and results
 
 The following table gives each target against its latest measured figure.
-Revision A's partition figures come from the full sign-off run
-`sfb_partition` on the rebuilt partition's supply-patched final database
-(run `partition_route_4`, recorded in commit `745fd0d`); revision B's from
-run `sfb_partition_revb` on the earlier revision A database (recorded in
-commit `537c2f3`). Top figures marked `sfb_top` come from its last full
-sign-off run on commit `36ce399`, before the relay column;
-`sfb_top_relays` is the sign-off run (without the DRC deck) of the relay
-column's routed top, run `sfb_top_strip50_route` on commit `3ad63d6`
-(runs/sfb_top_column_reset.rst).
+Partition figures come from the full sign-off runs `sfb_partition` on the
+rebuilt partition's supply-patched final database (run
+`partition_route_4`, recorded in commit `745fd0d`) and
+`sfb_partition_revb` on revision B's ECO of it (recorded with this
+revision). Top figures marked `sfb_top` come from its last full sign-off
+run on commit `36ce399`, before the relay column; `sfb_top_relays` is the
+sign-off run (without the DRC deck) of the first routed relay column
+(commit `3ad63d6`), and `sfb_top_lanes_6final` the sign-off run of the
+routed top of run `sfb_top_lanes_route` (commit `3062998`) before its
+timing ECO (runs/sfb_top_lanes.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Quads per cycle | at least 1.0 | 1.0 partition (A and B), 1.0 top | bench `test=workload` |
 | Latency without bank conflicts | at most 10 edges | 10 partition (A and B), 9 top | bench, every run |
-| Setup at SS, partition | 0 ps | +4.4 ps (A), +2.3 ps (B, earlier A) | `sfb_partition`, `sfb_partition_revb` |
-| Hold at FF, partition | 0 ps | +2.8 ps (A), +2.3 ps (B, earlier A) | `sfb_partition`, `sfb_partition_revb` |
-| Replacement loop, SS setup and FF hold | 0 ps | +37.7 ps and +29.4 ps (A, rebuilt), +2.3 ps and +22.7 ps (B, earlier A) | `make loop-report`, doc/loop_closure.rst |
-| Revision B ECO cells | at most 300 | 100 added, 56 spares reused, 14 resized, 0 moved or removed | `sfb_partition_revb` frozen |
+| Setup at SS, partition | 0 ps | +4.4 ps (A), +6.7 ps (B) | `sfb_partition`, `sfb_partition_revb` |
+| Hold at FF, partition | 0 ps | +2.8 ps (A), +2.8 ps (B) | `sfb_partition`, `sfb_partition_revb` |
+| Replacement loop, SS setup and FF hold | 0 ps | +37.7 ps and +29.4 ps (A); B's not yet reported on the rebuilt A (+6.7 ps is its whole-partition setup) | `make loop-report`, `sfb_partition_revb` |
+| Revision B ECO cells | at most 300 | 100 added, 56 spares reused, 15 resized, 0 moved or removed | `sfb_partition_revb` frozen |
 | Revision B equivalence | proved | all registers, all four banks | `sfb_partition_revb` equiv |
 | Static IR drop, partition share | at most 1.5% | 0.67% (VDD), 0.61% (VSS) | `sfb_partition` |
-| DRC, LVS, partition | none | none, pass (A, and B on the earlier A) | `sfb_partition`, `sfb_partition_revb` |
+| DRC, LVS, partition | none | none, pass (A and B) | `sfb_partition`, `sfb_partition_revb` |
 | Partition outline | 186.84 x 93.42 um within 1%, 2:1 | 17,455 um2, 2.00 | `sfb_partition` goals |
-| Partition utilization | 52 +- 1% | 58% of the core at global routing (9,916 um2 of cells and macros); 7,901.7 um2 of standard cells routed; the own check has not run on this database (60.08% on the earlier one) | `partition_route_4`, `sfb_partition` |
+| Partition utilization | 52 +- 1% | 57.81% (A), 57.88% (B) of the core in sign-off's figure (60.08% on the earlier database); the own check has not run on these databases | `sfb_partition`, `sfb_partition_revb` |
 | Setup at SS, top | 0 ps | -69.0 ps, 213 endpoints, routed before the ECO (credit-return miss gone; TT passes); the ECO stage read -26.2 ps before routing its changes | `sfb_top_lanes_6final`, run `sfb_top_lanes_route` |
 | Hold, top | 0 ps | -16.0 ps FF, -28.2 ps SS on partition 4's inputs before the ECO; the ECO stage read +1.0 ps FF and +1.0 ps shift before routing its changes | `sfb_top_lanes_6final`, run `sfb_top_lanes_route` |
 | Static IR drop, top share | at most 1.5% | 1.13% VDD, 1.25% VSS | `sfb_top_lanes_6final` |
@@ -76,7 +76,7 @@ column's routed top, run `sfb_top_strip50_route` on commit `3ad63d6`
 | Partition cells | 50,000 | 48,223 synthesized | `sfb_partition` |
 | Coverage, lines and branches | at least 90% | 99.2% and 98.6% partition, 99.2% and 98.9% top | sign-off |
 | Mutants, all and control | 26 of 30, 14 of 20 | 30 and 20 partition, 29 and 18 top | sign-off |
-| Power at TT, workload | about 105 mW a partition planned | 99.67 mW a partition (A), 99.8 mW in B (earlier A) | `sfb_partition`, `sfb_partition_revb` |
+| Power at TT, workload | about 105 mW a partition planned | 99.67 mW a partition (A), 99.70 mW in B (88.09 mW in macros) | `sfb_partition`, `sfb_partition_revb` |
 
 Both cell counts are about twice the plan's first estimate. The
 specification (section 12) gives the causes and takes the synthesized sizes
@@ -107,10 +107,10 @@ as the planned ones.
   rebuilt partition, whose routed wires then missed their pins), and
   detailed routing routes again the nets of pins that lose access
   (DRT-1231).
-- Partition, revision B, on the earlier revision A database: the RTL
-  change, bench and model patches in eco/, the scripted ECO on revision A's
-  final database (100 cells, 56 spares, nothing moved, LVT swaps on 14
-  count paths), and SIGNOFF PASS with
+- Partition, revision B: the RTL change, bench and model patches in eco/,
+  the scripted ECO on the rebuilt revision A's final database (100 cells,
+  56 spares, nothing moved, LVT swaps on 15 count paths, 272 nets routed
+  again), and SIGNOFF PASS with
   `--record`, frozen and equiv included. The bank-pipeline model runs with
   the revision B rule.
 - Top flow: the grid no longer draws M6 over the partitions (the LVS short
@@ -184,21 +184,14 @@ as the planned ones.
   class that sign-off lists for a stock block, and LIG.LISD.S.7 lies inside
   the partitions, the passing partition's class. `sfb_top_revb` has not
   been run on a relay-column layout.
-- Revision B on the rebuilt revision A: the ECO stage ran (100 cells
-  added, 56 spares used, 15 cells to LVT on the count paths, 272 nets
-  routed again; +2.6 ps setup at SS and +2.8 ps hold at FF in its own
-  extracted timing) after a first attempt that the kernel stopped when
-  the machine ran out of memory. Its sign-off was running when this
-  revision was written; a first run failed because the patched RTL that
-  it reads had not been built (`make revb-rtl`).
 - Own checks on the top (flat timing, port clocks, scan shift of the top's
   chains, layout targets) have not run on the relay column. Flat timing on
   the first routed top misses -410.0 ps at SS and port clocks read 117.9 ps
   at SS and 53.5 ps at FF against 47.2.
-- Partition utilization against 52 +- 1%: 58% of the core at global
-  routing in the rebuilt partition, whose routed figure the own check has
-  not yet read (60.08% on the earlier database). The outline was sized
-  before taps, repair, the tree and hold cells.
+- Partition utilization against 52 +- 1%: 57.81% (A) and 57.88% (B) of
+  the core in sign-off's figures on the rebuilt partition (60.08% on the
+  earlier database); the own layout check has not read these databases.
+  The outline was sized before taps, repair, the tree and hold cells.
 - Mutant survivors without a port-level test: top 19, 99 and 105; 19 and 99
   are caught by the copy probe in `column_probes`, and 105 is unreachable
   with resets of the specified length (doc/verification.rst).
