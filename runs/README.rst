@@ -117,7 +117,7 @@ cells are left out. They are written by ``make partition-picture`` and
 stage.
 
 ``sfb_partition_layout.png`` shows the partition's final database, the ECO
-stage ``7_eco``, to which the supply patch ``8_supply`` adds only supply
+stage ``7_eco`` of run ``partition_route_4`` (commit ``ce17719``), to which the supply patch ``8_supply`` adds only supply
 metal. Logic cells are blue, and flip-flops and clock gates teal.
 The 12 register files stand in four banks of three, with the 128x64 macros in
 orange and the 32x46 macros in pink. The M5 and M6 power straps are faint
