@@ -177,7 +177,9 @@ as the planned ones.
   that path. In run `sfb_top_lanes_route` the tree stage's shift repair
   added 20 buffers for 34 endpoints; how many stand on `core_rst_n`'s path
   was not counted.
-- Top DRC has no verdict on a relay-column layout. On run `sfb_top_relays`
+- Top DRC has no verdict on a relay-column layout: the deck of run
+  `sfb_top_lanes_6final` was still running, with its electrical and
+  routing checks, when this revision was written. On run `sfb_top_relays`
   the deck's markers were read by window: GCUT.AUX.1 and most GATE.S.1
   stood where a window's clip cut a shape, the real GATE.S.1 came from 14
   one-site fillers (the flow now leaves no one-site gap), V6.M7.AUX.2 is a
