@@ -80,31 +80,27 @@ count bit takes revision A's next value, or the halved count, or 4 for the
 hit way, in one gate before its D pin, so the late hit meets a single level.
 The 100 added cells stand beside the decide logic, 56 spares there were
 used, and no cell moved. Fourteen cells on the count paths were swapped to
-LVT after extraction. The following table gives revision B's loop paths on its final
-database ``8_revb`` with its own extracted parasitics, as built on the
-earlier revision A database. On the rebuilt revision A, the ECO's sign-off
-(run ``sfb_partition_revb``) reads +6.7 ps of setup at SS for the whole
-partition, on a loop path from bank 3's high tag macro
-(``rdata_out[0]``) to ``decision_entries[36]``, and +2.8 ps of hold at FF;
-``make loop-report`` has not been run on it.
+LVT after extraction. The following table gives revision B's loop paths on
+its final database ``8_revb``, the ECO applied to the rebuilt revision A,
+with its own extracted parasitics (``make loop-report-revb``).
 
 ======  ==================  ===============  =============
 Bank    Start               SS setup (ps)    FF hold (ps)
 ======  ==================  ===============  =============
-0       decision registers  +162.6           +40.8
-0       tag macros          +36.0            +202.7
-1       decision registers  +126.8           +22.7
-1       tag macros          +15.3            +179.3
-2       decision registers  +122.3           +49.2
-2       tag macros          +2.3             +206.3
-3       decision registers  +112.8           +45.5
-3       tag macros          +11.6            +196.0
+0       decision registers  +132.7           +44.0
+0       tag macros          +39.2            +202.8
+1       decision registers  +143.2           +29.5
+1       tag macros          +27.3            +197.4
+2       decision registers  +131.3           +37.4
+2       tag macros          +46.0            +202.0
+3       decision registers  +101.4           +38.4
+3       tag macros          +6.7             +203.9
 ======  ==================  ===============  =============
 
-Every loop path meets setup at SS and hold at FF in both revisions (revision
-B on the earlier database). Revision
-B's worst, +2.3 ps from bank 2's tag macro to ``decision_entries[68]`` (a
-count bit of way 2), is also the partition's worst setup path, and the ECO
-took 61.7 ps of the loop's margin in that bank. Sign-off of revision B
+Every loop path meets setup at SS and hold at FF in both revisions.
+Revision B's worst, +6.7 ps from bank 3's tag macros to
+``decision_entries[36]`` (a count bit), is also the partition's worst setup
+path in sign-off (run ``sfb_partition_revb``, +6.7 ps), and the ECO took
+31.0 ps of the loop's margin in that bank (+37.7 ps in revision A). Sign-off of revision B
 (run ``sfb_partition_revb``) proves the ECO netlist equal to the
 resynthesized patched RTL, register by register.

@@ -82,6 +82,23 @@ $(REVB_PARTITION_DIR)/8_revb.gds: $(REVB_PARTITION_DIR)/8_revb.def $(REVB_PARTIT
 	$(call STREAM,sfb_partition,$(REVB_PARTITION_DIR)/8_revb.def,$(CELL_GDS),$@,$(REVB_PARTITION_DIR)/klayout.lyt,$(REVB_PARTITION_DIR)/logs/8_revb_gds.log)
 
 # ============================================================================
+# Replacement loop report of revision B
+# ============================================================================
+
+.PHONY: loop-report-revb
+
+loop-report-revb: $(REVB_PARTITION_DIR)/reports/loop_8_revb.rpt
+
+$(REVB_PARTITION_DIR)/reports/loop_8_revb.rpt: $(REVB_PARTITION_DIR)/8_revb.odb $(REVB_PARTITION_DIR)/8_revb.spef \
+                                               $(call content,$(FLOW)/scripts/loop_report.tcl)
+	mkdir -p $(REVB_PARTITION_DIR)/logs $(REVB_PARTITION_DIR)/reports
+	LEVEL=sfb_partition FLOW_DIR=$(FLOW) BUILD_DIR=$(abspath $(REVB_PARTITION_DIR)) THREADS=$(THREADS) \
+	  STAGE_NAME=8_revb SPEF_NAME=8_revb LOOP_REPORT=$(abspath $@) \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) $(FLOW)/scripts/loop_report.tcl \
+	  > $(REVB_PARTITION_DIR)/logs/loop_8_revb.log 2>&1 \
+	  || { tail -n 30 $(REVB_PARTITION_DIR)/logs/loop_8_revb.log; exit 1; }
+
+# ============================================================================
 # Revision B partition views
 # ============================================================================
 

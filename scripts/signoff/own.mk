@@ -15,4 +15,4 @@ OWN_CHECK_INPUTS := PARTITION_RUN TOP_RUN PARTITION_NETLIST TOP_NETLIST PARTITIO
                     OWN_CHECKS_OUT OWN_CHECKS
 
 own-checks:
-	$(foreach name,$(OWN_CHECK_INPUTS),$(if $($(name)),$(name)=$($(name)))) scripts/signoff/run_own_checks.sh
+	$(foreach name,$(OWN_CHECK_INPUTS),$(if $($(name)),$(name)='$($(name))')) scripts/signoff/run_own_checks.sh

@@ -61,7 +61,7 @@ timing ECO (runs/sfb_top_lanes.rst).
 | Latency without bank conflicts | at most 10 edges | 10 partition (A and B), 9 top | bench, every run |
 | Setup at SS, partition | 0 ps | +4.4 ps (A), +6.7 ps (B) | `sfb_partition`, `sfb_partition_revb` |
 | Hold at FF, partition | 0 ps | +2.8 ps (A), +2.8 ps (B) | `sfb_partition`, `sfb_partition_revb` |
-| Replacement loop, SS setup and FF hold | 0 ps | +37.7 ps and +29.4 ps (A); B's not yet reported on the rebuilt A (+6.7 ps is its whole-partition setup) | `make loop-report`, `sfb_partition_revb` |
+| Replacement loop, SS setup and FF hold | 0 ps | +37.7 ps and +29.4 ps (A), +6.7 ps and +29.5 ps (B) | `make loop-report`, `make loop-report-revb` (runs/excerpts/) |
 | Revision B ECO cells | at most 300 | 100 added, 56 spares reused, 15 resized, 0 moved or removed | `sfb_partition_revb` frozen |
 | Revision B equivalence | proved | all registers, all four banks | `sfb_partition_revb` equiv |
 | Static IR drop, partition share | at most 1.5% | 0.67% (VDD), 0.61% (VSS) | `sfb_partition` |
