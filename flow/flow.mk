@@ -354,9 +354,16 @@ $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.spef $(TOP_DIR)
 
 eco-top: $(TOP_DIR)/7_eco.gds
 
-$(TOP_DIR)/7_eco.odb $(TOP_DIR)/7_eco.def $(TOP_DIR)/7_eco.v $(TOP_DIR)/7_eco.spef $(TOP_DIR)/7_eco.lef &: \
+# Two rounds: the first on the routed database; the second on the first
+# one's database and extraction, since the first round times the nets that
+# it changes on their old wires.
+$(TOP_DIR)/7_1_eco.odb $(TOP_DIR)/7_1_eco.def $(TOP_DIR)/7_1_eco.v $(TOP_DIR)/7_1_eco.spef $(TOP_DIR)/7_1_eco.lef &: \
     $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_STAGE_FILES) $(call content,$(FLOW)/scripts/top_eco.tcl) $(call content,$(FLOW)/scripts/eco_route.tcl)
-	$(call STAGE,sfb_top,top_eco,7_eco)
+	$(call STAGE,sfb_top,top_eco,7_1_eco,SOURCE_STAGE=6_final STAGE_NAME=7_1_eco ECO_ROUND=1)
+
+$(TOP_DIR)/7_eco.odb $(TOP_DIR)/7_eco.def $(TOP_DIR)/7_eco.v $(TOP_DIR)/7_eco.spef $(TOP_DIR)/7_eco.lef &: \
+    $(TOP_DIR)/7_1_eco.odb $(TOP_DIR)/7_1_eco.spef $(TOP_STAGE_FILES) $(call content,$(FLOW)/scripts/top_eco.tcl) $(call content,$(FLOW)/scripts/eco_route.tcl)
+	$(call STAGE,sfb_top,top_eco,7_eco,SOURCE_STAGE=7_1_eco STAGE_NAME=7_eco ECO_ROUND=2)
 
 # The partition's GDS is merged with its library cells emptied and its own
 # cells renamed (flow/scripts/gds_cell_refs.py), or the merge draws them

@@ -5,17 +5,25 @@
 
 source $::env(FLOW_DIR)/scripts/top_load.tcl
 
+# The ECO runs in rounds: the first on the routed database, the second on
+# the first one's database and extraction, whose changed nets the first
+# round could time only on their old wires.
+set source_stage [expr {[info exists ::env(SOURCE_STAGE)] ? $::env(SOURCE_STAGE) : "6_final"}]
+set stage_name   [expr {[info exists ::env(STAGE_NAME)] ? $::env(STAGE_NAME) : "7_eco"}]
+set eco_round    [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set pad_prefix   [expr {$eco_round == 1 ? "clock_eco_pad" : "clock_eco${eco_round}_pad"}]
+
 # The extracted parasitics are read before the SDC, because the port budgets
 # take the mean clock arrival of the built tree (as sign-off does).
 read_libraries
 dict for {corner path} $partition_libs {
   read_liberty -corner $corner [file join $project_build $path]
 }
-read_db $build_dir/6_final.odb
+read_db $build_dir/$source_stage.odb
 set_flow_environment
 set_wire_rc -clock -layer $::cts_wire_layer
 foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/6_final.spef
+  read_spef -corner $corner $build_dir/$source_stage.spef
 }
 set ::clock_tree_built 1
 read_sdc $flow_dir/constraints/$design_name.func.sdc
@@ -235,7 +243,7 @@ for {set round 0} {$round < 6} {incr round} {
     if {abs($difference) < $balance_tolerance} continue
     if {$difference > 0} {
       for {set i 0} {$i < max(1, int($difference / 25.0))} {incr i} {
-        add_clock_pad $feed clock_eco_pad_${name}_${round}_$i
+        add_clock_pad $feed ${pad_prefix}_${name}_${round}_$i
         incr pads_added
       }
       incr changed
@@ -288,6 +296,71 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 puts "eco: [llength $taken] hold buffers taken off setup paths"
 slack_summary "after taking hold buffers off setup paths"
+
+# ============================================================================
+# Detoured buffers on setup paths
+# ============================================================================
+
+# A buffer that legalization put far off the line between its driver and
+# its load adds that wire twice. In run sfb_top_lanes_route the shift
+# repair's buffer on req_valid[7] stood 76 um north of the port and of
+# partition 7's pin, which are 8 um apart, and its 70 ps were the whole of
+# that path's setup miss after the first round. Such a buffer on a path
+# that misses setup at SS goes back to the middle of its driver and its
+# loads, and legalization below finds it a site there.
+proc pin_position {object} {
+  if {[string match *dbBTerm* $object]} {
+    set box [$object getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  lassign [$object getAvgXY] found x y
+  return [list $x $y]
+}
+
+proc net_ends {net} {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { set driver $bterm } else { lappend loads $bterm }
+  }
+  return [list $driver $loads]
+}
+
+set detour_limit [expr {20.0 * [$block getDbUnitsPerMicron]}]
+set detoured {}
+foreach path [find_timing_paths -path_delay max -scenes SS -slack_max 0 -group_path_count 2000 \
+                -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$cell eq "" || ![string match BUF* [get_property $cell ref_name]]} continue
+    set name [get_full_name $cell]
+    if {[dict exists $detoured $name]} continue
+    set inst [$block findInst $name]
+    lassign [net_ends [[$inst findITerm A] getNet]] driver -
+    lassign [net_ends [[$inst findITerm Y] getNet]] - loads
+    if {$driver eq "" || ![llength $loads]} continue
+    lassign [pin_position $driver] dx dy
+    set lx 0.0
+    set ly 0.0
+    foreach load $loads {
+      lassign [pin_position $load] x y
+      set lx [expr {$lx + $x / double([llength $loads])}]
+      set ly [expr {$ly + $y / double([llength $loads])}]
+    }
+    lassign [pin_position [$inst findITerm A]] bx by
+    set direct [expr {abs($dx - $lx) + abs($dy - $ly)}]
+    set through [expr {abs($dx - $bx) + abs($dy - $by) + abs($bx - $lx) + abs($by - $ly)}]
+    if {$through - $direct < $detour_limit} continue
+    set width [[$inst getMaster] getWidth]
+    $inst setLocation [expr {int(($dx + $lx) / 2 - $width / 2)}] [expr {int(($dy + $ly) / 2)}]
+    $inst setPlacementStatus PLACED
+    dict set detoured $name [format "%.1f um" [expr {($through - $direct) / double([$block getDbUnitsPerMicron])}]]
+  }
+}
+puts "eco: [dict size $detoured] detoured buffers on setup paths moved back: $detoured"
 
 # ============================================================================
 # Setup
@@ -349,10 +422,10 @@ puts "eco: $rerouted nets to route again"
 # The changed nets are routed globally, and the detailed router then routes
 # the nets without wires.
 global_route -end_incremental -allow_congestion \
-  -congestion_report_file $build_dir/reports/7_eco_congestion.rpt
+  -congestion_report_file $build_dir/reports/${stage_name}_congestion.rpt
 
-eco_detailed_route $build_dir/logs/7_eco.log -droute_end_iter $route_iterations \
-  -output_drc $build_dir/reports/7_eco_drc.rpt -verbose 1
+eco_detailed_route $build_dir/logs/$stage_name.log -droute_end_iter $route_iterations \
+  -output_drc $build_dir/reports/${stage_name}_drc.rpt -verbose 1
 if {![design_is_routed]} {
   error "eco: nets are left unrouted"
 }
@@ -361,10 +434,10 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-save_stage 7_eco
-write_def     $build_dir/7_eco.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/7_eco.v
-write_abstract_lef -bloat_occupied_layers $build_dir/7_eco.lef
+save_stage $stage_name
+write_def     $build_dir/$stage_name.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/$stage_name.v
+write_abstract_lef -bloat_occupied_layers $build_dir/$stage_name.lef
 
 # ============================================================================
 # Extraction and timing after the edit
@@ -372,9 +445,9 @@ write_abstract_lef -bloat_occupied_layers $build_dir/7_eco.lef
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/7_eco.spef
+write_spef $build_dir/$stage_name.spef
 foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/7_eco.spef
+  read_spef -corner $corner $build_dir/$stage_name.spef
 }
 read_sdc $flow_dir/constraints/$design_name.func.sdc
 slack_summary "after the edit, extracted"
