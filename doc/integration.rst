@@ -97,8 +97,9 @@ on the workload.
 
 The top has 34 scan chains: chains 0 to 31 are the partitions' (partition
 ``k`` owns chains ``4k`` to ``4k+3``) and chains 32 and 33 are the top's own.
-Scan flops are ``SDFHx1_ASAP7_75t_R``, whose inverting output inverts the
-shifted pattern at every stage. ``scan_en`` also drives the test enable of
+Scan flops are ``SDFHx1_ASAP7_75t_R`` (a few swapped to ``SDFHx1_ASAP7_75t_L``
+by the ECO stages), whose inverting output inverts the shifted pattern at
+every stage. ``scan_en`` also drives the test enable of
 every clock gate.
 
 7 Software and revisions

@@ -80,9 +80,25 @@ proc read_parasitics {} {
   }
 }
 
+# The SDC ends the column's multicycle paths at the partitions' input pins.
+# Where a partition is a timing model those pins end paths; in the flat
+# netlist they are hierarchical pins and end none, and the exceptions were
+# dropped (the cfg_region_log2 paths read -341.1 ps at SS on the routed top
+# before its ECO). The flat copy names them as points the paths pass through.
+set flat_sdc $output/flat.sdc
+set file [open $sdc]
+set text [read $file]
+close $file
+set rewritten [regsub -all {(set_multicycle_path\s+-(?:setup|hold)\s+\d+)\s+-to\s+(\[get_pins \{u_partition_)} \
+                 $text {\1 -through \2} text]
+set file [open $flat_sdc w]
+puts -nonewline $file $text
+close $file
+puts "info  flat_timing $mode $corner: $rewritten exceptions to partition pins read through them"
+
 read_parasitics
 set ::clock_tree_built 1
-read_sdc $sdc
+read_sdc $flat_sdc
 set_propagated_clock [all_clocks]
 read_parasitics
 

@@ -8,7 +8,9 @@ set top      $::env(SCAN_TOP)
 set netlists $::env(SCAN_NETLISTS)
 set output   $::env(SCAN_TABLE)
 
-set scan_master SDFHx1_ASAP7_75t_R
+# The scan flop in every threshold flavour: the ECO stages swap slow drivers,
+# scan flops among them, to LVT.
+set scan_master {^SDFHx1_ASAP7_75t_(R|L|SL)$}
 
 # ============================================================================
 # Netlist
@@ -45,7 +47,7 @@ proc scan_loads {net} {
       set inst   [$iterm getInst]
       set master [[$inst getMaster] getName]
       set pin    [[$iterm getMTerm] getName]
-      if {$master eq $::scan_master && $pin eq "SI"} {
+      if {[regexp $::scan_master $master] && $pin eq "SI"} {
         lappend found [list flop $inst $inversions]
       } elseif {[regexp {^(BUF|HB)} $master]} {
         set out [[$inst findITerm Y] getNet]
@@ -68,7 +70,7 @@ set flops {}
 set plain 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master eq $scan_master} {
+  if {[regexp $scan_master $master]} {
     dict set flops [$inst getName] 0
   } elseif {[regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL)} $master]} {
     incr plain

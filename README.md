@@ -198,8 +198,9 @@ as the planned ones.
   are caught by the copy probe in `column_probes`, and 105 is unreachable
   with resets of the specified length (doc/verification.rst).
 - The message model abstracts the hop's landing registers as one step of
-  the hop and has no reset timing; it was last run before the landing and
-  reset registers were added.
+  the hop and has no reset timing. `make model` passes on this revision
+  (every model, and each seeded fault found; runs/excerpts/model_run.txt),
+  but that abstraction stands.
 - `make signoff` has not run whole from a clean checkout, `make views` has
   not been run, and `signoff run --release` has not been run.
 
