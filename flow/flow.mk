@@ -377,6 +377,11 @@ PARTITION_GDS_REFS := $(if $(PARTITION_GDS),$(PARTITION_GDS:.gds=_refs.gds))
 $(TOP_DIR)/7_eco.gds: $(TOP_DIR)/7_eco.def $(PARTITION_GDS_REFS)
 	$(call STREAM,sfb_top,$(TOP_DIR)/7_eco.def,$(CELL_GDS) $(abspath $(PARTITION_GDS_REFS)),$@,$(TOP_DIR)/klayout.lyt,$(TOP_DIR)/logs/7_eco_gds.log)
 
+# The first round's own stream, for a sign-off run of it
+# (-D top_stage=7_1_eco)
+$(TOP_DIR)/7_1_eco.gds: $(TOP_DIR)/7_1_eco.def $(PARTITION_GDS_REFS)
+	$(call STREAM,sfb_top,$(TOP_DIR)/7_1_eco.def,$(CELL_GDS) $(abspath $(PARTITION_GDS_REFS)),$@,$(TOP_DIR)/klayout.lyt,$(TOP_DIR)/logs/7_1_eco_gds.log)
+
 $(TOP_DIR)/reports/%_func.rpt $(TOP_DIR)/reports/%_shift.rpt: $(TOP_DIR)/%.odb $(call content,$(FLOW)/scripts/top_report.tcl) \
                                                                 $(call content,$(FLOW)/constraints/sfb_top.func.sdc) \
                                                                 $(call content,$(FLOW)/constraints/sfb_top.shift.sdc)
