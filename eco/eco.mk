@@ -149,9 +149,9 @@ $(REVB_TOP_DIR)/1_synth.v: eco/rtl.patch $(call content,$(RTL_FILES)) $(call con
 	perl -0pe 's/\bsfb_partition #\(\n(?:[^\n]*\n)*?\s*\) /sfb_partition /g' \
 	  $(REVB_TOP_DIR)/orfs/results/asap7/sfb_top/base/1_2_yosys.v > $@
 
-$(REVB_TOP_DIR)/6_final.gds: $(REVA_TOP_DIR)/7_eco.def $(REVA_TOP_DIR)/klayout.lyt $(REVB_PARTITION_DIR)/8_revb_refs.gds
+$(REVB_TOP_DIR)/6_final.gds: $(REVA_TOP_DIR)/7_eco.def $(REVA_TOP_DIR)/stream.lyt $(REVB_PARTITION_DIR)/8_revb_refs.gds
 	mkdir -p $(REVB_TOP_DIR)/logs
-	$(call STREAM,sfb_top,$(REVA_TOP_DIR)/7_eco.def,$(CELL_GDS) $(abspath $(REVB_PARTITION_DIR))/8_revb_refs.gds,$@,$(REVA_TOP_DIR)/klayout.lyt,$(REVB_TOP_DIR)/logs/6_final_gds.log)
+	$(call STREAM,sfb_top,$(REVA_TOP_DIR)/7_eco.def,$(CELL_GDS) $(abspath $(REVB_PARTITION_DIR))/8_revb_refs.gds,$@,$(REVA_TOP_DIR)/stream.lyt,$(REVB_TOP_DIR)/logs/6_final_gds.log)
 
 # ============================================================================
 # Revision B hand-off views

@@ -354,16 +354,9 @@ $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.spef $(TOP_DIR)
 
 eco-top: $(TOP_DIR)/7_eco.gds
 
-# Two rounds: the first on the routed database; the second on the first
-# one's database and extraction, since the first round times the nets that
-# it changes on their old wires.
-$(TOP_DIR)/7_1_eco.odb $(TOP_DIR)/7_1_eco.def $(TOP_DIR)/7_1_eco.v $(TOP_DIR)/7_1_eco.spef $(TOP_DIR)/7_1_eco.lef &: \
-    $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_STAGE_FILES) $(call content,$(FLOW)/scripts/top_eco.tcl) $(call content,$(FLOW)/scripts/eco_route.tcl)
-	$(call STAGE,sfb_top,top_eco,7_1_eco,SOURCE_STAGE=6_final STAGE_NAME=7_1_eco ECO_ROUND=1)
-
 $(TOP_DIR)/7_eco.odb $(TOP_DIR)/7_eco.def $(TOP_DIR)/7_eco.v $(TOP_DIR)/7_eco.spef $(TOP_DIR)/7_eco.lef &: \
-    $(TOP_DIR)/7_1_eco.odb $(TOP_DIR)/7_1_eco.spef $(TOP_STAGE_FILES) $(call content,$(FLOW)/scripts/top_eco.tcl) $(call content,$(FLOW)/scripts/eco_route.tcl)
-	$(call STAGE,sfb_top,top_eco,7_eco,SOURCE_STAGE=7_1_eco STAGE_NAME=7_eco ECO_ROUND=2)
+    $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_STAGE_FILES) $(call content,$(FLOW)/scripts/top_eco.tcl) $(call content,$(FLOW)/scripts/eco_route.tcl)
+	$(call STAGE,sfb_top,top_eco,7_eco)
 
 # The partition's GDS is merged with its library cells emptied and its own
 # cells renamed (flow/scripts/gds_cell_refs.py), or the merge draws them
@@ -374,13 +367,16 @@ $(TOP_DIR)/7_eco.odb $(TOP_DIR)/7_eco.def $(TOP_DIR)/7_eco.v $(TOP_DIR)/7_eco.sp
 
 PARTITION_GDS_REFS := $(if $(PARTITION_GDS),$(PARTITION_GDS:.gds=_refs.gds))
 
-$(TOP_DIR)/7_eco.gds: $(TOP_DIR)/7_eco.def $(PARTITION_GDS_REFS)
-	$(call STREAM,sfb_top,$(TOP_DIR)/7_eco.def,$(CELL_GDS) $(abspath $(PARTITION_GDS_REFS)),$@,$(TOP_DIR)/klayout.lyt,$(TOP_DIR)/logs/7_eco_gds.log)
+# KLayout reads every LEF in the DEF's folder besides those that the
+# technology file names, and the top's folder holds the abstracts of the
+# routed top and of its ECO stage: the second one stopped the stream
+# (duplicate MACRO sfb_top). The ECO's stream reads only the named LEFs.
+$(TOP_DIR)/stream.lyt: $(TOP_DIR)/6_final.odb
+	sed 's|<read-all-layers>true</read-all-layers>|&<read-lef-with-def>false</read-lef-with-def>|' \
+	  $(TOP_DIR)/klayout.lyt > $@
 
-# The first round's own stream, for a sign-off run of it
-# (-D top_stage=7_1_eco)
-$(TOP_DIR)/7_1_eco.gds: $(TOP_DIR)/7_1_eco.def $(PARTITION_GDS_REFS)
-	$(call STREAM,sfb_top,$(TOP_DIR)/7_1_eco.def,$(CELL_GDS) $(abspath $(PARTITION_GDS_REFS)),$@,$(TOP_DIR)/klayout.lyt,$(TOP_DIR)/logs/7_1_eco_gds.log)
+$(TOP_DIR)/7_eco.gds: $(TOP_DIR)/7_eco.def $(PARTITION_GDS_REFS) $(TOP_DIR)/stream.lyt
+	$(call STREAM,sfb_top,$(TOP_DIR)/7_eco.def,$(CELL_GDS) $(abspath $(PARTITION_GDS_REFS)),$@,$(TOP_DIR)/stream.lyt,$(TOP_DIR)/logs/7_eco_gds.log)
 
 $(TOP_DIR)/reports/%_func.rpt $(TOP_DIR)/reports/%_shift.rpt: $(TOP_DIR)/%.odb $(call content,$(FLOW)/scripts/top_report.tcl) \
                                                                 $(call content,$(FLOW)/constraints/sfb_top.func.sdc) \

@@ -240,7 +240,7 @@ for {set round 0} {$round < 6} {incr round} {
     }
     set difference [expr {$target - $time}]
     lappend lines [format "%s %+.1f" $name $difference]
-    if {abs($difference) < $balance_tolerance} continue
+    if {abs($difference) < $eco_balance_tolerance} continue
     if {$difference > 0} {
       for {set i 0} {$i < max(1, int($difference / 25.0))} {incr i} {
         add_clock_pad $feed ${pad_prefix}_${name}_${round}_$i
@@ -377,8 +377,10 @@ slack_summary "after setup repair"
 # pins stood over the 320 ps limit at SS, mostly the relays' registers and
 # the port buffers of the scan outputs, whose extracted loads exceeded the
 # estimate by which the tree stage had repaired them.
-repair_design -max_wire_length $max_wire_length
-slack_summary "after design repair"
+if {$eco_repair_slew} {
+  repair_design -max_wire_length $max_wire_length
+  slack_summary "after design repair"
+}
 
 # ============================================================================
 # Hold
@@ -387,10 +389,11 @@ slack_summary "after design repair"
 # The resizer's own hold repair. A loop of insert_buffer at each missing
 # endpoint's pin stopped on an STA assertion here, since a changed net
 # kept its extracted parasitics.
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 slack_summary "after hold repair"
 
 # Shift mode's hold, on the same wires
+set hold_margin $eco_hold_margin
 repair_shift_hold extracted
 slack_summary "after shift hold repair"
 
@@ -446,8 +449,9 @@ write_abstract_lef -bloat_occupied_layers $build_dir/$stage_name.lef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/$stage_name.spef
+# The constraints stay as read: the SDC cannot be read twice in a session,
+# since OpenSTA keeps an input delay with a reference pin.
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/$stage_name.spef
 }
-read_sdc $flow_dir/constraints/$design_name.func.sdc
 slack_summary "after the edit, extracted"

@@ -183,6 +183,18 @@ set balance_tolerance 12.0
 set hold_margin      10
 set setup_margin     0
 
+# The ECO stage on the routed top routes each net that it changes again,
+# and in the strip, where the receive buffers' landing registers crowd M2
+# to M6, the global router sent such nets round the congestion: in run
+# sfb_top_eco_1 the nets of 294 slew buffers, 826 hold buffers and a clock
+# pad of partition 0 came back up to 200 um long, with slews up to 4.6 ns,
+# partition 0's clock 241 ps late and -1466 ps of setup at SS. The ECO
+# therefore edits only what its misses need: a branch more than 20 ps off
+# its target, hold to 4 ps, and no slew repair.
+set eco_balance_tolerance 20.0
+set eco_hold_margin       4
+set eco_repair_slew       0
+
 # ============================================================================
 # Finishing
 # ============================================================================
