@@ -63,11 +63,23 @@ proc eco_detailed_placement {args} {
     dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient]]
   }
   detailed_placement {*}$args
+  # Only an orientation that was legal in its row is given back. A cell that
+  # the ECO has just made stands in R0 until legalization, and given back
+  # R0 in a flipped row it put its VDD pin on the VSS rail (a clock pad of
+  # run sfb_top_eco_1: a VDD-VSS short and two rail pieces cut off).
+  set row_orients {}
+  foreach row [$block getRows] {
+    dict set row_orients [[$row getBBox] yMin] [$row getOrient]
+  }
   set restored 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} continue
     lassign [dict get $before $name] location orient
+    set y [lindex $location 1]
+    if {![dict exists $row_orients $y]} continue
+    set legal [expr {[dict get $row_orients $y] eq "R0" ? {R0 MY} : {MX R180}}]
+    if {[lsearch -exact $legal $orient] < 0} continue
     if {[$inst getLocation] eq $location && [$inst getOrient] ne $orient} {
       $inst setOrient $orient
       $inst setLocation {*}$location

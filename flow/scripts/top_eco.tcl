@@ -156,9 +156,7 @@ proc add_clock_pad {net name} {
   set master [[ord::get_db] findMaster $::delay_buffer]
   set box    [[net_driver $net] getBBox]
   set inst   [odb::dbInst_create $block $master $name]
-  # Beside the driver in its own row: placed on the row above, the pads of
-  # partitions 6 and 7 in run sfb_top_eco_1 landed on a rail piece that no
-  # strap reaches (sign-off's grid check).
+  # Beside the driver, in its row
   $inst setLocation [$box xMax] [$box yMin]
   $inst setPlacementStatus PLACED
   set output [odb::dbNet_create $block "${name}_out"]
