@@ -35,7 +35,10 @@ again in full (partition_route_4, runs/partition_route_4.rst); the top rows
 after it are on that partition's views (runs/sfb_top_lanes.rst).
 sfb_top_lanes_route gives the flow's figures after global routing and the
 detailed router's markers; sfb_top_lanes_6final is the sign-off run of its
-routed database before the timing ECO.
+routed database before the timing ECO. The ECO rows (runs/sfb_top_eco.rst)
+give the stage's own figures before routing, timed on the old wires of the
+nets that it changed, and the detailed router's markers; sfb_top_eco1 is
+the sign-off run of sfb_top_eco_1's database without its DRC deck.
 
 =========================  ============  ========  ===========  ========  ========  =====  =======
 Run                        Stage         WNS       TNS          Hold      Overflow  DRC    Area
@@ -75,6 +78,8 @@ top_lanes                  cts           -78.2     -996.0       n/a       -     
 partition_route_4          GDS           3.0       0.0          2.8       0         0      -
 sfb_top_lanes_route        GDS           -62.3     n/a          -6.8      0         3      -
 sfb_top_lanes_6final       GDS           -69.0     -2,998.0     -16.0     0         3      -
+sfb_top_eco_1              ECO droute    -26.2     n/a          +1.0      -         4      -
+sfb_top_eco1 (sign-off)    GDS           -1466.0   -90,350.0    -138.0    -         4      -
 =========================  ============  ========  ===========  ========  ========  =====  =======
 
 The following table gives the records of the runs that decided something.
@@ -105,6 +110,7 @@ sfb_top_column_reset.rst        the relays' reset, the strip's paths, strip dept
 sfb_top_relay_route.rst         top with relays, placement to global routing
 partition_route_4.rst           fourth partition run, rebuilt and routed to the end
 sfb_top_lanes.rst               top with lanes on M7, channel rails, ECO balance
+sfb_top_eco.rst                 the top's timing ECO runs on the lanes
 ==============================  ===================================================
 
 Layout pictures

@@ -1,0 +1,103 @@
+.. ============================================================================
+.. sfb_top_eco.rst
+.. Record of the top's timing ECO runs on the routed relay-column top
+.. ============================================================================
+
+==========================
+Top timing ECO on the lanes
+==========================
+
+Both runs start from ``6_final`` of run ``sfb_top_lanes_route`` (commit
+``3062998``, runs/sfb_top_lanes.rst), whose sign-off before any ECO (run
+``sfb_top_lanes_6final``) read -69.0 ps of setup at SS, -16.0 ps of hold at
+FF, -28.2 ps at SS and 631 slew misses. The stage is
+``flow/scripts/top_eco.tcl``, run at 8 threads.
+
+1 Run sfb_top_eco_1: every repair, 5,302 nets routed again
+=========================================================
+
+The script of commit ``0cc9048``. Its own figures before routing, timed on
+the old wires of the nets that it changed:
+
+.. code-block:: text
+
+   eco: routed, before the edit: SS setup -69.0 ps, SS hold -28.4 ps,
+        FF setup 201.9 ps, FF hold -16.0 ps, 631 slew
+   eco: 8 clock delay buffers added, 13 taken out
+   eco: after the clock balance: SS hold 2.7 ps, FF hold -2.6 ps
+   eco: after setup repair: SS setup -26.2 ps   (25 cells resized)
+   [INFO RSZ-0038] Inserted 294 buffers in 232 nets.
+   [INFO RSZ-0032] Inserted 826 hold buffers.
+   eco: after hold repair: SS hold 14.8 ps, FF hold 1.0 ps
+   eco: 5302 nets to route again
+
+Detailed routing took 14,241 markers in its first pass down to 4 in 12
+passes, about 2 hours. The stage then stopped when it read the SDC a second
+time after its extraction (OpenSTA keeps an input delay with a reference
+pin); the database, DEF, netlist and SPEF were written before that, and the
+stage no longer reads the SDC again.
+
+Sign-off of it (``signoff run signoff/sfb_top.toml -D top_stage=7_1_eco
+--out build/signoff/sfb_top_eco1 --only timing,layout,lvs -j 5``, run
+``sfb_top_eco1``, the database renamed ``7_1_eco``):
+
+.. code-block:: text
+
+   setup/func/SS   -1466.0 ps, 337 of 17,290 endpoints
+                   land_data[26] of receive buffer 0 into receive buffer 2's
+   hold/func/FF    -138.0 ps, 357 endpoints, req_valid[0] -> u_partition_0
+   slew/func/SS    462 pins over 320 ps, worst 4.632 ns (wire28702/A)
+   capacitance     37 pins over 46.08 fF, worst 129.7 fF
+   clocks          one clock pin at 60.4 ps of slew at TT (limit 60)
+   grid, lvs       VDD to VSS shorts at two clock pads (M1 at 101.277,
+                   204.930 um), whose rail pieces were cut off; ir could not
+                   run on the cut grid
+   routing         the 4 router markers: two shorts of partition 0's
+                   req_valid nets with the partition's obstruction at its
+                   west edge, one spacing pair on M6 at the east edge
+   verdict         SIGNOFF FAIL: 8 passed; failed grid, ir, slack, clocks;
+                   routing and lvs on the pending list
+
+Causes, read in the database and the DEF:
+
+- The net from partition 0's new clock pad to its clock pin (12 um apart in
+  the strip) was routed down M7 over partition 0 into the channel below it
+  and back, about 200 um: 53 fF, 516 ps of slew, and partition 0's clock
+  241 ps late. The nets of the slew buffers in the strip came back the same
+  way (4.6 ns of slew at ``wire28702/A``). The global router, routing the
+  changed nets incrementally, went round the strip, where the receive
+  buffers' landing registers crowd M2 to M6.
+- The short and the cut rail pieces were the clock pads of partitions 6
+  and 7. Made in R0 in a flipped row, legalization turned them to MX in
+  place, and the ECO's legalization wrapper, which gives back the
+  orientation of routed cells that legalization mirrors in place, gave them
+  R0 back, their VDD pin on the VSS rail.
+
+Fixes (commits ``d3842ec``, ``0a0f5ce``): the ECO edits only what its
+misses need (a branch more than 20 ps off its target, hold to a 4 ps
+margin, no slew repair); a detoured buffer on a setup miss goes back
+between its driver and load (the shift repair's buffer on ``req_valid[7]``
+stood 76 um off its 8 um path and took 70 ps); clock pads stand beside
+their driver; legalization gives back only an orientation legal in its row.
+
+2 Run sfb_top_eco_2: the misses only
+====================================
+
+The script of commit ``d3842ec`` with the pad placement of the commit after
+it. Its own figures before routing:
+
+.. code-block:: text
+
+   eco: 2 clock delay buffers added, 11 taken out
+   eco: after the clock balance: SS hold -1.5 ps, FF hold -2.6 ps
+   eco: 4 hold buffers taken off setup paths
+   eco: 1 detoured buffers on setup paths moved back:
+        shift_hold_0_u_partition_7_req_valid27677 {151.9 um}
+   eco: after setup repair: SS setup -46.7 ps   (46 cells resized, 9 pin swaps)
+   [INFO RSZ-0032] Inserted 115 hold buffers.
+   eco: after hold repair: SS hold 10.0 ps, FF hold 1.0 ps
+   eco: 0 cells mirrored by legalization in place keep their orientation
+   eco: 781 nets to route again
+
+The setup figure before routing is that of ``req_valid[7]``'s path on its
+old wires, which still run through the moved buffer's old site.
