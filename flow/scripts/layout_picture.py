@@ -36,6 +36,8 @@ config.produce_placement_blockages = False
 config.produce_regions = False
 config.produce_fills = False
 config.instance_property_name = "name"
+# Only the LEFs named: the top's folder holds abstracts of the top itself
+config.read_lef_with_def = False
 
 options = pya.LoadLayoutOptions()
 options.lefdef_config = config
