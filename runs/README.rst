@@ -36,9 +36,11 @@ after it are on that partition's views (runs/sfb_top_lanes.rst).
 sfb_top_lanes_route gives the flow's figures after global routing and the
 detailed router's markers; sfb_top_lanes_6final is the sign-off run of its
 routed database before the timing ECO. The ECO rows (runs/sfb_top_eco.rst)
-give the stage's own figures before routing, timed on the old wires of the
-nets that it changed, and the detailed router's markers; sfb_top_eco1 is
-the sign-off run of sfb_top_eco_1's database without its DRC deck.
+give the stage's own figures (sfb_top_eco_1 before routing, timed on the
+old wires of the nets that it changed; sfb_top_eco_2 after its extraction)
+and the detailed router's markers; sfb_top_eco1 is the sign-off run of
+sfb_top_eco_1's database without its DRC deck, and sfb_top_eco2 the full
+sign-off run of the top's final database.
 
 =========================  ============  ========  ===========  ========  ========  =====  =======
 Run                        Stage         WNS       TNS          Hold      Overflow  DRC    Area
@@ -80,6 +82,8 @@ sfb_top_lanes_route        GDS           -62.3     n/a          -6.8      0     
 sfb_top_lanes_6final       GDS           -69.0     -2,998.0     -16.0     0         3      -
 sfb_top_eco_1              ECO droute    -26.2     n/a          +1.0      -         4      -
 sfb_top_eco1 (sign-off)    GDS           -1466.0   -90,350.0    -138.0    -         4      -
+sfb_top_eco_2              ECO droute    -24.1     n/a          -5.1      -         3      -
+sfb_top_eco2 (sign-off)    GDS           -24.1     -1,655.0     -6.2      -         3      -
 =========================  ============  ========  ===========  ========  ========  =====  =======
 
 The following table gives the records of the runs that decided something.
@@ -129,9 +133,11 @@ The 12 register files stand in four banks of three, with the 128x64 macros in
 orange and the 32x46 macros in pink. The M5 and M6 power straps are faint
 grey lines, and the signal pins are green marks at the edges.
 
-``sfb_top_layout.png`` shows ``6_final`` of run ``sfb_top_strip50_route`` on
-commit ``3ad63d6``, with the strip 50 um deep. The eight partitions are labelled boxes in one column, with
-partition 0 at the north end. The top's own cells fill the strip along the
-north edge, and the bus repeaters sit in the channels between partitions. The
-M7 routing, which carries the eviction buses over the partitions, is drawn
-faint, and the pins are green marks on the west, east and north edges.
+``sfb_top_layout.png`` shows the top's final database, the ECO stage
+``7_eco`` of run ``sfb_top_eco_2`` (commit ``f49d5dc``) on the routed top of
+run ``sfb_top_lanes_route``. The eight partitions are labelled boxes in one
+column, with partition 0 at the north end. The top's own cells fill the
+strip along the north edge, and the relays and bus repeaters sit in the
+channels between partitions. The M7 routing, which carries the eviction
+buses over the partitions on their lanes, is drawn faint, and the pins are
+green marks on the west, east and north edges.

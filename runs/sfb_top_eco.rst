@@ -3,9 +3,9 @@
 .. Record of the top's timing ECO runs on the routed relay-column top
 .. ============================================================================
 
-==========================
+===========================
 Top timing ECO on the lanes
-==========================
+===========================
 
 Both runs start from ``6_final`` of run ``sfb_top_lanes_route`` (commit
 ``3062998``, runs/sfb_top_lanes.rst), whose sign-off before any ECO (run
@@ -14,7 +14,7 @@ FF, -28.2 ps at SS and 631 slew misses. The stage is
 ``flow/scripts/top_eco.tcl``, run at 8 threads.
 
 1 Run sfb_top_eco_1: every repair, 5,302 nets routed again
-=========================================================
+==========================================================
 
 The script of commit ``0cc9048``. Its own figures before routing, timed on
 the old wires of the nets that it changed:
@@ -101,3 +101,41 @@ it. Its own figures before routing:
 
 The setup figure before routing is that of ``req_valid[7]``'s path on its
 old wires, which still run through the moved buffer's old site.
+
+Detailed routing went from 1,586 markers in its first pass to 3 in 12
+passes, in about 1 hour 40 minutes (30 minutes for each of the first two
+passes). The 3 markers are of classes that stood before the ECO: a spacing
+pair on M6 against partition 6's obstruction at its east edge (194.86,
+179.14 um) and the short of partition 0's ``req_valid`` shift-hold net
+with partition 0's obstruction at its west edge. The stage's own figures
+after extraction:
+
+.. code-block:: text
+
+   eco: after the edit, extracted: SS setup -24.1 ps, SS hold 7.6 ps,
+        FF setup 204.2 ps, FF hold -5.1 ps, 629 slew
+
+Sign-off of the final database (``signoff run signoff/sfb_top.toml -j 10``,
+run ``sfb_top_eco2``):
+
+.. code-block:: text
+
+   pass    lock, size, placement, structure, design, crossings, equiv,
+           parasitics, corners, bench (16 of 16), grid, rtl, coverage,
+           power, macros, gatesim (24 of 24), lvs (7 of 8: only its pending
+           row, which no longer fails), ir
+   ir      VDD 1.13 %, VSS 1.25 % (limit 1.5 %)
+   slack   setup/func/SS -24.1 ps, 149 of 17,290 endpoints, TNS -1.655 ns
+             u_l2_port.line_q[22] -> u_l2_port.stage_x[2]
+           setup at TT and FF met
+           hold/func/FF -6.2 ps, hold/func/TT -0.2 ps, one endpoint:
+             req_valid[1] -> u_partition_1; hold at SS met
+   slew    629 pins over 320 ps at SS, worst 593.6 ps (_25698_/A); 52 at
+           TT, 29 at FF
+   routing the 3 router markers
+   SIGNOFF_REST
+
+Against the routed top before the ECO, setup at SS improved by 44.9 ps and
+hold at FF by 9.8 ps, the grid and LVS pass, and the slew misses stand as
+they were (631 before, 629 after).
+

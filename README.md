@@ -27,19 +27,22 @@ the outline), which had not been routed to the end before.
 The top (`sfb_top`, `sfb_top_revb`) is **not signed off**. Built on the
 rebuilt partition's views with the fixes of runs/sfb_top_lanes.rst (hop
 lanes held on M7, the channels' rails fed, the trunk spaced), the top was
-routed (run `sfb_top_lanes_route`, commit `3062998`), and sign-off of that
-routed database before its timing ECO (run `sfb_top_lanes_6final`) passes
-IR drop (1.13% VDD, 1.25% VSS), gate simulation, equivalence, power and
-the bench, and fails setup at SS by 69.0 ps (213 endpoints; the
-credit-return miss of -226.9 ps is gone), hold by 16.0 ps at FF and 28.2 ps
-at SS on partition 4's inputs, and LVS, whose cause (the GDS merge drew the
-partitions' standard cells twice) is fixed in the flow and passes on a
-stream of the same layout. The ECO stage balanced the clock on the
-extracted wires and read -26.2 ps of setup and +1.0 ps of hold at FF
-before routing its 5,302 changed nets, and was in detailed routing when
-this revision was written, so the top's final database does not exist yet.
-The design as a whole is therefore **not signed off**, and release 1.0 has
-not been made. What stands open is listed below and in `signoff/pending`.
+routed (run `sfb_top_lanes_route`, commit `3062998`) and then mended by its
+timing ECO stage (run `sfb_top_eco_2`, the stage of commit `f49d5dc`,
+runs/sfb_top_eco.rst), which balanced the clock on the extracted wires,
+moved a detoured buffer, resized 46 cells, added 115 hold buffers and routed
+781 nets again. Sign-off of that final database (run `sfb_top_eco2`) passes
+DRC (366 sampled windows), LVS, IR drop (1.13% VDD, 1.25% VSS), the grid, gate simulation,
+equivalence, power and the bench, and fails setup at SS by 24.1 ps (149
+endpoints, the L2 port's staging registers; -69.0 ps before the ECO), hold
+by 6.2 ps at FF on one endpoint (`req_valid[1]` into partition 1), the
+Liberty slew limit on 629 pins at SS (long wires in the crowded strip,
+which the ECO no longer repairs), and the router's 3 markers against the
+partitions' obstructions. A first ECO run that repaired slew as well
+(`sfb_top_eco_1`) rerouted 5,302 nets round the strip's congestion and read
+-1466 ps; its causes are in the record. The design as a whole is therefore
+**not signed off**, and release 1.0 has not been made. What stands open is
+listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -47,13 +50,13 @@ The following table gives each target against its latest measured figure.
 Partition figures come from the full sign-off runs `sfb_partition` on the
 rebuilt partition's supply-patched final database (run
 `partition_route_4`, recorded in commit `745fd0d`) and
-`sfb_partition_revb` on revision B's ECO of it (recorded with this
-revision). Top figures marked `sfb_top` come from its last full sign-off
-run on commit `36ce399`, before the relay column; `sfb_top_relays` is the
-sign-off run (without the DRC deck) of the first routed relay column
-(commit `3ad63d6`), and `sfb_top_lanes_6final` the sign-off run of the
-routed top of run `sfb_top_lanes_route` (commit `3062998`) before its
-timing ECO (runs/sfb_top_lanes.rst).
+`sfb_partition_revb` on revision B's ECO of it (recorded in commit
+`d8889f8`). Top figures marked `sfb_top_eco2` come from the full sign-off
+run of the top's final database, the ECO stage `7_eco` of run
+`sfb_top_eco_2` (commit `f49d5dc`) on the routed top of run
+`sfb_top_lanes_route` (commit `3062998`); `sfb_top_lanes_6final` is the
+sign-off run of that routed top before its ECO, and `sfb_top` the last full
+sign-off run before the relay column (commit `36ce399`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -67,11 +70,12 @@ timing ECO (runs/sfb_top_lanes.rst).
 | Static IR drop, partition share | at most 1.5% | 0.67% (VDD), 0.61% (VSS) | `sfb_partition` |
 | DRC, LVS, partition | none | none, pass (A and B) | `sfb_partition`, `sfb_partition_revb` |
 | Partition outline | 186.84 x 93.42 um within 1%, 2:1 | 17,455 um2, 2.00 | `sfb_partition` goals |
-| Partition utilization | 52 +- 1% | 57.81% (A), 57.88% (B) of the core in sign-off's figure (60.08% on the earlier database); the own check has not run on these databases | `sfb_partition`, `sfb_partition_revb` |
-| Setup at SS, top | 0 ps | -69.0 ps, 213 endpoints, routed before the ECO (credit-return miss gone; TT passes); the ECO stage read -26.2 ps before routing its changes | `sfb_top_lanes_6final`, run `sfb_top_lanes_route` |
-| Hold, top | 0 ps | -16.0 ps FF, -28.2 ps SS on partition 4's inputs before the ECO; the ECO stage read +1.0 ps FF and +1.0 ps shift before routing its changes | `sfb_top_lanes_6final`, run `sfb_top_lanes_route` |
-| Static IR drop, top share | at most 1.5% | 1.13% VDD, 1.25% VSS | `sfb_top_lanes_6final` |
-| DRC, LVS, top | none beyond a stock block's | LVS passes; DRC without a verdict (M4.W.3 and M6 classes absent in 245 of 366 windows); 1 router short on M6 | `sfb_top_relays` |
+| Partition utilization | 52 +- 1% | 57.38% of the core in the own check; 57.81% (A), 57.88% (B) in sign-off's figure | own check `layout` on `8_supply`, `sfb_partition`, `sfb_partition_revb` |
+| Setup at SS, top | 0 ps | -24.1 ps, 149 endpoints (the L2 port's staging registers); -69.0 ps before the ECO; TT passes | `sfb_top_eco2` |
+| Hold, top | 0 ps | -6.2 ps FF and -0.2 ps TT on one endpoint (`req_valid[1]` into partition 1); SS passes; -16.0 ps FF and -28.2 ps SS before the ECO | `sfb_top_eco2` |
+| Static IR drop, top share | at most 1.5% | 1.13% VDD, 1.25% VSS | `sfb_top_eco2` |
+| Slew, top | Liberty's 320 ps | 629 pins over at SS, worst 593.6 ps (a landing register's long scan and data wires in the strip); 52 at TT, 29 at FF | `sfb_top_eco2` |
+| DRC, LVS, top | none beyond a stock block's | DRC passes on 366 sampled windows of 1,827 (178,869 markers in 15 stock-block rules, not judged); LVS passes; 3 router markers against partition obstructions | `sfb_top_eco2` |
 | Top cells | 26,000 | 25,663 synthesized | synthesis of commit `8dfdaa6` |
 | Partition cells | 50,000 | 48,223 synthesized | `sfb_partition` |
 | Coverage, lines and branches | at least 90% | 99.2% and 98.6% partition, 99.2% and 98.9% top | sign-off |
@@ -159,41 +163,71 @@ as the planned ones.
   views the top reached global routing with no overflow and -62.3 ps at SS
   after repair (run `sfb_top_lanes_route`).
 
+- Top timing ECO (run `sfb_top_eco_2`, runs/sfb_top_eco.rst): setup at SS
+  from -69.0 to -24.1 ps, hold at SS met and at FF from -16.0 to -6.2 ps
+  (one endpoint), LVS and the grid passing on the final database. The stage
+  edits only what its misses need, moves a buffer that legalization left
+  far off its path back between driver and load (70 ps on `req_valid[7]`),
+  stands its clock pads beside their drivers, and its legalization gives
+  back only an orientation that is legal in the row (a new pad given back
+  R0 in a flipped row had shorted VDD to VSS). The top's streams and
+  picture read only the LEFs that they name, since the build folder holds
+  the abstracts of the top itself.
+- Own checks: the scan trace takes scan flops of every threshold flavour
+  (an LVT swap of the partition's ECO had broken chain 2's trace), flat
+  timing reads the column's multicycles through the partition pins (they
+  had read -341.1 ps), and `make own-checks` passes its list of checks
+  whole. Revision B's loop report (`make loop-report-revb`): every loop
+  path meets, worst +6.7 ps at SS and +29.5 ps of hold at FF.
+
 ## Open
 
-- The top's final database (the ECO stage `7_eco` of run
-  `sfb_top_lanes_route`) was still in detailed routing when this revision
-  was written. Before the ECO, sign-off read -69.0 ps of setup at SS
-  (receive buffer 1's count into the arbiter's output register, and 212
-  more endpoints), -16.0 ps of hold at FF and -28.2 ps at SS on partition
-  4's inputs, whose clock branch the ECO found 84.3 ps late on extracted
-  wires. The ECO's own figures before rerouting were -26.2 ps setup at SS,
-  +1.0 ps hold at FF and in shift, and 439 slew misses in the flow's count
-  (631 before its slew repair), which sign-off's electrical check has not
-  yet judged on this layout.
+- The top does not sign off (run `sfb_top_eco2`, the final database of
+  run `sfb_top_eco_2`): setup at SS misses by 24.1 ps on 149 endpoints
+  (the L2 port's staging registers, `line_q` into `stage_x`), hold at FF
+  by 6.2 ps on `req_valid[1]` into partition 1, and 629 pins stand over
+  Liberty's 320 ps slew limit at SS. Most slew misses are the receive
+  buffers' landing registers (`SDFHx1`, whose QN drives both the scan
+  chain and the data wires across the crowded strip) and their loads. The
+  ECO stage no longer repairs slew, since its first full run
+  (`sfb_top_eco_1`) showed that nets changed in the strip are routed round
+  its congestion (-1466 ps, slews up to 4.6 ns). Closing them needs the
+  strip's placement and wiring changed and the top routed again, which did
+  not fit this session.
+- Top routing: the detailed router leaves 3 markers against the
+  partitions' obstructions (partition 0's `req_valid` shift-hold net at its
+  west edge, a spacing pair on M6 at partition 6's east edge), which stood
+  before the ECO as well.
+- `sfb_top_revb` (revision A's top layout on revision B's partition views
+  and GDS, run `sfb_top_revb_eco2` without its DRC deck) fails as the
+  top does: setup -24.1 ps at SS, hold -6.5 ps at FF on the same endpoint,
+  the same slew misses and router markers. Its `[frozen]` table cannot be judged:
+  revision B's top database is revision A's (the top's own layout does not
+  change), and sign-off stops with "frozen.start is the final layout
+  itself" (pending row `sfb_top_revb:frozen`, whose reason begins with
+  `tool:`); no own check stands in beyond the make rule that streams
+  revision B's top GDS from revision A's DEF.
+- Own checks on the final top (run `sfb_top_eco2`'s netlists and the ECO's
+  extraction): scan shift of every chain at both levels and the reset X
+  check pass; flat timing at SS misses setup by 204.9 ps on
+  `core_rst_n` into partition 7's reset synchronizer, whose bound of one
+  period the partition's own 190 ps of hold cells on that input exceed
+  (the partition's shift mode checks hold on the reset's data pin), and
+  hold by 13.0 ps on `req_valid[6]` into partition 6, which the partition's
+  view reads as met; port clocks read 67.1 ps from the mean at SS against
+  47.2 (134.6 ps before the ECO). At FF flat
+  timing misses hold by 16.6 ps and port clocks pass (46.0 ps); in shift
+  mode flat hold misses 4.4 ps at SS. The layout targets pass but the
+  partition's utilization (57.38% of the core in the own check, against
+  52 +- 1%).
 - The shift repair sets `core_rst_n`'s minimum input delay to the smaller
   of the SS and FF mean register arrivals, so at SS it asks for about 380 ps
   of delay that sign-off does not need, and the extra delay cells stay on
-  that path. In run `sfb_top_lanes_route` the tree stage's shift repair
-  added 20 buffers for 34 endpoints; how many stand on `core_rst_n`'s path
-  was not counted.
-- Top DRC has no verdict on a relay-column layout: the deck of run
-  `sfb_top_lanes_6final` was still running, with its electrical and
-  routing checks, when this revision was written. On run `sfb_top_relays`
-  the deck's markers were read by window: GCUT.AUX.1 and most GATE.S.1
-  stood where a window's clip cut a shape, the real GATE.S.1 came from 14
-  one-site fillers (the flow now leaves no one-site gap), V6.M7.AUX.2 is a
-  class that sign-off lists for a stock block, and LIG.LISD.S.7 lies inside
-  the partitions, the passing partition's class. `sfb_top_revb` has not
-  been run on a relay-column layout.
-- Own checks on the top (flat timing, port clocks, scan shift of the top's
-  chains, layout targets) have not run on the relay column. Flat timing on
-  the first routed top misses -410.0 ps at SS and port clocks read 117.9 ps
-  at SS and 53.5 ps at FF against 47.2.
-- Partition utilization against 52 +- 1%: 57.81% (A) and 57.88% (B) of
-  the core in sign-off's figures on the rebuilt partition (60.08% on the
-  earlier database); the own layout check has not read these databases.
-  The outline was sized before taps, repair, the tree and hold cells.
+  that path; how many stand there was not counted.
+- Partition utilization against 52 +- 1%: 57.38% of the core in the own
+  check, 57.81% (A) and 57.88% (B) in sign-off's figures on the rebuilt
+  partition (60.08% on the earlier database). The outline was sized before
+  taps, repair, the tree and hold cells.
 - Mutant survivors without a port-level test: top 19, 99 and 105; 19 and 99
   are caught by the copy probe in `column_probes`, and 105 is unreachable
   with resets of the specified length (doc/verification.rst).
