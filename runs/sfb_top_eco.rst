@@ -133,7 +133,13 @@ run ``sfb_top_eco2``):
    slew    629 pins over 320 ps at SS, worst 593.6 ps (_25698_/A); 52 at
            TT, 29 at FF
    routing the 3 router markers
-   SIGNOFF_REST
+   clocks  16 of 16; mutants, sdc, constrained, exceptions pass
+   drc     no marker outside the 15 rules that stock blocks break, on 366
+           sampled windows of 1,827 (its pending row, which no longer
+           fails, is removed with the lvs row)
+   verdict SIGNOFF FAIL: 24 passed; failed drc, lvs (their pending rows
+           only) and slack; routing, electrical and record on the pending
+           list (runs/excerpts/sfb_top_signoff.txt)
 
 Against the routed top before the ECO, setup at SS improved by 44.9 ps and
 hold at FF by 9.8 ps, the grid and LVS pass, and the slew misses stand as

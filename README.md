@@ -217,7 +217,7 @@ as the planned ones.
   view reads as met; port clocks read 67.1 ps from the mean at SS against
   47.2 (134.6 ps before the ECO). At FF flat
   timing misses hold by 16.6 ps and port clocks pass (46.0 ps); in shift
-  mode flat hold misses 4.4 ps at SS. The layout targets pass but the
+  mode flat hold misses 4.4 ps at SS and 10.5 ps at FF. The layout targets pass but the
   partition's utilization (57.38% of the core in the own check, against
   52 +- 1%).
 - The shift repair sets `core_rst_n`'s minimum input delay to the smaller
