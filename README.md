@@ -52,8 +52,8 @@ rebuilt partition's supply-patched final database (run
 `partition_route_4`, recorded in commit `745fd0d`) and
 `sfb_partition_revb` on revision B's ECO of it (recorded in commit
 `d8889f8`). Top figures marked `sfb_top_eco2` come from the full sign-off
-run of the top's final database, the ECO stage `7_eco` of run
-`sfb_top_eco_2` (commit `f49d5dc`) on the routed top of run
+run of the top's final database (on commit `3f6539f`), the ECO stage
+`7_eco` of run `sfb_top_eco_2` (commit `f49d5dc`) on the routed top of run
 `sfb_top_lanes_route` (commit `3062998`); `sfb_top_lanes_6final` is the
 sign-off run of that routed top before its ECO, and `sfb_top` the last full
 sign-off run before the relay column (commit `36ce399`).
