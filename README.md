@@ -201,7 +201,9 @@ as the planned ones.
 - `sfb_top_revb` (revision A's top layout on revision B's partition views
   and GDS, run `sfb_top_revb_eco2` without its DRC deck) fails as the
   top does: setup -24.1 ps at SS, hold -6.5 ps at FF on the same endpoint,
-  the same slew misses and router markers. Its `[frozen]` table cannot be judged:
+  the same slew misses and router markers; 25 checks pass, LVS, IR,
+  clocks, equivalence, gate simulation and mutants among them
+  (runs/excerpts/sfb_top_revb_signoff.txt). Its `[frozen]` table cannot be judged:
   revision B's top database is revision A's (the top's own layout does not
   change), and sign-off stops with "frozen.start is the final layout
   itself" (pending row `sfb_top_revb:frozen`, whose reason begins with
