@@ -65,6 +65,10 @@ other. The only crossings are two-stage synchronizers, the descriptor and
 flush toggle handshakes, and the reset synchronizers. Each reset is asserted
 asynchronously at its pin and synchronized in its own domain, so its clock
 must run while it is low. Each reset must be held low for at least 40 ns.
+In flat timing of the final top at SS, ``core_rst_n`` reaches partition
+7's synchronizer 205 ps later than the one-period bound that the
+constraints set, so its release may reach the partitions in different
+cycles; this stands open.
 
 Each partition's registers lie about 344 ps at SS (188 ps at FF) behind its
 clock pin. The top's tree drives the partitions' clock pins early by that
