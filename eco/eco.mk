@@ -149,9 +149,9 @@ $(REVB_TOP_DIR)/1_synth.v: eco/rtl.patch $(call content,$(RTL_FILES)) $(call con
 	perl -0pe 's/\bsfb_partition #\(\n(?:[^\n]*\n)*?\s*\) /sfb_partition /g' \
 	  $(REVB_TOP_DIR)/orfs/results/asap7/sfb_top/base/1_2_yosys.v > $@
 
-$(REVB_TOP_DIR)/6_final.gds: $(REVA_TOP_DIR)/7_eco.def $(REVA_TOP_DIR)/stream.lyt $(REVB_PARTITION_DIR)/8_revb_refs.gds
+$(REVB_TOP_DIR)/6_final.gds: $(REVA_TOP_DIR)/$(TOP_FINAL).def $(REVA_TOP_DIR)/stream.lyt $(REVB_PARTITION_DIR)/8_revb_refs.gds
 	mkdir -p $(REVB_TOP_DIR)/logs
-	$(call STREAM,sfb_top,$(REVA_TOP_DIR)/7_eco.def,$(CELL_GDS) $(abspath $(REVB_PARTITION_DIR))/8_revb_refs.gds,$@,$(REVA_TOP_DIR)/stream.lyt,$(REVB_TOP_DIR)/logs/6_final_gds.log)
+	$(call STREAM,sfb_top,$(REVA_TOP_DIR)/$(TOP_FINAL).def,$(TOP_CELL_GDS) $(abspath $(REVB_PARTITION_DIR))/8_revb_refs.gds,$@,$(REVA_TOP_DIR)/stream.lyt,$(REVB_TOP_DIR)/logs/6_final_gds.log)
 
 # ============================================================================
 # Revision B hand-off views
@@ -164,13 +164,13 @@ HANDOFF_REVB := $(BUILD)/handoff_revb
 views-top-revb: $(foreach corner,SS TT FF,$(REVB_TOP_DIR)/views/sfb_top_$(corner).lib)
 
 # The top's own layout is revision A's, timed on revision B's partition views
-$(REVB_TOP_DIR)/views/sfb_top_%.lib: $(REVA_TOP_DIR)/7_eco.odb $(REVA_TOP_DIR)/7_eco.spef \
+$(REVB_TOP_DIR)/views/sfb_top_%.lib: $(REVA_TOP_DIR)/$(TOP_FINAL).odb $(REVA_TOP_DIR)/$(TOP_FINAL).spef \
                                      $(REVA_TOP_DIR)/views/sfb_top.views.sdc \
                                      $(REVB_PARTITION_DIR)/views/sfb_partition_%.lib \
                                      $(call content,$(FLOW)/scripts/top_views.tcl)
 	mkdir -p $(REVB_TOP_DIR)/logs $(@D)
 	LEVEL=sfb_top FLOW_DIR=$(FLOW) BUILD_DIR=$(abspath $(REVA_TOP_DIR)) THREADS=$(THREADS) \
-	  CORNER=$* SOURCE_STAGE=7_eco VIEWS_DIR=$(abspath $(@D)) PARTITION_VIEW=$(abspath $(REVB_PARTITION_DIR))/views/sfb_partition_$*.lib \
+	  CORNER=$* SOURCE_STAGE=$(TOP_FINAL) VIEWS_DIR=$(abspath $(@D)) PARTITION_VIEW=$(abspath $(REVB_PARTITION_DIR))/views/sfb_partition_$*.lib \
 	  openroad -no_init -no_splash -exit -threads $(THREADS) $(FLOW)/scripts/top_views.tcl \
 	  > $(REVB_TOP_DIR)/logs/views_$*.log 2>&1 \
 	  || { tail -n 30 $(REVB_TOP_DIR)/logs/views_$*.log; exit 1; }
@@ -184,8 +184,8 @@ handoff-revb: views-partition-revb $(REVB_PARTITION_DIR)/8_revb.gds $(REVB_TOP_D
 	   $(HANDOFF_REVB)/sfb_partition/
 	cp $(FLOW)/constraints/sfb_partition.*.sdc $(HANDOFF_REVB)/sfb_partition/
 	cp $(REVB_TOP_DIR)/6_final.gds $(HANDOFF_REVB)/sfb_top/sfb_top.gds
-	cp $(REVA_TOP_DIR)/7_eco.v $(HANDOFF_REVB)/sfb_top/sfb_top.v
-	cp $(REVA_TOP_DIR)/7_eco.spef $(HANDOFF_REVB)/sfb_top/sfb_top.spef
-	cp $(REVA_TOP_DIR)/7_eco.lef $(HANDOFF_REVB)/sfb_top/sfb_top.lef
+	cp $(REVA_TOP_DIR)/$(TOP_FINAL).v $(HANDOFF_REVB)/sfb_top/sfb_top.v
+	cp $(REVA_TOP_DIR)/$(TOP_FINAL).spef $(HANDOFF_REVB)/sfb_top/sfb_top.spef
+	cp $(REVA_TOP_DIR)/$(TOP_FINAL).lef $(HANDOFF_REVB)/sfb_top/sfb_top.lef
 	cp $(REVB_TOP_DIR)/views/sfb_top_*.lib $(HANDOFF_REVB)/sfb_top/
 	cp $(FLOW)/constraints/sfb_top.*.sdc $(HANDOFF_REVB)/sfb_top/

@@ -203,6 +203,10 @@ CELL_LEFS  := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 CELL_GDS   := $(ASAP7_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
               $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
 
+# The top's second ECO round swaps cells to SLVT (flow/scripts/top_eco_swap.tcl)
+TOP_CELL_LEFS := $(CELL_LEFS) $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+TOP_CELL_GDS  := $(CELL_GDS) $(ASAP7_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
 # The technology file's LEF paths count from the DEF's folder, or the GDS
 # loses its vias with only a warning.
 $(PARTITION_DIR)/klayout.lyt: $(ASAP7_DIR)/KLayout/asap7.lyt
@@ -348,15 +352,26 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb $(call content,$(FLOW)/scripts/top_
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.lef &: $(TOP_DIR)/5_route.odb $(call content,$(FLOW)/scripts/top_finish.tcl) $(PARTITION_GDS)
 	$(call STAGE,sfb_top,top_finish,6_final)
 
-# Timing ECO on the routed top: hold buffers off setup paths, setup repair,
-# hold delay at each endpoint's own pin, and the changed nets routed again
+# Timing ECO on the routed top, in two rounds. The first: clock balance,
+# hold buffers off setup paths, setup repair, hold repair, and the changed
+# nets routed again. The second, on the first one's database and
+# extraction: threshold swaps and upsizing in place for slew and setup, a
+# buffer on each wire too long for its driver, and hold repair.
+# TOP_FINAL names the top's final database.
 .PHONY: eco-top
 
-eco-top: $(TOP_DIR)/7_eco.gds
+TOP_FINAL := 8_eco
+
+eco-top: $(TOP_DIR)/$(TOP_FINAL).gds
 
 $(TOP_DIR)/7_eco.odb $(TOP_DIR)/7_eco.def $(TOP_DIR)/7_eco.v $(TOP_DIR)/7_eco.spef $(TOP_DIR)/7_eco.lef &: \
     $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_STAGE_FILES) $(call content,$(FLOW)/scripts/top_eco.tcl) $(call content,$(FLOW)/scripts/eco_route.tcl)
 	$(call STAGE,sfb_top,top_eco,7_eco)
+
+$(TOP_DIR)/8_eco.odb $(TOP_DIR)/8_eco.def $(TOP_DIR)/8_eco.v $(TOP_DIR)/8_eco.spef $(TOP_DIR)/8_eco.lef &: \
+    $(TOP_DIR)/7_eco.odb $(TOP_DIR)/7_eco.spef $(TOP_STAGE_FILES) $(call content,$(FLOW)/scripts/top_eco.tcl) \
+    $(call content,$(FLOW)/scripts/top_eco_swap.tcl) $(call content,$(FLOW)/scripts/eco_route.tcl)
+	$(call STAGE,sfb_top,top_eco,8_eco,SOURCE_STAGE=7_eco STAGE_NAME=8_eco ECO_ROUND=2)
 
 # The partition's GDS is merged with its library cells emptied and its own
 # cells renamed (flow/scripts/gds_cell_refs.py), or the merge draws them
@@ -371,12 +386,15 @@ PARTITION_GDS_REFS := $(if $(PARTITION_GDS),$(PARTITION_GDS:.gds=_refs.gds))
 # technology file names, and the top's folder holds the abstracts of the
 # routed top and of its ECO stage: the second one stopped the stream
 # (duplicate MACRO sfb_top). The ECO's stream reads only the named LEFs.
+# It names the SLVT cells' LEF as well.
 $(TOP_DIR)/stream.lyt: $(TOP_DIR)/6_final.odb
-	sed 's|<read-all-layers>true</read-all-layers>|&<read-lef-with-def>false</read-lef-with-def>|' \
+	sed -e 's|<read-all-layers>true</read-all-layers>|&<read-lef-with-def>false</read-lef-with-def>|' \
+	    -e 's|<lef-files>[^<]*asap7sc7p5t_28_L_1x_220121a.lef</lef-files>|&<lef-files>$(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef</lef-files>|' \
 	  $(TOP_DIR)/klayout.lyt > $@
+	grep -q asap7sc7p5t_28_SL_1x $@ || { echo "stream.lyt: no SLVT LEF"; rm -f $@; exit 1; }
 
-$(TOP_DIR)/7_eco.gds: $(TOP_DIR)/7_eco.def $(PARTITION_GDS_REFS) $(TOP_DIR)/stream.lyt
-	$(call STREAM,sfb_top,$(TOP_DIR)/7_eco.def,$(CELL_GDS) $(abspath $(PARTITION_GDS_REFS)),$@,$(TOP_DIR)/stream.lyt,$(TOP_DIR)/logs/7_eco_gds.log)
+$(TOP_DIR)/7_eco.gds $(TOP_DIR)/8_eco.gds: $(TOP_DIR)/%.gds: $(TOP_DIR)/%.def $(PARTITION_GDS_REFS) $(TOP_DIR)/stream.lyt
+	$(call STREAM,sfb_top,$(TOP_DIR)/$*.def,$(TOP_CELL_GDS) $(abspath $(PARTITION_GDS_REFS)),$@,$(TOP_DIR)/stream.lyt,$(TOP_DIR)/logs/$*_gds.log)
 
 $(TOP_DIR)/reports/%_func.rpt $(TOP_DIR)/reports/%_shift.rpt: $(TOP_DIR)/%.odb $(call content,$(FLOW)/scripts/top_report.tcl) \
                                                                 $(call content,$(FLOW)/constraints/sfb_top.func.sdc) \
@@ -399,9 +417,9 @@ $(TOP_DIR)/views/sfb_top.views.sdc: $(call content,$(FLOW)/constraints/sfb_top.f
 	mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $(FLOW)/constraints/sfb_top.func.sdc > $@
 
-$(TOP_DIR)/views/sfb_top_%.lib: $(TOP_DIR)/7_eco.odb $(TOP_DIR)/7_eco.spef $(TOP_DIR)/views/sfb_top.views.sdc \
+$(TOP_DIR)/views/sfb_top_%.lib: $(TOP_DIR)/$(TOP_FINAL).odb $(TOP_DIR)/$(TOP_FINAL).spef $(TOP_DIR)/views/sfb_top.views.sdc \
                                 $(PARTITION_DIR)/views/sfb_partition_%.lib $(call content,$(FLOW)/scripts/top_views.tcl)
-	$(call STAGE,sfb_top,top_views,views_$*,CORNER=$* SOURCE_STAGE=7_eco VIEWS_DIR=$(abspath $(TOP_DIR))/views \
+	$(call STAGE,sfb_top,top_views,views_$*,CORNER=$* SOURCE_STAGE=$(TOP_FINAL) VIEWS_DIR=$(abspath $(TOP_DIR))/views \
 	  PARTITION_VIEW=$(abspath $(PARTITION_DIR))/views/sfb_partition_$*.lib)
 
 # ============================================================================
@@ -413,17 +431,17 @@ $(TOP_DIR)/views/sfb_top_%.lib: $(TOP_DIR)/7_eco.odb $(TOP_DIR)/7_eco.spef $(TOP
 HANDOFF := $(BUILD)/handoff
 
 handoff: $(PARTITION_DIR)/views/sfb_partition.lef $(PARTITION_DIR)/views/sfb_partition_TT.lib \
-         $(PARTITION_DIR)/views/sfb_partition_FF.lib $(PARTITION_DIR)/8_supply.gds $(TOP_DIR)/7_eco.gds views-top
+         $(PARTITION_DIR)/views/sfb_partition_FF.lib $(PARTITION_DIR)/8_supply.gds $(TOP_DIR)/$(TOP_FINAL).gds views-top
 	mkdir -p $(HANDOFF)/sfb_partition $(HANDOFF)/sfb_top
 	cp $(PARTITION_DIR)/8_supply.gds $(HANDOFF)/sfb_partition/sfb_partition.gds
 	cp $(PARTITION_DIR)/7_eco.v $(HANDOFF)/sfb_partition/sfb_partition.v
 	cp $(PARTITION_DIR)/7_eco.spef $(HANDOFF)/sfb_partition/sfb_partition.spef
 	cp $(PARTITION_DIR)/views/sfb_partition.lef $(PARTITION_DIR)/views/sfb_partition_*.lib $(HANDOFF)/sfb_partition/
 	cp $(FLOW)/constraints/sfb_partition.*.sdc $(HANDOFF)/sfb_partition/
-	cp $(TOP_DIR)/7_eco.gds $(HANDOFF)/sfb_top/sfb_top.gds
-	cp $(TOP_DIR)/7_eco.v $(HANDOFF)/sfb_top/sfb_top.v
-	cp $(TOP_DIR)/7_eco.spef $(HANDOFF)/sfb_top/sfb_top.spef
-	cp $(TOP_DIR)/7_eco.lef $(HANDOFF)/sfb_top/sfb_top.lef
+	cp $(TOP_DIR)/$(TOP_FINAL).gds $(HANDOFF)/sfb_top/sfb_top.gds
+	cp $(TOP_DIR)/$(TOP_FINAL).v $(HANDOFF)/sfb_top/sfb_top.v
+	cp $(TOP_DIR)/$(TOP_FINAL).spef $(HANDOFF)/sfb_top/sfb_top.spef
+	cp $(TOP_DIR)/$(TOP_FINAL).lef $(HANDOFF)/sfb_top/sfb_top.lef
 	cp $(TOP_DIR)/views/sfb_top_*.lib $(HANDOFF)/sfb_top/
 	cp $(FLOW)/constraints/sfb_top.*.sdc $(HANDOFF)/sfb_top/
 
@@ -444,9 +462,9 @@ partition-picture:
 	$(call PICTURE,700,2,M5.POWER M6.POWER,$(CELL_LEFS),$(PARTITION_DIR)/7_eco.def,runs/sfb_partition_layout.png)
 
 top-picture:
-	@test -f $(TOP_DIR)/7_eco.def || { echo "top-picture: $(TOP_DIR)/7_eco.def is missing (make eco-top)"; exit 1; }
+	@test -f $(TOP_DIR)/$(TOP_FINAL).def || { echo "top-picture: $(TOP_DIR)/$(TOP_FINAL).def is missing (make eco-top)"; exit 1; }
 	@test -f $(PARTITION_LEF) || { echo "top-picture: $(PARTITION_LEF) is missing"; exit 1; }
-	$(call PICTURE,900,4,M7.NET,$(CELL_LEFS) $(PARTITION_LEF),$(TOP_DIR)/7_eco.def,runs/sfb_top_layout.png)
+	$(call PICTURE,900,4,M7.NET,$(TOP_CELL_LEFS) $(PARTITION_LEF),$(TOP_DIR)/$(TOP_FINAL).def,runs/sfb_top_layout.png)
 
 # ============================================================================
 # Own sign-off checks

@@ -12,13 +12,13 @@ patience = 4
 [vars]
 revb_top_dir   = "build/sfb_top_revb"
 partition_dir  = "build/sfb_partition_revb"
-start          = "build/sfb_top/7_eco.odb"
+start          = "build/sfb_top/8_eco.odb"
 partition_lef  = "build/sfb_partition_revb/views/sfb_partition.route.lef"
 partition_libs = "build/sfb_partition_revb/views"
 
 [files]
 synth = "$revb_top_dir/1_synth.v"
-odb   = "build/sfb_top/7_eco.odb"
+odb   = "build/sfb_top/8_eco.odb"
 gds   = "$revb_top_dir/6_final.gds"
 
 # ============================================================================

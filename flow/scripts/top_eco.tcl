@@ -20,6 +20,11 @@ dict for {corner path} $partition_libs {
   read_liberty -corner $corner [file join $project_build $path]
 }
 read_db $build_dir/$source_stage.odb
+# From the second round on, the SLVT cells' LEF (top_eco_swap.tcl), which
+# the routed database has not got
+if {$eco_round >= 2 && [[ord::get_db] findMaster BUFx2_ASAP7_75t_$eco_swap_flavor] eq "NULL"} {
+  read_lef -library $platform/lef/asap7sc7p5t_28_${eco_swap_flavor}_1x_220121a.lef
+}
 set_flow_environment
 set_wire_rc -clock -layer $::cts_wire_layer
 foreach corner {SS FF} {
@@ -59,12 +64,16 @@ proc slack_summary {label} {
 
 # A net is rerouted when one of its pins changed: a cell added, removed,
 # resized or moved, or a load moved to another net.
+# From the second round on, a cell's threshold flavor is left out of its
+# net's signature, since the flavors' LEFs share outline and pin shapes.
 proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     lassign [$inst getLocation] x y
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] $x $y]
+    set master [[$inst getMaster] getName]
+    if {$::eco_round >= 2} { regsub {_(R|L|SL)$} $master {} master }
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] $master $x $y]
   }
   return [lsort $pins]
 }
@@ -363,6 +372,11 @@ foreach path [find_timing_paths -path_delay max -scenes SS -slack_max 0 -group_p
 }
 puts "eco: [dict size $detoured] detoured buffers on setup paths moved back: $detoured"
 
+# From the second round on: threshold swaps and upsizing in place
+if {$eco_round >= 2} {
+  source $flow_dir/scripts/top_eco_swap.tcl
+}
+
 # ============================================================================
 # Setup
 # ============================================================================
@@ -390,11 +404,11 @@ if {$eco_repair_slew} {
 # The resizer's own hold repair. A loop of insert_buffer at each missing
 # endpoint's pin stopped on an STA assertion here, since a changed net
 # kept its extracted parasitics.
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin [dict get $eco_hold_margin $eco_round]
 slack_summary "after hold repair"
 
 # Shift mode's hold, on the same wires
-set hold_margin $eco_hold_margin
+set hold_margin [dict get $eco_hold_margin $eco_round]
 repair_shift_hold extracted
 slack_summary "after shift hold repair"
 

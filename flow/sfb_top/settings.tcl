@@ -9,8 +9,11 @@ set design_name sfb_top
 # Libraries
 # ============================================================================
 
-set vt_flavors     {R L}
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# The flow maps to RVT and LVT. SLVT is read as well, for the second ECO
+# round's swaps in place (flow/scripts/top_eco_swap.tcl), which choose it
+# themselves; the resizer never does.
+set vt_flavors     {R L SL}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 
 # The partition enters as its placement abstract, timed by views written
 # from its placed database, until its routed views exist. Paths count from
@@ -191,15 +194,30 @@ set setup_margin     0
 # partition 0's clock 241 ps late and -1466 ps of setup at SS. The ECO
 # therefore edits only what its misses need: a branch more than 20 ps off
 # its target, hold to 4 ps, and no slew repair.
+#
+# The second round (ECO_ROUND 2, on the first one's database and
+# extraction) swaps cells to SLVT in place, which keeps their wires
+# (flow/scripts/top_eco_swap.tcl): the drivers of slew misses, and the cells
+# of setup misses to a margin of eco_swap_setup_margin, except cells whose
+# pins have less hold slack than eco_swap_hold_guard. A wire that no
+# driver can serve gets a buffer at its middle (the resizer's repair_design
+# stops on the routed database with RSZ-0074). Its hold margin is wider,
+# since the first round's changed nets lost its 4 ps when they were routed
+# again (+1.0 ps before routing, -6.2 ps at FF in sign-off).
+# Dictionaries are by round.
 set eco_balance_tolerance 20.0
-set eco_hold_margin       4
+set eco_hold_margin       {1 4 2 6}
 set eco_repair_slew       0
+set eco_swap_flavor       SL
+set eco_swap_setup_margin 5.0
+set eco_swap_hold_guard   10.0
 
 # ============================================================================
 # Finishing
 # ============================================================================
 
-# Fill of both flavors, since a gap beside an LVT cell takes LVT fill
+# Fill of every flavor, since a gap beside an LVT cell takes LVT fill (and
+# one beside an SLVT cell SLVT fill)
 set fill_cells {}
 foreach vt $vt_flavors {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
