@@ -145,3 +145,51 @@ Against the routed top before the ECO, setup at SS improved by 44.9 ps and
 hold at FF by 9.8 ps, the grid and LVS pass, and the slew misses stand as
 they were (631 before, 629 after).
 
+
+3 Run sfb_top_eco_3: the second round, swaps in place
+=====================================================
+
+The first round's database still missed setup at SS by 24.1 ps, hold at FF
+by 6.2 ps on one endpoint, and the slew limit on 629 pins, and its first
+run had shown that nets changed in the strip come back round its
+congestion. The second round (``ECO_ROUND=2``, stage ``8_eco`` on ``7_eco``
+and its extraction, script of commit ``f1d9986`` with the placement hold of
+the commit after it) therefore mends what it can without new wires. The
+kit's SLVT cells have the RVT and LVT cells' outline and pin shapes (their
+LEFs differ only in the threshold implant's layer), so a swap keeps every
+routed wire:
+
+- The 629 slew misses had 231 drivers: 198 scan registers (``SDFHx1`` in
+  RVT, the receive buffers' landing and entry registers, whose QN drives a
+  data load and the next register's SI about 100 um away), 30 repeaters
+  (``BUFx16f``) of the scan outputs' chains down the east edge, and three
+  others. Each driver was swapped to SLVT.
+- A scan register that still drove a miss took the next strength
+  (``SDFHx2``, one site wider); a repeater net still over the limit (about
+  165 um a stage) got a buffer of its driver's kind halfway. The resizer's
+  ``repair_design`` stops on the routed database with RSZ-0074, so the
+  stage places these buffers itself.
+- The cells of each path that missed setup at SS were swapped, largest
+  delay first, until the path met 5 ps, except cells whose pins had less
+  than 10 ps of hold slack.
+- Hold was repaired to 6 ps, since the first round's changed nets lost its
+  4 ps when they were routed again.
+
+A first trial of the round let legalization move the neighbours of the new
+and upsized cells, which made 2,224 nets to route again; it was stopped
+before detailed routing, and every unchanged cell is now held in place
+while legalization runs. The run's own figures before routing:
+
+.. code-block:: text
+
+   eco: routed, before the edit: SS setup -24.1 ps, SS hold 5.5 ps,
+        FF setup 205.5 ps, FF hold -6.4 ps, 629 slew
+   eco: 0 clock delay buffers added, 0 taken out
+   eco: 231 drivers of slew misses swapped to SL            104 slew
+   eco: 37 scan registers upsized: SDFHx2 (all 37)          29 slew
+   eco: 21 cells on setup misses swapped to SL              SS setup 6.7 ps
+   eco: 29 wires given a buffer at their middle             0 slew
+   [INFO RSZ-0032] Inserted 287 hold buffers.
+   eco: after hold repair: SS hold 11.2 ps, FF hold 4.7 ps
+   eco: 43674 unchanged cells held in place during legalization
+   eco: 757 nets to route again

@@ -90,6 +90,19 @@ proc signal_nets {} {
 remove_fillers
 set before [signal_nets]
 
+# From the second round on, each cell keeps its site unless the ECO added
+# or resized it: the first trial of the second round let legalization move
+# the neighbours of its new and upsized cells in the strip, which made
+# 2,224 nets to route again where the edits changed about 800.
+set placed_before {}
+if {$eco_round >= 2} {
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    regsub {_(R|L|SL)$} $master {} master
+    dict set placed_before [$inst getName] [list $master [$inst getLocation]]
+  }
+}
+
 # The resizer's edits report each changed net to the global router, which
 # must therefore be set up first (without it, a pin swap stopped with
 # signal 11 in addDirtyNet).
@@ -421,7 +434,22 @@ rename estimate_parasitics_kept estimate_parasitics
 
 puts "eco: [move_into_bands] cells moved off the partitions"
 source $flow_dir/scripts/eco_route.tcl
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed_before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  set master [[$inst getMaster] getName]
+  regsub {_(R|L|SL)$} $master {} master
+  if {[dict get $placed_before $name] eq [list $master [$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 eco_detailed_placement -max_displacement $legal_displacement -disallow_one_site_gaps
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+if {[llength $locked]} { puts "eco: [llength $locked] unchanged cells held in place during legalization" }
 check_placement -verbose
 
 set after [signal_nets]
