@@ -35,9 +35,12 @@ STAGE     = mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports && \
               $(FLOW)/scripts/$(2).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
             || { tail -n 30 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
 
-# The register files have no layout, so their cells stay empty. Arguments:
-# design, DEF, cell GDS files, output, technology file, log.
-STREAM    = GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) \
+# The register files have no layout, so their cells stay empty, also under
+# the prefix that the partition's merged copy gives them
+# (flow/scripts/gds_cell_refs.py); the stream counts any other empty cell as
+# an error and fails. Arguments: design, DEF, cell GDS files, output,
+# technology file, log.
+STREAM    = GDS_ALLOW_EMPTY='(sfb_partition__)?fake.*' klayout -zz -rd design_name=$(1) \
               -rd in_def=$(abspath $(2)) -rd in_files="$(3)" \
               -rd seal_file= -rd layer_map= -rd out_file=$(abspath $(4)) \
               -rd tech_file=$(abspath $(5)) \
