@@ -153,8 +153,8 @@ The first round's database still missed setup at SS by 24.1 ps, hold at FF
 by 6.2 ps on one endpoint, and the slew limit on 629 pins, and its first
 run had shown that nets changed in the strip come back round its
 congestion. The second round (``ECO_ROUND=2``, stage ``8_eco`` on ``7_eco``
-and its extraction, script of commit ``f1d9986`` with the placement hold of
-the commit after it) therefore mends what it can without new wires. The
+and its extraction, the stage of commit ``de89fe0``, at 8 threads)
+therefore mends what it can without new wires. The
 kit's SLVT cells have the RVT and LVT cells' outline and pin shapes (their
 LEFs differ only in the threshold implant's layer), so a swap keeps every
 routed wire:
@@ -193,3 +193,29 @@ while legalization runs. The run's own figures before routing:
    eco: after hold repair: SS hold 11.2 ps, FF hold 4.7 ps
    eco: 43674 unchanged cells held in place during legalization
    eco: 757 nets to route again
+
+Detailed routing went from 6,405 markers in its first pass to 3 in 12
+passes (971, 689, 124, 44, 19, 18, 12, 12, 3, 3, 3), in about 2 hours 20
+minutes; the whole stage took 2 hours 35 minutes. The 3 markers are the two
+classes that stood before both rounds, at the same places: the spacing pair
+on M6 of the east edge's scan-output net ``net18648`` against partition 6's
+obstruction (194.86, 179.07 um), and the short of partition 0's
+``req_valid`` shift-hold net with partition 0's obstruction at its west
+edge (8.02, 740.35 um). In the DEF the second net reaches the partition's
+M4 pin by an M7 run on the partition's west edge line, whose V6 via's M6
+enclosure enters the M6 obstruction that the top draws over each partition;
+the M5 tracks west of the edge carry the other ``req_*`` ports. The stage's
+own figures after extraction:
+
+.. code-block:: text
+
+   eco: after the edit, extracted: SS setup 6.2 ps, SS hold 10.8 ps,
+        FF setup 206.1 ps, FF hold 4.4 ps, 24 slew
+
+The 24 pins over 320 ps at SS (an own STA session on ``8_eco`` with its
+SPEF) lie between 320.0 and 378.6 ps: 15 on the nets of seven RVT
+registers that met the limit before routing (landing, entry and relay
+registers, 320 to 329 ps), 7 on the nets of five landing registers already
+in SLVT (320 to 333 ps), and 2 at scan-output repeater stages that had not
+been halved (370 and 379 ps). Each of the first and last kind takes an SLVT
+swap without new wires; the second kind needs the next strength.

@@ -465,6 +465,30 @@ dict for {name signature} $after {
 }
 puts "eco: $rerouted nets to route again"
 
+# Where the setting asks for it, each net on which the detailed router of
+# the source stage left a marker loses its wires too, and is routed again
+# from the start. The global router learns of a net only through its
+# connections, so one of its pins is connected again.
+if {[dict get $eco_reroute_markers $eco_round]} {
+  set report [open $build_dir/reports/${source_stage}_drc.rpt]
+  set marked {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
+    lappend marked $name
+  }
+  close $report
+  set marked_nets 0
+  foreach name [lsort -unique $marked] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+    incr marked_nets
+  }
+  puts "eco: $marked_nets nets with the source stage's router markers to route again"
+}
+
 # The changed nets are routed globally, and the detailed router then routes
 # the nets without wires.
 global_route -end_incremental -allow_congestion \

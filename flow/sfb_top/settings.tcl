@@ -204,9 +204,15 @@ set setup_margin     0
 # stops on the routed database with RSZ-0074). Its hold margin is wider,
 # since the first round's changed nets lost its 4 ps when they were routed
 # again (+1.0 ps before routing, -6.2 ps at FF in sign-off).
+# The third round (ECO_ROUND 3, on the second one's database and
+# extraction) takes the same steps for the 24 slew misses that the second
+# one's routing left (runs/sfb_top_eco.rst), repairs hold to 4 ps, and
+# routes the nets of the source stage's router markers again from the
+# start.
 # Dictionaries are by round.
 set eco_balance_tolerance 20.0
-set eco_hold_margin       {1 4 2 6}
+set eco_hold_margin       {1 4 2 6 3 4}
+set eco_reroute_markers   {1 0 2 0 3 1}
 set eco_repair_slew       0
 set eco_swap_flavor       SL
 set eco_swap_setup_margin 5.0
