@@ -28,6 +28,12 @@ Parasitics             SPEF of the final database                  SPEF of the f
 Constraints            ``sfb_partition.{func,shift}.sdc``          ``sfb_top.{func,shift}.sdc``
 =====================  ==========================================  ==========================================
 
+The partition's cells are RVT and LVT. The top's are too, except the cells
+that its second timing ECO round swapped to SLVT in place (252 drivers of
+slew misses and cells of setup misses, 37 of them scan registers that it
+also took one strength up), so reading the top's netlist or merging its GDS needs the kit's
+SLVT library as well.
+
 Each Liberty view is written in a session with one corner loaded and from
 constraints without a driving cell. With several corners loaded, the fast view
 takes the slow clock-to-output delay and hides hold violations at the next

@@ -376,6 +376,13 @@ $(TOP_DIR)/8_eco.odb $(TOP_DIR)/8_eco.def $(TOP_DIR)/8_eco.v $(TOP_DIR)/8_eco.sp
     $(call content,$(FLOW)/scripts/top_eco_swap.tcl) $(call content,$(FLOW)/scripts/eco_route.tcl)
 	$(call STAGE,sfb_top,top_eco,8_eco,SOURCE_STAGE=7_eco STAGE_NAME=8_eco ECO_ROUND=2)
 
+# A third round on the second one's database, not yet judged by sign-off;
+# TOP_FINAL names it once it is.
+$(TOP_DIR)/9_eco.odb $(TOP_DIR)/9_eco.def $(TOP_DIR)/9_eco.v $(TOP_DIR)/9_eco.spef $(TOP_DIR)/9_eco.lef &: \
+    $(TOP_DIR)/8_eco.odb $(TOP_DIR)/8_eco.spef $(TOP_STAGE_FILES) $(call content,$(FLOW)/scripts/top_eco.tcl) \
+    $(call content,$(FLOW)/scripts/top_eco_swap.tcl) $(call content,$(FLOW)/scripts/eco_route.tcl)
+	$(call STAGE,sfb_top,top_eco,9_eco,SOURCE_STAGE=8_eco STAGE_NAME=9_eco ECO_ROUND=3)
+
 # The partition's GDS is merged with its library cells emptied and its own
 # cells renamed (flow/scripts/gds_cell_refs.py), or the merge draws them
 # twice.
@@ -396,7 +403,7 @@ $(TOP_DIR)/stream.lyt: $(TOP_DIR)/6_final.odb
 	  $(TOP_DIR)/klayout.lyt > $@
 	grep -q asap7sc7p5t_28_SL_1x $@ || { echo "stream.lyt: no SLVT LEF"; rm -f $@; exit 1; }
 
-$(TOP_DIR)/7_eco.gds $(TOP_DIR)/8_eco.gds: $(TOP_DIR)/%.gds: $(TOP_DIR)/%.def $(PARTITION_GDS_REFS) $(TOP_DIR)/stream.lyt
+$(TOP_DIR)/7_eco.gds $(TOP_DIR)/8_eco.gds $(TOP_DIR)/9_eco.gds: $(TOP_DIR)/%.gds: $(TOP_DIR)/%.def $(PARTITION_GDS_REFS) $(TOP_DIR)/stream.lyt
 	$(call STREAM,sfb_top,$(TOP_DIR)/$*.def,$(TOP_CELL_GDS) $(abspath $(PARTITION_GDS_REFS)),$@,$(TOP_DIR)/stream.lyt,$(TOP_DIR)/logs/$*_gds.log)
 
 $(TOP_DIR)/reports/%_func.rpt $(TOP_DIR)/reports/%_shift.rpt: $(TOP_DIR)/%.odb $(call content,$(FLOW)/scripts/top_report.tcl) \

@@ -219,3 +219,30 @@ registers, 320 to 329 ps), 7 on the nets of five landing registers already
 in SLVT (320 to 333 ps), and 2 at scan-output repeater stages that had not
 been halved (370 and 379 ps). Each of the first and last kind takes an SLVT
 swap without new wires; the second kind needs the next strength.
+
+Sign-off of the second round's database (``signoff run signoff/sfb_top.toml
+-j 10``, run ``sfb_top_eco3``, on commit ``e362dd9``; its GDS streamed with
+the SLVT cells' LEF and GDS):
+
+.. code-block:: text
+
+   pass    lock, size, placement, structure, design, equiv, coverage,
+           bench (16 of 16), macros, rtl, power, gatesim (24 of 24), lvs,
+           ir, mutants, drc (366 sampled windows), clocks (16 of 16),
+           constrained, exceptions, sdc, levels, goals, corners, crossings,
+           parasitics, grid
+   slack   every item met: setup/func/SS +6.2 ps
+             (u_evict_arbiter.out_line[24] -> the combining buffer's entry
+             gate), hold/func/FF +4.4 ps, hold/func/SS +11.1 ps; the check
+             fails only because its four pending rows no longer fail
+   slew    24 pins over 320 ps at SS, worst 378.6 ps (wire18520/A); 2 at TT
+           and FF
+   routing the 3 router markers
+   verdict SIGNOFF FAIL: 26 passed; failed slack (its stale pending rows
+           only); routing, electrical and record on the pending list
+           (runs/excerpts/sfb_top_signoff.txt)
+
+Against the first round's database (run ``sfb_top_eco2``), setup at SS went
+from -24.1 to +6.2 ps, hold at FF from -6.2 to +4.4 ps, and the slew misses
+from 629 to 24; DRC (with the SLVT cells), LVS, IR and the clocks still
+pass. The stale slack rows were removed from signoff/pending afterwards.

@@ -27,22 +27,23 @@ the outline), which had not been routed to the end before.
 The top (`sfb_top`, `sfb_top_revb`) is **not signed off**. Built on the
 rebuilt partition's views with the fixes of runs/sfb_top_lanes.rst (hop
 lanes held on M7, the channels' rails fed, the trunk spaced), the top was
-routed (run `sfb_top_lanes_route`, commit `3062998`) and then mended by its
-timing ECO stage (run `sfb_top_eco_2`, the stage of commit `f49d5dc`,
-runs/sfb_top_eco.rst), which balanced the clock on the extracted wires,
-moved a detoured buffer, resized 46 cells, added 115 hold buffers and routed
-781 nets again. Sign-off of that final database (run `sfb_top_eco2`) passes
-DRC (366 sampled windows), LVS, IR drop (1.13% VDD, 1.25% VSS), the grid, gate simulation,
-equivalence, power and the bench, and fails setup at SS by 24.1 ps (149
-endpoints, the L2 port's staging registers; -69.0 ps before the ECO), hold
-by 6.2 ps at FF on one endpoint (`req_valid[1]` into partition 1), the
-Liberty slew limit on 629 pins at SS (long wires in the crowded strip,
-which the ECO no longer repairs), and the router's 3 markers against the
-partitions' obstructions. A first ECO run that repaired slew as well
-(`sfb_top_eco_1`) rerouted 5,302 nets round the strip's congestion and read
--1466 ps; its causes are in the record. The design as a whole is therefore
-**not signed off**, and release 1.0 has not been made. What stands open is
-listed below and in `signoff/pending`.
+routed (run `sfb_top_lanes_route`, commit `3062998`) and then mended by two
+rounds of its timing ECO stage (runs/sfb_top_eco.rst). The first (run
+`sfb_top_eco_2`, stage `7_eco`) balanced the clock on the extracted wires,
+resized cells and added 115 hold buffers. The second (run `sfb_top_eco_3`,
+stage `8_eco` of commit `de89fe0`) swapped 252 cells to SLVT in place,
+which keeps their routed wires since the kit's flavors share outline and
+pins, upsized 37 scan registers, halved 29 long repeater wires, added 287
+hold buffers and routed 757 nets again. Sign-off of that final database
+(run `sfb_top_eco3`, on commit `e362dd9`) meets every slack (setup +6.2 ps
+at SS, hold +4.4 ps at FF) and passes DRC (366 sampled windows), LVS, IR
+drop (1.13% VDD, 1.25% VSS), the clocks, the grid, gate simulation,
+equivalence, power, mutants and the bench. It fails on 24 pins over
+Liberty's 320 ps slew at SS (worst 378.6 ps; 629 before the second round)
+and on the router's 3 markers against the partitions' M6 obstructions,
+which have stood since the top was first routed. The design as a whole is
+therefore **not signed off**, and release 1.0 has not been made. What
+stands open is listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -51,12 +52,15 @@ Partition figures come from the full sign-off runs `sfb_partition` on the
 rebuilt partition's supply-patched final database (run
 `partition_route_4`, recorded in commit `745fd0d`) and
 `sfb_partition_revb` on revision B's ECO of it (recorded in commit
-`d8889f8`). Top figures marked `sfb_top_eco2` come from the full sign-off
-run of the top's final database (on commit `3f6539f`), the ECO stage
-`7_eco` of run `sfb_top_eco_2` (commit `f49d5dc`) on the routed top of run
-`sfb_top_lanes_route` (commit `3062998`); `sfb_top_lanes_6final` is the
-sign-off run of that routed top before its ECO, and `sfb_top` the last full
-sign-off run before the relay column (commit `36ce399`).
+`d8889f8`); both pass again with `--release` (runs
+`sfb_partition_release` and `sfb_partition_revb_release`, commit
+`de89fe0`). Top figures marked `sfb_top_eco3` come from the full sign-off
+run of the top's final database (on commit `e362dd9`), the second ECO
+round's stage `8_eco` (run `sfb_top_eco_3`, commit `de89fe0`) on the first
+round's `7_eco` (run `sfb_top_eco_2`, commit `f49d5dc`, signed as run
+`sfb_top_eco2`) on the routed top of run `sfb_top_lanes_route` (commit
+`3062998`); `sfb_top_lanes_6final` is the sign-off run of that routed top
+before its ECO.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -71,11 +75,11 @@ sign-off run before the relay column (commit `36ce399`).
 | DRC, LVS, partition | none | none, pass (A and B) | `sfb_partition`, `sfb_partition_revb` |
 | Partition outline | 186.84 x 93.42 um within 1%, 2:1 | 17,455 um2, 2.00 | `sfb_partition` goals |
 | Partition utilization | 52 +- 1% | 57.38% of the core in the own check; 57.81% (A), 57.88% (B) in sign-off's figure | own check `layout` on `8_supply`, `sfb_partition`, `sfb_partition_revb` |
-| Setup at SS, top | 0 ps | -24.1 ps, 149 endpoints (the L2 port's staging registers); -69.0 ps before the ECO; TT passes | `sfb_top_eco2` |
-| Hold, top | 0 ps | -6.2 ps FF and -0.2 ps TT on one endpoint (`req_valid[1]` into partition 1); SS passes; -16.0 ps FF and -28.2 ps SS before the ECO | `sfb_top_eco2` |
-| Static IR drop, top share | at most 1.5% | 1.13% VDD, 1.25% VSS | `sfb_top_eco2` |
-| Slew, top | Liberty's 320 ps | 629 pins over at SS, worst 593.6 ps (a landing register's long scan and data wires in the strip); 52 at TT, 29 at FF | `sfb_top_eco2` |
-| DRC, LVS, top | none beyond a stock block's | DRC passes on 366 sampled windows of 1,827 (178,869 markers in 15 stock-block rules, not judged); LVS passes; 3 router markers against partition obstructions | `sfb_top_eco2` |
+| Setup at SS, top | 0 ps | +6.2 ps (the arbiter's output line into the combining buffer's entry gate); -24.1 ps after the first ECO round, -69.0 ps before the ECO | `sfb_top_eco3` (`sfb_top_eco2`, `sfb_top_lanes_6final`) |
+| Hold, top | 0 ps | +4.4 ps FF, +11.1 ps SS, both modes; -6.2 ps FF after the first ECO round, -16.0 ps before the ECO | `sfb_top_eco3` |
+| Static IR drop, top share | at most 1.5% | 1.13% VDD, 1.25% VSS | `sfb_top_eco3` |
+| Slew, top | Liberty's 320 ps | 24 pins over at SS, worst 378.6 ps (a scan-output repeater stage); 2 at TT and FF; 629 at SS after the first ECO round | `sfb_top_eco3` (`sfb_top_eco2`) |
+| DRC, LVS, top | none beyond a stock block's | DRC passes on 366 sampled windows of 1,827 (markers only in the 15 rules that stock blocks break, not judged); LVS passes; 3 router markers against partition obstructions | `sfb_top_eco3` |
 | Top cells | 26,000 | 25,663 synthesized | synthesis of commit `8dfdaa6` |
 | Partition cells | 50,000 | 48,223 synthesized | `sfb_partition` |
 | Coverage, lines and branches | at least 90% | 99.2% and 98.6% partition, 99.2% and 98.9% top | sign-off |
@@ -173,6 +177,22 @@ as the planned ones.
   R0 in a flipped row had shorted VDD to VSS). The top's streams and
   picture read only the LEFs that they name, since the build folder holds
   the abstracts of the top itself.
+- Top timing ECO, second round (run `sfb_top_eco_3`, stage `8_eco`,
+  runs/sfb_top_eco.rst): every slack of the top is met in sign-off (run
+  `sfb_top_eco3`: setup +6.2 ps at SS, hold +4.4 ps at FF) and the slew
+  misses fell from 629 to 24, with DRC, LVS, IR and the clocks still
+  passing. Most of it needs no new wire: an SLVT cell has its RVT and LVT
+  twins' outline and pins, so 252 drivers of slew misses and cells of setup
+  misses were swapped in place; 37 scan registers went one strength up, 29
+  repeater wires got a buffer halfway, and legalization holds every
+  unchanged cell (757 nets routed again, not 2,224). The top's SLVT share
+  stays far under the specification's 28%.
+- Both partition configurations pass `signoff run --release` (runs
+  `sfb_partition_release`, `sfb_partition_revb_release`,
+  runs/excerpts/).
+- The top's stream allows the register files' empty cells under the
+  partition copy's prefix, so it no longer exits with an error (which had
+  made `make` delete the top's GDS).
 - Own checks: the scan trace takes scan flops of every threshold flavour
   (an LVT swap of the partition's ECO had broken chain 2's trace), flat
   timing reads the column's multicycles through the partition pins (they
@@ -182,22 +202,19 @@ as the planned ones.
 
 ## Open
 
-- The top does not sign off (run `sfb_top_eco2`, the final database of
-  run `sfb_top_eco_2`): setup at SS misses by 24.1 ps on 149 endpoints
-  (the L2 port's staging registers, `line_q` into `stage_x`), hold at FF
-  by 6.2 ps on `req_valid[1]` into partition 1, and 629 pins stand over
-  Liberty's 320 ps slew limit at SS. Most slew misses are the receive
-  buffers' landing registers (`SDFHx1`, whose QN drives both the scan
-  chain and the data wires across the crowded strip) and their loads. The
-  ECO stage no longer repairs slew, since its first full run
-  (`sfb_top_eco_1`) showed that nets changed in the strip are routed round
-  its congestion (-1466 ps, slews up to 4.6 ns). Closing them needs the
-  strip's placement and wiring changed and the top routed again, which did
-  not fit this session.
-- Top routing: the detailed router leaves 3 markers against the
-  partitions' obstructions (partition 0's `req_valid` shift-hold net at its
-  west edge, a spacing pair on M6 at partition 6's east edge), which stood
-  before the ECO as well.
+- The top does not sign off (run `sfb_top_eco3`, the final database
+  `8_eco`): 24 pins stand over Liberty's 320 ps slew limit at SS (worst
+  378.6 ps at two scan-output repeater stages that the second round did not
+  halve; the others, up to 333 ps, on landing and relay registers' nets that
+  its routing lengthened), and the detailed router leaves 3 markers
+  against the partitions' M6 obstructions: partition 0's `req_valid`
+  shift-hold net reaches its pin by an M7 run on the partition's west edge
+  line, whose V6 via's M6 enclosure enters the obstruction, and the east
+  edge's scan-output net `net18648` stands too near partition 6's. Both
+  marker sites have stood since the top was first routed. A third ECO round
+  (stage `9_eco`: the same swaps for the 24 pins, and the marked nets routed
+  again from the start) was started in this session and had not finished
+  routing when the session's work ended; it is not judged.
 - `sfb_top_revb` (revision A's top layout on revision B's partition views
   and GDS, run `sfb_top_revb_eco2` without its DRC deck) fails as the
   top does: setup -24.1 ps at SS, hold -6.5 ps at FF on the same endpoint,
