@@ -142,9 +142,9 @@ The 12 register files stand in four banks of three, with the 128x64 macros in
 orange and the 32x46 macros in pink. The M5 and M6 power straps are faint
 grey lines, and the signal pins are green marks at the edges.
 
-``sfb_top_layout.png`` shows the top's final database, the ECO stage
-``7_eco`` of run ``sfb_top_eco_2`` (commit ``f49d5dc``) on the routed top of
-run ``sfb_top_lanes_route``. The eight partitions are labelled boxes in one
+``sfb_top_layout.png`` shows the top's final database, the second ECO
+round's stage ``8_eco`` of run ``sfb_top_eco_3`` (commit ``de89fe0``) on the
+routed top of run ``sfb_top_lanes_route``. The eight partitions are labelled boxes in one
 column, with partition 0 at the north end. The top's own cells fill the
 strip along the north edge, and the relays and bus repeaters sit in the
 channels between partitions. The M7 routing, which carries the eviction
