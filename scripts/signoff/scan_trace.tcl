@@ -8,9 +8,10 @@ set top      $::env(SCAN_TOP)
 set netlists $::env(SCAN_NETLISTS)
 set output   $::env(SCAN_TABLE)
 
-# The scan flop in every threshold flavour: the ECO stages swap slow drivers,
-# scan flops among them, to LVT.
-set scan_master {^SDFHx1_ASAP7_75t_(R|L|SL)$}
+# The scan flop in every drive strength and threshold flavour: the ECO
+# stages swap slow drivers, scan flops among them, to LVT or SLVT, and the
+# top's second ECO round takes scan flops that drive slew misses to SDFHx2.
+set scan_master {^SDFHx[1-4]_ASAP7_75t_(R|L|SL)$}
 
 # ============================================================================
 # Netlist

@@ -226,19 +226,21 @@ as the planned ones.
   itself" (pending row `sfb_top_revb:frozen`, whose reason begins with
   `tool:`); no own check stands in beyond the make rule that streams
   revision B's top GDS from revision A's DEF.
-- Own checks on the final top (run `sfb_top_eco2`'s netlists and the ECO's
-  extraction): scan shift of every chain at both levels and the reset X
-  check pass; flat timing at SS misses setup by 204.9 ps on
-  `core_rst_n` into partition 7's reset synchronizer, whose bound of one
-  period the partition's own 190 ps of hold cells on that input exceed
-  (the partition's shift mode checks hold on the reset's data pin), and
-  hold by 13.0 ps on `req_valid[6]` into partition 6, which the partition's
-  view reads as met; port clocks read 67.1 ps from the mean at SS against
-  47.2 (134.6 ps before the ECO). At FF flat
-  timing misses hold by 16.6 ps and port clocks pass (46.0 ps); in shift
-  mode flat hold misses 4.4 ps at SS and 10.5 ps at FF. The layout targets pass but the
-  partition's utilization (57.38% of the core in the own check, against
-  52 +- 1%).
+- Own checks on the final top (`make own-checks OWN_CHECKS="scan timing
+  layout"` on `8_eco` with run `sfb_top_eco3`'s netlists and the stage's
+  extraction; runs/excerpts/own_checks_final.txt): flat timing at SS misses
+  setup by 204.9 ps on `core_rst_n` into partition 7's reset synchronizer,
+  whose bound of one period the partition's own 190 ps of hold cells on
+  that input exceed (the partition's shift mode checks hold on the reset's
+  data pin); flat hold misses 6.9 ps at SS and 3.6 ps at FF between the
+  top's own APB map registers (QN into the next one's SI), which sign-off
+  passes (its worst hold at FF is +4.4 ps elsewhere), and 1.2 ps at FF in shift mode on
+  `apb_rst_n` into its synchronizer; why flat timing reads these paths
+  worse than sign-off was not found. Shift mode at SS passes. Port clocks
+  read 67.2 ps from the mean at SS against 47.2 (46.0 ps at FF passes):
+  the partition's own registers spread from 806.4 to 900.0 ps. The layout
+  targets pass but the partition's utilization (57.38% of the core,
+  against 52 +- 1%); the top's SLVT share is 0.64% of its cells.
 - The shift repair sets `core_rst_n`'s minimum input delay to the smaller
   of the SS and FF mean register arrivals, so at SS it asks for about 380 ps
   of delay that sign-off does not need, and the extra delay cells stay on
@@ -254,8 +256,12 @@ as the planned ones.
   the hop and has no reset timing. `make model` passes on this revision
   (every model, and each seeded fault found; runs/excerpts/model_run.txt),
   but that abstraction stands.
-- `make signoff` has not run whole from a clean checkout, `make views` has
-  not been run, and `signoff run --release` has not been run.
+- `make signoff` has not run whole from a clean checkout and `make views`
+  has not been run; the stages of the final databases were run one by one
+  (runs/README.rst). `signoff run --release` passes at both partition
+  configurations and has not been run at the top, which does not pass.
+  The top's ECO rounds ran at 8 threads (the third at 4); the make rules
+  run them at `THREADS`, 8 by default.
 
 ## RTL freeze
 
