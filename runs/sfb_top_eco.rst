@@ -246,3 +246,34 @@ Against the first round's database (run ``sfb_top_eco2``), setup at SS went
 from -24.1 to +6.2 ps, hold at FF from -6.2 to +4.4 ps, and the slew misses
 from 629 to 24; DRC (with the SLVT cells), LVS, IR and the clocks still
 pass. The stale slack rows were removed from signoff/pending afterwards.
+
+4 Run sfb_top_eco_4: the third round, not finished
+==================================================
+
+The third round (``ECO_ROUND=3``, stage ``9_eco`` on ``8_eco`` and its
+extraction, the stage of commit ``78dbaef``, at 4 threads beside the
+sign-off run ``sfb_top_eco3``) took the same steps for the 24 slew misses
+and routed the nets of the 3 router markers again from the start, each
+marked net made known to the global router by connecting one of its pins
+again. Its own figures before routing:
+
+.. code-block:: text
+
+   eco: routed, before the edit: SS setup 6.2 ps, SS hold 10.9 ps,
+        FF setup 205.6 ps, FF hold 4.4 ps, 24 slew
+   eco: 0 clock delay buffers added, 1 taken out   (relay 0, 20.2 ps off)
+   eco: after the clock balance: FF hold -1.2 ps
+   eco: 9 drivers of slew misses swapped to SL              9 slew
+   eco: 5 scan registers upsized: SDFHx2                     2 slew
+   eco: 2 wires given a buffer at their middle              0 slew
+   [INFO RSZ-0032] Inserted 9 hold buffers.
+   eco: after hold repair: SS hold 10.9 ps, FF hold 4.2 ps
+   eco: 41 nets to route again
+   eco: 2 nets with the source stage's router markers to route again
+
+The removed relay pad changed a clock net and cost the hold at FF that
+nine buffers then mended. Detailed routing of these 43 nets left 800
+markers after its first pass (about 50 minutes at 4 threads), many more
+than the edit itself explains, and still 800 after the second; the run was
+not finished within the session, and ``9_eco`` is not judged by sign-off.
+The make rule of the stage stands, and ``TOP_FINAL`` names ``8_eco``.

@@ -215,15 +215,17 @@ as the planned ones.
   (stage `9_eco`: the same swaps for the 24 pins, and the marked nets routed
   again from the start) was started in this session and had not finished
   routing when the session's work ended; it is not judged.
-- `sfb_top_revb` (revision A's top layout on revision B's partition views
-  and GDS, run `sfb_top_revb_eco2` without its DRC deck) fails as the
-  top does: setup -24.1 ps at SS, hold -6.5 ps at FF on the same endpoint,
-  the same slew misses and router markers; 25 checks pass, LVS, IR,
-  clocks, equivalence, gate simulation and mutants among them
-  (runs/excerpts/sfb_top_revb_signoff.txt). Its `[frozen]` table cannot be judged:
-  revision B's top database is revision A's (the top's own layout does not
-  change), and sign-off stops with "frozen.start is the final layout
-  itself" (pending row `sfb_top_revb:frozen`, whose reason begins with
+- `sfb_top_revb` (revision A's top layout `8_eco` on revision B's
+  partition views and GDS, run `sfb_top_revb_eco3` without its DRC deck,
+  on commit `78dbaef`) meets every slack as the top does (setup +6.2 ps at
+  SS, hold +4.4 ps at FF) and fails on the same 24 slew pins and 3 router
+  markers; 25 checks pass, LVS, IR, clocks, equivalence, gate simulation
+  and mutants among them (runs/excerpts/sfb_top_revb_signoff.txt; its
+  slack check failed only on the stale pending rows, removed since). Its
+  `[frozen]` table cannot be judged: revision B's top database is revision
+  A's (the top's own layout does not change), and sign-off stops with
+  "frozen.start is the final layout itself", also when tried again with
+  signoff 1.6d (pending row `sfb_top_revb:frozen`, whose reason begins with
   `tool:`); no own check stands in beyond the make rule that streams
   revision B's top GDS from revision A's DEF.
 - Own checks on the final top (`make own-checks OWN_CHECKS="scan timing
