@@ -44,7 +44,9 @@ sign-off run of the first round's database. sfb_top_eco_3 is the ECO's
 second round (stage 8_eco, SLVT swaps in place), given after its
 extraction, and sfb_top_eco3 the full sign-off run of that database, the
 top's final one; sfb_top_revb_eco3 is the sign-off run (without its DRC
-deck) of that layout with revision B's partition. The two release rows are the sign-off runs with
+deck) of that layout with revision B's partition. sfb_top_eco_4, the third
+round, was stopped in its second detailed-routing pass (its DRC column is
+the count there). The two release rows are the sign-off runs with
 ``--release`` of the recorded partition databases (sfb_partition_release
 and sfb_partition_revb_release, runs/excerpts/), which both pass.
 
@@ -92,6 +94,7 @@ sfb_top_eco_2                ECO droute    -24.1     n/a          -5.1      -   
 sfb_top_eco2 (sign-off)      GDS           -24.1     -1,655.0     -6.2      -         3      -
 sfb_top_eco_3                ECO droute    6.2       n/a          4.4       -         3      -
 sfb_top_eco3 (sign-off)      GDS           6.2       0.0          4.4       -         3      -
+sfb_top_eco_4                ECO droute    n/a       n/a          n/a       -         514    -
 sfb_top_revb_eco3            GDS           6.2       0.0          4.4       -         3      -
 sfb_partition_release        GDS           4.4       0.0          2.8       -         0      -
 sfb_partition_revb_release   GDS           6.7       0.0          2.8       -         0      -

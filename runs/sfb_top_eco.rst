@@ -274,6 +274,7 @@ again. Its own figures before routing:
 The removed relay pad changed a clock net and cost the hold at FF that
 nine buffers then mended. Detailed routing of these 43 nets left 800
 markers after its first pass (about 50 minutes at 4 threads), many more
-than the edit itself explains, and still 800 after the second; the run was
-not finished within the session, and ``9_eco`` is not judged by sign-off.
+than the edit itself explains, and 514 at 60% of its second pass about 45
+minutes later, when the run was stopped so that the session could end
+between runs. ``9_eco`` was not written, and nothing of it is judged.
 The make rule of the stage stands, and ``TOP_FINAL`` names ``8_eco``.

@@ -212,9 +212,10 @@ as the planned ones.
   line, whose V6 via's M6 enclosure enters the obstruction, and the east
   edge's scan-output net `net18648` stands too near partition 6's. Both
   marker sites have stood since the top was first routed. A third ECO round
-  (stage `9_eco`: the same swaps for the 24 pins, and the marked nets routed
-  again from the start) was started in this session and had not finished
-  routing when the session's work ended; it is not judged.
+  (run `sfb_top_eco_4`, stage `9_eco`: the same swaps for the 24 pins, 0
+  slew misses and hold +4.2 ps before routing, and the marked nets routed
+  again from the start) still had 514 router markers in its second pass
+  when it was stopped to end the session; its database was not written.
 - `sfb_top_revb` (revision A's top layout `8_eco` on revision B's
   partition views and GDS, run `sfb_top_revb_eco3` without its DRC deck,
   on commit `78dbaef`) meets every slack as the top does (setup +6.2 ps at
