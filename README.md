@@ -243,7 +243,10 @@ as the planned ones.
   read 67.2 ps from the mean at SS against 47.2 (46.0 ps at FF passes):
   the partition's own registers spread from 806.4 to 900.0 ps. The layout
   targets pass but the partition's utilization (57.38% of the core,
-  against 52 +- 1%); the top's SLVT share is 0.64% of its cells.
+  against 52 +- 1%); the top's SLVT share is 0.64% of its cells. Scan
+  shift passes at both levels (34 chains at the top, 6,551 cycles), once
+  the chain trace took the second round's SDFHx2 registers, which its
+  first run on `8_eco` had read as flops without scan.
 - The shift repair sets `core_rst_n`'s minimum input delay to the smaller
   of the SS and FF mean register arrivals, so at SS it asks for about 380 ps
   of delay that sign-off does not need, and the extra delay cells stay on
