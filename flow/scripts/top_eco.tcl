@@ -245,9 +245,15 @@ foreach inst [$block getInsts] {
 }
 if {![llength $receiver_clocks]} { error "eco: no landing register of a receive buffer found" }
 
+# The setting can leave the balance out of a round: in the third round's
+# first trial (run sfb_top_eco_4) it took out relay 0's one pad for a
+# spread well within sign-off's port-skew limit, and that cost 1.2 ps of
+# hold at FF and nine hold buffers.
 set pads_added 0
 set pads_removed 0
-for {set round 0} {$round < 6} {incr round} {
+set balance_rounds [expr {[dict get $eco_clock_balance $eco_round] ? 6 : 0}]
+if {!$balance_rounds} { puts "eco: no clock balance in this round" }
+for {set round 0} {$round < $balance_rounds} {incr round} {
   set top_mean [mean_clock_arrival core_clk SS]
   set receivers [mean_of $receiver_clocks]
   set changed 0
@@ -385,6 +391,110 @@ foreach path [find_timing_paths -path_delay max -scenes SS -slack_max 0 -group_p
 }
 puts "eco: [dict size $detoured] detoured buffers on setup paths moved back: $detoured"
 
+# ============================================================================
+# Buffers far from the partition pin that they drive
+# ============================================================================
+
+# insert_buffer puts a buffer on a partition's pin at the partition's
+# origin, its south-west corner, rather than at the pin. The shift-mode hold
+# chain of partition 0's req_valid so stood 21 um south of the pin, in the
+# channel, and its net climbed to M7 along the partition's west edge line
+# to come back: the V6 via at that edge entered the top's M6 obstruction
+# over the partition, a router marker in every route since the first one.
+# Where the setting asks for it, each chain of single-load buffers that
+# ends on a partition pin, whose source (the cell or port that feeds it)
+# stands within detour_limit of the pin, and which detours more than
+# detour_limit beyond the straight way from the source to the pin, is
+# spread along that way instead, the last buffer outside the pin's edge.
+# Legalization below finds them sites. Repeater chains between distant
+# points, which must go round the partitions, are left alone.
+proc pin_edge_position {iterm width height} {
+  set box [[$iterm getInst] getBBox]
+  set gap [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  foreach shape [$iterm getGeometries] {
+    lassign $shape layer rect
+    set cx [expr {([$rect xMin] + [$rect xMax]) / 2}]
+    set cy [expr {([$rect yMin] + [$rect yMax]) / 2}]
+    if {[$rect xMin] <= [$box xMin]} { return [list [expr {[$box xMin] - $gap - $width}] $cy] }
+    if {[$rect xMax] >= [$box xMax]} { return [list [expr {[$box xMax] + $gap}] $cy] }
+    if {[$rect yMin] <= [$box yMin]} { return [list $cx [expr {[$box yMin] - $gap - $height}]] }
+    if {[$rect yMax] >= [$box yMax]} { return [list $cx [expr {[$box yMax] + $gap}]] }
+  }
+  return {}
+}
+
+proc only_load {inst} {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} { return "" }
+  set net [$output getNet]
+  if {[llength [$net getBTerms]]} { return "" }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+set pin_buffers_moved {}
+if {[dict get $eco_pin_buffers_beside $eco_round]} {
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set load [only_load $inst]
+    if {$load eq "" || [[[$load getInst] getMaster] getName] ne $partition_master} continue
+    # Clock branches keep their delay buffers, which are fixed in place.
+    if {[[$load getNet] getSigType] eq "CLOCK" || [$inst getPlacementStatus] ne "PLACED"} continue
+    # The chain, from the pin's buffer back to its source
+    set chain {}
+    set source ""
+    set buffer $inst
+    while {1} {
+      lappend chain $buffer
+      set input_net [[$buffer findITerm A] getNet]
+      set driver ""
+      foreach iterm [$input_net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+      }
+      if {$driver eq ""} {
+        set source [pin_position [lindex [$input_net getBTerms] 0]]
+        break
+      }
+      set cell [$driver getInst]
+      if {![string match BUF* [[$cell getMaster] getName]] || [only_load $cell] eq ""
+          || [$cell getPlacementStatus] ne "PLACED"
+          || [llength [[[$cell findITerm A] getNet] getBTerms]]} {
+        set source [pin_position $driver]
+        break
+      }
+      set buffer $cell
+    }
+    set pin [pin_position $load]
+    set through 0
+    set previous $pin
+    foreach buffer $chain {
+      set here [pin_position [$buffer findITerm A]]
+      set through [expr {$through + [distance $previous $here]}]
+      set previous $here
+    }
+    set through [expr {$through + [distance $previous $source]}]
+    if {[distance $source $pin] > $detour_limit || $through - [distance $source $pin] < $detour_limit} continue
+    set master [$inst getMaster]
+    set target [pin_edge_position $load [$master getWidth] [$master getHeight]]
+    if {![llength $target]} continue
+    # Evenly along the way, the pin's buffer at the target
+    set count [llength $chain]
+    for {set i 0} {$i < $count} {incr i} {
+      set fraction [expr {double($count - $i) / $count}]
+      set buffer [lindex $chain $i]
+      $buffer setLocation [expr {round([lindex $source 0] + $fraction * ([lindex $target 0] - [lindex $source 0]))}] \
+                          [expr {round([lindex $source 1] + $fraction * ([lindex $target 1] - [lindex $source 1]))}]
+      $buffer setPlacementStatus PLACED
+      lappend pin_buffers_moved [$buffer getName]
+    }
+  }
+}
+puts "eco: [llength $pin_buffers_moved] buffers moved beside the partition pins that they drive: $pin_buffers_moved"
+
 # From the second round on: threshold swaps and upsizing in place
 if {$eco_round >= 2} {
   source $flow_dir/scripts/top_eco_swap.tcl
@@ -489,15 +599,52 @@ if {[dict get $eco_reroute_markers $eco_round]} {
   puts "eco: $marked_nets nets with the source stage's router markers to route again"
 }
 
+# Where the setting gives a width, the detailed router keeps M6 that far
+# from the partitions' west and east edges. The top obstructs M6 over each
+# partition (flow/scripts/top_pdn.tcl), and on a net that runs along the
+# side margin on M7 the router left an M6 shape within spacing of that
+# obstruction at the edge, or a V6 via on the edge line itself, in every
+# route since the first one: net18648 beside partition 6 and partition 0's
+# req_valid chain. The strips guide the router only, and are taken out
+# again once it has finished, so that the routing check judges the wires
+# against the partitions' own obstruction, at least the strip's width away
+# wherever the router kept to the strips.
+set halo [dict get $eco_route_halo $eco_round]
+set halo_strips {}
+if {$halo > 0} {
+  set halo_dbu [expr {round($halo * [$block getDbUnitsPerMicron])}]
+  set m6 [[ord::get_db_tech] findLayer M6]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} continue
+    set box [$inst getBBox]
+    lappend halo_strips [odb::dbObstruction_create $block $m6 \
+      [expr {[$box xMin] - $halo_dbu}] [$box yMin] [$box xMin] [$box yMax]]
+    lappend halo_strips [odb::dbObstruction_create $block $m6 \
+      [$box xMax] [$box yMin] [expr {[$box xMax] + $halo_dbu}] [$box yMax]]
+  }
+  puts "eco: [llength $halo_strips] M6 strips of $halo um beside the partitions' west and east edges while routing"
+}
+
 # The changed nets are routed globally, and the detailed router then routes
 # the nets without wires.
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $build_dir/reports/${stage_name}_congestion.rpt
 
+# ECO_STOP_AT_GROUTE judges the edits at global route: the database is
+# saved as <stage>_groute.odb and the session ends before detailed routing.
+if {[info exists ::env(ECO_STOP_AT_GROUTE)] && $::env(ECO_STOP_AT_GROUTE)} {
+  write_db $build_dir/${stage_name}_groute.odb
+  puts "eco: stopped after global route as asked"
+  exit
+}
+
 eco_detailed_route $build_dir/logs/$stage_name.log -droute_end_iter $route_iterations \
   -output_drc $build_dir/reports/${stage_name}_drc.rpt -verbose 1
 if {![design_is_routed]} {
   error "eco: nets are left unrouted"
+}
+foreach strip $halo_strips {
+  odb::dbObstruction_destroy $strip
 }
 
 filler_placement $fill_cells

@@ -208,8 +208,14 @@ set setup_margin     0
 # extraction) takes the same steps for the 24 slew misses that the second
 # one's routing left (runs/sfb_top_eco.rst), repairs hold to 4 ps, and
 # routes the nets of the source stage's router markers again from the
-# start.
+# start. Its second trial leaves the clock balance out, moves the buffers
+# that stand far from the partition pin that they drive beside it, and
+# keeps the router's M6 eco_route_halo um from the partitions' west and
+# east edges while it routes (flow/scripts/top_eco.tcl).
 # Dictionaries are by round.
+set eco_clock_balance      {1 1 2 1 3 0}
+set eco_pin_buffers_beside {1 0 2 0 3 1}
+set eco_route_halo         {1 0 2 0 3 0.2}
 set eco_balance_tolerance 20.0
 set eco_hold_margin       {1 4 2 6 3 4}
 set eco_reroute_markers   {1 0 2 0 3 1}
