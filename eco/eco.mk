@@ -136,7 +136,7 @@ REVA_TOP_DIR ?= $(TOP_DIR)
 .PHONY: synth-top-revb final-top-revb
 
 synth-top-revb: $(REVB_TOP_DIR)/1_synth.v
-final-top-revb: $(REVB_TOP_DIR)/6_final.gds
+final-top-revb: $(REVB_TOP_DIR)/6_final.gds $(REVB_TOP_DIR)/6_final.odb
 
 $(REVB_TOP_DIR)/1_synth.v: eco/rtl.patch $(call content,$(RTL_FILES)) $(call content,$(FLOW)/sfb_top/config.mk)
 	$(MAKE) --no-print-directory revb-rtl BUILD=$(BUILD)
@@ -152,6 +152,18 @@ $(REVB_TOP_DIR)/1_synth.v: eco/rtl.patch $(call content,$(RTL_FILES)) $(call con
 $(REVB_TOP_DIR)/6_final.gds: $(REVA_TOP_DIR)/$(TOP_FINAL).def $(REVA_TOP_DIR)/stream.lyt $(REVB_PARTITION_DIR)/8_revb_refs.gds
 	mkdir -p $(REVB_TOP_DIR)/logs
 	$(call STREAM,sfb_top,$(REVA_TOP_DIR)/$(TOP_FINAL).def,$(TOP_CELL_GDS) $(abspath $(REVB_PARTITION_DIR))/8_revb_refs.gds,$@,$(REVA_TOP_DIR)/stream.lyt,$(REVB_TOP_DIR)/logs/6_final_gds.log)
+
+# Revision A's final DEF on revision B's routing abstract, as a database of
+# its own for sign-off's frozen check (flow/scripts/top_revb_db.tcl)
+$(REVB_TOP_DIR)/6_final.odb: $(REVA_TOP_DIR)/$(TOP_FINAL).def $(REVB_PARTITION_DIR)/views/sfb_partition.route.lef \
+                             $(call content,$(FLOW)/scripts/top_revb_db.tcl)
+	mkdir -p $(REVB_TOP_DIR)/logs
+	LEVEL=sfb_top FLOW_DIR=$(FLOW) BUILD_DIR=$(abspath $(REVB_TOP_DIR)) THREADS=$(THREADS) \
+	  REVA_DEF=$(abspath $(REVA_TOP_DIR))/$(TOP_FINAL).def \
+	  REVB_PARTITION_LEF=$(abspath $(REVB_PARTITION_DIR))/views/sfb_partition.route.lef REVB_TOP_ODB=$(abspath $@) \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) $(FLOW)/scripts/top_revb_db.tcl \
+	  > $(REVB_TOP_DIR)/logs/6_final_db.log 2>&1 \
+	  || { rm -f $@; tail -n 30 $(REVB_TOP_DIR)/logs/6_final_db.log; exit 1; }
 
 # ============================================================================
 # Revision B hand-off views

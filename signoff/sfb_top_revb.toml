@@ -7,8 +7,10 @@ include = "signoff/sfb_top.limits.toml"
 design  = "designs/sfb_top_revb.json"
 patience = 4
 
-# The top's own layout is revision A's. A run on another build folder
-# takes -D revb_top_dir=FOLDER -D partition_dir=FOLDER.
+# The top's own layout is revision A's final one. Revision B's database
+# reads it on revision B's partition abstract (flow/scripts/top_revb_db.tcl),
+# and the frozen check holds it to revision A's. A run on another build
+# folder takes -D revb_top_dir=FOLDER -D partition_dir=FOLDER.
 [vars]
 revb_top_dir   = "build/sfb_top_revb"
 partition_dir  = "build/sfb_partition_revb"
@@ -18,7 +20,7 @@ partition_libs = "build/sfb_partition_revb/views"
 
 [files]
 synth = "$revb_top_dir/1_synth.v"
-odb   = "build/sfb_top/8_eco.odb"
+odb   = "$revb_top_dir/6_final.odb"
 gds   = "$revb_top_dir/6_final.gds"
 
 # ============================================================================
