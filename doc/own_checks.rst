@@ -140,6 +140,22 @@ command holds each level to alone. Here it holds the two levels to each
 other, which the partition budgets of the specification (section 10) take for
 granted.
 
+Two limits of the check were measured on the final top ``8_eco`` (probe run
+``flat_reference_probe``) and stand:
+
+- The port budgets' reference, ``at_mean_arrival`` in the top's SDC, is the
+  register nearest the mean clock arrival of every register that the
+  netlist holds. In the flat netlist that takes in the partitions'
+  registers, while sign-off, which reads each partition as a block, takes
+  the top's own registers alone. The flat reference stands 7.8 ps later at
+  FF and 24.5 ps later at SS, so the check reads the ports' hold that much
+  better than it would with sign-off's reference.
+- In ``shift`` the check clocks 2,247 of the top's 6,479 ``core_clk``
+  registers and 91 of its 715 ``apb_clk`` registers. The kit's clock gate,
+  read as the kit gives it, passes no rising edge in OpenSTA while its
+  enable is held, so the registers behind clock gates are not timed in this
+  mode here.
+
 4 Scan shift
 ============
 

@@ -235,18 +235,28 @@ as the planned ones.
   setup by 204.9 ps on `core_rst_n` into partition 7's reset synchronizer,
   whose bound of one period the partition's own 190 ps of hold cells on
   that input exceed (the partition's shift mode checks hold on the reset's
-  data pin); flat hold misses 6.9 ps at SS and 3.6 ps at FF between the
-  top's own APB map registers (QN into the next one's SI), which sign-off
-  passes (its worst hold at FF is +4.4 ps elsewhere), and 1.2 ps at FF in shift mode on
-  `apb_rst_n` into its synchronizer; why flat timing reads these paths
-  worse than sign-off was not found. Shift mode at SS passes. Port clocks
-  read 67.2 ps from the mean at SS against 47.2 (46.0 ps at FF passes):
-  the partition's own registers spread from 806.4 to 900.0 ps. The layout
-  targets pass but the partition's utilization (57.38% of the core,
-  against 52 +- 1%); the top's SLVT share is 0.64% of its cells. Scan
-  shift passes at both levels (34 chains at the top, 6,551 cycles), once
-  the chain trace took the second round's SDFHx2 registers, which its
-  first run on `8_eco` had read as flops without scan.
+  data pin). Flat hold misses at the partitions' request inputs, 6.9 ps at
+  SS (`req_valid[4]` into partition 4) and 3.6 ps at FF (`req_valid[1]`
+  into partition 1's request buffer), and 1.2 ps at FF in shift mode on
+  `core_rst_n` into partition 0's reset synchronizer. Sign-off times each
+  partition by its Liberty view and reads +7.9 ps on that FF path (probe
+  run `flat_reference_probe`): the FF view gives 109.9 ps of hold at
+  `req_valid`, where the flat netlist needs about 130 ps, the register's
+  clock arriving 201 ps after the partition's clock pin; why the view reads
+  less was not found. The port budgets' reference also differs (the mean
+  over every register of the hierarchy in flat timing, over the top's own
+  registers in sign-off); with sign-off's reference these paths read
+  -11.4 ps at FF and -31.4 ps at SS. In shift mode the flat check clocks
+  only 2,247 of the top's 6,479 `core_clk` registers, since the kit's clock
+  gate passes no rising edge in OpenSTA with its enable held, so shift
+  paths behind clock gates go untimed there. Port clocks read 67.2 ps from
+  the mean at SS against 47.2 (46.0 ps at FF passes): the partition's own
+  registers spread from 806.4 to 900.0 ps. The layout targets pass but the
+  partition's utilization (57.38% of the core, against 52 +- 1%); the
+  top's SLVT share is 0.64% of its cells. Scan shift passes at both levels
+  (34 chains at the top, 6,551 cycles), once the chain trace took the
+  second round's SDFHx2 registers, which its first run on `8_eco` had read
+  as flops without scan.
 - The shift repair sets `core_rst_n`'s minimum input delay to the smaller
   of the SS and FF mean register arrivals, so at SS it asks for about 380 ps
   of delay that sign-off does not need, and the extra delay cells stay on
