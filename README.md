@@ -241,9 +241,16 @@ as the planned ones.
   `core_rst_n` into partition 0's reset synchronizer. Sign-off times each
   partition by its Liberty view and reads +7.9 ps on that FF path (probe
   run `flat_reference_probe`): the FF view gives 109.9 ps of hold at
-  `req_valid`, where the flat netlist needs about 130 ps, the register's
-  clock arriving 201 ps after the partition's clock pin; why the view reads
-  less was not found. The port budgets' reference also differs (the mean
+  `req_valid`, where the flat netlist needs about 130 ps. The partition's
+  Liberty views leave out the SDC's 5% derates (OpenSTA's
+  `write_timing_model` does not apply them): the partition's own session at
+  FF gives exactly the view's 109.92 ps with the derates set to 1, and
+  123.3 ps with them, and a 39 ps clock slew at the pin, as the top's clock
+  pad gives it, adds 9.9 ps more (probe run `partition_view_derate_probe`).
+  Sign-off at the top therefore reads the partitions' pins with that much
+  less margin than the partitions have, and the flat figures are the
+  better ones there; folding the derates into the views and repairing the
+  top's hold against them has not been done. The port budgets' reference also differs (the mean
   over every register of the hierarchy in flat timing, over the top's own
   registers in sign-off); with sign-off's reference these paths read
   -11.4 ps at FF and -31.4 ps at SS. In shift mode the flat check clocks
