@@ -39,6 +39,17 @@ constraints without a driving cell. With several corners loaded, the fast view
 takes the slow clock-to-output delay and hides hold violations at the next
 level.
 
+The views leave out the constraints' timing derates (0.95 early and 1.05
+late on cells and wires, 0.90 and 1.10 on the register files), which
+OpenSTA's ``write_timing_model`` does not apply. On the partition's
+``req_valid`` the FF view asks 109.9 ps of hold, the figure of the partition
+timed with the derates at 1, where the derated partition needs 123.3 ps,
+and 133.2 ps with the 39 ps clock slew that the top's clock pad gives its
+pin (runs/excerpts/partition_view_derate_probe.txt). Timing against the
+views therefore needs a margin of about 5% of the partition's internal
+clock latency and path delays at each pin, or flat timing with both
+netlists, which the project's own check ``flat_timing`` does.
+
 2 Pins and edges
 ================
 
