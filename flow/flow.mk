@@ -355,15 +355,17 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb $(call content,$(FLOW)/scripts/top_
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.lef &: $(TOP_DIR)/5_route.odb $(call content,$(FLOW)/scripts/top_finish.tcl) $(PARTITION_GDS)
 	$(call STAGE,sfb_top,top_finish,6_final)
 
-# Timing ECO on the routed top, in two rounds. The first: clock balance,
-# hold buffers off setup paths, setup repair, hold repair, and the changed
-# nets routed again. The second, on the first one's database and
-# extraction: threshold swaps and upsizing in place for slew and setup, a
-# buffer on each wire too long for its driver, and hold repair.
+# Timing ECO on the routed top, in three rounds and a swap stage. The first:
+# clock balance, hold buffers off setup paths, setup repair, hold repair,
+# and the changed nets routed again. The second, on the first one's
+# database and extraction: threshold swaps and upsizing in place for slew
+# and setup, a buffer on each wire too long for its driver, and hold
+# repair. The third takes the same steps for the second's slew misses, and
+# the swap stage mends what its routing left, in place.
 # TOP_FINAL names the top's final database.
 .PHONY: eco-top
 
-TOP_FINAL := 8_eco
+TOP_FINAL := 9_1_swap
 
 eco-top: $(TOP_DIR)/$(TOP_FINAL).gds
 
@@ -376,12 +378,19 @@ $(TOP_DIR)/8_eco.odb $(TOP_DIR)/8_eco.def $(TOP_DIR)/8_eco.v $(TOP_DIR)/8_eco.sp
     $(call content,$(FLOW)/scripts/top_eco_swap.tcl) $(call content,$(FLOW)/scripts/eco_route.tcl)
 	$(call STAGE,sfb_top,top_eco,8_eco,SOURCE_STAGE=7_eco STAGE_NAME=8_eco ECO_ROUND=2)
 
-# A third round on the second one's database, not yet judged by sign-off;
-# TOP_FINAL names it once it is.
+# The third round, on the second one's database: the slew misses' swaps,
+# the detoured pin buffers moved, M6 kept off the partitions' side edges
+# while routing
 $(TOP_DIR)/9_eco.odb $(TOP_DIR)/9_eco.def $(TOP_DIR)/9_eco.v $(TOP_DIR)/9_eco.spef $(TOP_DIR)/9_eco.lef &: \
     $(TOP_DIR)/8_eco.odb $(TOP_DIR)/8_eco.spef $(TOP_STAGE_FILES) $(call content,$(FLOW)/scripts/top_eco.tcl) \
     $(call content,$(FLOW)/scripts/top_eco_swap.tcl) $(call content,$(FLOW)/scripts/eco_route.tcl)
 	$(call STAGE,sfb_top,top_eco,9_eco,SOURCE_STAGE=8_eco STAGE_NAME=9_eco ECO_ROUND=3)
+
+# Threshold swaps in place for the slew misses that its routing left,
+# without placement or routing
+$(TOP_DIR)/9_1_swap.odb $(TOP_DIR)/9_1_swap.def $(TOP_DIR)/9_1_swap.v $(TOP_DIR)/9_1_swap.spef $(TOP_DIR)/9_1_swap.lef &: \
+    $(TOP_DIR)/9_eco.odb $(TOP_DIR)/9_eco.spef $(TOP_STAGE_FILES) $(call content,$(FLOW)/scripts/top_swap.tcl)
+	$(call STAGE,sfb_top,top_swap,9_1_swap,SOURCE_STAGE=9_eco STAGE_NAME=9_1_swap)
 
 # The partition's GDS is merged with its library cells emptied and its own
 # cells renamed (flow/scripts/gds_cell_refs.py), or the merge draws them
@@ -403,7 +412,7 @@ $(TOP_DIR)/stream.lyt: $(TOP_DIR)/6_final.odb
 	  $(TOP_DIR)/klayout.lyt > $@
 	grep -q asap7sc7p5t_28_SL_1x $@ || { echo "stream.lyt: no SLVT LEF"; rm -f $@; exit 1; }
 
-$(TOP_DIR)/7_eco.gds $(TOP_DIR)/8_eco.gds $(TOP_DIR)/9_eco.gds: $(TOP_DIR)/%.gds: $(TOP_DIR)/%.def $(PARTITION_GDS_REFS) $(TOP_DIR)/stream.lyt
+$(TOP_DIR)/7_eco.gds $(TOP_DIR)/8_eco.gds $(TOP_DIR)/9_eco.gds $(TOP_DIR)/9_1_swap.gds: $(TOP_DIR)/%.gds: $(TOP_DIR)/%.def $(PARTITION_GDS_REFS) $(TOP_DIR)/stream.lyt
 	$(call STREAM,sfb_top,$(TOP_DIR)/$*.def,$(TOP_CELL_GDS) $(abspath $(PARTITION_GDS_REFS)),$@,$(TOP_DIR)/stream.lyt,$(TOP_DIR)/logs/$*_gds.log)
 
 $(TOP_DIR)/reports/%_func.rpt $(TOP_DIR)/reports/%_shift.rpt: $(TOP_DIR)/%.odb $(call content,$(FLOW)/scripts/top_report.tcl) \

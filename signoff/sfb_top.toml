@@ -7,13 +7,13 @@ include = "signoff/sfb_top.limits.toml"
 design  = "design.json"
 patience = 4
 
-# The final database is the second timing ECO round's (8_eco). A run with
-# -D top_stage=6_final judges the routed database before it, for the
-# runs/ records; only the default signs off.
+# The final database is the timing ECO's swap stage (9_1_swap) on its third
+# round. A run with -D top_stage=6_final judges the routed database before
+# it, for the runs/ records; only the default signs off.
 [vars]
 partition_lef  = "build/sfb_partition/views/sfb_partition.route.lef"
 partition_libs = "build/sfb_partition/views"
-top_stage      = "8_eco"
+top_stage      = "9_1_swap"
 
 [files]
 synth = "build/sfb_top/1_synth.v"

@@ -651,18 +651,12 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-save_stage $stage_name
-write_def     $build_dir/$stage_name.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/$stage_name.v
-write_abstract_lef -bloat_occupied_layers $build_dir/$stage_name.lef
+write_eco_stage $stage_name
 
 # ============================================================================
-# Extraction and timing after the edit
+# Timing after the edit, on the stage's extraction
 # ============================================================================
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/$stage_name.spef
 # The constraints stay as read: the SDC cannot be read twice in a session,
 # since OpenSTA keeps an input delay with a reference pin.
 foreach corner {SS FF} {

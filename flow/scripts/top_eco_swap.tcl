@@ -24,22 +24,7 @@ proc swap_flavor_master {inst flavor} {
   return 1
 }
 
-# Pins over the slew limit at SS, from the checker's own report
-proc slew_violators {} {
-  set file [file join $::build_dir reports ${::stage_name}_slew.rpt]
-  report_check_types -max_slew -violators -scene SS > $file
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  set pins {}
-  foreach line [split $text \n] {
-    if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
-      set pin [get_pins -quiet $name]
-      if {$pin ne ""} { lappend pins $pin }
-    }
-  }
-  return $pins
-}
+# slew_violators and cell_hold_slack are in top_load.tcl.
 
 # The driving instance of the net at each pin, once each
 proc slew_drivers {pins} {
@@ -96,16 +81,6 @@ slack_summary "after upsizing"
 # the swaps make no hold miss at FF.
 # The paths are read into lists first, since a path found before a swap
 # no longer stands after it (OpenSTA stopped with signal 11 on one).
-proc cell_hold_slack {cell} {
-  sta::worst_slack_cmd min
-  set worst 1e30
-  foreach pin [get_pins -quiet -of_objects $cell] {
-    set slack [get_property $pin slack_min]
-    if {$slack ne "" && $slack ne "INF" && $slack < $worst} { set worst $slack }
-  }
-  return $worst
-}
-
 proc endpoint_slack {endpoint} {
   set paths [find_timing_paths -path_delay max -scenes SS -to $endpoint]
   if {![llength $paths]} { return 1e30 }

@@ -223,3 +223,48 @@ proc set_top_routing_adjustments {} {
   puts "route: M3 and M5 kept to a tenth in the side margins [join [lmap m $margins {format {%.2f %.2f %.2f %.2f} {*}$m}] {, }]"
 }
 
+# ============================================================================
+# ECO stages on the routed top
+# ============================================================================
+
+# Pins over the slew limit at SS, from the checker's own report. A pin
+# that the report names and the netlist has not stops the stage.
+proc slew_violators {} {
+  set file [file join $::build_dir reports ${::stage_name}_slew.rpt]
+  report_check_types -max_slew -violators -scene SS > $file
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} { error "eco: no pin $name from the slew report" }
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# The worst hold slack at any pin of a cell
+proc cell_hold_slack {cell} {
+  sta::worst_slack_cmd min
+  set worst 1e30
+  foreach pin [get_pins -quiet -of_objects $cell] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+# The stage's database, DEF, netlist and abstract, and its own extraction
+proc write_eco_stage {stage_name} {
+  global build_dir platform
+  save_stage $stage_name
+  write_def     $build_dir/$stage_name.def
+  write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/$stage_name.v
+  write_abstract_lef -bloat_occupied_layers $build_dir/$stage_name.lef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build_dir/$stage_name.spef
+}
