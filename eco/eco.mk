@@ -181,6 +181,7 @@ $(REVB_TOP_DIR)/views/sfb_top_%.lib: $(REVA_TOP_DIR)/$(TOP_FINAL).odb $(REVA_TOP
                                      $(REVB_PARTITION_DIR)/views/sfb_partition_%.lib \
                                      $(call content,$(FLOW)/scripts/top_views.tcl)
 	mkdir -p $(REVB_TOP_DIR)/logs $(@D)
+	cp $(REVA_TOP_DIR)/views/sfb_top.views.sdc $(@D)/
 	LEVEL=sfb_top FLOW_DIR=$(FLOW) BUILD_DIR=$(abspath $(REVA_TOP_DIR)) THREADS=$(THREADS) \
 	  CORNER=$* SOURCE_STAGE=$(TOP_FINAL) VIEWS_DIR=$(abspath $(@D)) PARTITION_VIEW=$(abspath $(REVB_PARTITION_DIR))/views/sfb_partition_$*.lib \
 	  openroad -no_init -no_splash -exit -threads $(THREADS) $(FLOW)/scripts/top_views.tcl \

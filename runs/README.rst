@@ -46,7 +46,17 @@ extraction, and sfb_top_eco3 the full sign-off run of that database, the
 top's final one; sfb_top_revb_eco3 is the sign-off run (without its DRC
 deck) of that layout with revision B's partition. sfb_top_eco_4, the third
 round, was stopped in its second detailed-routing pass (its DRC column is
-the count there). The two release rows are the sign-off runs with
+the count there). sfb_top_revb_frozen is a sign-off run of the frozen
+check alone (``--only frozen``) on revision B's top database of its own,
+read from ``8_eco``'s DEF, which passed 7 of 7. flat_reference_probe ran
+the flat timing check on ``8_eco`` as committed and with the port
+reference taken as sign-off takes it (its figures are the committed
+check's in func mode; runs/excerpts/flat_reference_probe.txt), and
+partition_view_derate_probe timed one partition input's hold with and
+without the derates (runs/excerpts/partition_view_derate_probe.txt).
+sfb_top_eco_5 is the third round's second trial and sfb_top_swap_1 the
+swap stage ``9_1_swap`` on it, the top's final database, both given after
+their extraction. The two release rows are the sign-off runs with
 ``--release`` of the recorded partition databases (sfb_partition_release
 and sfb_partition_revb_release, runs/excerpts/), which both pass.
 
@@ -95,6 +105,11 @@ sfb_top_eco2 (sign-off)      GDS           -24.1     -1,655.0     -6.2      -   
 sfb_top_eco_3                ECO droute    6.2       n/a          4.4       -         3      -
 sfb_top_eco3 (sign-off)      GDS           6.2       0.0          4.4       -         3      -
 sfb_top_eco_4                ECO droute    n/a       n/a          n/a       -         514    -
+sfb_top_revb_frozen          frozen        -         -            -         -         -      -
+flat_reference_probe         own check     -204.9    n/a          -3.6      -         -      -
+partition_view_derate_probe  probe         -         -            -         -         -      -
+sfb_top_eco_5                ECO droute    6.4       n/a          5.4       -         0      -
+sfb_top_swap_1               swap          6.4       n/a          5.4       -         0      -
 sfb_top_revb_eco3            GDS           6.2       0.0          4.4       -         3      -
 sfb_partition_release        GDS           4.4       0.0          2.8       -         0      -
 sfb_partition_revb_release   GDS           6.7       0.0          2.8       -         0      -

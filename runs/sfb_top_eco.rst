@@ -278,3 +278,98 @@ than the edit itself explains, and 514 at 60% of its second pass about 45
 minutes later, when the run was stopped so that the session could end
 between runs. ``9_eco`` was not written, and nothing of it is judged.
 The make rule of the stage stands, and ``TOP_FINAL`` names ``8_eco``.
+
+5 Run sfb_top_eco_5: the third round again, at the markers' causes
+==================================================================
+
+Before the third round ran again, the two marker sites and the stopped
+trial were read:
+
+- The detailed router re-routes every net from its guide in its first pass
+  (track assignment took 357,183 wires in run ``sfb_top_eco_4``), whatever
+  the stage changed. The trial's 800 markers after that pass were of that
+  whole route (mostly M1 and M2 spacing in the rows), not of its 43 nets;
+  the second round's first pass had left 6,405.
+- Partition 0's ``req_valid`` pin stands on the west edge at y = 743.76 um,
+  beside its port (0, 743.76 um) and port buffer. The shift-mode hold
+  buffers of that pin, which ``insert_buffer -load_pins`` placed at the
+  partition's origin, stood 21 um south, in the channel under the
+  partition, and the net went down to them and back up. It reached the pin
+  by M7 along the side margin, where M3 and M5 keep a tenth of their
+  tracks, and its V6 via on the edge line entered the M6 obstruction. Of
+  the buffer chains onto partition pins whose source stands within 20 um
+  of the pin, this was the only one with such a detour.
+- ``net18648``, a scan-output repeater wire down the east margin, also
+  came off M7 beside the partition's edge, and its M6 stub's end stood
+  within spacing of partition 6's obstruction.
+
+The round's second trial (``ECO_ROUND=3``, stage ``9_eco`` on ``8_eco``,
+the stage of commit ``b00edc0``, at 8 threads) therefore changed three
+things (settings ``eco_clock_balance``, ``eco_pin_buffers_beside`` and
+``eco_route_halo``):
+
+- No clock balance: the trial's one removed relay pad had cost 1.2 ps of
+  hold at FF and nine hold buffers, for a spread that sign-off's port-skew
+  limit allows.
+- A chain of single-load buffers onto a partition pin whose source stands
+  within 20 um of the pin and which detours more than 20 um goes onto the
+  straight way, its last buffer outside the pin's edge: the two
+  ``req_valid`` hold buffers now stand at x = 3.24 and 5.02 um beside the
+  pin. Their path had 11.9 ps of hold at FF in shift mode before the move.
+- While the detailed router runs, M6 strips 0.2 um wide beside each
+  partition's west and east edges keep the router's M6 off the edge lines;
+  they are taken out again when it has finished, so that the routing check
+  judges the wires against the partitions' own obstruction.
+
+The edits were judged first at global route (``ECO_STOP_AT_GROUTE=1``):
+26 nets to route again and 1 marked net, against 41 and 2 in the trial. The
+run's figures:
+
+.. code-block:: text
+
+   eco: routed, before the edit: SS setup 6.2 ps, SS hold 10.9 ps,
+        FF setup 205.6 ps, FF hold 4.4 ps, 24 slew
+   eco: no clock balance in this round
+   eco: 2 buffers moved beside the partition pins that they drive
+   eco: 9 drivers of slew misses swapped to SL              9 slew
+   eco: 5 scan registers upsized: SDFHx2                     2 slew
+   eco: 2 wires given a buffer at their middle              0 slew
+   eco: after hold repair: SS hold 10.9 ps, FF hold 4.4 ps  (no buffer)
+   eco: 44020 unchanged cells held in place during legalization
+   eco: 26 nets to route again
+   eco: 1 nets with the source stage's router markers to route again
+   eco: 16 M6 strips of 0.2 um beside the partitions' west and east edges
+
+Detailed routing went from 712 markers after its first pass to none in 7
+passes (263, 194, 17, 3, 3, 0) in 1 hour 31 minutes; the stage took about
+1 hour 45 minutes. After its extraction:
+
+.. code-block:: text
+
+   eco: after the edit, extracted: SS setup 6.4 ps, SS hold 11.3 ps,
+        FF setup 205.5 ps, FF hold 5.4 ps, 1 slew and 0 capacitance violations
+
+The one slew pin was ``gen_receiver[2].u_evict_receiver.land_line[20]``'s
+SI at 320.05 ps against 320, driven by an RVT register of receiver 4 (a
+scan hop between two receive buffers).
+
+6 Stage 9_1_swap: the last slew pin, in place
+=============================================
+
+The swap stage (``flow/scripts/top_swap.tcl``, stage ``9_1_swap`` on
+``9_eco``, run ``sfb_top_swap_1`` of commit ``9a32c3d``) swaps the driver
+of each slew miss to SLVT where its pins have 10 ps of hold slack, times
+the result on the routed wires, and fails if a miss is left or a slack
+falls below zero. It places and routes nothing, and extracts the unchanged
+wires again for the stage's own SPEF:
+
+.. code-block:: text
+
+   swap: routed, before the swaps: SS setup 6.4 ps, SS hold 11.3 ps,
+         FF setup 205.5 ps, FF hold 5.4 ps, 1 slew
+   swap: 1 drivers swapped: gen_receiver[4].u_evict_receiver.gen_entry[2].word[63]
+         SDFHx1_ASAP7_75t_R -> SDFHx1_ASAP7_75t_SL
+   swap: after the swaps: SS setup 6.4 ps, SS hold 11.3 ps,
+         FF setup 205.5 ps, FF hold 5.4 ps, 0 slew and 0 capacitance violations
+
+``TOP_FINAL`` names ``9_1_swap``, the top's final database.
