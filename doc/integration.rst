@@ -23,16 +23,19 @@ View                   Partition                                   Top
 Netlist                final netlist of the ECO stage              final netlist
 GDS                    partition with empty register-file cells    top with the eight partitions merged
 LEF abstract           ``sfb_partition.lef``                       ``sfb_top.lef``
-Liberty (SS, TT, FF)   ``sfb_partition_{SS,TT,FF}.lib``            not built; the top is timed flat
+Liberty (SS, TT, FF)   ``sfb_partition_{SS,TT,FF}.lib``            ``sfb_top_{SS,TT,FF}.lib``
 Parasitics             SPEF of the final database                  SPEF of the final database
 Constraints            ``sfb_partition.{func,shift}.sdc``          ``sfb_top.{func,shift}.sdc``
 =====================  ==========================================  ==========================================
 
 The partition's cells are RVT and LVT. The top's are too, except the cells
-that its second timing ECO round swapped to SLVT in place (252 drivers of
-slew misses and cells of setup misses, 37 of them scan registers that it
-also took one strength up), so reading the top's netlist or merging its GDS needs the kit's
-SLVT library as well.
+that its timing ECO swapped to SLVT in place (252 drivers of slew misses and
+cells of setup misses in the second round, 37 of them scan registers that it
+also took one strength up, 9 drivers in the third round and 1 in the swap
+stage), so reading the top's netlist or merging its GDS needs the kit's
+SLVT library as well. The top's Liberty views are written as the
+partition's are, each on the partition's view of its corner, and revision
+B's on revision B's partition views.
 
 Each Liberty view is written in a session with one corner loaded and from
 constraints without a driving cell. With several corners loaded, the fast view
@@ -45,7 +48,7 @@ OpenSTA's ``write_timing_model`` does not apply. On the partition's
 ``req_valid`` the FF view asks 109.9 ps of hold, the figure of the partition
 timed with the derates at 1, where the derated partition needs 123.3 ps,
 and 133.2 ps with the 39 ps clock slew that the top's clock pad gives its
-pin (runs/excerpts/partition_view_derate_probe.txt). Timing against the
+pin (probe run ``partition_view_derate_probe``). Timing against the
 views therefore needs a margin of about 5% of the partition's internal
 clock latency and path delays at each pin, or flat timing with both
 netlists, which the project's own check ``flat_timing`` does.
