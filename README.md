@@ -24,26 +24,35 @@ partition was built again from its sources with the flow of commit
 `563608b` (scan chains by clock leaf, delay cells for hold, clock pin inside
 the outline), which had not been routed to the end before.
 
-The top (`sfb_top`, `sfb_top_revb`) is **not signed off**. Built on the
-rebuilt partition's views with the fixes of runs/sfb_top_lanes.rst (hop
-lanes held on M7, the channels' rails fed, the trunk spaced), the top was
-routed (run `sfb_top_lanes_route`, commit `3062998`) and then mended by two
-rounds of its timing ECO stage (runs/sfb_top_eco.rst). The first (run
-`sfb_top_eco_2`, stage `7_eco`) balanced the clock on the extracted wires,
-resized cells and added 115 hold buffers. The second (run `sfb_top_eco_3`,
-stage `8_eco` of commit `de89fe0`) swapped 252 cells to SLVT in place,
-which keeps their routed wires since the kit's flavors share outline and
-pins, upsized 37 scan registers, halved 29 long repeater wires, added 287
-hold buffers and routed 757 nets again. Sign-off of that final database
-(run `sfb_top_eco3`, on commit `e362dd9`) meets every slack (setup +6.2 ps
-at SS, hold +4.4 ps at FF) and passes DRC (366 sampled windows), LVS, IR
-drop (1.13% VDD, 1.25% VSS), the clocks, the grid, gate simulation,
-equivalence, power, mutants and the bench. It fails on 24 pins over
-Liberty's 320 ps slew at SS (worst 378.6 ps; 629 before the second round)
-and on the router's 3 markers against the partitions' M6 obstructions,
-which have stood since the top was first routed. The design as a whole is
-therefore **not signed off**, and release 1.0 has not been made. What
-stands open is listed below and in `signoff/pending`.
+The top (`sfb_top`) is **signed off**: `signoff run` ends in SIGNOFF PASS
+on its final database `9_1_swap` (run `sfb_top_swap1`, commit `9a32c3d`,
+recorded in runs/signoff.csv): setup +6.4 ps at SS, hold +5.4 ps at FF, no
+slew miss (worst 318.0 ps against 320), no router marker, DRC (sampled
+windows), LVS, IR drop (1.13% VDD, 1.25% VSS), clocks, gate simulation,
+equivalence, mutants and the bench passing. Built on the rebuilt
+partition's views with the fixes of runs/sfb_top_lanes.rst and routed (run
+`sfb_top_lanes_route`, commit `3062998`), the top was mended by three
+rounds of its timing ECO stage and a swap stage (runs/sfb_top_eco.rst):
+clock balance, resizing and hold buffers in the first (`7_eco`); 252 SLVT
+swaps in place, 37 scan registers one strength up, 29 repeater wires halved
+and 287 hold buffers in the second (`8_eco`); in the third (`9_eco`, run
+`sfb_top_eco_5`) the same swaps for the 24 slew pins left, the detoured
+shift-hold chain of partition 0's `req_valid` moved beside its pin, and M6
+kept off the partitions' side edges while the router ran, which ended the
+3 router markers that had stood since the first route; and one last driver
+swapped in place (`9_1_swap`, run `sfb_top_swap_1`).
+
+Revision B's top (`sfb_top_revb`) is revision A's top layout read on
+revision B's partition abstract as a database of its own, so that its
+frozen check compares it with revision A's.
+
+The design as a whole is **not yet released**: the project's own checks do
+not all pass (flat timing, port clocks and the partition's utilization,
+below), the partition's Liberty views leave out the constraints' 5%
+derates, so that sign-off at the top reads the partitions' pins with less
+margin than the partitions have (doc/integration.rst, section 1), and
+`make signoff` has not run whole from a clean checkout. What stands open is
+listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -54,13 +63,14 @@ rebuilt partition's supply-patched final database (run
 `sfb_partition_revb` on revision B's ECO of it (recorded in commit
 `d8889f8`); both pass again with `--release` (runs
 `sfb_partition_release` and `sfb_partition_revb_release`, commit
-`de89fe0`). Top figures marked `sfb_top_eco3` come from the full sign-off
-run of the top's final database (on commit `e362dd9`), the second ECO
-round's stage `8_eco` (run `sfb_top_eco_3`, commit `de89fe0`) on the first
-round's `7_eco` (run `sfb_top_eco_2`, commit `f49d5dc`, signed as run
-`sfb_top_eco2`) on the routed top of run `sfb_top_lanes_route` (commit
-`3062998`); `sfb_top_lanes_6final` is the sign-off run of that routed top
-before its ECO.
+`de89fe0`). Top figures marked `sfb_top_swap1` come from the full sign-off run of the
+top's final database `9_1_swap` (commit `9a32c3d`, recorded in commit
+`97acd4b`), the swap stage (run `sfb_top_swap_1`) on the third ECO round's
+`9_eco` (run `sfb_top_eco_5`, commit `b00edc0`), on the second round's
+`8_eco` (run `sfb_top_eco_3`, commit `de89fe0`, signed as run
+`sfb_top_eco3`), on the first round's `7_eco` (run `sfb_top_eco_2`, signed
+as `sfb_top_eco2`), on the routed top of run `sfb_top_lanes_route` (commit
+`3062998`), signed before its ECO as `sfb_top_lanes_6final`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -75,12 +85,12 @@ before its ECO.
 | DRC, LVS, partition | none | none, pass (A and B) | `sfb_partition`, `sfb_partition_revb` |
 | Partition outline | 186.84 x 93.42 um within 1%, 2:1 | 17,455 um2, 2.00 | `sfb_partition` goals |
 | Partition utilization | 52 +- 1% | 57.38% of the core in the own check; 57.81% (A), 57.88% (B) in sign-off's figure | own check `layout` on `8_supply`, `sfb_partition`, `sfb_partition_revb` |
-| Setup at SS, top | 0 ps | +6.2 ps (the arbiter's output line into the combining buffer's entry gate); -24.1 ps after the first ECO round, -69.0 ps before the ECO | `sfb_top_eco3` (`sfb_top_eco2`, `sfb_top_lanes_6final`) |
-| Hold, top | 0 ps | +4.4 ps FF, +11.1 ps SS, both modes; -6.2 ps FF after the first ECO round, -16.0 ps before the ECO | `sfb_top_eco3` |
-| Static IR drop, top share | at most 1.5% | 1.13% VDD, 1.25% VSS | `sfb_top_eco3` |
-| Slew, top | Liberty's 320 ps | 24 pins over at SS, worst 378.6 ps (a scan-output repeater stage); 2 at TT and FF; 629 at SS after the first ECO round | `sfb_top_eco3` (`sfb_top_eco2`) |
-| DRC, LVS, top | none beyond a stock block's | DRC passes on 366 sampled windows of 1,827 (markers only in the 15 rules that stock blocks break, not judged); LVS passes; 3 router markers against partition obstructions | `sfb_top_eco3` |
-| Top cells | 26,000 | 25,663 synthesized | synthesis of commit `8dfdaa6` |
+| Setup at SS, top | 0 ps | +6.4 ps (the arbiter's output line into the combining buffer's entry gate); +6.2 ps after the second ECO round, -24.1 ps after the first, -69.0 ps before the ECO | `sfb_top_swap1` (`sfb_top_eco3`, `sfb_top_eco2`, `sfb_top_lanes_6final`) |
+| Hold, top | 0 ps | +5.4 ps FF, +11.5 ps SS, both modes; -6.2 ps FF after the first ECO round, -16.0 ps before the ECO | `sfb_top_swap1` |
+| Static IR drop, top share | at most 1.5% | 1.13% VDD, 1.25% VSS | `sfb_top_swap1` |
+| Slew, top | Liberty's 320 ps | 0 pins over, worst 318.0 ps at SS; 24 pins over after the second ECO round, 629 after the first | `sfb_top_swap1` (`sfb_top_eco3`, `sfb_top_eco2`) |
+| DRC, LVS, top | none beyond a stock block's | DRC passes on 366 sampled windows of 1,827 (markers only in the 15 rules that stock blocks break, not judged); LVS passes; no router marker (3 before the third ECO round) | `sfb_top_swap1` |
+| Top cells | 26,000 | 25,655 synthesized; 24,229 in the final layout, buffers and ties aside | `sfb_top_swap1` |
 | Partition cells | 50,000 | 48,223 synthesized | `sfb_partition` |
 | Coverage, lines and branches | at least 90% | 99.2% and 98.6% partition, 99.2% and 98.9% top | sign-off |
 | Mutants, all and control | 26 of 30, 14 of 20 | 30 and 20 partition, 29 and 18 top | sign-off |
@@ -200,35 +210,42 @@ as the planned ones.
   whole. Revision B's loop report (`make loop-report-revb`): every loop
   path meets, worst +6.7 ps at SS and +29.5 ps of hold at FF.
 
+- Top, SIGNOFF PASS with `--record` (run `sfb_top_swap1` on `9_1_swap`,
+  commit `9a32c3d`; runs/excerpts/sfb_top_record.txt). The third ECO round
+  (run `sfb_top_eco_5`, runs/sfb_top_eco.rst) found the two router markers'
+  causes: the shift-mode hold chain of partition 0's `req_valid` stood at
+  the partition's origin, 21 um from its pin, and its net came back along
+  the partition's edge on M7; both it and `net18648` dropped onto M6 at the
+  partitions' side edges. The chain now stands beside its pin, M6 strips
+  beside those edges guide the router while it runs, and detailed routing
+  ended with no marker. The round's swaps and the swap stage `9_1_swap`
+  left no slew miss.
+- Revision B's top is a database of its own (revision A's final DEF on
+  revision B's partition abstract, `flow/scripts/top_revb_db.tcl`), so
+  sign-off's frozen check judges it against revision A's and passes; the
+  `tool:` row that said the check could not be judged is gone, since the
+  refusal had come from handing it one database twice.
+- The top's Liberty views (SS, TT, FF) of both revisions are written, one
+  corner a session on the partition's view of that corner, and the
+  hand-off folders `build/handoff` and `build/handoff_revb` hold GDS, LEF,
+  Liberty, netlist, SPEF and SDC of both levels (copied stage by stage as
+  `make views` copies them; `make views` itself was not run).
+- The flat timing check's hold misses at the partitions' request inputs
+  were traced (probe runs `flat_reference_probe` and
+  `partition_view_derate_probe`): they lie inside the partitions, where
+  the views read less hold than the derated partition has.
+
 ## Open
 
-- The top does not sign off (run `sfb_top_eco3`, the final database
-  `8_eco`): 24 pins stand over Liberty's 320 ps slew limit at SS (worst
-  378.6 ps at two scan-output repeater stages that the second round did not
-  halve; the others, up to 333 ps, on landing and relay registers' nets that
-  its routing lengthened), and the detailed router leaves 3 markers
-  against the partitions' M6 obstructions: partition 0's `req_valid`
-  shift-hold net reaches its pin by an M7 run on the partition's west edge
-  line, whose V6 via's M6 enclosure enters the obstruction, and the east
-  edge's scan-output net `net18648` stands too near partition 6's. Both
-  marker sites have stood since the top was first routed. A third ECO round
-  (run `sfb_top_eco_4`, stage `9_eco`: the same swaps for the 24 pins, 0
-  slew misses and hold +4.2 ps before routing, and the marked nets routed
-  again from the start) still had 514 router markers in its second pass
-  when it was stopped to end the session; its database was not written.
-- `sfb_top_revb` (revision A's top layout `8_eco` on revision B's
-  partition views and GDS, run `sfb_top_revb_eco3` without its DRC deck,
-  on commit `78dbaef`) meets every slack as the top does (setup +6.2 ps at
-  SS, hold +4.4 ps at FF) and fails on the same 24 slew pins and 3 router
-  markers; 25 checks pass, LVS, IR, clocks, equivalence, gate simulation
-  and mutants among them (runs/excerpts/sfb_top_revb_signoff.txt; its
-  slack check failed only on the stale pending rows, removed since). Its
-  `[frozen]` table cannot be judged: revision B's top database is revision
-  A's (the top's own layout does not change), and sign-off stops with
-  "frozen.start is the final layout itself", also when tried again with
-  signoff 1.6d (pending row `sfb_top_revb:frozen`, whose reason begins with
-  `tool:`); no own check stands in beyond the make rule that streams
-  revision B's top GDS from revision A's DEF.
+- The partition's Liberty views (SS, TT and FF) leave out the constraints'
+  5% derates, which OpenSTA's `write_timing_model` does not apply: at FF
+  the view asks 109.9 ps of hold at `req_valid`, the partition timed with
+  its derates needs 123.3 ps, and 133.2 ps with the clock slew that the
+  top's clock pad gives the pin (probe run `partition_view_derate_probe`).
+  Sign-off at the top reads the partitions' pins through these views, so
+  its pass holds those pins to less margin than the partitions have; the
+  derates have not been folded into the views, nor the top's hold repaired
+  against them.
 - Own checks on the final top (`make own-checks OWN_CHECKS="scan timing
   layout"` on `8_eco` with run `sfb_top_eco3`'s netlists and the stage's
   extraction; runs/excerpts/own_checks_final.txt): flat timing at SS misses
