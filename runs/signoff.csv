@@ -50,3 +50,20 @@ sfb_top,setup_slack_ns,0.006364
 sfb_top,synth_cells,25655
 sfb_top,timed_endpoints,35080
 sfb_top,wire_length_um,776270
+sfb_top_revb,bench_latency_cycles,9
+sfb_top_revb,bench_quads_per_cycle,1
+sfb_top_revb,bench_stall_latency_cycles,9
+sfb_top_revb,cell_area_um2,6328.07
+sfb_top_revb,core_area_um2,174852
+sfb_top_revb,die_area_um2,176048
+sfb_top_revb,excepted_endpoints,3318
+sfb_top_revb,exceptions,18
+sfb_top_revb,hold_slack_ns,0.005397
+sfb_top_revb,max_delays_ns,0.943
+sfb_top_revb,multicycles,3
+sfb_top_revb,period_ns,0.943
+sfb_top_revb,power_mw,807.669
+sfb_top_revb,setup_slack_ns,0.006364
+sfb_top_revb,synth_cells,25655
+sfb_top_revb,timed_endpoints,35080
+sfb_top_revb,wire_length_um,776270
