@@ -42,9 +42,12 @@ kept off the partitions' side edges while the router ran, which ended the
 3 router markers that had stood since the first route; and one last driver
 swapped in place (`9_1_swap`, run `sfb_top_swap_1`).
 
-Revision B's top (`sfb_top_revb`) is revision A's top layout read on
-revision B's partition abstract as a database of its own, so that its
-frozen check compares it with revision A's.
+Revision B's top (`sfb_top_revb`) is **signed off** as well: SIGNOFF PASS
+with `--record` (run `sfb_top_revb_swap1`, commit `9a32c3d`), DRC and the
+frozen check included. Its database is revision A's final top layout read
+on revision B's partition abstract, a database of its own, so that the
+frozen check holds its placement, clock tree, ports, pins, pin order,
+outline and netlist to revision A's.
 
 The design as a whole is **not yet released**: the project's own checks do
 not all pass (flat timing, port clocks and the partition's utilization,
