@@ -140,7 +140,7 @@ command holds each level to alone. Here it holds the two levels to each
 other, which the partition budgets of the specification (section 10) take for
 granted.
 
-Two limits of the check were measured on the final top ``8_eco`` (probe run
+Two limits of the check were measured on the top's database ``8_eco`` (probe run
 ``flat_reference_probe``) and stand:
 
 - The port budgets' reference, ``at_mean_arrival`` in the top's SDC, is the

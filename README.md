@@ -249,41 +249,34 @@ as the planned ones.
   its pass holds those pins to less margin than the partitions have; the
   derates have not been folded into the views, nor the top's hold repaired
   against them.
-- Own checks on the final top (`make own-checks OWN_CHECKS="scan timing
-  layout"` on `8_eco` with run `sfb_top_eco3`'s netlists and the stage's
-  extraction; runs/excerpts/own_checks_final.txt): flat timing at SS misses
-  setup by 204.9 ps on `core_rst_n` into partition 7's reset synchronizer,
-  whose bound of one period the partition's own 190 ps of hold cells on
-  that input exceed (the partition's shift mode checks hold on the reset's
-  data pin). Flat hold misses at the partitions' request inputs, 6.9 ps at
-  SS (`req_valid[4]` into partition 4) and 3.6 ps at FF (`req_valid[1]`
-  into partition 1's request buffer), and 1.2 ps at FF in shift mode on
-  `core_rst_n` into partition 0's reset synchronizer. Sign-off times each
-  partition by its Liberty view and reads +7.9 ps on that FF path (probe
-  run `flat_reference_probe`): the FF view gives 109.9 ps of hold at
-  `req_valid`, where the flat netlist needs about 130 ps. The partition's
-  Liberty views leave out the SDC's 5% derates (OpenSTA's
-  `write_timing_model` does not apply them): the partition's own session at
-  FF gives exactly the view's 109.92 ps with the derates set to 1, and
-  123.3 ps with them, and a 39 ps clock slew at the pin, as the top's clock
-  pad gives it, adds 9.9 ps more (probe run `partition_view_derate_probe`).
-  Sign-off at the top therefore reads the partitions' pins with that much
-  less margin than the partitions have, and the flat figures are the
-  better ones there; folding the derates into the views and repairing the
-  top's hold against them has not been done. The port budgets' reference also differs (the mean
+- Own checks on the final top (`make own-checks OWN_CHECKS="xcheck probes
+  scan timing layout eco"`, run `own_checks_9_1_swap` on `9_1_swap` with
+  run `sfb_top_swap1`'s netlists and the stage's extraction;
+  runs/excerpts/own_checks_final.txt): 24 pass and 5 fail. The reset X
+  check, the column probes, scan shift at both levels (34 chains at the
+  top, 6,551 cycles), the revision B cell count, flat shift timing at SS,
+  port clocks at FF (46.0 ps) and every layout target but one pass. Flat
+  timing at SS misses setup by 205.0 ps on `core_rst_n` into partition 7's
+  reset synchronizer, whose bound of one period the partition's own 190 ps
+  of hold cells on that input exceed (the partition's shift mode checks
+  hold on the reset's data pin). Flat hold misses at the partitions'
+  request inputs by 6.1 ps at SS and 3.5 ps at FF (`req_valid[4]` into
+  partition 4), and by 1.5 ps at FF in shift mode on `core_rst_n` into
+  partition 0's reset synchronizer. On `8_eco` sign-off's way of timing,
+  with the partition as its Liberty view, read +7.9 ps on the FF path
+  where flat timing read -3.6 ps (probe run `flat_reference_probe`): the
+  difference is the views' missing derates above, and the clock slew at
+  the partition's pin. The port budgets' reference also differs (the mean
   over every register of the hierarchy in flat timing, over the top's own
   registers in sign-off); with sign-off's reference these paths read
-  -11.4 ps at FF and -31.4 ps at SS. In shift mode the flat check clocks
-  only 2,247 of the top's 6,479 `core_clk` registers, since the kit's clock
-  gate passes no rising edge in OpenSTA with its enable held, so shift
-  paths behind clock gates go untimed there. Port clocks read 67.2 ps from
-  the mean at SS against 47.2 (46.0 ps at FF passes): the partition's own
-  registers spread from 806.4 to 900.0 ps. The layout targets pass but the
-  partition's utilization (57.38% of the core, against 52 +- 1%); the
-  top's SLVT share is 0.64% of its cells. Scan shift passes at both levels
-  (34 chains at the top, 6,551 cycles), once the chain trace took the
-  second round's SDFHx2 registers, which its first run on `8_eco` had read
-  as flops without scan.
+  -11.4 ps at FF and -31.4 ps at SS on `8_eco`. In shift mode the flat
+  check clocks only 2,247 of the top's 6,479 `core_clk` registers, since
+  the kit's clock gate passes no rising edge in OpenSTA with its enable
+  held, so shift paths behind clock gates go untimed there. Port clocks
+  read 67.2 ps from the mean at SS against 47.2: the partition's own
+  registers spread from 806.4 to 900.0 ps. The partition's utilization is
+  57.38% of the core against 52 +- 1%; the top's SLVT share is 0.66% of its
+  own cells.
 - The shift repair sets `core_rst_n`'s minimum input delay to the smaller
   of the SS and FF mean register arrivals, so at SS it asks for about 380 ps
   of delay that sign-off does not need, and the extra delay cells stay on
@@ -300,11 +293,12 @@ as the planned ones.
   (every model, and each seeded fault found; runs/excerpts/model_run.txt),
   but that abstraction stands.
 - `make signoff` has not run whole from a clean checkout and `make views`
-  has not been run; the stages of the final databases were run one by one
+  has not been run as one command; the stages of the final databases, the
+  top's views and the hand-off copies were run one by one
   (runs/README.rst). `signoff run --release` passes at both partition
-  configurations and has not been run at the top, which does not pass.
-  The top's ECO rounds ran at 8 threads (the third at 4); the make rules
-  run them at `THREADS`, 8 by default.
+  configurations and at `sfb_top` (run `sfb_top_release`); release 1.0 has
+  not been made. The top's ECO rounds ran at 8 threads (the first trial of
+  the third at 4); the make rules run them at `THREADS`, 8 by default.
 
 ## RTL freeze
 
