@@ -229,37 +229,35 @@ clock tree and repair have added cells.
 7 Results
 =========
 
-The reset, scan and layout checks ran before the routed databases existed,
-on the placed partition (``3_place.odb``, its netlist and
-placement-estimated SPEF), the top's synthesized netlist (``1_synth.v``, no
-top-level scan and no clock tree) and the top's power-grid database
-(``2_pdn.odb``). The flat timing ran on the routed databases, the
-partition's ``7_eco`` and the top's ``6_final``, with the sign-off runs'
-netlists and the stitched SPEF. The following table gives the results.
+The last run of every check (run ``own_checks_9_1_swap``) read the final
+databases: the partition's ``8_supply`` with its ``7_eco`` extraction, and
+the top's ``9_1_swap`` with its own extraction, with the sign-off runs'
+netlists (``sfb_partition`` and ``sfb_top_swap1``). 24 checks passed and 5
+failed. The following table gives the results.
 
 ==============================  =======  ==============================================================
 Check                           Verdict  Figures
 ==============================  =======  ==============================================================
-reset_xcheck ``sfb_partition``  pass     266 core cycles, 0 unknown; ready 32 cycles after reset
-reset_xcheck ``sfb_top``        pass     2,056 core and 388 APB cycles, 0 unknown; ready after 178
-scan_shift ``sfb_partition``    pass     4 chains of 2,593 flops, inverted, 72 bits each
-scan_shift ``sfb_top``          fail     chains 0 to 31 pass (2,593 flops each); chains 32 and 33
-                                         hold no flop and 4,232 top flops are plain, since the
-                                         synthesized top is not scanned (13.6 minutes)
-flat_timing ``func`` SS         fail     setup -410.0 ps (``u_partition_7`` eviction queue to receiver
-                                         7), hold 24.0 ps, through partition pins -410.0 and 53.3 ps
-flat_timing ``func`` FF         pass     setup 27.8 ps, hold 2.2 ps, through partition pins 27.8 and
-                                         17.8 ps
-flat_timing ``shift`` SS        fail     setup 427.8 ps, hold -16.8 ps (``apb_rst_n`` to the top's APB
-                                         reset synchronizer), through partition pins 5,896.5 and 58.7 ps
-flat_timing ``shift`` FF        fail     setup 700.6 ps, hold -12.6 ps (the same path), through partition
-                                         pins 6,425.0 and 35.5 ps
-port_clocks SS                  fail     insertion 751.0 ps at the top's 5,461 port registers and
-                                         755.2 ps at the partitions' 6,280, one 117.9 ps from the mean
-port_clocks FF                  fail     insertion 431.9 and 433.0 ps, one 53.5 ps from the mean
-layout targets, partition       fail     utilization 54.91% (cells 7,478, macros 1,941, core 17,153
+reset_xcheck ``sfb_partition``  pass     266 core and 50 APB samples, 0 unknown; ready after 32 cycles
+reset_xcheck ``sfb_top``        pass     2,072 core and 391 APB samples, 0 unknown; ready after 178
+column_probes                   pass     12 runs with every probe bound
+scan_shift ``sfb_partition``    pass     4 chains of 2,593 flops, 2,665 cycles
+scan_shift ``sfb_top``          pass     34 chains, 6,551 cycles; the top's own 6,479 and 715 flops
+flat_timing ``func`` SS         fail     setup -205.0 ps (``core_rst_n`` into partition 7's reset
+                                         synchronizer), hold -6.1 ps (``req_valid[4]`` into partition 4)
+flat_timing ``func`` FF         fail     setup 133.9 ps, hold -3.5 ps (``req_valid[4]`` into partition
+                                         4's request buffer)
+flat_timing ``shift`` SS        pass     setup 465.3 ps, hold 2.2 ps
+flat_timing ``shift`` FF        fail     setup 664.9 ps, hold -1.5 ps (``core_rst_n`` into partition 0's
+                                         reset synchronizer)
+port_clocks SS                  fail     67.2 ps from the mean of 832.8 ps (limit 47.2); the partitions'
+                                         registers spread from 806.4 to 900.0 ps
+port_clocks FF                  pass     46.0 ps from the mean of 479.2 ps
+layout targets, partition       fail     utilization 57.38% (cells 7,902, macros 1,941, core 17,153
                                          um2); outline 186.84 x 93.42 um, 2:1; pins and SLVT (0%) pass
-layout targets, top             pass     one column in order, channels 9.972 um, pins, SLVT 0%
+layout targets, top             pass     one column in order, channels 9.972 um, pins, SLVT 0.66% of
+                                         its own cells and 0.06% over the die
+eco_cells                       pass     100 added, 0 moved, 0 removed, 15 resized (limit 300)
 ==============================  =======  ==============================================================
 
 8 Seen to fail
