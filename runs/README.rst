@@ -60,7 +60,7 @@ their extraction; sfb_top_swap1 is the full sign-off run of ``9_1_swap``
 with ``--record``, which passed, and sfb_top_revb_swap1 that of revision
 B's top on it, which passed too. sfb_top_release is the top's run with
 ``--release`` on the recorded database (runs/excerpts/sfb_top_release.txt),
-which passed. The two release rows are the sign-off runs with
+which passed, as did sfb_top_revb_release, revision B's top's. The two release rows are the sign-off runs with
 ``--release`` of the recorded partition databases (sfb_partition_release
 and sfb_partition_revb_release, runs/excerpts/), which both pass.
 
@@ -117,6 +117,7 @@ sfb_top_swap_1               swap          6.4       n/a          5.4       -   
 sfb_top_swap1 (sign-off)     GDS           6.4       0.0          5.4       -         0      -
 sfb_top_revb_swap1           GDS           6.4       0.0          5.4       -         0      -
 sfb_top_release              GDS           6.4       0.0          5.4       -         0      -
+sfb_top_revb_release         GDS           6.4       0.0          5.4       -         0      -
 sfb_top_revb_eco3            GDS           6.2       0.0          4.4       -         3      -
 sfb_partition_release        GDS           4.4       0.0          2.8       -         0      -
 sfb_partition_revb_release   GDS           6.7       0.0          2.8       -         0      -

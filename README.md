@@ -44,7 +44,8 @@ swapped in place (`9_1_swap`, run `sfb_top_swap_1`).
 
 Revision B's top (`sfb_top_revb`) is **signed off** as well: SIGNOFF PASS
 with `--record` (run `sfb_top_revb_swap1`, commit `9a32c3d`), DRC and the
-frozen check included. Its database is revision A's final top layout read
+frozen check included, and `signoff run --release` passes at both tops
+(runs `sfb_top_release` and `sfb_top_revb_release`). Its database is revision A's final top layout read
 on revision B's partition abstract, a database of its own, so that the
 frozen check holds its placement, clock tree, ports, pins, pin order,
 outline and netlist to revision A's.
@@ -200,9 +201,9 @@ as the planned ones.
   repeater wires got a buffer halfway, and legalization holds every
   unchanged cell (757 nets routed again, not 2,224). The top's SLVT share
   stays far under the specification's 28%.
-- Both partition configurations pass `signoff run --release` (runs
-  `sfb_partition_release`, `sfb_partition_revb_release`,
-  runs/excerpts/).
+- All four configurations pass `signoff run --release` (runs
+  `sfb_partition_release`, `sfb_partition_revb_release`, `sfb_top_release`,
+  `sfb_top_revb_release`, runs/excerpts/).
 - The top's stream allows the register files' empty cells under the
   partition copy's prefix, so it no longer exits with an error (which had
   made `make` delete the top's GDS).
@@ -296,8 +297,8 @@ as the planned ones.
   has not been run as one command; the stages of the final databases, the
   top's views and the hand-off copies were run one by one
   (runs/README.rst). `signoff run --release` passes at both partition
-  configurations and at `sfb_top` (run `sfb_top_release`); release 1.0 has
-  not been made. The top's ECO rounds ran at 8 threads (the first trial of
+  configurations and at both tops (runs `sfb_top_release` and
+  `sfb_top_revb_release`); release 1.0 has not been made. The top's ECO rounds ran at 8 threads (the first trial of
   the third at 4); the make rules run them at `THREADS`, 8 by default.
 
 ## RTL freeze
