@@ -392,6 +392,13 @@ $(TOP_DIR)/9_1_swap.odb $(TOP_DIR)/9_1_swap.def $(TOP_DIR)/9_1_swap.v $(TOP_DIR)
     $(TOP_DIR)/9_eco.odb $(TOP_DIR)/9_eco.spef $(TOP_STAGE_FILES) $(call content,$(FLOW)/scripts/top_swap.tcl)
 	$(call STAGE,sfb_top,top_swap,9_1_swap,SOURCE_STAGE=9_eco STAGE_NAME=9_1_swap)
 
+# The fourth round, on the third one's swap stage: hold against the
+# partition's views with their derates and clock transition folded in
+$(TOP_DIR)/10_eco.odb $(TOP_DIR)/10_eco.def $(TOP_DIR)/10_eco.v $(TOP_DIR)/10_eco.spef $(TOP_DIR)/10_eco.lef &: \
+    $(TOP_DIR)/9_1_swap.odb $(TOP_DIR)/9_1_swap.spef $(TOP_STAGE_FILES) $(call content,$(FLOW)/scripts/top_eco.tcl) \
+    $(call content,$(FLOW)/scripts/top_eco_swap.tcl) $(call content,$(FLOW)/scripts/eco_route.tcl)
+	$(call STAGE,sfb_top,top_eco,10_eco,SOURCE_STAGE=9_1_swap STAGE_NAME=10_eco ECO_ROUND=4)
+
 # The partition's GDS is merged with its library cells emptied and its own
 # cells renamed (flow/scripts/gds_cell_refs.py), or the merge draws them
 # twice.
@@ -412,7 +419,7 @@ $(TOP_DIR)/stream.lyt: $(TOP_DIR)/6_final.odb
 	  $(TOP_DIR)/klayout.lyt > $@
 	grep -q asap7sc7p5t_28_SL_1x $@ || { echo "stream.lyt: no SLVT LEF"; rm -f $@; exit 1; }
 
-$(TOP_DIR)/7_eco.gds $(TOP_DIR)/8_eco.gds $(TOP_DIR)/9_eco.gds $(TOP_DIR)/9_1_swap.gds: $(TOP_DIR)/%.gds: $(TOP_DIR)/%.def $(PARTITION_GDS_REFS) $(TOP_DIR)/stream.lyt
+$(TOP_DIR)/7_eco.gds $(TOP_DIR)/8_eco.gds $(TOP_DIR)/9_eco.gds $(TOP_DIR)/9_1_swap.gds $(TOP_DIR)/10_eco.gds: $(TOP_DIR)/%.gds: $(TOP_DIR)/%.def $(PARTITION_GDS_REFS) $(TOP_DIR)/stream.lyt
 	$(call STREAM,sfb_top,$(TOP_DIR)/$*.def,$(TOP_CELL_GDS) $(abspath $(PARTITION_GDS_REFS)),$@,$(TOP_DIR)/stream.lyt,$(TOP_DIR)/logs/$*_gds.log)
 
 $(TOP_DIR)/reports/%_func.rpt $(TOP_DIR)/reports/%_shift.rpt: $(TOP_DIR)/%.odb $(call content,$(FLOW)/scripts/top_report.tcl) \

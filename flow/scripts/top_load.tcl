@@ -110,6 +110,15 @@ proc report_line {file text} {
   puts $file $text
 }
 
+# A delay buffer in front of each pin, named PREFIX_<pin> with its net
+proc delay_buffers_before {pins prefix} {
+  foreach pin $pins {
+    set name [string map {\\ {} [ _ ] _ . _ $ _ / _} [get_full_name $pin]]
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$::delay_buffer] 0] -load_pins $pin \
+      -buffer_name ${prefix}_$name -net_name ${prefix}_${name}_net
+  }
+}
+
 # Hold repair of the shift paths. In shift mode the scan inputs of every
 # flop are selected, and apb_rst_n counts from the APB registers' mean
 # arrival with a hold check, which the functional constraints drop. This
@@ -138,25 +147,56 @@ proc repair_shift_hold {parasitics} {
   set_input_delay {*}[at_mean_arrival apb_clk] -min 0 -add_delay [get_ports apb_rst_n]
   set core_mean [expr {min([mean_clock_arrival core_clk SS], [mean_clock_arrival core_clk FF])}]
   set_input_delay -clock core_clk -min $core_mean [get_ports core_rst_n]
+  # The partitions' reset pins carry a hold check in their views since the
+  # fourth ECO round. The core reset's number above is the lower mean, FF's,
+  # so at SS these checks read the difference of the two means (about
+  # 250 ps) too early: the fourth round's first trial put that much delay
+  # on the reset and broke its functional setup at SS by 125 ps. They are
+  # left out of the resizer's repair and get delay buffers against their
+  # slack at FF alone below; sign-off's own reference gave them +29.7 ps at
+  # SS before that (probe on the third round's database).
+  set partition_resets [get_pins -quiet u_partition_*/core_rst_n]
+  # From the fourth ECO round on, new cells' names carry the round, since an
+  # earlier round may have given the same pin a buffer of the same name.
+  set tag [expr {[info exists ::eco_round] && $::eco_round >= 4 ? "eco${::eco_round}_" : ""}]
+  if {[llength $partition_resets]} { set_false_path -hold -to $partition_resets }
   estimate_parasitics -$parasitics
   puts [format "shift: hold WNS %.1f ps before repair" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
   repair_timing -hold -hold_margin $hold_margin
 
   # The resizer leaves the reset pin's path into the APB synchronizer, which
   # it reaches straight from the port buffer. Such endpoints get delay
-  # buffers in front of them, one a round.
+  # buffers in front of them, one a round. The loop takes only paths from
+  # the reset ports, since a delay buffer here does not look at setup: in
+  # the fourth round's first trial it would have taken the request inputs
+  # that the resizer had left for want of setup room at SS.
   for {set round 0} {$round < 4} {incr round} {
-    set pins [lmap path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 20 \
+    set pins [lmap path [find_timing_paths -from $resets -path_delay min -slack_max 0 -group_path_count 20 \
                            -endpoint_path_count 1] {get_property $path endpoint}]
     if {![llength $pins]} break
-    foreach pin $pins {
-      set name [string map {\\ {} [ _ ] _ . _ $ _ / _} [get_full_name $pin]]
-      insert_buffer -buffer_cell [lindex [get_lib_cells */$::delay_buffer] 0] -load_pins $pin \
-        -buffer_name shift_hold_${round}_$name -net_name shift_hold_${round}_${name}_net
-    }
+    delay_buffers_before $pins ${tag}shift_hold_${round}
     estimate_parasitics -$parasitics
   }
   puts [format "shift: hold WNS %.1f ps after repair" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+  # The partitions' reset pins, against their slack at FF
+  if {[llength $partition_resets]} {
+    unset_path_exceptions -hold -to $partition_resets
+    for {set round 0} {$round < 6} {incr round} {
+      set pins [lmap path [find_timing_paths -from [get_ports core_rst_n] -to $partition_resets -path_delay min \
+                             -scenes FF -slack_max $hold_margin -group_path_count 8 -endpoint_path_count 1] \
+                  {get_property $path endpoint}]
+      if {![llength $pins]} break
+      delay_buffers_before $pins ${tag}reset_hold_${round}
+      estimate_parasitics -$parasitics
+    }
+    set worst 1e30
+    foreach path [find_timing_paths -from [get_ports core_rst_n] -to $partition_resets -path_delay min -scenes FF \
+                    -group_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    puts [format "shift: partitions' reset pins' hold at FF %.1f ps after repair" $worst]
+  }
 
   set_false_path -hold -from $resets
   set_input_delay -clock core_clk -min 0 [get_ports core_rst_n]

@@ -213,12 +213,18 @@ set setup_margin     0
 # keeps the router's M6 eco_route_halo um from the partitions' west and
 # east edges while it routes (flow/scripts/top_eco.tcl).
 # Dictionaries are by round.
-set eco_clock_balance      {1 1 2 1 3 0}
-set eco_pin_buffers_beside {1 0 2 0 3 1}
-set eco_route_halo         {1 0 2 0 3 0.2}
+# The fourth round (ECO_ROUND 4, on the third one's swap stage) repairs
+# hold against the partition's views with the derates and the clock pin's
+# transition folded in (flow/scripts/partition_views.tcl): on the third
+# round's database they left 1,424 request inputs of the partitions short
+# of hold at FF (worst -16.8 ps) and 160 at SS (-39.5 ps), and nothing
+# else. It keeps the third round's buffer moves and M6 strips.
+set eco_clock_balance      {1 1 2 1 3 0 4 0}
+set eco_pin_buffers_beside {1 0 2 0 3 1 4 1}
+set eco_route_halo         {1 0 2 0 3 0.2 4 0.2}
 set eco_balance_tolerance 20.0
-set eco_hold_margin       {1 4 2 6 3 4}
-set eco_reroute_markers   {1 0 2 0 3 1}
+set eco_hold_margin       {1 4 2 6 3 4 4 4}
+set eco_reroute_markers   {1 0 2 0 3 1 4 0}
 set eco_repair_slew       0
 set eco_swap_flavor       SL
 set eco_swap_setup_margin 5.0
