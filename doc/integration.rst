@@ -42,16 +42,42 @@ constraints without a driving cell. With several corners loaded, the fast view
 takes the slow clock-to-output delay and hides hold violations at the next
 level.
 
-The views leave out the constraints' timing derates (0.95 early and 1.05
-late on cells and wires, 0.90 and 1.10 on the register files), which
-OpenSTA's ``write_timing_model`` does not apply. On the partition's
-``req_valid`` the FF view asks 109.9 ps of hold, the figure of the partition
-timed with the derates at 1, where the derated partition needs 123.3 ps,
-and 133.2 ps with the 39 ps clock slew that the top's clock pad gives its
-pin (probe run ``partition_view_derate_probe``). Timing against the
-views therefore needs a margin of about 5% of the partition's internal
-clock latency and path delays at each pin, or flat timing with both
-netlists, which the project's own check ``flat_timing`` does.
+OpenSTA's ``write_timing_model`` leaves out the constraints' timing
+derates (0.95 early and 1.05 late on cells and wires, 0.90 and 1.10 on the
+register files) and writes each check and arc as one number, at the
+clock transition that the session gives the clock pin. The partition's
+views are therefore written as follows (flow/scripts/partition_views.tcl):
+
+- The clock pin gets the transition that the top delivers to the
+  partitions' clock pins. Over the eight pins of the signed-off top (run
+  ``sfb_top_release``'s extraction) the late transition reached 83.9 ps at
+  SS, 54.7 ps at TT and 39.8 ps at FF, and the early one fell to 60.7, 42.8
+  and 33.4 ps. The views are written at 85, 55 and 40 ps, and the derates'
+  offsets below take 60, 42 and 33 ps for the early clock. A top that
+  delivers a slower clock edge must write the views again.
+- Each setup and hold value of each input is moved by the difference
+  between the worst slack from that input without the derates and with
+  them, per edge, from a zero input delay on the ideal edge. On
+  ``req_valid`` the FF view now asks 133.3 ps of hold, where the earlier
+  view asked 109.9 ps and the derated partition at a 39 ps clock edge
+  needs 133.2 ps (probe run ``partition_view_derate_probe``). Hold needs
+  rose by 18.8 to 25.1 ps at FF, 28.1 to 36.1 ps at TT and 44.1 to 56.0 ps
+  at SS.
+- The core reset keeps its hold check, which the functional constraints
+  drop, since the top times it in shift mode.
+- The arcs from the clock to the outputs stay underated, at the late clock
+  edge; the top's own derates give them their late and early delays. Read
+  so, an output's early delay is later than the derated partition's at
+  the early clock edge by up to 6.2 ps at SS, 2.6 ps at TT and 1.2 ps at
+  FF (views logs of commit ``f1b137d``), which the top's hold at the
+  partitions' outputs does not see. A Liberty arc has one delay for both
+  analyses, so this stays as a known optimism of the views.
+
+On these views the top's third round (``9_1_swap``) missed hold at 1,424
+of the partitions' request inputs at FF (worst -16.8 ps), 312 at TT
+(-16.6 ps) and 160 at SS (-39.5 ps), and nothing else in functional mode
+(probe run ``top_on_views_probe``, runs/excerpts/top_on_views_probe.txt),
+where its sign-off on the earlier views had passed.
 
 2 Pins and edges
 ================

@@ -361,11 +361,12 @@ $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.spef $(TOP_DIR)
 # database and extraction: threshold swaps and upsizing in place for slew
 # and setup, a buffer on each wire too long for its driver, and hold
 # repair. The third takes the same steps for the second's slew misses, and
-# the swap stage mends what its routing left, in place.
+# the swap stage mends what its routing left, in place. The fourth repairs
+# hold against the partition's views with their derates folded in.
 # TOP_FINAL names the top's final database.
 .PHONY: eco-top
 
-TOP_FINAL := 9_1_swap
+TOP_FINAL := 10_eco
 
 eco-top: $(TOP_DIR)/$(TOP_FINAL).gds
 

@@ -7,13 +7,13 @@ include = "signoff/sfb_top.limits.toml"
 design  = "design.json"
 patience = 4
 
-# The final database is the timing ECO's swap stage (9_1_swap) on its third
-# round. A run with -D top_stage=6_final judges the routed database before
+# The final database is the timing ECO's fourth round (10_eco), its hold
+# repair against the partition's views with their derates folded in. A run with -D top_stage=6_final judges the routed database before
 # it, for the runs/ records; only the default signs off.
 [vars]
 partition_lef  = "build/sfb_partition/views/sfb_partition.route.lef"
 partition_libs = "build/sfb_partition/views"
-top_stage      = "9_1_swap"
+top_stage      = "10_eco"
 
 [files]
 synth = "build/sfb_top/1_synth.v"

@@ -14,7 +14,7 @@ patience = 4
 [vars]
 revb_top_dir   = "build/sfb_top_revb"
 partition_dir  = "build/sfb_partition_revb"
-start          = "build/sfb_top/9_1_swap.odb"
+start          = "build/sfb_top/10_eco.odb"
 partition_lef  = "build/sfb_partition_revb/views/sfb_partition.route.lef"
 partition_libs = "build/sfb_partition_revb/views"
 

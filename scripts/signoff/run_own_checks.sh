@@ -19,9 +19,9 @@ top_netlist="${TOP_NETLIST:-$top_run/layout/final.v}"
 # The sign-off runs keep no parasitics, so the flow's own extraction is read.
 # ASAP7 has one set of extraction rules, the same for every corner.
 partition_spef="${PARTITION_SPEF:-build/sfb_partition/7_eco.spef}"
-top_spef="${TOP_SPEF:-build/sfb_top/9_1_swap.spef}"
+top_spef="${TOP_SPEF:-build/sfb_top/10_eco.spef}"
 partition_odb="${PARTITION_ODB:-build/sfb_partition/8_supply.odb}"
-top_odb="${TOP_ODB:-build/sfb_top/9_1_swap.odb}"
+top_odb="${TOP_ODB:-build/sfb_top/10_eco.odb}"
 eco_start_odb="${ECO_START_ODB:-build/sfb_partition/8_supply.odb}"
 eco_final_odb="${ECO_FINAL_ODB:-build/sfb_partition_revb/8_revb.odb}"
 eco_cell_limit="${ECO_CELL_LIMIT:-300}"
