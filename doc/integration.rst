@@ -77,7 +77,14 @@ On these views the top's third round (``9_1_swap``) missed hold at 1,424
 of the partitions' request inputs at FF (worst -16.8 ps), 312 at TT
 (-16.6 ps) and 160 at SS (-39.5 ps), and nothing else in functional mode
 (probe run ``top_on_views_probe``, runs/excerpts/top_on_views_probe.txt),
-where its sign-off on the earlier views had passed.
+where its sign-off on the earlier views had passed. The fourth ECO round
+(``10_eco``) repaired all but the partitions' ``req_valid`` and, in shift
+mode, partition 0's ``core_rst_n`` (sign-off run ``sfb_top_eco6``: -20.7 ps
+at SS, -15.7 ps at FF, -19.9 ps in shift at FF). An integrator who drives
+``req_valid`` must know that its window is narrow: at each partition's pin
+the sum of setup slack at SS and hold slack is 14 to 21 ps, since the
+port budgets count from a top register's clock and the partitions sit
+behind 555 ps of derated insertion at SS (runs/sfb_top_eco.rst, section 7).
 
 2 Pins and edges
 ================

@@ -67,9 +67,9 @@ Variable                Default                                         Use
 ``PARTITION_NETLIST``   ``build/signoff/sfb_partition/layout/final.v``  scan shift, flat timing
 ``TOP_NETLIST``         ``build/signoff/sfb_top/layout/final.v``        scan shift, flat timing
 ``PARTITION_SPEF``      ``build/sfb_partition/7_eco.spef``              flat timing, every corner
-``TOP_SPEF``            ``build/sfb_top/9_1_swap.spef``                 flat timing, every corner
+``TOP_SPEF``            ``build/sfb_top/10_eco.spef``                   flat timing, every corner
 ``PARTITION_ODB``       ``build/sfb_partition/8_supply.odb``            layout targets
-``TOP_ODB``             ``build/sfb_top/9_1_swap.odb``                  layout targets
+``TOP_ODB``             ``build/sfb_top/10_eco.odb``                    layout targets
 ``ECO_START_ODB``       ``build/sfb_partition/8_supply.odb``            revision B cell count
 ``ECO_FINAL_ODB``       ``build/sfb_partition_revb/8_revb.odb``         revision B cell count
 ``OWN_CHECKS``          ``xcheck probes scan timing layout``            groups to run

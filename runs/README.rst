@@ -63,6 +63,19 @@ B's top on it, which passed too. sfb_top_release is the top's run with
 which passed, as did sfb_top_revb_release, revision B's top's. The two release rows are the sign-off runs with
 ``--release`` of the recorded partition databases (sfb_partition_release
 and sfb_partition_revb_release, runs/excerpts/), which both pass.
+top_on_views_probe timed the third round's top (``9_1_swap``, as
+sfb_top_release extracted it) on the partition views with the derates and
+the top's clock transition folded in (commit ``f1b137d``,
+runs/excerpts/top_on_views_probe.txt); its hold figure is the worst at FF
+in functional mode, with 1,424 endpoints missing. sfb_top_eco_6 is the
+fourth ECO round on those views (stage ``10_eco``, runs/sfb_top_eco.rst
+section 7): its first trial was stopped before detailed routing, and its
+figures are those before routing; the second trial's are after its
+extraction. sfb_top_eco6 and sfb_top_revb_eco6 are the full sign-off runs
+of ``10_eco`` with ``--record`` at both revisions, which fail only their
+slack check, on hold at the partitions' ``req_valid`` and, in shift mode,
+partition 0's ``core_rst_n`` (runs/excerpts/sfb_top_eco6.txt); their hold
+figure is the worst at FF in functional mode.
 
 ===========================  ============  ========  ===========  ========  ========  =====  =======
 Run                          Stage         WNS       TNS          Hold      Overflow  DRC    Area
@@ -121,6 +134,11 @@ sfb_top_revb_release         GDS           6.4       0.0          5.4       -   
 sfb_top_revb_eco3            GDS           6.2       0.0          4.4       -         3      -
 sfb_partition_release        GDS           4.4       0.0          2.8       -         0      -
 sfb_partition_revb_release   GDS           6.7       0.0          2.8       -         0      -
+top_on_views_probe           probe         6.4       n/a          -16.8     -         -      -
+sfb_top_eco_6 (trial 1)      ECO (stopped) -125.3    n/a          0.1       -         -      -
+sfb_top_eco_6                ECO droute    6.2       n/a          -17.0     -         0      -
+sfb_top_eco6 (sign-off)      GDS           6.2       0.0          -15.7     -         0      -
+sfb_top_revb_eco6            GDS           6.2       0.0          -16.0     -         0      -
 ===========================  ============  ========  ===========  ========  ========  =====  =======
 
 The following table gives the records of the runs that decided something.

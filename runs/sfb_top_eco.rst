@@ -373,3 +373,101 @@ wires again for the stage's own SPEF:
          FF setup 205.5 ps, FF hold 5.4 ps, 0 slew and 0 capacitance violations
 
 ``TOP_FINAL`` names ``9_1_swap``, the top's final database.
+
+7 Fourth round: hold against the derated views
+==============================================
+
+Cause. The partition's Liberty views had been written without the SDC's
+derates, which ``write_timing_model`` leaves out, and at an ideal clock
+edge, where the top delivers 34 to 84 ps of transition to the partitions'
+clock pins (probe run ``partition_view_derate_probe``). Sign-off at the top
+times each partition by its view, so the third round's pass held the
+partitions' inputs to less hold than the partitions need.
+
+Fix in the views (``flow/scripts/partition_views.tcl``, commit ``f1b137d``):
+each corner's view is written at the late clock transition that the top
+delivers (85, 55 and 40 ps at SS, TT and FF), and each input's setup and
+hold values move by the difference of its worst slack without and with the
+derates (doc/integration.rst, section 1). The FF view now asks 133.3 ps of
+hold at ``req_valid``, where the derated partition at a 39 ps clock edge
+needs 133.2 ps. The core reset keeps its hold check for shift mode.
+
+Before. On these views the third round's ``9_1_swap`` (probe run
+``top_on_views_probe``, runs/excerpts/top_on_views_probe.txt) missed hold
+at 1,424 of the partitions' request inputs at FF (worst -16.8 ps), 312 at
+TT (-16.6 ps) and 160 at SS (-39.5 ps), and at ``core_rst_n`` into
+partition 0 in shift mode at FF (-21.2 ps); no setup miss. At each
+partition's ``req_valid`` the sum of setup and hold slack at SS is only
+13.8 to 20.7 ps, so the delay that FF hold asks for (twice as much at SS,
+for a buffer) does not fit under partitions 0 and 1's setup at SS.
+
+The round (``ECO_ROUND=4``, stage ``10_eco`` on ``9_1_swap``, run
+``sfb_top_eco_6``, 8 threads) keeps the third round's settings (no clock
+balance, buffers beside the partition pins, M6 strips while routing) and
+repairs hold to 4 ps in both modes.
+
+- Its first trial was stopped before detailed routing. The shift repair set
+  the core reset's minimum input delay to the lower of the SS and FF mean
+  arrivals as one number, so at SS the partitions' reset pins, whose hold
+  check the views now carry, read about 250 ps early (-252.9 ps). The
+  repair put that delay on the reset and its functional setup at SS fell
+  to -125.3 ps. Its delay-buffer loop, which does not look at setup, would
+  also have taken the request inputs left for want of setup room.
+- The second trial leaves the partitions' reset pins out of the resizer's
+  shift repair and gives them delay buffers against their slack at FF
+  alone, and the loop takes only paths from the reset ports
+  (``repair_shift_hold`` in ``flow/scripts/top_load.tcl``).
+
+.. code-block:: text
+
+   eco: routed, before the edit: SS setup 6.4 ps, SS hold -39.7 ps,
+        FF setup 205.5 ps, FF hold -16.8 ps
+   [INFO RSZ-0046] Found 1534 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1422 hold buffers.
+   eco: after hold repair: SS hold -21.4 ps, FF hold -16.8 ps
+   shift: partitions' reset pins' hold at FF 13.4 ps after repair
+   eco: 4228 nets to route again
+
+Detailed routing went from 547 markers after its first pass to 159, 151,
+8 and 0, in about 1 hour 40 minutes. After its extraction:
+
+.. code-block:: text
+
+   eco: after the edit, extracted: SS setup 6.2 ps, SS hold -20.7 ps,
+        FF setup 205.5 ps, FF hold -17.0 ps, 0 slew and 0 capacitance violations
+
+The partitions' reset pins read +13.4 ps at FF in the flow, where the
+number for the mean arrival stands; sign-off's reference pin and its
+derate read the same path 34.6 ps worse (-21.2 ps on ``9_1_swap``), so the
+flow added no buffer there. ``TOP_FINAL`` names ``10_eco``.
+
+Sign-off of ``10_eco`` (runs ``sfb_top_eco6`` and ``sfb_top_revb_eco6``
+with ``--record``, commit ``6de8311``; runs/excerpts/sfb_top_eco6.txt)
+fails only its slack check, at both revisions. Setup +6.2 ps at SS, no slew
+miss (worst 318.0 ps), DRC on 366 sampled windows, LVS, IR drop (1.13%
+VDD, 1.25% VSS), the clocks, gate simulation, equivalence, mutants and the
+bench pass, and revision B's frozen check passes on the new layout. The
+hold misses left:
+
+.. code-block:: text
+
+   fail hold/func/SS: -0.020675 ns, req_valid[6] to u_partition_6/req_valid; 8 of 17312 endpoints miss
+   fail hold/func/TT: -0.016617 ns, req_valid[1] to u_partition_1/req_valid; 6 of 17312 endpoints miss
+   fail hold/func/FF: -0.015675 ns, req_valid[1] to u_partition_1/req_valid; 5 of 17312 endpoints miss
+   fail hold/shift/FF: -0.019874 ns, core_rst_n to u_partition_0/core_rst_n; 6 of 17322 endpoints miss
+
+They are the partitions' ``req_valid`` (a port buffer and the pin, with
+the round's hold buffers where setup allowed them) and partition 0's reset
+pin. The ``req_valid`` misses cannot all be mended by delay at the top:
+the FF miss of partitions 0 and 1 (-13.7 and -15.7 ps) needs about twice
+that delay at SS, where their setup had 17.4 and 30.2 ps on the third
+round's database (probe run ``top_on_views_probe``). The cause is the
+port budgets' reference pin, whose clock path does not share the derated
+555 ps of insertion ahead of the partitions' pins, together with
+``req_valid``'s short internal paths, which set its hold need while its long
+ones set its setup need. The fix belongs inside the partition (delay on the
+short paths) or in the top's tree (less insertion ahead of the partitions).
+The reset pin has room (+29.7 ps of shift hold at SS, over 300 ps of
+setup) and needs only the flow's reference changed and a round more. They
+stand in signoff/pending.
+

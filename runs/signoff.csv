@@ -36,34 +36,34 @@ sfb_partition_revb,wire_length_um,352928
 sfb_top,bench_latency_cycles,9
 sfb_top,bench_quads_per_cycle,1
 sfb_top,bench_stall_latency_cycles,9
-sfb_top,cell_area_um2,6328.07
+sfb_top,cell_area_um2,6482.18
 sfb_top,core_area_um2,174852
 sfb_top,die_area_um2,176048
 sfb_top,excepted_endpoints,3318
 sfb_top,exceptions,18
-sfb_top,hold_slack_ns,0.005397
+sfb_top,hold_slack_ns,-0.020675
 sfb_top,max_delays_ns,0.943
 sfb_top,multicycles,3
 sfb_top,period_ns,0.943
-sfb_top,power_mw,807.401
-sfb_top,setup_slack_ns,0.006364
+sfb_top,power_mw,807.566
+sfb_top,setup_slack_ns,0.006213
 sfb_top,synth_cells,25655
 sfb_top,timed_endpoints,35080
-sfb_top,wire_length_um,776270
+sfb_top,wire_length_um,778684
 sfb_top_revb,bench_latency_cycles,9
 sfb_top_revb,bench_quads_per_cycle,1
 sfb_top_revb,bench_stall_latency_cycles,9
-sfb_top_revb,cell_area_um2,6328.07
+sfb_top_revb,cell_area_um2,6482.18
 sfb_top_revb,core_area_um2,174852
 sfb_top_revb,die_area_um2,176048
 sfb_top_revb,excepted_endpoints,3318
 sfb_top_revb,exceptions,18
-sfb_top_revb,hold_slack_ns,0.005397
+sfb_top_revb,hold_slack_ns,-0.021203
 sfb_top_revb,max_delays_ns,0.943
 sfb_top_revb,multicycles,3
 sfb_top_revb,period_ns,0.943
-sfb_top_revb,power_mw,807.669
-sfb_top_revb,setup_slack_ns,0.006364
+sfb_top_revb,power_mw,807.834
+sfb_top_revb,setup_slack_ns,0.006213
 sfb_top_revb,synth_cells,25655
 sfb_top_revb,timed_endpoints,35080
-sfb_top_revb,wire_length_um,776270
+sfb_top_revb,wire_length_um,778684

@@ -24,39 +24,35 @@ partition was built again from its sources with the flow of commit
 `563608b` (scan chains by clock leaf, delay cells for hold, clock pin inside
 the outline), which had not been routed to the end before.
 
-The top (`sfb_top`) is **signed off**: `signoff run` ends in SIGNOFF PASS
-on its final database `9_1_swap` (run `sfb_top_swap1`, commit `9a32c3d`,
-recorded in runs/signoff.csv): setup +6.4 ps at SS, hold +5.4 ps at FF, no
-slew miss (worst 318.0 ps against 320), no router marker, DRC (sampled
-windows), LVS, IR drop (1.13% VDD, 1.25% VSS), clocks, gate simulation,
-equivalence, mutants and the bench passing. Built on the rebuilt
-partition's views with the fixes of runs/sfb_top_lanes.rst and routed (run
-`sfb_top_lanes_route`, commit `3062998`), the top was mended by three
-rounds of its timing ECO stage and a swap stage (runs/sfb_top_eco.rst):
-clock balance, resizing and hold buffers in the first (`7_eco`); 252 SLVT
-swaps in place, 37 scan registers one strength up, 29 repeater wires halved
-and 287 hold buffers in the second (`8_eco`); in the third (`9_eco`, run
-`sfb_top_eco_5`) the same swaps for the 24 slew pins left, the detoured
-shift-hold chain of partition 0's `req_valid` moved beside its pin, and M6
-kept off the partitions' side edges while the router ran, which ended the
-3 router markers that had stood since the first route; and one last driver
-swapped in place (`9_1_swap`, run `sfb_top_swap_1`).
+The top (`sfb_top`) is **not signed off**. Its third ECO round had passed
+sign-off (run `sfb_top_swap1` on `9_1_swap`, commit `9a32c3d`), but on
+partition views that left out the constraints' derates and were written at
+an ideal clock edge, so that the top held the partitions' inputs to less
+hold than the partitions need. The views now carry both (commit `f1b137d`,
+doc/integration.rst, section 1), and on them the third round's top missed
+hold at 1,424 request inputs at FF (probe run `top_on_views_probe`). The
+fourth ECO round (stage `10_eco`, run `sfb_top_eco_6`, runs/sfb_top_eco.rst
+section 7) repaired all but a few: on `10_eco` sign-off (run
+`sfb_top_eco6`, commit `6de8311`) fails only its slack check, on hold at
+the partitions' `req_valid` inputs (-20.7 ps at SS, 8 endpoints; -15.7 ps
+at FF, 5 endpoints) and, in shift mode, on `core_rst_n` into partition 0
+(-19.9 ps at FF). Setup (+6.2 ps at SS), slew, DRC, LVS, IR drop, clocks,
+gate simulation, equivalence, mutants and the bench pass. At each
+`req_valid` the room between setup at SS and hold is 14 to 21 ps, less
+than a buffer that mends FF hold costs at SS for partitions 0 and 1; the
+misses stand in `signoff/pending` with their cause.
 
-Revision B's top (`sfb_top_revb`) is **signed off** as well: SIGNOFF PASS
-with `--record` (run `sfb_top_revb_swap1`, commit `9a32c3d`), DRC and the
-frozen check included, and `signoff run --release` passes at both tops
-(runs `sfb_top_release` and `sfb_top_revb_release`). Its database is revision A's final top layout read
-on revision B's partition abstract, a database of its own, so that the
-frozen check holds its placement, clock tree, ports, pins, pin order,
-outline and netlist to revision A's.
+Revision B's top (`sfb_top_revb`, revision A's final top layout read on
+revision B's partition abstract, a database of its own for the frozen
+check) is **not signed off** for the same misses (run `sfb_top_revb_eco6`:
+-21.2 ps at SS, -16.0 ps at FF, -20.4 ps in shift); its frozen check and
+every other check pass. Both tops had passed `--release` on the earlier
+views (runs `sfb_top_release` and `sfb_top_revb_release`).
 
-The design as a whole is **not yet released**: the project's own checks do
-not all pass (flat timing, port clocks and the partition's utilization,
-below), the partition's Liberty views leave out the constraints' 5%
-derates, so that sign-off at the top reads the partitions' pins with less
-margin than the partitions have (doc/integration.rst, section 1), and
-`make signoff` has not run whole from a clean checkout. What stands open is
-listed below and in `signoff/pending`.
+The design as a whole is **not signed off and not released**: both tops
+miss hold as above, the project's own checks do not all pass (below), and
+`make signoff` has not run whole from a clean checkout. What stands open
+is listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -67,14 +63,18 @@ rebuilt partition's supply-patched final database (run
 `sfb_partition_revb` on revision B's ECO of it (recorded in commit
 `d8889f8`); both pass again with `--release` (runs
 `sfb_partition_release` and `sfb_partition_revb_release`, commit
-`de89fe0`). Top figures marked `sfb_top_swap1` come from the full sign-off run of the
-top's final database `9_1_swap` (commit `9a32c3d`, recorded in commit
-`97acd4b`), the swap stage (run `sfb_top_swap_1`) on the third ECO round's
-`9_eco` (run `sfb_top_eco_5`, commit `b00edc0`), on the second round's
-`8_eco` (run `sfb_top_eco_3`, commit `de89fe0`, signed as run
-`sfb_top_eco3`), on the first round's `7_eco` (run `sfb_top_eco_2`, signed
-as `sfb_top_eco2`), on the routed top of run `sfb_top_lanes_route` (commit
-`3062998`), signed before its ECO as `sfb_top_lanes_6final`.
+`de89fe0`). Top figures marked `sfb_top_eco6` come from the full sign-off
+run of the top's final database `10_eco` (commit `6de8311`, its figures
+recorded in runs/signoff.csv), the fourth ECO round (run `sfb_top_eco_6`,
+commit `f1b137d`) on the third round's swap stage `9_1_swap` (run
+`sfb_top_swap_1`, signed as `sfb_top_swap1` at commit `9a32c3d` on the
+earlier views), on the third round's `9_eco` (run `sfb_top_eco_5`, commit
+`b00edc0`), on the second round's `8_eco` (run `sfb_top_eco_3`, commit
+`de89fe0`, signed as run `sfb_top_eco3`), on the first round's `7_eco`
+(run `sfb_top_eco_2`, signed as `sfb_top_eco2`), on the routed top of run
+`sfb_top_lanes_route` (commit `3062998`), signed before its ECO as
+`sfb_top_lanes_6final`. `sfb_top_revb_eco6` is revision B's top on
+`10_eco`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -89,12 +89,12 @@ as `sfb_top_eco2`), on the routed top of run `sfb_top_lanes_route` (commit
 | DRC, LVS, partition | none | none, pass (A and B) | `sfb_partition`, `sfb_partition_revb` |
 | Partition outline | 186.84 x 93.42 um within 1%, 2:1 | 17,455 um2, 2.00 | `sfb_partition` goals |
 | Partition utilization | 52 +- 1% | 57.38% of the core in the own check; 57.81% (A), 57.88% (B) in sign-off's figure | own check `layout` on `8_supply`, `sfb_partition`, `sfb_partition_revb` |
-| Setup at SS, top | 0 ps | +6.4 ps (the arbiter's output line into the combining buffer's entry gate); +6.2 ps after the second ECO round, -24.1 ps after the first, -69.0 ps before the ECO | `sfb_top_swap1` (`sfb_top_eco3`, `sfb_top_eco2`, `sfb_top_lanes_6final`) |
-| Hold, top | 0 ps | +5.4 ps FF, +11.5 ps SS, both modes; -6.2 ps FF after the first ECO round, -16.0 ps before the ECO | `sfb_top_swap1` |
-| Static IR drop, top share | at most 1.5% | 1.13% VDD, 1.25% VSS | `sfb_top_swap1` |
-| Slew, top | Liberty's 320 ps | 0 pins over, worst 318.0 ps at SS; 24 pins over after the second ECO round, 629 after the first | `sfb_top_swap1` (`sfb_top_eco3`, `sfb_top_eco2`) |
-| DRC, LVS, top | none beyond a stock block's | DRC passes on 366 sampled windows of 1,827 (markers only in the 15 rules that stock blocks break, not judged); LVS passes; no router marker (3 before the third ECO round) | `sfb_top_swap1` |
-| Top cells | 26,000 | 25,655 synthesized; 24,229 in the final layout, buffers and ties aside | `sfb_top_swap1` |
+| Setup at SS, top | 0 ps | +6.2 ps (the arbiter's output line into the combining buffer's entry gate, both revisions); +6.4 ps after the third ECO round, -24.1 ps after the first, -69.0 ps before the ECO | `sfb_top_eco6`, `sfb_top_revb_eco6` (`sfb_top_swap1`, `sfb_top_eco2`, `sfb_top_lanes_6final`) |
+| Hold, top | 0 ps | **missed** on the derated partition views: -20.7 ps SS (8 endpoints), -16.6 ps TT, -15.7 ps FF (5) at `req_valid`, -19.9 ps FF in shift at partition 0's `core_rst_n` (B: -21.2, -17.0, -16.0, -20.4 ps); on the earlier views the third round read +5.4 ps FF, +11.5 ps SS, and on the derated ones 1,424 endpoints missed at FF (-16.8 ps) | `sfb_top_eco6`, `sfb_top_revb_eco6` (`sfb_top_swap1`, `top_on_views_probe`) |
+| Static IR drop, top share | at most 1.5% | 1.13% VDD, 1.25% VSS | `sfb_top_eco6` |
+| Slew, top | Liberty's 320 ps | 0 pins over, worst 318.0 ps at SS; 24 pins over after the second ECO round, 629 after the first | `sfb_top_eco6` (`sfb_top_eco3`, `sfb_top_eco2`) |
+| DRC, LVS, top | none beyond a stock block's | DRC passes on 366 sampled windows of 1,827 (markers only in the 15 rules that stock blocks break, not judged); LVS passes; no router marker (3 before the third ECO round) | `sfb_top_eco6`, `sfb_top_revb_eco6` |
+| Top cells | 26,000 | 25,655 synthesized; 24,229 in the final layout, buffers and ties aside | `sfb_top_eco6` |
 | Partition cells | 50,000 | 48,223 synthesized | `sfb_partition` |
 | Coverage, lines and branches | at least 90% | 99.2% and 98.6% partition, 99.2% and 98.9% top | sign-off |
 | Mutants, all and control | 26 of 30, 14 of 20 | 30 and 20 partition, 29 and 18 top | sign-off |
@@ -214,8 +214,10 @@ as the planned ones.
   whole. Revision B's loop report (`make loop-report-revb`): every loop
   path meets, worst +6.7 ps at SS and +29.5 ps of hold at FF.
 
-- Top, SIGNOFF PASS with `--record` (run `sfb_top_swap1` on `9_1_swap`,
-  commit `9a32c3d`; runs/excerpts/sfb_top_record.txt). The third ECO round
+- Top, third ECO round: SIGNOFF PASS with `--record` on the partition views
+  of that time, which left out the derates (run `sfb_top_swap1` on
+  `9_1_swap`, commit `9a32c3d`; runs/excerpts/sfb_top_record.txt; no longer
+  holds on the derated views, above). The third ECO round
   (run `sfb_top_eco_5`, runs/sfb_top_eco.rst) found the two router markers'
   causes: the shift-mode hold chain of partition 0's `req_valid` stood at
   the partition's origin, 21 um from its pin, and its net came back along
@@ -229,27 +231,53 @@ as the planned ones.
   sign-off's frozen check judges it against revision A's and passes; the
   `tool:` row that said the check could not be judged is gone, since the
   refusal had come from handing it one database twice.
-- The top's Liberty views (SS, TT, FF) of both revisions are written, one
-  corner a session on the partition's view of that corner, and the
-  hand-off folders `build/handoff` and `build/handoff_revb` hold GDS, LEF,
-  Liberty, netlist, SPEF and SDC of both levels (copied stage by stage as
-  `make views` copies them; `make views` itself was not run).
+- The top's Liberty views (SS, TT, FF) of both revisions are written from
+  `10_eco`, one corner a session on the derated partition view of that
+  corner, and the hand-off folders `build/handoff` and `build/handoff_revb`
+  hold GDS, LEF, Liberty, netlist, SPEF and SDC of both levels from the
+  final databases (copied stage by stage as `make views` copies them;
+  `make views` itself was not run). The top's views time the partitions'
+  pins by those partition views, so they carry the hold misses above.
 - The flat timing check's hold misses at the partitions' request inputs
   were traced (probe runs `flat_reference_probe` and
   `partition_view_derate_probe`): they lie inside the partitions, where
   the views read less hold than the derated partition has.
 
+- The partition's Liberty views carry the constraints' derates and the
+  clock transition that the top delivers (commit `f1b137d`,
+  flow/scripts/partition_views.tcl): each input's setup and hold values move
+  by the difference of its worst slack without and with the derates, and
+  each view is written at the late clock transition at the partitions'
+  pins (85, 55 and 40 ps at SS, TT and FF). The FF view asks 133.3 ps of
+  hold at `req_valid`, as the derated partition at that edge needs (133.2
+  ps, probe run `partition_view_derate_probe`); it asked 109.9 ps before.
+  The core reset keeps its hold check for shift mode. The fourth top ECO
+  round repaired hold against these views at 1,422 of the 1,534 endpoints
+  that it found, and routed with no marker (runs/sfb_top_eco.rst, section
+  7).
+
 ## Open
 
-- The partition's Liberty views (SS, TT and FF) leave out the constraints'
-  5% derates, which OpenSTA's `write_timing_model` does not apply: at FF
-  the view asks 109.9 ps of hold at `req_valid`, the partition timed with
-  its derates needs 123.3 ps, and 133.2 ps with the clock slew that the
-  top's clock pad gives the pin (probe run `partition_view_derate_probe`).
-  Sign-off at the top reads the partitions' pins through these views, so
-  its pass holds those pins to less margin than the partitions have; the
-  derates have not been folded into the views, nor the top's hold repaired
-  against them.
+- Top hold against the derated views (sign-off runs `sfb_top_eco6` and
+  `sfb_top_revb_eco6` on `10_eco`, `signoff/pending`): `req_valid` into the
+  partitions misses by up to 20.7 ps at SS (8 endpoints), 16.6 ps at TT and
+  15.7 ps at FF (5), and `core_rst_n` into partition 0 by 19.9 ps at FF in
+  shift mode. At each `req_valid` the sum of setup and hold slack at SS is
+  14 to 21 ps (probe run `top_on_views_probe`), and a buffer costs about
+  twice its FF delay at SS, so partitions 0 and 1 cannot be mended by delay
+  at the top; the fix is delay on `req_valid`'s short paths inside the
+  partition, which asks its hold need and not its setup need, or less clock
+  insertion ahead of the partitions (555 ps at SS at their pins, whose 5%
+  derates the port budgets' reference pin does not share). The flow's shift
+  repair times the reset pins against a number for the mean arrival, which
+  reads that path 34.6 ps better than sign-off's reference pin, so it added
+  no delay there; the reset has the room (+29.7 ps of hold at SS in shift,
+  over 300 ps of setup). A fifth ECO round was not run.
+- The views' arcs from the clock to the outputs stay underated at the late
+  clock edge, and the top derates them: an output's early delay so read is
+  later than the derated partition's at the early edge by up to 6.2 ps at
+  SS, 2.6 ps at TT and 1.2 ps at FF, which the top's hold at the partitions'
+  outputs does not see (doc/integration.rst, section 1).
 - Own checks on the final top (`make own-checks OWN_CHECKS="xcheck probes
   scan timing layout eco"`, run `own_checks_9_1_swap` on `9_1_swap` with
   run `sfb_top_swap1`'s netlists and the stage's extraction;
@@ -279,9 +307,11 @@ as the planned ones.
   57.38% of the core against 52 +- 1%; the top's SLVT share is 0.66% of its
   own cells.
 - The shift repair sets `core_rst_n`'s minimum input delay to the smaller
-  of the SS and FF mean register arrivals, so at SS it asks for about 380 ps
-  of delay that sign-off does not need, and the extra delay cells stay on
-  that path; how many stand there was not counted.
+  of the SS and FF mean register arrivals, so at SS it asks the top's own
+  reset synchronizers for delay that sign-off does not need, and the extra
+  delay cells of the earlier rounds stay on that path; how many stand
+  there was not counted. The partitions' reset pins are left out of it
+  since the fourth round (runs/sfb_top_eco.rst, section 7).
 - Partition utilization against 52 +- 1%: 57.38% of the core in the own
   check, 57.81% (A) and 57.88% (B) in sign-off's figures on the rebuilt
   partition (60.08% on the earlier database). The outline was sized before
@@ -297,9 +327,11 @@ as the planned ones.
   has not been run as one command; the stages of the final databases, the
   top's views and the hand-off copies were run one by one
   (runs/README.rst). `signoff run --release` passes at both partition
-  configurations and at both tops (runs `sfb_top_release` and
-  `sfb_top_revb_release`); release 1.0 has not been made. The top's ECO rounds ran at 8 threads (the first trial of
-  the third at 4); the make rules run them at `THREADS`, 8 by default.
+  configurations; at both tops it passed on the earlier views (runs
+  `sfb_top_release` and `sfb_top_revb_release`) and was not run on
+  `10_eco`, which fails sign-off. Release 1.0 has not been made. The top's
+  ECO rounds ran at 8 threads (the first trial of the third at 4); the make
+  rules run them at `THREADS`, 8 by default.
 
 ## RTL freeze
 
