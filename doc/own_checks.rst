@@ -229,10 +229,10 @@ clock tree and repair have added cells.
 7 Results
 =========
 
-The last run of every check (run ``own_checks_9_1_swap``) read the final
+The last run of every check (run ``own_checks_10_eco``) read the final
 databases: the partition's ``8_supply`` with its ``7_eco`` extraction, and
-the top's ``9_1_swap`` with its own extraction, with the sign-off runs'
-netlists (``sfb_partition`` and ``sfb_top_swap1``). 24 checks passed and 5
+the top's ``10_eco`` with its own extraction, with the sign-off runs'
+netlists (``sfb_partition`` and ``sfb_top_eco6``). 24 checks passed and 5
 failed. The following table gives the results.
 
 ==============================  =======  ==============================================================
@@ -244,18 +244,18 @@ column_probes                   pass     12 runs with every probe bound
 scan_shift ``sfb_partition``    pass     4 chains of 2,593 flops, 2,665 cycles
 scan_shift ``sfb_top``          pass     34 chains, 6,551 cycles; the top's own 6,479 and 715 flops
 flat_timing ``func`` SS         fail     setup -205.0 ps (``core_rst_n`` into partition 7's reset
-                                         synchronizer), hold -6.1 ps (``req_valid[4]`` into partition 4)
-flat_timing ``func`` FF         fail     setup 133.9 ps, hold -3.5 ps (``req_valid[4]`` into partition
-                                         4's request buffer)
-flat_timing ``shift`` SS        pass     setup 465.3 ps, hold 2.2 ps
-flat_timing ``shift`` FF        fail     setup 664.9 ps, hold -1.5 ps (``core_rst_n`` into partition 0's
+                                         synchronizer), hold 16.0 ps
+flat_timing ``func`` FF         fail     setup 133.9 ps, hold -1.7 ps (``req_valid[1]`` into partition
+                                         1's request buffer)
+flat_timing ``shift`` SS        pass     setup 465.3 ps, hold 20.7 ps
+flat_timing ``shift`` FF        fail     setup 664.9 ps, hold -1.4 ps (``core_rst_n`` into partition 0's
                                          reset synchronizer)
 port_clocks SS                  fail     67.2 ps from the mean of 832.8 ps (limit 47.2); the partitions'
                                          registers spread from 806.4 to 900.0 ps
 port_clocks FF                  pass     46.0 ps from the mean of 479.2 ps
 layout targets, partition       fail     utilization 57.38% (cells 7,902, macros 1,941, core 17,153
                                          um2); outline 186.84 x 93.42 um, 2:1; pins and SLVT (0%) pass
-layout targets, top             pass     one column in order, channels 9.972 um, pins, SLVT 0.66% of
+layout targets, top             pass     one column in order, channels 9.972 um, pins, SLVT 0.63% of
                                          its own cells and 0.06% over the die
 eco_cells                       pass     100 added, 0 moved, 0 removed, 15 resized (limit 300)
 ==============================  =======  ==============================================================

@@ -76,6 +76,11 @@ of ``10_eco`` with ``--record`` at both revisions, which fail only their
 slack check, on hold at the partitions' ``req_valid`` and, in shift mode,
 partition 0's ``core_rst_n`` (runs/excerpts/sfb_top_eco6.txt); their hold
 figure is the worst at FF in functional mode.
+sfb_top_pending_check ran the slack check alone (``--only slack``) on
+``10_eco`` with those misses listed in signoff/pending, which it reads as
+open. own_checks_10_eco is the run of the project's own checks on
+``10_eco`` (runs/excerpts/own_checks_final.txt); its figures are flat
+timing's in functional mode, setup at SS and hold at FF.
 
 ===========================  ============  ========  ===========  ========  ========  =====  =======
 Run                          Stage         WNS       TNS          Hold      Overflow  DRC    Area
@@ -139,6 +144,8 @@ sfb_top_eco_6 (trial 1)      ECO (stopped) -125.3    n/a          0.1       -   
 sfb_top_eco_6                ECO droute    6.2       n/a          -17.0     -         0      -
 sfb_top_eco6 (sign-off)      GDS           6.2       0.0          -15.7     -         0      -
 sfb_top_revb_eco6            GDS           6.2       0.0          -16.0     -         0      -
+sfb_top_pending_check        slack only    6.2       n/a          -15.7     -         -      -
+own_checks_10_eco            own check     -205.0    n/a          -1.7      -         -      -
 ===========================  ============  ========  ===========  ========  ========  =====  =======
 
 The following table gives the records of the runs that decided something.

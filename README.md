@@ -279,8 +279,8 @@ as the planned ones.
   SS, 2.6 ps at TT and 1.2 ps at FF, which the top's hold at the partitions'
   outputs does not see (doc/integration.rst, section 1).
 - Own checks on the final top (`make own-checks OWN_CHECKS="xcheck probes
-  scan timing layout eco"`, run `own_checks_9_1_swap` on `9_1_swap` with
-  run `sfb_top_swap1`'s netlists and the stage's extraction;
+  scan timing layout eco"`, run `own_checks_10_eco` on `10_eco` with run
+  `sfb_top_eco6`'s netlist and the stage's extraction;
   runs/excerpts/own_checks_final.txt): 24 pass and 5 fail. The reset X
   check, the column probes, scan shift at both levels (34 chains at the
   top, 6,551 cycles), the revision B cell count, flat shift timing at SS,
@@ -288,24 +288,19 @@ as the planned ones.
   timing at SS misses setup by 205.0 ps on `core_rst_n` into partition 7's
   reset synchronizer, whose bound of one period the partition's own 190 ps
   of hold cells on that input exceed (the partition's shift mode checks
-  hold on the reset's data pin). Flat hold misses at the partitions'
-  request inputs by 6.1 ps at SS and 3.5 ps at FF (`req_valid[4]` into
-  partition 4), and by 1.5 ps at FF in shift mode on `core_rst_n` into
-  partition 0's reset synchronizer. On `8_eco` sign-off's way of timing,
-  with the partition as its Liberty view, read +7.9 ps on the FF path
-  where flat timing read -3.6 ps (probe run `flat_reference_probe`): the
-  difference is the views' missing derates above, and the clock slew at
-  the partition's pin. The port budgets' reference also differs (the mean
-  over every register of the hierarchy in flat timing, over the top's own
-  registers in sign-off); with sign-off's reference these paths read
-  -11.4 ps at FF and -31.4 ps at SS on `8_eco`. In shift mode the flat
-  check clocks only 2,247 of the top's 6,479 `core_clk` registers, since
-  the kit's clock gate passes no rising edge in OpenSTA with its enable
-  held, so shift paths behind clock gates go untimed there. Port clocks
-  read 67.2 ps from the mean at SS against 47.2: the partition's own
-  registers spread from 806.4 to 900.0 ps. The partition's utilization is
-  57.38% of the core against 52 +- 1%; the top's SLVT share is 0.66% of its
-  own cells.
+  hold on the reset's data pin). Flat hold at SS now passes (+16.0 ps; it
+  read -6.1 ps on `9_1_swap`), and misses by 1.7 ps at FF (`req_valid[1]`
+  into partition 1) and by 1.4 ps at FF in shift mode (`core_rst_n` into
+  partition 0's reset synchronizer). The flat check's port reference is
+  the mean over every register of the hierarchy, where sign-off takes a
+  top register's clock pin, so sign-off reads these paths worse (probe run
+  `flat_reference_probe`). In shift mode the flat check clocks only 2,247
+  of the top's 6,479 `core_clk` registers, since the kit's clock gate
+  passes no rising edge in OpenSTA with its enable held, so shift paths
+  behind clock gates go untimed there. Port clocks read 67.2 ps from the
+  mean at SS against 47.2: the partition's own registers spread from
+  806.4 to 900.0 ps. The partition's utilization is 57.38% of the core
+  against 52 +- 1%; the top's SLVT share is 0.63% of its own cells.
 - The shift repair sets `core_rst_n`'s minimum input delay to the smaller
   of the SS and FF mean register arrivals, so at SS it asks the top's own
   reset synchronizers for delay that sign-off does not need, and the extra
