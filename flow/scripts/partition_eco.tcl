@@ -100,6 +100,104 @@ foreach path [find_timing_paths -path_delay max -scenes SS -slack_max 0 -group_p
   }
 }
 puts "eco: [llength $moved_drivers] clock-gate enable drivers moved beside their gates ($moved_drivers)"
+
+# ============================================================================
+# Hold at req_valid and core_rst_n for the top
+# ============================================================================
+
+# The top's sign-off of its fourth ECO round (runs sfb_top_eco6 and
+# sfb_top_revb_eco6) missed hold at the partitions' req_valid, by 20.7 ps
+# at SS and 15.7 ps at FF, and at core_rst_n in shift, by 19.9 ps at FF.
+# The top times these pins from its own registers' mean clock arrival,
+# which comes about 83 ps (FF) to 147 ps (SS) before the partition's, and
+# at req_valid the top's setup at SS and hold together leave only 14 to
+# 21 ps, so delay at the top cannot mend it (probe top_on_views_probe).
+# Inside the partition the delay goes on the paths that set the pins' hold
+# need: req_valid's short paths into the request counters, credits and
+# ready register, not its setup path into the head clock gate (3.0 ps at
+# SS), and core_rst_n's only path, into the reset synchronizer. Each pin's
+# minimum input delay moves early by the gain asked of it, the resizer
+# repairs the hold that this shows, and the shift is taken back.
+# The delay is built of LVT cells, whose delay at SS is about 2.2 times
+# their delay at FF against about 2.5 times for the regular ones, so a
+# picosecond of hold at FF costs less setup at SS. For the same reason the
+# reset path's own buffers take the LVT cell of the same footprint, which
+# needs no new wire: its setup at SS (61.6 ps, the only check on its
+# delay) is what bounds the gain there. The needs below are the top's
+# misses plus 2 ps; the closing check holds the extracted gains to them.
+set port_hold_gain {req_valid 27.0 core_rst_n 32.0}
+set port_hold_need {req_valid {FF 17.7 SS 22.7} core_rst_n {FF 21.9}}
+
+proc port_hold_slack {port corner} {
+  set worst ""
+  foreach path [find_timing_paths -from [get_ports $port] -path_delay min -scenes $corner -group_path_count 1] {
+    set worst [get_property $path slack]
+  }
+  if {$worst eq ""} { error "eco: no hold path from $port at $corner" }
+  return $worst
+}
+
+unset_path_exceptions -hold -from [get_ports core_rst_n]
+set port_hold_before {}
+foreach port [dict keys $port_hold_gain] {
+  foreach corner {FF SS} {
+    dict set port_hold_before $port $corner [port_hold_slack $port $corner]
+  }
+}
+set reset_ends [lsort -unique [lmap path [find_timing_paths -from [get_ports core_rst_n] -path_delay min \
+                                             -group_path_count 10 -endpoint_path_count 1] \
+                                 {get_full_name [get_property $path endpoint]}]]
+if {[llength $reset_ends] != 1} {
+  error "eco: core_rst_n reaches [llength $reset_ends] endpoints ($reset_ends), one expected"
+}
+set reset_swaps {}
+foreach path [find_timing_paths -from [get_ports core_rst_n] -path_delay min -scenes FF -group_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|HB)\S*_R$} $master]} continue
+    $inst swapMaster [[ord::get_db] findMaster [string range $master 0 end-1]L]
+    lappend reset_swaps [$inst getName]
+  }
+}
+puts "eco: [llength $reset_swaps] buffers of the core reset's path to LVT ($reset_swaps)"
+
+set outside [at_mean_arrival core_clk]
+dict for {port gain} $port_hold_gain {
+  set_input_delay {*}$outside -min [expr {-([dict get $port_hold_before $port FF] + $gain)}] [get_ports $port]
+}
+set names_before {}
+foreach inst [$block getInsts] { dict set names_before [$inst getName] 1 }
+set regular_buffers [get_lib_cells {BUF*_R HB*_R}]
+set_dont_use $regular_buffers
+rename estimate_parasitics estimate_parasitics_kept
+proc estimate_parasitics {args} {}
+repair_timing -hold -hold_margin 0
+rename estimate_parasitics {}
+rename estimate_parasitics_kept estimate_parasitics
+unset_dont_use $regular_buffers
+set_dont_use $dont_use_cells
+set port_buffers {}
+foreach inst [$block getInsts] {
+  if {[dict exists $names_before [$inst getName]]} continue
+  lappend port_buffers [$inst getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend nets [$net getName] }
+  }
+  dict set buffer_nets [$inst getName] $nets
+}
+foreach port [dict keys $port_hold_gain] {
+  puts [format "eco: %s hold at FF %.1f ps before, %.1f ps after the repair, with its input %.1f ps early" \
+          $port [dict get $port_hold_before $port FF] [port_hold_slack $port FF] \
+          [expr {[dict get $port_hold_before $port FF] + [dict get $port_hold_gain $port]}]]
+}
+set_input_delay {*}$outside -min 0 [get_ports [dict keys $port_hold_gain]]
+set_false_path -hold -from [get_ports core_rst_n]
+puts "eco: [llength $port_buffers] hold buffers on the port paths ($port_buffers)"
 # Cells that legalization moves count as edited, so that their nets are
 # routed again.
 set locations {}
@@ -107,7 +205,7 @@ foreach inst [$block getInsts] {
   dict set locations [$inst getName] [$inst getLocation]
 }
 source $flow_dir/scripts/eco_route.tcl
-if {[llength $removed_buffers] || [llength $moved_drivers]} {
+if {[llength $removed_buffers] || [llength $moved_drivers] || [llength $port_buffers]} {
   eco_detailed_placement
 }
 check_placement -verbose
@@ -126,7 +224,7 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $legalized] cells moved by legalization"
 
 set rerouted_nets {}
-foreach name [concat $removed_buffers $moved_drivers $legalized] {
+foreach name [concat $removed_buffers $moved_drivers $port_buffers $legalized] {
   if {![dict exists $buffer_nets $name]} continue
   foreach net_name [dict get $buffer_nets $name] {
     set net [$block findNet $net_name]
@@ -203,4 +301,19 @@ lassign [corner_slack FF min] hold_worst hold_total
 puts [format "eco: after the edit, SS setup WNS %.1f ps, FF hold WNS %.1f ps" $setup_worst $hold_worst]
 if {$setup_worst < 0.0 || $hold_worst < 0.0} {
   error "eco: setup or hold is still missed"
+}
+
+# The pins' hold gains against the top's needs
+unset_path_exceptions -hold -from [get_ports core_rst_n]
+set short_gains {}
+dict for {port needs} $port_hold_need {
+  dict for {corner need} $needs {
+    set gain [expr {[port_hold_slack $port $corner] - [dict get $port_hold_before $port $corner]}]
+    puts [format "eco: %s hold gain at %s %.1f ps, need %.1f ps" $port $corner $gain $need]
+    if {$gain < $need} { lappend short_gains "$port $corner" }
+  }
+}
+set_false_path -hold -from [get_ports core_rst_n]
+if {[llength $short_gains]} {
+  error "eco: hold gain short of the top's need at [join $short_gains {, }]"
 }
