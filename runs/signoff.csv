@@ -2,7 +2,7 @@ name,figure,value
 sfb_partition,bench_latency_cycles,10
 sfb_partition,bench_quads_per_cycle,1
 sfb_partition,bench_stall_latency_cycles,3266
-sfb_partition,cell_area_um2,7901.67
+sfb_partition,cell_area_um2,7902.84
 sfb_partition,core_area_um2,17153.1
 sfb_partition,die_area_um2,17454.6
 sfb_partition,die_aspect_ratio,2
@@ -11,11 +11,11 @@ sfb_partition,exceptions,4
 sfb_partition,hold_slack_ns,0.002823
 sfb_partition,max_delays_ns,0.943
 sfb_partition,period_ns,0.943
-sfb_partition,power_mw,99.6701
-sfb_partition,setup_slack_ns,0.004369
+sfb_partition,power_mw,99.6704
+sfb_partition,setup_slack_ns,0.003584
 sfb_partition,synth_cells,48223
 sfb_partition,timed_endpoints,44520
-sfb_partition,wire_length_um,352102
+sfb_partition,wire_length_um,352145
 sfb_partition_revb,bench_latency_cycles,10
 sfb_partition_revb,bench_quads_per_cycle,1
 sfb_partition_revb,bench_stall_latency_cycles,3266
