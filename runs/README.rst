@@ -81,6 +81,22 @@ sfb_top_pending_check ran the slack check alone (``--only slack``) on
 open. own_checks_10_eco is the run of the project's own checks on
 ``10_eco`` (runs/excerpts/own_checks_final.txt); its figures are flat
 timing's in functional mode, setup at SS and hold at FF.
+partition_eco_3 is the partition's timing ECO stage run again on
+``6_final`` with hold delay on ``req_valid``'s short paths and
+``core_rst_n``'s path (runs/partition_eco_3.rst); its figures are the
+stage's own after extraction. sfb_top_slack_eco3 ran the top's slack check
+alone on the unchanged ``10_eco`` with the new partition views, which
+passed but for the pending row that it made stale. sfb_partition_eco3 is
+the partition's full sign-off with ``--record`` on the new final database
+(runs/excerpts/sfb_partition_signoff.txt); a first run of it into a folder
+of its own was stopped after its slack check had passed, since the top's
+``levels`` check reads the partition's run in its default folder, and a
+first top run started beside it was stopped for the same reason.
+partition_revb_eco_3 is revision B's ECO stage run again, unchanged, on
+that database (runs/partition_revb_eco.rst, last section), with
+sfb_top_revb_slack_eco3 the slack check of revision B's top on its views
+and sfb_partition_revb_eco3 its full sign-off with ``--record``
+(runs/excerpts/sfb_partition_revb_signoff.txt).
 
 ===========================  ============  ========  ===========  ========  ========  =====  =======
 Run                          Stage         WNS       TNS          Hold      Overflow  DRC    Area
@@ -146,6 +162,14 @@ sfb_top_eco6 (sign-off)      GDS           6.2       0.0          -15.7     -   
 sfb_top_revb_eco6            GDS           6.2       0.0          -16.0     -         0      -
 sfb_top_pending_check        slack only    6.2       n/a          -15.7     -         -      -
 own_checks_10_eco            own check     -205.0    n/a          -1.7      -         -      -
+partition_eco_3              ECO droute    2.0       0.0          2.8       -         0      -
+sfb_top_slack_eco3           slack only    6.2       n/a          +4.7      -         -      -
+sfb_partition_eco3 (first)   stopped       3.6       0.0          2.8       -         -      -
+sfb_top_eco3p (first)        stopped       -         -            -         -         -      -
+sfb_partition_eco3           GDS           3.6       0.0          2.8       -         0      -
+partition_revb_eco_3         ECO droute    2.0       0.0          2.8       -         0      -
+sfb_top_revb_slack_eco3      slack only    6.2       n/a          +4.7      -         -      -
+sfb_partition_revb_eco3      GDS           3.6       0.0          2.8       -         0      -
 ===========================  ============  ========  ===========  ========  ========  =====  =======
 
 The following table gives the records of the runs that decided something.
@@ -163,7 +187,8 @@ partition_cts_2.rst             partition clock tree, macros on buffers of their
 partition_route_1.rst           first routed partition
 partition_route_2.rst           second routed partition, macro straps and trim
 partition_eco_1.rst             first timing ECO on the routed partition
-partition_eco_2.rst             second timing ECO, the final partition
+partition_eco_2.rst             second timing ECO of the partition
+partition_eco_3.rst             third timing ECO, hold delay for the top at req_valid and core_rst_n
 partition_cts_3.rst             clock-tree trial, scan chains by leaf, delay cells
 partition_route_3.rst           third partition run, stopped in detailed routing
 partition_m4_vias.rst           supply patch on the register files' M4 vias

@@ -167,3 +167,28 @@ Open
   known. It was not seen in a new session on the same layout.
 * The GDS (``make eco-partition-revb``), the views and the remaining
   sign-off groups were not run.
+
+Applied again on the third partition ECO
+========================================
+
+The sections above are this stage's first runs. The corrected stage later
+ran end to end on the rebuilt partition (run ``partition_route_4``) and
+passed sign-off whole. After the partition's third timing ECO
+(runs/partition_eco_3.rst), which added 16 hold buffers on ``req_valid``
+and ``core_rst_n`` and swapped 5 reset buffers to LVT, the stage ran once
+more, unchanged, on that run's ``8_supply`` and ``7_eco.spef`` (run
+``partition_revb_eco_3``, 8 threads, 58 minutes). It found the same
+signals in every bank and made the same change:
+
+.. code-block:: text
+
+   revb: 100 cells added, 56 spares used
+   revb: cells swapped to LVT on the count paths: 15 ...
+   revb: rerouting 272 nets
+   8_revb SS: setup WNS 2.0 ps TNS 0.0 ps, hold WNS 31.4 ps TNS 0.0 ps
+   8_revb FF: setup WNS 167.7 ps TNS 0.0 ps, hold WNS 2.8 ps TNS 0.0 ps
+
+The detailed router went from 527 markers after its first pass to 202,
+180 and none. Revision B's views, GDS and top database were written again
+from it, and its sign-off is run ``sfb_partition_revb_eco3``
+(runs/README.rst).

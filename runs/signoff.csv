@@ -19,7 +19,7 @@ sfb_partition,wire_length_um,352145
 sfb_partition_revb,bench_latency_cycles,10
 sfb_partition_revb,bench_quads_per_cycle,1
 sfb_partition_revb,bench_stall_latency_cycles,3266
-sfb_partition_revb,cell_area_um2,7912.99
+sfb_partition_revb,cell_area_um2,7914.16
 sfb_partition_revb,core_area_um2,17153.1
 sfb_partition_revb,die_area_um2,17454.6
 sfb_partition_revb,die_aspect_ratio,2
@@ -28,11 +28,11 @@ sfb_partition_revb,exceptions,4
 sfb_partition_revb,hold_slack_ns,0.002823
 sfb_partition_revb,max_delays_ns,0.943
 sfb_partition_revb,period_ns,0.943
-sfb_partition_revb,power_mw,99.7037
-sfb_partition_revb,setup_slack_ns,0.006748
+sfb_partition_revb,power_mw,99.7036
+sfb_partition_revb,setup_slack_ns,0.003636
 sfb_partition_revb,synth_cells,48024
 sfb_partition_revb,timed_endpoints,44520
-sfb_partition_revb,wire_length_um,352928
+sfb_partition_revb,wire_length_um,352950
 sfb_top,bench_latency_cycles,9
 sfb_top,bench_quads_per_cycle,1
 sfb_top,bench_stall_latency_cycles,9
