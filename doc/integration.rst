@@ -58,11 +58,12 @@ views are therefore written as follows (flow/scripts/partition_views.tcl):
 - Each setup and hold value of each input is moved by the difference
   between the worst slack from that input without the derates and with
   them, per edge, from a zero input delay on the ideal edge. On
-  ``req_valid`` the FF view now asks 133.3 ps of hold, where the earlier
-  view asked 109.9 ps and the derated partition at a 39 ps clock edge
-  needs 133.2 ps (probe run ``partition_view_derate_probe``). Hold needs
-  rose by 18.8 to 25.1 ps at FF, 28.1 to 36.1 ps at TT and 44.1 to 56.0 ps
-  at SS.
+  ``req_valid`` the FF view so written asked 133.3 ps of hold, where the
+  earlier view asked 109.9 ps and the derated partition at a 39 ps clock
+  edge needs 133.2 ps (probe run ``partition_view_derate_probe``). Hold
+  needs rose by 18.8 to 25.1 ps at FF, 28.1 to 36.1 ps at TT and 44.1 to
+  56.0 ps at SS. After the partition's third timing ECO (below) the FF
+  view asks 108.0 ps at ``req_valid`` and 109.2 ps at ``core_rst_n``.
 - The core reset keeps its hold check, which the functional constraints
   drop, since the top times it in shift mode.
 - The arcs from the clock to the outputs stay underated, at the late clock
@@ -80,11 +81,19 @@ of the partitions' request inputs at FF (worst -16.8 ps), 312 at TT
 where its sign-off on the earlier views had passed. The fourth ECO round
 (``10_eco``) repaired all but the partitions' ``req_valid`` and, in shift
 mode, partition 0's ``core_rst_n`` (sign-off run ``sfb_top_eco6``: -20.7 ps
-at SS, -15.7 ps at FF, -19.9 ps in shift at FF). An integrator who drives
-``req_valid`` must know that its window is narrow: at each partition's pin
-the sum of setup slack at SS and hold slack is 14 to 21 ps, since the
+at SS, -15.7 ps at FF, -19.9 ps in shift at FF). At each ``req_valid`` the
+sum of setup slack at SS and hold slack was only 14 to 21 ps, since the
 port budgets count from a top register's clock and the partitions sit
-behind 555 ps of derated insertion at SS (runs/sfb_top_eco.rst, section 7).
+behind 555 ps of derated insertion at SS (runs/sfb_top_eco.rst, section
+7), so the delay went inside the partition: its third timing ECO put LVT
+hold buffers on ``req_valid``'s short paths into the ready register, the
+request count and the credits, which set its hold need but not its setup
+need (the head clock gate's enable), and on ``core_rst_n``'s path into the
+reset synchronizer (runs/partition_eco_3.rst). On the views written
+again, the unchanged top meets hold at these pins: +9.7 ps at FF and
++33.3 ps at SS at ``req_valid``, +13.9 ps at FF in shift at
+``core_rst_n`` (run ``sfb_top_slack_eco3``). An integrator who drives
+``req_valid`` from elsewhere must still know that its window is narrow.
 
 2 Pins and edges
 ================

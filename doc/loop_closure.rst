@@ -46,17 +46,19 @@ loop-report``), which times the final database with its extracted
 parasitics in functional mode, one path for each bank, start kind, corner
 and check. The following table gives revision A's figures, on the rebuilt
 partition's supply-patched final database ``8_supply`` (run
-``partition_route_4``) with the parasitics of its ECO stage.
+``partition_route_4`` with its third timing ECO, run ``partition_eco_3``)
+with the parasitics of its ECO stage. That ECO touched no loop path; its
+routing moved these figures by at most 0.2 ps.
 
 ======  ==================  ===============  =============
 Bank    Start               SS setup (ps)    FF hold (ps)
 ======  ==================  ===============  =============
 0       decision registers  +133.6           +44.0
 0       tag macros          +64.4            +202.7
-1       decision registers  +153.4           +29.4
+1       decision registers  +153.4           +29.6
 1       tag macros          +48.2            +197.4
-2       decision registers  +177.8           +37.2
-2       tag macros          +70.4            +202.1
+2       decision registers  +177.8           +37.3
+2       tag macros          +70.4            +202.0
 3       decision registers  +137.8           +38.2
 3       tag macros          +37.7            +204.0
 ======  ==================  ===============  =============
@@ -81,26 +83,29 @@ hit way, in one gate before its D pin, so the late hit meets a single level.
 The 100 added cells stand beside the decide logic, 56 spares there were
 used, and no cell moved. Fourteen cells on the count paths were swapped to
 LVT after extraction. The following table gives revision B's loop paths on
-its final database ``8_revb``, the ECO applied to the rebuilt revision A,
-with its own extracted parasitics (``make loop-report-revb``).
+its final database ``8_revb``, the ECO applied to the rebuilt revision A
+after its third timing ECO (run ``partition_revb_eco_3``), with its own
+extracted parasitics (``make loop-report-revb``).
 
 ======  ==================  ===============  =============
 Bank    Start               SS setup (ps)    FF hold (ps)
 ======  ==================  ===============  =============
-0       decision registers  +132.7           +44.0
-0       tag macros          +39.2            +202.8
-1       decision registers  +143.2           +29.5
-1       tag macros          +27.3            +197.4
-2       decision registers  +131.3           +37.4
-2       tag macros          +46.0            +202.0
-3       decision registers  +101.4           +38.4
-3       tag macros          +6.7             +203.9
+0       decision registers  +132.4           +44.0
+0       tag macros          +39.0            +202.8
+1       decision registers  +143.5           +29.4
+1       tag macros          +28.0            +197.4
+2       decision registers  +132.1           +37.2
+2       tag macros          +45.9            +202.1
+3       decision registers  +100.1           +38.7
+3       tag macros          +5.5             +204.0
 ======  ==================  ===============  =============
 
 Every loop path meets setup at SS and hold at FF in both revisions.
-Revision B's worst, +6.7 ps from bank 3's tag macros to
-``decision_entries[36]`` (a count bit), is also the partition's worst setup
-path in sign-off (run ``sfb_partition_revb``, +6.7 ps), and the ECO took
-31.0 ps of the loop's margin in that bank (+37.7 ps in revision A). Sign-off of revision B
+Revision B's worst, +5.5 ps from bank 3's tag macros to
+``decision_entries[36]`` (a count bit), took 32.2 ps of the loop's margin
+in that bank (+37.7 ps in revision A); on the ECO's first application it
+read +6.7 ps, then the partition's worst setup path in sign-off (run
+``sfb_partition_revb``). In run ``sfb_partition_revb_eco3`` the worst setup
+path is ``req_valid`` into the head clock gate (+3.6 ps). Sign-off of revision B
 (run ``sfb_partition_revb``) proves the ECO netlist equal to the
 resynthesized patched RTL, register by register.

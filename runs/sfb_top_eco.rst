@@ -469,5 +469,17 @@ ones set its setup need. The fix belongs inside the partition (delay on the
 short paths) or in the top's tree (less insertion ahead of the partitions).
 The reset pin has room (+29.7 ps of shift hold at SS, over 300 ps of
 setup) and needs only the flow's reference changed and a round more. They
-stand in signoff/pending.
+stood in signoff/pending.
+
+Closed inside the partition. The fifth top round was not run. The
+partition's third timing ECO (runs/partition_eco_3.rst) put the delay on
+``req_valid``'s short paths and on ``core_rst_n``'s path into the reset
+synchronizer, and the views written again from it ask 25.4 ps (FF) and
+54.0 ps (SS) less hold at ``req_valid`` and 34.7 ps less at ``core_rst_n``,
+with ``req_valid``'s setup need 0.8 ps higher at SS. On them the unchanged
+``10_eco`` meets hold at both pins (run ``sfb_top_slack_eco3``, both
+revisions): +9.7 ps at FF, +19.1 ps at TT and +33.3 ps at SS at
+``req_valid``, +13.9 ps in shift at FF at partition 0's ``core_rst_n``. The
+top's worst hold is then +4.7 ps at FF, at ``req_lod[198]`` into partition
+6, and its setup stays at +6.2 ps.
 

@@ -41,11 +41,11 @@ sfb_top,core_area_um2,174852
 sfb_top,die_area_um2,176048
 sfb_top,excepted_endpoints,3318
 sfb_top,exceptions,18
-sfb_top,hold_slack_ns,-0.020675
+sfb_top,hold_slack_ns,0.004709
 sfb_top,max_delays_ns,0.943
 sfb_top,multicycles,3
 sfb_top,period_ns,0.943
-sfb_top,power_mw,807.566
+sfb_top,power_mw,807.568
 sfb_top,setup_slack_ns,0.006213
 sfb_top,synth_cells,25655
 sfb_top,timed_endpoints,35080
