@@ -97,6 +97,9 @@ that database (runs/partition_revb_eco.rst, last section), with
 sfb_top_revb_slack_eco3 the slack check of revision B's top on its views
 and sfb_partition_revb_eco3 its full sign-off with ``--record``
 (runs/excerpts/sfb_partition_revb_signoff.txt).
+sfb_top_eco3p is the full sign-off of the unchanged top ``10_eco`` with
+``--record`` on the partition views of that database, which passed
+(runs/excerpts/sfb_top_eco3p.txt, runs/excerpts/sfb_top_signoff.txt).
 
 ===========================  ============  ========  ===========  ========  ========  =====  =======
 Run                          Stage         WNS       TNS          Hold      Overflow  DRC    Area
@@ -170,6 +173,7 @@ sfb_partition_eco3           GDS           3.6       0.0          2.8       -   
 partition_revb_eco_3         ECO droute    2.0       0.0          2.8       -         0      -
 sfb_top_revb_slack_eco3      slack only    6.2       n/a          +4.7      -         -      -
 sfb_partition_revb_eco3      GDS           3.6       0.0          2.8       -         0      -
+sfb_top_eco3p (sign-off)     GDS           6.2       0.0          4.7       -         0      -
 ===========================  ============  ========  ===========  ========  ========  =====  =======
 
 The following table gives the records of the runs that decided something.
