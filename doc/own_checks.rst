@@ -229,11 +229,12 @@ clock tree and repair have added cells.
 7 Results
 =========
 
-The last run of every check (run ``own_checks_10_eco``) read the final
-databases: the partition's ``8_supply`` with its ``7_eco`` extraction, and
-the top's ``10_eco`` with its own extraction, with the sign-off runs'
-netlists (``sfb_partition`` and ``sfb_top_eco6``). 24 checks passed and 5
-failed. The following table gives the results.
+The last run of every check (run ``own_checks_eco3``) read the final
+databases: the partition's ``8_supply`` after its third timing ECO with
+its ``7_eco`` extraction, and the top's ``10_eco`` with its own
+extraction, with the sign-off runs' netlists (``sfb_partition_eco3`` and
+``sfb_top_eco3p``). 26 checks passed and 3 failed. The following table
+gives the results.
 
 ==============================  =======  ==============================================================
 Check                           Verdict  Figures
@@ -243,22 +244,33 @@ reset_xcheck ``sfb_top``        pass     2,072 core and 391 APB samples, 0 unkno
 column_probes                   pass     12 runs with every probe bound
 scan_shift ``sfb_partition``    pass     4 chains of 2,593 flops, 2,665 cycles
 scan_shift ``sfb_top``          pass     34 chains, 6,551 cycles; the top's own 6,479 and 715 flops
-flat_timing ``func`` SS         fail     setup -205.0 ps (``core_rst_n`` into partition 7's reset
-                                         synchronizer), hold 16.0 ps
-flat_timing ``func`` FF         fail     setup 133.9 ps, hold -1.7 ps (``req_valid[1]`` into partition
-                                         1's request buffer)
-flat_timing ``shift`` SS        pass     setup 465.3 ps, hold 20.7 ps
-flat_timing ``shift`` FF        fail     setup 664.9 ps, hold -1.4 ps (``core_rst_n`` into partition 0's
-                                         reset synchronizer)
-port_clocks SS                  fail     67.2 ps from the mean of 832.8 ps (limit 47.2); the partitions'
-                                         registers spread from 806.4 to 900.0 ps
-port_clocks FF                  pass     46.0 ps from the mean of 479.2 ps
-layout targets, partition       fail     utilization 57.38% (cells 7,902, macros 1,941, core 17,153
+flat_timing ``func`` SS         fail     setup -255.1 ps (``core_rst_n`` into partition 7's reset
+                                         synchronizer), hold 19.5 ps
+flat_timing ``func`` FF         pass     setup 97.3 ps, hold 2.8 ps
+flat_timing ``shift`` SS        pass     setup 465.3 ps, hold 31.4 ps
+flat_timing ``shift`` FF        pass     setup 664.9 ps, hold 2.8 ps
+port_clocks SS                  fail     67.3 ps from the mean of 832.9 ps (limit 47.2); the partitions'
+                                         registers spread from 806.6 to 900.2 ps
+port_clocks FF                  pass     46.2 ps from the mean of 479.2 ps
+layout targets, partition       fail     utilization 57.39% (cells 7,903, macros 1,941, core 17,153
                                          um2); outline 186.84 x 93.42 um, 2:1; pins and SLVT (0%) pass
 layout targets, top             pass     one column in order, channels 9.972 um, pins, SLVT 0.63% of
                                          its own cells and 0.06% over the die
 eco_cells                       pass     100 added, 0 moved, 0 removed, 15 resized (limit 300)
 ==============================  =======  ==============================================================
+
+The previous run (``own_checks_10_eco``, before the partition's third
+timing ECO) failed flat hold at FF by 1.7 ps (``req_valid[1]``) and by 1.4
+ps in shift (``core_rst_n`` into partition 0), and flat setup at SS by
+205.0 ps. The ECO's delay on the reset path, about 50 ps at SS, moved the
+last to -255.1 ps. That path runs from the top's ``core_rst_n`` port
+through 620 ps of the column's repeaters at SS to partition 7's pin and
+through the partition's 282 ps of hold cells to the synchronizer, against
+one period less the port's 283 ps input delay. The partition's
+constraints put the same 283 ps input delay at its own pin, so the
+column's delay is counted in neither level's budget; the top's sign-off,
+which times the pin against the partition's view, meets it (+112.5 ps at
+partition 7's pin, run ``sfb_top_eco3p``).
 
 8 Seen to fail
 ==============

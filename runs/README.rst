@@ -99,7 +99,12 @@ and sfb_partition_revb_eco3 its full sign-off with ``--record``
 (runs/excerpts/sfb_partition_revb_signoff.txt).
 sfb_top_eco3p is the full sign-off of the unchanged top ``10_eco`` with
 ``--record`` on the partition views of that database, which passed
-(runs/excerpts/sfb_top_eco3p.txt, runs/excerpts/sfb_top_signoff.txt).
+(runs/excerpts/sfb_top_eco3p.txt, runs/excerpts/sfb_top_signoff.txt), as
+did revision B's top, sfb_top_revb_eco3p, on revision B's views
+(runs/excerpts/sfb_top_revb_signoff.txt). own_checks_eco3 is the run of
+the project's own checks on these databases, 26 passing and 3 failing
+(runs/excerpts/own_checks_final.txt); its figures are flat timing's in
+functional mode, setup at SS and hold at FF.
 
 ===========================  ============  ========  ===========  ========  ========  =====  =======
 Run                          Stage         WNS       TNS          Hold      Overflow  DRC    Area
@@ -174,6 +179,8 @@ partition_revb_eco_3         ECO droute    2.0       0.0          2.8       -   
 sfb_top_revb_slack_eco3      slack only    6.2       n/a          +4.7      -         -      -
 sfb_partition_revb_eco3      GDS           3.6       0.0          2.8       -         0      -
 sfb_top_eco3p (sign-off)     GDS           6.2       0.0          4.7       -         0      -
+sfb_top_revb_eco3p           GDS           6.2       0.0          4.7       -         0      -
+own_checks_eco3              own check     -255.1    n/a          +2.8      -         -      -
 ===========================  ============  ========  ===========  ========  ========  =====  =======
 
 The following table gives the records of the runs that decided something.

@@ -15,90 +15,76 @@ partition.
 ![Partition sfb_partition, placed cells and register-file macros](runs/sfb_partition_layout.png)
 
 The partition is **signed off in both revisions**: `signoff run` ends in
-SIGNOFF PASS for `sfb_partition` on its rebuilt database (run
-`partition_route_4`) and for `sfb_partition_revb`, revision B's ECO applied
-again on that database (100 cells added, nothing moved, frozen and
-equivalence passing), with their figures recorded in runs/signoff.csv. The
-build folder that held the earlier signed-off databases was lost, so the
-partition was built again from its sources with the flow of commit
-`563608b` (scan chains by clock leaf, delay cells for hold, clock pin inside
-the outline), which had not been routed to the end before.
+SIGNOFF PASS with `--record` for `sfb_partition` on its final database (run
+`sfb_partition_eco3`) and for `sfb_partition_revb`, revision B's ECO
+applied again on it (run `sfb_partition_revb_eco3`: 100 cells added,
+nothing moved, frozen and equivalence passing). The final database is the
+rebuilt partition (run `partition_route_4`, flow of commit `563608b`)
+after its third timing ECO (run `partition_eco_3`, commit `d9214ee`,
+runs/partition_eco_3.rst), which put LVT hold buffers on `req_valid`'s
+short paths and on `core_rst_n`'s path into the reset synchronizer, so
+that the top meets hold at those pins.
 
-The top (`sfb_top`) is **not signed off**. Its third ECO round had passed
-sign-off (run `sfb_top_swap1` on `9_1_swap`, commit `9a32c3d`), but on
-partition views that left out the constraints' derates and were written at
-an ideal clock edge, so that the top held the partitions' inputs to less
-hold than the partitions need. The views now carry both (commit `f1b137d`,
-doc/integration.rst, section 1), and on them the third round's top missed
-hold at 1,424 request inputs at FF (probe run `top_on_views_probe`). The
-fourth ECO round (stage `10_eco`, run `sfb_top_eco_6`, runs/sfb_top_eco.rst
-section 7) repaired all but a few: on `10_eco` sign-off (run
-`sfb_top_eco6`, commit `6de8311`) fails only its slack check, on hold at
-the partitions' `req_valid` inputs (-20.7 ps at SS, 8 endpoints; -15.7 ps
-at FF, 5 endpoints) and, in shift mode, on `core_rst_n` into partition 0
-(-19.9 ps at FF). Setup (+6.2 ps at SS), slew, DRC, LVS, IR drop, clocks,
-gate simulation, equivalence, mutants and the bench pass. At each
-`req_valid` the room between setup at SS and hold is 14 to 21 ps, less
-than a buffer that mends FF hold costs at SS for partitions 0 and 1; the
-misses stand in `signoff/pending` with their cause.
+The top (`sfb_top`) is **signed off in both revisions** on its final
+database `10_eco`, the fourth ECO round (run `sfb_top_eco_6`,
+runs/sfb_top_eco.rst section 7), timed on the partition views written
+again from the third partition ECO: SIGNOFF PASS with `--record` in runs
+`sfb_top_eco3p` and `sfb_top_revb_eco3p` (revision B's top is revision A's
+layout on revision B's partition, with its frozen check passing). The
+fourth round had left hold misses at the partitions' `req_valid` (-20.7 ps
+at SS, -15.7 ps at FF) and, in shift mode, partition 0's `core_rst_n`
+(-19.9 ps at FF), where the top had no room for the delay; the partition
+now carries it, and the unchanged top meets hold there by +9.7 ps at FF
+and +33.3 ps at SS (`req_valid`) and +13.9 ps in shift (`core_rst_n`).
 
-Revision B's top (`sfb_top_revb`, revision A's final top layout read on
-revision B's partition abstract, a database of its own for the frozen
-check) is **not signed off** for the same misses (run `sfb_top_revb_eco6`:
--21.2 ps at SS, -16.0 ps at FF, -20.4 ps in shift); its frozen check and
-every other check pass. Both tops had passed `--release` on the earlier
-views (runs `sfb_top_release` and `sfb_top_revb_release`).
-
-The design as a whole is **not signed off and not released**: both tops
-miss hold as above, the project's own checks do not all pass (below), and
-`make signoff` has not run whole from a clean checkout. What stands open
-is listed below and in `signoff/pending`.
+The design as a whole is **not released**: the project's own checks do
+not all pass (flat timing, port clocks and the partition's utilization,
+below), `make signoff` has not run whole from a clean checkout, and
+`signoff run --release` has not been run on these databases. What stands
+open is listed below and in `signoff/pending`.
 
 ## Targets and results
 
 The following table gives each target against its latest measured figure.
-Partition figures come from the full sign-off runs `sfb_partition` on the
-rebuilt partition's supply-patched final database (run
-`partition_route_4`, recorded in commit `745fd0d`) and
-`sfb_partition_revb` on revision B's ECO of it (recorded in commit
-`d8889f8`); both pass again with `--release` (runs
-`sfb_partition_release` and `sfb_partition_revb_release`, commit
-`de89fe0`). Top figures marked `sfb_top_eco6` come from the full sign-off
-run of the top's final database `10_eco` (commit `6de8311`, its figures
-recorded in runs/signoff.csv), the fourth ECO round (run `sfb_top_eco_6`,
-commit `f1b137d`) on the third round's swap stage `9_1_swap` (run
-`sfb_top_swap_1`, signed as `sfb_top_swap1` at commit `9a32c3d` on the
-earlier views), on the third round's `9_eco` (run `sfb_top_eco_5`, commit
-`b00edc0`), on the second round's `8_eco` (run `sfb_top_eco_3`, commit
-`de89fe0`, signed as run `sfb_top_eco3`), on the first round's `7_eco`
-(run `sfb_top_eco_2`, signed as `sfb_top_eco2`), on the routed top of run
-`sfb_top_lanes_route` (commit `3062998`), signed before its ECO as
-`sfb_top_lanes_6final`. `sfb_top_revb_eco6` is revision B's top on
-`10_eco`.
+Partition figures come from the full sign-off runs `sfb_partition_eco3` on
+the final database (the third timing ECO's, run `partition_eco_3`, with
+its supply patch; recorded in commit `5b09f7a`) and
+`sfb_partition_revb_eco3` on revision B's ECO of it (recorded in commit
+`37d84a3`). Top figures marked `sfb_top_eco3p` come from the full sign-off
+run of the top's final database `10_eco` on the partition views of that
+database (recorded in commits `0acfa2d` and, for revision B, the commit that follows it), and `sfb_top_revb_eco3p` from
+revision B's top on revision B's views. `10_eco` is the fourth ECO round
+(run `sfb_top_eco_6`, commit `f1b137d`) on the third round's swap stage
+`9_1_swap` (run `sfb_top_swap_1`), on the third round's `9_eco` (run
+`sfb_top_eco_5`, commit `b00edc0`), on the second round's `8_eco` (run
+`sfb_top_eco_3`, commit `de89fe0`), on the first round's `7_eco` (run
+`sfb_top_eco_2`), on the routed top of run `sfb_top_lanes_route` (commit
+`3062998`), signed before its ECO as `sfb_top_lanes_6final`. Figures in
+brackets are from the earlier runs named with them.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Quads per cycle | at least 1.0 | 1.0 partition (A and B), 1.0 top | bench `test=workload` |
 | Latency without bank conflicts | at most 10 edges | 10 partition (A and B), 9 top | bench, every run |
-| Setup at SS, partition | 0 ps | +4.4 ps (A), +6.7 ps (B) | `sfb_partition`, `sfb_partition_revb` |
-| Hold at FF, partition | 0 ps | +2.8 ps (A), +2.8 ps (B) | `sfb_partition`, `sfb_partition_revb` |
-| Replacement loop, SS setup and FF hold | 0 ps | +37.7 ps and +29.4 ps (A), +6.7 ps and +29.5 ps (B) | `make loop-report`, `make loop-report-revb` (runs/excerpts/) |
-| Revision B ECO cells | at most 300 | 100 added, 56 spares reused, 15 resized, 0 moved or removed | `sfb_partition_revb` frozen |
-| Revision B equivalence | proved | all registers, all four banks | `sfb_partition_revb` equiv |
-| Static IR drop, partition share | at most 1.5% | 0.67% (VDD), 0.61% (VSS) | `sfb_partition` |
-| DRC, LVS, partition | none | none, pass (A and B) | `sfb_partition`, `sfb_partition_revb` |
-| Partition outline | 186.84 x 93.42 um within 1%, 2:1 | 17,455 um2, 2.00 | `sfb_partition` goals |
-| Partition utilization | 52 +- 1% | 57.38% of the core in the own check; 57.81% (A), 57.88% (B) in sign-off's figure | own check `layout` on `8_supply`, `sfb_partition`, `sfb_partition_revb` |
-| Setup at SS, top | 0 ps | +6.2 ps (the arbiter's output line into the combining buffer's entry gate, both revisions); +6.4 ps after the third ECO round, -24.1 ps after the first, -69.0 ps before the ECO | `sfb_top_eco6`, `sfb_top_revb_eco6` (`sfb_top_swap1`, `sfb_top_eco2`, `sfb_top_lanes_6final`) |
-| Hold, top | 0 ps | **missed** on the derated partition views: -20.7 ps SS (8 endpoints), -16.6 ps TT, -15.7 ps FF (5) at `req_valid`, -19.9 ps FF in shift at partition 0's `core_rst_n` (B: -21.2, -17.0, -16.0, -20.4 ps); on the earlier views the third round read +5.4 ps FF, +11.5 ps SS, and on the derated ones 1,424 endpoints missed at FF (-16.8 ps) | `sfb_top_eco6`, `sfb_top_revb_eco6` (`sfb_top_swap1`, `top_on_views_probe`) |
-| Static IR drop, top share | at most 1.5% | 1.13% VDD, 1.25% VSS | `sfb_top_eco6` |
-| Slew, top | Liberty's 320 ps | 0 pins over, worst 318.0 ps at SS; 24 pins over after the second ECO round, 629 after the first | `sfb_top_eco6` (`sfb_top_eco3`, `sfb_top_eco2`) |
-| DRC, LVS, top | none beyond a stock block's | DRC passes on 366 sampled windows of 1,827 (markers only in the 15 rules that stock blocks break, not judged); LVS passes; no router marker (3 before the third ECO round) | `sfb_top_eco6`, `sfb_top_revb_eco6` |
-| Top cells | 26,000 | 25,655 synthesized; 24,229 in the final layout, buffers and ties aside | `sfb_top_eco6` |
-| Partition cells | 50,000 | 48,223 synthesized | `sfb_partition` |
+| Setup at SS, partition | 0 ps | +3.6 ps (A and B, `req_valid` into the request buffer's head clock gate) | `sfb_partition_eco3`, `sfb_partition_revb_eco3` |
+| Hold at FF, partition | 0 ps | +2.8 ps (A), +2.8 ps (B) | `sfb_partition_eco3`, `sfb_partition_revb_eco3` |
+| Replacement loop, SS setup and FF hold | 0 ps | +37.7 ps and +29.6 ps (A), +5.5 ps and +29.4 ps (B) | `make loop-report`, `make loop-report-revb` stages on the final databases (runs/excerpts/) |
+| Revision B ECO cells | at most 300 | 100 added, 56 spares reused, 15 resized, 0 moved or removed | `sfb_partition_revb_eco3` frozen |
+| Revision B equivalence | proved | all registers, all four banks | `sfb_partition_revb_eco3` equiv |
+| Static IR drop, partition share | at most 1.5% | 0.67% (VDD), 0.61% (VSS) | `sfb_partition_eco3` |
+| DRC, LVS, partition | none | none, pass (A and B) | `sfb_partition_eco3`, `sfb_partition_revb_eco3` |
+| Partition outline | 186.84 x 93.42 um within 1%, 2:1 | 17,455 um2, 2.00 | `sfb_partition_eco3` goals |
+| Partition utilization | 52 +- 1% | 57.39% of the core in the own check; 57.82% (A), 57.88% (B) in sign-off's figure | own check `layout` on `8_supply` (run `own_checks_eco3`), `sfb_partition_eco3`, `sfb_partition_revb_eco3` |
+| Setup at SS, top | 0 ps | +6.2 ps (the arbiter's output line into the combining buffer's entry gate, both revisions); +6.4 ps after the third ECO round, -24.1 ps after the first, -69.0 ps before the ECO | `sfb_top_eco3p`, `sfb_top_revb_eco3p` (`sfb_top_swap1`, `sfb_top_eco2`, `sfb_top_lanes_6final`) |
+| Hold, top | 0 ps | +4.7 ps FF (`req_lod[198]` into partition 6), +10.0 ps TT, +18.1 ps SS in both modes (B: +4.7, +10.1, +18.3 ps); at `req_valid` +9.7 ps FF and +33.3 ps SS, at `core_rst_n` in shift +13.9 ps FF. Before the third partition ECO the same top missed -15.7 ps FF and -20.7 ps SS at `req_valid` and -19.9 ps in shift | `sfb_top_eco3p`, `sfb_top_revb_eco3p` (`sfb_top_eco6`) |
+| Static IR drop, top share | at most 1.5% | 1.13% VDD, 1.25% VSS | `sfb_top_eco3p` |
+| Slew, top | Liberty's 320 ps | 0 pins over, worst 318.0 ps at SS; 24 pins over after the second ECO round, 629 after the first | `sfb_top_eco3p` (`sfb_top_eco3`, `sfb_top_eco2`) |
+| DRC, LVS, top | none beyond a stock block's | DRC passes on 366 sampled windows of 1,827 (markers only in the 15 rules that stock blocks break, not judged); LVS passes; no router marker (3 before the third ECO round) | `sfb_top_eco3p`, `sfb_top_revb_eco3p` |
+| Top cells | 26,000 | 25,655 synthesized; 24,229 in the final layout, buffers and ties aside | `sfb_top_eco3p` |
+| Partition cells | 50,000 | 48,223 synthesized | `sfb_partition_eco3` |
 | Coverage, lines and branches | at least 90% | 99.2% and 98.6% partition, 99.2% and 98.9% top | sign-off |
 | Mutants, all and control | 26 of 30, 14 of 20 | 30 and 20 partition, 29 and 18 top | sign-off |
-| Power at TT, workload | about 105 mW a partition planned | 99.67 mW a partition (A), 99.70 mW in B (88.09 mW in macros) | `sfb_partition`, `sfb_partition_revb` |
+| Power at TT, workload | about 105 mW a partition planned | 99.67 mW a partition (A), 99.70 mW in B (88.09 mW in macros) | `sfb_partition_eco3`, `sfb_partition_revb_eco3` |
 
 Both cell counts are about twice the plan's first estimate. The
 specification (section 12) gives the causes and takes the synthesized sizes
@@ -256,60 +242,59 @@ as the planned ones.
   that it found, and routed with no marker (runs/sfb_top_eco.rst, section
   7).
 
+- Top hold at the partitions' `req_valid` and `core_rst_n`, closed inside
+  the partition. Its setup and hold needs at `req_valid` come from
+  different paths: setup from the head clock gate's enable (+3.6 ps at SS),
+  hold from short paths into the ready register, the request count and the
+  credits, which have 94 ps or more of setup at SS. The partition's timing
+  ECO stage now moves each pin's minimum input delay early by the gain the
+  top needs, repairs the hold so shown with LVT buffers (16 added, 5 reset
+  buffers swapped to LVT, 36 nets routed again), and ends with a check of
+  the extracted gains against the top's misses, which failed once on the
+  previous database (runs/partition_eco_3.rst). The views ask 25.4 ps (FF)
+  and 54.0 ps (SS) less hold at `req_valid` and 34.7 ps less at
+  `core_rst_n`; the unchanged top meets them at both revisions, and
+  revision B's ECO was applied again on the new database with the same
+  100 cells.
+
 ## Open
 
-- Top hold against the derated views (sign-off runs `sfb_top_eco6` and
-  `sfb_top_revb_eco6` on `10_eco`, `signoff/pending`): `req_valid` into the
-  partitions misses by up to 20.7 ps at SS (8 endpoints), 16.6 ps at TT and
-  15.7 ps at FF (5), and `core_rst_n` into partition 0 by 19.9 ps at FF in
-  shift mode. At each `req_valid` the sum of setup and hold slack at SS is
-  14 to 21 ps (probe run `top_on_views_probe`), and a buffer costs about
-  twice its FF delay at SS, so partitions 0 and 1 cannot be mended by delay
-  at the top; the fix is delay on `req_valid`'s short paths inside the
-  partition, which asks its hold need and not its setup need, or less clock
-  insertion ahead of the partitions (555 ps at SS at their pins, whose 5%
-  derates the port budgets' reference pin does not share). The flow's shift
-  repair times the reset pins against a number for the mean arrival, which
-  reads that path 34.6 ps better than sign-off's reference pin, so it added
-  no delay there; the reset has the room (+29.7 ps of hold at SS in shift,
-  over 300 ps of setup). A fifth ECO round was not run.
 - The views' arcs from the clock to the outputs stay underated at the late
   clock edge, and the top derates them: an output's early delay so read is
   later than the derated partition's at the early edge by up to 6.2 ps at
   SS, 2.6 ps at TT and 1.2 ps at FF, which the top's hold at the partitions'
   outputs does not see (doc/integration.rst, section 1).
-- Own checks on the final top (`make own-checks OWN_CHECKS="xcheck probes
-  scan timing layout eco"`, run `own_checks_10_eco` on `10_eco` with run
-  `sfb_top_eco6`'s netlist and the stage's extraction;
-  runs/excerpts/own_checks_final.txt): 24 pass and 5 fail. The reset X
-  check, the column probes, scan shift at both levels (34 chains at the
-  top, 6,551 cycles), the revision B cell count, flat shift timing at SS,
-  port clocks at FF (46.0 ps) and every layout target but one pass. Flat
-  timing at SS misses setup by 205.0 ps on `core_rst_n` into partition 7's
-  reset synchronizer, whose bound of one period the partition's own 190 ps
-  of hold cells on that input exceed (the partition's shift mode checks
-  hold on the reset's data pin). Flat hold at SS now passes (+16.0 ps; it
-  read -6.1 ps on `9_1_swap`), and misses by 1.7 ps at FF (`req_valid[1]`
-  into partition 1) and by 1.4 ps at FF in shift mode (`core_rst_n` into
-  partition 0's reset synchronizer). The flat check's port reference is
-  the mean over every register of the hierarchy, where sign-off takes a
-  top register's clock pin, so sign-off reads these paths worse (probe run
-  `flat_reference_probe`). In shift mode the flat check clocks only 2,247
-  of the top's 6,479 `core_clk` registers, since the kit's clock gate
-  passes no rising edge in OpenSTA with its enable held, so shift paths
-  behind clock gates go untimed there. Port clocks read 67.2 ps from the
-  mean at SS against 47.2: the partition's own registers spread from
-  806.4 to 900.0 ps. The partition's utilization is 57.38% of the core
-  against 52 +- 1%; the top's SLVT share is 0.63% of its own cells.
+- Own checks on the final databases (`make own-checks OWN_CHECKS="xcheck
+  probes scan timing layout eco"`, run `own_checks_eco3` on `10_eco` and
+  the partition's `8_supply` with the netlists of runs `sfb_top_eco3p` and
+  `sfb_partition_eco3`; runs/excerpts/own_checks_final.txt): 26 pass and 3
+  fail. The reset X check, the column probes, scan shift at both levels
+  (34 chains at the top, 6,551 cycles), the revision B cell count, flat
+  timing at FF in both modes and in shift at SS (flat hold now passes
+  everywhere, +2.8 ps at FF), port clocks at FF (46.2 ps) and every layout
+  target but one pass. Flat timing at SS misses setup by 255.1 ps on
+  `core_rst_n` into partition 7's reset synchronizer: the path crosses 620
+  ps of the column's repeaters and the partition's 282 ps of hold cells
+  against one period less the port's 283 ps input delay, and the
+  partition's constraints put the same 283 ps at its own pin, so neither
+  level's budget counts the column (it read -205.0 ps before the
+  partition's third ECO added about 50 ps there for the top's shift hold;
+  the top's sign-off meets the pin by +112.5 ps). Port clocks read 67.3 ps
+  from the mean at SS against 47.2: the partition's own registers spread
+  from 806.6 to 900.2 ps. The partition's utilization is 57.39% of the
+  core against 52 +- 1%. In shift mode the flat check clocks only 2,247 of
+  the top's 6,479 `core_clk` registers, since the kit's clock gate passes
+  no rising edge in OpenSTA with its enable held, so shift paths behind
+  clock gates go untimed there.
 - The shift repair sets `core_rst_n`'s minimum input delay to the smaller
   of the SS and FF mean register arrivals, so at SS it asks the top's own
   reset synchronizers for delay that sign-off does not need, and the extra
   delay cells of the earlier rounds stay on that path; how many stand
   there was not counted. The partitions' reset pins are left out of it
   since the fourth round (runs/sfb_top_eco.rst, section 7).
-- Partition utilization against 52 +- 1%: 57.38% of the core in the own
-  check, 57.81% (A) and 57.88% (B) in sign-off's figures on the rebuilt
-  partition (60.08% on the earlier database). The outline was sized before
+- Partition utilization against 52 +- 1%: 57.39% of the core in the own
+  check, 57.82% (A) and 57.88% (B) in sign-off's figures on the final
+  partition (60.08% on the database before the rebuild). The outline was sized before
   taps, repair, the tree and hold cells.
 - Mutant survivors without a port-level test: top 19, 99 and 105; 19 and 99
   are caught by the copy probe in `column_probes`, and 105 is unreachable
