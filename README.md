@@ -52,7 +52,7 @@ its supply patch; recorded in commit `5b09f7a`) and
 `sfb_partition_revb_eco3` on revision B's ECO of it (recorded in commit
 `37d84a3`). Top figures marked `sfb_top_eco3p` come from the full sign-off
 run of the top's final database `10_eco` on the partition views of that
-database (recorded in commits `0acfa2d` and, for revision B, the commit that follows it), and `sfb_top_revb_eco3p` from
+database (recorded in commits `0acfa2d` and `4dbe325`), and `sfb_top_revb_eco3p` from
 revision B's top on revision B's views. `10_eco` is the fourth ECO round
 (run `sfb_top_eco_6`, commit `f1b137d`) on the third round's swap stage
 `9_1_swap` (run `sfb_top_swap_1`), on the third round's `9_eco` (run
