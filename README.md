@@ -39,9 +39,13 @@ and +33.3 ps at SS (`req_valid`) and +13.9 ps in shift (`core_rst_n`).
 
 The design as a whole is **not released**: the project's own checks do
 not all pass (flat timing, port clocks and the partition's utilization,
-below), `make signoff` has not run whole from a clean checkout, and
-`signoff run --release` has not been run on these databases. What stands
-open is listed below and in `signoff/pending`.
+below), and `make signoff` has not run whole from a clean checkout.
+`signoff run --release` passes on these databases at `sfb_partition` and
+`sfb_top` and `sfb_partition_revb` (runs `sfb_partition_release_eco3`,
+`sfb_top_release_eco3` and `sfb_partition_revb_release_eco3`); revision
+B's top's run with it (`sfb_top_revb_release_eco3`) had passed every
+check up to its DRC when this was written, and its verdict is not recorded
+here. What stands open is listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -52,8 +56,8 @@ its supply patch; recorded in commit `5b09f7a`) and
 `sfb_partition_revb_eco3` on revision B's ECO of it (recorded in commit
 `37d84a3`). Top figures marked `sfb_top_eco3p` come from the full sign-off
 run of the top's final database `10_eco` on the partition views of that
-database (recorded in commits `0acfa2d` and `4dbe325`), and `sfb_top_revb_eco3p` from
-revision B's top on revision B's views. `10_eco` is the fourth ECO round
+database (recorded in commit `0acfa2d`), and `sfb_top_revb_eco3p` from
+revision B's top on revision B's views (recorded in commit `4dbe325`). `10_eco` is the fourth ECO round
 (run `sfb_top_eco_6`, commit `f1b137d`) on the third round's swap stage
 `9_1_swap` (run `sfb_top_swap_1`), on the third round's `9_eco` (run
 `sfb_top_eco_5`, commit `b00edc0`), on the second round's `8_eco` (run
@@ -187,9 +191,10 @@ as the planned ones.
   repeater wires got a buffer halfway, and legalization holds every
   unchanged cell (757 nets routed again, not 2,224). The top's SLVT share
   stays far under the specification's 28%.
-- All four configurations pass `signoff run --release` (runs
-  `sfb_partition_release`, `sfb_partition_revb_release`, `sfb_top_release`,
-  `sfb_top_revb_release`, runs/excerpts/).
+- All four configurations passed `signoff run --release` on the databases
+  before the derated views (runs `sfb_partition_release`,
+  `sfb_partition_revb_release`, `sfb_top_release`, `sfb_top_revb_release`);
+  on the final databases see the status above.
 - The top's stream allows the register files' empty cells under the
   partition copy's prefix, so it no longer exits with an error (which had
   made `make` delete the top's GDS).
@@ -306,10 +311,12 @@ as the planned ones.
 - `make signoff` has not run whole from a clean checkout and `make views`
   has not been run as one command; the stages of the final databases, the
   top's views and the hand-off copies were run one by one
-  (runs/README.rst). `signoff run --release` passes at both partition
-  configurations; at both tops it passed on the earlier views (runs
-  `sfb_top_release` and `sfb_top_revb_release`) and was not run on
-  `10_eco`, which fails sign-off. Release 1.0 has not been made. The top's
+  (runs/README.rst). `signoff run --release` passes on the final
+  databases at `sfb_partition` and `sfb_top` (runs
+  `sfb_partition_release_eco3`, `sfb_top_release_eco3`) and
+  `sfb_partition_revb` (`sfb_partition_revb_release_eco3`); revision B's
+  top's run with it had no verdict when this was written. Release 1.0 has
+  not been made. The top's
   ECO rounds ran at 8 threads (the first trial of the third at 4); the make
   rules run them at `THREADS`, 8 by default.
 
