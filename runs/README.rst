@@ -109,9 +109,8 @@ sfb_partition_release_eco3 are the runs with ``--release`` on the
 recorded final databases, which passed (runs/excerpts/sfb_top_release.txt,
 runs/excerpts/sfb_partition_release.txt), as did
 sfb_partition_revb_release_eco3 (runs/excerpts/sfb_partition_revb_release.txt).
-sfb_top_revb_release_eco3, revision B's top with ``--release``, had passed
-every check up to its DRC when this table was written; its verdict is not
-recorded here.
+sfb_top_revb_release_eco3, revision B's top with ``--release``, passed too
+(runs/excerpts/sfb_top_revb_release.txt).
 
 ================================  ============  ========  ===========  ========  ========  =====  =======
 Run                               Stage         WNS       TNS          Hold      Overflow  DRC    Area
@@ -191,7 +190,7 @@ own_checks_eco3                   own check     -255.1    n/a          +2.8     
 sfb_top_release_eco3              GDS           6.2       0.0          4.7       -         0      -
 sfb_partition_release_eco3        GDS           3.6       0.0          2.8       -         0      -
 sfb_partition_revb_release_eco3   GDS           3.6       0.0          2.8       -         0      -
-sfb_top_revb_release_eco3         no verdict    6.2       0.0          4.7       -         -      -
+sfb_top_revb_release_eco3         GDS           6.2       0.0          4.7       -         0      -
 ================================  ============  ========  ===========  ========  ========  =====  =======
 
 The following table gives the records of the runs that decided something.

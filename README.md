@@ -40,12 +40,11 @@ and +33.3 ps at SS (`req_valid`) and +13.9 ps in shift (`core_rst_n`).
 The design as a whole is **not released**: the project's own checks do
 not all pass (flat timing, port clocks and the partition's utilization,
 below), and `make signoff` has not run whole from a clean checkout.
-`signoff run --release` passes on these databases at `sfb_partition` and
-`sfb_top` and `sfb_partition_revb` (runs `sfb_partition_release_eco3`,
-`sfb_top_release_eco3` and `sfb_partition_revb_release_eco3`); revision
-B's top's run with it (`sfb_top_revb_release_eco3`) had passed every
-check up to its DRC when this was written, and its verdict is not recorded
-here. What stands open is listed below and in `signoff/pending`.
+`signoff run --release` passes on these databases at `sfb_partition`,
+`sfb_top`, `sfb_partition_revb` and `sfb_top_revb`, all four configurations (runs
+`sfb_partition_release_eco3`, `sfb_top_release_eco3`,
+`sfb_partition_revb_release_eco3` and `sfb_top_revb_release_eco3`). What
+stands open is listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -313,10 +312,9 @@ as the planned ones.
   top's views and the hand-off copies were run one by one
   (runs/README.rst). `signoff run --release` passes on the final
   databases at `sfb_partition` and `sfb_top` (runs
-  `sfb_partition_release_eco3`, `sfb_top_release_eco3`) and
-  `sfb_partition_revb` (`sfb_partition_revb_release_eco3`); revision B's
-  top's run with it had no verdict when this was written. Release 1.0 has
-  not been made. The top's
+  `sfb_partition_release_eco3`, `sfb_top_release_eco3`) and at
+  both revision B configurations (`sfb_partition_revb_release_eco3`,
+  `sfb_top_revb_release_eco3`). Release 1.0 has not been made. The top's
   ECO rounds ran at 8 threads (the first trial of the third at 4); the make
   rules run them at `THREADS`, 8 by default.
 
