@@ -485,6 +485,18 @@ reset-state synchronizer and the return of every handshake to its reset state.
 The reset takes effect at the second ``core_clk`` edge after ``core_rst_n``
 falls, once it has passed the synchronizer, so ``req_ready`` can stay high for
 two cycles after the pin falls, and a quad accepted then is lost with the rest.
+Each partition synchronizes the raw pin itself after it has crossed the
+column (section 10), so a partition may enter and leave reset up to two
+edges after the north strip: its ``req_ready`` can then stay high for up to
+four cycles after the pin falls, and a quad that it accepts then is lost in
+the same way. The order is of no consequence when the reset ends. A
+partition sends no line and raises no ``req_ready`` before its tag clear
+(section 4.4) and the descriptor copy, which the strip starts only after the
+APB side has seen the core out of reset through its synchronizer, and the
+relays and receive buffers leave reset two cycles after the strip and take
+no line while in reset. The top bench's case ``reset_skew`` runs the core
+reset with each partition's reset pin held back by zero, one or two cycles
+behind the strip's, on both edges, in mid-traffic.
 Every core register returns to its reset value, and each partition clears its
 tag macros (section 4.4). The banks, queues, combining buffer and L2 stages
 lose their contents, so updates not yet written to the L2 are lost. A flush in
@@ -704,6 +716,21 @@ that each of these four keeps every new value for two cycles or more. Each
 relay is clocked 20 ps before its receive buffer's landing
 registers, so that the hop north, about 40 ps the longer, and the hop south
 each have about the whole period.
+
+The raw ``core_rst_n`` is asynchronous, and each level bounds its own part
+of it to one period without clock latency, so that no reset path is left
+unbounded. The top bounds the pin's paths, from 283 ps after the source edge,
+to its own synchronizers and to each partition's ``core_rst_n`` pin, and the
+partition bounds the path from its pin, from the same 283 ps, to its
+synchronizer. The column's repeaters to partition 7 take about 620 ps at SS,
+and the partition's hold cells on the reset, which the top's shift mode asks
+for, about 280 ps. The whole path to partition 7's synchronizer therefore
+ends about 1,190 ps after the source edge at SS: within the two bounds
+together (943 ps, then 943 - 283 = 660 ps, 1,603 ps in all), but not within
+one period. Counted with its clock latency, that synchronizer takes the edge
+one core edge after the strip's at SS, and a second-stage resolution can add
+one more, which section 6.2 allows. The flat timing check holds the whole
+path to the two bounds together.
 
 The replacement loop has about 240 ps of macro read (218 ps, with the 10%
 derate of a typical-only view). The bypass, compares and choice must fit in

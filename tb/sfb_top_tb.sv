@@ -48,6 +48,16 @@ module sfb_top_tb;
   localparam int          RECOVERY_TIMEOUT   = 4000;
   localparam int          READY_STEADY       = 16;
 
+  // Partition reset lag
+  localparam int          LAG_MAX            = 2;
+  localparam int          LAG_ROUNDS         = 3;
+  localparam int          PARTITION_SYNC     = 2;
+  localparam int          LAG_READY_FALL     = PARTITION_SYNC + 1;
+  localparam int          LAG_READY_RISE     = PARTITION_SYNC + TAG_CLEAR + 2;
+  localparam int          LAG_TIMEOUT        = 200;
+  localparam int          LAG_HOLD_MIN       = 40;
+  localparam int          LAG_HOLD_MAX       = 80;
+
   localparam logic [11:0] CONTROL_ADDRESS    = 12'h080;
   localparam logic [11:0] STATUS_ADDRESS     = 12'h084;
   localparam logic [11:0] DROP_COUNT_ADDRESS = 12'h088;
@@ -286,6 +296,24 @@ module sfb_top_tb;
   bit                order_watch;
   int                order_map [$];
 
+  // Each partition's own core_rst_n in reset_skew, a copy of the pin held back by whole cycles. The
+  // bound lag modules register and count before initialise runs, so those variables start here.
+  bit                lag_forced                 = 1'b0;
+  bit                lag_watch                  = 1'b0;
+  logic [7:0]        lag_pin                    = '1;
+  int                lag_bound                  = 0;
+  bit                lag_found     [PARTITIONS] = '{default: 1'b0};
+  string             lag_misplaced              = "";
+  int                lag_mismatch  [PARTITIONS] = '{default: 0};
+  int                lag_behind    [PARTITIONS] = '{default: 0};
+  int                lag_fall      [PARTITIONS];
+  int                lag_rise      [PARTITIONS];
+  int                lag_low       [PARTITIONS];
+  int                lag_high      [PARTITIONS];
+  int                lag_accepted  [PARTITIONS];
+  int                lag_late_quads;
+  int                lag_pending;
+
   // APB requests, served by one process
   int                apb_requested;
   int                apb_served;
@@ -308,6 +336,29 @@ module sfb_top_tb;
 
   function automatic void fail(input string message);
     board.fail($sformatf("[%0t] %s", $time, message));
+  endfunction
+
+  // Partition of a bound lag module from its path, else -1. The instance
+  // is u_partition_N in the RTL and u_u_partition_N in the flattened
+  // netlists, so only the tail of the name is read.
+  function automatic int lag_register(input string path);
+    string tail;
+    int    digit;
+    int    index;
+    tail  = ".u_reset_lag";
+    digit = path.len() - tail.len() - 1;
+    index = -1;
+    if (digit >= 10 && path.substr(digit + 1, path.len() - 1) == tail &&
+        path.substr(digit - 10, digit - 1) == "partition_") begin
+      index = path.getc(digit) - "0";
+    end
+    if (index < 0 || index >= PARTITIONS || lag_found[index]) begin
+      lag_misplaced = {lag_misplaced, " ", path};
+      return -1;
+    end
+    lag_found[index] = 1'b1;
+    lag_bound++;
+    return index;
   endfunction
 
   // Map whose window holds an L2 word address, else -1
@@ -459,11 +510,16 @@ module sfb_top_tb;
 
       // Requests; a quad is accepted at this edge when req_valid and req_ready both stand high
       for (int p = 0; p < PARTITIONS; p++) begin
+        if (lag_watch) begin
+          lag_step(p);
+        end
+        // Each partition synchronizes the pin after the column, so in reset_skew its reset enters and
+        // leaves up to two edges after the strip's. The bounds move by that partition's own lag alone.
         if (req_ready_seen[p]) begin
-          if (!core_rst_n && core_reset_age >= RESET_SETTLE) begin
+          if (!core_rst_n && core_reset_age >= RESET_SETTLE + lag_fall[p]) begin
             fail($sformatf("partition %0d: req_ready high in core reset", p));
           end
-          if (core_rst_n && cycle < core_release_cycle + TAG_CLEAR) begin
+          if (core_rst_n && cycle < core_release_cycle + TAG_CLEAR + lag_rise[p]) begin
             fail($sformatf("partition %0d: req_ready high %0d cycles after core reset", p,
                            cycle - core_release_cycle));
           end
@@ -472,10 +528,14 @@ module sfb_top_tb;
           end
         end
         if (req_valid[p] && req_ready_seen[p]) begin
+          if (lag_watch && !core_rst_n) begin
+            lag_accepted[p]++;
+          end
           board.accept_quad(p, driven_quad[p], cycle, core_rst_n);
           offer_active[p] = 1'b0;
         end
-        if (!offer_active[p] && core_rst_n) begin
+        // reset_skew goes on offering through the reset, so that a lagged partition's late quads are seen
+        if (!offer_active[p] && (core_rst_n || lag_watch)) begin
           offer_active[p] = board.next_offer(p, quad);
           if (offer_active[p]) begin
             offer_quad[p] = quad;
@@ -494,7 +554,8 @@ module sfb_top_tb;
       // output is read and the L2 takes nothing.
       for (int p = 0; p < PARTITIONS; p++) begin
         if (cpl_valid_seen[p] && outputs_armed) begin
-          if (!core_rst_n && core_reset_age >= RESET_SETTLE) begin
+          // Moved by the partition's own lag, as for req_ready
+          if (!core_rst_n && core_reset_age >= RESET_SETTLE + lag_fall[p]) begin
             fail($sformatf("partition %0d: cpl_valid in core reset", p));
           end else begin
             board.completion(p, cpl_tag_seen[8 * p +: 8], cycle);
@@ -572,6 +633,118 @@ module sfb_top_tb;
       copy_step();
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Partition reset lag
+  // --------------------------------------------------------------------------
+
+  // Counts the edges that sampled the partition's lagged pin low, or high. The
+  // synchronizer passes a low at the second such edge and req_ready is cleared
+  // at the third. Once the pin is high again, req_ready can be registered
+  // only after two synchronizer edges and the tag clear, and is seen one edge
+  // later.
+  function automatic void lag_step(input int p);
+    if (lag_pin[p]) begin
+      lag_low[p]  = 0;
+      lag_high[p] = (lag_high[p] < LAG_READY_RISE) ? lag_high[p] + 1 : lag_high[p];
+    end else begin
+      lag_low[p]  = (lag_low[p] <= LAG_READY_FALL) ? lag_low[p] + 1 : lag_low[p];
+      lag_high[p] = 0;
+    end
+
+    if (req_ready_seen[p] && lag_low[p] > LAG_READY_FALL) begin
+      fail($sformatf("partition %0d: req_ready high with its own reset in effect (lag %0d)", p, lag_fall[p]));
+    end
+    if (req_valid[p] && req_ready_seen[p] && lag_low[p] > LAG_READY_FALL) begin
+      fail($sformatf("partition %0d: quad tag %h accepted with its own reset in effect", p, driven_quad[p].tag));
+    end
+    if (req_ready_seen[p] && lag_pin[p] && lag_high[p] < LAG_READY_RISE) begin
+      fail($sformatf("partition %0d: req_ready high %0d edges after its own reset ended, before its tag clear (lag %0d)",
+                     p, lag_high[p], lag_rise[p]));
+    end
+    if (cpl_valid_seen[p] && outputs_armed && lag_low[p] > LAG_READY_FALL) begin
+      fail($sformatf("partition %0d: cpl_valid with its own reset in effect", p));
+    end
+  endfunction
+
+  // Lags of 0 to LAG_MAX cycles, with at least one partition at each end
+  function automatic void lag_draw(input bit rise);
+    int lags [PARTITIONS];
+    int first;
+    int last;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      lags[p] = board.random_range(0, LAG_MAX);
+    end
+    first       = board.random_range(0, PARTITIONS - 1);
+    last        = (first + board.random_range(1, PARTITIONS - 1)) % PARTITIONS;
+    lags[first] = 0;
+    lags[last]  = LAG_MAX;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (rise) begin
+        lag_rise[p] = lags[p];
+      end else begin
+        lag_fall[p] = lags[p];
+      end
+    end
+  endfunction
+
+  // Each partition's copy takes the pin's new level whole cycles later, so it
+  // stays as clear of the clock edges as the pin
+  task automatic lag_follow(input logic level, input bit rise);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      automatic int  index = p;
+      automatic real delay = core_period_ns * real'(rise ? lag_rise[p] : lag_fall[p]);
+      if (delay == 0.0) begin
+        lag_pin[index] = level;
+      end else begin
+        lag_pending++;
+        fork
+          begin
+            #(delay);
+            lag_pin[index] = level;
+            lag_pending--;
+          end
+        join_none
+      end
+    end
+  endtask
+
+  task automatic lagged_core_reset();
+    lag_pin    = '1;
+    lag_forced = 1'b1;
+    reset_edge_clear(1'b1, 1'b0);
+    core_rst_n = 1'b0;
+    lag_follow(1'b0, 1'b0);
+    #(RESET_MIN_NS);
+    reset_edge_clear(1'b1, 1'b0);
+    core_rst_n = 1'b1;
+    lag_follow(1'b1, 1'b1);
+  endtask
+
+  // Forces are released once every partition's synchronizer has passed the high
+  task automatic lag_release(input string label);
+    int waited;
+    waited = 0;
+    while ((lag_pending != 0 || lag_pin != '1) && waited < LAG_TIMEOUT) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (lag_pending != 0 || lag_pin != '1) begin
+      fail($sformatf("%s: lagged reset pins %b not all high %0d cycles after the pin rose", label, lag_pin, waited));
+    end
+    core_cycles(PARTITION_SYNC + 1);
+    lag_forced = 1'b0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (lag_mismatch[p] != 0) begin
+        fail($sformatf("%s: partition %0d's core_rst_n differed from its forced value at %0d edges", label, p,
+                       lag_mismatch[p]));
+      end
+      if (lag_behind[p] != lag_fall[p] + lag_rise[p]) begin
+        fail($sformatf("%s: partition %0d's core_rst_n differed from the pin at %0d edges, expected %0d", label,
+                       p, lag_behind[p], lag_fall[p] + lag_rise[p]));
+      end
+    end
+  endtask
 
   // --------------------------------------------------------------------------
   // Descriptor copy
@@ -1521,6 +1694,15 @@ module sfb_top_tb;
     reset_lost_buffered = 0;
     for (int m = 0; m < MAPS; m++) begin
       stale_desc[m] = '0;
+    end
+    lag_late_quads = 0;
+    lag_pending    = 0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      lag_fall[p]     = 0;
+      lag_rise[p]     = 0;
+      lag_low[p]      = 0;
+      lag_high[p]     = LAG_READY_RISE;
+      lag_accepted[p] = 0;
     end
     for (int k = 0; k < PARTITIONS; k++) begin
       credits_seen[k]  = '0;
@@ -2832,6 +3014,128 @@ module sfb_top_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Test: core reset with each partition's reset held back
+  // --------------------------------------------------------------------------
+
+  task automatic lag_round(input int round);
+    string label;
+    string lags;
+    int    offered;
+    int    backed_up;
+    label = $sformatf("reset skew %0d", round);
+
+    // Evicting traffic, then the column and the eviction queues backed up behind l2_ready
+    l2_mode = L2_ALWAYS;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      board.generated[p] = 0;
+      board.traffic[p]   = simple_traffic(TRAFFIC_WORKLOAD, 1000);
+    end
+    core_cycles(FILL_QUADS + board.random_range(40, 120));
+    l2_mode = L2_HOLD_LOW;
+    core_cycles(board.random_range(LAG_HOLD_MIN, LAG_HOLD_MAX));
+    l2_mode          = L2_RANDOM;
+    l2_ready_percent = 50;
+    core_cycles(board.random_range(0, 8));
+
+    // Reset with lags drawn for each edge
+    lag_draw(1'b0);
+    lag_draw(1'b1);
+    offered   = 0;
+    backed_up = 0;
+    lags      = "";
+    for (int p = 0; p < PARTITIONS; p++) begin
+      lag_mismatch[p] = 0;
+      lag_behind[p]   = 0;
+      lag_accepted[p] = 0;
+      offered        += int'(offer_active[p]);
+      backed_up      += int'(!req_ready_seen[p]);
+      lags            = {lags, $sformatf(" %0d/%0d", lag_fall[p], lag_rise[p])};
+    end
+    if (offered != PARTITIONS) begin
+      fail($sformatf("%s: only %0d partitions offered a quad before the reset", label, offered));
+    end
+    for (int m = 0; m < MAPS; m++) begin
+      stale_desc[m] = board.core_desc[m];
+    end
+    reset_lost_hop      = 0;
+    reset_lost_landing  = 0;
+    reset_lost_buffered = 0;
+    fork
+      begin
+        reset_jitter();
+        lagged_core_reset();
+      end
+      begin
+        wait (!core_rst_n);
+        core_cycles(3);
+        @(negedge core_clk);
+        stale_watch = 1'b1;
+      end
+      // Offers are withdrawn once every partition is in reset, so that none is taken under the old windows
+      begin
+        wait (!core_rst_n);
+        core_cycles(LAG_MAX + LAG_READY_FALL + 1);
+        board.stop_traffic();
+        for (int p = 0; p < PARTITIONS; p++) begin
+          offer_active[p] = 1'b0;
+        end
+      end
+    join
+    lag_release(label);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      lag_late_quads += lag_accepted[p];
+    end
+    note($sformatf("%s: lags on fall/rise%s, req_ready low on %0d partitions at the pin, quads taken after it %0d %0d %0d %0d %0d %0d %0d %0d",
+                   label, lags, backed_up, lag_accepted[0], lag_accepted[1], lag_accepted[2], lag_accepted[3],
+                   lag_accepted[4], lag_accepted[5], lag_accepted[6], lag_accepted[7]));
+    if (column_probes) begin
+      note($sformatf("%s: core reset took effect with %0d lines on the hops, %0d landing and %0d in receive buffers",
+                     label, reset_lost_hop, reset_lost_landing, reset_lost_buffered));
+      if (reset_lost_hop + reset_lost_landing + reset_lost_buffered == 0) begin
+        fail($sformatf("%s: the core reset took effect with the column empty", label));
+      end
+    end
+    wait_status(STATUS_READY, 1'b1, label);
+    column_expect_idle({label, ": after the reset"});
+
+    // New windows, so that a line from before the reset shows wherever it lands
+    for (int m = 0; m < MAPS; m++) begin
+      program_map(m, standard_descriptor(m, round + 1, 5));
+    end
+    l2_mode          = L2_RANDOM;
+    l2_ready_percent = 85;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      board.generated[p] = 0;
+      board.traffic[p]   = simple_traffic(TRAFFIC_WORKLOAD, 1000);
+    end
+    core_cycles(FILL_QUADS + board.random_range(60, 160));
+    board.stop_traffic();
+    wait_idle({label, " traffic"});
+    l2_mode = L2_ALWAYS;
+    flush({label, " flush"});
+    stale_watch = 1'b0;
+  endtask
+
+  task automatic test_reset_skew();
+    if (lag_bound != PARTITIONS || lag_misplaced != "") begin
+      fail($sformatf("reset skew: lag module bound to %0d partitions, misplaced:%s", lag_bound, lag_misplaced));
+      return;
+    end
+    lag_watch = 1'b1;
+    program_all(0, 5);
+    for (int round = 0; round < LAG_ROUNDS; round++) begin
+      lag_round(round);
+    end
+    lag_watch = 1'b0;
+    if (lag_late_quads == 0) begin
+      fail("reset skew: no partition took a quad after the pin fell");
+    end
+    note($sformatf("reset skew: %0d quads taken after the pin fell, %0d L2 writes to lines lost in a reset",
+                   lag_late_quads, stale_writes));
+    void'(board.check_image("reset skew final", 1'b1));
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
 
@@ -2873,6 +3177,7 @@ module sfb_top_tb;
       "credit_race": test_credit_race();
       "full_column": test_full_column();
       "l2_hold":    test_l2_hold();
+      "reset_skew": test_reset_skew();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1,14 +1,18 @@
 #!/usr/bin/env bash
 # ============================================================================
 # column_probes.sh
-# Top bench runs with the column and copy probes
+# Top bench runs with the column and copy probes, and the reset skew runs
 # ============================================================================
 
 # Usage: column_probes.sh OUTPUT_DIR [DESIGN_JSON]
 # Runs every bench run of the design description with the probes of
 # tb/sfb_top_tb_probes.sv bound into the relays, the receive buffers and the
 # descriptor copy. A run passes when it prints BENCH PASS and reports that
-# every probe was found.
+# every probe was found. The same build then runs the bench's reset_skew
+# case with three seeds, whose lag module (tb/sfb_top_tb_reset_lag.sv) holds
+# each partition's reset pin behind the top's; sign-off's bench, which reads
+# only the top's ports and has twelve runs at most, does not run it. Each
+# part prints its own verdict, column_probes and reset_skew.
 
 set -uo pipefail
 output="$1"
@@ -43,6 +47,8 @@ for list in files bench; do
 done
 probes="$root/tb/sfb_top_tb_probes.sv"
 [ -s "$probes" ] || fail "missing $probes"
+reset_lag="${RESET_LAG:-$root/tb/sfb_top_tb_reset_lag.sv}"
+[ -s "$reset_lag" ] || fail "missing $reset_lag"
 
 # ============================================================================
 # Build
@@ -53,7 +59,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   --x-initial unique --x-assign unique -j 2 --Mdir "$output/obj" -o bench \
   --top-module sfb_top_tb -I"$root/model" -I"$root/tb" -I"$root/rtl" \
   "$kit"/asap7sc7p5t_SEQ_RVT_TT_220101.v "$root"/model/macros/*.v \
-  "${files[@]}" "${bench[@]}" "$probes" \
+  "${files[@]}" "${bench[@]}" "$probes" "$reset_lag" \
   > "$output/build.log" 2>&1 || fail "bench did not build (see $output/build.log)"
 
 # ============================================================================
@@ -76,5 +82,33 @@ for run in "${runs[@]}"; do
   fi
 done
 
-[ "$failed" -eq 0 ] || fail "$failed of ${#runs[@]} runs failed"
-echo "pass  column_probes: ${#runs[@]} runs with every probe bound"
+if [ "$failed" -eq 0 ]; then
+  echo "pass  column_probes: ${#runs[@]} runs with every probe bound"
+else
+  echo "FAIL  column_probes: $failed of ${#runs[@]} runs failed"
+fi
+
+# ============================================================================
+# Reset skew
+# ============================================================================
+
+# The design's own run arguments after the test's name (revision B's
+# +revision_b) go with each run.
+extra="$(echo "${runs[0]}" | sed -E 's/^\+test=[^ ]*//')"
+skew_seeds=(1 2 3)
+skew_failed=0
+for seed in "${skew_seeds[@]}"; do
+  name="test_reset_skew_seed_$seed"
+  # shellcheck disable=SC2086
+  "$output/obj/bench" +verilator+seed+1 +test=reset_skew +seed=$seed $extra +period_ns=0.943 > "$output/$name.log" 2>&1
+  if ! grep -q '^BENCH PASS' "$output/$name.log" || grep -q 'BENCH FAIL' "$output/$name.log"; then
+    echo "info  reset_skew: seed $seed did not pass (see $output/$name.log)"
+    skew_failed=$((skew_failed + 1))
+  fi
+done
+if [ "$skew_failed" -eq 0 ]; then
+  echo "pass  reset_skew: ${#skew_seeds[@]} runs with each partition's reset held back 0 to 2 cycles"
+else
+  echo "FAIL  reset_skew: $skew_failed of ${#skew_seeds[@]} runs failed"
+fi
+[ "$failed" -eq 0 ] && [ "$skew_failed" -eq 0 ]

@@ -91,6 +91,13 @@ set text [read $file]
 close $file
 set rewritten [regsub -all {(set_multicycle_path\s+-(?:setup|hold)\s+\d+)\s+-to\s+(\[get_pins \{u_partition_)} \
                  $text {\1 -through \2} text]
+# The copy takes the top's own registers as its port budgets' reference, as
+# sign-off does (flat_reference.tcl).
+set referenced [regsub -all -line {^source /opt/signoff/sdc\.tcl$} $text \
+                  "&\nsource $root/scripts/signoff/flat_reference.tcl" text]
+if {$referenced != 1} {
+  fail "flat_timing $mode $corner: the constraints source the sign-off SDC library $referenced times, not once"
+}
 set file [open $flat_sdc w]
 puts -nonewline $file $text
 close $file
@@ -104,6 +111,31 @@ read_parasitics
 
 foreach spef [list $partition_spef $top_spef $boundary_spef] {
   if {![file exists $spef]} { fail "flat_timing $mode $corner: missing parasitics $spef" }
+}
+
+# ============================================================================
+# The raw core reset across the two levels
+# ============================================================================
+
+# core_rst_n is asynchronous, and each level bounds its own part of it
+# (specification, section 10). The top's functional constraints bound the
+# pin's paths to one period without clock latency; at the top they end at
+# each partition's core_rst_n pin. The partition's constraints bound the
+# rest, from the same 283 ps input delay at its pin, to one period. Read
+# flat, the top's bound alone would hold the whole path into a partition's
+# synchronizer to one period, which neither level asks for. Paths through a
+# partition's reset pin are therefore held to the two bounds together, and
+# each part to its own level's bound below.
+set reset_input_delay 283.0
+set reset_pins {}
+if {$mode eq "func"} {
+  set reset_pins [get_pins -quiet u_partition_*/core_rst_n]
+  if {[llength $reset_pins] != $partitions} {
+    fail "flat_timing $mode $corner: [llength $reset_pins] partition reset pins found, not $partitions"
+  } else {
+    set_max_delay [expr {2 * $period_ps - $reset_input_delay}] -ignore_clock_latency \
+      -from [get_ports core_rst_n] -through $reset_pins
+  }
 }
 
 # A driver missing from its net's network, or loads that its network
@@ -211,6 +243,51 @@ foreach {name value} $figures {
   } else {
     lappend text [format "%s %.1f ps" $name $value]
     if {$value < 0} { fail [format "flat_timing %s %s: %s slack %.1f ps" $mode $corner $name $value] }
+  }
+}
+
+# Each level's part of the raw reset's path into each partition: the top's
+# from the source edge to the first cell behind the partition's pin, against
+# one period; the partition's from there to its synchronizer, against one
+# period less its pin's input delay and the synchronizer's setup.
+if {[llength $reset_pins] == $partitions} {
+  set reset_top ""
+  set reset_partition ""
+  set reset_file [open $output/reset_parts.rpt w]
+  foreach pin $reset_pins {
+    set instance [file dirname [get_full_name $pin]]
+    set path_end [find_timing_paths -from [get_ports core_rst_n] -through $pin -path_delay max]
+    if {[llength $path_end] != 1} {
+      fail "flat_timing $mode $corner: no reset path through [get_full_name $pin]"
+      continue
+    }
+    set at_pin ""
+    foreach point [get_property $path_end points] {
+      if {[string match $instance/* [get_full_name [get_property $point pin]]]} {
+        set at_pin [get_property $point arrival]
+        break
+      }
+    }
+    if {$at_pin eq ""} {
+      fail "flat_timing $mode $corner: reset path through [get_full_name $pin] has no cell behind the pin"
+      continue
+    }
+    set at_end  [get_property [lindex [get_property $path_end points] end] arrival]
+    set bound   [expr {2 * $period_ps - $reset_input_delay}]
+    set setup   [expr {$bound - ($at_end + [get_property $path_end slack])}]
+    set top_slack       [expr {$period_ps - $at_pin}]
+    set partition_slack [expr {$period_ps - $reset_input_delay - $setup - ($at_end - $at_pin)}]
+    puts $reset_file [format "%-16s pin %7.1f ps  end %7.1f ps  top slack %6.1f ps  partition slack %6.1f ps" \
+                        $instance $at_pin $at_end $top_slack $partition_slack]
+    if {$reset_top eq ""       || $top_slack < $reset_top}             { set reset_top $top_slack }
+    if {$reset_partition eq "" || $partition_slack < $reset_partition} { set reset_partition $partition_slack }
+  }
+  close $reset_file
+  if {$reset_top ne "" && $reset_partition ne ""} {
+    lappend text [format "reset top part %.1f ps, partition part %.1f ps" $reset_top $reset_partition]
+    foreach {part value} [list top $reset_top partition $reset_partition] {
+      if {$value < 0} { fail [format "flat_timing %s %s: reset %s part slack %.1f ps" $mode $corner $part $value] }
+    }
   }
 }
 set summary "flat_timing $mode $corner: [join $text {, }]"
