@@ -67,7 +67,10 @@
       "+test=random +revision_b",
       "+test=core_reset +revision_b",
       "+test=apb_reset +revision_b",
-      "+test=both_reset +revision_b"
+      "+test=both_reset +revision_b",
+      "+test=credit_race +revision_b",
+      "+test=full_column +revision_b",
+      "+test=l2_hold +revision_b"
     ]
   },
   "spec": "doc/spec.rst",
