@@ -127,10 +127,16 @@ other. The only crossings are two-stage synchronizers, the descriptor and
 flush toggle handshakes, and the reset synchronizers. Each reset is asserted
 asynchronously at its pin and synchronized in its own domain, so its clock
 must run while it is low. Each reset must be held low for at least 40 ns.
-In flat timing of the final top at SS, ``core_rst_n`` reaches partition
-7's synchronizer 205 ps later than the one-period bound that the
-constraints set, so its release may reach the partitions in different
-cycles; this stands open.
+The raw ``core_rst_n`` crosses the column before each partition
+synchronizes it, so a partition enters and leaves reset up to two core
+edges after the north strip (specification, sections 6.2 and 10). Each
+level bounds its own part of that path to one period without clock
+latency, from 283 ps after the source edge: in flat timing of the final
+top at SS the top's part ends at partition 7's pin at 910.0 ps and the
+partition's part takes 274.6 ps more. The spread between the partitions
+comes from the column and not from the chip's timing of the pin. A
+partition's ``req_ready`` can stay high for up to four cycles after the pin
+falls.
 
 Each partition's registers lie about 344 ps at SS (188 ps at FF) behind its
 clock pin. The top's tree drives the partitions' clock pins early by that

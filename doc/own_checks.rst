@@ -41,12 +41,16 @@ Script                  Reads                                 Limit
                                                               pin sides and order, SLVT at most 28%
 ``column_probes.sh``    the top's RTL and bench as listed in  every run of the top bench passes with the
                         its design description, with          probes of ``tb/sfb_top_tb_probes.sv`` bound
-                        ``tb/sfb_top_tb_probes.sv``           into every relay, receive buffer, the
-                                                              descriptor copy and the top, whose
+                        ``tb/sfb_top_tb_probes.sv`` and       into every relay, receive buffer, the
+                        ``tb/sfb_top_tb_reset_lag.sv``        descriptor copy and the top, whose
                                                               multicycle probe stops a run when
                                                               ``flush_done``, ``flush_req``,
                                                               ``cfg_valid`` or ``cfg_region_log2`` changes
-                                                              in two cycles running (group ``probes``)
+                                                              in two cycles running (verdict
+                                                              ``column_probes``); the bench's
+                                                              ``reset_skew`` case passes with seeds 1 to
+                                                              3 (verdict ``reset_skew``; group
+                                                              ``probes``)
 ``eco_cells.tcl``       revision A's final database and the   at most 300 cells added or moved by the
                         revision B ECO database               revision B ECO (group ``eco``)
 ``run_own_checks.sh``   all of the above                      one line per check, the closing count
@@ -121,9 +125,30 @@ output, so that every session fails on missing parasitics.
 whose network misses some of its loads, and no driver of a net without
 parasitics. An output with no net at all has no wire to annotate. These are
 the clock tree's dummy loads (``clkload*``) and the spare gates
-(``spare_*``), 2,494 of them at present. They are written to
+(``spare_*``), 2,609 of them in run ``own_checks_eco3r``. They are written to
 ``open_outputs.txt`` and counted in the log, and do not fail. A report line
 that the script cannot read, or a count that differs from its list, fails.
+
+The copy of the top's constraints differs from the top's own in two ways
+more, since the flat netlist holds what each level reads apart:
+
+- The port budgets' reference is the register nearest the mean clock
+  arrival of the top's own registers, as the specification (section 10)
+  gives it and as sign-off, which reads each partition as a block,
+  measures it. The constraints' ``at_mean_arrival`` would take every
+  register of the flat netlist, the partitions' too (24.5 ps later at SS,
+  7.8 ps at FF). ``flat_reference.tcl``, sourced into the copy after the
+  sign-off command's SDC library, gives the top's own reference and prints
+  it.
+- The raw ``core_rst_n`` is asynchronous, and each level bounds its own part
+  to one period without clock latency: the top's from the pin to each
+  partition's ``core_rst_n`` pin, the partition's from its pin (at the same
+  283 ps input delay) to its synchronizer. Read flat, the top's bound alone
+  would cover both parts. Paths through a partition's reset pin are held to
+  the two bounds together (1,603 ps), and the script checks each part
+  against its own bound: the top's up to the first cell behind the pin, the
+  partition's from there. ``reset_parts.rpt`` gives both for each partition,
+  and either part's miss fails.
 
 The script reports the worst setup and hold slack of the whole hierarchy and
 of the paths through any partition pin (``boundary_setup.rpt``,
@@ -229,12 +254,12 @@ clock tree and repair have added cells.
 7 Results
 =========
 
-The last run of every check (run ``own_checks_eco3``) read the final
-databases: the partition's ``8_supply`` after its third timing ECO with
-its ``7_eco`` extraction, and the top's ``10_eco`` with its own
-extraction, with the sign-off runs' netlists (``sfb_partition_eco3`` and
-``sfb_top_eco3p``). 26 checks passed and 3 failed. The following table
-gives the results.
+The last run of every check (run ``own_checks_eco3r``, with the scripts of
+commit ``6cced64``) read the final databases: the partition's ``8_supply``
+after its third timing ECO with its ``7_eco`` extraction, and the top's
+``10_eco`` with its own extraction, with the sign-off runs' netlists
+(``sfb_partition_eco3`` and ``sfb_top_eco3p``). 28 checks passed and 2
+failed. The following table gives the results.
 
 ==============================  =======  ==============================================================
 Check                           Verdict  Figures
@@ -242,13 +267,15 @@ Check                           Verdict  Figures
 reset_xcheck ``sfb_partition``  pass     266 core and 50 APB samples, 0 unknown; ready after 32 cycles
 reset_xcheck ``sfb_top``        pass     2,072 core and 391 APB samples, 0 unknown; ready after 178
 column_probes                   pass     12 runs with every probe bound
+reset_skew                      pass     3 runs (seeds 1 to 3), each partition's reset 0 to 2 cycles
+                                         behind the strip's
 scan_shift ``sfb_partition``    pass     4 chains of 2,593 flops, 2,665 cycles
 scan_shift ``sfb_top``          pass     34 chains, 6,551 cycles; the top's own 6,479 and 715 flops
-flat_timing ``func`` SS         fail     setup -255.1 ps (``core_rst_n`` into partition 7's reset
-                                         synchronizer), hold 19.5 ps
-flat_timing ``func`` FF         pass     setup 97.3 ps, hold 2.8 ps
-flat_timing ``shift`` SS        pass     setup 465.3 ps, hold 31.4 ps
-flat_timing ``shift`` FF        pass     setup 664.9 ps, hold 2.8 ps
+flat_timing ``func`` SS         pass     setup 6.2 ps, hold 19.5 ps; boundary 7.7 and 28.5 ps; the
+                                         reset's top part 33.0 ps, partition part 342.5 ps
+flat_timing ``func`` FF         pass     setup 207.4 ps, hold 2.8 ps; boundary hold 9.1 ps
+flat_timing ``shift`` SS        pass     setup 465.3 ps, hold 22.9 ps
+flat_timing ``shift`` FF        pass     setup 664.9 ps, hold 2.8 ps; boundary hold 7.3 ps
 port_clocks SS                  fail     67.3 ps from the mean of 832.9 ps (limit 47.2); the partitions'
                                          registers spread from 806.6 to 900.2 ps
 port_clocks FF                  pass     46.2 ps from the mean of 479.2 ps
@@ -259,18 +286,17 @@ layout targets, top             pass     one column in order, channels 9.972 um,
 eco_cells                       pass     100 added, 0 moved, 0 removed, 15 resized (limit 300)
 ==============================  =======  ==============================================================
 
-The previous run (``own_checks_10_eco``, before the partition's third
-timing ECO) failed flat hold at FF by 1.7 ps (``req_valid[1]``) and by 1.4
-ps in shift (``core_rst_n`` into partition 0), and flat setup at SS by
-205.0 ps. The ECO's delay on the reset path, about 50 ps at SS, moved the
-last to -255.1 ps. That path runs from the top's ``core_rst_n`` port
-through 620 ps of the column's repeaters at SS to partition 7's pin and
-through the partition's 282 ps of hold cells to the synchronizer, against
-one period less the port's 283 ps input delay. The partition's
-constraints put the same 283 ps input delay at its own pin, so the
-column's delay is counted in neither level's budget; the top's sign-off,
-which times the pin against the partition's view, meets it (+112.5 ps at
-partition 7's pin, run ``sfb_top_eco3p``).
+The run before (``own_checks_eco3``, scripts of commit ``0acfa2d``) failed
+flat setup at SS by 255.1 ps on ``core_rst_n`` into partition 7's
+synchronizer. The check then held the whole path to one period, across
+both levels' parts. Its report also held setup misses down to -21.9 ps at
+``req_valid`` into the partitions' head clock gates and at ``l2_ready``
+into the L2 port's registers, which came from the flat netlist's
+every-register reference (section 3). runs/flat_timing_reset.rst gives both
+causes and the sessions before and after. The port clocks' two parts, the
+partitions' own spread and the top's spread across the eight clock pins,
+are read in runs/port_clocks.rst, and the partition's area by stage in
+runs/partition_area.rst.
 
 8 Seen to fail
 ==============
@@ -308,6 +334,13 @@ Script                  Bad input                                         Result
                         ``sfb_flush_control_request_toggle.sv``           running at 55000``
                         (``flush_req`` toggles in every cycle of the
                         request state), runs ``workload`` and ``apb``
+``flat_timing.tcl``     the final databases with the top's functional     FAIL, reset top part -384.0 ps, setup -386.3
+                        SDC giving the reset pins a 700 ps input delay    ps at SS (runs/flat_timing_reset.rst)
+                        (a reset 417 ps later at the pin)
+``column_probes.sh``    the lag module edited by ``tests/cases/``         FAIL, 3 of 3 ``reset_skew`` runs failed:
+                        ``own_checks/reset_lag_missed.sed`` (partition    ``partition 3: cpl_valid with its own
+                        3's reset pin held high), ``RESET_LAG`` naming    reset in effect``
+                        the edited copy
 ``eco_cells.tcl``       revision B's unrouted trial database with a       exit 2 at ``ECO_CELL_LIMIT=10``, 173 cells
                         limit of 10 cells                                 added
 ``run_own_checks.sh``   defaults before any routed database exists        2 passed, 10 failed, exit 1

@@ -138,8 +138,8 @@ Run               Case and state it must reach                  Seed 1
 ``credit_race``   Each partition alone flushes 512 lines. For   512 lines in 639 cycles on every bus
                   at least 64 cycles in a row, four lines are   (``single_bus_lines_per_cycle`` 0.8013), 637
                   sent and taken in every five cycles, and a    cycles at four per round trip, and 508 takes
-                  line is taken at an edge with ``credit_land`` at the edge of a landed credit
-                  high.
+                  line is taken at an edge with                 at the edge of a landed credit
+                  ``credit_land`` high.
 ``credit_race``   All eight flush 4,096 lines. Every relay      1.0 line per cycle into the combining buffer
                   runs out of credits and takes a line in the   over 4,096 cycles, at least 508 such takes per
                   cycle in which a credit lands at 0.           relay, no L2 write out of rotation
@@ -197,6 +197,49 @@ The apb run writes the base and size of seven disabled maps and then copies
 map 5, so the last rule meets fields that differ from the core copy. Every
 run fails when no copy was checked.
 
+1.3 Partition reset behind the strip
+------------------------------------
+
+Each partition synchronizes the raw ``core_rst_n`` after it has crossed the
+column, so a partition may enter and leave reset up to two edges after the
+north strip (specification, sections 6.2 and 10). The bench's case
+``reset_skew`` holds each partition's reset pin behind the top's by zero,
+one or two cycles, drawn from the seed for each edge, with at least one
+partition at zero and one at two on each edge. It does this in three
+rounds. Each round runs workload traffic on all eight partitions until the
+column is full (29 to 31 lines in it at every reset in the runs read), holds
+``l2_ready`` low for 40 to 80 cycles, and then gives the 40 ns core reset.
+After the reset the maps move to new address windows and traffic runs
+again. Each round ends with a flush, and the run with the bench's final
+image check.
+
+Besides the bench's own checks, whose reset bounds move by each partition's
+own lag, the case fails when:
+
+* a partition's ``req_ready`` or ``cpl_valid`` stands high, or it accepts a
+  quad, from the fourth edge of its own reset;
+* a partition's ``req_ready`` rises before 36 edges after its own reset
+  ends (synchronizer, tag clear and the register);
+* a partition's reset pin does not follow its lagged copy at every edge, or
+  fewer than eight partitions carry the lag module;
+* any L2 write to an old window arrives after the reset has acted.
+
+The lag module (``tb/sfb_top_tb_reset_lag.sv``) is bound into the
+partitions and forces their reset pin. Sign-off's bench may neither reach
+inside the design nor run more than twelve runs, so the own check
+``column_probes`` builds the bench with it and runs ``reset_skew`` with
+seeds 1 to 3 (doc/own_checks.rst). With one partition's pin held high
+(``tests/cases/own_checks/reset_lag_missed.sed``) all three runs failed.
+The case also passed on the synthesized and the final top netlists, from
+random and all-ones starts, in a scratch build with sign-off's netlist
+files; no make target repeats those runs.
+
+The strip's ``cfg_valid`` falls with the strip's reset, so every partition
+stops taking quads by the fourth edge after the pin falls, whatever its
+lag. The two-edge bound is therefore not reached in these runs. The case
+withdraws its offers once every partition is in reset, so it does not
+offer a quad in the first cycle after the reset; ``core_reset`` does.
+
 2 Mutants
 =========
 
@@ -226,6 +269,20 @@ Top        99, ``sfb_apb_registers.sv``: copy   the core reads it only while the
 Top        105, ``sfb_apb_registers.sv``:       no reachable state launches on a    none
            launch ignores a busy channel        busy channel
 =========  ===================================  ==================================  ==============================
+
+Survivors 19 and 99 were also judged at the ports (probe run
+``mutant_port_hash_probe``, on the mutant netlist of sign-off run
+``sfb_top_eco3p``, rebuilt as its mutant runs are). A copy of the bench
+hashed every top output (``req_ready``, ``cpl_*``, ``l2_*``, ``apb_*``) at
+every edge. All twelve runs were made without a mutant, with 19 and with 99.
+The hashes of the three builds were the same in every run, while the
+mutants acted: map 2's copy gate opened 70 times under 19 against 57 in
+``apb``, and under 99 the copy selection followed the address at all 2,183
+APB edges against 14. Mutant 0 in the same build failed ``edges``, so the
+mutant selection worked. A port-level test that shows 19 needs a write to an
+enabled map, which section 5.4 refuses. One that shows 99 needs ``paddr`` to
+change in an access phase, which APB3 forbids. Both therefore stand as
+survivors of the sign-off count, and only the copy probe sees them.
 
 Mutant 105 changes no reachable state, so no check can catch it. A
 ``MAP_CTRL`` copy starts only after the full copy has been acknowledged, and

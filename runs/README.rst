@@ -110,7 +110,18 @@ recorded final databases, which passed (runs/excerpts/sfb_top_release.txt,
 runs/excerpts/sfb_partition_release.txt), as did
 sfb_partition_revb_release_eco3 (runs/excerpts/sfb_partition_revb_release.txt).
 sfb_top_revb_release_eco3, revision B's top with ``--release``, passed too
-(runs/excerpts/sfb_top_revb_release.txt).
+(runs/excerpts/sfb_top_revb_release.txt). flat_reset_probe is the flat
+timing check run alone in ``func`` with the raw reset read by both levels'
+bounds, whose worst setup (-21.9 ps at ``req_valid[3]``) then came from the
+port budgets' reference; flat_reference_fix is the same four sessions
+with the top's own reference as well, and own_checks_eco3r the whole own
+check run with both changes, 28 passing and 2 failing
+(runs/flat_timing_reset.rst, runs/excerpts/own_checks_final.txt).
+revb_bench_check is a partial sign-off run (lock, design, bench) of
+revision B's top with its twelve bench runs. mutant_port_hash_probe
+compared every top output of the twelve bench runs with and without the
+top's survivors 19 and 99, and found them equal (doc/verification.rst,
+section 2).
 
 ================================  ============  ========  ===========  ========  ========  =====  =======
 Run                               Stage         WNS       TNS          Hold      Overflow  DRC    Area
@@ -191,6 +202,11 @@ sfb_top_release_eco3              GDS           6.2       0.0          4.7      
 sfb_partition_release_eco3        GDS           3.6       0.0          2.8       -         0      -
 sfb_partition_revb_release_eco3   GDS           3.6       0.0          2.8       -         0      -
 sfb_top_revb_release_eco3         GDS           6.2       0.0          4.7       -         0      -
+flat_reset_probe                  own check     -21.9     n/a          +2.8      -         -      -
+flat_reference_fix                own check     6.2       n/a          +2.8      -         -      -
+own_checks_eco3r                  own check     6.2       n/a          +2.8      -         -      -
+revb_bench_check                  bench         -         -            -         -         -      -
+mutant_port_hash_probe            probe         -         -            -         -         -      -
 ================================  ============  ========  ===========  ========  ========  =====  =======
 
 The following table gives the records of the runs that decided something.
@@ -223,6 +239,9 @@ sfb_top_relay_route.rst         top with relays, placement to global routing
 partition_route_4.rst           fourth partition run, rebuilt and routed to the end
 sfb_top_lanes.rst               top with lanes on M7, channel rails, ECO balance
 sfb_top_eco.rst                 the top's timing ECO runs on the lanes
+flat_timing_reset.rst           flat timing: the reset's two bounds, the reference
+partition_area.rst              the partition's area by class and stage
+port_clocks.rst                 the port registers' clock spread at SS
 ==============================  ===================================================
 
 Layout pictures
@@ -234,16 +253,18 @@ cells are left out. They are written by ``make partition-picture`` and
 ``make top-picture``, which read an existing database and never start a flow
 stage.
 
-``sfb_partition_layout.png`` shows the partition's final database, the ECO
-stage ``7_eco`` of run ``partition_route_4`` (commit ``ce17719``), to which the supply patch ``8_supply`` adds only supply
-metal. Logic cells are blue, and flip-flops and clock gates teal.
+``sfb_partition_layout.png`` shows the partition's final database, the
+third timing ECO's stage ``7_eco`` (run ``partition_eco_3``, commit
+``d9214ee``) on the routed partition of run ``partition_route_4``, to which
+the supply patch ``8_supply`` adds only supply metal. Logic cells are blue, and flip-flops and clock gates teal.
 The 12 register files stand in four banks of three, with the 128x64 macros in
 orange and the 32x46 macros in pink. The M5 and M6 power straps are faint
 grey lines, and the signal pins are green marks at the edges.
 
-``sfb_top_layout.png`` shows the top's final database, the second ECO
-round's stage ``8_eco`` of run ``sfb_top_eco_3`` (commit ``de89fe0``) on the
-routed top of run ``sfb_top_lanes_route``. The eight partitions are labelled boxes in one
+``sfb_top_layout.png`` shows the top's final database, the fourth ECO
+round's stage ``10_eco`` of run ``sfb_top_eco_6`` (commit ``f1b137d``) on
+the routed top of run ``sfb_top_lanes_route``; drawn again from it by
+``make top-picture`` at commit ``fe501be``, it came out the same. The eight partitions are labelled boxes in one
 column, with partition 0 at the north end. The top's own cells fill the
 strip along the north edge, and the relays and bus repeaters sit in the
 channels between partitions. The M7 routing, which carries the eviction

@@ -37,9 +37,9 @@ at SS, -15.7 ps at FF) and, in shift mode, partition 0's `core_rst_n`
 now carries it, and the unchanged top meets hold there by +9.7 ps at FF
 and +33.3 ps at SS (`req_valid`) and +13.9 ps in shift (`core_rst_n`).
 
-The design as a whole is **not released**: the project's own checks do
-not all pass (flat timing, port clocks and the partition's utilization,
-below), and `make signoff` has not run whole from a clean checkout.
+The design as a whole is **not released**: two of the project's own
+checks fail (port clocks at SS and the partition's utilization, below),
+and `make signoff` has not run whole from a clean checkout.
 `signoff run --release` passes on these databases at `sfb_partition`,
 `sfb_top`, `sfb_partition_revb` and `sfb_top_revb`, all four configurations (runs
 `sfb_partition_release_eco3`, `sfb_top_release_eco3`,
@@ -77,9 +77,11 @@ brackets are from the earlier runs named with them.
 | Static IR drop, partition share | at most 1.5% | 0.67% (VDD), 0.61% (VSS) | `sfb_partition_eco3` |
 | DRC, LVS, partition | none | none, pass (A and B) | `sfb_partition_eco3`, `sfb_partition_revb_eco3` |
 | Partition outline | 186.84 x 93.42 um within 1%, 2:1 | 17,455 um2, 2.00 | `sfb_partition_eco3` goals |
-| Partition utilization | 52 +- 1% | 57.39% of the core in the own check; 57.82% (A), 57.88% (B) in sign-off's figure | own check `layout` on `8_supply` (run `own_checks_eco3`), `sfb_partition_eco3`, `sfb_partition_revb_eco3` |
+| Partition utilization | 52 +- 1% | 57.39% of the core in the own check; 57.82% (A), 57.88% (B) in sign-off's figure | own check `layout` on `8_supply` (run `own_checks_eco3r`), `sfb_partition_eco3`, `sfb_partition_revb_eco3` |
 | Setup at SS, top | 0 ps | +6.2 ps (the arbiter's output line into the combining buffer's entry gate, both revisions); +6.4 ps after the third ECO round, -24.1 ps after the first, -69.0 ps before the ECO | `sfb_top_eco3p`, `sfb_top_revb_eco3p` (`sfb_top_swap1`, `sfb_top_eco2`, `sfb_top_lanes_6final`) |
 | Hold, top | 0 ps | +4.7 ps FF (`req_lod[198]` into partition 6), +10.0 ps TT, +18.1 ps SS in both modes (B: +4.7, +10.1, +18.3 ps); at `req_valid` +9.7 ps FF and +33.3 ps SS, at `core_rst_n` in shift +13.9 ps FF. Before the third partition ECO the same top missed -15.7 ps FF and -20.7 ps SS at `req_valid` and -19.9 ps in shift | `sfb_top_eco3p`, `sfb_top_revb_eco3p` (`sfb_top_eco6`) |
+| Flat timing, both levels, SS and FF, both modes | 0 ps | setup +6.2 ps at SS (func), hold +2.8 ps at FF; the raw reset's parts +33.0 ps (top) and +342.5 ps (partition) at SS; -255.1 ps before the check read the reset by both levels' bounds and the top's own reference | own checks `own_checks_eco3r` (`own_checks_eco3`) |
+| Port registers' clock, from their mean across both levels | at most 47.2 ps | 67.3 ps at SS (fails), 46.2 ps at FF | own checks `own_checks_eco3r` |
 | Static IR drop, top share | at most 1.5% | 1.13% VDD, 1.25% VSS | `sfb_top_eco3p` |
 | Slew, top | Liberty's 320 ps | 0 pins over, worst 318.0 ps at SS; 24 pins over after the second ECO round, 629 after the first | `sfb_top_eco3p` (`sfb_top_eco3`, `sfb_top_eco2`) |
 | DRC, LVS, top | none beyond a stock block's | DRC passes on 366 sampled windows of 1,827 (markers only in the 15 rules that stock blocks break, not judged); LVS passes; no router marker (3 before the third ECO round) | `sfb_top_eco3p`, `sfb_top_revb_eco3p` |
@@ -261,6 +263,26 @@ as the planned ones.
   revision B's ECO was applied again on the new database with the same
   100 cells.
 
+- Flat timing across the hierarchy passes in both modes at SS and FF
+  (run `own_checks_eco3r`, commit `6cced64`, runs/flat_timing_reset.rst).
+  The check had held `core_rst_n`'s whole path into a partition's
+  synchronizer to one period (-255.1 ps at SS), where each level bounds its
+  own part; it now holds each part to its level's bound (+33.0 ps for the
+  top's part to partition 7's pin, +342.5 ps for the partition's) and fails
+  on a reset 417 ps later at the pin. Its port budgets now count from the
+  top's own registers, as the specification and sign-off take them; the
+  flat netlist's every-register reference had stood 24.5 ps later at SS,
+  which was the cause of the `req_valid` and `l2_ready` misses below the
+  reset's (-21.9 ps). Setup at SS now reads +6.2 ps, as in sign-off. The
+  specification (sections 6.2 and 10) says that a partition may enter and
+  leave reset up to two edges after the strip, and the top bench's case
+  `reset_skew` holds each partition's reset pin back zero to two cycles in
+  mid-traffic; it runs in the own check `column_probes`, since sign-off's
+  bench may not reach inside the design, and fails when a partition misses
+  the reset.
+- Revision B's top bench runs the three column cases as well, twelve runs
+  as at revision A.
+
 ## Open
 
 - The views' arcs from the clock to the outputs stay underated at the late
@@ -269,27 +291,22 @@ as the planned ones.
   SS, 2.6 ps at TT and 1.2 ps at FF, which the top's hold at the partitions'
   outputs does not see (doc/integration.rst, section 1).
 - Own checks on the final databases (`make own-checks OWN_CHECKS="xcheck
-  probes scan timing layout eco"`, run `own_checks_eco3` on `10_eco` and
-  the partition's `8_supply` with the netlists of runs `sfb_top_eco3p` and
-  `sfb_partition_eco3`; runs/excerpts/own_checks_final.txt): 26 pass and 3
-  fail. The reset X check, the column probes, scan shift at both levels
-  (34 chains at the top, 6,551 cycles), the revision B cell count, flat
-  timing at FF in both modes and in shift at SS (flat hold now passes
-  everywhere, +2.8 ps at FF), port clocks at FF (46.2 ps) and every layout
-  target but one pass. Flat timing at SS misses setup by 255.1 ps on
-  `core_rst_n` into partition 7's reset synchronizer: the path crosses 620
-  ps of the column's repeaters and the partition's 282 ps of hold cells
-  against one period less the port's 283 ps input delay, and the
-  partition's constraints put the same 283 ps at its own pin, so neither
-  level's budget counts the column (it read -205.0 ps before the
-  partition's third ECO added about 50 ps there for the top's shift hold;
-  the top's sign-off meets the pin by +112.5 ps). Port clocks read 67.3 ps
-  from the mean at SS against 47.2: the partition's own registers spread
-  from 806.6 to 900.2 ps. The partition's utilization is 57.39% of the
-  core against 52 +- 1%. In shift mode the flat check clocks only 2,247 of
-  the top's 6,479 `core_clk` registers, since the kit's clock gate passes
-  no rising edge in OpenSTA with its enable held, so shift paths behind
-  clock gates go untimed there.
+  probes scan timing layout eco"`, run `own_checks_eco3r` with the scripts
+  of commit `6cced64` on `10_eco` and the partition's `8_supply`, with the
+  netlists of runs `sfb_top_eco3p` and `sfb_partition_eco3`;
+  runs/excerpts/own_checks_final.txt): 28 pass and 2 fail. Port
+  clocks read 67.3 ps from the mean at SS against 47.2. Two parts add up:
+  each partition's port registers spread 65.4 ps (its `region_log2`
+  registers 55 to 65 ps late on two slow leaves), and the top's tree
+  reaches the eight clock pins 28.3 ps apart. Both trees need an ECO, after
+  which revision B's ECO, both levels' views and both tops' sign-off run
+  again, about five hours here; it was not started (runs/port_clocks.rst).
+  The partition's utilization is 57.39% of the core against 52 +- 1%
+  (next item). In shift mode the flat check clocks only 2,247 of the top's
+  6,479 `core_clk` registers, since the kit's clock gate passes no rising
+  edge in OpenSTA with its enable held, so shift paths behind clock gates go
+  untimed there, and that mode's port reference is the mean of those
+  registers.
 - The shift repair sets `core_rst_n`'s minimum input delay to the smaller
   of the SS and FF mean register arrivals, so at SS it asks the top's own
   reset synchronizers for delay that sign-off does not need, and the extra
@@ -298,11 +315,20 @@ as the planned ones.
   since the fourth round (runs/sfb_top_eco.rst, section 7).
 - Partition utilization against 52 +- 1%: 57.39% of the core in the own
   check, 57.82% (A) and 57.88% (B) in sign-off's figures on the final
-  partition (60.08% on the database before the rebuild). The outline was sized before
-  taps, repair, the tree and hold cells.
-- Mutant survivors without a port-level test: top 19, 99 and 105; 19 and 99
-  are caught by the copy probe in `column_probes`, and 105 is unreachable
-  with resets of the specified length (doc/verification.rst).
+  partition (60.08% on the database before the rebuild). The outline was
+  sized at 52.08% from the scan netlist's cells and macros, which with the
+  taps already stand at 53.42% of the core; placement's repair adds 1.9
+  points, the clock tree 1.6 and the hold cells 0.8
+  (runs/partition_area.rst). The three attempts cut the hold cells by 78%;
+  the 4.8 points to 53% are more than the repair, port and hold cells hold
+  together (2.8), so the target stays missed with this cause.
+- Mutant survivors without a port-level test: top 19, 99 and 105. 19 and
+  99 change no top output at any edge of any of the twelve bench runs
+  (probe run `mutant_port_hash_probe`): showing 19 takes a write to an
+  enabled map, which the specification refuses, and showing 99 an address
+  change in an APB access phase, which APB3 forbids. The copy probe in
+  `column_probes` catches both. 105 is unreachable with resets of the
+  specified length (doc/verification.rst).
 - The message model abstracts the hop's landing registers as one step of
   the hop and has no reset timing. `make model` passes on this revision
   (every model, and each seeded fault found; runs/excerpts/model_run.txt),
