@@ -129,7 +129,8 @@ asynchronously at its pin and synchronized in its own domain, so its clock
 must run while it is low. Each reset must be held low for at least 40 ns.
 The raw ``core_rst_n`` crosses the column before each partition
 synchronizes it, so a partition enters and leaves reset up to two core
-edges after the north strip (specification, sections 6.2 and 10). Each
+edges before or after the north strip (specification, sections 6.2 and
+10). Each
 level bounds its own part of that path to one period without clock
 latency, from 283 ps after the source edge: in flat timing of the final
 top at SS the top's part ends at partition 7's pin at 910.0 ps and the

@@ -148,7 +148,11 @@ more, since the flat netlist holds what each level reads apart:
   the two bounds together (1,603 ps), and the script checks each part
   against its own bound: the top's up to the first cell behind the pin, the
   partition's from there. ``reset_parts.rpt`` gives both for each partition,
-  and either part's miss fails.
+  and either part's miss fails. It also gives, for the strip's synchronizer
+  and each partition's, the data's arrival against the synchronizer's clock
+  and the clock edge, counted from the source edge, that takes the pin's
+  fall; the log counts the synchronizers at each edge. These are reported,
+  not judged.
 
 The script reports the worst setup and hold slack of the whole hierarchy and
 of the paths through any partition pin (``boundary_setup.rpt``,

@@ -486,17 +486,22 @@ The reset takes effect at the second ``core_clk`` edge after ``core_rst_n``
 falls, once it has passed the synchronizer, so ``req_ready`` can stay high for
 two cycles after the pin falls, and a quad accepted then is lost with the rest.
 Each partition synchronizes the raw pin itself after it has crossed the
-column (section 10), so a partition may enter and leave reset up to two
-edges after the north strip: its ``req_ready`` can then stay high for up to
-four cycles after the pin falls, and a quad that it accepts then is lost in
-the same way. The order is of no consequence when the reset ends. A
-partition sends no line and raises no ``req_ready`` before its tag clear
-(section 4.4) and the descriptor copy, which the strip starts only after the
-APB side has seen the core out of reset through its synchronizer, and the
-relays and receive buffers leave reset two cycles after the strip and take
-no line while in reset. The top bench's case ``reset_skew`` runs the core
-reset with each partition's reset pin held back by zero, one or two cycles
-behind the strip's, on both edges, in mid-traffic.
+column (section 10), so the strip's and the partitions' synchronizers can
+take the pin's edge at different clock edges. A partition may enter and
+leave reset up to two edges before or after the north strip: one edge from
+the column and the strip's own delay on the pin, one more from a
+synchronizer's second stage. A partition's ``req_ready`` can then stay high
+for up to four cycles after the pin falls, and a quad that it accepts then
+is lost in the same way. The order is of no consequence. A partition in
+reset drives the reset values at its pins: no line, no ``req_ready``, no
+``flush_done``. When the reset ends, a partition sends no line and raises
+no ``req_ready`` before its tag clear (section 4.4) and the descriptor copy.
+The strip starts that copy only after the APB side has seen the core out of
+reset through its synchronizer. The relays and receive buffers leave reset
+two cycles after the strip and take no line while in reset. The top bench's
+case ``reset_skew`` runs the core reset with each partition's reset pin
+held back by zero, one or two cycles behind the strip's, on both edges, in
+mid-traffic. A partition ahead of the strip is not among its cases.
 Every core register returns to its reset value, and each partition clears its
 tag macros (section 4.4). The banks, queues, combining buffer and L2 stages
 lose their contents, so updates not yet written to the L2 are lost. A flush in
@@ -727,10 +732,14 @@ and the partition's hold cells on the reset, which the top's shift mode asks
 for, about 280 ps. The whole path to partition 7's synchronizer therefore
 ends about 1,190 ps after the source edge at SS: within the two bounds
 together (943 ps, then 943 - 283 = 660 ps, 1,603 ps in all), but not within
-one period. Counted with its clock latency, that synchronizer takes the edge
-one core edge after the strip's at SS, and a second-stage resolution can add
-one more, which section 6.2 allows. The flat timing check holds the whole
-path to the two bounds together.
+one period. The flat timing check holds the whole path to the two bounds
+together. Counted against each synchronizer's clock arrival, the fall at
+the pin is taken at the source edge's own clock edge by partitions 0 to 2,
+and one edge later by the strip and partitions 3 to 7 at SS. The strip's
+path carries the shift mode's hold delay, and ends 20 ps after its clock.
+At FF partitions 0 and 1 take it one edge before the others. Section 6.2
+allows one edge either way, and one more for a synchronizer's second
+stage.
 
 The replacement loop has about 240 ps of macro read (218 ps, with the 10%
 derate of a typical-only view). The bypass, compares and choice must fit in

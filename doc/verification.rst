@@ -201,8 +201,8 @@ run fails when no copy was checked.
 ------------------------------------
 
 Each partition synchronizes the raw ``core_rst_n`` after it has crossed the
-column, so a partition may enter and leave reset up to two edges after the
-north strip (specification, sections 6.2 and 10). The bench's case
+column, so a partition may enter and leave reset up to two edges before or
+after the north strip (specification, sections 6.2 and 10). The bench's case
 ``reset_skew`` holds each partition's reset pin behind the top's by zero,
 one or two cycles, drawn from the seed for each edge, with at least one
 partition at zero and one at two on each edge. It does this in three
@@ -239,6 +239,16 @@ stops taking quads by the fourth edge after the pin falls, whatever its
 lag. The two-edge bound is therefore not reached in these runs. The case
 withdraws its offers once every partition is in reset, so it does not
 offer a quad in the first cycle after the reset; ``core_reset`` does.
+
+The case holds partitions behind the strip only, while flat timing at SS
+has partitions 0 to 2 take the pin's fall one edge before the strip
+(runs/flat_timing_reset.rst). A probe module that holds the strip's own
+synchronizer behind the pin instead (``runs/probes/sfb_top_tb_strip_lag.sv``,
+one and two cycles, seeds 1 to 3) made every run fail. Each time the
+bench's stale-line check flagged the strip's own last L2 writes (``L2 write
+to 0000000204, a line that the core reset must have lost``), since it
+counts from the pin. A case for a partition ahead of the strip needs the
+bench's strip checks moved by the strip's lag; it has not been written.
 
 2 Mutants
 =========

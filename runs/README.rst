@@ -117,6 +117,8 @@ port budgets' reference; flat_reference_fix is the same four sessions
 with the top's own reference as well, and own_checks_eco3r the whole own
 check run with both changes, 28 passing and 2 failing
 (runs/flat_timing_reset.rst, runs/excerpts/own_checks_final.txt).
+flat_reset_edges is the ``func`` sessions at SS and FF again with the
+report of the edge that takes the reset at each synchronizer.
 revb_bench_check is a partial sign-off run (lock, design, bench) of
 revision B's top with its twelve bench runs. mutant_port_hash_probe
 compared every top output of the twelve bench runs with and without the
@@ -205,6 +207,7 @@ sfb_top_revb_release_eco3         GDS           6.2       0.0          4.7      
 flat_reset_probe                  own check     -21.9     n/a          +2.8      -         -      -
 flat_reference_fix                own check     6.2       n/a          +2.8      -         -      -
 own_checks_eco3r                  own check     6.2       n/a          +2.8      -         -      -
+flat_reset_edges                  own check     6.2       n/a          +2.8      -         -      -
 revb_bench_check                  bench         -         -            -         -         -      -
 mutant_port_hash_probe            probe         -         -            -         -         -      -
 ================================  ============  ========  ===========  ========  ========  =====  =======

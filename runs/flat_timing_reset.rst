@@ -52,10 +52,9 @@ ps (+33.0 ps against 943), and the partition's takes 274.6 ps from there
 against 660 ps less setup (+371.8 ps). The architecture has each partition
 synchronize the raw reset itself so that no timed reset net crosses the
 column. The specification (section 10) now gives the two bounds and what
-follows from them. A partition's synchronizer can take the pin's edge up
-to one core edge after the north strip's at SS, and a second-stage
-resolution can add one more. Section 6.2 now allows a partition to enter
-and leave reset up to two edges after the strip.
+follows from them, and section 6.2 allows a partition to enter and leave
+reset up to two edges before or after the strip: one edge from the paths,
+one from a synchronizer's second stage.
 
 The check now holds every path through a partition's reset pin to the two
 bounds together (1,603 ps), and each part to its own bound. It reports both
@@ -146,6 +145,44 @@ held high) failed every ``reset_skew`` run:
 
    ERROR [1113000] partition 3: cpl_valid with its own reset in effect
    FAIL  reset_skew: 3 of 3 runs failed
+
+Which edge takes the reset
+==========================
+
+A later version of the script (probe sessions ``flat_reset_edges`` in
+``func`` at SS and FF, the same inputs) also reports, for the strip's
+synchronizer and each partition's, the data's arrival against the
+synchronizer's clock, and the clock edge, counted from the source edge,
+that takes the pin's fall:
+
+.. code-block:: text
+
+   SS  u_core_reset_sync.stage_1                  data  892.8 ps  clock 872.6 ps  taken at edge 1
+   SS  u_partition_0/u_reset_sync.stage_1         data  631.1 ps  clock 943.7 ps  taken at edge 0
+   SS  u_partition_2/u_reset_sync.stage_1         data  805.8 ps  clock 943.8 ps  taken at edge 0
+   SS  u_partition_3/u_reset_sync.stage_1         data  985.2 ps  clock 969.1 ps  taken at edge 1
+   SS  u_partition_7/u_reset_sync.stage_1         data 1184.6 ps  clock 939.9 ps  taken at edge 1
+   FF  u_core_reset_sync.stage_1                  data  575.5 ps  clock 509.5 ps  taken at edge 1
+   FF  u_partition_1/u_reset_sync.stage_1         data  545.5 ps  clock 563.7 ps  taken at edge 0
+   FF  u_partition_2/u_reset_sync.stage_1         data  573.3 ps  clock 548.8 ps  taken at edge 1
+
+So at SS partitions 0 to 2 take the fall one edge before the strip, and
+3 to 7 with it. At FF partitions 0 and 1 take it one edge early. The
+strip's path carries 18 hold cells from the shift repair (about 520 ps at
+SS), which is why it is late. Several margins are within 25 ps, where a
+synchronizer's second stage decides. The ``reset_skew`` case holds
+partitions behind the strip only. The probe module
+``runs/probes/sfb_top_tb_strip_lag.sv`` holds the strip's synchronizer
+behind the pin instead, by one and two cycles, and made all six runs fail.
+In each, the bench's stale-line check, which counts from the pin, flagged
+the strip's own last L2 writes:
+
+.. code-block:: text
+
+   ERROR [1112000] L2 write to 0000000204, a line that the core reset must have lost
+
+A partition ahead of the strip therefore has no bench case. Writing one
+needs the bench's strip checks moved by the strip's lag.
 
 What stands
 ===========

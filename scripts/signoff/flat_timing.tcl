@@ -282,7 +282,38 @@ if {[llength $reset_pins] == $partitions} {
     if {$reset_top eq ""       || $top_slack < $reset_top}             { set reset_top $top_slack }
     if {$reset_partition eq "" || $partition_slack < $reset_partition} { set reset_partition $partition_slack }
   }
+  # The edge that takes the pin's fall at each core synchronizer, the
+  # strip's and every partition's: the first whose clock reaches the
+  # synchronizer after the data, counted from the source edge that the input
+  # delay refers to. Reported, not judged: the bounds above are the check.
+  set takes {}
+  foreach pattern [list {u_core_reset_sync.stage_1$_DFF_P_} {u_partition_*/u_reset_sync.stage_1$_DFF_P_}] {
+    foreach cell [get_cells -quiet $pattern] {
+      set name [get_full_name $cell]
+      set path_end [find_timing_paths -from [get_ports core_rst_n] -to [get_pins $name/D] -path_delay max]
+      set clock_pin [get_pins -quiet $name/CLK]
+      if {[llength $path_end] != 1 || [llength $clock_pin] != 1} {
+        fail "flat_timing $mode $corner: no reset path or clock at $name"
+        continue
+      }
+      set data  [get_property [lindex [get_property $path_end points] end] arrival]
+      set clock [get_property $clock_pin arrival_max_rise]
+      set edge  [expr {int(ceil(($data - $clock) / $period_ps))}]
+      if {$edge < 0} { set edge 0 }
+      dict lappend takes $edge $name
+      puts $reset_file [format "%-40s data %7.1f ps  clock %7.1f ps  taken at edge %d" $name $data $clock $edge]
+    }
+  }
   close $reset_file
+  if {[dict size $takes]} {
+    set edges {}
+    foreach edge [lsort -integer [dict keys $takes]] {
+      lappend edges "[llength [dict get $takes $edge]] at edge $edge"
+    }
+    puts "info  flat_timing $mode $corner: core synchronizers take the reset pin's fall [join $edges {, }]"
+  } else {
+    fail "flat_timing $mode $corner: no core reset synchronizer found"
+  }
   if {$reset_top ne "" && $reset_partition ne ""} {
     lappend text [format "reset top part %.1f ps, partition part %.1f ps" $reset_top $reset_partition]
     foreach {part value} [list top $reset_top partition $reset_partition] {

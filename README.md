@@ -275,11 +275,11 @@ as the planned ones.
   which was the cause of the `req_valid` and `l2_ready` misses below the
   reset's (-21.9 ps). Setup at SS now reads +6.2 ps, as in sign-off. The
   specification (sections 6.2 and 10) says that a partition may enter and
-  leave reset up to two edges after the strip, and the top bench's case
-  `reset_skew` holds each partition's reset pin back zero to two cycles in
-  mid-traffic; it runs in the own check `column_probes`, since sign-off's
-  bench may not reach inside the design, and fails when a partition misses
-  the reset.
+  leave reset up to two edges before or after the strip. The top bench's
+  case `reset_skew` holds each partition's reset pin back zero to two
+  cycles in mid-traffic. It runs in the own check `column_probes`, since
+  sign-off's bench may not reach inside the design, and fails when a
+  partition misses the reset.
 - Revision B's top bench runs the three column cases as well, twelve runs
   as at revision A.
 
@@ -313,6 +313,12 @@ as the planned ones.
   delay cells of the earlier rounds stay on that path; how many stand
   there was not counted. The partitions' reset pins are left out of it
   since the fourth round (runs/sfb_top_eco.rst, section 7).
+- A partition ahead of the strip in reset has no bench case, though flat
+  timing at SS has partitions 0 to 2 take the pin's fall one edge before the
+  strip, whose path carries 18 hold cells from the shift repair. A probe
+  that holds the strip's synchronizer back instead made the bench's
+  stale-line check, which counts from the pin, flag the strip's own last
+  L2 writes (runs/flat_timing_reset.rst).
 - Partition utilization against 52 +- 1%: 57.39% of the core in the own
   check, 57.82% (A) and 57.88% (B) in sign-off's figures on the final
   partition (60.08% on the database before the rebuild). The outline was
