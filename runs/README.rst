@@ -119,6 +119,11 @@ check run with both changes, 28 passing and 2 failing
 (runs/flat_timing_reset.rst, runs/excerpts/own_checks_final.txt).
 flat_reset_edges is the ``func`` sessions at SS and FF again with the
 report of the edge that takes the reset at each synchronizer.
+sfb_top_eco3q and sfb_top_revb_eco3q are the full sign-off runs of both
+tops with ``--record`` again at commit ``7a09c75``, on the same databases,
+with the bench that holds the ``reset_skew`` case and revision B's twelve
+runs; both passed with the figures of the eco3p runs
+(runs/excerpts/sfb_top_signoff.txt, runs/excerpts/sfb_top_revb_signoff.txt).
 revb_bench_check is a partial sign-off run (lock, design, bench) of
 revision B's top with its twelve bench runs. mutant_port_hash_probe
 compared every top output of the twelve bench runs with and without the
@@ -208,6 +213,8 @@ flat_reset_probe                  own check     -21.9     n/a          +2.8     
 flat_reference_fix                own check     6.2       n/a          +2.8      -         -      -
 own_checks_eco3r                  own check     6.2       n/a          +2.8      -         -      -
 flat_reset_edges                  own check     6.2       n/a          +2.8      -         -      -
+sfb_top_eco3q (sign-off)          GDS           6.2       0.0          4.7       -         0      -
+sfb_top_revb_eco3q                GDS           6.2       0.0          4.7       -         0      -
 revb_bench_check                  bench         -         -            -         -         -      -
 mutant_port_hash_probe            probe         -         -            -         -         -      -
 ================================  ============  ========  ===========  ========  ========  =====  =======

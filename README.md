@@ -30,7 +30,10 @@ database `10_eco`, the fourth ECO round (run `sfb_top_eco_6`,
 runs/sfb_top_eco.rst section 7), timed on the partition views written
 again from the third partition ECO: SIGNOFF PASS with `--record` in runs
 `sfb_top_eco3p` and `sfb_top_revb_eco3p` (revision B's top is revision A's
-layout on revision B's partition, with its frozen check passing). The
+layout on revision B's partition, with its frozen check passing), and again
+at commit `7a09c75`, with the bench that holds the `reset_skew` case and
+revision B's twelve bench runs, in runs `sfb_top_eco3q` and
+`sfb_top_revb_eco3q`, with the same figures. The
 fourth round had left hold misses at the partitions' `req_valid` (-20.7 ps
 at SS, -15.7 ps at FF) and, in shift mode, partition 0's `core_rst_n`
 (-19.9 ps at FF), where the top had no room for the delay; the partition
@@ -56,7 +59,9 @@ its supply patch; recorded in commit `5b09f7a`) and
 `37d84a3`). Top figures marked `sfb_top_eco3p` come from the full sign-off
 run of the top's final database `10_eco` on the partition views of that
 database (recorded in commit `0acfa2d`), and `sfb_top_revb_eco3p` from
-revision B's top on revision B's views (recorded in commit `4dbe325`). `10_eco` is the fourth ECO round
+revision B's top on revision B's views (recorded in commit `4dbe325`);
+runs `sfb_top_eco3q` and `sfb_top_revb_eco3q` gave the same figures at
+commit `7a09c75`. `10_eco` is the fourth ECO round
 (run `sfb_top_eco_6`, commit `f1b137d`) on the third round's swap stage
 `9_1_swap` (run `sfb_top_swap_1`), on the third round's `9_eco` (run
 `sfb_top_eco_5`, commit `b00edc0`), on the second round's `8_eco` (run
