@@ -315,8 +315,9 @@ as the planned ones.
 - The shift repair sets `core_rst_n`'s minimum input delay to the smaller
   of the SS and FF mean register arrivals, so at SS it asks the top's own
   reset synchronizers for delay that sign-off does not need, and the extra
-  delay cells of the earlier rounds stay on that path; how many stand
-  there was not counted. The partitions' reset pins are left out of it
+  delay cells of the earlier rounds stay on that path: 18 BUFx2 into the
+  strip's core reset synchronizer, about 520 ps at SS (flat timing, run
+  `own_checks_eco3r`). The partitions' reset pins are left out of it
   since the fourth round (runs/sfb_top_eco.rst, section 7).
 - A partition ahead of the strip in reset has no bench case, though flat
   timing at SS has partitions 0 to 2 take the pin's fall one edge before the
@@ -351,7 +352,12 @@ as the planned ones.
   databases at `sfb_partition` and `sfb_top` (runs
   `sfb_partition_release_eco3`, `sfb_top_release_eco3`) and at
   both revision B configurations (`sfb_partition_revb_release_eco3`,
-  `sfb_top_revb_release_eco3`). Release 1.0 has not been made. The top's
+  `sfb_top_revb_release_eco3`). Release 1.0 has not been made. In the
+  build folder, make's content stamps of five flow scripts (the partition
+  ECO, the partition views, the top ECO, ECO routing and the top's
+  settings) are older than their last edits, since those stages were run
+  by hand after the edits, so `make views` there would run those stages
+  again. The top's
   ECO rounds ran at 8 threads (the first trial of the third at 4); the make
   rules run them at `THREADS`, 8 by default.
 
