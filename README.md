@@ -287,6 +287,10 @@ as the planned ones.
   partition misses the reset.
 - Revision B's top bench runs the three column cases as well, twelve runs
   as at revision A.
+- The landing checks run the function checks and the flow through
+  placement side by side: `.ci/run` from a clean clone with an empty HOME
+  passed 7 of 7 in 570 s at commit `97a4774`, against 1,307 s before and
+  the 20-minute aim.
 
 ## Open
 
