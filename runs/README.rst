@@ -119,6 +119,9 @@ check run with both changes, 28 passing and 2 failing
 (runs/flat_timing_reset.rst, runs/excerpts/own_checks_final.txt).
 flat_reset_edges is the ``func`` sessions at SS and FF again with the
 report of the edge that takes the reset at each synchronizer.
+own_checks_final2 is the whole own check run again at commit ``7d004ea``
+with those scripts, on run sfb_top_eco3q's netlist: the same 28 passing
+and 2 failing (runs/excerpts/own_checks_final.txt).
 sfb_top_eco3q and sfb_top_revb_eco3q are the full sign-off runs of both
 tops with ``--record`` again at commit ``7a09c75``, on the same databases,
 with the bench that holds the ``reset_skew`` case and revision B's twelve
@@ -213,6 +216,7 @@ flat_reset_probe                  own check     -21.9     n/a          +2.8     
 flat_reference_fix                own check     6.2       n/a          +2.8      -         -      -
 own_checks_eco3r                  own check     6.2       n/a          +2.8      -         -      -
 flat_reset_edges                  own check     6.2       n/a          +2.8      -         -      -
+own_checks_final2                 own check     6.2       n/a          +2.8      -         -      -
 sfb_top_eco3q (sign-off)          GDS           6.2       0.0          4.7       -         0      -
 sfb_top_revb_eco3q                GDS           6.2       0.0          4.7       -         0      -
 revb_bench_check                  bench         -         -            -         -         -      -

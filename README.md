@@ -303,7 +303,9 @@ as the planned ones.
   probes scan timing layout eco"`, run `own_checks_eco3r` with the scripts
   of commit `6cced64` on `10_eco` and the partition's `8_supply`, with the
   netlists of runs `sfb_top_eco3p` and `sfb_partition_eco3`;
-  runs/excerpts/own_checks_final.txt): 28 pass and 2 fail. Port
+  repeated with the later scripts as run `own_checks_final2` at commit
+  `7d004ea` with the same verdicts; runs/excerpts/own_checks_final.txt):
+  28 pass and 2 fail. Port
   clocks read 67.3 ps from the mean at SS against 47.2. Two parts add up:
   each partition's port registers spread 65.4 ps (its `region_log2`
   registers 55 to 65 ps late on two slow leaves), and the top's tree
