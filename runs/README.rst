@@ -127,6 +127,9 @@ tops with ``--record`` again at commit ``7a09c75``, on the same databases,
 with the bench that holds the ``reset_skew`` case and revision B's twelve
 runs; both passed with the figures of the eco3p runs
 (runs/excerpts/sfb_top_signoff.txt, runs/excerpts/sfb_top_revb_signoff.txt).
+sfb_top_release_eco3q and sfb_top_revb_release_eco3q are both tops with
+``--release`` at commit ``7d004ea``, which passed
+(runs/excerpts/sfb_top_release.txt, runs/excerpts/sfb_top_revb_release.txt).
 revb_bench_check is a partial sign-off run (lock, design, bench) of
 revision B's top with its twelve bench runs. mutant_port_hash_probe
 compared every top output of the twelve bench runs with and without the
@@ -219,6 +222,8 @@ flat_reset_edges                  own check     6.2       n/a          +2.8     
 own_checks_final2                 own check     6.2       n/a          +2.8      -         -      -
 sfb_top_eco3q (sign-off)          GDS           6.2       0.0          4.7       -         0      -
 sfb_top_revb_eco3q                GDS           6.2       0.0          4.7       -         0      -
+sfb_top_release_eco3q             GDS           6.2       0.0          4.7       -         0      -
+sfb_top_revb_release_eco3q        GDS           6.2       0.0          4.7       -         0      -
 revb_bench_check                  bench         -         -            -         -         -      -
 mutant_port_hash_probe            probe         -         -            -         -         -      -
 ================================  ============  ========  ===========  ========  ========  =====  =======

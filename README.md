@@ -46,7 +46,9 @@ and `make signoff` has not run whole from a clean checkout.
 `signoff run --release` passes on these databases at `sfb_partition`,
 `sfb_top`, `sfb_partition_revb` and `sfb_top_revb`, all four configurations (runs
 `sfb_partition_release_eco3`, `sfb_top_release_eco3`,
-`sfb_partition_revb_release_eco3` and `sfb_top_revb_release_eco3`). What
+`sfb_partition_revb_release_eco3` and `sfb_top_revb_release_eco3`), and
+again at both tops at commit `7d004ea`, with the current bench (runs
+`sfb_top_release_eco3q`, `sfb_top_revb_release_eco3q`). What
 stands open is listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -358,7 +360,9 @@ as the planned ones.
   databases at `sfb_partition` and `sfb_top` (runs
   `sfb_partition_release_eco3`, `sfb_top_release_eco3`) and at
   both revision B configurations (`sfb_partition_revb_release_eco3`,
-  `sfb_top_revb_release_eco3`). Release 1.0 has not been made. In the
+  `sfb_top_revb_release_eco3`), and again at both tops at commit
+  `7d004ea` (`sfb_top_release_eco3q`, `sfb_top_revb_release_eco3q`).
+  Release 1.0 has not been made. In the
   build folder, make's content stamps of five flow scripts (the partition
   ECO, the partition views, the top ECO, ECO routing and the top's
   settings) are older than their last edits, since those stages were run
