@@ -40,9 +40,10 @@ at SS, -15.7 ps at FF) and, in shift mode, partition 0's `core_rst_n`
 now carries it, and the unchanged top meets hold there by +9.7 ps at FF
 and +33.3 ps at SS (`req_valid`) and +13.9 ps in shift (`core_rst_n`).
 
-The design as a whole is **not released**: two of the project's own
-checks fail (port clocks at SS and the partition's utilization, below),
-and `make signoff` has not run whole from a clean checkout.
+The design as a whole is **not signed off** and **not released**: two of
+the project's own checks fail (port clocks at SS and the partition's
+utilization, below, both in `signoff/pending` with their figures and
+causes), and `make signoff` has not run whole from a clean checkout.
 `signoff run --release` passes on these databases at `sfb_partition`,
 `sfb_top`, `sfb_partition_revb` and `sfb_top_revb`, all four configurations (runs
 `sfb_partition_release_eco3`, `sfb_top_release_eco3`,
