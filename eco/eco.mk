@@ -55,13 +55,13 @@ $(REVB_PARTITION_DIR)/1_synth.v: eco/rtl.patch $(call content,$(PARTITION_RTL)) 
 # ============================================================================
 
 # Revision A's final database, with its supply patch, and the parasitics of
-# its ECO stage are copied in, never written. The stage builds the new count
+# its clock ECO stage are copied in, never written. The stage builds the new count
 # logic from their own nets.
-$(REVB_PARTITION_DIR)/8_supply.odb $(REVB_PARTITION_DIR)/7_eco.spef: $(REVB_PARTITION_DIR)/%: $(REVA_PARTITION_DIR)/%
+$(REVB_PARTITION_DIR)/8_supply.odb $(REVB_PARTITION_DIR)/7_1_clock.spef: $(REVB_PARTITION_DIR)/%: $(REVA_PARTITION_DIR)/%
 	mkdir -p $(@D)
 	cp $< $@
 
-$(REVB_PARTITION_DIR)/8_revb.odb: $(REVB_PARTITION_DIR)/8_supply.odb $(REVB_PARTITION_DIR)/7_eco.spef \
+$(REVB_PARTITION_DIR)/8_revb.odb: $(REVB_PARTITION_DIR)/8_supply.odb $(REVB_PARTITION_DIR)/7_1_clock.spef \
                                   $(call content,$(FLOW)/scripts/partition_revb_eco.tcl) \
                                   $(call content,$(FLOW)/scripts/eco_route.tcl) \
                                   $(call content,$(FLOW)/scripts/partition_stage.tcl)

@@ -227,10 +227,10 @@ $(PARTITION_DIR)/views/sfb_partition.views.sdc: $(call content,$(FLOW)/constrain
 	mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $(FLOW)/constraints/sfb_partition.func.sdc > $@
 
-$(PARTITION_DIR)/views/sfb_partition_%.lib: $(PARTITION_DIR)/7_eco.odb $(PARTITION_DIR)/7_eco.spef \
+$(PARTITION_DIR)/views/sfb_partition_%.lib: $(PARTITION_DIR)/7_1_clock.odb $(PARTITION_DIR)/7_1_clock.spef \
                                             $(PARTITION_DIR)/views/sfb_partition.views.sdc \
                                             $(call content,$(FLOW)/scripts/partition_views.tcl)
-	$(call STAGE,sfb_partition,partition_views,views_$*,CORNER=$* SOURCE_STAGE=7_eco)
+	$(call STAGE,sfb_partition,partition_views,views_$*,CORNER=$* SOURCE_STAGE=7_1_clock)
 
 $(PARTITION_DIR)/views/sfb_partition.lef $(PARTITION_DIR)/views/sfb_partition.route.lef: $(PARTITION_DIR)/views/sfb_partition_SS.lib
 
@@ -238,9 +238,10 @@ $(PARTITION_DIR)/views/sfb_partition.lef $(PARTITION_DIR)/views/sfb_partition.ro
 # Partition timing ECO
 # ============================================================================
 
-# The ECO database holds the partition's final logic and wiring: the views
-# read 7_eco, and the supply patch below adds only supply metal to it for
-# the GDS that the top merges and the sign-off reads.
+# The ECO database holds the partition's final logic and wiring. The clock
+# ECO below changes only cell flavors on it; the views read that stage, and
+# the supply patch adds only supply metal to it for the GDS that the top
+# merges and the sign-off reads.
 
 .PHONY: eco-partition
 
@@ -256,6 +257,26 @@ $(PARTITION_DIR)/7_eco.def $(PARTITION_DIR)/7_eco.spef $(PARTITION_DIR)/7_eco.v:
 $(PARTITION_DIR)/7_eco.gds: $(PARTITION_DIR)/7_eco.def $(PARTITION_DIR)/klayout.lyt
 	$(call STREAM,sfb_partition,$(PARTITION_DIR)/7_eco.def,$(CELL_GDS),$@,$(PARTITION_DIR)/klayout.lyt,$(PARTITION_DIR)/logs/7_eco_gds.log)
 
+# ============================================================================
+# Partition clock ECO
+# ============================================================================
+
+# The port registers' clock arrival, brought within 30 ps of the earliest
+# one at SS by LVT cells of the same footprint on the clock tree and on the
+# paths that the earlier clock tightens (flow/scripts/partition_clock_eco.tcl).
+# No cell moves and no wire changes, so the stage extracts again and routes
+# nothing.
+.PHONY: clock-eco-partition
+
+clock-eco-partition: $(PARTITION_DIR)/7_1_clock.odb
+
+$(PARTITION_DIR)/7_1_clock.odb: $(PARTITION_DIR)/7_eco.odb $(PARTITION_DIR)/7_eco.spef \
+                                $(call content,$(FLOW)/scripts/partition_clock_eco.tcl) \
+                                $(call content,$(FLOW)/scripts/partition_stage.tcl)
+	$(call STAGE,sfb_partition,partition_clock_eco,7_1_clock)
+
+$(PARTITION_DIR)/7_1_clock.def $(PARTITION_DIR)/7_1_clock.spef $(PARTITION_DIR)/7_1_clock.v: $(PARTITION_DIR)/7_1_clock.odb
+
 
 # ============================================================================
 # Partition supply patch
@@ -264,12 +285,12 @@ $(PARTITION_DIR)/7_eco.gds: $(PARTITION_DIR)/7_eco.def $(PARTITION_DIR)/klayout.
 # The register files have no layout, so the M4 of each grid via onto their
 # 96 nm supply pins stands alone in the GDS and breaks M4.W.3. A pad on the
 # supply net makes it 120 nm. Only supply metal changes, so the netlist,
-# parasitics and views stay those of the ECO stage.
+# parasitics and views stay those of the clock ECO stage.
 # Both outputs are one target: with the DEF a target of its own and no
 # recipe, a remade database left the GDS below stale in the same run.
-$(PARTITION_DIR)/8_supply.odb $(PARTITION_DIR)/8_supply.def &: $(PARTITION_DIR)/7_eco.odb \
+$(PARTITION_DIR)/8_supply.odb $(PARTITION_DIR)/8_supply.def &: $(PARTITION_DIR)/7_1_clock.odb \
                                                             $(call content,$(FLOW)/scripts/partition_supply_patch.tcl)
-	$(call STAGE,sfb_partition,partition_supply_patch,8_supply,SOURCE_STAGE=7_eco STAGE_NAME=8_supply)
+	$(call STAGE,sfb_partition,partition_supply_patch,8_supply,SOURCE_STAGE=7_1_clock STAGE_NAME=8_supply)
 
 $(PARTITION_DIR)/8_supply.gds: $(PARTITION_DIR)/8_supply.def $(PARTITION_DIR)/klayout.lyt
 	$(call STREAM,sfb_partition,$(PARTITION_DIR)/8_supply.def,$(CELL_GDS),$@,$(PARTITION_DIR)/klayout.lyt,$(PARTITION_DIR)/logs/8_supply_gds.log)
@@ -282,9 +303,9 @@ $(PARTITION_DIR)/8_supply.gds: $(PARTITION_DIR)/8_supply.def $(PARTITION_DIR)/kl
 
 loop-report: $(PARTITION_DIR)/reports/loop_8_supply.rpt
 
-$(PARTITION_DIR)/reports/loop_8_supply.rpt: $(PARTITION_DIR)/8_supply.odb $(PARTITION_DIR)/7_eco.spef \
+$(PARTITION_DIR)/reports/loop_8_supply.rpt: $(PARTITION_DIR)/8_supply.odb $(PARTITION_DIR)/7_1_clock.spef \
                                             $(call content,$(FLOW)/scripts/loop_report.tcl)
-	$(call STAGE,sfb_partition,loop_report,loop_8_supply,STAGE_NAME=8_supply SPEF_NAME=7_eco LOOP_REPORT=$(abspath $@))
+	$(call STAGE,sfb_partition,loop_report,loop_8_supply,STAGE_NAME=8_supply SPEF_NAME=7_1_clock LOOP_REPORT=$(abspath $@))
 
 # ============================================================================
 # Top placement, clock tree, routing and finishing
@@ -329,7 +350,10 @@ $(TOP_DIR)/early_views/sfb_partition_%.lib: $(PARTITION_DIR)/3_place.odb $(call 
 
 $(TOP_DIR)/2_floorplan.odb: $(PARTITION_LEF)
 
-# The routed partition's own register latency, which the top's tree meets
+# The routed partition's own register latency, which the top's tree meets.
+# It is read on the timing ECO's database: the clock ECO after it moves the
+# mean of all registers 1.4 ps earlier at SS and 0.4 ps at FF (stage
+# reports 7_1_clock_before_summary.rpt and 7_1_clock_summary.rpt).
 $(TOP_DIR)/final_views/sfb_partition_latency_SS.txt: $(PARTITION_DIR)/7_eco.odb $(PARTITION_DIR)/7_eco.spef \
                                                     $(call content,$(FLOW)/scripts/top_early_view.tcl)
 	mkdir -p $(TOP_DIR)/final_views $(TOP_DIR)/logs
@@ -461,8 +485,8 @@ handoff: $(PARTITION_DIR)/views/sfb_partition.lef $(PARTITION_DIR)/views/sfb_par
          $(PARTITION_DIR)/views/sfb_partition_FF.lib $(PARTITION_DIR)/8_supply.gds $(TOP_DIR)/$(TOP_FINAL).gds views-top
 	mkdir -p $(HANDOFF)/sfb_partition $(HANDOFF)/sfb_top
 	cp $(PARTITION_DIR)/8_supply.gds $(HANDOFF)/sfb_partition/sfb_partition.gds
-	cp $(PARTITION_DIR)/7_eco.v $(HANDOFF)/sfb_partition/sfb_partition.v
-	cp $(PARTITION_DIR)/7_eco.spef $(HANDOFF)/sfb_partition/sfb_partition.spef
+	cp $(PARTITION_DIR)/7_1_clock.v $(HANDOFF)/sfb_partition/sfb_partition.v
+	cp $(PARTITION_DIR)/7_1_clock.spef $(HANDOFF)/sfb_partition/sfb_partition.spef
 	cp $(PARTITION_DIR)/views/sfb_partition.lef $(PARTITION_DIR)/views/sfb_partition_*.lib $(HANDOFF)/sfb_partition/
 	cp $(FLOW)/constraints/sfb_partition.*.sdc $(HANDOFF)/sfb_partition/
 	cp $(TOP_DIR)/$(TOP_FINAL).gds $(HANDOFF)/sfb_top/sfb_top.gds
@@ -485,8 +509,8 @@ PICTURE = klayout -zz -rd size=$(1) -rd pin_marker=$(2) -rd faint="$(3)" \
             -r $(FLOW)/scripts/layout_picture.py
 
 partition-picture:
-	@test -f $(PARTITION_DIR)/7_eco.def || { echo "partition-picture: $(PARTITION_DIR)/7_eco.def is missing (make eco-partition)"; exit 1; }
-	$(call PICTURE,700,2,M5.POWER M6.POWER,$(CELL_LEFS),$(PARTITION_DIR)/7_eco.def,runs/sfb_partition_layout.png)
+	@test -f $(PARTITION_DIR)/7_1_clock.def || { echo "partition-picture: $(PARTITION_DIR)/7_1_clock.def is missing (make clock-eco-partition)"; exit 1; }
+	$(call PICTURE,700,2,M5.POWER M6.POWER,$(CELL_LEFS),$(PARTITION_DIR)/7_1_clock.def,runs/sfb_partition_layout.png)
 
 top-picture:
 	@test -f $(TOP_DIR)/$(TOP_FINAL).def || { echo "top-picture: $(TOP_DIR)/$(TOP_FINAL).def is missing (make eco-top)"; exit 1; }

@@ -11,7 +11,7 @@ read_db $build_dir/8_supply.odb
 set_flow_environment
 set_wire_rc -clock -layer $clock_wire_layer
 foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/7_eco.spef
+  read_spef -corner $corner $build_dir/7_1_clock.spef
 }
 set ::clock_tree_built 1
 read_sdc $flow_dir/constraints/$level.func.sdc

@@ -18,7 +18,7 @@ partition_netlist="${PARTITION_NETLIST:-$partition_run/layout/final.v}"
 top_netlist="${TOP_NETLIST:-$top_run/layout/final.v}"
 # The sign-off runs keep no parasitics, so the flow's own extraction is read.
 # ASAP7 has one set of extraction rules, the same for every corner.
-partition_spef="${PARTITION_SPEF:-build/sfb_partition/7_eco.spef}"
+partition_spef="${PARTITION_SPEF:-build/sfb_partition/7_1_clock.spef}"
 top_spef="${TOP_SPEF:-build/sfb_top/10_eco.spef}"
 partition_odb="${PARTITION_ODB:-build/sfb_partition/8_supply.odb}"
 top_odb="${TOP_ODB:-build/sfb_top/10_eco.odb}"
