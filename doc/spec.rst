@@ -542,6 +542,20 @@ Every flip-flop is a scan flip-flop without asynchronous reset
 chains and the top two of its own, so the top has 34 scan inputs and outputs.
 Chains never mix clock domains and never end on a synchronizer's first stage.
 
+Every port register of both levels stands within 5% of the period (47.2 ps)
+of the mean clock arrival of all of them, at SS and FF, so that the port
+budgets of section 10, which count from a mean, hold at each register. The
+top's tree reaches the eight partitions' clock pins up to 28.3 ps apart at
+SS, so a partition's port registers must stand within about 36 ps of its
+earliest one. After the partition's timing ECO, a clock ECO stage
+(``7_1_clock``) measures them on the extracted wires and gives the clock
+cells above each port register that stands more than 30 ps after the
+earliest one the LVT cell of the same footprint, from its leaf upward, and
+never a cell whose tree holds more than 400 register clock pins. A data path
+that the earlier clock leaves under 3 ps of setup at SS takes LVT cells too,
+its slowest stage first. No cell moves and no wire changes. The eviction
+queue's output clock gate is therefore ``ICGx1_ASAP7_75t_L``.
+
 8 Revision B
 ============
 

@@ -11,8 +11,8 @@ sfb_partition,exceptions,4
 sfb_partition,hold_slack_ns,0.002823
 sfb_partition,max_delays_ns,0.943
 sfb_partition,period_ns,0.943
-sfb_partition,power_mw,99.6704
-sfb_partition,setup_slack_ns,0.003584
+sfb_partition,power_mw,99.6792
+sfb_partition,setup_slack_ns,0.006989
 sfb_partition,synth_cells,48223
 sfb_partition,timed_endpoints,44520
 sfb_partition,wire_length_um,352145

@@ -272,9 +272,9 @@ foreach name $clock_swaps {
 
 set path_swaps {}
 set unmended {}
-dict for {endpoint slack} $tight_after {
+dict for {endpoint earlier} $tight_after {
   set before [dict get $tight_before $endpoint]
-  if {$slack >= $before - 0.5 && $slack >= 0.0} continue
+  if {$earlier >= $before - 0.5 && $earlier >= 0.0} continue
   for {set swap 0} {$swap < $swaps_per_path} {incr swap} {
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $endpoint]]
     set path [lindex [find_timing_paths -to $pin -path_delay max -scenes SS -group_path_count 1] 0]
@@ -301,7 +301,7 @@ dict for {endpoint slack} $tight_after {
   }
   set after [endpoint_slack $endpoint max SS]
   puts [format "clock eco: %s setup %.1f ps before the edit, %.1f with the earlier clock, %.1f after the path's swaps" \
-          $endpoint $before $slack $after]
+          $endpoint $before $earlier $after]
   if {$after < $setup_floor && $after < $before} { lappend unmended $endpoint }
 }
 puts "clock eco: [dict size $path_swaps] data path cells to LVT, [llength $unmended] endpoints left under the floor"

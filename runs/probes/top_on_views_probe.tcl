@@ -7,7 +7,10 @@
 # the partition's view for VIEWS/sfb_partition_CORNER.lib, and reads the
 # top's SDC of MODE. It reports the hold or setup misses (SIDES), counted
 # at the partitions' pins and by pin name, and, for the pins named in
-# PINS, their setup and hold slack and the sum of the two.
+# PINS, their setup and hold slack and the sum of the two. With
+# PIN_MARGINS set, it writes to that file the worst setup and hold slack
+# through every pin of each partition but the wide request inputs (all
+# req_* but req_valid and req_ready), one line a pin.
 #
 #   SIGNOFF_RUN=build/signoff/sfb_top_release CORNER=FF MODE=func SIDES=min \
 #   VIEWS=build/sfb_partition/views PINS='u_partition_*/req_valid' \
@@ -71,4 +74,22 @@ foreach pattern [expr {[info exists ::env(PINS)] ? $::env(PINS) : ""}] {
     puts [format "probe: %s %s %-32s setup %7.1f hold %7.1f sum %7.1f" $corner $mode [get_full_name $pin] \
             $setup $hold [expr {$setup + $hold}]]
   }
+}
+
+if {[info exists ::env(PIN_MARGINS)]} {
+  set out [open $::env(PIN_MARGINS) w]
+  puts $out "# pin direction setup_ps hold_ps ($corner $mode)"
+  foreach cell [get_cells u_partition_*] {
+    foreach pin [get_pins -of_objects $cell] {
+      set name [get_full_name $pin]
+      if {[string match */core_clk $name] || [regexp {/req_(?!valid|ready)} $name]} continue
+      set row [list $name [get_property $pin direction]]
+      foreach side {max min} {
+        set paths [find_timing_paths -through $pin -path_delay $side -group_path_count 1]
+        lappend row [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+      }
+      puts $out [join $row " "]
+    }
+  }
+  close $out
 }
