@@ -46,25 +46,30 @@ loop-report``), which times the final database with its extracted
 parasitics in functional mode, one path for each bank, start kind, corner
 and check. The following table gives revision A's figures, on the rebuilt
 partition's supply-patched final database ``8_supply`` (run
-``partition_route_4`` with its third timing ECO, run ``partition_eco_3``)
-with the parasitics of its ECO stage. That ECO touched no loop path; its
-routing moved these figures by at most 0.2 ps.
+``partition_route_4`` with its third timing ECO, run ``partition_eco_3``,
+and its clock ECO, run ``partition_clock_eco_1``) with the parasitics of
+the clock ECO stage. The timing ECO touched no loop path. The clock ECO
+gave LVT cells to leaves that clock some of the loop's registers (bank 2's
+set registers among them, on a leaf with completion-tag registers), which
+moved bank 0's register start from +133.6 to +117.4 ps, bank 2's from
++177.8 to +188.1 ps and bank 3's from +137.8 to +128.7 ps at SS, and the
+macro starts by at most 9.9 ps.
 
 ======  ==================  ===============  =============
 Bank    Start               SS setup (ps)    FF hold (ps)
 ======  ==================  ===============  =============
-0       decision registers  +133.6           +44.0
-0       tag macros          +64.4            +202.7
+0       decision registers  +117.4           +44.0
+0       tag macros          +64.5            +202.9
 1       decision registers  +153.4           +29.6
 1       tag macros          +48.2            +197.4
-2       decision registers  +177.8           +37.3
-2       tag macros          +70.4            +202.0
-3       decision registers  +137.8           +38.2
-3       tag macros          +37.7            +204.0
+2       decision registers  +188.1           +40.2
+2       tag macros          +80.3            +199.7
+3       decision registers  +128.7           +41.6
+3       tag macros          +37.8            +202.4
 ======  ==================  ===============  =============
 
-The worst setup path of revision A now ends at bank 3's
-``decision_entries[34]`` from its tag macros (+37.7 ps). On the earlier
+The worst setup path of revision A ends at bank 3's
+``decision_entries[34]`` from its tag macros (+37.8 ps). On the earlier
 database (+39.5 ps, bank 1) the worst path ran from the high tag macro
 (``rdata_out[21]``) through the bypass, the compare, the least-count
 choice and the hit select to ``decision_entries[84]``: 239.8 ps of macro

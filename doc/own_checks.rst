@@ -70,7 +70,7 @@ Variable                Default                                         Use
 ======================  ==============================================  ===========================================
 ``PARTITION_NETLIST``   ``build/signoff/sfb_partition/layout/final.v``  scan shift, flat timing
 ``TOP_NETLIST``         ``build/signoff/sfb_top/layout/final.v``        scan shift, flat timing
-``PARTITION_SPEF``      ``build/sfb_partition/7_eco.spef``              flat timing, every corner
+``PARTITION_SPEF``      ``build/sfb_partition/7_1_clock.spef``          flat timing, every corner
 ``TOP_SPEF``            ``build/sfb_top/10_eco.spef``                   flat timing, every corner
 ``PARTITION_ODB``       ``build/sfb_partition/8_supply.odb``            layout targets
 ``TOP_ODB``             ``build/sfb_top/10_eco.odb``                    layout targets

@@ -45,7 +45,7 @@ sfb_top,hold_slack_ns,0.004709
 sfb_top,max_delays_ns,0.943
 sfb_top,multicycles,3
 sfb_top,period_ns,0.943
-sfb_top,power_mw,807.568
+sfb_top,power_mw,807.638
 sfb_top,setup_slack_ns,0.006213
 sfb_top,synth_cells,25655
 sfb_top,timed_endpoints,35080
