@@ -142,7 +142,11 @@ falls.
 Each partition's registers lie about 344 ps at SS (188 ps at FF) behind its
 clock pin. The top's tree drives the partitions' clock pins early by that
 amount, so that the top's own registers and the partitions' registers are
-clocked together. The chip's clock must reach ``core_clk`` with the
+clocked together. A partition's port registers stand within 34.9 ps of
+its earliest one at SS (31.6 ps at FF), after its clock ECO, and the top's
+tree reaches the eight clock pins up to 28.3 ps apart, so every port
+register of both levels stands within 47.2 ps of their mean (the own check
+``port_clocks``). The chip's clock must reach ``core_clk`` with the
 insertion that the top's tree reports in its sign-off run.
 
 4 Port timing

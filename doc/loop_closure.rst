@@ -86,31 +86,32 @@ way's own hit and the bypassed counts it forms the halve condition, and each
 count bit takes revision A's next value, or the halved count, or 4 for the
 hit way, in one gate before its D pin, so the late hit meets a single level.
 The 100 added cells stand beside the decide logic, 56 spares there were
-used, and no cell moved. Fourteen cells on the count paths were swapped to
-LVT after extraction. The following table gives revision B's loop paths on
-its final database ``8_revb``, the ECO applied to the rebuilt revision A
-after its third timing ECO (run ``partition_revb_eco_3``), with its own
+used, and no cell moved. Cells on the count paths whose setup the
+extraction shows short are swapped to LVT after extraction: fourteen
+before the clock ECO, five on the clock ECO's database. The
+following table gives revision B's loop paths on its final database
+``8_revb``, the ECO applied to the rebuilt revision A after its third
+timing ECO and its clock ECO (run ``partition_revb_eco_4``), with its own
 extracted parasitics (``make loop-report-revb``).
 
 ======  ==================  ===============  =============
 Bank    Start               SS setup (ps)    FF hold (ps)
 ======  ==================  ===============  =============
-0       decision registers  +132.4           +44.0
-0       tag macros          +39.0            +202.8
-1       decision registers  +143.5           +29.4
-1       tag macros          +28.0            +197.4
-2       decision registers  +132.1           +37.2
-2       tag macros          +45.9            +202.1
-3       decision registers  +100.1           +38.7
-3       tag macros          +5.5             +204.0
+0       decision registers  +116.3           +44.0
+0       tag macros          +39.2            +203.1
+1       decision registers  +142.6           +29.4
+1       tag macros          +26.3            +197.4
+2       decision registers  +138.9           +40.1
+2       tag macros          +45.9            +199.8
+3       decision registers  +90.9            +41.9
+3       tag macros          +5.6             +202.4
 ======  ==================  ===============  =============
 
 Every loop path meets setup at SS and hold at FF in both revisions.
-Revision B's worst, +5.5 ps from bank 3's tag macros to
-``decision_entries[36]`` (a count bit), took 32.2 ps of the loop's margin
-in that bank (+37.7 ps in revision A); on the ECO's first application it
-read +6.7 ps, then the partition's worst setup path in sign-off (run
-``sfb_partition_revb``). In run ``sfb_partition_revb_eco3`` the worst setup
-path is ``req_valid`` into the head clock gate (+3.6 ps). Sign-off of revision B
+Revision B's worst, +5.6 ps from bank 3's tag macros to
+``decision_entries[36]`` (a count bit), takes 32.2 ps of the loop's margin
+in that bank (+37.8 ps in revision A); before the clock ECO it read
++5.5 ps, and on the ECO's first application +6.7 ps, then the partition's
+worst setup path in sign-off (run ``sfb_partition_revb``). Sign-off of revision B
 (run ``sfb_partition_revb``) proves the ECO netlist equal to the
 resynthesized patched RTL, register by register.

@@ -83,7 +83,8 @@ of run ``own_checks_final2`` with each partition register moved by its
 change here (probe ``port_clocks_projection``) puts the latest register
 40.6 ps after the mean at SS, at a span of 34.9 ps.
 
-Tool lines of the stage (log ``7_1_clock.log``):
+Tool lines of the stage (log ``7_1_clock.log`` of the repeat below; two of
+the 17 endpoint lines shown):
 
 .. code-block:: text
 
@@ -92,6 +93,8 @@ Tool lines of the stage (log ``7_1_clock.log``):
    clock eco: round 2, 91 port registers late, 6 clock cells to LVT (clkbuf_0_u_evict_queue.output_clock clkbuf_4_5__f_core_clk_regs clkbuf_4_0__f_core_clk_regs clkbuf_4_1__f_core_clk_regs clkbuf_4_11__f_core_clk_regs clkbuf_4_6__f_core_clk_regs)
    clock eco: round 3, 32 port registers late, 1 clock cells to LVT (clkbuf_3_0_0_core_clk_regs)
    clock eco: round 4, 12 port registers late, no clock cell left to swap
+   clock eco: region_log2[13]$_SDFF_PN0_/D setup 18.1 ps before the edit, -10.0 with the earlier clock, 7.5 after the path's swaps
+   clock eco: u_request_buffer.req_ready$_SDFF_PN0_/D setup 19.2 ps before the edit, -7.7 with the earlier clock, 4.0 after the path's swaps
    clock eco: 17 data path cells to LVT, 0 endpoints left under the floor
    clock eco: 0 data path cells back to their regular flavor for hold at FF ()
    7_1_clock SS: setup WNS 2.0 ps TNS 0.0 ps, hold WNS 23.1 ps TNS 0.0 ps
@@ -125,6 +128,14 @@ Setup WNS at SS / hold WNS at FF                        2.0 / 2.8    2.0 / 2.8
 Hold WNS at SS                                          31.4 ps      23.1 ps
 Cells that changed flavor                               -            42
 ======================================================  ===========  ===========
+
+The stage ran first with the script of commit ``53ae5fb``, whose log gave
+each repaired endpoint's slack after its swaps in place of its slack with
+the earlier clock. Run again in a scratch folder with the script of commit
+``17049f2``, which names that slack right (run ``partition_clock_eco_2``),
+it wrote the same netlist, DEF, swap report and extraction (the SPEF's
+date aside): the endpoints stood at -10.0 to +2.2 ps with the earlier
+clock and at +4.0 to +17.8 ps after their swaps.
 
 The stage's check was seen to fail on a bad input: run with
 ``CLOCK_ROUNDS=0`` (no swap) in a scratch folder on the same database, it
