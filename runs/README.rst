@@ -135,6 +135,29 @@ revision B's top with its twelve bench runs. mutant_port_hash_probe
 compared every top output of the twelve bench runs with and without the
 top's survivors 19 and 99, and found them equal (doc/verification.rst,
 section 2).
+The clock ECO's runs are recorded in runs/partition_clock_eco.rst.
+partition_clock_leaves listed every clock cell of ``7_eco`` with its sinks'
+arrival. top_pin_margins read the top's worst setup and hold through every
+partition pin but the wide request inputs at FF, on sign-off run
+sfb_top_eco3q's layout with the views before the clock ECO (its hold
+column is the least, at ``req_valid``).
+partition_clock_eco_1 is the clock ECO stage ``7_1_clock`` at commit
+``53ae5fb``, and partition_clock_bad_input the same stage with no swap in
+a scratch folder, which failed its check (65.2 ps against 36.0);
+partition_clock_eco_2 ran it again with the script of commit ``17049f2``
+and wrote the same netlist, DEF and extraction. port_clocks_projection
+moved each partition register of own_checks_final2's table by its change
+in the stage (40.6 ps from the mean at SS, 35.3 ps at FF).
+top_on_views_clock timed sfb_top_eco3q's layout on the new views at FF and
+SS in ``func`` and at FF in ``shift``, with no miss. sfb_partition_clock1
+and sfb_top_clock1 are the full sign-off runs with ``--record`` at commit
+``53ae5fb`` on the new partition database and views; the top's layout is
+unchanged. The kernel ended revision B's ECO in its first run
+(partition_revb_eco_4 (first)) when the machine ran out of memory, and
+own_checks_clock_timing, an early flat-timing run beside it, was stopped
+then to free memory; partition_revb_eco_4 is
+revision B's ECO run again, unchanged, on the new database, with 5 count
+cells to LVT where 14 were before.
 
 ================================  ============  ========  ===========  ========  ========  =====  =======
 Run                               Stage         WNS       TNS          Hold      Overflow  DRC    Area
@@ -226,6 +249,18 @@ sfb_top_release_eco3q             GDS           6.2       0.0          4.7      
 sfb_top_revb_release_eco3q        GDS           6.2       0.0          4.7       -         0      -
 revb_bench_check                  bench         -         -            -         -         -      -
 mutant_port_hash_probe            probe         -         -            -         -         -      -
+partition_clock_leaves            probe         -         -            -         -         -      -
+top_pin_margins                   probe         -         -            +9.7      -         -      -
+partition_clock_eco_1             clock ECO     2.0       0.0          2.8       -         -      -
+partition_clock_bad_input         clock ECO     2.0       0.0          2.8       -         -      -
+port_clocks_projection            probe         -         -            -         -         -      -
+top_on_views_clock                probe         -         -            -         -         -      -
+sfb_partition_clock1              GDS           7.0       0.0          2.8       -         0      -
+own_checks_clock_timing           stopped       -         -            -         -         -      -
+partition_revb_eco_4 (first)      stopped       -         -            -         -         -      -
+sfb_top_clock1 (sign-off)         GDS           6.2       0.0          4.7       -         0      -
+partition_clock_eco_2             clock ECO     2.0       0.0          2.8       -         -      -
+partition_revb_eco_4              ECO droute    5.6       0.0          2.8       -         0      -
 ================================  ============  ========  ===========  ========  ========  =====  =======
 
 The following table gives the records of the runs that decided something.
@@ -261,6 +296,7 @@ sfb_top_eco.rst                 the top's timing ECO runs on the lanes
 flat_timing_reset.rst           flat timing: the reset's two bounds, the reference
 partition_area.rst              the partition's area by class and stage
 port_clocks.rst                 the port registers' clock spread at SS
+partition_clock_eco.rst         the partition's clock ECO and its probes
 ==============================  ===================================================
 
 Layout pictures

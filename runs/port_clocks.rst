@@ -7,13 +7,14 @@
 Port clocks across the hierarchy: the spread at SS
 =====================================================
 
-The own check ``port_clocks`` fails at SS on the final databases: a port
-register stands 67.3 ps from the mean of all port registers (832.9 ps),
-against 47.2 ps (run ``own_checks_eco3``). It passes at FF with 46.2 ps. This
-record reads the check's table (``port_clocks.rpt``, one line for each of
-the 11,741 registers) and the partition's clock paths to its latest port
-registers (an OpenSTA session on ``8_supply`` with its ``7_eco``
-extraction), to find what makes the spread. No fix was run.
+The own check ``port_clocks`` failed at SS on the databases before the
+partition's clock ECO: a port register stood 67.3 ps from the mean of all
+port registers (832.9 ps), against 47.2 ps (run ``own_checks_eco3``). It
+passed at FF with 46.2 ps. This record reads the check's table
+(``port_clocks.rpt``, one line for each of the 11,741 registers) and the
+partition's clock paths to its latest port registers (an OpenSTA session
+on ``8_supply`` with its ``7_eco`` extraction), to find what makes the
+spread. The fix that was run is in its last section.
 
 Two parts add up
 ================
@@ -66,5 +67,24 @@ work:
 
 Each is a change to a signed-off clock tree: a partition ECO, then revision
 B's ECO applied again, both levels' views written again, and both tops
-signed off again. That chain takes about five hours on this machine, and
-it was not started.
+signed off again.
+
+The fix that was run
+====================
+
+Only the partition's part was changed. Its clock ECO stage ``7_1_clock``
+(runs/partition_clock_eco.rst) gave LVT cells of the same footprint to 25
+clock cells above the late port registers, the eviction queue's gated
+branch among them, and to 17 hold cells on the paths that the earlier
+clock tightened. The partition's port registers then stand within 34.9 ps
+of its earliest one at SS, against 65.2 ps. The eviction registers and
+the completion tags came in with the rest, so the top's 28.3 ps across the
+eight clock pins could stay. The check then read (run
+``own_checks_clock1``):
+
+.. code-block:: text
+
+   port_clocks SS: top 5461 registers, insertion 826.9 ps (806.5 to 864.7), skew 58.2 ps; partition 6280 registers, insertion 829.4 ps (806.6 to 869.9), skew 63.3 ps; furthest 40.6 ps from the mean 829.3 ps (limit 47.2)
+
+as the projection of the stage's changes onto the earlier table had given
+(40.6 ps).

@@ -28,11 +28,11 @@ sfb_partition_revb,exceptions,4
 sfb_partition_revb,hold_slack_ns,0.002823
 sfb_partition_revb,max_delays_ns,0.943
 sfb_partition_revb,period_ns,0.943
-sfb_partition_revb,power_mw,99.7036
-sfb_partition_revb,setup_slack_ns,0.003636
+sfb_partition_revb,power_mw,99.7123
+sfb_partition_revb,setup_slack_ns,0.005593
 sfb_partition_revb,synth_cells,48024
 sfb_partition_revb,timed_endpoints,44520
-sfb_partition_revb,wire_length_um,352950
+sfb_partition_revb,wire_length_um,352958
 sfb_top,bench_latency_cycles,9
 sfb_top,bench_quads_per_cycle,1
 sfb_top,bench_stall_latency_cycles,9
