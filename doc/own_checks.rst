@@ -258,12 +258,13 @@ clock tree and repair have added cells.
 7 Results
 =========
 
-The last run of every check (run ``own_checks_eco3r``, with the scripts of
-commit ``6cced64``) read the final databases: the partition's ``8_supply``
-after its third timing ECO with its ``7_eco`` extraction, and the top's
-``10_eco`` with its own extraction, with the sign-off runs' netlists
-(``sfb_partition_eco3`` and ``sfb_top_eco3p``). 28 checks passed and 2
-failed. The following table gives the results.
+The last run of every check (run ``own_checks_clock1``, with the scripts of
+commit ``17049f2``) read the final databases: the partition's ``8_supply``
+after its third timing ECO and its clock ECO, with the clock ECO's
+``7_1_clock`` extraction, and the top's ``10_eco`` with its own
+extraction, with the sign-off runs' netlists (``sfb_partition_clock1`` and
+``sfb_top_clock1``). 29 checks passed and 1 failed. The following table
+gives the results.
 
 ==============================  =======  ==============================================================
 Check                           Verdict  Figures
@@ -276,21 +277,28 @@ reset_skew                      pass     3 runs (seeds 1 to 3), each partition's
 scan_shift ``sfb_partition``    pass     4 chains of 2,593 flops, 2,665 cycles
 scan_shift ``sfb_top``          pass     34 chains, 6,551 cycles; the top's own 6,479 and 715 flops
 flat_timing ``func`` SS         pass     setup 6.2 ps, hold 19.5 ps; boundary 7.7 and 28.5 ps; the
-                                         reset's top part 33.0 ps, partition part 342.5 ps
+                                         reset's top part 33.0 ps, partition part 340.3 ps
 flat_timing ``func`` FF         pass     setup 207.4 ps, hold 2.8 ps; boundary hold 9.1 ps
 flat_timing ``shift`` SS        pass     setup 465.3 ps, hold 22.9 ps
-flat_timing ``shift`` FF        pass     setup 664.9 ps, hold 2.8 ps; boundary hold 7.3 ps
-port_clocks SS                  fail     67.3 ps from the mean of 832.9 ps (limit 47.2); the partitions'
-                                         registers spread from 806.6 to 900.2 ps
-port_clocks FF                  pass     46.2 ps from the mean of 479.2 ps
+flat_timing ``shift`` FF        pass     setup 664.9 ps, hold 2.8 ps; boundary hold 18.6 ps
+port_clocks SS                  pass     40.6 ps from the mean of 829.3 ps (limit 47.2); the partitions'
+                                         registers spread from 806.6 to 869.9 ps
+port_clocks FF                  pass     35.3 ps from the mean of 477.9 ps
 layout targets, partition       fail     utilization 57.39% (cells 7,903, macros 1,941, core 17,153
                                          um2); outline 186.84 x 93.42 um, 2:1; pins and SLVT (0%) pass
 layout targets, top             pass     one column in order, channels 9.972 um, pins, SLVT 0.63% of
                                          its own cells and 0.06% over the die
-eco_cells                       pass     100 added, 0 moved, 0 removed, 15 resized (limit 300)
+eco_cells                       pass     100 added, 0 moved, 0 removed, 5 resized (limit 300)
 ==============================  =======  ==============================================================
 
-The run before (``own_checks_eco3``, scripts of commit ``0acfa2d``) failed
+The run before on the databases without the partition's clock ECO (run
+``own_checks_final2``, scripts of commit ``7d004ea``) failed port_clocks at
+SS with 67.3 ps from the mean of 832.9 ps, its partitions' registers
+spreading from 806.6 to 900.2 ps, and passed it at FF with 46.2 ps; the
+clock ECO's record (runs/partition_clock_eco.rst) gives the change. Its
+other verdicts were those above, with boundary hold 7.3 ps in shift at FF
+and 15 cells resized by revision B's ECO. The run before that
+(``own_checks_eco3``, scripts of commit ``0acfa2d``) failed
 flat setup at SS by 255.1 ps on ``core_rst_n`` into partition 7's
 synchronizer. The check then held the whole path to one period, across
 both levels' parts. Its report also held setup misses down to -21.9 ps at

@@ -157,7 +157,15 @@ unchanged. The kernel ended revision B's ECO in its first run
 own_checks_clock_timing, an early flat-timing run beside it, was stopped
 then to free memory; partition_revb_eco_4 is
 revision B's ECO run again, unchanged, on the new database, with 5 count
-cells to LVT where 14 were before.
+cells to LVT where 14 were before, and sfb_partition_revb_clock1 its full
+sign-off with ``--record`` at commit ``17049f2``. own_checks_clock1 is the
+whole own check run on these databases with the scripts of commit
+``17049f2``: 29 passing and 1 failing, the partition's utilization
+(runs/excerpts/own_checks_final.txt); port_clocks read 40.6 ps from the
+mean at SS and 35.3 ps at FF. views_clock wrote the Liberty views of both
+revisions' partition (from ``7_1_clock`` and ``8_revb``) and of both tops
+(from ``10_eco`` on those views), one corner a session, with the LEF
+abstracts from the partition's SS session.
 
 ================================  ============  ========  ===========  ========  ========  =====  =======
 Run                               Stage         WNS       TNS          Hold      Overflow  DRC    Area
@@ -261,6 +269,9 @@ partition_revb_eco_4 (first)      stopped       -         -            -        
 sfb_top_clock1 (sign-off)         GDS           6.2       0.0          4.7       -         0      -
 partition_clock_eco_2             clock ECO     2.0       0.0          2.8       -         -      -
 partition_revb_eco_4              ECO droute    5.6       0.0          2.8       -         0      -
+sfb_partition_revb_clock1         GDS           5.6       0.0          2.8       -         0      -
+own_checks_clock1                 own check     6.2       n/a          +2.8      -         -      -
+views_clock                       views         -         -            -         -         -      -
 ================================  ============  ========  ===========  ========  ========  =====  =======
 
 The following table gives the records of the runs that decided something.
@@ -311,7 +322,10 @@ stage.
 ``sfb_partition_layout.png`` shows the partition's final database, the
 third timing ECO's stage ``7_eco`` (run ``partition_eco_3``, commit
 ``d9214ee``) on the routed partition of run ``partition_route_4``, to which
-the supply patch ``8_supply`` adds only supply metal. Logic cells are blue, and flip-flops and clock gates teal.
+the supply patch ``8_supply`` adds only supply metal; drawn again by
+``make partition-picture`` from the clock ECO's stage ``7_1_clock`` at
+commit ``d28934b``, which changes only cell flavors, it came out the same.
+Logic cells are blue, and flip-flops and clock gates teal.
 The 12 register files stand in four banks of three, with the 128x64 macros in
 orange and the 32x46 macros in pink. The M5 and M6 power straps are faint
 grey lines, and the signal pins are green marks at the edges.

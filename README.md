@@ -16,55 +16,64 @@ partition.
 
 The partition is **signed off in both revisions**: `signoff run` ends in
 SIGNOFF PASS with `--record` for `sfb_partition` on its final database (run
-`sfb_partition_eco3`) and for `sfb_partition_revb`, revision B's ECO
-applied again on it (run `sfb_partition_revb_eco3`: 100 cells added,
-nothing moved, frozen and equivalence passing). The final database is the
-rebuilt partition (run `partition_route_4`, flow of commit `563608b`)
-after its third timing ECO (run `partition_eco_3`, commit `d9214ee`,
-runs/partition_eco_3.rst), which put LVT hold buffers on `req_valid`'s
-short paths and on `core_rst_n`'s path into the reset synchronizer, so
-that the top meets hold at those pins.
+`sfb_partition_clock1`, commit `53ae5fb`) and for `sfb_partition_revb`,
+revision B's ECO applied again on it (run `sfb_partition_revb_clock1`,
+commit `17049f2`: 100 cells added, nothing moved, frozen and equivalence
+passing). The final database is the rebuilt partition (run
+`partition_route_4`, flow of commit `563608b`) after its third timing ECO
+(run `partition_eco_3`, commit `d9214ee`, runs/partition_eco_3.rst), which
+put LVT hold buffers on `req_valid`'s short paths and on `core_rst_n`'s
+path into the reset synchronizer, so that the top meets hold at those
+pins, and after its clock ECO (stage `7_1_clock`, run
+`partition_clock_eco_1`, commit `53ae5fb`, runs/partition_clock_eco.rst),
+which gave 25 clock cells and 17 hold cells the LVT cell of the same
+footprint, so that its port registers stand within 34.9 ps of the earliest
+at SS (65.2 ps before) and the own check `port_clocks` passes.
 
 The top (`sfb_top`) is **signed off in both revisions** on its final
 database `10_eco`, the fourth ECO round (run `sfb_top_eco_6`,
 runs/sfb_top_eco.rst section 7), timed on the partition views written
-again from the third partition ECO: SIGNOFF PASS with `--record` in runs
-`sfb_top_eco3p` and `sfb_top_revb_eco3p` (revision B's top is revision A's
-layout on revision B's partition, with its frozen check passing), and again
-at commit `7a09c75`, with the bench that holds the `reset_skew` case and
-revision B's twelve bench runs, in runs `sfb_top_eco3q` and
-`sfb_top_revb_eco3q`, with the same figures. The
+from the clock ECO's database: SIGNOFF PASS with `--record` in runs
+`sfb_top_clock1` (commit `53ae5fb`) and `sfb_top_revb_clock1` (commit
+`89ee82c`; revision B's top is revision A's layout on revision B's
+partition, with its frozen check passing). The top's layout did not change
+for the clock ECO, and its figures are those of the earlier runs on the
+third partition ECO's views (`sfb_top_eco3p`, `sfb_top_eco3q` and their
+revision B twins). The
 fourth round had left hold misses at the partitions' `req_valid` (-20.7 ps
 at SS, -15.7 ps at FF) and, in shift mode, partition 0's `core_rst_n`
 (-19.9 ps at FF), where the top had no room for the delay; the partition
-now carries it, and the unchanged top meets hold there by +9.7 ps at FF
-and +33.3 ps at SS (`req_valid`) and +13.9 ps in shift (`core_rst_n`).
+now carries it, and the unchanged top met hold there by +9.7 ps at FF
+and +33.3 ps at SS (`req_valid`) and +13.9 ps in shift (`core_rst_n`);
+on the clock ECO's views `req_valid` reads +21.0 ps at FF and +64.3 ps at
+SS (probe `top_on_views_clock`).
 
-The design as a whole is **not signed off** and **not released**: two of
-the project's own checks fail (port clocks at SS and the partition's
-utilization, below, both in `signoff/pending` with their figures and
-causes), and `make signoff` has not run whole from a clean checkout.
-`signoff run --release` passes on these databases at `sfb_partition`,
-`sfb_top`, `sfb_partition_revb` and `sfb_top_revb`, all four configurations (runs
-`sfb_partition_release_eco3`, `sfb_top_release_eco3`,
-`sfb_partition_revb_release_eco3` and `sfb_top_revb_release_eco3`), and
-again at both tops at commit `7d004ea`, with the current bench (runs
-`sfb_top_release_eco3q`, `sfb_top_revb_release_eco3q`). What
-stands open is listed below and in `signoff/pending`.
+The design as a whole is **not signed off** and **not released**: one of
+the project's own checks fails (the partition's utilization, 57.39% against
+52 +- 1%, in `signoff/pending` with its figure and cause; run
+`own_checks_clock1`, 29 of 30 passing), and `make signoff` has not run
+whole from a clean checkout. `signoff run --release` passed on the
+databases before the clock ECO at all four configurations (runs
+`sfb_partition_release_eco3`, `sfb_partition_revb_release_eco3`,
+`sfb_top_release_eco3q`, `sfb_top_revb_release_eco3q`). What stands open
+is listed below and in `signoff/pending`.
 
 ## Targets and results
 
 The following table gives each target against its latest measured figure.
-Partition figures come from the full sign-off runs `sfb_partition_eco3` on
-the final database (the third timing ECO's, run `partition_eco_3`, with
-its supply patch; recorded in commit `5b09f7a`) and
-`sfb_partition_revb_eco3` on revision B's ECO of it (recorded in commit
-`37d84a3`). Top figures marked `sfb_top_eco3p` come from the full sign-off
-run of the top's final database `10_eco` on the partition views of that
-database (recorded in commit `0acfa2d`), and `sfb_top_revb_eco3p` from
-revision B's top on revision B's views (recorded in commit `4dbe325`);
-runs `sfb_top_eco3q` and `sfb_top_revb_eco3q` gave the same figures at
-commit `7a09c75`. `10_eco` is the fourth ECO round
+Partition figures come from the full sign-off runs `sfb_partition_clock1`
+on the final database (the clock ECO's stage `7_1_clock` on the third
+timing ECO's, with its supply patch; run at commit `53ae5fb`, recorded in
+commit `17049f2`) and `sfb_partition_revb_clock1` on revision B's ECO of it
+(run at commit `17049f2`, recorded in commit `d28934b`). Top figures come
+from the full sign-off runs `sfb_top_clock1` of the top's final database
+`10_eco` on the partition views of that database (run at commit
+`53ae5fb`, recorded in commit `8a94ee1`) and `sfb_top_revb_clock1` of
+revision B's top on revision B's views (run at commit `89ee82c`); the
+top's layout is that of the earlier runs `sfb_top_eco3p` and
+`sfb_top_eco3q`, which gave the same slack. Own check figures come from
+run `own_checks_clock1` (scripts of commit `17049f2`) on these databases
+and netlists. `10_eco` is the fourth ECO round
 (run `sfb_top_eco_6`, commit `f1b137d`) on the third round's swap stage
 `9_1_swap` (run `sfb_top_swap_1`), on the third round's `9_eco` (run
 `sfb_top_eco_5`, commit `b00edc0`), on the second round's `8_eco` (run
@@ -77,27 +86,27 @@ brackets are from the earlier runs named with them.
 |---|---|---|---|
 | Quads per cycle | at least 1.0 | 1.0 partition (A and B), 1.0 top | bench `test=workload` |
 | Latency without bank conflicts | at most 10 edges | 10 partition (A and B), 9 top | bench, every run |
-| Setup at SS, partition | 0 ps | +3.6 ps (A and B, `req_valid` into the request buffer's head clock gate) | `sfb_partition_eco3`, `sfb_partition_revb_eco3` |
-| Hold at FF, partition | 0 ps | +2.8 ps (A), +2.8 ps (B) | `sfb_partition_eco3`, `sfb_partition_revb_eco3` |
-| Replacement loop, SS setup and FF hold | 0 ps | +37.7 ps and +29.6 ps (A), +5.5 ps and +29.4 ps (B) | `make loop-report`, `make loop-report-revb` stages on the final databases (runs/excerpts/) |
-| Revision B ECO cells | at most 300 | 100 added, 56 spares reused, 15 resized, 0 moved or removed | `sfb_partition_revb_eco3` frozen |
-| Revision B equivalence | proved | all registers, all four banks | `sfb_partition_revb_eco3` equiv |
-| Static IR drop, partition share | at most 1.5% | 0.67% (VDD), 0.61% (VSS) | `sfb_partition_eco3` |
-| DRC, LVS, partition | none | none, pass (A and B) | `sfb_partition_eco3`, `sfb_partition_revb_eco3` |
-| Partition outline | 186.84 x 93.42 um within 1%, 2:1 | 17,455 um2, 2.00 | `sfb_partition_eco3` goals |
-| Partition utilization | 52 +- 1% | 57.39% of the core in the own check; 57.82% (A), 57.88% (B) in sign-off's figure | own check `layout` on `8_supply` (run `own_checks_eco3r`), `sfb_partition_eco3`, `sfb_partition_revb_eco3` |
-| Setup at SS, top | 0 ps | +6.2 ps (the arbiter's output line into the combining buffer's entry gate, both revisions); +6.4 ps after the third ECO round, -24.1 ps after the first, -69.0 ps before the ECO | `sfb_top_eco3p`, `sfb_top_revb_eco3p` (`sfb_top_swap1`, `sfb_top_eco2`, `sfb_top_lanes_6final`) |
-| Hold, top | 0 ps | +4.7 ps FF (`req_lod[198]` into partition 6), +10.0 ps TT, +18.1 ps SS in both modes (B: +4.7, +10.1, +18.3 ps); at `req_valid` +9.7 ps FF and +33.3 ps SS, at `core_rst_n` in shift +13.9 ps FF. Before the third partition ECO the same top missed -15.7 ps FF and -20.7 ps SS at `req_valid` and -19.9 ps in shift | `sfb_top_eco3p`, `sfb_top_revb_eco3p` (`sfb_top_eco6`) |
-| Flat timing, both levels, SS and FF, both modes | 0 ps | setup +6.2 ps at SS (func), hold +2.8 ps at FF; the raw reset's parts +33.0 ps (top) and +342.5 ps (partition) at SS; -255.1 ps before the check read the reset by both levels' bounds and the top's own reference | own checks `own_checks_eco3r` (`own_checks_eco3`) |
-| Port registers' clock, from their mean across both levels | at most 47.2 ps | 67.3 ps at SS (fails), 46.2 ps at FF | own checks `own_checks_eco3r` |
-| Static IR drop, top share | at most 1.5% | 1.13% VDD, 1.25% VSS | `sfb_top_eco3p` |
-| Slew, top | Liberty's 320 ps | 0 pins over, worst 318.0 ps at SS; 24 pins over after the second ECO round, 629 after the first | `sfb_top_eco3p` (`sfb_top_eco3`, `sfb_top_eco2`) |
-| DRC, LVS, top | none beyond a stock block's | DRC passes on 366 sampled windows of 1,827 (markers only in the 15 rules that stock blocks break, not judged); LVS passes; no router marker (3 before the third ECO round) | `sfb_top_eco3p`, `sfb_top_revb_eco3p` |
+| Setup at SS, partition | 0 ps | +7.0 ps (A, the eviction queue's write column into an entry), +5.6 ps (B, bank 3's tag macro into a count bit); +3.6 ps before the clock ECO | `sfb_partition_clock1`, `sfb_partition_revb_clock1` (`sfb_partition_eco3`) |
+| Hold at FF, partition | 0 ps | +2.8 ps (A), +2.8 ps (B) | `sfb_partition_clock1`, `sfb_partition_revb_clock1` |
+| Replacement loop, SS setup and FF hold | 0 ps | +37.8 ps and +29.6 ps (A), +5.6 ps and +29.4 ps (B) | `make loop-report`, `make loop-report-revb` stages on the final databases (doc/loop_closure.rst) |
+| Revision B ECO cells | at most 300 | 100 added, 56 spares reused, 5 resized, 0 moved or removed (15 resized before the clock ECO) | `sfb_partition_revb_clock1` frozen, own check `eco_cells` |
+| Revision B equivalence | proved | all registers, all four banks | `sfb_partition_revb_clock1` equiv |
+| Static IR drop, partition share | at most 1.5% | 0.67% (VDD), 0.61% (VSS) | `sfb_partition_clock1` |
+| DRC, LVS, partition | none | none, pass (A and B) | `sfb_partition_clock1`, `sfb_partition_revb_clock1` |
+| Partition outline | 186.84 x 93.42 um within 1%, 2:1 | 17,455 um2, 2.00 | `sfb_partition_clock1` goals |
+| Partition utilization | 52 +- 1% | 57.39% of the core in the own check; 57.82% (A), 57.88% (B) in sign-off's figure | own check `layout` on `8_supply` (run `own_checks_clock1`), `sfb_partition_clock1`, `sfb_partition_revb_clock1` |
+| Setup at SS, top | 0 ps | +6.2 ps (the arbiter's output line into the combining buffer's entry gate, both revisions); +6.4 ps after the third ECO round, -24.1 ps after the first, -69.0 ps before the ECO | `sfb_top_clock1`, `sfb_top_revb_clock1` (`sfb_top_swap1`, `sfb_top_eco2`, `sfb_top_lanes_6final`) |
+| Hold, top | 0 ps | +4.7 ps FF (`req_lod[198]` into partition 6), +10.0 ps TT, +18.1 ps SS in both modes (B: +4.7, +10.1, +18.3 ps in `sfb_top_revb_eco3p`); at `req_valid` +21.0 ps FF and +64.3 ps SS on the clock ECO's views (+9.7 and +33.3 ps before it), at `core_rst_n` in shift +13.9 ps FF before it. Before the third partition ECO the same top missed -15.7 ps FF and -20.7 ps SS at `req_valid` and -19.9 ps in shift | `sfb_top_clock1`, probe `top_on_views_clock` (`sfb_top_eco3p`, `sfb_top_revb_eco3p`, `sfb_top_eco6`) |
+| Flat timing, both levels, SS and FF, both modes | 0 ps | setup +6.2 ps at SS (func), hold +2.8 ps at FF; the raw reset's parts +33.0 ps (top) and +340.3 ps (partition) at SS; -255.1 ps before the check read the reset by both levels' bounds and the top's own reference | own checks `own_checks_clock1` (`own_checks_eco3`) |
+| Port registers' clock, from their mean across both levels | at most 47.2 ps | 40.6 ps at SS, 35.3 ps at FF; 67.3 ps at SS and 46.2 ps at FF before the partition's clock ECO | own checks `own_checks_clock1` (`own_checks_eco3r`) |
+| Static IR drop, top share | at most 1.5% | 1.13% VDD, 1.25% VSS | `sfb_top_clock1` |
+| Slew, top | Liberty's 320 ps | 0 pins over, worst 318.0 ps at SS; 24 pins over after the second ECO round, 629 after the first | `sfb_top_eco3p` (`sfb_top_eco3`, `sfb_top_eco2`); `sfb_top_clock1` passes its slew check |
+| DRC, LVS, top | none beyond a stock block's | DRC passes on 366 sampled windows of 1,827 (markers only in the 15 rules that stock blocks break, not judged); LVS passes; no router marker (3 before the third ECO round) | `sfb_top_eco3p`, `sfb_top_revb_eco3p`; DRC and LVS pass again in `sfb_top_clock1` |
 | Top cells | 26,000 | 25,655 synthesized; 24,229 in the final layout, buffers and ties aside | `sfb_top_eco3p` |
-| Partition cells | 50,000 | 48,223 synthesized | `sfb_partition_eco3` |
+| Partition cells | 50,000 | 48,223 synthesized | `sfb_partition_clock1` |
 | Coverage, lines and branches | at least 90% | 99.2% and 98.6% partition, 99.2% and 98.9% top | sign-off |
 | Mutants, all and control | 26 of 30, 14 of 20 | 30 and 20 partition, 29 and 18 top | sign-off |
-| Power at TT, workload | about 105 mW a partition planned | 99.67 mW a partition (A), 99.70 mW in B (88.09 mW in macros) | `sfb_partition_eco3`, `sfb_partition_revb_eco3` |
+| Power at TT, workload | about 105 mW a partition planned | 99.68 mW a partition (A), 99.71 mW in B | `sfb_partition_clock1`, `sfb_partition_revb_clock1` |
 
 Both cell counts are about twice the plan's first estimate. The
 specification (section 12) gives the causes and takes the synthesized sizes
@@ -130,7 +139,8 @@ as the planned ones.
   (DRT-1231).
 - Partition, revision B: the RTL change, bench and model patches in eco/,
   the scripted ECO on the rebuilt revision A's final database (100 cells,
-  56 spares, nothing moved, LVT swaps on 15 count paths, 272 nets routed
+  56 spares, nothing moved, LVT swaps on 5 count cells on the clock
+  ECO's database (15 before), 272 nets routed
   again), and SIGNOFF PASS with
   `--record`, frozen and equiv included. The bank-pipeline model runs with
   the revision B rule.
@@ -290,6 +300,29 @@ as the planned ones.
   partition misses the reset.
 - Revision B's top bench runs the three column cases as well, twelve runs
   as at revision A.
+- Port registers' clock across the hierarchy (own check `port_clocks`):
+  40.6 ps from the mean at SS and 35.3 ps at FF against 47.2 ps (run
+  `own_checks_clock1`), where it read 67.3 and 46.2 ps. Inside the
+  partition the late port registers hung on the eviction queue's gated
+  branch (an `ICGx1` driving a `BUFx16f` root), on two leaves in the
+  north-west corner that carry `region_log2`, and on eight leaves at the
+  ends of their branches. A clock ECO stage after the timing ECO
+  (`7_1_clock`, flow/scripts/partition_clock_eco.tcl) gives the clock cells
+  above each late port register the LVT cell of the same footprint, leaf
+  first and never a cell shared by more than 400 register clock pins, and
+  the paths that the earlier clock tightens LVT cells on their slowest
+  stages (17 hold cells on the `region_log2` and `req_ready` paths, which
+  had fallen to -10.0 ps). No cell moves and no wire changes; the
+  partition's port registers stand within 34.9 ps of the earliest at SS
+  (65.2 ps before), its setup reads +7.0 ps (+3.6 before) and hold +2.8 ps.
+  The top's margins at the partitions' pins were read first (probe
+  `top_pin_margins`: hold at FF of 65.9 ps or more through the eviction
+  and completion outputs afterwards), so the top's layout stays. The
+  stage's check failed on the unedited database (65.2 ps against 36.0),
+  and a repeat run wrote the same netlist, DEF and extraction
+  (runs/partition_clock_eco.rst). Revision B's ECO was applied again on
+  the new database (the same 100 cells), and both levels of both
+  revisions signed off again.
 - The landing checks run the function checks and the flow through
   placement side by side: `.ci/run` from a clean clone with an empty HOME
   passed 7 of 7 in 570 s at commit `97a4774` and in 564 s at `129cecb`,
@@ -304,24 +337,22 @@ as the planned ones.
   SS, 2.6 ps at TT and 1.2 ps at FF, which the top's hold at the partitions'
   outputs does not see (doc/integration.rst, section 1).
 - Own checks on the final databases (`make own-checks OWN_CHECKS="xcheck
-  probes scan timing layout eco"`, run `own_checks_eco3r` with the scripts
-  of commit `6cced64` on `10_eco` and the partition's `8_supply`, with the
-  netlists of runs `sfb_top_eco3p` and `sfb_partition_eco3`;
-  repeated with the later scripts as run `own_checks_final2` at commit
-  `7d004ea` with the same verdicts; runs/excerpts/own_checks_final.txt):
-  28 pass and 2 fail. Port
-  clocks read 67.3 ps from the mean at SS against 47.2. Two parts add up:
-  each partition's port registers spread 65.4 ps (its `region_log2`
-  registers 55 to 65 ps late on two slow leaves), and the top's tree
-  reaches the eight clock pins 28.3 ps apart. Both trees need an ECO, after
-  which revision B's ECO, both levels' views and both tops' sign-off run
-  again, about five hours here; it was not started (runs/port_clocks.rst).
-  The partition's utilization is 57.39% of the core against 52 +- 1%
-  (next item). In shift mode the flat check clocks only 2,247 of the top's
-  6,479 `core_clk` registers, since the kit's clock gate passes no rising
-  edge in OpenSTA with its enable held, so shift paths behind clock gates go
-  untimed there, and that mode's port reference is the mean of those
-  registers.
+  probes scan timing layout eco"`, run `own_checks_clock1` with the
+  scripts of commit `17049f2` on `10_eco` and the partition's `8_supply`
+  after its clock ECO, with the netlists of runs `sfb_top_clock1` and
+  `sfb_partition_clock1`; runs/excerpts/own_checks_final.txt): 29 pass and
+  1 fails, the partition's utilization, 57.39% of the core against 52 +-
+  1% (next items). In shift mode the flat check clocks only 2,247 of the
+  top's 6,479 `core_clk` registers, since the kit's clock gate passes no
+  rising edge in OpenSTA with its enable held, so shift paths behind clock
+  gates go untimed there, and that mode's port reference is the mean of
+  those registers.
+- The port registers' clock passes with 6.6 ps to spare at SS (40.6 ps
+  against 47.2). The top's tree still reaches the eight partitions' clock
+  pins 28.3 ps apart, and 12 `region_log2` registers on `clkbuf_leaf_2`
+  stand 34.9 ps after the partition's earliest port register, where the
+  clock ECO aimed at 30: the next clock cell up feeds 58 leaves
+  (runs/partition_clock_eco.rst).
 - The shift repair sets `core_rst_n`'s minimum input delay to the smaller
   of the SS and FF mean register arrivals, so at SS it asks the top's own
   reset synchronizers for delay that sign-off does not need, and the extra
@@ -357,19 +388,13 @@ as the planned ones.
   but that abstraction stands.
 - `make signoff` has not run whole from a clean checkout and `make views`
   has not been run as one command; the stages of the final databases, the
-  top's views and the hand-off copies were run one by one
-  (runs/README.rst). `signoff run --release` passes on the final
-  databases at `sfb_partition` and `sfb_top` (runs
-  `sfb_partition_release_eco3`, `sfb_top_release_eco3`) and at
-  both revision B configurations (`sfb_partition_revb_release_eco3`,
-  `sfb_top_revb_release_eco3`), and again at both tops at commit
-  `7d004ea` (`sfb_top_release_eco3q`, `sfb_top_revb_release_eco3q`).
-  Release 1.0 has not been made. In the
+  views of both levels and both revisions and the hand-off copies were run
+  one by one (runs/README.rst). Release 1.0 has not been made. In the
   build folder, make's content stamps of five flow scripts (the partition
   ECO, the partition views, the top ECO, ECO routing and the top's
-  settings) are older than their last edits, since those stages were run
-  by hand after the edits, so `make views` there would run those stages
-  again. The top's
+  settings) are older than their last edits, and the clock ECO stage was
+  run by hand before make had a stamp of its script, so `make views` there
+  would run those stages and everything after them again. The top's
   ECO rounds ran at 8 threads (the first trial of the third at 4); the make
   rules run them at `THREADS`, 8 by default.
 
@@ -396,7 +421,7 @@ Verilator, Icarus Verilog and KLayout, as installed on the `chip` machine.
 |---|---|
 | `make check` | the landing checks, as CI runs them (this is the test command) |
 | `make place-partition` | partition through detailed placement |
-| `make final-partition` | partition through routing, fill, its timing ECO, supply patch and GDS |
+| `make final-partition` | partition through routing, fill, its timing ECO, clock ECO, supply patch and GDS |
 | `make views-partition` | the partition's LEF and Liberty views |
 | `make final-top PARTITION_VIEWS=final` | top through routing, fill and GDS on the partition's views |
 | `make eco-top PARTITION_VIEWS=final` | the top's timing ECO on its routed database, its final database and GDS |
