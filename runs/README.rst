@@ -165,114 +165,126 @@ whole own check run on these databases with the scripts of commit
 mean at SS and 35.3 ps at FF. views_clock wrote the Liberty views of both
 revisions' partition (from ``7_1_clock`` and ``8_revb``) and of both tops
 (from ``10_eco`` on those views), one corner a session, with the LEF
-abstracts from the partition's SS session.
+abstracts from the partition's SS session. sfb_top_revb_clock1 is revision
+B's top signed off with ``--record`` at commit ``89ee82c`` on revision B's
+new views, which passed with the figures of the eco3 runs
+(runs/excerpts/sfb_top_revb_signoff.txt). sfb_partition_release_clock1
+(commit ``d28934b``), sfb_top_release_clock1 (commit ``89ee82c``) and
+sfb_partition_revb_release_clock1 (commit ``6f219d7``) are the runs with
+``--release`` on these databases, which passed
+(runs/excerpts/sfb_partition_release.txt, runs/excerpts/sfb_top_release.txt,
+runs/excerpts/sfb_partition_revb_release.txt).
 
-================================  ============  ========  ===========  ========  ========  =====  =======
-Run                               Stage         WNS       TNS          Hold      Overflow  DRC    Area
-================================  ============  ========  ===========  ========  ========  =====  =======
-top_place_column                  place         -456.1    n/a          n/a       -         -      about 3,300
-top_place_strip                   place         -283.9    -1,462.0     +21.7     -         -      about 3,700
-top_cts_chain                     cts           -416.1    -188,917.5   -129.9    -         -      -
-top_cts_balanced                  cts           -323.6    -210,204.7   -64.5     -         -      4,429
-top_route_halo054                 global route  -867.5    n/a          n/a       205,820   -      4,429
-top_cts_halo108                   cts           -203.1    -160,064.9   -61.2     -         -      -
-top_route_halo108                 global route  -1034.0   n/a          n/a       197,678   -      -
-top_cts_final_views               cts           -247.9    -208,350.6   -4.1      -         -      -
-partition_place                   place         30.2      0.0          -4.3      -         -      -
-partition_cts_1                   cts           -48.4     -75.5        -10.8     -         -      -
-partition_cts_2                   cts           6.4       0.0          3.9       -         -      8,551
-partition_route_1                 GDS           -6.2      -8.6         0.1       0         0      8,437
-partition_eco_1                   droute        -         -            -         -         259    -
-partition_route_2                 GDS           -4.2      -4.2         2.2       0         0      8,364
-partition_eco_2                   GDS           6.4       0.0          2.2       0         0      8,364
-top_route_lanes                   global route  -1252.5   n/a          -12.3     166,328   -      -
-top_route_m7                      global route  -442.2    n/a          -13.4     0         -      -
-sfb_top (sign-off)                GDS           -403.5    -8,635.0     -7.9      0         0      4,801
-partition_cts_3                   cts           -1.5      -1.5         9.0       -         -      -
-partition_route_3                 global route  -35.4     -36.6        10.1      0         -      7,975
-sfb_partition (sign-off)          GDS           6.4       0.0          2.2       0         0      8,364
-partition_revb_eco                GDS           2.3       0.0          2.3       0         0      -
-top_relay_merged                  place         -534.0    -91,889.5    n/a       -         -      -
-top_relay_partitions              cts           -189.5    -35,311.3    n/a       -         -      -
-top_relay_entries                 global route  -338.5    -33,412.8    -11.1     11        -      -
-top_relay_landing                 cts           -186.5    -31,629.7    -4.6      -         -      -
-top_column_reset                  global route  -203.4    -61,327.8    -9.7      124       -      -
-top_strip50                       global route  -101.1    -657.0       n/a       0         -      -
-sfb_top_strip50_route             global route  -110.0    n/a          +6.9      0         -      -
-top_landing_hold                  global route  -105.0    -333.7       +2.1      0         -      -
-sfb_top_relays (sign-off)         GDS           -226.9    -2,828.0     -8.5      0         1      -
-top_lanes                         cts           -78.2     -996.0       n/a       -         -      -
-partition_route_4                 GDS           3.0       0.0          2.8       0         0      -
-sfb_top_lanes_route               GDS           -62.3     n/a          -6.8      0         3      -
-sfb_top_lanes_6final              GDS           -69.0     -2,998.0     -16.0     0         3      -
-sfb_top_eco_1                     ECO droute    -26.2     n/a          +1.0      -         4      -
-sfb_top_eco1 (sign-off)           GDS           -1466.0   -90,350.0    -138.0    -         4      -
-sfb_top_eco_2                     ECO droute    -24.1     n/a          -5.1      -         3      -
-sfb_top_eco2 (sign-off)           GDS           -24.1     -1,655.0     -6.2      -         3      -
-sfb_top_eco_3                     ECO droute    6.2       n/a          4.4       -         3      -
-sfb_top_eco3 (sign-off)           GDS           6.2       0.0          4.4       -         3      -
-sfb_top_eco_4                     ECO droute    n/a       n/a          n/a       -         514    -
-sfb_top_revb_frozen               frozen        -         -            -         -         -      -
-flat_reference_probe              own check     -204.9    n/a          -3.6      -         -      -
-partition_view_derate_probe       probe         -         -            -         -         -      -
-sfb_top_eco_5                     ECO droute    6.4       n/a          5.4       -         0      -
-sfb_top_swap_1                    swap          6.4       n/a          5.4       -         0      -
-sfb_top_swap1 (sign-off)          GDS           6.4       0.0          5.4       -         0      -
-sfb_top_revb_swap1                GDS           6.4       0.0          5.4       -         0      -
-sfb_top_release                   GDS           6.4       0.0          5.4       -         0      -
-sfb_top_revb_release              GDS           6.4       0.0          5.4       -         0      -
-sfb_top_revb_eco3                 GDS           6.2       0.0          4.4       -         3      -
-sfb_partition_release             GDS           4.4       0.0          2.8       -         0      -
-sfb_partition_revb_release        GDS           6.7       0.0          2.8       -         0      -
-top_on_views_probe                probe         6.4       n/a          -16.8     -         -      -
-sfb_top_eco_6 (trial 1)           ECO stopped   -125.3    n/a          0.1       -         -      -
-sfb_top_eco_6                     ECO droute    6.2       n/a          -17.0     -         0      -
-sfb_top_eco6 (sign-off)           GDS           6.2       0.0          -15.7     -         0      -
-sfb_top_revb_eco6                 GDS           6.2       0.0          -16.0     -         0      -
-sfb_top_pending_check             slack only    6.2       n/a          -15.7     -         -      -
-own_checks_10_eco                 own check     -205.0    n/a          -1.7      -         -      -
-partition_eco_3                   ECO droute    2.0       0.0          2.8       -         0      -
-sfb_top_slack_eco3                slack only    6.2       n/a          +4.7      -         -      -
-sfb_partition_eco3 (first)        stopped       3.6       0.0          2.8       -         -      -
-sfb_top_eco3p (first)             stopped       -         -            -         -         -      -
-sfb_partition_eco3                GDS           3.6       0.0          2.8       -         0      -
-partition_revb_eco_3              ECO droute    2.0       0.0          2.8       -         0      -
-sfb_top_revb_slack_eco3           slack only    6.2       n/a          +4.7      -         -      -
-sfb_partition_revb_eco3           GDS           3.6       0.0          2.8       -         0      -
-sfb_top_eco3p (sign-off)          GDS           6.2       0.0          4.7       -         0      -
-sfb_top_revb_eco3p                GDS           6.2       0.0          4.7       -         0      -
-own_checks_eco3                   own check     -255.1    n/a          +2.8      -         -      -
-sfb_top_release_eco3              GDS           6.2       0.0          4.7       -         0      -
-sfb_partition_release_eco3        GDS           3.6       0.0          2.8       -         0      -
-sfb_partition_revb_release_eco3   GDS           3.6       0.0          2.8       -         0      -
-sfb_top_revb_release_eco3         GDS           6.2       0.0          4.7       -         0      -
-flat_reset_probe                  own check     -21.9     n/a          +2.8      -         -      -
-flat_reference_fix                own check     6.2       n/a          +2.8      -         -      -
-own_checks_eco3r                  own check     6.2       n/a          +2.8      -         -      -
-flat_reset_edges                  own check     6.2       n/a          +2.8      -         -      -
-own_checks_final2                 own check     6.2       n/a          +2.8      -         -      -
-sfb_top_eco3q (sign-off)          GDS           6.2       0.0          4.7       -         0      -
-sfb_top_revb_eco3q                GDS           6.2       0.0          4.7       -         0      -
-sfb_top_release_eco3q             GDS           6.2       0.0          4.7       -         0      -
-sfb_top_revb_release_eco3q        GDS           6.2       0.0          4.7       -         0      -
-revb_bench_check                  bench         -         -            -         -         -      -
-mutant_port_hash_probe            probe         -         -            -         -         -      -
-partition_clock_leaves            probe         -         -            -         -         -      -
-top_pin_margins                   probe         -         -            +9.7      -         -      -
-partition_clock_eco_1             clock ECO     2.0       0.0          2.8       -         -      -
-partition_clock_bad_input         clock ECO     2.0       0.0          2.8       -         -      -
-port_clocks_projection            probe         -         -            -         -         -      -
-top_on_views_clock                probe         -         -            -         -         -      -
-sfb_partition_clock1              GDS           7.0       0.0          2.8       -         0      -
-own_checks_clock_timing           stopped       -         -            -         -         -      -
-partition_revb_eco_4 (first)      stopped       -         -            -         -         -      -
-sfb_top_clock1 (sign-off)         GDS           6.2       0.0          4.7       -         0      -
-partition_clock_eco_2             clock ECO     2.0       0.0          2.8       -         -      -
-partition_revb_eco_4              ECO droute    5.6       0.0          2.8       -         0      -
-sfb_partition_revb_clock1         GDS           5.6       0.0          2.8       -         0      -
-own_checks_clock1                 own check     6.2       n/a          +2.8      -         -      -
-views_clock                       views         -         -            -         -         -      -
-================================  ============  ========  ===========  ========  ========  =====  =======
+==================================  ============  ========  ===========  ========  ========  =====  =======
+Run                                 Stage         WNS       TNS          Hold      Overflow  DRC    Area
+==================================  ============  ========  ===========  ========  ========  =====  =======
+top_place_column                    place         -456.1    n/a          n/a       -         -      about 3,300
+top_place_strip                     place         -283.9    -1,462.0     +21.7     -         -      about 3,700
+top_cts_chain                       cts           -416.1    -188,917.5   -129.9    -         -      -
+top_cts_balanced                    cts           -323.6    -210,204.7   -64.5     -         -      4,429
+top_route_halo054                   global route  -867.5    n/a          n/a       205,820   -      4,429
+top_cts_halo108                     cts           -203.1    -160,064.9   -61.2     -         -      -
+top_route_halo108                   global route  -1034.0   n/a          n/a       197,678   -      -
+top_cts_final_views                 cts           -247.9    -208,350.6   -4.1      -         -      -
+partition_place                     place         30.2      0.0          -4.3      -         -      -
+partition_cts_1                     cts           -48.4     -75.5        -10.8     -         -      -
+partition_cts_2                     cts           6.4       0.0          3.9       -         -      8,551
+partition_route_1                   GDS           -6.2      -8.6         0.1       0         0      8,437
+partition_eco_1                     droute        -         -            -         -         259    -
+partition_route_2                   GDS           -4.2      -4.2         2.2       0         0      8,364
+partition_eco_2                     GDS           6.4       0.0          2.2       0         0      8,364
+top_route_lanes                     global route  -1252.5   n/a          -12.3     166,328   -      -
+top_route_m7                        global route  -442.2    n/a          -13.4     0         -      -
+sfb_top (sign-off)                  GDS           -403.5    -8,635.0     -7.9      0         0      4,801
+partition_cts_3                     cts           -1.5      -1.5         9.0       -         -      -
+partition_route_3                   global route  -35.4     -36.6        10.1      0         -      7,975
+sfb_partition (sign-off)            GDS           6.4       0.0          2.2       0         0      8,364
+partition_revb_eco                  GDS           2.3       0.0          2.3       0         0      -
+top_relay_merged                    place         -534.0    -91,889.5    n/a       -         -      -
+top_relay_partitions                cts           -189.5    -35,311.3    n/a       -         -      -
+top_relay_entries                   global route  -338.5    -33,412.8    -11.1     11        -      -
+top_relay_landing                   cts           -186.5    -31,629.7    -4.6      -         -      -
+top_column_reset                    global route  -203.4    -61,327.8    -9.7      124       -      -
+top_strip50                         global route  -101.1    -657.0       n/a       0         -      -
+sfb_top_strip50_route               global route  -110.0    n/a          +6.9      0         -      -
+top_landing_hold                    global route  -105.0    -333.7       +2.1      0         -      -
+sfb_top_relays (sign-off)           GDS           -226.9    -2,828.0     -8.5      0         1      -
+top_lanes                           cts           -78.2     -996.0       n/a       -         -      -
+partition_route_4                   GDS           3.0       0.0          2.8       0         0      -
+sfb_top_lanes_route                 GDS           -62.3     n/a          -6.8      0         3      -
+sfb_top_lanes_6final                GDS           -69.0     -2,998.0     -16.0     0         3      -
+sfb_top_eco_1                       ECO droute    -26.2     n/a          +1.0      -         4      -
+sfb_top_eco1 (sign-off)             GDS           -1466.0   -90,350.0    -138.0    -         4      -
+sfb_top_eco_2                       ECO droute    -24.1     n/a          -5.1      -         3      -
+sfb_top_eco2 (sign-off)             GDS           -24.1     -1,655.0     -6.2      -         3      -
+sfb_top_eco_3                       ECO droute    6.2       n/a          4.4       -         3      -
+sfb_top_eco3 (sign-off)             GDS           6.2       0.0          4.4       -         3      -
+sfb_top_eco_4                       ECO droute    n/a       n/a          n/a       -         514    -
+sfb_top_revb_frozen                 frozen        -         -            -         -         -      -
+flat_reference_probe                own check     -204.9    n/a          -3.6      -         -      -
+partition_view_derate_probe         probe         -         -            -         -         -      -
+sfb_top_eco_5                       ECO droute    6.4       n/a          5.4       -         0      -
+sfb_top_swap_1                      swap          6.4       n/a          5.4       -         0      -
+sfb_top_swap1 (sign-off)            GDS           6.4       0.0          5.4       -         0      -
+sfb_top_revb_swap1                  GDS           6.4       0.0          5.4       -         0      -
+sfb_top_release                     GDS           6.4       0.0          5.4       -         0      -
+sfb_top_revb_release                GDS           6.4       0.0          5.4       -         0      -
+sfb_top_revb_eco3                   GDS           6.2       0.0          4.4       -         3      -
+sfb_partition_release               GDS           4.4       0.0          2.8       -         0      -
+sfb_partition_revb_release          GDS           6.7       0.0          2.8       -         0      -
+top_on_views_probe                  probe         6.4       n/a          -16.8     -         -      -
+sfb_top_eco_6 (trial 1)             ECO stopped   -125.3    n/a          0.1       -         -      -
+sfb_top_eco_6                       ECO droute    6.2       n/a          -17.0     -         0      -
+sfb_top_eco6 (sign-off)             GDS           6.2       0.0          -15.7     -         0      -
+sfb_top_revb_eco6                   GDS           6.2       0.0          -16.0     -         0      -
+sfb_top_pending_check               slack only    6.2       n/a          -15.7     -         -      -
+own_checks_10_eco                   own check     -205.0    n/a          -1.7      -         -      -
+partition_eco_3                     ECO droute    2.0       0.0          2.8       -         0      -
+sfb_top_slack_eco3                  slack only    6.2       n/a          +4.7      -         -      -
+sfb_partition_eco3 (first)          stopped       3.6       0.0          2.8       -         -      -
+sfb_top_eco3p (first)               stopped       -         -            -         -         -      -
+sfb_partition_eco3                  GDS           3.6       0.0          2.8       -         0      -
+partition_revb_eco_3                ECO droute    2.0       0.0          2.8       -         0      -
+sfb_top_revb_slack_eco3             slack only    6.2       n/a          +4.7      -         -      -
+sfb_partition_revb_eco3             GDS           3.6       0.0          2.8       -         0      -
+sfb_top_eco3p (sign-off)            GDS           6.2       0.0          4.7       -         0      -
+sfb_top_revb_eco3p                  GDS           6.2       0.0          4.7       -         0      -
+own_checks_eco3                     own check     -255.1    n/a          +2.8      -         -      -
+sfb_top_release_eco3                GDS           6.2       0.0          4.7       -         0      -
+sfb_partition_release_eco3          GDS           3.6       0.0          2.8       -         0      -
+sfb_partition_revb_release_eco3     GDS           3.6       0.0          2.8       -         0      -
+sfb_top_revb_release_eco3           GDS           6.2       0.0          4.7       -         0      -
+flat_reset_probe                    own check     -21.9     n/a          +2.8      -         -      -
+flat_reference_fix                  own check     6.2       n/a          +2.8      -         -      -
+own_checks_eco3r                    own check     6.2       n/a          +2.8      -         -      -
+flat_reset_edges                    own check     6.2       n/a          +2.8      -         -      -
+own_checks_final2                   own check     6.2       n/a          +2.8      -         -      -
+sfb_top_eco3q (sign-off)            GDS           6.2       0.0          4.7       -         0      -
+sfb_top_revb_eco3q                  GDS           6.2       0.0          4.7       -         0      -
+sfb_top_release_eco3q               GDS           6.2       0.0          4.7       -         0      -
+sfb_top_revb_release_eco3q          GDS           6.2       0.0          4.7       -         0      -
+revb_bench_check                    bench         -         -            -         -         -      -
+mutant_port_hash_probe              probe         -         -            -         -         -      -
+partition_clock_leaves              probe         -         -            -         -         -      -
+top_pin_margins                     probe         -         -            +9.7      -         -      -
+partition_clock_eco_1               clock ECO     2.0       0.0          2.8       -         -      -
+partition_clock_bad_input           clock ECO     2.0       0.0          2.8       -         -      -
+port_clocks_projection              probe         -         -            -         -         -      -
+top_on_views_clock                  probe         -         -            -         -         -      -
+sfb_partition_clock1                GDS           7.0       0.0          2.8       -         0      -
+own_checks_clock_timing             stopped       -         -            -         -         -      -
+partition_revb_eco_4 (first)        stopped       -         -            -         -         -      -
+sfb_top_clock1 (sign-off)           GDS           6.2       0.0          4.7       -         0      -
+partition_clock_eco_2               clock ECO     2.0       0.0          2.8       -         -      -
+partition_revb_eco_4                ECO droute    5.6       0.0          2.8       -         0      -
+sfb_partition_revb_clock1           GDS           5.6       0.0          2.8       -         0      -
+own_checks_clock1                   own check     6.2       n/a          +2.8      -         -      -
+views_clock                         views         -         -            -         -         -      -
+sfb_top_revb_clock1                 GDS           6.2       0.0          4.7       -         0      -
+sfb_partition_release_clock1        GDS           7.0       0.0          2.8       -         0      -
+sfb_top_release_clock1              GDS           6.2       0.0          4.7       -         0      -
+sfb_partition_revb_release_clock1   GDS           5.6       0.0          2.8       -         0      -
+==================================  ============  ========  ===========  ========  ========  =====  =======
 
 The following table gives the records of the runs that decided something.
 

@@ -62,7 +62,7 @@ sfb_top_revb,hold_slack_ns,0.00471
 sfb_top_revb,max_delays_ns,0.943
 sfb_top_revb,multicycles,3
 sfb_top_revb,period_ns,0.943
-sfb_top_revb,power_mw,807.833
+sfb_top_revb,power_mw,807.903
 sfb_top_revb,setup_slack_ns,0.006213
 sfb_top_revb,synth_cells,25655
 sfb_top_revb,timed_endpoints,35080

@@ -69,7 +69,8 @@ commit `17049f2`) and `sfb_partition_revb_clock1` on revision B's ECO of it
 from the full sign-off runs `sfb_top_clock1` of the top's final database
 `10_eco` on the partition views of that database (run at commit
 `53ae5fb`, recorded in commit `8a94ee1`) and `sfb_top_revb_clock1` of
-revision B's top on revision B's views (run at commit `89ee82c`); the
+revision B's top on revision B's views (run at commit `89ee82c`; its
+figures and excerpt are committed together); the
 top's layout is that of the earlier runs `sfb_top_eco3p` and
 `sfb_top_eco3q`, which gave the same slack. Own check figures come from
 run `own_checks_clock1` (scripts of commit `17049f2`) on these databases
@@ -96,7 +97,7 @@ brackets are from the earlier runs named with them.
 | Partition outline | 186.84 x 93.42 um within 1%, 2:1 | 17,455 um2, 2.00 | `sfb_partition_clock1` goals |
 | Partition utilization | 52 +- 1% | 57.39% of the core in the own check; 57.82% (A), 57.88% (B) in sign-off's figure | own check `layout` on `8_supply` (run `own_checks_clock1`), `sfb_partition_clock1`, `sfb_partition_revb_clock1` |
 | Setup at SS, top | 0 ps | +6.2 ps (the arbiter's output line into the combining buffer's entry gate, both revisions); +6.4 ps after the third ECO round, -24.1 ps after the first, -69.0 ps before the ECO | `sfb_top_clock1`, `sfb_top_revb_clock1` (`sfb_top_swap1`, `sfb_top_eco2`, `sfb_top_lanes_6final`) |
-| Hold, top | 0 ps | +4.7 ps FF (`req_lod[198]` into partition 6), +10.0 ps TT, +18.1 ps SS in both modes (B: +4.7, +10.1, +18.3 ps in `sfb_top_revb_eco3p`); at `req_valid` +21.0 ps FF and +64.3 ps SS on the clock ECO's views (+9.7 and +33.3 ps before it), at `core_rst_n` in shift +13.9 ps FF before it. Before the third partition ECO the same top missed -15.7 ps FF and -20.7 ps SS at `req_valid` and -19.9 ps in shift | `sfb_top_clock1`, probe `top_on_views_clock` (`sfb_top_eco3p`, `sfb_top_revb_eco3p`, `sfb_top_eco6`) |
+| Hold, top | 0 ps | +4.7 ps FF (`req_lod[198]` into partition 6), +10.0 ps TT, +18.1 ps SS in both modes (B: +4.7, +10.1, +18.3 ps in `sfb_top_revb_clock1`); at `req_valid` +21.0 ps FF and +64.3 ps SS on the clock ECO's views (+9.7 and +33.3 ps before it), at `core_rst_n` in shift +13.9 ps FF before it. Before the third partition ECO the same top missed -15.7 ps FF and -20.7 ps SS at `req_valid` and -19.9 ps in shift | `sfb_top_clock1`, `sfb_top_revb_clock1`, probe `top_on_views_clock` (`sfb_top_eco3p`, `sfb_top_eco6`) |
 | Flat timing, both levels, SS and FF, both modes | 0 ps | setup +6.2 ps at SS (func), hold +2.8 ps at FF; the raw reset's parts +33.0 ps (top) and +340.3 ps (partition) at SS; -255.1 ps before the check read the reset by both levels' bounds and the top's own reference | own checks `own_checks_clock1` (`own_checks_eco3`) |
 | Port registers' clock, from their mean across both levels | at most 47.2 ps | 40.6 ps at SS, 35.3 ps at FF; 67.3 ps at SS and 46.2 ps at FF before the partition's clock ECO | own checks `own_checks_clock1` (`own_checks_eco3r`) |
 | Static IR drop, top share | at most 1.5% | 1.13% VDD, 1.25% VSS | `sfb_top_clock1` |
