@@ -326,9 +326,8 @@ as the planned ones.
   revisions signed off again.
 - The landing checks run the function checks and the flow through
   placement side by side: `.ci/run` from a clean clone with an empty HOME
-  passed 7 of 7 in 570 s at commit `97a4774` and in 564 s at `129cecb`,
-  against 1,307 s before and
-  the 20-minute aim.
+  passed 7 of 7 in 570 s at commit `97a4774`, in 564 s at `129cecb` and
+  in 635 s at `74dfc88`, against 1,307 s before and the 20-minute aim.
 
 ## Open
 
