@@ -170,10 +170,12 @@ B's top signed off with ``--record`` at commit ``89ee82c`` on revision B's
 new views, which passed with the figures of the eco3 runs
 (runs/excerpts/sfb_top_revb_signoff.txt). sfb_partition_release_clock1
 (commit ``d28934b``), sfb_top_release_clock1 (commit ``89ee82c``) and
-sfb_partition_revb_release_clock1 (commit ``6f219d7``) are the runs with
-``--release`` on these databases, which passed
-(runs/excerpts/sfb_partition_release.txt, runs/excerpts/sfb_top_release.txt,
-runs/excerpts/sfb_partition_revb_release.txt).
+sfb_partition_revb_release_clock1 and sfb_top_revb_release_clock1 (both
+commit ``6f219d7``) are the runs with ``--release`` on these databases,
+which passed (runs/excerpts/sfb_partition_release.txt,
+runs/excerpts/sfb_top_release.txt,
+runs/excerpts/sfb_partition_revb_release.txt,
+runs/excerpts/sfb_top_revb_release.txt).
 
 ==================================  ============  ========  ===========  ========  ========  =====  =======
 Run                                 Stage         WNS       TNS          Hold      Overflow  DRC    Area
@@ -284,6 +286,7 @@ sfb_top_revb_clock1                 GDS           6.2       0.0          4.7    
 sfb_partition_release_clock1        GDS           7.0       0.0          2.8       -         0      -
 sfb_top_release_clock1              GDS           6.2       0.0          4.7       -         0      -
 sfb_partition_revb_release_clock1   GDS           5.6       0.0          2.8       -         0      -
+sfb_top_revb_release_clock1         GDS           6.2       0.0          4.7       -         0      -
 ==================================  ============  ========  ===========  ========  ========  =====  =======
 
 The following table gives the records of the runs that decided something.

@@ -53,14 +53,12 @@ the project's own checks fails (the partition's utilization, 57.39% against
 52 +- 1%, in `signoff/pending` with its figure and cause; run
 `own_checks_clock1`, 29 of 30 passing), and `make signoff` has not run
 whole from a clean checkout. `signoff run --release` passes on these
-databases at `sfb_partition`, `sfb_top` and `sfb_partition_revb` (runs
-`sfb_partition_release_clock1` at commit `d28934b`,
-`sfb_top_release_clock1` at `89ee82c`, `sfb_partition_revb_release_clock1`
-at `6f219d7`); the run at `sfb_top_revb` on them
-(`sfb_top_revb_release_clock1`, started at `6f219d7`) had not ended when
-this README was last written, and on the databases before the clock ECO
-it passed (`sfb_top_revb_release_eco3q`). What stands open is listed below
-and in `signoff/pending`.
+databases at all four configurations (runs `sfb_partition_release_clock1`
+at commit `d28934b`, `sfb_top_release_clock1` at `89ee82c`,
+`sfb_partition_revb_release_clock1` at `6f219d7` and
+`sfb_top_revb_release_clock1` at `6f219d7`), as it did on the databases
+before the clock ECO. What stands open is listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
