@@ -41,16 +41,17 @@ Script                  Reads                                 Limit
                                                               pin sides and order, SLVT at most 28%
 ``column_probes.sh``    the top's RTL and bench as listed in  every run of the top bench passes with the
                         its design description, with          probes of ``tb/sfb_top_tb_probes.sv`` bound
-                        ``tb/sfb_top_tb_probes.sv`` and       into every relay, receive buffer, the
-                        ``tb/sfb_top_tb_reset_lag.sv``        descriptor copy and the top, whose
-                                                              multicycle probe stops a run when
+                        ``tb/sfb_top_tb_probes.sv``,          into every relay, receive buffer, the
+                        ``tb/sfb_top_tb_reset_lag.sv`` and    descriptor copy and the top, whose
+                        ``tb/sfb_top_tb_strip_lag.sv``        multicycle probe stops a run when
                                                               ``flush_done``, ``flush_req``,
                                                               ``cfg_valid`` or ``cfg_region_log2`` changes
                                                               in two cycles running (verdict
                                                               ``column_probes``); the bench's
                                                               ``reset_skew`` case passes with seeds 1 to
-                                                              3 (verdict ``reset_skew``; group
-                                                              ``probes``)
+                                                              3 (verdict ``reset_skew``), and its
+                                                              ``reset_lead`` case with seeds 1 to 3
+                                                              (verdict ``reset_lead``; group ``probes``)
 ``eco_cells.tcl``       revision A's final database and the   at most 300 cells added or moved by the
                         revision B ECO database               revision B ECO (group ``eco``)
 ``run_own_checks.sh``   all of the above                      one line per check, the closing count
@@ -310,6 +311,12 @@ partitions' own spread and the top's spread across the eight clock pins,
 are read in runs/port_clocks.rst, and the partition's area by stage in
 runs/partition_area.rst.
 
+The ``reset_lead`` verdict came after that run, which has no line for it.
+``column_probes.sh`` run alone on the RTL with it then passed all three of
+its verdicts: 12 runs with every probe bound, 3 ``reset_skew`` runs, and 3
+``reset_lead`` runs (seeds 1 to 3) with the strip's reset held back 1 to 2
+cycles and each partition's 0 to 2.
+
 8 Seen to fail
 ==============
 
@@ -353,6 +360,10 @@ Script                  Bad input                                         Result
                         ``own_checks/reset_lag_missed.sed`` (partition    ``partition 3: cpl_valid with its own
                         3's reset pin held high), ``RESET_LAG`` naming    reset in effect``
                         the edited copy
+``column_probes.sh``    the strip lag module edited by ``tests/cases/``   FAIL, 3 of 3 ``reset_lead`` runs failed:
+                        ``own_checks/strip_lag_missed.sed`` (the strip's  ``the strip's synchronizer input lagged
+                        synchronizer input released, not forced),         the pin by 0 edges on the fall and 0 on
+                        ``STRIP_LAG`` naming the edited copy              the rise, expected 2 and 1``
 ``eco_cells.tcl``       revision B's unrouted trial database with a       exit 2 at ``ECO_CELL_LIMIT=10``, 173 cells
                         limit of 10 cells                                 added
 ``run_own_checks.sh``   defaults before any routed database exists        2 passed, 10 failed, exit 1

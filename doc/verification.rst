@@ -197,8 +197,8 @@ The apb run writes the base and size of seven disabled maps and then copies
 map 5, so the last rule meets fields that differ from the core copy. Every
 run fails when no copy was checked.
 
-1.3 Partition reset behind the strip
-------------------------------------
+1.3 Partition reset behind and ahead of the strip
+-------------------------------------------------
 
 Each partition synchronizes the raw ``core_rst_n`` after it has crossed the
 column, so a partition may enter and leave reset up to two edges before or
@@ -234,21 +234,64 @@ The case also passed on the synthesized and the final top netlists, from
 random and all-ones starts, in a scratch build with sign-off's netlist
 files; no make target repeats those runs.
 
-The strip's ``cfg_valid`` falls with the strip's reset, so every partition
-stops taking quads by the fourth edge after the pin falls, whatever its
-lag. The two-edge bound is therefore not reached in these runs. The case
-withdraws its offers once every partition is in reset, so it does not
-offer a quad in the first cycle after the reset; ``core_reset`` does.
+In ``reset_skew`` the strip's ``cfg_valid`` falls with the strip's reset,
+so every partition stops taking quads by the fourth edge after the pin
+falls, whatever its lag, and the two-edge bound is not reached. Both cases
+withdraw their offers once every partition is in reset, so neither offers a
+quad in the first cycle after the reset. ``core_reset`` does.
 
-The case holds partitions behind the strip only, while flat timing at SS
-has partitions 0 to 2 take the pin's fall one edge before the strip
-(runs/flat_timing_reset.rst). A probe module that holds the strip's own
-synchronizer behind the pin instead (``runs/probes/sfb_top_tb_strip_lag.sv``,
-one and two cycles, seeds 1 to 3) made every run fail. Each time the
-bench's stale-line check flagged the strip's own last L2 writes (``L2 write
-to 0000000204, a line that the core reset must have lost``), since it
-counts from the pin. A case for a partition ahead of the strip needs the
-bench's strip checks moved by the strip's lag; it has not been written.
+Flat timing at SS has partitions 0 to 2 take the pin's fall one edge before
+the strip (runs/flat_timing_reset.rst). The case ``reset_lead`` puts
+partitions ahead of the strip. It runs the rounds of ``reset_skew`` with the
+partition lags drawn in the same way, and also holds the strip's own
+synchronizer input behind the pin by one or two cycles, drawn from the seed
+for each edge. The last edge of a run takes whichever lag has not been
+drawn before, so every run sees both. On each edge the partitions then lead
+the strip by up to two edges or follow it by one.
+
+The bench's checks of the strip count from the strip's own input, which is
+the pin in every other case. These are the checks of ``l2_valid`` in reset,
+of an L2 write held until ``l2_ready`` and of L2 writes to old windows, and
+the column's credit rules, grants and state at the reset. The partitions'
+checks still count from each partition's own pin. The strip lag module
+(``tb/sfb_top_tb_strip_lag.sv``) is bound into the top and forces the input
+of ``u_core_reset_sync``. Besides the checks of ``reset_skew``, the case
+fails when the module is not bound once at the top, when the input differs
+from its lagged copy at an edge, when it lags the pin by other than the
+drawn number of edges on either edge, or when the top's own ``core_rst_n``
+departs from the pin. The module reaches the synchronizer by its RTL name,
+so the case runs on the RTL only.
+
+``column_probes`` runs ``reset_lead`` with seeds 1 to 3 after the
+``reset_skew`` runs. The following table gives the results.
+
+====  ======================  =============  =============  ======
+Seed  Strip lags by round,    Quads taken    L2 writes to   Result
+      fall/rise               after the pin  old windows
+====  ======================  =============  =============  ======
+1     2/1, 2/2, 1/1           98             0              pass
+2     2/2, 1/2, 2/1           95             0              pass
+3     2/1, 1/2, 1/2           80             0              pass
+====  ======================  =============  =============  ======
+
+The strip's ``cfg_valid`` now falls later, so in every run a partition with
+a fall lag of two took a quad at the fifth edge after the pin fell, the
+last edge that its own bound allows. The column held 29 to 31 lines at
+every reset. Neither case runs a flush through the reset, so a flush
+cancelled by a lagged strip is not tested.
+
+With the force replaced by a release
+(``tests/cases/own_checks/strip_lag_missed.sed``) all three runs failed
+(``the strip's synchronizer input lagged the pin by 0 edges on the fall and
+0 on the rise, expected 2 and 1``). In scratch builds, the module without
+its ``bind`` failed all three (``strip lag module bound 0 times``), and the
+module forcing the top's own ``core_rst_n`` instead failed all three
+(``the top's own core_rst_n differed from the pin at 3 edges``). With the
+strip's checks left on the pin, seeds 1 and 2 failed at 3 and 4 of the
+strip's own last L2 writes (``L2 write to 0003000204, a line that the core
+reset must have lost``), and seed 3 passed, because its strip wrote no old
+line in the extra cycles. The other checks that move have enough slack at
+the pin for a lag of two, and did not fail there.
 
 2 Mutants
 =========

@@ -171,18 +171,20 @@ So at SS partitions 0 to 2 take the fall one edge before the strip, and
 strip's path carries 18 hold cells from the shift repair (about 520 ps at
 SS), which is why it is late. Several margins are within 25 ps, where a
 synchronizer's second stage decides. The ``reset_skew`` case holds
-partitions behind the strip only. The probe module
-``runs/probes/sfb_top_tb_strip_lag.sv`` holds the strip's synchronizer
-behind the pin instead, by one and two cycles, and made all six runs fail.
-In each, the bench's stale-line check, which counts from the pin, flagged
-the strip's own last L2 writes:
+partitions behind the strip only. A probe module, since replaced by the
+strip lag module of the ``reset_lead`` case (``tb/sfb_top_tb_strip_lag.sv``),
+held the strip's synchronizer behind the pin instead, by one and two
+cycles, and made all six ``reset_skew`` runs fail. In each, the bench's
+stale-line check, which counted from the pin, flagged the strip's own last
+L2 writes:
 
 .. code-block:: text
 
    ERROR [1112000] L2 write to 0000000204, a line that the core reset must have lost
 
-A partition ahead of the strip therefore has no bench case. Writing one
-needs the bench's strip checks moved by the strip's lag.
+A case for a partition ahead of the strip therefore needed the bench's
+strip checks moved by the strip's lag. The case ``reset_lead`` does this,
+and the verification document (section 1.3) gives its runs.
 
 What stands
 ===========

@@ -296,8 +296,8 @@ module sfb_top_tb;
   bit                order_watch;
   int                order_map [$];
 
-  // Each partition's own core_rst_n in reset_skew, a copy of the pin held back by whole cycles. The
-  // bound lag modules register and count before initialise runs, so those variables start here.
+  // Each partition's own core_rst_n in reset_skew and reset_lead, a copy of the pin held back by whole
+  // cycles. The bound lag modules register and count before initialise runs, so those variables start here.
   bit                lag_forced                 = 1'b0;
   bit                lag_watch                  = 1'b0;
   logic [7:0]        lag_pin                    = '1;
@@ -313,6 +313,27 @@ module sfb_top_tb;
   int                lag_accepted  [PARTITIONS];
   int                lag_late_quads;
   int                lag_pending;
+
+  // The strip's own core_rst_n in reset_lead, the pin held back by whole cycles. Every other case leaves the
+  // strip on the pin. The strip's checks count from strip_rst_n, and the bound module registers and counts
+  // before initialise runs.
+  bit                strip_watch                = 1'b0;
+  bit                strip_forced               = 1'b0;
+  logic              strip_pin                  = 1'b1;
+  logic              strip_rst_n;
+  int                strip_bound                = 0;
+  string             strip_misplaced            = "";
+  int                strip_mismatch             = 0;
+  int                strip_behind_fall          = 0;
+  int                strip_behind_rise          = 0;
+  int                strip_top_moved            = 0;
+  int                strip_fall;
+  int                strip_rise;
+  bit [LAG_MAX:0]    strip_lags_drawn;
+  int                strip_reset_age;
+  longint            strip_release_cycle;
+
+  assign strip_rst_n = strip_forced ? strip_pin : core_rst_n;
 
   // APB requests, served by one process
   int                apb_requested;
@@ -359,6 +380,16 @@ module sfb_top_tb;
     lag_found[index] = 1'b1;
     lag_bound++;
     return index;
+  endfunction
+
+  // The strip lag module stands in the top itself
+  function automatic bit strip_register(input string path);
+    if (path != "sfb_top_tb.dut.u_strip_lag" || strip_bound != 0) begin
+      strip_misplaced = {strip_misplaced, " ", path};
+      return 1'b0;
+    end
+    strip_bound++;
+    return 1'b1;
   endfunction
 
   // Map whose window holds an L2 word address, else -1
@@ -502,6 +533,11 @@ module sfb_top_tb;
       end else begin
         core_reset_age <= 0;
       end
+      if (!strip_rst_n) begin
+        strip_reset_age <= strip_reset_age + 1;
+      end else begin
+        strip_reset_age <= 0;
+      end
 
       if (outputs_armed && $isunknown({req_ready_seen, cpl_valid_seen, cpl_tag_seen, l2_valid_seen, l2_addr_seen,
                                        l2_data_seen, scan_out_seen})) begin
@@ -513,8 +549,8 @@ module sfb_top_tb;
         if (lag_watch) begin
           lag_step(p);
         end
-        // Each partition synchronizes the pin after the column, so in reset_skew its reset enters and
-        // leaves up to two edges after the strip's. The bounds move by that partition's own lag alone.
+        // Each partition synchronizes the pin after the column, so in reset_skew and reset_lead its reset
+        // enters and leaves up to two edges after the pin. The bounds move by that partition's own lag alone.
         if (req_ready_seen[p]) begin
           if (!core_rst_n && core_reset_age >= RESET_SETTLE + lag_fall[p]) begin
             fail($sformatf("partition %0d: req_ready high in core reset", p));
@@ -534,7 +570,8 @@ module sfb_top_tb;
           board.accept_quad(p, driven_quad[p], cycle, core_rst_n);
           offer_active[p] = 1'b0;
         end
-        // reset_skew goes on offering through the reset, so that a lagged partition's late quads are seen
+        // reset_skew and reset_lead go on offering through the reset, so that a lagged partition's late
+        // quads are seen
         if (!offer_active[p] && (core_rst_n || lag_watch)) begin
           offer_active[p] = board.next_offer(p, quad);
           if (offer_active[p]) begin
@@ -563,11 +600,11 @@ module sfb_top_tb;
         end
       end
 
-      // L2 port
-      if (l2_valid_seen && !core_rst_n && core_reset_age >= RESET_SETTLE) begin
+      // L2 port, counted from the strip's own reset
+      if (l2_valid_seen && !strip_rst_n && strip_reset_age >= RESET_SETTLE) begin
         fail("l2_valid in core reset");
       end
-      if (l2_hold_previous && core_rst_n) begin
+      if (l2_hold_previous && strip_rst_n) begin
         if (!l2_valid_seen || l2_addr_seen !== l2_addr_previous || l2_data_seen !== l2_data_previous) begin
           fail("L2 write changed or withdrawn before l2_ready");
         end
@@ -585,7 +622,7 @@ module sfb_top_tb;
           order_map.push_back(address_map(l2_addr_seen));
         end
       end
-      l2_hold_previous = l2_valid_seen && !l2_ready && core_rst_n;
+      l2_hold_previous = l2_valid_seen && !l2_ready && strip_rst_n;
       l2_addr_previous = l2_addr_seen;
       l2_data_previous = l2_data_seen;
       case (l2_mode)
@@ -709,31 +746,84 @@ module sfb_top_tb;
     end
   endtask
 
+  // Lags of 1 to LAG_MAX cycles for the strip. The last edge of the run takes
+  // whichever lag has not yet been drawn, so that the run sees both.
+  function automatic void strip_draw(input int round);
+    strip_fall = board.random_range(1, LAG_MAX);
+    strip_rise = board.random_range(1, LAG_MAX);
+    strip_lags_drawn[strip_fall] = 1'b1;
+    if (round == LAG_ROUNDS - 1) begin
+      for (int lag = 1; lag <= LAG_MAX; lag++) begin
+        if (!strip_lags_drawn[lag]) begin
+          strip_rise = lag;
+        end
+      end
+    end
+    strip_lags_drawn[strip_rise] = 1'b1;
+  endfunction
+
+  // The strip's copy, whole cycles behind the pin as the partitions' are
+  task automatic strip_follow(input logic level, input bit rise);
+    real delay;
+    delay = core_period_ns * real'(rise ? strip_rise : strip_fall);
+    if (!strip_forced || delay == 0.0) begin
+      strip_pin = level;
+    end else begin
+      lag_pending++;
+      fork
+        begin
+          #(delay);
+          strip_pin = level;
+          lag_pending--;
+        end
+      join_none
+    end
+  endtask
+
   task automatic lagged_core_reset();
-    lag_pin    = '1;
-    lag_forced = 1'b1;
+    lag_pin      = '1;
+    lag_forced   = 1'b1;
+    strip_pin    = 1'b1;
+    strip_forced = strip_watch;
     reset_edge_clear(1'b1, 1'b0);
     core_rst_n = 1'b0;
     lag_follow(1'b0, 1'b0);
+    strip_follow(1'b0, 1'b0);
     #(RESET_MIN_NS);
     reset_edge_clear(1'b1, 1'b0);
     core_rst_n = 1'b1;
     lag_follow(1'b1, 1'b1);
+    strip_follow(1'b1, 1'b1);
   endtask
 
-  // Forces are released once every partition's synchronizer has passed the high
+  // Forces are released once every synchronizer has passed the high
   task automatic lag_release(input string label);
     int waited;
     waited = 0;
-    while ((lag_pending != 0 || lag_pin != '1) && waited < LAG_TIMEOUT) begin
+    while ((lag_pending != 0 || lag_pin != '1 || !strip_pin) && waited < LAG_TIMEOUT) begin
       @(posedge core_clk);
       waited++;
     end
-    if (lag_pending != 0 || lag_pin != '1) begin
-      fail($sformatf("%s: lagged reset pins %b not all high %0d cycles after the pin rose", label, lag_pin, waited));
+    if (lag_pending != 0 || lag_pin != '1 || !strip_pin) begin
+      fail($sformatf("%s: lagged reset pins %b, strip %b, not all high %0d cycles after the pin rose", label,
+                     lag_pin, strip_pin, waited));
     end
     core_cycles(PARTITION_SYNC + 1);
-    lag_forced = 1'b0;
+    lag_forced   = 1'b0;
+    strip_forced = 1'b0;
+    if (strip_watch) begin
+      if (strip_mismatch != 0) begin
+        fail($sformatf("%s: the strip's synchronizer input differed from its forced value at %0d edges", label,
+                       strip_mismatch));
+      end
+      if (strip_behind_fall != strip_fall || strip_behind_rise != strip_rise) begin
+        fail($sformatf("%s: the strip's synchronizer input lagged the pin by %0d edges on the fall and %0d on the rise, expected %0d and %0d",
+                       label, strip_behind_fall, strip_behind_rise, strip_fall, strip_rise));
+      end
+      if (strip_top_moved != 0) begin
+        fail($sformatf("%s: the top's own core_rst_n differed from the pin at %0d edges", label, strip_top_moved));
+      end
+    end
     for (int p = 0; p < PARTITIONS; p++) begin
       if (lag_mismatch[p] != 0) begin
         fail($sformatf("%s: partition %0d's core_rst_n differed from its forced value at %0d edges", label, p,
@@ -829,7 +919,8 @@ module sfb_top_tb;
       column_prev_ok = 1'b0;
       return;
     end
-    settled   = core_rst_n && cycle > core_release_cycle + COLUMN_SETTLE;
+    // The column takes its reset from the strip's synchronizer
+    settled   = strip_rst_n && cycle > strip_release_cycle + COLUMN_SETTLE;
     all_full  = 1'b1;
     any_taken = 1'b0;
     hop       = 0;
@@ -840,7 +931,7 @@ module sfb_top_tb;
       landing  += int'(land_seen[k]);
       buffered += int'(count_seen[k]);
     end
-    if (!core_rst_n && hop + landing + buffered == 0 && column_hop + column_landing + column_buffered > 0) begin
+    if (!strip_rst_n && hop + landing + buffered == 0 && column_hop + column_landing + column_buffered > 0) begin
       reset_lost_hop      = column_hop;
       reset_lost_landing  = column_landing;
       reset_lost_buffered = column_buffered;
@@ -850,7 +941,7 @@ module sfb_top_tb;
     column_buffered = buffered;
 
     // Grants after a core reset, counted from a reset seen in full
-    if (!core_rst_n) begin
+    if (!strip_rst_n) begin
       grants_watch = 1'b1;
       for (int k = 0; k < PARTITIONS; k++) begin
         grants_seen[k] = 0;
@@ -888,7 +979,7 @@ module sfb_top_tb;
 
       // A return is a take by the arbiter only from a buffer that held a line and had no grant left
       taken[k] = return_seen[k] && count_prev[k] != 0 && left_prev[k] == 0;
-      if (core_rst_n && column_prev_ok && return_seen[k] && left_prev[k] != 0) begin
+      if (strip_rst_n && column_prev_ok && return_seen[k] && left_prev[k] != 0) begin
         grants_seen[k]++;
       end
 
@@ -977,8 +1068,9 @@ module sfb_top_tb;
       end
     end
 
-    // The last grant reaches the relay's count at the eighth edge after the pin rises, three before settling
-    if (grants_watch && core_rst_n && cycle == core_release_cycle + COLUMN_SETTLE + 1) begin
+    // The last grant reaches the relay's count at the eighth edge after the strip's reset rises, three before
+    // settling
+    if (grants_watch && strip_rst_n && cycle == strip_release_cycle + COLUMN_SETTLE + 1) begin
       for (int k = 0; k < PARTITIONS; k++) begin
         if (grants_seen[k] != COLUMN_DEPTH || left_seen[k] != 0) begin
           fail($sformatf("bus %0d: %0d credits granted after core reset, %0d left, expected %0d", k,
@@ -1584,6 +1676,12 @@ module sfb_top_tb;
     end
   end
 
+  always @(posedge strip_rst_n) begin
+    if (started) begin
+      strip_release_cycle = cycle;
+    end
+  end
+
   // The core flushes on an APB reset, which the reference does not
   always @(negedge apb_rst_n) begin
     if (outputs_armed) begin
@@ -1659,6 +1757,8 @@ module sfb_top_tb;
     apb_run_age        = 0;
     apb_reset_rounds   = 0;
     core_release_cycle = 0;
+    strip_reset_age    = 0;
+    strip_release_cycle = 0;
     outputs_armed      = 1'b0;
     expect_not_ready   = 1'b0;
     window_cycles      = 0;
@@ -3014,15 +3114,19 @@ module sfb_top_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Test: core reset with each partition's reset held back
+  // Test: core reset with the partitions' and the strip's resets held back
   // --------------------------------------------------------------------------
 
-  task automatic lag_round(input int round);
+  task automatic lag_round(input string name, input int round);
     string label;
     string lags;
     int    offered;
     int    backed_up;
-    label = $sformatf("reset skew %0d", round);
+    int    ahead_fall;
+    int    ahead_rise;
+    int    behind_fall;
+    int    behind_rise;
+    label = $sformatf("%s %0d", name, round);
 
     // Evicting traffic, then the column and the eviction queues backed up behind l2_ready
     l2_mode = L2_ALWAYS;
@@ -3040,9 +3144,20 @@ module sfb_top_tb;
     // Reset with lags drawn for each edge
     lag_draw(1'b0);
     lag_draw(1'b1);
-    offered   = 0;
-    backed_up = 0;
-    lags      = "";
+    if (strip_watch) begin
+      strip_draw(round);
+    end
+    offered           = 0;
+    backed_up         = 0;
+    lags              = "";
+    strip_mismatch    = 0;
+    strip_behind_fall = 0;
+    strip_behind_rise = 0;
+    strip_top_moved   = 0;
+    ahead_fall        = 0;
+    ahead_rise        = 0;
+    behind_fall       = 0;
+    behind_rise       = 0;
     for (int p = 0; p < PARTITIONS; p++) begin
       lag_mismatch[p] = 0;
       lag_behind[p]   = 0;
@@ -3050,6 +3165,10 @@ module sfb_top_tb;
       offered        += int'(offer_active[p]);
       backed_up      += int'(!req_ready_seen[p]);
       lags            = {lags, $sformatf(" %0d/%0d", lag_fall[p], lag_rise[p])};
+      ahead_fall     += int'(lag_fall[p] < strip_fall);
+      ahead_rise     += int'(lag_rise[p] < strip_rise);
+      behind_fall    += int'(lag_fall[p] > strip_fall);
+      behind_rise    += int'(lag_rise[p] > strip_rise);
     end
     if (offered != PARTITIONS) begin
       fail($sformatf("%s: only %0d partitions offered a quad before the reset", label, offered));
@@ -3065,8 +3184,9 @@ module sfb_top_tb;
         reset_jitter();
         lagged_core_reset();
       end
+      // The L2 path resets with the strip, which reset_lead holds behind the pin
       begin
-        wait (!core_rst_n);
+        wait (!strip_rst_n);
         core_cycles(3);
         @(negedge core_clk);
         stale_watch = 1'b1;
@@ -3088,6 +3208,10 @@ module sfb_top_tb;
     note($sformatf("%s: lags on fall/rise%s, req_ready low on %0d partitions at the pin, quads taken after it %0d %0d %0d %0d %0d %0d %0d %0d",
                    label, lags, backed_up, lag_accepted[0], lag_accepted[1], lag_accepted[2], lag_accepted[3],
                    lag_accepted[4], lag_accepted[5], lag_accepted[6], lag_accepted[7]));
+    if (strip_watch) begin
+      note($sformatf("%s: strip lag %0d/%0d, partitions ahead of the strip %0d/%0d, behind it %0d/%0d", label,
+                     strip_fall, strip_rise, ahead_fall, ahead_rise, behind_fall, behind_rise));
+    end
     if (column_probes) begin
       note($sformatf("%s: core reset took effect with %0d lines on the hops, %0d landing and %0d in receive buffers",
                      label, reset_lost_hop, reset_lost_landing, reset_lost_buffered));
@@ -3116,23 +3240,34 @@ module sfb_top_tb;
     stale_watch = 1'b0;
   endtask
 
-  task automatic test_reset_skew();
+  // reset_lead also holds the strip's own synchronizer input 1 to 2 cycles behind the pin, so that
+  // partitions enter and leave reset up to two edges ahead of the strip.
+  task automatic test_reset_skew(input bit lead);
+    string name;
+    name = lead ? "reset lead" : "reset skew";
     if (lag_bound != PARTITIONS || lag_misplaced != "") begin
-      fail($sformatf("reset skew: lag module bound to %0d partitions, misplaced:%s", lag_bound, lag_misplaced));
+      fail($sformatf("%s: lag module bound to %0d partitions, misplaced:%s", name, lag_bound, lag_misplaced));
       return;
     end
-    lag_watch = 1'b1;
+    if (lead && (strip_bound != 1 || strip_misplaced != "")) begin
+      fail($sformatf("%s: strip lag module bound %0d times, misplaced:%s", name, strip_bound, strip_misplaced));
+      return;
+    end
+    strip_watch      = lead;
+    strip_lags_drawn = '0;
+    lag_watch        = 1'b1;
     program_all(0, 5);
     for (int round = 0; round < LAG_ROUNDS; round++) begin
-      lag_round(round);
+      lag_round(name, round);
     end
-    lag_watch = 1'b0;
+    lag_watch   = 1'b0;
+    strip_watch = 1'b0;
     if (lag_late_quads == 0) begin
-      fail("reset skew: no partition took a quad after the pin fell");
+      fail($sformatf("%s: no partition took a quad after the pin fell", name));
     end
-    note($sformatf("reset skew: %0d quads taken after the pin fell, %0d L2 writes to lines lost in a reset",
+    note($sformatf("%s: %0d quads taken after the pin fell, %0d L2 writes to lines lost in a reset", name,
                    lag_late_quads, stale_writes));
-    void'(board.check_image("reset skew final", 1'b1));
+    void'(board.check_image({name, " final"}, 1'b1));
   endtask
 
   // --------------------------------------------------------------------------
@@ -3177,7 +3312,8 @@ module sfb_top_tb;
       "credit_race": test_credit_race();
       "full_column": test_full_column();
       "l2_hold":    test_l2_hold();
-      "reset_skew": test_reset_skew();
+      "reset_skew": test_reset_skew(1'b0);
+      "reset_lead": test_reset_skew(1'b1);
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 

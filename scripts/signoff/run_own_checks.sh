@@ -108,7 +108,7 @@ for check in $checks; do
       ;;
     probes)
       launch column_probes scripts/signoff/column_probes.sh "$out/column_probes"
-      expected+=("column_probes:column_probes" "column_probes:reset_skew")
+      expected+=("column_probes:column_probes" "column_probes:reset_skew" "column_probes:reset_lead")
       ;;
     layout)
       launch layout layout
