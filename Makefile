@@ -9,7 +9,7 @@ TOP          := sfb_top
 BUILD        := build
 THREADS      ?= 8
 
-.PHONY: check model signoff views
+.PHONY: check model signoff views release
 
 # ============================================================================
 # Landing checks
@@ -41,7 +41,8 @@ views:
 # Every level of both revisions from its sources to GDS, revision B by its
 # ECO on revision A's final partition, then the sign-off command at each
 # level and the project's own checks. All of them run whatever the others
-# gave, and anything short of SIGNOFF PASS fails.
+# gave, and anything short of SIGNOFF PASS fails. A passing level writes
+# its figures to runs/signoff.csv.
 signoff:
 	$(MAKE) views-partition partition-reports THREADS=$(THREADS)
 	$(MAKE) eco-top cts-top PARTITION_VIEWS=final THREADS=$(THREADS)
@@ -49,9 +50,23 @@ signoff:
 	mkdir -p $(BUILD)/signoff
 	status=0; \
 	for design in $(LEVELS); do \
-	  signoff run signoff/$$design.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/$$design.log 2>&1; \
+	  signoff run signoff/$$design.toml -j $(SIGNOFF_JOBS) --record > $(BUILD)/signoff/$$design.log 2>&1; \
 	  echo "$$design: $$(tail -n 1 $(BUILD)/signoff/$$design.log)"; \
 	  tail -n 1 $(BUILD)/signoff/$$design.log | grep -q "SIGNOFF PASS" || status=1; \
 	done; \
 	$(MAKE) own-checks OWN_CHECKS="xcheck probes scan timing layout eco" || status=1; \
+	exit $$status
+
+# The release bars at every level, on the databases that make signoff
+# left. The command wants a checkout without changes, so commit the
+# records first.
+release:
+	mkdir -p $(BUILD)/signoff
+	status=0; \
+	for design in $(LEVELS); do \
+	  signoff run signoff/$$design.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/$${design}_release \
+	    > $(BUILD)/signoff/$${design}_release.log 2>&1; \
+	  echo "$$design: $$(tail -n 1 $(BUILD)/signoff/$${design}_release.log)"; \
+	  tail -n 1 $(BUILD)/signoff/$${design}_release.log | grep -q "SIGNOFF PASS" || status=1; \
+	done; \
 	exit $$status

@@ -430,7 +430,8 @@ Verilator, Icarus Verilog and KLayout, as installed on the `chip` machine.
 | `make eco-partition-revb` | revision B's ECO on revision A's final partition, and its GDS |
 | `make views-partition-revb` | revision B's partition views |
 | `make loop-report` | the replacement loop's worst paths in the final partition |
-| `make signoff` | both levels of both revisions from their sources, the sign-off command at each and the own checks, outside CI |
+| `make signoff` | both levels of both revisions from their sources, the sign-off command at each with `--record` and the own checks, outside CI |
+| `make release` | `signoff run --release` at each level on what `make signoff` built, from a checkout without changes |
 | `make views` | the hand-off views of both levels and both revisions |
 | `make own-checks` | the project's own sign-off scripts (doc/own_checks.rst) |
 | `make model` | the Murphi protocol models, outside CI |
