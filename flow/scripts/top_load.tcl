@@ -211,6 +211,7 @@ proc repair_shift_hold {parasitics} {
 # registers that need the delay at FF. Each net with more than one load on
 # a missing path is held while hold is repaired.
 proc repair_hold_off_setup_paths {margin} {
+  global hold_buffer_percent
   set held {}
   foreach path [find_timing_paths -path_delay max -scenes SS -slack_max 0 -group_path_count 2000 \
                   -endpoint_path_count 1] {
@@ -226,7 +227,7 @@ proc repair_hold_off_setup_paths {margin} {
   set held [lsort -unique $held]
   puts "hold: [llength $held] nets of missing setup paths held during hold repair"
   if {[llength $held]} { set_dont_touch [get_nets $held] }
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $hold_buffer_percent
   if {[llength $held]} { unset_dont_touch [get_nets $held] }
 }
 

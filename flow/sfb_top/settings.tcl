@@ -186,6 +186,12 @@ set balance_tolerance 12.0
 set hold_margin      10
 set setup_margin     0
 
+# The partitions' request inputs ask up to 148 ps of hold at FF in their
+# final views, so the tree stage's hold repair needs about 10,000 buffers.
+# The resizer's default cap of 20% of the instances stopped a rebuild from
+# a clean checkout there (RSZ-0060 at 9,888 buffers).
+set hold_buffer_percent 40
+
 # The ECO stage on the routed top routes each net that it changes again,
 # and in the strip, where the receive buffers' landing registers crowd M2
 # to M6, the global router sent such nets round the congestion: in run
