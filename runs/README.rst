@@ -130,6 +130,23 @@ runs; both passed with the figures of the eco3p runs
 sfb_top_release_eco3q and sfb_top_revb_release_eco3q are both tops with
 ``--release`` at commit ``7d004ea``, which passed
 (runs/excerpts/sfb_top_release.txt, runs/excerpts/sfb_top_revb_release.txt).
+lead_top_function is sign-off's bench, coverage and mutants of ``sfb_top``
+(``--only lock,design,bench,coverage,mutants``) on the bench with the case
+``reset_lead`` (commit ``752d33f``), which passed with the same three
+survivors, and lead_top_revb_bench revision B's bench on it, which passed.
+reset_lead_probes is ``column_probes.sh`` alone on that bench (12 probe
+runs, 3 ``reset_skew`` and 3 ``reset_lead``, all passing), and
+reset_lead_bad_input the same with the strip lag released, in which all
+three ``reset_lead`` runs failed. make_signoff_clean_1 is ``make signoff``
+in a fresh clone of commit ``28649e2`` with an empty build folder,
+continued at commit ``13ef035`` from the top's stages on; its row gives the
+partition's clock ECO stage, whose files matched the signed-off ones, and
+it was stopped in the top's detailed routing (runs/make_signoff_clean.rst).
+top_preview_1 ran the top's stages of the same commits ahead of it in a
+scratch folder: its tree stage stopped at the resizer's buffer cap at
+first, and its row is the second attempt with the larger cap, given after
+the tree stage's repair with the flow's parasitics. Its routing was
+stopped.
 revb_bench_check is a partial sign-off run (lock, design, bench) of
 revision B's top with its twelve bench runs. mutant_port_hash_probe
 compared every top output of the twelve bench runs with and without the
@@ -287,6 +304,12 @@ sfb_partition_release_clock1        GDS           7.0       0.0          2.8    
 sfb_top_release_clock1              GDS           6.2       0.0          4.7       -         0      -
 sfb_partition_revb_release_clock1   GDS           5.6       0.0          2.8       -         0      -
 sfb_top_revb_release_clock1         GDS           6.2       0.0          4.7       -         0      -
+lead_top_function                   bench         -         -            -         -         -      -
+lead_top_revb_bench                 bench         -         -            -         -         -      -
+reset_lead_probes                   own check     -         -            -         -         -      -
+reset_lead_bad_input                own check     -         -            -         -         -      -
+make_signoff_clean_1                clock ECO     2.0       0.0          2.8       -         -      -
+top_preview_1                       cts           -102.5    -1,736.8     -16.0     -         -      -
 ==================================  ============  ========  ===========  ========  ========  =====  =======
 
 The following table gives the records of the runs that decided something.
@@ -323,6 +346,7 @@ flat_timing_reset.rst           flat timing: the reset's two bounds, the referen
 partition_area.rst              the partition's area by class and stage
 port_clocks.rst                 the port registers' clock spread at SS
 partition_clock_eco.rst         the partition's clock ECO and its probes
+make_signoff_clean.rst          make signoff from a clean checkout, first run
 ==============================  ===================================================
 
 Layout pictures

@@ -1,0 +1,126 @@
+.. ============================================================================
+.. make_signoff_clean.rst
+.. Record of make signoff from a clean checkout (run make_signoff_clean_1)
+.. ============================================================================
+
+=============================================
+make signoff from a clean checkout, first run
+=============================================
+
+The signed-off databases were built stage by stage, several stages by hand
+and several before their scripts took their last form. Run
+``make_signoff_clean_1`` is ``make signoff THREADS=8`` in a fresh clone of
+commit ``28649e2`` with an empty build folder, so that every result comes
+from committed files alone. A scratch run (``top_preview_1``) ran the top's
+stages ahead of it in a folder of its own, from the same committed scripts
+and the partition's final views, to find the top's faults early. This
+record covers the part that ran in one session. The run was not finished.
+
+1 Partition
+===========
+
+Every partition stage up to the clock ECO wrote the same files as the
+databases that were signed off: the netlist, each database and DEF, and
+each extraction except its date line. The views of all three corners
+match as well, apart from their date. The flow therefore repeats exactly at
+8 threads, and the partition's sign-off runs of section 7 of the README
+stand for the rebuilt partition.
+
+The following table gives the stages, compared byte for byte with the
+build folder of the signed-off databases (times of 27 and 28 December).
+
+=========================  ========  ==================================
+Stage                      Finished  Against the signed-off copy
+=========================  ========  ==================================
+``1_synth``                22:51     same netlist
+``2_floorplan`` to         22:52     same databases
+``2_pdn``
+``3_place``                22:55     same database and LEF
+``4_1_cts``, ``4_cts``     22:58     same databases
+``5_1_grt``                23:12     same database
+``5_route``                00:52     same database
+``6_final``                00:53     same DEF and netlist
+``7_eco``                  01:46     same DEF and netlist, SPEF apart
+                                     from its date
+``7_1_clock``              01:50     same DEF and netlist, SPEF apart
+                                     from its date
+views SS, TT, FF           02:03     same Liberty apart from the date
+=========================  ========  ==================================
+
+Detailed routing took 100 minutes against 75 for the same database before,
+with the sign-off command's mutant runs and short bench runs beside it in
+its first half hour. Its marker counts per pass were the
+same (19,460, 4,026, 3,289, 254, 12, 3, 3, 1, 1, 0). The clock ECO
+stage printed the figures of its first run:
+
+.. code-block:: text
+
+   7_1_clock SS: setup WNS 2.0 ps TNS 0.0 ps, hold WNS 23.1 ps TNS 0.0 ps
+   7_1_clock FF: setup WNS 162.0 ps TNS 0.0 ps, hold WNS 2.8 ps TNS 0.0 ps
+   clock eco: port registers within 34.9 ps at SS (limit 36.0), SS setup WNS 2.0 ps, FF hold WNS 2.8 ps
+
+2 Top tree stage
+================
+
+The signed-off top was placed and routed on earlier partition views and
+repaired against the final ones in its fourth ECO round. A clean run times
+the top on the final views from its placement on, since those are what
+``make`` builds first. In the preview run, the tree stage's hold repair
+then stopped the flow:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 5211 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -111.936 | -124652.047 | u_partition_4/req_map[2]
+       final |       1 |    9888 |            0 |    +0.8% | -15.994 | -240.113 | u_l2_port.spare_addr[11]$_DFFE_PP_/D
+   [ERROR RSZ-0060] Max buffer count reached.
+
+The final FF view asks 140.9 ps (rise) and 148.5 ps (fall) of hold at
+``req_map[2]`` and 96.6 ps at ``req_valid``, since the derates are folded
+in. Against the earlier views the same stage had started from -48.8 ps and
+needed 2,192 buffers. The signed-off top carries 10,562 cells named as hold buffers
+(``BUFx2`` in RVT) after its four rounds, so the count is what the top
+needs, not a runaway repair. The resizer stops at 20% of the instances by
+default, and the top's hold repair now may add up to 40%
+(``hold_buffer_percent`` in flow/sfb_top/settings.tcl, commit
+``13ef035``). The clean run took that commit from the top's stages on, so
+its partition ran at ``28649e2`` and its top at ``13ef035``, which changes
+no partition input.
+
+With the larger cap the preview's tree stage ended:
+
+=========================================  ===========================  ===========================
+Figure (tree stage, flow's parasitics)     Signed-off top, earlier      Preview, final views
+                                           views
+=========================================  ===========================  ===========================
+Setup at SS after repair, WNS              -76.2 ps                     -102.5 ps (53 endpoints,
+                                                                        receiver 7's landing)
+Hold buffers, functional mode              2,192                        10,312
+Hold at FF after repair, WNS               -15.1 ps                     -16.0 ps (TNS -69.2 ps)
+Hold in shift mode after repair, WNS       +3.2 ps                      -37.3 ps
+                                                                        (``u_partition_7/scan_en``)
+Top registers against partition registers  944.7 / 937.7 ps             945.7 / 962.2 ps
+(mean arrival at SS)
+=========================================  ===========================  ===========================
+
+The clean run's own tree stage ended at 02:45 with the same figures, line
+for line. Its placement was not the same file as the preview's, although
+both read the same netlist, views and scripts: the detailed placer mirrored
+13,214 cells against 13,224 and ended at 707,107 um of wire against
+707,119 um. The top's flow therefore does not repeat exactly from run to
+run, where the partition's did.
+
+The remaining misses are left for the routing stage's repair and the ECO
+rounds, as before. The shift-mode miss at partition 7's ``scan_en`` and the
+16.5 ps between the top's registers and the partitions' are new, and were
+not looked into in this session.
+
+3 What did not run
+==================
+
+The clean run was stopped in the top's detailed routing. Its finishing
+stage, the ECO rounds, revision B, the sign-off runs and the own checks
+were not reached. The preview's routing was stopped once its tree stage
+had given the figures above, to leave the cores to the clean run. The top's ECO rounds were written for the misses of the earlier
+top, one round at a time, so it is not known whether they close the
+rebuilt top; that is the next work.

@@ -298,9 +298,16 @@ as the planned ones.
   specification (sections 6.2 and 10) says that a partition may enter and
   leave reset up to two edges before or after the strip. The top bench's
   case `reset_skew` holds each partition's reset pin back zero to two
-  cycles in mid-traffic. It runs in the own check `column_probes`, since
-  sign-off's bench may not reach inside the design, and fails when a
-  partition misses the reset.
+  cycles in mid-traffic, and the case `reset_lead` also holds the strip's
+  own synchronizer input one or two cycles behind the pin, so that
+  partitions lead the strip by up to two edges (commit `752d33f`; seeds 1
+  to 3 pass, and all three fail with the strip's lag released). Both run in
+  the own check `column_probes`, since sign-off's bench may not reach
+  inside the design, and fail when a partition misses the reset. Sign-off's
+  bench, coverage and mutants of `sfb_top` passed again on the changed
+  bench (run `lead_top_function`, the same three survivors), as did
+  revision B's bench (`lead_top_revb_bench`); the full sign-off records
+  below ran on the bench before the change.
 - Revision B's top bench runs the three column cases as well, twelve runs
   as at revision A.
 - Port registers' clock across the hierarchy (own check `port_clocks`):
@@ -329,7 +336,8 @@ as the planned ones.
 - The landing checks run the function checks and the flow through
   placement side by side: `.ci/run` from a clean clone with an empty HOME
   passed 7 of 7 in 570 s at commit `97a4774`, in 564 s at `129cecb` and
-  in 635 s at `74dfc88`, against 1,307 s before and the 20-minute aim.
+  in 635 s at `74dfc88`, and in 724 s at `13ef035` beside the clean
+  rebuild's tree stage, against 1,307 s before and the 20-minute aim.
 
 ## Open
 
@@ -362,12 +370,12 @@ as the planned ones.
   strip's core reset synchronizer, about 520 ps at SS (flat timing, run
   `own_checks_eco3r`). The partitions' reset pins are left out of it
   since the fourth round (runs/sfb_top_eco.rst, section 7).
-- A partition ahead of the strip in reset has no bench case, though flat
-  timing at SS has partitions 0 to 2 take the pin's fall one edge before the
-  strip, whose path carries 18 hold cells from the shift repair. A probe
-  that holds the strip's synchronizer back instead made the bench's
-  stale-line check, which counts from the pin, flag the strip's own last
-  L2 writes (runs/flat_timing_reset.rst).
+- The case `reset_lead` runs on the RTL only, since its lag module forces
+  the strip's synchronizer by its RTL name, and neither reset case runs a
+  flush through the reset (doc/verification.rst, section 1.3). The strip's
+  path carries 18 hold cells from the shift repair, so flat timing at SS
+  has partitions 0 to 2 take the pin's fall one edge before the strip
+  (runs/flat_timing_reset.rst).
 - Partition utilization against 52 +- 1%: 57.39% of the core in the own
   check, 57.82% (A) and 57.88% (B) in sign-off's figures on the final
   partition (60.08% on the database before the rebuild). The outline was
@@ -388,17 +396,25 @@ as the planned ones.
   the hop and has no reset timing. `make model` passes on this revision
   (every model, and each seeded fault found; runs/excerpts/model_run.txt),
   but that abstraction stands.
-- `make signoff` has not run whole from a clean checkout and `make views`
-  has not been run as one command; the stages of the final databases, the
-  views of both levels and both revisions and the hand-off copies were run
-  one by one (runs/README.rst). Release 1.0 has not been made. In the
-  build folder, make's content stamps of five flow scripts (the partition
-  ECO, the partition views, the top ECO, ECO routing and the top's
-  settings) are older than their last edits, and the clock ECO stage was
-  run by hand before make had a stamp of its script, so `make views` there
-  would run those stages and everything after them again. The top's
-  ECO rounds ran at 8 threads (the first trial of the third at 4); the make
-  rules run them at `THREADS`, 8 by default.
+- `make signoff` has not run whole from a clean checkout, `make views` has
+  not been run as one command, and release 1.0 has not been made. The
+  stages of the final databases, the views and the hand-off copies were run
+  one by one (runs/README.rst). A clean run (`make_signoff_clean_1`,
+  runs/make_signoff_clean.rst) rebuilt the partition through its clock ECO
+  and views to the same files as the signed-off ones, byte for byte apart
+  from the extraction's date. A scratch run of the top's stages on the same
+  inputs (`top_preview_1`) stopped at the tree stage's hold repair
+  (RSZ-0060, the resizer's cap of 20% of the instances; 10,312 hold
+  buffers were needed against the final views). Commit `13ef035` raised
+  the cap to 40% before the clean run reached the top, and the clean run
+  took that commit for the top's stages. It was stopped in the top's
+  detailed routing. The signed-off top
+  was placed and routed on earlier views and repaired against the final
+  ones in its fourth ECO round, so a clean run builds a different top, and
+  whether the four ECO rounds close it is not known. The top's placement
+  also differed from a scratch run's on the same inputs in the detailed
+  placer's mirroring (13,214 against 13,224 cells), so the top's flow does
+  not repeat exactly as the partition's does.
 
 ## RTL freeze
 
