@@ -153,9 +153,12 @@ foreach iterm [$clock_net getITerms] {
 # ============================================================================
 
 # The partition's registers see the clock a partition latency after its
-# pin. The side that is early gets delay buffers until the top registers'
-# mean arrival and the partitions' register arrival meet within one
-# buffer's delay at SS.
+# pin. The side that is early gets delay buffers until the partitions'
+# register arrival lies within one buffer's delay before the top
+# registers' mean arrival at SS. The partitions are kept early rather than
+# late, since their request inputs ask up to 148 ps of hold at FF.
+# Balanced to the nearer side instead, a clean rebuild left them 16.5 ps
+# late and needed 10,312 hold buffers.
 set_propagated_clock [all_clocks]
 set partition_clock_latency [partition_latency]
 puts "clock: partition registers $partition_clock_latency ps behind the pin at SS"
@@ -319,7 +322,7 @@ while {$step < 40} {
   set partition [partition_arrival]
   puts [format "clock: top registers %.1f ps, partition registers %.1f ps at SS" $top $partition]
   set difference [expr {$top - $partition}]
-  if {abs($difference) < $balance_tolerance} break
+  if {$difference >= 0 && $difference < 2 * $balance_tolerance} break
   set count [expr {max(1, int(abs($difference) / 30.0))}]
   for {set i 0} {$i < $count} {incr i} {
     if {$difference > 0} {
