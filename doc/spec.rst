@@ -639,7 +639,10 @@ are clocked from the trunk in their own channel, through delay buffers that
 bring them to the partitions' port registers and the top's own, so that
 both directions of a long hop have a whole cycle. The top's tree is
 balanced to the partitions' port registers, 293 ps behind the clock pin at
-SS in the routed partition, not to the pins.
+SS in the routed partition, not to the pins. The tree stage leaves the
+partitions' registers up to one delay buffer (about 24 ps at SS) before
+the top's registers, never after them, because the partitions' request
+inputs ask up to 148 ps of hold at FF in their final views.
 
 Over a partition only M7 is free, so every bit of the seven long hops that
 cross partitions has a lane of its own. Each hop has 92 bits (``fwd_valid``,

@@ -139,14 +139,17 @@ runs, 3 ``reset_skew`` and 3 ``reset_lead``, all passing), and
 reset_lead_bad_input the same with the strip lag released, in which all
 three ``reset_lead`` runs failed. make_signoff_clean_1 is ``make signoff``
 in a fresh clone of commit ``28649e2`` with an empty build folder,
-continued at commit ``13ef035`` from the top's stages on; its row gives the
+continued at commit ``13ef035`` from the top's stages on and at
+``4329595`` from the top's tree stage on; its row gives the
 partition's clock ECO stage, whose files matched the signed-off ones, and
 it was stopped in the top's detailed routing (runs/make_signoff_clean.rst).
 top_preview_1 ran the top's stages of the same commits ahead of it in a
 scratch folder: its tree stage stopped at the resizer's buffer cap at
-first, and its row is the second attempt with the larger cap, given after
-the tree stage's repair with the flow's parasitics. Its routing was
-stopped.
+first, its second trial with the larger cap is the row top_preview_1
+(cap), and its third, with the partitions kept early in the balance
+(commit ``4329595``), the row top_preview_1 (balance); both are given
+after the tree stage's repair with the flow's parasitics, and the second
+trial's routing was stopped.
 revb_bench_check is a partial sign-off run (lock, design, bench) of
 revision B's top with its twelve bench runs. mutant_port_hash_probe
 compared every top output of the twelve bench runs with and without the
@@ -309,7 +312,8 @@ lead_top_revb_bench                 bench         -         -            -      
 reset_lead_probes                   own check     -         -            -         -         -      -
 reset_lead_bad_input                own check     -         -            -         -         -      -
 make_signoff_clean_1                clock ECO     2.0       0.0          2.8       -         -      -
-top_preview_1                       cts           -102.5    -1,736.8     -16.0     -         -      -
+top_preview_1 (cap)                 cts           -102.5    -1,736.8     -16.0     -         -      -
+top_preview_1 (balance)             cts           -102.5    -1,736.8     -16.0     -         -      -
 ==================================  ============  ========  ===========  ========  ========  =====  =======
 
 The following table gives the records of the runs that decided something.

@@ -11,10 +11,12 @@ The signed-off databases were built stage by stage, several stages by hand
 and several before their scripts took their last form. Run
 ``make_signoff_clean_1`` is ``make signoff THREADS=8`` in a fresh clone of
 commit ``28649e2`` with an empty build folder, so that every result comes
-from committed files alone. A scratch run (``top_preview_1``) ran the top's
+from committed files alone. It was brought forward to commit ``13ef035``
+before it reached the top, and to ``4329595`` in the top's routing, after
+which its top's tree stage ran again (section 2). A scratch run (``top_preview_1``) ran the top's
 stages ahead of it in a folder of its own, from the same committed scripts
 and the partition's final views, to find the top's faults early. This
-record covers the part that ran in one session. The run was not finished.
+record covers the part that has run so far. The run was not finished.
 
 1 Partition
 ===========
@@ -110,10 +112,37 @@ both read the same netlist, views and scripts: the detailed placer mirrored
 707,119 um. The top's flow therefore does not repeat exactly from run to
 run, where the partition's did.
 
+The balance had left the partitions' registers 16.5 ps after the top's.
+Its loop adds delay buffers to the early side until the two means meet
+within 12 ps, and one buffer (about 23 ps) took a difference of +16.2 ps
+(top later) to -7.1 ps, which legalization then widened. The request
+inputs are the paths that ask for hold, so the loop now stops as soon as
+the partitions' registers lie before the top's by less than two
+tolerances (24 ps), and never after them (commit ``4329595``). A third
+preview trial with that rule gave:
+
+=========================================  ==============  ==============
+Figure (tree stage, flow's parasitics)     Nearer side     Partitions
+                                                           early
+=========================================  ==============  ==============
+Top registers against partition registers  945.7 / 962.2   945.5 / 936.2
+(mean arrival at SS, ps)
+Hold at FF before repair, WNS              -111.9 ps       -82.7 ps
+Hold at FF before repair, TNS              -124,652 ps     -66,433 ps
+Hold buffers, functional mode              10,312          8,051
+Hold at FF after repair, WNS               -16.0 ps        -16.0 ps
+Hold in shift mode after repair, WNS       -37.3 ps        -12.2 ps
+Setup at SS after repair, WNS              -102.5 ps       -102.5 ps
+=========================================  ==============  ==============
+
+The clean run, then in the top's detailed routing, was stopped and started
+again at that commit. Its partition stages were up to date and did not run
+again, and it went on from the top's tree stage.
+
 The remaining misses are left for the routing stage's repair and the ECO
-rounds, as before. The shift-mode miss at partition 7's ``scan_en`` and the
-16.5 ps between the top's registers and the partitions' are new, and were
-not looked into in this session.
+rounds, as before. The worst, -16.0 ps in both trials, is the input of a
+spare address register in the L2 port (``u_l2_port.spare_addr[11]``); why
+the repair leaves it was not looked into.
 
 3 What did not run
 ==================

@@ -406,9 +406,12 @@ as the planned ones.
   inputs (`top_preview_1`) stopped at the tree stage's hold repair
   (RSZ-0060, the resizer's cap of 20% of the instances; 10,312 hold
   buffers were needed against the final views). Commit `13ef035` raised
-  the cap to 40% before the clean run reached the top, and the clean run
-  took that commit for the top's stages. It was stopped in the top's
-  detailed routing. The signed-off top
+  the cap to 40% before the clean run reached the top, and commit
+  `4329595` keeps the partitions' registers up to one buffer before the
+  top's in the tree's balance, never after (16.5 ps after before), which
+  took the tree stage to 8,051 hold buffers and its shift hold from -37.3
+  to -12.2 ps. The clean run took both commits for the top's stages, and
+  was stopped in the top's detailed routing. The signed-off top
   was placed and routed on earlier views and repaired against the final
   ones in its fourth ECO round, so a clean run builds a different top, and
   whether the four ECO rounds close it is not known. The top's placement
