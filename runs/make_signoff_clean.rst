@@ -137,7 +137,9 @@ Setup at SS after repair, WNS              -102.5 ps       -102.5 ps
 
 The clean run, then in the top's detailed routing, was stopped and started
 again at that commit. Its partition stages were up to date and did not run
-again, and it went on from the top's tree stage.
+again, and it went on from the top's tree stage, which ended at 03:45 with
+the third trial's figures, line for line. The excerpt
+runs/excerpts/make_signoff_clean_1.txt gives the stages' own lines.
 
 The remaining misses are left for the routing stage's repair and the ECO
 rounds, as before. The worst, -16.0 ps in both trials, is the input of a
