@@ -364,6 +364,10 @@ Script                  Bad input                                         Result
                         ``own_checks/strip_lag_missed.sed`` (the strip's  ``the strip's synchronizer input lagged
                         synchronizer input released, not forced),         the pin by 0 edges on the fall and 0 on
                         ``STRIP_LAG`` naming the edited copy              the rise, expected 2 and 1``
+``column_probes.sh``    a design description whose APB registers are      FAIL, 3 of 3 ``reset_skew`` and 3 of 3
+                        edited by ``tests/cases/own_checks/``             ``reset_lead`` runs failed: ``a flush
+                        ``abort_shown_done.sed`` (a flush that a core     requested before the reset ended with
+                        reset cancels shows done)                         STATUS 00000002, done seen 1``
 ``eco_cells.tcl``       revision B's unrouted trial database with a       exit 2 at ``ECO_CELL_LIMIT=10``, 173 cells
                         limit of 10 cells                                 added
 ``run_own_checks.sh``   defaults before any routed database exists        2 passed, 10 failed, exit 1

@@ -503,7 +503,8 @@ case ``reset_skew`` runs the core reset with each partition's reset pin
 held back by zero, one or two cycles behind the strip's, on both edges, in
 mid-traffic. The bench's case ``reset_lead`` also holds the strip's own
 synchronizer input one or two cycles behind the pin, so that partitions lead
-the strip by up to two edges.
+the strip by up to two edges. In one round of each case the reset arrives
+during a flush, which must end as aborted.
 Every core register returns to its reset value, and each partition clears its
 tag macros (section 4.4). The banks, queues, combining buffer and L2 stages
 lose their contents, so updates not yet written to the L2 are lost. A flush in

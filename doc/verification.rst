@@ -263,22 +263,40 @@ departs from the pin. The module reaches the synchronizer by its RTL name,
 so the case runs on the RTL only.
 
 ``column_probes`` runs ``reset_lead`` with seeds 1 to 3 after the
-``reset_skew`` runs. The following table gives the results.
+``reset_skew`` runs. The following table gives the results of run
+flush_through_probes, with the flush round described below; the figures of
+run reset_lead_probes, before that round, follow in brackets.
 
 ====  ======================  =============  =============  ======
 Seed  Strip lags by round,    Quads taken    L2 writes to   Result
       fall/rise               after the pin  old windows
 ====  ======================  =============  =============  ======
-1     2/1, 2/2, 1/1           98             0              pass
-2     2/2, 1/2, 2/1           95             0              pass
-3     2/1, 1/2, 1/2           80             0              pass
+1     2/1, 2/1, 1/2           64 (98)        0              pass
+2     2/2, 2/2, 1/1           66 (95)        0              pass
+3     2/1, 2/1, 2/1           55 (80)        0              pass
 ====  ======================  =============  =============  ======
 
-The strip's ``cfg_valid`` now falls later, so in every run a partition with
-a fall lag of two took a quad at the fifth edge after the pin fell, the
-last edge that its own bound allows. The column held 29 to 31 lines at
-every reset. Neither case runs a flush through the reset, so a flush
-cancelled by a lagged strip is not tested.
+The strip lags differ between the two runs because the flush round draws
+from the same seed. In the flush round no partition takes a quad after the
+pin, since the flush already holds ``req_ready`` low. The strip's
+``cfg_valid`` now falls later, so in every run of reset_lead_probes a
+partition with a fall lag of two took a quad at the fifth edge after the
+pin fell, the last edge that its own bound allows; that was not read again
+in flush_through_probes. The column held 29 to 31 lines at every reset in
+both runs.
+
+In the second round of each case the bench requests a flush 2 to 20 cycles
+before the lagged reset, while the column is still backed up, so that the
+reset arrives while the partitions walk their caches. The flush must then
+end as aborted, never as done, whichever of strip and partitions enters
+reset first; the rest of the round runs as before. In run
+flush_through_probes all six runs passed and each showed the flush aborted;
+in the ``reset_lead`` runs six, three and five partitions entered reset
+before the strip in that round. With the APB side edited to end a cancelled
+flush as done (``tests/cases/own_checks/abort_shown_done.sed``) all six
+failed at that round (run flush_through_bad_input: ``a flush requested
+before the reset ended with STATUS 00000002, done seen 1``), as did the
+``core_reset`` run among the twelve.
 
 With the force replaced by a release
 (``tests/cases/own_checks/strip_lag_missed.sed``) all three runs failed

@@ -137,7 +137,13 @@ survivors, and lead_top_revb_bench revision B's bench on it, which passed.
 reset_lead_probes is ``column_probes.sh`` alone on that bench (12 probe
 runs, 3 ``reset_skew`` and 3 ``reset_lead``, all passing), and
 reset_lead_bad_input the same with the strip lag released, in which all
-three ``reset_lead`` runs failed. make_signoff_clean_1 is ``make signoff``
+three ``reset_lead`` runs failed. flush_through_probes is
+``column_probes.sh`` alone on the bench whose second lag round requests a
+flush before the reset (all 18 runs passing, the flush aborted in each of
+the six reset runs), and flush_through_bad_input the same on a design
+description with ``tests/cases/own_checks/abort_shown_done.sed`` applied to
+the APB registers, in which all six reset runs and ``core_reset`` failed.
+make_signoff_clean_1 is ``make signoff``
 in a fresh clone of commit ``28649e2`` with an empty build folder,
 continued at commit ``13ef035`` from the top's stages on and at
 ``4329595`` from the top's tree stage on; its row gives the
@@ -311,6 +317,8 @@ lead_top_function                   bench         -         -            -      
 lead_top_revb_bench                 bench         -         -            -         -         -      -
 reset_lead_probes                   own check     -         -            -         -         -      -
 reset_lead_bad_input                own check     -         -            -         -         -      -
+flush_through_probes                own check     -         -            -         -         -      -
+flush_through_bad_input             own check     -         -            -         -         -      -
 make_signoff_clean_1                clock ECO     2.0       0.0          2.8       -         -      -
 top_preview_1 (cap)                 cts           -102.5    -1,736.8     -16.0     -         -      -
 top_preview_1 (balance)             cts           -102.5    -1,736.8     -16.0     -         -      -

@@ -3126,6 +3126,9 @@ module sfb_top_tb;
     int    ahead_rise;
     int    behind_fall;
     int    behind_rise;
+    bit    flush_through;
+    bit    seen_done;
+    logic [31:0] status;
     label = $sformatf("%s %0d", name, round);
 
     // Evicting traffic, then the column and the eviction queues backed up behind l2_ready
@@ -3140,6 +3143,16 @@ module sfb_top_tb;
     l2_mode          = L2_RANDOM;
     l2_ready_percent = 50;
     core_cycles(board.random_range(0, 8));
+
+    // The second round requests a flush first, so that the lagged reset arrives while the caches are
+    // still being walked: the flush is then aborted, never done, whichever of strip and partitions
+    // enters reset first.
+    flush_through = (round == 1);
+    if (flush_through) begin
+      arm_flush_watch();
+      apb_write(CONTROL_ADDRESS, 32'd1, 1'b0, 1'b1);
+      core_cycles(board.random_range(2, 20));
+    end
 
     // Reset with lags drawn for each edge
     lag_draw(1'b0);
@@ -3217,6 +3230,15 @@ module sfb_top_tb;
                      label, reset_lost_hop, reset_lost_landing, reset_lost_buffered));
       if (reset_lost_hop + reset_lost_landing + reset_lost_buffered == 0) begin
         fail($sformatf("%s: the core reset took effect with the column empty", label));
+      end
+    end
+    if (flush_through) begin
+      wait_flush_end({label, ": flush through the reset"}, status, seen_done);
+      if (seen_done || status[STATUS_DONE] || !status[STATUS_ABORTED]) begin
+        fail($sformatf("%s: a flush requested before the reset ended with STATUS %h, done seen %0b", label,
+                       status, seen_done));
+      end else begin
+        note($sformatf("%s: the flush requested before the reset shows aborted", label));
       end
     end
     wait_status(STATUS_READY, 1'b1, label);

@@ -303,7 +303,10 @@ as the planned ones.
   partitions lead the strip by up to two edges (commit `752d33f`; seeds 1
   to 3 pass, and all three fail with the strip's lag released). Both run in
   the own check `column_probes`, since sign-off's bench may not reach
-  inside the design, and fail when a partition misses the reset. Sign-off's
+  inside the design, and fail when a partition misses the reset. In one
+  round of each case the reset now arrives during a flush, which must end
+  as aborted (run `flush_through_probes`: 6 of 6 pass; all six fail when a
+  cancelled flush is shown done). Sign-off's
   bench, coverage and mutants of `sfb_top` passed again on the changed
   bench (run `lead_top_function`, the same three survivors), as did
   revision B's bench (`lead_top_revb_bench`); the full sign-off records
@@ -371,8 +374,8 @@ as the planned ones.
   `own_checks_eco3r`). The partitions' reset pins are left out of it
   since the fourth round (runs/sfb_top_eco.rst, section 7).
 - The case `reset_lead` runs on the RTL only, since its lag module forces
-  the strip's synchronizer by its RTL name, and neither reset case runs a
-  flush through the reset (doc/verification.rst, section 1.3). The strip's
+  the strip's synchronizer by its RTL name (doc/verification.rst, section
+  1.3). The strip's
   path carries 18 hold cells from the shift repair, so flat timing at SS
   has partitions 0 to 2 take the pin's fall one edge before the strip
   (runs/flat_timing_reset.rst).
