@@ -40,20 +40,33 @@ views:
 
 # Every level of both revisions from its sources to GDS, revision B by its
 # ECO on revision A's final partition, then the sign-off command at each
-# level and the project's own checks. All of them run whatever the others
-# gave, and anything short of SIGNOFF PASS fails. A passing level writes
-# its figures to runs/signoff.csv.
+# level and the project's own checks. Both partitions are signed off while
+# the top is built, one after the other in the background on
+# SIGNOFF_SIDE_JOBS cores beside the flow's THREADS; the two tops follow one
+# after the other, so that no two runs write runs/signoff.csv at once. All
+# of them run whatever the others gave, and anything short of SIGNOFF PASS
+# fails. A passing level writes its figures to runs/signoff.csv.
+SIGNOFF_SIDE_JOBS ?= 6
+
+# One level's sign-off run with --record on $(2) cores; prints the verdict
+# and fails unless it is SIGNOFF PASS.
+signoff_level = signoff run signoff/$(1).toml -j $(2) --record > $(BUILD)/signoff/$(1).log 2>&1; \
+  echo "$(1): $$(tail -n 1 $(BUILD)/signoff/$(1).log)"; \
+  tail -n 1 $(BUILD)/signoff/$(1).log | grep -q "SIGNOFF PASS"
+
 signoff:
 	$(MAKE) views-partition partition-reports THREADS=$(THREADS)
-	$(MAKE) eco-top cts-top PARTITION_VIEWS=final THREADS=$(THREADS)
-	$(MAKE) eco-partition-revb views-partition-revb synth-top-revb final-top-revb PARTITION_VIEWS=final THREADS=$(THREADS)
+	$(MAKE) eco-partition-revb views-partition-revb PARTITION_VIEWS=final THREADS=$(THREADS)
 	mkdir -p $(BUILD)/signoff
 	status=0; \
-	for design in $(LEVELS); do \
-	  signoff run signoff/$$design.toml -j $(SIGNOFF_JOBS) --record > $(BUILD)/signoff/$$design.log 2>&1; \
-	  echo "$$design: $$(tail -n 1 $(BUILD)/signoff/$$design.log)"; \
-	  tail -n 1 $(BUILD)/signoff/$$design.log | grep -q "SIGNOFF PASS" || status=1; \
-	done; \
+	{ side=0; \
+	  $(call signoff_level,$(PARTITION),$(SIGNOFF_SIDE_JOBS)) || side=1; \
+	  $(call signoff_level,$(PARTITION)_revb,$(SIGNOFF_SIDE_JOBS)) || side=1; \
+	  exit $$side; } & partitions=$$!; \
+	$(MAKE) eco-top cts-top synth-top-revb final-top-revb PARTITION_VIEWS=final THREADS=$(THREADS) || status=1; \
+	wait $$partitions || status=1; \
+	$(call signoff_level,$(TOP),$(SIGNOFF_JOBS)) || status=1; \
+	$(call signoff_level,$(TOP)_revb,$(SIGNOFF_JOBS)) || status=1; \
 	$(MAKE) own-checks OWN_CHECKS="xcheck probes scan timing layout eco" || status=1; \
 	exit $$status
 
