@@ -146,7 +146,31 @@ rounds, as before. The worst, -16.0 ps in both trials, is the input of a
 spare address register in the L2 port (``u_l2_port.spare_addr[11]``); why
 the repair leaves it was not looked into.
 
-3 What did not run
+3 Revision B partition
+======================
+
+While the top routed, revision B's partition was built in the same clean
+folder with ``make eco-partition-revb views-partition-revb synth-top-revb
+PARTITION_VIEWS=final THREADS=8``, which its later ``make signoff`` finds
+up to date. It started at 04:03 on 28 December, at commit ``a931d83``,
+beside the top's detailed routing. The ECO stage printed its signed-off
+figures:
+
+.. code-block:: text
+
+   revb: SS setup WNS 5.6 ps, FF hold WNS 2.8 ps, run time 3435 s, peak memory 21205 MB
+
+Its netlist and DEF are the signed-off files byte for byte, and its SPEF
+differs only in the date line. The GDS differs in 1,184 bytes; read record
+by record, its 9,532,643 records other than the library's and the cells'
+date records (148) are the same. The three views and the LEF abstract,
+which ended at 05:13, match apart from their date lines, and revision B's
+top netlist (05:15) matches the one that was signed off apart from the
+source-file attributes, which name the build folder's path. The sign-off
+runs of revision B's partition therefore stand for the rebuilt one as
+well.
+
+4 What did not run
 ==================
 
 The clean run was stopped in the top's detailed routing. Its finishing
