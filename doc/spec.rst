@@ -287,6 +287,10 @@ Decide, Write and Complete, one operation per bank per cycle (128 cycles).
 Every valid line is evicted and its way is written invalid with a count of 0.
 When the walk is done and the queue is empty, ``flush_done`` rises and stays
 high until ``flush_req`` falls. The walk uses the same bypasses as updates.
+A partition that holds no line and no quad, with ``evict_ready`` high, gives
+``flush_done`` 136 edges after ``flush_req`` rises: the walk's 128 and 8
+edges of request register, drain, the four stages behind Steer and the done
+register.
 
 4.7 Completion tokens
 ---------------------

@@ -362,3 +362,44 @@ acknowledge has returned. A reset of either domain returns both ends of the
 handshake to 0 before the other domain can send or acknowledge again, because
 each reset lasts at least the length given in specification section 6.1. The
 handshake-order rule of section 1.2 would show the mutant if it ever launched.
+
+A second draw of the partition's mutants (``signoff run --only mutants
+--seed 2``, run partition_mutants_seed2) left four survivors of 50: 13, 15
+and 26 of the 30 over all modules and 92 of the 20 in control logic, so
+27 of 30 and 19 of 20 were caught, above the bars of 85% and 70% but short
+of the first draw's 50 of 50. Two got better tests, and the same draw then
+caught 29 of 30 (run partition_mutants_seed2c):
+
+* 13 (``sfb_flush.sv``: the walk's state leaves ``WALK`` for ``IDLE`` in
+  every cycle that does not end it) slows the walk and lengthens a flush
+  of an empty partition from 136 to 145 edges. The bench's ``flush`` case
+  now ends with such a flush, with ``evict_ready`` high, and ``flush_done``
+  must come within 136 edges of ``flush_req``: the walk's 128 and 8 edges
+  of request register, drain, the four stages behind Steer and the done
+  register (specification, section 4.6).
+* 26 (``sfb_line_split.sv``: bit 1 of lane 1's ``cursor_y_plus_2`` stuck
+  at 0) moves the third line of a footprint one line wide that walks down
+  from its own registers, which takes at least five lines of height. The
+  random quads have at most six lines, in one row when more than six, and
+  the large footprints of ``edges`` are wide. ``edges`` now also sends 16
+  quads with footprints one line wide and five to eight lines tall in every
+  lane, from eight top rows.
+
+The other two change nothing that the interface defines:
+
+* 15 (``sfb_completion.sv``: bit 2 of the second token stage's reset value
+  inverted) shows only as ``cpl_tag`` = 4 two edges after a core reset,
+  while ``cpl_valid`` is low. The interface document (section 1) gives
+  ``cpl_tag`` a meaning only with its ``cpl_valid`` pulse, so a bench that
+  judged it there would test more than the specification.
+* 92 (``sfb_bank.sv``: bank 3's ``write_valid`` not reset) lets that
+  register take ``decision_valid`` at the first edge of a reset instead of
+  0. The next edge clears it, since ``decision_valid`` is reset, and a core
+  reset lasts at least 43 edges (specification, section 6.1). The one
+  extra line-macro write lands on a slot whose tag the clear after the
+  reset invalidates, and a line allocated there later is written whole.
+  This was reasoned from the RTL; no run shows the write.
+
+With both tests, the partition's benches still catch all 50 mutants of the
+first draw (run partition_function_empty_flush: lock, design, bench,
+coverage and mutants pass).

@@ -143,7 +143,21 @@ flush before the reset (all 18 runs passing, the flush aborted in each of
 the six reset runs), and flush_through_bad_input the same on a design
 description with ``tests/cases/own_checks/abort_shown_done.sed`` applied to
 the APB registers, in which all six reset runs and ``core_reset`` failed.
-make_signoff_clean_1 is ``make signoff``
+partition_mutants_seed2 is sign-off's mutant check of ``sfb_partition``
+alone with a second draw (``--only mutants --seed 2``), which left
+survivors 13, 15, 26 and 92 (27 of 30 and 19 of 20 caught).
+partition_function_tall is lock, design, bench, coverage and mutants of
+the first draw on the bench with the narrow, tall footprints in ``edges``
+and the empty flush timed against 144 edges, which passed (50 of 50);
+partition_mutants_seed2b is the second draw on that bench (13 and 26
+caught, 13 by 145 edges against 144). The bound was then set to the 136
+edges that the specification now gives, and the bound's check made to fail
+on a late ``flush_done`` as well as on a missing one:
+partition_function_empty_flush (lock to mutants, all passing, 50 of 50),
+partition_mutants_seed2c (the second draw, 29 of 30 and 19 of 20; survivors
+15 and 92, doc/verification.rst section 2) and
+partition_revb_empty_flush (revision B's patched bench, lock to
+mutants, all passing, 50 of 50). make_signoff_clean_1 is ``make signoff``
 in a fresh clone of commit ``28649e2`` with an empty build folder,
 continued at commit ``13ef035`` from the top's stages on and at
 ``4329595`` from the top's tree stage on; its row gives the
@@ -319,6 +333,12 @@ reset_lead_probes                   own check     -         -            -      
 reset_lead_bad_input                own check     -         -            -         -         -      -
 flush_through_probes                own check     -         -            -         -         -      -
 flush_through_bad_input             own check     -         -            -         -         -      -
+partition_mutants_seed2             mutants       -         -            -         -         -      -
+partition_function_tall             bench         -         -            -         -         -      -
+partition_mutants_seed2b            mutants       -         -            -         -         -      -
+partition_mutants_seed2c            mutants       -         -            -         -         -      -
+partition_function_empty_flush      bench         -         -            -         -         -      -
+partition_revb_empty_flush          bench         -         -            -         -         -      -
 make_signoff_clean_1                clock ECO     2.0       0.0          2.8       -         -      -
 top_preview_1 (cap)                 cts           -102.5    -1,736.8     -16.0     -         -      -
 top_preview_1 (balance)             cts           -102.5    -1,736.8     -16.0     -         -      -

@@ -13,6 +13,7 @@ package sfb_partition_tb_pkg;
   localparam int     RESET_GRACE_EDGES  = 4;
   localparam int     TAG_CLEAR_EDGES    = 32;
   localparam int     FLUSH_WALK_CYCLES  = 128;
+  localparam int     FLUSH_EMPTY_EXTRA  = 8;
   localparam int     COMPLETE_EDGE      = 9;
   localparam int     EVICT_ENTRIES      = 40;
   localparam longint CYCLE_LIMIT        = 400000;
@@ -1220,6 +1221,22 @@ package sfb_partition_tb_pkg;
         put_lane(quad, lane, make_lane(4000 + 300 * lane, 1048575 - 5000 * lane, 8'h48, 7, 300, -300));
       end
       send(quad);
+
+      // Narrow, tall footprints: one line wide and 5 to 8 lines tall in every
+      // lane, so that each lane walks down two rows a cycle from its own
+      // registers for at least two cycles, from each of eight top rows
+      for (int i = 0; i < 16; i++) begin
+        map  = i % 8;
+        quad = empty_quad(map);
+        for (int lane = 0; lane < 4; lane++) begin
+          int x0;
+          int y0;
+          x0 = 64 * map + 8 * lane + random_between(0, 3);
+          y0 = 40 + i % 8 + 16 * (i / 8);
+          put_lane(quad, lane, lane_in_box(map, x0, y0, x0, y0 + random_between(4, 7)));
+        end
+        send(quad);
+      end
       drain();
       flush(2, 1'b1);
     endtask
@@ -1311,6 +1328,32 @@ package sfb_partition_tb_pkg;
       drain();
       flush(1, 1'b1);
       flush(0, 1'b1);
+      empty_flush_time();
+    endtask
+
+    // A flush of an empty, idle partition with the eviction port free walks
+    // each bank's 128 slots one a cycle (specification, section 4.6), so
+    // flush_done must follow flush_req within the walk and the 8 edges of
+    // the request register, the drain, the four pipeline stages behind
+    // Steer and the done register (FLUSH_EMPTY_EXTRA): 136 edges. A walk
+    // that pauses or starts over shows as a longer flush.
+    task empty_flush_time();
+      int waited;
+      set_ready_policy(READY_ALWAYS);
+      drain();
+      idle(8);
+      start_flush();
+      waited = 0;
+      do begin
+        step();
+        waited++;
+      end while (!bus.flush_done && waited <= FLUSH_WALK_CYCLES + FLUSH_EMPTY_EXTRA);
+      $display("empty flush: flush_done %0d cycles after flush_req", waited);
+      if (!bus.flush_done || waited > FLUSH_WALK_CYCLES + FLUSH_EMPTY_EXTRA) begin
+        fail($sformatf("empty flush: no flush_done within %0d cycles of flush_req",
+                       FLUSH_WALK_CYCLES + FLUSH_EMPTY_EXTRA));
+      end
+      finish_flush(1, 1'b1, waited);
     endtask
 
     // Core resets of the minimum length in traffic, in a flush and under a stall

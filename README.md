@@ -108,7 +108,7 @@ brackets are from the earlier runs named with them.
 | Top cells | 26,000 | 25,655 synthesized; 24,229 in the final layout, buffers and ties aside | `sfb_top_eco3p` |
 | Partition cells | 50,000 | 48,223 synthesized | `sfb_partition_clock1` |
 | Coverage, lines and branches | at least 90% | 99.2% and 98.6% partition, 99.2% and 98.9% top | sign-off |
-| Mutants, all and control | 26 of 30, 14 of 20 | 30 and 20 partition, 29 and 18 top | sign-off |
+| Mutants, all and control | 26 of 30, 14 of 20 | 30 and 20 partition, 29 and 18 top; a second draw of the partition (seed 2) 29 and 19 after two new tests (27 and 19 before) | sign-off; `partition_function_empty_flush`, `partition_mutants_seed2c` (`partition_mutants_seed2`) |
 | Power at TT, workload | about 105 mW a partition planned | 99.68 mW a partition (A), 99.71 mW in B | `sfb_partition_clock1`, `sfb_partition_revb_clock1` |
 
 Both cell counts are about twice the plan's first estimate. The
@@ -388,6 +388,15 @@ as the planned ones.
   (runs/partition_area.rst). The three attempts cut the hold cells by 78%;
   the 4.8 points to 53% are more than the repair, port and hold cells hold
   together (2.8), so the target stays missed with this cause.
+- A second draw of the partition's mutants (`--seed 2`) left 13, 15, 26
+  and 92. The `flush` case now times a flush of the empty partition (136
+  edges at most, specification section 4.6) and `edges` sends footprints
+  one line wide and five to eight tall, which catch 13 and 26 (run
+  `partition_mutants_seed2c`). 15 shows only in `cpl_tag` while
+  `cpl_valid` is low, and 92 only in one line-macro write at the first
+  edge of a reset, which the tag clear makes unseen; both stand
+  (doc/verification.rst, section 2). A second draw of the top's mutants
+  was started and its result is in runs/README.rst.
 - Mutant survivors without a port-level test: top 19, 99 and 105. 19 and
   99 change no top output at any edge of any of the twelve bench runs
   (probe run `mutant_port_hash_probe`): showing 19 takes a write to an
