@@ -403,3 +403,26 @@ The other two change nothing that the interface defines:
 With both tests, the partition's benches still catch all 50 mutants of the
 first draw (run partition_function_empty_flush: lock, design, bench,
 coverage and mutants pass).
+
+A second draw of the top's mutants (``signoff run --only mutants --seed
+2``, run top_mutants_seed2, on the bench of commit ``83466b8``) caught 25
+of 30 over all modules, below the bar of 85%, and 20 of 20 in control
+logic. That draw does not pass. Four of the five survivors lie inside a
+partition, where the top's benches drive small footprints and judge the
+partitions by the L2 image:
+
+* 0: bit 6 of partition 2's line-split ``cursor_x_plus_2`` stuck at 0, the
+  x twin of the partition's survivor 26 above, which needs a footprint at
+  least four lines wide walking from its own registers;
+* 1: a bit of partition 0's ``end_v_high`` stuck at 0 in lane 3's coarse
+  row bound (``sfb_footprint_c.sv``);
+* 6: bit 1 of the raised use count stuck at 0 in partition 2's bank 1,
+  which changes only the choice of victim, so that the image after a flush
+  is the same;
+* 11: partition 6's flush in-flight count cleared in every cycle out of
+  reset, where the bank and queue checks of the settle step still hold
+  the flush until the walk's last operations have left.
+
+The fifth, 5, holds map 2's copied enable at 1 in the descriptor copy,
+like survivor 19 of the first draw. None of the five has a new test yet,
+and the reasons given here were read from the RTL, not shown by a run.

@@ -395,8 +395,14 @@ as the planned ones.
   `partition_mutants_seed2c`). 15 shows only in `cpl_tag` while
   `cpl_valid` is low, and 92 only in one line-macro write at the first
   edge of a reset, which the tag clear makes unseen; both stand
-  (doc/verification.rst, section 2). A second draw of the top's mutants
-  was started and its result is in runs/README.rst.
+  (doc/verification.rst, section 2).
+- A second draw of the top's mutants (`--seed 2`, run `top_mutants_seed2`)
+  **fails**: 25 of 30 over all modules caught against the bar of 85%, 20
+  of 20 in control. Four survivors lie inside partitions (line split,
+  footprint bound, use count, flush in-flight count), which the top's
+  benches drive with small footprints and judge by the L2 image, and one
+  in the descriptor copy. None has a new test yet (doc/verification.rst,
+  section 2). Sign-off's own draw passes (29 of 30).
 - Mutant survivors without a port-level test: top 19, 99 and 105. 19 and
   99 change no top output at any edge of any of the twelve bench runs
   (probe run `mutant_port_hash_probe`): showing 19 takes a write to an
