@@ -424,5 +424,17 @@ partitions by the L2 image:
   the flush until the walk's last operations have left.
 
 The fifth, 5, holds map 2's copied enable at 1 in the descriptor copy,
-like survivor 19 of the first draw. None of the five has a new test yet,
-and the reasons given here were read from the RTL, not shown by a run.
+like survivor 19 of the first draw. The reasons given here were read from
+the RTL, not shown by a run.
+
+The top bench's ``random`` case now ends with a phase of long taps: up to
+eight taps four regions apart along any axis, in traffic around line 60 in
+x, then a flush and the image check. A first version of the phase, around
+line 10, did not catch 0 (run top_mutants_seed2b: the same five survivors),
+since no line's x reached 64 there. Around line 60 the same draw caught 0,
+26 of 30 over all modules, which passes the bar (run top_mutants_seed2c).
+Survivors 1, 5, 6 and 11 have no new test. The first draw passed on the
+bench with the first version of the phase (run top_function_long_taps:
+lock, design, bench, coverage and mutants, the same three survivors 19, 99
+and 105); the move of the phase to line 60 was run only in ``random``
+(seed 1, passing) and in top_mutants_seed2c.

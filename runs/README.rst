@@ -160,7 +160,13 @@ partition_revb_empty_flush (revision B's patched bench, lock to
 mutants, all passing, 50 of 50). top_mutants_seed2 is sign-off's mutant
 check of ``sfb_top`` alone with the second draw (``--only mutants --seed
 2``, commit ``83466b8``), which failed: 25 of 30 over all modules, 20 of 20
-in control (doc/verification.rst, section 2). make_signoff_clean_1 is ``make signoff``
+in control (doc/verification.rst, section 2). top_function_long_taps is
+lock, design, bench, coverage and mutants of ``sfb_top`` on the bench with
+a phase of long taps at the end of ``random`` (all passing; survivors 19,
+99 and 105), top_mutants_seed2b the second draw on it (failing, the same
+five survivors), and top_mutants_seed2c the second draw once the phase was
+moved to line 60 in x (passing, 26 of 30; survivors 1, 5, 6 and 11).
+make_signoff_clean_1 is ``make signoff``
 in a fresh clone of commit ``28649e2`` with an empty build folder,
 continued at commit ``13ef035`` from the top's stages on and at
 ``4329595`` from the top's tree stage on; its row gives the
@@ -343,6 +349,9 @@ partition_mutants_seed2c            mutants       -         -            -      
 partition_function_empty_flush      bench         -         -            -         -         -      -
 partition_revb_empty_flush          bench         -         -            -         -         -      -
 top_mutants_seed2                   mutants       -         -            -         -         -      -
+top_function_long_taps              bench         -         -            -         -         -      -
+top_mutants_seed2b                  mutants       -         -            -         -         -      -
+top_mutants_seed2c                  mutants       -         -            -         -         -      -
 make_signoff_clean_1                clock ECO     2.0       0.0          2.8       -         -      -
 top_preview_1 (cap)                 cts           -102.5    -1,736.8     -16.0     -         -      -
 top_preview_1 (balance)             cts           -102.5    -1,736.8     -16.0     -         -      -

@@ -170,7 +170,34 @@ source-file attributes, which name the build folder's path. The sign-off
 runs of revision B's partition therefore stand for the rebuilt one as
 well.
 
-4 What did not run
+4 Top routing
+=============
+
+The clean run was started again at 04:03 on 28 December from commit
+``a931d83``; its partition and tree stage were up to date, and the top's
+routing stage ran from the start. It ended at 07:07, with the finishing
+stage at 07:08, against the signed-off top's run:
+
+========================================  ================  ================
+Figure (flow's parasitics)                Signed-off top    Clean run
+========================================  ================  ================
+Setup at SS after global routing, WNS     -62.3 ps          -49.3 ps
+Hold after global routing, WNS            -6.8 ps           -6.7 ps
+Router markers at the end                 3                 3
+Routed, before the first ECO round:       -69.0 / -28.4 /   -78.5 / -27.3 /
+SS setup / SS hold / FF hold, slew pins   -16.0 ps, 631     -10.2 ps, 640
+First round, before its detailed route:   -46.7 / +10.0 /   -36.0 / +20.5 /
+SS setup / SS hold / FF hold              +1.0 ps           +4.0 ps
+========================================  ================  ================
+
+The stage took 3 hours 4 minutes, of which detailed routing took 2 hours
+37 minutes against 2 hours 27 minutes for the signed-off top. Its marker
+counts were 17,875, 3,271, 2,539, 305, 51, 38, 38, 8, 7, 7, 4, 4 and 3,
+against 17,445, 3,591, 2,724, 236, 33, 8, 8 and then 3. The finishing stage
+streamed SLVT cells as well, since the routing stage's repair changed the
+threshold of 425 cells. The first ECO round (``7_eco``) followed it.
+
+5 What did not run
 ==================
 
 The clean run was stopped in the top's detailed routing. Its finishing

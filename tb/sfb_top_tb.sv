@@ -2357,6 +2357,24 @@ module sfb_top_tb;
     wait_idle("random traffic");
     flush("random final flush");
     void'(board.check_image("random final", 1'b1));
+
+    // Long taps: up to eight taps four regions apart along any axis, so that
+    // lanes walk footprints many lines wide or tall from their own registers,
+    // around line 60 in x, where the lines' x reaches 64 and beyond
+    for (int p = 0; p < PARTITIONS; p++) begin
+      t               = random_traffic(0, 7, 100 + 2 * p, 8, 40, board.random_range(300, 1000));
+      t.lod_max       = 8'h1f;
+      t.aniso_max     = 7;
+      t.axis_max      = 1024;
+      t.empty_percent = 3;
+      t.spread        = 700;
+      board.traffic[p] = t;
+    end
+    core_cycles(600);
+    board.stop_traffic();
+    wait_idle("random long taps");
+    flush("random long taps flush");
+    void'(board.check_image("random long taps", 1'b1));
     note($sformatf("random: %0d quads, %0d L2 writes, largest latency %0d", board.record_quad.size(),
                    board.l2_writes, board.any_latency_max));
   endtask

@@ -339,8 +339,10 @@ as the planned ones.
 - The landing checks run the function checks and the flow through
   placement side by side: `.ci/run` from a clean clone with an empty HOME
   passed 7 of 7 in 570 s at commit `97a4774`, in 564 s at `129cecb` and
-  in 635 s at `74dfc88`, and in 724 s at `13ef035` beside the clean
-  rebuild's tree stage, against 1,307 s before and the 20-minute aim.
+  in 635 s at `74dfc88`, in 724 s at `13ef035` beside the clean
+  rebuild's tree stage, and in 839 s at `2159d6e` and 979 s at `83466b8`
+  beside the clean rebuild's top routing and mutant runs, against 1,307 s
+  before and the 20-minute aim.
 
 ## Open
 
@@ -397,12 +399,16 @@ as the planned ones.
   edge of a reset, which the tag clear makes unseen; both stand
   (doc/verification.rst, section 2).
 - A second draw of the top's mutants (`--seed 2`, run `top_mutants_seed2`)
-  **fails**: 25 of 30 over all modules caught against the bar of 85%, 20
-  of 20 in control. Four survivors lie inside partitions (line split,
+  failed at first: 25 of 30 over all modules against the bar of 85%, 20 of
+  20 in control. Four survivors lay inside partitions (line split,
   footprint bound, use count, flush in-flight count), which the top's
   benches drive with small footprints and judge by the L2 image, and one
-  in the descriptor copy. None has a new test yet (doc/verification.rst,
-  section 2). Sign-off's own draw passes (29 of 30).
+  in the descriptor copy. A phase of long taps in the `random` case, around
+  line 60, catches the line-split one, and the draw then passes with 26 of
+  30 (run `top_mutants_seed2c`). Survivors 1, 5, 6 and 11 of that draw
+  have no new test (doc/verification.rst, section 2). Sign-off's own draw
+  passes (29 of 30, run `top_function_long_taps`, on the phase's first
+  version).
 - Mutant survivors without a port-level test: top 19, 99 and 105. 19 and
   99 change no top output at any edge of any of the twelve bench runs
   (probe run `mutant_port_hash_probe`): showing 19 takes a write to an
@@ -428,8 +434,15 @@ as the planned ones.
   `4329595` keeps the partitions' registers up to one buffer before the
   top's in the tree's balance, never after (16.5 ps after before), which
   took the tree stage to 8,051 hold buffers and its shift hold from -37.3
-  to -12.2 ps. The clean run took both commits for the top's stages, and
-  was stopped in the top's detailed routing. The signed-off top
+  to -12.2 ps. The clean run took both commits for the top's stages. Run
+  again from commit `a931d83`, it routed the top (setup -49.3 ps at global
+  route against -62.3 for the signed-off top, three router markers at the
+  end as there) and finished it, and it rebuilt revision B's partition ECO,
+  views and top netlist beside the routing to the signed-off files, dates
+  and source paths apart. It was stopped in the top's first ECO round
+  (runs/make_signoff_clean.rst, sections 3 and 4). `make signoff` now signs
+  off both partitions in the background while the top is built. The
+  signed-off top
   was placed and routed on earlier views and repaired against the final
   ones in its fourth ECO round, so a clean run builds a different top, and
   whether the four ECO rounds close it is not known. The top's placement
