@@ -2333,23 +2333,29 @@ module sfb_top_tb;
   // Test: random quads, bank conflicts, wide footprints
   // --------------------------------------------------------------------------
 
-  task automatic test_random();
+  // Random traffic on every partition, partition p's area at x = first + step * p
+  task automatic random_phase(input int first, input int step, input int lod_max, input int aniso_max,
+                              input int axis_max);
     traffic_t t;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      t               = random_traffic(0, 7, first + step * p, 8, 40, board.random_range(300, 1000));
+      t.lod_max       = lod_max;
+      t.aniso_max     = aniso_max;
+      t.axis_max      = axis_max;
+      t.empty_percent = 3;
+      t.spread        = 700;
+      board.traffic[p] = t;
+    end
+  endtask
+
+  task automatic test_random();
     for (int m = 0; m < MAPS; m++) begin
       program_map(m, make_descriptor(37'(m) * 37'h0100_0000 + 37'(board.random_range(0, 4095)), 80 + m, 70, 64 + m,
                                      board.random_range(2, 6), m != 6));
     end
     l2_mode          = L2_BURSTS;
     l2_ready_percent = 80;
-    for (int p = 0; p < PARTITIONS; p++) begin
-      t               = random_traffic(0, 7, 10 * p, 8, 40, board.random_range(300, 1000));
-      t.lod_max       = 8'h2f;
-      t.aniso_max     = 4;
-      t.axis_max      = 160;
-      t.empty_percent = 3;
-      t.spread        = 700;
-      board.traffic[p] = t;
-    end
+    random_phase(0, 10, 8'h2f, 4, 160);
     core_cycles(1500);
     flush("random flush in traffic");
     core_cycles(800);
@@ -2361,15 +2367,7 @@ module sfb_top_tb;
     // Long taps: up to eight taps four regions apart along any axis, so that
     // lanes walk footprints many lines wide or tall from their own registers,
     // around line 60 in x, where the lines' x reaches 64 and beyond
-    for (int p = 0; p < PARTITIONS; p++) begin
-      t               = random_traffic(0, 7, 100 + 2 * p, 8, 40, board.random_range(300, 1000));
-      t.lod_max       = 8'h1f;
-      t.aniso_max     = 7;
-      t.axis_max      = 1024;
-      t.empty_percent = 3;
-      t.spread        = 700;
-      board.traffic[p] = t;
-    end
+    random_phase(100, 2, 8'h1f, 7, 1024);
     core_cycles(600);
     board.stop_traffic();
     wait_idle("random long taps");
