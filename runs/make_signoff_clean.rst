@@ -195,14 +195,36 @@ The stage took 3 hours 4 minutes, of which detailed routing took 2 hours
 counts were 17,875, 3,271, 2,539, 305, 51, 38, 38, 8, 7, 7, 4, 4 and 3,
 against 17,445, 3,591, 2,724, 236, 33, 8, 8 and then 3. The finishing stage
 streamed SLVT cells as well, since the routing stage's repair changed the
-threshold of 425 cells. The first ECO round (``7_eco``) followed it.
+threshold of 425 cells.
+
+The first ECO round (``7_eco``) followed and ended at 09:27. Its
+figures, against the signed-off top's first round (run ``sfb_top_eco_2``):
+
+==========================================  =================  =================
+Step of the round, SS setup / FF hold (ps)  Signed-off top     Clean run
+==========================================  =================  =================
+Routed, before the edit                     -69.0 / -16.0      -78.5 / -10.2
+After setup repair                          -46.7 / -2.6       -0.5 / -7.9
+After hold repair                           -46.7 / +1.0       -0.5 / +2.7
+After shift hold repair                     -46.7 / +1.0       -36.0 / +4.0
+After the edit, extracted                   -24.1 / -5.1       -91.8 / +2.0
+Router markers                              3                  3
+==========================================  =================  =================
+
+The clean run's setup repair reached -0.5 ps, but shift-mode hold repair
+then took it to -36.0 ps, and the routed, extracted result was -91.8 ps,
+worse than before the round. Which paths the shift repair and the routing
+lengthened was not read before the run was stopped. The second round
+(``8_eco``) had started.
 
 5 What did not run
 ==================
 
-The clean run was stopped in the top's detailed routing. Its finishing
-stage, the ECO rounds, revision B, the sign-off runs and the own checks
-were not reached. The preview's routing was stopped once its tree stage
-had given the figures above, to leave the cores to the clean run. The top's ECO rounds were written for the misses of the earlier
-top, one round at a time, so it is not known whether they close the
-rebuilt top; that is the next work.
+The clean run was stopped in the top's second ECO round, when the work
+landed. The rounds after it, the top's swap stage, revision B's top, the
+sign-off runs and the own checks were not reached. The top's ECO rounds
+were written for the misses of the earlier top, one round at a time, and
+the first round did not bring the rebuilt top's setup closer (section 4),
+so whether the four rounds close it is not known. The next work is to
+read the first round's worst paths and the shift repair's cells, and to
+let the run go on from the second round.

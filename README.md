@@ -340,7 +340,8 @@ as the planned ones.
   placement side by side: `.ci/run` from a clean clone with an empty HOME
   passed 7 of 7 in 570 s at commit `97a4774`, in 564 s at `129cecb` and
   in 635 s at `74dfc88`, in 724 s at `13ef035` beside the clean
-  rebuild's tree stage, and in 839 s at `2159d6e` and 979 s at `83466b8`
+  rebuild's tree stage, and in 839 s at `2159d6e`, 979 s at `83466b8` and
+  942 s at `68f3cbc`
   beside the clean rebuild's top routing and mutant runs, against 1,307 s
   before and the 20-minute aim.
 
@@ -439,8 +440,11 @@ as the planned ones.
   route against -62.3 for the signed-off top, three router markers at the
   end as there) and finished it, and it rebuilt revision B's partition ECO,
   views and top netlist beside the routing to the signed-off files, dates
-  and source paths apart. It was stopped in the top's first ECO round
-  (runs/make_signoff_clean.rst, sections 3 and 4). `make signoff` now signs
+  and source paths apart. Its first top ECO round ended at -91.8 ps of SS
+  setup after extraction, worse than the -78.5 ps before it (the shift
+  repair took the repaired -0.5 ps to -36.0 ps before routing), and the run
+  was stopped in the second round (runs/make_signoff_clean.rst, sections 3
+  and 4). `make signoff` now signs
   off both partitions in the background while the top is built. The
   signed-off top
   was placed and routed on earlier views and repaired against the final
