@@ -33,7 +33,8 @@ module sfb_merge (
 
   output logic                     next_valid,
   output logic                     next_fresh,
-  output logic                     next_single
+  output logic                     next_single,
+  output logic [2:0]               next_banks
 );
 
   function automatic logic [7:0] lowest(input logic [7:0] bits);
@@ -42,6 +43,15 @@ module sfb_merge (
 
   function automatic logic several(input logic [7:0] bits);
     return (bits & (bits - 8'd1)) != 8'd0;
+  endfunction
+
+  function automatic logic [2:0] banks_used(input logic [3:0][7:0] select);
+    logic [2:0] count;
+    count = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      count = count + 3'(select[bank] != 8'd0);
+    end
+    return count;
   endfunction
 
   // ==========================================================================
@@ -162,6 +172,7 @@ module sfb_merge (
   assign next_valid  = steer_stall ? (merge_valid & ~chunk_done) : split_valid;
   assign next_fresh  = ~steer_stall & split_valid & split_first;
   assign next_single = steer_stall ? held_single : ~conflict;
+  assign next_banks  = steer_stall ? banks_used(held_select) : banks_used(new_select);
 
   always_ff @(posedge clk) begin
     if (rst) begin

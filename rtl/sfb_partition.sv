@@ -161,6 +161,7 @@ module sfb_partition
   logic                 next_valid;
   logic                 next_fresh;
   logic                 next_single;
+  logic [2:0]           next_banks;
   logic [3:0]           issue_bank;
   logic                 chunk_done;
 
@@ -398,7 +399,8 @@ module sfb_partition
     .merge_select   (merge_select),
     .next_valid     (next_valid),
     .next_fresh     (next_fresh),
-    .next_single    (next_single)
+    .next_single    (next_single),
+    .next_banks     (next_banks)
   );
 
   // ==========================================================================
@@ -419,6 +421,7 @@ module sfb_partition
     .next_valid     (next_valid),
     .next_fresh     (next_fresh),
     .next_single    (next_single),
+    .next_banks     (next_banks),
     .issue_bank     (issue_bank),
     .chunk_done     (chunk_done),
     .steer_stall    (steer_stall),

@@ -20,6 +20,7 @@ module sfb_steer
   input  logic                     next_valid,
   input  logic                     next_fresh,
   input  logic                     next_single,
+  input  logic [2:0]               next_banks,
   output logic [3:0]               issue_bank,
   output logic                     chunk_done,
   output logic                     steer_stall,
@@ -52,13 +53,26 @@ module sfb_steer
   // Issue
   // ==========================================================================
 
-  // Only the first cycle of a quad's first chunk is known to fit its
-  // reservation. Every later cycle waits for a full bank round of free credits.
-  logic credit_room;
-  logic go;
+  // A cycle whose updates fit what is left of the quad's reservation issues
+  // at once. Any other waits for a full bank round of free credits.
+  logic [2:0] reserve_left;
+  logic [2:0] reserve_now;
+  logic [2:0] chunk_banks;
+  logic       fits;
+  logic       credit_room;
+  logic       go;
 
-  assign go         = merge_valid & (merge_fresh | credit_room);
-  assign walk_issue = walk_active & credit_room;
+  always_comb begin
+    chunk_banks = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      chunk_banks = chunk_banks + 3'(merge_select[bank] != 8'd0);
+    end
+  end
+
+  assign reserve_now = merge_fresh ? 3'd4 : reserve_left;
+  assign fits        = (chunk_banks <= reserve_now);
+  assign go          = merge_valid & (fits | credit_room);
+  assign walk_issue  = walk_active & credit_room;
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
@@ -84,8 +98,6 @@ module sfb_steer
   // Reservation of the quad in Steer
   // ==========================================================================
 
-  logic [2:0] reserve_left;
-  logic [2:0] reserve_now;
   logic [2:0] issue_count;
   logic [2:0] from_reserve;
   logic [2:0] extra;
@@ -98,7 +110,6 @@ module sfb_steer
     end
   end
 
-  assign reserve_now   = merge_fresh ? 3'd4 : reserve_left;
   assign from_reserve  = (issue_count < reserve_now) ? issue_count : reserve_now;
   assign extra         = issue_count - from_reserve;
   assign reserve_after = reserve_now - from_reserve;
@@ -133,10 +144,13 @@ module sfb_steer
   logic                   room_after_accept;
   logic                   credit_room_next;
 
-  assign charge = credit_room & ((merge_valid & ~merge_fresh) | walk_active);
+  logic                   starved;
+  logic [CREDIT_BITS-1:0] accept_margin;
+
+  assign charge = credit_room & ((merge_valid & ~fits) | walk_active);
 
   assign returned    = token_valid ? reserve_after : 3'd0;
-  assign refund_next = 4'(returned) + ((go & ~merge_fresh) ? 4'd4 - 4'(extra) : 4'd0);
+  assign refund_next = 4'(returned) + ((go & ~fits) ? 4'd4 - 4'(extra) : 4'd0);
 
   always_comb begin
     release_count = 3'(evict_taken);
@@ -150,8 +164,13 @@ module sfb_steer
   assign credits_accept = credits + CREDIT_BITS'(refund) + CREDIT_BITS'(release_count) -
                           (charge ? CREDIT_BITS'(8) : CREDIT_BITS'(4));
 
-  assign room_idle   = (credits_idle >= CREDIT_BITS'(4));
-  assign room_accept = (credits_idle >= CREDIT_BITS'(8));
+  // A chunk that waits for credits is served before the next quad, which
+  // would otherwise take every entry that the top frees.
+  assign starved       = merge_valid & ~go;
+  assign accept_margin = starved ? CREDIT_BITS'(4) : CREDIT_BITS'(0);
+
+  assign room_idle   = (credits_idle >= CREDIT_BITS'(4) + accept_margin);
+  assign room_accept = (credits_idle >= CREDIT_BITS'(8) + accept_margin);
 
   // While a quad may be accepted, Steer keeps four credits clear for it. The
   // late cfg_valid and flush_req pins are left out, which only adds margin.
@@ -179,11 +198,17 @@ module sfb_steer
   // ==========================================================================
 
   // Set when the chunk in Steer next cycle cannot finish in that cycle
+  logic [2:0] reserve_next;
+  logic       next_fits;
+
+  assign reserve_next = go ? reserve_after : reserve_left;
+  assign next_fits    = (next_banks <= reserve_next);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       steer_stall <= 1'b0;
     end else begin
-      steer_stall <= next_valid & ~(next_single & (next_fresh | credit_room_next));
+      steer_stall <= next_valid & ~(next_single & (next_fresh | next_fits | credit_room_next));
     end
   end
 
