@@ -41,17 +41,18 @@ Script                  Reads                                 Limit
                                                               pin sides and order, SLVT at most 28%
 ``column_probes.sh``    the top's RTL and bench as listed in  every run of the top bench passes with the
                         its design description, with          probes of ``tb/sfb_top_tb_probes.sv`` bound
-                        ``tb/sfb_top_tb_probes.sv``,          into every relay, receive buffer, the
-                        ``tb/sfb_top_tb_reset_lag.sv`` and    descriptor copy and the top, whose
-                        ``tb/sfb_top_tb_strip_lag.sv``        multicycle probe stops a run when
-                                                              ``flush_done``, ``flush_req``,
-                                                              ``cfg_valid`` or ``cfg_region_log2`` changes
-                                                              in two cycles running (verdict
-                                                              ``column_probes``); the bench's
-                                                              ``reset_skew`` case passes with seeds 1 to
-                                                              3 (verdict ``reset_skew``), and its
-                                                              ``reset_lead`` case with seeds 1 to 3
+                        ``tb/sfb_top_tb_probes.sv``,          into every relay, receive buffer and the
+                        ``tb/sfb_top_tb_reset_lag.sv`` and    descriptor copy (verdict ``column_probes``);
+                        ``tb/sfb_top_tb_strip_lag.sv``        the bench's ``reset_skew`` case passes with
+                                                              seeds 1 to 3 (verdict ``reset_skew``), and
+                                                              its ``reset_lead`` case with seeds 1 to 3
                                                               (verdict ``reset_lead``; group ``probes``)
+``column_registers.py`` the top's RTL as listed in its        every bit of each partition's ``flush_req``,
+                        design description, elaborated by     ``cfg_valid``, ``cfg_region_log2`` and
+                        Yosys with the partition as a black   ``flush_done`` pins passes a register whose
+                        box                                   other side is a register, with no logic
+                                                              between (group ``probes``; also a landing
+                                                              check)
 ``eco_cells.tcl``       revision A's final database and the   at most 300 cells added or moved by the
                         revision B ECO database               revision B ECO (group ``eco``)
 ``run_own_checks.sh``   all of the above                      one line per check, the closing count
@@ -348,11 +349,10 @@ Script                  Bad input                                         Result
                         ``tests/cases/own_checks/``                       credits, ... 4 to grant, not 4 in all``
                         ``sfb_evict_relay_extra_credit.sv`` (one credit
                         left after reset), two runs
-``column_probes.sh``    a design description whose flush control is       FAIL, 2 of 2 runs failed: ``MULTICYCLE
-                        ``tests/cases/own_checks/``                       FAIL: flush_req[0] changed in two cycles
-                        ``sfb_flush_control_request_toggle.sv``           running at 55000``
-                        (``flush_req`` toggles in every cycle of the
-                        request state), runs ``workload`` and ``apb``
+``column_registers.py`` a design description whose relay is edited  FAIL, 280 of 280 pin bits without a bare
+                        by ``tests/cases/own_checks/``                    register at both ends of the column
+                        ``relay_hop_unregistered.sed`` (the hop
+                        registers made wires)
 ``flat_timing.tcl``     the final databases with the top's functional     FAIL, reset top part -384.0 ps, setup -386.3
                         SDC giving the reset pins a 700 ps input delay    ps at SS (runs/flat_timing_reset.rst)
                         (a reset 417 ps later at the pin)

@@ -24,6 +24,16 @@ module sfb_evict_relay
   output logic [DATA_BITS-1:0] fwd_data,
   input  logic                 credit_return,
 
+  // Flush and descriptor signals, column side and partition side
+  input  logic                 column_flush_req,
+  input  logic                 column_cfg_valid,
+  input  logic [MAPS*4-1:0]    column_region_log2,
+  output logic                 column_flush_done,
+  output logic                 flush_req,
+  output logic                 cfg_valid,
+  output logic [MAPS*4-1:0]    cfg_region_log2,
+  input  logic                 flush_done,
+
   // Flush control
   output logic                 idle
 );
@@ -86,6 +96,21 @@ module sfb_evict_relay
   always_ff @(posedge clk) begin
     fwd_line <= evict_line;
     fwd_data <= evict_data;
+  end
+
+  // ==========================================================================
+  // Flush and descriptor hop
+  // ==========================================================================
+
+  // The strip drives these from registers, so each crossing of the column
+  // has a bare register at both ends and is timed in one cycle. They need no
+  // reset, since a core reset holds for longer than the cycle they add. keep
+  // stops synthesis from merging the eight relays' equal registers into one.
+  (* keep *) always_ff @(posedge clk) begin
+    flush_req         <= column_flush_req;
+    cfg_valid         <= column_cfg_valid;
+    cfg_region_log2   <= column_region_log2;
+    column_flush_done <= flush_done;
   end
 
 endmodule

@@ -70,16 +70,18 @@ module sfb_flush_control
   logic [PARTITIONS-1:0] done_q;
   logic [PARTITIONS-1:0] idle_q;
 
-  // Each relay's idle crosses the column into its own register here, as
-  // each flush_done does, so both describe the state after one edge.
+  // Each relay's idle and flush_done cross the column into bare registers
+  // here, so both describe the state after one edge. They need no reset,
+  // since a core reset holds for longer than the cycle they add.
+  always_ff @(posedge clk) begin
+    done_q <= flush_done;
+    idle_q <= relay_idle;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      done_q      <= '0;
-      idle_q      <= '0;
       path_idle_q <= 1'b0;
     end else begin
-      done_q      <= flush_done;
-      idle_q      <= relay_idle;
       path_idle_q <= path_idle;
     end
   end

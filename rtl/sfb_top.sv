@@ -103,8 +103,8 @@ module sfb_top
   logic [PARTITIONS*DATA_BITS-1:0] evict_data;
   logic [PARTITIONS-1:0]           flush_req;
   logic [PARTITIONS-1:0]           flush_done;
-  logic [MAPS*4-1:0]               cfg_region_log2;
-  logic                            cfg_valid;
+  logic [PARTITIONS*MAPS*4-1:0]    cfg_region_log2;
+  logic [PARTITIONS-1:0]           cfg_valid;
 
   sfb_partition u_partition_0 (
     .core_clk        (core_clk),
@@ -128,8 +128,8 @@ module sfb_top
     .evict_data      (evict_data[0*DATA_BITS +: DATA_BITS]),
     .flush_req       (flush_req[0]),
     .flush_done      (flush_done[0]),
-    .cfg_region_log2 (cfg_region_log2),
-    .cfg_valid       (cfg_valid),
+    .cfg_region_log2 (cfg_region_log2[0*MAPS*4 +: MAPS*4]),
+    .cfg_valid       (cfg_valid[0]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[0*4 +: 4]),
     .scan_out        (scan_out[0*4 +: 4])
@@ -157,8 +157,8 @@ module sfb_top
     .evict_data      (evict_data[1*DATA_BITS +: DATA_BITS]),
     .flush_req       (flush_req[1]),
     .flush_done      (flush_done[1]),
-    .cfg_region_log2 (cfg_region_log2),
-    .cfg_valid       (cfg_valid),
+    .cfg_region_log2 (cfg_region_log2[1*MAPS*4 +: MAPS*4]),
+    .cfg_valid       (cfg_valid[1]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[1*4 +: 4]),
     .scan_out        (scan_out[1*4 +: 4])
@@ -186,8 +186,8 @@ module sfb_top
     .evict_data      (evict_data[2*DATA_BITS +: DATA_BITS]),
     .flush_req       (flush_req[2]),
     .flush_done      (flush_done[2]),
-    .cfg_region_log2 (cfg_region_log2),
-    .cfg_valid       (cfg_valid),
+    .cfg_region_log2 (cfg_region_log2[2*MAPS*4 +: MAPS*4]),
+    .cfg_valid       (cfg_valid[2]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[2*4 +: 4]),
     .scan_out        (scan_out[2*4 +: 4])
@@ -215,8 +215,8 @@ module sfb_top
     .evict_data      (evict_data[3*DATA_BITS +: DATA_BITS]),
     .flush_req       (flush_req[3]),
     .flush_done      (flush_done[3]),
-    .cfg_region_log2 (cfg_region_log2),
-    .cfg_valid       (cfg_valid),
+    .cfg_region_log2 (cfg_region_log2[3*MAPS*4 +: MAPS*4]),
+    .cfg_valid       (cfg_valid[3]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[3*4 +: 4]),
     .scan_out        (scan_out[3*4 +: 4])
@@ -244,8 +244,8 @@ module sfb_top
     .evict_data      (evict_data[4*DATA_BITS +: DATA_BITS]),
     .flush_req       (flush_req[4]),
     .flush_done      (flush_done[4]),
-    .cfg_region_log2 (cfg_region_log2),
-    .cfg_valid       (cfg_valid),
+    .cfg_region_log2 (cfg_region_log2[4*MAPS*4 +: MAPS*4]),
+    .cfg_valid       (cfg_valid[4]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[4*4 +: 4]),
     .scan_out        (scan_out[4*4 +: 4])
@@ -273,8 +273,8 @@ module sfb_top
     .evict_data      (evict_data[5*DATA_BITS +: DATA_BITS]),
     .flush_req       (flush_req[5]),
     .flush_done      (flush_done[5]),
-    .cfg_region_log2 (cfg_region_log2),
-    .cfg_valid       (cfg_valid),
+    .cfg_region_log2 (cfg_region_log2[5*MAPS*4 +: MAPS*4]),
+    .cfg_valid       (cfg_valid[5]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[5*4 +: 4]),
     .scan_out        (scan_out[5*4 +: 4])
@@ -302,8 +302,8 @@ module sfb_top
     .evict_data      (evict_data[6*DATA_BITS +: DATA_BITS]),
     .flush_req       (flush_req[6]),
     .flush_done      (flush_done[6]),
-    .cfg_region_log2 (cfg_region_log2),
-    .cfg_valid       (cfg_valid),
+    .cfg_region_log2 (cfg_region_log2[6*MAPS*4 +: MAPS*4]),
+    .cfg_valid       (cfg_valid[6]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[6*4 +: 4]),
     .scan_out        (scan_out[6*4 +: 4])
@@ -331,8 +331,8 @@ module sfb_top
     .evict_data      (evict_data[7*DATA_BITS +: DATA_BITS]),
     .flush_req       (flush_req[7]),
     .flush_done      (flush_done[7]),
-    .cfg_region_log2 (cfg_region_log2),
-    .cfg_valid       (cfg_valid),
+    .cfg_region_log2 (cfg_region_log2[7*MAPS*4 +: MAPS*4]),
+    .cfg_valid       (cfg_valid[7]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[7*4 +: 4]),
     .scan_out        (scan_out[7*4 +: 4])
@@ -350,6 +350,10 @@ module sfb_top
   logic [PARTITIONS*DATA_BITS-1:0] fwd_data;
   logic [PARTITIONS-1:0]           credit_return;
   logic [PARTITIONS-1:0]           relay_idle;
+  logic [PARTITIONS-1:0]           column_flush_req;
+  logic [PARTITIONS-1:0]           column_flush_done;
+  logic [MAPS*4-1:0]               column_region_log2;
+  logic                            column_cfg_valid;
 
   // The receive buffer's depth is also each relay's credit count.
   localparam int EVICT_RECV_DEPTH = 4;
@@ -375,17 +379,25 @@ module sfb_top
     sfb_evict_relay #(
       .EVICT_RECV_DEPTH (EVICT_RECV_DEPTH)
     ) u_evict_relay (
-      .clk           (core_clk),
-      .rst_n         (column_rst_n),
-      .evict_valid   (evict_valid[k]),
-      .evict_ready   (evict_ready[k]),
-      .evict_line    (evict_line[k*LINE_BITS +: LINE_BITS]),
-      .evict_data    (evict_data[k*DATA_BITS +: DATA_BITS]),
-      .fwd_valid     (fwd_valid[k]),
-      .fwd_line      (fwd_line[k*LINE_BITS +: LINE_BITS]),
-      .fwd_data      (fwd_data[k*DATA_BITS +: DATA_BITS]),
-      .credit_return (credit_return[k]),
-      .idle          (relay_idle[k])
+      .clk                (core_clk),
+      .rst_n              (column_rst_n),
+      .evict_valid        (evict_valid[k]),
+      .evict_ready        (evict_ready[k]),
+      .evict_line         (evict_line[k*LINE_BITS +: LINE_BITS]),
+      .evict_data         (evict_data[k*DATA_BITS +: DATA_BITS]),
+      .fwd_valid          (fwd_valid[k]),
+      .fwd_line           (fwd_line[k*LINE_BITS +: LINE_BITS]),
+      .fwd_data           (fwd_data[k*DATA_BITS +: DATA_BITS]),
+      .credit_return      (credit_return[k]),
+      .column_flush_req   (column_flush_req[k]),
+      .column_cfg_valid   (column_cfg_valid),
+      .column_region_log2 (column_region_log2),
+      .column_flush_done  (column_flush_done[k]),
+      .flush_req          (flush_req[k]),
+      .cfg_valid          (cfg_valid[k]),
+      .cfg_region_log2    (cfg_region_log2[k*MAPS*4 +: MAPS*4]),
+      .flush_done         (flush_done[k]),
+      .idle               (relay_idle[k])
     );
   end
 
@@ -512,8 +524,8 @@ module sfb_top
     .apb_reset_seen    (apb_reset_seen),
     .flush_request     (flush_request),
     .flush_acknowledge (flush_acknowledge),
-    .flush_req         (flush_req),
-    .flush_done        (flush_done),
+    .flush_req         (column_flush_req),
+    .flush_done        (column_flush_done),
     .drain             (drain),
     .relay_idle        (relay_idle),
     .path_idle         (path_idle),
@@ -563,7 +575,7 @@ module sfb_top
     .flush_request     (flush_request),
     .flush_acknowledge (flush_acknowledge),
     .drop_snapshot     (drop_snapshot),
-    .cfg_valid         (cfg_valid)
+    .cfg_valid         (column_cfg_valid)
   );
 
   sfb_descriptor_copy u_descriptor_copy (
@@ -586,9 +598,9 @@ module sfb_top
     .map_pitch        (map_pitch),
     .map_width        (map_width),
     .map_height       (map_height),
-    .map_region_log2  (cfg_region_log2),
+    .map_region_log2  (column_region_log2),
     .map_enable       (map_enable),
-    .cfg_valid        (cfg_valid)
+    .cfg_valid        (column_cfg_valid)
   );
 
 endmodule

@@ -33,10 +33,12 @@ function_line() {
   step function top_function       signoff run signoff/sfb_top.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci_top
 }
 
-# Partition through global placement, then constraints and floorplan
+# Partition through global placement, the column's registers, then
+# constraints and floorplan
 flow_line() {
   step flow partition_place    make place-partition THREADS=4
   step flow partition_early    signoff run signoff/sfb_partition.toml --early build/sfb_partition/3_place.odb
+  step flow column_registers   scripts/signoff/column_registers.py build/checks/column_registers
   step flow top_synth          make synth-top THREADS=4
   step flow top_early          signoff run signoff/sfb_top.toml --early build/sfb_top/1_synth.v
   step flow floorplan_targets  make check-floorplan
@@ -48,7 +50,7 @@ flow_pid=$!
 function_line
 wait "$flow_pid"
 
-expected=7
+expected=8
 cat build/checks/function.result build/checks/flow.result 2>/dev/null
 passed=$(cat build/checks/*.result 2>/dev/null | grep -c '^pass  ')
 failed=$(cat build/checks/*.result 2>/dev/null | grep -c '^FAIL  ')

@@ -121,33 +121,3 @@ set_false_path -setup -to   [get_ports scan_out*]
 set_max_delay 943 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 
-# ============================================================================
-# Flush handshake across the column
-# ============================================================================
-
-# flush_done crosses the column from partition 7 in about 900 ps and has two
-# cycles for setup. It holds each value for at least three cycles: it rises
-# when the partition's walk is done, and falls only after the flush control
-# has registered every flush_done, drained the path and lowered flush_req.
-# The flush control only waits on it (all high, or all low), so seeing it a
-# cycle late delays the flush by a cycle, and the relays' idle is then
-# trusted later still, which section 5.5 of the specification allows. Hold
-# stays checked at the launching edge. The multicycle probe of
-# tb/sfb_top_tb_probes.sv (own check column_probes) asserts in every top
-# bench run that flush_done, flush_req, cfg_valid and cfg_region_log2 keep
-# each new value for two cycles or more. The partition's output pin is no
-# start point (its register is inside), so the paths are named through it.
-set_multicycle_path -setup 2 -through [get_pins {u_partition_*/flush_done}]
-set_multicycle_path -hold  1 -through [get_pins {u_partition_*/flush_done}]
-
-# flush_req and cfg_* reach partition 7 in about 900 ps and have two cycles
-# for setup. flush_req stays high until every flush_done has been seen and
-# the path has drained, and a partition that sees it a cycle late accepts
-# one more quad, which is flushed with the rest. cfg_valid rises once after
-# each core reset and falls only in reset. cfg_region_log2 of a map changes
-# only by a copy of that map, which the APB side acknowledges through a
-# two-stage synchronizer and more than two core cycles before software can
-# send a quad of the map. Hold stays checked at the launching edge.
-set_multicycle_path -setup 2 -to [get_pins {u_partition_*/flush_req u_partition_*/cfg_valid u_partition_*/cfg_region_log2*}]
-set_multicycle_path -hold  1 -to [get_pins {u_partition_*/flush_req u_partition_*/cfg_valid u_partition_*/cfg_region_log2*}]
-

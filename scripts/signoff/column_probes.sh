@@ -79,8 +79,7 @@ for run in "${runs[@]}"; do
     echo "info  column_probes: $run did not pass (see $output/$name.log)"
     failed=$((failed + 1))
   elif grep -q 'no probe bound' "$output/$name.log" || ! grep -q 'column probes found' "$output/$name.log" \
-       || ! grep -q 'descriptor copy probe found' "$output/$name.log" \
-       || ! grep -q '^multicycle probe bound' "$output/$name.log"; then
+       || ! grep -q 'descriptor copy probe found' "$output/$name.log"; then
     echo "info  column_probes: $run ran without its probes (see $output/$name.log)"
     failed=$((failed + 1))
   fi

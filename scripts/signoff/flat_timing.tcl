@@ -80,17 +80,11 @@ proc read_parasitics {} {
   }
 }
 
-# The SDC ends the column's multicycle paths at the partitions' input pins.
-# Where a partition is a timing model those pins end paths; in the flat
-# netlist they are hierarchical pins and end none, and the exceptions were
-# dropped (the cfg_region_log2 paths read -341.1 ps at SS on the routed top
-# before its ECO). The flat copy names them as points the paths pass through.
 set flat_sdc $output/flat.sdc
 set file [open $sdc]
 set text [read $file]
 close $file
-set rewritten [regsub -all {(set_multicycle_path\s+-(?:setup|hold)\s+\d+)\s+-to\s+(\[get_pins \{u_partition_)} \
-                 $text {\1 -through \2} text]
+
 # The copy takes the top's own registers as its port budgets' reference, as
 # sign-off does (flat_reference.tcl).
 set referenced [regsub -all -line {^source /opt/signoff/sdc\.tcl$} $text \
@@ -101,7 +95,6 @@ if {$referenced != 1} {
 set file [open $flat_sdc w]
 puts -nonewline $file $text
 close $file
-puts "info  flat_timing $mode $corner: $rewritten exceptions to partition pins read through them"
 
 read_parasitics
 set ::clock_tree_built 1

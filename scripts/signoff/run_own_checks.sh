@@ -108,7 +108,9 @@ for check in $checks; do
       ;;
     probes)
       launch column_probes scripts/signoff/column_probes.sh "$out/column_probes"
-      expected+=("column_probes:column_probes" "column_probes:reset_skew" "column_probes:reset_lead")
+      launch column_registers scripts/signoff/column_registers.py "$out/column_registers"
+      expected+=("column_probes:column_probes" "column_probes:reset_skew" "column_probes:reset_lead"
+                 "column_registers:column_registers")
       ;;
     layout)
       launch layout layout
