@@ -93,7 +93,10 @@ module sfb_descriptor_copy
   // ==========================================================================
 
   // After an APB reset the copy is loaded with the reset values every cycle
-  // until the reset is seen to end.
+  // until the reset is seen to end. The region size is kept until the map
+  // is copied again, because Footprint A still reads it for quads accepted
+  // before the reset, and the map's lines are dropped at the L2 port while
+  // it is disabled.
   for (genvar m = 0; m < MAPS; m++) begin : gen_map
 
     logic                    map_load;
@@ -116,12 +119,14 @@ module sfb_descriptor_copy
 
     always_ff @(posedge map_clk) begin
       if (handshake_clear) begin
-        base_q        <= '0;
-        pitch_q       <= '0;
-        width_q       <= '0;
-        height_q      <= '0;
-        region_log2_q <= '0;
-        enable_q      <= 1'b0;
+        base_q   <= '0;
+        pitch_q  <= '0;
+        width_q  <= '0;
+        height_q <= '0;
+        enable_q <= 1'b0;
+        if (!rst_n) begin
+          region_log2_q <= '0;
+        end
       end else begin
         base_q        <= apb_base[m*L2_ADDR_BITS +: L2_ADDR_BITS];
         pitch_q       <= apb_pitch[m*12 +: 12];
