@@ -61,6 +61,7 @@ module sfb_flush_control
   flush_state_t    state;
   logic            requesting;
   logic            serving_user;
+  logic            serving_reset;
   logic            reset_pending;
   logic            start;
   logic            all_done;
@@ -104,8 +105,8 @@ module sfb_flush_control
       state         <= IDLE;
       requesting    <= 1'b0;
       serving_user  <= 1'b0;
+      serving_reset <= 1'b0;
       reset_pending <= 1'b0;
-      drop_snapshot <= '0;
     end else begin
       case (state)
         IDLE: begin
@@ -123,9 +124,6 @@ module sfb_flush_control
           if (drained) begin
             state      <= RELEASE;
             requesting <= 1'b0;
-            if (serving_user) begin
-              drop_snapshot <= drop_count;
-            end
           end
         end
         default: begin
@@ -138,10 +136,22 @@ module sfb_flush_control
       if (apb_reset_seen) begin
         reset_pending <= 1'b1;
         serving_user  <= 1'b0;
+        serving_reset <= 1'b0;
       end else if (start) begin
         reset_pending <= 1'b0;
         serving_user  <= user_pending;
+        serving_reset <= reset_pending;
       end
+    end
+  end
+
+  // The snapshot has no reset. The APB side takes it up to three of its
+  // edges after the acknowledge, and a core reset in that window must not
+  // change it. It is written at the edge of every acknowledge, so it is
+  // never taken before it is written.
+  always_ff @(posedge clk) begin
+    if (rst_n && (state == DRAIN) && drained && serving_user) begin
+      drop_snapshot <= drop_count;
     end
   end
 
@@ -155,6 +165,8 @@ module sfb_flush_control
 
   assign flush_req       = {PARTITIONS{requesting}};
   assign drain           = requesting;
-  assign descriptor_hold = reset_pending || ((state != IDLE) && !serving_user);
+  // A flush that also serves a user request holds the copy as long as it
+  // owes the reset, so no new descriptor meets the lines accepted before it.
+  assign descriptor_hold = reset_pending || ((state != IDLE) && (serving_reset || !serving_user));
 
 endmodule
