@@ -25,8 +25,12 @@ set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # Mode
 # ============================================================================
 
-# Shift holds the scan enable high.
-set_case_analysis 1 [get_ports scan_en]
+# Shift holds the scan enable high at the scan flops only. Held at the
+# port, it would reach the clock gates' SE pins as well, and the timer passes
+# no clock edge through a gate whose SE is constant, which would leave every
+# gated register unclocked. The gates stay transparent to the clock as they
+# are in shift.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"]
 
 # ============================================================================
 # Derates
