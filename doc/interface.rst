@@ -120,15 +120,20 @@ Register         Offset       Access  Fields (reset 0)
 ===============  ===========  ======  =========================================================
 
 Unlisted bits read 0 and ignore writes. An access to an unlisted address
-completes with ``apb_pslverr`` = 1 and changes nothing. A read never waits. A
-write completes in its first access cycle, except a write of ``MAP_CTRL`` while
-the core is out of reset, which waits until the core has copied the map.
+completes with ``apb_pslverr`` = 1 and changes nothing. Writes to ``STATUS``
+and ``DROP_COUNT`` complete without error and change nothing. A read never
+waits. A write completes in its first access cycle, except an accepted write
+of ``MAP_CTRL`` while the core is out of reset, which waits until the core has
+copied the map.
 
 ``STATUS.core_ready`` is the APB domain's view of ``cfg_valid``.
 ``flush_busy`` is set by a flush request and cleared at its end.
 ``flush_done`` and ``flush_aborted`` are cleared when a flush starts. A flush
 request while a flush is busy is ignored, and one while the core is in reset is
 reported at once as aborted.
+
+A core reset leaves ``DROP_COUNT`` unchanged and an APB reset clears it, until
+the next flush requested through ``CONTROL`` ends.
 
 4 Where requests meet
 =====================
@@ -142,6 +147,8 @@ Case                                                Outcome
 Two lanes of one quad on one line                   one update, the OR of their line masks, when
                                                     they meet in one Line split cycle; else one
                                                     update per cycle, in order
+Two updates of one Line split cycle in one bank     issued one per cycle, in lane order and a lane's lines in raster
+                                                    order (a merged update in the place of its first lane)
 Two quads in a row on one line                      two updates to one way, in order; the second sees the first
 Two updates in a row to one set, miss after miss    the second sees the first's tag write through the bypass; each
                                                     takes a different way unless the first's way is least used
@@ -151,8 +158,10 @@ Eight partitions evict at once                      round robin, one line per cy
 Two evictions of one line at the buffer             merged by OR unless the entry is being written out; then a new entry
 Line arriving while its entry waits for             new entry; both writes reach the L2, order of the two is free
 ``l2_ready``
-``MAP_CTRL`` write during traffic                   copy after the handshake; quads already merged use the new copy
-                                                    at the L2 stage, which is why a map is flushed first
+``MAP_CTRL`` write during traffic                   copy after the handshake; lines already past the first L2
+                                                    address stage (at most two besides the line on the port) keep
+                                                    the old copy, and quads already merged use the new one at the
+                                                    L2 stage, which is why a map is flushed first
 Write to an enabled map                             ``apb_pslverr``; nothing changes (disable excepted, section 3)
 APB write while the core is in reset                completes at once; the core copies all maps when its reset ends
 Flush during traffic                                quads accepted before the request complete and reach the L2;
@@ -160,4 +169,6 @@ Flush during traffic                                quads accepted before the re
 Flush while a flush is busy                         ignored
 Core reset during a flush                           flush cancelled; ``flush_aborted`` set, never ``flush_done``
 APB reset during traffic                            maps disabled, the core flushes and drops every cached line
+                                                    not past the first L2 address stage (design specification,
+                                                    section 6.3)
 ==================================================  ==================================================================

@@ -21,42 +21,42 @@ verdict) fails.
 
 The following table lists the scripts, all under ``scripts/signoff``.
 
-======================  ====================================  =============================================
-Script                  Reads                                 Limit
-======================  ====================================  =============================================
-``stitch_spef.py``      the top's and the partition's SPEF    every partition pin at the top joined to the
-                                                              partition's net of that port
-``flat_timing.tcl``     both levels' final netlists, the      no negative setup or hold slack in the flat
-                        stitched SPEF, the top's SDC of the   hierarchy, in ``func`` and ``shift`` at SS and
-                        mode                                  FF; every driver of a net annotated; core clock
-                                                              at the port registers within 47 ps of their mean
-``scan_shift.sh``       a level's final netlist (the top      every chain shifts a 72-bit pattern out after
-                        with the partition's), the kit's      its length, inverted when its flop count is
-                        cell models, ``model/macros``         odd; every flop scanned and in one chain
-``reset_xcheck.sh``     the RTL of a level as listed in its   no unknown control output from the end of a
-                        design description, the macro         minimum-length reset through traffic and a
-                        models, the clock gate's kit model    flush
-``layout_targets.tcl``  final database of each level          utilization 52 +- 1%, outline 2:1, channels at
-                                                              most 10 um, one column with partition 0 north,
-                                                              pin sides and order, SLVT at most 28%
-``column_probes.sh``    the top's RTL and bench as listed in  every run of the top bench passes with the
-                        its design description, with          probes of ``tb/sfb_top_tb_probes.sv`` bound
-                        ``tb/sfb_top_tb_probes.sv``,          into every relay, receive buffer and the
-                        ``tb/sfb_top_tb_reset_lag.sv`` and    descriptor copy (verdict ``column_probes``);
-                        ``tb/sfb_top_tb_strip_lag.sv``        the bench's ``reset_skew`` case passes with
-                                                              seeds 1 to 3 (verdict ``reset_skew``), and
-                                                              its ``reset_lead`` case with seeds 1 to 3
-                                                              (verdict ``reset_lead``; group ``probes``)
-``column_registers.py`` the top's RTL as listed in its        every bit of each partition's ``flush_req``,
-                        design description, elaborated by     ``cfg_valid``, ``cfg_region_log2`` and
-                        Yosys with the partition as a black   ``flush_done`` pins passes a register whose
-                        box                                   other side is a register, with no logic
-                                                              between (group ``probes``; also a landing
-                                                              check)
-``eco_cells.tcl``       revision A's final database and the   at most 300 cells added or moved by the
-                        revision B ECO database               revision B ECO (group ``eco``)
-``run_own_checks.sh``   all of the above                      one line per check, the closing count
-======================  ====================================  =============================================
+========================  ====================================  =============================================
+Script                    Reads                                 Limit
+========================  ====================================  =============================================
+``stitch_spef.py``        the top's and the partition's SPEF    every partition pin at the top joined to the
+                                                                partition's net of that port
+``flat_timing.tcl``       both levels' final netlists, the      no negative setup or hold slack in the flat
+                          stitched SPEF, the top's SDC of the   hierarchy, in ``func`` and ``shift`` at SS and
+                          mode                                  FF; every driver of a net annotated; core clock
+                                                                at the port registers within 47 ps of their mean
+``scan_shift.sh``         a level's final netlist (the top      every chain shifts a 72-bit pattern out after
+                          with the partition's), the kit's      its length, inverted when its flop count is
+                          cell models, ``model/macros``         odd; every flop scanned and in one chain
+``reset_xcheck.sh``       the RTL of a level as listed in its   no unknown control output from the end of a
+                          design description, the macro         minimum-length reset through traffic and a
+                          models, the clock gate's kit model    flush
+``layout_targets.tcl``    final database of each level          utilization 52 +- 1%, outline 2:1, channels at
+                                                                most 10 um, one column with partition 0 north,
+                                                                pin sides and order, SLVT at most 28%
+``column_probes.sh``      the top's RTL and bench as listed in  every run of the top bench passes with the
+                          its design description, with          probes of ``tb/sfb_top_tb_probes.sv`` bound
+                          ``tb/sfb_top_tb_probes.sv``,          into every relay, receive buffer and the
+                          ``tb/sfb_top_tb_reset_lag.sv`` and    descriptor copy (verdict ``column_probes``);
+                          ``tb/sfb_top_tb_strip_lag.sv``        the bench's ``reset_skew`` case passes with
+                                                                seeds 1 to 3 (verdict ``reset_skew``), and
+                                                                its ``reset_lead`` case with seeds 1 to 3
+                                                                (verdict ``reset_lead``; group ``probes``)
+``column_registers.py``   the top's RTL as listed in its        every bit of each partition's ``flush_req``,
+                          design description, elaborated by     ``cfg_valid``, ``cfg_region_log2`` and
+                          Yosys with the partition as a black   ``flush_done`` pins passes a register whose
+                          box                                   other side is a register, with no logic
+                                                                between (group ``probes``; also a landing
+                                                                check)
+``eco_cells.tcl``         revision A's final database and the   at most 300 cells added or moved by the
+                          revision B ECO database               revision B ECO (group ``eco``)
+``run_own_checks.sh``     all of the above                      one line per check, the closing count
+========================  ====================================  =============================================
 
 2 Inputs
 ========
@@ -324,54 +324,54 @@ cycles and each partition's 0 to 2.
 Each script was run once on a bad input. The following table gives the input
 and the result.
 
-======================  ================================================  ==========================================
-Script                  Bad input                                         Result
-======================  ================================================  ==========================================
-``reset_xcheck.sh``     ``tests/cases/own_checks/``                       FAIL, 45 unknown samples of ``cpl_valid``
-                        ``xcheck_partition_unreset.json``, whose          from 41.5 ns on
-                        completion stage loads ``cpl_valid`` under an
-                        enable with no reset
-``scan_shift.sh``       the placed partition's netlist edited by          FAIL, chain 1: 37 of 72 bits wrong; the
-                        ``tests/cases/own_checks/scan_enable_cut.sed``    trace still found every chain whole
-                        (one scan flop's ``SE`` tied low)
-``stitch_spef.py``      the partition's SPEF without the net of port      exit 1, no partition net behind
-                        ``req_valid``                                     ``u_partition_<k>:req_valid`` for each
-                                                                          of the eight instances
-``flat_timing.tcl``     the top's synthesized netlist, with no top        FAIL, missing parasitics, 22,121
-                        SPEF                                              unannotated drivers, negative slack
-``flat_timing.tcl``     the stitched SPEF of the routed databases with    FAIL, 1 driver without parasitics
-                        the joined net ``net17571`` (``hold17573/Y`` to   (``hold17573/Y``), 0 partly without,
-                        ``u_partition_0`` pin ``req_valid``) removed      at FF, where the complete files pass
-``layout_targets.tcl``  the top's ``2_pdn.odb`` with ``req_valid[0]``     FAIL, slices 1 and 7 not south of the
-                        and ``req_valid[7]`` swapped by                   slice before them
-                        ``tests/cases/own_checks/top_pins_swapped.tcl``
-``column_probes.sh``    a design description whose relay is               FAIL, 2 of 2 runs failed: ``bus 0: 1
-                        ``tests/cases/own_checks/``                       credits, ... 4 to grant, not 4 in all``
-                        ``sfb_evict_relay_extra_credit.sv`` (one credit
-                        left after reset), two runs
-``column_registers.py`` a design description whose relay is edited  FAIL, 280 of 280 pin bits without a bare
-                        by ``tests/cases/own_checks/``                    register at both ends of the column
-                        ``relay_hop_unregistered.sed`` (the hop
-                        registers made wires)
-``flat_timing.tcl``     the final databases with the top's functional     FAIL, reset top part -384.0 ps, setup -386.3
-                        SDC giving the reset pins a 700 ps input delay    ps at SS (runs/flat_timing_reset.rst)
-                        (a reset 417 ps later at the pin)
-``column_probes.sh``    the lag module edited by ``tests/cases/``         FAIL, 3 of 3 ``reset_skew`` runs failed:
-                        ``own_checks/reset_lag_missed.sed`` (partition    ``partition 3: cpl_valid with its own
-                        3's reset pin held high), ``RESET_LAG`` naming    reset in effect``
-                        the edited copy
-``column_probes.sh``    the strip lag module edited by ``tests/cases/``   FAIL, 3 of 3 ``reset_lead`` runs failed:
-                        ``own_checks/strip_lag_missed.sed`` (the strip's  ``the strip's synchronizer input lagged
-                        synchronizer input released, not forced),         the pin by 0 edges on the fall and 0 on
-                        ``STRIP_LAG`` naming the edited copy              the rise, expected 2 and 1``
-``column_probes.sh``    a design description whose APB registers are      FAIL, 3 of 3 ``reset_skew`` and 3 of 3
-                        edited by ``tests/cases/own_checks/``             ``reset_lead`` runs failed: ``a flush
-                        ``abort_shown_done.sed`` (a flush that a core     requested before the reset ended with
-                        reset cancels shows done)                         STATUS 00000002, done seen 1``
-``eco_cells.tcl``       revision B's unrouted trial database with a       exit 2 at ``ECO_CELL_LIMIT=10``, 173 cells
-                        limit of 10 cells                                 added
-``run_own_checks.sh``   defaults before any routed database exists        2 passed, 10 failed, exit 1
-======================  ================================================  ==========================================
+========================  ================================================  ==========================================
+Script                    Bad input                                         Result
+========================  ================================================  ==========================================
+``reset_xcheck.sh``       ``tests/cases/own_checks/``                       FAIL, 45 unknown samples of ``cpl_valid``
+                          ``xcheck_partition_unreset.json``, whose          from 41.5 ns on
+                          completion stage loads ``cpl_valid`` under an
+                          enable with no reset
+``scan_shift.sh``         the placed partition's netlist edited by          FAIL, chain 1: 37 of 72 bits wrong; the
+                          ``tests/cases/own_checks/scan_enable_cut.sed``    trace still found every chain whole
+                          (one scan flop's ``SE`` tied low)
+``stitch_spef.py``        the partition's SPEF without the net of port      exit 1, no partition net behind
+                          ``req_valid``                                     ``u_partition_<k>:req_valid`` for each
+                                                                            of the eight instances
+``flat_timing.tcl``       the top's synthesized netlist, with no top        FAIL, missing parasitics, 22,121
+                          SPEF                                              unannotated drivers, negative slack
+``flat_timing.tcl``       the stitched SPEF of the routed databases with    FAIL, 1 driver without parasitics
+                          the joined net ``net17571`` (``hold17573/Y`` to   (``hold17573/Y``), 0 partly without,
+                          ``u_partition_0`` pin ``req_valid``) removed      at FF, where the complete files pass
+``layout_targets.tcl``    the top's ``2_pdn.odb`` with ``req_valid[0]``     FAIL, slices 1 and 7 not south of the
+                          and ``req_valid[7]`` swapped by                   slice before them
+                          ``tests/cases/own_checks/top_pins_swapped.tcl``
+``column_probes.sh``      a design description whose relay is               FAIL, 2 of 2 runs failed: ``bus 0: 1
+                          ``tests/cases/own_checks/``                       credits, ... 4 to grant, not 4 in all``
+                          ``sfb_evict_relay_extra_credit.sv`` (one credit
+                          left after reset), two runs
+``column_registers.py``   a design description whose relay is edited by     FAIL, 280 of 280 pin bits without a bare
+                          ``tests/cases/own_checks/``                       register at both ends of the column
+                          ``relay_hop_unregistered.sed`` (the hop
+                          registers made wires)
+``flat_timing.tcl``       the final databases with the top's functional     FAIL, reset top part -384.0 ps, setup -386.3
+                          SDC giving the reset pins a 700 ps input delay    ps at SS (runs/flat_timing_reset.rst)
+                          (a reset 417 ps later at the pin)
+``column_probes.sh``      the lag module edited by ``tests/cases/``         FAIL, 3 of 3 ``reset_skew`` runs failed:
+                          ``own_checks/reset_lag_missed.sed`` (partition    ``partition 3: cpl_valid with its own
+                          3's reset pin held high), ``RESET_LAG`` naming    reset in effect``
+                          the edited copy
+``column_probes.sh``      the strip lag module edited by ``tests/cases/``   FAIL, 3 of 3 ``reset_lead`` runs failed:
+                          ``own_checks/strip_lag_missed.sed`` (the strip's  ``the strip's synchronizer input lagged
+                          synchronizer input released, not forced),         the pin by 0 edges on the fall and 0 on
+                          ``STRIP_LAG`` naming the edited copy              the rise, expected 2 and 1``
+``column_probes.sh``      a design description whose APB registers are      FAIL, 3 of 3 ``reset_skew`` and 3 of 3
+                          edited by ``tests/cases/own_checks/``             ``reset_lead`` runs failed: ``a flush
+                          ``abort_shown_done.sed`` (a flush that a core     requested before the reset ended with
+                          reset cancels shows done)                         STATUS 00000002, done seen 1``
+``eco_cells.tcl``         revision B's unrouted trial database with a       exit 2 at ``ECO_CELL_LIMIT=10``, 173 cells
+                          limit of 10 cells                                 added
+``run_own_checks.sh``     defaults before any routed database exists        2 passed, 10 failed, exit 1
+========================  ================================================  ==========================================
 
 On the routed databases each session took about 10 minutes on one thread,
 so the four take about 20 minutes two at a time. The stitch takes 9 s. An

@@ -181,7 +181,12 @@ a map disabled by software and more than one map are not modelled. The flush
 request, ``flush_req``, ``flush_done`` and the descriptor handshake take one
 step each, so register delays appear only as interleavings. The reset run has
 one line address, so it does not cover capacity evictions together with an
-APB reset, and it allows one APB reset per run.
+APB reset, and it allows one APB reset per run. At an APB reset the
+model differs from the design in two places. A flush that is requesting or
+draining at the reset serves it, where the design follows it with a flush of
+its own. The L2 stages are one address stage and the port, so only the line
+on the port keeps its old address, where the design also writes up to two
+lines behind it at theirs.
 
 3 Bank pipeline model
 =====================
@@ -263,15 +268,18 @@ stated, or not stated exactly, in the design specification.
    the same set in the same edge. The registered two-ahead comparison gates
    the read enable. This is how the macro is kept from being read and written
    at one set in one edge.
-5. An APB reset while ``flush_req`` is high is served by the flush already
-   running, because no quad is accepted while ``flush_req`` is high. An APB
-   reset at any other time, including while the core waits for ``flush_done``
-   to fall, owes a new flush. The flush that was running gives no completion
-   to the APB side, whose handshake was reset. A ``CONTROL.flush`` written
-   during the reset's flush is held and runs after it.
-6. A line already offered on the L2 port at an APB reset is written at the
-   address computed under the old descriptor, because ``l2_valid`` cannot be
-   withdrawn. Every other line cached before the reset is dropped.
+5. Every APB reset owes a flush of its own, which the core starts once it
+   sees the APB side out of reset and after any flush that was running,
+   because a running flush can end while the APB reset is still low and the
+   partitions then accept quads whose lines stay cached. The flush that was
+   running gives no completion to the APB side, whose handshake was reset. A
+   ``CONTROL.flush`` written during the reset's flush is held and runs after
+   it.
+6. The L2 port takes a map's descriptor in its first address stage. Lines
+   past that stage when the core sees an APB reset (the one offered on the L2
+   port and up to two behind it) are written at the addresses computed under
+   the old descriptor, because ``l2_valid`` cannot be withdrawn. Every other
+   line cached before the reset is dropped.
 7. Updates accepted between an APB reset and the start of its flush are
    dropped at the L2 stage, because the map is already disabled. This agrees
    with the specification.

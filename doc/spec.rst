@@ -169,15 +169,19 @@ Edge  Stage         Work
 The latency is the number of ``core_clk`` edges from the edge that accepts the
 quad (``req_valid`` and ``req_ready`` both high) to the edge that registers
 ``cpl_valid`` high, so the table gives 9 and ``cpl_valid`` is high in the cycle
-after edge 9. A lane of three or four lines adds one cycle, which reaches the
-limit of 10.
+after edge 9. Every quad whose merged updates fall in distinct banks has a
+latency of 9 edges with lanes of at most two lines and 10 with a lane of three
+or four, plus the edges that the quads ahead of it still hold Line split or
+Steer. Eviction back-pressure adds nothing to it (section 4.5).
 
-A bank conflict (two merged updates for one bank) holds the quad in Steer for
-one more cycle per extra update, and a quad of more than two lines in a lane
-holds Line split. Both stall the stages before them through a registered stall,
-and every stage before Steer is elastic, so no combinational ready runs the
-length of the partition. Quads complete in order, one token each, including a
-quad whose lane mask is zero.
+Steer issues one update per bank per cycle. A bank conflict (two merged
+updates of one Line split cycle for one bank) therefore holds the quad in
+Steer for one more cycle for each update beyond the first in its busiest
+bank. A quad of more than two lines in a lane holds Line split. Both stall
+the stages before them through a registered stall, and every stage before
+Steer is elastic, so no combinational ready runs the length of the
+partition. Quads complete in order, one token each, including a quad whose
+lane mask is zero.
 
 4.2 Merge bank
 --------------
@@ -255,15 +259,16 @@ overflows and a bank never stalls after Decide:
 * A quad reserves four entries when it is accepted. ``req_ready`` is raised
   only when four entries are free beyond every reservation and every entry in
   use, counting the quad accepted in the same cycle.
-* Steer uses the quad's reservation for the updates that leave in its first
-  cycle. Every later cycle of the quad (a quad with a bank conflict) is charged
-  four entries at once, from a count built from registers, and Steer waits
-  until four entries are free beyond every reservation, or eight while a quad
-  may be accepted in the same cycle. The unused part comes back in the next
-  cycle. The rest of the reservation is returned in the cycle after the
-  quad's last update leaves Steer. A quad with a bank conflict can therefore
-  wait in Steer with fewer than eight entries free even when its own
-  reservation would cover it (latency 12 with seven entries free).
+* Steer issues a cycle's updates from the quad's reservation while they fit
+  what is left of it, which every cycle of a quad of at most four updates
+  does. A cycle with more updates than are left is charged four entries at
+  once, from a count built from registers, and waits until four entries are
+  free beyond every reservation, or eight while a quad may be accepted in the
+  same cycle. From the second cycle of such a wait, ``req_ready`` rises only
+  with eight entries free beyond every reservation, so the entries that the
+  top frees go to the waiting cycle before any new quad. The unused part of a charge comes back
+  in the next cycle. The rest of the reservation is returned in the cycle
+  after the quad's last update leaves Steer.
 * An update returns its entry when it is decided as a hit or as a miss on an
   invalid way. An eviction holds its entry until the top takes it.
 
@@ -271,8 +276,10 @@ The depth covers the six quads between Footprint A and Steer (24), the eight
 updates in Decide and Write, four for the next quad, and four lines waiting for
 the top's arbiter. A full round of the arbiter (eight) would need 44 entries.
 Isolated misses at the top's drain rate keep fewer than four lines waiting, and
-the workload runs measure one quad per cycle with them. A quad that has been accepted is therefore never held by
-the queue unless it has a bank conflict or a lane of more than two lines.
+the workload runs measure one quad per cycle with them. A quad of at most four
+updates is therefore never held by the queue once it has been accepted. A quad
+of more than four updates, which always has a bank conflict, can wait in Steer
+for entries that the top frees, behind at most one quad accepted after it.
 When evictions arrive faster than the top drains them (more than one line every
 8 cycles per partition with all partitions busy), ``req_ready`` falls instead.
 
@@ -339,6 +346,9 @@ partition, placed in the partition's own channel next to its eviction pins.
 * ``idle`` is a register that is high when ``credits`` is 4 and ``fwd_valid``
   is low after the edge: no line of this bus is then in the relay, on the long
   hop, in the landing register or in the receive buffer.
+* Bare registers take ``flush_req``, ``cfg_valid`` and ``cfg_region_log2`` on
+  their way to the partition and ``flush_done`` on its way to the strip, in
+  every cycle and with no reset (sections 5.5 and 10).
 
 Receive buffer (``sfb_evict_receiver``, instance
 ``gen_receiver[k].u_evict_receiver``). One per bus, in the north strip.
@@ -418,9 +428,10 @@ entry is always the head of the allocation order.
 -----------
 
 The L2 word address of line ``(map, x, y)`` is ``base + y * pitch + x`` in
-64-bit words, computed in two registered stages from the core copy of the map's
-descriptor. A line whose ``x`` is not below the map's width, whose ``y`` is not
-below its height, or whose map is disabled is dropped there and counted in
+64-bit words, a 37-bit sum that wraps. It is computed in two registered
+stages, of which the first reads the core copy of the map's descriptor. A
+line whose ``x`` is not below the map's width, whose ``y`` is not below its
+height, or whose map is disabled is dropped there and counted in
 ``DROP_COUNT``. The port holds ``l2_valid``, ``l2_addr`` and ``l2_data`` until
 ``l2_ready``, and the address stages stall behind it.
 
@@ -457,14 +468,18 @@ another flush. A partition's queue can be empty while its
 last line still waits in its relay, on the long hop or in the top's receive
 buffer, which is why all of them are waited for.
 
-Each relay's ``idle`` and each ``flush_done`` cross the column into one
-register of the flush control, so both describe the state after the same
-edge. A partition's last line enters its relay at least one edge before its
+Each ``flush_done`` passes a register in its relay and one in the flush
+control, and each relay's ``idle`` passes one in the flush control, so a
+``flush_done`` is seen one edge later than the ``idle`` of the same edge. A
+partition's last line enters its relay at least one edge before its
 ``flush_done`` rises, and ``idle`` falls at the edge that takes a line. The
 flush control checks ``idle`` from one cycle after it has seen all
-``flush_done`` high, so every ``idle`` that it uses was computed at least two
-edges after the last line entered the relay. A later register stage on the
-``idle`` path must add one cycle to this wait for each register. When the
+``flush_done`` high, so every ``idle`` that it uses was computed at least
+three edges after the last line entered the relay. A later register stage on
+the ``idle`` path must add one cycle to this wait for each register. In the
+other direction ``flush_req`` and the descriptor copy pass a register in
+each relay, so a partition sees them one cycle after the flush control and
+the descriptor copy change them. When the
 completion reaches the APB side, it sets ``STATUS.flush_done``. Every update accepted before the flush
 request whose map is enabled is then in the L2.
 
@@ -486,16 +501,18 @@ reset-state synchronizer and the return of every handshake to its reset state.
 6.2 Core reset alone
 --------------------
 
-The reset takes effect at the second ``core_clk`` edge after ``core_rst_n``
-falls, once it has passed the synchronizer, so ``req_ready`` can stay high for
-two cycles after the pin falls, and a quad accepted then is lost with the rest.
+A core reset synchronizer's output falls at the second ``core_clk`` edge after
+``core_rst_n`` falls at its input, and the registers behind it take their
+reset values at the third. ``req_ready``, ``cpl_valid`` and ``l2_valid`` can
+therefore be high until the third edge, and a quad accepted then is lost with
+the rest.
 Each partition synchronizes the raw pin itself after it has crossed the
 column (section 10), so the strip's and the partitions' synchronizers can
 take the pin's edge at different clock edges. A partition may enter and
 leave reset up to two edges before or after the north strip: one edge from
 the column and the strip's own delay on the pin, one more from a
 synchronizer's second stage. A partition's ``req_ready`` can then stay high
-for up to four cycles after the pin falls, and a quad that it accepts then
+until the fifth edge after the pin falls, and a quad that it accepts then
 is lost in the same way. The order is of no consequence. A partition in
 reset drives the reset values at its pins: no line, no ``req_ready``, no
 ``flush_done``. When the reset ends, a partition sends no line and raises
@@ -520,19 +537,32 @@ rises, and only then does any partition raise ``req_ready``.
 6.3 APB reset alone
 -------------------
 
-The APB registers return to their reset values, so every map is disabled. The
-core sees the reset through its synchronizer, loads the reset values into its
-descriptor copy, and flushes every partition and the combining buffer. Lines
-cached under the old descriptors are dropped, since every map is disabled.
+The APB registers return to their reset values, so every map is disabled.
+The APB reset synchronizer's output falls at the second ``apb_clk`` edge after
+``apb_rst_n`` falls, and the APB logic takes its reset values at the third.
+From that edge ``apb_pready`` is low, and the APB logic stays in reset until
+the second ``apb_clk`` edge after ``apb_rst_n`` rises, so a transfer set up
+before that edge waits for it.
+
+The core sees the reset at the third ``core_clk`` edge after the APB
+synchronizer's output falls, and loads the reset values into its descriptor
+copy, all but each map's region size. The region size stays until the map is
+copied again, because quads accepted before the reset are expanded with it.
+Only a core reset clears it. Lines that have passed the first L2 address stage by then (the one
+offered on the L2 port and up to two behind it) are written at their old
+addresses, because ``l2_valid`` is never withdrawn. Every other line cached
+under the old descriptors is dropped, since every map is disabled.
+
+A flush that is running when the core sees the reset ends without a
+completion to the APB side. Once the core sees ``apb_rst_n`` high again and no
+flush is running, it flushes every partition and the combining buffer, and the
+lines of quads accepted until then are dropped with the other cached lines.
+Quads are accepted during that flush only as the flush allows (section 4.6).
 The core acknowledges no descriptor handshake until that flush is over, so an
-old line can never be written under a newly programmed descriptor. A line that
-the L2 port already offers when the reset arrives is written at its old
-address, because ``l2_valid`` is never withdrawn. A flush that was running
-serves the reset too, and gives the APB side no completion. Quads are
-accepted meanwhile only as the flush allows (section 4.6). During the APB
-reset ``apb_pready`` is low, and the APB logic stays in reset until the second
-``apb_clk`` edge after ``apb_rst_n`` rises, so a transfer set up before that
-edge waits for it.
+old line can never be written under a newly programmed descriptor. A
+``CONTROL.flush`` written after the reset and before the core starts that
+flush is served by it, and the flush then reports completion and holds the
+descriptor handshake as well.
 
 6.4 Both resets
 ---------------
@@ -717,11 +747,10 @@ Every other port, and every port      30%       30%
 in ``shift``
 ====================================  ========  =========
 
-The 600 ps on ``flush_*`` and ``cfg_*`` leaves 500 ps for the column, since
-partition 7's pins are about 590 um from the strip (about 375 ps with RVT
-repeaters in every channel), and about 315 ps in the partition for its flop and
-pin buffer. The ``evict_*`` ports keep the same budget, although they now end
-at the relay in the partition's own channel.
+The ``evict_*``, ``flush_*`` and ``cfg_*`` ports end at the relay in the
+partition's own channel. Their 600 ps leaves the rest of the period, less
+uncertainty and setup, for the wire between the partition's pins and the
+relay.
 
 The top's tree clocks its own registers, the relays and the partitions'
 registers together, each partition's clock pin leading by the partition's
@@ -730,21 +759,14 @@ from a relay to its receive buffer and back runs between bare registers
 and has the whole period less uncertainty and setup. For partition 7 its
 seven LVT repeaters take about 500 ps.
 
-``flush_done`` leaves partition 7 up to 600 ps after its registers' clock
-and crosses the column in about 500 ps more, so it has two cycles for setup
-at the top (a multicycle path with its reason in the top's constraints). It
-holds each value for at least three cycles, and the flush control only waits
-on it, so seeing it a cycle late delays the flush by a cycle and keeps the
-flush wait of section 5.5 on the safe side. ``flush_req`` and ``cfg_*`` run
-the other way and have two cycles as well: ``flush_req`` stays high until
-the flush has drained, ``cfg_valid`` changes only at reset, and a map's
-``cfg_region_log2`` changes only by a copy of that map, whose acknowledge
-crosses a synchronizer to the APB side before software can send the map's
-next quad. The own check ``column_probes`` asserts in every top bench run
-that each of these four keeps every new value for two cycles or more. Each
-relay is clocked 20 ps before its receive buffer's landing
-registers, so that the hop north, about 40 ps the longer, and the hop south
-each have about the whole period.
+``flush_done``, ``flush_req``, ``cfg_valid`` and ``cfg_region_log2`` cross
+the column between a register at the strip and a bare register in the
+partition's relay, and each has one cycle there, as the long hop of the
+eviction bus has. The short path between the relay and the partition's pins
+has one cycle as well. There is no multicycle path in the top's
+constraints. Each relay is clocked 20 ps before its receive buffer's
+landing registers, so that the hop north, about 40 ps the longer, and the
+hop south each have about the whole period.
 
 The raw ``core_rst_n`` is asynchronous, and each level bounds its own part
 of it to one period without clock latency, so that no reset path is left
