@@ -38,7 +38,9 @@ Script                    Reads                                 Limit
                           models, the clock gate's kit model    flush
 ``layout_targets.tcl``    final database of each level          utilization 52 +- 1%, outline 2:1, channels at
                                                                 most 10 um, one column with partition 0 north,
-                                                                pin sides and order, SLVT at most 28%
+                                                                pin sides and order, every pin inside the
+                                                                outline and every rectangle of the abstract
+                                                                inside its size, SLVT at most 28%
 ``column_probes.sh``      the top's RTL and bench as listed in  every run of the top bench passes with the
                           its design description, with          probes of ``tb/sfb_top_tb_probes.sv`` bound
                           ``tb/sfb_top_tb_probes.sv``,          into every relay, receive buffer and the
@@ -250,8 +252,12 @@ places them (section 9): at the partition, ``req_*`` west, ``cpl_*`` east,
 slice of the ``req_*`` and ``cpl_*`` buses lies south of the slice of the
 partition before it, ``l2_*`` lie on the east edge north of every ``cpl_*``
 pin, ``apb_*``, ``core_clk`` and ``core_rst_n`` on the north edge and
-``scan_*`` on the south edge. The SLVT share counts logic cells at each level
-and over the die (the top's cells plus eight partitions).
+``scan_*`` on the south edge. Every signal pin of both levels must lie
+inside the outline, and every pin and obstruction rectangle of each level's
+hand-off abstract (the partition's ``views/sfb_partition.lef``, the top's
+abstract beside its database) inside the abstract's size, so that the
+router above reaches every pin. The SLVT share counts logic cells at each
+level and over the die (the top's cells plus eight partitions).
 
 The CI floorplan check holds the placed partition and the top's floorplan to
 the same outline and pin targets. This script holds the routed layouts, after
@@ -345,6 +351,10 @@ Script                    Bad input                                         Resu
 ``layout_targets.tcl``    the top's ``2_pdn.odb`` with ``req_valid[0]``     FAIL, slices 1 and 7 not south of the
                           and ``req_valid[7]`` swapped by                   slice before them
                           ``tests/cases/own_checks/top_pins_swapped.tcl``
+``layout_targets.tcl``    the top's ``2_floorplan.odb`` and its abstract,   FAIL, top pins inside the outline (1 wrong:
+                          from the floorplan script of commit ``532bf87``   ``core_clk``), top abstract's pins and
+                          (clock pin centred on the north edge) and an      obstructions inside its size (11 wrong)
+                          abstract written without clipping
 ``column_probes.sh``      a design description whose relay is               FAIL, 2 of 2 runs failed: ``bus 0: 1
                           ``tests/cases/own_checks/``                       credits, ... 4 to grant, not 4 in all``
                           ``sfb_evict_relay_extra_credit.sv`` (one credit

@@ -113,7 +113,8 @@ $(REVB_PARTITION_DIR)/views/sfb_partition.views.sdc: $(call content,$(FLOW)/cons
 
 $(REVB_PARTITION_DIR)/views/sfb_partition_%.lib: $(REVB_PARTITION_DIR)/8_revb.odb $(REVB_PARTITION_DIR)/8_revb.spef \
                                                  $(REVB_PARTITION_DIR)/views/sfb_partition.views.sdc \
-                                                 $(call content,$(FLOW)/scripts/partition_views.tcl)
+                                                 $(call content,$(FLOW)/scripts/partition_views.tcl) \
+                                                 $(call content,$(FLOW)/scripts/abstract.tcl)
 	LEVEL=sfb_partition FLOW_DIR=$(FLOW) BUILD_DIR=$(abspath $(REVB_PARTITION_DIR)) THREADS=$(THREADS) \
 	  CORNER=$* SOURCE_STAGE=8_revb \
 	  openroad -no_init -no_splash -exit -threads $(THREADS) $(FLOW)/scripts/partition_views.tcl \

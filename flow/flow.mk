@@ -229,7 +229,8 @@ $(PARTITION_DIR)/views/sfb_partition.views.sdc: $(call content,$(FLOW)/constrain
 
 $(PARTITION_DIR)/views/sfb_partition_%.lib: $(PARTITION_DIR)/7_1_clock.odb $(PARTITION_DIR)/7_1_clock.spef \
                                             $(PARTITION_DIR)/views/sfb_partition.views.sdc \
-                                            $(call content,$(FLOW)/scripts/partition_views.tcl)
+                                            $(call content,$(FLOW)/scripts/partition_views.tcl) \
+                                            $(call content,$(FLOW)/scripts/abstract.tcl)
 	$(call STAGE,sfb_partition,partition_views,views_$*,CORNER=$* SOURCE_STAGE=7_1_clock)
 
 $(PARTITION_DIR)/views/sfb_partition.lef $(PARTITION_DIR)/views/sfb_partition.route.lef: $(PARTITION_DIR)/views/sfb_partition_SS.lib
@@ -362,7 +363,8 @@ $(TOP_DIR)/final_views/sfb_partition_latency_SS.txt: $(PARTITION_DIR)/7_eco.odb 
 	  openroad -no_init -no_splash -exit -threads $(THREADS) $(FLOW)/scripts/top_early_view.tcl \
 	  > $(TOP_DIR)/logs/final_latency_SS.log 2>&1 || { tail -n 30 $(TOP_DIR)/logs/final_latency_SS.log; exit 1; }
 
-TOP_STAGE_FILES := $(FLOW)/scripts/load.tcl $(FLOW)/scripts/top_load.tcl $(FLOW)/sfb_top/settings.tcl
+TOP_STAGE_FILES := $(FLOW)/scripts/load.tcl $(FLOW)/scripts/top_load.tcl $(FLOW)/scripts/abstract.tcl \
+                   $(FLOW)/sfb_top/settings.tcl
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_pdn.odb $(TOP_STAGE_FILES) $(call content,$(FLOW)/scripts/top_place.tcl) \
                         $(call content,$(FLOW)/scripts/top_scan_chains.tcl) $(call content,$(FLOW)/scripts/top_bus_repeaters.tcl) \

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/abstract.tcl
 
 set corner    $::env(CORNER)
 set views_dir $build_dir/views
@@ -203,34 +204,7 @@ dict for {name pair} $derated_arrivals {
 puts [format "views: outputs' early delay at %s read late by up to %.2f ps (%s)" $corner {*}$worst_output]
 
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/$design_name.lef
-
-  # The abstract bloats every layer's obstruction to the bounding box of
-  # all shapes. With a clock pin half outside the north edge, as in the
-  # signed-off database, the other north-edge pins lay inside the
-  # obstruction and the top's router found no access to them (DRT-0073).
-  # The obstructions are clipped to the outline, and the pins keep their
-  # full shapes.
-  set die [[ord::get_db_block] getDieArea]
-  lassign [list [micron [$die xMin]] [micron [$die yMin]] [micron [$die xMax]] [micron [$die yMax]]] \
-    die_x0 die_y0 die_x1 die_y1
-  set file [open $views_dir/$design_name.lef]
-  set lines [split [read $file] "\n"]
-  close $file
-  set in_obstruction 0
-  set clipped {}
-  foreach line $lines {
-    if {[regexp {^\s*OBS\s*$} $line]} { set in_obstruction 1 }
-    if {$in_obstruction && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
-      set line [format "%sRECT  %s %s %s %s ;" $indent [expr {max($x0, $die_x0)}] [expr {max($y0, $die_y0)}] \
-                  [expr {min($x1, $die_x1)}] [expr {min($y1, $die_y1)}]]
-    }
-    if {$in_obstruction && [regexp {^\s*END\s*$} $line]} { set in_obstruction 0 }
-    lappend clipped $line
-  }
-  set file [open $views_dir/$design_name.lef w]
-  puts -nonewline $file [join $clipped "\n"]
-  close $file
+  set clipped [write_clipped_abstract $views_dir/$design_name.lef]
 
   # The global router also blocks the layer above any obstruction, so the
   # M6 obstruction closed M7 over the whole partition and left the top's

@@ -20,7 +20,7 @@ check_placement -verbose
 save_stage 6_final
 write_def     $build_dir/6_final.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/6_final.v
-write_abstract_lef -bloat_occupied_layers $build_dir/6_final.lef
+write_clipped_abstract $build_dir/6_final.lef
 
 # ============================================================================
 # Extraction

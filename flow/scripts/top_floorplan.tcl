@@ -126,9 +126,13 @@ dict for {index inst} $partitions {
   set_io_pin_constraint -pin_names [slice_pins $east_buses $index] -region right:$range
 }
 
+# The location is the pin's centre, so the pin stands half its length
+# below the north edge, inside the outline.
 set clock_x [expr {round($die_width / 2 / $pitch) * $pitch + 0.012}]
+set clock_pin_length 0.24
 place_pin -pin_name $clock_pin -layer $pin_layer_north_south \
-  -location [list $clock_x $die_height] -pin_size {0.024 0.24}
+  -location [list $clock_x [expr {$die_height - $clock_pin_length / 2}]] \
+  -pin_size [list 0.024 $clock_pin_length]
 
 set strip_range [format %.3f-%.3f $column_top $die_height]
 set_io_pin_constraint -pin_names [port_names $l2_pins] -region right:$strip_range

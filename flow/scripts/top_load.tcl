@@ -4,6 +4,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/abstract.tcl
 
 set project_build [file dirname $build_dir]
 
@@ -304,7 +305,7 @@ proc write_eco_stage {stage_name} {
   save_stage $stage_name
   write_def     $build_dir/$stage_name.def
   write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/$stage_name.v
-  write_abstract_lef -bloat_occupied_layers $build_dir/$stage_name.lef
+  write_clipped_abstract $build_dir/$stage_name.lef
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build_dir/$stage_name.spef

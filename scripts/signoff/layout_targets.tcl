@@ -102,6 +102,40 @@ proc all_on_edge {pins die edge} {
   return $wrong
 }
 
+# Signal pins with any shape beyond the outline
+proc pins_outside {block die} {
+  set wrong {}
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    set box [$bterm getBBox]
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+        [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      lappend wrong [$bterm getName]
+    }
+  }
+  return $wrong
+}
+
+# Pin and obstruction rectangles of an abstract beyond its SIZE; a missing
+# or unread abstract gives one entry that says so.
+proc abstract_outside {lef_file} {
+  if {![file readable $lef_file]} { return [list "no abstract $lef_file"] }
+  set file [open $lef_file]
+  set text [read $file]
+  close $file
+  if {![regexp {\n\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $text -> width height]} {
+    return [list "no SIZE in $lef_file"]
+  }
+  set wrong {}
+  set rects 0
+  foreach {line x0 y0 x1 y1} [regexp -all -inline {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $text] {
+    incr rects
+    if {$x0 < 0 || $y0 < 0 || $x1 > $width || $y1 > $height} { lappend wrong [string trim $line] }
+  }
+  if {$rects == 0} { return [list "no RECT in $lef_file"] }
+  return $wrong
+}
+
 proc describe {wrong} {
   return "[llength $wrong] wrong[expr {[llength $wrong] ? ": [lrange $wrong 0 3]" : ""}]"
 }
@@ -158,6 +192,10 @@ if {[file exists $partition_odb]} {
     if {[edge_of $bterm $die] ne "north" || [center_x $bterm] > $half_x} { lappend wrong [$bterm getName] }
   }
   verdict [expr {[llength $wrong] == 0}] "partition core_rst_n, flush_*, cfg_*, scan_* on the north edge, west half ([describe $wrong])"
+  set wrong [pins_outside $block $die]
+  verdict [expr {[llength $wrong] == 0}] "partition pins inside the outline ([describe $wrong])"
+  set wrong [abstract_outside [file dirname $partition_odb]/views/sfb_partition.lef]
+  verdict [expr {[llength $wrong] == 0}] "partition abstract's pins and obstructions inside its size ([describe $wrong])"
 
   lassign [slvt_share $block] slvt cells
   set partition_slvt  $slvt
@@ -259,6 +297,10 @@ if {[file exists $top_odb]} {
   verdict [expr {[llength [pins_of $block apb_*]] > 0 && [llength $wrong] == 0}] "top apb_*, core_clk, core_rst_n on the north edge ([describe $wrong])"
   set wrong [all_on_edge [pins_of $block scan_*] $die south]
   verdict [expr {[llength $wrong] == 0}] "top scan_* on the south edge ([describe $wrong])"
+  set wrong [pins_outside $block $die]
+  verdict [expr {[llength $wrong] == 0}] "top pins inside the outline ([describe $wrong])"
+  set wrong [abstract_outside [file rootname $top_odb].lef]
+  verdict [expr {[llength $wrong] == 0}] "top abstract's pins and obstructions inside its size ([describe $wrong])"
 
   lassign [slvt_share $block] slvt cells
   set share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
