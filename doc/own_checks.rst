@@ -33,6 +33,10 @@ Script                    Reads                                 Limit
 ``scan_shift.sh``         a level's final netlist (the top      every chain shifts a 72-bit pattern out after
                           with the partition's), the kit's      its length, inverted when its flop count is
                           cell models, ``model/macros``         odd; every flop scanned and in one chain
+``shift_links.tcl``       a level's final database with its     a hold check at the scan input of every scan
+                          committed shift SDC (the top with     flop in shift mode, so that no chain link is
+                          the partition's SS view)              untimed (group ``scan``; also a landing check
+                                                                on the placed partition)
 ``reset_xcheck.sh``       the RTL of a level as listed in its   no unknown control output from the end of a
                           design description, the macro         minimum-length reset through traffic and a
                           models, the clock gate's kit model    flush
@@ -351,6 +355,9 @@ Script                    Bad input                                         Resu
 ``layout_targets.tcl``    the top's ``2_pdn.odb`` with ``req_valid[0]``     FAIL, slices 1 and 7 not south of the
                           and ``req_valid[7]`` swapped by                   slice before them
                           ``tests/cases/own_checks/top_pins_swapped.tcl``
+``shift_links.tcl``       the placed partition with the shift SDC of        FAIL, 7881 of 10372 scan inputs have no
+                          commit ``532bf87`` (scan enable held at the       hold check in shift mode
+                          port)
 ``layout_targets.tcl``    the top's ``2_floorplan.odb`` and its abstract,   FAIL, top pins inside the outline (1 wrong:
                           from the floorplan script of commit ``532bf87``   ``core_clk``), top abstract's pins and
                           (clock pin centred on the north edge) and an      obstructions inside its size (11 wrong)

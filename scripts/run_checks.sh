@@ -38,6 +38,8 @@ function_line() {
 flow_line() {
   step flow partition_place    make place-partition THREADS=4
   step flow partition_early    signoff run signoff/sfb_partition.toml --early build/sfb_partition/3_place.odb
+  step flow shift_links        env SHIFT_LEVEL=sfb_partition SHIFT_ODB=build/sfb_partition/3_place.odb \
+                                 openroad -no_init -no_splash -exit -threads 1 scripts/signoff/shift_links.tcl
   step flow column_registers   scripts/signoff/column_registers.py build/checks/column_registers
   step flow top_synth          make synth-top THREADS=4
   step flow top_early          signoff run signoff/sfb_top.toml --early build/sfb_top/1_synth.v
@@ -50,7 +52,7 @@ flow_pid=$!
 function_line
 wait "$flow_pid"
 
-expected=8
+expected=9
 cat build/checks/function.result build/checks/flow.result 2>/dev/null
 passed=$(cat build/checks/*.result 2>/dev/null | grep -c '^pass  ')
 failed=$(cat build/checks/*.result 2>/dev/null | grep -c '^FAIL  ')

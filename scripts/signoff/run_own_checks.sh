@@ -95,7 +95,13 @@ for check in $checks; do
     scan)
       launch scan_partition scripts/signoff/scan_shift.sh sfb_partition "$out/scan/sfb_partition" "$partition_netlist"
       launch scan_top scripts/signoff/scan_shift.sh sfb_top "$out/scan/sfb_top" "$top_netlist" "$partition_netlist"
-      expected+=("scan_partition:scan_shift sfb_partition" "scan_top:scan_shift sfb_top")
+      launch shift_links_partition env SHIFT_LEVEL=sfb_partition SHIFT_ODB="$partition_odb" \
+        openroad -no_init -no_splash -exit -threads 1 scripts/signoff/shift_links.tcl
+      launch shift_links_top env SHIFT_LEVEL=sfb_top SHIFT_ODB="$top_odb" \
+        SHIFT_EXTRA_LIBS="$(dirname "$partition_odb")/views/sfb_partition_SS.lib" \
+        openroad -no_init -no_splash -exit -threads 1 scripts/signoff/shift_links.tcl
+      expected+=("scan_partition:scan_shift sfb_partition" "scan_top:scan_shift sfb_top"
+                 "shift_links_partition:shift_links sfb_partition" "shift_links_top:shift_links sfb_top")
       ;;
     xcheck)
       launch xcheck_partition scripts/signoff/reset_xcheck.sh sfb_partition "$out/xcheck/sfb_partition"
