@@ -55,7 +55,8 @@
       "+test=l2stall",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=evict_pressure"
     ]
   },
   "spec": "doc/spec.rst",

@@ -55,7 +55,8 @@
       "+test=l2stall +revision_b",
       "+test=random +seed=1 +revision_b",
       "+test=random +seed=2 +revision_b",
-      "+test=random +seed=3 +revision_b"
+      "+test=random +seed=3 +revision_b",
+      "+test=evict_pressure +revision_b"
     ]
   },
   "spec": "doc/spec.rst",

@@ -24,13 +24,24 @@ flush, reset, l2stall               flush in traffic and twice; a flush that rea
                                     a bank conflict in Steer; core reset at 40 ns in traffic;
                                     ``evict_ready`` held low (``stall_latency_cycles``)
 random (seeds 1 to 3)               mixed traffic against the exact eviction stream per bank
-``sfb_top_tb`` workload             eight partitions at one quad per cycle; round-robin gap check
+evict_pressure                      a quad of new lines offered in every cycle, one line drained
+                                    in eight cycles; each quad within its latency of specification
+                                    section 4.1, counted from acceptance or from the quad ahead;
+                                    ``latency_cycles``
+``sfb_top_tb`` workload             eight partitions at one quad per cycle; round-robin gap check;
+                                    then quads of new lines in every cycle under eviction
+                                    back-pressure with ``l2_ready`` high, each timed in the same
+                                    way (alone as ``evict_pressure``); ``latency_cycles``
 apb, hazard, edges                  register map and errors, fields of disabled maps, reprogramming
                                     order, review case R2, map edges with ``DROP_COUNT``, four-line
                                     lane column
 stall, random                       ``l2_ready`` held low; mixed traffic
 core_reset, apb_reset, both_reset   each reset alone and together at 40 ns, swept over the
-                                    handshakes, with a first-cycle access after each
+                                    handshakes, with a first-cycle access after each;
+                                    ``DROP_COUNT`` after a core reset in each cycle around a flush
+                                    end (alone as ``drop_snapshot``); an APB reset while five
+                                    quads wait behind one that holds Line split (alone as
+                                    ``region_hold``)
 credit_race, full_column, l2_hold   the eviction column (section 1.1);
                                     ``single_bus_lines_per_cycle``, ``arbiter_lines_per_cycle``
 ==================================  ===============================================================
@@ -40,10 +51,9 @@ the quad's reservation, while held evictions leave 4 to 7 further entries
 free. ``flush_req`` is first sampled at the fifth edge after acceptance (the
 second edge in one of the five), so no quad can be accepted behind the quad,
 and its latency must be exactly 10 cycles (specification, sections 4.1 and
-4.5). This is the only place where the bench checks the latency of a quad
-with a bank conflict. Outside a flush, Steer also keeps four entries clear
-for a quad that may yet be accepted, and the same quad then completes after
-12 cycles. Section 4.5 does not give that rule.
+4.5). The ``evict_pressure`` run times quads with a bank conflict of three
+and four updates in the same way outside a flush, with the queue under
+pressure.
 
 Revision B is tested by the bench patch in ``eco/``, which adds count cases
 to the hazards run. Each case fills an empty set, sets its counts by hits,

@@ -343,6 +343,44 @@ package sfb_model_pkg;
     return largest;
   endfunction
 
+  // Cycles that Steer spends on a quad: in each line split cycle, the most
+  // updates that one bank takes after the merge of that cycle
+  function automatic int steer_cycles(input quad_t quad, input logic [31:0] cfg_region_log2);
+    update_queue_t lanes [4];
+    update_queue_t chunk;
+    int            cycles;
+    int            total;
+    int            index;
+    bit            found;
+    cycles = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      lanes[lane] = lane_updates(quad, lane, cfg_region_log2);
+      if ((lanes[lane].size() + 1) / 2 > cycles) begin
+        cycles = (lanes[lane].size() + 1) / 2;
+      end
+    end
+    total = 0;
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      chunk = {};
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int slot = 0; slot < 2; slot++) begin
+          index = 2 * cycle + slot;
+          if (index < lanes[lane].size()) begin
+            found = 1'b0;
+            foreach (chunk[i]) begin
+              found = found | (chunk[i].line == lanes[lane][index].line);
+            end
+            if (!found) begin
+              chunk.push_back(lanes[lane][index]);
+            end
+          end
+        end
+      end
+      total += bank_load(chunk);
+    end
+    return (total == 0) ? 1 : total;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Memory image, line address to OR of data
   // --------------------------------------------------------------------------

@@ -20,6 +20,12 @@ package sfb_partition_tb_pkg;
   localparam int     WAIT_LIMIT         = 20000;
   localparam real    RESET_MINIMUM_NS   = 40.0;
 
+  // Eviction back-pressure run
+  localparam int     PRESSURE_MAP       = 5;
+  localparam int     PRESSURE_ROW       = 3;
+  localparam int     PRESSURE_CYCLES    = 3000;
+  localparam int     PRESSURE_QUADS_MIN = 60;
+
   typedef enum int {
     READY_EIGHTH,
     READY_RANDOM,
@@ -32,6 +38,8 @@ package sfb_partition_tb_pkg;
     longint      accepted;
     int          expected_latency;
     bit          conflict_free;
+    int          steer_cycles;
+    bit          chained;
   } token_t;
 
   typedef struct {
@@ -72,6 +80,12 @@ package sfb_partition_tb_pkg;
     int                 max_conflict_free_latency;
     int                 latency_checked;
     int                 last_latency;
+    bit                 chain_check;
+    longint             last_completion;
+    int                 chain_checked;
+    int                 chain_latency_max;
+    int                 pressure_x;
+    int                 pressure_count;
     longint             quads_accepted;
     longint             evictions_seen;
     int                 flushes_done;
@@ -116,6 +130,10 @@ package sfb_partition_tb_pkg;
 
     function void set_exact_latency(input bit value);
       exact_latency = value;
+    endfunction
+
+    function void set_chain_check(input bit value);
+      chain_check = value;
     endfunction
 
     function void set_model_reset_pending(input bit value);
@@ -211,7 +229,38 @@ package sfb_partition_tb_pkg;
               fail($sformatf("quad %h latency %0d, expected %0d", token.tag, latency, token.expected_latency));
             end
           end
+          if (token.chained) begin
+            chain_judge(token, cycle - 1);
+          end
+          last_completion = cycle - 1;
         end
+      end
+    endfunction
+
+    // A quad in a stream completes its own Steer cycles after the pipeline
+    // (specification, section 4.1), or right behind the quad ahead: two edges
+    // for a quad without a bank conflict, its Steer cycles and one more with
+    // a conflict. Edges are counted as for latency. The figure is the
+    // latency less the edges spent behind the quad ahead.
+    function void chain_judge(input token_t token, input longint completed);
+      longint own;
+      longint behind;
+      longint bound;
+      int     allowed;
+      int     figure;
+      allowed = COMPLETE_EDGE - 1 + token.steer_cycles;
+      own     = token.accepted + allowed;
+      behind  = last_completion + (token.conflict_free ? 2 : token.steer_cycles + 1);
+      bound   = (own > behind) ? own : behind;
+      figure  = int'(completed - bound) + allowed;
+      chain_checked++;
+      if (completed > bound) begin
+        fail($sformatf("quad %h of %0d Steer cycles: latency %0d, %0d edges after the quad ahead; at most %0d, or %0d behind it",
+                       token.tag, token.steer_cycles, completed - token.accepted, completed - last_completion,
+                       allowed, behind - last_completion));
+      end
+      if (token.conflict_free && figure > chain_latency_max) begin
+        chain_latency_max = figure;
       end
     endfunction
 
@@ -295,6 +344,8 @@ package sfb_partition_tb_pkg;
         token.accepted         = cycle;
         token.conflict_free    = load <= 1 && lines <= 4;
         token.expected_latency = 0;
+        token.steer_cycles     = steer_cycles(offer_quad, bus.cfg_region_log2);
+        token.chained          = chain_check;
         // Handshake cycle to the cycle after Complete; a second line split cycle adds one
         if (exact_latency && token.conflict_free) begin
           token.expected_latency = (lines <= 2) ? COMPLETE_EDGE : COMPLETE_EDGE + 1;
@@ -1438,6 +1489,117 @@ package sfb_partition_tb_pkg;
       $display("FIGURE stall_latency_cycles %0d", max_latency);
     endtask
 
+    // --------------------------------------------------------------------------
+    // Eviction back-pressure
+    // --------------------------------------------------------------------------
+
+    // Lane on one line, a point inside its lower left region
+    function lane_t line_lane(input int x, input int y);
+      return make_lane(512 * x + 300, 512 * y + 300, 0, 0, 0, 0);
+    endfunction
+
+    // Every quad takes new lines of one map with a region size of 256
+    // texels. Most have one lane at u = 1024 x, v = 1024 y + 512 and level 1,
+    // whose kernel of one unit reaches lines 2x - 1 and 2x by 2y and 2y + 1,
+    // one in each bank, in two line split cycles. In each round of twelve,
+    // two quads take one line, one takes two lines in one bank and one in
+    // another, and one takes four lines in one bank.
+    function quad_t pressure_quad();
+      quad_t quad;
+      int    x;
+      int    y;
+      int    kind;
+      int    lines_expected;
+      int    steer_expected;
+      x    = pressure_x;
+      y    = PRESSURE_ROW;
+      kind = pressure_count % 12;
+      quad = empty_quad(PRESSURE_MAP);
+      case (kind)
+        3, 8: begin
+          put_lane(quad, 0, line_lane(2 * x, 2 * y));
+          lines_expected = 1;
+          steer_expected = 1;
+          pressure_x     = x + 1;
+        end
+        5: begin
+          put_lane(quad, 0, line_lane(2 * x - 1, 2 * y));
+          put_lane(quad, 1, line_lane(2 * x + 1, 2 * y));
+          put_lane(quad, 2, line_lane(2 * x, 2 * y + 1));
+          lines_expected = 1;
+          steer_expected = 2;
+          pressure_x     = x + 2;
+        end
+        10: begin
+          for (int lane = 0; lane < 4; lane++) begin
+            put_lane(quad, lane, line_lane(2 * x - 1 + 2 * lane, 2 * y));
+          end
+          lines_expected = 1;
+          steer_expected = 4;
+          pressure_x     = x + 4;
+        end
+        default: begin
+          put_lane(quad, 0, make_lane(1024 * x, 1024 * y + 512, 8'h10, 0, 0, 0));
+          lines_expected = 4;
+          steer_expected = 2;
+          pressure_x     = x + 1;
+        end
+      endcase
+      pressure_count++;
+      if (quad_lane_lines(quad, bus.cfg_region_log2) != lines_expected ||
+          steer_cycles(quad, bus.cfg_region_log2) != steer_expected) begin
+        fail($sformatf("bench: pressure quad of kind %0d has %0d lines in a lane and %0d Steer cycles", kind,
+                       quad_lane_lines(quad, bus.cfg_region_log2), steer_cycles(quad, bus.cfg_region_log2)));
+      end
+      return quad;
+    endfunction
+
+    // A quad is offered in every cycle and one line leaves every eight
+    // cycles, while every line misses once the sets are full. The queue then
+    // fills, req_ready falls (specification, section 4.5), and every quad
+    // is timed by chain_judge.
+    task run_evict_pressure();
+      longint start_cycle;
+      longint start_quads;
+      longint start_evictions;
+      int     held;
+      int     quads;
+
+      set_ready_policy(READY_ALWAYS);
+      drain();
+      flush(0, 1'b1);
+      bus.cfg_region_log2[4 * PRESSURE_MAP +: 4] = 4'd8;
+      set_ready_policy(READY_EIGHTH);
+      set_chain_check(1'b1);
+      start_cycle     = cycle;
+      start_quads     = quads_accepted;
+      start_evictions = evictions_seen;
+      held            = 0;
+      set_offer(1'b1);
+      set_offer_quad(pressure_quad());
+      while (cycle - start_cycle < PRESSURE_CYCLES) begin
+        step();
+        if (accepted_last) begin
+          set_offer_quad(pressure_quad());
+        end else if (!bus.req_ready) begin
+          held++;
+        end
+      end
+      set_offer(1'b0);
+      drain();
+      set_chain_check(1'b0);
+      quads = int'(quads_accepted - start_quads);
+      $display("evict pressure: %0d quads in %0d cycles, %0d evictions, req_ready low in %0d offered cycles, %0d quads timed",
+               quads, PRESSURE_CYCLES, evictions_seen - start_evictions, held, chain_checked);
+      if (quads < PRESSURE_QUADS_MIN || chain_checked != quads || held < PRESSURE_CYCLES / 2) begin
+        fail($sformatf("evict pressure: %0d quads, %0d timed, req_ready low in %0d cycles; the queue was not under pressure",
+                       quads, chain_checked, held));
+      end
+      set_ready_policy(READY_ALWAYS);
+      flush(1, 1'b1);
+      $display("FIGURE latency_cycles %0d", chain_latency_max);
+    endtask
+
     task run_random();
       int choice;
       set_ready_policy(READY_RANDOM);
@@ -1511,6 +1673,12 @@ package sfb_partition_tb_pkg;
       max_latency               = 0;
       max_conflict_free_latency = 0;
       latency_checked           = 0;
+      last_completion           = 0;
+      chain_checked             = 0;
+      chain_latency_max         = 0;
+      pressure_x                = 1;
+      pressure_count            = 0;
+      set_chain_check(1'b0);
       quads_accepted            = 0;
       evictions_seen            = 0;
       flushes_done              = 0;
@@ -1590,6 +1758,7 @@ package sfb_partition_tb_pkg;
         "reset":     run_reset();
         "l2stall":   run_l2stall();
         "random":    run_random();
+        "evict_pressure": run_evict_pressure();
         default: begin
           fail($sformatf("unknown test %s", test_name));
         end

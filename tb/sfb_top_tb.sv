@@ -48,6 +48,17 @@ module sfb_top_tb;
   localparam int          RECOVERY_TIMEOUT   = 4000;
   localparam int          READY_STEADY       = 16;
 
+  // Eviction back-pressure and the APB reset under waiting quads
+  localparam int          PRESSURE_CYCLES    = 3000;
+  localparam int          PRESSURE_QUADS_MIN = 8 * 160;
+  localparam int          MAP_LINES          = 2048;
+  localparam int          HOLD_RESET_DELAY   = 300;
+  localparam int          HOLD_ACCEPT_LIMIT  = 100;
+  localparam int          HOLD_LARGE_LIMIT   = 20000;
+  // Five one-line quads, a full partition's 512 lines at one bus's four lines in five cycles, the walk and
+  // the handshakes
+  localparam int          HOLD_FLUSH_LIMIT   = 1000;
+
   // Partition reset lag
   localparam int          LAG_MAX            = 2;
   localparam int          LAG_ROUNDS         = 3;
@@ -1957,11 +1968,60 @@ module sfb_top_tb;
     flush("workload flush");
     order_watch = 1'b0;
     check_round_robin("workload flush");
+    evict_pressure("workload eviction pressure");
     void'(board.check_image("workload final", 1'b1));
     if (board.timed_quads == 0) begin
       fail("workload: no conflict-free quad was timed");
     end
-    $display("FIGURE latency_cycles %0d", board.timed_latency_max);
+    $display("FIGURE latency_cycles %0d", (board.timed_latency_max > board.chain_latency_max) ?
+             board.timed_latency_max : board.chain_latency_max);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: eviction back-pressure with l2_ready high
+  // --------------------------------------------------------------------------
+
+  // Every partition offers a quad of new lines of its own map in every cycle. Once the sets are full every
+  // line misses and evicts, the L2 port writes a line in nearly every cycle, and req_ready falls
+  // (specification, section 4.5). Every quad accepted meanwhile is timed against the quad ahead.
+  task automatic evict_pressure(input string label);
+    longint writes_before;
+    int     accepted_before;
+    int     checked_before;
+    int     quads;
+    int     writes;
+    for (int m = 0; m < MAPS; m++) begin
+      program_map(m, make_descriptor(37'(m) * 37'h0080_0000 + 37'h100, MAP_LINES, MAP_LINES, MAP_LINES, 8, 1'b1));
+    end
+    l2_mode           = L2_ALWAYS;
+    writes_before     = board.l2_writes;
+    accepted_before   = board.record_quad.size();
+    checked_before    = board.chain_checked;
+    board.chain_watch = 1'b1;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      board.pressure_x[p]     = 1;
+      board.pressure_count[p] = 0;
+      board.traffic[p]        = simple_traffic(TRAFFIC_PRESSURE, 1000);
+    end
+    core_cycles(PRESSURE_CYCLES);
+    writes = int'(board.l2_writes - writes_before);
+    board.stop_traffic();
+    wait_idle(label);
+    board.chain_watch = 1'b0;
+    quads = board.record_quad.size() - accepted_before;
+    note($sformatf("%s: %0d quads and %0d L2 writes in %0d cycles, %0d quads timed against the quad ahead",
+                   label, quads, writes, PRESSURE_CYCLES, board.chain_checked - checked_before));
+    if (quads < PRESSURE_QUADS_MIN || board.chain_checked - checked_before != quads || writes < PRESSURE_CYCLES / 2) begin
+      fail($sformatf("%s: %0d quads, %0d timed, %0d L2 writes; the eviction path was not under pressure", label,
+                     quads, board.chain_checked - checked_before, writes));
+    end
+    flush({label, " flush"});
+  endtask
+
+  task automatic test_evict_pressure();
+    evict_pressure("eviction pressure");
+    void'(board.check_image("eviction pressure final", 1'b1));
+    $display("FIGURE latency_cycles %0d", board.chain_latency_max);
   endtask
 
   // Every partition evicts hundreds of lines of its own map in this flush, so each receive buffer is
@@ -2452,32 +2512,80 @@ module sfb_top_tb;
     end
   endtask
 
-  // A core reset in each cycle around the end of a flush: aborted before it, exactly one of done and aborted after
+  // Lines of partition 6 beyond its map's width, dropped at the L2 stage when a flush evicts them
+  task automatic queue_drops(input int count, input int row);
+    for (int i = 0; i < count; i++) begin
+      board.quad_list[6].push_back(board.line_quad(6, 6, 64 + 2 * i, row));
+    end
+  endtask
+
+  // A core reset in each cycle around the end of a flush: aborted before it, exactly one of done and aborted
+  // after. Each flush drops lines, and DROP_COUNT must then read the count of lines dropped since the last
+  // core reset when STATUS shows the flush done, and keep its value when aborted (Grosgrain-SFB interface,
+  // section 3). The reset reaches the strip at different points of the acknowledge's crossing, and in some
+  // steps between the core's acknowledge and the APB side's load of DROP_COUNT.
   task automatic sweep_core_reset_over_flush_end(input int steps);
     logic [31:0] status;
+    logic [31:0] count;
+    logic [31:0] shown;
     int          duration;
     int          returned;
     int          target;
     int          done_count;
+    int          dropped;
+    int          drops;
+
+    // From a core reset, so that the count starts at zero
+    reset_jitter();
+    pulse_resets(1'b1, 1'b0, RESET_MIN_NS);
+    wait_status(STATUS_READY, 1'b1, "flush end sweep");
+    apb_read(DROP_COUNT_ADDRESS, shown, 1'b0);
+    queue_drops(3, 20);
+    dropped = 3;
     flush_with_reset_at(-1, duration, status);
     if (duration < FLUSH_WALK) begin
       fail($sformatf("flush end sweep: req_ready returned %0d cycles after the flush request", duration));
     end
+    apb_read(DROP_COUNT_ADDRESS, shown, 1'b0);
+    if (shown != 32'(dropped)) begin
+      fail($sformatf("flush end sweep: DROP_COUNT %0d after a flush that dropped %0d lines", shown, dropped));
+    end
+
     done_count = 0;
     for (int step = 0; step < steps; step++) begin
       target = duration - steps / 2 + step;
+      drops  = 1 + step % 4;
+      queue_drops(drops, 21 + step);
+      dropped += drops;
       flush_with_reset_at(target, returned, status);
       if (status[STATUS_DONE] == status[STATUS_ABORTED]) begin
         fail($sformatf("core reset %0d cycles after a flush request: STATUS %h", target, status));
       end else if (status[STATUS_DONE] && returned < 0 && target < duration - 8) begin
         fail($sformatf("core reset %0d cycles after a flush request, before it ended: STATUS shows done", target));
       end
+      apb_read(DROP_COUNT_ADDRESS, count, 1'b0);
+      if (status[STATUS_DONE] && count != 32'(dropped)) begin
+        fail($sformatf("core reset %0d cycles after a flush request: STATUS done, DROP_COUNT %0d, %0d lines dropped by its end",
+                       target, count, dropped));
+      end else if (status[STATUS_ABORTED] && count != shown) begin
+        fail($sformatf("core reset %0d cycles after a flush request: STATUS aborted, DROP_COUNT %0d, was %0d",
+                       target, count, shown));
+      end
       if (status[STATUS_DONE]) begin
         done_count++;
       end
+      shown   = count;
+      dropped = 0;
     end
     note($sformatf("core reset %0d to %0d cycles after a flush request that takes %0d: %0d done, %0d aborted",
                    duration - steps / 2, duration - steps / 2 + steps - 1, duration, done_count, steps - done_count));
+  endtask
+
+  task automatic test_drop_snapshot();
+    program_all(0, 0);
+    l2_mode = L2_ALWAYS;
+    sweep_core_reset_over_flush_end(24);
+    void'(board.check_image("drop snapshot final", 1'b1));
   endtask
 
   // A core reset in each core cycle of a descriptor copy: the write completes and the copy holds it
@@ -2663,9 +2771,155 @@ module sfb_top_tb;
     apb_rst_n = 1'b1;
   endtask
 
+  // A quad of map 1 holds Line split of partition 0 for thousands of cycles while five quads of map 0 wait in
+  // the stages before it. The APB reset arrives meanwhile. Each of the five keeps the region size of 4096
+  // texels under which it was accepted (specification, section 6.3), so each takes one line and completes
+  // right behind the quad ahead, and the reset's flush then takes its usual time. Every line of the six
+  // quads leaves once, written before the reset or dropped after it. A quad that misses its bound ends the
+  // run, since one expanded with a region size of 0 takes about 100,000 cycles.
+  task automatic region_hold(input string label);
+    descriptor_t small_map;
+    descriptor_t large_map;
+    descriptor_t kept;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    longint      writes_before;
+    longint      start;
+    longint      written;
+    longint      bound;
+    int          first;
+    int          id;
+    int          lines;
+    bit          line_seen [logic [24:0]];
+
+    small_map = make_descriptor(37'h100, MAP_LINES, MAP_LINES, MAP_LINES, 12, 1'b1);
+    large_map = make_descriptor(37'h0080_0100, MAP_LINES, MAP_LINES, MAP_LINES, 8, 1'b1);
+    program_map(0, small_map);
+    program_map(1, large_map);
+    flush({label, ": before"});
+    apb_read(DROP_COUNT_ADDRESS, drops_before, 1'b0);
+    writes_before = board.l2_writes;
+
+    // Level 15 at 500 regions: 65 by 65 lines. Level 9 at 1000.5 regions: one line.
+    first = board.record_quad.size();
+    board.quad_list[0].push_back(board.with_lane(board.empty_quad(0, 1), 0, 128000, 128000, 8'hF0, 0, 0, 0));
+    for (int i = 0; i < 5; i++) begin
+      board.quad_list[0].push_back(board.with_lane(board.empty_quad(0, 0), 0, 256128, 256128, 8'h90, 0, 0, 0));
+    end
+    board.traffic[0] = simple_traffic(TRAFFIC_LIST, 1000);
+    start = cycle;
+    while (board.record_quad.size() < first + 6 && cycle - start < HOLD_ACCEPT_LIMIT) begin
+      @(posedge core_clk);
+    end
+    board.traffic[0].kind = TRAFFIC_OFF;
+    if (board.record_quad.size() < first + 6) begin
+      fail($sformatf("%s: %0d of six quads accepted in %0d cycles", label, board.record_quad.size() - first,
+                     HOLD_ACCEPT_LIMIT));
+      finish_bench();
+      return;
+    end
+    for (int i = 1; i < 6; i++) begin
+      board.record_chained[first + i] = 1'b1;
+    end
+    note($sformatf("%s: six quads accepted at cycles %0d to %0d, the first of %0d lines", label,
+                   board.record_accept[first], board.record_accept[first + 5], board.record_count[first]));
+
+    while (cycle < board.record_accept[first] + HOLD_RESET_DELAY) begin
+      @(posedge core_clk);
+    end
+    reset_jitter();
+    pulse_resets(1'b0, 1'b1, RESET_MIN_NS);
+    for (int m = 0; m < MAPS; m++) begin
+      kept                    = '0;
+      kept.region_log2        = board.core_desc[m].region_log2;
+      board.register_desc[m]  = '0;
+      board.core_desc[m]      = kept;
+      board.alt_desc[m]       = '0;
+    end
+
+    while (board.record_done[first] < 0 && cycle - board.record_accept[first] < HOLD_LARGE_LIMIT) begin
+      @(posedge core_clk);
+    end
+    if (board.record_done[first] < 0) begin
+      fail($sformatf("%s: the quad of %0d lines not complete %0d cycles after acceptance", label,
+                     board.record_count[first], HOLD_LARGE_LIMIT));
+      finish_bench();
+      return;
+    end
+    // The five complete behind it, while a MAP_CTRL write of map 0, set up as the large quad completes,
+    // waits for the reset's flush
+    kept        = small_map;
+    kept.base   = '0;
+    kept.width  = '0;
+    kept.height = '0;
+    fork
+      begin
+        for (int i = 1; i < 6; i++) begin
+          id    = first + i;
+          bound = board.chain_bound(id, board.record_done[id - 1]);
+          while (board.record_done[id] < 0 && cycle - 1 <= bound) begin
+            @(posedge core_clk);
+          end
+          if (board.record_done[id] < 0) begin
+            fail($sformatf("%s: quad tag %h accepted at cycle %0d not complete %0d edges after the quad ahead, at most %0d",
+                           label, board.record_quad[id].tag, board.record_accept[id],
+                           cycle - 1 - board.record_done[id - 1], bound - board.record_done[id - 1]));
+            finish_bench();
+            break;
+          end
+        end
+      end
+      begin
+        start = cycle;
+        apb_write(map_register(0, 12), ctrl_word(kept), 1'b0, 1'b0);
+        written = cycle;
+      end
+    join
+    board.register_desc[0] = kept;
+    board.core_desc[0]     = kept;
+    note($sformatf("%s: the quad of %0d lines completed after %0d cycles, the five after it at cycles %0d to %0d",
+                   label, board.record_count[first], board.record_done[first] - board.record_accept[first],
+                   board.record_done[first + 1], board.record_done[first + 5]));
+    note($sformatf("%s: MAP_CTRL write of map 0 set up at cycle %0d, done %0d cycles later", label, start,
+                   written - start));
+    if (written - start > HOLD_FLUSH_LIMIT) begin
+      fail($sformatf("%s: MAP_CTRL write of map 0 waited %0d cycles for the reset's flush, at most %0d", label,
+                     written - start, HOLD_FLUSH_LIMIT));
+    end
+
+    flush({label, ": after"});
+    apb_read(DROP_COUNT_ADDRESS, drops_after, 1'b0);
+    for (int i = 0; i < 6; i++) begin
+      for (int u = 0; u < board.record_count[first + i]; u++) begin
+        line_seen[board.update_store[board.record_first[first + i] + u].line] = 1'b1;
+      end
+    end
+    lines = line_seen.size();
+    note($sformatf("%s: %0d lines written and %0d dropped of the %0d that the six quads take", label,
+                   board.l2_writes - writes_before, drops_after - drops_before, lines));
+    if (board.l2_writes - writes_before + longint'(drops_after - drops_before) != longint'(lines)) begin
+      fail($sformatf("%s: %0d lines written and %0d dropped, the six quads take %0d", label,
+                     board.l2_writes - writes_before, drops_after - drops_before, lines));
+    end
+  endtask
+
+  task automatic test_region_hold();
+    region_hold("region hold");
+    program_all(1, 0);
+    reset_traffic(800, 100);
+    core_cycles(300);
+    board.stop_traffic();
+    wait_idle("region hold traffic");
+    flush("region hold final flush");
+    void'(board.check_image("region hold final", 1'b1));
+  endtask
+
   task automatic test_apb_reset(input bit also_core);
     string label;
     label = also_core ? "both resets" : "APB reset";
+    if (!also_core) begin
+      region_hold("region hold");
+    end
     program_all(0, 0);
     l2_mode          = L2_ALWAYS;
     long_apb_reset(label, also_core);
@@ -3352,9 +3606,16 @@ module sfb_top_tb;
       "l2_hold":    test_l2_hold();
       "reset_skew": test_reset_skew(1'b0);
       "reset_lead": test_reset_skew(1'b1);
+      "evict_pressure": test_evict_pressure();
+      "region_hold": test_region_hold();
+      "drop_snapshot": test_drop_snapshot();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
+    finish_bench();
+  end
 
+  // Summary and verdict, also for a case that has to stop early
+  task automatic finish_bench();
     note($sformatf("%0d quads accepted, %0d completions, %0d L2 writes, %0d flushes, %0d core cycles",
                    board.record_quad.size(), board.completions, board.l2_writes, flushes_done, cycle));
     note($sformatf("latency of conflict-free quads %0d to %0d cycles over %0d quads, of any quad up to %0d",
@@ -3379,7 +3640,7 @@ module sfb_top_tb;
       $display("BENCH FAIL");
     end
     $finish;
-  end
+  endtask
 
   // Watchdog
   initial begin

@@ -23,6 +23,10 @@ package sfb_top_tb_pkg;
   localparam int TRAFFIC_WORKLOAD = 2;
   localparam int TRAFFIC_HAZARD   = 3;
   localparam int TRAFFIC_LIST     = 4;
+  localparam int TRAFFIC_PRESSURE = 5;
+
+  localparam int COMPLETE_EDGE    = 9;
+  localparam int PRESSURE_ROW     = 3;
 
   typedef struct packed {
     logic        enable;
@@ -253,6 +257,18 @@ package sfb_top_tb_pkg;
     int                 pending          [PARTITIONS][$];
     longint             accepted         [PARTITIONS];
 
+    // Quads timed in a stream against the quad ahead
+    bit                 chain_watch;
+    bit                 record_chained   [$];
+    bit                 record_free      [$];
+    int                 record_steer     [$];
+    longint             record_done      [$];
+    longint             last_done        [PARTITIONS];
+    int                 chain_checked;
+    int                 chain_latency_max;
+    int                 pressure_x       [PARTITIONS];
+    int                 pressure_count   [PARTITIONS];
+
     // Figures
     bit                 window_open;
     longint             window_accepted  [PARTITIONS];
@@ -304,6 +320,14 @@ package sfb_top_tb_pkg;
         window_accepted[p] = 0;
         partition_model[p] = new();
       end
+      for (int p = 0; p < PARTITIONS; p++) begin
+        last_done[p]      = 0;
+        pressure_x[p]     = 1;
+        pressure_count[p] = 0;
+      end
+      chain_watch       = 1'b0;
+      chain_checked     = 0;
+      chain_latency_max = 0;
       window_open       = 1'b0;
       timed_latency_max = 0;
       timed_latency_min = 1000000;
@@ -489,6 +513,67 @@ package sfb_top_tb_pkg;
       return quad;
     endfunction
 
+    // Lane on one line, a point inside its lower left region
+    function quad_t with_line(input quad_t quad, input int lane, input int line_x, input int line_y);
+      return with_lane(quad, lane, 512 * line_x + 300, 512 * line_y + 300, 0, 0, 0, 0);
+    endfunction
+
+    // New lines of the partition's own map with a region size of 256 texels
+    // in every quad. Most have one lane at u = 1024 x, v = 1024 y + 512 and
+    // level 1, whose kernel of one unit reaches lines 2x - 1 and 2x by 2y and
+    // 2y + 1, one in each bank, in two line split cycles. In each round of
+    // twelve, two quads take one line, one takes two lines in one bank and
+    // one in another, and one takes four lines in one bank.
+    function quad_t pressure_quad(input int p);
+      quad_t quad;
+      int    x;
+      int    y;
+      int    kind;
+      int    lines_expected;
+      int    steer_expected;
+      x    = pressure_x[p];
+      y    = PRESSURE_ROW;
+      kind = pressure_count[p] % 12;
+      quad = empty_quad(p, p);
+      case (kind)
+        3, 8: begin
+          quad           = with_line(quad, 0, 2 * x, 2 * y);
+          lines_expected = 1;
+          steer_expected = 1;
+          pressure_x[p]  = x + 1;
+        end
+        5: begin
+          quad           = with_line(quad, 0, 2 * x - 1, 2 * y);
+          quad           = with_line(quad, 1, 2 * x + 1, 2 * y);
+          quad           = with_line(quad, 2, 2 * x, 2 * y + 1);
+          lines_expected = 1;
+          steer_expected = 2;
+          pressure_x[p]  = x + 2;
+        end
+        10: begin
+          for (int lane = 0; lane < 4; lane++) begin
+            quad = with_line(quad, lane, 2 * x - 1 + 2 * lane, 2 * y);
+          end
+          lines_expected = 1;
+          steer_expected = 4;
+          pressure_x[p]  = x + 4;
+        end
+        default: begin
+          quad           = with_lane(quad, 0, 1024 * x, 1024 * y + 512, 8'h10, 0, 0, 0);
+          lines_expected = 4;
+          steer_expected = 2;
+          pressure_x[p]  = x + 1;
+        end
+      endcase
+      pressure_count[p]++;
+      if (quad_lane_lines(quad, region_vector()) != lines_expected ||
+          steer_cycles(quad, region_vector()) != steer_expected) begin
+        fail($sformatf("bench: pressure quad of kind %0d has %0d lines in a lane and %0d Steer cycles", kind,
+                       quad_lane_lines(quad, region_vector()), steer_cycles(quad, region_vector())));
+      end
+      return quad;
+    endfunction
+
     // Next quad to offer, drawn with the partition's rate
     function bit next_offer(input int p, output quad_t quad);
       quad = '0;
@@ -500,6 +585,7 @@ package sfb_top_tb_pkg;
         TRAFFIC_WORKLOAD: quad = workload_quad(p);
         TRAFFIC_HAZARD:   quad = hazard_quad(p);
         TRAFFIC_RANDOM:   quad = random_quad(p);
+        TRAFFIC_PRESSURE: quad = pressure_quad(p);
         default: begin
           if (quad_list[p].size() == 0) begin
             return 1'b0;
@@ -547,6 +633,10 @@ package sfb_top_tb_pkg;
       record_alt.push_back(alt_desc[quad.map]);
       record_timed.push_back(plain && blocking[p] == 0);
       record_plain.push_back(plain);
+      record_chained.push_back(chain_watch);
+      record_free.push_back(quad_lane_lines(quad, region_vector()) <= 4 && bank_load(updates) <= 1);
+      record_steer.push_back(steer_cycles(quad, region_vector()));
+      record_done.push_back(-1);
       record_first.push_back(update_store.size());
       record_count.push_back(updates.size());
       foreach (updates[i]) begin
@@ -586,6 +676,11 @@ package sfb_top_tb_pkg;
       if (latency > any_latency_max) begin
         any_latency_max = latency;
       end
+      record_done[id] = cycle - 1;
+      if (record_chained[id]) begin
+        chain_judge(p, id);
+      end
+      last_done[p] = cycle - 1;
       if (record_timed[id]) begin
         timed_quads++;
         if (latency > timed_latency_max) begin
@@ -597,6 +692,37 @@ package sfb_top_tb_pkg;
         if (latency > LATENCY_LIMIT) begin
           fail($sformatf("partition %0d: conflict-free quad tag %h took %0d cycles", p, tag, latency));
         end
+      end
+    endfunction
+
+    // Edge by which a quad in a stream must complete: its own Steer cycles
+    // after the pipeline (specification, section 4.1), or right behind the
+    // quad ahead, two edges for a quad without a bank conflict and its Steer
+    // cycles and one more with a conflict
+    function longint chain_bound(input int id, input longint ahead_done);
+      longint own;
+      longint behind;
+      own    = record_accept[id] + COMPLETE_EDGE - 1 + record_steer[id];
+      behind = ahead_done + (record_free[id] ? 2 : record_steer[id] + 1);
+      return (own > behind) ? own : behind;
+    endfunction
+
+    // The figure is the latency less the edges spent behind the quad ahead
+    function void chain_judge(input int p, input int id);
+      longint bound;
+      int     allowed;
+      int     figure;
+      bound   = chain_bound(id, last_done[p]);
+      allowed = COMPLETE_EDGE - 1 + record_steer[id];
+      figure  = int'(record_done[id] - bound) + allowed;
+      chain_checked++;
+      if (record_done[id] > bound) begin
+        fail($sformatf("partition %0d: quad tag %h of %0d Steer cycles: latency %0d, %0d edges after the quad ahead; at most %0d, or %0d behind it",
+                       p, record_quad[id].tag, record_steer[id], record_done[id] - record_accept[id],
+                       record_done[id] - last_done[p], allowed, record_free[id] ? 2 : record_steer[id] + 1));
+      end
+      if (record_free[id] && figure > chain_latency_max) begin
+        chain_latency_max = figure;
       end
     endfunction
 
