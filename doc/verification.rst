@@ -41,7 +41,9 @@ core_reset, apb_reset, both_reset   each reset alone and together at 40 ns, swep
                                     ``DROP_COUNT`` after a core reset in each cycle around a flush
                                     end (alone as ``drop_snapshot``); an APB reset while five
                                     quads wait behind one that holds Line split (alone as
-                                    ``region_hold``)
+                                    ``region_hold``); an APB reset while ``l2_ready`` holds a
+                                    flush, with ``CONTROL.flush`` and a map enable written before
+                                    the reset's own flush starts (alone as ``combined_flush``)
 credit_race, full_column, l2_hold   the eviction column (section 1.1);
                                     ``single_bus_lines_per_cycle``, ``arbiter_lines_per_cycle``
 ==================================  ===============================================================

@@ -59,6 +59,11 @@ module sfb_top_tb;
   // the handshakes
   localparam int          HOLD_FLUSH_LIMIT   = 1000;
 
+  // Flush that serves an APB reset and a CONTROL.flush together
+  localparam int          COMBINED_MAP       = 2;
+  localparam int          COMBINED_RELEASE   = 20;
+  localparam int          COMBINED_LIMIT     = 4000;
+
   // Partition reset lag
   localparam int          LAG_MAX            = 2;
   localparam int          LAG_ROUNDS         = 3;
@@ -302,6 +307,11 @@ module sfb_top_tb;
   bit                stale_watch;
   descriptor_t       stale_desc    [MAPS];
   int                stale_writes;
+
+  // L2 writes into a new map window while the flush ahead of its MAP_CTRL write runs
+  bit                fresh_watch;
+  descriptor_t       fresh_desc;
+  int                fresh_writes;
 
   // Map of each L2 write while order_watch is set
   bit                order_watch;
@@ -628,6 +638,9 @@ module sfb_top_tb;
           if (stale_writes <= 4) begin
             fail($sformatf("L2 write to %h, a line that the core reset must have lost", l2_addr_seen));
           end
+        end
+        if (fresh_watch && window_holds(fresh_desc, l2_addr_seen)) begin
+          fresh_writes++;
         end
         if (order_watch) begin
           order_map.push_back(address_map(l2_addr_seen));
@@ -1213,6 +1226,11 @@ module sfb_top_tb;
     return 1'b0;
   endfunction
 
+  function automatic bit window_holds(input descriptor_t descriptor, input logic [36:0] address);
+    return descriptor.enable && address >= descriptor.base &&
+           address < descriptor.base + 37'(descriptor.pitch) * 37'(descriptor.height);
+  endfunction
+
   // --------------------------------------------------------------------------
   // APB side
   // --------------------------------------------------------------------------
@@ -1794,6 +1812,9 @@ module sfb_top_tb;
     copy_errors        = 0;
     stale_watch        = 1'b0;
     stale_writes       = 0;
+    fresh_watch        = 1'b0;
+    fresh_desc         = '0;
+    fresh_writes       = 0;
     column_hop         = 0;
     column_landing     = 0;
     column_buffered    = 0;
@@ -2914,11 +2935,152 @@ module sfb_top_tb;
     void'(board.check_image("region hold final", 1'b1));
   endtask
 
+  // A user flush waits on a line that l2_ready holds at the port while an APB reset arrives. CONTROL.flush
+  // and then map 2 are written before that line is taken, so the flush that the core owes the reset serves
+  // the second request too (specification, section 6.3). The MAP_CTRL write must wait until that flush is
+  // over, and the quads of map 2 taken just before it must never be written in the new window.
+  task automatic combined_flush(input string label);
+    descriptor_t fresh;
+    descriptor_t kept;
+    quad_t       quad;
+    logic [31:0] status;
+    longint      start;
+    longint      setup;
+    longint      released;
+    longint      written;
+    longint      writes_before;
+    longint      accepted_at [PARTITIONS];
+    int          low_edges   [PARTITIONS];
+    bit          held;
+    bit          followed;
+
+    program_all(5, 0);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      board.traffic[p] = random_traffic(p, p, 8 * p, 20, 12, 500);
+    end
+    core_cycles(60);
+    board.stop_traffic();
+    wait_idle({label, ": traffic"});
+
+    // User flush held at the L2 port
+    board.accept_must = 1'b0;
+    l2_mode           = L2_HOLD_LOW;
+    apb_write(CONTROL_ADDRESS, 32'd1, 1'b0, 1'b1);
+    start = cycle;
+    while (!l2_valid_seen && cycle - start < HOLD_FLUSH_LIMIT) begin
+      @(posedge core_clk);
+    end
+    if (!l2_valid_seen) begin
+      fail($sformatf("%s: no line offered to the L2 in %0d cycles of the flush", label, HOLD_FLUSH_LIMIT));
+      l2_mode = L2_ALWAYS;
+      return;
+    end
+    writes_before = board.l2_writes;
+
+    reset_jitter();
+    pulse_resets(1'b0, 1'b1, RESET_MIN_NS);
+    for (int m = 0; m < MAPS; m++) begin
+      kept                   = '0;
+      kept.region_log2       = board.core_desc[m].region_log2;
+      board.register_desc[m] = '0;
+      board.core_desc[m]     = kept;
+      board.alt_desc[m]      = '0;
+    end
+
+    // Second request and the new map while the line is still held
+    apb_write(CONTROL_ADDRESS, 32'd1, 1'b0, 1'b1);
+    fresh        = standard_descriptor(COMBINED_MAP, 6, 0);
+    fresh_desc   = fresh;
+    fresh_writes = 0;
+    fresh_watch  = 1'b1;
+    held         = 1'b0;
+    followed     = 1'b0;
+    fork
+      begin
+        program_map(COMBINED_MAP, fresh);
+        written = cycle;
+        read_status(status);
+      end
+      begin
+        wait (apb_psel && apb_paddr == map_register(COMBINED_MAP, 12));
+        setup = cycle;
+        core_cycles(COMBINED_RELEASE);
+        held = l2_valid_seen && board.l2_writes == writes_before;
+
+        // A quad of four lines on every partition, taken as the held flush ends
+        for (int p = 0; p < PARTITIONS; p++) begin
+          quad = board.empty_quad(p, COMBINED_MAP);
+          for (int lane = 0; lane < 4; lane++) begin
+            quad = board.with_line(quad, lane, 4 * p + lane, 8 * lane + p);
+          end
+          offer_quad[p]   = quad;
+          offer_active[p] = 1'b1;
+          accepted_at[p]  = -1;
+          low_edges[p]    = 0;
+        end
+        l2_mode  = L2_ALWAYS;
+        released = cycle;
+
+        // Each quad is followed by req_ready low through a flush walk
+        while (!followed && cycle - released < COMBINED_LIMIT) begin
+          @(posedge core_clk);
+          followed = 1'b1;
+          for (int p = 0; p < PARTITIONS; p++) begin
+            if (accepted_at[p] < 0 && !offer_active[p]) begin
+              accepted_at[p] = cycle;
+            end else if (accepted_at[p] >= 0 && low_edges[p] < FLUSH_WALK) begin
+              low_edges[p] = req_ready_seen[p] ? 0 : low_edges[p] + 1;
+            end
+            followed = followed && low_edges[p] >= FLUSH_WALK;
+          end
+        end
+      end
+    join
+    note($sformatf("%s: MAP_CTRL write of map %0d set up at cycle %0d, l2_ready released at %0d, write done at %0d, then STATUS %h",
+                   label, COMBINED_MAP, setup, released, written, status));
+
+    if (!held) begin
+      fail($sformatf("%s: the user flush was not held at the L2 port until the second request had been written",
+                     label));
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (accepted_at[p] < 0) begin
+        fail($sformatf("%s: partition %0d did not take its quad of map %0d", label, p, COMBINED_MAP));
+      end else if (low_edges[p] < FLUSH_WALK) begin
+        fail($sformatf("%s: partition %0d took its quad of map %0d at cycle %0d, and no flush walk followed", label,
+                       p, COMBINED_MAP, accepted_at[p]));
+      end
+    end
+    if (status[STATUS_BUSY] || !status[STATUS_DONE] || status[STATUS_ABORTED]) begin
+      fail($sformatf("%s: MAP_CTRL write of map %0d done before the flush that serves the APB reset and CONTROL.flush was over (STATUS %h)",
+                     label, COMBINED_MAP, status));
+    end
+    wait_status(STATUS_BUSY, 1'b0, label);
+    fresh_watch = 1'b0;
+    if (fresh_writes != 0) begin
+      fail($sformatf("%s: %0d L2 writes in the new window of map %0d from quads taken before the flush", label,
+                     fresh_writes, COMBINED_MAP));
+    end
+    flush({label, ": after"});
+  endtask
+
+  task automatic test_combined_flush();
+    combined_flush("combined flush");
+    program_all(1, 0);
+    reset_traffic(800, 100);
+    core_cycles(300);
+    board.stop_traffic();
+    wait_idle("combined flush traffic");
+    flush("combined flush final flush");
+    void'(board.check_image("combined flush final", 1'b1));
+  endtask
+
   task automatic test_apb_reset(input bit also_core);
     string label;
     label = also_core ? "both resets" : "APB reset";
     if (!also_core) begin
       region_hold("region hold");
+      combined_flush("combined flush");
     end
     program_all(0, 0);
     l2_mode          = L2_ALWAYS;
@@ -3608,6 +3770,7 @@ module sfb_top_tb;
       "reset_lead": test_reset_skew(1'b1);
       "evict_pressure": test_evict_pressure();
       "region_hold": test_region_hold();
+      "combined_flush": test_combined_flush();
       "drop_snapshot": test_drop_snapshot();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
