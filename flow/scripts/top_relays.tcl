@@ -7,10 +7,12 @@
 # pins, before global placement, so that the placer sees where the long
 # hops start. The relay is found by its registers' names and the gates
 # between them and the partition's pins, found backwards from the
-# registers' inputs and from the evict_ready pin. A gate joins only when all
+# registers' inputs and from the partition's evict_ready, flush_req and
+# cfg_* pins, which the relay drives. A gate joins only when all
 # its loads are already in the relay, so that no shared gate leaves the
-# strip. A line or data register stands over the pin that it samples, the
-# rest of the relay over the evict_valid pin, in the band's first
+# strip. A line or data register stands over the pin that it samples, a
+# gate or register that drives a pin over that pin, the rest of the relay
+# over the evict_valid pin, in the band's first
 # relay_rows rows. The cells stay fixed through global placement.
 
 # Instance name without the escapes that the netlist reader keeps
@@ -36,7 +38,11 @@ proc relay_cells {index partition} {
       if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE SI}} { lappend frontier $iterm }
     }
   }
-  lappend frontier [$partition findITerm evict_ready]
+  foreach iterm [$partition getITerms] {
+    if {[regexp {^(evict_ready|flush_req|cfg_valid|cfg_region_log2)} [[$iterm getMTerm] getName]]} {
+      lappend frontier $iterm
+    }
+  }
   while {[llength $frontier]} {
     set next {}
     foreach iterm $frontier {
@@ -67,10 +73,13 @@ proc relay_cells {index partition} {
 # Column of the partition pin that a cell's inputs reach, else the
 # evict_valid pin's
 proc relay_column {inst partition} {
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    foreach other [[$iterm getNet] getITerms] {
-      if {[$other getInst] eq $partition} { return [lindex [$other getAvgXY] 1] }
+  foreach direction {input output} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL"} continue
+      if {$direction eq "input" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other getInst] eq $partition} { return [lindex [$other getAvgXY] 1] }
+      }
     }
   }
   return [lindex [[$partition findITerm evict_valid] getAvgXY] 1]
