@@ -19,7 +19,8 @@ Bench and run                       Content
 ==================================  ===============================================================
 ``sfb_partition_tb`` workload       a quad every cycle, updates in distinct banks, isolated misses
                                     at the top's drain rate; ``quads_per_cycle``, ``latency_cycles``
-conflicts, hazards, edges           bank conflicts; review cases R3, R4, R16, R17; grid and map edges
+conflicts, hazards, edges           bank conflicts, and quads of more than four updates timed in a
+                                    stream; review cases R3, R4, R16, R17; grid and map edges
 flush, reset, l2stall               flush in traffic and twice; a flush that reaches a quad with
                                     a bank conflict in Steer; core reset at 40 ns in traffic;
                                     ``evict_ready`` held low (``stall_latency_cycles``)
@@ -27,14 +28,18 @@ random (seeds 1 to 3)               mixed traffic against the exact eviction str
 evict_pressure                      a quad of new lines offered in every cycle, one line drained
                                     in eight cycles; each quad within its latency of specification
                                     section 4.1, counted from acceptance or from the quad ahead;
-                                    ``latency_cycles``
+                                    the queue filled to within four entries with ``evict_ready``
+                                    low; ``latency_cycles``
 ``sfb_top_tb`` workload             eight partitions at one quad per cycle; round-robin gap check;
                                     then quads of new lines in every cycle under eviction
                                     back-pressure with ``l2_ready`` high, each timed in the same
                                     way (alone as ``evict_pressure``); ``latency_cycles``
 apb, hazard, edges                  register map and errors, fields of disabled maps, reprogramming
                                     order, review case R2, map edges with ``DROP_COUNT``, four-line
-                                    lane column
+                                    lane column; nine flushes among one-line quads paced three to
+                                    five cycles apart, where each partition must meet at least three
+                                    with a quad ahead of Line split and none in Line split or Merge
+                                    (alone as ``paced_flush``)
 stall, random                       ``l2_ready`` held low; mixed traffic
 core_reset, apb_reset, both_reset   each reset alone and together at 40 ns, swept over the
                                     handshakes, with a first-cycle access after each;

@@ -26,6 +26,13 @@ package sfb_partition_tb_pkg;
   localparam int     PRESSURE_CYCLES    = 3000;
   localparam int     PRESSURE_QUADS_MIN = 60;
 
+  // Credit runs
+  localparam int     STREAM_QUADS       = 300;
+  localparam int     BLOCK_LINES        = 8;
+  localparam int     FULL_HELD_MAX      = 11;
+  localparam int     FULL_LEAD_MAX      = 3;
+  localparam int     FULL_HOLD_CYCLES   = 40;
+
   typedef enum int {
     READY_EIGHTH,
     READY_RANDOM,
@@ -40,6 +47,7 @@ package sfb_partition_tb_pkg;
     bit          conflict_free;
     int          steer_cycles;
     bit          chained;
+    bit          exceeding;
   } token_t;
 
   typedef struct {
@@ -84,6 +92,8 @@ package sfb_partition_tb_pkg;
     longint             last_completion;
     int                 chain_checked;
     int                 chain_latency_max;
+    bit                 last_exceeding;
+    int                 chain_behind_exceeding;
     int                 pressure_x;
     int                 pressure_count;
     longint             quads_accepted;
@@ -233,15 +243,15 @@ package sfb_partition_tb_pkg;
             chain_judge(token, cycle - 1);
           end
           last_completion = cycle - 1;
+          last_exceeding  = token.exceeding;
         end
       end
     endfunction
 
     // A quad in a stream completes its own Steer cycles after the pipeline
-    // (specification, section 4.1), or right behind the quad ahead: two edges
-    // for a quad without a bank conflict, its Steer cycles and one more with
-    // a conflict. Edges are counted as for latency. The figure is the
-    // latency less the edges spent behind the quad ahead.
+    // (specification, section 4.1), or its own Steer cycles after the quad
+    // ahead, whichever is later. Edges are counted as for latency. The
+    // figure is the latency less the edges spent behind the quad ahead.
     function void chain_judge(input token_t token, input longint completed);
       longint own;
       longint behind;
@@ -250,10 +260,13 @@ package sfb_partition_tb_pkg;
       int     figure;
       allowed = COMPLETE_EDGE - 1 + token.steer_cycles;
       own     = token.accepted + allowed;
-      behind  = last_completion + (token.conflict_free ? 2 : token.steer_cycles + 1);
+      behind  = last_completion + token.steer_cycles;
       bound   = (own > behind) ? own : behind;
       figure  = int'(completed - bound) + allowed;
       chain_checked++;
+      if (last_exceeding && behind >= own) begin
+        chain_behind_exceeding++;
+      end
       if (completed > bound) begin
         fail($sformatf("quad %h of %0d Steer cycles: latency %0d, %0d edges after the quad ahead; at most %0d, or %0d behind it",
                        token.tag, token.steer_cycles, completed - token.accepted, completed - last_completion,
@@ -346,6 +359,7 @@ package sfb_partition_tb_pkg;
         token.expected_latency = 0;
         token.steer_cycles     = steer_cycles(offer_quad, bus.cfg_region_log2);
         token.chained          = chain_check;
+        token.exceeding        = updates.size() > 4;
         // Handshake cycle to the cycle after Complete; a second line split cycle adds one
         if (exact_latency && token.conflict_free) begin
           token.expected_latency = (lines <= 2) ? COMPLETE_EDGE : COMPLETE_EDGE + 1;
@@ -992,6 +1006,102 @@ package sfb_partition_tb_pkg;
       end
       drain();
       flush(2, 1'b1);
+      reservation_stream();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Quads beyond their reservation
+    // --------------------------------------------------------------------------
+
+    // Quad on lines of one block of 8 x 8 lines aligned to 8, which holds
+    // one line for each set of each bank, so that it never evicts from an
+    // empty cache. A quad that exceeds its reservation has four lanes of one
+    // to four lines and more than four updates; any other has up to four
+    // lanes of one or two lines and at most four updates.
+    function quad_t block_quad(input int map, input int block_x, input int block_y, input bit exceeding);
+      quad_t         quad;
+      quad_t         blank;
+      update_queue_t updates;
+      int            width;
+      int            height;
+      int            x0;
+      int            y0;
+      bit            planned;
+
+      blank   = empty_quad(map);
+      planned = 1'b0;
+      for (int attempt = 0; attempt < 64 && !planned; attempt++) begin
+        quad = blank;
+        for (int lane = 0; lane < 4; lane++) begin
+          if (!exceeding && $urandom_range(1, 0) == 1) begin
+            continue;
+          end
+          width  = random_between(1, 2);
+          height = 1;
+          if (exceeding) begin
+            height = random_between(1, 2);
+          end
+          x0 = block_x + random_between(0, BLOCK_LINES - width);
+          y0 = block_y + random_between(0, BLOCK_LINES - height);
+          put_lane(quad, lane, lane_in_box(map, x0, y0, x0 + width - 1, y0 + height - 1));
+        end
+        updates = quad_updates(quad, bus.cfg_region_log2, 1'b1);
+        planned = (updates.size() > 4) == exceeding;
+        foreach (updates[i]) begin
+          if (int'(line_map(updates[i].line)) != map ||
+              line_x(updates[i].line) < block_x || line_x(updates[i].line) >= block_x + BLOCK_LINES ||
+              line_y(updates[i].line) < block_y || line_y(updates[i].line) >= block_y + BLOCK_LINES) begin
+            planned = 1'b0;
+          end
+        end
+      end
+      if (!planned) begin
+        fail($sformatf("bench: no quad of %s four updates in block %0d,%0d of map %0d",
+                       exceeding ? "more than" : "at most", block_x, block_y, map));
+      end
+      return quad;
+    endfunction
+
+    // A quad of more than four updates takes credits beyond its reservation
+    // in its later Steer cycles. With no eviction waiting they are there at
+    // once (specification, section 4.5), so in a stream offered in every
+    // cycle each quad, and each quad behind one, is held to chain_judge.
+    task reservation_stream();
+      int     map;
+      int     block_x;
+      int     block_y;
+      int     exceeding;
+      int     start_checked;
+      longint start_evictions;
+
+      set_ready_policy(READY_ALWAYS);
+      map                    = random_between(0, 7);
+      block_x                = BLOCK_LINES * random_between(0, 2047 / BLOCK_LINES - 1);
+      block_y                = BLOCK_LINES * random_between(0, 2047 / BLOCK_LINES - 1);
+      exceeding              = 0;
+      start_checked          = chain_checked;
+      start_evictions        = evictions_seen;
+      chain_behind_exceeding = 0;
+      set_chain_check(1'b1);
+      for (int i = 0; i < STREAM_QUADS; i++) begin
+        if ($urandom_range(1, 0) == 1) begin
+          exceeding++;
+          send(block_quad(map, block_x, block_y, 1'b1));
+        end else begin
+          send(block_quad(map, block_x, block_y, 1'b0));
+        end
+      end
+      drain();
+      set_chain_check(1'b0);
+      $display("reservation stream: %0d quads, %0d of more than four updates, %0d timed, %0d timed behind such a quad",
+               STREAM_QUADS, exceeding, chain_checked - start_checked, chain_behind_exceeding);
+      if (evictions_seen != start_evictions) begin
+        fail($sformatf("bench: reservation stream evicted %0d lines", evictions_seen - start_evictions));
+      end
+      if (chain_checked - start_checked != STREAM_QUADS || chain_behind_exceeding < STREAM_QUADS / 8) begin
+        fail("reservation stream: too few quads timed behind a quad of more than four updates");
+      end
+      flush(1, 1'b1);
     endtask
 
     // Pairs of quads on one line or set at distance 1 to 3
@@ -1597,7 +1707,143 @@ package sfb_partition_tb_pkg;
       end
       set_ready_policy(READY_ALWAYS);
       flush(1, 1'b1);
+      full_queue_cases();
       $display("FIGURE latency_cycles %0d", chain_latency_max);
+    endtask
+
+    // Quad of four new lines, one in each bank
+    function quad_t four_new_quad();
+      logic [24:0] lines [$];
+      int          map;
+      map = random_between(0, 7);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        lines.push_back(fresh_line(map, bank, random_between(0, SETS - 1)));
+      end
+      return lines_quad(lines);
+    endfunction
+
+    // Quad of eight new lines, two in each bank, in four lanes of two lines
+    // in one line split cycle: four updates from the reservation, then four
+    // beyond it
+    function quad_t eight_new_quad();
+      logic [24:0] lines [$];
+      quad_t       quad;
+      int          map;
+      int          x;
+      int          y;
+      bit          fresh;
+
+      fresh = 1'b0;
+      while (!fresh) begin
+        map = random_between(0, 7);
+        x   = 2 * random_between(0, 1015);
+        y   = 2 * random_between(0, 1020);
+        lines.delete();
+        fresh = 1'b1;
+        for (int lane = 0; lane < 4; lane++) begin
+          for (int side = 0; side < 2; side++) begin
+            lines.push_back(make_line(map, x + 2 * lane + side, y + lane / 2));
+            fresh = fresh & !model.resident(lines[lines.size() - 1]);
+          end
+        end
+      end
+
+      // Read back from the lines: Verilator 5 passed a stale map to
+      // empty_quad when it was last written inside the loop
+      map  = int'(line_map(lines[0]));
+      quad = empty_quad(map);
+      for (int lane = 0; lane < 4; lane++) begin
+        put_lane(quad, lane, lane_in_box(map, line_x(lines[2 * lane]), line_y(lines[2 * lane]),
+                                         line_x(lines[2 * lane + 1]), line_y(lines[2 * lane + 1])));
+      end
+      if (quad_updates(quad, bus.cfg_region_log2, 1'b1).size() != 8 || steer_cycles(quad, bus.cfg_region_log2) != 2) begin
+        fail($sformatf("bench: quad %h of %0d updates and %0d Steer cycles, planned 8 and 2", quad.tag,
+                       quad_updates(quad, bus.cfg_region_log2, 1'b1).size(), steer_cycles(quad, bus.cfg_region_log2)));
+      end
+      return quad;
+    endfunction
+
+    function bit outstanding(input logic [7:0] tag);
+      foreach (tokens[i]) begin
+        if (tokens[i].tag == tag) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // Every set full, evict_ready low and 0 to FULL_HELD_MAX evictions held.
+    // A quad of eight new lines follows 0 to FULL_LEAD_MAX quads of four new
+    // lines and leads more, one offered in every cycle. Every update evicts
+    // and no entry is freed, so the held lines, four entries for each quad
+    // taken and four more once the quad of eight has completed must settle
+    // within four entries of the 40 (specification, section 4.5). The
+    // evictions are then drained and checked in order.
+    task full_queue_cases();
+      quad_t      quad;
+      logic [7:0] large_tag;
+      int         taken;
+      int         large_done;
+      int         free;
+      int         completed;
+
+      set_ready_policy(READY_ALWAYS);
+      fill_cache();
+      drain();
+      completed = 0;
+      for (int held = 0; held <= FULL_HELD_MAX; held++) begin
+        for (int lead = 0; lead <= FULL_LEAD_MAX; lead++) begin
+          set_ready_policy(READY_NEVER);
+          while (model.pending() < held) begin
+            send(line_quad(fresh_line(random_between(0, 7), random_between(0, 3), random_between(0, SETS - 1))));
+          end
+          idle(16);
+
+          taken = 0;
+          if (lead == 0) begin
+            quad      = eight_new_quad();
+            large_tag = quad.tag;
+          end else begin
+            quad = four_new_quad();
+          end
+          set_offer(1'b1);
+          set_offer_quad(quad);
+          repeat (FULL_HOLD_CYCLES) begin
+            step();
+            if (accepted_last) begin
+              taken++;
+              if (taken == lead) begin
+                quad      = eight_new_quad();
+                large_tag = quad.tag;
+              end else begin
+                quad = four_new_quad();
+              end
+              set_offer_quad(quad);
+            end
+          end
+          set_offer(1'b0);
+
+          large_done = 0;
+          if (taken > lead && !outstanding(large_tag)) begin
+            large_done = 1;
+          end
+          completed += large_done;
+          free = EVICT_ENTRIES - held - 4 * taken - 4 * large_done;
+          if (taken <= lead || model.pending() != held + 4 * taken + 4 * (taken > lead)) begin
+            fail($sformatf("bench: %0d held, %0d quads taken with %0d ahead of the quad of eight, %0d evictions expected",
+                           held, taken, lead, model.pending()));
+          end
+          if (free < 0 || free > 3) begin
+            fail($sformatf("queue with %0d held evictions: %0d quads taken, quad of eight %s, %0d entries left free",
+                           held, taken, (large_done != 0) ? "completed" : "waiting", free));
+          end
+          set_ready_policy(READY_ALWAYS);
+          drain();
+        end
+      end
+      $display("full queue: %0d cases, the quad of eight completed in %0d and waited for entries in the others",
+               (FULL_HELD_MAX + 1) * (FULL_LEAD_MAX + 1), completed);
+      flush(1, 1'b1);
     endtask
 
     task run_random();
@@ -1676,6 +1922,8 @@ package sfb_partition_tb_pkg;
       last_completion           = 0;
       chain_checked             = 0;
       chain_latency_max         = 0;
+      last_exceeding            = 1'b0;
+      chain_behind_exceeding    = 0;
       pressure_x                = 1;
       pressure_count            = 0;
       set_chain_check(1'b0);

@@ -59,6 +59,13 @@ module sfb_top_tb;
   // the handshakes
   localparam int          HOLD_FLUSH_LIMIT   = 1000;
 
+  // Flush that meets paced one-line quads
+  localparam int          PACED_ROUNDS       = 9;
+  localparam int          PACED_QUADS        = 40;
+  localparam int          PACED_LEAD         = 12;
+  localparam int          PACED_NEEDED       = 3;
+  localparam int          PACED_ROW          = 32;
+
   // Flush that serves an APB reset and a CONTROL.flush together
   localparam int          COMBINED_MAP       = 2;
   localparam int          COMBINED_RELEASE   = 20;
@@ -2233,11 +2240,15 @@ module sfb_top_tb;
   // Test: one line from eight partitions at the combining buffer
   // --------------------------------------------------------------------------
 
-  task automatic test_hazard();
+  task automatic hazard_maps();
     program_map(0, make_descriptor(37'h4000, 96, 64, 48, 15, 1'b1));
     for (int m = 1; m < MAPS; m++) begin
       program_map(m, standard_descriptor(m, 0, 15));
     end
+  endtask
+
+  task automatic test_hazard();
+    hazard_maps();
     l2_mode          = L2_BURSTS;
     l2_ready_percent = 70;
     for (int p = 0; p < PARTITIONS; p++) begin
@@ -2252,6 +2263,117 @@ module sfb_top_tb;
     flush("hazard flush under l2_ready bursts");
     void'(board.check_image("hazard final", 1'b1));
     note($sformatf("hazard: %0d L2 writes, largest latency %0d", board.l2_writes, board.any_latency_max));
+    paced_flush("hazard paced flush");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Case: flush between paced quads
+  // --------------------------------------------------------------------------
+
+  // Each partition takes a new line of its own map in one-line quads, one
+  // every three to five cycles, when the flush request arrives. A quad
+  // accepted at one of the three edges before req_ready falls, with no quad
+  // at the two edges ahead of it, is still in the stages before Line split
+  // while Line split and Merge are empty. The flush must still take it to the
+  // L2 before STATUS.flush_done, which the image check at the flush end
+  // judges. The flush request is swept over the gaps, and the case fails
+  // when a partition meets the flush in that state in fewer than three rounds.
+  task automatic paced_flush(input string label);
+    traffic_t t;
+    quad_t    quad;
+    int       next_line [PARTITIONS];
+    int       reached   [PARTITIONS];
+    int       period;
+    bit       all_stopped;
+    string    round_label;
+    string    counts;
+
+    for (int p = 0; p < PARTITIONS; p++) begin
+      next_line[p] = 0;
+      reached[p]   = 0;
+    end
+    board.stop_traffic();
+    wait_idle({label, ": before"});
+    l2_mode = L2_ALWAYS;
+
+    for (int round = 0; round < PACED_ROUNDS; round++) begin
+      period      = 3 + round % 3;
+      round_label = $sformatf("%s %0d", label, round);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        board.quad_list[p].delete();
+        for (int i = 0; i < PACED_QUADS; i++) begin
+          quad = board.line_quad(p, p, next_line[p] % 64, PACED_ROW + (next_line[p] / 64) % 16);
+          if (quad_lane_lines(quad, board.region_vector()) != 1) begin
+            fail($sformatf("%s: paced quad of partition %0d touches %0d lines, not one", round_label, p,
+                           quad_lane_lines(quad, board.region_vector())));
+          end
+          board.quad_list[p].push_back(quad);
+          next_line[p]++;
+        end
+      end
+
+      // Partitions start in turn, so that they meet the request at different points of the gap
+      for (int phase = 0; phase < period; phase++) begin
+        for (int p = 0; p < PARTITIONS; p++) begin
+          if ((p + round) % period == phase) begin
+            t                = simple_traffic(TRAFFIC_LIST, 1000);
+            t.gap            = period - 1;
+            board.traffic[p] = t;
+          end
+        end
+        core_cycles(1);
+      end
+      core_cycles(PACED_LEAD + round);
+
+      // Offers stop once every req_ready has fallen, so that no later quad reaches the L2 before the image check
+      fork
+        flush(round_label);
+        begin
+          do begin
+            @(posedge core_clk);
+          end while (!board.flush_watch);
+          do begin
+            @(posedge core_clk);
+            all_stopped = 1'b1;
+            for (int p = 0; p < PARTITIONS; p++) begin
+              all_stopped &= stop_seen[p];
+            end
+          end while (!all_stopped && board.flush_watch);
+          board.stop_traffic();
+          for (int p = 0; p < PARTITIONS; p++) begin
+            board.quad_list[p].delete();
+          end
+        end
+      join
+
+      for (int p = 0; p < PARTITIONS; p++) begin
+        if (stop_seen[p] && board.front_only_at_stop(p, stop_cycle[p])) begin
+          reached[p]++;
+        end
+      end
+    end
+
+    wait_idle({label, ": after"});
+    flush({label, ": last"});
+    void'(board.check_image({label, " final"}, 1'b1));
+
+    counts = "";
+    for (int p = 0; p < PARTITIONS; p++) begin
+      counts = {counts, $sformatf(" %0d", reached[p])};
+    end
+    note($sformatf("%s: flushes that met a quad before Line split behind two empty edges, by partition:%s of %0d",
+                   label, counts, PACED_ROUNDS));
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (reached[p] < PACED_NEEDED) begin
+        fail($sformatf("%s: partition %0d met the flush with a quad before Line split in %0d flushes, at least %0d needed",
+                       label, p, reached[p], PACED_NEEDED));
+      end
+    end
+  endtask
+
+  task automatic test_paced_flush();
+    hazard_maps();
+    paced_flush("paced flush");
   endtask
 
   // --------------------------------------------------------------------------
@@ -3772,6 +3894,7 @@ module sfb_top_tb;
       "region_hold": test_region_hold();
       "combined_flush": test_combined_flush();
       "drop_snapshot": test_drop_snapshot();
+      "paced_flush": test_paced_flush();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

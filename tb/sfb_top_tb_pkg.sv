@@ -52,6 +52,7 @@ package sfb_top_tb_pkg;
     int axis_max;
     int empty_percent;
     int limit;
+    int gap;
   } traffic_t;
 
   // --------------------------------------------------------------------------
@@ -126,6 +127,7 @@ package sfb_top_tb_pkg;
     t.axis_max      = 0;
     t.empty_percent = 0;
     t.limit         = 0;
+    t.gap           = 0;
     return t;
   endfunction
 
@@ -240,6 +242,7 @@ package sfb_top_tb_pkg;
     logic [7:0]         next_tag      [PARTITIONS];
     quad_t              quad_list     [PARTITIONS][$];
     int                 blocking      [PARTITIONS];
+    int                 pause_left    [PARTITIONS];
 
     // Accepted quads
     quad_t              record_quad      [$];
@@ -316,6 +319,7 @@ package sfb_top_tb_pkg;
         workload_new[p]    = 0;
         next_tag[p]        = 8'(17 * p);
         blocking[p]        = 0;
+        pause_left[p]      = 0;
         accepted[p]        = 0;
         window_accepted[p] = 0;
         partition_model[p] = new();
@@ -574,11 +578,17 @@ package sfb_top_tb_pkg;
       return quad;
     endfunction
 
-    // Next quad to offer, drawn with the partition's rate
+    // Next quad to offer, drawn with the partition's rate after the traffic's gap
     function bit next_offer(input int p, output quad_t quad);
       quad = '0;
-      if (traffic[p].kind == TRAFFIC_OFF || (traffic[p].limit > 0 && generated[p] >= traffic[p].limit) ||
-          int'(random_word() % 1000) >= traffic[p].rate) begin
+      if (traffic[p].kind == TRAFFIC_OFF || (traffic[p].limit > 0 && generated[p] >= traffic[p].limit)) begin
+        return 1'b0;
+      end
+      if (pause_left[p] > 0) begin
+        pause_left[p]--;
+        return 1'b0;
+      end
+      if (int'(random_word() % 1000) >= traffic[p].rate) begin
         return 1'b0;
       end
       case (traffic[p].kind)
@@ -594,6 +604,7 @@ package sfb_top_tb_pkg;
         end
       endcase
       generated[p]++;
+      pause_left[p] = traffic[p].gap;
       return 1'b1;
     endfunction
 
@@ -609,6 +620,7 @@ package sfb_top_tb_pkg;
     function void stop_traffic();
       for (int p = 0; p < PARTITIONS; p++) begin
         traffic[p].kind = TRAFFIC_OFF;
+        pause_left[p]   = 0;
       end
     endfunction
 
@@ -773,6 +785,25 @@ package sfb_top_tb_pkg;
       baseline       = '0;
       lines_exact    = 1'b1;
       epoch_l2_start = l2_writes;
+    endfunction
+
+    // Whether the partition's last quad before stop_cycle was accepted at one of the three edges before it,
+    // with no quad at the two edges ahead of that one
+    function bit front_only_at_stop(input int p, input longint stop_cycle);
+      longint last;
+      longint ahead;
+      last  = -1;
+      ahead = -1;
+      for (int id = record_quad.size() - 1; id >= 0 && ahead < 0; id--) begin
+        if (record_partition[id] == p && record_accept[id] < stop_cycle) begin
+          if (last < 0) begin
+            last = record_accept[id];
+          end else begin
+            ahead = record_accept[id];
+          end
+        end
+      end
+      return last >= stop_cycle - 3 && (ahead < 0 || ahead <= last - 3);
     endfunction
 
     function void mark_flushed(input int p, input longint stop_cycle);
