@@ -452,7 +452,9 @@ disables the map.
 
 ``cfg_valid`` tells the partitions that the core copy is complete. It is low
 from core reset until the core has taken a full copy of all eight descriptors,
-which the APB side starts as soon as it sees the core out of reset.
+which the APB side starts as soon as it sees the core out of reset. The APB
+side also starts a full copy after an APB reset. That copy finds
+``cfg_valid`` high and leaves every map's region size as it is (section 6.3).
 
 5.5 Flush and map reprogramming
 -------------------------------
@@ -546,9 +548,11 @@ before that edge waits for it.
 
 The core sees the reset at the third ``core_clk`` edge after the APB
 synchronizer's output falls, and loads the reset values into its descriptor
-copy, all but each map's region size. The region size stays until the map is
-copied again, because quads accepted before the reset are expanded with it.
-Only a core reset clears it. Lines that have passed the first L2 address stage by then (the one
+copy, all but each map's region size. The region size stays until a
+``MAP_CTRL`` write copies the map again, because quads accepted before the
+reset or before that write are expanded with it. The full copy that follows
+the reset takes every other field from the APB registers and leaves the
+region size. Only a core reset clears it. Lines that have passed the first L2 address stage by then (the one
 offered on the L2 port and up to two behind it) are written at their old
 addresses, because ``l2_valid`` is never withdrawn. Every other line cached
 under the old descriptors is dropped, since every map is disabled.

@@ -94,9 +94,10 @@ module sfb_descriptor_copy
 
   // After an APB reset the copy is loaded with the reset values every cycle
   // until the reset is seen to end. The region size is kept until the map
-  // is copied again, because Footprint A still reads it for quads accepted
-  // before the reset, and the map's lines are dropped at the L2 port while
-  // it is disabled.
+  // is copied on its own, because Footprint A still reads it for quads
+  // accepted before, and the map's lines are dropped at the L2 port while
+  // it is disabled. The full copy that follows the reset keeps it too while
+  // cfg_valid is high, since the APB side then holds only reset values.
   for (genvar m = 0; m < MAPS; m++) begin : gen_map
 
     logic                    map_load;
@@ -132,7 +133,9 @@ module sfb_descriptor_copy
         pitch_q       <= apb_pitch[m*12 +: 12];
         width_q       <= apb_width[m*12 +: 12];
         height_q      <= apb_height[m*12 +: 12];
-        region_log2_q <= apb_region_log2[m*4 +: 4];
+        if (!(copy_all_q && cfg_valid)) begin
+          region_log2_q <= apb_region_log2[m*4 +: 4];
+        end
         enable_q      <= apb_enable[m];
       end
     end
