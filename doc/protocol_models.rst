@@ -111,7 +111,7 @@ Item                   Block         ``messages``          ``messages_apb_reset`
 Partitions             8             2                     2
 Lines per bank         128           1                     2
 Line addresses         2^25          2                     1
-Eviction queue         40            1                     2
+Eviction queue         64            1                     2
 Relay credits          4             1                     1
 Long hop               1 line        1 line                1 line
 Receive buffer         4             1                     1

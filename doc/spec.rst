@@ -169,10 +169,11 @@ Edge  Stage         Work
 The latency is the number of ``core_clk`` edges from the edge that accepts the
 quad (``req_valid`` and ``req_ready`` both high) to the edge that registers
 ``cpl_valid`` high, so the table gives 9 and ``cpl_valid`` is high in the cycle
-after edge 9. Every quad whose merged updates fall in distinct banks has a
-latency of 9 edges with lanes of at most two lines and 10 with a lane of three
-or four, plus the edges that the quads ahead of it still hold Line split or
-Steer. Eviction back-pressure adds nothing to it (section 4.5).
+after edge 9. Every quad without a bank conflict, whose merged updates of each
+Line split cycle fall in distinct banks, has a latency of 9 edges with lanes
+of at most two lines and 10 with a lane of three or four, plus the edges that
+the quads ahead of it still hold Line split or Steer. Eviction back-pressure
+adds nothing to it (section 4.5).
 
 Steer issues one update per bank per cycle. A bank conflict (two merged
 updates of one Line split cycle for one bank) therefore holds the quad in
@@ -252,34 +253,40 @@ this walk is done and ``cfg_valid`` is high.
 4.5 Eviction queue and credits
 ------------------------------
 
-Each partition has an eviction queue of ``EVICT_DEPTH`` = 40 entries, each a
+Each partition has an eviction queue of ``EVICT_DEPTH`` = 64 entries, each a
 line address and its data. The queue is guarded by credits, so it never
 overflows and a bank never stalls after Decide:
 
-* A quad reserves four entries when it is accepted. ``req_ready`` is raised
-  only when four entries are free beyond every reservation and every entry in
-  use, counting the quad accepted in the same cycle.
+* A quad reserves eight entries when it is accepted, enough for two Line
+  split cycles of four updates in distinct banks. A quad that Line split
+  finds to take one cycle returns four of them in the cycle in which Line
+  split takes it. ``req_ready`` is raised only when eight entries are free
+  beyond every reservation and every entry in use, counting the quad
+  accepted in the same cycle.
 * Steer issues a cycle's updates from the quad's reservation while they fit
-  what is left of it, which every cycle of a quad of at most four updates
-  does. A cycle with more updates than are left is charged four entries at
-  once, from a count built from registers, and waits until four entries are
-  free beyond every reservation, or eight while a quad may be accepted in the
-  same cycle. From the second cycle of such a wait, ``req_ready`` rises only
-  with eight entries free beyond every reservation, so the entries that the
-  top frees go to the waiting cycle before any new quad. The unused part of a charge comes back
-  in the next cycle. The rest of the reservation is returned in the cycle
-  after the quad's last update leaves Steer.
+  what is left of it, which every cycle of a quad without a bank conflict
+  and with lanes of at most four lines does. A cycle with more updates than
+  are left is charged four entries at once, from a count built from
+  registers, and waits until four entries are free beyond every
+  reservation, or twelve while a quad may be accepted in the same cycle.
+  From the second cycle of such a wait, ``req_ready`` rises only with twelve
+  entries free beyond every reservation, so the entries that the top frees
+  go to the waiting cycle before any new quad. The unused part of a charge
+  comes back in the next cycle. The rest of the reservation is returned in
+  the cycle after the quad's last update leaves Steer.
 * An update returns its entry when it is decided as a hit or as a miss on an
   invalid way. An eviction holds its entry until the top takes it.
 
-The depth covers the six quads between Footprint A and Steer (24), the eight
-updates in Decide and Write, four for the next quad, and four lines waiting for
-the top's arbiter. A full round of the arbiter (eight) would need 44 entries.
-Isolated misses at the top's drain rate keep fewer than four lines waiting, and
-the workload runs measure one quad per cycle with them. A quad of at most four
-updates is therefore never held by the queue once it has been accepted. A quad
-of more than four updates, which always has a bank conflict, can wait in Steer
-for entries that the top frees, behind at most one quad accepted after it.
+The depth covers the quad just accepted and the three in Footprint A to C
+at eight entries each (32), the three in Line split, Merge and Steer at four
+(12), the eight updates in Decide and Write, eight for the next quad, and four
+lines waiting for the top's arbiter. A full round of the arbiter (eight) would
+need 68 entries. Isolated misses at the top's drain rate keep fewer than four
+lines waiting, and the workload runs measure one quad per cycle with them. A
+quad without a bank conflict and with lanes of at most four lines is therefore
+never held by the queue once it has been accepted. A quad with a bank
+conflict, or with a lane of more than four lines, can wait in Steer for
+entries that the top frees, behind at most one quad accepted after it.
 When evictions arrive faster than the top drains them (more than one line every
 8 cycles per partition with all partitions busy), ``req_ready`` falls instead.
 
@@ -887,15 +894,17 @@ Two more VSS straps, as built           15       7.9 mV (1.13%)    8.8 mV (1.25%
 ========
 
 The plan estimated about 25,000 cells for the partition and 13,000 for the
-top. The synthesized sizes, about 48,000 and 25,700 cells, are now the
+top. The synthesized sizes, about 53,000 and 25,700 cells, are now the
 planned sizes. The following table gives the counts and their main causes.
 No logic was added or cut to move them, except the eviction relays and the
-deeper receive buffers of section 5.1, which timing called for.
+deeper receive buffers of section 5.1, which timing called for, and the
+eviction queue's 24 further entries of section 4.5, which the latency of
+quads of two Line split cycles under eviction back-pressure called for.
 
 =========  ========  =======  ====================================================
 Level      Cells     Flops    Main causes
 =========  ========  =======  ====================================================
-Partition  48,235    10,372   eviction queue of 40 entries (3,560 flops) against
+Partition  52,846    12,542   eviction queue of 64 entries (5,696 flops) against
                               the plan's 20; 64-bit line masks registered at
                               Line split and Merge; the third footprint stage and
                               the spare entry that makes the stall a register

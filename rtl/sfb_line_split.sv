@@ -23,6 +23,7 @@ module sfb_line_split (
   input  logic [3:0][11:0]         box_coarse_y0,
   input  logic [3:0][11:0]         box_coarse_y1,
   output logic                     box_release,
+  output logic                     box_single,
 
   input  logic                     steer_stall,
 
@@ -310,6 +311,7 @@ module sfb_line_split (
   assign step        = box_valid & ~steer_stall;
   assign done        = (third_on == 4'd0);
   assign box_release = step & done;
+  assign box_single  = step & ~continuing & done;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -126,6 +126,7 @@ module sfb_partition
 
   logic                 box_valid;
   logic                 box_release;
+  logic                 box_single;
   logic [7:0]           box_tag;
   logic [2:0]           box_map;
   logic [3:0]           box_active;
@@ -361,6 +362,7 @@ module sfb_partition
     .box_coarse_y0  (box_coarse_y0),
     .box_coarse_y1  (box_coarse_y1),
     .box_release    (box_release),
+    .box_single     (box_single),
     .steer_stall    (steer_stall),
     .split_valid    (split_valid),
     .split_tag      (split_tag),
@@ -431,6 +433,7 @@ module sfb_partition
     .walk_issue     (walk_issue),
     .credit_release (credit_release),
     .evict_taken    (evict_taken),
+    .box_single     (box_single),
     .accept         (accept),
     .ready_idle     (ready_idle),
     .ready_accept   (ready_accept),

@@ -15,7 +15,7 @@ package sfb_pkg;
   localparam int WAYS         = 4;
   localparam int MAPS         = 8;
   localparam int PARTITIONS   = 8;
-  localparam int EVICT_DEPTH  = 40;
+  localparam int EVICT_DEPTH  = 64;
   localparam int SCAN_CHAINS  = 4;
 
   localparam int LINE_BITS    = 25;

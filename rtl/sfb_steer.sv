@@ -30,6 +30,7 @@ module sfb_steer
   input  logic [1:0]               walk_way,
   output logic                     walk_issue,
 
+  input  logic                     box_single,
   input  logic [3:0]               credit_release,
   input  logic                     evict_taken,
   input  logic                     accept,
@@ -55,8 +56,8 @@ module sfb_steer
 
   // A cycle whose updates fit what is left of the quad's reservation issues
   // at once. Any other waits for a full bank round of free credits.
-  logic [2:0] reserve_left;
-  logic [2:0] reserve_now;
+  logic [3:0] reserve_left;
+  logic [3:0] reserve_now;
   logic [2:0] chunk_banks;
   logic       fits;
   logic       credit_room;
@@ -69,8 +70,8 @@ module sfb_steer
     end
   end
 
-  assign reserve_now = merge_fresh ? 3'd4 : reserve_left;
-  assign fits        = (chunk_banks <= reserve_now);
+  assign reserve_now = merge_fresh ? (merge_last ? 4'd4 : 4'd8) : reserve_left;
+  assign fits        = (4'(chunk_banks) <= reserve_now);
   assign go          = merge_valid & (fits | credit_room);
   assign walk_issue  = walk_active & credit_room;
 
@@ -98,15 +99,15 @@ module sfb_steer
   // Reservation of the quad in Steer
   // ==========================================================================
 
-  logic [2:0] issue_count;
-  logic [2:0] from_reserve;
-  logic [2:0] extra;
-  logic [2:0] reserve_after;
+  logic [3:0] issue_count;
+  logic [3:0] from_reserve;
+  logic [3:0] extra;
+  logic [3:0] reserve_after;
 
   always_comb begin
     issue_count = '0;
     for (int bank = 0; bank < 4; bank++) begin
-      issue_count = issue_count + 3'(issue_bank[bank]);
+      issue_count = issue_count + 4'(issue_bank[bank]);
     end
   end
 
@@ -126,18 +127,21 @@ module sfb_steer
   // Credits
   // ==========================================================================
 
-  // A cycle that may take credits beyond a reservation (a later chunk of a
-  // quad, or a flush walk step) is charged four at once. The unused part and
-  // the returned reservation come back one cycle later through refund, so
-  // the count is a lower bound of the free entries built from registers.
+  // A quad is charged eight at acceptance, and four come back in the cycle
+  // in which Line split finds that it takes one cycle. A cycle that may take
+  // credits beyond a reservation (a quad past its reservation, or a flush
+  // walk step) is charged four at once. The unused part and the returned
+  // reservation come back one cycle later through refund, so the count is a
+  // lower bound of the free entries built from registers.
   localparam int CREDIT_BITS = $clog2(EVICT_DEPTH + 1) + 1;
 
   logic [CREDIT_BITS-1:0] credits;
   logic [3:0]             refund;
   logic [3:0]             refund_next;
   logic [2:0]             release_count;
-  logic [2:0]             returned;
+  logic [3:0]             returned;
   logic                   charge;
+  logic [CREDIT_BITS-1:0] credits_in;
   logic [CREDIT_BITS-1:0] credits_idle;
   logic [CREDIT_BITS-1:0] credits_accept;
   logic                   room_without_accept;
@@ -149,8 +153,8 @@ module sfb_steer
 
   assign charge = credit_room & ((merge_valid & ~fits) | walk_active);
 
-  assign returned    = token_valid ? reserve_after : 3'd0;
-  assign refund_next = 4'(returned) + ((go & ~fits) ? 4'd4 - 4'(extra) : 4'd0);
+  assign returned    = token_valid ? reserve_after : 4'd0;
+  assign refund_next = returned + ((go & ~fits) ? 4'd4 - extra : 4'd0);
 
   always_comb begin
     release_count = 3'(evict_taken);
@@ -159,25 +163,26 @@ module sfb_steer
     end
   end
 
-  assign credits_idle   = credits + CREDIT_BITS'(refund) + CREDIT_BITS'(release_count) -
-                          (charge ? CREDIT_BITS'(4) : CREDIT_BITS'(0));
-  assign credits_accept = credits + CREDIT_BITS'(refund) + CREDIT_BITS'(release_count) -
-                          (charge ? CREDIT_BITS'(8) : CREDIT_BITS'(4));
+  assign credits_in     = credits + CREDIT_BITS'(refund) + CREDIT_BITS'(release_count) +
+                          (box_single ? CREDIT_BITS'(4) : CREDIT_BITS'(0));
+  assign credits_idle   = credits_in - (charge ? CREDIT_BITS'(4) : CREDIT_BITS'(0));
+  assign credits_accept = credits_in - (charge ? CREDIT_BITS'(12) : CREDIT_BITS'(8));
 
   // A chunk that waits for credits is served before the next quad, which
   // would otherwise take every entry that the top frees.
   assign starved       = merge_valid & ~go;
   assign accept_margin = starved ? CREDIT_BITS'(4) : CREDIT_BITS'(0);
 
-  assign room_idle   = (credits_idle >= CREDIT_BITS'(4) + accept_margin);
-  assign room_accept = (credits_idle >= CREDIT_BITS'(8) + accept_margin);
+  assign room_idle   = (credits_idle >= CREDIT_BITS'(8) + accept_margin);
+  assign room_accept = (credits_idle >= CREDIT_BITS'(16) + accept_margin);
 
-  // While a quad may be accepted, Steer keeps four credits clear for it. The
-  // late cfg_valid and flush_req pins are left out, which only adds margin.
-  assign room_without_accept = (credits_idle >= CREDIT_BITS'(8)) |
+  // While a quad may be accepted, Steer keeps eight credits clear for it.
+  // The late cfg_valid and flush_req pins are left out, which only adds
+  // margin.
+  assign room_without_accept = (credits_idle >= CREDIT_BITS'(12)) |
                                ((credits_idle >= CREDIT_BITS'(4)) & ~ready_idle);
-  assign room_after_accept   = (credits_idle >= CREDIT_BITS'(12)) |
-                               ((credits_idle >= CREDIT_BITS'(8)) & ~ready_accept);
+  assign room_after_accept   = (credits_idle >= CREDIT_BITS'(20)) |
+                               ((credits_idle >= CREDIT_BITS'(12)) & ~ready_accept);
 
   assign credit_room_next = accept ? room_after_accept : room_without_accept;
 
@@ -198,11 +203,11 @@ module sfb_steer
   // ==========================================================================
 
   // Set when the chunk in Steer next cycle cannot finish in that cycle
-  logic [2:0] reserve_next;
+  logic [3:0] reserve_next;
   logic       next_fits;
 
   assign reserve_next = go ? reserve_after : reserve_left;
-  assign next_fits    = (next_banks <= reserve_next);
+  assign next_fits    = (4'(next_banks) <= reserve_next);
 
   always_ff @(posedge clk) begin
     if (rst) begin
