@@ -170,11 +170,14 @@ dict for {port gain} $port_hold_gain {
 }
 set names_before {}
 foreach inst [$block getInsts] { dict set names_before [$inst getName] 1 }
+# The repair keeps a margin, because the reroute of the nets that it edits
+# left the rebuilt partition at -1.0 ps of hold at FF with none.
+set eco_hold_margin 4.0
 set regular_buffers [get_lib_cells {BUF*_R HB*_R}]
 set_dont_use $regular_buffers
 rename estimate_parasitics estimate_parasitics_kept
 proc estimate_parasitics {args} {}
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin $eco_hold_margin
 rename estimate_parasitics {}
 rename estimate_parasitics_kept estimate_parasitics
 unset_dont_use $regular_buffers
