@@ -259,10 +259,9 @@ overflows and a bank never stalls after Decide:
 
 * A quad reserves eight entries when it is accepted, enough for two Line
   split cycles of four updates in distinct banks. A quad that Line split
-  finds to take one cycle returns four of them in the cycle in which Line
-  split takes it. ``req_ready`` is raised only when eight entries are free
-  beyond every reservation and every entry in use, counting the quad
-  accepted in the same cycle.
+  takes in one cycle returns four of them in the next cycle. ``req_ready``
+  is raised only when eight entries are free beyond every reservation and
+  every entry in use, counting the quad accepted in the same cycle.
 * Steer issues a cycle's updates from the quad's reservation while they fit
   what is left of it, which every cycle of a quad without a bank conflict
   and with lanes of at most four lines does. A cycle with more updates than
@@ -277,16 +276,15 @@ overflows and a bank never stalls after Decide:
 * An update returns its entry when it is decided as a hit or as a miss on an
   invalid way. An eviction holds its entry until the top takes it.
 
-The depth covers the quad just accepted and the three in Footprint A to C
-at eight entries each (32), the three in Line split, Merge and Steer at four
-(12), the eight updates in Decide and Write, eight for the next quad, and four
-lines waiting for the top's arbiter. A full round of the arbiter (eight) would
-need 68 entries. Isolated misses at the top's drain rate keep fewer than four
-lines waiting, and the workload runs measure one quad per cycle with them. A
-quad without a bank conflict and with lanes of at most four lines is therefore
-never held by the queue once it has been accepted. A quad with a bank
-conflict, or with a lane of more than four lines, can wait in Steer for
-entries that the top frees, behind at most one quad accepted after it.
+The depth covers the five quads from acceptance to Line split at eight
+entries each (40), the two in Merge and Steer at four (8), the eight updates
+in Decide and Write, and eight for the next quad. It is the least multiple of
+four with which the workload runs measure one quad per cycle with isolated
+misses at the top's drain rate (60 entries give 0.93). A quad without a bank
+conflict and with lanes of at most four lines is never held by the queue once
+it has been accepted. A quad with a bank conflict, or with a lane of more than
+four lines, can wait in Steer for entries that the top frees, behind at most
+one quad accepted after it.
 When evictions arrive faster than the top drains them (more than one line every
 8 cycles per partition with all partitions busy), ``req_ready`` falls instead.
 

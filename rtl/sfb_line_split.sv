@@ -311,7 +311,6 @@ module sfb_line_split (
   assign step        = box_valid & ~steer_stall;
   assign done        = (third_on == 4'd0);
   assign box_release = step & done;
-  assign box_single  = step & ~continuing & done;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -320,6 +319,15 @@ module sfb_line_split (
     end else if (step) begin
       continuing <= ~done;
       running    <= third_on;
+    end
+  end
+
+  // A quad taken in one cycle, for Steer's credits
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      box_single <= 1'b0;
+    end else begin
+      box_single <= step & ~continuing & done;
     end
   end
 

@@ -128,7 +128,7 @@ module sfb_steer
   // ==========================================================================
 
   // A quad is charged eight at acceptance, and four come back in the cycle
-  // in which Line split finds that it takes one cycle. A cycle that may take
+  // after Line split takes it in one cycle. A cycle that may take
   // credits beyond a reservation (a quad past its reservation, or a flush
   // walk step) is charged four at once. The unused part and the returned
   // reservation come back one cycle later through refund, so the count is a
