@@ -170,10 +170,10 @@ The latency is the number of ``core_clk`` edges from the edge that accepts the
 quad (``req_valid`` and ``req_ready`` both high) to the edge that registers
 ``cpl_valid`` high, so the table gives 9 and ``cpl_valid`` is high in the cycle
 after edge 9. Every quad without a bank conflict, whose merged updates of each
-Line split cycle fall in distinct banks, has a latency of 9 edges with lanes
-of at most two lines and 10 with a lane of three or four, plus the edges that
-the quads ahead of it still hold Line split or Steer. Eviction back-pressure
-adds nothing to it (section 4.5).
+Line split cycle fall in distinct banks, has a latency of at most 9 edges with
+lanes of at most two lines and 10 with a lane of three or four, plus the edges
+after its acceptance at which the quads ahead of it still hold Line split or
+Steer. Eviction back-pressure adds nothing to it (section 4.5).
 
 Steer issues one update per bank per cycle. A bank conflict (two merged
 updates of one Line split cycle for one bank) therefore holds the quad in

@@ -19,17 +19,22 @@ Bench and run                       Content
 ==================================  ===============================================================
 ``sfb_partition_tb`` workload       a quad every cycle, updates in distinct banks, isolated misses
                                     at the top's drain rate; ``quads_per_cycle``, ``latency_cycles``
-conflicts, hazards, edges           bank conflicts, and quads of more than four updates timed in a
-                                    stream; review cases R3, R4, R16, R17; grid and map edges
+conflicts, hazards, edges           bank conflicts, and quads with more updates than their
+                                    reservation timed in a stream; review cases R3, R4, R16,
+                                    R17; grid and map edges
 flush, reset, l2stall               flush in traffic and twice; a flush that reaches a quad with
                                     a bank conflict in Steer; core reset at 40 ns in traffic;
                                     ``evict_ready`` held low (``stall_latency_cycles``)
 random (seeds 1 to 3)               mixed traffic against the exact eviction stream per bank
 evict_pressure                      a quad of new lines offered in every cycle, one line drained
-                                    in eight cycles; each quad within its latency of specification
-                                    section 4.1, counted from acceptance or from the quad ahead;
-                                    the queue filled to within four entries with ``evict_ready``
-                                    low; ``latency_cycles``
+                                    in eight cycles, among them quads of eight updates in two Line
+                                    split cycles without a bank conflict; each quad within its
+                                    latency of specification section 4.1 with the edges after its
+                                    acceptance at which quads ahead hold Line split or Steer, or
+                                    its Steer cycles after the quad ahead; with ``evict_ready`` low,
+                                    the queue filled to within seven of its 64 entries once every
+                                    quad has completed, or three while a quad of eight updates in
+                                    one Line split cycle waits for entries; ``latency_cycles``
 ``sfb_top_tb`` workload             eight partitions at one quad per cycle; round-robin gap check;
                                     then quads of new lines in every cycle under eviction
                                     back-pressure with ``l2_ready`` high, each timed in the same

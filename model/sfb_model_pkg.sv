@@ -343,23 +343,23 @@ package sfb_model_pkg;
     return largest;
   endfunction
 
-  // Cycles that Steer spends on a quad: in each line split cycle, the most
-  // updates that one bank takes after the merge of that cycle
-  function automatic int steer_cycles(input quad_t quad, input logic [31:0] cfg_region_log2);
+  // Most updates that one bank takes in each Line split cycle, after the
+  // merge of that cycle; a quad without updates takes one cycle
+  function automatic void line_split_loads(input quad_t quad, input logic [31:0] cfg_region_log2,
+                                           output int loads [$]);
     update_queue_t lanes [4];
     update_queue_t chunk;
     int            cycles;
-    int            total;
     int            index;
     bit            found;
-    cycles = 0;
+    loads  = {};
+    cycles = 1;
     for (int lane = 0; lane < 4; lane++) begin
       lanes[lane] = lane_updates(quad, lane, cfg_region_log2);
       if ((lanes[lane].size() + 1) / 2 > cycles) begin
         cycles = (lanes[lane].size() + 1) / 2;
       end
     end
-    total = 0;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       chunk = {};
       for (int lane = 0; lane < 4; lane++) begin
@@ -376,9 +376,15 @@ package sfb_model_pkg;
           end
         end
       end
-      total += bank_load(chunk);
+      loads.push_back((chunk.size() == 0) ? 1 : bank_load(chunk));
     end
-    return (total == 0) ? 1 : total;
+  endfunction
+
+  // Cycles that Steer spends on a quad
+  function automatic int steer_cycles(input quad_t quad, input logic [31:0] cfg_region_log2);
+    int loads [$];
+    line_split_loads(quad, cfg_region_log2, loads);
+    return loads.sum();
   endfunction
 
   // --------------------------------------------------------------------------

@@ -14,8 +14,9 @@ package sfb_partition_tb_pkg;
   localparam int     TAG_CLEAR_EDGES    = 32;
   localparam int     FLUSH_WALK_CYCLES  = 128;
   localparam int     FLUSH_EMPTY_EXTRA  = 8;
+  localparam int     STEER_EDGE         = 6;
   localparam int     COMPLETE_EDGE      = 9;
-  localparam int     EVICT_ENTRIES      = 40;
+  localparam int     EVICT_ENTRIES      = 64;
   localparam longint CYCLE_LIMIT        = 400000;
   localparam int     WAIT_LIMIT         = 20000;
   localparam real    RESET_MINIMUM_NS   = 40.0;
@@ -27,11 +28,16 @@ package sfb_partition_tb_pkg;
   localparam int     PRESSURE_QUADS_MIN = 60;
 
   // Credit runs
+  localparam int     QUAD_RESERVE       = 8;
+  localparam int     SINGLE_RETURN      = 4;
+  localparam int     CHARGE_ENTRIES     = 4;
   localparam int     STREAM_QUADS       = 300;
   localparam int     BLOCK_LINES        = 8;
   localparam int     FULL_HELD_MAX      = 11;
   localparam int     FULL_LEAD_MAX      = 3;
   localparam int     FULL_HOLD_CYCLES   = 40;
+  localparam int     FULL_SETTLED_FREE  = QUAD_RESERVE - 1;
+  localparam int     FULL_WAITING_FREE  = CHARGE_ENTRIES - 1;
 
   typedef enum int {
     READY_EIGHTH,
@@ -46,6 +52,7 @@ package sfb_partition_tb_pkg;
     int          expected_latency;
     bit          conflict_free;
     int          steer_cycles;
+    int          cycle_loads [$];
     bit          chained;
     bit          exceeding;
   } token_t;
@@ -92,6 +99,8 @@ package sfb_partition_tb_pkg;
     longint             last_completion;
     int                 chain_checked;
     int                 chain_latency_max;
+    int                 chain_early;
+    longint             hold_edges [$];
     bit                 last_exceeding;
     int                 chain_behind_exceeding;
     int                 pressure_x;
@@ -163,6 +172,19 @@ package sfb_partition_tb_pkg;
 
     function int region_log2(input int map);
       return int'(bus.cfg_region_log2[4 * map +: 4]);
+    endfunction
+
+    // --------------------------------------------------------------------------
+    // Quad figures
+    // --------------------------------------------------------------------------
+
+
+    // Entries that a quad keeps once Line split has taken it
+    function int reservation(input quad_t quad);
+      if (quad_lane_lines(quad, bus.cfg_region_log2) <= 2) begin
+        return QUAD_RESERVE - SINGLE_RETURN;
+      end
+      return QUAD_RESERVE;
     endfunction
 
     // --------------------------------------------------------------------------
@@ -242,39 +264,102 @@ package sfb_partition_tb_pkg;
           if (token.chained) begin
             chain_judge(token, cycle - 1);
           end
+          record_holds(token, cycle - 1);
           last_completion = cycle - 1;
           last_exceeding  = token.exceeding;
         end
       end
     endfunction
 
-    // A quad in a stream completes its own Steer cycles after the pipeline
-    // (specification, section 4.1), or its own Steer cycles after the quad
-    // ahead, whichever is later. Edges are counted as for latency. The
-    // figure is the latency less the edges spent behind the quad ahead.
+    // A quad in a stream completes within its own latency, 8 edges and one
+    // per Steer cycle, plus the edges after its acceptance at which quads
+    // ahead of it still hold Line split or Steer (specification, section
+    // 4.1). It may also complete its own Steer cycles after the quad ahead,
+    // which covers a quad ahead that waited in Steer for entries (section
+    // 4.5). Edges are counted as for latency. The figure is the latency less
+    // the edges so allowed for the quads ahead.
     function void chain_judge(input token_t token, input longint completed);
       longint own;
       longint behind;
       longint bound;
       int     allowed;
+      int     held;
       int     figure;
       allowed = COMPLETE_EDGE - 1 + token.steer_cycles;
-      own     = token.accepted + allowed;
+      held    = 0;
+      foreach (hold_edges[i]) begin
+        if (hold_edges[i] > token.accepted) begin
+          held++;
+        end
+      end
+      own     = token.accepted + allowed + held;
       behind  = last_completion + token.steer_cycles;
       bound   = (own > behind) ? own : behind;
       figure  = int'(completed - bound) + allowed;
       chain_checked++;
+      if (completed < own) begin
+        chain_early++;
+      end
       if (last_exceeding && behind >= own) begin
         chain_behind_exceeding++;
       end
       if (completed > bound) begin
-        fail($sformatf("quad %h of %0d Steer cycles: latency %0d, %0d edges after the quad ahead; at most %0d, or %0d behind it",
+        fail($sformatf("quad %h of %0d Steer cycles: latency %0d, %0d edges after the quad ahead; at most %0d with %0d held by quads ahead, or %0d behind it",
                        token.tag, token.steer_cycles, completed - token.accepted, completed - last_completion,
-                       allowed, behind - last_completion));
+                       allowed + held, held, behind - last_completion));
       end
       if (token.conflict_free && figure > chain_latency_max) begin
         chain_latency_max = figure;
       end
+    endfunction
+
+    // Edges at which a completed quad held Line split or Steer, counted back
+    // from its last Steer edge. Its Line split cycles follow each other in
+    // Steer with no gap, and each holds Steer in all but its last edge
+    // there. Line split holds in the edge of each of its cycles but the
+    // last. It gives each later cycle in the edge at which the cycle before
+    // enters Merge, and the first in the latest edge before that in which
+    // no quad ahead holds. Edges that no quad in flight can count are
+    // dropped.
+    function void record_holds(input token_t token, input longint completed);
+      longint steer_end;
+      longint steer_start;
+      longint split_edge;
+      int     last;
+      last      = token.cycle_loads.size() - 1;
+      steer_end = completed - (COMPLETE_EDGE - STEER_EDGE);
+      for (int index = last; index >= 0; index--) begin
+        steer_start = steer_end - token.cycle_loads[index] + 1;
+        for (longint held = steer_start; held < steer_end; held++) begin
+          hold_edges.push_back(held);
+        end
+        if (index <= last - 2) begin
+          hold_edges.push_back(steer_start - 1);
+        end
+        if (index == 0 && last >= 1) begin
+          split_edge = steer_start - 2;
+          while (held_edge(split_edge)) begin
+            split_edge--;
+          end
+          hold_edges.push_back(split_edge);
+        end
+        steer_end = steer_start - 1;
+      end
+
+      for (int i = hold_edges.size() - 1; i >= 0; i--) begin
+        if (tokens.size() == 0 || hold_edges[i] <= tokens[0].accepted) begin
+          hold_edges.delete(i);
+        end
+      end
+    endfunction
+
+    function bit held_edge(input longint number);
+      foreach (hold_edges[i]) begin
+        if (hold_edges[i] == number) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
     endfunction
 
     // --------------------------------------------------------------------------
@@ -295,7 +380,6 @@ package sfb_partition_tb_pkg;
       update_queue_t updates;
       token_t        token;
       int            lines;
-      int            load;
 
       @(negedge bus.core_clk);
       cycle++;
@@ -308,6 +392,7 @@ package sfb_partition_tb_pkg;
         model.reset();
         seen_image.clear();
         tokens.delete();
+        hold_edges.delete();
         set_model_reset_pending(1'b0);
         evict_hold    = 1'b0;
         bus.flush_req = 1'b0;
@@ -352,14 +437,14 @@ package sfb_partition_tb_pkg;
         end
         model.cfg_region_log2 = bus.cfg_region_log2;
         updates = model.accept(offer_quad);
-        load    = bank_load(updates);
         token.tag              = offer_quad.tag;
         token.accepted         = cycle;
-        token.conflict_free    = load <= 1 && lines <= 4;
         token.expected_latency = 0;
         token.steer_cycles     = steer_cycles(offer_quad, bus.cfg_region_log2);
+        line_split_loads(offer_quad, bus.cfg_region_log2, token.cycle_loads);
+        token.conflict_free    = lines <= 4 && token.steer_cycles == token.cycle_loads.size();
         token.chained          = chain_check;
-        token.exceeding        = updates.size() > 4;
+        token.exceeding        = updates.size() > reservation(offer_quad);
         // Handshake cycle to the cycle after Complete; a second line split cycle adds one
         if (exact_latency && token.conflict_free) begin
           token.expected_latency = (lines <= 2) ? COMPLETE_EDGE : COMPLETE_EDGE + 1;
@@ -1016,8 +1101,9 @@ package sfb_partition_tb_pkg;
     // Quad on lines of one block of 8 x 8 lines aligned to 8, which holds
     // one line for each set of each bank, so that it never evicts from an
     // empty cache. A quad that exceeds its reservation has four lanes of one
-    // to four lines and more than four updates; any other has up to four
-    // lanes of one or two lines and at most four updates.
+    // to four lines and more updates than it keeps entries once Line split
+    // has taken it; any other has up to four lanes of one or two lines and
+    // at most four updates.
     function quad_t block_quad(input int map, input int block_x, input int block_y, input bit exceeding);
       quad_t         quad;
       quad_t         blank;
@@ -1046,7 +1132,7 @@ package sfb_partition_tb_pkg;
           put_lane(quad, lane, lane_in_box(map, x0, y0, x0 + width - 1, y0 + height - 1));
         end
         updates = quad_updates(quad, bus.cfg_region_log2, 1'b1);
-        planned = (updates.size() > 4) == exceeding;
+        planned = (updates.size() > reservation(quad)) == exceeding;
         foreach (updates[i]) begin
           if (int'(line_map(updates[i].line)) != map ||
               line_x(updates[i].line) < block_x || line_x(updates[i].line) >= block_x + BLOCK_LINES ||
@@ -1056,13 +1142,13 @@ package sfb_partition_tb_pkg;
         end
       end
       if (!planned) begin
-        fail($sformatf("bench: no quad of %s four updates in block %0d,%0d of map %0d",
-                       exceeding ? "more than" : "at most", block_x, block_y, map));
+        fail($sformatf("bench: no quad %s its reservation in block %0d,%0d of map %0d",
+                       exceeding ? "beyond" : "within", block_x, block_y, map));
       end
       return quad;
     endfunction
 
-    // A quad of more than four updates takes credits beyond its reservation
+    // A quad with more updates than its reservation takes credits beyond it
     // in its later Steer cycles. With no eviction waiting they are there at
     // once (specification, section 4.5), so in a stream offered in every
     // cycle each quad, and each quad behind one, is held to chain_judge.
@@ -1093,13 +1179,13 @@ package sfb_partition_tb_pkg;
       end
       drain();
       set_chain_check(1'b0);
-      $display("reservation stream: %0d quads, %0d of more than four updates, %0d timed, %0d timed behind such a quad",
-               STREAM_QUADS, exceeding, chain_checked - start_checked, chain_behind_exceeding);
+      $display("reservation stream: %0d quads, %0d beyond their reservation, %0d timed, %0d timed behind such a quad, %0d before the latency of section 4.1",
+               STREAM_QUADS, exceeding, chain_checked - start_checked, chain_behind_exceeding, chain_early);
       if (evictions_seen != start_evictions) begin
         fail($sformatf("bench: reservation stream evicted %0d lines", evictions_seen - start_evictions));
       end
       if (chain_checked - start_checked != STREAM_QUADS || chain_behind_exceeding < STREAM_QUADS / 8) begin
-        fail("reservation stream: too few quads timed behind a quad of more than four updates");
+        fail("reservation stream: too few quads timed behind a quad beyond its reservation");
       end
       flush(1, 1'b1);
     endtask
@@ -1402,11 +1488,11 @@ package sfb_partition_tb_pkg;
       flush(2, 1'b1);
     endtask
 
-    // A quad with a conflict in bank 0 has two updates, both within its
-    // reservation, while held evictions leave 4 to 7 entries free. flush_req
-    // rises before its second update leaves Steer, so no quad can be accepted
-    // behind it. Steer then has no reason to wait, and the conflict adds
-    // exactly one cycle.
+    // A quad with a conflict in bank 0 has two updates, both within what is
+    // left of its reservation, while held evictions leave 4 to 7 entries
+    // free beside that. flush_req rises before its second update leaves
+    // Steer, so no quad can be accepted behind it. Steer then has no reason
+    // to wait, and the conflict adds exactly one cycle.
     task conflict_in_flush(input int held, input int flush_delay);
       logic [24:0] lines [$];
       logic [24:0] line;
@@ -1436,9 +1522,9 @@ package sfb_partition_tb_pkg;
           lines.push_back(line);
         end
       end
-      free = EVICT_ENTRIES - model.pending() - 4;
-      if (free < 4) begin
-        fail($sformatf("bench: %0d entries free beside the reservation, four needed", free));
+      free = EVICT_ENTRIES - model.pending() - (QUAD_RESERVE - SINGLE_RETURN);
+      if (EVICT_ENTRIES - model.pending() < QUAD_RESERVE) begin
+        fail($sformatf("bench: %0d entries free, %0d needed to take the quad", EVICT_ENTRIES - model.pending(), QUAD_RESERVE));
       end
 
       send(lines_quad(lines));
@@ -1457,10 +1543,10 @@ package sfb_partition_tb_pkg;
     endtask
 
     task run_flush();
-      for (int held = 29; held <= 32; held++) begin
-        conflict_in_flush(held, 5);
+      for (int free = 7; free >= 4; free--) begin
+        conflict_in_flush(EVICT_ENTRIES - (QUAD_RESERVE - SINGLE_RETURN) - free, 5);
       end
-      conflict_in_flush(30, 2);
+      conflict_in_flush(EVICT_ENTRIES - (QUAD_RESERVE - SINGLE_RETURN) - 6, 2);
 
       set_ready_policy(READY_RANDOM);
       set_ready_percent(60);
@@ -1613,7 +1699,11 @@ package sfb_partition_tb_pkg;
     // whose kernel of one unit reaches lines 2x - 1 and 2x by 2y and 2y + 1,
     // one in each bank, in two line split cycles. In each round of twelve,
     // two quads take one line, one takes two lines in one bank and one in
-    // another, and one takes four lines in one bank.
+    // another, and one takes four lines in one bank. Three more add a second
+    // lane 1024 lines to the right and one line lower, on lines 2x + 1023
+    // and 2x + 1024 by 2y + 1 and 2y + 2. Line split then gives rows 2y and
+    // 2y + 1 of the two lanes in its first cycle and the rows below in its
+    // second, four updates in distinct banks in each (eight updates).
     function quad_t pressure_quad();
       quad_t quad;
       int    x;
@@ -1621,11 +1711,24 @@ package sfb_partition_tb_pkg;
       int    kind;
       int    lines_expected;
       int    steer_expected;
-      x    = pressure_x;
-      y    = PRESSURE_ROW;
-      kind = pressure_count % 12;
-      quad = empty_quad(PRESSURE_MAP);
+      int    updates_expected;
+      x                = pressure_x;
+      y                = PRESSURE_ROW;
+      kind             = pressure_count % 12;
+      quad             = empty_quad(PRESSURE_MAP);
+      updates_expected = 0;
       case (kind)
+        1, 6, 11: begin
+          if (1024 * x + 524288 > 1048575) begin
+            fail("bench: pressure quads have run off the grid");
+          end
+          put_lane(quad, 0, make_lane(1024 * x, 1024 * y + 512, 8'h10, 0, 0, 0));
+          put_lane(quad, 1, make_lane(1024 * x + 524288, 1024 * y + 1024, 8'h10, 0, 0, 0));
+          lines_expected   = 4;
+          steer_expected   = 2;
+          updates_expected = 8;
+          pressure_x       = x + 1;
+        end
         3, 8: begin
           put_lane(quad, 0, line_lane(2 * x, 2 * y));
           lines_expected = 1;
@@ -1657,9 +1760,11 @@ package sfb_partition_tb_pkg;
       endcase
       pressure_count++;
       if (quad_lane_lines(quad, bus.cfg_region_log2) != lines_expected ||
-          steer_cycles(quad, bus.cfg_region_log2) != steer_expected) begin
-        fail($sformatf("bench: pressure quad of kind %0d has %0d lines in a lane and %0d Steer cycles", kind,
-                       quad_lane_lines(quad, bus.cfg_region_log2), steer_cycles(quad, bus.cfg_region_log2)));
+          steer_cycles(quad, bus.cfg_region_log2) != steer_expected ||
+          (updates_expected != 0 && quad_updates(quad, bus.cfg_region_log2, 1'b1).size() != updates_expected)) begin
+        fail($sformatf("bench: pressure quad of kind %0d has %0d lines in a lane, %0d Steer cycles and %0d updates", kind,
+                       quad_lane_lines(quad, bus.cfg_region_log2), steer_cycles(quad, bus.cfg_region_log2),
+                       quad_updates(quad, bus.cfg_region_log2, 1'b1).size()));
       end
       return quad;
     endfunction
@@ -1674,6 +1779,7 @@ package sfb_partition_tb_pkg;
       longint start_evictions;
       int     held;
       int     quads;
+      int     eight_update_quads;
 
       set_ready_policy(READY_ALWAYS);
       drain();
@@ -1681,15 +1787,19 @@ package sfb_partition_tb_pkg;
       bus.cfg_region_log2[4 * PRESSURE_MAP +: 4] = 4'd8;
       set_ready_policy(READY_EIGHTH);
       set_chain_check(1'b1);
-      start_cycle     = cycle;
-      start_quads     = quads_accepted;
-      start_evictions = evictions_seen;
-      held            = 0;
+      start_cycle        = cycle;
+      start_quads        = quads_accepted;
+      start_evictions    = evictions_seen;
+      held               = 0;
+      eight_update_quads = 0;
       set_offer(1'b1);
       set_offer_quad(pressure_quad());
       while (cycle - start_cycle < PRESSURE_CYCLES) begin
         step();
         if (accepted_last) begin
+          if ((pressure_count - 1) % 12 inside {1, 6, 11}) begin
+            eight_update_quads++;
+          end
           set_offer_quad(pressure_quad());
         end else if (!bus.req_ready) begin
           held++;
@@ -1699,8 +1809,8 @@ package sfb_partition_tb_pkg;
       drain();
       set_chain_check(1'b0);
       quads = int'(quads_accepted - start_quads);
-      $display("evict pressure: %0d quads in %0d cycles, %0d evictions, req_ready low in %0d offered cycles, %0d quads timed",
-               quads, PRESSURE_CYCLES, evictions_seen - start_evictions, held, chain_checked);
+      $display("evict pressure: %0d quads in %0d cycles (%0d of eight updates), %0d evictions, req_ready low in %0d offered cycles, %0d quads timed, %0d before the latency of section 4.1",
+               quads, PRESSURE_CYCLES, eight_update_quads, evictions_seen - start_evictions, held, chain_checked, chain_early);
       if (quads < PRESSURE_QUADS_MIN || chain_checked != quads || held < PRESSURE_CYCLES / 2) begin
         fail($sformatf("evict pressure: %0d quads, %0d timed, req_ready low in %0d cycles; the queue was not under pressure",
                        quads, chain_checked, held));
@@ -1723,8 +1833,8 @@ package sfb_partition_tb_pkg;
     endfunction
 
     // Quad of eight new lines, two in each bank, in four lanes of two lines
-    // in one line split cycle: four updates from the reservation, then four
-    // beyond it
+    // in one line split cycle: four updates from what is left of its
+    // reservation, then four beyond it
     function quad_t eight_new_quad();
       logic [24:0] lines [$];
       quad_t       quad;
@@ -1775,16 +1885,28 @@ package sfb_partition_tb_pkg;
     // Every set full, evict_ready low and 0 to FULL_HELD_MAX evictions held.
     // A quad of eight new lines follows 0 to FULL_LEAD_MAX quads of four new
     // lines and leads more, one offered in every cycle. Every update evicts
-    // and no entry is freed, so the held lines, four entries for each quad
-    // taken and four more once the quad of eight has completed must settle
-    // within four entries of the 40 (specification, section 4.5). The
-    // evictions are then drained and checked in order.
+    // and no entry is freed. Every quad takes one Line split cycle, so it
+    // holds eight entries until the cycle after Line split takes it and four
+    // from then on, and the quad of eight needs four beyond those
+    // (specification, section 4.5). The queue then settles in one of two
+    // ways. Either every quad has completed and fewer than eight entries are
+    // free, as eight let one more quad in (FULL_SETTLED_FREE). Or the quad of
+    // eight waits in Steer with fewer than four free, as four let it go while
+    // fewer than twelve keep req_ready low (FULL_WAITING_FREE). Each quad
+    // behind it still holds eight, but one taken in the next cycle, which
+    // Line split takes before the quad of eight holds Steer. The evictions
+    // are then drained and checked in order.
     task full_queue_cases();
       quad_t      quad;
       logic [7:0] large_tag;
+      longint     large_accepted;
       int         taken;
+      int         behind;
+      int         split_behind;
       int         large_done;
+      int         in_flight;
       int         free;
+      int         free_limit;
       int         completed;
 
       set_ready_policy(READY_ALWAYS);
@@ -1799,7 +1921,9 @@ package sfb_partition_tb_pkg;
           end
           idle(16);
 
-          taken = 0;
+          taken          = 0;
+          split_behind   = 0;
+          large_accepted = 0;
           if (lead == 0) begin
             quad      = eight_new_quad();
             large_tag = quad.tag;
@@ -1812,6 +1936,12 @@ package sfb_partition_tb_pkg;
             step();
             if (accepted_last) begin
               taken++;
+              if (taken == lead + 1) begin
+                large_accepted = cycle;
+              end
+              if (taken == lead + 2 && cycle == large_accepted + 1) begin
+                split_behind = 1;
+              end
               if (taken == lead) begin
                 quad      = eight_new_quad();
                 large_tag = quad.tag;
@@ -1823,19 +1953,33 @@ package sfb_partition_tb_pkg;
           end
           set_offer(1'b0);
 
+          // Entries in use and reserved once settled
           large_done = 0;
           if (taken > lead && !outstanding(large_tag)) begin
             large_done = 1;
           end
           completed += large_done;
-          free = EVICT_ENTRIES - held - 4 * taken - 4 * large_done;
+          behind = taken - lead - 1;
+          if (large_done != 0) begin
+            in_flight  = 0;
+            free       = EVICT_ENTRIES - held - BANKS * (taken + 1);
+            free_limit = FULL_SETTLED_FREE;
+          end else begin
+            in_flight  = behind + 1;
+            free       = EVICT_ENTRIES - held - BANKS * (lead + 1) - QUAD_RESERVE * behind + SINGLE_RETURN * split_behind;
+            free_limit = FULL_WAITING_FREE;
+          end
           if (taken <= lead || model.pending() != held + 4 * taken + 4 * (taken > lead)) begin
             fail($sformatf("bench: %0d held, %0d quads taken with %0d ahead of the quad of eight, %0d evictions expected",
                            held, taken, lead, model.pending()));
           end
-          if (free < 0 || free > 3) begin
-            fail($sformatf("queue with %0d held evictions: %0d quads taken, quad of eight %s, %0d entries left free",
-                           held, taken, (large_done != 0) ? "completed" : "waiting", free));
+          if (tokens.size() != in_flight) begin
+            fail($sformatf("queue with %0d held evictions: %0d quads taken, quad of eight %s, %0d quads in flight, expected %0d",
+                           held, taken, (large_done != 0) ? "completed" : "waiting", tokens.size(), in_flight));
+          end
+          if (free < 0 || free > free_limit) begin
+            fail($sformatf("queue with %0d held evictions: %0d quads taken, quad of eight %s, %0d entries left free, expected 0 to %0d",
+                           held, taken, (large_done != 0) ? "completed" : "waiting", free, free_limit));
           end
           set_ready_policy(READY_ALWAYS);
           drain();
@@ -1922,6 +2066,7 @@ package sfb_partition_tb_pkg;
       last_completion           = 0;
       chain_checked             = 0;
       chain_latency_max         = 0;
+      chain_early               = 0;
       last_exceeding            = 1'b0;
       chain_behind_exceeding    = 0;
       pressure_x                = 1;
