@@ -53,7 +53,13 @@ core_reset, apb_reset, both_reset   each reset alone and together at 40 ns, swep
                                     quads wait behind one that holds Line split (alone as
                                     ``region_hold``); an APB reset while ``l2_ready`` holds a
                                     flush, with ``CONTROL.flush`` and a map enable written before
-                                    the reset's own flush starts (alone as ``combined_flush``)
+                                    the reset's own flush starts (alone as ``combined_flush``);
+                                    after an APB reset of an empty core, ten quads of a disabled
+                                    map whose line count depends on the kept region size, judged
+                                    by ``DROP_COUNT`` (alone as ``drops_after_copy``), and a quad
+                                    of 4,225 lines taken as the reset's flush ends with six
+                                    one-line quads behind it, which must complete right after it
+                                    (alone as ``region_after_copy``)
 credit_race, full_column, l2_hold   the eviction column (section 1.1);
                                     ``single_bus_lines_per_cycle``, ``arbiter_lines_per_cycle``
 ==================================  ===============================================================
@@ -211,8 +217,9 @@ specification section 5.4 are checked:
   acknowledge.
 * The request toggles only after the previous one has been acknowledged.
 * At a toggle of the acknowledge, each map that the request names equals its
-  APB registers as seen before the edge. A map whose APB registers change
-  across that edge is not judged.
+  APB registers as seen before the edge, except that a full copy made while
+  ``cfg_valid`` is high keeps the map's region size. A map whose APB
+  registers change across that edge is not judged.
 * A map that the copy does not name keeps its core copy.
 
 The apb run writes the base and size of seven disabled maps and then copies

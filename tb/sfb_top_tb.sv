@@ -59,6 +59,13 @@ module sfb_top_tb;
   // the handshakes
   localparam int          HOLD_FLUSH_LIMIT   = 1000;
 
+  // Region sizes across the full copy that follows an APB reset
+  localparam int          COPY_READY_LIMIT   = 2000;
+  localparam int          COPY_SMALL_QUADS   = 6;
+  localparam int          COPY_SMALL_LIMIT   = 2000;
+  localparam int          COPY_DROP_DELAY    = 500;
+  localparam int          COPY_DROP_QUADS    = 10;
+
   // Flush that meets paced one-line quads
   localparam int          PACED_ROUNDS       = 9;
   localparam int          PACED_QUADS        = 40;
@@ -265,6 +272,8 @@ module sfb_top_tb;
   copy_sample_t      copy_prev;
   int                copies_checked;
   int                copy_errors;
+  bit                copy_config_valid;
+  longint            copy_ack_cycle;
 
   // Lines on each long hop and taken from each receive buffer in this flush epoch
   longint            bus_sent      [PARTITIONS];
@@ -882,9 +891,12 @@ module sfb_top_tb;
 
   // Checks each core edge that the copy was not cleared at. A copy shows as a toggle of the acknowledge and
   // loads the maps that the request names from the APB registers seen before the edge. A map whose APB
-  // registers change across that edge is not judged, since its fields were not held for the copy.
+  // registers change across that edge is not judged, since its fields were not held for the copy. A full
+  // copy that finds cfg_valid high keeps every map's region size. cfg_valid is followed here as low from
+  // the strip's core reset until the next full copy.
   function automatic void copy_step();
     copy_sample_t now;
+    descriptor_t  expected;
     bit           copied;
     bit           named;
     now = copy_seen;
@@ -899,17 +911,31 @@ module sfb_top_tb;
       end
       copied = (now.acknowledge != copy_prev.acknowledge);
       for (int m = 0; m < MAPS; m++) begin
-        named = copied && (copy_prev.copy_all || copy_prev.copy_map == 3'(m));
+        named    = copied && (copy_prev.copy_all || copy_prev.copy_map == 3'(m));
+        expected = copy_prev.apb[m];
+        if (copy_prev.copy_all && copy_config_valid) begin
+          expected.region_log2 = copy_prev.core[m].region_log2;
+        end
         if (named && now.apb[m] == copy_prev.apb[m]) begin
           copies_checked++;
-          if (now.core[m] != copy_prev.apb[m]) begin
-            copy_fail($sformatf("map %0d copied as %h, APB registers %h", m, now.core[m], copy_prev.apb[m]));
+          if (now.core[m] != expected) begin
+            copy_fail($sformatf("map %0d copied as %h, expected %h from APB registers %h", m, now.core[m],
+                                expected, copy_prev.apb[m]));
           end
         end else if (!named && now.core[m] != copy_prev.core[m]) begin
           copy_fail($sformatf("map %0d changed from %h to %h without a copy naming it", m, copy_prev.core[m],
                               now.core[m]));
         end
       end
+      if (copied) begin
+        copy_ack_cycle = cycle;
+      end
+      if (copied && copy_prev.copy_all) begin
+        copy_config_valid = 1'b1;
+      end
+    end
+    if (!strip_rst_n) begin
+      copy_config_valid = 1'b0;
     end
     copy_prev    = now;
     copy_prev_ok = 1'b1;
@@ -1817,6 +1843,8 @@ module sfb_top_tb;
     copy_prev_ok       = 1'b0;
     copies_checked     = 0;
     copy_errors        = 0;
+    copy_config_valid  = 1'b0;
+    copy_ack_cycle     = -1;
     stale_watch        = 1'b0;
     stale_writes       = 0;
     fresh_watch        = 1'b0;
@@ -2822,6 +2850,19 @@ module sfb_top_tb;
     end
   endtask
 
+  // Bench view after an APB reset alone: every field at its reset value but the region size, which the core
+  // keeps until the map is copied by a MAP_CTRL write (specification, section 6.3)
+  task automatic maps_keep_region();
+    descriptor_t kept;
+    for (int m = 0; m < MAPS; m++) begin
+      kept                   = '0;
+      kept.region_log2       = board.core_desc[m].region_log2;
+      board.register_desc[m] = '0;
+      board.core_desc[m]     = kept;
+      board.alt_desc[m]      = '0;
+    end
+  endtask
+
   // Lines cached until now may reach the L2 under the maps written here
   task automatic reprogram_after_apb_reset(input int first_map, input int last_map);
     for (int m = first_map; m <= last_map; m++) begin
@@ -2972,13 +3013,7 @@ module sfb_top_tb;
     end
     reset_jitter();
     pulse_resets(1'b0, 1'b1, RESET_MIN_NS);
-    for (int m = 0; m < MAPS; m++) begin
-      kept                    = '0;
-      kept.region_log2        = board.core_desc[m].region_log2;
-      board.register_desc[m]  = '0;
-      board.core_desc[m]      = kept;
-      board.alt_desc[m]       = '0;
-    end
+    maps_keep_region();
 
     while (board.record_done[first] < 0 && cycle - board.record_accept[first] < HOLD_LARGE_LIMIT) begin
       @(posedge core_clk);
@@ -3063,7 +3098,6 @@ module sfb_top_tb;
   // over, and the quads of map 2 taken just before it must never be written in the new window.
   task automatic combined_flush(input string label);
     descriptor_t fresh;
-    descriptor_t kept;
     quad_t       quad;
     logic [31:0] status;
     longint      start;
@@ -3101,13 +3135,7 @@ module sfb_top_tb;
 
     reset_jitter();
     pulse_resets(1'b0, 1'b1, RESET_MIN_NS);
-    for (int m = 0; m < MAPS; m++) begin
-      kept                   = '0;
-      kept.region_log2       = board.core_desc[m].region_log2;
-      board.register_desc[m] = '0;
-      board.core_desc[m]     = kept;
-      board.alt_desc[m]      = '0;
-    end
+    maps_keep_region();
 
     // Second request and the new map while the line is still held
     apb_write(CONTROL_ADDRESS, 32'd1, 1'b0, 1'b1);
@@ -3197,12 +3225,294 @@ module sfb_top_tb;
     void'(board.check_image("combined flush final", 1'b1));
   endtask
 
+  // APB reset alone with no line and no quad in the core, after a flush. The core then flushes with nothing
+  // to drop, so the epoch that the last flush closed is still judged exactly. Returns at the first edge at
+  // which partition 0's req_ready is seen high again after the reset's flush, with the edges it was low.
+  task automatic quiet_apb_reset(input string label, output int low_edges, output bit ended);
+    bit     epoch_exact;
+    bit     baseline_valid;
+    bit     lines_exact;
+    longint start;
+
+    epoch_exact    = board.epoch_exact;
+    baseline_valid = board.baseline_valid;
+    lines_exact    = board.lines_exact;
+    reset_jitter();
+    pulse_resets(1'b0, 1'b1, RESET_MIN_NS);
+    maps_keep_region();
+    board.epoch_exact    = epoch_exact;
+    board.baseline_valid = baseline_valid;
+    board.lines_exact    = lines_exact;
+
+    start     = cycle;
+    low_edges = 0;
+    while (req_ready_seen[0] && cycle - start < COPY_READY_LIMIT) begin
+      @(posedge core_clk);
+    end
+    while (!req_ready_seen[0] && cycle - start < COPY_READY_LIMIT) begin
+      @(posedge core_clk);
+      low_edges++;
+    end
+    ended = req_ready_seen[0] && low_edges > 0;
+    if (!ended) begin
+      fail($sformatf("%s: partition 0 showed no flush after the APB reset in %0d cycles", label,
+                     COPY_READY_LIMIT));
+    end
+  endtask
+
+  function automatic void case_verdict(input string label, input int errors_before, input string figures);
+    if (board.errors == errors_before) begin
+      note($sformatf("%s: PASS, %s", label, figures));
+    end else begin
+      note($sformatf("%s: FAIL, %0d errors, %s", label, board.errors - errors_before, figures));
+    end
+  endfunction
+
+  // Every map has a region size of 256 texels when an APB reset finds the core empty. Ten quads of map 0,
+  // which the reset disabled, are taken 500 cycles after the reset's flush, each at level 0 at
+  // u = 256 R + 250 and v = 256 S + 250 with R and S odd. That is region R by S alone under a size of 256,
+  // but two regions each way, in four lines, under a size of 0. R and S step by four from one quad to the
+  // next, so no two quads share a line. The full copy that follows the reset keeps the size (specification,
+  // section 6.3), so each quad takes one line, which the next flush drops, and DROP_COUNT rises by exactly
+  // ten. Map 0 is then copied again with a region size of 0, which its next quad must take.
+  task automatic drops_after_copy(input string label);
+    quad_t       quad;
+    logic [31:0] kept_vector;
+    logic [31:0] cleared_vector;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    int          errors_before;
+    int          low_edges;
+    int          first;
+    int          lines;
+    int          again;
+    bit          ended;
+
+    errors_before = board.errors;
+    program_all(7, 8);
+    flush({label, ": before"});
+    apb_read(DROP_COUNT_ADDRESS, drops_before, 1'b0);
+    quiet_apb_reset(label, low_edges, ended);
+    core_cycles(COPY_DROP_DELAY);
+
+    kept_vector          = board.region_vector();
+    cleared_vector       = kept_vector;
+    cleared_vector[3:0]  = 4'd0;
+    first                = board.record_quad.size();
+    for (int i = 0; i < COPY_DROP_QUADS; i++) begin
+      quad = board.with_lane(board.empty_quad(0, 0), 0, 256 * (4 * i + 1) + 250, 256 * (4 * i + 3) + 250, 0, 0,
+                             0, 0);
+      if (quad_lane_lines(quad, kept_vector) != 1 || quad_lane_lines(quad, cleared_vector) != 4) begin
+        fail($sformatf("bench: quad %0d takes %0d lines under region size %0d and %0d under 0, planned 1 and 4", i,
+                       quad_lane_lines(quad, kept_vector), kept_vector[3:0], quad_lane_lines(quad, cleared_vector)));
+      end
+      board.quad_list[0].push_back(quad);
+    end
+    board.traffic[0] = simple_traffic(TRAFFIC_LIST, 1000);
+    wait_partition_idle(0, label);
+    board.traffic[0].kind = TRAFFIC_OFF;
+    lines = 0;
+    for (int i = 0; i < COPY_DROP_QUADS; i++) begin
+      lines += board.record_count[first + i];
+    end
+
+    flush({label, ": after"});
+    if (!drops_judged) begin
+      fail($sformatf("%s: DROP_COUNT after the quads of the disabled map was not judged", label));
+    end
+    apb_read(DROP_COUNT_ADDRESS, drops_after, 1'b0);
+
+    // Copied again, map 0 takes the region size of its MAP_CTRL write
+    board.alt_desc[0] = standard_descriptor(0, 7, 0);
+    reprogram_after_apb_reset(0, 0);
+    again = board.record_quad.size();
+    board.quad_list[0].push_back(board.with_lane(board.empty_quad(0, 0), 0, 256 * 41 + 250, 256 * 43 + 250, 0, 0,
+                                                 0, 0));
+    board.traffic[0] = simple_traffic(TRAFFIC_LIST, 1000);
+    wait_partition_idle(0, label);
+    board.traffic[0].kind = TRAFFIC_OFF;
+    if (board.record_count[again] != 4) begin
+      fail($sformatf("bench: the quad after map 0 was copied again takes %0d lines, planned 4",
+                     board.record_count[again]));
+    end
+    flush({label, ": map 0 copied again"});
+    case_verdict(label, errors_before,
+                 $sformatf("req_ready low %0d edges for the reset's flush, %0d quads of the disabled map 0 for %0d lines, DROP_COUNT %0d before the reset and %0d after the next flush (rise %0d, expected %0d)",
+                           low_edges, COPY_DROP_QUADS, lines, drops_before, drops_after, drops_after - drops_before,
+                           lines));
+  endtask
+
+  // Map 0 has a region size of 4096 texels and every other map 256 when an APB reset finds the core empty.
+  // As soon as the reset's flush lets it, partition 0 is offered a quad of map 1 of 65 by 65 lines and then
+  // six quads of map 0 of one line each, back to back. The full copy that follows the reset lands while
+  // most of the six still wait ahead of Footprint A. It keeps every map's region size (specification, section 6.3),
+  // so the six complete right behind the large quad. Under a region size of 0 each of them would take
+  // 257 by 257 lines and about 80,000 cycles, so the case ends the run when one is still open
+  // COPY_SMALL_LIMIT edges after the large quad. Every line is dropped, since the reset disabled every map.
+  task automatic region_after_copy(input string label);
+    descriptor_t descriptor;
+    quad_t       quad;
+    string       finished;
+    longint      reset_cycle;
+    longint      ready_cycle;
+    longint      large_done;
+    int          errors_before;
+    int          low_edges;
+    int          first;
+    int          id;
+    int          waiting;
+    bit          ended;
+
+    errors_before = board.errors;
+    for (int m = 0; m < MAPS; m++) begin
+      descriptor = make_descriptor(37'(m) * 37'h0080_0000 + 37'h100, MAP_LINES, MAP_LINES, MAP_LINES,
+                                   (m == 0) ? 12 : 8, 1'b1);
+      program_map(m, descriptor);
+    end
+    flush({label, ": before"});
+    reset_cycle = cycle;
+    quiet_apb_reset(label, low_edges, ended);
+    if (!ended) begin
+      case_verdict(label, errors_before, "no flush after the reset");
+      finish_bench();
+      return;
+    end
+
+    // Level 15 at 1000.5 regions: 65 by 65 lines. Level 9 at 2000.5 regions: one line. Line split holds the
+    // large quad while the three Footprint stages and both skid buffer entries fill, so the first five
+    // small quads are taken at once and the sixth as the large quad leaves Line split.
+    first = board.record_quad.size();
+    quad  = board.with_lane(board.empty_quad(0, 1), 0, 256128, 256128, 8'hF0, 0, 0, 0);
+    for (int i = 0; i < COPY_SMALL_QUADS; i++) begin
+      board.quad_list[0].push_back(board.with_lane(board.empty_quad(0, 0), 0, 512128, 512128, 8'h90, 0, 0, 0));
+    end
+    offer_quad[0]    = quad;
+    offer_active[0]  = 1'b1;
+    board.traffic[0] = simple_traffic(TRAFFIC_LIST, 1000);
+    ready_cycle      = cycle;
+    while (board.record_quad.size() < first + COPY_SMALL_QUADS && cycle - ready_cycle < HOLD_ACCEPT_LIMIT) begin
+      @(posedge core_clk);
+    end
+    finished = "";
+    for (int i = first; i < board.record_quad.size(); i++) begin
+      finished = {finished, $sformatf(" %0d", board.record_accept[i] - ready_cycle)};
+    end
+    if (board.record_quad.size() < first + COPY_SMALL_QUADS) begin
+      fail($sformatf("%s: %0d of the first six quads accepted in %0d cycles, at edges%s after the offer", label,
+                     board.record_quad.size() - first, HOLD_ACCEPT_LIMIT, finished));
+      case_verdict(label, errors_before, "quads not accepted");
+      finish_bench();
+      return;
+    end
+    for (int i = 1; i < COPY_SMALL_QUADS; i++) begin
+      if (board.record_accept[first + i] != board.record_accept[first] + i) begin
+        fail($sformatf("%s: quad %0d accepted at cycle %0d, %0d cycles after the first", label, i,
+                       board.record_accept[first + i], board.record_accept[first + i] - board.record_accept[first]));
+      end
+      board.record_chained[first + i] = 1'b1;
+    end
+    note($sformatf("%s: req_ready low %0d edges for the reset's flush, six quads accepted at edges%s after the offer, the first of %0d lines",
+                   label, low_edges, finished, board.record_count[first]));
+
+    // Each small quad is chained as it is taken, well before it can complete
+    while ((board.record_quad.size() <= first + COPY_SMALL_QUADS || board.record_done[first] < 0) &&
+           cycle - board.record_accept[first] < HOLD_LARGE_LIMIT) begin
+      @(posedge core_clk);
+      if (board.record_quad.size() > first + COPY_SMALL_QUADS) begin
+        board.record_chained[first + COPY_SMALL_QUADS] = 1'b1;
+      end
+    end
+    board.traffic[0].kind = TRAFFIC_OFF;
+    if (board.record_done[first] < 0) begin
+      fail($sformatf("%s: the quad of %0d lines not complete %0d cycles after acceptance", label,
+                     board.record_count[first], HOLD_LARGE_LIMIT));
+    end
+    if (board.record_quad.size() <= first + COPY_SMALL_QUADS) begin
+      fail($sformatf("%s: the last small quad not accepted %0d cycles after the large quad", label,
+                     HOLD_LARGE_LIMIT));
+    end
+    if (board.record_done[first] < 0 || board.record_quad.size() <= first + COPY_SMALL_QUADS) begin
+      case_verdict(label, errors_before, "the large quad or the last small quad stuck");
+      finish_bench();
+      return;
+    end
+    large_done = board.record_done[first];
+
+    // The chain judge times each of the six against the quad ahead as it completes
+    waiting = COPY_SMALL_QUADS;
+    while (waiting > 0 && cycle - 1 <= large_done + COPY_SMALL_LIMIT) begin
+      @(posedge core_clk);
+      waiting = 0;
+      for (int i = 1; i <= COPY_SMALL_QUADS; i++) begin
+        if (board.record_done[first + i] < 0) begin
+          waiting++;
+        end
+      end
+    end
+    finished = "";
+    for (int i = 1; i <= COPY_SMALL_QUADS; i++) begin
+      id = first + i;
+      if (board.record_done[id] < 0) begin
+        finished = {finished, " open"};
+        fail($sformatf("%s: quad tag %h accepted at cycle %0d not complete %0d edges after the quad of %0d lines",
+                       label, board.record_quad[id].tag, board.record_accept[id], cycle - 1 - large_done,
+                       board.record_count[first]));
+      end else begin
+        finished = {finished, $sformatf(" %0d", board.record_done[id] - large_done)};
+      end
+    end
+    note($sformatf("%s: the quad of %0d lines completed %0d edges after acceptance and %0d after the last small quad was accepted, the six small quads at edges%s behind it",
+                   label, board.record_count[first], large_done - board.record_accept[first],
+                   large_done - board.record_accept[first + COPY_SMALL_QUADS], finished));
+    if (copy_probe && copy_ack_cycle > reset_cycle) begin
+      note($sformatf("%s: the full copy after the reset was acknowledged at cycle %0d, %0d edges after the first quad was accepted",
+                     label, copy_ack_cycle, copy_ack_cycle - board.record_accept[first]));
+    end
+    if (waiting > 0) begin
+      case_verdict(label, errors_before, $sformatf("%0d of the six small quads still open", waiting));
+      finish_bench();
+      return;
+    end
+
+    flush({label, ": after"});
+    if (!drops_judged) begin
+      fail($sformatf("%s: DROP_COUNT after the quads of the disabled maps was not judged", label));
+    end
+    case_verdict(label, errors_before,
+                 $sformatf("req_ready low %0d edges for the reset's flush, the six small quads completed at edges%s behind the large quad",
+                           low_edges, finished));
+  endtask
+
+  task automatic test_drops_after_copy();
+    drops_after_copy("drops after copy");
+    program_all(1, 0);
+    reset_traffic(800, 100);
+    core_cycles(300);
+    board.stop_traffic();
+    wait_idle("drops after copy traffic");
+    flush("drops after copy final flush");
+    void'(board.check_image("drops after copy final", 1'b1));
+  endtask
+
+  task automatic test_region_after_copy();
+    region_after_copy("region after copy");
+    program_all(1, 0);
+    reset_traffic(800, 100);
+    core_cycles(300);
+    board.stop_traffic();
+    wait_idle("region after copy traffic");
+    flush("region after copy final flush");
+    void'(board.check_image("region after copy final", 1'b1));
+  endtask
+
   task automatic test_apb_reset(input bit also_core);
     string label;
     label = also_core ? "both resets" : "APB reset";
     if (!also_core) begin
       region_hold("region hold");
       combined_flush("combined flush");
+      drops_after_copy("drops after copy");
+      region_after_copy("region after copy");
     end
     program_all(0, 0);
     l2_mode          = L2_ALWAYS;
@@ -3893,6 +4203,8 @@ module sfb_top_tb;
       "evict_pressure": test_evict_pressure();
       "region_hold": test_region_hold();
       "combined_flush": test_combined_flush();
+      "drops_after_copy": test_drops_after_copy();
+      "region_after_copy": test_region_after_copy();
       "drop_snapshot": test_drop_snapshot();
       "paced_flush": test_paced_flush();
       default:      fail($sformatf("unknown test %s", test_name));
