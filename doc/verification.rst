@@ -37,8 +37,12 @@ evict_pressure                      a quad of new lines offered in every cycle, 
                                     one Line split cycle waits for entries; ``latency_cycles``
 ``sfb_top_tb`` workload             eight partitions at one quad per cycle; round-robin gap check;
                                     then quads of new lines in every cycle under eviction
-                                    back-pressure with ``l2_ready`` high, each timed in the same
-                                    way (alone as ``evict_pressure``); ``latency_cycles``
+                                    back-pressure with ``l2_ready`` high, among them quads of eight
+                                    updates in two Line split cycles without a bank conflict; each
+                                    quad within its latency of specification section 4.1 with the
+                                    edges after its acceptance at which quads ahead hold Line split
+                                    or Steer, or right behind the quad ahead (alone as
+                                    ``evict_pressure``); ``latency_cycles``
 apb, hazard, edges                  register map and errors, fields of disabled maps, reprogramming
                                     order, review case R2, map edges with ``DROP_COUNT``, four-line
                                     lane column; nine flushes among one-line quads paced three to

@@ -2039,13 +2039,17 @@ module sfb_top_tb;
 
   // Every partition offers a quad of new lines of its own map in every cycle. Once the sets are full every
   // line misses and evicts, the L2 port writes a line in nearly every cycle, and req_ready falls
-  // (specification, section 4.5). Every quad accepted meanwhile is timed against the quad ahead.
+  // (specification, section 4.5). Every quad accepted meanwhile is timed against the quad ahead, among
+  // them quads of eight updates in two Line split cycles without a bank conflict, which the queue must
+  // never hold once they are accepted.
   task automatic evict_pressure(input string label);
     longint writes_before;
     int     accepted_before;
     int     checked_before;
+    int     early_before;
     int     quads;
     int     writes;
+    int     eight_update_quads;
     for (int m = 0; m < MAPS; m++) begin
       program_map(m, make_descriptor(37'(m) * 37'h0080_0000 + 37'h100, MAP_LINES, MAP_LINES, MAP_LINES, 8, 1'b1));
     end
@@ -2053,6 +2057,7 @@ module sfb_top_tb;
     writes_before     = board.l2_writes;
     accepted_before   = board.record_quad.size();
     checked_before    = board.chain_checked;
+    early_before      = board.chain_early;
     board.chain_watch = 1'b1;
     for (int p = 0; p < PARTITIONS; p++) begin
       board.pressure_x[p]     = 1;
@@ -2065,11 +2070,22 @@ module sfb_top_tb;
     wait_idle(label);
     board.chain_watch = 1'b0;
     quads = board.record_quad.size() - accepted_before;
-    note($sformatf("%s: %0d quads and %0d L2 writes in %0d cycles, %0d quads timed against the quad ahead",
-                   label, quads, writes, PRESSURE_CYCLES, board.chain_checked - checked_before));
+    eight_update_quads = 0;
+    for (int id = accepted_before; id < board.record_quad.size(); id++) begin
+      if (board.record_count[id] == EIGHT_UPDATES && board.record_free[id] && board.record_split[id] == 2) begin
+        eight_update_quads++;
+      end
+    end
+    note($sformatf("%s: %0d quads (%0d of eight updates) and %0d L2 writes in %0d cycles, %0d quads timed against the quad ahead, %0d before the latency of section 4.1",
+                   label, quads, eight_update_quads, writes, PRESSURE_CYCLES, board.chain_checked - checked_before,
+                   board.chain_early - early_before));
     if (quads < PRESSURE_QUADS_MIN || board.chain_checked - checked_before != quads || writes < PRESSURE_CYCLES / 2) begin
       fail($sformatf("%s: %0d quads, %0d timed, %0d L2 writes; the eviction path was not under pressure", label,
                      quads, board.chain_checked - checked_before, writes));
+    end
+    if (eight_update_quads < quads / 8) begin
+      fail($sformatf("%s: %0d of %0d quads had eight updates in two Line split cycles", label, eight_update_quads,
+                     quads));
     end
     flush({label, " flush"});
   endtask

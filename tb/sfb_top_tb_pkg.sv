@@ -25,8 +25,10 @@ package sfb_top_tb_pkg;
   localparam int TRAFFIC_LIST     = 4;
   localparam int TRAFFIC_PRESSURE = 5;
 
+  localparam int STEER_EDGE       = 6;
   localparam int COMPLETE_EDGE    = 9;
   localparam int PRESSURE_ROW     = 3;
+  localparam int EIGHT_UPDATES    = 8;
 
   typedef struct packed {
     logic        enable;
@@ -265,9 +267,14 @@ package sfb_top_tb_pkg;
     bit                 record_chained   [$];
     bit                 record_free      [$];
     int                 record_steer     [$];
+    int                 record_load_at   [$];
+    int                 record_split     [$];
+    int                 load_store       [$];
     longint             record_done      [$];
     longint             last_done        [PARTITIONS];
+    longint             hold_edges       [PARTITIONS][$];
     int                 chain_checked;
+    int                 chain_early;
     int                 chain_latency_max;
     int                 pressure_x       [PARTITIONS];
     int                 pressure_count   [PARTITIONS];
@@ -331,6 +338,7 @@ package sfb_top_tb_pkg;
       end
       chain_watch       = 1'b0;
       chain_checked     = 0;
+      chain_early       = 0;
       chain_latency_max = 0;
       window_open       = 1'b0;
       timed_latency_max = 0;
@@ -527,7 +535,11 @@ package sfb_top_tb_pkg;
     // level 1, whose kernel of one unit reaches lines 2x - 1 and 2x by 2y and
     // 2y + 1, one in each bank, in two line split cycles. In each round of
     // twelve, two quads take one line, one takes two lines in one bank and
-    // one in another, and one takes four lines in one bank.
+    // one in another, and one takes four lines in one bank. Three more add a
+    // second lane 1024 lines to the right and one line lower, on lines
+    // 2x + 1023 and 2x + 1024 by 2y + 1 and 2y + 2. Line split then gives
+    // rows 2y and 2y + 1 of the two lanes in its first cycle and the rows
+    // below in its second, four updates in distinct banks in each.
     function quad_t pressure_quad(input int p);
       quad_t quad;
       int    x;
@@ -535,11 +547,25 @@ package sfb_top_tb_pkg;
       int    kind;
       int    lines_expected;
       int    steer_expected;
-      x    = pressure_x[p];
-      y    = PRESSURE_ROW;
-      kind = pressure_count[p] % 12;
-      quad = empty_quad(p, p);
+      int    updates_expected;
+      int    loads [$];
+      x                = pressure_x[p];
+      y                = PRESSURE_ROW;
+      kind             = pressure_count[p] % 12;
+      quad             = empty_quad(p, p);
+      updates_expected = 0;
       case (kind)
+        1, 6, 11: begin
+          if (1024 * x + 524288 > 1048575) begin
+            fail($sformatf("bench: pressure quads of partition %0d have run off the grid", p));
+          end
+          quad             = with_lane(quad, 0, 1024 * x, 1024 * y + 512, 8'h10, 0, 0, 0);
+          quad             = with_lane(quad, 1, 1024 * x + 524288, 1024 * y + 1024, 8'h10, 0, 0, 0);
+          lines_expected   = 4;
+          steer_expected   = 2;
+          updates_expected = EIGHT_UPDATES;
+          pressure_x[p]    = x + 1;
+        end
         3, 8: begin
           quad           = with_line(quad, 0, 2 * x, 2 * y);
           lines_expected = 1;
@@ -570,10 +596,13 @@ package sfb_top_tb_pkg;
         end
       endcase
       pressure_count[p]++;
-      if (quad_lane_lines(quad, region_vector()) != lines_expected ||
-          steer_cycles(quad, region_vector()) != steer_expected) begin
-        fail($sformatf("bench: pressure quad of kind %0d has %0d lines in a lane and %0d Steer cycles", kind,
-                       quad_lane_lines(quad, region_vector()), steer_cycles(quad, region_vector())));
+      line_split_loads(quad, region_vector(), loads);
+      if (quad_lane_lines(quad, region_vector()) != lines_expected || loads.sum() != steer_expected ||
+          (updates_expected != 0 &&
+           (quad_updates(quad, region_vector(), 1'b1).size() != updates_expected || loads.size() != 2))) begin
+        fail($sformatf("bench: pressure quad of kind %0d has %0d lines in a lane, %0d Steer cycles in %0d Line split cycles and %0d updates",
+                       kind, quad_lane_lines(quad, region_vector()), loads.sum(), loads.size(),
+                       quad_updates(quad, region_vector(), 1'b1).size()));
       end
       return quad;
     endfunction
@@ -630,11 +659,13 @@ package sfb_top_tb_pkg;
 
     function void accept_quad(input int p, input quad_t quad, input longint cycle, input bit core_running);
       update_queue_t updates;
+      int            loads [$];
       int            id;
       bit            plain;
       partition_model[p].cfg_region_log2 = region_vector();
       plain   = quad_is_plain(quad);
       updates = partition_model[p].accept(quad);
+      line_split_loads(quad, region_vector(), loads);
       id      = record_quad.size();
       record_quad.push_back(quad);
       record_partition.push_back(p);
@@ -646,8 +677,13 @@ package sfb_top_tb_pkg;
       record_timed.push_back(plain && blocking[p] == 0);
       record_plain.push_back(plain);
       record_chained.push_back(chain_watch);
-      record_free.push_back(quad_lane_lines(quad, region_vector()) <= 4 && bank_load(updates) <= 1);
-      record_steer.push_back(steer_cycles(quad, region_vector()));
+      record_free.push_back(quad_lane_lines(quad, region_vector()) <= 4 && loads.sum() == loads.size());
+      record_steer.push_back(loads.sum());
+      record_load_at.push_back(load_store.size());
+      record_split.push_back(loads.size());
+      foreach (loads[i]) begin
+        load_store.push_back(loads[i]);
+      end
       record_done.push_back(-1);
       record_first.push_back(update_store.size());
       record_count.push_back(updates.size());
@@ -692,6 +728,7 @@ package sfb_top_tb_pkg;
       if (record_chained[id]) begin
         chain_judge(p, id);
       end
+      record_holds(p, id);
       last_done[p] = cycle - 1;
       if (record_timed[id]) begin
         timed_quads++;
@@ -707,35 +744,109 @@ package sfb_top_tb_pkg;
       end
     endfunction
 
-    // Edge by which a quad in a stream must complete: its own Steer cycles
-    // after the pipeline (specification, section 4.1), or right behind the
-    // quad ahead, two edges for a quad without a bank conflict and its Steer
-    // cycles and one more with a conflict
+    // Edge by which a quad in a stream must complete. Its own latency is 8
+    // edges and one per Steer cycle, to which specification section 4.1 adds
+    // the edges after its acceptance at which quads ahead of it still hold
+    // Line split or Steer. It may also complete right behind the quad ahead,
+    // two edges for a quad without a bank conflict and its Steer cycles and
+    // one more with a conflict, which covers a quad ahead that waited in
+    // Steer for entries (section 4.5).
     function longint chain_bound(input int id, input longint ahead_done);
       longint own;
       longint behind;
-      own    = record_accept[id] + COMPLETE_EDGE - 1 + record_steer[id];
+      own    = record_accept[id] + COMPLETE_EDGE - 1 + record_steer[id] + held_after(id);
       behind = ahead_done + (record_free[id] ? 2 : record_steer[id] + 1);
       return (own > behind) ? own : behind;
     endfunction
 
-    // The figure is the latency less the edges spent behind the quad ahead
+    // Hold edges of the quads ahead that fall after the quad's acceptance
+    function int held_after(input int id);
+      int p;
+      int held;
+      p    = record_partition[id];
+      held = 0;
+      foreach (hold_edges[p][i]) begin
+        if (hold_edges[p][i] > record_accept[id]) begin
+          held++;
+        end
+      end
+      return held;
+    endfunction
+
+    // The figure is the latency less the edges allowed for the quads ahead
     function void chain_judge(input int p, input int id);
       longint bound;
       int     allowed;
+      int     held;
       int     figure;
       bound   = chain_bound(id, last_done[p]);
+      held    = held_after(id);
       allowed = COMPLETE_EDGE - 1 + record_steer[id];
       figure  = int'(record_done[id] - bound) + allowed;
       chain_checked++;
+      if (record_done[id] < record_accept[id] + allowed + held) begin
+        chain_early++;
+      end
       if (record_done[id] > bound) begin
-        fail($sformatf("partition %0d: quad tag %h of %0d Steer cycles: latency %0d, %0d edges after the quad ahead; at most %0d, or %0d behind it",
+        fail($sformatf("partition %0d: quad tag %h of %0d Steer cycles: latency %0d, %0d edges after the quad ahead; at most %0d with %0d held by quads ahead, or %0d behind it",
                        p, record_quad[id].tag, record_steer[id], record_done[id] - record_accept[id],
-                       record_done[id] - last_done[p], allowed, record_free[id] ? 2 : record_steer[id] + 1));
+                       record_done[id] - last_done[p], allowed + held, held,
+                       record_free[id] ? 2 : record_steer[id] + 1));
       end
       if (record_free[id] && figure > chain_latency_max) begin
         chain_latency_max = figure;
       end
+    endfunction
+
+    // Edges at which a completed quad held Line split or Steer, counted back
+    // from its last Steer edge, as the partition's testbench counts them.
+    // Its Line split cycles follow each other in Steer with no gap, and each
+    // holds Steer in all but its last edge there. Line split holds in the
+    // edge of each of its cycles but the last. It gives each later cycle in
+    // the edge at which the cycle before enters Merge, and the first in the
+    // latest edge before that in which no quad ahead holds. Edges that no
+    // quad in flight can count are dropped.
+    function void record_holds(input int p, input int id);
+      longint steer_end;
+      longint steer_start;
+      longint split_edge;
+      int     first;
+      int     last;
+      first     = record_load_at[id];
+      last      = record_split[id] - 1;
+      steer_end = record_done[id] - (COMPLETE_EDGE - STEER_EDGE);
+      for (int index = last; index >= 0; index--) begin
+        steer_start = steer_end - load_store[first + index] + 1;
+        for (longint held = steer_start; held < steer_end; held++) begin
+          hold_edges[p].push_back(held);
+        end
+        if (index <= last - 2) begin
+          hold_edges[p].push_back(steer_start - 1);
+        end
+        if (index == 0 && last >= 1) begin
+          split_edge = steer_start - 2;
+          while (held_edge(p, split_edge)) begin
+            split_edge--;
+          end
+          hold_edges[p].push_back(split_edge);
+        end
+        steer_end = steer_start - 1;
+      end
+
+      for (int i = hold_edges[p].size() - 1; i >= 0; i--) begin
+        if (pending[p].size() == 0 || hold_edges[p][i] <= record_accept[pending[p][0]]) begin
+          hold_edges[p].delete(i);
+        end
+      end
+    endfunction
+
+    function bit held_edge(input int p, input longint number);
+      foreach (hold_edges[p][i]) begin
+        if (hold_edges[p][i] == number) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
     endfunction
 
     function int pending_total();
@@ -776,6 +887,7 @@ package sfb_top_tb_pkg;
     function void core_reset_released(input longint cycle);
       for (int p = 0; p < PARTITIONS; p++) begin
         pending[p].delete();
+        hold_edges[p].delete();
         blocking[p] = 0;
         partition_model[p].reset();
       end
