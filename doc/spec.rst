@@ -630,10 +630,11 @@ Tag macros, 8 x 6.08 x 16.8 um         817
 Core at 52%                            11,420      about 151 x 76 um
 =====================================  ==========  ====================================
 
-Two banks stacked in one column need a core at least 69.4 um tall (two line
-macros of 33.6 um and two margins of 1.1 um). The floorplan script places the
-four banks in two columns of two when the core is at least that tall, and in
-one row otherwise. Data flows from west to east. The west 40% holds the input
+The four banks stand in one row along the south edge. Two banks stacked in
+one column need a core at least 69.4 um tall (two line macros of 33.6 um and
+two margins of 1.1 um), which the partition has, but with two columns of two
+the 64-entry eviction queue and its entry clocks overflowed the channel
+between the stacked banks. Data flows from west to east. The west 40% holds the input
 registers, footprint, line split, merge and steer. The east 60% holds the
 banks. In each bank the two tag macros are stacked with their pins facing west
 into the decide logic, and the line macro is mirrored (MY) beside them with its

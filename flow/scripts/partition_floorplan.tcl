@@ -102,10 +102,11 @@ set line_height  [micron [[$db findMaster fakeregfile_128x64] getHeight]]
 set bank_width   [expr {$tag_width + $line_width}]
 
 # Banks fill the east part of the core. Two stacked banks need the full
-# height, else all four stand in one row along the south edge.
+# height, else, or where the settings ask, all four stand in one row along
+# the south edge.
 set bank_left    [expr {$core_left + $front_fraction * $core_width}]
 set bank_region  [expr {$core_right - $bank_left}]
-if {$core_height >= $stacked_height} {
+if {$banks_stacked && $core_height >= $stacked_height} {
   set columns 2
   set bank_slots {{0 north} {0 south} {1 north} {1 south}}
 } else {

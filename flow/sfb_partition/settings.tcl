@@ -22,8 +22,12 @@ set utilization    0.52
 set aspect_ratio   2.0
 set core_margin    0.54
 
-# Two banks stacked need two line macros and two 1.1 um margins.
+# Two banks stacked need two line macros and two 1.1 um margins. The banks
+# stand in one row along the south edge all the same, because the eviction
+# queue's 64 entries and their clock trees overflowed the channel between
+# stacked banks, which global routing could not clear.
 set stacked_height 69.4
+set banks_stacked  0
 set front_fraction 0.40
 set macro_halo     1.08
 set tap_distance   25
@@ -75,7 +79,8 @@ set macro_strap_m5 {-width 0.216 -spacing 0.384 -pitch 1.2 -offset 0.6}
 # Placement
 # ============================================================================
 
-set place_density  0.62
+# Spread that leaves the queue's entry clocks room above the banks
+set place_density  0.56
 set spare_cells    {NAND2x1_ASAP7_75t_R 4 NOR2x1_ASAP7_75t_R 4 INVx1_ASAP7_75t_R 4
                     AO22x1_ASAP7_75t_R 2 OAI21x1_ASAP7_75t_R 2 XOR2x1_ASAP7_75t_R 2}
 
