@@ -347,16 +347,18 @@ the pin for a lag of two, and did not fail there.
 2 Mutants
 =========
 
-``signoff`` draws 30 mutants over all modules and 20 in control logic. The
-partition's benches catch all 50. With the relay column the top's benches
-catch 29 of 30 and 18 of 20, one being proved equivalent. The arbiter's
-round-robin mutant is caught by the rotation check of ``credit_race``. The
-following table gives the top's three survivors, numbered as drawn on the
-RTL with the column's reset registers (commit ``8dfdaa6``), where the same
-three faults survive as before under new numbers. The mutant runs simulate a
-flattened netlist, in which the copy probe of section 1.2 does not bind, so
-the checks named here fail only in the runs with the probes and the count
-above stays.
+``signoff`` draws 30 mutants over all modules and 20 in control logic. On
+the current RTL the partition's benches catch 30 of 30 and 19 of 20 (run
+``fn_partition3``), and the top's 29 of 30 and 18 of 20 (run ``fn_top3``).
+The partition's survivor is 92 of the control draw, described below with
+the second draw, where it also survives. The arbiter's round-robin mutant
+is caught by the rotation check of ``credit_race``. The following table
+gives the top's three survivors, numbered as drawn on the current RTL,
+where the same three faults survive as on the RTL with the column's reset
+registers (commit ``8dfdaa6``) under the numbers 19, 99 and 105. The
+mutant runs simulate a flattened netlist, in which the copy probe of
+section 1.2 does not bind, so the checks named here fail only in the runs
+with the probes and the count above stays.
 
 =========  ===================================  ==================================  ==============================
 Level      Survivor                             Reason no port shows it             Check in the RTL runs
@@ -365,16 +367,17 @@ Top        19, ``sfb_descriptor_copy.sv``:      the copy can differ from the APB
            map 2 loaded on every copy           registers only in base or size of   a copy naming it
                                                 a disabled map, whose lines are
                                                 dropped and counted alike
-Top        99, ``sfb_apb_registers.sv``: copy   the core reads it only while the    ``apb_reset``, ``both_reset``:
-           map follows the APB address          launching ``MAP_CTRL`` access       selection changed while
+Top        100, ``sfb_apb_registers.sv``:       the core reads it only while the    ``apb_reset``, ``both_reset``:
+           copy map follows the APB address     launching ``MAP_CTRL`` access       selection changed while
                                                 holds ``paddr`` stable, and a full  requested, by the read of map
                                                 copy ignores it                     7 during the full copy after
                                                                                     an APB reset
-Top        105, ``sfb_apb_registers.sv``:       no reachable state launches on a    none
+Top        106, ``sfb_apb_registers.sv``:       no reachable state launches on a    none
            launch ignores a busy channel        busy channel
 =========  ===================================  ==================================  ==============================
 
-Survivors 19 and 99 were also judged at the ports (probe run
+Survivors 19 and 99 (now 100) were also judged at the ports, on the RTL of
+commit ``8dfdaa6`` (probe run
 ``mutant_port_hash_probe``, on the mutant netlist of sign-off run
 ``sfb_top_eco3p``, rebuilt as its mutant runs are). A copy of the bench
 hashed every top output (``req_ready``, ``cpl_*``, ``l2_*``, ``apb_*``) at
@@ -388,7 +391,7 @@ enabled map, which section 5.4 refuses. One that shows 99 needs ``paddr`` to
 change in an access phase, which APB3 forbids. Both therefore stand as
 survivors of the sign-off count, and only the copy probe sees them.
 
-Mutant 105 changes no reachable state, so no check can catch it. A
+Mutant 106 (105 on that RTL) changes no reachable state, so no check can catch it. A
 ``MAP_CTRL`` copy starts only after the full copy has been acknowledged, and
 the access that started the previous copy stays in its access phase until the
 acknowledge has returned. A reset of either domain returns both ends of the

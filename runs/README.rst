@@ -226,6 +226,27 @@ runs/excerpts/sfb_top_release.txt,
 runs/excerpts/sfb_partition_revb_release.txt,
 runs/excerpts/sfb_top_revb_release.txt).
 
+The runs on the mended RTL are recorded in runs/mended_design.rst.
+partition_route_5a placed the partition with the one-cycle credit return
+taken straight from Line split and was stopped in global routing;
+partition_route_5 is the run with the registered return (commit
+``656650f``), stopped after 2 h 13 min of global routing that did not
+converge. The six partition_trial rows ran from floorplan to the tree
+stage at three or four threads with one or two settings changed each (the
+front's share of the width, the placement density, the clock clusters,
+the banks in one row), and their overflow
+is a probe's global route of the tree stage's database with no congestion
+iteration, against 4,976 for partition_route_5 by the same probe.
+partition_trial_density56's global routing was also run in full and
+stopped after 99 extra iterations. partition_route_6 is the one-row trial
+at density 0.56 routed in full, whose global routing ended with no
+overflow (runs/mended_design.rst, section 4).
+top_preview_2 (commit ``0fb0bb4``, with the relays' new cells over the
+partition pins; runs/mended_design.rst, section 2) and top_preview_3 ran
+the top's stages through the tree on placement views of the partition,
+the second on partition_route_5a's. fn_partition3 and fn_top3 are sign-off's function groups
+(lock, design, bench, coverage, mutants) at both levels on the mended RTL.
+
 ==================================  ============  ========  ===========  ========  ========  =====  =======
 Run                                 Stage         WNS       TNS          Hold      Overflow  DRC    Area
 ==================================  ============  ========  ===========  ========  ========  =====  =======
@@ -355,6 +376,17 @@ top_mutants_seed2c                  mutants       -         -            -      
 make_signoff_clean_1                clock ECO     2.0       0.0          2.8       -         -      -
 top_preview_1 (cap)                 cts           -102.5    -1,736.8     -16.0     -         -      -
 top_preview_1 (balance)             cts           -102.5    -1,736.8     -16.0     -         -      -
+top_preview_2                       cts           -185.3    -         -         -         -      -
+top_preview_3                       cts           -154.7    -17,985.7    -66.5     -         -      -
+partition_route_5a                  cts           -73.8     -250.4       5.3       stopped   -      -
+partition_route_5                   cts           -50.2     -132.5       7.2       stopped   -      -
+partition_trial_front30             cts           -20.0     -47.2        6.3       6,705     -      -
+partition_trial_density56           cts           -58.1     -339.5       7.7       3,494     -      -
+partition_trial_cluster30           cts           -61.0     -139.2       6.7       4,968     -      -
+partition_trial_density50           cts           -92.4     -379.8       5.6       3,182     -      -
+partition_trial_row                 cts           -67.1     -150.9       7.6       3,336     -      -
+partition_trial_row_density56       cts           -33.4     -82.3        7.5       2,759     -      -
+partition_route_6                   groute        -41.9     -86.4        -8.5      0         -      -
 ==================================  ============  ========  ===========  ========  ========  =====  =======
 
 The following table gives the records of the runs that decided something.
@@ -392,16 +424,24 @@ partition_area.rst              the partition's area by class and stage
 port_clocks.rst                 the port registers' clock spread at SS
 partition_clock_eco.rst         the partition's clock ECO and its probes
 make_signoff_clean.rst          make signoff from a clean checkout, first run
+mended_design.rst               the mended design, its checks and its new layout
 ==============================  ===================================================
 
 Layout pictures
 ===============
 
-Both pictures are drawn north up by KLayout from the DEF, read with the
+The pictures are drawn north up by KLayout from the DEF, read with the
 kit's LEF files, and give one box for each placed cell. Fill, decap and tap
-cells are left out. They are written by ``make partition-picture`` and
+cells are left out. Two are written by ``make partition-picture`` and
 ``make top-picture``, which read an existing database and never start a flow
 stage.
+
+``sfb_partition_mended_grt.png`` shows the mended partition after global
+routing (stage ``5_1_grt`` of run ``partition_route_6``), with its four
+banks in one row along the south edge. It was drawn by the same script,
+flow/scripts/layout_picture.py, with the arguments of ``make
+partition-picture``, from a DEF that ``write_def`` wrote of that stage's
+database, since the make rule reads only the final database.
 
 ``sfb_partition_layout.png`` shows the partition's final database, the
 third timing ECO's stage ``7_eco`` (run ``partition_eco_3``, commit

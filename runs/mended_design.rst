@@ -1,0 +1,272 @@
+.. ============================================================================
+.. mended_design.rst
+.. Record of the mended RTL, constraints and flow, and their new layout
+.. ============================================================================
+
+=======================================
+Mended design and its layout, first run
+=======================================
+
+Six defects were found in both revisions by simulation at the top's ports
+and by reading the constraints and flow. Each is mended at its cause in
+commits ``532bf87`` to ``0fb0bb4``, each with a check that failed before
+the mend. Two of the mends left cases that they did not cover, which
+commits ``99c726d`` to ``f9e594b`` mend (section 3). The mends change the partition's RTL (Steer and Merge), the top's
+RTL (relays, flush control, descriptor copy), both shift SDCs, the top's
+functional SDC and the top's floorplan, relay and abstract scripts, so both
+levels are laid out again from their sources rather than by ECO. This
+record gives the checks and the part of the new layout that has run
+(sections 4 and 5), which did not reach global routing's end.
+
+1 Defects, mends and checks
+===========================
+
+The following table gives each defect, its mend and the check that shows
+it. The before figures are from the RTL or scripts of commit ``67b9045``
+(``8e98c2d`` for the combined flush, ``532bf87`` for the shift SDC).
+
+=====================  ==================================  ===================================  ==================================
+Defect                 Mend                                Check                                Before and after
+=====================  ==================================  ===================================  ==================================
+Region size at an APB  the descriptor copy keeps each      top bench ``region_hold`` (in the    fourth small quad 87,423 cycles
+reset                  map's region size until the map is  ``apb_reset`` run)                   after acceptance, fifth 169,977;
+                       copied again                                                             now one per cycle behind the
+                                                                                                large quad
+Eviction credits       a Steer cycle that fits what is     ``evict_pressure`` at both levels    latencies up to 235 edges,
+                       left of its reservation issues at   (new partition run, a phase of the   ``latency_cycles`` 79 (partition)
+                       once; a waiting cycle raises the    top's ``workload``)                  and 72 (top); now 10 at both,
+                       acceptance threshold                                                     seeds 1 to 5
+Column multicycles     bare registers in each relay on     own check ``column_registers.py``    280 of 280 pin bits without a
+                       ``flush_req``, ``cfg_valid``,       (also a landing step)                bare register at both ends; now
+                       ``cfg_region_log2`` and                                                  280 of 280 with one
+                       ``flush_done``; exceptions removed
+Drop-count snapshot    no reset on ``drop_snapshot``       top bench ``drop_snapshot`` (in the  9 of 24 reset offsets read 0 with
+                                                           ``core_reset`` run)                  the flush shown done; now none
+Combined flush         the flush records that it owes an   top bench ``combined_flush`` (in     MAP_CTRL write done during the
+                       APB reset and holds the copy        the ``apb_reset`` run)               flush, 32 lines at the new
+                                                                                                address; now none
+Top clock pin          pin inside the north edge;          own check ``layout_targets.tcl``     ``core_clk`` outside, 11 abstract
+                       abstracts clipped at both levels                                         rectangles beyond the size; now
+                                                                                                none (scratch top floorplans)
+Shift timing           scan enable held at the scan        own check ``shift_links.tcl`` (also  7,881 of 10,372 scan inputs
+                       flops' SE pins in both shift SDCs   a landing step)                      without a hold check (placed
+                                                                                                partition); now none
+=====================  ==================================  ===================================  ==================================
+
+The combined flush was found while the APB reset's documentation was
+mended: a ``CONTROL.flush`` written after an APB reset and before the
+reset's own flush started was served by that flush with the descriptor
+hold off.
+
+With the old shift SDC the placed partition had 6,641 endpoints with a hold
+check in shift mode. With the new one it has 22,310, so 15,669 endpoints
+had gone untimed, most of them the scan inputs behind clock gates.
+
+The sign-off command's design and bench groups pass at both levels on the
+new benches (14 and 16 items). The own checks ``column_probes`` (12 runs
+with every probe, 3 ``reset_skew``, 3 ``reset_lead``) and ``reset_xcheck``
+at both levels pass on the mended RTL. The partition's coverage and
+mutants (run ``fn_partition``) pass with 99.3% of lines, 98.6% of
+branches, 29 of 30 mutants and 18 of 20 in control. Two of its three
+survivors lie in the changed Steer logic (11, the acceptance term of
+``room_after_accept``, and 107, the credit term of the stall prediction).
+
+2 Top relays on the placement views
+===================================
+
+A scratch run of the top's stages on the placed partition's views (run
+``top_preview_2``, four threads, a clone of commit ``2a710ca``) found the
+inverter behind each relay's new ``flush_req`` and ``cfg_*`` registers
+lifted into the strip with the top's other loose gates. Each path then ran
+600 um north and back to the partition's pin:
+
+.. code-block:: text
+
+   gen_relay[7].u_evict_relay.flush_req$_DFF_P_/QN  1184.4
+   wire20320/Y (x 100.5, y 102.3)                   1224.9
+   _42937_/Y (INVx13, x 86.7, y 818.1)              1839.9
+   u_partition_7/flush_req                          2315.4   slack -617.1
+
+The relay's cells are now found backwards from the partition's
+``flush_req`` and ``cfg_*`` pins as from ``evict_ready``, and a cell that
+drives a partition pin stands over that pin (commit ``0fb0bb4``). The
+following table gives the tree stage's figures on the placement views.
+
+======================================  ==================  ==================
+Figure at the tree stage (SS, func)     ``2a710ca``         ``0fb0bb4``
+======================================  ==================  ==================
+Cells in each relay                     153                 187
+Setup WNS                               -617.1 ps           -185.3 ps
+Failing setup endpoints                 1,257               485
+Worst endpoint                          ``u_partition_7``   ``u_partition_0``
+                                        ``/flush_req``      ``/req_valid``
+======================================  ==================  ==================
+
+The remaining misses are the partitions' ``req_valid`` (-185.3 ps), relay
+7's long hop (-162.0 ps) and ``l2_ready`` (-151.6 ps), on views that carry
+no routed partition. The hold figures of this run include the partitions'
+inputs, which the placement views leave out of hold repair.
+
+3 Two further mends
+===================
+
+The following table gives the two cases that the first mends left, their
+mends and checks. The before figures are from the RTL of commit
+``aead2de``.
+
+=====================  ==================================  ===================================  ==================================
+Defect                 Mend                                Check                                Before and after
+=====================  ==================================  ===================================  ==================================
+Region size at the     the full copy that follows an APB   top bench ``drops_after_copy`` and   ``DROP_COUNT`` +40 for ten
+full copy after an     reset leaves every map's region     ``region_after_copy`` (in the        one-line quads, three small quads
+APB reset              size while ``cfg_valid`` is high    ``apb_reset`` run)                   open 2,001 edges after the large
+                       (``99c726d``)                                                            one; now +10, and 1 to 8 edges
+Eviction credits of    a quad reserves eight entries and   eight-update quads in                ``latency_cycles`` 35 at both
+quads of eight         returns four one cycle after Line   ``evict_pressure`` (partition) and   levels (24 of 41 and 195 of 328
+updates                split takes it in one cycle, and    in the top's ``workload``            such quads late); now 10
+                       the queue holds 64 entries
+                       (``2a32a74``, ``656650f``)
+=====================  ==================================  ===================================  ==================================
+
+The depth was found by bench trials on the partition. With the return
+taken straight from Line split's walk, 56 entries gave 0.871 quads per
+cycle in the workload run, 60 gave 1.000 and 64 also kept the conflicts
+run's quads of more than four updates within their Steer cycles. With the
+return from a register, 60 entries give 0.926 and 64 give 1.000. Synthesis
+of the partition gives 52,958 cells and 12,542 flops, against 47,399 and
+10,372 before.
+
+Both benches' latency judges were stricter than specification section 4.1
+once the reservation moved: a quad accepted while a quad ahead held Steer
+for a bank conflict, and still in Footprint C, could not close up behind
+it and completed up to 3 edges later than the judge allowed, which is what
+4.1 allows. Both judges now count those edges. The partition's function
+run ``fn_partition3`` (lock, design, bench, coverage, mutants, at commit
+``59d39df``) passes with 99.27% of lines, 98.66% of branches, 30 of 30
+mutants and 19 of 20 in control (survivor 92, in the flush's idle term).
+
+4 Partition layout
+==================
+
+The first placement (run ``partition_route_5a``, commit ``73fb746``) took
+the one-cycle return straight from Line split into Steer's credit adder.
+That path ran from Line split's ``continuing`` register through the walk's
+end test, the adder and the request buffer's ready register:
+
+.. code-block:: text
+
+   before setup repair: WNS -130.7 ps, TNS -4435.2 ps
+     -130.7  u_line_split.continuing$_SDFFE_PN0P_/QN   u_line_split.cursor_x_next_last[0]$_DFF_P_/D
+     -114.5  u_line_split.continuing$_SDFFE_PN0P_/QN   u_steer.steer_stall$_SDFF_PN0_/D
+     -104.9  u_line_split.continuing$_SDFFE_PN0P_/QN   u_steer.credits[6]$_SDFF_PN1_/D
+
+The return now comes from a register (commit ``656650f``), and run
+``partition_route_5`` (commit ``656650f``, eight threads) placed with
+-4.5 ps before repair. The floorplan sizes the outline at 52% of the cells
+and macros as before, which now gives 197.10 x 98.55 um (51.94% at the
+outline) against the 186.84 x 93.42 um of the freeze. The locked die-area
+goal (17,280 to 17,630 um2) is therefore listed in ``signoff/pending``.
+
+=============================  ====================  ====================
+Figure                         RTL of ``532bf87``    RTL of ``656650f``
+=============================  ====================  ====================
+Synthesized cells              47,399                52,958
+Outline                        186.84 x 93.42 um     197.10 x 98.55 um
+Setup before repair (SS)       -12.2 ps              -4.5 ps
+Tree stage setup (SS)          -47.0 ps              -50.2 ps
+Tree stage hold (FF)           +6.4 ps               +7.2 ps
+Global routing                 36 extra iterations   stopped after 2 h 13 min,
+                                                     326 extra iterations
+=============================  ====================  ====================
+
+Global routing did not converge. The router ran its extra iterations four
+times over, each time after it had dropped the spacing rule of one of the
+eviction queue's entry clocks, and it was stopped. A probe routed the tree
+stage's database with no congestion iteration to read where the demand
+lies (4,976 overflow against 1,384 for the RTL of ``532bf87``, and 879 on
+the placed database before the tree). The following excerpt gives the
+overflow summed over 20 um squares, south at the bottom:
+
+.. code-block:: text
+
+   y\x    0    20    40    60    80   100   120   140   160   180
+   80     0     0     0     0     0    20     0    54    33     0
+   60     0     0     0     0     0    75    86    75   347     2
+   40     0     0     1    14     2   324  7575  8155  5614     0
+   20     0     0     0    27     0   257    30   135   327     8
+    0     0     0     0     0     1    82     0    60    26     0
+
+Nearly all of it lies in the channel between the north and south banks,
+where the 6,035 cells of the eviction queue stand among the banks' decide
+and write logic, and the sources listed at those cells are the queue's
+column data and its 64 entry clocks. The tree multiplies the demand by
+5.7, against 1.4 times in the old layout: each of the 64 entries has a
+clock gate whose 89 flops stand far apart, so each entry clock gets a
+tree of its own across the channel.
+
+Placement trials, each through the tree stage with three or four threads
+and routed by the same probe, gave the following figures. The one-row
+trials set the height that the floorplan script needs for stacked banks
+above the core's, so that all four banks stand along the south edge and
+the logic has the whole north part of the east 60%.
+
+============================================  ==============  ==================
+Trial                                         Overflow        Tree stage setup
+============================================  ==============  ==================
+As run: front 40%, density 0.62, clusters 20  4,976           -50.2 ps
+Front 30%                                     6,705           -20.0 ps
+Density 0.56                                  3,494           -58.1 ps
+Clusters of 30 within 60 um                   4,968           -61.0 ps
+Density 0.50                                  3,182           -92.4 ps
+Banks in one row along the south edge         3,336           -67.1 ps
+Banks in one row, density 0.56                2,759           -33.4 ps
+============================================  ==============  ==================
+
+The density 0.56 trial was also routed in full at eight threads: its
+global routing ran 99 extra iterations in 37 minutes, dropped the spacing
+rule of one entry clock and was stopped. The one-row trial at density 0.56
+was then routed in full (run ``partition_route_6``, eight threads, commit
+``f9e594b`` with the two settings). Its global routing ended with no
+overflow after 43 extra iterations:
+
+.. code-block:: text
+
+   Total          2050705        848813           41.39%             0 /  0 /  0
+   groute: after global routing: setup WNS -270.6 ps TNS -17026.5 ps, hold WNS -111.5 ps TNS -13445.4 ps
+   groute: after repair: setup WNS -41.9 ps TNS -86.4 ps, hold WNS -8.5 ps TNS -13.9 ps
+   5_1_grt SS: clock mean 396.1 ps, all registers 350.8 to 563.7 ps, port registers -41.1 to -1.7 ps from the mean
+   5_1_grt: slew violations 21, capacitance 0
+
+The RTL of ``532bf87`` had -41.7 ps of setup and +10.1 ps of hold at the
+same stage, its registers' clock from 301.8 to 407.2 ps and no slew
+violation. The new layout's hold miss, its 21 slew violations and its
+clock spread, which was 338.5 to 400.6 ps after the tree, have not been
+read path by path. Both settings are now the flow's (banks in one row,
+placement density 0.56). Its detailed routing was started at eight threads and had 26,588
+violations after its first iteration, in 21 minutes, against 20,480 in
+14.6 minutes for the RTL of ``532bf87``, whose routing ended with none.
+
+
+5 Top on the placement views
+============================
+
+A scratch run of the top's stages (run ``top_preview_3``, four threads,
+commit ``73fb746``, on the placement views of the partition with the
+return straight from Line split) took the wider partition: its floorplan
+gave a die of 212.592 x 906.660 um with partitions of 196.560 x 98.280 um.
+After the tree it had -154.7 ps of setup at SS with 382 failing endpoints,
+against -185.3 ps for ``top_preview_2``. Its hold figures include the
+partitions' inputs, which the placement views leave out of hold repair.
+
+6 What did not run
+==================
+
+On the mended RTL no partition run has gone past detailed routing, so
+there is no timing ECO, clock ECO, supply patch, view or sign-off run of
+the partition, no revision B ECO on it, no top on its final views, and no
+sign-off run of any of the four configurations. The hold miss, slew
+violations and clock spread of ``partition_route_6`` after global routing
+have not been read path by path. The last signed-off layouts are those of
+the RTL of commit ``67b9045``. The partition's ECO stage, which had
+stopped at -1.0 ps of hold at FF on the RTL of ``532bf87``, now repairs
+with 4 ps of margin (commit ``73fb746``), which has not run.
