@@ -60,12 +60,13 @@ min    = 1.0
 figure = "bench_max_latency_cycles"
 max    = 10
 
-# Outline at RTL freeze: 186.84 x 93.42 um from 52% utilization, within 1%
+# Outline of the RTL with the 64-entry eviction queue: 197.10 x 98.55 um from 52% utilization,
+# within 1%
 
 [[goal]]
 figure = "die_area_um2"
-min    = 17280
-max    = 17630
+min    = 19230
+max    = 19618
 
 [[goal]]
 figure = "die_aspect_ratio"

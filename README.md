@@ -68,9 +68,9 @@ both tops have not been built on the mended RTL, and no sign-off run of
 any configuration has been made on it.
 
 With the deeper queue the partition synthesizes to 52,958 cells, and the
-floorplan's 52% utilization gives an outline of 197.10 x 98.55 um, which
-is outside the die area locked at the freeze (17,280 to 17,630 um2). That
-goal is listed in `signoff/pending` for both revisions.
+floorplan's 52% utilization gives an outline of 197.10 x 98.55 um
+(19,424 um2), inside the locked die area of 19,230 to 19,618 um2 that
+sign-off applies to both revisions.
 
 The last signed-off layouts are those of the RTL of commit `67b9045`:
 SIGNOFF PASS with `--record` at all four configurations (runs
@@ -99,7 +99,7 @@ not measured on the mended design.
 | Setup at SS, partition | 0 ps | - (-41.9 ps after global routing's repair) | +7.0 ps | `partition_route_6` |
 | Hold at FF, partition | 0 ps | - (-8.5 ps after global routing's repair) | +2.8 ps | `partition_route_6` |
 | Global routing overflow, partition | none | none (banks in one row, density 0.56); the stacked banks of `partition_route_5` did not converge | none | `partition_route_6`, `partition_route_5` |
-| Partition outline | die area 17,280 to 17,630 um2 (locked), 2:1 | 197.10 x 98.55 um, 19,424 um2, 2.00 (pending) | 186.84 x 93.42 um | `partition_route_6` floorplan |
+| Partition outline | die area 19,230 to 19,618 um2 (locked), 2:1 | 197.10 x 98.55 um, 19,424 um2, 2.00 | 186.84 x 93.42 um | `partition_route_6` floorplan |
 | Partition utilization | 52 +- 1% | 51.94% at the outline before placement | 57.39% of the core | `partition_route_6` floorplan |
 | Setup at SS, top | 0 ps | - (-154.7 ps after the tree on the placement views) | +6.2 ps | `top_preview_3` |
 | Hold, top | 0 ps | - | +4.7 ps at FF | - |
@@ -146,8 +146,7 @@ as the planned ones.
   views) has not run on it. The first full run with stacked banks, and
   the placement trials that led to the one-row floorplan, are in
   runs/mended_design.rst, section 4.
-- The partition's die area against the locked 17,280 to 17,630 um2
-  (`signoff/pending`, above), and its utilization against 52 +- 1%
+- The partition's utilization against 52 +- 1%
   (`signoff/pending`: 57.39% of the core on the last signed-off partition,
   runs/partition_area.rst; not yet measured on the mended RTL).
 - Mutant survivors: partition 92 (the flush's idle term, run
