@@ -31,6 +31,37 @@ foreach inst [$block getInsts] {
   dict set buffer_nets [$inst getName] $nets
 }
 
+# The cells that an edit adds, or gives a master of another footprint, have
+# their signal nets routed again. A swap between threshold flavors keeps the
+# footprint and the wires.
+proc cell_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+proc edited_cells {masters_before} {
+  global buffer_nets
+  set edited {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $masters_before $name]} {
+      set before [dict get $masters_before $name]
+      if {[regsub {_(R|L|SL)$} $before {}] eq [regsub {_(R|L|SL)$} $master {}]} continue
+    }
+    lappend edited $name
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets [$net getName] }
+    }
+    dict set buffer_nets $name $nets
+  }
+  return $edited
+}
+
 remove_fillers
 
 # The trim re-estimates the wires after each round. Here the extracted
@@ -73,6 +104,56 @@ foreach pin_name [lsort -unique $slew_pins] {
 puts "eco: [llength $slew_pins] pins over the slew limit, [llength $lvt_swaps] drivers to LVT ($lvt_swaps)"
 puts "eco: slew violations after the swaps [sta::max_slew_violation_count]"
 
+# A slew miss that the swap leaves lies behind a wire too long for any cell
+# of the driver's footprint: the 64-entry eviction queue put twelve of its
+# clock gates 60 um from the scan enable's buffer, whose branch reached
+# 609 ps at their SE pins after global routing (run partition_route_6).
+# The resizer buffers such nets, with the scan enable freed as at
+# placement, since it leaves a constant net as it is. Each new buffer's
+# nets are routed again below.
+set slew_buffers {}
+if {[sta::max_slew_violation_count] > 0} {
+  set masters_before [cell_masters]
+  unset_case_analysis [get_ports $scan_enable]
+  repair_design
+  set_case_analysis 0 [get_ports $scan_enable]
+  set slew_buffers [edited_cells $masters_before]
+}
+puts "eco: [llength $slew_buffers] cells added or resized on nets over the slew limit ($slew_buffers)"
+puts "eco: slew violations after the buffers [sta::max_slew_violation_count]"
+
+# The resizer times new wires by its wire-load estimate, which kept the
+# scan enable's branch (580 ps on the extracted wire, 31 ps at its driver)
+# under the limit. The loads that still miss on a net get a buffer of their
+# own at their centroid, and the net and the buffer's net are routed again.
+report_check_types -max_slew -violators > $build_dir/reports/7_eco_slew_after.rpt
+set slew_report [open $build_dir/reports/7_eco_slew_after.rpt]
+set slew_loads {}
+foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} [read $slew_report]] {
+  set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+  if {[get_property $pin direction] ne "input"} continue
+  dict lappend slew_loads [get_full_name [get_nets -of_objects $pin]] $pin
+}
+close $slew_report
+set micron [$block getDbUnitsPerMicron]
+dict for {net_name pins} $slew_loads {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $pins]
+  set masters_before [cell_masters]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets [string map {[ \\[ ] \\]} $net_name]] -load_pins $pins \
+    -location [list [expr {$sum_x / $count / $micron}] [expr {$sum_y / $count / $micron}]] \
+    -buffer_name eco_slew_buffer -net_name eco_slew_net
+  lappend slew_buffers {*}[edited_cells $masters_before]
+}
+puts "eco: [dict size $slew_loads] nets with loads over the slew limit buffered at those loads"
+puts "eco: slew violations after the load buffers [sta::max_slew_violation_count]"
+
 # A clock gate is clocked about 230 ps before the registers it gates, so its
 # enable has the least room of any path. Where placement left a gate's
 # enable driver far from it, and that driver loads the enable alone, the
@@ -81,7 +162,7 @@ puts "eco: slew violations after the swaps [sta::max_slew_violation_count]"
 set moved_drivers {}
 foreach path [find_timing_paths -path_delay max -scenes SS -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
   set endpoint [get_property $path endpoint]
-  set gate [$block findInst [get_full_name [get_cells -of_objects $endpoint]]]
+  set gate [sta::sta_to_db_inst [get_cells -of_objects $endpoint]]
   if {![string match ICG* [[$gate getMaster] getName]]} continue
   set net [[$gate findITerm ENA] getNet]
   set driver ""
@@ -100,6 +181,57 @@ foreach path [find_timing_paths -path_delay max -scenes SS -slack_max 0 -group_p
   }
 }
 puts "eco: [llength $moved_drivers] clock-gate enable drivers moved beside their gates ($moved_drivers)"
+
+# A clock gate whose enable still misses takes the LVT cell of its
+# footprint, whose setup time at SS is about 20 ps shorter, and if it still
+# misses, a buffer on its clock pin, which clocks the gate and its
+# registers about 29 ps later at SS. The eviction queue's output and spare
+# gates, 40 um from the evict_ready pin in the one-row floorplan, missed by
+# 46.3 and 42.0 ps after detailed routing (run partition_route_6), by 25.2
+# and 23.5 ps with the LVT cell, and met with 3.5 and 5.8 ps with both in a
+# trial on the extracted wires. Their registers, which drive the evict_*
+# pins, stood 58 ps before the partition's mean clock arrival and come
+# closer to it; their input paths from the read slots gain the same.
+proc failing_gates {} {
+  set gates {}
+  foreach path [find_timing_paths -path_delay max -scenes SS -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    set gate [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
+    if {[string match ICG* [[$gate getMaster] getName]]} { lappend gates $gate }
+  }
+  return $gates
+}
+set lvt_gates {}
+foreach gate [failing_gates] {
+  set master [[$gate getMaster] getName]
+  if {![string match *_R $master]} continue
+  $gate swapMaster [[ord::get_db] findMaster [string range $master 0 end-1]L]
+  lappend lvt_gates [$gate getName]
+}
+puts "eco: [llength $lvt_gates] clock gates to LVT ($lvt_gates)"
+set gate_delays {}
+foreach gate [failing_gates] {
+  set clock_net [[$gate findITerm CLK] getNet]
+  lassign [$gate getLocation] x y
+  set masters_before [cell_masters]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [string map {[ \\[ ] \\]} [$clock_net getName]]] \
+    -load_pins [get_pins [string map {[ \\[ ] \\]} "[$gate getName]/CLK"]] \
+    -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+    -buffer_name eco_gate_delay -net_name eco_gate_clock
+  lappend gate_delays {*}[edited_cells $masters_before]
+}
+puts "eco: [llength $gate_delays] clock gates delayed by a buffer on the clock pin ($gate_delays)"
+
+# What setup misses remain, the resizer repairs on the extracted wires; the
+# cells that it adds or resizes have their nets routed again below.
+set masters_before [cell_masters]
+rename estimate_parasitics estimate_parasitics_kept
+proc estimate_parasitics {args} {}
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+rename estimate_parasitics {}
+rename estimate_parasitics_kept estimate_parasitics
+set setup_cells [edited_cells $masters_before]
+puts "eco: [llength $setup_cells] cells added or resized by setup repair ($setup_cells)"
+puts "eco: [slack_line {after setup repair}]"
 
 # ============================================================================
 # Hold at req_valid and core_rst_n for the top
@@ -208,7 +340,7 @@ foreach inst [$block getInsts] {
   dict set locations [$inst getName] [$inst getLocation]
 }
 source $flow_dir/scripts/eco_route.tcl
-if {[llength $removed_buffers] || [llength $moved_drivers] || [llength $port_buffers]} {
+if {[llength $removed_buffers] || [llength $moved_drivers] || [llength $port_buffers] || [llength $slew_buffers] || [llength $gate_delays] || [llength $setup_cells]} {
   eco_detailed_placement
 }
 check_placement -verbose
@@ -227,7 +359,7 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $legalized] cells moved by legalization"
 
 set rerouted_nets {}
-foreach name [concat $removed_buffers $moved_drivers $port_buffers $legalized] {
+foreach name [concat $removed_buffers $moved_drivers $port_buffers $slew_buffers $gate_delays $setup_cells $legalized] {
   if {![dict exists $buffer_nets $name]} continue
   foreach net_name [dict get $buffer_nets $name] {
     set net [$block findNet $net_name]
