@@ -154,34 +154,6 @@ dict for {net_name pins} $slew_loads {
 puts "eco: [dict size $slew_loads] nets with loads over the slew limit buffered at those loads"
 puts "eco: slew violations after the load buffers [sta::max_slew_violation_count]"
 
-# A clock gate is clocked about 230 ps before the registers it gates, so its
-# enable has the least room of any path. Where placement left a gate's
-# enable driver far from it, and that driver loads the enable alone, the
-# driver moves beside the gate. The global router's estimate and repair did
-# not catch such a path in the third run (-35.4 ps at SS).
-set moved_drivers {}
-foreach path [find_timing_paths -path_delay max -scenes SS -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
-  set endpoint [get_property $path endpoint]
-  set gate [sta::sta_to_db_inst [get_cells -of_objects $endpoint]]
-  if {![string match ICG* [[$gate getMaster] getName]]} continue
-  set net [[$gate findITerm ENA] getNet]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-  }
-  if {$driver eq "" || [llength [$net getITerms]] != 2} continue
-  lassign [$gate getLocation] x y
-  $driver setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
-  lappend moved_drivers [$driver getName]
-  foreach iterm [$driver getITerms] {
-    set driver_net [$iterm getNet]
-    if {$driver_net ne "NULL" && [$driver_net getSigType] eq "SIGNAL"} {
-      dict lappend buffer_nets [$driver getName] [$driver_net getName]
-    }
-  }
-}
-puts "eco: [llength $moved_drivers] clock-gate enable drivers moved beside their gates ($moved_drivers)"
-
 # A clock gate whose enable still misses takes the LVT cell of its
 # footprint, whose setup time at SS is about 20 ps shorter, and if it still
 # misses, a buffer on its clock pin, which clocks the gate and its
@@ -220,6 +192,37 @@ foreach gate [failing_gates] {
   lappend gate_delays {*}[edited_cells $masters_before]
 }
 puts "eco: [llength $gate_delays] clock gates delayed by a buffer on the clock pin ($gate_delays)"
+
+# A clock gate is clocked about 230 ps before the registers it gates, so its
+# enable has the least room of any path. Where a gate still misses and its
+# enable driver, far from it, loads the enable alone, the driver moves
+# beside the gate. The move comes last, since it hands the wire to the
+# driver's own fan-in: moved ahead of the steps above, the spare gate's
+# driver left the NOR2 before it driving 40 um, and evict_valid's path
+# through it missed by 37.9 ps after routing (run partition_eco_4). On the
+# earlier RTL the move alone mended such a gate (-35.4 ps at SS).
+set moved_drivers {}
+foreach path [find_timing_paths -path_delay max -scenes SS -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+  set endpoint [get_property $path endpoint]
+  set gate [sta::sta_to_db_inst [get_cells -of_objects $endpoint]]
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set net [[$gate findITerm ENA] getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || [llength [$net getITerms]] != 2} continue
+  lassign [$gate getLocation] x y
+  $driver setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
+  lappend moved_drivers [$driver getName]
+  foreach iterm [$driver getITerms] {
+    set driver_net [$iterm getNet]
+    if {$driver_net ne "NULL" && [$driver_net getSigType] eq "SIGNAL"} {
+      dict lappend buffer_nets [$driver getName] [$driver_net getName]
+    }
+  }
+}
+puts "eco: [llength $moved_drivers] clock-gate enable drivers moved beside their gates ($moved_drivers)"
 
 # What setup misses remain, the resizer repairs on the extracted wires; the
 # cells that it adds or resizes have their nets routed again below.
@@ -334,7 +337,7 @@ set_input_delay {*}$outside -min 0 [get_ports [dict keys $port_hold_gain]]
 set_false_path -hold -from [get_ports core_rst_n]
 puts "eco: [llength $port_buffers] hold buffers on the port paths ($port_buffers)"
 # Cells that legalization moves count as edited, so that their nets are
-# routed again.
+# routed again, clock nets included.
 set locations {}
 foreach inst [$block getInsts] {
   dict set locations [$inst getName] [$inst getLocation]
@@ -351,7 +354,7 @@ foreach inst [$block getInsts] {
   lappend legalized $name
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict lappend buffer_nets $name [$net getName]
     }
   }
@@ -378,7 +381,11 @@ puts "eco: removed [llength $removed_buffers] buffers, rerouting [llength $rerou
 # after an edit in any case, so global routing runs again in full. With no
 # edit the routed wires stay as they are: a full detailed route of the
 # unedited rebuilt partition stopped on DRT-1231 at an untouched cell's
-# output, and its second attempt on further pins.
+# output, and its second attempt on further pins. On the mended partition
+# this route left 849 spacing and short markers, most of them on clock
+# nets that no edit had touched, which 64 passes did not clear (run
+# partition_eco_4), and an incremental global route gave 9,942 markers at
+# 30% of the first pass (run partition_eco_6, stopped); the cause is open.
 set edited [expr {[llength $rerouted_nets] > 0}]
 if {$edited} {
   foreach {layer adjustment} $routing_adjustments {
