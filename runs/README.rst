@@ -240,11 +240,17 @@ iteration, against 4,976 for partition_route_5 by the same probe.
 partition_trial_density56's global routing was also run in full and
 stopped after 99 extra iterations. partition_route_6 is the one-row trial
 at density 0.56 routed in full, whose global routing ended with no
-overflow (runs/mended_design.rst, section 4).
+overflow and whose detailed routing ended with none; its row gives the
+stage ``6_final`` after extraction. partition_eco_4 is its timing ECO,
+stopped by the stage's closing check with 849 detailed-routing markers
+left; partition_eco_5 and partition_eco_6 were stopped in their first
+pass of detailed routing, their DRC column the markers at 30% of it
+(runs/mended_design.rst, section 5).
 top_preview_2 (commit ``0fb0bb4``, with the relays' new cells over the
 partition pins; runs/mended_design.rst, section 2) and top_preview_3 ran
 the top's stages through the tree on placement views of the partition,
-the second on partition_route_5a's. fn_partition3 and fn_top3 are sign-off's function groups
+the second on partition_route_5a's; top_preview_4 ran them on the
+current partition's placement views (section 6). fn_partition3 and fn_top3 are sign-off's function groups
 (lock, design, bench, coverage, mutants) at both levels on the mended RTL.
 
 ==================================  ============  ========  ===========  ========  ========  =====  =======
@@ -386,7 +392,11 @@ partition_trial_cluster30           cts           -61.0     -139.2       6.7    
 partition_trial_density50           cts           -92.4     -379.8       5.6       3,182     -      -
 partition_trial_row                 cts           -67.1     -150.9       7.6       3,336     -      -
 partition_trial_row_density56       cts           -33.4     -82.3        7.5       2,759     -      -
-partition_route_6                   groute        -41.9     -86.4        -8.5      0         -      -
+partition_route_6                   6_final       -46.3     -114.2       -4.3      0         0      -
+partition_eco_4                     7_eco         -35.5     -89.2        5.0       -         849    -
+partition_eco_5                     droute        -         -            -         -         444    -
+partition_eco_6                     droute        -         -            -         -         9,942  -
+top_preview_4                       cts           -187.8    -21,136.4    -51.4     -         -      -
 ==================================  ============  ========  ===========  ========  ========  =====  =======
 
 The following table gives the records of the runs that decided something.

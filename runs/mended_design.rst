@@ -16,7 +16,8 @@ RTL (relays, flush control, descriptor copy), both shift SDCs, the top's
 functional SDC and the top's floorplan, relay and abstract scripts, so both
 levels are laid out again from their sources rather than by ECO. This
 record gives the checks and the part of the new layout that has run
-(sections 4 and 5), which did not reach global routing's end.
+(sections 4 to 6): the partition routed with no marker, and its timing
+ECO, which has not yet given a clean database.
 
 1 Defects, mends and checks
 ===========================
@@ -239,15 +240,112 @@ overflow after 43 extra iterations:
 
 The RTL of ``532bf87`` had -41.7 ps of setup and +10.1 ps of hold at the
 same stage, its registers' clock from 301.8 to 407.2 ps and no slew
-violation. The new layout's hold miss, its 21 slew violations and its
-clock spread, which was 338.5 to 400.6 ps after the tree, have not been
-read path by path. Both settings are now the flow's (banks in one row,
-placement density 0.56). Its detailed routing was started at eight threads and had 26,588
-violations after its first iteration, in 21 minutes, against 20,480 in
-14.6 minutes for the RTL of ``532bf87``, whose routing ended with none.
+violation. Both settings are now the flow's (banks in one row, placement
+density 0.56). Detailed routing, at eight threads, ended with no violation
+after 1 h 43 min (26,588, 5,378, 4,536, 212, 11 and 0 violations by
+iteration; 485,022 um of wire, 716,820 vias, 24.2 GB at its peak), against
+20,480 after the first iteration for the RTL of ``532bf87``.
 
+The run's stages up to the tree ran at three threads and global and
+detailed routing at eight, from a working tree of commit ``f9e594b`` whose
+settings gave the one-row floorplan by a stacked height of 200 um in place
+of the flag ``banks_stacked``. The same stages were made again at eight
+threads at commit ``9fd1d07``: the floorplan, scan, grid, placement and
+both tree databases were equal byte for byte to the run's, so the routed
+databases were carried over, and every later stage ran at that commit's
+flow with the changes named below.
 
-5 Top on the placement views
+5 Partition from detailed routing on
+====================================
+
+The final stage ``6_final`` (fill and extraction) gave the following
+figures (stage report, functional mode):
+
+.. code-block:: text
+
+   6_final_func SS: setup WNS -46.3 ps TNS -114.2 ps, hold WNS 9.9 ps TNS 0.0 ps
+   6_final_func FF: setup WNS 124.4 ps TNS 0.0 ps, hold WNS -4.3 ps TNS -5.1 ps
+   6_final_func SS: clock mean 371.9 ps, all registers 323.8 to 528.8 ps, port registers -47.9 to -2.3 ps from the mean
+   6_final_func: slew violations 57, capacitance 0
+
+The two worst setup endpoints are the enables of the eviction queue's
+output and spare clock gates (-46.3 and -42.0 ps), from the ``evict_ready``
+pin through its input buffer and one gate. The pin lies at x = 99.3 um on
+the north edge and the gates at x = 138 to 141 um, and a clock gate is
+clocked 211 ps before the partition's mean. The next are the output
+register's inputs from the read slots (-14.5 ps), through a chain of three
+buffers with 238 ps of slew. Twelve of the 57 slew misses are SE pins of
+the queue's entry clock gates on one branch of the scan enable (581 ps
+against the 320 ps limit, 31 ps at the branch's driver): the branch runs
+60 um from the driver at the north edge to the gates, and the resizer,
+which times a net that it has not routed by its wire-load estimate, does
+not see it.
+
+Trials on the extracted database, with the wires kept: the LVT cell of
+the clock gates' footprint took the two enables to -25.2 and -23.5 ps, and
+a BUFx2 on each gate's clock pin as well to +3.5 and +5.8 ps, with the
+read-slot paths at +0.2 ps. The buffer clocks the gate and its registers
+about 29 ps later at SS; those registers drive the ``evict_*`` pins and
+stood 58 ps before the mean. The timing ECO now takes these steps in
+order (commit ``4386272``): LVT drivers for slew misses as before, the
+resizer's slew repair with the scan enable freed, a buffer at the
+centroid of the loads that still miss on each net, the enable drivers
+moved beside failing gates as before, the LVT gate and then the buffer on
+its clock pin, and the resizer's setup repair on the extracted wires,
+before the hold repair of the port paths. The cells that an edit adds or
+resizes to another footprint have their nets routed again.
+
+Run ``partition_eco_4`` (commit ``4386272``, eight threads) gave the
+following figures. The ECO's closing check stopped it, since setup still
+missed:
+
+.. code-block:: text
+
+   eco: 57 pins over the slew limit, 7 drivers to LVT (...)
+   eco: slew violations after the swaps 27
+   eco: 1 cells added or resized on nets over the slew limit (load_slew12663)
+   eco: slew violations after the buffers 17
+   eco: 2 nets with loads over the slew limit buffered at those loads
+   eco: slew violations after the load buffers 0
+   eco: 2 clock-gate enable drivers moved beside their gates (_82771_ _82772_)
+   eco: 2 clock gates to LVT (u_evict_queue.u_output_gate.u_gate u_evict_queue.u_spare_gate.u_gate)
+   eco: 2 clock gates delayed by a buffer on the clock pin (eco_gate_delay12666 eco_gate_delay12667)
+   eco: after setup repair: setup WNS 3.5 ps TNS 0.0 ps, hold WNS -4.3 ps TNS -5.1 ps
+   eco: 16 hold buffers on the port paths (...)
+   eco: 77 cells moved by legalization
+   eco: removed 0 buffers, rerouting 183 nets
+   detailed routing: 2,323, 1,310, 1,265, 864, then 849 markers in each of
+                     passes 5 to 64 (1 h 16 min after one DRT-1231 retry)
+   7_eco SS: setup WNS -35.5 ps TNS -89.2 ps, hold WNS 32.5 ps TNS 0.0 ps
+   7_eco FF: setup WNS 129.8 ps TNS 0.0 ps, hold WNS 5.0 ps TNS 0.0 ps
+   7_eco: slew violations 0, capacitance 0
+
+Slew and hold are met on the extracted wires. The setup miss is
+``evict_ready`` to ``u_evict_queue.evict_valid`` (-37.9 ps) and
+``spare_valid`` (-35.3 ps): the spare gate's enable driver, moved 40 um
+to its gate, left the NOR2 that feeds both it and these registers driving
+the wire (9.8 fF, 84 ps of slew), behind two hold cells. The ECO now
+moves a driver only where a gate still misses after its LVT cell and
+clock-pin buffer (commit ``57376a6``), which in this database is none.
+
+Of the 849 markers, 313 are metal spacing, 282 shorts, 189 end-of-line
+keep-outs and 65 cut and end-of-line spacing; 346 lie on M2, 204 on M4,
+111 on M3 and 70 on M1. They lie in the west part of the partition, away
+from every edited cell, and 397 of them name a clock net, most against a
+supply rail beside a clock gate's or clock buffer's pin (for example
+``u_request_buffer.spare_clock`` at x = 9.0 um, y = 50.0 um on M1 and M2,
+whose cells neither moved nor changed orientation). The ECO routes
+globally again in full after an edit, and the detailed router then passes
+over the whole block. Two further runs were stopped in the first pass of
+detailed routing: ``partition_eco_5`` (the move last, and the clock nets of
+cells moved by legalization routed again) had 444 markers at 30% of it, as
+``partition_eco_4`` had 532 there, and ``partition_eco_6`` (with an
+incremental global route of the changed nets instead) had 9,942. The
+cause of the markers has not been found; whether they are present on the
+routed database ``6_final`` itself, read by the same router, has not been
+checked.
+
+6 Top on the placement views
 ============================
 
 A scratch run of the top's stages (run ``top_preview_3``, four threads,
@@ -258,15 +356,36 @@ After the tree it had -154.7 ps of setup at SS with 382 failing endpoints,
 against -185.3 ps for ``top_preview_2``. Its hold figures include the
 partitions' inputs, which the placement views leave out of hold repair.
 
-6 What did not run
+Run ``top_preview_4`` (four threads, commit ``9fd1d07``, on the placement
+views of the current partition, whose placement is that of
+``partition_route_6``) gave after the tree:
+
+.. code-block:: text
+
+   func SS setup: WNS -187.8 ps TNS -21136.4 ps (448 failing)
+   func FF hold:  WNS -51.4 ps TNS -50842.2 ps (2292 failing)
+   clock core_clk SS: 6760 registers, mean 1096.2 ps, from 1076.4 to 1125.0 ps
+    -187.8  req_valid[0]                                       u_partition_0/req_valid
+    -181.9  gen_relay[7].u_evict_relay.fwd_line[4]$_DFF_P_/QN  gen_receiver[7].u_evict_receiver.land_line[4]$_DFF_P_/D
+    -123.4  l2_ready                                           u_l2_port.spare_addr[24]$_DFFE_PP_/D
+
+Relay 7's long hop launches at 1,199.5 ps and is captured at 1,017.8 ps,
+so 182 ps of the clock's spread lies against it, and its path carries a
+chain of seven placement buffers of 16 ps each with loads of 1.4 fF
+before the receiver. On the routed partition's views the top of the RTL
+of ``532bf87`` had -76.2 ps after the tree (runs/sfb_top_lanes.rst), so
+the placement views' figures at the partition pins are not a measure of
+the final top; the relay's clock and buffer chain are top-level findings
+that have not been acted on.
+
+7 What did not run
 ==================
 
-On the mended RTL no partition run has gone past detailed routing, so
-there is no timing ECO, clock ECO, supply patch, view or sign-off run of
-the partition, no revision B ECO on it, no top on its final views, and no
-sign-off run of any of the four configurations. The hold miss, slew
-violations and clock spread of ``partition_route_6`` after global routing
-have not been read path by path. The last signed-off layouts are those of
-the RTL of commit ``67b9045``. The partition's ECO stage, which had
-stopped at -1.0 ps of hold at FF on the RTL of ``532bf87``, now repairs
-with 4 ps of margin (commit ``73fb746``), which has not run.
+On the mended RTL the partition has no clean timing ECO, and so no clock
+ECO, supply patch, view or sign-off run; there is no revision B ECO on it,
+no top on its final views, and no sign-off run of any of the four
+configurations. The last signed-off layouts are those of the RTL of
+commit ``67b9045``. The clock spread that grew from 338.5 to 400.6 ps
+after the tree to 350.8 to 563.7 ps after global routing (323.8 to
+528.8 ps extracted, the latest registers in the eviction queue's entries)
+has not been read path by path.

@@ -22,7 +22,7 @@ The design is **not signed off** and **not released** at its current
 commit. Its figures for the mended design come from the runs named with
 them, all on the RTL of commit `656650f`, which is the current RTL: the
 partition's layout runs and trials with the flow of commits `656650f` to
-`d05b553`, the partition's function run `fn_partition3` at `59d39df` and
+`57376a6`, the partition's function run `fn_partition3` at `59d39df` and
 the top's `fn_top3` at `f9e594b` (runs/README.rst,
 runs/mended_design.rst).
 
@@ -50,22 +50,24 @@ its cause with a test that failed before the mend (commits `532bf87` to
   link is timed in shift mode.
 
 The partition's RTL changed, so both levels are to be laid out again from
-their sources. That layout has not got past the partition's routing. The
-first full run (`partition_route_5`, commit `656650f`) placed with -4.5 ps
-of setup before repair and took its clock tree with -50.2 ps at SS, but
-its global routing did not converge in 2 h 13 min and was stopped: the
-64-entry eviction queue and its 64 entry clocks crowded the channel
-between the stacked north and south banks (4,976 overflow after the tree
-against 1,384 for the earlier RTL). With the banks in one row along the
-south edge and a placement density of 0.56, now the flow's settings, the
-partition (`partition_route_6`, commit `f9e594b` with those settings)
-routed globally with no overflow, -41.9 ps of setup at SS and -8.5 ps of
-hold at FF after repair, 21 slew violations and a clock spread of 350.8 to
-563.7 ps at SS. Its detailed routing was still running when these figures were taken, with 26,588 violations after its first iteration (20,480 for the earlier RTL, which ended with none). The top has run on the mended RTL only as a scratch run on
-the partition's placement views, through its clock tree (run
-`top_preview_3`, -154.7 ps of setup at SS). Revision B's partition ECO and
-both tops have not been built on the mended RTL, and no sign-off run of
-any configuration has been made on it.
+their sources. That layout has reached the partition's timing ECO. The
+first full run (`partition_route_5`, commit `656650f`) did not converge in
+global routing with the banks stacked in two columns: the 64-entry
+eviction queue and its 64 entry clocks crowded the channel between them.
+With the banks in one row along the south edge and a placement density of
+0.56, now the flow's settings, the partition (`partition_route_6`) routed
+globally with no overflow and in detail with no marker. Extracted, it had
+-46.3 ps of setup at SS, -4.3 ps of hold at FF and 57 slew misses. Its
+timing ECO (`partition_eco_4`, commit `4386272`) met slew and hold, but
+left -35.5 ps of setup, which the ECO's present order of steps (commit
+`57376a6`) is meant to avoid, and its detailed routing stopped at 849
+markers, mostly on clock nets in the west part that no edit touched,
+whose cause has not been found (runs/mended_design.rst, section 5). The
+top has run on the mended RTL only as scratch runs on the partition's
+placement views, through its clock tree (run `top_preview_4`, -187.8 ps
+of setup at SS). Revision B's partition ECO and both tops have not been
+built on the mended RTL, and no sign-off run of any configuration has
+been made on it.
 
 With the deeper queue the partition synthesizes to 52,958 cells, and the
 floorplan's 52% utilization gives an outline of 197.10 x 98.55 um
@@ -96,12 +98,13 @@ not measured on the mended design.
 | Latency without bank conflicts | at most 10 edges | 10 partition, 10 top, with eviction back-pressure and quads of eight updates in both | 10, 9 (without back-pressure) | bench `latency_cycles`, runs `fn_partition3`, `fn_top3` |
 | Coverage, lines and branches | at least 90% | 99.27% and 98.66% partition, 99.24% and 98.95% top | 99.2% and 98.6%, 99.2% and 98.9% | runs `fn_partition3`, `fn_top3` |
 | Mutants, all and control | 85% and 70% | 30 of 30 and 19 of 20 partition, 29 of 30 and 18 of 20 top | 30 and 20, 29 and 18 | runs `fn_partition3`, `fn_top3` |
-| Setup at SS, partition | 0 ps | - (-41.9 ps after global routing's repair) | +7.0 ps | `partition_route_6` |
-| Hold at FF, partition | 0 ps | - (-8.5 ps after global routing's repair) | +2.8 ps | `partition_route_6` |
+| Setup at SS, partition | 0 ps | - (-46.3 ps routed and extracted; -35.5 ps after the timing ECO, which left 849 routing markers) | +7.0 ps | `partition_route_6`, `partition_eco_4` |
+| Hold at FF, partition | 0 ps | - (-4.3 ps routed and extracted; +5.0 ps after the timing ECO) | +2.8 ps | `partition_route_6`, `partition_eco_4` |
 | Global routing overflow, partition | none | none (banks in one row, density 0.56); the stacked banks of `partition_route_5` did not converge | none | `partition_route_6`, `partition_route_5` |
+| Detailed routing, partition | no marker | none after routing; 849 after the timing ECO | none | `partition_route_6`, `partition_eco_4` |
 | Partition outline | die area 19,230 to 19,618 um2 (locked), 2:1 | 197.10 x 98.55 um, 19,424 um2, 2.00 | 186.84 x 93.42 um | `partition_route_6` floorplan |
 | Partition utilization | 52 +- 1% | 51.94% at the outline before placement | 57.39% of the core | `partition_route_6` floorplan |
-| Setup at SS, top | 0 ps | - (-154.7 ps after the tree on the placement views) | +6.2 ps | `top_preview_3` |
+| Setup at SS, top | 0 ps | - (-187.8 ps after the tree on the placement views) | +6.2 ps | `top_preview_4` |
 | Hold, top | 0 ps | - | +4.7 ps at FF | - |
 | Flat timing, both levels, SS and FF, both modes | 0 ps | - | setup +6.2 ps, hold +2.8 ps | - |
 | Port registers' clock, from their mean across both levels | at most 47.2 ps | - | 40.6 ps at SS | - |
@@ -138,14 +141,20 @@ as the planned ones.
 ## Open
 
 - The layout and sign-off of both levels and both revisions on the mended
-  RTL, `make views` and release 1.0 (above). The partition's global
-  routing converges with the banks in one row; its hold miss at FF
-  (-8.5 ps), 21 slew violations and the clock spread after global routing
-  have not been read path by path, and the flow from detailed routing on
-  (timing ECO with its new 4 ps hold margin, clock ECO, supply patch,
-  views) has not run on it. The first full run with stacked banks, and
-  the placement trials that led to the one-row floorplan, are in
-  runs/mended_design.rst, section 4.
+  RTL, `make views` and release 1.0 (above). The partition's timing ECO
+  has not yet given a clean database: its detailed routing after the edit
+  stops at 849 markers on clock nets that no edit touched (cause not
+  found; whether the routed database `6_final` shows them to the same
+  router has not been checked), and the ECO's present order of steps has
+  not run to its end. The clock ECO, supply patch, views, revision B's
+  ECO and both tops follow it (runs/mended_design.rst, sections 5 to 7).
+- The clock spread of the mended partition, 323.8 to 528.8 ps at SS
+  extracted against 338.5 to 400.6 ps after the tree, the latest
+  registers in the eviction queue's entries, has not been read path by
+  path.
+- At the top, on the placement views (`top_preview_4`), relay 7's long hop
+  has 182 ps of clock spread against it and a chain of seven placement
+  buffers; not acted on.
 - The partition's utilization against 52 +- 1%
   (`signoff/pending`: 57.39% of the core on the last signed-off partition,
   runs/partition_area.rst; not yet measured on the mended RTL).
