@@ -341,9 +341,15 @@ detailed routing: ``partition_eco_5`` (the move last, and the clock nets of
 cells moved by legalization routed again) had 444 markers at 30% of it, as
 ``partition_eco_4`` had 532 there, and ``partition_eco_6`` (with an
 incremental global route of the changed nets instead) had 9,942. The
-cause of the markers has not been found; whether they are present on the
-routed database ``6_final`` itself, read by the same router, has not been
-checked.
+routing of untouched nets changed: ``u_request_buffer.spare_clock``, a
+clock net with the tree's non-default rule, runs on M3 and M4 between
+vias at its pins in ``6_final`` (DEF), and on M2 beside the rail after the
+ECO. The detailed router therefore routed nets again that no edit had
+freed, as its 20-minute passes over the whole block also show, and the
+markers stand where its new routes of clock nets meet the rails. Why it
+did so, and why the run on the RTL of ``532bf87`` converged, has not been
+found. The routing stage runs ``pin_access`` ahead of its global route
+and the ECO does not; that difference has not been tried.
 
 6 Top on the placement views
 ============================

@@ -143,10 +143,10 @@ as the planned ones.
 - The layout and sign-off of both levels and both revisions on the mended
   RTL, `make views` and release 1.0 (above). The partition's timing ECO
   has not yet given a clean database: its detailed routing after the edit
-  stops at 849 markers on clock nets that no edit touched (cause not
-  found; whether the routed database `6_final` shows them to the same
-  router has not been checked), and the ECO's present order of steps has
-  not run to its end. The clock ECO, supply patch, views, revision B's
+  stops at 849 markers on clock nets that no edit touched: the router
+  routed such nets again, and why has not been found (the routing stage's
+  `pin_access` ahead of global routing, which the ECO lacks, has not been
+  tried). The ECO's present order of steps has not run to its end. The clock ECO, supply patch, views, revision B's
   ECO and both tops follow it (runs/mended_design.rst, sections 5 to 7).
 - The clock spread of the mended partition, 323.8 to 528.8 ps at SS
   extracted against 338.5 to 400.6 ps after the tree, the latest
