@@ -244,7 +244,10 @@ overflow and whose detailed routing ended with none; its row gives the
 stage ``6_final`` after extraction. partition_eco_4 is its timing ECO,
 stopped by the stage's closing check with 849 detailed-routing markers
 left; partition_eco_5 and partition_eco_6 were stopped in their first
-pass of detailed routing, their DRC column the markers at 30% of it
+pass of detailed routing, their DRC column the markers at 30% of it, as
+partition_eco_pin_access (the ECO with the routing stage's pin access, a
+working-tree change); partition_reroute_probe routed the unedited block
+again and its column is the markers at 70% of the first pass
 (runs/mended_design.rst, section 5).
 top_preview_2 (commit ``0fb0bb4``, with the relays' new cells over the
 partition pins; runs/mended_design.rst, section 2) and top_preview_3 ran
@@ -396,6 +399,8 @@ partition_route_6                   6_final       -46.3     -114.2       -4.3   
 partition_eco_4                     7_eco         -35.5     -89.2        5.0       -         849    -
 partition_eco_5                     droute        -         -            -         -         444    -
 partition_eco_6                     droute        -         -            -         -         9,942  -
+partition_eco_pin_access            droute        -         -            -         -         439    -
+partition_reroute_probe             droute        -         -            -         -         240    -
 top_preview_4                       cts           -187.8    -21,136.4    -51.4     -         -      -
 ==================================  ============  ========  ===========  ========  ========  =====  =======
 

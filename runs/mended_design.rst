@@ -349,7 +349,29 @@ freed, as its 20-minute passes over the whole block also show, and the
 markers stand where its new routes of clock nets meet the rails. Why it
 did so, and why the run on the RTL of ``532bf87`` converged, has not been
 found. The routing stage runs ``pin_access`` ahead of its global route
-and the ECO does not; that difference has not been tried.
+and the ECO does not; the ECO of commit ``57376a6`` with ``pin_access``
+added (probe ``partition_eco_pin_access``, a working-tree change, not
+committed) had 439 markers at 30% of its first pass, as without it, and
+was stopped. A probe with no edit at all (``partition_reroute_probe``: the
+routed ``6_final`` without fill, the ECO's full global route, then the
+detailed router) had 158 markers at 30% and 240 at 70% of its first pass,
+and was stopped: the full route again after the ECO makes markers of its
+own on the unedited block, and the edits add to them.
+
+The probe's script, run with the partition stage's environment at eight
+threads, was this (it is not in the flow):
+
+.. code-block:: tcl
+
+   source $::env(FLOW_DIR)/scripts/load.tcl
+   source $::env(FLOW_DIR)/scripts/partition_stage.tcl
+   read_libraries
+   read_db $build_dir/6_final.odb
+   set_flow_environment
+   remove_fillers
+   foreach {layer adjustment} $routing_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
+   global_route -congestion_iterations $groute_iterations
+   detailed_route -output_drc probe_drc.rpt -droute_end_iter 1 -verbose 1
 
 6 Top on the placement views
 ============================

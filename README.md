@@ -145,8 +145,10 @@ as the planned ones.
   has not yet given a clean database: its detailed routing after the edit
   stops at 849 markers on clock nets that no edit touched: the router
   routed such nets again, and why has not been found (the routing stage's
-  `pin_access` ahead of global routing, which the ECO lacks, has not been
-  tried). The ECO's present order of steps has not run to its end. The clock ECO, supply patch, views, revision B's
+  `pin_access` ahead of global routing, added in a probe, changed
+  nothing; the same full route of the unedited routed block also made
+  markers, 240 at 70% of the first pass). The ECO's present order of
+  steps has not run to its end. The clock ECO, supply patch, views, revision B's
   ECO and both tops follow it (runs/mended_design.rst, sections 5 to 7).
 - The clock spread of the mended partition, 323.8 to 528.8 ps at SS
   extracted against 338.5 to 400.6 ps after the tree, the latest
