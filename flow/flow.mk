@@ -248,6 +248,11 @@ $(PARTITION_DIR)/views/sfb_partition.lef $(PARTITION_DIR)/views/sfb_partition.ro
 
 eco-partition: $(PARTITION_DIR)/7_eco.gds
 
+# The ECO routes the whole block again, the longest stage of the flow; it
+# runs at a thread count of its own, pinned like THREADS, since a route
+# repeats exactly only at one count.
+ECO_THREADS ?= 12
+$(PARTITION_DIR)/7_eco.odb: private THREADS = $(ECO_THREADS)
 $(PARTITION_DIR)/7_eco.odb: $(PARTITION_DIR)/6_final.odb $(PARTITION_DIR)/6_final.spef \
                             $(call content,$(FLOW)/scripts/partition_eco.tcl) $(call content,$(FLOW)/scripts/partition_stage.tcl) \
                             $(call content,$(FLOW)/scripts/eco_route.tcl)
