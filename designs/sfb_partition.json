@@ -39,6 +39,7 @@
     "files": [
       "model/sfb_model_pkg.sv",
       "tb/sfb_partition_tb_if.sv",
+      "tb/sfb_hold_edges_pkg.sv",
       "tb/sfb_partition_tb_pkg.sv",
       "tb/sfb_partition_tb.sv"
     ],

@@ -9,6 +9,7 @@ package sfb_partition_tb_pkg;
   timeprecision 1ps;
 
   import sfb_model_pkg::*;
+  import sfb_hold_edges_pkg::*;
 
   localparam int     RESET_GRACE_EDGES  = 4;
   localparam int     TAG_CLEAR_EDGES    = 32;
@@ -100,7 +101,7 @@ package sfb_partition_tb_pkg;
     int                 chain_checked;
     int                 chain_latency_max;
     int                 chain_early;
-    longint             hold_edges [$];
+    sfb_hold_edges      hold_edges;
     bit                 last_exceeding;
     int                 chain_behind_exceeding;
     int                 pressure_x;
@@ -286,12 +287,7 @@ package sfb_partition_tb_pkg;
       int     held;
       int     figure;
       allowed = COMPLETE_EDGE - 1 + token.steer_cycles;
-      held    = 0;
-      foreach (hold_edges[i]) begin
-        if (hold_edges[i] > token.accepted) begin
-          held++;
-        end
-      end
+      held    = hold_edges.count_after(token.accepted);
       own     = token.accepted + allowed + held;
       behind  = last_completion + token.steer_cycles;
       bound   = (own > behind) ? own : behind;
@@ -313,53 +309,14 @@ package sfb_partition_tb_pkg;
       end
     endfunction
 
-    // Edges at which a completed quad held Line split or Steer, counted back
-    // from its last Steer edge. Its Line split cycles follow each other in
-    // Steer with no gap, and each holds Steer in all but its last edge
-    // there. Line split holds in the edge of each of its cycles but the
-    // last. It gives each later cycle in the edge at which the cycle before
-    // enters Merge, and the first in the latest edge before that in which
-    // no quad ahead holds. Edges that no quad in flight can count are
-    // dropped.
+    // A completed quad's hold edges, less those no quad in flight can count
     function void record_holds(input token_t token, input longint completed);
-      longint steer_end;
-      longint steer_start;
-      longint split_edge;
-      int     last;
-      last      = token.cycle_loads.size() - 1;
-      steer_end = completed - (COMPLETE_EDGE - STEER_EDGE);
-      for (int index = last; index >= 0; index--) begin
-        steer_start = steer_end - token.cycle_loads[index] + 1;
-        for (longint held = steer_start; held < steer_end; held++) begin
-          hold_edges.push_back(held);
-        end
-        if (index <= last - 2) begin
-          hold_edges.push_back(steer_start - 1);
-        end
-        if (index == 0 && last >= 1) begin
-          split_edge = steer_start - 2;
-          while (held_edge(split_edge)) begin
-            split_edge--;
-          end
-          hold_edges.push_back(split_edge);
-        end
-        steer_end = steer_start - 1;
+      hold_edges.record(completed - (COMPLETE_EDGE - STEER_EDGE), token.cycle_loads);
+      if (tokens.size() == 0) begin
+        hold_edges.clear();
+      end else begin
+        hold_edges.prune(tokens[0].accepted);
       end
-
-      for (int i = hold_edges.size() - 1; i >= 0; i--) begin
-        if (tokens.size() == 0 || hold_edges[i] <= tokens[0].accepted) begin
-          hold_edges.delete(i);
-        end
-      end
-    endfunction
-
-    function bit held_edge(input longint number);
-      foreach (hold_edges[i]) begin
-        if (hold_edges[i] == number) begin
-          return 1'b1;
-        end
-      end
-      return 1'b0;
     endfunction
 
     // --------------------------------------------------------------------------
@@ -392,7 +349,7 @@ package sfb_partition_tb_pkg;
         model.reset();
         seen_image.clear();
         tokens.delete();
-        hold_edges.delete();
+        hold_edges.clear();
         set_model_reset_pending(1'b0);
         evict_hold    = 1'b0;
         bus.flush_req = 1'b0;
@@ -2170,7 +2127,8 @@ package sfb_partition_tb_pkg;
     endtask
 
     function new(input virtual sfb_partition_tb_if port_bus);
-      bus = port_bus;
+      bus        = port_bus;
+      hold_edges = new();
     endfunction
 
   endclass
