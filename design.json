@@ -52,6 +52,7 @@
     "top": "sfb_top_tb",
     "files": [
       "model/sfb_model_pkg.sv",
+      "tb/sfb_hold_edges_pkg.sv",
       "tb/sfb_top_tb_pkg.sv",
       "tb/sfb_top_tb.sv"
     ],

@@ -5,7 +5,10 @@
 
 `timescale 1ns/1ps
 
-// A build that lists only this file still declares the package before its use
+// A build that lists only this file still declares the packages before their use
+`ifndef SFB_HOLD_EDGES_PKG_SV
+`include "sfb_hold_edges_pkg.sv"
+`endif
 `ifndef SFB_TOP_TB_PKG_SV
 `include "sfb_top_tb_pkg.sv"
 `endif

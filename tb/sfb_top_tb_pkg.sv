@@ -9,6 +9,7 @@
 package sfb_top_tb_pkg;
 
   import sfb_model_pkg::*;
+  import sfb_hold_edges_pkg::*;
 
   // --------------------------------------------------------------------------
   // Sizes and kinds
@@ -272,7 +273,7 @@ package sfb_top_tb_pkg;
     int                 load_store       [$];
     longint             record_done      [$];
     longint             last_done        [PARTITIONS];
-    longint             hold_edges       [PARTITIONS][$];
+    sfb_hold_edges      hold_edges       [PARTITIONS];
     int                 chain_checked;
     int                 chain_early;
     int                 chain_latency_max;
@@ -333,6 +334,7 @@ package sfb_top_tb_pkg;
       end
       for (int p = 0; p < PARTITIONS; p++) begin
         last_done[p]      = 0;
+        hold_edges[p]     = new();
         pressure_x[p]     = 1;
         pressure_count[p] = 0;
       end
@@ -761,16 +763,7 @@ package sfb_top_tb_pkg;
 
     // Hold edges of the quads ahead that fall after the quad's acceptance
     function int held_after(input int id);
-      int p;
-      int held;
-      p    = record_partition[id];
-      held = 0;
-      foreach (hold_edges[p][i]) begin
-        if (hold_edges[p][i] > record_accept[id]) begin
-          held++;
-        end
-      end
-      return held;
+      return hold_edges[record_partition[id]].count_after(record_accept[id]);
     endfunction
 
     // The figure is the latency less the edges allowed for the quads ahead
@@ -798,55 +791,18 @@ package sfb_top_tb_pkg;
       end
     endfunction
 
-    // Edges at which a completed quad held Line split or Steer, counted back
-    // from its last Steer edge, as the partition's testbench counts them.
-    // Its Line split cycles follow each other in Steer with no gap, and each
-    // holds Steer in all but its last edge there. Line split holds in the
-    // edge of each of its cycles but the last. It gives each later cycle in
-    // the edge at which the cycle before enters Merge, and the first in the
-    // latest edge before that in which no quad ahead holds. Edges that no
-    // quad in flight can count are dropped.
+    // A completed quad's hold edges, less those no quad in flight can count
     function void record_holds(input int p, input int id);
-      longint steer_end;
-      longint steer_start;
-      longint split_edge;
-      int     first;
-      int     last;
-      first     = record_load_at[id];
-      last      = record_split[id] - 1;
-      steer_end = record_done[id] - (COMPLETE_EDGE - STEER_EDGE);
-      for (int index = last; index >= 0; index--) begin
-        steer_start = steer_end - load_store[first + index] + 1;
-        for (longint held = steer_start; held < steer_end; held++) begin
-          hold_edges[p].push_back(held);
-        end
-        if (index <= last - 2) begin
-          hold_edges[p].push_back(steer_start - 1);
-        end
-        if (index == 0 && last >= 1) begin
-          split_edge = steer_start - 2;
-          while (held_edge(p, split_edge)) begin
-            split_edge--;
-          end
-          hold_edges[p].push_back(split_edge);
-        end
-        steer_end = steer_start - 1;
+      int loads [$];
+      for (int index = 0; index < record_split[id]; index++) begin
+        loads.push_back(load_store[record_load_at[id] + index]);
       end
-
-      for (int i = hold_edges[p].size() - 1; i >= 0; i--) begin
-        if (pending[p].size() == 0 || hold_edges[p][i] <= record_accept[pending[p][0]]) begin
-          hold_edges[p].delete(i);
-        end
+      hold_edges[p].record(record_done[id] - (COMPLETE_EDGE - STEER_EDGE), loads);
+      if (pending[p].size() == 0) begin
+        hold_edges[p].clear();
+      end else begin
+        hold_edges[p].prune(record_accept[pending[p][0]]);
       end
-    endfunction
-
-    function bit held_edge(input int p, input longint number);
-      foreach (hold_edges[p][i]) begin
-        if (hold_edges[p][i] == number) begin
-          return 1'b1;
-        end
-      end
-      return 1'b0;
     endfunction
 
     function int pending_total();
@@ -887,7 +843,7 @@ package sfb_top_tb_pkg;
     function void core_reset_released(input longint cycle);
       for (int p = 0; p < PARTITIONS; p++) begin
         pending[p].delete();
-        hold_edges[p].delete();
+        hold_edges[p].clear();
         blocking[p] = 0;
         partition_model[p].reset();
       end
