@@ -2,8 +2,8 @@
 # partition_clock_eco.tcl
 # Clock arrival of the port registers on the routed partition (stage
 # 7_1_clock): cells of the clock tree and of the paths that they tighten
-# take the LVT cell of the same footprint, so that no cell moves and no wire
-# changes
+# take the LVT cell of the same footprint, and LVT cells on paths that miss
+# hold the regular one, so that no cell moves and no wire changes
 # ============================================================================
 
 source $::env(FLOW_DIR)/scripts/load.tcl
@@ -323,6 +323,50 @@ foreach path [find_timing_paths -path_delay min -scenes FF -slack_max 0 -group_p
   }
 }
 puts "clock eco: [llength $hold_reverts] data path cells back to their regular flavor for hold at FF ($hold_reverts)"
+# ============================================================================
+# Edit 3: hold misses at FF that the timing ECO's route left
+# ============================================================================
+
+# The timing ECO routes the whole block again, which moves hold at FF by a
+# few ps. An endpoint that misses takes the regular flavor on the LVT data
+# cells of its worst path, one at a time, as long as no path through the
+# cell then misses setup at SS.
+proc regular_master {inst} {
+  set master [[$inst getMaster] getName]
+  if {![string match *_L $master]} { return NULL }
+  return [$::db findMaster [string range $master 0 end-1]R]
+}
+set hold_swaps {}
+set hold_tried {}
+foreach path [find_timing_paths -path_delay min -scenes FF -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  set endpoint [get_property $path endpoint]
+  for {set swap 0} {$swap < $swaps_per_path} {incr swap} {
+    set path [lindex [find_timing_paths -to $endpoint -path_delay min -scenes FF -group_path_count 1] 0]
+    if {[get_property $path slack] >= 0.0} break
+    set chosen NULL
+    foreach point [get_property $path points] {
+      set point_pin [get_property $point pin]
+      if {[get_property $point_pin direction] ne "output"} continue
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $point_pin]]
+      if {[$inst findITerm CLK] ne "NULL" || [is_clock_cell $inst] || [regular_master $inst] eq "NULL"} continue
+      if {[$inst getName] in $hold_tried} continue
+      set chosen $inst
+      break
+    }
+    if {$chosen eq "NULL"} break
+    lappend hold_tried [$chosen getName]
+    set lvt [$chosen getMaster]
+    $chosen swapMaster [regular_master $chosen]
+    set through [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} [$chosen getName]]] -filter "direction == output"]
+    set worst [lindex [find_timing_paths -through $through -path_delay max -scenes SS -group_path_count 1] 0]
+    if {$worst ne "" && [get_property $worst slack] < 0.0} {
+      $chosen swapMaster $lvt
+      continue
+    }
+    lappend hold_swaps [$chosen getName]
+  }
+}
+puts "clock eco: [llength $hold_swaps] LVT data cells to their regular flavor for hold misses at FF ($hold_swaps)"
 set spread_after [spread_line after $port_pins]
 
 # ============================================================================
@@ -353,6 +397,8 @@ puts $report "data path cells ([dict size $path_swaps]), with the endpoint that 
 dict for {name endpoint} $path_swaps {
   puts $report "  $name  $endpoint[expr {$name in $hold_reverts ? {  (back to regular for hold at FF)} : {}}]"
 }
+puts $report "LVT data cells to regular for hold at FF ([llength $hold_swaps]):"
+foreach name $hold_swaps { puts $report "  $name" }
 close $report
 
 # Each port register's clock arrival before and after, in ps
