@@ -52,9 +52,9 @@
     "top": "sfb_top_tb",
     "files": [
       "model/sfb_model_pkg.sv",
-      "tb/sfb_hold_edges_pkg.sv",
-      "tb/sfb_top_tb_pkg.sv",
-      "tb/sfb_top_tb.sv"
+      "build/revb/tb/sfb_hold_edges_pkg.sv",
+      "build/revb/tb/sfb_top_tb_pkg.sv",
+      "build/revb/tb/sfb_top_tb.sv"
     ],
     "inc": [],
     "data": [],
