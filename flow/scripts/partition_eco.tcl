@@ -263,14 +263,7 @@ puts "eco: [slack_line {after setup repair}]"
 set port_hold_gain {req_valid 27.0 core_rst_n 32.0}
 set port_hold_need {req_valid {FF 17.7 SS 22.7} core_rst_n {FF 21.9}}
 
-proc port_hold_slack {port corner} {
-  set worst ""
-  foreach path [find_timing_paths -from [get_ports $port] -path_delay min -scenes $corner -group_path_count 1] {
-    set worst [get_property $path slack]
-  }
-  if {$worst eq ""} { error "eco: no hold path from $port at $corner" }
-  return $worst
-}
+source $::env(FLOW_DIR)/scripts/eco_ports.tcl
 
 unset_path_exceptions -hold -from [get_ports core_rst_n]
 set port_hold_before {}
@@ -377,107 +370,21 @@ foreach name [concat $removed_buffers $moved_drivers $port_buffers $slew_buffers
 }
 puts "eco: removed [llength $removed_buffers] buffers, [llength $rerouted_nets] nets edited"
 
-# The edited block is routed again from its cells, as the routing stage
-# routes it: every signal and clock wire is destroyed, the pins' access is
-# computed again, a full global route gives new guides, and the detailed
-# router starts from them. Routing only the edited nets left stuck markers
-# on the mended partition. With the other wires kept, a full global route
-# gave the detailed router guides that those wires left, so that it routed
-# untouched clock nets again beside the rails and 849 spacing and short
-# markers stayed through 64 passes (run partition_eco_4); the same route of
-# the unedited routed partition made markers of its own (240 at 70% of the
-# first pass, run partition_reroute_probe), and an incremental global route
-# gave 9,942 at 30% of the first pass (run partition_eco_6). The routing
-# stage's detailed route of the same placement ended with none (run
-# partition_route_6).
-set edited [expr {[llength $rerouted_nets] > 0}]
-if {$edited} {
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  puts "eco: wires of $destroyed nets destroyed for a new route"
-  foreach {layer adjustment} $routing_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  pin_access
-  global_route \
-    -congestion_iterations   $groute_iterations \
-    -congestion_report_file  $build_dir/reports/7_eco_congestion.rpt \
-    -verbose
-}
-
-# ============================================================================
-# Detailed routing
-# ============================================================================
-
-if {$edited} {
-  eco_detailed_route $build_dir/logs/7_eco.log \
-    -output_drc            $build_dir/reports/7_eco_drc.rpt \
-    -droute_end_iter       $droute_iterations \
-    -drc_report_iter_step  10 \
-    -verbose 1
-}
-
-check_antennas -report_file $build_dir/reports/7_eco_antennas.rpt
-if {![design_is_routed]} {
-  error "eco: nets are left unrouted"
-}
-
-# ============================================================================
-# Fill and final views of the layout
-# ============================================================================
-
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-
-save_stage 7_eco
-write_def $build_dir/7_eco.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/7_eco.v
-
-# ============================================================================
-# Extraction and timing after the edit
-# ============================================================================
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/$extraction_rules
-write_spef $build_dir/7_eco.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/7_eco.spef
-}
-report_stage_summary 7_eco
-
-# The new route moves every path a little. The clock ECO that follows
-# swaps cell flavors on the routed wires, mends setup misses at SS by LVT
-# cells on the data path and hold misses at FF by regular cells in place of
-# LVT ones, and holds both at zero; each swap is worth 2 to 5 ps. Here the
-# edit must leave no setup miss at SS beyond 20 ps and no hold miss at FF
-# beyond 5 ps, which those swaps can mend.
-lassign [corner_slack SS max] setup_worst setup_total
-lassign [corner_slack FF min] hold_worst hold_total
-puts [format "eco: after the edit, SS setup WNS %.1f ps TNS %.1f ps, FF hold WNS %.1f ps TNS %.1f ps" \
-        $setup_worst $setup_total $hold_worst $hold_total]
-if {$setup_worst < -20.0 || $hold_worst < -5.0} {
-  error "eco: setup or hold is missed by more than the clock ECO's swaps mend"
-}
-
-# The pins' hold gains against the top's needs
-unset_path_exceptions -hold -from [get_ports core_rst_n]
-set short_gains {}
-dict for {port needs} $port_hold_need {
-  dict for {corner need} $needs {
-    set gain [expr {[port_hold_slack $port $corner] - [dict get $port_hold_before $port $corner]}]
-    puts [format "eco: %s hold gain at %s %.1f ps, need %.1f ps" $port $corner $gain $need]
-    if {$gain < $need} { lappend short_gains "$port $corner" }
-  }
-}
-set_false_path -hold -from [get_ports core_rst_n]
-if {[llength $short_gains]} {
-  error "eco: hold gain short of the top's need at [join $short_gains {, }]"
-}
+# The edited nets are routed in sessions of their own, with every other net
+# held as it is (flow/scripts/eco_held_route.sh). Routed in this session,
+# the detailed router passes over the whole block and routes untouched nets
+# again: with a full global route it left 849 stuck markers on clock nets
+# that no edit had touched (run partition_eco_4), with the guides of the
+# routed database and its own ones over the edited nets' pins 2,214 after
+# its first pass (run partition_eco_guides), and with every wire destroyed
+# it routed the block clean but moved its timing by tens of ps (run
+# partition_eco_7: -50.4 ps of setup at SS, -68.1 ps of hold at FF, 101
+# slew misses). The edited database, its DEF and the port figures that the
+# closing checks need are kept for those sessions.
+save_stage 7_0_edit
+write_def $build_dir/7_0_edit.def
+set ports [open $build_dir/7_0_edit_ports.tcl w]
+puts $ports "# Port hold figures of the timing ECO's edit session (flow/scripts/partition_eco.tcl)"
+puts $ports [list set port_hold_before $port_hold_before]
+puts $ports [list set port_hold_need $port_hold_need]
+close $ports

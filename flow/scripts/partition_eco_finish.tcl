@@ -1,0 +1,80 @@
+# ============================================================================
+# partition_eco_finish.tcl
+# Fill, extraction and closing checks of the partition's timing ECO
+# ============================================================================
+
+source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/partition_stage.tcl
+
+# The edited database with the routed wires of the edited nets spliced in
+# (flow/scripts/eco_held_route.sh)
+read_libraries
+read_def $build_dir/7_0_spliced.def
+set_flow_environment
+set block [ord::get_db_block]
+source $build_dir/7_0_edit_ports.tcl
+
+check_antennas -report_file $build_dir/reports/7_eco_antennas.rpt
+if {![design_is_routed]} {
+  error "eco: nets are left unrouted"
+}
+
+# ============================================================================
+# Fill and final views of the layout
+# ============================================================================
+
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+save_stage 7_eco
+write_def $build_dir/7_eco.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/7_eco.v
+
+# ============================================================================
+# Extraction and timing after the edit
+# ============================================================================
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/$extraction_rules
+write_spef $build_dir/7_eco.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/7_eco.spef
+}
+set_wire_rc -clock -layer $clock_wire_layer
+set ::clock_tree_built 1
+read_sdc $flow_dir/constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+set_max_transition $clock_slew_limit -clock_path [get_clocks core_clk]
+set_false_path -hold -from [get_ports core_rst_n]
+report_stage_summary 7_eco
+
+# The route of the edited nets moves their paths a little. The clock ECO
+# that follows swaps cell flavors on the routed wires, mends setup misses at
+# SS by LVT cells on the data path and hold misses at FF by regular cells in
+# place of LVT ones, and holds both at zero; each swap is worth 2 to 5 ps. Here the
+# edit must leave no setup miss at SS beyond 20 ps and no hold miss at FF
+# beyond 5 ps, which those swaps can mend.
+lassign [corner_slack SS max] setup_worst setup_total
+lassign [corner_slack FF min] hold_worst hold_total
+puts [format "eco: after the edit, SS setup WNS %.1f ps TNS %.1f ps, FF hold WNS %.1f ps TNS %.1f ps" \
+        $setup_worst $setup_total $hold_worst $hold_total]
+if {$setup_worst < -20.0 || $hold_worst < -5.0} {
+  error "eco: setup or hold is missed by more than the clock ECO's swaps mend"
+}
+
+# The pins' hold gains against the top's needs
+source $::env(FLOW_DIR)/scripts/eco_ports.tcl
+unset_path_exceptions -hold -from [get_ports core_rst_n]
+set short_gains {}
+dict for {port needs} $port_hold_need {
+  dict for {corner need} $needs {
+    set gain [expr {[port_hold_slack $port $corner] - [dict get $port_hold_before $port $corner]}]
+    puts [format "eco: %s hold gain at %s %.1f ps, need %.1f ps" $port $corner $gain $need]
+    if {$gain < $need} { lappend short_gains "$port $corner" }
+  }
+}
+set_false_path -hold -from [get_ports core_rst_n]
+if {[llength $short_gains]} {
+  error "eco: hold gain short of the top's need at [join $short_gains {, }]"
+}
