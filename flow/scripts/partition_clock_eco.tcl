@@ -275,6 +275,18 @@ set unmended {}
 dict for {endpoint earlier} $tight_after {
   set before [dict get $tight_before $endpoint]
   if {$earlier >= $before - 0.5 && $earlier >= 0.0} continue
+  # A clock gate whose enable misses takes its own LVT cell first, whose
+  # setup time at SS is about 20 ps shorter: the timing ECO's port hold
+  # buffer on req_valid left the request buffer's head gate at -4.6 ps with
+  # every cell of its enable path LVT already (run partition_eco_8).
+  set endpoint_pin [get_pins -quiet [string map {[ \\[ ] \\]} $endpoint]]
+  if {$endpoint_pin ne ""} {
+    set gate [sta::sta_to_db_inst [get_cells -of_objects $endpoint_pin]]
+    if {[string match ICG* [[$gate getMaster] getName]] && [lvt_master $gate] ne "NULL"} {
+      $gate swapMaster [lvt_master $gate]
+      dict set path_swaps [$gate getName] $endpoint
+    }
+  }
   for {set swap 0} {$swap < $swaps_per_path} {incr swap} {
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $endpoint]]
     set path [lindex [find_timing_paths -to $pin -path_delay max -scenes SS -group_path_count 1] 0]
