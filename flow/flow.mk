@@ -248,23 +248,29 @@ $(PARTITION_DIR)/views/sfb_partition.lef $(PARTITION_DIR)/views/sfb_partition.ro
 
 eco-partition: $(PARTITION_DIR)/7_eco.gds
 
-# The ECO edits the routed block in one session, routes the edited nets in
-# rounds of their own with every other net held as special wiring
-# (flow/scripts/eco_held_route.sh), and fills and extracts the spliced
-# result in a third session. Its routing runs at a thread count of its own,
-# pinned like THREADS, since a route repeats exactly only at one count.
+# The ECO edits the routed block in one session (7_0_edit), routes the
+# edited nets in rounds of their own with every other net held as special
+# wiring (7_0_spliced.def, flow/scripts/eco_held_route.sh), and fills and
+# extracts the spliced result in a third session (7_eco). Its routing runs
+# at a thread count of its own, pinned like THREADS, since a route repeats
+# exactly only at one count.
 ECO_THREADS ?= 12
-ECO_ROUTE_FILES := $(FLOW)/scripts/partition_eco_route.tcl $(FLOW)/scripts/partition_eco_finish.tcl \
-                   $(FLOW)/scripts/def_held_nets.py $(FLOW)/scripts/eco_held_route.sh \
-                   $(FLOW)/scripts/eco_ports.tcl
-$(PARTITION_DIR)/7_eco.odb: private THREADS = $(ECO_THREADS)
-$(PARTITION_DIR)/7_eco.odb: $(PARTITION_DIR)/6_final.odb $(PARTITION_DIR)/6_final.spef \
-                            $(call content,$(FLOW)/scripts/partition_eco.tcl) $(call content,$(FLOW)/scripts/partition_stage.tcl) \
-                            $(call content,$(FLOW)/scripts/eco_route.tcl) $(call content,$(ECO_ROUTE_FILES))
+$(PARTITION_DIR)/7_0_edit.odb: $(PARTITION_DIR)/6_final.odb $(PARTITION_DIR)/6_final.spef \
+                               $(call content,$(FLOW)/scripts/partition_eco.tcl) $(call content,$(FLOW)/scripts/partition_stage.tcl) \
+                               $(call content,$(FLOW)/scripts/eco_route.tcl) $(call content,$(FLOW)/scripts/eco_ports.tcl)
 	$(call STAGE,sfb_partition,partition_eco,7_0_edit)
+
+$(PARTITION_DIR)/7_0_edit.def $(PARTITION_DIR)/7_0_edit_ports.tcl: $(PARTITION_DIR)/7_0_edit.odb
+
+$(PARTITION_DIR)/7_0_spliced.def: private THREADS = $(ECO_THREADS)
+$(PARTITION_DIR)/7_0_spliced.def: $(PARTITION_DIR)/7_0_edit.def \
+                                  $(call content,$(addprefix $(FLOW)/scripts/,partition_eco_route.tcl def_held_nets.py eco_held_route.sh))
 	LEVEL=sfb_partition FLOW_DIR=$(FLOW) BUILD_DIR=$(abspath $(PARTITION_DIR)) THREADS=$(THREADS) \
 	  $(FLOW)/scripts/eco_held_route.sh > $(PARTITION_DIR)/logs/7_0_route.log 2>&1 \
 	  || { tail -n 30 $(PARTITION_DIR)/logs/7_0_route.log; exit 1; }
+
+$(PARTITION_DIR)/7_eco.odb: $(PARTITION_DIR)/7_0_spliced.def $(PARTITION_DIR)/7_0_edit_ports.tcl \
+                            $(call content,$(FLOW)/scripts/partition_eco_finish.tcl) $(call content,$(FLOW)/scripts/eco_ports.tcl)
 	$(call STAGE,sfb_partition,partition_eco_finish,7_eco)
 
 $(PARTITION_DIR)/7_eco.def $(PARTITION_DIR)/7_eco.spef $(PARTITION_DIR)/7_eco.v: $(PARTITION_DIR)/7_eco.odb

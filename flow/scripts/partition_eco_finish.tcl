@@ -11,6 +11,13 @@ source $::env(FLOW_DIR)/scripts/partition_stage.tcl
 read_libraries
 read_def $build_dir/7_0_spliced.def
 set_flow_environment
+# A database read from a DEF has no global connection rules, so the
+# partition's supply rules (flow/scripts/partition_pdn.tcl) are given again:
+# without them the sign-off found 530,044 supply pins on no net of their
+# kind (run sfb_partition_eco8).
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
 set block [ord::get_db_block]
 source $build_dir/7_0_edit_ports.tcl
 
