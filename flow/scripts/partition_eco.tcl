@@ -154,6 +154,35 @@ dict for {net_name pins} $slew_loads {
 puts "eco: [dict size $slew_loads] nets with loads over the slew limit buffered at those loads"
 puts "eco: slew violations after the load buffers [sta::max_slew_violation_count]"
 
+# Sign-off wants a buffer between each input port and its logic. The
+# routing stage's repair left the scan enable's port driving scan
+# registers and a clock gate beside its slew buffers (run
+# sfb_partition_eco8), since the port's own buffer is skipped under case
+# analysis. Those loads go behind one buffer at their centroid.
+set scan_net [[$block findBTerm $scan_enable] getNet]
+set direct_loads {}
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm [$scan_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match BUF* [[$inst getMaster] getName]]} continue
+  lappend direct_loads [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+  lassign [$inst getLocation] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set port_buffer {}
+if {[llength $direct_loads]} {
+  set count [llength $direct_loads]
+  set masters_before [cell_masters]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets [$scan_net getName]] -load_pins $direct_loads \
+    -location [list [expr {$sum_x / $count / $micron}] [expr {$sum_y / $count / $micron}]] \
+    -buffer_name eco_port_buffer -net_name eco_port_net
+  set port_buffer [edited_cells $masters_before]
+  lappend slew_buffers {*}$port_buffer
+}
+puts "eco: [llength $direct_loads] loads of $scan_enable behind a buffer of their own ($port_buffer)"
+
 # A clock gate whose enable still misses takes the LVT cell of its
 # footprint, whose setup time at SS is about 20 ps shorter, and if it still
 # misses, a buffer on its clock pin, which clocks the gate and its
