@@ -255,12 +255,13 @@ eco-partition: $(PARTITION_DIR)/7_eco.gds
 # at a thread count of its own, pinned like THREADS, since a route repeats
 # exactly only at one count.
 ECO_THREADS ?= 12
-$(PARTITION_DIR)/7_0_edit.odb: $(PARTITION_DIR)/6_final.odb $(PARTITION_DIR)/6_final.spef \
-                               $(call content,$(FLOW)/scripts/partition_eco.tcl) $(call content,$(FLOW)/scripts/partition_stage.tcl) \
-                               $(call content,$(FLOW)/scripts/eco_route.tcl) $(call content,$(FLOW)/scripts/eco_ports.tcl)
+# All three outputs are one target: with the DEF a target of its own and no
+# recipe, a new edit left the routing rounds below stale in the same run.
+$(PARTITION_DIR)/7_0_edit.odb $(PARTITION_DIR)/7_0_edit.def $(PARTITION_DIR)/7_0_edit_ports.tcl &: \
+  $(PARTITION_DIR)/6_final.odb $(PARTITION_DIR)/6_final.spef \
+  $(call content,$(FLOW)/scripts/partition_eco.tcl) $(call content,$(FLOW)/scripts/partition_stage.tcl) \
+  $(call content,$(FLOW)/scripts/eco_route.tcl) $(call content,$(FLOW)/scripts/eco_ports.tcl)
 	$(call STAGE,sfb_partition,partition_eco,7_0_edit)
-
-$(PARTITION_DIR)/7_0_edit.def $(PARTITION_DIR)/7_0_edit_ports.tcl: $(PARTITION_DIR)/7_0_edit.odb
 
 $(PARTITION_DIR)/7_0_spliced.def: private THREADS = $(ECO_THREADS)
 $(PARTITION_DIR)/7_0_spliced.def: $(PARTITION_DIR)/7_0_edit.def \

@@ -249,6 +249,15 @@ partition_eco_pin_access (the ECO with the routing stage's pin access, a
 working-tree change); partition_reroute_probe routed the unedited block
 again and its column is the markers at 70% of the first pass
 (runs/mended_design.rst, section 5).
+partition_eco_7 routed the whole edited block again (commit
+``8e2f551``); partition_eco_guides, a working-tree trial stopped in its
+second pass, kept the routed guides and gave the edited nets guides over
+their pins; partition_eco_held routed only the edited nets with every
+other net held as special wiring, in two rounds, and its figures are those
+of its spliced database before fill; partition_eco_8 is the ECO stage that
+routes so (commit ``d6b173c``), and partition_clock_eco_8 its clock ECO
+with the clock gate's own LVT cell (commit ``3134bcb``), whose WNS and hold
+are the stage's closing figures at SS and FF.
 top_preview_2 (commit ``0fb0bb4``, with the relays' new cells over the
 partition pins; runs/mended_design.rst, section 2) and top_preview_3 ran
 the top's stages through the tree on placement views of the partition,
@@ -401,6 +410,11 @@ partition_eco_5                     droute        -         -            -      
 partition_eco_6                     droute        -         -            -         -         9,942  -
 partition_eco_pin_access            droute        -         -            -         -         439    -
 partition_reroute_probe             droute        -         -            -         -         240    -
+partition_eco_7                     7_eco         -50.4     -619.4       -68.1     0         0      -
+partition_eco_guides                droute        -         -            -         -         2,214  -
+partition_eco_held                  7_eco         -4.6      -8.2         7.7       -         0      -
+partition_eco_8                     7_eco         -4.6      -8.2         7.9       -         0      -
+partition_clock_eco_8               7_1_clock     5.6       0.0          4.7       -         -      -
 top_preview_4                       cts           -187.8    -21,136.4    -51.4     -         -      -
 ==================================  ============  ========  ===========  ========  ========  =====  =======
 

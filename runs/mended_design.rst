@@ -373,6 +373,58 @@ threads, was this (it is not in the flow):
    global_route -congestion_iterations $groute_iterations
    detailed_route -output_drc probe_drc.rpt -droute_end_iter 1 -verbose 1
 
+Three further ways of routing the edit were run at twelve threads on the
+edits of commit ``57376a6`` (210 nets edited, 94 cells moved by
+legalization):
+
+* ``partition_eco_7`` (commit ``8e2f551``): every signal and clock wire
+  destroyed, ``pin_access``, a full global route and a detailed route from
+  its guides, as the routing stage does. It routed the block with no
+  marker (19,668 after the first pass, none after the eighth), but the new
+  wires moved its timing by tens of ps: -50.4 ps of setup at SS (a
+  broadcast of ``evict_valid`` through two placement buffers of fanout 33
+  and 39), -68.1 ps of hold at FF (an entry clock of the eviction queue
+  whose new wire gave its second buffer 118.7 ps at FF) and 101 slew
+  misses up to 569 ps. A route of the whole block is a new draw, which
+  the repairs made on the old wires do not cover.
+* ``partition_eco_guides`` (a working-tree trial): no global route; the
+  edited nets were given guides over their pins' box on M1 to M5, and the
+  other nets kept the guides of the routed database. The detailed router
+  again passed over the whole block: 528 markers at 30% of the first pass,
+  a DRT-1231 retry, then 2,214 after the first pass and 2,330 at 20% of
+  the second, where it was stopped.
+* ``partition_eco_held``: every routed net of the edited database held as
+  special wiring of the same shapes in a DEF of its own
+  (flow/scripts/def_held_nets.py), which the routers leave as it is, so
+  that a session on it routes only the 210 edited nets. The first round
+  went from 725 markers to 4 shorts in six passes; each short lay between
+  an edited net and a held one. A second round with those four held nets
+  freed as well ended with none, and the routed nets were spliced back
+  into the edited DEF. Each round took about eight minutes, most of it in
+  reading the DEF and in pin access.
+
+The ECO stage now routes so (commit ``d6b173c``): the edit session saves
+``7_0_edit`` and its DEF, flow/scripts/eco_held_route.sh runs up to three
+rounds and frees the held nets that each round's markers name, and a
+third session fills, extracts and checks the spliced result. Run
+``partition_eco_8`` (that commit, 12 threads) repeated the trial's rounds
+exactly (4 markers, then none) and gave:
+
+.. code-block:: text
+
+   7_eco SS: setup WNS -4.6 ps TNS -8.2 ps, hold WNS 33.4 ps TNS 0.0 ps
+   7_eco FF: setup WNS 144.1 ps TNS 0.0 ps, hold WNS 7.9 ps TNS 0.0 ps
+   7_eco SS: clock mean 372.7 ps, all registers 324.1 to 529.4 ps, port registers -48.4 to -2.3 ps from the mean
+   7_eco: slew violations 0, capacitance 0
+   eco: req_valid hold gain at FF 47.9 ps, need 17.7 ps
+   eco: req_valid hold gain at SS 83.5 ps, need 22.7 ps
+   eco: core_rst_n hold gain at FF 24.7 ps, need 21.9 ps
+
+The setup miss is ``req_valid`` to the request buffer's head clock gate
+(-4.6 ps): the port-path hold repair put an LVT buffer on the pin ahead of
+its input buffer, and every cell of the path was LVT already. The
+``steer_stall`` register from the same pin missed by 3.6 ps.
+
 6 Top on the placement views
 ============================
 

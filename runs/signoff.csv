@@ -1,21 +1,21 @@
 name,figure,value
 sfb_partition,bench_latency_cycles,10
 sfb_partition,bench_quads_per_cycle,1
-sfb_partition,bench_stall_latency_cycles,3266
-sfb_partition,cell_area_um2,7902.84
-sfb_partition,core_area_um2,17153.1
-sfb_partition,die_area_um2,17454.6
+sfb_partition,bench_stall_latency_cycles,3017
+sfb_partition,cell_area_um2,9273.08
+sfb_partition,core_area_um2,19106.1
+sfb_partition,die_area_um2,19424.2
 sfb_partition,die_aspect_ratio,2
 sfb_partition,excepted_endpoints,2
 sfb_partition,exceptions,4
-sfb_partition,hold_slack_ns,0.002823
+sfb_partition,hold_slack_ns,0.004676
 sfb_partition,max_delays_ns,0.943
 sfb_partition,period_ns,0.943
-sfb_partition,power_mw,99.6792
-sfb_partition,setup_slack_ns,0.006989
-sfb_partition,synth_cells,48223
-sfb_partition,timed_endpoints,44520
-sfb_partition,wire_length_um,352145
+sfb_partition,power_mw,100.063
+sfb_partition,setup_slack_ns,0.002736
+sfb_partition,synth_cells,52946
+sfb_partition,timed_endpoints,53323
+sfb_partition,wire_length_um,485046
 sfb_partition_revb,bench_latency_cycles,10
 sfb_partition_revb,bench_quads_per_cycle,1
 sfb_partition_revb,bench_stall_latency_cycles,3266
