@@ -257,7 +257,9 @@ other net held as special wiring, in two rounds, and its figures are those
 of its spliced database before fill; partition_eco_8 is the ECO stage that
 routes so (commit ``d6b173c``), and partition_clock_eco_8 its clock ECO
 with the clock gate's own LVT cell (commit ``3134bcb``), whose WNS and hold
-are the stage's closing figures at SS and FF.
+are the stage's closing figures at SS and FF. sfb_partition_eco8b is the
+sign-off run on that partition (SIGNOFF FAIL; its DRC column is the
+router check's corner-spacing count, runs/excerpts/sfb_partition_eco8b.txt).
 top_preview_2 (commit ``0fb0bb4``, with the relays' new cells over the
 partition pins; runs/mended_design.rst, section 2) and top_preview_3 ran
 the top's stages through the tree on placement views of the partition,
@@ -415,6 +417,7 @@ partition_eco_guides                droute        -         -            -      
 partition_eco_held                  7_eco         -4.6      -8.2         7.7       -         0      -
 partition_eco_8                     7_eco         -4.6      -8.2         7.9       -         0      -
 partition_clock_eco_8               7_1_clock     5.6       0.0          4.7       -         -      -
+sfb_partition_eco8b (sign-off)      GDS           2.7       -            4.7       -         73     -
 top_preview_4                       cts           -187.8    -21,136.4    -51.4     -         -      -
 ==================================  ============  ========  ===========  ========  ========  =====  =======
 

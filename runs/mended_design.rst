@@ -16,8 +16,9 @@ RTL (relays, flush control, descriptor copy), both shift SDCs, the top's
 functional SDC and the top's floorplan, relay and abstract scripts, so both
 levels are laid out again from their sources rather than by ECO. This
 record gives the checks and the part of the new layout that has run
-(sections 4 to 6): the partition routed with no marker, and its timing
-ECO, which has not yet given a clean database.
+(sections 4 to 6): the partition routed with no marker, its timing ECO
+with a route of only the edited nets, its clock ECO, and a sign-off run
+of the result that does not pass.
 
 1 Defects, mends and checks
 ===========================
@@ -425,6 +426,37 @@ The setup miss is ``req_valid`` to the request buffer's head clock gate
 its input buffer, and every cell of the path was LVT already. The
 ``steer_stall`` register from the same pin missed by 3.6 ps.
 
+The clock ECO (run ``partition_clock_eco_8``, commit ``3134bcb``) gave
+that gate its own LVT cell and swapped eight data cells; it closed at
++5.6 ps of setup at SS, +4.7 ps of hold at FF and +30.6 ps at SS, with the
+port registers within 30.0 ps of the earliest at SS. The supply patch,
+GDS and views followed. Sign-off run ``sfb_partition_eco8`` on that
+partition found 530,044 supply pins on no net, since a database read from
+a DEF has no global connection rules; the ECO's finish session now gives
+them (commit ``1a06aa4``). Sign-off run ``sfb_partition_eco8b`` on the
+rebuilt partition ended SIGNOFF FAIL with 24 groups passing, sign-off's
+setup +2.7 ps and hold +4.7 ps among them, and four failing
+(runs/excerpts/sfb_partition_eco8b.txt):
+
+* routing and drc: 73 corner-to-corner spacing violations on M2 and M3
+  in the router's check, 17 in the GDS deck. 65 of the 73 name a net that
+  the held route routed (the 212 nets of the later edit's list were
+  compared, which differs from the run's by the scan enable's two nets)
+  beside another net. The detailed router does not keep corner spacing
+  against special wiring, which the held nets were in its session;
+* clocks: the port registers stand up to 48.1 ps from their mean at SS
+  (limit 47.15 ps; 15 of 786, the earliest being the request buffer's
+  head registers at 323.9 ps against a mean of 371.9 ps), and 18 register
+  clock pins of the eviction queue have 102.7 ps of slew at TT against
+  60 ps;
+* electrical: the scan enable's port drives scan registers and a clock
+  gate with no buffer between. It stood so in ``6_final``; the routing
+  stage's repair leaves the port buffer out under case analysis. The ECO's
+  edit now puts those loads behind a buffer of their own (commit
+  ``56c0869``). Its edit ran (212 nets edited, five loads behind the
+  buffer), and its routing rounds were stopped unfinished at the end of
+  the work.
+
 6 Top on the placement views
 ============================
 
@@ -461,11 +493,12 @@ that have not been acted on.
 7 What did not run
 ==================
 
-On the mended RTL the partition has no clean timing ECO, and so no clock
-ECO, supply patch, view or sign-off run; there is no revision B ECO on it,
-no top on its final views, and no sign-off run of any of the four
-configurations. The last signed-off layouts are those of the RTL of
-commit ``67b9045``. The clock spread that grew from 338.5 to 400.6 ps
-after the tree to 350.8 to 563.7 ps after global routing (323.8 to
-528.8 ps extracted, the latest registers in the eviction queue's entries)
-has not been read path by path.
+On the mended RTL the partition's timing ECO, clock ECO, supply patch,
+views and one sign-off run have run (section 5), and the partition is not
+signed off. There is no revision B ECO on it, no top on its final views,
+and no sign-off run of the other three configurations. The last
+signed-off layouts are those of the RTL of commit ``67b9045``. The clock
+spread that grew from 338.5 to 400.6 ps after the tree to 350.8 to
+563.7 ps after global routing (323.8 to 528.8 ps extracted, the latest
+registers in the eviction queue's entries) has not been read path by
+path.

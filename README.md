@@ -12,7 +12,7 @@ registers hold eight map descriptors, flush and status. Revision B adds the
 aging rule of the use counts by a functional ECO on revision A's routed
 partition.
 
-![Partition sfb_partition of the RTL of commit 67b9045, its last signed-off layout: placed cells and register-file macros](runs/sfb_partition_layout.png)
+![Partition sfb_partition of the mended RTL after its timing and clock ECO (run partition_clock_eco_8, not signed off): placed cells and register-file macros, banks in one row along the south edge](runs/sfb_partition_layout.png)
 
 ![Partition sfb_partition of the mended RTL after global routing, run partition_route_6, banks in one row along the south edge](runs/sfb_partition_mended_grt.png)
 
@@ -22,7 +22,7 @@ The design is **not signed off** and **not released** at its current
 commit. Its figures for the mended design come from the runs named with
 them, all on the RTL of commit `656650f`, which is the current RTL: the
 partition's layout runs and trials with the flow of commits `656650f` to
-`57376a6`, the partition's function run `fn_partition3` at `59d39df` and
+`11c7647`, the partition's function run `fn_partition3` at `59d39df` and
 the top's `fn_top3` at `f9e594b` (runs/README.rst,
 runs/mended_design.rst).
 
@@ -50,24 +50,39 @@ its cause with a test that failed before the mend (commits `532bf87` to
   link is timed in shift mode.
 
 The partition's RTL changed, so both levels are to be laid out again from
-their sources. That layout has reached the partition's timing ECO. The
-first full run (`partition_route_5`, commit `656650f`) did not converge in
-global routing with the banks stacked in two columns: the 64-entry
-eviction queue and its 64 entry clocks crowded the channel between them.
+their sources. The first full run (`partition_route_5`, commit `656650f`)
+did not converge in global routing with the banks stacked in two columns.
 With the banks in one row along the south edge and a placement density of
 0.56, now the flow's settings, the partition (`partition_route_6`) routed
-globally with no overflow and in detail with no marker. Extracted, it had
--46.3 ps of setup at SS, -4.3 ps of hold at FF and 57 slew misses. Its
-timing ECO (`partition_eco_4`, commit `4386272`) met slew and hold, but
-left -35.5 ps of setup, which the ECO's present order of steps (commit
-`57376a6`) is meant to avoid, and its detailed routing stopped at 849
-markers, mostly on clock nets in the west part that no edit touched,
-whose cause has not been found (runs/mended_design.rst, section 5). The
-top has run on the mended RTL only as scratch runs on the partition's
+with no marker; extracted, it had -46.3 ps of setup at SS, -4.3 ps of hold
+at FF and 57 slew misses. Its timing ECO now routes only the nets that it
+edits, with every other net held as special wiring in a DEF of its own
+(commit `d6b173c`): a detailed route of the edited database in the ECO's
+own session passed over the whole block and stopped at hundreds of
+markers, and a route of the whole block again moved timing by tens of ps
+(runs/mended_design.rst, section 5). The held route (`partition_eco_8`)
+ended with no marker in two rounds, no slew miss, -4.6 ps of setup and
++7.9 ps of hold, and the clock ECO (`partition_clock_eco_8`, commit
+`3134bcb`) left +5.6 ps of setup at SS, +4.7 ps of hold at FF and the port
+registers within 30.0 ps. The sign-off run of that partition
+(`sfb_partition_eco8b`, flow of commit `1a06aa4`) ended SIGNOFF FAIL:
+setup +2.7 ps and hold +4.7 ps by sign-off's own timing, LVS, IR drop,
+power, grid and function pass, and four groups fail
+(runs/excerpts/sfb_partition_eco8b.txt): 73 corner-to-corner spacing
+violations on M2 and M3 (17 in the GDS deck), 65 of them between a net
+that the held route routed and a held one, since the router does not keep
+that rule against special wiring; the port registers' clock spread at SS,
+48.1 ps from their mean against 47.15 ps (15 of 786); the clock slew at
+TT, 102.7 ps against 60 ps on 18 register clock pins of the eviction
+queue; and the scan enable's port, which drives scan registers and a clock
+gate with no buffer between (left so by the routing stage's repair). The
+last is mended in the ECO's edit (commit `56c0869`), whose routing rounds
+were stopped at the end of the work and have not run to the end.
+
+The top has run on the mended RTL only as scratch runs on the partition's
 placement views, through its clock tree (run `top_preview_4`, -187.8 ps
 of setup at SS). Revision B's partition ECO and both tops have not been
-built on the mended RTL, and no sign-off run of any configuration has
-been made on it.
+built on the mended RTL.
 
 With the deeper queue the partition synthesizes to 52,958 cells, and the
 floorplan's 52% utilization gives an outline of 197.10 x 98.55 um
@@ -98,10 +113,10 @@ not measured on the mended design.
 | Latency without bank conflicts | at most 10 edges | 10 partition, 10 top, with eviction back-pressure and quads of eight updates in both | 10, 9 (without back-pressure) | bench `latency_cycles`, runs `fn_partition3`, `fn_top3` |
 | Coverage, lines and branches | at least 90% | 99.27% and 98.66% partition, 99.24% and 98.95% top | 99.2% and 98.6%, 99.2% and 98.9% | runs `fn_partition3`, `fn_top3` |
 | Mutants, all and control | 85% and 70% | 30 of 30 and 19 of 20 partition, 29 of 30 and 18 of 20 top | 30 and 20, 29 and 18 | runs `fn_partition3`, `fn_top3` |
-| Setup at SS, partition | 0 ps | - (-46.3 ps routed and extracted; -35.5 ps after the timing ECO, which left 849 routing markers) | +7.0 ps | `partition_route_6`, `partition_eco_4` |
-| Hold at FF, partition | 0 ps | - (-4.3 ps routed and extracted; +5.0 ps after the timing ECO) | +2.8 ps | `partition_route_6`, `partition_eco_4` |
+| Setup at SS, partition | 0 ps | +5.6 ps after the clock ECO (-46.3 ps routed and extracted, -4.6 ps after the timing ECO) | +7.0 ps | `partition_clock_eco_8`, `partition_eco_8`, `partition_route_6` |
+| Hold at FF, partition | 0 ps | +4.7 ps after the clock ECO (-4.3 ps routed and extracted) | +2.8 ps | `partition_clock_eco_8`, `partition_route_6` |
 | Global routing overflow, partition | none | none (banks in one row, density 0.56); the stacked banks of `partition_route_5` did not converge | none | `partition_route_6`, `partition_route_5` |
-| Detailed routing, partition | no marker | none after routing; 849 after the timing ECO | none | `partition_route_6`, `partition_eco_4` |
+| Detailed routing, partition | no marker | none after routing and after the timing ECO's held route | none | `partition_route_6`, `partition_eco_8` |
 | Partition outline | die area 19,230 to 19,618 um2 (locked), 2:1 | 197.10 x 98.55 um, 19,424 um2, 2.00 | 186.84 x 93.42 um | `partition_route_6` floorplan |
 | Partition utilization | 52 +- 1% | 51.94% at the outline before placement | 57.39% of the core | `partition_route_6` floorplan |
 | Setup at SS, top | 0 ps | - (-187.8 ps after the tree on the placement views) | +6.2 ps | `top_preview_4` |
@@ -137,19 +152,30 @@ as the planned ones.
   partition's pins (runs/mended_design.rst, section 2).
 - The landing checks (`make check`, CI) run the function checks and the
   flow through placement side by side.
+- Both benches count the hold edges of quads ahead in one class
+  (tb/sfb_hold_edges_pkg.sv); both revisions' benches printed the same
+  lines as before, and a completion path one register longer failed the
+  partition's latency check. Revision B's top bench is now built from the
+  patched bench copy, so that its reference model applies revision B's
+  count rule (design and bench pass, 16 of 16 cases).
 
 ## Open
 
 - The layout and sign-off of both levels and both revisions on the mended
-  RTL, `make views` and release 1.0 (above). The partition's timing ECO
-  has not yet given a clean database: its detailed routing after the edit
-  stops at 849 markers on clock nets that no edit touched: the router
-  routed such nets again, and why has not been found (the routing stage's
-  `pin_access` ahead of global routing, added in a probe, changed
-  nothing; the same full route of the unedited routed block also made
-  markers, 240 at 70% of the first pass). The ECO's present order of
-  steps has not run to its end. The clock ECO, supply patch, views, revision B's
-  ECO and both tops follow it (runs/mended_design.rst, sections 5 to 7).
+  RTL, `make views` and release 1.0 (above). The partition is not signed
+  off (run `sfb_partition_eco8b`, above): the held route's corner spacing
+  against held wiring, the port registers' clock spread at SS, the clock
+  slew at TT on 18 pins, and the scan enable's port buffer (mended in the
+  edit at `56c0869`, not yet run to the end) stay open. Revision B's ECO and both tops have not been
+  built on the mended RTL (runs/mended_design.rst, sections 5 to 7).
+  Revision B's ECO still routes with an incremental global route in its
+  own session, which on the timing ECO passed over the whole block
+  (9,942 markers at 30% of the first pass, run `partition_eco_6`); it has
+  not been moved to the held route.
+- The ECO's held route splices routing into the edited DEF, and the
+  stages after it read a database built from that DEF; the layout view
+  and the GDS come from it, and the checks that sign-off makes on it are
+  the only check of that round trip.
 - The clock spread of the mended partition, 323.8 to 528.8 ps at SS
   extracted against 338.5 to 400.6 ps after the tree, the latest
   registers in the eviction queue's entries, has not been read path by
@@ -164,8 +190,6 @@ as the planned ones.
   `fn_partition3`); top 19, 100 and 106 (run `fn_top3`), which change no top output or no reachable state (doc/verification.rst, section 2). A second draw of
   each level (`--seed 2`) last ran on the RTL of `67b9045`
   (doc/verification.rst, section 2).
-- The partition's and the top's latency judges count the hold edges of
-  quads ahead in two copies, one in each bench.
 - From the last signed-off layouts, still to be measured again: the port
   registers' clock passed with 6.6 ps to spare at SS; the partition views'
   early delays were optimistic by up to 6.2 ps at SS (doc/integration.rst,
