@@ -61,17 +61,37 @@ $(REVB_PARTITION_DIR)/8_supply.odb $(REVB_PARTITION_DIR)/7_1_clock.spef: $(REVB_
 	mkdir -p $(@D)
 	cp $< $@
 
-$(REVB_PARTITION_DIR)/8_revb.odb: $(REVB_PARTITION_DIR)/8_supply.odb $(REVB_PARTITION_DIR)/7_1_clock.spef \
+# The edit writes its database, its DEF with the touched nets unrouted, the
+# list of its changes and the netlist as one target; the touched nets are
+# routed in rounds with every other net held, as in the timing ECO; the
+# finish session fills and extracts the spliced result.
+$(REVB_PARTITION_DIR)/8_0_edit.odb $(REVB_PARTITION_DIR)/8_0_edit.def $(REVB_PARTITION_DIR)/8_0_edit_changes.tcl \
+$(REVB_PARTITION_DIR)/8_revb.v &: $(REVB_PARTITION_DIR)/8_supply.odb $(REVB_PARTITION_DIR)/7_1_clock.spef \
                                   $(call content,$(FLOW)/scripts/partition_revb_eco.tcl) \
-                                  $(call content,$(FLOW)/scripts/eco_route.tcl) \
                                   $(call content,$(FLOW)/scripts/partition_stage.tcl)
 	mkdir -p $(REVB_PARTITION_DIR)/logs $(REVB_PARTITION_DIR)/reports
 	LEVEL=sfb_partition FLOW_DIR=$(FLOW) BUILD_DIR=$(abspath $(REVB_PARTITION_DIR)) THREADS=$(THREADS) \
 	  openroad -no_init -no_splash -exit -threads $(THREADS) $(FLOW)/scripts/partition_revb_eco.tcl \
+	  > $(REVB_PARTITION_DIR)/logs/8_0_edit.log 2>&1 \
+	  || { tail -n 30 $(REVB_PARTITION_DIR)/logs/8_0_edit.log; exit 1; }
+
+$(REVB_PARTITION_DIR)/8_0_spliced.def: private THREADS = $(ECO_THREADS)
+$(REVB_PARTITION_DIR)/8_0_spliced.def: $(REVB_PARTITION_DIR)/8_0_edit.def \
+                                       $(call content,$(addprefix $(FLOW)/scripts/,partition_eco_route.tcl partition_eco_check.tcl \
+                                         def_held_nets.py eco_held_route.sh))
+	LEVEL=sfb_partition FLOW_DIR=$(FLOW) BUILD_DIR=$(abspath $(REVB_PARTITION_DIR)) THREADS=$(THREADS) ECO_STAGE=8_0 \
+	  $(FLOW)/scripts/eco_held_route.sh > $(REVB_PARTITION_DIR)/logs/8_0_route.log 2>&1 \
+	  || { tail -n 30 $(REVB_PARTITION_DIR)/logs/8_0_route.log; exit 1; }
+
+$(REVB_PARTITION_DIR)/8_revb.odb: $(REVB_PARTITION_DIR)/8_0_spliced.def $(REVB_PARTITION_DIR)/8_0_edit_changes.tcl \
+                                  $(call content,$(FLOW)/scripts/partition_revb_finish.tcl) \
+                                  $(call content,$(FLOW)/scripts/eco_spliced.tcl)
+	LEVEL=sfb_partition FLOW_DIR=$(FLOW) BUILD_DIR=$(abspath $(REVB_PARTITION_DIR)) THREADS=$(THREADS) \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) $(FLOW)/scripts/partition_revb_finish.tcl \
 	  > $(REVB_PARTITION_DIR)/logs/8_revb.log 2>&1 \
 	  || { tail -n 30 $(REVB_PARTITION_DIR)/logs/8_revb.log; exit 1; }
 
-$(REVB_PARTITION_DIR)/8_revb.def $(REVB_PARTITION_DIR)/8_revb.spef $(REVB_PARTITION_DIR)/8_revb.v: $(REVB_PARTITION_DIR)/8_revb.odb
+$(REVB_PARTITION_DIR)/8_revb.def $(REVB_PARTITION_DIR)/8_revb.spef: $(REVB_PARTITION_DIR)/8_revb.odb
 
 $(REVB_PARTITION_DIR)/klayout.lyt: $(ASAP7_DIR)/KLayout/asap7.lyt
 	mkdir -p $(@D)

@@ -265,13 +265,15 @@ $(PARTITION_DIR)/7_0_edit.odb $(PARTITION_DIR)/7_0_edit.def $(PARTITION_DIR)/7_0
 
 $(PARTITION_DIR)/7_0_spliced.def: private THREADS = $(ECO_THREADS)
 $(PARTITION_DIR)/7_0_spliced.def: $(PARTITION_DIR)/7_0_edit.def \
-                                  $(call content,$(addprefix $(FLOW)/scripts/,partition_eco_route.tcl def_held_nets.py eco_held_route.sh))
-	LEVEL=sfb_partition FLOW_DIR=$(FLOW) BUILD_DIR=$(abspath $(PARTITION_DIR)) THREADS=$(THREADS) \
+                                  $(call content,$(addprefix $(FLOW)/scripts/,partition_eco_route.tcl partition_eco_check.tcl \
+                                    def_held_nets.py eco_held_route.sh))
+	LEVEL=sfb_partition FLOW_DIR=$(FLOW) BUILD_DIR=$(abspath $(PARTITION_DIR)) THREADS=$(THREADS) ECO_STAGE=7_0 \
 	  $(FLOW)/scripts/eco_held_route.sh > $(PARTITION_DIR)/logs/7_0_route.log 2>&1 \
 	  || { tail -n 30 $(PARTITION_DIR)/logs/7_0_route.log; exit 1; }
 
 $(PARTITION_DIR)/7_eco.odb: $(PARTITION_DIR)/7_0_spliced.def $(PARTITION_DIR)/7_0_edit_ports.tcl \
-                            $(call content,$(FLOW)/scripts/partition_eco_finish.tcl) $(call content,$(FLOW)/scripts/eco_ports.tcl)
+                            $(call content,$(FLOW)/scripts/partition_eco_finish.tcl) $(call content,$(FLOW)/scripts/eco_ports.tcl) \
+                            $(call content,$(FLOW)/scripts/eco_spliced.tcl)
 	$(call STAGE,sfb_partition,partition_eco_finish,7_eco)
 
 $(PARTITION_DIR)/7_eco.def $(PARTITION_DIR)/7_eco.spef $(PARTITION_DIR)/7_eco.v: $(PARTITION_DIR)/7_eco.odb

@@ -3,7 +3,7 @@
 # def_held_nets.py
 # Routed nets of a DEF held as special wiring, and routed nets spliced back
 # ============================================================================
-"""Two steps of the partition's timing ECO route.
+"""Three steps of the partition's timing ECO route.
 
 hold IN OUT [FREED]
     Writes a copy of the DEF in which every net with routing is moved from
@@ -17,6 +17,15 @@ splice ORIGINAL ROUTED OUT
     Writes ORIGINAL with the NETS entry of each net that ROUTED, the copy's
     session's DEF after routing, has in its NETS section taken from there.
     Every net that ORIGINAL leaves unrouted must be among them.
+
+markers REPORT ROUTED EDIT
+    Reads the router's marker report REPORT and prints, one a line, each
+    net of EDIT's NETS section that a marker names, where that marker names
+    both a net that ROUTED's NETS section holds with wiring (one that the
+    round routed) and another net (held, or supply wiring): the rules that
+    the round's router could not see. Markers among the round's nets alone,
+    which its router judged itself, and markers among held nets alone are
+    counted on standard error and left out.
 
 Any line that the parser does not know stops it with an error.
 """
@@ -198,10 +207,54 @@ def splice(original, routed, target):
     print(f"def_held_nets: {spliced} routed nets spliced in")
 
 
+def routed_names(source):
+    with open(source) as handle:
+        lines = handle.readlines()
+    start, end = section(lines, "NETS")
+    return [net_name(entry) for entry in entries(lines[start + 1:end]) if is_routed(entry)]
+
+
+def markers(report, routed_def, edit_def):
+    routed_set = set(routed_names(routed_def))
+    with open(edit_def) as handle:
+        lines = handle.readlines()
+    start, end = section(lines, "NETS")
+    freeable = {net_name(entry) for entry in entries(lines[start + 1:end])}
+    found = []
+    with open(report) as handle:
+        for line in handle:
+            text = line.strip()
+            if text.startswith("violation type:"):
+                found.append({"type": text.split(":", 1)[1].strip(), "nets": None})
+            elif text.startswith("srcs:"):
+                if not found or found[-1]["nets"] is not None:
+                    raise SystemExit(f"def_held_nets: sources without a marker in {report}: {text}")
+                found[-1]["nets"] = [item[4:] for item in text.split()[1:] if item.startswith("net:")]
+            elif text and not (text.startswith("bbox") or text.startswith("congestion")
+                               or text.startswith("comment") or text.startswith("id:")):
+                raise SystemExit(f"def_held_nets: line not read in {report}: {text}")
+    if any(marker["nets"] is None for marker in found):
+        raise SystemExit(f"def_held_nets: a marker without sources in {report}")
+    named = set()
+    left = 0
+    for marker in found:
+        nets = set(marker["nets"])
+        if nets & routed_set and nets - routed_set:
+            named.update(net for net in marker["nets"] if net in freeable)
+        else:
+            left += 1
+    print(f"def_held_nets: {len(found)} markers, {len(found) - left} between a routed net and another, "
+          f"{left} left out", file=sys.stderr)
+    for name in sorted(named):
+        print(name)
+
+
 if __name__ == "__main__":
     if len(sys.argv) in (4, 5) and sys.argv[1] == "hold":
         hold(*sys.argv[2:])
     elif len(sys.argv) == 5 and sys.argv[1] == "splice":
         splice(sys.argv[2], sys.argv[3], sys.argv[4])
+    elif len(sys.argv) == 5 and sys.argv[1] == "markers":
+        markers(*sys.argv[2:])
     else:
         raise SystemExit(__doc__)

@@ -447,6 +447,32 @@ if {$span > $late_limit} {
   lappend failures [format "port register %s stands %.1f ps after the earliest (limit %.1f)" \
                       [lindex $times end 0] $span $late_limit]
 }
+# Sign-off holds each port register, taken as any register that a port
+# reaches or that reaches a port, within 5% of the period (47.15 ps) of the
+# mean clock arrival at all registers; the edit of the timing ECO
+# (flow/scripts/partition_eco.tcl) delays those more than 40 ps before it.
+set mean_limit 45.0
+lassign [::clock_arrival::measure core_clk] clock_name clock_pins clock_means
+set port_cells {}
+foreach cell [port_registers] { dict set port_cells $cell 1 }
+dict for {corner mean} $clock_means {
+  set worst 0.0
+  set worst_pin ""
+  dict for {pin corners} $clock_pins {
+    if {![dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} continue
+    set offset [sta::time_sta_ui [expr {abs([dict get $corners $corner] - $mean)}]]
+    if {$offset > $worst} {
+      set worst $offset
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts [format "clock eco: %s port registers within %.1f ps of the mean clock arrival %.1f ps (%s)" \
+          $corner $worst [sta::time_sta_ui $mean] $worst_pin]
+  if {$worst > $mean_limit} {
+    lappend failures [format "port register %s stands %.1f ps from the mean at %s (limit %.1f)" \
+                        $worst_pin $worst $corner $mean_limit]
+  }
+}
 if {$setup_worst < 0.0} { lappend failures [format "setup missed at SS (%.1f ps)" $setup_worst] }
 if {$hold_worst < 0.0}  { lappend failures [format "hold missed at FF (%.1f ps)" $hold_worst] }
 if {$ss_hold_worst < 0.0} { lappend failures [format "hold missed at SS (%.1f ps)" $ss_hold_worst] }

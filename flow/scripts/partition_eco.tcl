@@ -62,6 +62,28 @@ proc edited_cells {masters_before} {
   return $edited
 }
 
+# The pin of a database name: a name that holds escaped brackets is a
+# pattern of itself, one with bare brackets needs them escaped.
+proc named_pin {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} { set pin [get_pins [string map {[ \\[ ] \\]} $name]] }
+  return $pin
+}
+
+# The centroid of the cells of the given pins, in microns
+proc pin_centroid {pins} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $pins]
+  return [list [expr {$sum_x / $count / $micron}] [expr {$sum_y / $count / $micron}]]
+}
+
 remove_fillers
 
 # The trim re-estimates the wires after each round. Here the extracted
@@ -137,17 +159,9 @@ foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s
 close $slew_report
 set micron [$block getDbUnitsPerMicron]
 dict for {net_name pins} $slew_loads {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set count [llength $pins]
   set masters_before [cell_masters]
   insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets [string map {[ \\[ ] \\]} $net_name]] -load_pins $pins \
-    -location [list [expr {$sum_x / $count / $micron}] [expr {$sum_y / $count / $micron}]] \
+    -location [pin_centroid $pins] \
     -buffer_name eco_slew_buffer -net_name eco_slew_net
   lappend slew_buffers {*}[edited_cells $masters_before]
 }
@@ -161,27 +175,74 @@ puts "eco: slew violations after the load buffers [sta::max_slew_violation_count
 # analysis. Those loads go behind one buffer at their centroid.
 set scan_net [[$block findBTerm $scan_enable] getNet]
 set direct_loads {}
-set sum_x 0.0
-set sum_y 0.0
 foreach iterm [$scan_net getITerms] {
   set inst [$iterm getInst]
   if {[string match BUF* [[$inst getMaster] getName]]} continue
-  lappend direct_loads [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]]
-  lassign [$inst getLocation] x y
-  set sum_x [expr {$sum_x + $x}]
-  set sum_y [expr {$sum_y + $y}]
+  lappend direct_loads [named_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
 }
 set port_buffer {}
 if {[llength $direct_loads]} {
-  set count [llength $direct_loads]
   set masters_before [cell_masters]
   insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets [$scan_net getName]] -load_pins $direct_loads \
-    -location [list [expr {$sum_x / $count / $micron}] [expr {$sum_y / $count / $micron}]] \
+    -location [pin_centroid $direct_loads] \
     -buffer_name eco_port_buffer -net_name eco_port_net
   set port_buffer [edited_cells $masters_before]
   lappend slew_buffers {*}$port_buffer
 }
 puts "eco: [llength $direct_loads] loads of $scan_enable behind a buffer of their own ($port_buffer)"
+
+# Sign-off holds the clock arrival of each port register within 5% of the
+# period (47.15 ps) of the mean arrival at all registers, at every corner.
+# The registers nearest the tree's root stand furthest before the mean, and
+# among them are port registers: the request buffer's head registers, at
+# 47.9 ps before the mean at SS on the routed partition (run
+# partition_route_6). A port register more than 40 ps before the mean at
+# either loaded corner takes a clock buffer ahead of it, of the tree's own
+# smallest size: one on the clock pin of its clock gate, which moves the
+# gate and every register behind it and gives the gate's enable the same
+# time, or one ahead of its own loads on the leaf net.
+set port_early_limit 40.0
+lassign [::clock_arrival::measure core_clk] clock_name clock_pins clock_means
+set port_cells {}
+foreach cell [port_registers] { dict set port_cells $cell 1 }
+set early_gates {}
+set early_loads {}
+dict for {pin corners} $clock_pins {
+  if {![dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} continue
+  set early 0.0
+  dict for {corner time} $corners {
+    set early [expr {max($early, [sta::time_sta_ui [expr {[dict get $clock_means $corner] - $time}]])}]
+  }
+  if {$early <= $port_early_limit} continue
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {$driver ne "" && [string match ICG* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    dict set early_gates [get_full_name [get_cells -of_objects $driver]] 1
+  } else {
+    dict lappend early_loads $net $pin
+  }
+}
+set port_clock_buffers {}
+foreach gate_name [dict keys $early_gates] {
+  set gate [sta::sta_to_db_inst [get_cells -of_objects [named_pin "$gate_name/CLK"]]]
+  lassign [$gate getLocation] x y
+  set masters_before [cell_masters]
+  insert_buffer -buffer_cell [lindex $cts_buffers 0] -net [get_nets -of_objects [named_pin "$gate_name/CLK"]] \
+    -load_pins [named_pin "$gate_name/CLK"] \
+    -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+    -buffer_name eco_port_clock -net_name eco_port_clock_net
+  lappend port_clock_buffers {*}[edited_cells $masters_before]
+}
+dict for {net pins} $early_loads {
+  set masters_before [cell_masters]
+  insert_buffer -buffer_cell [lindex $cts_buffers 0] -net $net -load_pins $pins \
+    -location [pin_centroid $pins] \
+    -buffer_name eco_port_clock -net_name eco_port_clock_net
+  lappend port_clock_buffers {*}[edited_cells $masters_before]
+}
+puts "eco: of [dict size $port_cells] port registers, those over $port_early_limit ps before the mean clock\
+      arrival lie behind [dict size $early_gates] clock gates and on [dict size $early_loads] leaf nets, which take\
+      a clock buffer ($port_clock_buffers)"
 
 # A clock gate whose enable still misses takes the LVT cell of its
 # footprint, whose setup time at SS is about 20 ps shorter, and if it still
@@ -366,7 +427,8 @@ foreach inst [$block getInsts] {
   dict set locations [$inst getName] [$inst getLocation]
 }
 source $flow_dir/scripts/eco_route.tcl
-if {[llength $removed_buffers] || [llength $moved_drivers] || [llength $port_buffers] || [llength $slew_buffers] || [llength $gate_delays] || [llength $setup_cells]} {
+if {[llength $removed_buffers] || [llength $moved_drivers] || [llength $port_buffers] || [llength $slew_buffers] ||
+    [llength $port_clock_buffers] || [llength $gate_delays] || [llength $setup_cells]} {
   eco_detailed_placement
 }
 check_placement -verbose
@@ -385,7 +447,8 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $legalized] cells moved by legalization"
 
 set rerouted_nets {}
-foreach name [concat $removed_buffers $moved_drivers $port_buffers $slew_buffers $gate_delays $setup_cells $legalized] {
+foreach name [concat $removed_buffers $moved_drivers $port_buffers $slew_buffers $port_clock_buffers $gate_delays \
+                      $setup_cells $legalized] {
   if {![dict exists $buffer_nets $name]} continue
   foreach net_name [dict get $buffer_nets $name] {
     set net [$block findNet $net_name]

@@ -6,53 +6,24 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/partition_stage.tcl
 
-# The edited database with the routed wires of the edited nets spliced in
-# (flow/scripts/eco_held_route.sh)
-read_libraries
-read_def $build_dir/7_0_spliced.def
-set_flow_environment
-# A database read from a DEF has no global connection rules, so the
-# partition's supply rules (flow/scripts/partition_pdn.tcl) are given again:
-# without them the sign-off found 530,044 supply pins on no net of their
-# kind (run sfb_partition_eco8).
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
+source $::env(FLOW_DIR)/scripts/eco_spliced.tcl
+
+read_spliced_stage $build_dir/7_0_spliced.def $build_dir/reports/7_eco_antennas.rpt
 set block [ord::get_db_block]
 source $build_dir/7_0_edit_ports.tcl
-
-check_antennas -report_file $build_dir/reports/7_eco_antennas.rpt
-if {![design_is_routed]} {
-  error "eco: nets are left unrouted"
-}
 
 # ============================================================================
 # Fill and final views of the layout
 # ============================================================================
 
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-
-save_stage 7_eco
-write_def $build_dir/7_eco.def
+fill_and_save 7_eco
 write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/7_eco.v
 
 # ============================================================================
 # Extraction and timing after the edit
 # ============================================================================
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/$extraction_rules
-write_spef $build_dir/7_eco.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/7_eco.spef
-}
-set_wire_rc -clock -layer $clock_wire_layer
-set ::clock_tree_built 1
-read_sdc $flow_dir/constraints/$level.func.sdc
-set_propagated_clock [all_clocks]
-set_max_transition $clock_slew_limit -clock_path [get_clocks core_clk]
+extract_and_time 7_eco
 set_false_path -hold -from [get_ports core_rst_n]
 report_stage_summary 7_eco
 

@@ -1,6 +1,6 @@
 # ============================================================================
 # partition_eco_route.tcl
-# Routing of the timing ECO's edited nets, with every other net held
+# Routing of an ECO's edited nets, with every other net held
 # ============================================================================
 
 # The DEF of this session holds every routed net as special wiring
@@ -10,7 +10,7 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 
 read_libraries
-read_def $build_dir/7_0_held.def
+read_def $build_dir/$::env(ECO_STAGE)_held.def
 set_flow_environment
 
 foreach {layer adjustment} $routing_adjustments {
@@ -31,4 +31,4 @@ detailed_route \
   -droute_end_iter       $eco_droute_iterations \
   -verbose 1
 
-write_def $build_dir/7_0_routed.def
+write_def $build_dir/$::env(ECO_STAGE)_routed.def

@@ -346,7 +346,6 @@ foreach bank {0 1 2 3} {
 # ============================================================================
 
 remove_fillers
-global_route -start_incremental
 
 set added   {}
 set spares  {}
@@ -604,9 +603,13 @@ puts "revb: cells swapped to LVT on the count paths: [llength $lvt_cells] $lvt_c
 write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/8_revb.v
 
 # ============================================================================
-# Routing of the touched nets
+# Nets to route
 # ============================================================================
 
+# The touched nets lose their wires and are routed in sessions of their own
+# with every other net held as it is (flow/scripts/eco_held_route.sh, the
+# same rounds as the timing ECO's); the finish session
+# (flow/scripts/partition_revb_finish.tcl) fills, extracts and checks.
 set rerouted {}
 foreach name [lsort -unique $touched] {
   set net [$block findNet $name]
@@ -617,71 +620,16 @@ foreach name [lsort -unique $touched] {
   }
   lappend rerouted $name
 }
-puts "revb: rerouting [llength $rerouted] nets"
+puts "revb: [llength $rerouted] nets to route"
 
-global_route -end_incremental \
-  -congestion_report_file $build_dir/reports/8_revb_congestion.rpt
-
-source $flow_dir/scripts/eco_route.tcl
-eco_detailed_route $build_dir/logs/8_revb.log \
-  -output_drc            $build_dir/reports/8_revb_drc.rpt \
-  -droute_end_iter       $droute_iterations \
-  -drc_report_iter_step  10 \
-  -verbose 1
-
-check_antennas -report_file $build_dir/reports/8_revb_antennas.rpt
-if {![design_is_routed]} {
-  error "revb: nets are left unrouted"
-}
-
-# Detailed routing takes about an hour here, so the routed database is kept
-# before fill in case a later step stops.
-save_stage 8_revb
-
-# ============================================================================
-# Fill and views
-# ============================================================================
-
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-
-save_stage 8_revb
-write_def $build_dir/8_revb.def
-
-# ============================================================================
-# Extraction and timing
-# ============================================================================
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/$extraction_rules
-write_spef $build_dir/8_revb.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/8_revb.spef
-}
-report_stage_summary 8_revb
-
-lassign [corner_slack SS max] setup_worst setup_total
-lassign [corner_slack FF min] hold_worst hold_total
-set run_time [expr {[clock seconds] - $start_time}]
-set memory   [lindex [regexp -inline -line {^VmHWM:\s*(\d+)} [exec cat /proc/[pid]/status]] 1]
-
-set report [open $build_dir/reports/8_revb_changes.rpt w]
-puts $report "cells added       [llength $added]"
-puts $report "spares used       [llength $spares]"
-puts $report "spares on LVT     [llength $swapped]"
-puts $report "cells on LVT      [llength $lvt_cells]"
-puts $report "nets rerouted     [llength $rerouted]"
-puts $report [format "SS setup WNS      %.1f ps" $setup_worst]
-puts $report [format "FF hold WNS       %.1f ps" $hold_worst]
-puts $report "run time          $run_time s"
-puts $report "peak memory       [expr {$memory / 1024}] MB"
-foreach inst $added  { puts $report "added    [$inst getName] [[$inst getMaster] getName]" }
-foreach inst $spares { puts $report "spare    [$inst getName] [[$inst getMaster] getName]" }
-close $report
-
-puts [format "revb: SS setup WNS %.1f ps, FF hold WNS %.1f ps, run time %d s, peak memory %d MB" \
-        $setup_worst $hold_worst $run_time [expr {$memory / 1024}]]
-if {$setup_worst < 0.0 || $hold_worst < 0.0} {
-  error "revb: setup at SS or hold at FF is missed after extraction"
-}
+save_stage 8_0_edit
+write_def $build_dir/8_0_edit.def
+set changes [open $build_dir/8_0_edit_changes.tcl w]
+puts $changes "# Changes of revision B's edit session (flow/scripts/partition_revb_eco.tcl)"
+puts $changes [list set edit_time [expr {[clock seconds] - $start_time}]]
+puts $changes [list set added_cells [lmap inst $added {list [$inst getName] [[$inst getMaster] getName]}]]
+puts $changes [list set spare_cells [lmap inst $spares {list [$inst getName] [[$inst getMaster] getName]}]]
+puts $changes [list set swapped $swapped]
+puts $changes [list set lvt_cells $lvt_cells]
+puts $changes [list set rerouted $rerouted]
+close $changes
