@@ -418,6 +418,9 @@ partition_eco_held                  7_eco         -4.6      -8.2         7.7    
 partition_eco_8                     7_eco         -4.6      -8.2         7.9       -         0      -
 partition_clock_eco_8               7_1_clock     5.6       0.0          4.7       -         -      -
 sfb_partition_eco8b (sign-off)      GDS           2.7       -            4.7       -         73     -
+partition_route_7                   6_final       -46.3     -114.2       -4.3      0         0      -
+sfb_partition_route7_clocks         clocks        -         -            -         -         -      -
+partition_eco_9                     droute        -         -            -         -         107    -
 top_preview_4                       cts           -187.8    -21,136.4    -51.4     -         -      -
 ==================================  ============  ========  ===========  ========  ========  =====  =======
 

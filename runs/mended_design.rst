@@ -495,10 +495,64 @@ that have not been acted on.
 
 On the mended RTL the partition's timing ECO, clock ECO, supply patch,
 views and one sign-off run have run (section 5), and the partition is not
-signed off. There is no revision B ECO on it, no top on its final views,
+signed off. Its second build (section 8) stopped in the timing ECO's held
+route. There is no revision B ECO on it, no top on its final views,
 and no sign-off run of the other three configurations. The last
 signed-off layouts are those of the RTL of commit ``67b9045``. The clock
 spread that grew from 338.5 to 400.6 ps after the tree to 350.8 to
 563.7 ps after global routing (323.8 to 528.8 ps extracted, the latest
 registers in the eviction queue's entries) has not been read path by
 path.
+
+8 Partition built again, to the ECO's held route
+================================================
+
+The build folder was empty, so the partition was built again from its
+sources (run ``partition_route_7``, flow of commit ``8ce7980``, eight
+threads): every figure up to detailed routing equalled those of
+``partition_route_6`` (global routing with no overflow, -41.9 ps of setup
+and -8.5 ps of hold after its repair, the same clock spread), and detailed
+routing again ended with no violation. Extracted, ``6_final`` again had
+-46.3 ps of setup at SS, -4.3 ps of hold at FF and 57 slew misses.
+
+Sign-off's clock group, run alone on that ``6_final`` from a copy of the
+configuration that names it (``sfb_partition_route7_clocks``,
+runs/excerpts/sfb_partition_route7_clocks.txt), failed as the ECO's
+sign-off had:
+
+* port registers at SS: 47.9 ps from the mean clock arrival against
+  47.15 ps, 11 of 786, the earliest being request-buffer registers at
+  324.0 ps against a mean of 371.9 ps;
+* clock slew at TT: 102.6 ps against 60 ps on 17 register clock pins of
+  the eviction queue's entries (such as
+  ``u_evict_queue.g_row[10].g_column[2].word[29]``), in both modes.
+
+So both clock misses stand in the routed partition before any ECO. The
+flow's stage reports apply the 60 ps clock slew limit at SS and FF only
+and count none there; why those pins exceed it at TT alone has not been
+found.
+
+The timing ECO at commit ``9d54edb`` (run ``partition_eco_9``, excerpt
+runs/excerpts/partition_eco_9.txt) added a step to its edit: of 790 port
+registers, those more than 40 ps before the mean at SS or FF took a clock
+buffer on their leaf net, 11 in all; the scan enable's five direct loads
+went behind a buffer of their own; 402 cells moved in legalization, and
+716 nets were edited. The held route's first round left 4 markers, and the
+second, with 8 nets freed, none. Its routing rounds now end only when the
+router's own checker, run on the spliced routing with every net an
+ordinary one, names no broken rule between a routed net and another:
+
+* over the whole partition at once the checker took 49 GB and the kernel
+  stopped it, which stopped the stage;
+* run in 32 boxes, it read 1,009 markers, 907 of them in the box's own
+  share of the die; 800 of those lay within 0.05 um of the checker's own
+  tile lines (3.99 um, seven global-routing cells, from the die's origin)
+  and lay between held nets that the full route had left clean, and the
+  other 107 were all corner-to-corner spacing between a net that the
+  round had routed and another, naming 175 nets to route again.
+
+The checker now leaves out markers along its tile lines. The third round,
+which would route those 175 nets again, has not run: the work stopped
+there, and the clock ECO, supply patch, views and sign-off of this build
+have not run.
+

@@ -22,7 +22,7 @@ The design is **not signed off** and **not released** at its current
 commit. Its figures for the mended design come from the runs named with
 them, all on the RTL of commit `656650f`, which is the current RTL: the
 partition's layout runs and trials with the flow of commits `656650f` to
-`11c7647`, the partition's function run `fn_partition3` at `59d39df` and
+`9d54edb`, the partition's function run `fn_partition3` at `59d39df` and
 the top's `fn_top3` at `f9e594b` (runs/README.rst,
 runs/mended_design.rst).
 
@@ -79,6 +79,21 @@ gate with no buffer between (left so by the routing stage's repair). The
 last is mended in the ECO's edit (commit `56c0869`), whose routing rounds
 were stopped at the end of the work and have not run to the end.
 
+The partition was then built again from its sources (run
+`partition_route_7`, flow of commit `8ce7980`), with figures equal to
+`partition_route_6` up to the extracted `6_final`. Sign-off's clock group,
+run alone on that routed partition, found both clock misses there before
+any ECO: port registers 47.9 ps from the mean at SS (11 of 786) and 102.6
+ps of clock slew at TT on 17 eviction-queue pins
+(runs/excerpts/sfb_partition_route7_clocks.txt). The timing ECO of commit
+`9d54edb` now gives port registers more than 40 ps before the mean a
+clock buffer, and ends its held route only when the router's own checker
+finds no rule broken between a routed net and another on the spliced
+routing. On that build (`partition_eco_9`) the checker found 107
+corner-spacing violations after two rounds; the third round, and every
+stage after it, has not run (runs/mended_design.rst, section 8). The
+clock slew at TT has no mend yet.
+
 The top has run on the mended RTL only as scratch runs on the partition's
 placement views, through its clock tree (run `top_preview_4`, -187.8 ps
 of setup at SS). Revision B's partition ECO and both tops have not been
@@ -116,7 +131,7 @@ not measured on the mended design.
 | Setup at SS, partition | 0 ps | +5.6 ps after the clock ECO (-46.3 ps routed and extracted, -4.6 ps after the timing ECO) | +7.0 ps | `partition_clock_eco_8`, `partition_eco_8`, `partition_route_6` |
 | Hold at FF, partition | 0 ps | +4.7 ps after the clock ECO (-4.3 ps routed and extracted) | +2.8 ps | `partition_clock_eco_8`, `partition_route_6` |
 | Global routing overflow, partition | none | none (banks in one row, density 0.56); the stacked banks of `partition_route_5` did not converge | none | `partition_route_6`, `partition_route_5` |
-| Detailed routing, partition | no marker | none after routing and after the timing ECO's held route | none | `partition_route_6`, `partition_eco_8` |
+| Detailed routing, partition | no marker | none by the router after routing (`partition_route_6`, `partition_route_7`) and after the held route; sign-off's routing check found 73 corner-to-corner spacing violations on M2 and M3 after the held route (`sfb_partition_eco8b`), and the router's checker 107 on the rebuilt partition's edit (`partition_eco_9`) | none | `partition_route_7`, `sfb_partition_eco8b`, `partition_eco_9` |
 | Partition outline | die area 19,230 to 19,618 um2 (locked), 2:1 | 197.10 x 98.55 um, 19,424 um2, 2.00 | 186.84 x 93.42 um | `partition_route_6` floorplan |
 | Partition utilization | 52 +- 1% | 51.94% at the outline before placement | 57.39% of the core | `partition_route_6` floorplan |
 | Setup at SS, top | 0 ps | - (-187.8 ps after the tree on the placement views) | +6.2 ps | `top_preview_4` |
@@ -163,15 +178,23 @@ as the planned ones.
 
 - The layout and sign-off of both levels and both revisions on the mended
   RTL, `make views` and release 1.0 (above). The partition is not signed
-  off (run `sfb_partition_eco8b`, above): the held route's corner spacing
-  against held wiring, the port registers' clock spread at SS, the clock
-  slew at TT on 18 pins, and the scan enable's port buffer (mended in the
-  edit at `56c0869`, not yet run to the end) stay open. Revision B's ECO and both tops have not been
-  built on the mended RTL (runs/mended_design.rst, sections 5 to 7).
-  Revision B's ECO still routes with an incremental global route in its
-  own session, which on the timing ECO passed over the whole block
-  (9,942 markers at 30% of the first pass, run `partition_eco_6`); it has
-  not been moved to the held route.
+  off (run `sfb_partition_eco8b`, above). Open on it: the corner spacing
+  between held-route nets and held wiring (73 in sign-off's routing
+  check; the rounds now route such nets again, which has run one check
+  and no further round, `partition_eco_9`); the port registers' clock at
+  SS, 47.9 ps from the mean against 47.15 ps already in the routed
+  partition (the edit's clock buffers for the early ones have not been
+  timed after routing); the clock slew at TT, 102.6 ps against 60 ps on
+  17 eviction-queue clock pins, also in the routed partition, whose cause
+  is not found and which has no mend; the scan enable's port buffer
+  (in the edit since `56c0869`, not yet signed off). Revision B's ECO and
+  both tops have not been built on the mended RTL (runs/mended_design.rst,
+  sections 5 to 8). Revision B's ECO now routes its touched nets by the
+  held rounds (commit `9d54edb`); that form has not run.
+- The held route's check leaves out the router checker's markers within
+  0.05 um of its own tile lines (800 of 907 on `partition_eco_9`, all
+  between nets that the full route left clean); a true marker there is
+  found only by sign-off's routing check.
 - The ECO's held route splices routing into the edited DEF, and the
   stages after it read a database built from that DEF; the layout view
   and the GDS come from it, and the checks that sign-off makes on it are
