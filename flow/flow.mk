@@ -260,7 +260,8 @@ ECO_THREADS ?= 12
 $(PARTITION_DIR)/7_0_edit.odb $(PARTITION_DIR)/7_0_edit.def $(PARTITION_DIR)/7_0_edit_ports.tcl &: \
   $(PARTITION_DIR)/6_final.odb $(PARTITION_DIR)/6_final.spef \
   $(call content,$(FLOW)/scripts/partition_eco.tcl) $(call content,$(FLOW)/scripts/partition_stage.tcl) \
-  $(call content,$(FLOW)/scripts/eco_route.tcl) $(call content,$(FLOW)/scripts/eco_ports.tcl)
+  $(call content,$(FLOW)/scripts/eco_route.tcl) $(call content,$(FLOW)/scripts/eco_ports.tcl) \
+  $(call content,$(FLOW)/scripts/clock_pin_slew.tcl)
 	$(call STAGE,sfb_partition,partition_eco,7_0_edit)
 
 $(PARTITION_DIR)/7_0_spliced.def: private THREADS = $(ECO_THREADS)
@@ -273,7 +274,7 @@ $(PARTITION_DIR)/7_0_spliced.def: $(PARTITION_DIR)/7_0_edit.def \
 
 $(PARTITION_DIR)/7_eco.odb: $(PARTITION_DIR)/7_0_spliced.def $(PARTITION_DIR)/7_0_edit_ports.tcl \
                             $(call content,$(FLOW)/scripts/partition_eco_finish.tcl) $(call content,$(FLOW)/scripts/eco_ports.tcl) \
-                            $(call content,$(FLOW)/scripts/eco_spliced.tcl)
+                            $(call content,$(FLOW)/scripts/eco_spliced.tcl) $(call content,$(FLOW)/scripts/clock_pin_slew.tcl)
 	$(call STAGE,sfb_partition,partition_eco_finish,7_eco)
 
 $(PARTITION_DIR)/7_eco.def $(PARTITION_DIR)/7_eco.spef $(PARTITION_DIR)/7_eco.v: $(PARTITION_DIR)/7_eco.odb
@@ -296,7 +297,8 @@ clock-eco-partition: $(PARTITION_DIR)/7_1_clock.odb
 
 $(PARTITION_DIR)/7_1_clock.odb: $(PARTITION_DIR)/7_eco.odb $(PARTITION_DIR)/7_eco.spef \
                                 $(call content,$(FLOW)/scripts/partition_clock_eco.tcl) \
-                                $(call content,$(FLOW)/scripts/partition_stage.tcl)
+                                $(call content,$(FLOW)/scripts/partition_stage.tcl) \
+                                $(call content,$(FLOW)/scripts/clock_pin_slew.tcl)
 	$(call STAGE,sfb_partition,partition_clock_eco,7_1_clock)
 
 $(PARTITION_DIR)/7_1_clock.def $(PARTITION_DIR)/7_1_clock.spef $(PARTITION_DIR)/7_1_clock.v: $(PARTITION_DIR)/7_1_clock.odb

@@ -473,6 +473,16 @@ dict for {corner mean} $clock_means {
                         $worst_pin $worst $corner $mean_limit]
   }
 }
+# The slew at every clock pin within the limit at SS, which bounds the
+# typical corner's (flow/scripts/clock_pin_slew.tcl)
+source $flow_dir/scripts/clock_pin_slew.tcl
+puts "clock eco: [::clock_pin_slew::line {clock pins at SS and FF} $clock_slew_limit]"
+set slow_clock_pins [::clock_pin_slew::over $clock_slew_limit]
+if {[llength $slow_clock_pins]} {
+  lappend failures [format "%d clock pins over the slew limit of %.0f ps, worst %.1f ps at %s" \
+                      [llength $slow_clock_pins] $clock_slew_limit [lindex $slow_clock_pins 0 1] \
+                      [get_full_name [lindex $slow_clock_pins 0 0]]]
+}
 if {$setup_worst < 0.0} { lappend failures [format "setup missed at SS (%.1f ps)" $setup_worst] }
 if {$hold_worst < 0.0}  { lappend failures [format "hold missed at FF (%.1f ps)" $hold_worst] }
 if {$ss_hold_worst < 0.0} { lappend failures [format "hold missed at SS (%.1f ps)" $ss_hold_worst] }

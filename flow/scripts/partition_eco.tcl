@@ -244,6 +244,58 @@ puts "eco: of [dict size $port_cells] port registers, those over $port_early_lim
       arrival lie behind [dict size $early_gates] clock gates and on [dict size $early_loads] leaf nets, which take\
       a clock buffer ($port_clock_buffers)"
 
+# Clock pins over the slew limit at SS (flow/scripts/clock_pin_slew.tcl)
+# lie at the far end of leaf nets whose wire is too long for the limit:
+# the tree builder's clusters span up to 40 um, and on the routed
+# partition 95 pins on 14 leaf nets stood over 60 ps at SS (up to 132.6 ps,
+# global router's wires). The loads that miss on each net move to a copy
+# of the net's driver at their centroid, fed from the driver's own input,
+# so that they keep the tree level of their neighbours and the clock
+# arrives as before. A net driven by a clock gate takes the tree's largest
+# buffer at those loads instead.
+source $flow_dir/scripts/clock_pin_slew.tcl
+puts "eco: [::clock_pin_slew::line {clock pins before the split} $clock_slew_limit]"
+set slew_clock_loads {}
+foreach item [::clock_pin_slew::over $clock_slew_limit] {
+  set pin [lindex $item 0]
+  if {[get_property $pin direction] ne "input"} continue
+  dict lappend slew_clock_loads [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set clock_splits {}
+dict for {net_name pins} $slew_clock_loads {
+  set net [get_nets [string map {[ \\[ ] \\]} $net_name]]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set master [$driver_inst getMaster]
+  lassign [pin_centroid $pins] x y
+  if {![string match BUF* [$master getName]]} {
+    set masters_before [cell_masters]
+    insert_buffer -buffer_cell [lindex $cts_buffers end] -net $net -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_clock_split -net_name eco_clock_split_net
+    lappend clock_splits {*}[edited_cells $masters_before]
+    continue
+  }
+  set number [llength $clock_splits]
+  set copy [odb::dbInst_create $block $master eco_clock_split_copy$number]
+  $copy setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+  $copy setPlacementStatus PLACED
+  set input_net [[$driver_inst findITerm A] getNet]
+  set copy_net [odb::dbNet_create $block eco_clock_split_copy_net$number]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect $input_net
+  [$copy findITerm Y] connect $copy_net
+  set driver_net [[$driver_inst findITerm Y] getNet]
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  lappend clock_splits [$copy getName]
+  dict set buffer_nets [$copy getName] [list [$input_net getName] [$copy_net getName] [$driver_net getName]]
+}
+puts "eco: [dict size $slew_clock_loads] leaf nets with clock pins over the slew limit split ($clock_splits)"
+puts "eco: [::clock_pin_slew::line {clock pins after the split} $clock_slew_limit]"
+
 # A clock gate whose enable still misses takes the LVT cell of its
 # footprint, whose setup time at SS is about 20 ps shorter, and if it still
 # misses, a buffer on its clock pin, which clocks the gate and its
@@ -428,7 +480,7 @@ foreach inst [$block getInsts] {
 }
 source $flow_dir/scripts/eco_route.tcl
 if {[llength $removed_buffers] || [llength $moved_drivers] || [llength $port_buffers] || [llength $slew_buffers] ||
-    [llength $port_clock_buffers] || [llength $gate_delays] || [llength $setup_cells]} {
+    [llength $port_clock_buffers] || [llength $clock_splits] || [llength $gate_delays] || [llength $setup_cells]} {
   eco_detailed_placement
 }
 check_placement -verbose
@@ -447,7 +499,7 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $legalized] cells moved by legalization"
 
 set rerouted_nets {}
-foreach name [concat $removed_buffers $moved_drivers $port_buffers $slew_buffers $port_clock_buffers $gate_delays \
+foreach name [concat $removed_buffers $moved_drivers $port_buffers $slew_buffers $port_clock_buffers $clock_splits $gate_delays \
                       $setup_cells $legalized] {
   if {![dict exists $buffer_nets $name]} continue
   foreach net_name [dict get $buffer_nets $name] {

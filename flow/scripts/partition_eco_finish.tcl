@@ -26,6 +26,8 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/7_eco.v
 extract_and_time 7_eco
 set_false_path -hold -from [get_ports core_rst_n]
 report_stage_summary 7_eco
+source $flow_dir/scripts/clock_pin_slew.tcl
+puts "eco: [::clock_pin_slew::line {clock pins after the route} $clock_slew_limit]"
 
 # The route of the edited nets moves their paths a little. The clock ECO
 # that follows swaps cell flavors on the routed wires, mends setup misses at
