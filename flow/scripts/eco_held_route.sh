@@ -23,7 +23,7 @@ set -euo pipefail
 build="$BUILD_DIR"
 stage="$ECO_STAGE"
 freed="$build/${stage}_freed.txt"
-rounds=4
+rounds=6
 : > "$freed"
 for round in $(seq 1 $rounds); do
   name="${stage}_route_$round"
