@@ -421,6 +421,7 @@ sfb_partition_eco8b (sign-off)      GDS           2.7       -            4.7    
 partition_route_7                   6_final       -46.3     -114.2       -4.3      0         0      -
 sfb_partition_route7_clocks         clocks        -         -            -         -         -      -
 partition_eco_9                     droute        -         -            -         -         107    -
+partition_route_8                   5_1_grt       -41.9     -86.4        -8.5      0         -      -
 top_preview_4                       cts           -187.8    -21,136.4    -51.4     -         -      -
 ==================================  ============  ========  ===========  ========  ========  =====  =======
 

@@ -556,3 +556,62 @@ which would route those 175 nets again, has not run: the work stopped
 there, and the clock ECO, supply patch, views and sign-off of this build
 have not run.
 
+
+9 Clock-pin slew behind the clock gates
+=======================================
+
+The build folder was empty again, so the partition was built a third time
+from its sources (run ``partition_route_8``, flow of commit ``57a9c3d``,
+eight threads). Its figures equal those of ``partition_route_6`` and
+``partition_route_7`` through global routing:
+
+.. code-block:: text
+
+   4_cts: after repair: setup WNS -33.4 ps TNS -82.3 ps, hold WNS 7.5 ps TNS 0.0 ps
+   5_1_grt SS: setup WNS -41.9 ps TNS -86.4 ps, hold WNS 34.1 ps TNS 0.0 ps
+   5_1_grt FF: setup WNS 134.4 ps TNS 0.0 ps, hold WNS -8.5 ps TNS -13.9 ps
+   5_1_grt SS: clock mean 396.1 ps, all registers 350.8 to 563.7 ps, port registers -41.1 to -1.7 ps from the mean
+   5_1_grt: slew violations 21, capacitance 0
+
+Its detailed routing took 58 minutes for the first pass (26,629 markers)
+and 21 for the second (5,227), and was still in its third pass when the
+work stopped; ``6_final`` and every stage after it did not run in this
+build.
+
+The clock slew that sign-off's clock group found at TT on the eviction
+queue's entry registers was read on ``4_cts`` and ``5_1_grt`` in scratch
+runs of OpenROAD with the SS, TT and FF libraries loaded, the functional SDC and
+the same clock-path limit of 60 ps as the flow:
+
+* the timer's slew check (``report_check_types -max_slew``, which the
+  flow's stage reports use) named no clock pin at any of the three
+  corners, while the pin that sign-off named,
+  ``u_evict_queue.g_row[10].g_column[2].word[29]``, had 132.6 ps at SS on
+  the global router's wires. The check with ``set_max_transition
+  -clock_path`` names no pin behind a clock gate, so the flow's stage
+  reports could not see these pins at any corner;
+* that pin hangs on a leaf net below its entry's clock gate:
+  ``clkbuf_3_1__f_u_evict_queue.g_row[10].g_column[2].entry_clock``, a
+  BUFx16f driving nine registers spread over 17 x 25 um, with 27.3 fF of
+  wire against 3 to 4 fF of pins. The buffer's own output slew is 35 ps;
+  the rest is the wire's resistance to the far registers, which a larger
+  driver does not mend;
+* read pin by pin (``flow/scripts/clock_pin_slew.tcl``: every register,
+  clock-gate and macro clock pin, 12,565 in all, worst over the loaded
+  corners), 95 clock pins on 14 leaf nets stood over 60 ps at SS on the
+  global router's wires, 448 over 50 ps. The nets are entry leaves of the
+  eviction queue, a leaf of the request buffer's spare clock (20 pins,
+  98.6 ps) and leaves of the ungated register tree (up to 20 pins,
+  93.4 ps).
+
+The timing ECO's edit (commit ``299bea0``) now moves the loads over the
+limit on each such net to a copy of the net's driver at their centroid,
+fed from the driver's own input, so that they stay at the tree level of
+their neighbours; a net driven by a clock gate would take the tree's
+largest buffer instead. A scratch run of that step on ``5_1_grt``
+made 14 copies and left no clock pin over 60 ps at SS, the worst being a
+register file's read clock at 59.3 ps; the new nets had no wires in that
+run, so the figure is an estimate. The clock ECO's closing check now
+fails on any clock pin over the limit at SS, which bounds the typical
+corner's figure on the same wires. The step has not run on extracted
+wires.

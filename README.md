@@ -22,7 +22,7 @@ The design is **not signed off** and **not released** at its current
 commit. Its figures for the mended design come from the runs named with
 them, all on the RTL of commit `656650f`, which is the current RTL: the
 partition's layout runs and trials with the flow of commits `656650f` to
-`9d54edb`, the partition's function run `fn_partition3` at `59d39df` and
+`299bea0`, the partition's function run `fn_partition3` at `59d39df` and
 the top's `fn_top3` at `f9e594b` (runs/README.rst,
 runs/mended_design.rst).
 
@@ -50,49 +50,34 @@ its cause with a test that failed before the mend (commits `532bf87` to
   link is timed in shift mode.
 
 The partition's RTL changed, so both levels are to be laid out again from
-their sources. The first full run (`partition_route_5`, commit `656650f`)
-did not converge in global routing with the banks stacked in two columns.
-With the banks in one row along the south edge and a placement density of
-0.56, now the flow's settings, the partition (`partition_route_6`) routed
-with no marker; extracted, it had -46.3 ps of setup at SS, -4.3 ps of hold
-at FF and 57 slew misses. Its timing ECO now routes only the nets that it
-edits, with every other net held as special wiring in a DEF of its own
-(commit `d6b173c`): a detailed route of the edited database in the ECO's
-own session passed over the whole block and stopped at hundreds of
-markers, and a route of the whole block again moved timing by tens of ps
-(runs/mended_design.rst, section 5). The held route (`partition_eco_8`)
-ended with no marker in two rounds, no slew miss, -4.6 ps of setup and
-+7.9 ps of hold, and the clock ECO (`partition_clock_eco_8`, commit
-`3134bcb`) left +5.6 ps of setup at SS, +4.7 ps of hold at FF and the port
-registers within 30.0 ps. The sign-off run of that partition
-(`sfb_partition_eco8b`, flow of commit `1a06aa4`) ended SIGNOFF FAIL:
-setup +2.7 ps and hold +4.7 ps by sign-off's own timing, LVS, IR drop,
-power, grid and function pass, and four groups fail
-(runs/excerpts/sfb_partition_eco8b.txt): 73 corner-to-corner spacing
-violations on M2 and M3 (17 in the GDS deck), 65 of them between a net
-that the held route routed and a held one, since the router does not keep
-that rule against special wiring; the port registers' clock spread at SS,
-48.1 ps from their mean against 47.15 ps (15 of 786); the clock slew at
-TT, 102.7 ps against 60 ps on 18 register clock pins of the eviction
-queue; and the scan enable's port, which drives scan registers and a clock
-gate with no buffer between (left so by the routing stage's repair). The
-last is mended in the ECO's edit (commit `56c0869`), whose routing rounds
-were stopped at the end of the work and have not run to the end.
+their sources, and none of the four configurations is signed off on the
+mended RTL. Where the partition stands (runs/mended_design.rst, sections 4
+to 9):
 
-The partition was then built again from its sources (run
-`partition_route_7`, flow of commit `8ce7980`), with figures equal to
-`partition_route_6` up to the extracted `6_final`. Sign-off's clock group,
-run alone on that routed partition, found both clock misses there before
-any ECO: port registers 47.9 ps from the mean at SS (11 of 786) and 102.6
-ps of clock slew at TT on 17 eviction-queue pins
-(runs/excerpts/sfb_partition_route7_clocks.txt). The timing ECO of commit
-`9d54edb` now gives port registers more than 40 ps before the mean a
-clock buffer, and ends its held route only when the router's own checker
-finds no rule broken between a routed net and another on the spliced
-routing. On that build (`partition_eco_9`) the checker found 107
-corner-spacing violations after two rounds; the third round, and every
-stage after it, has not run (runs/mended_design.rst, section 8). The
-clock slew at TT has no mend yet.
+- The flow (banks in one row along the south edge, placement density
+  0.56) routes the partition with no marker; extracted, it has -46.3 ps of
+  setup at SS, -4.3 ps of hold at FF and 57 slew misses (`partition_route_6`,
+  `partition_route_7`). Its last build (`partition_route_8`) was stopped in
+  detailed routing.
+- The timing ECO routes only the nets that it edits, with every other net
+  held as special wiring, in rounds that end when the router's own checker
+  finds no rule broken between a routed net and another on the spliced
+  routing. It has not run to its end on the mended RTL: on
+  `partition_eco_9` the checker found 107 corner-spacing violations after
+  two rounds, and the third round did not run.
+- Sign-off fails on the routed partition before any ECO, in its clock
+  group (`sfb_partition_route7_clocks`): port registers 47.9 ps from the
+  mean clock arrival at SS against 47.15 ps (11 of 786), and 102.6 ps of
+  clock slew at TT against 60 ps on 17 eviction-queue pins. The ECO's
+  edit gives port registers more than 40 ps before the mean a clock buffer
+  (commit `9d54edb`) and splits the leaf nets whose clock pins exceed 60 ps
+  at SS (commit `299bea0`); neither has been timed on extracted wires.
+- The last full sign-off run of a mended partition, `sfb_partition_eco8b`
+  (an earlier ECO with the held route but no checker rounds), passed setup
+  (+2.7 ps), hold (+4.7 ps), LVS, IR drop, power, grid and function, and
+  failed on 73 corner-to-corner spacing violations on M2 and M3 (17 in the
+  GDS deck), both clock misses above and the scan enable's port buffer,
+  which the edit now adds (runs/excerpts/sfb_partition_eco8b.txt).
 
 The top has run on the mended RTL only as scratch runs on the partition's
 placement views, through its clock tree (run `top_preview_4`, -187.8 ps
@@ -138,6 +123,7 @@ not measured on the mended design.
 | Hold, top | 0 ps | - | +4.7 ps at FF | - |
 | Flat timing, both levels, SS and FF, both modes | 0 ps | - | setup +6.2 ps, hold +2.8 ps | - |
 | Port registers' clock, from their mean across both levels | at most 47.2 ps | - | 40.6 ps at SS | - |
+| Clock-pin slew at TT, partition | at most 60 ps | 102.6 ps on 17 of 12,542 pins, routed partition before the ECO | met (sign-off's clock group passed) | `sfb_partition_route7_clocks` |
 | Static IR drop | at most 1.5% each level | - | 0.67% partition, 1.25% top | - |
 | DRC, LVS | none | - | pass at both levels | - |
 | Revision B ECO cells | at most 300 | - | 100 added, 5 resized | - |
@@ -177,20 +163,19 @@ as the planned ones.
 ## Open
 
 - The layout and sign-off of both levels and both revisions on the mended
-  RTL, `make views` and release 1.0 (above). The partition is not signed
-  off (run `sfb_partition_eco8b`, above). Open on it: the corner spacing
-  between held-route nets and held wiring (73 in sign-off's routing
-  check; the rounds now route such nets again, which has run one check
-  and no further round, `partition_eco_9`); the port registers' clock at
-  SS, 47.9 ps from the mean against 47.15 ps already in the routed
-  partition (the edit's clock buffers for the early ones have not been
-  timed after routing); the clock slew at TT, 102.6 ps against 60 ps on
-  17 eviction-queue clock pins, also in the routed partition, whose cause
-  is not found and which has no mend; the scan enable's port buffer
-  (in the edit since `56c0869`, not yet signed off). Revision B's ECO and
-  both tops have not been built on the mended RTL (runs/mended_design.rst,
-  sections 5 to 8). Revision B's ECO now routes its touched nets by the
-  held rounds (commit `9d54edb`); that form has not run.
+  RTL, `make views` and release 1.0 (above). Open on the partition, with
+  their figures: the corner spacing between routed and held nets (107 by
+  the router's checker on `partition_eco_9` after two rounds, 73 in
+  sign-off's routing check on `sfb_partition_eco8b`); the port registers'
+  clock at SS, 47.9 ps from the mean against 47.15 ps on the routed
+  partition; the clock slew at TT, 102.6 ps against 60 ps on 17
+  eviction-queue pins on the routed partition, whose cause is leaf nets
+  below the entry clock gates with wires too long for the limit, which
+  the flow's slew check did not see (runs/mended_design.rst, section 9);
+  the scan enable's port buffer. The edit's mends for the last three have
+  not been timed on extracted wires. Revision B's ECO, which routes its
+  touched nets by the held rounds (commit `9d54edb`), and both tops have
+  not been built on the mended RTL.
 - The held route's check leaves out the router checker's markers within
   0.05 um of its own tile lines (800 of 907 on `partition_eco_9`, all
   between nets that the full route left clean); a true marker there is
