@@ -266,6 +266,10 @@ the top's stages through the tree on placement views of the partition,
 the second on partition_route_5a's; top_preview_4 ran them on the
 current partition's placement views (section 6). fn_partition3 and fn_top3 are sign-off's function groups
 (lock, design, bench, coverage, mutants) at both levels on the mended RTL.
+partition_route_8 is the partition's third build from its sources
+(runs/mended_design.rst, section 9): its timing figures are those of
+global routing, and its DRC column is the detailed router's count after
+the third pass, in which the run was stopped.
 
 ==================================  ============  ========  ===========  ========  ========  =====  =======
 Run                                 Stage         WNS       TNS          Hold      Overflow  DRC    Area
@@ -421,7 +425,7 @@ sfb_partition_eco8b (sign-off)      GDS           2.7       -            4.7    
 partition_route_7                   6_final       -46.3     -114.2       -4.3      0         0      -
 sfb_partition_route7_clocks         clocks        -         -            -         -         -      -
 partition_eco_9                     droute        -         -            -         -         107    -
-partition_route_8                   5_1_grt       -41.9     -86.4        -8.5      0         -      -
+partition_route_8                   droute        -41.9     -86.4        -8.5      0         4,610  -
 top_preview_4                       cts           -187.8    -21,136.4    -51.4     -         -      -
 ==================================  ============  ========  ===========  ========  ========  =====  =======
 

@@ -573,10 +573,13 @@ eight threads). Its figures equal those of ``partition_route_6`` and
    5_1_grt SS: clock mean 396.1 ps, all registers 350.8 to 563.7 ps, port registers -41.1 to -1.7 ps from the mean
    5_1_grt: slew violations 21, capacitance 0
 
-Its detailed routing took 58 minutes for the first pass (26,629 markers)
-and 21 for the second (5,227), and was still in its third pass when the
-work stopped; ``6_final`` and every stage after it did not run in this
-build.
+Its detailed routing took 58 minutes for the first pass (26,629
+markers), 79 for the second (5,227) and 76 for the third (4,610), at
+eight threads, and was stopped 14 minutes into the fourth (3,370 markers
+at 40%), so that the work could end between runs. ``6_final`` and every
+stage after it did not run in this build. From an empty build folder the
+partition thus takes more than five hours to its routed database, before
+the ECO's edit, routing rounds and checks.
 
 The clock slew that sign-off's clock group found at TT on the eviction
 queue's entry registers was read on ``4_cts`` and ``5_1_grt`` in scratch
@@ -613,5 +616,12 @@ made 14 copies and left no clock pin over 60 ps at SS, the worst being a
 register file's read clock at 59.3 ps; the new nets had no wires in that
 run, so the figure is an estimate. The clock ECO's closing check now
 fails on any clock pin over the limit at SS, which bounds the typical
-corner's figure on the same wires. The step has not run on extracted
-wires.
+corner's figure on the same wires. Its lines, run alone on ``5_1_grt``
+before any split, failed as they should:
+
+.. code-block:: text
+
+   clock eco: clock pins at SS and FF: 95 of 12565 clock pins over 60 ps, worst 132.6 ps at u_evict_queue.g_row[10].g_column[2].word[29]$_DFF_P_/CLK
+   failures: {95 clock pins over the slew limit of 60 ps, worst 132.6 ps at u_evict_queue.g_row[10].g_column[2].word[29]$_DFF_P_/CLK}
+
+The split has not run on extracted wires.

@@ -58,7 +58,9 @@ to 9):
   0.56) routes the partition with no marker; extracted, it has -46.3 ps of
   setup at SS, -4.3 ps of hold at FF and 57 slew misses (`partition_route_6`,
   `partition_route_7`). Its last build (`partition_route_8`) was stopped in
-  detailed routing.
+  the fourth pass of detailed routing, with 4,610 markers after the third;
+  from an empty build folder the partition takes more than five hours to
+  its routed database.
 - The timing ECO routes only the nets that it edits, with every other net
   held as special wiring, in rounds that end when the router's own checker
   finds no rule broken between a routed net and another on the spliced
