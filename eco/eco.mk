@@ -80,16 +80,19 @@ $(REVB_PARTITION_DIR)/8_0_spliced.def: $(REVB_PARTITION_DIR)/8_0_edit.def \
                                        $(call content,$(addprefix $(FLOW)/scripts/,partition_eco_route.tcl partition_eco_check.tcl \
                                          def_held_nets.py eco_held_route.sh))
 	LEVEL=sfb_partition FLOW_DIR=$(FLOW) BUILD_DIR=$(abspath $(REVB_PARTITION_DIR)) THREADS=$(THREADS) ECO_STAGE=8_0 \
-	  $(FLOW)/scripts/eco_held_route.sh > $(REVB_PARTITION_DIR)/logs/8_0_route.log 2>&1 \
+	  $(call MISS_ENV,sfb_partition_revb,8_0_route) $(FLOW)/scripts/eco_held_route.sh > $(REVB_PARTITION_DIR)/logs/8_0_route.log 2>&1 \
 	  || { tail -n 30 $(REVB_PARTITION_DIR)/logs/8_0_route.log; exit 1; }
 
 $(REVB_PARTITION_DIR)/8_revb.odb: $(REVB_PARTITION_DIR)/8_0_spliced.def $(REVB_PARTITION_DIR)/8_0_edit_changes.tcl \
                                   $(call content,$(FLOW)/scripts/partition_revb_finish.tcl) \
-                                  $(call content,$(FLOW)/scripts/eco_spliced.tcl)
+                                  $(call content,$(FLOW)/scripts/eco_spliced.tcl) \
+                                  $(call content,$(FLOW)/scripts/flow_miss.tcl)
+	rm -f $(REVB_PARTITION_DIR)/misses/8_revb.txt
 	LEVEL=sfb_partition FLOW_DIR=$(FLOW) BUILD_DIR=$(abspath $(REVB_PARTITION_DIR)) THREADS=$(THREADS) \
+	  $(call MISS_ENV,sfb_partition_revb,8_revb) \
 	  openroad -no_init -no_splash -exit -threads $(THREADS) $(FLOW)/scripts/partition_revb_finish.tcl \
 	  > $(REVB_PARTITION_DIR)/logs/8_revb.log 2>&1 \
-	  || { tail -n 30 $(REVB_PARTITION_DIR)/logs/8_revb.log; exit 1; }
+	  || { rm -f $@; tail -n 30 $(REVB_PARTITION_DIR)/logs/8_revb.log; exit 1; }
 
 $(REVB_PARTITION_DIR)/8_revb.def $(REVB_PARTITION_DIR)/8_revb.spef: $(REVB_PARTITION_DIR)/8_revb.odb
 

@@ -28,12 +28,22 @@ ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               DONT_USE_CELLS="$(DONT_USE)"
 ORFS_OUT  = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 
-# One OpenROAD session per stage, logged beside its database
-STAGE     = mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports && \
-            LEVEL=$(1) FLOW_DIR=$(FLOW) BUILD_DIR=$(abspath $(BUILD))/$(1) THREADS=$(THREADS) $(4) \
+# A stage's closing check that fails stops the stage (FLOW_MISSES=stop) or
+# is recorded in the stage's miss file while the flow goes on
+# (FLOW_MISSES=record), as flow/scripts/flow_miss.tcl says. Arguments:
+# level, stage's log name.
+FLOW_MISSES ?= stop
+MISS_ENV   = MISS_FILE=$(abspath $(BUILD))/$(1)/misses/$(2).txt FLOW_MISSES=$(FLOW_MISSES)
+
+# One OpenROAD session per stage, logged beside its database. A stage that
+# fails loses the target that started it, since a closing check fails
+# after the outputs are written and a later make would take them as made.
+STAGE     = mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports && rm -f $(BUILD)/$(1)/misses/$(3).txt && \
+            LEVEL=$(1) FLOW_DIR=$(FLOW) BUILD_DIR=$(abspath $(BUILD))/$(1) THREADS=$(THREADS) \
+            $(call MISS_ENV,$(1),$(3)) $(4) \
             openroad -no_init -no_splash -exit -threads $(THREADS) \
               $(FLOW)/scripts/$(2).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
-            || { tail -n 30 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
+            || { rm -f $@; tail -n 30 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
 
 # The register files have no layout, so their cells stay empty, also under
 # the prefix that the partition's merged copy gives them
@@ -269,12 +279,13 @@ $(PARTITION_DIR)/7_0_spliced.def: $(PARTITION_DIR)/7_0_edit.def \
                                   $(call content,$(addprefix $(FLOW)/scripts/,partition_eco_route.tcl partition_eco_check.tcl \
                                     def_held_nets.py eco_held_route.sh))
 	LEVEL=sfb_partition FLOW_DIR=$(FLOW) BUILD_DIR=$(abspath $(PARTITION_DIR)) THREADS=$(THREADS) ECO_STAGE=7_0 \
-	  $(FLOW)/scripts/eco_held_route.sh > $(PARTITION_DIR)/logs/7_0_route.log 2>&1 \
+	  $(call MISS_ENV,sfb_partition,7_0_route) $(FLOW)/scripts/eco_held_route.sh > $(PARTITION_DIR)/logs/7_0_route.log 2>&1 \
 	  || { tail -n 30 $(PARTITION_DIR)/logs/7_0_route.log; exit 1; }
 
 $(PARTITION_DIR)/7_eco.odb: $(PARTITION_DIR)/7_0_spliced.def $(PARTITION_DIR)/7_0_edit_ports.tcl \
                             $(call content,$(FLOW)/scripts/partition_eco_finish.tcl) $(call content,$(FLOW)/scripts/eco_ports.tcl) \
-                            $(call content,$(FLOW)/scripts/eco_spliced.tcl) $(call content,$(FLOW)/scripts/clock_pin_slew.tcl)
+                            $(call content,$(FLOW)/scripts/eco_spliced.tcl) $(call content,$(FLOW)/scripts/clock_pin_slew.tcl) \
+                            $(call content,$(FLOW)/scripts/flow_miss.tcl)
 	$(call STAGE,sfb_partition,partition_eco_finish,7_eco)
 
 $(PARTITION_DIR)/7_eco.def $(PARTITION_DIR)/7_eco.spef $(PARTITION_DIR)/7_eco.v: $(PARTITION_DIR)/7_eco.odb
@@ -298,7 +309,8 @@ clock-eco-partition: $(PARTITION_DIR)/7_1_clock.odb
 $(PARTITION_DIR)/7_1_clock.odb: $(PARTITION_DIR)/7_eco.odb $(PARTITION_DIR)/7_eco.spef \
                                 $(call content,$(FLOW)/scripts/partition_clock_eco.tcl) \
                                 $(call content,$(FLOW)/scripts/partition_stage.tcl) \
-                                $(call content,$(FLOW)/scripts/clock_pin_slew.tcl)
+                                $(call content,$(FLOW)/scripts/clock_pin_slew.tcl) \
+                                $(call content,$(FLOW)/scripts/flow_miss.tcl)
 	$(call STAGE,sfb_partition,partition_clock_eco,7_1_clock)
 
 $(PARTITION_DIR)/7_1_clock.def $(PARTITION_DIR)/7_1_clock.spef $(PARTITION_DIR)/7_1_clock.v: $(PARTITION_DIR)/7_1_clock.odb
@@ -441,7 +453,8 @@ $(TOP_DIR)/9_eco.odb $(TOP_DIR)/9_eco.def $(TOP_DIR)/9_eco.v $(TOP_DIR)/9_eco.sp
 # Threshold swaps in place for the slew misses that its routing left,
 # without placement or routing
 $(TOP_DIR)/9_1_swap.odb $(TOP_DIR)/9_1_swap.def $(TOP_DIR)/9_1_swap.v $(TOP_DIR)/9_1_swap.spef $(TOP_DIR)/9_1_swap.lef &: \
-    $(TOP_DIR)/9_eco.odb $(TOP_DIR)/9_eco.spef $(TOP_STAGE_FILES) $(call content,$(FLOW)/scripts/top_swap.tcl)
+    $(TOP_DIR)/9_eco.odb $(TOP_DIR)/9_eco.spef $(TOP_STAGE_FILES) $(call content,$(FLOW)/scripts/top_swap.tcl) \
+    $(call content,$(FLOW)/scripts/flow_miss.tcl)
 	$(call STAGE,sfb_top,top_swap,9_1_swap,SOURCE_STAGE=9_eco STAGE_NAME=9_1_swap)
 
 # The fourth round, on the third one's swap stage: hold against the

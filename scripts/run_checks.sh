@@ -44,6 +44,7 @@ flow_line() {
   step flow top_synth          make synth-top THREADS=4
   step flow top_early          signoff run signoff/sfb_top.toml --early build/sfb_top/1_synth.v
   step flow floorplan_targets  make check-floorplan
+  step flow flow_misses        flow/tests/flow_misses_test.sh
 }
 
 start=$SECONDS
@@ -52,7 +53,7 @@ flow_pid=$!
 function_line
 wait "$flow_pid"
 
-expected=9
+expected=10
 cat build/checks/function.result build/checks/flow.result 2>/dev/null
 passed=$(cat build/checks/*.result 2>/dev/null | grep -c '^pass  ')
 failed=$(cat build/checks/*.result 2>/dev/null | grep -c '^FAIL  ')

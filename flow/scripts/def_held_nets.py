@@ -3,7 +3,7 @@
 # def_held_nets.py
 # Routed nets of a DEF held as special wiring, and routed nets spliced back
 # ============================================================================
-"""Three steps of the partition's timing ECO route.
+"""Steps of the partition's timing ECO route.
 
 hold IN OUT [FREED]
     Writes a copy of the DEF in which every net with routing is moved from
@@ -18,6 +18,12 @@ splice ORIGINAL ROUTED OUT
     session's DEF after routing, has in its NETS section taken from there.
     Every net that ORIGINAL leaves unrouted must be among them.
 
+free REPORT EDIT
+    Prints, one a line, each net of EDIT's NETS section that a marker of the
+    routing round's report REPORT names, to be routed again in the next
+    round. Supply nets stay held; a marker that names only those is counted
+    on standard error.
+
 markers REPORT ROUTED EDIT
     Reads the router's marker report REPORT and prints, one a line, each
     net of EDIT's NETS section that a marker names, where that marker names
@@ -27,7 +33,9 @@ markers REPORT ROUTED EDIT
     which its router judged itself, and markers among held nets alone are
     counted on standard error and left out.
 
-Any line that the parser does not know stops it with an error.
+The reports print names without the DEF's escapes, and are matched so. A
+net that a report names and the DEF does not hold, and any line that the
+parser does not know, stop it with an error.
 """
 
 import re
@@ -214,12 +222,28 @@ def routed_names(source):
     return [net_name(entry) for entry in entries(lines[start + 1:end]) if is_routed(entry)]
 
 
-def markers(report, routed_def, edit_def):
-    routed_set = set(routed_names(routed_def))
-    with open(edit_def) as handle:
+def plain(name):
+    """A net's name without the DEF's escapes, as the router's reports print it."""
+    return name.replace("\\", "")
+
+
+def def_names(source):
+    """Signal nets (NETS) and supply nets (SPECIALNETS) of a DEF, each keyed by
+    the plain name and giving the DEF's own."""
+    with open(source) as handle:
         lines = handle.readlines()
     start, end = section(lines, "NETS")
-    freeable = {net_name(entry) for entry in entries(lines[start + 1:end])}
+    special_start, special_end = section(lines, "SPECIALNETS")
+    signal = {plain(net_name(entry)): net_name(entry) for entry in entries(lines[start + 1:end])}
+    supply = {plain(net_name(entry)): net_name(entry)
+              for entry in entries(lines[special_start + 1:special_end])}
+    return signal, supply
+
+
+def read_markers(report, signal, supply):
+    """The markers of a router's report, each with the plain names of its nets.
+    A net that is in neither section of the DEF stops the parser, since a
+    name that matches nothing would leave its marker unmended."""
     found = []
     with open(report) as handle:
         for line in handle:
@@ -229,18 +253,47 @@ def markers(report, routed_def, edit_def):
             elif text.startswith("srcs:"):
                 if not found or found[-1]["nets"] is not None:
                     raise SystemExit(f"def_held_nets: sources without a marker in {report}: {text}")
-                found[-1]["nets"] = [item[4:] for item in text.split()[1:] if item.startswith("net:")]
+                found[-1]["nets"] = [plain(item[4:]) for item in text.split()[1:] if item.startswith("net:")]
             elif text and not (text.startswith("bbox") or text.startswith("congestion")
                                or text.startswith("comment") or text.startswith("id:")):
                 raise SystemExit(f"def_held_nets: line not read in {report}: {text}")
     if any(marker["nets"] is None for marker in found):
         raise SystemExit(f"def_held_nets: a marker without sources in {report}")
+    for marker in found:
+        unknown = [net for net in marker["nets"] if net not in signal and net not in supply]
+        if unknown:
+            raise SystemExit(f"def_held_nets: {report} names nets that the DEF does not hold: {unknown[:5]}")
+    return found
+
+
+def free(report, edit_def):
+    """Signal nets that the markers of a routing round name."""
+    signal, supply = def_names(edit_def)
+    found = read_markers(report, signal, supply)
+    named = set()
+    supply_only = 0
+    for marker in found:
+        nets = [signal[net] for net in marker["nets"] if net in signal]
+        if nets:
+            named.update(nets)
+        else:
+            supply_only += 1
+    print(f"def_held_nets: {len(found)} markers name {len(named)} signal nets, "
+          f"{supply_only} markers name none", file=sys.stderr)
+    for name in sorted(named):
+        print(name)
+
+
+def markers(report, routed_def, edit_def):
+    routed_set = {plain(name) for name in routed_names(routed_def)}
+    signal, supply = def_names(edit_def)
+    found = read_markers(report, signal, supply)
     named = set()
     left = 0
     for marker in found:
         nets = set(marker["nets"])
         if nets & routed_set and nets - routed_set:
-            named.update(net for net in marker["nets"] if net in freeable)
+            named.update(signal[net] for net in marker["nets"] if net in signal)
         else:
             left += 1
     print(f"def_held_nets: {len(found)} markers, {len(found) - left} between a routed net and another, "
@@ -256,5 +309,7 @@ if __name__ == "__main__":
         splice(sys.argv[2], sys.argv[3], sys.argv[4])
     elif len(sys.argv) == 5 and sys.argv[1] == "markers":
         markers(*sys.argv[2:])
+    elif len(sys.argv) == 4 and sys.argv[1] == "free":
+        free(*sys.argv[2:])
     else:
         raise SystemExit(__doc__)

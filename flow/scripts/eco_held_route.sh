@@ -5,26 +5,47 @@
 # ============================================================================
 
 # Runs in the partition's build folder with the stage environment (LEVEL,
-# FLOW_DIR, BUILD_DIR, THREADS) and ECO_STAGE, the prefix of the edit's
+# FLOW_DIR, BUILD_DIR, THREADS, MISS_FILE and FLOW_MISSES, as in
+# flow/scripts/flow_miss.tcl) and ECO_STAGE, the prefix of the edit's
 # files: 7_0 for the timing ECO, 8_0 for revision B's ECO. Each round writes
 # a DEF that holds every routed net of ${ECO_STAGE}_edit.def as special
-# wiring except the freed ones, routes
-# the rest in an OpenROAD session of its own, and reads its markers. The
-# nets that the markers name are freed for the next round. A round without
-# markers has its routed nets spliced into a candidate DEF, which the
-# router's checker reads with every net an ordinary one again
+# wiring except the freed ones, routes the rest in an OpenROAD session of
+# its own, and reads its markers. The signal nets that the markers name are
+# freed for the next round; supply nets stay held. A round without markers
+# has its routed nets spliced into a candidate DEF, which the router's
+# checker reads with every net an ordinary one again
 # (flow/scripts/partition_eco_check.tcl): the router keeps no corner
 # spacing against special wiring, so the checker's markers that name a
 # routed net free their nets for the next round too. A candidate without
-# such markers becomes ${ECO_STAGE}_spliced.def. Markers after the last round stop
-# the stage.
+# such markers becomes ${ECO_STAGE}_spliced.def.
+#
+# Markers after the last round, or a round that frees no new net, are a
+# miss: the stage stops with FLOW_MISSES=stop. With FLOW_MISSES=record the
+# candidate with the fewest checker markers (or, without a candidate, the
+# last round's routing spliced in) becomes ${ECO_STAGE}_spliced.def, the
+# miss and its marker count are written to MISS_FILE, and the stages after
+# it go on; the sign-off's routing check then judges those markers.
 
 set -euo pipefail
 build="$BUILD_DIR"
 stage="$ECO_STAGE"
+mode="${FLOW_MISSES:-stop}"
+case "$mode" in
+  stop|record) ;;
+  *) echo "eco route: FLOW_MISSES is '$mode', expected stop or record"; exit 1 ;;
+esac
+[ -n "${MISS_FILE:-}" ] || { echo "eco route: no MISS_FILE"; exit 1; }
+mkdir -p "$(dirname "$MISS_FILE")"
+: > "$MISS_FILE"
 freed="$build/${stage}_freed.txt"
+named="$build/${stage}_named.txt"
+best="$build/${stage}_best.def"
 rounds=6
 : > "$freed"
+rm -f "$best" "$build/${stage}_spliced.def"
+best_count=""
+best_round=""
+left=""
 for round in $(seq 1 $rounds); do
   name="${stage}_route_$round"
   python3 "$FLOW_DIR/scripts/def_held_nets.py" hold "$build/${stage}_edit.def" "$build/${stage}_held.def" "$freed"
@@ -44,17 +65,53 @@ for round in $(seq 1 $rounds); do
     check="$build/reports/${name}_check.rpt"
     [ -f "$check" ] || { echo "eco route: no check report $check"; exit 1; }
     python3 "$FLOW_DIR/scripts/def_held_nets.py" markers "$check" "$build/${stage}_routed.def" \
-      "$build/${stage}_edit.def" > "$build/${stage}_named.txt"
-    echo "eco route: round $round, the checker names $(wc -l < "$build/${stage}_named.txt") nets"
-    if [ ! -s "$build/${stage}_named.txt" ]; then
+      "$build/${stage}_edit.def" > "$named" 2> "$build/logs/${name}_named.log" \
+      || { cat "$build/logs/${name}_named.log"; exit 1; }
+    cat "$build/logs/${name}_named.log"
+    count=$(sed -n 's/^def_held_nets: [0-9]* markers, \([0-9]*\) between a routed net and another.*/\1/p' \
+              "$build/logs/${name}_named.log")
+    [ -n "$count" ] || { echo "eco route: no marker count in $build/logs/${name}_named.log"; exit 1; }
+    echo "eco route: round $round, the checker names $(wc -l < "$named") nets in $count markers"
+    if [ ! -s "$named" ]; then
       mv "$build/${stage}_candidate.def" "$build/${stage}_spliced.def"
+      rm -f "$best"
       exit 0
     fi
-    cat "$build/${stage}_named.txt" "$freed" | sort -u > "$freed.new"
+    if [ -z "$best_count" ] || [ "$count" -lt "$best_count" ]; then
+      mv "$build/${stage}_candidate.def" "$best"
+      best_count="$count"
+      best_round="$round"
+    fi
+    left="$count markers of the router's checker between a routed net and another"
   else
-    grep -o 'net:[^ ]*' "$report" | sed 's/^net://' | sort -u | cat - "$freed" | sort -u > "$freed.new"
+    python3 "$FLOW_DIR/scripts/def_held_nets.py" free "$report" "$build/${stage}_edit.def" \
+      > "$named" 2> "$build/logs/${name}_named.log" || { cat "$build/logs/${name}_named.log"; exit 1; }
+    cat "$build/logs/${name}_named.log"
+    left="$markers markers of the router"
+  fi
+  sort -u "$named" "$freed" > "$freed.new"
+  if cmp -s "$freed.new" "$freed"; then
+    rm -f "$freed.new"
+    echo "eco route: round $round names no net that is not already freed"
+    break
   fi
   mv "$freed.new" "$freed"
 done
-echo "eco route: markers left after the last round"
-exit 1
+
+summary="held route of ${stage}: $left after round $round"
+if [ -n "$best_count" ]; then
+  summary="$summary; fewest were $best_count markers of the router's checker, after round $best_round"
+fi
+echo "$summary" >> "$MISS_FILE"
+echo "eco route: $summary"
+if [ "$mode" = stop ]; then
+  exit 1
+fi
+if [ -n "$best_count" ]; then
+  mv "$best" "$build/${stage}_spliced.def"
+  echo "eco route: the candidate of round $best_round stands, with its markers recorded as a miss"
+else
+  python3 "$FLOW_DIR/scripts/def_held_nets.py" splice "$build/${stage}_edit.def" "$build/${stage}_routed.def" \
+    "$build/${stage}_spliced.def"
+  echo "eco route: round $round's routing stands, with its markers recorded as a miss"
+fi

@@ -8,6 +8,7 @@
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/partition_stage.tcl
+source $::env(FLOW_DIR)/scripts/flow_miss.tcl
 
 # ============================================================================
 # Limits
@@ -487,5 +488,5 @@ if {$setup_worst < 0.0} { lappend failures [format "setup missed at SS (%.1f ps)
 if {$hold_worst < 0.0}  { lappend failures [format "hold missed at FF (%.1f ps)" $hold_worst] }
 if {$ss_hold_worst < 0.0} { lappend failures [format "hold missed at SS (%.1f ps)" $ss_hold_worst] }
 if {[llength $failures]} {
-  error "clock eco: [join $failures {; }]"
+  flow_miss "clock eco: [join $failures {; }]"
 }

@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/partition_stage.tcl
 
 source $::env(FLOW_DIR)/scripts/eco_spliced.tcl
+source $::env(FLOW_DIR)/scripts/flow_miss.tcl
 
 read_spliced_stage $build_dir/7_0_spliced.def $build_dir/reports/7_eco_antennas.rpt
 set block [ord::get_db_block]
@@ -40,7 +41,8 @@ lassign [corner_slack FF min] hold_worst hold_total
 puts [format "eco: after the edit, SS setup WNS %.1f ps TNS %.1f ps, FF hold WNS %.1f ps TNS %.1f ps" \
         $setup_worst $setup_total $hold_worst $hold_total]
 if {$setup_worst < -20.0 || $hold_worst < -5.0} {
-  error "eco: setup or hold is missed by more than the clock ECO's swaps mend"
+  flow_miss [format "eco: setup WNS %.1f ps at SS or hold WNS %.1f ps at FF is missed by more than the clock ECO's swaps mend (20 ps and 5 ps)" \
+               $setup_worst $hold_worst]
 }
 
 # The pins' hold gains against the top's needs
@@ -56,5 +58,5 @@ dict for {port needs} $port_hold_need {
 }
 set_false_path -hold -from [get_ports core_rst_n]
 if {[llength $short_gains]} {
-  error "eco: hold gain short of the top's need at [join $short_gains {, }]"
+  flow_miss "eco: hold gain short of the top's need at [join $short_gains {, }]"
 }

@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/partition_stage.tcl
 
 source $::env(FLOW_DIR)/scripts/eco_spliced.tcl
+source $::env(FLOW_DIR)/scripts/flow_miss.tcl
 
 # The edited database with the routed wires of the touched nets spliced in
 set start_time [clock seconds]
@@ -47,5 +48,6 @@ close $report
 
 puts [format "revb: SS setup WNS %.1f ps, FF hold WNS %.1f ps" $setup_worst $hold_worst]
 if {$setup_worst < 0.0 || $hold_worst < 0.0} {
-  error "revb: setup at SS or hold at FF is missed after extraction"
+  flow_miss [format "revb: setup WNS %.1f ps at SS or hold WNS %.1f ps at FF is missed after extraction" \
+               $setup_worst $hold_worst]
 }

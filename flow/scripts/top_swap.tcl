@@ -13,6 +13,7 @@
 # is left or any slack is lost below zero. Nothing is placed or routed.
 
 source $::env(FLOW_DIR)/scripts/top_load.tcl
+source $::env(FLOW_DIR)/scripts/flow_miss.tcl
 
 set source_stage $::env(SOURCE_STAGE)
 set stage_name   $::env(STAGE_NAME)
@@ -84,11 +85,11 @@ summary "after the swaps"
 # Each slack stays met or as it was, and no slew miss is left.
 dict for {name slack} [worst_slacks] {
   if {$slack < 0 && $slack < [dict get $before $name]} {
-    error [format "swap: %s fell to %.1f ps" $name $slack]
+    flow_miss [format "swap: %s fell to %.1f ps" $name $slack]
   }
 }
 if {[sta::max_slew_violation_count] > 0} {
-  error "swap: [sta::max_slew_violation_count] slew misses are left"
+  flow_miss "swap: [sta::max_slew_violation_count] slew misses are left"
 }
 
 # The wires are the source stage's; they are extracted again so that the
