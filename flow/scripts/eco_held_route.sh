@@ -7,24 +7,34 @@
 # Runs in the partition's build folder with the stage environment (LEVEL,
 # FLOW_DIR, BUILD_DIR, THREADS, MISS_FILE and FLOW_MISSES, as in
 # flow/scripts/flow_miss.tcl) and ECO_STAGE, the prefix of the edit's
-# files: 7_0 for the timing ECO, 8_0 for revision B's ECO. Each round writes
-# a DEF that holds every routed net of ${ECO_STAGE}_edit.def as special
-# wiring except the freed ones, routes the rest in an OpenROAD session of
-# its own, and reads its markers. The signal nets that the markers name are
-# freed for the next round; supply nets stay held. A round without markers
-# has its routed nets spliced into a candidate DEF, which the router's
-# checker reads with every net an ordinary one again
-# (flow/scripts/partition_eco_check.tcl): the router keeps no corner
-# spacing against special wiring, so the checker's markers that name a
-# routed net free their nets for the next round too. A candidate without
-# such markers becomes ${ECO_STAGE}_spliced.def.
+# files: 7_0 for the timing ECO, 8_0 for revision B's ECO.
 #
-# Markers after the last round, or a round that frees no new net, are a
-# miss: the stage stops with FLOW_MISSES=stop. With FLOW_MISSES=record the
+# Each round writes a DEF from the round's base that holds every routed net
+# as special wiring except the freed ones, routes the rest in an OpenROAD
+# session of its own, and reads its markers. The first base is
+# ${ECO_STAGE}_edit.def, whose edited nets have no wires.
+#
+# - A round with markers frees, for the next round on the same base, the
+#   signal nets that they name besides those already freed; supply nets
+#   stay held.
+# - A round without markers has its routed nets spliced into the base, and
+#   the router's checker reads that candidate with every net an ordinary
+#   one again (flow/scripts/partition_eco_check.tcl), since the router
+#   keeps no corner spacing against special wiring. A candidate whose
+#   checker names no marker between a net that the round routed and
+#   another becomes ${ECO_STAGE}_spliced.def. Otherwise the candidate is the
+#   next round's base, and only the nets that the checker's markers name
+#   are freed: the nets that routed clean stay as they are, so that each
+#   round routes fewer nets and meets less held wiring than the last.
+#
+# A round whose freed nets are those of the round before would route the
+# same DEF again, so the rounds end there. Markers after the last round are
+# a miss: the stage stops with FLOW_MISSES=stop. With FLOW_MISSES=record the
 # candidate with the fewest checker markers (or, without a candidate, the
-# last round's routing spliced in) becomes ${ECO_STAGE}_spliced.def, the
-# miss and its marker count are written to MISS_FILE, and the stages after
-# it go on; the sign-off's routing check then judges those markers.
+# last round's routing spliced into its base) becomes
+# ${ECO_STAGE}_spliced.def, the miss and its marker count are written to
+# MISS_FILE, and the stages after it go on; the sign-off's routing check
+# then judges those markers.
 
 set -euo pipefail
 build="$BUILD_DIR"
@@ -40,24 +50,25 @@ mkdir -p "$(dirname "$MISS_FILE")"
 freed="$build/${stage}_freed.txt"
 named="$build/${stage}_named.txt"
 best="$build/${stage}_best.def"
-rounds=6
+base="$build/${stage}_edit.def"
+rounds=10
 : > "$freed"
-rm -f "$best" "$build/${stage}_spliced.def"
+rm -f "$best" "$build/${stage}_base_"*.def "$build/${stage}_spliced.def"
 best_count=""
 best_round=""
 left=""
 for round in $(seq 1 $rounds); do
   name="${stage}_route_$round"
-  python3 "$FLOW_DIR/scripts/def_held_nets.py" hold "$build/${stage}_edit.def" "$build/${stage}_held.def" "$freed"
+  python3 "$FLOW_DIR/scripts/def_held_nets.py" hold "$base" "$build/${stage}_held.def" "$freed"
   ROUND="$name" ECO_STAGE="$stage" openroad -no_init -no_splash -exit -threads "$THREADS" \
     "$FLOW_DIR/scripts/partition_eco_route.tcl" > "$build/logs/$name.log" 2>&1 \
     || { tail -n 30 "$build/logs/$name.log"; exit 1; }
   report="$build/reports/${name}_drc.rpt"
   [ -f "$report" ] || { echo "eco route: no marker report $report"; exit 1; }
   markers=$(grep -c '^violation type:' "$report" || true)
-  echo "eco route: round $round, $(wc -l < "$freed") nets freed, $markers markers"
+  echo "eco route: round $round, $(wc -l < "$freed") nets freed on $(basename "$base"), $markers markers"
   if [ "$markers" -eq 0 ]; then
-    python3 "$FLOW_DIR/scripts/def_held_nets.py" splice "$build/${stage}_edit.def" "$build/${stage}_routed.def" \
+    python3 "$FLOW_DIR/scripts/def_held_nets.py" splice "$base" "$build/${stage}_routed.def" \
       "$build/${stage}_candidate.def"
     ROUND="$name" ECO_STAGE="$stage" openroad -no_init -no_splash -exit -threads "$THREADS" \
       "$FLOW_DIR/scripts/partition_eco_check.tcl" > "$build/logs/${name}_check.log" 2>&1 \
@@ -65,7 +76,7 @@ for round in $(seq 1 $rounds); do
     check="$build/reports/${name}_check.rpt"
     [ -f "$check" ] || { echo "eco route: no check report $check"; exit 1; }
     python3 "$FLOW_DIR/scripts/def_held_nets.py" markers "$check" "$build/${stage}_routed.def" \
-      "$build/${stage}_edit.def" > "$named" 2> "$build/logs/${name}_named.log" \
+      "$build/${stage}_candidate.def" > "$named" 2> "$build/logs/${name}_named.log" \
       || { cat "$build/logs/${name}_named.log"; exit 1; }
     cat "$build/logs/${name}_named.log"
     count=$(sed -n 's/^def_held_nets: [0-9]* markers, \([0-9]*\) between a routed net and another.*/\1/p' \
@@ -74,28 +85,33 @@ for round in $(seq 1 $rounds); do
     echo "eco route: round $round, the checker names $(wc -l < "$named") nets in $count markers"
     if [ ! -s "$named" ]; then
       mv "$build/${stage}_candidate.def" "$build/${stage}_spliced.def"
-      rm -f "$best"
+      rm -f "$best" "$build/${stage}_base_"*.def
       exit 0
     fi
     if [ -z "$best_count" ] || [ "$count" -lt "$best_count" ]; then
-      mv "$build/${stage}_candidate.def" "$best"
+      cp "$build/${stage}_candidate.def" "$best"
       best_count="$count"
       best_round="$round"
     fi
     left="$count markers of the router's checker between a routed net and another"
+    next_base="$build/${stage}_base_$round.def"
+    mv "$build/${stage}_candidate.def" "$next_base"
+    sort -u "$named" > "$freed.new"
   else
-    python3 "$FLOW_DIR/scripts/def_held_nets.py" free "$report" "$build/${stage}_edit.def" \
+    python3 "$FLOW_DIR/scripts/def_held_nets.py" free "$report" "$base" \
       > "$named" 2> "$build/logs/${name}_named.log" || { cat "$build/logs/${name}_named.log"; exit 1; }
     cat "$build/logs/${name}_named.log"
     left="$markers markers of the router"
+    next_base="$base"
+    sort -u "$named" "$freed" > "$freed.new"
   fi
-  sort -u "$named" "$freed" > "$freed.new"
   if cmp -s "$freed.new" "$freed"; then
     rm -f "$freed.new"
-    echo "eco route: round $round names no net that is not already freed"
+    echo "eco route: round $round frees the nets of the round before, whose route would repeat"
     break
   fi
   mv "$freed.new" "$freed"
+  base="$next_base"
 done
 
 summary="held route of ${stage}: $left after round $round"
@@ -111,7 +127,7 @@ if [ -n "$best_count" ]; then
   mv "$best" "$build/${stage}_spliced.def"
   echo "eco route: the candidate of round $best_round stands, with its markers recorded as a miss"
 else
-  python3 "$FLOW_DIR/scripts/def_held_nets.py" splice "$build/${stage}_edit.def" "$build/${stage}_routed.def" \
+  python3 "$FLOW_DIR/scripts/def_held_nets.py" splice "$base" "$build/${stage}_routed.def" \
     "$build/${stage}_spliced.def"
   echo "eco route: round $round's routing stands, with its markers recorded as a miss"
 fi

@@ -92,7 +92,8 @@ expect fail "free refuses a line that it does not know" \
 # ------------------------------------------------------ held route's rounds
 # The stand-in for OpenROAD: a round routes every net that the held DEF
 # leaves without wires and writes the markers of ROUND_MARKERS (or none);
-# the checker writes those of CHECK_MARKERS.
+# the checker writes those of CHECK_MARKERS (in the first round alone with
+# CHECK_FIRST_ONLY).
 mkdir -p "$work/bin"
 cat > "$work/bin/openroad" <<'STUB'
 #!/usr/bin/env bash
@@ -109,7 +110,8 @@ PY
     if [ -n "${ROUND_MARKERS:-}" ]; then cp "$ROUND_MARKERS" "$BUILD_DIR/reports/${ROUND}_drc.rpt"
     else : > "$BUILD_DIR/reports/${ROUND}_drc.rpt"; fi ;;
   *partition_eco_check.tcl)
-    if [ -n "${CHECK_MARKERS:-}" ]; then cp "$CHECK_MARKERS" "$BUILD_DIR/reports/${ROUND}_check.rpt"
+    if [ -n "${CHECK_MARKERS:-}" ] && { [ -z "${CHECK_FIRST_ONLY:-}" ] || [ "${ROUND##*_}" = 1 ]; }; then
+      cp "$CHECK_MARKERS" "$BUILD_DIR/reports/${ROUND}_check.rpt"
     else : > "$BUILD_DIR/reports/${ROUND}_check.rpt"; fi ;;
   *) echo "stand-in: unknown script $script"; exit 1 ;;
 esac
@@ -122,7 +124,11 @@ held_route() {
   cp "$work/edit.def" "$work/build/7_0_edit.def"
   PATH="$work/bin:$PATH" LEVEL=sfb_partition FLOW_DIR="$flow" BUILD_DIR="$work/build" THREADS=1 ECO_STAGE=7_0 \
     MISS_FILE="$work/build/misses/7_0_route.txt" FLOW_MISSES="$mode" \
-    ROUND_MARKERS="$round_markers" CHECK_MARKERS="$check_markers" "$flow/scripts/eco_held_route.sh"
+    ROUND_MARKERS="$round_markers" CHECK_MARKERS="$check_markers" "$flow/scripts/eco_held_route.sh" \
+    > "$work/route_out.txt" 2>&1
+  local status=$?
+  cat "$work/route_out.txt"
+  return $status
 }
 marker Short "net:a net:c" > "$work/round.rpt"
 expect pass "held route ends without markers" held_route stop "" ""
@@ -139,6 +145,10 @@ marker Short "net:a net:VSS" > "$work/check.rpt"
 expect pass "held route keeps the checker's candidate in record mode" held_route record "" "$work/check.rpt"
 expect pass "held route recorded the checker's markers" \
   grep -q "fewest were 1 markers of the router's checker, after round 1" "$work/build/misses/7_0_route.txt"
+held_route_first() { CHECK_FIRST_ONLY=1 held_route "$@"; }
+expect pass "held route ends once the checker's nets are routed again" held_route_first stop "" "$work/check.rpt"
+expect pass "held route routed only the checker's net on the first candidate" \
+  grep -q "round 2, 1 nets freed on 7_0_base_1.def, 0 markers" "$work/route_out.txt"
 expect fail "held route refuses a mode it does not know" held_route keep "" ""
 
 # ------------------------------------------------------- make flow-misses
