@@ -75,11 +75,10 @@ $(REVB_PARTITION_DIR)/8_revb.v &: $(REVB_PARTITION_DIR)/8_supply.odb $(REVB_PART
 	  > $(REVB_PARTITION_DIR)/logs/8_0_edit.log 2>&1 \
 	  || { tail -n 30 $(REVB_PARTITION_DIR)/logs/8_0_edit.log; exit 1; }
 
-$(REVB_PARTITION_DIR)/8_0_spliced.def: private THREADS = $(ECO_THREADS)
 $(REVB_PARTITION_DIR)/8_0_spliced.def: $(REVB_PARTITION_DIR)/8_0_edit.def \
                                        $(call content,$(addprefix $(FLOW)/scripts/,partition_eco_route.tcl partition_eco_check.tcl \
                                          def_held_nets.py eco_held_route.sh))
-	LEVEL=sfb_partition FLOW_DIR=$(FLOW) BUILD_DIR=$(abspath $(REVB_PARTITION_DIR)) THREADS=$(THREADS) ECO_STAGE=8_0 \
+	LEVEL=sfb_partition FLOW_DIR=$(FLOW) BUILD_DIR=$(abspath $(REVB_PARTITION_DIR)) THREADS=$(ECO_THREADS) ECO_STAGE=8_0 \
 	  $(call MISS_ENV,sfb_partition_revb,8_0_route) $(FLOW)/scripts/eco_held_route.sh > $(REVB_PARTITION_DIR)/logs/8_0_route.log 2>&1 \
 	  || { tail -n 30 $(REVB_PARTITION_DIR)/logs/8_0_route.log; exit 1; }
 

@@ -262,9 +262,11 @@ eco-partition: $(PARTITION_DIR)/7_eco.gds
 # edited nets in rounds of their own with every other net held as special
 # wiring (7_0_spliced.def, flow/scripts/eco_held_route.sh), and fills and
 # extracts the spliced result in a third session (7_eco). Its routing runs
-# at a thread count of its own, pinned like THREADS, since a route repeats
-# exactly only at one count.
-ECO_THREADS ?= 12
+# at a thread count of its own, ECO_THREADS, which THREADS on make's command
+# line does not change, since a route repeats exactly only at one count. At
+# eight threads a round of the partition's 2,007 edited nets peaked at
+# 39 GB.
+ECO_THREADS ?= 8
 # All three outputs are one target: with the DEF a target of its own and no
 # recipe, a new edit left the routing rounds below stale in the same run.
 $(PARTITION_DIR)/7_0_edit.odb $(PARTITION_DIR)/7_0_edit.def $(PARTITION_DIR)/7_0_edit_ports.tcl &: \
@@ -274,11 +276,10 @@ $(PARTITION_DIR)/7_0_edit.odb $(PARTITION_DIR)/7_0_edit.def $(PARTITION_DIR)/7_0
   $(call content,$(FLOW)/scripts/clock_pin_slew.tcl)
 	$(call STAGE,sfb_partition,partition_eco,7_0_edit)
 
-$(PARTITION_DIR)/7_0_spliced.def: private THREADS = $(ECO_THREADS)
 $(PARTITION_DIR)/7_0_spliced.def: $(PARTITION_DIR)/7_0_edit.def \
                                   $(call content,$(addprefix $(FLOW)/scripts/,partition_eco_route.tcl partition_eco_check.tcl \
                                     def_held_nets.py eco_held_route.sh))
-	LEVEL=sfb_partition FLOW_DIR=$(FLOW) BUILD_DIR=$(abspath $(PARTITION_DIR)) THREADS=$(THREADS) ECO_STAGE=7_0 \
+	LEVEL=sfb_partition FLOW_DIR=$(FLOW) BUILD_DIR=$(abspath $(PARTITION_DIR)) THREADS=$(ECO_THREADS) ECO_STAGE=7_0 \
 	  $(call MISS_ENV,sfb_partition,7_0_route) $(FLOW)/scripts/eco_held_route.sh > $(PARTITION_DIR)/logs/7_0_route.log 2>&1 \
 	  || { tail -n 30 $(PARTITION_DIR)/logs/7_0_route.log; exit 1; }
 

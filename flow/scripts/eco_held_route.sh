@@ -14,9 +14,11 @@
 # session of its own, and reads its markers. The first base is
 # ${ECO_STAGE}_edit.def, whose edited nets have no wires.
 #
-# - A round with markers frees, for the next round on the same base, the
-#   signal nets that they name besides those already freed; supply nets
-#   stay held.
+# - A round with markers has its routed nets spliced into the base, which
+#   becomes the next round's base with only the signal nets that the
+#   markers name freed; supply nets stay held. Every marker that names a
+#   signal net lies on a freed net, so the nets that routed clean stay as
+#   they are.
 # - A round without markers has its routed nets spliced into the base, and
 #   the router's checker reads that candidate with every net an ordinary
 #   one again (flow/scripts/partition_eco_check.tcl), since the router
@@ -27,8 +29,10 @@
 #   are freed: the nets that routed clean stay as they are, so that each
 #   round routes fewer nets and meets less held wiring than the last.
 #
-# A round whose freed nets are those of the round before would route the
-# same DEF again, so the rounds end there. Markers after the last round are
+# Each round thus routes only the nets around the last round's markers, and
+# meets less held wiring than the last. A round whose freed
+# nets are those of the round before would route the same DEF again, so
+# the rounds end there. Markers after the last round are
 # a miss: the stage stops with FLOW_MISSES=stop. With FLOW_MISSES=record the
 # candidate with the fewest checker markers (or, without a candidate, the
 # last round's routing spliced into its base) becomes
@@ -102,8 +106,9 @@ for round in $(seq 1 $rounds); do
       > "$named" 2> "$build/logs/${name}_named.log" || { cat "$build/logs/${name}_named.log"; exit 1; }
     cat "$build/logs/${name}_named.log"
     left="$markers markers of the router"
-    next_base="$base"
-    sort -u "$named" "$freed" > "$freed.new"
+    next_base="$build/${stage}_base_$round.def"
+    python3 "$FLOW_DIR/scripts/def_held_nets.py" splice "$base" "$build/${stage}_routed.def" "$next_base"
+    sort -u "$named" > "$freed.new"
   fi
   if cmp -s "$freed.new" "$freed"; then
     rm -f "$freed.new"

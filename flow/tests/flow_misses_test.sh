@@ -91,7 +91,8 @@ expect fail "free refuses a line that it does not know" \
 
 # ------------------------------------------------------ held route's rounds
 # The stand-in for OpenROAD: a round routes every net that the held DEF
-# leaves without wires and writes the markers of ROUND_MARKERS (or none);
+# leaves without wires and writes the markers of ROUND_MARKERS (or none; in
+# the first round alone with ROUND_FIRST_ONLY);
 # the checker writes those of CHECK_MARKERS (in the first round alone with
 # CHECK_FIRST_ONLY).
 mkdir -p "$work/bin"
@@ -107,7 +108,8 @@ head, nets, tail = re.match(r"(?s)(.*?NETS \d+ ;\n)(.*?)(END NETS.*)", text.spli
 nets = re.sub(r"\s*;\n", " + ROUTED M2 ( 100 500 ) ( 900 * ) ;\n", nets)
 open(sys.argv[2], "w").write(text.split("END SPECIALNETS", 1)[0] + "END SPECIALNETS" + head + nets + tail)
 PY
-    if [ -n "${ROUND_MARKERS:-}" ]; then cp "$ROUND_MARKERS" "$BUILD_DIR/reports/${ROUND}_drc.rpt"
+    if [ -n "${ROUND_MARKERS:-}" ] && { [ -z "${ROUND_FIRST_ONLY:-}" ] || [ "${ROUND##*_}" = 1 ]; }; then
+      cp "$ROUND_MARKERS" "$BUILD_DIR/reports/${ROUND}_drc.rpt"
     else : > "$BUILD_DIR/reports/${ROUND}_drc.rpt"; fi ;;
   *partition_eco_check.tcl)
     if [ -n "${CHECK_MARKERS:-}" ] && { [ -z "${CHECK_FIRST_ONLY:-}" ] || [ "${ROUND##*_}" = 1 ]; }; then
@@ -149,6 +151,10 @@ held_route_first() { CHECK_FIRST_ONLY=1 held_route "$@"; }
 expect pass "held route ends once the checker's nets are routed again" held_route_first stop "" "$work/check.rpt"
 expect pass "held route routed only the checker's net on the first candidate" \
   grep -q "round 2, 1 nets freed on 7_0_base_1.def, 0 markers" "$work/route_out.txt"
+held_route_round_first() { ROUND_FIRST_ONLY=1 held_route "$@"; }
+expect pass "held route ends once the markers' nets are routed again" held_route_round_first stop "$work/round.rpt" ""
+expect pass "held route routed only the markers' nets on the first round's routing" \
+  grep -q "round 2, 2 nets freed on 7_0_base_1.def, 0 markers" "$work/route_out.txt"
 expect fail "held route refuses a mode it does not know" held_route keep "" ""
 
 # ------------------------------------------------------- make flow-misses
