@@ -251,8 +251,9 @@ puts "eco: of [dict size $port_cells] port registers, those over $port_early_lim
 # global router's wires). The loads that miss on each net move to a copy
 # of the net's driver at their centroid, fed from the driver's own input,
 # so that they keep the tree level of their neighbours and the clock
-# arrives as before. A net driven by a clock gate takes the tree's largest
-# buffer at those loads instead.
+# arrives as before; where every load of the net misses, the driver itself
+# moves to their centroid. A net driven by a clock gate takes the tree's
+# largest buffer at those loads instead.
 source $flow_dir/scripts/clock_pin_slew.tcl
 puts "eco: [::clock_pin_slew::line {clock pins before the split} $clock_slew_limit]"
 set slew_clock_loads {}
@@ -275,16 +276,26 @@ dict for {net_name pins} $slew_clock_loads {
     lappend clock_splits {*}[edited_cells $masters_before]
     continue
   }
+  set input_net [[$driver_inst findITerm A] getNet]
+  set driver_net [[$driver_inst findITerm Y] getNet]
+  # Where every load misses, a copy would leave the driver with none: the
+  # driver itself moves to the loads' centroid, and its nets are routed
+  # again.
+  if {[llength $pins] == [llength [get_pins -of_objects $net -filter "direction == input"]]} {
+    $driver_inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+    $driver_inst setPlacementStatus PLACED
+    lappend clock_splits [$driver_inst getName]
+    dict set buffer_nets [$driver_inst getName] [list [$input_net getName] [$driver_net getName]]
+    continue
+  }
   set number [llength $clock_splits]
   set copy [odb::dbInst_create $block $master eco_clock_split_copy$number]
   $copy setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
   $copy setPlacementStatus PLACED
-  set input_net [[$driver_inst findITerm A] getNet]
   set copy_net [odb::dbNet_create $block eco_clock_split_copy_net$number]
   $copy_net setSigType CLOCK
   [$copy findITerm A] connect $input_net
   [$copy findITerm Y] connect $copy_net
-  set driver_net [[$driver_inst findITerm Y] getNet]
   foreach pin $pins {
     set iterm [sta::sta_to_db_pin $pin]
     $iterm disconnect
