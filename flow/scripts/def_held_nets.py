@@ -24,12 +24,16 @@ free REPORT EDIT
     round. Supply nets stay held; a marker that names only those is counted
     on standard error.
 
+names DEF
+    Prints, one a line, each net that DEF's NETS section holds with wiring.
+
 markers REPORT ROUTED EDIT
     Reads the router's marker report REPORT and prints, one a line, each
     net of EDIT's NETS section that a marker names, where that marker names
-    both a net that ROUTED's NETS section holds with wiring (one that the
-    round routed) and another net (held, or supply wiring): the rules that
-    the round's router could not see. Markers among the round's nets alone,
+    both a routed net and another net (held, or supply wiring): the rules
+    that the rounds' router could not see. The routed nets are those that
+    ROUTED's NETS section holds with wiring where ROUTED is a DEF, or those
+    that it lists, one a line, where it is not. Markers among the round's nets alone,
     which its router judged itself, and markers among held nets alone are
     counted on standard error and left out.
 
@@ -284,8 +288,12 @@ def free(report, edit_def):
         print(name)
 
 
-def markers(report, routed_def, edit_def):
-    routed_set = {plain(name) for name in routed_names(routed_def)}
+def markers(report, routed, edit_def):
+    if routed.endswith(".def"):
+        routed_set = {plain(name) for name in routed_names(routed)}
+    else:
+        with open(routed) as handle:
+            routed_set = {plain(line.strip()) for line in handle if line.strip()}
     signal, supply = def_names(edit_def)
     found = read_markers(report, signal, supply)
     named = set()
@@ -311,5 +319,8 @@ if __name__ == "__main__":
         markers(*sys.argv[2:])
     elif len(sys.argv) == 4 and sys.argv[1] == "free":
         free(*sys.argv[2:])
+    elif len(sys.argv) == 3 and sys.argv[1] == "names":
+        for name in routed_names(sys.argv[2]):
+            print(name)
     else:
         raise SystemExit(__doc__)

@@ -23,7 +23,7 @@
 #   the router's checker reads that candidate with every net an ordinary
 #   one again (flow/scripts/partition_eco_check.tcl), since the router
 #   keeps no corner spacing against special wiring. A candidate whose
-#   checker names no marker between a net that the round routed and
+#   checker names no marker between a net that any round routed and
 #   another becomes ${ECO_STAGE}_spliced.def. Otherwise the candidate is the
 #   next round's base, and only the nets that the checker's markers name
 #   are freed: the nets that routed clean stay as they are, so that each
@@ -52,11 +52,13 @@ esac
 mkdir -p "$(dirname "$MISS_FILE")"
 : > "$MISS_FILE"
 freed="$build/${stage}_freed.txt"
+rerouted="$build/${stage}_rerouted.txt"
 named="$build/${stage}_named.txt"
 best="$build/${stage}_best.def"
 base="$build/${stage}_edit.def"
 rounds=10
 : > "$freed"
+: > "$rerouted"
 rm -f "$best" "$build/${stage}_base_"*.def "$build/${stage}_spliced.def"
 best_count=""
 best_round=""
@@ -71,6 +73,8 @@ for round in $(seq 1 $rounds); do
   [ -f "$report" ] || { echo "eco route: no marker report $report"; exit 1; }
   markers=$(grep -c '^violation type:' "$report" || true)
   echo "eco route: round $round, $(wc -l < "$freed") nets freed on $(basename "$base"), $markers markers"
+  python3 "$FLOW_DIR/scripts/def_held_nets.py" names "$build/${stage}_routed.def" | sort -u - "$rerouted" > "$rerouted.new"
+  mv "$rerouted.new" "$rerouted"
   if [ "$markers" -eq 0 ]; then
     python3 "$FLOW_DIR/scripts/def_held_nets.py" splice "$base" "$build/${stage}_routed.def" \
       "$build/${stage}_candidate.def"
@@ -79,7 +83,7 @@ for round in $(seq 1 $rounds); do
       || { tail -n 30 "$build/logs/${name}_check.log"; exit 1; }
     check="$build/reports/${name}_check.rpt"
     [ -f "$check" ] || { echo "eco route: no check report $check"; exit 1; }
-    python3 "$FLOW_DIR/scripts/def_held_nets.py" markers "$check" "$build/${stage}_routed.def" \
+    python3 "$FLOW_DIR/scripts/def_held_nets.py" markers "$check" "$rerouted" \
       "$build/${stage}_candidate.def" > "$named" 2> "$build/logs/${name}_named.log" \
       || { cat "$build/logs/${name}_named.log"; exit 1; }
     cat "$build/logs/${name}_named.log"

@@ -64,12 +64,13 @@ DIEAREA ( 0 0 ) ( 10000 10000 ) ;
 SPECIALNETS 1 ;
     - VSS ( * VSS ) + USE GROUND ;
 END SPECIALNETS
-NETS 3 ;
+NETS 4 ;
     - a ( u1 A ) ( u2 Y ) ;
     - b\[0\] ( u3 A ) ( u4 Y ) + USE SIGNAL
       + ROUTED M2 ( 100 100 ) ( 900 * ) ;
     - c ( u5 A ) ( u6 Y ) + USE SIGNAL
       + ROUTED M3 ( 2000 100 ) ( * 900 ) ;
+    - d ( u7 A ) ( u8 Y ) ;
 END NETS
 END DESIGN
 DEF
@@ -92,9 +93,9 @@ expect fail "free refuses a line that it does not know" \
 # ------------------------------------------------------ held route's rounds
 # The stand-in for OpenROAD: a round routes every net that the held DEF
 # leaves without wires and writes the markers of ROUND_MARKERS (or none; in
-# the first round alone with ROUND_FIRST_ONLY);
-# the checker writes those of CHECK_MARKERS (in the first round alone with
-# CHECK_FIRST_ONLY).
+# round ROUND_ONLY alone where that is set);
+# the checker writes those of CHECK_MARKERS (in round CHECK_ONLY alone where
+# that is set).
 mkdir -p "$work/bin"
 cat > "$work/bin/openroad" <<'STUB'
 #!/usr/bin/env bash
@@ -108,11 +109,11 @@ head, nets, tail = re.match(r"(?s)(.*?NETS \d+ ;\n)(.*?)(END NETS.*)", text.spli
 nets = re.sub(r"\s*;\n", " + ROUTED M2 ( 100 500 ) ( 900 * ) ;\n", nets)
 open(sys.argv[2], "w").write(text.split("END SPECIALNETS", 1)[0] + "END SPECIALNETS" + head + nets + tail)
 PY
-    if [ -n "${ROUND_MARKERS:-}" ] && { [ -z "${ROUND_FIRST_ONLY:-}" ] || [ "${ROUND##*_}" = 1 ]; }; then
+    if [ -n "${ROUND_MARKERS:-}" ] && { [ -z "${ROUND_ONLY:-}" ] || [ "${ROUND##*_}" = "$ROUND_ONLY" ]; }; then
       cp "$ROUND_MARKERS" "$BUILD_DIR/reports/${ROUND}_drc.rpt"
     else : > "$BUILD_DIR/reports/${ROUND}_drc.rpt"; fi ;;
   *partition_eco_check.tcl)
-    if [ -n "${CHECK_MARKERS:-}" ] && { [ -z "${CHECK_FIRST_ONLY:-}" ] || [ "${ROUND##*_}" = 1 ]; }; then
+    if [ -n "${CHECK_MARKERS:-}" ] && { [ -z "${CHECK_ONLY:-}" ] || [ "${ROUND##*_}" = "$CHECK_ONLY" ]; }; then
       cp "$CHECK_MARKERS" "$BUILD_DIR/reports/${ROUND}_check.rpt"
     else : > "$BUILD_DIR/reports/${ROUND}_check.rpt"; fi ;;
   *) echo "stand-in: unknown script $script"; exit 1 ;;
@@ -147,14 +148,19 @@ marker Short "net:a net:VSS" > "$work/check.rpt"
 expect pass "held route keeps the checker's candidate in record mode" held_route record "" "$work/check.rpt"
 expect pass "held route recorded the checker's markers" \
   grep -q "fewest were 1 markers of the router's checker, after round 1" "$work/build/misses/7_0_route.txt"
-held_route_first() { CHECK_FIRST_ONLY=1 held_route "$@"; }
+held_route_first() { CHECK_ONLY=1 held_route "$@"; }
 expect pass "held route ends once the checker's nets are routed again" held_route_first stop "" "$work/check.rpt"
 expect pass "held route routed only the checker's net on the first candidate" \
   grep -q "round 2, 1 nets freed on 7_0_base_1.def, 0 markers" "$work/route_out.txt"
-held_route_round_first() { ROUND_FIRST_ONLY=1 held_route "$@"; }
+held_route_round_first() { ROUND_ONLY=1 held_route "$@"; }
 expect pass "held route ends once the markers' nets are routed again" held_route_round_first stop "$work/round.rpt" ""
 expect pass "held route routed only the markers' nets on the first round's routing" \
   grep -q "round 2, 2 nets freed on 7_0_base_1.def, 0 markers" "$work/route_out.txt"
+held_route_later() { ROUND_ONLY=1 CHECK_ONLY=2 held_route "$@"; }
+marker "Corner Spacing" "net:d net:b[0]" > "$work/earlier.rpt"
+expect pass "held route checks the nets of earlier rounds" held_route_later stop "$work/round.rpt" "$work/earlier.rpt"
+expect pass "held route's checker named a net routed in round 1 and a held one" \
+  grep -q "round 2, the checker names 2 nets in 1 markers" "$work/route_out.txt"
 expect fail "held route refuses a mode it does not know" held_route keep "" ""
 
 # ------------------------------------------------------- make flow-misses
