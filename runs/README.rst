@@ -269,7 +269,10 @@ current partition's placement views (section 6). fn_partition3 and fn_top3 are s
 partition_route_8 is the partition's third build from its sources
 (runs/mended_design.rst, section 9): its timing figures are those of
 global routing, and its DRC column is the detailed router's count after
-the third pass, in which the run was stopped.
+the third pass, in which the run was stopped. partition_route_9 is its
+fourth build, and partition_eco_10 the timing ECO's edit and held route
+on it, stopped in its fourth round; its DRC column is the router checker's
+markers after the third (runs/mended_design.rst, section 10).
 
 ==================================  ============  ========  ===========  ========  ========  =====  =======
 Run                                 Stage         WNS       TNS          Hold      Overflow  DRC    Area
@@ -427,6 +430,8 @@ sfb_partition_route7_clocks         clocks        -         -            -      
 partition_eco_9                     droute        -         -            -         -         107    -
 partition_route_8                   droute        -41.9     -86.4        -8.5      0         4,610  -
 top_preview_4                       cts           -187.8    -21,136.4    -51.4     -         -      -
+partition_route_9                   6_final       -46.3     -114.2       -4.3      0         0      -
+partition_eco_10                    droute        -         -            -         -         381    -
 ==================================  ============  ========  ===========  ========  ========  =====  =======
 
 The following table gives the records of the runs that decided something.

@@ -625,3 +625,139 @@ before any split, failed as they should:
    failures: {95 clock pins over the slew limit of 60 ps, worst 132.6 ps at u_evict_queue.g_row[10].g_column[2].word[29]$_DFF_P_/CLK}
 
 The split has not run on extracted wires.
+
+10 Make signoff through its misses, and the held route's rounds
+===============================================================
+
+From a clean checkout of commit ``d6f2ea6``, ``make signoff`` stopped at
+``7_0_spliced.def``, the held route of the partition's timing ECO, with no
+level signed off. The log of that failure was not at hand, and the
+failure has not been reproduced here from the same commit. Read from the
+script, the stage stopped whenever markers stayed after its last round,
+and also whenever a round's markers named a supply net: the script freed
+every net that a marker named, and the next round's DEF writer stops on a
+freed net that is not in the DEF's NETS section. Both now differ
+(commits ``50e543f`` and ``cdf231c``):
+
+* a closing check that fails records its miss and its figure in the
+  stage's miss file (``build/LEVEL/misses/STAGE.txt``,
+  flow/scripts/flow_miss.tcl). A stage run alone stops on it, as before;
+  ``make signoff`` runs with ``FLOW_MISSES=record``, goes on with the
+  stage's outputs to the sign-off command at every level, and fails at
+  its end on any recorded miss (``make flow-misses``) as on any level
+  short of SIGNOFF PASS. With markers left, the held route keeps the
+  candidate with the fewest checker markers, or the last round's routing;
+* the held route frees only signal nets, matches the router's plain
+  names to the DEF's escaped ones and stops on a name that the DEF does
+  not hold;
+* after a checker pass the next round routes only the nets that the
+  checker names, on the last candidate. The rounds had routed every
+  edited net again from the edit's DEF with the freed nets added, so
+  each round met as much held wiring as the first and the checker's
+  corner-spacing markers (107 on ``partition_eco_9``) had no reason to
+  fall. Up to ten rounds; they end when a round would route the same DEF
+  again.
+
+flow/tests/flow_misses_test.sh, a landing check, runs both modes, the
+marker readers and the rounds on a three-net DEF with a stand-in for the
+router: 28 cases, each bad input failing; the earlier round script fails
+its case that round 2 routes only the checker's net.
+
+The build folder was empty, so the partition was built a fourth time
+from its sources (run ``partition_route_9``, flow of commit ``d6f2ea6``,
+eight threads). Every figure through extraction equals those of
+``partition_route_6`` and ``partition_route_7``: global routing with no
+overflow and -41.9 ps of setup and -8.5 ps of hold after its repair;
+detailed routing with no violation after six iterations (26,588, 5,378,
+4,536, 212, 11 and 0) in 2 h 1 min at a peak of 23.5 GB, against 1 h 43
+min for ``partition_route_6``; extracted, -46.3 ps of setup at SS and
+-4.3 ps of hold at FF. The first two iterations took 27 and about 35
+minutes here, where ``partition_route_8`` took 58 and 79 with other runs
+beside it.
+
+The timing ECO's edit (``7_0_edit``, same flow) is the first on extracted
+wires with the clock split of commit ``299bea0``:
+
+.. code-block:: text
+
+   eco: clock pins before the split: 80 of 12565 clock pins over 60 ps, worst 109.3 ps at u_evict_queue.g_row[10].g_column[2].word[29]$_DFF_P_/CLK
+   eco: 11 leaf nets with clock pins over the slew limit split (eco_clock_split_copy0 ...)
+   eco: clock pins after the split: 0 of 12565 clock pins over 60 ps, worst 59.8 ps at g_bank[0].u_bank.write_slot[4]$_DFF_P_/CLK
+   eco: after setup repair: setup WNS 3.5 ps TNS 0.0 ps, hold WNS -62.2 ps TNS -659.8 ps
+   eco: core_rst_n hold at FF 38.8 ps before, -10.1 ps after the repair, with its input 70.8 ps early
+   eco: 510 hold buffers on the port paths (...)
+   eco: 1113 cells moved by legalization
+   eco: removed 0 buffers, 2007 nets edited
+
+The figure after the split is the edit's estimate, since the split's nets
+have no wires yet. Against ``partition_eco_9`` (the same edit without the
+split: hold -7.9 ps after setup repair, 43 hold buffers, 402 cells moved,
+716 nets edited), the edit now has hold misses of up to 62.2 ps after its
+setup repair and takes 510 hold buffers; which paths the split moved has
+not been read.
+
+The held route (``FLOW_MISSES=record``, at eight threads, since
+``THREADS=8`` on make's command line overrode the recipe's twelve) routed
+the 2,007 edited nets in its first round in 29 minutes at a peak of
+39 GB, leaving 72 markers (28 shorts, 32 end-of-line keep-out, 11 metal
+spacing, one end-of-line spacing) that named 77 signal nets; no marker
+named supply nets alone. Its second round, which routed all 2,007 nets
+again with those 77 freed, took 28 minutes and left 14 markers on 9 more
+nets. From these two rounds the rounds now route only the nets that the
+last round's markers name, on its routing (commit ``394d4f5``), and the
+rounds' thread count is ``ECO_THREADS`` (eight), which the command line's
+``THREADS`` no longer overrides.
+
+Run again with that script, the first round ended as before with 72
+markers, and the splice of its routing stopped the stage: the net
+``clknet_leaf_14_u_request_buffer.spare_clock`` had a driver and no load,
+since the clock split had moved all its loads to a copy of its driver,
+and the router gives such a net no wires. The splice's check stands as it
+was at ``d6f2ea6``, so that commit's held route stops on this net too at
+its first round without markers. The split now moves the driver itself
+where every load misses (commit ``e9b2672``). The edit run again on
+``partition_route_9`` (run ``partition_eco_10``) gave:
+
+.. code-block:: text
+
+   eco: clock pins after the split: 40 of 12565 clock pins over 60 ps, worst 84.4 ps at u_request_buffer.spare[315]$_DFF_P_/CLK
+   eco: after setup repair: setup WNS 3.5 ps TNS 0.0 ps, hold WNS -62.2 ps TNS -642.4 ps
+   eco: 484 hold buffers on the port paths (...)
+   eco: 1083 cells moved by legalization
+   eco: removed 0 buffers, 1946 nets edited
+
+The edit times the moved driver's net on the extraction of its old
+wires, which stay until the net is routed again; the worst of the 40 pins
+over 60 ps is a register of the request buffer's spare clock, whose leaf
+driver moved, but which nets the 40 lie on was not read. The clock ECO's
+closing check judges them on the routed wires.
+
+Its held route (eight threads) ran:
+
+.. code-block:: text
+
+   eco route: round 1, 0 nets freed on 7_0_edit.def, 59 markers
+   def_held_nets: 59 markers name 69 signal nets, 0 markers name none
+   eco route: round 2, 69 nets freed on 7_0_base_1.def, 6 markers
+   def_held_nets: 6 markers name 4 signal nets, 0 markers name none
+   eco route: round 3, 4 nets freed on 7_0_base_2.def, 0 markers
+   eco check: 1382 markers read in 32 boxes, 822 of them in their own share along the checker's tile lines (3.99 um) left out, 381 kept
+   def_held_nets: 381 markers, 6 between a routed net and another, 375 left out
+   eco route: round 3, the checker names 8 nets in 6 markers
+
+The first round routed the 1,946 edited nets in 31 minutes; the second,
+routing only the 69 nets that the first one's markers named, took 10
+minutes at a peak of 12.3 GB and left 6 markers (2 shorts, 3 end-of-line
+keep-out, 1 metal spacing) on 4 nets. The third, routing those 4 nets,
+took 3.5 minutes and left none, and the router's checker on its candidate
+took 5 minutes. All 381 markers that the checker kept are corner spacing,
+and every one names a net that rounds 1 to 3 routed (1,983 nets); but
+the script counted as routed only round 3's four nets, so it named 6
+markers and left the other 375 out as markers among held nets. The
+checker now judges every net that any round routed (commit
+``faf0cac``), so the route stands at 381 corner-spacing markers after
+three rounds, against 107 after two rounds of 716 nets on
+``partition_eco_9``. The run was stopped in its fourth round so that the
+work could end between runs; the rounds after it, the clock ECO, supply
+patch, views and sign-off of this build did not run, and ``make
+signoff`` has not run to its end at any commit since ``d6f2ea6``.

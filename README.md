@@ -22,7 +22,7 @@ The design is **not signed off** and **not released** at its current
 commit. Its figures for the mended design come from the runs named with
 them, all on the RTL of commit `656650f`, which is the current RTL: the
 partition's layout runs and trials with the flow of commits `656650f` to
-`299bea0`, the partition's function run `fn_partition3` at `59d39df` and
+`faf0cac`, the partition's function run `fn_partition3` at `59d39df` and
 the top's `fn_top3` at `f9e594b` (runs/README.rst,
 runs/mended_design.rst).
 
@@ -52,21 +52,39 @@ its cause with a test that failed before the mend (commits `532bf87` to
 The partition's RTL changed, so both levels are to be laid out again from
 their sources, and none of the four configurations is signed off on the
 mended RTL. Where the partition stands (runs/mended_design.rst, sections 4
-to 9):
+to 10):
 
+- `make signoff` from a clean checkout of commit `d6f2ea6` stopped at the
+  partition's held route (`7_0_spliced.def`) with no level signed off.
+  The flow's stages now record the misses of their closing checks, with
+  their figures, and go on, so that `make signoff` takes every level to
+  the sign-off command and fails at its end on any recorded miss and any
+  level short of SIGNOFF PASS; run alone, a stage still stops on its miss
+  (runs/mended_design.rst, section 10). The failure's log was not at
+  hand. Run here, the same stage stopped on a clock net that the edit's
+  clock split had left with a driver and no load, on which the splice of
+  the rounds' routing stops, as it does at `d6f2ea6`; the split now moves
+  the driver itself where every load misses. `make signoff` has not been run
+  to its end on this commit: the partition's build from an empty folder
+  took about three hours to its ECO's edit, and its held route was still
+  in its rounds when the work stopped (below).
 - The flow (banks in one row along the south edge, placement density
-  0.56) routes the partition with no marker; extracted, it has -46.3 ps of
-  setup at SS, -4.3 ps of hold at FF and 57 slew misses (`partition_route_6`,
-  `partition_route_7`). Its last build (`partition_route_8`) was stopped in
-  the fourth pass of detailed routing, with 4,610 markers after the third;
-  from an empty build folder the partition takes more than five hours to
-  its routed database.
+  0.56) routes the partition with no marker in about two hours of
+  detailed routing; extracted, it has -46.3 ps of setup at SS, -4.3 ps of
+  hold at FF and 57 slew misses (`partition_route_6`, `partition_route_7`,
+  `partition_route_9`).
 - The timing ECO routes only the nets that it edits, with every other net
   held as special wiring, in rounds that end when the router's own checker
   finds no rule broken between a routed net and another on the spliced
-  routing. It has not run to its end on the mended RTL: on
-  `partition_eco_9` the checker found 107 corner-spacing violations after
-  two rounds, and the third round did not run.
+  routing; after a checker pass, the next round routes only the nets that
+  the checker names, and after a round with markers, only the nets that
+  they name. On `partition_route_9` (run `partition_eco_10`), the edit,
+  with the clock split, edits 1,946 nets; the held route's first round
+  left 59 markers, its second, routing 69 nets, 6 markers on 4 nets, and
+  its third, routing those 4, none; the router's checker then found 381
+  corner-spacing violations, every one on a net that the rounds had
+  routed (107 on `partition_eco_9` with 716 edited nets). The run was
+  stopped there.
 - Sign-off fails on the routed partition before any ECO, in its clock
   group (`sfb_partition_route7_clocks`): port registers 47.9 ps from the
   mean clock arrival at SS against 47.15 ps (11 of 786), and 102.6 ps of
@@ -118,7 +136,7 @@ not measured on the mended design.
 | Setup at SS, partition | 0 ps | +5.6 ps after the clock ECO (-46.3 ps routed and extracted, -4.6 ps after the timing ECO) | +7.0 ps | `partition_clock_eco_8`, `partition_eco_8`, `partition_route_6` |
 | Hold at FF, partition | 0 ps | +4.7 ps after the clock ECO (-4.3 ps routed and extracted) | +2.8 ps | `partition_clock_eco_8`, `partition_route_6` |
 | Global routing overflow, partition | none | none (banks in one row, density 0.56); the stacked banks of `partition_route_5` did not converge | none | `partition_route_6`, `partition_route_5` |
-| Detailed routing, partition | no marker | none by the router after routing (`partition_route_6`, `partition_route_7`) and after the held route; sign-off's routing check found 73 corner-to-corner spacing violations on M2 and M3 after the held route (`sfb_partition_eco8b`), and the router's checker 107 on the rebuilt partition's edit (`partition_eco_9`) | none | `partition_route_7`, `sfb_partition_eco8b`, `partition_eco_9` |
+| Detailed routing, partition | no marker | none by the router after routing (`partition_route_6`, `partition_route_7`, `partition_route_9`); after the ECO's held route, 73 corner-to-corner spacing violations on M2 and M3 in sign-off's routing check (`sfb_partition_eco8b`), 107 by the router's checker (`partition_eco_9`), and 381 by the router's checker after three rounds of 1,946 edited nets (`partition_eco_10`) | none | `partition_route_9`, `sfb_partition_eco8b`, `partition_eco_9`, `partition_eco_10` |
 | Partition outline | die area 19,230 to 19,618 um2 (locked), 2:1 | 197.10 x 98.55 um, 19,424 um2, 2.00 | 186.84 x 93.42 um | `partition_route_6` floorplan |
 | Partition utilization | 52 +- 1% | 51.94% at the outline before placement | 57.39% of the core | `partition_route_6` floorplan |
 | Setup at SS, top | 0 ps | - (-187.8 ps after the tree on the placement views) | +6.2 ps | `top_preview_4` |
@@ -154,7 +172,10 @@ as the planned ones.
 - The top's relays hold the gates between their hop registers and the
   partition's pins (runs/mended_design.rst, section 2).
 - The landing checks (`make check`, CI) run the function checks and the
-  flow through placement side by side.
+  flow through placement side by side, and the test of the flow's miss
+  recording and of the held route's rounds on small inputs with a
+  stand-in router (flow/tests/flow_misses_test.sh, 32 cases, each bad
+  input failing).
 - Both benches count the hold edges of quads ahead in one class
   (tb/sfb_hold_edges_pkg.sv); both revisions' benches printed the same
   lines as before, and a completion path one register longer failed the
@@ -165,19 +186,23 @@ as the planned ones.
 ## Open
 
 - The layout and sign-off of both levels and both revisions on the mended
-  RTL, `make views` and release 1.0 (above). Open on the partition, with
-  their figures: the corner spacing between routed and held nets (107 by
-  the router's checker on `partition_eco_9` after two rounds, 73 in
-  sign-off's routing check on `sfb_partition_eco8b`); the port registers'
-  clock at SS, 47.9 ps from the mean against 47.15 ps on the routed
-  partition; the clock slew at TT, 102.6 ps against 60 ps on 17
-  eviction-queue pins on the routed partition, whose cause is leaf nets
-  below the entry clock gates with wires too long for the limit, which
-  the flow's slew check did not see (runs/mended_design.rst, section 9);
-  the scan enable's port buffer. The edit's mends for the last three have
-  not been timed on extracted wires. Revision B's ECO, which routes its
-  touched nets by the held rounds (commit `9d54edb`), and both tops have
-  not been built on the mended RTL.
+  RTL, `make signoff` to its end, `make views` and release 1.0 (above).
+  Open on the partition, with their figures: the held route's markers
+  (381 corner-spacing violations by the router's checker after three
+  rounds on `partition_eco_10`; whether the rounds bring them to none has
+  not been seen); the port registers' clock at SS, 47.9 ps from the mean
+  against 47.15 ps on the routed partition; the clock slew at TT, 102.6 ps
+  against 60 ps on 17 eviction-queue pins on the routed partition, whose
+  cause is leaf nets below the entry clock gates with wires too long for
+  the limit (runs/mended_design.rst, section 9), for which the edit's
+  split left 40 pins over 60 ps at SS, worst 84.4 ps, read on the moved
+  driver's old wires (`partition_eco_10`); the scan enable's port buffer.
+  The edit's mends for the last three have not been timed on extracted
+  wires. Revision B's ECO and both tops have not been built on the mended
+  RTL.
+- The clock split raises the edit's hold misses after its setup repair
+  from 7.9 ps (`partition_eco_9`) to 62.2 ps and its hold buffers from 43
+  to 484 (`partition_eco_10`); the paths have not been read.
 - The held route's check leaves out the router checker's markers within
   0.05 um of its own tile lines (800 of 907 on `partition_eco_9`, all
   between nets that the full route left clean); a true marker there is
@@ -243,7 +268,8 @@ Verilator, Icarus Verilog and KLayout, as installed on the `chip` machine.
 | `make eco-partition-revb` | revision B's ECO on revision A's final partition, and its GDS |
 | `make views-partition-revb` | revision B's partition views |
 | `make loop-report` | the replacement loop's worst paths in the final partition |
-| `make signoff` | both levels of both revisions from their sources, the sign-off command at each with `--record` and the own checks, outside CI |
+| `make signoff` | both levels of both revisions from their sources, the sign-off command at each with `--record` and the own checks, outside CI; the flow's stages record the misses of their closing checks and go on, so that every level reaches the sign-off command, and the target fails on any level short of SIGNOFF PASS and on any recorded miss, which it lists at its end |
+| `make flow-misses` | the misses that the flow's stages recorded (build/LEVEL/misses/STAGE.txt); fails on any |
 | `make release` | `signoff run --release` at each level on what `make signoff` built, from a checkout without changes |
 | `make views` | the hand-off views of both levels and both revisions |
 | `make own-checks` | the project's own sign-off scripts (doc/own_checks.rst) |
