@@ -32,13 +32,20 @@
 # Each round thus routes only the nets around the last round's markers, and
 # meets less held wiring than the last. A round whose freed
 # nets are those of the round before would route the same DEF again, so
-# the rounds end there. Markers after the last round are
-# a miss: the stage stops with FLOW_MISSES=stop. With FLOW_MISSES=record the
-# candidate with the fewest checker markers (or, without a candidate, the
-# last round's routing spliced into its base) becomes
-# ${ECO_STAGE}_spliced.def, the miss and its marker count are written to
-# MISS_FILE, and the stages after it go on; the sign-off's routing check
-# then judges those markers.
+# the rounds end there. A round whose router leaves more markers than the
+# round before left (the router's, or the checker's after a checker pass)
+# does not converge, and the rounds end there too, without its routing:
+# on partition_eco_10, round 5 routed 105 nets in a crowded part of the
+# eviction queue, held in by the 459 nets that round 4 had routed beside
+# them, and left 1,143 markers where round 4 had left 162.
+#
+# Markers after the last round are a miss: the stage stops with
+# FLOW_MISSES=stop. With FLOW_MISSES=record the candidate with the fewest
+# checker markers (or, without a candidate, the last round's routing
+# spliced into its base, or the base itself after a round that does not
+# converge) becomes ${ECO_STAGE}_spliced.def, the miss and its marker count
+# are written to MISS_FILE, and the stages after it go on; the sign-off's
+# routing check then judges those markers.
 
 set -euo pipefail
 build="$BUILD_DIR"
@@ -63,6 +70,8 @@ rm -f "$best" "$build/${stage}_base_"*.def "$build/${stage}_spliced.def"
 best_count=""
 best_round=""
 left=""
+last_count=""
+diverged=""
 for round in $(seq 1 $rounds); do
   name="${stage}_route_$round"
   python3 "$FLOW_DIR/scripts/def_held_nets.py" hold "$base" "$build/${stage}_held.def" "$freed"
@@ -91,6 +100,7 @@ for round in $(seq 1 $rounds); do
               "$build/logs/${name}_named.log")
     [ -n "$count" ] || { echo "eco route: no marker count in $build/logs/${name}_named.log"; exit 1; }
     echo "eco route: round $round, the checker names $(wc -l < "$named") nets in $count markers"
+    last_count="$count"
     if [ ! -s "$named" ]; then
       mv "$build/${stage}_candidate.def" "$build/${stage}_spliced.def"
       rm -f "$best" "$build/${stage}_base_"*.def
@@ -106,10 +116,17 @@ for round in $(seq 1 $rounds); do
     mv "$build/${stage}_candidate.def" "$next_base"
     sort -u "$named" > "$freed.new"
   else
+    if [ -n "$last_count" ] && [ "$markers" -gt "$last_count" ]; then
+      left="$markers markers of the router, more than the $last_count of round $((round - 1)), where the rounds stop"
+      diverged=1
+      echo "eco route: round $round does not converge"
+      break
+    fi
     python3 "$FLOW_DIR/scripts/def_held_nets.py" free "$report" "$base" \
       > "$named" 2> "$build/logs/${name}_named.log" || { cat "$build/logs/${name}_named.log"; exit 1; }
     cat "$build/logs/${name}_named.log"
     left="$markers markers of the router"
+    last_count="$markers"
     next_base="$build/${stage}_base_$round.def"
     python3 "$FLOW_DIR/scripts/def_held_nets.py" splice "$base" "$build/${stage}_routed.def" "$next_base"
     sort -u "$named" > "$freed.new"
@@ -135,6 +152,9 @@ fi
 if [ -n "$best_count" ]; then
   mv "$best" "$build/${stage}_spliced.def"
   echo "eco route: the candidate of round $best_round stands, with its markers recorded as a miss"
+elif [ -n "$diverged" ]; then
+  cp "$base" "$build/${stage}_spliced.def"
+  echo "eco route: the routing before round $round stands, with its markers recorded as a miss"
 else
   python3 "$FLOW_DIR/scripts/def_held_nets.py" splice "$base" "$build/${stage}_routed.def" \
     "$build/${stage}_spliced.def"

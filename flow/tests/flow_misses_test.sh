@@ -93,7 +93,8 @@ expect fail "free refuses a line that it does not know" \
 # ------------------------------------------------------ held route's rounds
 # The stand-in for OpenROAD: a round routes every net that the held DEF
 # leaves without wires and writes the markers of ROUND_MARKERS (or none; in
-# round ROUND_ONLY alone where that is set);
+# round ROUND_ONLY alone where that is set; after round 1, those of
+# ROUND_MARKERS_LATER where that is set);
 # the checker writes those of CHECK_MARKERS (in round CHECK_ONLY alone where
 # that is set).
 mkdir -p "$work/bin"
@@ -109,7 +110,9 @@ head, nets, tail = re.match(r"(?s)(.*?NETS \d+ ;\n)(.*?)(END NETS.*)", text.spli
 nets = re.sub(r"\s*;\n", " + ROUTED M2 ( 100 500 ) ( 900 * ) ;\n", nets)
 open(sys.argv[2], "w").write(text.split("END SPECIALNETS", 1)[0] + "END SPECIALNETS" + head + nets + tail)
 PY
-    if [ -n "${ROUND_MARKERS:-}" ] && { [ -z "${ROUND_ONLY:-}" ] || [ "${ROUND##*_}" = "$ROUND_ONLY" ]; }; then
+    if [ -n "${ROUND_MARKERS_LATER:-}" ] && [ "${ROUND##*_}" != 1 ]; then
+      cp "$ROUND_MARKERS_LATER" "$BUILD_DIR/reports/${ROUND}_drc.rpt"
+    elif [ -n "${ROUND_MARKERS:-}" ] && { [ -z "${ROUND_ONLY:-}" ] || [ "${ROUND##*_}" = "$ROUND_ONLY" ]; }; then
       cp "$ROUND_MARKERS" "$BUILD_DIR/reports/${ROUND}_drc.rpt"
     else : > "$BUILD_DIR/reports/${ROUND}_drc.rpt"; fi ;;
   *partition_eco_check.tcl)
@@ -161,6 +164,17 @@ marker "Corner Spacing" "net:d net:b[0]" > "$work/earlier.rpt"
 expect pass "held route checks the nets of earlier rounds" held_route_later stop "$work/round.rpt" "$work/earlier.rpt"
 expect pass "held route's checker named a net routed in round 1 and a held one" \
   grep -q "round 2, the checker names 2 nets in 1 markers" "$work/route_out.txt"
+held_route_worse() { ROUND_MARKERS_LATER="$work/worse.rpt" held_route "$@"; }
+{ marker Short "net:a net:d"; marker Short "net:c net:d"; } > "$work/worse.rpt"
+expect fail "held route stops on a round that leaves more markers, in stop mode" held_route_worse stop "$work/round.rpt" ""
+expect pass "held route recorded the round that does not converge" \
+  grep -q "2 markers of the router, more than the 1 of round 1, where the rounds stop after round 2" \
+  "$work/build/misses/7_0_route.txt"
+expect pass "held route goes on past a round that does not converge, in record mode" \
+  held_route_worse record "$work/round.rpt" ""
+expect pass "held route kept the routing before the round that does not converge" \
+  grep -q "the routing before round 2 stands" "$work/route_out.txt"
+expect pass "held route wrote that routing as its spliced DEF" cmp -s "$work/build/7_0_base_1.def" "$work/build/7_0_spliced.def"
 expect fail "held route refuses a mode it does not know" held_route keep "" ""
 
 # ------------------------------------------------------- make flow-misses
