@@ -27,15 +27,18 @@ free REPORT EDIT
 names DEF
     Prints, one a line, each net that DEF's NETS section holds with wiring.
 
-markers REPORT ROUTED EDIT
+markers REPORT ROUTED EDIT LAST
     Reads the router's marker report REPORT and prints, one a line, each
     net of EDIT's NETS section that a marker names, where that marker names
-    both a routed net and another net (held, or supply wiring): the rules
-    that the rounds' router could not see. The routed nets are those that
-    ROUTED's NETS section holds with wiring where ROUTED is a DEF, or those
-    that it lists, one a line, where it is not. Markers among the round's nets alone,
-    which its router judged itself, and markers among held nets alone are
-    counted on standard error and left out.
+    a routed net and is not one that the last round's router judged itself:
+    the rules that the rounds' router could not see, against held wiring
+    or supply wiring, or against a net that an earlier round routed, which
+    the last round held. The routed nets are those of every round, which
+    ROUTED lists one a line (or holds with wiring in its NETS section,
+    where it is a DEF); LAST is the last round's routed DEF. Markers among
+    the last round's nets alone, which its router judged, and markers
+    among nets that no round routed are counted on standard error and left
+    out.
 
 The reports print names without the DEF's escapes, and are matched so. A
 net that a report names and the DEF does not hold, and any line that the
@@ -288,24 +291,27 @@ def free(report, edit_def):
         print(name)
 
 
-def markers(report, routed, edit_def):
+def markers(report, routed, edit_def, last):
     if routed.endswith(".def"):
         routed_set = {plain(name) for name in routed_names(routed)}
     else:
         with open(routed) as handle:
             routed_set = {plain(line.strip()) for line in handle if line.strip()}
+    last_set = {plain(name) for name in routed_names(last)}
+    if not last_set <= routed_set:
+        sys.exit("def_held_nets: the last round routed nets that the routed list does not hold")
     signal, supply = def_names(edit_def)
     found = read_markers(report, signal, supply)
     named = set()
     left = 0
     for marker in found:
         nets = set(marker["nets"])
-        if nets & routed_set and nets - routed_set:
+        if nets & routed_set and not nets <= last_set:
             named.update(signal[net] for net in marker["nets"] if net in signal)
         else:
             left += 1
-    print(f"def_held_nets: {len(found)} markers, {len(found) - left} between a routed net and another, "
-          f"{left} left out", file=sys.stderr)
+    print(f"def_held_nets: {len(found)} markers, {len(found) - left} on routed nets that the last round's "
+          f"router did not judge, {left} left out", file=sys.stderr)
     for name in sorted(named):
         print(name)
 
@@ -315,7 +321,7 @@ if __name__ == "__main__":
         hold(*sys.argv[2:])
     elif len(sys.argv) == 5 and sys.argv[1] == "splice":
         splice(sys.argv[2], sys.argv[3], sys.argv[4])
-    elif len(sys.argv) == 5 and sys.argv[1] == "markers":
+    elif len(sys.argv) == 6 and sys.argv[1] == "markers":
         markers(*sys.argv[2:])
     elif len(sys.argv) == 4 and sys.argv[1] == "free":
         free(*sys.argv[2:])

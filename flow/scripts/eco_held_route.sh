@@ -23,8 +23,10 @@
 #   the router's checker reads that candidate with every net an ordinary
 #   one again (flow/scripts/partition_eco_check.tcl), since the router
 #   keeps no corner spacing against special wiring. A candidate whose
-#   checker names no marker between a net that any round routed and
-#   another becomes ${ECO_STAGE}_spliced.def. Otherwise the candidate is the
+#   checker names no marker on a net that any round routed, other than
+#   those among the last round's nets alone, which its router judged,
+#   becomes ${ECO_STAGE}_spliced.def: a net of an earlier round was held
+#   wiring to the last round's router. Otherwise the candidate is the
 #   next round's base, and only the nets that the checker's markers name
 #   are freed: the nets that routed clean stay as they are, so that each
 #   round routes fewer nets and meets less held wiring than the last.
@@ -93,10 +95,10 @@ for round in $(seq 1 $rounds); do
     check="$build/reports/${name}_check.rpt"
     [ -f "$check" ] || { echo "eco route: no check report $check"; exit 1; }
     python3 "$FLOW_DIR/scripts/def_held_nets.py" markers "$check" "$rerouted" \
-      "$build/${stage}_candidate.def" > "$named" 2> "$build/logs/${name}_named.log" \
+      "$build/${stage}_candidate.def" "$build/${stage}_routed.def" > "$named" 2> "$build/logs/${name}_named.log" \
       || { cat "$build/logs/${name}_named.log"; exit 1; }
     cat "$build/logs/${name}_named.log"
-    count=$(sed -n 's/^def_held_nets: [0-9]* markers, \([0-9]*\) between a routed net and another.*/\1/p' \
+    count=$(sed -n 's/^def_held_nets: [0-9]* markers, \([0-9]*\) on routed nets that the last round.*/\1/p' \
               "$build/logs/${name}_named.log")
     [ -n "$count" ] || { echo "eco route: no marker count in $build/logs/${name}_named.log"; exit 1; }
     echo "eco route: round $round, the checker names $(wc -l < "$named") nets in $count markers"
@@ -111,7 +113,7 @@ for round in $(seq 1 $rounds); do
       best_count="$count"
       best_round="$round"
     fi
-    left="$count markers of the router's checker between a routed net and another"
+    left="$count markers of the router's checker on routed nets"
     next_base="$build/${stage}_base_$round.def"
     mv "$build/${stage}_candidate.def" "$next_base"
     sort -u "$named" > "$freed.new"

@@ -164,6 +164,12 @@ marker "Corner Spacing" "net:d net:b[0]" > "$work/earlier.rpt"
 expect pass "held route checks the nets of earlier rounds" held_route_later stop "$work/round.rpt" "$work/earlier.rpt"
 expect pass "held route's checker named a net routed in round 1 and a held one" \
   grep -q "round 2, the checker names 2 nets in 1 markers" "$work/route_out.txt"
+held_route_across() { ROUND_ONLY=1 CHECK_ONLY=2 held_route "$@"; }
+marker "Corner Spacing" "net:d net:c" > "$work/across.rpt"
+expect pass "held route checks nets of two rounds against each other" held_route_across stop "$work/round.rpt" "$work/across.rpt"
+expect pass "held route's checker named a net of round 1 and one of round 2" \
+  grep -q "round 2, the checker names 2 nets in 1 markers" "$work/route_out.txt"
+expect pass "held route routed those nets again" grep -q "round 3, 2 nets freed on 7_0_base_2.def, 0 markers" "$work/route_out.txt"
 held_route_worse() { ROUND_MARKERS_LATER="$work/worse.rpt" held_route "$@"; }
 { marker Short "net:a net:d"; marker Short "net:c net:d"; } > "$work/worse.rpt"
 expect fail "held route stops on a round that leaves more markers, in stop mode" held_route_worse stop "$work/round.rpt" ""

@@ -174,7 +174,7 @@ as the planned ones.
 - The landing checks (`make check`, CI) run the function checks and the
   flow through placement side by side, and the test of the flow's miss
   recording and of the held route's rounds on small inputs with a
-  stand-in router (flow/tests/flow_misses_test.sh, 37 cases, each bad
+  stand-in router (flow/tests/flow_misses_test.sh, 40 cases, each bad
   input failing).
 - Both benches count the hold edges of quads ahead in one class
   (tb/sfb_hold_edges_pkg.sv); both revisions' benches printed the same
