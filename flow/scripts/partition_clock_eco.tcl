@@ -321,6 +321,9 @@ puts "clock eco: [dict size $path_swaps] data path cells to LVT, [llength $unmen
 
 # A swapped data cell is faster at FF too. Where that leaves a hold miss at
 # FF, the cell takes its regular flavor back.
+# The cells are gathered before any swap: a swap updates the timing, and
+# the path objects found before it are no longer valid (reading one crashed
+# OpenROAD on partition_eco_12).
 set hold_reverts {}
 foreach path [find_timing_paths -path_delay min -scenes FF -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
   foreach point [get_property $path points] {
@@ -328,12 +331,14 @@ foreach path [find_timing_paths -path_delay min -scenes FF -slack_max 0 -group_p
     if {[get_property $point_pin direction] ne "output"} continue
     set name [get_full_name [get_cells -of_objects $point_pin]]
     if {[dict exists $path_swaps $name] && $name ni $hold_reverts} {
-      set inst [$block findInst $name]
-      set master [[$inst getMaster] getName]
-      $inst swapMaster [$db findMaster [string range $master 0 end-1]R]
       lappend hold_reverts $name
     }
   }
+}
+foreach name $hold_reverts {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  $inst swapMaster [$db findMaster [string range $master 0 end-1]R]
 }
 puts "clock eco: [llength $hold_reverts] data path cells back to their regular flavor for hold at FF ($hold_reverts)"
 # ============================================================================
@@ -351,8 +356,12 @@ proc regular_master {inst} {
 }
 set hold_swaps {}
 set hold_tried {}
+# The endpoints are gathered before any swap, for the reason above.
+set hold_endpoints {}
 foreach path [find_timing_paths -path_delay min -scenes FF -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-  set endpoint [get_property $path endpoint]
+  lappend hold_endpoints [get_property $path endpoint]
+}
+foreach endpoint $hold_endpoints {
   for {set swap 0} {$swap < $swaps_per_path} {incr swap} {
     set path [lindex [find_timing_paths -to $endpoint -path_delay min -scenes FF -group_path_count 1] 0]
     if {[get_property $path slack] >= 0.0} break
