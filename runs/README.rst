@@ -273,6 +273,12 @@ the third pass, in which the run was stopped. partition_route_9 is its
 fourth build, and partition_eco_10 the timing ECO's edit and held route
 on it, stopped in its fourth round; its DRC column is the router checker's
 markers after the third (runs/mended_design.rst, section 10).
+partition_eco_11 and partition_eco_12 are the same held route run on
+from that build (runs/mended_design.rst, section 11): the first was
+stopped in round 5's last pass, and its DRC column is the router's count
+there; the second ended its rounds after round 5 and ran the ECO's
+finish, whose figures it gives, with the checker's markers of the
+candidate that stood.
 
 ==================================  ============  ========  ===========  ========  ========  =====  =======
 Run                                 Stage         WNS       TNS          Hold      Overflow  DRC    Area
@@ -432,6 +438,8 @@ partition_route_8                   droute        -41.9     -86.4        -8.5   
 top_preview_4                       cts           -187.8    -21,136.4    -51.4     -         -      -
 partition_route_9                   6_final       -46.3     -114.2       -4.3      0         0      -
 partition_eco_10                    droute        -         -            -         -         381    -
+partition_eco_11                    droute        -         -            -         -         1,143  -
+partition_eco_12                    7_eco         -12.9     -15.7        -5.9      -         381    -
 ==================================  ============  ========  ===========  ========  ========  =====  =======
 
 The following table gives the records of the runs that decided something.

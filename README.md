@@ -22,7 +22,7 @@ The design is **not signed off** and **not released** at its current
 commit. Its figures for the mended design come from the runs named with
 them, all on the RTL of commit `656650f`, which is the current RTL: the
 partition's layout runs and trials with the flow of commits `656650f` to
-`faf0cac`, the partition's function run `fn_partition3` at `59d39df` and
+`248e434`, the partition's function run `fn_partition3` at `59d39df` and
 the top's `fn_top3` at `f9e594b` (runs/README.rst,
 runs/mended_design.rst).
 
@@ -52,7 +52,7 @@ its cause with a test that failed before the mend (commits `532bf87` to
 The partition's RTL changed, so both levels are to be laid out again from
 their sources, and none of the four configurations is signed off on the
 mended RTL. Where the partition stands (runs/mended_design.rst, sections 4
-to 10):
+to 11):
 
 - `make signoff` from a clean checkout of commit `d6f2ea6` stopped at the
   partition's held route (`7_0_spliced.def`) with no level signed off.
@@ -65,9 +65,14 @@ to 10):
   clock split had left with a driver and no load, on which the splice of
   the rounds' routing stops, as it does at `d6f2ea6`; the split now moves
   the driver itself where every load misses. `make signoff` has not been run
-  to its end on this commit: the partition's build from an empty folder
-  took about three hours to its ECO's edit, and its held route was still
-  in its rounds when the work stopped (below).
+  to its end on this commit. The partition's build from an empty folder
+  takes about three hours to its ECO's edit; from the kept build folder of
+  `partition_route_9`, its held route took 2 h 27 min and the stages after
+  it reached the clock ECO, which crashed in its hold edits (now mended,
+  commit `248e434`). The supply patch, views and sign-off of the mended
+  partition have not run. The held route that ran is that of commit
+  `eb5ac86`; the committed one counts the checker's markers as below, so
+  `make signoff` routes the ECO again.
 - The flow (banks in one row along the south edge, placement density
   0.56) routes the partition with no marker in about two hours of
   detailed routing; extracted, it has -46.3 ps of setup at SS, -4.3 ps of
@@ -83,8 +88,19 @@ to 10):
   left 59 markers, its second, routing 69 nets, 6 markers on 4 nets, and
   its third, routing those 4, none; the router's checker then found 381
   corner-spacing violations, every one on a net that the rounds had
-  routed (107 on `partition_eco_9` with 716 edited nets). The run was
-  stopped there.
+  routed (107 on `partition_eco_9` with 716 edited nets). Routing the
+  573 nets that those markers name, held in by the rest, does not
+  converge: in the same rounds again (`partition_eco_12`), round 4 left
+  162 router markers on 105 nets, most in the eviction queue around its
+  entry clock nets, and round 5, routing those 105, left 1,055. The
+  rounds now end when a round leaves more markers than the one before,
+  and the checker's best candidate stands, with the miss recorded
+  (runs/mended_design.rst, section 11).
+- On that routing, the timing ECO's finish (`7_eco`, `partition_eco_12`)
+  reads -12.9 ps of setup at SS (TNS -15.7 ps) and -5.9 ps of hold at FF
+  (TNS -91.5 ps), 15 slew misses, and 93 clock pins over 60 ps at SS
+  (worst 90.6 ps, a register of the request buffer's spare clock), and
+  records its miss: the misses exceed what the clock ECO's swaps mend.
 - Sign-off fails on the routed partition before any ECO, in its clock
   group (`sfb_partition_route7_clocks`): port registers 47.9 ps from the
   mean clock arrival at SS against 47.15 ps (11 of 786), and 102.6 ps of
@@ -133,12 +149,12 @@ not measured on the mended design.
 | Latency without bank conflicts | at most 10 edges | 10 partition, 10 top, with eviction back-pressure and quads of eight updates in both | 10, 9 (without back-pressure) | bench `latency_cycles`, runs `fn_partition3`, `fn_top3` |
 | Coverage, lines and branches | at least 90% | 99.27% and 98.66% partition, 99.24% and 98.95% top | 99.2% and 98.6%, 99.2% and 98.9% | runs `fn_partition3`, `fn_top3` |
 | Mutants, all and control | 85% and 70% | 30 of 30 and 19 of 20 partition, 29 of 30 and 18 of 20 top | 30 and 20, 29 and 18 | runs `fn_partition3`, `fn_top3` |
-| Setup at SS, partition | 0 ps | +5.6 ps after the clock ECO (-46.3 ps routed and extracted, -4.6 ps after the timing ECO) | +7.0 ps | `partition_clock_eco_8`, `partition_eco_8`, `partition_route_6` |
-| Hold at FF, partition | 0 ps | +4.7 ps after the clock ECO (-4.3 ps routed and extracted) | +2.8 ps | `partition_clock_eco_8`, `partition_route_6` |
+| Setup at SS, partition | 0 ps | -12.9 ps after the timing ECO on the fourth build (-46.3 ps routed and extracted); on an earlier build, +5.6 ps after the clock ECO | +7.0 ps | `partition_eco_12`, `partition_route_9`, `partition_clock_eco_8` |
+| Hold at FF, partition | 0 ps | -5.9 ps after the timing ECO on the fourth build (-4.3 ps routed and extracted); on an earlier build, +4.7 ps after the clock ECO | +2.8 ps | `partition_eco_12`, `partition_route_9`, `partition_clock_eco_8` |
 | Global routing overflow, partition | none | none (banks in one row, density 0.56); the stacked banks of `partition_route_5` did not converge | none | `partition_route_6`, `partition_route_5` |
-| Detailed routing, partition | no marker | none by the router after routing (`partition_route_6`, `partition_route_7`, `partition_route_9`); after the ECO's held route, 73 corner-to-corner spacing violations on M2 and M3 in sign-off's routing check (`sfb_partition_eco8b`), 107 by the router's checker (`partition_eco_9`), and 381 by the router's checker after three rounds of 1,946 edited nets (`partition_eco_10`) | none | `partition_route_9`, `sfb_partition_eco8b`, `partition_eco_9`, `partition_eco_10` |
+| Detailed routing, partition | no marker | none by the router after routing (`partition_route_6`, `partition_route_7`, `partition_route_9`); after the ECO's held route, 73 corner-to-corner spacing violations on M2 and M3 in sign-off's routing check (`sfb_partition_eco8b`), 107 by the router's checker (`partition_eco_9`), and 381 by the router's checker after three rounds of 1,946 edited nets (`partition_eco_10`), which stand after two more rounds on the 573 nets that they name left 162 and 1,055 router markers (`partition_eco_12`) | none | `partition_route_9`, `sfb_partition_eco8b`, `partition_eco_9`, `partition_eco_10`, `partition_eco_12` |
 | Partition outline | die area 19,230 to 19,618 um2 (locked), 2:1 | 197.10 x 98.55 um, 19,424 um2, 2.00 | 186.84 x 93.42 um | `partition_route_6` floorplan |
-| Partition utilization | 52 +- 1% | 51.94% at the outline before placement | 57.39% of the core | `partition_route_6` floorplan |
+| Partition utilization | 52 +- 1% | 51.94% at the outline before placement; 59% of the core by the flow's count after the timing ECO | 57.39% of the core | `partition_route_6` floorplan, `partition_eco_12` |
 | Setup at SS, top | 0 ps | - (-187.8 ps after the tree on the placement views) | +6.2 ps | `top_preview_4` |
 | Hold, top | 0 ps | - | +4.7 ps at FF | - |
 | Flat timing, both levels, SS and FF, both modes | 0 ps | - | setup +6.2 ps, hold +2.8 ps | - |
@@ -187,19 +203,19 @@ as the planned ones.
 
 - The layout and sign-off of both levels and both revisions on the mended
   RTL, `make signoff` to its end, `make views` and release 1.0 (above).
-  Open on the partition, with their figures: the held route's markers
-  (381 corner-spacing violations by the router's checker after three
-  rounds on `partition_eco_10`; whether the rounds bring them to none has
-  not been seen); the port registers' clock at SS, 47.9 ps from the mean
-  against 47.15 ps on the routed partition; the clock slew at TT, 102.6 ps
-  against 60 ps on 17 eviction-queue pins on the routed partition, whose
-  cause is leaf nets below the entry clock gates with wires too long for
-  the limit (runs/mended_design.rst, section 9), for which the edit's
-  split left 40 pins over 60 ps at SS, worst 84.4 ps, read on the moved
-  driver's old wires (`partition_eco_10`); the scan enable's port buffer.
-  The edit's mends for the last three have not been timed on extracted
-  wires. Revision B's ECO and both tops have not been built on the mended
-  RTL.
+  Open on the partition, with their figures (`partition_eco_12` unless
+  named): the held route's markers (381 corner-spacing violations by the
+  router's checker after three rounds; two more rounds did not converge);
+  setup -12.9 ps at SS and hold -5.9 ps at FF after the timing ECO, ahead
+  of the clock ECO, whose run crashed; 93 clock pins over 60 ps at SS after
+  the timing ECO's route (worst 90.6 ps), where the edit's split had
+  estimated 40 on the old wires; the clock slew at TT, 102.6 ps against
+  60 ps on 17 eviction-queue pins on the routed partition before the ECO
+  (`sfb_partition_route7_clocks`; cause in runs/mended_design.rst,
+  section 9), not read after it; the port registers' clock at SS
+  (47.9 ps from the mean against 47.15 ps on the routed partition); the
+  scan enable's port buffer. Revision B's ECO and both tops have not been
+  built on the mended RTL.
 - The clock split raises the edit's hold misses after its setup repair
   from 7.9 ps (`partition_eco_9`) to 62.2 ps and its hold buffers from 43
   to 484 (`partition_eco_10`); the paths have not been read.
