@@ -278,7 +278,8 @@ from that build (runs/mended_design.rst, section 11): the first was
 stopped in round 5's last pass, and its DRC column is the router's count
 there; the second ended its rounds after round 5 and ran the ECO's
 finish, whose figures it gives, with the checker's markers of the
-candidate that stood.
+candidate that stood. partition_clock_eco_12 is the clock ECO's script
+run alone on that database, at commit ``248e434``.
 
 ==================================  ============  ========  ===========  ========  ========  =====  =======
 Run                                 Stage         WNS       TNS          Hold      Overflow  DRC    Area
@@ -440,6 +441,7 @@ partition_route_9                   6_final       -46.3     -114.2       -4.3   
 partition_eco_10                    droute        -         -            -         -         381    -
 partition_eco_11                    droute        -         -            -         -         1,143  -
 partition_eco_12                    7_eco         -12.9     -15.7        -5.9      -         381    -
+partition_clock_eco_12              7_1_clock     -1.6      -2.7         -5.9      -         -      -
 ==================================  ============  ========  ===========  ========  ========  =====  =======
 
 The following table gives the records of the runs that decided something.

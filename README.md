@@ -68,9 +68,10 @@ to 11):
   to its end on this commit. The partition's build from an empty folder
   takes about three hours to its ECO's edit; from the kept build folder of
   `partition_route_9`, its held route took 2 h 27 min and the stages after
-  it reached the clock ECO, which crashed in its hold edits (now mended,
-  commit `248e434`). The supply patch, views and sign-off of the mended
-  partition have not run. The held route that ran is that of commit
+  it reached the clock ECO, which crashed in its hold edits (mended at
+  commit `248e434`; run alone on the same database, the stage ends and
+  records its miss, below). The supply patch, views and sign-off of the
+  mended partition have not run. The held route that ran is that of commit
   `eb5ac86`; the committed one counts the checker's markers as below, so
   `make signoff` routes the ECO again.
 - The flow (banks in one row along the south edge, placement density
@@ -101,6 +102,10 @@ to 11):
   (TNS -91.5 ps), 15 slew misses, and 93 clock pins over 60 ps at SS
   (worst 90.6 ps, a register of the request buffer's spare clock), and
   records its miss: the misses exceed what the clock ECO's swaps mend.
+  The clock ECO after it (probe `partition_clock_eco_12`) leaves -1.6 ps
+  of setup at SS on two clock gates' enables, -5.9 ps of hold at FF, the
+  port registers' clocks 55.2 ps apart at SS against its limit of 36 ps,
+  and the 93 clock pins over 60 ps, and records them as its miss.
 - Sign-off fails on the routed partition before any ECO, in its clock
   group (`sfb_partition_route7_clocks`): port registers 47.9 ps from the
   mean clock arrival at SS against 47.15 ps (11 of 786), and 102.6 ps of
@@ -149,8 +154,8 @@ not measured on the mended design.
 | Latency without bank conflicts | at most 10 edges | 10 partition, 10 top, with eviction back-pressure and quads of eight updates in both | 10, 9 (without back-pressure) | bench `latency_cycles`, runs `fn_partition3`, `fn_top3` |
 | Coverage, lines and branches | at least 90% | 99.27% and 98.66% partition, 99.24% and 98.95% top | 99.2% and 98.6%, 99.2% and 98.9% | runs `fn_partition3`, `fn_top3` |
 | Mutants, all and control | 85% and 70% | 30 of 30 and 19 of 20 partition, 29 of 30 and 18 of 20 top | 30 and 20, 29 and 18 | runs `fn_partition3`, `fn_top3` |
-| Setup at SS, partition | 0 ps | -12.9 ps after the timing ECO on the fourth build (-46.3 ps routed and extracted); on an earlier build, +5.6 ps after the clock ECO | +7.0 ps | `partition_eco_12`, `partition_route_9`, `partition_clock_eco_8` |
-| Hold at FF, partition | 0 ps | -5.9 ps after the timing ECO on the fourth build (-4.3 ps routed and extracted); on an earlier build, +4.7 ps after the clock ECO | +2.8 ps | `partition_eco_12`, `partition_route_9`, `partition_clock_eco_8` |
+| Setup at SS, partition | 0 ps | -1.6 ps after the clock ECO on the fourth build (-12.9 ps after the timing ECO, -46.3 ps routed and extracted); on an earlier build, +5.6 ps after the clock ECO | +7.0 ps | `partition_clock_eco_12`, `partition_eco_12`, `partition_route_9`, `partition_clock_eco_8` |
+| Hold at FF, partition | 0 ps | -5.9 ps after the timing and clock ECOs on the fourth build (-4.3 ps routed and extracted); on an earlier build, +4.7 ps after the clock ECO | +2.8 ps | `partition_clock_eco_12`, `partition_eco_12`, `partition_route_9`, `partition_clock_eco_8` |
 | Global routing overflow, partition | none | none (banks in one row, density 0.56); the stacked banks of `partition_route_5` did not converge | none | `partition_route_6`, `partition_route_5` |
 | Detailed routing, partition | no marker | none by the router after routing (`partition_route_6`, `partition_route_7`, `partition_route_9`); after the ECO's held route, 73 corner-to-corner spacing violations on M2 and M3 in sign-off's routing check (`sfb_partition_eco8b`), 107 by the router's checker (`partition_eco_9`), and 381 by the router's checker after three rounds of 1,946 edited nets (`partition_eco_10`), which stand after two more rounds on the 573 nets that they name left 162 and 1,055 router markers (`partition_eco_12`) | none | `partition_route_9`, `sfb_partition_eco8b`, `partition_eco_9`, `partition_eco_10`, `partition_eco_12` |
 | Partition outline | die area 19,230 to 19,618 um2 (locked), 2:1 | 197.10 x 98.55 um, 19,424 um2, 2.00 | 186.84 x 93.42 um | `partition_route_6` floorplan |
@@ -206,8 +211,8 @@ as the planned ones.
   Open on the partition, with their figures (`partition_eco_12` unless
   named): the held route's markers (381 corner-spacing violations by the
   router's checker after three rounds; two more rounds did not converge);
-  setup -12.9 ps at SS and hold -5.9 ps at FF after the timing ECO, ahead
-  of the clock ECO, whose run crashed; 93 clock pins over 60 ps at SS after
+  setup -1.6 ps at SS and hold -5.9 ps at FF after the clock ECO (probe
+  `partition_clock_eco_12`); 93 clock pins over 60 ps at SS after
   the timing ECO's route (worst 90.6 ps), where the edit's split had
   estimated 40 on the old wires; the clock slew at TT, 102.6 ps against
   60 ps on 17 eviction-queue pins on the routed partition before the ECO
