@@ -81,10 +81,12 @@ to 11):
   `partition_route_9`).
 - The timing ECO routes only the nets that it edits, with every other net
   held as special wiring, in rounds that end when the router's own checker
-  finds no rule broken between a routed net and another on the spliced
-  routing; after a checker pass, the next round routes only the nets that
+  finds no rule broken on the spliced routing other than among nets that
+  no round routed or among the last round's nets alone, which its router
+  judged; after a checker pass, the next round routes only the nets that
   the checker names, and after a round with markers, only the nets that
-  they name. On `partition_route_9` (run `partition_eco_10`), the edit,
+  they name. The rounds also end when a round leaves more markers than
+  the one before, and after ten. On `partition_route_9` (run `partition_eco_10`), the edit,
   with the clock split, edits 1,946 nets; the held route's first round
   left 59 markers, its second, routing 69 nets, 6 markers on 4 nets, and
   its third, routing those 4, none; the router's checker then found 381
